@@ -1,0 +1,3 @@
+# PHYSICAL FLOW
+# kit, synth, floorplan, place, check-floorplan, cts, route, gds
+include flow/flow.mk

@@ -1,0 +1,152 @@
+===========================
+Fedaia-DPD design review
+===========================
+
+The plan was reviewed before design work began, by working concrete cases through it. Every finding below was
+fixed in the plan, and ``specification.rst`` and ``interface.rst`` carry the fixes. Each row names the test or run
+that covers it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - The stage table had 13 registers in series, so a sample accepted at edge t left at t + 13 against the 12
+       allowed.
+     - serious
+     - The G + C add moved into the bank-read stage and the output repeater register was removed, leaving exactly
+       12.
+     - every bench run (latency_min_cycles and latency_max_cycles both 12)
+   * - 2
+     - A blend of the current state ended inside a message's notice, and its refresh build rewrote the idle banks
+       that already held the new state's tables, so after the swap the PA ran on a mix of both states.
+     - serious
+     - The current state is that of the latest accepted message, and a refresh starts only with no RFFE build,
+       waiting message or pending swap.
+     - bench run test=refresh
+   * - 3
+     - A state change during the Gram sweeps started a new capture over the single-port capture RAMs that the
+       running update still read, and the mixed matrix was blended into the old state.
+     - serious
+     - A state change before the right-hand-side sweeps end aborts the update, and the new capture starts on
+       time. An update past that point finishes into its own state.
+     - bench run test=abort
+   * - 4
+     - Three messages 531 cycles apart left the third dropped while the first swap pended and the second waited,
+       so the PA ran in the third state on the second state's tables indefinitely.
+     - serious
+     - A newer message replaces the waiting one and sets OVERRUN.
+     - bench run test=messages
+   * - 5
+     - A muted receiver gave a zero matrix, and the blend walked the coefficients towards zero. A constant
+       envelope gave a matrix of rank 1 with a zero pivot.
+     - serious
+     - Diagonal loading with a non-zero minimum. An update is dropped with WEAK below a diagonal threshold and
+       with PIVOT below a pivot floor. A pivot is never below the loading, so the tone is dropped only when
+       PIVOT_FLOOR is set above the normalized loading, and with the reset values it is solved as a ridge problem.
+     - model cases and bench run test=guards
+   * - 6
+     - ``s_axis_tready`` fell one edge after ``rst_n``, so a sample was accepted into logic in reset. A short
+       ``rst_n`` pulse during an APB read let the core answer a stale request twice.
+     - serious
+     - ``s_axis_tready`` is the asynchronously asserted reset synchronizer output. ``rst_n`` is seen in ``pclk``
+       with asynchronous assertion, accesses complete with PSLVERR meanwhile, and the core waits to see the
+       request low after release.
+     - bench run test=resets
+   * - 7
+     - A full-scale tone with 1 dB of expansion gave a largest diagonal below 2^31 but a right-hand-side entry of
+       2,305,519,374, which wrapped negative in 32 bits.
+     - serious
+     - The capture accumulates the reference energy, and the storage shift comes from the larger of it and the
+       largest diagonal.
+     - model case and bench run test=learn
+   * - 8
+     - A full 16-bit integer square root is 16 dependent steps, 3.2 to 4 ns, against about 1.55 ns in two stages
+       at SS.
+     - serious
+     - The index is the 7-bit root of floor(s / 2^16), clamped to 127 from s = 2^30, seven steps on remainders of
+       at most 9 bits.
+     - model exhaustive index check and placed timing at SS
+   * - 9
+     - The lane-count rule picks three lanes (48,000 cells against 53,000 for four), and the Gram then takes
+       51,200 cycles and the update about 62,700.
+     - serious
+     - The rule stands. The 38,400 and 50,000 figures are held at four lanes by goals that normalize the measured
+       cycles, and the specification gives the figures for every count.
+     - sign-off goals gram_cycles_at_four_lanes and update_cycles_at_four_lanes
+   * - 10
+     - A 24-bit Cholesky operand split into two 12-bit halves has an unsigned low half that a signed multiplier
+       misreads, and full products overflow the 40-bit accumulators.
+     - moderate
+     - 23-bit operands (signed 12-bit high, unsigned 11-bit low half), three partial products, and the kept bits
+       fixed by the model.
+     - model solver case and bench run test=learn
+   * - 11
+     - A message for a state arriving during that state's blend let the builder read partly blended
+       coefficients.
+     - moderate
+     - The blend is one burst that the builder waits for, still inside 1,200 cycles of the message.
+     - bench run test=refresh
+   * - 12
+     - The normal-equation RAM faced the pinless back of the feedback RAM, with no rows for the hold buffers of
+       its 138 inputs.
+     - moderate
+     - The normal-equation RAM stands in R0 east of the capture RAMs with its own channel of at least 14 um, and
+       the lane buses over the feedback RAM are registered at both ends.
+     - floorplan check script and placed timing
+   * - 13
+     - M5 straps over the SRAMs broke the rule that the supply uses only M8 and M9 beyond the rails.
+     - moderate
+     - No M5 straps. Via stacks join the rails and the SRAMs' M4 pins to the M8 and M9 mesh, with an M9 pitch fine
+       enough to cross the 8.36 um coefficient RAM.
+     - sign-off grid and IR checks and the routing-layer check
+   * - 14
+     - ``fb_rst_n`` alone moved the FIFO write pointer from Gray 1011 to 0000 in one step, so the read side could
+       pop stale words, and ``rst_n`` alone left writes running.
+     - moderate
+     - Either reset clears both pointers and both synchronizers, and the FIFO stays empty until both domains are
+       out of reset.
+     - bench run test=resets
+   * - 15
+     - Captures started only after a state change or a finished update, so a dropped capture or a late enable
+       stopped learning in a steady state.
+     - moderate
+     - A capture also starts after a drop and after the enable, and a feedback window that does not fill times
+       out.
+     - bench run test=restart
+   * - 16
+     - An input gap let sample N-1 pass the bank read while the count still showed N, so sample N mixed new G with
+       old C. A message with 35 us of notice was judged to have passed.
+     - moderate
+     - The comparison with N is made at the address stage, and the passed window is sized from the longest
+       queueing delay.
+     - bench run test=swaps
+   * - 17
+     - With STEP 3, c = 100 and c_new = 105 gave a step of 0, so coefficients stayed up to 2^STEP - 1 LSB low.
+     - moderate
+     - The difference is saturated and rounded before the shift.
+     - model unit case
+   * - 18
+     - A clock gate whose enable came from a flop in reset closed at the first edge, and the flops behind it kept
+       their power-up state.
+     - moderate
+     - Every gate's enable is forced on while its domain is in reset.
+     - four-state Icarus run after reset
+   * - 19
+     - After ``rst_n`` alone the sample count restarted while the sequencer's count went on, so swaps came early
+       or late by the offset.
+     - moderate
+     - The count restarts at the first sample after release, COUNT_RESTART records it, and the sequencer must
+       restart with it.
+     - bench run test=resets
+   * - 20
+     - Messages at cycles 0 and 300 with N at 2,125 and 2,425: the second could build only after the first swap
+       and was ready about 630 cycles after its N.
+     - moderate
+     - The interface states the spacing that keeps swaps on time, and LATE reports a miss.
+     - bench run test=messages

@@ -1,0 +1,47 @@
+export DESIGN_NAME = fedaia_dpd
+export DESIGN_NICKNAME = fedaia_dpd
+export PLATFORM = asap7
+export PLATFORM_DIR = build/kit/asap7
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# CORNERS
+# Repair sees the slow and the fast corner at once. The SRAMs have a single view, used in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = flow/die.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export IO_CONSTRAINTS = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/repair_setup.tcl

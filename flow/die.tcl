@@ -1,0 +1,55 @@
+# DIE FROM THE SYNTHESIZED NETLIST
+# The die is twice as wide as tall, and the core is sized for the planned utilization of
+# cells and macros. Flops count at the area of their scan twins, which replace them after
+# the floorplan is made.
+source $::env(DESIGN_DIR)/plan.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+  upvar dbu dbu
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+    if {$twin ne "NULL"} { set master $twin }
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# The core's edges and height keep to 2.16 um, a multiple of both the row height and the
+# M4 track pitch, so that SRAMs set flush with an edge have their pins on track.
+set step 2.16
+set margin $plan_core_margin
+set needed [expr {($cell_area + $macro_area) / $plan_utilization}]
+set steps [expr {int(ceil(sqrt($needed / 2.0) / $step))}]
+while {1} {
+  set core_height [expr {$steps * $step}]
+  set core_width [expr {2.0 * $core_height + 2.0 * $margin}]
+  if {$core_width * $core_height >= $needed} break
+  incr steps
+}
+set rows [expr {int(round($core_height / 0.27))}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+utl::info FLW 900 [format "die: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilization %.4f" \
+  $cell_area $macro_area $core_width $core_height $rows \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+utl::info FLW 901 "die: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"

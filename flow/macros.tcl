@@ -1,0 +1,94 @@
+# MACRO PLACEMENT
+# Table banks in two facing columns in the west third, tap 0 at the top, each column
+# flush with the north edge. The coefficient RAM abuts bank column B and faces east, to
+# the table builder. The capture RAMs stand in the middle, flush with the south edge and
+# facing the lane channel between them. The normal-equation RAM faces them from the east
+# across a channel of its own.
+source $::env(DESIGN_DIR)/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_x1 - $core_x0}]
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { utl::error FLW 930 "macros: $pattern matches [llength $found] macros" }
+  return [lindex $found 0]
+}
+
+proc macro_size {pattern} {
+  set master [[find_macro $pattern] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+lassign [macro_size *u_tab_a0*] bank_width bank_height
+lassign [macro_size *u_coef*] coef_width coef_height
+lassign [macro_size *u_cap_ref*] capture_width capture_height
+
+# Locations (lower left, um)
+set column_a [expr {$core_x0 + $plan_bank_x}]
+set column_b [expr {$column_a + $bank_width + $plan_bank_channel}]
+set location(*u_tab_a0*) [list $column_a [expr {$core_y1 - $bank_height}]]
+set location(*u_tab_a1*) [list $column_a [expr {$core_y1 - 2 * $bank_height}]]
+set location(*u_tab_a2*) [list $column_a [expr {$core_y1 - 3 * $bank_height}]]
+set location(*u_tab_b0*) [list $column_b [expr {$core_y1 - $bank_height}]]
+set location(*u_tab_b1*) [list $column_b [expr {$core_y1 - 2 * $bank_height}]]
+set location(*u_tab_b2*) [list $column_b [expr {$core_y1 - 3 * $bank_height}]]
+set location(*u_coef*) [list [expr {$column_b + $bank_width}] [expr {$core_y1 - $coef_height}]]
+
+set lane_center [expr {$core_x0 + $plan_lane_center * $core_width}]
+set capture_ref [expr {$lane_center - $plan_lane_channel / 2.0 - $capture_width}]
+set capture_fb [expr {$lane_center + $plan_lane_channel / 2.0}]
+set location(*u_cap_ref*) [list $capture_ref $core_y0]
+set location(*u_cap_fb*) [list $capture_fb $core_y0]
+set location(*u_neq*) [list [expr {$capture_fb + $capture_width + $plan_neq_channel}] $core_y0]
+
+foreach {pattern orientation region} $plan_macros {
+  set inst [find_macro $pattern]
+  place_macro -macro_name [$inst getName] -location $location($pattern) -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# LEGALITY
+# Inside the core, no overlap, and every gap to another macro or to the core edge either
+# closed or wide enough for rows with taps.
+set boxes {}
+foreach {pattern orientation region} $plan_macros {
+  set box [[find_macro $pattern] getBBox]
+  lappend boxes [list $pattern [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+set tolerance 0.005
+foreach box $boxes {
+  lassign $box pattern x0 y0 x1 y1
+  if {$x0 < $core_x0 - $tolerance || $y0 < $core_y0 - $tolerance || $x1 > $core_x1 + $tolerance || $y1 > $core_y1 + $tolerance} {
+    utl::error FLW 931 "macros: $pattern lies outside the core"
+  }
+  foreach gap [list [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}] [expr {$y0 - $core_y0}] [expr {$core_y1 - $y1}]] {
+    if {$gap > $tolerance && $gap < $plan_min_channel} {
+      utl::error FLW 932 "macros: $pattern leaves a [format %.2f $gap] um gap to the core edge"
+    }
+  }
+  foreach other $boxes {
+    lassign $other name u0 v0 u1 v1
+    if {$name eq $pattern} continue
+    set gap_x [expr {max($u0 - $x1, $x0 - $u1)}]
+    set gap_y [expr {max($v0 - $y1, $y0 - $v1)}]
+    if {$gap_x < -$tolerance && $gap_y < -$tolerance} { utl::error FLW 933 "macros: $pattern overlaps $name" }
+    if {$gap_y < -$tolerance && $gap_x > $tolerance && $gap_x < $plan_min_channel} {
+      utl::error FLW 934 "macros: $pattern and $name leave a [format %.2f $gap_x] um channel"
+    }
+    if {$gap_x < -$tolerance && $gap_y > $tolerance && $gap_y < $plan_min_channel} {
+      utl::error FLW 934 "macros: $pattern and $name leave a [format %.2f $gap_y] um channel"
+    }
+  }
+}

@@ -1,0 +1,65 @@
+# CORE
+set plan_utilization 0.52               ;# cells and macros over the core, at floorplan
+set plan_utilization_range {0.50 0.56}
+set plan_core_margin 2.16               ;# die edge to core edge
+set plan_min_channel 14.0               ;# rows beside a macro are at least this long, or blocked
+
+# MACROS
+# Instance pattern, orientation and the edge or region it keeps to. Pins are on the
+# west edge in R0, so MY faces east.
+set plan_macros {
+  *u_tab_a0*  MY west_third
+  *u_tab_a1*  MY west_third
+  *u_tab_a2*  MY west_third
+  *u_tab_b0*  R0 west_third
+  *u_tab_b1*  R0 west_third
+  *u_tab_b2*  R0 west_third
+  *u_coef*    MY north_edge
+  *u_cap_ref* MY south_edge
+  *u_cap_fb*  R0 south_edge
+  *u_neq*     R0 south_edge
+}
+
+# Pairs whose pins face each other across a channel, west macro first
+set plan_facing {
+  *u_tab_a0*  *u_tab_b0*
+  *u_tab_a1*  *u_tab_b1*
+  *u_tab_a2*  *u_tab_b2*
+  *u_cap_ref* *u_cap_fb*
+}
+
+# Channel widths (um)
+set plan_bank_x 20.0                    ;# core edge to bank column A: input register, squares, root
+set plan_bank_channel 20.0              ;# address registers, bank muxes and gain adders of each tap
+set plan_lane_channel 32.0              ;# lanes between the capture RAMs
+set plan_neq_channel 20.0               ;# solver and sweep control beside the normal-equation RAM
+set plan_lane_center 0.57              ;# lane channel centre, as a fraction of the core width
+
+# PINS
+# Edge, layer, span along the edge as fractions from its low end (south or west), and the
+# pins in order from that end.
+proc plan_bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+  return $bits
+}
+
+set plan_pins [list \
+  west M4 {0.25 0.60} [concat [plan_bus s_axis_tdata 32] s_axis_tvalid s_axis_tready] \
+  east M4 {0.30 0.65} [concat [plan_bus m_axis_tdata 32] m_axis_tvalid] \
+  south M5 {0.56 0.78} [concat fb_clk fb_rst_n [plan_bus fb_tdata 64] fb_tvalid] \
+  north M5 {0.06 0.26} [concat clk rst_n rffe_valid [plan_bus rffe_state 3] [plan_bus rffe_sample 16]] \
+  north M5 {0.34 0.74} [concat pclk presetn [plan_bus paddr 12] psel penable pwrite [plan_bus pwdata 32] \
+    [plan_bus pstrb 4] [plan_bus pprot 3] [plan_bus prdata 32] pready pslverr irq] \
+  north M5 {0.80 0.96} [concat test_mode scan_en [plan_bus scan_in 16] [plan_bus scan_out 16]] \
+]
+
+# LAYERS
+set plan_signal_layers {M2 M7}
+set plan_strap_layers {M8 M9}
+
+# SCAN
+# Chains by clock domain, in scan port order. The synchronizers' first stages stay out.
+set plan_scan_chains {clk 13 fb_clk 2 pclk 1}
+set plan_scan_max_length 800
+set plan_scan_exclude {*sync_meta*}

@@ -1,0 +1,248 @@
+// Captures the reference and feedback windows of one learning update into the capture RAMs.
+module dpd_capture (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  // actuator output
+  input  logic         z_valid,
+  input  logic [31:0]  z_data,
+  // feedback FIFO read side
+  input  logic         fifo_valid,
+  input  logic [63:0]  fifo_data,
+  input  logic         fifo_rst_n,
+  // configuration and events
+  input  logic         learn_en,
+  input  logic [15:0]  cap_delay,
+  input  logic [9:0]   fb_delay,
+  input  logic [15:0]  fb_timeout,
+  input  logic         state_change,
+  input  logic [2:0]   current_state,
+  input  logic         update_end,     // an update finished or was dropped by the solver
+  input  logic         release_windows, // the sweeps have read the windows for the last time
+  // capture RAM writes
+  output logic         ref_we,
+  output logic [7:0]   ref_addr,
+  output logic [127:0] ref_wdata,
+  output logic         fb_we,
+  output logic [7:0]   fb_addr,
+  output logic [127:0] fb_wdata,
+  // result
+  output logic         held,           // both windows complete, waiting for or under the sweeps
+  output logic [2:0]   capture_state,
+  output logic [39:0]  energy,
+  output logic         abort,
+  output logic         busy,
+  output logic         ev_capture_start,
+  output logic         ev_dropped,
+  output logic         ev_aborted,
+  output logic         ev_fb_timeout
+);
+
+  localparam int FB_WORDS = 274;
+
+  typedef enum logic [1:0] {
+    C_IDLE,
+    C_WAIT,
+    C_CAPTURE,
+    C_HELD
+  } capture_t;
+
+  capture_t    mode;
+  logic        learn_en_d;
+  logic        trigger;
+  logic        restart;
+  logic [15:0] delay_count;
+  logic        first_sample;
+  logic        reference_done;
+  logic        feedback_done;
+  logic        complete;
+  logic        dropped;
+  logic        timed_out;
+  logic [15:0] timer;
+  logic [9:0]  ref_count;
+  logic [8:0]  fb_skip;
+  logic [8:0]  fb_count;
+  logic        square_valid;
+
+  // INPUT REGISTER
+  logic        z_valid_r;
+  logic [31:0] z_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      z_valid_r <= 1'b0;
+    else
+      z_valid_r <= z_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    z_r <= z_data;
+  end
+
+  // TRIGGER
+  // A capture starts CAP_DELAY samples after a start event; a state change restarts the count and
+  // drops or aborts whatever it finds past that point.
+  assign trigger = learn_en & (state_change | update_end | (learn_en & ~learn_en_d));
+  assign reference_done = ref_count[9];
+  assign feedback_done = (fb_count == 9'(FB_WORDS));
+  assign complete = reference_done & feedback_done & ~square_valid;
+  assign first_sample = (mode == C_WAIT) && learn_en && !state_change && z_valid_r && (delay_count == '0);
+  assign dropped = (mode == C_CAPTURE) && (state_change || !fifo_rst_n);
+  assign timed_out = (mode == C_CAPTURE) && !dropped && !complete && (timer >= fb_timeout);
+  assign restart = learn_en & (state_change | dropped | timed_out);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= C_IDLE;
+      learn_en_d <= 1'b0;
+      delay_count <= '0;
+      capture_state <= '0;
+      abort <= 1'b0;
+      ev_capture_start <= 1'b0;
+      ev_dropped <= 1'b0;
+      ev_aborted <= 1'b0;
+      ev_fb_timeout <= 1'b0;
+    end else begin
+      learn_en_d <= learn_en;
+      abort <= 1'b0;
+      ev_capture_start <= first_sample;
+      ev_dropped <= dropped;
+      ev_aborted <= 1'b0;
+      ev_fb_timeout <= timed_out;
+      case (mode)
+        C_IDLE: begin
+          if (trigger) begin
+            mode <= C_WAIT;
+            delay_count <= cap_delay;
+          end
+        end
+        C_WAIT: begin
+          if (!learn_en) begin
+            mode <= C_IDLE;
+          end else if (state_change) begin
+            delay_count <= cap_delay;
+          end else if (z_valid_r) begin
+            if (delay_count == '0) begin
+              mode <= C_CAPTURE;
+              capture_state <= current_state;
+            end else begin
+              delay_count <= delay_count - 16'd1;
+            end
+          end
+        end
+        C_CAPTURE: begin
+          if (dropped || timed_out) begin
+            mode <= restart ? C_WAIT : C_IDLE;
+            delay_count <= cap_delay;
+          end else if (complete) begin
+            mode <= C_HELD;
+          end
+        end
+        default: begin
+          if (release_windows) begin
+            mode <= (learn_en && state_change) ? C_WAIT : C_IDLE;
+            delay_count <= cap_delay;
+          end else if (state_change) begin
+            mode <= learn_en ? C_WAIT : C_IDLE;
+            delay_count <= cap_delay;
+            abort <= 1'b1;
+            ev_aborted <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign held = (mode == C_HELD);
+  assign busy = (mode == C_CAPTURE) || (mode == C_HELD);
+
+  // WINDOW COUNTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_count <= '0;
+      fb_skip <= '0;
+      fb_count <= '0;
+      timer <= '0;
+    end else if (first_sample) begin
+      ref_count <= 10'd1;
+      fb_skip <= fb_delay[9:1];
+      fb_count <= '0;
+      timer <= 16'd1;
+    end else if (mode == C_CAPTURE) begin
+      if (z_valid_r && !reference_done)
+        ref_count <= ref_count + 10'd1;
+      if (fifo_valid && !feedback_done) begin
+        if (fb_skip != '0)
+          fb_skip <= fb_skip - 9'd1;
+        else
+          fb_count <= fb_count + 9'd1;
+      end
+      if (timer != 16'hffff)
+        timer <= timer + 16'd1;
+    end
+  end
+
+  // CAPTURE DATAPATH
+  // Clocked only while a capture is pending or running; the energy then holds for the sweeps.
+  logic        capture_clk;
+  logic        take_reference;
+  logic        take_feedback;
+  logic [31:0] pack [3];
+  logic [63:0] fb_even;
+  logic [23:0] square_sum;
+  logic [1:0]  ref_slot;
+  logic signed [23:0] z12_i;
+  logic signed [23:0] z12_q;
+
+  dpd_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      ((mode == C_WAIT) || (mode == C_CAPTURE) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  assign take_reference = first_sample || ((mode == C_CAPTURE) && z_valid_r && !reference_done);
+  assign take_feedback = (mode == C_CAPTURE) && fifo_valid && !feedback_done && (fb_skip == '0);
+  assign ref_slot = first_sample ? 2'd0 : ref_count[1:0];
+  assign z12_i = 24'(signed'(z_r[15:4]));
+  assign z12_q = 24'(signed'(z_r[31:20]));
+
+  always_ff @(posedge capture_clk) begin
+    if (take_reference) begin
+      case (ref_slot)
+        2'd0:    pack[0] <= z_r;
+        2'd1:    pack[1] <= z_r;
+        2'd2:    pack[2] <= z_r;
+        default: ;
+      endcase
+    end
+    if (take_feedback && !fb_count[0])
+      fb_even <= fifo_data;
+  end
+
+  always_ff @(posedge capture_clk) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+      square_sum <= '0;
+      energy <= '0;
+    end else begin
+      square_valid <= take_reference;
+      if (take_reference)
+        square_sum <= z12_i * z12_i + z12_q * z12_q;
+      if (first_sample)
+        energy <= '0;
+      else if (square_valid)
+        energy <= energy + 40'(square_sum);
+    end
+  end
+
+  // RAM WRITES
+  // Four reference samples or two feedback words make one 128-bit word.
+  assign ref_we = take_reference && (ref_slot == 2'd3);
+  assign ref_addr = ref_count[9:2];
+  assign ref_wdata = {z_r, pack[2], pack[1], pack[0]};
+  assign fb_we = take_feedback && fb_count[0];
+  assign fb_addr = fb_count[8:1];
+  assign fb_wdata = {fifo_data, fb_even};
+
+endmodule

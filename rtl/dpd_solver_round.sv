@@ -1,0 +1,89 @@
+// Rounded arithmetic shift of a complex value with saturation to 23 bits, in two stages.
+module dpd_solver_round #(
+  parameter int WIDTH = 41,         // input bits per component
+  parameter int LEFT = 0,           // largest left shift (shift = -LEFT)
+  parameter int RIGHT = 12,         // largest right shift
+  parameter int TAG = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    in_valid,
+  input  logic signed [WIDTH-1:0] in_i,
+  input  logic signed [WIDTH-1:0] in_q,
+  input  logic signed [5:0]       in_shift,  // round(v / 2^shift), shift in -LEFT..RIGHT
+  input  logic [TAG-1:0]          in_tag,
+  output logic                    out_valid,
+  output logic [45:0]             out_value, // {Q, I}, 23 bits each
+  output logic [TAG-1:0]          out_tag
+);
+
+  // x = floor(v * 2^(1 - shift)), so round(v / 2^shift) = floor((x + 1) / 2) for either sign of shift.
+  localparam int SPAN = WIDTH + LEFT + 1;
+
+  typedef struct packed {
+    logic        negative;
+    logic        fits;               // x in [-2^23, 2^23 - 1]
+    logic [23:0] low;
+  } stage_t;
+
+  logic           shift_valid;
+  stage_t         shift_i;
+  stage_t         shift_q;
+  logic [TAG-1:0] shift_tag;
+
+  function automatic stage_t scale(input logic signed [WIDTH-1:0] v, input logic signed [5:0] s);
+    logic signed [SPAN-1:0] wide;
+    logic signed [SPAN-1:0] x;
+    logic [6:0]             amount;
+    stage_t                 result;
+    wide = SPAN'(v) <<< (LEFT + 1);
+    amount = 7'(signed'(7'(s)) + 7'(LEFT));
+    x = wide >>> amount;
+    result.negative = x[SPAN-1];
+    result.fits = (x[SPAN-1:23] == {(SPAN-23){x[23]}});
+    result.low = x[23:0];
+    return result;
+  endfunction
+
+  function automatic logic [22:0] saturate(input stage_t x);
+    logic [24:0] bumped;
+    if (!x.fits)
+      return x.negative ? 23'h400000 : 23'h3fffff;
+    bumped = {x.low[23], x.low} + 25'd1;
+    if (!bumped[24] && bumped[23])
+      return 23'h3fffff;
+    return bumped[23:1];
+  endfunction
+
+  // SHIFT
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      shift_valid <= 1'b0;
+    else
+      shift_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      shift_i <= scale(in_i, in_shift);
+      shift_q <= scale(in_q, in_shift);
+      shift_tag <= in_tag;
+    end
+  end
+
+  // ROUND AND SATURATE
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= shift_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_valid) begin
+      out_value <= {saturate(shift_q), saturate(shift_i)};
+      out_tag <= shift_tag;
+    end
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+// Coefficient RAM wrapper around the fakeram7_256x32 macro.
+module dpd_sram_coef (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [31:0]   wd_in,
+  output logic [31:0]   rd_out
+);
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
+
+endmodule

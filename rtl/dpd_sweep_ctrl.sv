@@ -1,0 +1,637 @@
+// Runs the alignment, Gram and right-hand-side sweeps over the captured windows and writes the normal equations.
+module dpd_sweep_ctrl #(
+  parameter int LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start,
+  input  logic                 abort,
+  input  logic [39:0]          energy,
+  // capture reads
+  output logic                 ref_ce,
+  output logic [7:0]           ref_addr,
+  output logic [1:0]           ref_slot,
+  output logic                 fb_ce,
+  output logic [7:0]           fb_addr,
+  output logic [1:0]           fb_slot,
+  // lanes
+  output logic [LANES*16-1:0]  lane_select,
+  output logic [LANES-1:0]     op_valid,
+  output logic [LANES-1:0]     op_clear,
+  input  logic [LANES*40-1:0]  lane_acc_i,
+  input  logic [LANES*40-1:0]  lane_acc_q,
+  // normal equations
+  output logic                 neq_ce,
+  output logic                 neq_we,
+  output logic [7:0]           neq_addr,
+  output logic [127:0]         neq_wdata,
+  input  logic [127:0]         neq_rdata,
+  // status
+  output logic                 busy,
+  output logic                 done,
+  output logic [4:0]           last_lag,
+  output logic [4:0]           last_shift,
+  output logic [31:0]          gram_cycles,
+  output logic [31:0]          lane_cycles
+);
+
+  localparam int ALIGN_SWEEPS = (32 + LANES - 1) / LANES;
+  localparam int DIAG_SWEEPS  = (24 + LANES - 1) / LANES;
+  localparam int OFF_SWEEPS   = (276 + LANES - 1) / LANES;
+  localparam int RHS_SWEEPS   = (24 + LANES - 1) / LANES;
+  localparam int GRAM_SWEEPS  = DIAG_SWEEPS + OFF_SWEEPS + RHS_SWEEPS;
+
+  // An alignment sweep streams LANES - 1 samples beyond its 128 for the staggered lags; a Gram sweep
+  // streams three before its 512 for the tap history and the previous envelope.
+  localparam int ALIGN_PERIOD = 127 + LANES;
+  localparam int GRAM_PERIOD  = 515;
+  localparam int DEPTH        = 19;    // flag pipeline, issue to writer start
+
+  localparam logic [1:0] PH_ALIGN = 2'd0;
+  localparam logic [1:0] PH_DIAG  = 2'd1;
+  localparam logic [1:0] PH_OFF   = 2'd2;
+  localparam logic [1:0] PH_RHS   = 2'd3;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_FILL,
+    S_ALIGN,
+    S_LAG,
+    S_GRAM,
+    S_TAIL
+  } seq_t;
+
+  typedef struct packed {
+    logic rhs;      // sweep of the right-hand side
+    logic align;    // alignment sweep
+    logic last;     // base window, last sample
+    logic window;   // base window, samples 0..N-1
+    logic first;    // stream index 0
+  } flags_t;
+
+  seq_t        seq;
+  logic [6:0]  sweep;
+  logic [9:0]  count;
+  logic [9:0]  position;
+  logic [9:0]  align_base;
+  logic [2:0]  fill_count;
+  logic        lag_ready;
+  logic [4:0]  lag;
+  logic        writer_done;
+  logic        issue;
+  flags_t      flags_now;
+  flags_t      pipe [1:DEPTH];
+
+  // SEQUENCER
+  // One feedback sample is issued per cycle; the rest of the path follows from the flag pipeline.
+  assign issue = (seq == S_ALIGN) || (seq == S_GRAM);
+  assign busy = (seq != S_IDLE);
+
+  always_comb begin
+    flags_now = '0;
+    if (seq == S_ALIGN) begin
+      flags_now.align = 1'b1;
+      flags_now.first = (count == 10'd0);
+      flags_now.window = (count < 10'd128);
+      flags_now.last = (count == 10'd127);
+    end else if (seq == S_GRAM) begin
+      flags_now.rhs = (sweep >= 7'(DIAG_SWEEPS + OFF_SWEEPS));
+      flags_now.first = (count == 10'd0);
+      flags_now.window = (count < 10'd512);
+      flags_now.last = (count == 10'd511);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      seq <= S_IDLE;
+      sweep <= '0;
+      count <= '0;
+      position <= '0;
+      align_base <= '0;
+      fill_count <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (seq)
+        S_IDLE: begin
+          if (start) begin
+            seq <= S_FILL;
+            fill_count <= '0;
+          end
+        end
+        S_FILL: begin
+          fill_count <= fill_count + 3'd1;
+          if (fill_count == 3'(LANES - 1)) begin
+            seq <= S_ALIGN;
+            sweep <= '0;
+            count <= '0;
+            position <= 10'd3;
+            align_base <= 10'd3;
+          end
+        end
+        S_ALIGN: begin
+          if (count == 10'(ALIGN_PERIOD - 1)) begin
+            count <= '0;
+            sweep <= sweep + 7'd1;
+            position <= align_base + 10'(LANES);
+            align_base <= align_base + 10'(LANES);
+            if (sweep == 7'(ALIGN_SWEEPS - 1))
+              seq <= S_LAG;
+          end else begin
+            count <= count + 10'd1;
+            position <= position + 10'd1;
+          end
+        end
+        S_LAG: begin
+          if (lag_ready) begin
+            seq <= S_GRAM;
+            sweep <= '0;
+            count <= '0;
+            position <= 10'(lag);
+          end
+        end
+        S_GRAM: begin
+          if (count == 10'(GRAM_PERIOD - 1)) begin
+            count <= '0;
+            sweep <= sweep + 7'd1;
+            position <= 10'(lag);
+            if (sweep == 7'(GRAM_SWEEPS - 1))
+              seq <= S_TAIL;
+          end else begin
+            count <= count + 10'd1;
+            position <= position + 10'd1;
+          end
+        end
+        default: begin
+          if (writer_done) begin
+            seq <= S_IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      for (int k = 1; k <= DEPTH; k++)
+        pipe[k] <= '0;
+    end else begin
+      pipe[1] <= flags_now;
+      for (int k = 2; k <= DEPTH; k++)
+        pipe[k] <= pipe[k-1];
+    end
+  end
+
+  // FEEDBACK READ
+  // A word is read at each stream start and whenever the stream enters a new word.
+  assign fb_ce = issue && (flags_now.first || (position[1:0] == 2'd0));
+  assign fb_addr = position[9:2];
+
+  always_ff @(posedge clk) begin
+    fb_slot <= position[1:0];
+  end
+
+  // REFERENCE READ
+  // Timed so that z(t) reaches the lanes with the basis values it pairs with: alignment sample t with
+  // stream index t, right-hand-side sample t with stream index t + 3.
+  logic       z_take;
+  logic       z_first;
+  logic [8:0] z_count;
+  logic [8:0] z_index;
+
+  always_comb begin
+    if (pipe[6].align) begin
+      z_take = pipe[6].window;
+      z_first = pipe[6].first;
+    end else begin
+      z_take = pipe[9].rhs & pipe[9].window;
+      z_first = pipe[9].first;
+    end
+    z_index = z_first ? 9'd0 : z_count;
+  end
+
+  assign ref_ce = z_take && (z_index[1:0] == 2'd0);
+  assign ref_addr = {1'b0, z_index[8:2]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      z_count <= '0;
+    else if (z_take)
+      z_count <= z_index + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    ref_slot <= z_index[1:0];
+  end
+
+  // LANE DESCRIPTORS
+  // Fields: [15] active, [14:12] start, [11:10] b source, [9:8] a source, [7:6] delay, [5:3] qy, [2:0] qx.
+  // Sources: 0 the tap-0 value X, 1 the delayed value Y, 2 the reference sample.
+  logic [1:0]  fill_phase;
+  logic        fill_active;
+  logic [5:0]  fill_row;
+  logic [4:0]  fill_column;
+  logic        fill_step;
+  logic [2:0]  fill_lane;
+  logic [15:0] fill_desc;
+  logic [15:0] next_desc [LANES];
+  logic [15:0] current_desc [LANES];
+
+  assign fill_step = (fill_lane != 3'(LANES));
+
+  dpd_sweep_walk #(.LANES(LANES)) u_fill_walk (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .restart    (start && (seq == S_IDLE)),
+    .step       (fill_step),
+    .phase      (fill_phase),
+    .finished   (),
+    .active     (fill_active),
+    .phase_last (),
+    .row        (fill_row),
+    .column     (fill_column),
+    .entry      ()
+  );
+
+  function automatic logic [15:0] describe(
+    input logic [1:0] phase,
+    input logic       active,
+    input logic [4:0] j,
+    input logic [4:0] k,
+    input logic [2:0] lane
+  );
+    logic [1:0] tap_j;
+    logic [1:0] tap_k;
+    logic [2:0] q_j;
+    logic [2:0] q_k;
+    logic [15:0] desc;
+    tap_j = j[4:3];
+    tap_k = k[4:3];
+    q_j = j[2:0];
+    q_k = k[2:0];
+    desc = '0;
+    desc[15] = active;
+    case (phase)
+      PH_ALIGN: begin
+        desc[14:12] = lane;
+        desc[9:8] = 2'd2;
+      end
+      PH_DIAG: begin
+        desc[14:12] = 3'd3 - 3'(tap_j);
+        desc[2:0] = q_j;
+      end
+      PH_OFF: begin
+        if (tap_j <= tap_k) begin
+          desc[14:12] = 3'd3 - 3'(tap_j);
+          desc[2:0] = q_j;
+          desc[5:3] = q_k;
+          desc[7:6] = tap_k - tap_j;
+          desc[11:10] = 2'd1;
+        end else begin
+          desc[14:12] = 3'd3 - 3'(tap_k);
+          desc[2:0] = q_k;
+          desc[5:3] = q_j;
+          desc[7:6] = tap_j - tap_k;
+          desc[9:8] = 2'd1;
+        end
+      end
+      default: begin
+        desc[14:12] = 3'd3;
+        desc[5:3] = q_j;
+        desc[7:6] = tap_j;
+        desc[9:8] = 2'd1;
+        desc[11:10] = 2'd2;
+      end
+    endcase
+    return desc;
+  endfunction
+
+  assign fill_desc = describe(fill_phase, fill_active, fill_row[4:0], fill_column, fill_lane);
+
+  // The next sweep's descriptors shift in one per cycle after each switch.
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      fill_lane <= 3'(LANES);
+      for (int l = 0; l < LANES; l++) begin
+        next_desc[l] <= '0;
+        current_desc[l] <= '0;
+      end
+    end else begin
+      if ((seq == S_IDLE && start) || pipe[7].first)
+        fill_lane <= '0;
+      else if (fill_step)
+        fill_lane <= fill_lane + 3'd1;
+      if (fill_step) begin
+        next_desc[LANES-1] <= fill_desc;
+        for (int l = 0; l < LANES - 1; l++)
+          next_desc[l] <= next_desc[l+1];
+      end
+      if (pipe[7].first) begin
+        for (int l = 0; l < LANES; l++)
+          current_desc[l] <= next_desc[l];
+      end
+    end
+  end
+
+  // LANE OPERATIONS AND HOLD
+  // Each lane runs its window from its own start, so it takes the base flags that many cycles late.
+  logic [39:0] hold_i [LANES];
+  logic [39:0] hold_q [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    flags_t     tap;
+    logic [2:0] last_pipe;
+
+    assign lane_select[16*l +: 16] = current_desc[l];
+
+    always_comb begin
+      tap = '0;
+      for (int s = 0; s <= 5; s++) begin
+        if (current_desc[l][14:12] == 3'(s))
+          tap = pipe[8+s];
+      end
+    end
+
+    assign op_valid[l] = tap.window & current_desc[l][15];
+    assign op_clear[l] = tap.first;
+
+    // The accumulator holds the finished entry from the third edge after its last operation.
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort)
+        last_pipe <= '0;
+      else
+        last_pipe <= {last_pipe[1:0], tap.window & tap.last};
+    end
+
+    always_ff @(posedge clk) begin
+      if (last_pipe[2]) begin
+        hold_i[l] <= lane_acc_i[40*l +: 40];
+        hold_q[l] <= lane_acc_q[40*l +: 40];
+      end
+    end
+  end
+
+  // WRITER
+  typedef enum logic [2:0] {
+    W_IDLE,
+    W_SCAN,
+    W_READ,
+    W_WAIT,
+    W_DATA,
+    W_WRITE,
+    W_SHIFT,
+    W_METRIC
+  } writer_t;
+
+  writer_t     writer;
+  logic [2:0]  lane_index;
+  logic        fixing;
+  logic [4:0]  fix_row;
+  logic [8:0]  fix_entry;
+  logic [1:0]  walk_phase;
+  logic        walk_finished;
+  logic        walk_active;
+  logic        walk_phase_last;
+  logic [5:0]  walk_row;
+  logic [8:0]  walk_entry;
+  logic        walk_step;
+  logic [39:0] max_diag;
+  logic [37:0] best_metric;
+  logic [37:0] metric_acc;
+  logic [37:0] metric_next;
+  logic [19:0] digits_i;
+  logic [19:0] digits_q;
+  logic [3:0]  metric_step;
+  logic [3:0]  shift;
+  logic [39:0] held_i;
+  logic [39:0] held_q;
+  logic [8:0]  write_entry;
+  logic [63:0] new_entry;
+  logic [63:0] old_entry;
+  logic [39:0] raw_diag;
+
+  dpd_sweep_walk #(.LANES(LANES)) u_write_walk (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .restart    (start && (seq == S_IDLE)),
+    .step       (walk_step),
+    .phase      (walk_phase),
+    .finished   (walk_finished),
+    .active     (walk_active),
+    .phase_last (walk_phase_last),
+    .row        (walk_row),
+    .column     (),
+    .entry      (walk_entry)
+  );
+
+  // |acc >>> 12| of an alignment sum; the sums stay within 2^30, so 19 bits hold it.
+  function automatic logic [18:0] magnitude(input logic [39:0] value);
+    logic [27:0] coarse;
+    coarse = value[39:12];
+    if (coarse[27])
+      coarse = -coarse;
+    return coarse[18:0];
+  endfunction
+
+  function automatic logic [20:0] multiple(input logic [18:0] value, input logic [1:0] digit);
+    case (digit)
+      2'd1:    return 21'(value);
+      2'd2:    return {1'b0, value, 1'b0};
+      2'd3:    return 21'(value) + {1'b0, value, 1'b0};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] scaled(input logic [39:0] value, input logic [3:0] amount);
+    logic signed [39:0] shifted;
+    shifted = $signed(value) >>> amount;
+    return shifted[31:0];
+  endfunction
+
+  always_comb begin
+    held_i = hold_i[0];
+    held_q = hold_q[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (lane_index == 3'(l)) begin
+        held_i = hold_i[l];
+        held_q = hold_q[l];
+      end
+    end
+    metric_next = {metric_acc[35:0], 2'b00} + 38'(multiple(magnitude(held_i), digits_i[19:18]))
+                  + 38'(multiple(magnitude(held_q), digits_q[19:18]));
+    write_entry = fixing ? fix_entry : walk_entry;
+    old_entry = write_entry[0] ? neq_rdata[127:64] : neq_rdata[63:0];
+    raw_diag = old_entry[39:0];
+    if (fixing)
+      new_entry = {32'd0, scaled(raw_diag, shift)};
+    else if (walk_phase == PH_DIAG)
+      new_entry = {{24{held_i[39]}}, held_i};
+    else
+      new_entry = {scaled(held_q, shift), scaled(held_i, shift)};
+  end
+
+  // The diagonal goes out raw (40 bits in the entry) until the shift is known, then a pass rescales it.
+  // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes ten radix-4 Horner steps, both squares at once.
+  // A slot advances after its metric or write, or at once when its lane was idle.
+  logic advance;
+
+  assign advance = (writer == W_SCAN && !walk_active) ||
+                   (writer == W_METRIC && metric_step == 4'd9) ||
+                   (writer == W_WRITE && !fixing);
+  assign walk_step = advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      writer <= W_IDLE;
+      lane_index <= '0;
+      fixing <= 1'b0;
+      fix_row <= '0;
+      fix_entry <= '0;
+      max_diag <= '0;
+      best_metric <= '0;
+      lag <= '0;
+      lag_ready <= 1'b0;
+      shift <= '0;
+      writer_done <= 1'b0;
+      neq_ce <= 1'b0;
+      neq_we <= 1'b0;
+      neq_addr <= '0;
+    end else if (seq == S_IDLE && start) begin
+      writer <= W_IDLE;
+      lag_ready <= 1'b0;
+      writer_done <= 1'b0;
+      max_diag <= '0;
+      best_metric <= '0;
+      lag <= '0;
+      shift <= '0;
+    end else begin
+      neq_ce <= 1'b0;
+      neq_we <= 1'b0;
+
+      if (advance) begin
+        if (walk_active && walk_phase == PH_ALIGN && metric_next > best_metric) begin
+          best_metric <= metric_next;
+          lag <= walk_row[4:0];
+        end
+        if (walk_active && walk_phase == PH_DIAG && held_i > max_diag)
+          max_diag <= held_i;
+        lane_index <= lane_index + 3'd1;
+        if (walk_phase_last && walk_phase == PH_ALIGN)
+          lag_ready <= 1'b1;
+        if (walk_phase_last && walk_phase == PH_DIAG) begin
+          writer <= W_SHIFT;
+        end else if (walk_phase_last && walk_phase == PH_RHS) begin
+          writer_done <= 1'b1;
+          writer <= W_IDLE;
+        end else if (lane_index == 3'(LANES - 1)) begin
+          writer <= W_IDLE;
+        end else begin
+          writer <= W_SCAN;
+        end
+      end else begin
+        case (writer)
+          W_IDLE: begin
+            lane_index <= '0;
+            if (pipe[DEPTH].last)
+              writer <= W_SCAN;
+          end
+          W_SCAN: begin
+            if (walk_phase == PH_ALIGN) begin
+              writer <= W_METRIC;
+              metric_acc <= '0;
+              metric_step <= '0;
+              digits_i <= {1'b0, magnitude(held_i)};
+              digits_q <= {1'b0, magnitude(held_q)};
+            end else begin
+              writer <= W_READ;
+              neq_ce <= 1'b1;
+              neq_addr <= walk_entry[8:1];
+            end
+          end
+          W_METRIC: begin
+            metric_acc <= metric_next;
+            metric_step <= metric_step + 4'd1;
+            digits_i <= digits_i << 2;
+            digits_q <= digits_q << 2;
+          end
+          W_READ: begin
+            writer <= W_WAIT;
+          end
+          W_WAIT: begin
+            writer <= W_DATA;
+            neq_ce <= 1'b1;
+            neq_we <= 1'b1;
+          end
+          W_DATA: begin
+            writer <= W_WRITE;
+          end
+          W_SHIFT: begin
+            // Smallest shift that brings max(E, largest diagonal) below 2^31.
+            shift <= '0;
+            for (int b = 31; b < 40; b++) begin
+              if ((energy > max_diag) ? energy[b] : max_diag[b])
+                shift <= 4'(b - 30);
+            end
+            fixing <= 1'b1;
+            fix_row <= '0;
+            fix_entry <= '0;
+            writer <= W_READ;
+            neq_ce <= 1'b1;
+            neq_addr <= '0;
+          end
+          default: begin
+            // Rescale pass over the 24 diagonal entries
+            if (fix_row == 5'd23) begin
+              fixing <= 1'b0;
+              writer <= W_IDLE;
+            end else begin
+              fix_row <= fix_row + 5'd1;
+              fix_entry <= fix_entry + 9'd24 - 9'(fix_row);
+              writer <= W_READ;
+              neq_ce <= 1'b1;
+              neq_addr <= 8'((fix_entry + 9'd24 - 9'(fix_row)) >> 1);
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // The write data merges the new entry into the word read three cycles before; the read data holds
+  // because the RAM is not enabled in between.
+  assign neq_wdata = write_entry[0] ? {new_entry, neq_rdata[63:0]} : {neq_rdata[127:64], new_entry};
+
+  // CYCLE COUNTERS
+  logic [31:0] gram_count;
+  logic [31:0] lane_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gram_count <= '0;
+      lane_count <= '0;
+      gram_cycles <= '0;
+      lane_cycles <= '0;
+      last_lag <= '0;
+      last_shift <= '0;
+    end else begin
+      if (seq == S_IDLE) begin
+        gram_count <= '0;
+        lane_count <= '0;
+      end else begin
+        if (seq != S_FILL)
+          lane_count <= lane_count + 32'd1;
+        if (seq == S_GRAM && sweep < 7'(DIAG_SWEEPS + OFF_SWEEPS))
+          gram_count <= gram_count + 32'd1;
+      end
+      if (seq == S_TAIL && writer_done) begin
+        gram_cycles <= gram_count;
+        lane_cycles <= lane_count + 32'd1;
+        last_lag <= lag;
+        last_shift <= {1'b0, shift};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,236 @@
+// Two table banks per tap with bank select, builder writes, gain read and cross-term history.
+module dpd_table_banks (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         index_valid,     // register 4 holds a valid sample
+  input  logic [6:0]   index,
+  input  logic [15:0]  index_number,    // number of that sample
+  input  logic         swap_arm,
+  input  logic [15:0]  swap_sample,
+  input  logic         swap_now,
+  output logic         swap_done,
+  output logic         tables_valid,
+  input  logic [2:0]   tab_we,
+  input  logic [6:0]   tab_addr,
+  input  logic [191:0] tab_wdata,
+  output logic [50:0]  gain_i,          // register 6, tap m at [17m +: 17]
+  output logic [50:0]  gain_q
+);
+
+  localparam int TAPS = 3;
+
+  // INDEX HISTORY
+  logic [6:0] index_hist [1:2];
+  logic [6:0] tap_index [TAPS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_hist[1] <= '0;
+      index_hist[2] <= '0;
+    end else if (index_valid) begin
+      index_hist[1] <= index;
+      index_hist[2] <= index_hist[1];
+    end
+  end
+
+  assign tap_index[0] = index;
+  assign tap_index[1] = index_hist[1];
+  assign tap_index[2] = index_hist[2];
+
+  // SWAP DECISION
+  // Made for the sample in register 4. The flip is taken at sample N, and the sample before it
+  // reads both banks so that the cross-term history of N comes from the new tables.
+  logic bank_sel;                       // 0: A banks active
+  logic now_pending;
+  logic match_sample;
+  logic match_before;
+  logic flip;
+  logic bank_sample;
+  logic use_tables;
+  logic load_cross;
+  logic cross_bank;
+
+  assign match_sample = swap_arm && (index_number == swap_sample);
+  assign match_before = swap_arm && (16'(index_number + 16'd1) == swap_sample);
+  assign flip = index_valid && (match_sample || swap_now || now_pending);
+  assign bank_sample = bank_sel ^ flip;
+  assign use_tables = tables_valid || flip;
+  assign load_cross = use_tables || match_before;
+  assign cross_bank = bank_sel ^ (flip || match_before);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_sel <= 1'b0;
+      tables_valid <= 1'b0;
+      now_pending <= 1'b0;
+      swap_done <= 1'b0;
+    end else begin
+      bank_sel <= bank_sample;
+      tables_valid <= use_tables;
+      now_pending <= (now_pending || swap_now) && !flip;
+      swap_done <= flip;
+    end
+  end
+
+  // ADDRESS SELECT
+  // While a swap is armed or pending the builder is idle, so both banks of a tap take the sample
+  // address. This keeps the swap comparison out of the address path.
+  logic       swap_window;
+  logic [1:0] sample_port;              // per bank: 0 = A, 1 = B
+  logic [6:0] bank_addr [TAPS][2];
+  logic       bank_ce [TAPS][2];
+  logic       bank_we [TAPS][2];
+  logic [63:0] bank_rd [TAPS][2];
+
+  assign swap_window = swap_arm || swap_now || now_pending;
+  assign sample_port[0] = !bank_sel || swap_window;
+  assign sample_port[1] = bank_sel || swap_window;
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_addr[tap][bank] = sample_port[bank] ? tap_index[tap] : tab_addr;
+        bank_we[tap][bank] = tab_we[tap] && !sample_port[bank];
+        bank_ce[tap][bank] = (index_valid && sample_port[bank]) || bank_we[tap][bank];
+      end
+    end
+  end
+
+  // BANKS
+  dpd_sram_table u_tab_a0 (
+    .clk     (clk),
+    .ce_in   (bank_ce[0][0]),
+    .we_in   (bank_we[0][0]),
+    .addr_in (bank_addr[0][0]),
+    .wd_in   (tab_wdata[63:0]),
+    .rd_out  (bank_rd[0][0])
+  );
+
+  dpd_sram_table u_tab_b0 (
+    .clk     (clk),
+    .ce_in   (bank_ce[0][1]),
+    .we_in   (bank_we[0][1]),
+    .addr_in (bank_addr[0][1]),
+    .wd_in   (tab_wdata[63:0]),
+    .rd_out  (bank_rd[0][1])
+  );
+
+  dpd_sram_table u_tab_a1 (
+    .clk     (clk),
+    .ce_in   (bank_ce[1][0]),
+    .we_in   (bank_we[1][0]),
+    .addr_in (bank_addr[1][0]),
+    .wd_in   (tab_wdata[127:64]),
+    .rd_out  (bank_rd[1][0])
+  );
+
+  dpd_sram_table u_tab_b1 (
+    .clk     (clk),
+    .ce_in   (bank_ce[1][1]),
+    .we_in   (bank_we[1][1]),
+    .addr_in (bank_addr[1][1]),
+    .wd_in   (tab_wdata[127:64]),
+    .rd_out  (bank_rd[1][1])
+  );
+
+  dpd_sram_table u_tab_a2 (
+    .clk     (clk),
+    .ce_in   (bank_ce[2][0]),
+    .we_in   (bank_we[2][0]),
+    .addr_in (bank_addr[2][0]),
+    .wd_in   (tab_wdata[191:128]),
+    .rd_out  (bank_rd[2][0])
+  );
+
+  dpd_sram_table u_tab_b2 (
+    .clk     (clk),
+    .ce_in   (bank_ce[2][1]),
+    .we_in   (bank_we[2][1]),
+    .addr_in (bank_addr[2][1]),
+    .wd_in   (tab_wdata[191:128]),
+    .rd_out  (bank_rd[2][1])
+  );
+
+  // READ STAGE CONTROLS
+  // Register 5 runs beside the SRAM input latch. Before the first swap both gain selects stay low
+  // and the added term carries the unity gain instead of the cross-term.
+  logic read_valid;
+  logic read_a;
+  logic read_b;
+  logic read_cross;
+  logic read_cross_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= index_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_a <= use_tables && !bank_sample;
+    read_b <= use_tables && bank_sample;
+    read_cross <= load_cross;
+    read_cross_bank <= cross_bank;
+  end
+
+  // CROSS-TERM HISTORY
+  logic [31:0] cross_hist [TAPS];
+  logic [31:0] cross_next [TAPS];
+  logic [31:0] cross_term [TAPS];
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (!read_valid) begin
+        cross_next[tap] = cross_hist[tap];
+      end else if (!read_cross) begin
+        cross_next[tap] = '0;
+      end else if (read_cross_bank) begin
+        cross_next[tap] = bank_rd[tap][1][63:32];
+      end else begin
+        cross_next[tap] = bank_rd[tap][0][63:32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        cross_hist[tap] <= '0;
+      end
+    end else begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        cross_hist[tap] <= cross_next[tap];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (use_tables) begin
+        cross_term[tap] <= cross_next[tap];
+      end else begin
+        cross_term[tap] <= (tap == 0) ? 32'h0000_4000 : 32'h0000_0000;
+      end
+    end
+  end
+
+  // GAIN READ
+  // Bank mux then the G + C add, nothing else, because this stage starts at the SRAM clock to output.
+  logic [31:0] gain_word [TAPS];
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      gain_word[tap] = ({32{read_a}} & bank_rd[tap][0][31:0]) | ({32{read_b}} & bank_rd[tap][1][31:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      gain_i[17 * tap +: 17] <= 17'(signed'(gain_word[tap][15:0])) + 17'(signed'(cross_term[tap][15:0]));
+      gain_q[17 * tap +: 17] <= 17'(signed'(gain_word[tap][31:16])) + 17'(signed'(cross_term[tap][31:16]));
+    end
+  end
+
+endmodule

@@ -1,0 +1,133 @@
+  // APB MASTER
+  // One process at a time drives the bus: the test sequence owns it.
+  int          apb_timeout_cycles = 200;
+  int          apb_last_wait = 0;
+  bit          apb_lost = 1'b0;          // last access abandoned by presetn
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
+    int waited;
+    apb_lost = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    @(posedge pclk);
+    while (!presetn) @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= write ? wdata : 32'h0;
+    pstrb <= write ? strobe : 4'h0;
+    pprot <= 3'b010;
+    @(posedge pclk);
+    penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        apb_lost = 1'b1;
+        break;
+      end
+      if (pready) begin
+        rdata = prdata;
+        error = pslverr;
+        break;
+      end
+      waited++;
+      if (waited > apb_timeout_cycles) begin
+        fail($sformatf("APB access to 0x%03h got no PREADY in %0d pclk cycles", address, waited));
+        break;
+      end
+    end
+    apb_last_wait = waited;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_read_raw(input logic [11:0] address, output logic [31:0] data, output bit error);
+    apb_access(1'b0, address, 32'h0, 4'h0, data, error);
+  endtask
+
+  task automatic apb_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               output bit error);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, strobe, unused, error);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_read_raw(address, data, error);
+    if (error) fail($sformatf("APB read of 0x%03h returned PSLVERR", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    apb_write_raw(address, data, 4'hF, error);
+    if (error) fail($sformatf("APB write of 0x%03h returned PSLVERR", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, data, value, mask));
+  endtask
+
+  // STATUS HELPERS
+  task automatic read_status(output logic [31:0] status);
+    apb_read(REG_STATUS, status);
+  endtask
+
+  task automatic clear_status(input logic [31:0] bits);
+    apb_write(REG_STATUS, bits);
+  endtask
+
+  // Polls STATUS until any bit of the mask is set; returns the last value read.
+  task automatic wait_status(input logic [31:0] mask, input real timeout_us, output logic [31:0] status,
+                             input string what);
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    forever begin
+      read_status(status);
+      if ((status & mask) != 0) break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: STATUS 0x%08h, none of 0x%08h set within %0.1f us", what, status, mask, timeout_us));
+        break;
+      end
+      repeat (20) @(posedge pclk);
+    end
+  endtask
+
+  task automatic set_ctrl(input bit learn_enable, input int step, input int load_shift);
+    apb_write(REG_CTRL, {20'h0, load_shift[3:0], 1'b0, step[2:0], 3'b000, learn_enable});
+  endtask
+
+  // COEFFICIENT RAM ACCESS
+  function automatic logic [11:0] coef_address(input int state, input int slot);
+    int word;
+    word = state * 32 + (slot / 8) * 8 + (slot % 8);
+    return REG_COEF + 12'(word * 4);
+  endfunction
+
+  // PCLK PORT MONITOR
+  int presetn_low_edges = 0;
+  int pclk_edges_out_of_reset = 0;
+  bit irq_seen = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      presetn_low_edges++;
+      pclk_edges_out_of_reset = 0;
+      if (presetn_low_edges > 1 && (pready !== 1'b0 || pslverr !== 1'b0 || irq !== 1'b0))
+        fail($sformatf("pready %b, pslverr %b, irq %b while presetn is low", pready, pslverr, irq));
+    end else begin
+      presetn_low_edges = 0;
+      pclk_edges_out_of_reset++;
+      if (pclk_edges_out_of_reset > 3 && ^{pready, pslverr, irq} === 1'bx)
+        fail("pready, pslverr or irq unknown after presetn");
+      if (irq === 1'b1) irq_seen = 1'b1;
+    end
+  end

@@ -1,0 +1,195 @@
+  // CASE FILES
+  // The model writes every file under tests/cases/; runs start from the project root.
+  localparam int STREAM_WORDS = 6000;
+
+  logic [31:0] file_coef_ram [256];
+  logic [31:0] file_input [STREAM_WORDS];
+  logic [31:0] file_output [STREAM_WORDS];
+  logic [63:0] file_tables [3072];
+  logic [31:0] file_cnew [24];
+  logic [31:0] file_blended [24];
+  logic [63:0] file_learn_expect [9];
+
+  bit          case_has_set [8] = '{default: 1'b0};
+  bit          case_outputs_loaded = 1'b0;
+  longint      case_position = 0;
+  longint      case_limit = 0;
+  int          case_epoch = -1;
+  longint      file_checked_samples = 0;
+
+  // scenario and learning case
+  int scenario_messages = 0;
+  int scenario_input [8];
+  int scenario_state [8];
+  int scenario_sample [8];
+  int scenario_length = 0;
+  int learn_k0 = -1;
+  int learn_state = -1;
+  int learn_sample = -1;                  // N of the swap that anchors the learning case
+  int learn_shift = -1;
+  int learn_outcome = -1;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic void require_file(input string path);
+    if (!file_exists(path)) fail($sformatf("case file %s is missing (run make cases)", path));
+  endfunction
+
+  function automatic void read_scenario(input string path);
+    int handle;
+    string line;
+    int a;
+    int b;
+    int c;
+    handle = $fopen(path, "r");
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if ($sscanf(line, "message %d %d %d", a, b, c) == 3 && scenario_messages < 8) begin
+        scenario_input[scenario_messages] = a;
+        scenario_state[scenario_messages] = b;
+        scenario_sample[scenario_messages] = c;
+        scenario_messages++;
+      end else if ($sscanf(line, "samples %d", a) == 1) begin
+        scenario_length = a;
+      end
+    end
+    $fclose(handle);
+  endfunction
+
+  function automatic void read_learn_case(input string path);
+    int handle;
+    string line;
+    longint value;
+    string name;
+    handle = $fopen(path, "r");
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if ($sscanf(line, "k0 %d", value) == 1) learn_k0 = int'(value);
+      else if ($sscanf(line, "state %d", value) == 1) learn_state = int'(value);
+      else if ($sscanf(line, "expect %d %s", value, name) == 2) begin
+        if (name == "capture_shift") learn_shift = int'(value);
+        if (name == "guard_outcome_(0_ok,_1_weak,_2_pivot)") learn_outcome = int'(value);
+      end
+    end
+    $fclose(handle);
+  endfunction
+
+  task automatic load_case(input string name);
+    string files [9] = '{"coef_ram.hex", "actuator_in.hex", "actuator_out.hex", "tables.hex", "learn_cnew.hex",
+                         "learn_blended.hex", "learn_expect.hex", "actuator_scenario.txt", "learn_case.txt"};
+    foreach (files[k]) require_file({"tests/cases/", files[k]});
+    $readmemh("tests/cases/coef_ram.hex", file_coef_ram);
+    $readmemh("tests/cases/actuator_in.hex", file_input);
+    $readmemh("tests/cases/actuator_out.hex", file_output);
+    $readmemh("tests/cases/tables.hex", file_tables);
+    $readmemh("tests/cases/learn_cnew.hex", file_cnew);
+    $readmemh("tests/cases/learn_blended.hex", file_blended);
+    $readmemh("tests/cases/learn_expect.hex", file_learn_expect);
+    read_scenario("tests/cases/actuator_scenario.txt");
+    read_learn_case("tests/cases/learn_case.txt");
+    if (scenario_messages == 0 || scenario_length != STREAM_WORDS || learn_k0 < 0 || learn_state < 0)
+      fail("case files incomplete");
+    for (int k = 0; k < scenario_messages; k++)
+      if (scenario_state[k] == learn_state && learn_sample < 0) learn_sample = scenario_sample[k];
+
+    // coefficient sets, and the bench's own table build against the model's tables
+    for (int state = 0; state < 8; state++) begin
+      int set;
+      for (int slot = 0; slot < 24; slot++) begin
+        logic [31:0] word;
+        word = file_coef_ram[state * 32 + slot];
+        coef_i[state][slot] = int'(sample_i(word));
+        coef_q[state][slot] = int'(sample_q(word));
+      end
+      case_has_set[state] = 1'b1;
+      set = build_table_set(state);
+      for (int tap = 0; tap < 3; tap++) begin
+        for (int index = 0; index < 128; index++) begin
+          logic [63:0] word;
+          word = file_tables[(state * 3 + tap) * 128 + index];
+          if (longint'(signed'(word[15:0])) != table_gi[set][tap][index] ||
+              longint'(signed'(word[31:16])) != table_gq[set][tap][index] ||
+              longint'(signed'(word[47:32])) != table_ci[set][tap][index] ||
+              longint'(signed'(word[63:48])) != table_cq[set][tap][index])
+            fail($sformatf("bench table build differs from tables.hex at state %0d tap %0d index %0d", state, tap,
+                           index));
+        end
+      end
+    end
+
+    stream_pool = new[STREAM_WORDS];
+    foreach (file_input[k]) stream_pool[k] = file_input[k];
+  endtask
+
+  // Compares the first outputs after the current core reset with actuator_out.hex.
+  function automatic void expect_case_outputs(input longint count);
+    case_outputs_loaded = 1'b1;
+    case_position = 0;
+    case_limit = count;
+    case_epoch = core_epoch;
+  endfunction
+
+  function automatic void compare_with_case(input logic [31:0] y, input int epoch);
+    int position;
+    logic [31:0] expected;
+    if (!case_outputs_loaded || epoch != case_epoch) return;
+    if (case_position >= case_limit || case_position >= STREAM_WORDS) return;
+    position = int'(case_position);
+    expected = file_output[position];
+    if (y !== expected)
+      fail($sformatf("m_axis output %0d: 0x%08h, actuator_out.hex has 0x%08h", position, y, expected));
+    case_position++;
+    file_checked_samples++;
+  endfunction
+
+  // LEARNED COEFFICIENTS
+  int blend_step = 3;
+  int expected_i [24];
+  int expected_q [24];
+
+  function automatic int blend_component(input int current, input int target, input int step);
+    longint difference;
+    if (step == 0) return target;
+    difference = sat16(longint'(target) - longint'(current));
+    return int'(sat16(longint'(current) + ((difference + (64'sd1 <<< (step - 1))) >>> step)));
+  endfunction
+
+  // The learning case's solution blended into the set held before the update.
+  function automatic void expect_learning_case(input int state);
+    for (int slot = 0; slot < 24; slot++) begin
+      expected_i[slot] = blend_component(coef_i[state][slot], int'(sample_i(file_cnew[slot])), blend_step);
+      expected_q[slot] = blend_component(coef_q[state][slot], int'(sample_q(file_cnew[slot])), blend_step);
+    end
+  endfunction
+
+  // Checks the shadow (just read back) against the expectation.
+  task automatic check_learned(input int state, input int update, input string what);
+    bit from_file;
+    from_file = 1'b1;
+    for (int slot = 0; slot < 24; slot++) begin
+      if (coef_i[state][slot] != expected_i[slot] || coef_q[state][slot] != expected_q[slot])
+        fail($sformatf("%s: learned slot %0d of state %0d is (%0d, %0d), the model gives (%0d, %0d)", what, slot,
+                       state, coef_i[state][slot], coef_q[state][slot], expected_i[slot], expected_q[slot]));
+      if (expected_i[slot] != int'(sample_i(file_blended[slot])) || expected_q[slot] != int'(sample_q(file_blended[slot])))
+        from_file = 1'b0;
+    end
+    note($sformatf("%s: 24 learned coefficients of state %0d match the model%s", what, state,
+                   from_file ? " (learn_blended.hex)" : " (learn_cnew.hex blended into the held set)"));
+  endtask
+
+  // Restores a state's set to the model's image, over APB.
+  task automatic restore_state(input int state);
+    for (int slot = 0; slot < 24; slot++) begin
+      coef_i[state][slot] = int'(sample_i(file_coef_ram[state * 32 + slot]));
+      coef_q[state][slot] = int'(sample_q(file_coef_ram[state * 32 + slot]));
+    end
+    write_coefficients(state);
+  endtask

@@ -1,0 +1,814 @@
+  // TEST SELECTION
+  task automatic run_selected_test();
+    case (test_name)
+      "workload": test_workload();
+      "actuator": test_actuator();
+      "overrun": test_overrun();
+      "notice": test_notice();
+      "refresh_notice": test_refresh_notice();
+      "abort": test_abort();
+      "guard_zero": test_guard_zero();
+      "guard_tone": test_guard_tone();
+      "reset_core": test_reset_core();
+      "reset_side": test_reset_side();
+      "blend_message": test_blend_message();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // COMMON STEPS
+  localparam int NOTICE_SAMPLES = 1966;   // 2 us at 983.04 Msps
+  localparam logic [31:0] EVENT_FLAGS = 32'h3FF;
+  localparam logic [31:0] STATUS_BITS = 32'h0371_03FF;
+
+  int  lanes = 0;
+  int  update_number = 0;
+  int  tone_pivot_floor = 1000;
+  int  tone_load_shift = 15;
+  real blend_lead_ns = 70.0;
+  logic [11:0] unmapped_addresses [6] = '{12'h044, 12'h048, 12'h0FC, 12'h100, 12'h200, 12'h3FC};
+
+  task automatic bring_up();
+    logic [31:0] data;
+    load_case("tests/cases");
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
+    apb_read(REG_CONFIG, data);
+    lanes = int'(data[3:0]);
+    if (lanes < 3 || lanes > 6 || data[31:4] != 0) fail($sformatf("CONFIG reads 0x%08h", data));
+  endtask
+
+  task automatic load_states(input int first, input int count);
+    for (int state = first; state < first + count; state++) write_coefficients(state);
+  endtask
+
+  // Sends a message for sample N and expects its swap.
+  task automatic message_at(input int state, input int sample, input swap_kind_t kind, input string name,
+                            output int swap_id);
+    swap_id = add_swap(kind, sample, build_table_set(state), name);
+    rffe_send(state, sample);
+  endtask
+
+  task automatic message_swap(input int state, input int samples_ahead, input swap_kind_t kind, input string name,
+                              output int swap_id, output int sample);
+    sample = sample_ahead(samples_ahead);
+    message_at(state, sample, kind, name, swap_id);
+  endtask
+
+  task automatic wait_swap(input int swap_id, input real timeout_us);
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (resolved_count <= swap_id) begin
+      if ($realtime > limit) begin
+        fail($sformatf("swap %0d not seen on m_axis within %0.1f us", swap_id, timeout_us));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_number(input int number);
+    while (((sample_number - number) & 16'hFFFF) > 16'h7FFF) @(posedge clk);
+  endtask
+
+  task automatic expect_flags(input logic [31:0] must_set, input logic [31:0] must_clear, input string what,
+                              output logic [31:0] status);
+    read_status(status);
+    if ((status & must_set) != must_set || (status & must_clear) != 0)
+      fail($sformatf("%s: STATUS 0x%08h, expected set 0x%08h and clear 0x%08h", what, status, must_set, must_clear));
+  endtask
+
+  task automatic expect_state(input int state, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (int'(status[22:20]) != state) fail($sformatf("%s: CURRENT_STATE %0d, expected %0d", what, status[22:20], state));
+    if (!status[ST_TABLES_VALID]) fail($sformatf("%s: TABLES_VALID clear", what));
+    if (status[ST_SWAP_PENDING]) fail($sformatf("%s: SWAP_PENDING set", what));
+  endtask
+
+  // Samples offered in a span of time at the average rate.
+  function automatic int samples_in_us(input real microseconds);
+    return int'(microseconds * 1000.0 / clk_period_ns * real'(RATE_STEP) / real'(RATE_PERIOD));
+  endfunction
+
+  // Update time at the configured lane count, from the cycle budget.
+  function automatic real update_estimate_us();
+    int sweeps;
+    sweeps = 128 * ((32 + lanes - 1) / lanes) + 512 * 300 / lanes + 512 * ((24 + lanes - 1) / lanes);
+    return real'(sweeps + 924 + 12000 / lanes + 1100) * clk_period_ns / 1000.0;
+  endfunction
+
+  // LEARNING HELPERS
+  real irq_rise_ns = -1.0;
+  always @(posedge irq) irq_rise_ns = $realtime;
+
+  longint watch_number_cycle = -1;
+  int     watch_number = -1;
+  always @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready && sample_number == watch_number) watch_number_cycle = clk_cycle;
+  end
+
+  // Swaps into the learning state so that the reference window is the learning case's: the stream is lined up
+  // with the case's N, learning is enabled across the swap, and disabled once the capture runs.
+  task automatic anchor_learning(input string what, output int swap_id, output real anchor_ns);
+    int sample;
+    sample = sample_ahead(NOTICE_SAMPLES);
+    rebase_number = sample;
+    rebase_index = learn_sample;
+    watch_number = sample;
+    watch_number_cycle = -1;
+    message_at(learn_state, sample, SWAP_EXACT, what, swap_id);
+    set_ctrl(1'b1, blend_step, 8);
+    wait_swap(swap_id, 4.0);
+    anchor_ns = $realtime - real'(clk_cycle - watch_number_cycle) * clk_period_ns;
+    wait_number((sample + 100) & 16'hFFFF);
+    set_ctrl(1'b0, blend_step, 8);
+  endtask
+
+  task automatic wait_update_end(input real timeout_us, input string what, output logic [31:0] status);
+    wait_status((32'h1 << ST_UPDATE_DONE) | (32'h1 << ST_WEAK) | (32'h1 << ST_PIVOT) | (32'h1 << ST_ABORTED) |
+                (32'h1 << ST_DROPPED) | (32'h1 << ST_FB_TIMEOUT), timeout_us, status, what);
+  endtask
+
+  // After UPDATE_DONE: reads the blended set, checks it, and expects the refresh swap when asked.
+  task automatic accept_update(input int state, input bit expect_refresh, input string what);
+    int swap_id;
+    logic [31:0] info;
+    if (expect_refresh) swap_id = add_swap(SWAP_NOW, 0, -1, $sformatf("refresh after %s", what));
+    expect_learning_case(state);
+    fetch_coefficients(state);
+    check_learned(state, update_number, what);
+    update_number++;
+    if (expect_refresh) supply_swap_tables(build_table_set(state));
+    apb_read(REG_LEARN_INFO, info);
+    note($sformatf("%s: LEARN_INFO lag %0d, shift %0d, state %0d", what, info[4:0], info[12:8], info[18:16]));
+    if (int'(info[12:8]) != learn_shift || int'(info[18:16]) != state || info[31:19] != 0 || info[15:13] != 0 ||
+        info[7:5] != 0)
+      fail($sformatf("%s: LEARN_INFO 0x%08h, expected shift %0d and state %0d", what, info, learn_shift, state));
+  endtask
+
+  task automatic finish_update(input int state, input real timeout_us, input string what);
+    logic [31:0] status;
+    wait_update_end(timeout_us, what, status);
+    if (!status[ST_UPDATE_DONE] || (status & ((32'h1 << ST_WEAK) | (32'h1 << ST_PIVOT) | (32'h1 << ST_ABORTED))) != 0)
+      fail($sformatf("%s ended with STATUS 0x%08h instead of UPDATE_DONE", what, status));
+    accept_update(state, 1'b1, what);
+    clear_status(32'h1 << ST_UPDATE_DONE);
+  endtask
+
+  // WORKLOAD
+  // The learning case as the model runs it, then swaps through three more states.
+  task automatic test_workload();
+    int swap_id;
+    int sample;
+    logic [31:0] status;
+    logic [31:0] data;
+    watchdog_us = 110.0;
+    bring_up();
+    $display("FIGURE lanes %0d", lanes);
+    for (int k = 0; k < scenario_messages; k++) write_coefficients(scenario_state[k]);
+    set_ctrl(1'b1, blend_step, 8);
+    expect_case_outputs(scenario_sample[1]);
+    start_stream();
+    measure_rate = 1'b1;
+
+    // first swap anchors the capture at k0
+    wait_number(scenario_input[0]);
+    message_at(scenario_state[0], scenario_sample[0], SWAP_EXACT, "workload first swap", swap_id);
+    wait_swap(swap_id, 4.0);
+    wait_number(learn_k0 + 40);
+    set_ctrl(1'b0, blend_step, 8);
+    expect_flags((32'h1 << ST_BUILD_DONE) | (32'h1 << ST_BUSY), (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN),
+                 "during the first capture", status);
+    expect_state(scenario_state[0], "after the first swap");
+    apb_read(REG_BUILD_CYCLES, data);
+    $display("FIGURE build_cycles %0d", data);
+    clear_status(EVENT_FLAGS);
+
+    finish_update(learn_state, update_estimate_us() + 15.0, "workload update");
+    wait_swap(swap_id + 1, 10.0);
+    apb_read(REG_GRAM_CYCLES, data);
+    $display("FIGURE gram_cycles %0d", data);
+    apb_read(REG_LANE_CYCLES, data);
+    $display("FIGURE lane_cycles %0d", data);
+    apb_read(REG_UPDATE_CYCLES, data);
+    $display("FIGURE update_cycles %0d", data);
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after the update");
+    expect_flags(32'h1 << ST_BUILD_DONE, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN) | (32'h1 << ST_BUSY),
+                 "after the refresh swap", status);
+
+    // state swaps, ending on the learned set
+    for (int k = 1; k < scenario_messages; k++) begin
+      message_swap(scenario_state[k], NOTICE_SAMPLES, SWAP_EXACT, $sformatf("workload swap to %0d", scenario_state[k]),
+                   swap_id, sample);
+      wait_swap(swap_id, 4.0);
+      expect_state(scenario_state[k], "after a workload swap");
+    end
+    message_swap(learn_state, NOTICE_SAMPLES, SWAP_EXACT, "workload swap to the learned set", swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "end of workload", status);
+    wait_number((sample + 300) & 16'hFFFF);
+    measure_rate = 1'b0;
+    $display("FIGURE msps %0.2f", real'(output_window_count - 1) * 1000.0 / (output_last_ns - output_first_ns));
+  endtask
+
+  // ACTUATOR SCENARIO AND REGISTERS
+  task automatic test_actuator();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    int swap_id;
+    int sample;
+    watchdog_us = 40.0;
+    bring_up();
+
+    // reset values, unused bits 0
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0830, "CTRL reset value");
+    apb_expect(REG_STATUS, STATUS_BITS | 32'hFC8E_FC00, 32'h0000_0100, "STATUS reset value");
+    apb_expect(REG_IRQ_EN, 32'hFFFF_FFFF, 32'h0, "IRQ_EN reset value");
+    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'd64, "CAP_DELAY reset value");
+    apb_expect(REG_FB_DELAY, 32'hFFFF_FFFF, 32'd0, "FB_DELAY reset value");
+    apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'd4096, "FB_TIMEOUT reset value");
+    apb_expect(REG_DIAG_THRESH, 32'hFFFF_FFFF, 32'd4096, "DIAG_THRESH reset value");
+    apb_expect(REG_PIVOT_FLOOR, 32'hFFFF_FFFF, 32'd16, "PIVOT_FLOOR reset value");
+    apb_expect(REG_LOAD_MIN, 32'hFFFF_FFFF, 32'd16, "LOAD_MIN reset value");
+    apb_expect(REG_LEARN_INFO, 32'hFFFF_FFFF, 32'd0, "LEARN_INFO reset value");
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT reset value");
+    apb_expect(REG_BUILD_CYCLES, 32'hFFFF_FFFF, 32'd0, "BUILD_CYCLES reset value");
+    apb_expect(REG_GRAM_CYCLES, 32'hFFFF_FFFF, 32'd0, "GRAM_CYCLES reset value");
+    apb_expect(REG_LANE_CYCLES, 32'hFFFF_FFFF, 32'd0, "LANE_CYCLES reset value");
+    apb_expect(REG_UPDATE_CYCLES, 32'hFFFF_FFFF, 32'd0, "UPDATE_CYCLES reset value");
+
+    // every field
+    apb_write(REG_CAP_DELAY, 32'hFFFF_FFFF);
+    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'h0000_FFFF, "CAP_DELAY all ones");
+    apb_write(REG_FB_DELAY, 32'hFFFF_FFFF);
+    apb_expect(REG_FB_DELAY, 32'hFFFF_FFFF, 32'h0000_03FF, "FB_DELAY all ones");
+    apb_write(REG_FB_TIMEOUT, 32'h1234_5678);
+    apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'h0000_5678, "FB_TIMEOUT pattern");
+    apb_write(REG_DIAG_THRESH, 32'hA5C3_0F96);
+    apb_expect(REG_DIAG_THRESH, 32'hFFFF_FFFF, 32'hA5C3_0F96, "DIAG_THRESH pattern");
+    apb_write(REG_PIVOT_FLOOR, 32'hFFFF_FFFF);
+    apb_expect(REG_PIVOT_FLOOR, 32'hFFFF_FFFF, 32'h007F_FFFF, "PIVOT_FLOOR all ones");
+    apb_write(REG_LOAD_MIN, 32'h0055_AA33);
+    apb_expect(REG_LOAD_MIN, 32'hFFFF_FFFF, 32'h0055_AA33, "LOAD_MIN pattern");
+    apb_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+    apb_expect(REG_IRQ_EN, 32'hFFFF_FFFF, 32'h0000_03FF, "IRQ_EN all ones");
+    apb_write(REG_IRQ_EN, 32'h0);
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0F70, "CTRL all ones but LEARN_EN");
+
+    // byte strobes
+    apb_write(REG_DIAG_THRESH, 32'h0000_0000);
+    apb_write_raw(REG_DIAG_THRESH, 32'h1122_3344, 4'b0101, error);
+    if (error) fail("strobed write of DIAG_THRESH returned PSLVERR");
+    apb_expect(REG_DIAG_THRESH, 32'hFFFF_FFFF, 32'h0022_0044, "DIAG_THRESH after strobes 0101");
+    apb_write_raw(REG_DIAG_THRESH, 32'h5566_7788, 4'b1000, error);
+    apb_expect(REG_DIAG_THRESH, 32'hFFFF_FFFF, 32'h5522_0044, "DIAG_THRESH after strobes 1000");
+    apb_write_raw(REG_CAP_DELAY, 32'h0000_0000, 4'b0010, error);
+    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'h0000_00FF, "CAP_DELAY after strobes 0010");
+    apb_write_raw(REG_CTRL, 32'h0000_0000, 4'b0001, error);
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0F00, "CTRL after strobes 0001");
+
+    // read-only registers and bits ignore writes
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    apb_write(REG_CONFIG, 32'h0);
+    apb_expect(REG_CONFIG, 32'hFFFF_FFFF, 32'(lanes), "CONFIG after a write");
+    apb_write(REG_UPDATE_COUNT, 32'hFFFF_FFFF);
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT after a write");
+    apb_write(REG_LEARN_INFO, 32'hFFFF_FFFF);
+    apb_expect(REG_LEARN_INFO, 32'hFFFF_FFFF, 32'd0, "LEARN_INFO after a write");
+    apb_write(REG_BUILD_CYCLES, 32'hFFFF_FFFF);
+    apb_expect(REG_BUILD_CYCLES, 32'hFFFF_FFFF, 32'd0, "BUILD_CYCLES after a write");
+    apb_write(REG_STATUS, 32'h0000_00FF);
+    apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0100, "STATUS after clearing bits 7:0");
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after writing ones");
+
+    // unmapped addresses: PSLVERR, read data 0, no effect
+    foreach (unmapped_addresses[k]) begin
+      apb_read_raw(unmapped_addresses[k], data, error);
+      if (!error || data != 0)
+        fail($sformatf("read of unmapped 0x%03h: PSLVERR %0b, data 0x%08h", unmapped_addresses[k], error, data));
+      apb_write_raw(unmapped_addresses[k], 32'hFFFF_FFFF, 4'hF, error);
+      if (!error) fail($sformatf("write of unmapped 0x%03h completed without PSLVERR", unmapped_addresses[k]));
+    end
+    apb_expect(REG_DIAG_THRESH, 32'hFFFF_FFFF, 32'h5522_0044, "DIAG_THRESH after unmapped writes");
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0F00, "CTRL after unmapped writes");
+
+    // coefficient RAM: words of every state and tap, then byte strobes
+    for (int word = 3; word < 256; word += 11)
+      apb_write(REG_COEF + 12'(word * 4), {8'(word), 8'(~word), 8'(word * 3), 8'(word ^ 8'h5A)});
+    for (int word = 3; word < 256; word += 11)
+      apb_expect(REG_COEF + 12'(word * 4), 32'hFFFF_FFFF, {8'(word), 8'(~word), 8'(word * 3), 8'(word ^ 8'h5A)},
+                 $sformatf("coefficient word %0d", word));
+    apb_write(REG_COEF + 12'h3FC, 32'h0);
+    apb_write_raw(REG_COEF + 12'h3FC, 32'hDEAD_BEEF, 4'b0110, error);
+    if (error) fail("strobed coefficient write returned PSLVERR");
+    apb_expect(REG_COEF + 12'h3FC, 32'hFFFF_FFFF, 32'h00AD_BE00, "coefficient word 255 after strobes 0110");
+    apb_write(REG_DIAG_THRESH, 32'd4096);
+    apb_write(REG_CAP_DELAY, 32'd64);
+    apb_write(REG_CTRL, 32'h0000_0830);
+
+    // the model's actuator scenario, output for output
+    for (int k = 0; k < scenario_messages; k++) write_coefficients(scenario_state[k]);
+    expect_case_outputs(scenario_length);
+    start_stream();
+    for (int k = 0; k < scenario_messages; k++) begin
+      wait_number(scenario_input[k]);
+      message_at(scenario_state[k], scenario_sample[k], SWAP_EXACT, $sformatf("scenario message %0d", k), swap_id);
+      if (k == 0) begin
+        wait_status(32'h1 << ST_BUILD_DONE, 3.0, status, "first scenario build");
+        // interrupt: BUILD_DONE raises irq only when enabled, and W1C clears it
+        repeat (6) @(posedge pclk);
+        if (irq !== 1'b0) fail("irq high with IRQ_EN clear");
+        apb_write(REG_IRQ_EN, 32'h1 << ST_BUILD_DONE);
+        repeat (6) @(posedge pclk);
+        if (irq !== 1'b1) fail("irq low with BUILD_DONE set and enabled");
+        apb_write(REG_IRQ_EN, 32'h1 << ST_LATE);
+        repeat (6) @(posedge pclk);
+        if (irq !== 1'b0) fail("irq high with only LATE enabled");
+        apb_write(REG_IRQ_EN, (32'h1 << ST_BUILD_DONE) | (32'h1 << ST_LATE));
+        repeat (6) @(posedge pclk);
+        if (irq !== 1'b1) fail("irq low with BUILD_DONE set and enabled again");
+        clear_status(32'h1 << ST_BUILD_DONE);
+        read_status(status);
+        if (status[ST_BUILD_DONE]) fail("BUILD_DONE not cleared by writing one");
+        if (!status[ST_SWAP_PENDING]) fail("SWAP_PENDING clear while the first swap waits");
+        repeat (6) @(posedge pclk);
+        if (irq !== 1'b0) fail($sformatf("irq still high after BUILD_DONE was cleared (STATUS 0x%08h)", status));
+        apb_write(REG_IRQ_EN, 32'h0);
+      end
+      wait_swap(swap_id, 4.0);
+      expect_state(scenario_state[k], $sformatf("after scenario swap %0d", k));
+    end
+    wait_number(scenario_length);
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN) | (32'h1 << ST_BUSY), "end of the scenario", status);
+    if (case_position < scenario_length)
+      fail($sformatf("only %0d of %0d scenario outputs compared", case_position, scenario_length));
+  endtask
+
+  // THREE MESSAGES
+  task automatic rffe_burst(input int states [3], input int samples [3]);
+    @(posedge clk);
+    for (int k = 0; k < 3; k++) begin
+      rffe_valid <= 1'b1;
+      rffe_state <= 3'(states[k]);
+      rffe_sample <= 16'(samples[k]);
+      @(posedge clk);
+    end
+    rffe_valid <= 1'b0;
+    note("RFFE messages in three consecutive cycles");
+  endtask
+
+  task automatic test_overrun();
+    int swap_first;
+    int swap_last;
+    int sample;
+    int states [3];
+    int samples [3];
+    logic [31:0] status;
+    watchdog_us = 40.0;
+    bring_up();
+    load_states(1, 6);
+    start_stream();
+    wait_number(100);
+
+    // S1 builds, S2 waits, S3 replaces S2, 531 cycles apart with 2 us of notice each
+    message_swap(1, NOTICE_SAMPLES, SWAP_EXACT, "overrun S1", swap_first, sample);
+    wait_clk(529);
+    rffe_send(2, sample_ahead(NOTICE_SAMPLES));
+    read_status(status);
+    if (status[ST_OVERRUN]) fail("OVERRUN set by a message that only waits");
+    wait_clk(480);
+    message_swap(3, NOTICE_SAMPLES, SWAP_EXACT_OR_NOW, "overrun S3", swap_last, sample);
+    read_status(status);
+    if (!status[ST_OVERRUN]) fail($sformatf("OVERRUN not set by the third message (STATUS 0x%08h)", status));
+    if (int'(status[22:20]) != 3) fail($sformatf("CURRENT_STATE %0d after the third message", status[22:20]));
+    wait_swap(swap_first, 4.0);
+    wait_swap(swap_last, 6.0);
+    read_status(status);
+    if (status[ST_LATE] != resolved_late[swap_last])
+      fail($sformatf("LATE is %0b but the S3 swap was taken %s", status[ST_LATE],
+                     resolved_late[swap_last] ? "after N" : "at N"));
+    expect_state(3, "after the S3 swap");
+    clear_status(EVENT_FLAGS);
+    wait_number((sample + 1500) & 16'hFFFF);
+
+    // three messages in consecutive cycles: the first builds, the third replaces the second
+    states = '{4, 5, 6};
+    samples[0] = sample_ahead(NOTICE_SAMPLES);
+    samples[1] = (samples[0] + 700) & 16'hFFFF;
+    samples[2] = (samples[0] + 1300) & 16'hFFFF;
+    swap_first = add_swap(SWAP_EXACT, samples[0], build_table_set(4), "burst S4");
+    swap_last = add_swap(SWAP_EXACT, samples[2], build_table_set(6), "burst S6");
+    rffe_burst(states, samples);
+    read_status(status);
+    if (!status[ST_OVERRUN] || int'(status[22:20]) != 6)
+      fail($sformatf("after three messages in consecutive cycles STATUS 0x%08h", status));
+    wait_swap(swap_last, 8.0);
+    expect_state(6, "after the burst");
+    expect_flags(0, 32'h1 << ST_LATE, "after the burst", status);
+    wait_number((samples[2] + 2000) & 16'hFFFF);
+  endtask
+
+  // NOTICE AND SPACING
+  task automatic test_notice();
+    int swap_id;
+    int swap_next;
+    int sample;
+    int first_sample;
+    logic [31:0] status;
+    watchdog_us = 75.0;
+    bring_up();
+    load_states(1, 4);
+    start_stream();
+    wait_number(100);
+
+    // 35 us of notice is in the future, not passed
+    message_swap(1, samples_in_us(35.0), SWAP_EXACT, "long notice", swap_id, sample);
+    wait_clk(1600);
+    expect_flags((32'h1 << ST_BUILD_DONE) | (32'h1 << ST_SWAP_PENDING), 32'h1 << ST_LATE, "long notice pending",
+                 status);
+    wait_swap(swap_id, 40.0);
+    expect_flags(0, 32'h1 << ST_LATE, "after the long-notice swap", status);
+    expect_state(1, "after the long-notice swap");
+    clear_status(EVENT_FLAGS);
+
+    // gap before N: sample N-1 passes the address stage before the build ends
+    message_swap(2, 40, SWAP_EXACT_OR_NOW, "gap before N", swap_id, sample);
+    gap_at_number = sample;
+    gap_length = 1500;
+    wait_swap(swap_id, 6.0);
+    read_status(status);
+    note($sformatf("gap before N: sample N %s, STATUS 0x%08h",
+                   resolved_late[swap_id] ? "took new G with old C" : "took the new tables whole", status));
+    if (resolved_sample[swap_id] != sample)
+      fail($sformatf("swap after a gap taken at sample %0d instead of N = %0d", resolved_sample[swap_id], sample));
+    if (resolved_late[swap_id] && !status[ST_LATE]) fail("sample N after a gap used new G with old C and LATE is clear");
+    if (!resolved_late[swap_id] && status[ST_LATE]) fail("swap after a gap was whole but LATE is set");
+    expect_state(2, "after the gap");
+    clear_status(EVENT_FLAGS);
+    wait_number((sample + 300) & 16'hFFFF);
+
+    // second message while the first swap pends, N - N' = 1,206: both on time
+    message_swap(3, NOTICE_SAMPLES, SWAP_EXACT, "spacing first", swap_id, first_sample);
+    wait_clk(300);
+    message_at(4, (first_sample + 1206) & 16'hFFFF, SWAP_EXACT, "spacing second", swap_next);
+    wait_swap(swap_next, 8.0);
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "messages at the stated spacing", status);
+    expect_state(4, "after the spaced messages");
+    wait_number((first_sample + 1500) & 16'hFFFF);
+
+    // below the spacing: the second swap is late and flagged
+    message_swap(1, NOTICE_SAMPLES, SWAP_EXACT, "close first", swap_id, first_sample);
+    wait_clk(300);
+    message_at(2, (first_sample + 300) & 16'hFFFF, SWAP_EXACT_OR_NOW, "close second", swap_next);
+    wait_swap(swap_next, 8.0);
+    read_status(status);
+    if (!resolved_late[swap_next]) fail("second message below the spacing swapped at its N");
+    if (!status[ST_LATE]) fail($sformatf("LATE clear after a swap below the spacing (STATUS 0x%08h)", status));
+    expect_state(2, "after the close messages");
+    wait_number((first_sample + 2000) & 16'hFFFF);
+  endtask
+
+  // BLEND INSIDE A NOTICE WINDOW
+  // The blend of the learning state ends while a swap to state 5 pends: no refresh may touch the idle banks.
+  task automatic test_refresh_notice();
+    int swap_id;
+    int swap_message;
+    int sample;
+    real anchor_ns;
+    real swap_at_us;
+    logic [31:0] status;
+    watchdog_us = 100.0;
+    bring_up();
+    write_coefficients(learn_state);
+    write_coefficients(5);
+    start_stream();
+    wait_number(100);
+    anchor_learning("refresh_notice anchor", swap_id, anchor_ns);
+    clear_status(EVENT_FLAGS);
+
+    // message late in the Gram sweeps, swap well after the blend
+    while ($realtime < anchor_ns + 0.45 * update_estimate_us() * 1000.0) @(posedge clk);
+    swap_at_us = update_estimate_us() + 8.0 - ($realtime - anchor_ns) / 1000.0;
+    message_swap(5, samples_in_us(swap_at_us), SWAP_EXACT, "refresh_notice swap to 5", swap_message, sample);
+    wait_update_end(update_estimate_us(), "refresh_notice update", status);
+    if (!status[ST_UPDATE_DONE] || status[ST_ABORTED])
+      fail($sformatf("update ended with STATUS 0x%08h instead of UPDATE_DONE", status));
+    if (!status[ST_SWAP_PENDING])
+      fail($sformatf("the blend did not end inside the notice window (STATUS 0x%08h)", status));
+    if (int'(status[22:20]) != 5) fail($sformatf("CURRENT_STATE %0d while the swap to 5 pends", status[22:20]));
+    accept_update(learn_state, 1'b0, "refresh_notice update");
+    wait_swap(swap_message, swap_at_us + 5.0);
+    expect_state(5, "after the swap to state 5");
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "after the swap to state 5", status);
+    wait_number((sample + 2500) & 16'hFFFF);
+  endtask
+
+  // STATE CHANGE DURING THE GRAM SWEEPS
+  task automatic test_abort();
+    int swap_id;
+    real anchor_ns;
+    real second_ns;
+    logic [31:0] status;
+    watchdog_us = 100.0;
+    bring_up();
+    write_coefficients(learn_state);
+    start_stream();
+    wait_number(100);
+    anchor_learning("abort first anchor", swap_id, anchor_ns);
+    clear_status(EVENT_FLAGS);
+
+    // a swap to the same state 8 us into the update aborts it and anchors the next capture
+    while ($realtime < anchor_ns + 8000.0) @(posedge clk);
+    anchor_learning("abort second anchor", swap_id, second_ns);
+    wait_status(32'h1 << ST_ABORTED, 2.0, status, "abort by the state change");
+    if (status[ST_UPDATE_DONE]) fail("UPDATE_DONE for the aborted update");
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT after the abort");
+    check_coefficients(learn_state, "learning state after the abort");
+    clear_status(EVENT_FLAGS);
+
+    // the next update is the learning case
+    finish_update(learn_state, update_estimate_us() + 15.0, "update after the abort");
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after the next update");
+    wait_swap(swap_id + 1, 10.0);
+    wait_number((sample_number + 300) & 16'hFFFF);
+  endtask
+
+  // GUARDS
+  task automatic test_guard_zero();
+    int swap_id;
+    int sample;
+    logic [31:0] status;
+    watchdog_us = 70.0;
+    bring_up();
+    write_coefficients(learn_state);
+    start_stream();
+    wait_number(100);
+    message_swap(learn_state, NOTICE_SAMPLES, SWAP_EXACT, "guard_zero swap", swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    clear_status(EVENT_FLAGS);
+
+    // the enable starts a capture; with no feedback it times out and learning starts again after the drop
+    feedback_kind = FEEDBACK_OFF;
+    set_ctrl(1'b1, blend_step, 8);
+    wait_status(32'h1 << ST_FB_TIMEOUT, 8.0, status, "feedback time-out");
+    feedback_kind = FEEDBACK_ZERO;
+    if (status[ST_UPDATE_DONE]) fail("UPDATE_DONE with no feedback");
+    clear_status(EVENT_FLAGS);
+    #1000.0;
+    set_ctrl(1'b0, blend_step, 8);
+    read_status(status);
+    if (!status[ST_BUSY]) fail($sformatf("no capture after the time-out (STATUS 0x%08h)", status));
+
+    // zero feedback: WEAK, and nothing is written
+    wait_update_end(update_estimate_us() + 10.0, "update on zero feedback", status);
+    if (!status[ST_WEAK] || status[ST_UPDATE_DONE] || status[ST_PIVOT])
+      fail($sformatf("update on zero feedback ended with STATUS 0x%08h, expected WEAK alone", status));
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT after WEAK");
+    check_coefficients(learn_state, "learning state after WEAK");
+    feedback_kind = FEEDBACK_PA;
+    wait_number((sample_number + 3000) & 16'hFFFF);
+  endtask
+
+  // A quarter-rate tone gives a Gram matrix of rank 1; with light loading its second pivot is below the floor.
+  task automatic test_guard_tone();
+    int swap_id;
+    int sample;
+    logic [31:0] status;
+    watchdog_us = 65.0;
+    source_kind = SOURCE_TONE;
+    bring_up();
+    write_coefficients(learn_state);
+    apb_write(REG_PIVOT_FLOOR, tone_pivot_floor);
+    start_stream();
+    wait_number(100);
+    message_swap(learn_state, NOTICE_SAMPLES, SWAP_EXACT, "guard_tone swap", swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    clear_status(EVENT_FLAGS);
+    set_ctrl(1'b1, blend_step, tone_load_shift);
+    wait_status(32'h1 << ST_BUSY, 5.0, status, "capture start");
+    set_ctrl(1'b0, blend_step, tone_load_shift);
+    wait_update_end(update_estimate_us() + 10.0, "update on a tone", status);
+    if (!status[ST_PIVOT] || status[ST_UPDATE_DONE] || status[ST_WEAK])
+      fail($sformatf("update on a tone ended with STATUS 0x%08h, expected PIVOT alone", status));
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT after PIVOT");
+    check_coefficients(learn_state, "learning state after PIVOT");
+    wait_number((sample_number + 3000) & 16'hFFFF);
+  endtask
+
+  // CORE RESET ALONE
+  task automatic test_reset_core();
+    int swap_id;
+    int sample;
+    real anchor_ns;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    watchdog_us = 90.0;
+    bring_up();
+    write_coefficients(learn_state);
+    write_coefficients(5);
+    apb_write(REG_CAP_DELAY, 32'd80);
+    apb_write(REG_FB_TIMEOUT, 32'd5000);
+    start_stream();
+    wait_number(100);
+    message_swap(5, NOTICE_SAMPLES, SWAP_EXACT, "reset_core state 5", swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    set_ctrl(1'b1, blend_step, 8);
+    wait_clk(300);
+
+    // a short pulse during an APB read: the read ends with PSLVERR and data 0, and is not answered twice
+    fork
+      apb_read_raw(REG_ID, data, error);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #3.1;
+        rst_n = 1'b0;
+        #4.7;
+        rst_n = 1'b1;
+      end
+    join
+    if (!error || data !== 32'h0)
+      fail($sformatf("read in flight at a short rst_n pulse: PSLVERR %0b, data 0x%08h", error, data));
+    apb_read_raw(REG_ID, data, error);
+    if (!error && data !== ID_VALUE) fail($sformatf("read after a short rst_n pulse returned 0x%08h", data));
+    wait_clk(100);
+    apb_read_raw(REG_ID, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("read 100 cycles after a short rst_n pulse: 0x%08h, PSLVERR %0b", data, error));
+    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'd64, "CAP_DELAY after rst_n");
+    apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'd4096, "FB_TIMEOUT after rst_n");
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0830, "CTRL after rst_n");
+    expect_flags(32'h1 << ST_COUNT_RESTART, (32'h1 << ST_TABLES_VALID) | (32'h1 << ST_BUSY) |
+                 (32'h1 << ST_SWAP_PENDING) | (32'h7 << 20), "after a short rst_n pulse", status);
+    clear_status(EVENT_FLAGS);
+
+    // a long reset: every access while it is seen ends with PSLVERR and data 0
+    fork
+      begin
+        #1.3;
+        rst_n = 1'b0;
+        #420.0;
+        rst_n = 1'b1;
+      end
+      begin
+        #40.0;
+        apb_read_raw(REG_CAP_DELAY, data, error);
+        if (!error || data !== 32'h0)
+          fail($sformatf("read during rst_n: PSLVERR %0b, data 0x%08h", error, data));
+        apb_write_raw(REG_CAP_DELAY, 32'd99, 4'hF, error);
+        if (!error) fail("write during rst_n completed without PSLVERR");
+        apb_write_raw(REG_COEF + 12'h3F8, 32'h1234_5678, 4'hF, error);
+        if (!error) fail("coefficient write during rst_n completed without PSLVERR");
+      end
+    join
+    apb_read_raw(REG_ID, data, error);
+    if (!error && data !== ID_VALUE) fail($sformatf("read in the first cycle after rst_n returned 0x%08h", data));
+    note($sformatf("read in the first cycle after rst_n: %s", error ? "PSLVERR" : "ID"));
+    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'd64, "CAP_DELAY after a long rst_n");
+    apb_read(REG_COEF + 12'h3F8, data);
+    if (data == 32'h1234_5678) fail("coefficient write during rst_n was stored");
+    expect_flags(32'h1 << ST_COUNT_RESTART, 32'h1 << ST_TABLES_VALID, "after a long rst_n", status);
+    clear_status(EVENT_FLAGS);
+
+    // the count restarted at 0 and the coefficients survived: the anchored swap is exact, and so is the update
+    anchor_learning("reset_core anchor", swap_id, anchor_ns);
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_COUNT_RESTART), "after the swap that follows rst_n", status);
+    finish_update(learn_state, update_estimate_us() + 15.0, "update after rst_n");
+    wait_swap(swap_id + 1, 10.0);
+    wait_number((sample_number + 200) & 16'hFFFF);
+  endtask
+
+  // FEEDBACK AND APB RESETS ALONE
+  task automatic test_reset_side();
+    int swap_id;
+    int sample;
+    real anchor_ns;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    watchdog_us = 90.0;
+    bring_up();
+    write_coefficients(learn_state);
+    apb_write(REG_FB_TIMEOUT, 32'd6000);
+    start_stream();
+    wait_number(100);
+    message_swap(learn_state, NOTICE_SAMPLES, SWAP_EXACT, "reset_side swap", swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    clear_status(EVENT_FLAGS);
+
+    // fb_rst_n in the middle of a capture drops it, and learning starts again
+    set_ctrl(1'b1, blend_step, 8);
+    wait_status(32'h1 << ST_BUSY, 5.0, status, "capture start");
+    #200.0;
+    fb_rst_n = 1'b0;
+    #31.0;
+    fb_rst_n = 1'b1;
+    wait_status(32'h1 << ST_DROPPED, 3.0, status, "drop by fb_rst_n");
+    if (status[ST_UPDATE_DONE]) fail("UPDATE_DONE together with the drop by fb_rst_n");
+    clear_status(32'h1 << ST_DROPPED);
+    #1000.0;
+    read_status(status);
+    if (!status[ST_BUSY]) fail($sformatf("no capture after the drop (STATUS 0x%08h)", status));
+
+    // presetn during a write: the write lands whole or not at all, and the configuration stays
+    fork
+      apb_write_raw(REG_CAP_DELAY, 32'h0000_0123, 4'hF, error);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #2.2;
+        presetn = 1'b0;
+        #53.0;
+        presetn = 1'b1;
+      end
+    join
+    if (!apb_lost) fail("write across presetn was not cut");
+    apb_read_raw(REG_CAP_DELAY, data, error);
+    if (error) fail("read in the first cycle after presetn returned PSLVERR");
+    if (data != 32'd64 && data != 32'h0123) fail($sformatf("CAP_DELAY 0x%08h after a write cut by presetn", data));
+    apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'd6000, "FB_TIMEOUT kept over presetn");
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0831, "CTRL kept over presetn");
+    apb_write(REG_CAP_DELAY, 32'd64);
+
+    // presetn while idle, then an access in its first cycle
+    @(posedge pclk);
+    presetn = 1'b0;
+    #47.0;
+    presetn = 1'b1;
+    apb_read_raw(REG_ID, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("read in the first cycle after presetn: 0x%08h, PSLVERR %0b", data, error));
+
+    // the FIFO works after fb_rst_n alone: an anchored update is exact
+    anchor_learning("reset_side anchor", swap_id, anchor_ns);
+    clear_status(EVENT_FLAGS);
+    finish_update(learn_state, update_estimate_us() + 15.0, "update after fb_rst_n");
+    wait_swap(swap_id + 1, 10.0);
+    wait_number((sample_number + 200) & 16'hFFFF);
+  endtask
+
+  // MESSAGE DURING THE BLEND
+  // The first update times its blend from the anchoring swap; the second gets a message for the same state in
+  // its blend burst, and the build must take the whole blended set.
+  task automatic test_blend_message();
+    int swap_id;
+    int swap_message;
+    int sample;
+    int build_plain;
+    int build_measured;
+    real anchor_ns;
+    real blend_offset_ns;
+    int set_before;
+    logic [31:0] data;
+    logic [31:0] status;
+    watchdog_us = 125.0;
+    bring_up();
+    write_coefficients(learn_state);
+    apb_write(REG_IRQ_EN, 32'h1 << ST_UPDATE_DONE);
+    start_stream();
+    wait_number(100);
+
+    // first update
+    anchor_learning("blend_message anchor 1", swap_id, anchor_ns);
+    apb_read(REG_BUILD_CYCLES, data);
+    build_plain = int'(data);
+    irq_rise_ns = -1.0;
+    finish_update(learn_state, update_estimate_us() + 15.0, "blend_message update 1");
+    if (irq_rise_ns < 0.0) fail("irq did not rise with UPDATE_DONE");
+    blend_offset_ns = irq_rise_ns - anchor_ns;
+    note($sformatf("UPDATE_DONE on irq %0.1f ns after the anchoring swap", blend_offset_ns));
+    wait_swap(swap_id + 1, 10.0);
+    restore_state(learn_state);
+
+    // second update, and a message for the same state in its blend burst
+    anchor_learning("blend_message anchor 2", swap_id, anchor_ns);
+    clear_status(EVENT_FLAGS);
+    set_before = build_table_set(learn_state);
+    while ($realtime < anchor_ns + blend_offset_ns - blend_lead_ns) @(posedge clk);
+    sample = sample_ahead(NOTICE_SAMPLES);
+    swap_message = add_swap(SWAP_EXACT, sample, -1, "message during the blend");
+    expect_alternative(set_before);
+    rffe_send(learn_state, sample);
+    wait_update_end(10.0, "blend_message update 2", status);
+    if (!status[ST_UPDATE_DONE]) fail($sformatf("update 2 ended with STATUS 0x%08h", status));
+    accept_update(learn_state, 1'b0, "blend_message update 2");
+    supply_swap_tables(build_table_set(learn_state));
+    wait_swap(swap_message, 6.0);
+    apb_read(REG_BUILD_CYCLES, data);
+    build_measured = int'(data);
+    note($sformatf("build for a message in the blend: %0d cycles against %0d without a wait; tables %s",
+                   build_measured, build_plain, resolved_alternative[swap_message] ? "before the blend" :
+                   "after the blend"));
+    if (build_measured < build_plain + 4 || resolved_alternative[swap_message])
+      fail($sformatf("the message did not meet the blend burst (build %0d cycles, %0d without a wait)",
+                     build_measured, build_plain));
+    read_status(status);
+    if (status[ST_LATE]) fail("LATE after the message during the blend");
+    apb_write(REG_IRQ_EN, 32'h0);
+    wait_number((sample + 2500) & 16'hFFFF);
+  endtask
