@@ -28,7 +28,7 @@ that covers it.
      - serious
      - The current state is that of the latest accepted message, and a refresh starts only with no RFFE build,
        waiting message or pending swap.
-     - bench run test=refresh
+     - bench run test=refresh_notice
    * - 3
      - A state change during the Gram sweeps started a new capture over the single-port capture RAMs that the
        running update still read, and the mixed matrix was blended into the old state.
@@ -41,7 +41,7 @@ that covers it.
        so the PA ran in the third state on the second state's tables indefinitely.
      - serious
      - A newer message replaces the waiting one and sets OVERRUN.
-     - bench run test=messages
+     - bench run test=overrun
    * - 5
      - A muted receiver gave a zero matrix, and the blend walked the coefficients towards zero. A constant
        envelope gave a matrix of rank 1 with a zero pivot.
@@ -49,7 +49,7 @@ that covers it.
      - Diagonal loading with a non-zero minimum. An update is dropped with WEAK below a diagonal threshold and
        with PIVOT below a pivot floor. A pivot is never below the loading, so the tone is dropped only when
        PIVOT_FLOOR is set above the normalized loading, and with the reset values it is solved as a ridge problem.
-     - model cases and bench run test=guards
+     - model cases and bench runs test=guard_zero and test=guard_tone
    * - 6
      - ``s_axis_tready`` fell one edge after ``rst_n``, so a sample was accepted into logic in reset. A short
        ``rst_n`` pulse during an APB read let the core answer a stale request twice.
@@ -57,14 +57,14 @@ that covers it.
      - ``s_axis_tready`` is the asynchronously asserted reset synchronizer output. ``rst_n`` is seen in ``pclk``
        with asynchronous assertion, accesses complete with PSLVERR meanwhile, and the core waits to see the
        request low after release.
-     - bench run test=resets
+     - bench runs test=reset_core and test=reset_side
    * - 7
      - A full-scale tone with 1 dB of expansion gave a largest diagonal below 2^31 but a right-hand-side entry of
        2,305,519,374, which wrapped negative in 32 bits.
      - serious
      - The capture accumulates the reference energy, and the storage shift comes from the larger of it and the
        largest diagonal.
-     - model case and bench run test=learn
+     - model tone case (full scale, 1 dB of expansion, shift 1) and bench run test=guard_tone
    * - 8
      - A full 16-bit integer square root is 16 dependent steps, 3.2 to 4 ns, against about 1.55 ns in two stages
        at SS.
@@ -85,13 +85,13 @@ that covers it.
      - moderate
      - 23-bit operands (signed 12-bit high, unsigned 11-bit low half), three partial products, and the kept bits
        fixed by the model.
-     - model solver case and bench run test=learn
+     - model solver case and bench run test=workload
    * - 11
      - A message for a state arriving during that state's blend let the builder read partly blended
        coefficients.
      - moderate
      - The blend is one burst that the builder waits for, still inside 1,200 cycles of the message.
-     - bench run test=refresh
+     - bench run test=blend_message
    * - 12
      - The normal-equation RAM faced the pinless back of the feedback RAM, with no rows for the hold buffers of
        its 138 inputs.
@@ -111,21 +111,21 @@ that covers it.
      - moderate
      - Either reset clears both pointers and both synchronizers, and the FIFO stays empty until both domains are
        out of reset.
-     - bench run test=resets
+     - bench runs test=reset_side (``fb_rst_n``) and test=reset_core (``rst_n``)
    * - 15
      - Captures started only after a state change or a finished update, so a dropped capture or a late enable
        stopped learning in a steady state.
      - moderate
      - A capture also starts after a drop and after the enable, and a feedback window that does not fill times
        out.
-     - bench run test=restart
+     - bench run test=guard_zero (enable, time-out, restart after the drop)
    * - 16
      - An input gap let sample N-1 pass the bank read while the count still showed N, so sample N mixed new G with
        old C. A message with 35 us of notice was judged to have passed.
      - moderate
      - The comparison with N is made at the address stage, and the passed window is sized from the longest
        queueing delay.
-     - bench run test=swaps
+     - bench run test=notice (gap before N, 35 us of notice)
    * - 17
      - With STEP 3, c = 100 and c_new = 105 gave a step of 0, so coefficients stayed up to 2^STEP - 1 LSB low.
      - moderate
@@ -143,10 +143,10 @@ that covers it.
      - moderate
      - The count restarts at the first sample after release, COUNT_RESTART records it, and the sequencer must
        restart with it.
-     - bench run test=resets
+     - bench run test=reset_core
    * - 20
      - Messages at cycles 0 and 300 with N at 2,125 and 2,425: the second could build only after the first swap
        and was ready about 630 cycles after its N.
      - moderate
      - The interface states the spacing that keeps swaps on time, and LATE reports a miss.
-     - bench run test=messages
+     - bench run test=notice (at the stated spacing and below it)

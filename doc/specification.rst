@@ -97,6 +97,55 @@ Each index costs seven MAC steps (four for G, three for C), so the three taps ta
 the 24 reads and the pipeline the build takes about 1,000 cycles. The budget is 1,200 cycles from the message (or
 from the moment a waiting message leaves its slot), waits for a blend burst included. The builder never writes while a swap is armed or pending.
 
+Units
+=====
+
+.. list-table:: Units and cell estimates
+   :header-rows: 1
+
+   * - unit
+     - job
+     - cells (estimate)
+   * - actuator
+     - input register, magnitude index, delay lines, gain sum, three complex multipliers, tap sum, rounding
+     - 16,000
+   * - table banks
+     - six 128x64 banks, bank select, cross-term history
+     - 1,000
+   * - table builder
+     - Horner evaluation of the 24 coefficients into the idle banks, one complex-by-real MAC per tap
+     - 7,000
+   * - capture
+     - reference and feedback windows, start and drop, feedback FIFO, word packing
+     - 2,000
+   * - basis front end
+     - magnitude powers of the feedback samples, broadcast to the lanes
+     - 1,500
+   * - lanes (4)
+     - 12-bit complex MAC with 40-bit accumulators each
+     - 20,000
+   * - sweep control
+     - alignment, Gram and right-hand-side sweeps, normal-equation writes
+     - 800
+   * - solver
+     - Cholesky and substitutions on the lanes, reciprocal square root
+     - 2,500
+   * - blend
+     - 24 read-modify-writes into the coefficient RAM
+     - (in the solver figure)
+   * - scheduler
+     - RFFE messages, build order, swaps, refresh
+     - 800
+   * - registers and APB
+     - register file, APB4 slave, handshake, interrupt
+     - 1,500
+   * - total
+     -
+     - 53,000
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``dpd_sram_*``, ``dpd_clock_gate``, ``dpd_sync`` and
+``dpd_reset_sync``. A lane costs about 5,000 cells, so the count of lanes moves the area most.
+
 Actuator
 ========
 
@@ -652,7 +701,7 @@ The macros take a fixed area:
      - 10
      - 6,731
 
-The core area is (cell area + 6,731) / 0.52. The architecture's 53,000 cells at a mean of about 0.126 um^2, an
+The core area is (cell area + 6,731) / 0.52. The 53,000 cells of the unit estimates at a mean of about 0.126 um^2, an
 estimate that the first synthesis replaces, give 6,670 um^2 of cells, so the core needs about 25,770 um^2. A core
 twice as wide as tall then measures 2H^2 = 25,770, H = 113.5 um. We take a core of 228 x 113 um (25,764 um^2) inside
 a 230 x 115 um outline with a 1 um margin. The macros fill 26% of the core and the cells the other 26%. The outline
@@ -891,8 +940,8 @@ most about 100 um. Each SRAM input needs about 50 + 10 - 20 = 40 ps of added del
 uncertainty, less the shortest clock-to-output), about five hold buffers, and the budget keeps room for them.
 
 The root split puts the four narrow steps in stage 3 and the three widest in stage 4. We estimate a step at about
-60 ps of select plus 15 ps per remainder bit, which gives 195 ps for the 9-bit step, close to the 200 ps of the
-architecture, and 510 and 540 ps for the two stages. If placed timing shows stage 3 short, step 1 can move into
+60 ps of select plus 15 ps per remainder bit, which gives 195 ps for the 9-bit step, close to the 200 ps we
+planned for a step, and 510 and 540 ps for the two stages. If placed timing shows stage 3 short, step 1 can move into
 stage 2, which has over 600 ps to spare, without changing the latency.
 
 Port budgets count from the mean clock arrival at the registers. Every input is driven by BUFx4_ASAP7_75t_R and

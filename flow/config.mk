@@ -28,7 +28,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
+export FLOW_PLAN ?= flow/plan.tcl
 export PRE_FLOORPLAN_TCL = flow/die.tcl
+# Setup repair waits for placement: before it there is no wire to judge, and at this size
+# the floorplan's own repair took minutes for little. The buffers from synthesis go here.
+export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
@@ -39,9 +43,15 @@ export POST_PDN_TCL = flow/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# REPORTS
+# The stage summaries are skipped to save time. Placement ends with a timing summary of
+# its own (flow/check_setup.tcl).
+export SKIP_REPORT_METRICS = 1
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = flow/check_setup.tcl

@@ -15,7 +15,6 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(RTL_FILES)"
 
-FLOW_SETTINGS := flow/config.mk flow/flow.mk flow/plan.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 .PHONY: kit synth floorplan place check-floorplan
@@ -25,28 +24,37 @@ kit: $(KIT_DIR)/asap7/config.mk
 
 $(KIT_DIR)/asap7/config.mk: flow/kit.sh
 	sh flow/kit.sh $(KIT_DIR)
+	touch $@
 
 # STAGES
-# Each stage is run again from scratch when its inputs or our hooks change.
+# Each stage is run again from scratch when its inputs or our hooks change. ORFS's own
+# dependencies are bypassed (do- targets), because it would synthesize again on any change
+# of the constraints.
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(KIT_DIR)/asap7/config.mk $(RTL_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/1_2_yosys.v: $(KIT_DIR)/asap7/config.mk $(RTL_FILES) flow/config.mk
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) $@
+
+# New constraints need no new netlist.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(CONSTRAINTS)
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
 	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/die.tcl flow/scan_swap.tcl \
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/plan.tcl flow/die.tcl flow/scan_swap.tcl \
 		flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/repair_setup.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/repair_setup.tcl \
+		flow/check_setup.tcl
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 	sh scripts/check_flow_logs.sh $(FLOW_LOGS)
 
 # CHECKS

@@ -4,7 +4,7 @@
 # the table builder. The capture RAMs stand in the middle, flush with the south edge and
 # facing the lane channel between them. The normal-equation RAM faces them from the east
 # across a channel of its own.
-source $::env(DESIGN_DIR)/plan.tcl
+source $::env(FLOW_PLAN)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,9 +45,15 @@ set location(*u_tab_b1*) [list $column_b [expr {$core_y1 - 2 * $bank_height}]]
 set location(*u_tab_b2*) [list $column_b [expr {$core_y1 - 3 * $bank_height}]]
 set location(*u_coef*) [list [expr {$column_b + $bank_width}] [expr {$core_y1 - $coef_height}]]
 
+# Rows stop this far short of a macro (MACRO_ROWS_HALO_X and _Y, which the tap cell step uses)
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+# The reference capture RAM keeps a full channel of rows from the coefficient RAM.
 set lane_center [expr {$core_x0 + $plan_lane_center * $core_width}]
-set capture_ref [expr {$lane_center - $plan_lane_channel / 2.0 - $capture_width}]
-set capture_fb [expr {$lane_center + $plan_lane_channel / 2.0}]
+set capture_ref [expr {max($lane_center - $plan_lane_channel / 2.0 - $capture_width, \
+  [lindex $location(*u_coef*) 0] + $coef_width + $plan_min_channel + 2 * $halo_x)}]
+set capture_fb [expr {$capture_ref + $capture_width + $plan_lane_channel}]
 set location(*u_cap_ref*) [list $capture_ref $core_y0]
 set location(*u_cap_fb*) [list $capture_fb $core_y0]
 set location(*u_neq*) [list [expr {$capture_fb + $capture_width + $plan_neq_channel}] $core_y0]
@@ -59,8 +65,9 @@ foreach {pattern orientation region} $plan_macros {
 }
 
 # LEGALITY
-# Inside the core, no overlap, and every gap to another macro or to the core edge either
-# closed or wide enough for rows with taps.
+# Inside the core and no overlap. Rows stop at each macro's halo, so every run of rows
+# between two halos, or between a halo and the core edge, must be closed or long enough
+# for taps.
 set boxes {}
 foreach {pattern orientation region} $plan_macros {
   set box [[find_macro $pattern] getBBox]
@@ -73,22 +80,26 @@ foreach box $boxes {
   if {$x0 < $core_x0 - $tolerance || $y0 < $core_y0 - $tolerance || $x1 > $core_x1 + $tolerance || $y1 > $core_y1 + $tolerance} {
     utl::error FLW 931 "macros: $pattern lies outside the core"
   }
-  foreach gap [list [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}] [expr {$y0 - $core_y0}] [expr {$core_y1 - $y1}]] {
+  set edge_gaps [list [expr {$x0 - $halo_x - $core_x0}] [expr {$core_x1 - $x1 - $halo_x}] \
+    [expr {$y0 - $halo_y - $core_y0}] [expr {$core_y1 - $y1 - $halo_y}]]
+  foreach gap $edge_gaps {
     if {$gap > $tolerance && $gap < $plan_min_channel} {
-      utl::error FLW 932 "macros: $pattern leaves a [format %.2f $gap] um gap to the core edge"
+      utl::error FLW 932 "macros: $pattern leaves [format %.2f $gap] um of rows to the core edge"
     }
   }
   foreach other $boxes {
     lassign $other name u0 v0 u1 v1
     if {$name eq $pattern} continue
-    set gap_x [expr {max($u0 - $x1, $x0 - $u1)}]
-    set gap_y [expr {max($v0 - $y1, $y0 - $v1)}]
-    if {$gap_x < -$tolerance && $gap_y < -$tolerance} { utl::error FLW 933 "macros: $pattern overlaps $name" }
-    if {$gap_y < -$tolerance && $gap_x > $tolerance && $gap_x < $plan_min_channel} {
-      utl::error FLW 934 "macros: $pattern and $name leave a [format %.2f $gap_x] um channel"
+    if {min($x1, $u1) - max($x0, $u0) > $tolerance && min($y1, $v1) - max($y0, $v0) > $tolerance} {
+      utl::error FLW 933 "macros: $pattern overlaps $name"
     }
-    if {$gap_x < -$tolerance && $gap_y > $tolerance && $gap_y < $plan_min_channel} {
-      utl::error FLW 934 "macros: $pattern and $name leave a [format %.2f $gap_y] um channel"
+    set rows_x [expr {max($u0 - $x1, $x0 - $u1) - 2 * $halo_x}]
+    set rows_y [expr {max($v0 - $y1, $y0 - $v1) - 2 * $halo_y}]
+    if {$rows_y < 0 && $rows_x > $tolerance && $rows_x < $plan_min_channel} {
+      utl::error FLW 934 "macros: $pattern and $name leave [format %.2f $rows_x] um of rows between them"
+    }
+    if {$rows_x < 0 && $rows_y > $tolerance && $rows_y < $plan_min_channel} {
+      utl::error FLW 934 "macros: $pattern and $name leave [format %.2f $rows_y] um of rows between them"
     }
   }
 }

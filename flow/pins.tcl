@@ -1,7 +1,7 @@
 # PINS
 # Each group is spread evenly over its span of the edge, in the planned order from the
 # south or west end, and snapped to a track at the die boundary.
-source $::env(DESIGN_DIR)/plan.tcl
+source $::env(FLOW_PLAN)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

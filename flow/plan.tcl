@@ -28,6 +28,11 @@ set plan_facing {
   *u_cap_ref* *u_cap_fb*
 }
 
+# Pairs with a channel of their own between them, west macro first
+set plan_channels {
+  *u_cap_fb*  *u_neq*
+}
+
 # Channel widths (um)
 set plan_bank_x 20.0                    ;# core edge to bank column A: input register, squares, root
 set plan_bank_channel 20.0              ;# address registers, bank muxes and gain adders of each tap

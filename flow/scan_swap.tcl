@@ -2,7 +2,7 @@
 # Each DFFHQN flop is replaced by its SDFH twin (same drive, same Vt), with SE on scan_en
 # and SI on its own QN until the chains are stitched after global placement. The first
 # stages of synchronizers keep their plain flops and stay out of the chains.
-source $::env(DESIGN_DIR)/plan.tcl
+source $::env(FLOW_PLAN)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -50,7 +50,7 @@ PA_B1 = (1638, -819)
 STEP_RESET = 3
 LOAD_SHIFT_RESET = 12
 DIAG_THRESH_RESET = 4096
-PIVOT_FLOOR_RESET = 16
+PIVOT_FLOOR_RESET = 10
 LOAD_MIN_RESET = 16
 
 # INDEX
@@ -440,8 +440,8 @@ def write_program(path):
             lines.append("  %-10s %-10s %s" % (a_text, b_text, flags.strip()))
         if step[0] == "pivot":
             j = step[1]
-            lines.append("  after the ops: p = acc.re - %d; PIVOT if p < max(PIVOT_FLOOR, 1) << 11; (M[%d], E[%d]) = rsqrt(p)"
-                         % (PIVOT_BIAS * j, j, j))
+            lines.append("  after the ops: p = acc.re - %d; PIVOT if p < max(2^11, (A[%d][%d] << 11) >> PIVOT_FLOOR); (M[%d], E[%d]) = rsqrt(p)"
+                         % (PIVOT_BIAS * j, j, j, j, j))
         elif step[0] in ("column", "back"):
             j = step[1]
             terms = j if step[0] == "column" else 23 - j
@@ -465,6 +465,7 @@ class SolveResult:
         self.lane_ops = 0
         self.rsqrt_calls = 0
         self.pivots = []
+        self.pivot_floors = []
         self.factor = {}
         self.solution = [None] * 24
         self.inverse = [None] * 24
@@ -507,7 +508,6 @@ def solve(entries, diag_thresh=DIAG_THRESH_RESET, pivot_floor=PIVOT_FLOOR_RESET,
     result.loading = loading
     result.shift = shift
     result.rhs_shift = rhs_shift
-    floor_acc = max(pivot_floor, 1) << 11
 
     factor = result.factor
     solution = result.solution
@@ -556,7 +556,12 @@ def solve(entries, diag_thresh=DIAG_THRESH_RESET, pivot_floor=PIVOT_FLOOR_RESET,
         if step[0] == "pivot":
             pivot = lanes.acc[0] - PIVOT_BIAS * terms
             result.pivots.append(pivot)
-            if pivot < floor_acc:
+
+            # The floor is a fraction of the pivot's own loaded diagonal. Loading lifts every pivot to about
+            # the loading, so a fixed floor cannot tell a rank-1 matrix from a well-spread one.
+            floor = max(1 << 11, (operand(("A", j, j))[0] << 11) >> pivot_floor)
+            result.pivot_floors.append(floor)
+            if pivot < floor:
                 result.status = "pivot"
                 result.lane_ops = lanes.ops
                 return result
@@ -788,7 +793,7 @@ def divide_round(numerator, denominator):
 
 def multitone(count, peak, seed, tones=40, band=100, period=1024):
     # periodic: tones on bins 1..band either side of zero, random phases, peak magnitude = peak
-    assert (1 << TURN_BITS) % period == 0
+    assert (1 << TURN_BITS) % period == 0 and tones <= 2 * band
     rng = Xorshift(seed)
     bins = []
     while len(bins) < tones:

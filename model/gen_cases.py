@@ -1,4 +1,3 @@
-import math
 import os
 import sys
 
@@ -16,6 +15,8 @@ LEARN_STATE = 2
 LEARN_K0 = 1664
 LEARN_LAG = 9
 TONE_LAG = 5
+TONE_REF_COMPONENT = 25985     # |z| = 36,748, 1 dB above the feedback
+TONE_FB_COMPONENT = 23159      # |y| = 32,752
 
 
 # FILE WRITERS
@@ -50,12 +51,12 @@ def coefficient_sets():
     rng = fm.Xorshift(2024)
     sets = []
     for state in range(8):
-        gain = 1.0 + 0.025 * (state - 3.5)
+        gain = 365 + 10 * state        # 1 + 0.025 (state - 3.5), in 1/400
         coefs = []
         for slot, (re, im) in enumerate(base):
             spread = 12 + 6 * (slot % 8)
-            re = int(round(re * gain)) + rng.below(2 * spread + 1) - spread
-            im = int(round(im * gain)) + rng.below(2 * spread + 1) - spread
+            re = fm.divide_round(re * gain, 400) + rng.below(2 * spread + 1) - spread
+            im = fm.divide_round(im * gain, 400) + rng.below(2 * spread + 1) - spread
             coefs.append((fm.sat16(re), fm.sat16(im)))
         sets.append(coefs)
     return sets
@@ -116,15 +117,24 @@ def learning_case(x, sets, tables):
     return z, ref, fb, update
 
 
-def tone(amplitude, n):
-    c = int(round(amplitude / math.sqrt(2)))
+def tone(c, n):
     return [(c, c), (-c, c), (-c, -c), (c, -c)][n % 4]
 
 
 def tone_case(sets):
-    ref = [tone(32752 * 10 ** (1 / 20), t) for t in range(fm.REF_LENGTH)]
-    fb = [tone(32752, u - TONE_LAG - 3) for u in range(fm.FB_LENGTH)]
+    ref = [tone(TONE_REF_COMPONENT, t) for t in range(fm.REF_LENGTH)]
+    fb = [tone(TONE_FB_COMPONENT, u - TONE_LAG - 3) for u in range(fm.FB_LENGTH)]
     return ref, fb, fm.learning_update(ref, fb, sets[LEARN_STATE])
+
+
+def muted_case(sets):
+    ref = [tone(TONE_REF_COMPONENT, t) for t in range(fm.REF_LENGTH)]
+    return fm.learning_update(ref, [(0, 0)] * fm.FB_LENGTH, sets[LEARN_STATE])
+
+
+def register_text():
+    return "STEP %d, LOAD_SHIFT %d, DIAG_THRESH %d, PIVOT_FLOOR %d, LOAD_MIN %d" % (
+        fm.STEP_RESET, fm.LOAD_SHIFT_RESET, fm.DIAG_THRESH_RESET, fm.PIVOT_FLOOR_RESET, fm.LOAD_MIN_RESET)
 
 
 def status_code(status):
@@ -186,7 +196,7 @@ def main(directory=CASES):
         "# learn_cnew.hex the solver output in slot order 8m+q, learn_blended.hex the set of state %d after" % LEARN_STATE,
         "# the blend (STEP 3), learn_expect.hex the scalars in the order of the expect lines below",
         "# (outcome 0 ok, 1 weak, 2 pivot; a negative solver shift is 64-bit two's complement in the hex file).",
-        "# Register values: reset values (STEP 3, LOAD_SHIFT 8, DIAG_THRESH 4096, PIVOT_FLOOR 16, LOAD_MIN 16).",
+        "# Register values: reset values (%s)." % register_text(),
         "k0 %d" % LEARN_K0,
         "state %d" % LEARN_STATE,
         "lag %d" % LEARN_LAG,
@@ -198,28 +208,36 @@ def main(directory=CASES):
     write_text("learn_case.txt", learn)
 
     ref, fb, update = tone_case(sets)
+    solve = update.solve
+    ties = [lag for lag, metric in enumerate(update.metrics) if metric == max(update.metrics)]
+    ties = ", ".join(str(lag) for lag in ties[:4])
     write_hex("tone_ref.hex", [fm.to_word(v) for v in ref], 8)
     write_hex("tone_fb.hex", [fm.to_word(v) for v in fb], 8)
     write_hex("tone_neq.hex", fm.neq_words(update.entries), 32)
-    write_hex("tone_cnew.hex", [coef_word(c) for c in update.solve.coefs], 8)
     write_hex("tone_expect.hex", expect_values(update), 16)
     tone_lines = [
         "# Constant-envelope tone at full scale (fs/4, 45 degrees) with 1 dB of expansion from feedback",
         "# to reference. The reference energy sets the capture shift to 1, so the first RHS entry fits in",
-        "# 32 bits. The feedback is delayed by %d samples, but every lag gives the same metric for a" % TONE_LAG,
-        "# period-4 tone, so the alignment returns 0. The loading keeps the rank-1 system finite and the",
-        "# update is not dropped. tone_cnew.hex is the solver output, tone_expect.hex the scalars.",
-        "# Blending it into state %d would give a(1,0) = (%d, %d)." % ((LEARN_STATE,) + update.coefs[0]),
+        "# 32 bits. The feedback is delayed by %d samples, but the metric of a period-4 tone differs" % TONE_LAG,
+        "# between lags only through the rounding of re >>> 12 and im >>> 12. Lags %s, ... tie at the" % ties,
+        "# largest metric, so the alignment returns %d. The Gram matrix has rank 1, so pivot j stays near" % update.lag,
+        "# the loading while its diagonal is near the largest one, and the update is dropped with",
+        "# STATUS.PIVOT at the first pivot below max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR). The coefficient",
+        "# set of state %d must be unchanged." % LEARN_STATE,
+        "# Register values: reset values (%s)." % register_text(),
+        "# pivot_drop gives j, the pivot p and its floor, both in accumulator units (F23 << 11).",
     ]
     tone_lines += ["expect %s %d" % (name, v) for v, name in zip(expect_values(update), EXPECT_ORDER)]
     tone_lines += ["rhs0_before_shift %d %d" % update.rhs_acc[0], "rhs0_after_shift %d %d" % update.entries[300]]
+    tone_lines += ["pivot_drop %d %d %d" % (len(solve.pivots) - 1, solve.pivots[-1], solve.pivot_floors[-1])]
     write_text("tone_case.txt", tone_lines)
 
-    muted = fm.learning_update(ref, [(0, 0)] * fm.FB_LENGTH, sets[LEARN_STATE])
+    muted = muted_case(sets)
+    write_hex("muted_expect.hex", expect_values(muted), 16)
     write_text("muted_case.txt", [
         "# Muted receiver: tone_ref.hex as the reference and an all-zero feedback window.",
         "# Every Gram and RHS entry is zero, so the update is dropped with STATUS.WEAK and the",
-        "# coefficient set is unchanged.",
+        "# coefficient set of state %d is unchanged. muted_expect.hex holds the scalars below." % LEARN_STATE,
     ] + ["expect %s %d" % (name, v) for v, name in zip(expect_values(muted), EXPECT_ORDER)])
 
 

@@ -13,27 +13,17 @@ import gen_cases
 # INDEX
 
 def check_index_exhaustive(root=fm.root7):
-    # every s in [0, 2^31], a superset of the reachable I^2 + Q^2
-    table = numpy.array([root(v) for v in range(1 << 14)], dtype=numpy.float64)
-    blocks = 16
-    offsets = numpy.arange(blocks << 16, dtype=numpy.float64)
-    power = numpy.empty(blocks << 16)
-    expected = numpy.empty(blocks << 16)
+    # every s in [0, 2^31], a superset of the reachable I^2 + Q^2. The index is isqrt(s) / 256,
+    # which never decreases with s, so a block of s sharing s >> 16 is right when both of its ends are.
     mismatches = 0
-    for q0 in range(0, 1 << 15, blocks):
-        numpy.add(offsets, q0 << 16, out=power)
-        numpy.sqrt(power, out=expected)
-        numpy.multiply(expected, 1.0 / 256, out=expected)
-        numpy.floor(expected, out=expected)
-        numpy.minimum(expected, 127, out=expected)
-        if q0 < 1 << 14:
-            got = numpy.repeat(table[q0:q0 + blocks], 65536)
-        else:
-            got = numpy.full(blocks << 16, 127.0)
-        mismatches += int(numpy.count_nonzero(got != expected))
-    assert mismatches == 0, "%d values of s give a wrong index" % mismatches
+    for high in range(1 << 15):
+        got = root(high) if high < 1 << 14 else 127
+        for power in (high << 16, ((high + 1) << 16) - 1):
+            if got != min(127, math.isqrt(power) // 256):
+                mismatches += 1
+    assert mismatches == 0, "%d block ends give a wrong index" % mismatches
 
-    # bin edges in integers, so the float reference cannot hide an edge
+    # bin edges
     for v in range(1, 129):
         edge = (256 * v) ** 2
         below = root((edge - 1) >> 16) if edge - 1 < 1 << 30 else 127
@@ -148,13 +138,18 @@ def random_normal_equations(seed):
 
 
 def check_solver_accuracy():
-    # against a float solve of the same loaded system, in Q3.12 LSB
-    entries, gram, rhs = random_normal_equations(3)
-    result = fm.solve(entries)
-    assert result.status == "ok"
-    exact = numpy.linalg.solve(gram + result.loading * numpy.eye(24), rhs) * 4096
-    got = numpy.array([complex(*c) for c in result.coefs])
-    assert numpy.max(numpy.abs(got - exact)) < 12, numpy.max(numpy.abs(got - exact))
+    # against a float solve of the same loaded system, in Q3.12 LSB; the error grows with the
+    # condition number, about 190 at LOAD_SHIFT 8 and 590 at 12 on these systems
+    for seed in (3, 4):
+        entries, gram, rhs = random_normal_equations(seed)
+        for load_shift in (8, fm.LOAD_SHIFT_RESET):
+            result = fm.solve(entries, load_shift=load_shift)
+            assert result.status == "ok"
+            loaded = gram + result.loading * numpy.eye(24)
+            exact = numpy.linalg.solve(loaded, rhs) * 4096
+            got = numpy.array([complex(*c) for c in result.coefs])
+            error = numpy.max(numpy.abs(got - exact))
+            assert error < numpy.linalg.cond(loaded) / 16, (seed, load_shift, error)
 
 
 def check_solver_program():
@@ -171,6 +166,9 @@ def check_muted_receiver():
     ref = fm.multitone(512, 16384, 3)
     update = fm.learning_update(ref, [(0, 0)] * fm.FB_LENGTH, fm.UNITY_COEFS)
     assert update.solve.status == "weak" and update.coefs == fm.UNITY_COEFS
+    sets = gen_cases.coefficient_sets()
+    update = gen_cases.muted_case(sets)
+    assert update.solve.status == "weak" and update.coefs == sets[gen_cases.LEARN_STATE]
 
 
 def check_full_scale_rhs():
@@ -183,10 +181,56 @@ def check_full_scale_rhs():
     assert all(-(1 << 31) <= v < (1 << 31) for e in update.entries for v in e)
 
 
-def check_tone_stays_finite():
-    ref, fb, update = gen_cases.tone_case(gen_cases.coefficient_sets())
-    assert update.solve.status == "ok"
-    assert all(-32768 < v < 32767 for c in update.solve.coefs for v in c)
+def slow_tone(count, amplitude, step):
+    scale = 1 << fm.SINE_BITS
+    return [(fm.divide_round(amplitude * fm.cosine(step * n), scale), fm.divide_round(amplitude * fm.sine(step * n), scale))
+            for n in range(count)]
+
+
+def tone_windows(sets, full_scale):
+    # the full-scale case, the testbench tone and a slow tone, the last two through state 2 and the PA model
+    windows = [(full_scale.entries, "full-scale case")]
+    inputs = {"fs/4": [gen_cases.tone(11585, n) for n in range(2200)], "slow": slow_tone(2200, 12000, 1000)}
+    for name, x in inputs.items():
+        z = fm.run_actuator(x, sets[gen_cases.LEARN_STATE])
+        f = fm.pa_model(z)
+        update = fm.learning_update(z[1600:2112], fm.feedback_window(f, 1600, 5), sets[gen_cases.LEARN_STATE])
+        windows.append((update.entries, name))
+    return windows
+
+
+def check_tone_dropped():
+    # dropped with PIVOT at the reset floor and still at half of it
+    sets = gen_cases.coefficient_sets()
+    ref, fb, update = gen_cases.tone_case(sets)
+    assert update.solve.status == "pivot" and update.coefs == sets[gen_cases.LEARN_STATE]
+    for entries, name in tone_windows(sets, update):
+        for floor in (fm.PIVOT_FLOOR_RESET, fm.PIVOT_FLOOR_RESET + 1):
+            assert fm.solve(entries, pivot_floor=floor).status == "pivot", (name, floor)
+
+
+def normal_windows():
+    x = gen_cases.input_stream()
+    sets = gen_cases.coefficient_sets()
+    tables = [fm.build_tables(c) for c in sets]
+    z, ref, fb, update = gen_cases.learning_case(x, sets, tables)
+    windows = [(update.entries, "learning case")]
+    for seed, peak, state, lag in ((5, 23170, 3, 17), (19, 11585, 6, 22)):
+        x = fm.multitone(2200, peak, seed)
+        z = fm.run_actuator(x, sets[state])
+        f = fm.pa_model(z)
+        update = fm.learning_update(z[1600:2112], fm.feedback_window(f, 1600, lag), sets[state])
+        assert update.lag == lag
+        windows.append((update.entries, "seed %d" % seed))
+    return windows
+
+
+def check_normal_not_dropped():
+    # passes at the reset floor and at four times it
+    for entries, name in normal_windows():
+        for floor in (fm.PIVOT_FLOOR_RESET, fm.PIVOT_FLOOR_RESET - 2):
+            result = fm.solve(entries, pivot_floor=floor)
+            assert result.status == "ok", (name, floor)
 
 
 def check_blend_rounding():
@@ -199,23 +243,93 @@ def check_blend_rounding():
     assert fm.blend([(100, 5)], [(-7, 9)], 0) == [(-7, 9)]
 
 
+CONVERGENCE_GAIN_DB = 7.0
+
+
 def check_convergence():
-    # reset registers: every update lowers the error, 8 updates gain more than 5 dB
+    # reset registers: every update lowers the error, 8 updates gain at least CONVERGENCE_GAIN_DB
     rows = fm.convergence_run(updates=8)
     figures = [rows[0]["before"]["nmse"]] + [row["after"]["nmse"] for row in rows]
     assert all(b < a for a, b in zip(figures, figures[1:])), figures
-    assert figures[-1] < figures[0] - 5, figures
+    assert figures[-1] < figures[0] - CONVERGENCE_GAIN_DB, figures
     assert all(row["update"].lag == 9 and row["update"].solve.status == "ok" for row in rows)
 
 
-def check_convergence_light_loading():
-    rows = fm.convergence_run(updates=1, step=0, load_shift=12)
+def check_convergence_one_shot():
+    rows = fm.convergence_run(updates=1, step=0)
     assert rows[0]["after"]["nmse"] < -45 and rows[0]["after"]["acpr"] < -55
+
+
+# ALIGNMENT
+
+def rotate(samples, angle):
+    c = fm.cosine(angle)
+    s = fm.sine(angle)
+    half = 1 << (fm.SINE_BITS - 1)
+    return [(fm.sat16((v[0] * c - v[1] * s + half) >> fm.SINE_BITS), fm.sat16((v[0] * s + v[1] * c + half) >> fm.SINE_BITS))
+            for v in samples]
+
+
+def alignment_windows(count=24, seed=7):
+    # oversampled multitone through the PA model, random level, lag, window start and loop phase
+    rng = fm.Xorshift(seed)
+    windows = []
+    for _ in range(count):
+        tone_seed = rng.below(1000)
+        peak = 8192 + rng.below(23170 - 8192)
+        lag = rng.below(fm.LAG_COUNT)
+        phase = rng.below(1 << fm.TURN_BITS)
+        k0 = 1024 + rng.below(1024)
+        z = fm.run_actuator(fm.multitone(k0 + 600, peak, tone_seed))
+        f = rotate(fm.pa_model(z), phase)
+        windows.append((z[k0:k0 + fm.REF_LENGTH], fm.feedback_window(f, k0, lag), lag))
+    return windows
+
+
+def sum_metric_lag(ref, fb):
+    best = (-1, 0)
+    for lag in range(fm.LAG_COUNT):
+        acc = (0, 0)
+        for t in range(fm.ALIGN_LENGTH):
+            acc = fm.conj_mac(acc, fm.to12(ref[t]), fm.to12(fb[t + lag + 3]))
+        best = max(best, (abs(acc[0]) + abs(acc[1]), -lag))
+    return -best[1]
+
+
+def check_alignment():
+    # the squared metric finds every true lag; |re| + |im| misses some, so the set exercises the fault
+    windows = alignment_windows()
+    missed = [lag for ref, fb, lag in windows if fm.align(ref, fb)[0] != lag]
+    assert not missed, "lags missed: %s" % missed
+    assert any(sum_metric_lag(ref, fb) != lag for ref, fb, lag in windows)
+
+
+def check_alignment_ties():
+    # a constant feedback ties every lag; a period-4 tone ties half of them through the rounding
+    lag, metrics = fm.align([(9000, 3000)] * fm.REF_LENGTH, [(5000, -7000)] * fm.FB_LENGTH)
+    assert len(set(metrics)) == 1 and metrics[0] > 0 and lag == 0
+    ref = [gen_cases.tone(9000, t) for t in range(fm.REF_LENGTH)]
+    for delay in range(4):
+        fb = [gen_cases.tone(9000, u - delay) for u in range(fm.FB_LENGTH)]
+        lag, metrics = fm.align(ref, fb)
+        assert metrics.count(max(metrics)) > 1 and lag == metrics.index(max(metrics)), delay
+
+
+# TEST SIGNAL
+
+def check_sine_table():
+    table = fm.quarter_sine()
+    assert table[0] == 0 and table[-1] == 1 << fm.SINE_BITS and table[1 << 13] == 759250125
+    for angle in range(0, 1 << fm.TURN_BITS, 7):
+        exact = math.sin(2 * math.pi * angle / (1 << fm.TURN_BITS)) * (1 << fm.SINE_BITS)
+        assert abs(fm.sine(angle) - exact) < 0.5001, angle
+        assert fm.cosine(angle) == fm.sine(angle + (1 << (fm.TURN_BITS - 2)))
 
 
 # GENERATED CASES
 
 def check_cases_current():
+    # tests/cases must equal a fresh generation bit for bit, with no extra file
     with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
         gen_cases.main(first)
         gen_cases.main(second)
@@ -224,6 +338,8 @@ def check_cases_current():
         assert not mismatch and not errors, "generator is not deterministic: %s" % mismatch
         match, mismatch, errors = filecmp.cmpfiles(first, gen_cases.CASES, names, shallow=False)
         assert not mismatch and not errors, "tests/cases is stale: %s" % (mismatch + errors)
+        extra = sorted(set(os.listdir(gen_cases.CASES)) - set(names))
+        assert not extra, "tests/cases holds files the generator does not write: %s" % extra
 
 
 def check_case_learning():
@@ -246,8 +362,9 @@ def check_case_learning():
 CHECKS = [
     check_index_exhaustive, check_index_samples, check_horner, check_actuator_unity,
     check_actuator_swap, check_rsqrt, check_solver_accuracy, check_solver_program,
-    check_muted_receiver, check_full_scale_rhs, check_tone_stays_finite, check_blend_rounding,
-    check_convergence, check_convergence_light_loading, check_cases_current, check_case_learning,
+    check_muted_receiver, check_full_scale_rhs, check_tone_dropped, check_normal_not_dropped,
+    check_blend_rounding, check_convergence, check_convergence_one_shot, check_alignment,
+    check_alignment_ties, check_sine_table, check_cases_current, check_case_learning,
 ]
 
 

@@ -64,13 +64,12 @@ module dpd_actuator (
   assign index_valid = valid_delay[4];
 
   // SAMPLE NUMBERING
-  // Samples are numbered as they enter register 4. addr_count runs one ahead of the number of the
-  // next sample to arrive there, so a swap_arm raised the cycle after a scheduler saw
-  // addr_count == N is in place before sample N-1 reaches the address stage to read both banks.
+  // Samples are numbered as they enter register 4. addr_count is the number of the next valid
+  // sample to arrive there, one more than index_number.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       index_number <= 16'hffff;
-      addr_count <= 16'd1;
+      addr_count <= 16'd0;
     end else if (valid_delay[3]) begin
       index_number <= index_number + 16'd1;
       addr_count <= addr_count + 16'd1;
@@ -78,19 +77,31 @@ module dpd_actuator (
   end
 
   // SAMPLE HISTORY
-  // x(n), x(n-1), x(n-2) beside the summed gains; they shift only with valid samples.
-  logic [31:0] x_tap [3];
+  // x(n), x(n-1), x(n-2) beside the summed gains, kept as Booth digits for the multipliers. They
+  // shift only with valid samples and reset to zero, whose digits are all zero.
+  logic [23:0] digits_i;
+  logic [23:0] digits_q;
+  logic [71:0] tap_digits_i;            // tap m at [24m +: 24]
+  logic [71:0] tap_digits_q;
   logic        valid_6;
+
+  dpd_booth_encode u_encode_i (
+    .value  (x_delay[5][15:0]),
+    .digits (digits_i)
+  );
+
+  dpd_booth_encode u_encode_q (
+    .value  (x_delay[5][31:16]),
+    .digits (digits_q)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x_tap[0] <= '0;
-      x_tap[1] <= '0;
-      x_tap[2] <= '0;
+      tap_digits_i <= '0;
+      tap_digits_q <= '0;
     end else if (valid_delay[5]) begin
-      x_tap[0] <= x_delay[5];
-      x_tap[1] <= x_tap[0];
-      x_tap[2] <= x_tap[1];
+      tap_digits_i <= {tap_digits_i[47:0], digits_i};
+      tap_digits_q <= {tap_digits_q[47:0], digits_q};
     end
   end
 
@@ -102,23 +113,26 @@ module dpd_actuator (
     end
   end
 
-  // TAP MULTIPLIERS
-  logic [33:0] product_i [3];
-  logic [33:0] product_q [3];
+  // TAP MULTIPLIERS AND TAP SUM
+  // Registers 7 and 8 are inside the multiplier, whose result stays in carry-save form with the
+  // rounding constant 2^13 already added.
+  logic [35:0] save_sum_i;
+  logic [35:0] save_carry_i;
+  logic [35:0] save_sum_q;
+  logic [35:0] save_carry_q;
+  logic [8:7]  valid_multiply;
 
-  for (genvar tap = 0; tap < 3; tap++) begin : g_tap
-    dpd_cmul u_cmul (
-      .clk (clk),
-      .x_i (x_tap[tap][15:0]),
-      .x_q (x_tap[tap][31:16]),
-      .g_i (gain_i[17 * tap +: 17]),
-      .g_q (gain_q[17 * tap +: 17]),
-      .p_i (product_i[tap]),
-      .p_q (product_q[tap])
-    );
-  end
-
-  logic [8:7] valid_multiply;
+  dpd_cmul #(.BIAS(36'd8192)) u_cmul (
+    .clk     (clk),
+    .x_i     (tap_digits_i),
+    .x_q     (tap_digits_q),
+    .g_i     (gain_i),
+    .g_q     (gain_q),
+    .sum_i   (save_sum_i),
+    .carry_i (save_carry_i),
+    .sum_q   (save_sum_q),
+    .carry_q (save_carry_q)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,33 +142,33 @@ module dpd_actuator (
     end
   end
 
-  // TAP SUM
-  // One 3:2 level, then a single carry-propagate add per component.
-  logic [35:0]        term_i [3];
-  logic [35:0]        term_q [3];
-  logic [35:0]        save_sum_i;
-  logic [35:0]        save_carry_i;
-  logic [35:0]        save_sum_q;
-  logic [35:0]        save_carry_q;
-  logic signed [35:0] acc_i;
-  logic signed [35:0] acc_q;
-  logic               valid_9;
+  // ROUNDING
+  // acc + 2^13 is split over registers 9 and 10: the low 18 bits are added here, and the high
+  // rows wait with the carry out of bit 17. Only bits 35 to 14 of the result are used.
+  logic [18:0] low_i;
+  logic [18:0] low_q;
+  logic [3:0]  low_bits_i;
+  logic [3:0]  low_bits_q;
+  logic        low_carry_i;
+  logic        low_carry_q;
+  logic [17:0] high_sum_i;
+  logic [17:0] high_carry_i;
+  logic [17:0] high_sum_q;
+  logic [17:0] high_carry_q;
+  logic        valid_9;
 
-  always_comb begin
-    for (int tap = 0; tap < 3; tap++) begin
-      term_i[tap] = 36'(signed'(product_i[tap]));
-      term_q[tap] = 36'(signed'(product_q[tap]));
-    end
-  end
-
-  assign save_sum_i = term_i[0] ^ term_i[1] ^ term_i[2];
-  assign save_carry_i = ((term_i[0] & term_i[1]) | (term_i[0] & term_i[2]) | (term_i[1] & term_i[2])) << 1;
-  assign save_sum_q = term_q[0] ^ term_q[1] ^ term_q[2];
-  assign save_carry_q = ((term_q[0] & term_q[1]) | (term_q[0] & term_q[2]) | (term_q[1] & term_q[2])) << 1;
+  assign low_i = {1'b0, save_sum_i[17:0]} + {1'b0, save_carry_i[17:0]};
+  assign low_q = {1'b0, save_sum_q[17:0]} + {1'b0, save_carry_q[17:0]};
 
   always_ff @(posedge clk) begin
-    acc_i <= save_sum_i + save_carry_i;
-    acc_q <= save_sum_q + save_carry_q;
+    low_bits_i <= low_i[17:14];
+    low_bits_q <= low_q[17:14];
+    low_carry_i <= low_i[18];
+    low_carry_q <= low_q[18];
+    high_sum_i <= save_sum_i[35:18];
+    high_carry_i <= save_carry_i[35:18];
+    high_sum_q <= save_sum_q[35:18];
+    high_carry_q <= save_carry_q[35:18];
   end
 
   always_ff @(posedge clk) begin
@@ -165,26 +179,25 @@ module dpd_actuator (
     end
   end
 
-  // ROUNDING AND SATURATION
-  function automatic logic [15:0] round_saturate(input logic signed [35:0] value);
-    logic signed [35:0] rounded;
-    logic signed [21:0] scaled;
-
-    rounded = value + 36'sd8192;
-    scaled = rounded[35:14];
-    if (scaled > 22'sd32767) begin
-      return 16'h7fff;
-    end else if (scaled < -22'sd32768) begin
-      return 16'h8000;
+  // SATURATION
+  function automatic logic [15:0] saturate(input logic [21:0] value);
+    if (value[21:15] == {7{value[21]}}) begin
+      return value[15:0];
     end
-    return scaled[15:0];
+    return value[21] ? 16'h8000 : 16'h7fff;
   endfunction
+
+  logic [17:0] high_i;
+  logic [17:0] high_q;
+
+  assign high_i = high_sum_i + high_carry_i + 18'(low_carry_i);
+  assign high_q = high_sum_q + high_carry_q + 18'(low_carry_q);
 
   logic [31:0] y_10;
   logic        valid_10;
 
   always_ff @(posedge clk) begin
-    y_10 <= {round_saturate(acc_q), round_saturate(acc_i)};
+    y_10 <= {saturate({high_q, low_bits_q}), saturate({high_i, low_bits_i})};
   end
 
   always_ff @(posedge clk) begin

@@ -7,7 +7,8 @@ module dpd_basis #(
   input  logic [1:0]           fb_slot,       // sample of the word, in the cycle after the read
   input  logic [127:0]         ref_rdata,     // reference capture word
   input  logic [1:0]           ref_slot,
-  input  logic [LANES*16-1:0]  lane_select,   // per lane: active, start, b source, a source, delay, qy, qx
+  input  logic [8:0]           former_kind,   // basis kind q of each of the three formers
+  input  logic [LANES*10-1:0]  lane_select,   // per lane: b source, a source, delay, Y former, X former
   output logic [LANES*12-1:0]  a_i,
   output logic [LANES*12-1:0]  a_q,
   output logic [LANES*12-1:0]  b_i,
@@ -87,22 +88,47 @@ module dpd_basis #(
       previous[k] <= power[k];
   end
 
-  // TAP-0 BASIS VALUES
-  // q = 0: the sample; q = 1..4: aligned orders 2..5; q = 5..7: cross orders 2..4 with the previous envelope.
+  // FORMERS
+  // Each former makes one tap-0 basis kind per sample: q = 0 the sample, q = 1..4 aligned orders 2..5,
+  // q = 5..7 cross orders 2..4 with the previous sample's envelope. A sweep never needs more than three
+  // kinds; the weight is selected one stage ahead of the multiply.
   function automatic logic [11:0] scale_part(input logic signed [11:0] part, input logic [11:0] weight);
     logic signed [24:0] product;
     product = part * $signed({1'b0, weight});
     return product[23:12];
   endfunction
 
-  logic [23:0] basis [8];   // {q, i}
+  logic signed [11:0] weighted_i;
+  logic signed [11:0] weighted_q;
+  logic [11:0]        weight [3];
+  logic               unity [3];
+  logic [23:0]        basis [3];    // {q, i}
 
   always_ff @(posedge clk) begin
-    basis[0] <= {head_q, head_i};
-    for (int k = 1; k <= 4; k++)
-      basis[k] <= {scale_part(head_q, power[k]), scale_part(head_i, power[k])};
-    for (int k = 1; k <= 3; k++)
-      basis[4+k] <= {scale_part(head_q, previous[k]), scale_part(head_i, previous[k])};
+    weighted_i <= head_i;
+    weighted_q <= head_q;
+    for (int f = 0; f < 3; f++) begin
+      unity[f] <= (former_kind[3*f +: 3] == 3'd0);
+      case (former_kind[3*f +: 3])
+        3'd1:    weight[f] <= power[1];
+        3'd2:    weight[f] <= power[2];
+        3'd3:    weight[f] <= power[3];
+        3'd4:    weight[f] <= power[4];
+        3'd5:    weight[f] <= previous[1];
+        3'd6:    weight[f] <= previous[2];
+        3'd7:    weight[f] <= previous[3];
+        default: weight[f] <= '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 3; f++) begin
+      if (unity[f])
+        basis[f] <= {weighted_q, weighted_i};
+      else
+        basis[f] <= {scale_part(weighted_q, weight[f]), scale_part(weighted_i, weight[f])};
+    end
   end
 
   // REFERENCE SAMPLE
@@ -116,9 +142,9 @@ module dpd_basis #(
   end
 
   // LANE OPERANDS
-  // X is a tap-0 value of the newest sample; Y is one delayed by the tap difference of the entry.
+  // X is a former's value of the newest sample; Y is one delayed by the tap difference of the entry.
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
-    logic [15:0] select;
+    logic [9:0]  select;
     logic [23:0] x_value;
     logic [23:0] y_now;
     logic [23:0] y_late [1:2];
@@ -126,9 +152,9 @@ module dpd_basis #(
     logic [23:0] a_value;
     logic [23:0] b_value;
 
-    assign select = lane_select[16*l +: 16];
-    assign x_value = basis[select[2:0]];
-    assign y_now = basis[select[5:3]];
+    assign select = lane_select[10*l +: 10];
+    assign x_value = (select[1:0] == 2'd2) ? basis[2] : (select[1:0] == 2'd1) ? basis[1] : basis[0];
+    assign y_now = (select[3:2] == 2'd2) ? basis[2] : (select[3:2] == 2'd1) ? basis[1] : basis[0];
 
     always_ff @(posedge clk) begin
       y_late[1] <= y_now;
@@ -136,17 +162,17 @@ module dpd_basis #(
     end
 
     always_comb begin
-      case (select[7:6])
+      case (select[5:4])
         2'd1:    y_value = y_late[1];
         2'd2:    y_value = y_late[2];
         default: y_value = y_now;
       endcase
-      case (select[9:8])
+      case (select[7:6])
         2'd1:    a_value = y_value;
         2'd2:    a_value = z12[l];
         default: a_value = x_value;
       endcase
-      case (select[11:10])
+      case (select[9:8])
         2'd1:    b_value = y_value;
         2'd2:    b_value = z12[0];
         default: b_value = x_value;

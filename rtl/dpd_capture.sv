@@ -29,7 +29,7 @@ module dpd_capture (
   // result
   output logic         held,           // both windows complete, waiting for or under the sweeps
   output logic [2:0]   capture_state,
-  output logic [39:0]  energy,
+  output logic [32:0]  energy,
   output logic         abort,
   output logic         busy,
   output logic         ev_capture_start,
@@ -75,18 +75,14 @@ module dpd_capture (
       z_valid_r <= z_valid;
   end
 
-  always_ff @(posedge clk) begin
-    z_r <= z_data;
-  end
-
   // TRIGGER
   // A capture starts CAP_DELAY samples after a start event; a state change restarts the count and
-  // drops or aborts whatever it finds past that point.
-  assign trigger = learn_en & (state_change | update_end | (learn_en & ~learn_en_d));
+  // drops or aborts whatever it finds past that point. The count waits while the FIFO is in reset.
+  assign trigger = learn_en & (state_change | update_end | ~learn_en_d);
   assign reference_done = ref_count[9];
   assign feedback_done = (fb_count == 9'(FB_WORDS));
   assign complete = reference_done & feedback_done & ~square_valid;
-  assign first_sample = (mode == C_WAIT) && learn_en && !state_change && z_valid_r && (delay_count == '0);
+  assign first_sample = (mode == C_WAIT) && learn_en && !state_change && fifo_rst_n && z_valid_r && (delay_count == '0);
   assign dropped = (mode == C_CAPTURE) && (state_change || !fifo_rst_n);
   assign timed_out = (mode == C_CAPTURE) && !dropped && !complete && (timer >= fb_timeout);
   assign restart = learn_en & (state_change | dropped | timed_out);
@@ -121,7 +117,7 @@ module dpd_capture (
             mode <= C_IDLE;
           end else if (state_change) begin
             delay_count <= cap_delay;
-          end else if (z_valid_r) begin
+          end else if (z_valid_r && fifo_rst_n) begin
             if (delay_count == '0) begin
               mode <= C_CAPTURE;
               capture_state <= current_state;
@@ -183,7 +179,9 @@ module dpd_capture (
   end
 
   // CAPTURE DATAPATH
-  // Clocked only while a capture is pending or running; the energy then holds for the sweeps.
+  // Clocked only while a capture is pending or running, and from the start event on, so that the sample
+  // register is current when the delay runs out; the energy then holds for the sweeps. It sums 512 terms
+  // of at most 2^23, so 33 bits hold it.
   logic        capture_clk;
   logic        take_reference;
   logic        take_feedback;
@@ -191,12 +189,12 @@ module dpd_capture (
   logic [63:0] fb_even;
   logic [23:0] square_sum;
   logic [1:0]  ref_slot;
-  logic signed [23:0] z12_i;
-  logic signed [23:0] z12_q;
+  logic signed [11:0] z12_i;
+  logic signed [11:0] z12_q;
 
   dpd_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      ((mode == C_WAIT) || (mode == C_CAPTURE) || !rst_n),
+    .enable      ((mode == C_WAIT) || (mode == C_CAPTURE) || trigger || !rst_n),
     .test_enable (scan_en),
     .gclk        (capture_clk)
   );
@@ -204,10 +202,17 @@ module dpd_capture (
   assign take_reference = first_sample || ((mode == C_CAPTURE) && z_valid_r && !reference_done);
   assign take_feedback = (mode == C_CAPTURE) && fifo_valid && !feedback_done && (fb_skip == '0);
   assign ref_slot = first_sample ? 2'd0 : ref_count[1:0];
-  assign z12_i = 24'(signed'(z_r[15:4]));
-  assign z12_q = 24'(signed'(z_r[31:20]));
+  assign z12_i = z_r[15:4];
+  assign z12_q = z_r[31:20];
+
+  function automatic logic [22:0] square(input logic signed [11:0] value);
+    logic [11:0] size;
+    size = value[11] ? -value : value;
+    return 23'(size) * 23'(size);
+  endfunction
 
   always_ff @(posedge capture_clk) begin
+    z_r <= z_data;
     if (take_reference) begin
       case (ref_slot)
         2'd0:    pack[0] <= z_r;
@@ -228,11 +233,11 @@ module dpd_capture (
     end else begin
       square_valid <= take_reference;
       if (take_reference)
-        square_sum <= z12_i * z12_i + z12_q * z12_q;
+        square_sum <= 24'(square(z12_i)) + 24'(square(z12_q));
       if (first_sample)
         energy <= '0;
       else if (square_valid)
-        energy <= energy + 40'(square_sum);
+        energy <= energy + 33'(square_sum);
     end
   end
 

@@ -1,4 +1,4 @@
-// Shares the coefficient RAM between the table builder, the blend and APB by fixed priority with burst grants.
+// Coefficient RAM arbiter, builder before blend before APB, with grants held for a burst.
 module dpd_coef_port (
   input  logic        clk,
   input  logic        rst_n,

@@ -7,6 +7,7 @@ module dpd_fb_fifo (
   input  logic        clk,
   input  logic        rst_n,         // clk reset synchronizer output
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        rd_valid,
   output logic [63:0] rd_data,
   output logic        rd_rst_n       // read side held in reset, seen in clk
@@ -37,7 +38,7 @@ module dpd_fb_fifo (
   // WRITE SIDE
   // The synchronizers have no reset. After release each side waits until the other side's cleared
   // pointer has passed its synchronizer (two fb_clk periods plus two clk periods at most).
-  logic [63:0] memory [16];
+  logic [1023:0] memory;
   logic [4:0]  wr_bin;
   logic [4:0]  wr_gray;
   logic [4:0]  rd_gray;
@@ -74,9 +75,20 @@ module dpd_fb_fifo (
     end
   end
 
-  always_ff @(posedge fb_clk) begin
-    if (push)
-      memory[wr_bin[3:0]] <= fb_tdata;
+  // One clock gate per word instead of a hold multiplexer on each of the 1,024 flops.
+  for (genvar w = 0; w < 16; w++) begin : gen_word
+    logic word_clk;
+
+    dpd_clock_gate u_word_gate (
+      .clk         (fb_clk),
+      .enable      ((push && wr_bin[3:0] == 4'(w)) || !wr_rst_n),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory[64*w +: 64] <= fb_tdata;
+    end
   end
 
   // READ SIDE
@@ -117,7 +129,7 @@ module dpd_fb_fifo (
 
   always_ff @(posedge clk) begin
     if (pop)
-      rd_data <= memory[rd_bin[3:0]];
+      rd_data <= memory[64*rd_bin[3:0] +: 64];
   end
 
 endmodule

@@ -64,6 +64,7 @@ module dpd_learning #(
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rd_valid  (fifo_valid),
     .rd_data   (fifo_data),
     .rd_rst_n  (fifo_rst_n)
@@ -80,7 +81,7 @@ module dpd_learning #(
   logic [127:0] cap_fb_wdata;
   logic         windows_held;
   logic [2:0]   capture_state;
-  logic [39:0]  energy;
+  logic [32:0]  energy;
   logic         abort;
   logic         capture_busy;
 
@@ -143,7 +144,7 @@ module dpd_learning #(
 
   assign sweep_start = windows_held && (back == B_IDLE) && !sweep_busy && !sweep_done && !abort;
   assign update_end = ev_done | ev_weak | ev_pivot;
-  assign busy = capture_busy | sweep_busy | (back != B_IDLE);
+  assign busy = capture_busy | sweep_busy | (back != B_IDLE) | blend_busy;
   assign refresh_state = update_state;
 
   always_ff @(posedge clk) begin
@@ -243,7 +244,8 @@ module dpd_learning #(
   logic                 sweep_fb_ce;
   logic [7:0]           sweep_fb_addr;
   logic [1:0]           fb_slot;
-  logic [LANES*16-1:0]  lane_select;
+  logic [8:0]           former_kind;
+  logic [LANES*10-1:0]  lane_select;
   logic [LANES-1:0]     sweep_op_valid;
   logic [LANES-1:0]     sweep_op_clear;
   logic [LANES*40-1:0]  lane_acc_i;
@@ -257,6 +259,7 @@ module dpd_learning #(
   dpd_sweep_ctrl #(.LANES(LANES)) u_sweep (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (sweep_start),
     .abort       (abort),
     .energy      (energy),
@@ -266,6 +269,7 @@ module dpd_learning #(
     .fb_ce       (sweep_fb_ce),
     .fb_addr     (sweep_fb_addr),
     .fb_slot     (fb_slot),
+    .former_kind (former_kind),
     .lane_select (lane_select),
     .op_valid    (sweep_op_valid),
     .op_clear    (sweep_op_clear),
@@ -319,6 +323,7 @@ module dpd_learning #(
     .fb_slot     (fb_slot),
     .ref_rdata   (ref_rdata),
     .ref_slot    (ref_slot),
+    .former_kind (former_kind),
     .lane_select (lane_select),
     .a_i         (basis_a_i),
     .a_q         (basis_a_q),
@@ -349,6 +354,7 @@ module dpd_learning #(
   dpd_solver #(.LANES(LANES)) u_solver (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (solver_start),
     .diag_thresh     (diag_thresh),
     .pivot_floor     (pivot_floor),
@@ -376,8 +382,8 @@ module dpd_learning #(
     .coef_i          (coef_i),
     .coef_q          (coef_q),
     .done            (solver_done),
-    .status_weak     (solver_weak),
-    .status_pivot    (solver_pivot)
+    .weak_flag       (solver_weak),
+    .pivot_flag      (solver_pivot)
   );
 
   dpd_blend u_blend (
@@ -416,23 +422,20 @@ module dpd_learning #(
   );
 
   // LANES
+  // The solver drives the lanes while it owns them, the sweeps otherwise.
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
-    logic solver_drives;
-
-    assign solver_drives = lane_own;
-
     dpd_lane u_lane (
       .clk        (lanes_clk),
       .rst_n      (rst_n),
-      .op_valid   (solver_drives ? solver_op_valid[l] : sweep_op_valid[l]),
-      .op_clear   (solver_drives ? solver_op_clear[l] : sweep_op_clear[l]),
-      .op_conj    (solver_drives ? solver_op_conj[l] : 1'b1),
-      .op_shift11 (solver_drives ? solver_op_shift11[l] : 1'b0),
-      .op_negate  (solver_drives ? solver_op_negate[l] : 1'b0),
-      .a_i        (solver_drives ? solver_a_i[12*l +: 12] : basis_a_i[12*l +: 12]),
-      .a_q        (solver_drives ? solver_a_q[12*l +: 12] : basis_a_q[12*l +: 12]),
-      .b_i        (solver_drives ? solver_b_i[12*l +: 12] : basis_b_i[12*l +: 12]),
-      .b_q        (solver_drives ? solver_b_q[12*l +: 12] : basis_b_q[12*l +: 12]),
+      .op_valid   (lane_own ? solver_op_valid[l] : sweep_op_valid[l]),
+      .op_clear   (lane_own ? solver_op_clear[l] : sweep_op_clear[l]),
+      .op_conj    (lane_own ? solver_op_conj[l] : 1'b1),
+      .op_shift11 (lane_own ? solver_op_shift11[l] : 1'b0),
+      .op_negate  (lane_own ? solver_op_negate[l] : 1'b0),
+      .a_i        (lane_own ? solver_a_i[12*l +: 12] : basis_a_i[12*l +: 12]),
+      .a_q        (lane_own ? solver_a_q[12*l +: 12] : basis_a_q[12*l +: 12]),
+      .b_i        (lane_own ? solver_b_i[12*l +: 12] : basis_b_i[12*l +: 12]),
+      .b_q        (lane_own ? solver_b_q[12*l +: 12] : basis_b_q[12*l +: 12]),
       .acc_i      (lane_acc_i[40*l +: 40]),
       .acc_q      (lane_acc_q[40*l +: 40])
     );

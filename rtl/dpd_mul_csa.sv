@@ -4,7 +4,7 @@ module dpd_mul_csa #(
   parameter int WIDTH = 34,
   parameter bit NEGATE = 1'b0             // produce -a * b
 ) (
-  input  logic [15:0]        a,           // recoded operand
+  input  logic [23:0]        digits,      // Booth digits of a, from dpd_booth_encode
   input  logic [B_WIDTH-1:0] b,
   output logic [WIDTH-1:0]   sum,         // sum + carry = (+/-) a * b modulo 2^WIDTH
   output logic [WIDTH-1:0]   carry
@@ -26,31 +26,28 @@ module dpd_mul_csa #(
   endfunction
 
   // PARTIAL PRODUCTS
-  // A negative digit adds the inverted multiple, and its +1 goes into a separate row.
+  // A negative digit adds the inverted multiple, and its +1 goes into a separate row. A zero digit
+  // marked negative gives all ones plus one, which is zero as it should be.
   logic signed [B_WIDTH-1:0] b_signed;
   logic [WIDTH-1:0]          multiple_1;
   logic [WIDTH-1:0]          multiple_2;
-  logic [16:0]               a_window;
   logic [WIDTH-1:0]          rows [DIGITS + 1];
 
   assign b_signed = b;
   assign multiple_1 = WIDTH'(b_signed);
   assign multiple_2 = multiple_1 << 1;
-  assign a_window = {a, 1'b0};
 
   always_comb begin
     rows[DIGITS] = '0;
     for (int digit = 0; digit < DIGITS; digit++) begin
-      logic [2:0]       bits;
       logic             one;
       logic             two;
       logic             negative;
       logic [WIDTH-1:0] selected;
 
-      bits = a_window[2 * digit +: 3];
-      one = bits[1] ^ bits[0];
-      two = (bits == 3'b011) || (bits == 3'b100);
-      negative = bits[2] ^ NEGATE;
+      one = digits[3 * digit];
+      two = digits[3 * digit + 1];
+      negative = digits[3 * digit + 2] ^ NEGATE;
       selected = ({WIDTH{one}} & multiple_1) | ({WIDTH{two}} & multiple_2);
       rows[digit] = (selected ^ {WIDTH{negative}}) << (2 * digit);
       rows[DIGITS][2 * digit] = negative;

@@ -108,13 +108,13 @@ module dpd_regs #(
     if (!rst_n) begin
       learn_en <= 1'b0;
       step <= 3'd3;
-      load_shift <= 4'd8;
+      load_shift <= 4'd12;
       irq_en <= '0;
       cap_delay <= 16'd64;
       fb_delay <= '0;
       fb_timeout <= 16'd4096;
       diag_thresh <= 32'd4096;
-      pivot_floor <= 23'd16;
+      pivot_floor <= 23'd10;
       load_min <= 23'd16;
     end else if (reg_write) begin
       case (word)
@@ -193,8 +193,8 @@ module dpd_regs #(
   logic [31:0] update_cycles;
   logic        update_ended;
 
-  // The counter starts one cycle after the message strobe, so its value at the build done event,
-  // one cycle after the builder finished, counts from the message to the last table write.
+  // The timer starts one cycle after the message strobe and is read one cycle after the builder's
+  // done pulse, so BUILD_CYCLES counts from the message strobe to that done pulse.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       build_timer <= '0;

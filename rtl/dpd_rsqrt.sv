@@ -2,6 +2,7 @@
 module dpd_rsqrt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [33:0] pivot,        // at least 2^11
   output logic        busy,
@@ -213,15 +214,89 @@ module dpd_rsqrt (
   end
 
   // NORMALIZATION
-  always_ff @(posedge clk) begin
-    if (phase == IDLE && start)
-      value <= pivot;
+  logic value_clk;
+  logic align_clk;
+  logic estimate_clk;
+  logic square_clk;
+  logic product_clk;
+  logic operand_clk;
+  logic pair_clk;
+  logic high_clk;
+  logic round_clk;
+
+  dpd_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (phase == IDLE && start),
+    .test_enable (scan_en),
+    .gclk        (value_clk)
+  );
+
+  dpd_clock_gate u_align_gate (
+    .clk         (clk),
+    .enable      (phase == WIDTH || phase == ALIGN),
+    .test_enable (scan_en),
+    .gclk        (align_clk)
+  );
+
+  dpd_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (phase == SEED || (phase == SUM && multiply == 2'd2)),
+    .test_enable (scan_en),
+    .gclk        (estimate_clk)
+  );
+
+  dpd_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (phase == SUM && multiply == 2'd0),
+    .test_enable (scan_en),
+    .gclk        (square_clk)
+  );
+
+  dpd_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (phase == SUM && multiply == 2'd1),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  dpd_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (phase == OPERAND || phase == PARTIAL),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  dpd_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (phase == OPERAND || phase == PARTIAL),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  dpd_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (phase == CARRY),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  dpd_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (phase == ROUND),
+    .test_enable (scan_en),
+    .gclk        (round_clk)
+  );
+
+  always_ff @(posedge value_clk)
+    value <= pivot;
+
+  always_ff @(posedge align_clk) begin
     if (phase == WIDTH)
       half_shift <= width_code(value);
   end
 
   // Only bits 32..7 of the normalized value are used: the seed index and X.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge align_clk) begin
     if (phase == ALIGN) begin
       if (half_shift == 4'd0)
         radicand <= {1'b0, value[33:9]};
@@ -230,25 +305,24 @@ module dpd_rsqrt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     if (phase == SEED)
       estimate <= {seed(radicand[25:19]), 12'd0};
-    else if (phase == SUM && multiply == 2'd2)
+    else
       estimate <= full_high[24:1];
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == SUM && multiply == 2'd0)
-      square <= full_high[23:0];
-    if (phase == SUM && multiply == 2'd1)
-      product <= full_high;
-  end
+  always_ff @(posedge square_clk)
+    square <= full_high[23:0];
+
+  always_ff @(posedge product_clk)
+    product <= full_high;
 
   // MULTIPLIER
   // The third multiply takes 3 * 2^24 - b. The second multiply resolves its carry-save pair
   // straight into that operand as (3 * 2^48 + 2^24 - 1 - P) >> 24, which equals 3 * 2^24 - (P >> 24)
   // without a second carry chain.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (phase == PARTIAL) begin
       operand_a <= operand_a << 8;
       operand_b <= operand_b >> 8;
@@ -303,7 +377,7 @@ module dpd_rsqrt (
     next_carry = ((level_4[0] & level_4[1]) | (level_4[0] & level_4[2]) | (level_4[1] & level_4[2])) << 1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     if (phase == OPERAND) begin
       slice <= '0;
       carry_sum <= '0;
@@ -319,7 +393,7 @@ module dpd_rsqrt (
 
   // The carry-save pair is resolved in two cycles: the carry out of the low 24 bits, then the
   // upper 26 bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge high_clk) begin
     logic [49:0] pair_sum;
     logic [49:0] pair_carry;
     logic [24:0] low;
@@ -331,27 +405,23 @@ module dpd_rsqrt (
       pair_carry = carry_bits;
     end
     low = 25'(pair_sum[23:0]) + 25'(pair_carry[23:0]);
-    if (phase == CARRY) begin
-      high_sum <= pair_sum[49:24];
-      high_carry <= pair_carry[49:24];
-      low_carry <= low[24];
-    end
+    high_sum <= pair_sum[49:24];
+    high_carry <= pair_carry[49:24];
+    low_carry <= low[24];
   end
 
   assign full_high = high_sum + high_carry + 26'(low_carry);
   assign rounded = 23'((25'(estimate) + 25'd2) >> 2);
 
   // OUTPUT
-  always_ff @(posedge clk) begin
-    if (phase == ROUND) begin
-      exponent <= half_shift;
-      if (rounded[22])
-        mantissa <= 22'h3fffff;
-      else if (!rounded[21])
-        mantissa <= 22'h200000;
-      else
-        mantissa <= rounded[21:0];
-    end
+  always_ff @(posedge round_clk) begin
+    exponent <= half_shift;
+    if (rounded[22])
+      mantissa <= 22'h3fffff;
+    else if (!rounded[21])
+      mantissa <= 22'h200000;
+    else
+      mantissa <= rounded[21:0];
   end
 
 endmodule

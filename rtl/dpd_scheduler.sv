@@ -37,17 +37,17 @@ module dpd_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       message_valid <= 1'b0;
+      message_state <= '0;
+      message_sample <= '0;
       refresh_valid <= 1'b0;
+      refresh_state_hold <= '0;
     end else begin
       message_valid <= rffe_valid;
+      message_state <= rffe_state;
+      message_sample <= rffe_sample;
       refresh_valid <= refresh_req;
+      refresh_state_hold <= refresh_state;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    message_state <= rffe_state;
-    message_sample <= rffe_sample;
-    refresh_state_hold <= refresh_state;
   end
 
   // STATE
@@ -90,8 +90,11 @@ module dpd_scheduler (
       build_state = refresh_state_hold;
   end
 
+  // The swap is on time only if sample N-1 has not yet reached the address stage when swap_arm
+  // rises a cycle later, because N-1 reads both banks for the cross-term of N. So the passed
+  // window is counted from N-1 (addr_count is the number of the next sample to get there).
   assign finish = build_done && building && !build_start;
-  assign passed = addr_count - build_sample;
+  assign passed = addr_count - (build_sample - 16'd1);
   assign late = (passed != 16'd0) && (passed <= LATE_WINDOW);
 
   // SEQUENCE

@@ -5,6 +5,7 @@ module dpd_solver #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                start,
   input  logic [31:0]         diag_thresh,
   input  logic [22:0]         pivot_floor,
@@ -32,13 +33,12 @@ module dpd_solver #(
   output logic [15:0]         coef_i,
   output logic [15:0]         coef_q,
   output logic                done,
-  output logic                weak,
-  output logic                pivot
+  output logic                weak_flag,
+  output logic                pivot_flag
 );
 
   // CONSTANTS
   localparam int LW = (LANES > 4) ? 3 : 2;
-  localparam int MAX_BATCHES = (25 + LANES - 1) / LANES + 1;
 
   localparam logic [7:0] RHS_WORD = 8'd150;      // B[j] and later C[j] at entry 300 + j
   localparam logic [7:0] COPY_WORD = 8'd162;     // two 12-word copies of the broadcast row
@@ -63,8 +63,6 @@ module dpd_solver #(
   localparam logic [1:0] KIND_DIAG = 2'd1;
   localparam logic [1:0] KIND_RHS = 2'd2;
   localparam logic [1:0] KIND_RAW = 2'd3;
-
-  localparam logic signed [39:0] LOAD_K = -40'sd2048;
 
   // HELPERS
   // First NEQ entry of Gram row k: e(k, i) = base(k) + i - k.
@@ -166,6 +164,7 @@ module dpd_solver #(
     MODE_NORM_WEAK,
     MODE_NORM_LOAD,
     MODE_NORM_SUM,
+    MODE_NORM_HIGH,
     MODE_NORM_SHIFT,
     MODE_NORM_OUT,
     MODE_PIVOT0,
@@ -175,10 +174,16 @@ module dpd_solver #(
     MODE_END
   } mode_t;
 
-  typedef enum logic [1:0] {
+  // Column phases, then the steps of the back substitution
+  typedef enum logic [2:0] {
     PHASE_RESIDUAL,
     PHASE_SCALE,
-    PHASE_CMP
+    PHASE_CMP,
+    PHASE_EARLY,
+    PHASE_Y,
+    PHASE_SOLVE,
+    PHASE_INVERSE,
+    PHASE_LAST
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -190,9 +195,9 @@ module dpd_solver #(
   mode_t        mode;
   phase_t       phase;
   part_t        part;
-  logic [4:0]   column;
+  logic [4:0]   column;          // column j, or step s of the back substitution
   logic [4:0]   batch;
-  logic [4:0]   term;             // k of the current term set, or set index in the back phase
+  logic [4:0]   term;            // k of a term set, or the index of an early set
   logic [5:0]   norm_count;
   logic         abort;
 
@@ -200,475 +205,381 @@ module dpd_solver #(
   logic [31:0]  rhs_bits;
   logic [31:0]  loading;
   logic [32:0]  loaded_max;
+  logic [16:0]  loaded_low;
   logic signed [5:0] gram_shift;   // t
   logic signed [5:0] rhs_shift;    // tb
   logic signed [5:0] out_shift;    // 7 - (tb - t - 3)
-  logic [33:0]  pivot_limit;       // max(PIVOT_FLOOR, 1) << 11
+  logic [5:0]   floor_shift;       // PIVOT_FLOOR, limited to 63
+  logic signed [22:0] pivot_diagonal [2];  // loaded diagonal of each pivot, by parity
 
-  batch_t       info;
-  logic [4:0]   batches;
+  // ITEMS
+  // The generator turns the step counters into one item every other cycle: a list of up to
+  // three ranges of consecutive NEQ words, read one per slot, and the lane group that the last
+  // read (or the item alone) starts. The emitter walks the current item while the next waits.
+  localparam logic [2:0] ROUTE_DIAG = 3'd1;
+  localparam logic [2:0] ROUTE_RHS = 3'd2;
+  localparam logic [2:0] ROUTE_LOADS = 3'd3;
+  localparam logic [2:0] ROUTE_TERMS = 3'd4;
+  localparam logic [2:0] ROUTE_BACK = 3'd5;
+  localparam logic [2:0] ROUTE_INVERSE = 3'd6;
 
-  assign info = batch_of(column, batch);
-  assign batches = batch_count(column);
+  localparam logic [1:0] WAIT_COLUMN = 2'd1;      // factors of a column are in the RAM
+  localparam logic [1:0] WAIT_SOLUTION = 2'd2;    // C[value] is in the RAM
+  localparam logic [1:0] WAIT_TAKEN = 2'd3;       // C[value] has left the rounding unit
 
-  // EMISSION SLOT
-  // One NEQ access or none per cycle, plus at most one lane group event. A read's tag says
-  // which registers take its entries when the word returns two cycles later.
   typedef struct packed {
-    logic                  read;
-    logic [LANES-1:0][1:0] a_select;
-    logic [LANES-1:0][1:0] b_select;
-    logic [LANES-1:0][1:0] load_select;
-    logic [LANES-1:0][1:0] load_kind;
-    logic [1:0]            x_select;
-    logic                  x_hold;      // keep the high entry for the next odd term
-    logic [1:0]            partner;     // entry kept for a later write of the same word
-    logic                  inverse;     // (M, E) word of a back step
-    logic [1:0]            norm_diag;
-    logic                  norm_rhs;
-    logic [2:0]            event_type;
-    logic                  first;       // the group clears the accumulators
-    logic [1:0]            bank;        // capture after the group
-    logic                  from_hold;   // X of an odd term comes from the held entry
-    logic                  back;        // a operands come per lane
-    logic                  has_pivot;
-    logic [LW-1:0]         pivot_lane;
-    logic                  copy;        // lane 0's operand goes to the row copy
-    logic [LANES-1:0]      mask;
-  } tag_t;
+    logic             valid;
+    logic             reads;
+    logic [2:0][7:0]  first;
+    logic [2:0][7:0]  last;
+    logic [2:0]       used;
+    logic [2:0]       route;
+    logic [8:0]       b_base;        // lane l takes entry b_base + l for l < b_count
+    logic [LW:0]      b_count;
+    logic [8:0]       a_base;        // back a entries, in-place X, or the diagonal entry
+    logic             x_copy;        // X in the low entry of range 0, the high entry kept
+    logic             x_place;
+    logic             rhs_valid;
+    logic [LW-1:0]    rhs_lane;
+    logic [8:0]       rhs_entry;
+    logic [1:0]       rhs_kind;
+    logic             pivot_valid;
+    logic [LW-1:0]    pivot_lane;
+    logic [8:0]       pivot_entry;
+    logic [1:0]       partner;
+    logic [7:0]       partner_word;
+    logic [2:0]       event_type;
+    logic [LANES-1:0] clear;
+    logic [1:0]       bank;
+    logic             from_hold;
+    logic             back;
+    logic             has_pivot;
+    logic             copy;
+    logic             forward;
+    logic [4:0]       column;
+    logic [4:0]       term;
+    logic [4:0]       batch;
+    logic [LANES-1:0] mask;
+    logic [LANES-1:0] capture_mask;
+    batch_t           info;
+    logic [1:0]       wait_kind;
+    logic [4:0]       wait_value;
+  } item_t;
 
-  tag_t         slot_tag;
-  tag_t         tag_1;
-  tag_t         tag_2;
-  logic [127:0] read_word;
+  item_t        item_current;
+  item_t        item_next;
+  item_t        generated;
 
-  // WRITE SOURCES
-  logic         copy_pending;
-  logic [7:0]   copy_addr;
-  logic [127:0] copy_data;
-  logic [1:0]   row_count;
-  logic [7:0]   row_addr [2];
-  logic [127:0] row_data [2];
-  logic         inverse_pending;
-  logic [7:0]   inverse_addr;
-  logic [127:0] inverse_data;
-  logic         write_copy;
-  logic         write_row;
-  logic         write_inverse;
-  logic         write_any;
-  logic [4:0]   written_column;      // last column whose row-24 factor reached the RAM
-  logic         written_valid;
-  logic [4:0]   written_solution;    // last C[j] that reached the RAM
-  logic         solution_valid;
-  logic         row_is_rhs [2];
-  logic [4:0]   row_column [2];
+  // Step context, registered from the counters; the generator uses it one cycle after the
+  // counters settle.
+  batch_t       context_info;
+  logic [4:0]   context_batches;
+  logic [8:0]   context_base_term;
+  logic [8:0]   context_base_column;
+  logic [8:0]   context_base_next;
+  logic [4:0]   context_early_sets;
+  logic [4:0]   context_early_top;
+  logic [4:0]   context_early_bottom;
+  logic [8:0]   context_x_entry;       // the second stage: NEQ entries of the step
+  logic [8:0]   context_term_first;
+  logic [8:0]   context_term_last;
+  logic [8:0]   context_column_first;
+  logic [8:0]   context_column_last;
+  logic [8:0]   context_back_first;
+  logic [8:0]   context_back_last;
+  logic [LW:0]  context_plain;
+  logic [1:0]   context_age;           // cycles since the counters last moved
+  logic         context_fresh;
+  logic         generate_item;
+  logic         generator_mode;
+  logic         item_advance;
+  logic         take_next;
 
-  assign write_copy = copy_pending;
-  assign write_row = !copy_pending && (row_count != 2'd0);
-  assign write_inverse = !copy_pending && (row_count == 2'd0) && inverse_pending;
-  assign write_any = copy_pending || (row_count != 2'd0) || inverse_pending;
+  localparam int BULK = LANES - 1;   // lanes of a back dot product; the last lane scales
 
-  // INTERLOCK STATE
-  logic [1:0]   last_length;
-  logic [1:0]   event_gap;
-  logic         bank_reserved [4];
-  logic [LANES-1:0] load_outstanding;
-  logic         residual_full;     // r holds the residuals of residual_batch
-  logic [4:0]   residual_batch;
-  logic         residual_back;
-  logic         inverse_valid;
-  logic [4:0]   inverse_index;
-  logic         inverse_back;
-  logic         next_valid;        // L[j+1][j] for the pivot completion
-  logic [4:0]   next_column;
-
-  // LIST GENERATION
-  // A list is up to three ranges of consecutive words, read one per slot, with the group
-  // event on the last read.
-  logic [7:0]   range_first [3];
-  logic [7:0]   range_last [3];
-  logic         range_used [3];
-  logic [1:0]   range_index;
-  logic [7:0]   cursor;
-  logic         list_active;
-  logic [7:0]   previous_word;
-  logic         previous_valid;
-
-  logic         list_ready;        // interlocks allow the list to start
-  logic         list_has_event;
-  tag_t         list_event;
-  logic         event_allowed;
-  logic         event_only;        // the current item is an event without reads
-  logic         event_ready;
-
-  logic [7:0]   current_word;
-  logic         current_last;
-  logic         emit_read;
-  logic         emit_event;
-  logic [1:0]   next_range_index;
-  logic [7:0]   next_cursor;
-  logic         next_exists;
-  logic         list_done;
-
-  // Term-set geometry
-  logic [4:0]   back_first_term;   // k of lane 0 in a back term set
-  logic [LW:0]  back_terms;        // lanes used by a back term set
-  logic [4:0]   back_sets;
-  logic [8:0]   x_entry;
-  logic [8:0]   lane_entry [LANES];
-  logic [8:0]   lane_a_entry [LANES];
-  logic [8:0]   load_entry [LANES];
-  logic [1:0]   lane_kind [LANES];
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     int n;
-    n = 23 - int'(column);
-    back_first_term = 5'(int'(column) + 1 + int'(term) * LANES);
-    back_terms = (LW+1)'((23 - int'(back_first_term) + 1 < LANES) ? 23 - int'(back_first_term) + 1 : LANES);
-    back_sets = 5'((n + LANES - 1) / LANES);
+    int top;
+    n = 22 - int'(column);
+    top = 23 - int'(term) * BULK;
+    context_info <= batch_of(column, batch);
+    context_batches <= batch_count(column);
+    context_base_term <= row_base(term);
+    context_base_column <= row_base(column);
+    context_base_next <= row_base(column + 5'd1);
+    context_early_sets <= (column < 5'd22) ? 5'((n + BULK - 1) / BULK) : 5'd0;
+    context_early_top <= 5'(top);
+    context_early_bottom <= (top - (BULK - 1) > int'(column) + 2) ? 5'(top - (BULK - 1)) : column + 5'd2;
   end
 
-  // Entries that each lane takes from the words of the current list.
-  always_comb begin
-    x_entry = gram_entry(term, column);
-    for (int l = 0; l < LANES; l++) begin
-      logic [4:0] row;
-      row = info.row0 + 5'(l);
-      lane_a_entry[l] = '1;
-      lane_entry[l] = '1;
-      load_entry[l] = '1;
-      lane_kind[l] = KIND_OFFDIAG;
-      if (mode == MODE_BACK) begin
-        lane_a_entry[l] = gram_entry(column, back_first_term + 5'(l));
-        lane_entry[l] = 9'd300 + 9'(back_first_term) + 9'(l);
-        if (l == 0)
-          load_entry[l] = 9'd300 + 9'(column);
-        lane_kind[l] = KIND_RAW;
-      end else if (mode == MODE_PIVOT0) begin
-        if (l == 0)
-          load_entry[l] = 9'd0;
-        lane_kind[l] = KIND_DIAG;
-      end else if (info.row_mask[l]) begin
-        lane_entry[l] = (row == 5'd24) ? 9'd300 + 9'(term) : gram_entry(term, row);
-        load_entry[l] = (row == 5'd24) ? 9'd300 + 9'(column) : gram_entry(column, row);
-        lane_kind[l] = (row == 5'd24) ? KIND_RHS : KIND_OFFDIAG;
-      end else if (info.mask[l]) begin
-        load_entry[l] = row_base(column + 5'd1);
-        lane_kind[l] = KIND_DIAG;
-      end
-    end
+  always_ff @(posedge clk) begin
+    logic [LW:0] plain;
+    logic [4:0]  last_row;
+    plain = context_info.rows - (LW+1)'(context_info.has_rhs);
+    last_row = context_info.row0 + 5'(plain) - 5'd1;
+    context_plain <= plain;
+    context_x_entry <= context_base_term + 9'(column) - 9'(term);
+    context_term_first <= context_base_term + 9'(context_info.row0) - 9'(term);
+    context_term_last <= context_base_term + 9'(last_row) - 9'(term);
+    context_column_first <= context_base_column + 9'(context_info.row0) - 9'(column);
+    context_column_last <= context_base_column + 9'(last_row) - 9'(column);
+    context_back_first <= context_base_column + 9'(context_early_bottom) - 9'(column);
+    context_back_last <= context_base_column + 9'(context_early_top) - 9'(column);
   end
 
-  // Ranges of the current list
+  assign generator_mode = (mode == MODE_NORM_READ) || (mode == MODE_PIVOT0) || (mode == MODE_COLUMN) || (mode == MODE_BACK);
+  assign take_next = item_advance || !item_current.valid;
+  assign context_fresh = (context_age == 2'd2);
+  assign generate_item = generator_mode && context_fresh && !abort && (!item_next.valid || take_next);
+
+  // Generator
   always_comb begin
-    logic [8:0] first_row_entry;
-    logic [8:0] last_row_entry;
-    logic [LW:0] plain_rows;
-    plain_rows = info.rows - (LW+1)'(info.has_rhs);
-    for (int r = 0; r < 3; r++) begin
-      range_first[r] = '0;
-      range_last[r] = '0;
-      range_used[r] = 1'b0;
-    end
-    first_row_entry = '0;
-    last_row_entry = '0;
+    batch_t     b;
+    logic [8:0] first_entry;
+    logic [8:0] last_entry;
+    logic [8:0] x_entry;
+    logic [LW:0] plain;
+    logic [4:0] bottom;
+    logic [4:0] count;
+    generated = '0;
+    generated.valid = 1'b1;
+    generated.column = column;
+    generated.term = term;
+    generated.batch = batch;
+    b = context_info;
+    generated.info = b;
+    plain = context_plain;
+    first_entry = '0;
+    last_entry = '0;
+    x_entry = context_x_entry;
+    bottom = '0;
+    count = '0;
     case (mode)
       MODE_NORM_READ: begin
-        range_used[0] = 1'b1;
+        generated.reads = 1'b1;
+        generated.used[0] = 1'b1;
         if (norm_count < 6'd24) begin
-          range_first[0] = row_base(norm_count[4:0])[8:1];
-          range_last[0] = range_first[0];
+          generated.route = ROUTE_DIAG;
+          generated.a_base = context_base_term;
+          generated.first[0] = context_base_term[8:1];
         end else begin
-          range_first[0] = RHS_WORD + 8'(norm_count - 6'd24);
-          range_last[0] = range_first[0];
+          generated.route = ROUTE_RHS;
+          generated.first[0] = RHS_WORD + 8'(norm_count - 6'd24);
         end
+        generated.last[0] = generated.first[0];
       end
       MODE_PIVOT0: begin
-        range_used[0] = (part == PART_LOADS);
-      end
-      MODE_COLUMN: begin
+        generated.column = 5'd31;     // pivot column + 1 wraps to 0
         if (part == PART_LOADS) begin
-          first_row_entry = gram_entry(column, info.row0);
-          last_row_entry = gram_entry(column, info.row0 + 5'(plain_rows) - 5'd1);
-          range_used[0] = (plain_rows != '0);
-          range_first[0] = first_row_entry[8:1];
-          range_last[0] = last_row_entry[8:1];
-          range_used[1] = info.has_pivot;
-          range_first[1] = row_base(column + 5'd1)[8:1];
-          range_last[1] = range_first[1];
-          range_used[2] = info.has_rhs;
-          range_first[2] = RHS_WORD + 8'(column[4:1]);
-          range_last[2] = range_first[2];
+          generated.reads = 1'b1;
+          generated.used[0] = 1'b1;
+          generated.route = ROUTE_LOADS;
+          generated.pivot_valid = 1'b1;
+          generated.pivot_entry = 9'd0;
         end else begin
-          first_row_entry = gram_entry(term, info.row0);
-          last_row_entry = gram_entry(term, info.row0 + 5'(plain_rows) - 5'd1);
-          if (batch == 5'd0) begin
-            range_used[0] = 1'b1;
-            range_first[0] = x_entry[8:1];
-            range_last[0] = (plain_rows != '0) ? last_row_entry[8:1] : x_entry[8:1];
-          end else begin
-            range_used[0] = !term[0];
-            range_first[0] = COPY_WORD + (column[0] ? 8'd12 : 8'd0) + 8'(term[4:1]);
-            range_last[0] = range_first[0];
-            range_used[1] = (plain_rows != '0);
-            range_first[1] = first_row_entry[8:1];
-            range_last[1] = last_row_entry[8:1];
-          end
-          range_used[2] = info.has_rhs;
-          range_first[2] = RHS_WORD + 8'(term[4:1]);
-          range_last[2] = range_first[2];
-        end
-      end
-      MODE_BACK: begin
-        if (part == PART_LOADS) begin
-          range_used[0] = 1'b1;
-          range_first[0] = RHS_WORD + 8'(column[4:1]);
-          range_last[0] = range_first[0];
-          range_used[1] = 1'b1;
-          range_first[1] = INVERSE_WORD + 8'(column);
-          range_last[1] = range_first[1];
-        end else begin
-          first_row_entry = gram_entry(column, back_first_term);
-          last_row_entry = gram_entry(column, back_first_term + 5'(back_terms) - 5'd1);
-          range_used[0] = 1'b1;
-          range_first[0] = first_row_entry[8:1];
-          range_last[0] = last_row_entry[8:1];
-          range_used[1] = 1'b1;
-          range_first[1] = 8'((9'd300 + 9'(back_first_term)) >> 1);
-          range_last[1] = 8'((9'd300 + 9'(back_first_term) + 9'(back_terms) - 9'd1) >> 1);
-        end
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // Event carried by the last read of the list, or emitted alone
-  always_comb begin
-    list_event = '0;
-    list_has_event = 1'b0;
-    event_only = 1'b0;
-    list_event.mask = info.mask;
-    list_event.has_pivot = info.has_pivot;
-    list_event.pivot_lane = LW'(info.rows);
-    case (mode)
-      MODE_PIVOT0: begin
-        if (part == PART_EVENT) begin
-          event_only = 1'b1;
-          list_has_event = 1'b1;
-          list_event.event_type = EVENT_LOAD;
-          list_event.first = 1'b1;
-          list_event.bank = BANK_PIVOT;
-          list_event.mask = LANES'(1);
-          list_event.has_pivot = 1'b0;
+          generated.event_type = EVENT_LOAD;
+          generated.clear = LANES'(1);
+          generated.bank = BANK_PIVOT;
+          generated.mask = LANES'(1);
         end
       end
       MODE_COLUMN: begin
+        generated.mask = b.mask;
+        generated.capture_mask = b.mask;
         case (phase)
           PHASE_RESIDUAL: begin
-            if (part == PART_TERMS) begin
-              list_has_event = 1'b1;
-              list_event.event_type = EVENT_MAC;
-              list_event.first = (term == 5'd0);
-              list_event.from_hold = (batch != 5'd0) && term[0];
-              list_event.copy = (batch == 5'd0) && (column < 5'd23);
-            end else if (part == PART_EVENT) begin
-              event_only = 1'b1;
-              list_has_event = 1'b1;
-              list_event.event_type = EVENT_LOAD;
-              list_event.first = (column == 5'd0);
-              list_event.bank = BANK_RESIDUAL;
+            if (part == PART_LOADS) begin
+              first_entry = context_column_first;
+              last_entry = context_column_last;
+              generated.reads = 1'b1;
+              generated.route = ROUTE_LOADS;
+              generated.b_base = first_entry;
+              generated.b_count = plain;
+              generated.used[0] = (plain != '0);
+              generated.first[0] = first_entry[8:1];
+              generated.last[0] = last_entry[8:1];
+              generated.pivot_valid = b.has_pivot;
+              generated.pivot_lane = LW'(b.rows);
+              generated.pivot_entry = context_base_next;
+              generated.used[1] = b.has_pivot;
+              generated.first[1] = context_base_next[8:1];
+              generated.last[1] = context_base_next[8:1];
+              generated.rhs_valid = b.has_rhs;
+              generated.rhs_lane = LW'(b.rows - 1'b1);
+              generated.rhs_entry = 9'd300 + 9'(column);
+              generated.rhs_kind = KIND_RHS;
+              generated.used[2] = b.has_rhs;
+              generated.first[2] = RHS_WORD + 8'(column[4:1]);
+              generated.last[2] = generated.first[2];
+              generated.partner = column[0] ? SELECT_LOW : SELECT_HIGH;
+              generated.partner_word = RHS_WORD + 8'(column[4:1]);
+              // The row-24 load keeps the other entry of its word for the factor write, so it
+              // waits until the previous column's row-24 write has used that register.
+              if (b.has_rhs && column != 5'd0) begin
+                generated.wait_kind = WAIT_COLUMN;
+                generated.wait_value = column - 5'd1;
+              end
+            end else if (part == PART_TERMS) begin
+              first_entry = context_term_first;
+              last_entry = context_term_last;
+              generated.reads = 1'b1;
+              generated.route = ROUTE_TERMS;
+              generated.b_base = first_entry;
+              generated.b_count = plain;
+              generated.a_base = x_entry;
+              if (batch == 5'd0) begin
+                generated.x_place = 1'b1;
+                generated.used[0] = 1'b1;
+                generated.first[0] = x_entry[8:1];
+                generated.last[0] = (plain != '0) ? last_entry[8:1] : x_entry[8:1];
+              end else begin
+                generated.x_copy = !term[0];
+                generated.used[0] = !term[0];
+                generated.first[0] = COPY_WORD + (column[0] ? 8'd12 : 8'd0) + 8'(term[4:1]);
+                generated.last[0] = generated.first[0];
+                generated.used[1] = (plain != '0);
+                generated.first[1] = first_entry[8:1];
+                generated.last[1] = last_entry[8:1];
+              end
+              generated.rhs_valid = b.has_rhs;
+              generated.rhs_lane = LW'(b.rows - 1'b1);
+              generated.rhs_entry = 9'd300 + 9'(term);
+              generated.used[2] = b.has_rhs;
+              generated.first[2] = RHS_WORD + 8'(term[4:1]);
+              generated.last[2] = generated.first[2];
+              generated.event_type = EVENT_MAC;
+              generated.clear = (term == 5'd0) ? b.mask : '0;
+              generated.from_hold = (batch != 5'd0) && term[0];
+              generated.has_pivot = b.has_pivot;
+              generated.pivot_lane = LW'(b.rows);
+              generated.copy = (batch == 5'd0) && (column != 5'd23);
+              // Factors of the previous column must be in the RAM before their words are read.
+              if (term == column - 5'd1) begin
+                generated.wait_kind = WAIT_COLUMN;
+                generated.wait_value = column - 5'd1;
+              end
+            end else begin
+              generated.event_type = EVENT_LOAD;
+              generated.clear = (column == 5'd0) ? b.mask : '0;
+              generated.bank = BANK_RESIDUAL;
             end
           end
           PHASE_SCALE: begin
-            event_only = 1'b1;
-            list_has_event = 1'b1;
-            list_event.event_type = EVENT_SCALE;
-            list_event.first = 1'b1;
-            list_event.bank = BANK_SCALE;
-            list_event.mask = info.row_mask;
-            list_event.has_pivot = 1'b0;
+            generated.event_type = EVENT_SCALE;
+            generated.clear = b.row_mask;
+            generated.bank = BANK_SCALE;
+            generated.mask = b.row_mask;
+            generated.capture_mask = b.row_mask;
           end
           default: begin
-            event_only = 1'b1;
-            list_has_event = 1'b1;
-            list_event.event_type = EVENT_CMP;
-            list_event.first = 1'b1;
-            list_event.bank = BANK_PIVOT;
-            list_event.mask = LANES'(1);
-            list_event.has_pivot = 1'b0;
+            generated.event_type = EVENT_CMP;
+            generated.clear = LANES'(1);
+            generated.bank = BANK_PIVOT;
+            generated.mask = LANES'(1);
           end
         endcase
       end
       MODE_BACK: begin
-        list_event.has_pivot = 1'b0;
-        if (phase == PHASE_RESIDUAL) begin
-          if (part == PART_TERMS) begin
-            list_has_event = 1'b1;
-            list_event.event_type = EVENT_MAC;
-            list_event.first = (term == 5'd0);
-            list_event.back = 1'b1;
+        generated.back = 1'b1;
+        case (phase)
+          PHASE_EARLY: begin
+            // Terms k = s+2..23 in sets of BULK lanes from the top, lane l on k = bottom + l
+            bottom = context_early_bottom;
+            count = context_early_top - bottom + 5'd1;
+            first_entry = context_back_first;
+            generated.reads = 1'b1;
+            generated.route = ROUTE_BACK;
+            generated.a_base = first_entry;
+            generated.b_base = 9'd300 + 9'(bottom);
+            generated.b_count = (LW+1)'(count);
+            generated.used[0] = 1'b1;
+            generated.first[0] = first_entry[8:1];
+            generated.last[0] = context_back_last[8:1];
+            generated.used[1] = 1'b1;
+            generated.first[1] = 8'((9'd300 + 9'(bottom)) >> 1);
+            generated.last[1] = 8'((9'd300 + 9'(context_early_top)) >> 1);
+            generated.event_type = EVENT_MAC;
             for (int l = 0; l < LANES; l++)
-              list_event.mask[l] = (l < int'(back_terms));
-          end else if (part == PART_EVENT) begin
-            event_only = 1'b1;
-            list_has_event = 1'b1;
-            list_event.event_type = EVENT_LOAD;
-            list_event.first = (column == 5'd23);
-            list_event.bank = BANK_RESIDUAL;
-            list_event.mask = LANES'(1);
+              generated.mask[l] = (l < int'(count));
+            generated.clear = (term == 5'd0) ? generated.mask : '0;
+            generated.wait_kind = WAIT_SOLUTION;
+            generated.wait_value = column + 5'd2;
           end
-        end else begin
-          event_only = 1'b1;
-          list_has_event = 1'b1;
-          list_event.event_type = EVENT_SCALE;
-          list_event.first = 1'b1;
-          list_event.bank = BANK_SCALE;
-          list_event.mask = LANES'(1);
-        end
+          PHASE_Y: begin
+            generated.reads = 1'b1;
+            generated.route = ROUTE_LOADS;
+            generated.rhs_valid = 1'b1;
+            generated.rhs_lane = '0;
+            generated.rhs_entry = 9'd300 + 9'(column);
+            generated.rhs_kind = KIND_RAW;
+            generated.used[0] = 1'b1;
+            generated.first[0] = RHS_WORD + 8'(column[4:1]);
+            generated.last[0] = generated.first[0];
+            generated.partner = column[0] ? SELECT_LOW : SELECT_NONE;
+            generated.partner_word = generated.first[0];
+            if (column == 5'd23) begin
+              generated.wait_kind = WAIT_COLUMN;
+              generated.wait_value = 5'd23;
+            end
+          end
+          PHASE_RESIDUAL: begin
+            // LOAD of y[s] on lane 0; it clears lane 0 when no early set did.
+            generated.event_type = EVENT_LOAD;
+            generated.mask = LANES'(1);
+            generated.clear = (context_early_sets == 5'd0) ? LANES'(1) : '0;
+            if (column == 5'd23) begin
+              generated.bank = BANK_RESIDUAL;
+              generated.capture_mask = LANES'(1);
+            end
+          end
+          PHASE_SOLVE: begin
+            // Scale of step s + 1 on the last lane
+            generated.event_type = EVENT_SCALE;
+            generated.column = column + 5'd1;
+            generated.mask = LANES'(1) << (LANES - 1);
+            generated.clear = generated.mask;
+            generated.capture_mask = generated.mask;
+            generated.bank = BANK_SCALE;
+          end
+          PHASE_INVERSE: begin
+            generated.reads = 1'b1;
+            generated.route = ROUTE_INVERSE;
+            generated.used[0] = 1'b1;
+            generated.first[0] = INVERSE_WORD + 8'(column);
+            generated.last[0] = generated.first[0];
+          end
+          default: begin
+            // The term of C[s+1], last, on lane 0; its group ends the dot product. C[s+1] is
+            // taken straight from the rounding unit rather than read back.
+            first_entry = context_base_column + 9'd1;
+            generated.reads = 1'b1;
+            generated.route = ROUTE_BACK;
+            generated.forward = 1'b1;
+            generated.a_base = first_entry;
+            generated.b_count = (LW+1)'(1);
+            generated.used[0] = 1'b1;
+            generated.first[0] = first_entry[8:1];
+            generated.last[0] = first_entry[8:1];
+            generated.event_type = EVENT_MAC;
+            generated.mask = LANES'(1);
+            generated.bank = BANK_RESIDUAL;
+            for (int l = 0; l < LANES - 1; l++)
+              generated.capture_mask[l] = (l == 0) || (l < 22 - int'(column));
+            generated.wait_kind = WAIT_TAKEN;
+            generated.wait_value = column + 5'd1;
+          end
+        endcase
       end
       default: begin
+        generated.valid = 1'b0;
       end
     endcase
   end
 
-  // Interlocks
-  always_comb begin
-    logic [1:0] length;
-    length = (list_event.event_type == EVENT_LOAD) ? 2'd2 : 2'd3;
-    event_allowed = (event_gap >= last_length);
-    if (list_event.bank != BANK_NONE && bank_reserved[list_event.bank])
-      event_allowed = 1'b0;
-    case (list_event.event_type)
-      EVENT_LOAD: begin
-        if (load_outstanding != '0)
-          event_allowed = 1'b0;
-      end
-      EVENT_SCALE: begin
-        if (!residual_full || residual_batch != batch || residual_back != (mode == MODE_BACK))
-          event_allowed = 1'b0;
-        if (!inverse_valid || inverse_index != column || inverse_back != (mode == MODE_BACK))
-          event_allowed = 1'b0;
-      end
-      EVENT_CMP: begin
-        if (!next_valid || next_column != column)
-          event_allowed = 1'b0;
-      end
-      default: begin
-      end
-    endcase
-    if (length == 2'd0)
-      event_allowed = 1'b0;
-
-    // Terms of the previous column (or C[j+1]) must be in the RAM before their words are read.
-    list_ready = 1'b1;
-    if (mode == MODE_COLUMN && part == PART_TERMS && term == column - 5'd1)
-      list_ready = written_valid && (written_column == column - 5'd1);
-    if (mode == MODE_BACK && part == PART_TERMS && column != 5'd23)
-      list_ready = solution_valid && (written_solution == column + 5'd1);
-  end
-
-  // Word of this slot
-  always_comb begin
-    int r;
-    current_word = cursor;
-    next_exists = 1'b0;
-    next_range_index = range_index;
-    next_cursor = cursor;
-    if (cursor != range_last[range_index]) begin
-      next_exists = 1'b1;
-      next_cursor = cursor + 8'd1;
-    end else begin
-      for (r = 2; r >= 0; r--) begin
-        if (r > int'(range_index) && range_used[r] && !(range_first[r] == cursor && range_first[r] == range_last[r])) begin
-          next_exists = 1'b1;
-          next_range_index = 2'(r);
-          next_cursor = (range_first[r] == cursor) ? range_first[r] + 8'd1 : range_first[r];
-        end
-      end
-    end
-    current_last = !next_exists;
-  end
-
-  assign event_ready = event_allowed;
-
-  always_comb begin
-    emit_read = 1'b0;
-    emit_event = 1'b0;
-    if (!write_any && list_active && !abort) begin
-      if (!current_last || !list_has_event)
-        emit_read = 1'b1;
-      else if (event_ready) begin
-        emit_read = 1'b1;
-        emit_event = 1'b1;
-      end
-    end
-    if (event_only && list_has_event && !list_active && event_ready && !abort && list_ready)
-      emit_event = 1'b1;
-  end
-
-  assign list_done = emit_read && current_last;
-
-  // Routing tag of the emitted read
-  tag_t read_tag;
-
-  always_comb begin
-    read_tag = '0;
-    read_tag.read = 1'b1;
-    for (int l = 0; l < LANES; l++) begin
-      read_tag.load_kind[l] = lane_kind[l];
-      if (part == PART_LOADS) begin
-        read_tag.load_select[l] = select_of(load_entry[l], current_word);
-      end else if (mode == MODE_BACK) begin
-        if (l < int'(back_terms)) begin
-          read_tag.a_select[l] = select_of(lane_a_entry[l], current_word);
-          read_tag.b_select[l] = select_of(lane_entry[l], current_word);
-        end
-      end else if (mode == MODE_COLUMN && info.row_mask[l]) begin
-        read_tag.b_select[l] = select_of(lane_entry[l], current_word);
-      end
-    end
-    if (mode == MODE_NORM_READ) begin
-      if (norm_count < 6'd24)
-        read_tag.norm_diag = select_of(row_base(norm_count[4:0]), current_word);
-      else
-        read_tag.norm_rhs = 1'b1;
-    end
-    if (mode == MODE_COLUMN && part == PART_TERMS) begin
-      if (batch == 5'd0) begin
-        read_tag.x_select = select_of(x_entry, current_word);
-      end else if (!term[0] && current_word == range_first[0] && range_index == 2'd0) begin
-        read_tag.x_select = SELECT_LOW;
-        read_tag.x_hold = 1'b1;
-      end
-    end
-    if (mode == MODE_COLUMN && part == PART_LOADS && info.has_rhs && current_word == RHS_WORD + 8'(column[4:1]))
-      read_tag.partner = column[0] ? SELECT_LOW : SELECT_HIGH;
-    if (mode == MODE_BACK && part == PART_LOADS) begin
-      if (current_word == RHS_WORD + 8'(column[4:1]))
-        read_tag.partner = column[0] ? SELECT_LOW : SELECT_NONE;
-      if (current_word == INVERSE_WORD + 8'(column))
-        read_tag.inverse = 1'b1;
-    end
-    if (emit_event) begin
-      read_tag.event_type = list_event.event_type;
-      read_tag.first = list_event.first;
-      read_tag.bank = list_event.bank;
-      read_tag.from_hold = list_event.from_hold;
-      read_tag.back = list_event.back;
-      read_tag.has_pivot = list_event.has_pivot;
-      read_tag.pivot_lane = list_event.pivot_lane;
-      read_tag.copy = list_event.copy;
-      read_tag.mask = list_event.mask;
-    end
-  end
-
-  // SEQUENCER
+  // Step counters advance as each item is generated.
+  logic weak_found;
   logic norm_reads_done;
-  logic column_last_phase;
-  logic advance_item;
-
-  assign advance_item = (list_active && list_done) || (!list_active && event_only && emit_event);
+  logic drain_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -679,74 +590,32 @@ module dpd_solver #(
       batch <= '0;
       term <= '0;
       norm_count <= '0;
-      list_active <= 1'b0;
-      range_index <= '0;
-      cursor <= '0;
-      event_gap <= 2'd3;
-      last_length <= 2'd0;
+      context_age <= '0;
+      weak_found <= 1'b0;
+    end else if (abort) begin
+      mode <= MODE_IDLE;
+      context_age <= '0;
     end else begin
-      if (emit_event) begin
-        event_gap <= 2'd1;
-        last_length <= (list_event.event_type == EVENT_LOAD) ? 2'd2 : 2'd3;
-      end else if (event_gap != 2'd3) begin
-        event_gap <= event_gap + 2'd1;
-      end
-
-      // Start of a list
-      if (!list_active && !event_only && list_ready && !abort && (mode == MODE_NORM_READ || mode == MODE_PIVOT0 ||
-          mode == MODE_COLUMN || mode == MODE_BACK)) begin
-        if (range_used[0]) begin
-          list_active <= 1'b1;
-          range_index <= 2'd0;
-          cursor <= range_first[0];
-        end else if (range_used[1]) begin
-          list_active <= 1'b1;
-          range_index <= 2'd1;
-          cursor <= range_first[1];
-        end else if (range_used[2]) begin
-          list_active <= 1'b1;
-          range_index <= 2'd2;
-          cursor <= range_first[2];
-        end
-      end else if (list_active && emit_read && !current_last) begin
-        cursor <= next_cursor;
-        range_index <= next_range_index;
-      end
-
-      if (list_active && list_done)
-        list_active <= 1'b0;
-
-      if (start && mode == MODE_IDLE) begin
-        mode <= MODE_NORM_READ;
-        norm_count <= '0;
-        column <= '0;
-        batch <= '0;
-        term <= '0;
-        phase <= PHASE_RESIDUAL;
-        part <= PART_LOADS;
-        list_active <= 1'b0;
-        event_gap <= 2'd3;
-        last_length <= 2'd0;
-      end
-
-      if (abort) begin
-        mode <= MODE_IDLE;
-        list_active <= 1'b0;
-      end else if (advance_item) begin
+      if (generate_item)
+        context_age <= '0;
+      else if (context_age != 2'd2)
+        context_age <= context_age + 2'd1;
+      if (generate_item) begin
         case (mode)
           MODE_NORM_READ: begin
             norm_count <= norm_count + 6'd1;
+            term <= (norm_count < 6'd23) ? 5'(norm_count + 6'd1) : term;
             if (norm_count == 6'd35)
               mode <= MODE_NORM_WAIT;
           end
           MODE_PIVOT0: begin
-            if (part == PART_LOADS)
+            if (part == PART_LOADS) begin
               part <= PART_EVENT;
-            else begin
+            end else begin
               mode <= MODE_COLUMN;
               phase <= PHASE_RESIDUAL;
-              batch <= '0;
               part <= PART_LOADS;
+              batch <= '0;
               term <= '0;
             end
           end
@@ -763,30 +632,27 @@ module dpd_solver #(
                     term <= term + 5'd1;
                 end else begin
                   part <= PART_LOADS;
-                  if (batch == 5'd0) begin
-                    if (batches > 5'd1)
-                      batch <= 5'd1;
-                    else
-                      phase <= PHASE_SCALE;
+                  if (batch == 5'd0 && context_batches > 5'd1) begin
+                    batch <= 5'd1;
                   end else begin
                     phase <= PHASE_SCALE;
-                    batch <= batch - 5'd1;
+                    if (batch != 5'd0)
+                      batch <= batch - 5'd1;
                   end
                 end
               end
               PHASE_SCALE: begin
-                if (batch + 5'd2 < batches) begin
+                if (batch + 5'd2 < context_batches) begin
                   phase <= PHASE_RESIDUAL;
                   batch <= batch + 5'd2;
                   part <= PART_LOADS;
-                end else if (batch + 5'd1 < batches) begin
+                end else if (batch + 5'd1 < context_batches) begin
                   batch <= batch + 5'd1;
                 end else if (column != 5'd23) begin
                   phase <= PHASE_CMP;
                 end else begin
                   mode <= MODE_BACK;
-                  phase <= PHASE_RESIDUAL;
-                  part <= PART_LOADS;
+                  phase <= PHASE_INVERSE;
                   term <= '0;
                   batch <= '0;
                 end
@@ -801,27 +667,48 @@ module dpd_solver #(
             endcase
           end
           MODE_BACK: begin
-            if (phase == PHASE_RESIDUAL) begin
-              if (part == PART_LOADS) begin
-                part <= (column == 5'd23) ? PART_EVENT : PART_TERMS;
-                term <= '0;
-              end else if (part == PART_TERMS) begin
-                if (term + 5'd1 == back_sets)
-                  part <= PART_EVENT;
+            // Step s: y[s], early sets, the LOAD of y[s], the scale of step s + 1, (M, E)[s], the
+            // last term. Step 23 has only (M, E), y and the LOAD; step 0 is followed by its scale.
+            case (phase)
+              PHASE_EARLY: begin
+                if (term + 5'd1 == context_early_sets)
+                  phase <= PHASE_RESIDUAL;
                 else
                   term <= term + 5'd1;
-              end else begin
-                phase <= PHASE_SCALE;
               end
-            end else begin
-              if (column == 5'd0)
-                mode <= MODE_DRAIN;
-              else begin
-                column <= column - 5'd1;
-                phase <= PHASE_RESIDUAL;
-                part <= PART_LOADS;
+              PHASE_Y: begin
+                term <= '0;
+                phase <= (context_early_sets != 5'd0) ? PHASE_EARLY : PHASE_RESIDUAL;
               end
-            end
+              PHASE_RESIDUAL: begin
+                if (column == 5'd23) begin
+                  column <= 5'd22;
+                  term <= '0;
+                  phase <= PHASE_Y;
+                end else begin
+                  phase <= PHASE_SOLVE;
+                end
+              end
+              PHASE_SOLVE: begin
+                if (column == 5'd31)
+                  mode <= MODE_DRAIN;
+                else
+                  phase <= PHASE_INVERSE;
+              end
+              PHASE_INVERSE: begin
+                phase <= (column == 5'd23) ? PHASE_Y : PHASE_LAST;
+              end
+              default: begin
+                term <= '0;
+                if (column == 5'd0) begin
+                  column <= 5'd31;
+                  phase <= PHASE_SOLVE;
+                end else begin
+                  column <= column - 5'd1;
+                  phase <= PHASE_Y;
+                end
+              end
+            endcase
           end
           default: begin
           end
@@ -830,36 +717,360 @@ module dpd_solver #(
 
       // Normalization arithmetic, one step per cycle once the reads have landed
       case (mode)
+        MODE_IDLE: begin
+          if (start) begin
+            mode <= MODE_NORM_READ;
+            norm_count <= '0;
+            column <= '0;
+            batch <= '0;
+            term <= '0;
+            phase <= PHASE_RESIDUAL;
+            part <= PART_LOADS;
+            weak_found <= 1'b0;
+          end
+        end
         MODE_NORM_WAIT: begin
           if (norm_reads_done)
             mode <= MODE_NORM_WEAK;
         end
         MODE_NORM_WEAK: begin
-          if ($signed({max_diag[31], max_diag}) < $signed({1'b0, diag_thresh}))
+          if ($signed({max_diag[31], max_diag}) < $signed({1'b0, diag_thresh})) begin
+            weak_found <= 1'b1;
             mode <= MODE_END;
-          else
+          end else begin
             mode <= MODE_NORM_LOAD;
+          end
         end
         MODE_NORM_LOAD: mode <= MODE_NORM_SUM;
-        MODE_NORM_SUM: mode <= MODE_NORM_SHIFT;
+        MODE_NORM_SUM: mode <= MODE_NORM_HIGH;
+        MODE_NORM_HIGH: mode <= MODE_NORM_SHIFT;
         MODE_NORM_SHIFT: mode <= MODE_NORM_OUT;
         MODE_NORM_OUT: begin
           mode <= MODE_PIVOT0;
           part <= PART_LOADS;
+          term <= '0;
+        end
+        MODE_DRAIN: begin
+          if (drain_done)
+            mode <= MODE_END;
         end
         MODE_END: mode <= MODE_IDLE;
         default: begin
         end
       endcase
-      if (mode == MODE_DRAIN && drain_done)
-        mode <= MODE_END;
+    end
+  end
+
+  // Current and next item
+  logic item_clear;
+  logic item_current_clk;
+  logic item_next_clk;
+
+  assign item_clear = !rst_n || abort || (start && mode == MODE_IDLE);
+
+  dpd_clock_gate u_item_current_gate (
+    .clk         (clk),
+    .enable      (item_clear || take_next),
+    .test_enable (scan_en),
+    .gclk        (item_current_clk)
+  );
+
+  dpd_clock_gate u_item_next_gate (
+    .clk         (clk),
+    .enable      (item_clear || take_next || generate_item),
+    .test_enable (scan_en),
+    .gclk        (item_next_clk)
+  );
+
+  always_ff @(posedge item_current_clk) begin
+    if (item_clear)
+      item_current.valid <= 1'b0;
+    else
+      item_current <= item_next;
+  end
+
+  always_ff @(posedge item_next_clk) begin
+    if (item_clear)
+      item_next.valid <= 1'b0;
+    else if (generate_item)
+      item_next <= generated;
+    else
+      item_next.valid <= 1'b0;
+  end
+
+  // EMITTER
+  typedef struct packed {
+    logic                  read;
+    logic [LANES-1:0][1:0] a_select;
+    logic [LANES-1:0][1:0] b_select;
+    logic [LANES-1:0][1:0] load_select;
+    logic [LANES-1:0][1:0] load_kind;
+    logic [1:0]            x_select;
+    logic                  x_hold;
+    logic [1:0]            partner;
+    logic                  inverse;
+    logic [1:0]            norm_diag;
+    logic                  norm_rhs;
+    logic [2:0]            event_type;
+    logic [LANES-1:0]      clear;
+    logic [1:0]            bank;
+    logic                  from_hold;
+    logic                  back;
+    logic                  has_pivot;
+    logic [LW-1:0]         pivot_lane;
+    logic                  copy;
+    logic                  rset;        // r set of a scale group
+    logic                  forward;     // lane 0's b operand is the solution just taken
+    logic [4:0]            column;
+    logic [4:0]            term;
+    logic [LANES-1:0]      mask;
+  } tag_t;
+
+  tag_t         slot_tag;
+  tag_t         tag_1;
+  tag_t         tag_2;
+  tag_t         read_tag;
+  logic [127:0] read_word;
+
+  logic [1:0]   range_index;
+  logic [7:0]   cursor;
+  logic         list_active;
+  logic         list_ready;
+  logic         event_allowed;
+  logic         event_only;
+  logic         start_exists;
+  logic [1:0]   start_index;
+  logic [1:0]   position_index;
+  logic [7:0]   position;
+  logic         have_read;
+  logic         current_last;
+  logic         emit_read;
+  logic         emit_event;
+  logic [1:0]   next_range_index;
+  logic [7:0]   next_cursor;
+
+  logic [1:0]   last_length;
+  logic [1:0]   event_gap;
+  logic         reserved_residual;
+  logic         reserved_scale;
+  logic         reserved_pivot;
+  logic [LANES-1:0] load_outstanding;
+  // Two sets of r, by batch parity (or step parity), so a batch's residuals can be taken
+  // before the previous batch's scale has been issued.
+  logic         residual_full [2];
+  logic [4:0]   residual_batch [2];
+  logic         residual_back [2];
+  logic [4:0]   residual_column [2];
+  logic         item_set;
+  logic         inverse_valid;
+  logic [4:0]   inverse_index;
+  logic         inverse_back;
+  logic [21:0]  inverse_mantissa;
+  logic [3:0]   inverse_exponent;
+  logic         next_valid;        // L[j+1][j] for the pivot completion
+  logic [4:0]   next_column;
+  logic [45:0]  next_factor;
+  logic [4:0]   written_column;    // last column whose row-24 factor reached the RAM
+  logic         written_valid;
+  logic [4:0]   written_solution;  // last C[j] that reached the RAM
+  logic         solution_valid;
+  logic [4:0]   taken_solution;    // last C[j] out of the rounding unit
+  logic         taken_solution_valid;
+  logic [45:0]  last_solution;
+  logic         write_any;
+
+  assign event_only = item_current.valid && !item_current.reads;
+  assign item_set = item_current.back ? item_current.column[0] : item_current.batch[0];
+
+  // Interlocks
+  always_comb begin
+    event_allowed = (event_gap >= last_length);
+    case (item_current.bank)
+      BANK_RESIDUAL: if (reserved_residual) event_allowed = 1'b0;
+      BANK_SCALE: if (reserved_scale) event_allowed = 1'b0;
+      BANK_PIVOT: if (reserved_pivot) event_allowed = 1'b0;
+      default: begin
+      end
+    endcase
+    case (item_current.event_type)
+      EVENT_LOAD: begin
+        if (load_outstanding != '0)
+          event_allowed = 1'b0;
+      end
+      EVENT_SCALE: begin
+        if (!residual_full[item_set] || residual_back[item_set] != item_current.back ||
+            residual_column[item_set] != item_current.column ||
+            (!item_current.back && residual_batch[item_set] != item_current.batch))
+          event_allowed = 1'b0;
+        if (!inverse_valid || inverse_index != item_current.column || inverse_back != item_current.back)
+          event_allowed = 1'b0;
+      end
+      EVENT_CMP: begin
+        if (!next_valid || next_column != item_current.column)
+          event_allowed = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+
+    case (item_current.wait_kind)
+      WAIT_COLUMN: list_ready = written_valid && (written_column == item_current.wait_value);
+      WAIT_SOLUTION: list_ready = solution_valid && (written_solution == item_current.wait_value);
+      WAIT_TAKEN: list_ready = taken_solution_valid && (taken_solution == item_current.wait_value);
+      default: list_ready = 1'b1;
+    endcase
+  end
+
+  // Position of this slot's read
+  always_comb begin
+    start_exists = 1'b0;
+    start_index = 2'd0;
+    for (int r = 2; r >= 0; r--) begin
+      if (item_current.used[r]) begin
+        start_exists = 1'b1;
+        start_index = 2'(r);
+      end
+    end
+    position_index = list_active ? range_index : start_index;
+    position = list_active ? cursor : item_current.first[start_index];
+    have_read = item_current.valid && item_current.reads && (list_active || (start_exists && list_ready));
+
+    current_last = 1'b1;
+    next_range_index = position_index;
+    next_cursor = position;
+    if (position != item_current.last[position_index]) begin
+      current_last = 1'b0;
+      next_cursor = position + 8'd1;
+    end else begin
+      for (int r = 2; r >= 0; r--) begin
+        if (r > int'(position_index) && item_current.used[r] &&
+            !(item_current.first[r] == position && item_current.last[r] == position)) begin
+          current_last = 1'b0;
+          next_range_index = 2'(r);
+          next_cursor = (item_current.first[r] == position) ? position + 8'd1 : item_current.first[r];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    emit_read = 1'b0;
+    emit_event = 1'b0;
+    if (!abort && have_read && !write_any) begin
+      if (!current_last || item_current.event_type == EVENT_NONE) begin
+        emit_read = 1'b1;
+      end else if (event_allowed) begin
+        emit_read = 1'b1;
+        emit_event = 1'b1;
+      end
+    end
+    if (!abort && event_only && event_allowed)
+      emit_event = 1'b1;
+  end
+
+  assign item_advance = (emit_read && current_last) || (event_only && emit_event);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
+      list_active <= 1'b0;
+      range_index <= '0;
+      cursor <= '0;
+      event_gap <= 2'd3;
+      last_length <= 2'd0;
+    end else begin
+      if (emit_event) begin
+        event_gap <= 2'd1;
+        last_length <= (item_current.event_type == EVENT_LOAD) ? 2'd2 : 2'd3;
+      end else if (event_gap != 2'd3) begin
+        event_gap <= event_gap + 2'd1;
+      end
+      if (emit_read) begin
+        list_active <= !current_last;
+        cursor <= next_cursor;
+        range_index <= next_range_index;
+      end
+    end
+  end
+
+  // Routing of the emitted word: an entry belongs to lane l when base + l is 2 * position
+  // (low half) or 2 * position + 1 (high half).
+  function automatic logic [1:0] lane_select(input logic [8:0] base, input int lane, input logic [7:0] word);
+    logic [8:0] entry;
+    entry = base + 9'(lane);
+    if (entry[8:1] == word)
+      return entry[0] ? SELECT_HIGH : SELECT_LOW;
+    return SELECT_NONE;
+  endfunction
+
+  always_comb begin
+    read_tag = '0;
+    read_tag.read = 1'b1;
+    read_tag.column = item_current.column;
+    read_tag.term = item_current.term;
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] by_base;
+      logic [1:0] by_a;
+      by_base = (l < int'(item_current.b_count)) ? lane_select(item_current.b_base, l, position) : SELECT_NONE;
+      by_a = (l < int'(item_current.b_count)) ? lane_select(item_current.a_base, l, position) : SELECT_NONE;
+      case (item_current.route)
+        ROUTE_LOADS: begin
+          read_tag.load_select[l] = by_base;
+          read_tag.load_kind[l] = KIND_OFFDIAG;
+          if (item_current.rhs_valid && LW'(l) == item_current.rhs_lane) begin
+            read_tag.load_select[l] = lane_select(item_current.rhs_entry, 0, position);
+            read_tag.load_kind[l] = item_current.rhs_kind;
+          end
+          if (item_current.pivot_valid && LW'(l) == item_current.pivot_lane) begin
+            read_tag.load_select[l] = lane_select(item_current.pivot_entry, 0, position);
+            read_tag.load_kind[l] = KIND_DIAG;
+          end
+        end
+        ROUTE_TERMS: begin
+          read_tag.b_select[l] = by_base;
+          if (item_current.rhs_valid && LW'(l) == item_current.rhs_lane)
+            read_tag.b_select[l] = lane_select(item_current.rhs_entry, 0, position);
+        end
+        ROUTE_BACK: begin
+          read_tag.a_select[l] = by_a;
+          read_tag.b_select[l] = item_current.forward ? SELECT_NONE : by_base;
+        end
+        default: begin
+        end
+      endcase
+    end
+    case (item_current.route)
+      ROUTE_DIAG: read_tag.norm_diag = lane_select(item_current.a_base, 0, position);
+      ROUTE_RHS: read_tag.norm_rhs = 1'b1;
+      ROUTE_INVERSE: read_tag.inverse = 1'b1;
+      ROUTE_TERMS: begin
+        if (item_current.x_place)
+          read_tag.x_select = lane_select(item_current.a_base, 0, position);
+        if (item_current.x_copy && position_index == 2'd0) begin
+          read_tag.x_select = SELECT_LOW;
+          read_tag.x_hold = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (position == item_current.partner_word)
+      read_tag.partner = item_current.partner;
+    if (emit_event) begin
+      read_tag.event_type = item_current.event_type;
+      read_tag.clear = item_current.clear;
+      read_tag.bank = item_current.bank;
+      read_tag.from_hold = item_current.from_hold;
+      read_tag.back = item_current.back;
+      read_tag.has_pivot = item_current.has_pivot;
+      read_tag.pivot_lane = item_current.pivot_lane;
+      read_tag.copy = item_current.copy;
+      read_tag.forward = item_current.forward;
+      read_tag.mask = item_current.mask;
     end
   end
 
   // NORMALIZATION
-  logic norm_weak;
   logic [5:0] norm_pending;
-  logic drain_done;
 
   assign norm_reads_done = (norm_pending == '0);
 
@@ -897,10 +1108,14 @@ module dpd_solver #(
         logic [31:0] shifted;
         shifted = 32'(max_diag >>> load_shift);
         loading <= (shifted > 32'(load_min)) ? shifted : 32'(load_min);
-        pivot_limit <= {((pivot_floor == '0) ? 23'd1 : pivot_floor), 11'd0};
+        floor_shift <= (pivot_floor[22:6] != '0) ? 6'd63 : pivot_floor[5:0];
       end
+      // D + loading in two halves
       MODE_NORM_SUM: begin
-        loaded_max <= 33'(max_diag) + 33'(loading);
+        loaded_low <= 17'(max_diag[15:0]) + 17'(loading[15:0]);
+      end
+      MODE_NORM_HIGH: begin
+        loaded_max <= {17'(max_diag[31:16]) + 17'(loading[31:16]) + 17'(loaded_low[16]), loaded_low[15:0]};
       end
       MODE_NORM_SHIFT: begin
         logic signed [6:0] t;
@@ -921,6 +1136,34 @@ module dpd_solver #(
   end
 
   // SLOT REGISTER
+  logic         write_copy;
+  logic         write_row;
+  logic         write_inverse;
+  logic         copy_pending;
+  logic [7:0]   copy_addr;
+  logic [127:0] copy_data;
+  logic [1:0]   row_count;
+  logic [7:0]   row_addr_first;
+  logic [7:0]   row_addr_second;
+  logic [127:0] row_data_first;
+  logic [127:0] row_data_second;
+  logic [1:0]   row_kind_first;
+  logic [1:0]   row_kind_second;
+  logic [4:0]   row_column_first;
+  logic [4:0]   row_column_second;
+  logic         inverse_pending;
+  logic [7:0]   inverse_addr;
+  logic [127:0] inverse_data;
+
+  localparam logic [1:0] ROW_FACTOR = 2'd0;
+  localparam logic [1:0] ROW_RHS = 2'd1;
+  localparam logic [1:0] ROW_SOLUTION = 2'd2;
+
+  assign write_copy = copy_pending;
+  assign write_row = !copy_pending && (row_count != 2'd0);
+  assign write_inverse = !copy_pending && (row_count == 2'd0) && inverse_pending;
+  assign write_any = copy_pending || (row_count != 2'd0) || inverse_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       neq_ce <= 1'b0;
@@ -939,36 +1182,48 @@ module dpd_solver #(
           slot_tag <= read_tag;
         end
         if (emit_event && !emit_read) begin
-          slot_tag.event_type <= list_event.event_type;
-          slot_tag.first <= list_event.first;
-          slot_tag.bank <= list_event.bank;
-          slot_tag.mask <= list_event.mask;
-          slot_tag.has_pivot <= list_event.has_pivot;
-          slot_tag.pivot_lane <= list_event.pivot_lane;
-          slot_tag.back <= list_event.back;
+          slot_tag.event_type <= item_current.event_type;
+          slot_tag.clear <= item_current.clear;
+          slot_tag.bank <= item_current.bank;
+          slot_tag.mask <= item_current.mask;
+          slot_tag.has_pivot <= item_current.has_pivot;
+          slot_tag.pivot_lane <= item_current.pivot_lane;
+          slot_tag.back <= item_current.back;
+          slot_tag.column <= item_current.column;
+          slot_tag.term <= item_current.term;
+          slot_tag.rset <= item_set;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic access_clk;
+
+  dpd_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (write_any || emit_read),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (write_copy) begin
       neq_addr <= copy_addr;
       neq_wdata <= copy_data;
     end else if (write_row) begin
-      neq_addr <= row_addr[0];
-      neq_wdata <= row_data[0];
+      neq_addr <= row_addr_first;
+      neq_wdata <= row_data_first;
     end else if (write_inverse) begin
       neq_addr <= inverse_addr;
       neq_wdata <= inverse_data;
     end else if (emit_read) begin
-      neq_addr <= current_word;
+      neq_addr <= position;
     end
   end
 
   // The word is registered as it leaves the RAM; its tag travels alongside.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || abort) begin
       tag_1 <= '0;
       tag_2 <= '0;
     end else begin
@@ -977,10 +1232,17 @@ module dpd_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_1.read)
-      read_word <= neq_rdata;
-  end
+  logic word_clk;
+
+  dpd_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (tag_1.read),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    read_word <= neq_rdata;
 
   // DISPATCH
   logic [45:0] next_a [LANES];
@@ -990,13 +1252,12 @@ module dpd_solver #(
   logic [63:0] partner_entry;
   logic [63:0] load_raw [LANES];
   logic [1:0]  load_kind [LANES];
+  logic        load_parity [LANES];    // parity of the pivot whose diagonal a lane loads
   logic [LANES-1:0] load_queued;
   logic [45:0] load_value [LANES];
   logic [45:0] merged_a [LANES];
   logic [45:0] merged_b [LANES];
   logic [45:0] merged_x;
-  logic [21:0] inverse_mantissa;
-  logic [3:0]  inverse_exponent;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -1011,56 +1272,121 @@ module dpd_solver #(
       merged_x = next_x;
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_2.read) begin
-      for (int l = 0; l < LANES; l++) begin
-        next_a[l] <= merged_a[l];
-        next_b[l] <= merged_b[l];
-      end
-      if (tag_2.x_select[1])
-        next_x <= entry_operand(word_half(read_word, tag_2.x_select[0]));
-      if (tag_2.x_hold)
-        held_x <= entry_operand(read_word[127:64]);
-      if (tag_2.partner[1])
-        partner_entry <= word_half(read_word, tag_2.partner[0]);
+  for (genvar l = 0; l < LANES; l++) begin : g_operand
+    logic        a_clk;
+    logic        b_clk;
+    logic        load_clk;
+    logic [45:0] a_value;
+    logic [45:0] b_value;
+    logic [63:0] raw_value;
+    logic [1:0]  raw_kind;
+    logic        raw_parity;
+
+    dpd_clock_gate u_a_gate (
+      .clk         (clk),
+      .enable      (tag_2.read && tag_2.a_select[l][1]),
+      .test_enable (scan_en),
+      .gclk        (a_clk)
+    );
+
+    dpd_clock_gate u_b_gate (
+      .clk         (clk),
+      .enable      (tag_2.read && tag_2.b_select[l][1]),
+      .test_enable (scan_en),
+      .gclk        (b_clk)
+    );
+
+    dpd_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (tag_2.read && tag_2.load_select[l][1]),
+      .test_enable (scan_en),
+      .gclk        (load_clk)
+    );
+
+    always_ff @(posedge a_clk)
+      a_value <= entry_operand(word_half(read_word, tag_2.a_select[l][0]));
+
+    always_ff @(posedge b_clk)
+      b_value <= entry_operand(word_half(read_word, tag_2.b_select[l][0]));
+
+    // A diagonal load carries D + loading in its low 33 bits.
+    always_ff @(posedge load_clk) begin
+      if (tag_2.load_kind[l] == KIND_DIAG)
+        raw_value <= 64'(33'(signed'(word_half(read_word, tag_2.load_select[l][0])[31:0])) + 33'(loading));
+      else
+        raw_value <= word_half(read_word, tag_2.load_select[l][0]);
+      raw_kind <= tag_2.load_kind[l];
+      raw_parity <= !tag_2.column[0];
     end
+
+    assign next_a[l] = a_value;
+    assign next_b[l] = b_value;
+    assign load_raw[l] = raw_value;
+    assign load_kind[l] = raw_kind;
+    assign load_parity[l] = raw_parity;
   end
 
-  // A-entry loads wait here for the converter.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (tag_2.read && tag_2.load_select[l][1]) begin
-        load_raw[l] <= word_half(read_word, tag_2.load_select[l][0]);
-        load_kind[l] <= tag_2.load_kind[l];
-      end
-    end
-  end
+  logic x_clk;
+  logic hold_clk;
+  logic partner_clk;
+
+  dpd_clock_gate u_x_gate (
+    .clk         (clk),
+    .enable      (tag_2.read && tag_2.x_select[1]),
+    .test_enable (scan_en),
+    .gclk        (x_clk)
+  );
+
+  dpd_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (tag_2.read && tag_2.x_hold),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  dpd_clock_gate u_partner_gate (
+    .clk         (clk),
+    .enable      (tag_2.read && tag_2.partner[1]),
+    .test_enable (scan_en),
+    .gclk        (partner_clk)
+  );
+
+  always_ff @(posedge x_clk)
+    next_x <= entry_operand(word_half(read_word, tag_2.x_select[0]));
+
+  always_ff @(posedge hold_clk)
+    held_x <= entry_operand(read_word[127:64]);
+
+  always_ff @(posedge partner_clk)
+    partner_entry <= word_half(read_word, tag_2.partner[0]);
 
   // GROUP ISSUE
   logic [2:0]  group_type;
   logic [1:0]  group_step;
   logic        group_active;
-  logic        group_first;
+  logic [LANES-1:0] group_clear;
   logic [1:0]  group_bank;
   logic [LANES-1:0] group_mask;
   logic [45:0] current_a [LANES];
   logic [45:0] current_b [LANES];
-  logic [1:0]  group_length;
   logic        group_last_op;
+  logic [45:0] r_value [2][LANES];
 
-  assign group_length = (group_type == EVENT_LOAD) ? 2'd2 : 2'd3;
-  assign group_last_op = group_active && (group_step == group_length - 2'd1);
+  assign group_last_op = group_active && (group_step == ((group_type == EVENT_LOAD) ? 2'd1 : 2'd2));
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       group_active <= 1'b0;
       group_step <= '0;
       group_type <= EVENT_NONE;
+      group_clear <= '0;
+      group_bank <= BANK_NONE;
+      group_mask <= '0;
     end else if (tag_2.event_type != EVENT_NONE) begin
       group_active <= 1'b1;
       group_step <= '0;
       group_type <= tag_2.event_type;
-      group_first <= tag_2.first;
+      group_clear <= tag_2.clear;
       group_bank <= tag_2.bank;
       group_mask <= tag_2.mask;
     end else if (group_active) begin
@@ -1071,17 +1397,23 @@ module dpd_solver #(
     end
   end
 
-  logic [45:0] r_value [LANES];
-  logic [45:0] next_factor;        // L[j+1][j]
+  logic current_clk;
 
-  always_ff @(posedge clk) begin
-    if (tag_2.event_type != EVENT_NONE) begin
+  dpd_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (tag_2.event_type != EVENT_NONE),
+    .test_enable (scan_en),
+    .gclk        (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    begin
       for (int l = 0; l < LANES; l++) begin
         case (tag_2.event_type)
           EVENT_MAC: begin
             if (tag_2.back) begin
               current_a[l] <= merged_a[l];
-              current_b[l] <= merged_b[l];
+              current_b[l] <= (tag_2.forward && l == 0) ? last_solution : merged_b[l];
             end else if (tag_2.has_pivot && LW'(l) == tag_2.pivot_lane) begin
               current_a[l] <= merged_b[0];
               current_b[l] <= merged_b[0];
@@ -1094,8 +1426,8 @@ module dpd_solver #(
             current_a[l] <= load_value[l];
           end
           EVENT_SCALE: begin
-            current_a[l] <= {23'd0, 1'b0, inverse_mantissa};
-            current_b[l] <= r_value[l];
+            current_a[l] <= {24'd0, inverse_mantissa};
+            current_b[l] <= r_value[tag_2.rset][l];
           end
           default: begin
             current_a[l] <= next_factor;
@@ -1125,7 +1457,7 @@ module dpd_solver #(
     end else begin
       for (int l = 0; l < LANES; l++) begin
         lane_op_valid[l] <= group_mask[l];
-        lane_op_clear[l] <= group_first && (group_step == 2'd0);
+        lane_op_clear[l] <= group_clear[l] && (group_step == 2'd0);
         lane_op_shift11[l] <= (group_step == 2'd0);
         lane_op_conj[l] <= (group_type != EVENT_SCALE);
         lane_op_negate[l] <= (group_type != EVENT_SCALE);
@@ -1135,35 +1467,29 @@ module dpd_solver #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      logic [22:0] a_re;
-      logic [22:0] a_im;
-      logic [22:0] b_re;
-      logic [22:0] b_im;
-      a_re = current_a[l][22:0];
-      a_im = current_a[l][45:23];
-      b_re = current_b[l][22:0];
-      b_im = current_b[l][45:23];
       if (group_step == 2'd2 || (group_type == EVENT_LOAD && group_step == 2'd1)) begin
-        lane_a_i[12*l +: 12] <= low_half(a_re);
-        lane_a_q[12*l +: 12] <= low_half(a_im);
+        lane_a_i[12*l +: 12] <= low_half(current_a[l][22:0]);
+        lane_a_q[12*l +: 12] <= low_half(current_a[l][45:23]);
       end else begin
-        lane_a_i[12*l +: 12] <= high_half(a_re);
-        lane_a_q[12*l +: 12] <= high_half(a_im);
+        lane_a_i[12*l +: 12] <= high_half(current_a[l][22:0]);
+        lane_a_q[12*l +: 12] <= high_half(current_a[l][45:23]);
       end
       if (group_type == EVENT_LOAD) begin
         lane_b_i[12*l +: 12] <= 12'h800;
         lane_b_q[12*l +: 12] <= 12'h000;
       end else if (group_step == 2'd1) begin
-        lane_b_i[12*l +: 12] <= low_half(b_re);
-        lane_b_q[12*l +: 12] <= low_half(b_im);
+        lane_b_i[12*l +: 12] <= low_half(current_b[l][22:0]);
+        lane_b_q[12*l +: 12] <= low_half(current_b[l][45:23]);
       end else begin
-        lane_b_i[12*l +: 12] <= high_half(b_re);
-        lane_b_q[12*l +: 12] <= high_half(b_im);
+        lane_b_i[12*l +: 12] <= high_half(current_b[l][22:0]);
+        lane_b_q[12*l +: 12] <= high_half(current_b[l][45:23]);
       end
     end
   end
 
   // CAPTURE
+  // The accumulators hold a group's result for exactly one cycle, LANE_DELAY edges after the
+  // group's last op register, before the next group's first op lands.
   logic [1:0]  capture_line [LANE_DELAY];
   logic [1:0]  capture_bank;
 
@@ -1180,96 +1506,135 @@ module dpd_solver #(
 
   assign capture_bank = capture_line[LANE_DELAY-1];
 
-  // Banks 1 (residual) and 2 (scale) keep every lane; the pivot bank keeps lane 0's real part.
   typedef struct packed {
-    logic          back;
-    logic [4:0]    column;
-    logic [4:0]    batch;
-    batch_t        info;
+    logic             back;
+    logic [4:0]       column;
+    logic [4:0]       batch;
+    batch_t           info;
     logic [LANES-1:0] mask;
-  } item_t;
+  } capture_t;
 
-  logic [39:0] bank_i [3][LANES];
-  logic [39:0] bank_q [3][LANES];
-  item_t       bank_item [3];
-  logic        bank_full [3];
-  logic [1:0]  order [2];
-  logic [1:0]  order_count;
+  logic [39:0] residual_i [LANES];
+  logic [39:0] residual_q [LANES];
+  logic [39:0] scale_i [LANES];
+  logic [39:0] scale_q [LANES];
+  capture_t    residual_item;
+  capture_t    scale_item;
+  logic        residual_captured;
+  logic        scale_captured;
+  logic        scale_first;        // the scale bank was captured before the residual bank
 
   logic signed [39:0] pivot_partial;
-  logic [4:0]  pivot_column;       // column whose pivot the pivot bank completes
-  logic        pivot_first;        // pivot 0 has no partial
+  logic [4:0]  pivot_column;
+  logic        pivot_first;
+  logic        pivot_release;
 
-  // Reservation at emission, so a bank is never overwritten before the take server empties it
-  item_t emit_item;
+  capture_t emit_item;
 
   always_comb begin
-    emit_item.back = (mode == MODE_BACK);
-    emit_item.column = column;
-    emit_item.batch = batch;
-    emit_item.info = info;
-    emit_item.mask = list_event.mask;
+    emit_item.back = item_current.back;
+    emit_item.column = item_current.column;
+    emit_item.batch = item_current.batch;
+    emit_item.info = item_current.info;
+    emit_item.mask = item_current.capture_mask;
   end
 
-  logic server_release;
-  logic [1:0] server_bank;
+  logic server_release_residual;
+  logic server_release_scale;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
-      for (int b = 0; b < 4; b++)
-        bank_reserved[b] <= 1'b0;
+      reserved_residual <= 1'b0;
+      reserved_scale <= 1'b0;
+      reserved_pivot <= 1'b0;
     end else begin
-      if (emit_event && list_event.bank != BANK_NONE) begin
-        bank_reserved[list_event.bank] <= 1'b1;
-        if (list_event.bank != BANK_PIVOT)
-          bank_item[list_event.bank] <= emit_item;
-        else begin
-          pivot_column <= (mode == MODE_PIVOT0) ? 5'd0 : column + 5'd1;
-          pivot_first <= (mode == MODE_PIVOT0);
-        end
+      if (emit_event) begin
+        case (item_current.bank)
+          BANK_RESIDUAL: begin
+            reserved_residual <= 1'b1;
+            residual_item <= emit_item;
+          end
+          BANK_SCALE: begin
+            reserved_scale <= 1'b1;
+            scale_item <= emit_item;
+          end
+          BANK_PIVOT: begin
+            reserved_pivot <= 1'b1;
+            pivot_column <= item_current.column + 5'd1;
+            pivot_first <= (item_current.event_type == EVENT_LOAD);
+          end
+          default: begin
+          end
+        endcase
       end
-      if (server_release)
-        bank_reserved[server_bank] <= 1'b0;
+      if (server_release_residual)
+        reserved_residual <= 1'b0;
+      if (server_release_scale)
+        reserved_scale <= 1'b0;
       if (pivot_release)
-        bank_reserved[BANK_PIVOT] <= 1'b0;
+        reserved_pivot <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_bank == BANK_RESIDUAL || capture_bank == BANK_SCALE) begin
-      for (int l = 0; l < LANES; l++) begin
-        bank_i[capture_bank][l] <= lane_acc_i[40*l +: 40];
-        bank_q[capture_bank][l] <= lane_acc_q[40*l +: 40];
-      end
+  // Large registers load through clock gates rather than hold multiplexers.
+  logic residual_clk;
+  logic scale_clk;
+
+  dpd_clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (capture_bank == BANK_RESIDUAL),
+    .test_enable (scan_en),
+    .gclk        (residual_clk)
+  );
+
+  dpd_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (capture_bank == BANK_SCALE),
+    .test_enable (scan_en),
+    .gclk        (scale_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      residual_i[l] <= lane_acc_i[40*l +: 40];
+      residual_q[l] <= lane_acc_q[40*l +: 40];
+    end
+  end
+
+  always_ff @(posedge scale_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      scale_i[l] <= lane_acc_i[40*l +: 40];
+      scale_q[l] <= lane_acc_q[40*l +: 40];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
-      order_count <= '0;
-      for (int b = 0; b < 3; b++)
-        bank_full[b] <= 1'b0;
+      residual_captured <= 1'b0;
+      scale_captured <= 1'b0;
+      scale_first <= 1'b0;
     end else begin
-      logic [1:0] count;
-      count = order_count;
-      if (server_release) begin
-        bank_full[server_bank] <= 1'b0;
-        order[0] <= order[1];
-        count = count - 2'd1;
+      if (capture_bank == BANK_RESIDUAL) begin
+        residual_captured <= 1'b1;
+        if (!scale_captured || server_release_scale)
+          scale_first <= 1'b0;
       end
-      if (capture_bank == BANK_RESIDUAL || capture_bank == BANK_SCALE) begin
-        bank_full[capture_bank] <= 1'b1;
-        order[count[0]] <= capture_bank;
-        count = count + 2'd1;
+      if (capture_bank == BANK_SCALE) begin
+        scale_captured <= 1'b1;
+        if (!residual_captured || server_release_residual)
+          scale_first <= 1'b1;
       end
-      order_count <= count;
+      if (server_release_residual)
+        residual_captured <= 1'b0;
+      if (server_release_scale)
+        scale_captured <= 1'b0;
     end
   end
 
   // PIVOT PATH
-  logic        pivot_release;
-  logic [1:0]  pivot_stage;
+  logic        pivot_stage;
   logic signed [40:0] pivot_value;
+  logic signed [40:0] pivot_floor_value;
   logic [33:0] rsqrt_input;
   logic        rsqrt_start;
   logic        rsqrt_busy;
@@ -1280,7 +1645,7 @@ module dpd_solver #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || (start && mode == MODE_IDLE)) begin
-      pivot_stage <= '0;
+      pivot_stage <= 1'b0;
       pivot_release <= 1'b0;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
@@ -1288,18 +1653,22 @@ module dpd_solver #(
       pivot_release <= 1'b0;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
-      if (capture_bank == BANK_PIVOT) begin
+      if (capture_bank == BANK_PIVOT && !abort) begin
         logic [39:0] total;
+        logic signed [40:0] scaled;
         total = lane_acc_i[39:0] + (pivot_first ? 40'd0 : 40'(pivot_partial));
-        pivot_value <= 41'(signed'(total)) - 41'sd1364 * 41'(pivot_column);
-        pivot_stage <= 2'd1;
-      end else if (pivot_stage == 2'd1) begin
-        pivot_stage <= 2'd0;
+        pivot_value <= $signed({total[39], total}) - $signed(41'(1364 * int'(pivot_column)));
+        // floor = max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR), a fraction of the pivot's own diagonal
+        scaled = (41'(pivot_diagonal[pivot_column[0]]) <<< 11) >>> floor_shift;
+        pivot_floor_value <= (scaled > 41'sd2048) ? scaled : 41'sd2048;
+        pivot_stage <= 1'b1;
+      end else if (pivot_stage) begin
+        pivot_stage <= 1'b0;
         pivot_release <= 1'b1;
-        if (pivot_value < 41'(pivot_limit)) begin
+        if (pivot_value < pivot_floor_value) begin
           abort <= 1'b1;
         end else begin
-          rsqrt_input <= (pivot_value > 41'h3ffffffff) ? 34'h3ffffffff : pivot_value[33:0];
+          rsqrt_input <= (pivot_value > $signed(41'h3ffffffff)) ? 34'h3ffffffff : pivot_value[33:0];
           rsqrt_start <= 1'b1;
           rsqrt_column <= pivot_column;
         end
@@ -1310,6 +1679,7 @@ module dpd_solver #(
   dpd_rsqrt u_rsqrt (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (rsqrt_start),
     .pivot    (rsqrt_input),
     .busy     (rsqrt_busy),
@@ -1318,7 +1688,7 @@ module dpd_solver #(
     .exponent (rsqrt_exponent)
   );
 
-  // (M, E) of a pivot: kept for the column and stored for the back substitution
+  // (M, E) of a pivot serves its column and is stored for the back substitution.
   always_ff @(posedge clk) begin
     if (!rst_n || (start && mode == MODE_IDLE)) begin
       inverse_valid <= 1'b0;
@@ -1335,7 +1705,7 @@ module dpd_solver #(
         inverse_data <= {96'd0, 6'd0, rsqrt_exponent, rsqrt_mantissa};
       end else if (tag_2.read && tag_2.inverse) begin
         inverse_valid <= 1'b1;
-        inverse_index <= column_of_back;
+        inverse_index <= tag_2.column;
         inverse_back <= 1'b1;
         inverse_mantissa <= read_word[21:0];
         inverse_exponent <= read_word[25:22];
@@ -1345,163 +1715,216 @@ module dpd_solver #(
     end
   end
 
-  // The back step that issued the (M, E) read; reads of a step land before its scale.
-  logic [4:0] column_of_back;
-  assign column_of_back = back_step;
-
   // TAKE SERVER
-  // One lane per cycle through the bias add, then the shared rounding unit.
-  logic        server_busy;
-  logic [LW:0] server_lane;
-  logic [1:0]  server_state;       // 0 idle, 1 lanes, 2 reduce
-  item_t       server_item;
-  logic        server_start;
-  logic        server_can_start;
+  // Serves the captured banks in order, one lane per cycle, through the bias add and then
+  // the shared rounding unit. A back residual first sums the lanes.
+  localparam logic [1:0] DEST_RESIDUAL = 2'd0;
+  localparam logic [1:0] DEST_FACTOR = 2'd1;
+  localparam logic [1:0] DEST_SOLUTION = 2'd2;
+
+  typedef enum logic [1:0] {
+    SERVE_IDLE,
+    SERVE_LANES,
+    SERVE_REDUCE,
+    SERVE_TOTAL
+  } serve_t;
+
+  serve_t      serve;
+  logic        serve_scale;        // the item being served is the scale bank
+  logic [LW:0] serve_lane;
+  logic [LW-1:0] serve_index;
+  capture_t    serve_item;
+  logic        head_scale;
+  logic        head_ready;
+  logic signed [40:0] serve_bias;
+  logic signed [5:0]  serve_shift;
   logic signed [39:0] reduce_i;
   logic signed [39:0] reduce_q;
-  logic [4:0]  back_step;
 
   logic        take_valid;
   logic signed [40:0] take_i;
   logic signed [40:0] take_q;
   logic signed [5:0]  take_shift;
-  logic [12:0] take_tag;           // {dest[1:0], column[4:0], lane[2:0], last, spare}
+  logic [21:0] take_tag;           // {destination, column, row or lane, NEQ entry}
   logic        taken_valid;
   logic [45:0] taken_value;
-  logic [12:0] taken_tag;
+  logic [21:0] taken_tag;
+  logic [8:0]  taken_entry;
+  logic [8:0]  serve_entry;        // entry of the first row of a scale item
+  logic [1:0]  taken_destination;
+  logic [4:0]  taken_column;
+  logic [4:0]  taken_row;
 
-  localparam logic [1:0] DEST_RESIDUAL = 2'd0;
-  localparam logic [1:0] DEST_FACTOR = 2'd1;
-  localparam logic [1:0] DEST_SOLUTION = 2'd2;
+  logic [4:0]  serve_done_batch;   // batch of the residual item in the rounding unit
+  logic        serve_done_back;
+  logic [4:0]  serve_done_column;
+  logic        serve_done_set;
+  logic        residual_set;
+  logic [1:0]  factor_flight;      // factor takes in the rounding unit
+  logic        factor_room;
+  logic        residual_busy;      // a residual item is in the rounding unit
+  logic [LW:0] residual_expect;
+  logic [LW:0] residual_seen;
 
-  assign server_bank = order[0];
-  assign server_item = bank_item[order[0]];
+  assign taken_destination = taken_tag[21:20];
+  assign taken_column = taken_tag[19:15];
+  assign taken_row = taken_tag[14:10];
+  assign taken_entry = taken_tag[9:1];
+
+  assign head_scale = scale_captured && (scale_first || !residual_captured);
+  assign serve_item = serve_scale ? scale_item : residual_item;
+  assign residual_set = residual_item.back ? residual_item.column[0] : residual_item.batch[0];
+  assign serve_index = serve_lane[LW-1:0];
+
+  // Lanes of an item are served in order and lanes outside its mask are skipped.
+  function automatic logic [LW:0] first_lane(input logic [LANES-1:0] mask);
+    logic [LW:0] lane;
+    lane = (LW+1)'(LANES);
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (mask[l])
+        lane = (LW+1)'(l);
+    end
+    return lane;
+  endfunction
+
+  logic [LW:0] serve_next;
+  logic [LANES-1:0] serve_above;
 
   always_comb begin
-    server_can_start = (order_count != 2'd0) && (server_state == 2'd0);
-    if (server_bank == BANK_RESIDUAL) begin
-      if (residual_full || residual_pending)
-        server_can_start = 1'b0;
-      if (!inverse_valid || inverse_index != server_item.column || inverse_back != server_item.back)
-        server_can_start = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      serve_above[l] = serve_item.mask[l] && (l > int'(serve_lane));
+    serve_next = first_lane(serve_above);
+  end
+
+  always_comb begin
+    head_ready = residual_captured || scale_captured;
+    if (!head_scale) begin
+      if (residual_full[residual_set] || residual_busy)
+        head_ready = 1'b0;
+      if (!inverse_valid || inverse_index != residual_item.column || inverse_back != residual_item.back)
+        head_ready = 1'b0;
     end
   end
 
-  logic        residual_pending;   // residual takes in flight
-  logic        factor_room;
-
-  // A factor take may complete a word, so it starts only with room in both write queues.
-  assign factor_room = (row_count == 2'd0) && !copy_pending && !factor_in_flight;
-
-  logic [2:0]  factor_pipe;
-  logic        factor_in_flight;
-  assign factor_in_flight = (factor_pipe != '0);
+  // A factor take can complete a row word, so the row queue keeps room for every factor in flight.
+  assign factor_room = (32'(row_count) + 32'(factor_flight) < 2) && !copy_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
-      server_state <= '0;
-      server_lane <= '0;
-      server_release <= 1'b0;
+      serve <= SERVE_IDLE;
+      serve_lane <= '0;
+      serve_scale <= 1'b0;
+      server_release_residual <= 1'b0;
+      server_release_scale <= 1'b0;
       take_valid <= 1'b0;
-      factor_pipe <= '0;
-      residual_pending <= 1'b0;
+      residual_busy <= 1'b0;
     end else begin
-      server_release <= 1'b0;
+      server_release_residual <= 1'b0;
+      server_release_scale <= 1'b0;
       take_valid <= 1'b0;
-      factor_pipe <= {factor_pipe[1:0], 1'b0};
-      case (server_state)
-        2'd0: begin
-          if (server_can_start && !server_release) begin
-            server_lane <= '0;
+      case (serve)
+        SERVE_IDLE: begin
+          logic [4:0] terms;
+          if (head_ready && !server_release_residual && !server_release_scale) begin
+            serve_lane <= first_lane(head_scale ? scale_item.mask : residual_item.mask);
+            // Residual bias: 1023 per dot-product term, j terms in column j and 23 - s in step s
+            terms = residual_item.back ? 5'd23 - residual_item.column : residual_item.column;
+            serve_bias <= 41'sd0 - 41'(terms) * 41'sd1023;
+            serve_shift <= 6'sd12 - 6'(inverse_exponent);
+            serve_entry <= gram_entry(scale_item.column, scale_item.info.row0);
+            serve_scale <= head_scale;
             reduce_i <= '0;
             reduce_q <= '0;
-            server_state <= (server_bank == BANK_RESIDUAL && server_item.back) ? 2'd2 : 2'd1;
+            if (!head_scale) begin
+              residual_busy <= 1'b1;
+              residual_expect <= residual_item.back ? (LW+1)'(1) : residual_item.info.rows;
+              residual_seen <= '0;
+            end
+            serve <= (!head_scale && residual_item.back) ? SERVE_REDUCE : SERVE_LANES;
           end
         end
-        2'd1: begin
-          logic      lane_used;
-          logic      lane_pivot;
-          logic      is_last;
-          lane_used = server_item.mask[server_lane];
-          lane_pivot = (server_bank == BANK_RESIDUAL) && server_item.info.has_pivot &&
-                       (server_lane == server_item.info.rows);
-          is_last = (int'(server_lane) == LANES - 1);
-          if (lane_used && lane_pivot) begin
-            pivot_partial <= bank_i[BANK_RESIDUAL][server_lane];
-          end else if (lane_used && server_bank == BANK_RESIDUAL) begin
+        SERVE_LANES: begin
+          logic used;
+          logic partial;
+          logic stall;
+          used = serve_item.mask[serve_index];
+          partial = !serve_scale && serve_item.info.has_pivot && (serve_lane == serve_item.info.rows);
+          stall = used && serve_scale && !factor_room;
+          if (used && partial) begin
+            pivot_partial <= residual_i[serve_index];
+          end else if (used && !serve_scale) begin
             take_valid <= 1'b1;
-            take_i <= 41'(signed'(bank_i[BANK_RESIDUAL][server_lane])) - 41'sd1023 * 41'(server_item.column);
-            take_q <= 41'(signed'(bank_q[BANK_RESIDUAL][server_lane]));
-            take_shift <= 6'sd12 - 6'(inverse_exponent);
-            take_tag <= {DEST_RESIDUAL, server_item.column, 3'(server_lane), 1'b0, 2'b00};
-            residual_pending <= 1'b1;
+            take_i <= $signed({residual_i[serve_index][39], residual_i[serve_index]}) + serve_bias;
+            take_q <= $signed({residual_q[serve_index][39], residual_q[serve_index]});
+            take_shift <= serve_shift;
+            take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(serve_lane), 9'd0, 1'b0};
+          end else if (used && !stall) begin
+            take_valid <= 1'b1;
+            take_i <= $signed({scale_i[serve_index][39], scale_i[serve_index]}) + 41'sd512;
+            take_q <= $signed({scale_q[serve_index][39], scale_q[serve_index]}) + 41'sd512;
+            take_shift <= 6'sd10;
+            take_tag <= {serve_item.back ? DEST_SOLUTION : DEST_FACTOR, serve_item.column,
+                         serve_item.back ? 5'd0 : serve_item.info.row0 + 5'(serve_lane),
+                         serve_entry + 9'(serve_lane), 1'b0};
           end
-          if (lane_used && server_bank == BANK_SCALE) begin
-            if (!factor_room) begin
-              is_last = 1'b0;
-            end else begin
-              take_valid <= 1'b1;
-              take_i <= 41'(signed'(bank_i[BANK_SCALE][server_lane])) + 41'sd512;
-              take_q <= 41'(signed'(bank_q[BANK_SCALE][server_lane])) + 41'sd512;
-              take_shift <= 6'sd10;
-              take_tag <= {server_item.back ? DEST_SOLUTION : DEST_FACTOR, server_item.column, 3'(server_lane), 1'b0, 2'b00};
-              factor_pipe[0] <= 1'b1;
+          if (!stall) begin
+            serve_lane <= serve_next;
+            if (int'(serve_next) == LANES) begin
+              serve <= SERVE_IDLE;
+              if (serve_scale)
+                server_release_scale <= 1'b1;
+              else
+                server_release_residual <= 1'b1;
             end
           end
-          if (lane_used && server_bank == BANK_SCALE && !factor_room) begin
-            server_lane <= server_lane;
-          end else if (is_last) begin
-            server_state <= 2'd0;
-            server_release <= 1'b1;
-            if (server_bank == BANK_RESIDUAL)
-              residual_last <= 1'b1;
-          end else begin
-            server_lane <= server_lane + 1'b1;
+        end
+        SERVE_REDUCE: begin
+          if (serve_item.mask[serve_index]) begin
+            reduce_i <= reduce_i + $signed(residual_i[serve_index]);
+            reduce_q <= reduce_q + $signed(residual_q[serve_index]);
           end
+          serve_lane <= serve_next;
+          if (int'(serve_next) == LANES)
+            serve <= SERVE_TOTAL;
         end
         default: begin
-          // back residual: sum the lane partials, then one take
-          if (server_item.mask[server_lane]) begin
-            reduce_i <= reduce_i + signed'(bank_i[BANK_RESIDUAL][server_lane]);
-            reduce_q <= reduce_q + signed'(bank_q[BANK_RESIDUAL][server_lane]);
-          end
-          if (int'(server_lane) == LANES - 1) begin
-            server_state <= 2'd3;
-          end else begin
-            server_lane <= server_lane + 1'b1;
-          end
+          take_valid <= 1'b1;
+          take_i <= $signed({reduce_i[39], reduce_i}) + serve_bias;
+          take_q <= $signed({reduce_q[39], reduce_q});
+          take_shift <= serve_shift;
+          take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(LANES - 1), 9'd0, 1'b0};
+          serve <= SERVE_IDLE;
+          server_release_residual <= 1'b1;
         end
       endcase
-      if (server_state == 2'd3) begin
-        take_valid <= 1'b1;
-        take_i <= 41'(reduce_i) - 41'sd1023 * (41'sd23 - 41'(server_item.column));
-        take_q <= 41'(reduce_q);
-        take_shift <= 6'sd12 - 6'(inverse_exponent);
-        take_tag <= {DEST_RESIDUAL, server_item.column, 3'd0, 1'b1, 2'b00};
-        residual_pending <= 1'b1;
-        server_state <= 2'd0;
-        server_release <= 1'b1;
-        residual_last <= 1'b1;
+      if (taken_valid && taken_destination == DEST_RESIDUAL) begin
+        residual_seen <= residual_seen + 1'b1;
+        if (residual_seen + 1'b1 == residual_expect)
+          residual_busy <= 1'b0;
       end
-      if (taken_valid && taken_tag[1:0] == 2'b00 && taken_tag[12:11] == DEST_RESIDUAL && residual_count_done)
-        residual_pending <= 1'b0;
     end
   end
 
-  // A residual item is complete when its last take leaves the rounding unit.
-  logic residual_last;
-  logic [3:0] residual_inflight;
-  logic residual_count_done;
-  assign residual_count_done = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
+      factor_flight <= '0;
+    end else begin
+      logic started;
+      logic finished;
+      started = take_valid && (take_tag[21:20] == DEST_FACTOR);
+      finished = taken_valid && (taken_destination == DEST_FACTOR);
+      factor_flight <= factor_flight + 2'(started) - 2'(finished);
+    end
+  end
 
   dpd_solver_round #(
     .WIDTH (41),
     .LEFT  (0),
-    .RIGHT (12),
-    .TAG   (13)
+    .TAG   (22)
   ) u_take (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (take_valid),
     .in_i      (take_i),
     .in_q      (take_q),
@@ -1513,157 +1936,50 @@ module dpd_solver #(
   );
 
   // TAKEN VALUES
-  // Residuals go to r; factors to the row pairer, and L[j+1][j] also to the copy and the
-  // pivot completion; solutions to the RAM and the output converter.
+  // Residuals go to r. Factors go to the row pairer, and L[j+1][j] also to the row copy and
+  // the pivot completion. Solutions go to the RAM and the output converter.
   logic [45:0] row_held;
   logic [45:0] copy_held;
-  logic [45:0] last_solution;
   logic        row_push;
   logic [7:0]  row_push_addr;
   logic [127:0] row_push_data;
-  logic        row_push_rhs;
+  logic [1:0]  row_push_kind;
+  logic        taken_next;         // L[j+1][j]
+
+  assign taken_next = taken_valid && (taken_destination == DEST_FACTOR) && (taken_row == taken_column + 5'd1);
 
   always_comb begin
+    logic [8:0] entry;
+    entry = taken_entry;
     row_push = 1'b0;
     row_push_addr = '0;
     row_push_data = '0;
-    row_push_rhs = 1'b0;
-    if (taken_valid && taken_tag[12:11] == DEST_FACTOR) begin
-      logic [4:0] col;
-      logic [4:0] row;
-      logic [8:0] entry;
-      col = taken_tag[10:6];
-      row = bank_item[BANK_SCALE].info.row0 + 5'(taken_tag[5:3]);
-      entry = gram_entry(col, row);
-      if (row == 5'd24) begin
+    row_push_kind = ROW_FACTOR;
+    if (taken_valid && taken_destination == DEST_FACTOR) begin
+      if (taken_row == 5'd24) begin
         row_push = 1'b1;
-        row_push_rhs = 1'b1;
-        row_push_addr = RHS_WORD + 8'(col[4:1]);
-        row_push_data = col[0] ? {operand_entry(taken_value), partner_entry} : {partner_entry, operand_entry(taken_value)};
+        row_push_kind = ROW_RHS;
+        row_push_addr = RHS_WORD + 8'(taken_column[4:1]);
+        row_push_data = taken_column[0] ? {operand_entry(taken_value), partner_entry} : {partner_entry, operand_entry(taken_value)};
       end else if (entry[0]) begin
         row_push = 1'b1;
         row_push_addr = entry[8:1];
-        row_push_data = {operand_entry(taken_value), (row == col + 5'd1) ? 64'd0 : operand_entry(row_held)};
-      end else if (row == 5'd23) begin
+        row_push_data = {operand_entry(taken_value), (taken_row == taken_column + 5'd1) ? 64'd0 : operand_entry(row_held)};
+      end else if (taken_row == 5'd23) begin
         row_push = 1'b1;
         row_push_addr = entry[8:1];
         row_push_data = {64'd0, operand_entry(taken_value)};
       end
     end
-    if (taken_valid && taken_tag[12:11] == DEST_SOLUTION) begin
-      logic [4:0] col;
-      col = taken_tag[10:6];
+    if (taken_valid && taken_destination == DEST_SOLUTION) begin
       row_push = 1'b1;
-      row_push_addr = RHS_WORD + 8'(col[4:1]);
-      row_push_data = col[0] ? {operand_entry(taken_value), partner_entry} : {operand_entry(last_solution), operand_entry(taken_value)};
+      row_push_kind = ROW_SOLUTION;
+      row_push_addr = RHS_WORD + 8'(taken_column[4:1]);
+      row_push_data = taken_column[0] ? {operand_entry(taken_value), partner_entry} : {operand_entry(last_solution), operand_entry(taken_value)};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || (start && mode == MODE_IDLE)) begin
-      row_count <= '0;
-      written_valid <= 1'b0;
-      solution_valid <= 1'b0;
-      residual_full <= 1'b0;
-      next_valid <= 1'b0;
-      copy_pending <= 1'b0;
-    end else begin
-      logic [1:0] count;
-      count = row_count;
-      if (write_row) begin
-        if (row_is_rhs[0] && mode != MODE_BACK) begin
-          written_valid <= 1'b1;
-          written_column <= row_column[0];
-        end
-        if (mode == MODE_BACK || mode == MODE_DRAIN) begin
-          solution_valid <= 1'b1;
-          written_solution <= row_column[0];
-        end
-        row_addr[0] <= row_addr[1];
-        row_data[0] <= row_data[1];
-        row_is_rhs[0] <= row_is_rhs[1];
-        row_column[0] <= row_column[1];
-        count = count - 2'd1;
-      end
-      if (row_push) begin
-        row_addr[count[0]] <= row_push_addr;
-        row_data[count[0]] <= row_push_data;
-        row_is_rhs[count[0]] <= row_push_rhs;
-        row_column[count[0]] <= taken_tag[10:6];
-        count = count + 2'd1;
-      end
-      row_count <= count;
-
-      if (taken_valid && taken_tag[12:11] == DEST_FACTOR) begin
-        logic [4:0] row;
-        row = bank_item[BANK_SCALE].info.row0 + 5'(taken_tag[5:3]);
-        if (!gram_entry(taken_tag[10:6], row)[0])
-          row_held <= taken_value;
-      end
-      if (taken_valid && taken_tag[12:11] == DEST_SOLUTION)
-        last_solution <= taken_value;
-
-      // r is full once every residual of the item is back
-      if (taken_valid && taken_tag[12:11] == DEST_RESIDUAL) begin
-        r_value[taken_tag[5:3]] <= taken_value;
-      end
-      if (residual_done_now) begin
-        residual_full <= 1'b1;
-        residual_batch <= residual_done_batch;
-        residual_back <= residual_done_back;
-      end
-      if (tag_2.event_type == EVENT_SCALE)
-        residual_full <= 1'b0;
-
-      // L[j+1][j] from lane 0 of batch 0
-      if (taken_valid && taken_tag[12:11] == DEST_FACTOR && taken_tag[5:3] == 3'd0 &&
-          bank_item[BANK_SCALE].batch == 5'd0 && taken_tag[10:6] != 5'd23) begin
-        next_factor <= taken_value;
-        next_valid <= 1'b1;
-        next_column <= taken_tag[10:6];
-      end
-
-      // Row copy for the next column: operands of row j+1 in batch 0, then L[j+1][j]
-      if (write_copy)
-        copy_pending <= 1'b0;
-      if (copy_push) begin
-        copy_pending <= 1'b1;
-        copy_addr <= copy_push_addr;
-        copy_data <= copy_push_data;
-      end
-      if (copy_hold)
-        copy_held <= copy_hold_value;
-    end
-  end
-
-  // Residual completion tracking
-  logic residual_done_now;
-  logic [4:0] residual_done_batch;
-  logic residual_done_back;
-  logic [2:0] residual_expect;
-  logic [2:0] residual_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || (start && mode == MODE_IDLE)) begin
-      residual_done_now <= 1'b0;
-      residual_seen <= '0;
-    end else begin
-      residual_done_now <= 1'b0;
-      if (server_state == 2'd0 && server_can_start && !server_release && server_bank == BANK_RESIDUAL) begin
-        residual_seen <= '0;
-        residual_expect <= server_item.back ? 3'd1 : 3'(server_item.info.rows);
-        residual_done_batch <= server_item.batch;
-        residual_done_back <= server_item.back;
-      end else if (taken_valid && taken_tag[12:11] == DEST_RESIDUAL) begin
-        residual_seen <= residual_seen + 3'd1;
-        if (residual_seen + 3'd1 == residual_expect) begin
-          residual_done_now <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // Copy pairer
+  // Copy pairer: operands of row j+1 in column j's first batch, then L[j+1][j]
   logic        copy_push;
   logic [7:0]  copy_push_addr;
   logic [127:0] copy_push_data;
@@ -1671,16 +1987,11 @@ module dpd_solver #(
   logic [45:0] copy_hold_value;
 
   always_comb begin
-    logic [4:0] k;
+    logic [4:0]  k;
     logic [45:0] value;
     logic        source;
     logic        is_last;
     logic [4:0]  copy_column;
-    copy_push = 1'b0;
-    copy_push_addr = '0;
-    copy_push_data = '0;
-    copy_hold = 1'b0;
-    copy_hold_value = '0;
     source = 1'b0;
     k = '0;
     value = '0;
@@ -1688,20 +1999,22 @@ module dpd_solver #(
     copy_column = '0;
     if (tag_2.event_type == EVENT_MAC && tag_2.copy) begin
       source = 1'b1;
-      k = dispatch_term;
+      k = tag_2.term;
       value = merged_b[0];
-      copy_column = dispatch_column;
-      is_last = 1'b0;
-    end else if (taken_valid && taken_tag[12:11] == DEST_FACTOR && taken_tag[5:3] == 3'd0 &&
-                 bank_item[BANK_SCALE].batch == 5'd0 && taken_tag[10:6] != 5'd23) begin
+      copy_column = tag_2.column;
+    end else if (taken_next && taken_column != 5'd23) begin
       source = 1'b1;
-      k = taken_tag[10:6];
+      k = taken_column;
       value = taken_value;
-      copy_column = taken_tag[10:6];
+      copy_column = taken_column;
       is_last = 1'b1;
     end
+    copy_push = 1'b0;
+    copy_push_data = '0;
+    copy_hold = 1'b0;
+    copy_hold_value = value;
+    copy_push_addr = COPY_WORD + (copy_column[0] ? 8'd0 : 8'd12) + 8'(k[4:1]);
     if (source) begin
-      copy_push_addr = COPY_WORD + (copy_column[0] ? 8'd0 : 8'd12) + 8'(k[4:1]);
       if (k[0]) begin
         copy_push = 1'b1;
         copy_push_data = {operand_entry(value), operand_entry(copy_held)};
@@ -1710,16 +2023,198 @@ module dpd_solver #(
         copy_push_data = {64'd0, operand_entry(value)};
       end else begin
         copy_hold = 1'b1;
-        copy_hold_value = value;
       end
     end
   end
 
-  // Term index and column of the group at dispatch
-  logic [4:0] dispatch_term;
-  logic [4:0] dispatch_column;
+  always_ff @(posedge clk) begin
+    if (!rst_n || (start && mode == MODE_IDLE)) begin
+      row_count <= '0;
+      written_valid <= 1'b0;
+      solution_valid <= 1'b0;
+      taken_solution_valid <= 1'b0;
+      residual_full[0] <= 1'b0;
+      residual_full[1] <= 1'b0;
+      next_valid <= 1'b0;
+      copy_pending <= 1'b0;
+    end else begin
+      logic [1:0] count;
+      count = row_count;
+      if (write_row) begin
+        if (row_kind_first == ROW_RHS) begin
+          written_valid <= 1'b1;
+          written_column <= row_column_first;
+        end
+        if (row_kind_first == ROW_SOLUTION) begin
+          solution_valid <= 1'b1;
+          written_solution <= row_column_first;
+        end
+        count = count - 2'd1;
+      end
+      if (row_push)
+        count = count + 2'd1;
+      row_count <= count;
 
-  // OUTPUT CONVERSION
+      if (taken_valid && taken_destination == DEST_SOLUTION) begin
+        taken_solution <= taken_column;
+        taken_solution_valid <= 1'b1;
+      end
+
+      if (taken_valid && taken_destination == DEST_RESIDUAL && residual_seen + 1'b1 == residual_expect) begin
+        residual_full[serve_done_set] <= 1'b1;
+        residual_batch[serve_done_set] <= serve_done_batch;
+        residual_back[serve_done_set] <= serve_done_back;
+        residual_column[serve_done_set] <= serve_done_column;
+      end
+      if (tag_2.event_type == EVENT_SCALE)
+        residual_full[tag_2.rset] <= 1'b0;
+
+      if (taken_next && taken_column != 5'd23) begin
+        next_valid <= 1'b1;
+        next_column <= taken_column;
+      end
+
+      if (write_copy)
+        copy_pending <= 1'b0;
+      if (copy_push)
+        copy_pending <= 1'b1;
+    end
+  end
+
+  // Row queue entries, values kept for pairing and forwarding, and the residual sets
+  logic row_first_load;
+  logic row_second_load;
+  logic row_first_clk;
+  logic row_second_clk;
+  logic row_held_clk;
+  logic last_solution_clk;
+  logic next_factor_clk;
+  logic copy_clk;
+  logic copy_held_clk;
+  logic [1:0] row_remaining;
+
+  assign row_remaining = row_count - 2'(write_row);
+  assign row_first_load = (write_row && row_count == 2'd2) || (row_push && row_remaining == 2'd0);
+  assign row_second_load = row_push && row_remaining == 2'd1;
+
+  dpd_clock_gate u_row_first_gate (
+    .clk         (clk),
+    .enable      (row_first_load),
+    .test_enable (scan_en),
+    .gclk        (row_first_clk)
+  );
+
+  dpd_clock_gate u_row_second_gate (
+    .clk         (clk),
+    .enable      (row_second_load),
+    .test_enable (scan_en),
+    .gclk        (row_second_clk)
+  );
+
+  dpd_clock_gate u_row_held_gate (
+    .clk         (clk),
+    .enable      (taken_valid && taken_destination == DEST_FACTOR && !taken_entry[0]),
+    .test_enable (scan_en),
+    .gclk        (row_held_clk)
+  );
+
+  dpd_clock_gate u_last_solution_gate (
+    .clk         (clk),
+    .enable      (taken_valid && taken_destination == DEST_SOLUTION),
+    .test_enable (scan_en),
+    .gclk        (last_solution_clk)
+  );
+
+  dpd_clock_gate u_next_factor_gate (
+    .clk         (clk),
+    .enable      (taken_next && taken_column != 5'd23),
+    .test_enable (scan_en),
+    .gclk        (next_factor_clk)
+  );
+
+  dpd_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_push),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  dpd_clock_gate u_copy_held_gate (
+    .clk         (clk),
+    .enable      (copy_hold),
+    .test_enable (scan_en),
+    .gclk        (copy_held_clk)
+  );
+
+  always_ff @(posedge row_first_clk) begin
+    if (write_row && row_count == 2'd2) begin
+      row_addr_first <= row_addr_second;
+      row_data_first <= row_data_second;
+      row_kind_first <= row_kind_second;
+      row_column_first <= row_column_second;
+    end else begin
+      row_addr_first <= row_push_addr;
+      row_data_first <= row_push_data;
+      row_kind_first <= row_push_kind;
+      row_column_first <= taken_column;
+    end
+  end
+
+  always_ff @(posedge row_second_clk) begin
+    row_addr_second <= row_push_addr;
+    row_data_second <= row_push_data;
+    row_kind_second <= row_push_kind;
+    row_column_second <= taken_column;
+  end
+
+  always_ff @(posedge row_held_clk)
+    row_held <= taken_value;
+
+  always_ff @(posedge last_solution_clk)
+    last_solution <= taken_value;
+
+  always_ff @(posedge next_factor_clk)
+    next_factor <= taken_value;
+
+  always_ff @(posedge copy_clk) begin
+    copy_addr <= copy_push_addr;
+    copy_data <= copy_push_data;
+  end
+
+  always_ff @(posedge copy_held_clk)
+    copy_held <= copy_hold_value;
+
+  for (genvar r = 0; r < 2; r++) begin : g_residual_set
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic        value_clk;
+      logic [45:0] value;
+
+      dpd_clock_gate u_value_gate (
+        .clk         (clk),
+        .enable      (taken_valid && taken_destination == DEST_RESIDUAL && serve_done_set == 1'(r) &&
+                      taken_row[LW-1:0] == LW'(l)),
+        .test_enable (scan_en),
+        .gclk        (value_clk)
+      );
+
+      always_ff @(posedge value_clk)
+        value <= taken_value;
+
+      assign r_value[r][l] = value;
+    end
+  end
+
+  // Batch of the residual item in the rounding unit
+  always_ff @(posedge clk) begin
+    if (serve == SERVE_IDLE && head_ready && !head_scale && !server_release_residual && !server_release_scale) begin
+      serve_done_batch <= residual_item.batch;
+      serve_done_back <= residual_item.back;
+      serve_done_column <= residual_item.column;
+      serve_done_set <= residual_set;
+    end
+  end
+
+  // CONVERTER
   // A-entry loads in the column phase and solutions in the back phase share one unit.
   logic        convert_valid;
   logic signed [32:0] convert_i;
@@ -1729,15 +2224,17 @@ module dpd_solver #(
   logic        converted_valid;
   logic [45:0] converted_value;
   logic [7:0]  converted_tag;
+  logic [LW-1:0] convert_lane;
+  logic        convert_any;
 
   dpd_solver_round #(
     .WIDTH (33),
     .LEFT  (22),
-    .RIGHT (14),
     .TAG   (8)
   ) u_convert (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (convert_valid),
     .in_i      (convert_i),
     .in_q      (convert_q),
@@ -1747,9 +2244,6 @@ module dpd_solver #(
     .out_value (converted_value),
     .out_tag   (converted_tag)
   );
-
-  logic [LW-1:0] convert_lane;
-  logic          convert_any;
 
   always_comb begin
     convert_any = 1'b0;
@@ -1773,57 +2267,78 @@ module dpd_solver #(
       queued = load_queued;
       outstanding = load_outstanding;
       convert_valid <= 1'b0;
-      if (taken_valid && taken_tag[12:11] == DEST_SOLUTION) begin
+      if (taken_valid && taken_destination == DEST_SOLUTION) begin
         convert_valid <= 1'b1;
         convert_i <= 33'(signed'(taken_value[22:0]));
         convert_q <= 33'(signed'(taken_value[45:23]));
         convert_shift <= out_shift;
-        convert_tag <= {1'b1, 2'b00, taken_tag[10:6]};
+        convert_tag <= {3'b100, taken_column};
       end else if (convert_any) begin
         logic [63:0] raw;
         raw = load_raw[convert_lane];
         convert_valid <= 1'b1;
+        convert_i <= 33'(signed'(raw[31:0]));
+        convert_q <= 33'(signed'(raw[63:32]));
         case (load_kind[convert_lane])
           KIND_DIAG: begin
-            convert_i <= 33'(signed'(raw[31:0])) + 33'(loading);
+            convert_i <= raw[32:0];
             convert_q <= '0;
             convert_shift <= gram_shift;
           end
-          KIND_RHS: begin
-            convert_i <= 33'(signed'(raw[31:0]));
-            convert_q <= 33'(signed'(raw[63:32]));
-            convert_shift <= rhs_shift;
-          end
-          KIND_RAW: begin
-            convert_i <= 33'(signed'(raw[31:0]));
-            convert_q <= 33'(signed'(raw[63:32]));
-            convert_shift <= '0;
-          end
-          default: begin
-            convert_i <= 33'(signed'(raw[31:0]));
-            convert_q <= 33'(signed'(raw[63:32]));
-            convert_shift <= gram_shift;
-          end
+          KIND_RHS: convert_shift <= rhs_shift;
+          KIND_RAW: convert_shift <= '0;
+          default: convert_shift <= gram_shift;
         endcase
-        convert_tag <= {1'b0, 4'd0, 3'(convert_lane)};
+        convert_tag <= {1'b0, load_kind[convert_lane] == KIND_DIAG, load_parity[convert_lane], 2'd0, 3'(convert_lane)};
         queued[convert_lane] = 1'b0;
       end
+      // Factors (y[s]) need no conversion and skip the unit.
       for (int l = 0; l < LANES; l++) begin
-        if (tag_2.read && tag_2.load_select[l][1])
-          queued[l] = 1'b1;
         if (emit_read && read_tag.load_select[l][1])
           outstanding[l] = 1'b1;
+        if (tag_2.read && tag_2.load_select[l][1]) begin
+          if (tag_2.load_kind[l] == KIND_RAW) begin
+            outstanding[l] = 1'b0;
+          end else begin
+            queued[l] = 1'b1;
+          end
+        end
       end
-      if (converted_valid && !converted_tag[7]) begin
-        load_value[converted_tag[2:0]] <= converted_value;
-        outstanding[converted_tag[2:0]] = 1'b0;
-      end
+      if (converted_valid && !converted_tag[7])
+        outstanding[converted_tag[LW-1:0]] = 1'b0;
       load_queued <= queued;
       load_outstanding <= outstanding;
     end
   end
 
-  // Coefficients in Q3.12
+  always_ff @(posedge clk) begin
+    if (converted_valid && !converted_tag[7] && converted_tag[6])
+      pivot_diagonal[converted_tag[5]] <= converted_value[22:0];
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_load
+    logic        value_clk;
+    logic        direct;
+    logic        converted;
+    logic [45:0] value;
+
+    assign direct = tag_2.read && tag_2.load_select[l][1] && (tag_2.load_kind[l] == KIND_RAW);
+    assign converted = converted_valid && !converted_tag[7] && (converted_tag[LW-1:0] == LW'(l));
+
+    dpd_clock_gate u_value_gate (
+      .clk         (clk),
+      .enable      (direct || converted),
+      .test_enable (scan_en),
+      .gclk        (value_clk)
+    );
+
+    always_ff @(posedge value_clk)
+      value <= direct ? entry_operand(word_half(read_word, tag_2.load_select[l][0])) : converted_value;
+
+    assign load_value[l] = value;
+  end
+
+  // OUTPUT
   function automatic logic [15:0] sat16(input logic [22:0] value);
     if ($signed(value) > 23'sd32767)
       return 16'h7fff;
@@ -1831,8 +2346,6 @@ module dpd_solver #(
       return 16'h8000;
     return value[15:0];
   endfunction
-
-  logic [4:0] coefficients_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1849,29 +2362,26 @@ module dpd_solver #(
 
   assign drain_done = coef_valid && (coef_slot == 5'd0);
 
-  // STATUS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
-      weak <= 1'b0;
-      pivot <= 1'b0;
+      weak_flag <= 1'b0;
+      pivot_flag <= 1'b0;
       lane_own <= 1'b0;
     end else begin
       done <= 1'b0;
-      weak <= 1'b0;
-      pivot <= 1'b0;
+      weak_flag <= 1'b0;
+      pivot_flag <= 1'b0;
       if (start && mode == MODE_IDLE)
         lane_own <= 1'b1;
-      if (mode == MODE_NORM_WEAK && $signed({max_diag[31], max_diag}) < $signed({1'b0, diag_thresh})) begin
-        weak <= 1'b1;
-      end
       if (abort) begin
-        pivot <= 1'b1;
+        pivot_flag <= 1'b1;
         done <= 1'b1;
         lane_own <= 1'b0;
       end
       if (mode == MODE_END) begin
         done <= 1'b1;
+        weak_flag <= weak_found;
         lane_own <= 1'b0;
       end
     end

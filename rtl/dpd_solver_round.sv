@@ -2,11 +2,11 @@
 module dpd_solver_round #(
   parameter int WIDTH = 41,         // input bits per component
   parameter int LEFT = 0,           // largest left shift (shift = -LEFT)
-  parameter int RIGHT = 12,         // largest right shift
   parameter int TAG = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic signed [WIDTH-1:0] in_i,
   input  logic signed [WIDTH-1:0] in_q,
@@ -56,6 +56,23 @@ module dpd_solver_round #(
   endfunction
 
   // SHIFT
+  logic shift_clk;
+  logic out_clk;
+
+  dpd_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (shift_clk)
+  );
+
+  dpd_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (shift_valid),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       shift_valid <= 1'b0;
@@ -63,12 +80,10 @@ module dpd_solver_round #(
       shift_valid <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      shift_i <= scale(in_i, in_shift);
-      shift_q <= scale(in_q, in_shift);
-      shift_tag <= in_tag;
-    end
+  always_ff @(posedge shift_clk) begin
+    shift_i <= scale(in_i, in_shift);
+    shift_q <= scale(in_q, in_shift);
+    shift_tag <= in_tag;
   end
 
   // ROUND AND SATURATE
@@ -79,11 +94,9 @@ module dpd_solver_round #(
       out_valid <= shift_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      out_value <= {saturate(shift_q), saturate(shift_i)};
-      out_tag <= shift_tag;
-    end
+  always_ff @(posedge out_clk) begin
+    out_value <= {saturate(shift_q), saturate(shift_i)};
+    out_tag <= shift_tag;
   end
 
 endmodule

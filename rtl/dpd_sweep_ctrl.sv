@@ -4,9 +4,10 @@ module dpd_sweep_ctrl #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 start,
   input  logic                 abort,
-  input  logic [39:0]          energy,
+  input  logic [32:0]          energy,
   // capture reads
   output logic                 ref_ce,
   output logic [7:0]           ref_addr,
@@ -15,7 +16,8 @@ module dpd_sweep_ctrl #(
   output logic [7:0]           fb_addr,
   output logic [1:0]           fb_slot,
   // lanes
-  output logic [LANES*16-1:0]  lane_select,
+  output logic [8:0]           former_kind,
+  output logic [LANES*10-1:0]  lane_select,
   output logic [LANES-1:0]     op_valid,
   output logic [LANES-1:0]     op_clear,
   input  logic [LANES*40-1:0]  lane_acc_i,
@@ -45,7 +47,13 @@ module dpd_sweep_ctrl #(
   // streams three before its 512 for the tap history and the previous envelope.
   localparam int ALIGN_PERIOD = 127 + LANES;
   localparam int GRAM_PERIOD  = 515;
-  localparam int DEPTH        = 19;    // flag pipeline, issue to writer start
+  localparam int DEPTH        = 20;    // flag pipeline, issue to writer start
+
+  // Stages after the issue of a feedback sample: its former weight is selected in stage 7, its basis
+  // values reach the lanes in stage 9 and a lane with start s operates on them in stage 9 + s.
+  localparam int KIND_STAGE = 6;
+  localparam int LANE_STAGE = 8;
+  localparam int OP_STAGE   = 9;
 
   localparam logic [1:0] PH_ALIGN = 2'd0;
   localparam logic [1:0] PH_DIAG  = 2'd1;
@@ -202,12 +210,12 @@ module dpd_sweep_ctrl #(
   logic [8:0] z_index;
 
   always_comb begin
-    if (pipe[6].align) begin
-      z_take = pipe[6].window;
-      z_first = pipe[6].first;
+    if (pipe[OP_STAGE-2].align) begin
+      z_take = pipe[OP_STAGE-2].window;
+      z_first = pipe[OP_STAGE-2].first;
     end else begin
-      z_take = pipe[9].rhs & pipe[9].window;
-      z_first = pipe[9].first;
+      z_take = pipe[OP_STAGE+1].rhs & pipe[OP_STAGE+1].window;
+      z_first = pipe[OP_STAGE+1].first;
     end
     z_index = z_first ? 9'd0 : z_count;
   end
@@ -227,17 +235,26 @@ module dpd_sweep_ctrl #(
   end
 
   // LANE DESCRIPTORS
-  // Fields: [15] active, [14:12] start, [11:10] b source, [9:8] a source, [7:6] delay, [5:3] qy, [2:0] qx.
-  // Sources: 0 the tap-0 value X, 1 the delayed value Y, 2 the reference sample.
+  // Lane fields: [13] active, [12:10] start, [9:8] b source, [7:6] a source, [5:4] delay, [3:2] Y former,
+  // [1:0] X former. Sources: 0 X, 1 Y, 2 the reference sample. The former kinds of the next sweep are
+  // allocated while its entries are walked, one lane per cycle.
   logic [1:0]  fill_phase;
   logic        fill_active;
-  logic [5:0]  fill_row;
+  logic [4:0]  fill_row;
   logic [4:0]  fill_column;
   logic        fill_step;
   logic [2:0]  fill_lane;
-  logic [15:0] fill_desc;
-  logic [15:0] next_desc [LANES];
-  logic [15:0] current_desc [LANES];
+  logic [13:0] fill_desc;
+  logic [2:0]  kind_j;
+  logic [2:0]  kind_k;
+  logic [1:0]  former_j;
+  logic [1:0]  former_k;
+  logic [1:0]  kinds_used;
+  logic [1:0]  kinds_after;
+  logic [2:0]  next_kind [3];
+  logic [2:0]  current_kind [3];
+  logic [13:0] next_desc [LANES];
+  logic [13:0] current_desc [LANES];
 
   assign fill_step = (fill_lane != 3'(LANES));
 
@@ -247,114 +264,152 @@ module dpd_sweep_ctrl #(
     .restart    (start && (seq == S_IDLE)),
     .step       (fill_step),
     .phase      (fill_phase),
-    .finished   (),
     .active     (fill_active),
     .phase_last (),
+    .lag        (),
     .row        (fill_row),
     .column     (fill_column),
     .entry      ()
   );
 
-  function automatic logic [15:0] describe(
+  // Former of a kind: the one already holding it, else the next free one.
+  always_comb begin
+    kind_j = (fill_phase == PH_ALIGN) ? 3'd0 : fill_row[2:0];
+    kind_k = fill_column[2:0];
+    former_j = kinds_used;
+    for (int f = 2; f >= 0; f--) begin
+      if (2'(f) < kinds_used && next_kind[f] == kind_j)
+        former_j = 2'(f);
+    end
+    kinds_after = (former_j == kinds_used) ? kinds_used + 2'd1 : kinds_used;
+    former_k = kinds_after;
+    for (int f = 2; f >= 0; f--) begin
+      if (2'(f) < kinds_after && ((2'(f) == former_j) ? kind_j : next_kind[f]) == kind_k)
+        former_k = 2'(f);
+    end
+    if (fill_phase == PH_OFF && fill_active && former_k == kinds_after)
+      kinds_after = kinds_after + 2'd1;
+  end
+
+  function automatic logic [13:0] describe(
     input logic [1:0] phase,
     input logic       active,
     input logic [4:0] j,
     input logic [4:0] k,
-    input logic [2:0] lane
+    input logic [2:0] lane,
+    input logic [1:0] f_j,
+    input logic [1:0] f_k
   );
-    logic [1:0] tap_j;
-    logic [1:0] tap_k;
-    logic [2:0] q_j;
-    logic [2:0] q_k;
-    logic [15:0] desc;
+    logic [1:0]  tap_j;
+    logic [1:0]  tap_k;
+    logic [13:0] desc;
     tap_j = j[4:3];
     tap_k = k[4:3];
-    q_j = j[2:0];
-    q_k = k[2:0];
     desc = '0;
-    desc[15] = active;
+    desc[13] = active;
     case (phase)
       PH_ALIGN: begin
-        desc[14:12] = lane;
-        desc[9:8] = 2'd2;
+        desc[12:10] = lane;
+        desc[7:6] = 2'd2;
+        desc[1:0] = f_j;
       end
       PH_DIAG: begin
-        desc[14:12] = 3'd3 - 3'(tap_j);
-        desc[2:0] = q_j;
+        desc[12:10] = 3'd3 - 3'(tap_j);
+        desc[1:0] = f_j;
       end
       PH_OFF: begin
         if (tap_j <= tap_k) begin
-          desc[14:12] = 3'd3 - 3'(tap_j);
-          desc[2:0] = q_j;
-          desc[5:3] = q_k;
-          desc[7:6] = tap_k - tap_j;
-          desc[11:10] = 2'd1;
-        end else begin
-          desc[14:12] = 3'd3 - 3'(tap_k);
-          desc[2:0] = q_k;
-          desc[5:3] = q_j;
-          desc[7:6] = tap_j - tap_k;
+          desc[12:10] = 3'd3 - 3'(tap_j);
+          desc[1:0] = f_j;
+          desc[3:2] = f_k;
+          desc[5:4] = tap_k - tap_j;
           desc[9:8] = 2'd1;
+        end else begin
+          desc[12:10] = 3'd3 - 3'(tap_k);
+          desc[1:0] = f_k;
+          desc[3:2] = f_j;
+          desc[5:4] = tap_j - tap_k;
+          desc[7:6] = 2'd1;
         end
       end
       default: begin
-        desc[14:12] = 3'd3;
-        desc[5:3] = q_j;
-        desc[7:6] = tap_j;
-        desc[9:8] = 2'd1;
-        desc[11:10] = 2'd2;
+        desc[12:10] = 3'd3;
+        desc[3:2] = f_j;
+        desc[5:4] = tap_j;
+        desc[7:6] = 2'd1;
+        desc[9:8] = 2'd2;
       end
     endcase
     return desc;
   endfunction
 
-  assign fill_desc = describe(fill_phase, fill_active, fill_row[4:0], fill_column, fill_lane);
+  assign fill_desc = describe(fill_phase, fill_active, fill_row, fill_column, fill_lane, former_j, former_k);
 
-  // The next sweep's descriptors shift in one per cycle after each switch.
+  // The kinds switch where the first sample of a sweep selects its weights, the lane fields where its
+  // basis values reach the lanes; the next sweep is filled after both.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       fill_lane <= 3'(LANES);
+      kinds_used <= '0;
+      for (int f = 0; f < 3; f++) begin
+        next_kind[f] <= '0;
+        current_kind[f] <= '0;
+      end
       for (int l = 0; l < LANES; l++) begin
         next_desc[l] <= '0;
         current_desc[l] <= '0;
       end
     end else begin
-      if ((seq == S_IDLE && start) || pipe[7].first)
+      if ((seq == S_IDLE && start) || pipe[LANE_STAGE].first) begin
         fill_lane <= '0;
-      else if (fill_step)
+        kinds_used <= '0;
+      end else if (fill_step) begin
         fill_lane <= fill_lane + 3'd1;
+        if (fill_active) begin
+          kinds_used <= kinds_after;
+          next_kind[former_j] <= kind_j;
+          if (fill_phase == PH_OFF)
+            next_kind[former_k] <= kind_k;
+        end
+      end
       if (fill_step) begin
         next_desc[LANES-1] <= fill_desc;
         for (int l = 0; l < LANES - 1; l++)
           next_desc[l] <= next_desc[l+1];
       end
-      if (pipe[7].first) begin
+      if (pipe[KIND_STAGE].first) begin
+        for (int f = 0; f < 3; f++)
+          current_kind[f] <= next_kind[f];
+      end
+      if (pipe[LANE_STAGE].first) begin
         for (int l = 0; l < LANES; l++)
           current_desc[l] <= next_desc[l];
       end
     end
   end
 
+  assign former_kind = {current_kind[2], current_kind[1], current_kind[0]};
+
   // LANE OPERATIONS AND HOLD
   // Each lane runs its window from its own start, so it takes the base flags that many cycles late.
-  logic [39:0] hold_i [LANES];
-  logic [39:0] hold_q [LANES];
+  logic [LANES*40-1:0] hold_i;
+  logic [LANES*40-1:0] hold_q;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     flags_t     tap;
     logic [2:0] last_pipe;
 
-    assign lane_select[16*l +: 16] = current_desc[l];
+    assign lane_select[10*l +: 10] = current_desc[l][9:0];
 
     always_comb begin
       tap = '0;
       for (int s = 0; s <= 5; s++) begin
-        if (current_desc[l][14:12] == 3'(s))
-          tap = pipe[8+s];
+        if (current_desc[l][12:10] == 3'(s))
+          tap = pipe[OP_STAGE+s];
       end
     end
 
-    assign op_valid[l] = tap.window & current_desc[l][15];
+    assign op_valid[l] = tap.window & current_desc[l][13];
     assign op_clear[l] = tap.first;
 
     // The accumulator holds the finished entry from the third edge after its last operation.
@@ -365,11 +420,18 @@ module dpd_sweep_ctrl #(
         last_pipe <= {last_pipe[1:0], tap.window & tap.last};
     end
 
-    always_ff @(posedge clk) begin
-      if (last_pipe[2]) begin
-        hold_i[l] <= lane_acc_i[40*l +: 40];
-        hold_q[l] <= lane_acc_q[40*l +: 40];
-      end
+    logic hold_clk;
+
+    dpd_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (last_pipe[2] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_i[40*l +: 40] <= lane_acc_i[40*l +: 40];
+      hold_q[40*l +: 40] <= lane_acc_q[40*l +: 40];
     end
   end
 
@@ -391,26 +453,28 @@ module dpd_sweep_ctrl #(
   logic [4:0]  fix_row;
   logic [8:0]  fix_entry;
   logic [1:0]  walk_phase;
-  logic        walk_finished;
   logic        walk_active;
   logic        walk_phase_last;
-  logic [5:0]  walk_row;
+  logic [4:0]  walk_lag;
   logic [8:0]  walk_entry;
   logic        walk_step;
-  logic [39:0] max_diag;
+  logic [32:0] max_diag;
   logic [37:0] best_metric;
   logic [37:0] metric_acc;
   logic [37:0] metric_next;
-  logic [19:0] digits_i;
-  logic [19:0] digits_q;
-  logic [3:0]  metric_step;
-  logic [3:0]  shift;
+  logic [18:0] magnitude_i;
+  logic [18:0] magnitude_q;
+  logic [18:0] digits_i;
+  logic [18:0] digits_q;
+  logic [4:0]  metric_step;
+  logic [1:0]  shift;
   logic [39:0] held_i;
   logic [39:0] held_q;
   logic [8:0]  write_entry;
   logic [63:0] new_entry;
   logic [63:0] old_entry;
   logic [39:0] raw_diag;
+  logic [31:0] scaled_i;
 
   dpd_sweep_walk #(.LANES(LANES)) u_write_walk (
     .clk        (clk),
@@ -418,10 +482,10 @@ module dpd_sweep_ctrl #(
     .restart    (start && (seq == S_IDLE)),
     .step       (walk_step),
     .phase      (walk_phase),
-    .finished   (walk_finished),
     .active     (walk_active),
     .phase_last (walk_phase_last),
-    .row        (walk_row),
+    .lag        (walk_lag),
+    .row        (),
     .column     (),
     .entry      (walk_entry)
   );
@@ -435,50 +499,43 @@ module dpd_sweep_ctrl #(
     return coarse[18:0];
   endfunction
 
-  function automatic logic [20:0] multiple(input logic [18:0] value, input logic [1:0] digit);
-    case (digit)
-      2'd1:    return 21'(value);
-      2'd2:    return {1'b0, value, 1'b0};
-      2'd3:    return 21'(value) + {1'b0, value, 1'b0};
-      default: return '0;
-    endcase
-  endfunction
 
-  function automatic logic [31:0] scaled(input logic [39:0] value, input logic [3:0] amount);
+  function automatic logic [31:0] scaled(input logic [39:0] value, input logic [1:0] amount);
     logic signed [39:0] shifted;
     shifted = $signed(value) >>> amount;
     return shifted[31:0];
   endfunction
 
   always_comb begin
-    held_i = hold_i[0];
-    held_q = hold_q[0];
+    held_i = hold_i[39:0];
+    held_q = hold_q[39:0];
     for (int l = 1; l < LANES; l++) begin
       if (lane_index == 3'(l)) begin
-        held_i = hold_i[l];
-        held_q = hold_q[l];
+        held_i = hold_i[40*l +: 40];
+        held_q = hold_q[40*l +: 40];
       end
     end
-    metric_next = {metric_acc[35:0], 2'b00} + 38'(multiple(magnitude(held_i), digits_i[19:18]))
-                  + 38'(multiple(magnitude(held_q), digits_q[19:18]));
+    metric_next = {metric_acc[36:0], 1'b0} + 38'(digits_i[18] ? magnitude_i : 19'd0)
+                  + 38'(digits_q[18] ? magnitude_q : 19'd0);
     write_entry = fixing ? fix_entry : walk_entry;
     old_entry = write_entry[0] ? neq_rdata[127:64] : neq_rdata[63:0];
     raw_diag = old_entry[39:0];
+    scaled_i = scaled(fixing ? raw_diag : held_i, shift);
     if (fixing)
-      new_entry = {32'd0, scaled(raw_diag, shift)};
+      new_entry = {32'd0, scaled_i};
     else if (walk_phase == PH_DIAG)
       new_entry = {{24{held_i[39]}}, held_i};
     else
-      new_entry = {scaled(held_q, shift), scaled(held_i, shift)};
+      new_entry = {scaled(held_q, shift), scaled_i};
   end
 
   // The diagonal goes out raw (40 bits in the entry) until the shift is known, then a pass rescales it.
-  // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes ten radix-4 Horner steps, both squares at once.
+  // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes 19 binary Horner steps, both squares at once.
   // A slot advances after its metric or write, or at once when its lane was idle.
   logic advance;
 
   assign advance = (writer == W_SCAN && !walk_active) ||
-                   (writer == W_METRIC && metric_step == 4'd9) ||
+                   (writer == W_METRIC && metric_step == 5'd18) ||
                    (writer == W_WRITE && !fixing);
   assign walk_step = advance;
 
@@ -513,10 +570,10 @@ module dpd_sweep_ctrl #(
       if (advance) begin
         if (walk_active && walk_phase == PH_ALIGN && metric_next > best_metric) begin
           best_metric <= metric_next;
-          lag <= walk_row[4:0];
+          lag <= walk_lag;
         end
-        if (walk_active && walk_phase == PH_DIAG && held_i > max_diag)
-          max_diag <= held_i;
+        if (walk_active && walk_phase == PH_DIAG && held_i[32:0] > max_diag)
+          max_diag <= held_i[32:0];
         lane_index <= lane_index + 3'd1;
         if (walk_phase_last && walk_phase == PH_ALIGN)
           lag_ready <= 1'b1;
@@ -542,8 +599,10 @@ module dpd_sweep_ctrl #(
               writer <= W_METRIC;
               metric_acc <= '0;
               metric_step <= '0;
-              digits_i <= {1'b0, magnitude(held_i)};
-              digits_q <= {1'b0, magnitude(held_q)};
+              magnitude_i <= magnitude(held_i);
+              magnitude_q <= magnitude(held_q);
+              digits_i <= magnitude(held_i);
+              digits_q <= magnitude(held_q);
             end else begin
               writer <= W_READ;
               neq_ce <= 1'b1;
@@ -552,9 +611,9 @@ module dpd_sweep_ctrl #(
           end
           W_METRIC: begin
             metric_acc <= metric_next;
-            metric_step <= metric_step + 4'd1;
-            digits_i <= digits_i << 2;
-            digits_q <= digits_q << 2;
+            metric_step <= metric_step + 5'd1;
+            digits_i <= digits_i << 1;
+            digits_q <= digits_q << 1;
           end
           W_READ: begin
             writer <= W_WAIT;
@@ -568,12 +627,14 @@ module dpd_sweep_ctrl #(
             writer <= W_WRITE;
           end
           W_SHIFT: begin
-            // Smallest shift that brings max(E, largest diagonal) below 2^31.
-            shift <= '0;
-            for (int b = 31; b < 40; b++) begin
-              if ((energy > max_diag) ? energy[b] : max_diag[b])
-                shift <= 4'(b - 30);
-            end
+            // Smallest shift that brings max(E, largest diagonal) below 2^31. Both are sums of 512 terms
+            // of at most 2^23, so they stay within 2^32 and the shift within 2.
+            if (energy[32] || max_diag[32])
+              shift <= 2'd2;
+            else if (energy[31] || max_diag[31])
+              shift <= 2'd1;
+            else
+              shift <= 2'd0;
             fixing <= 1'b1;
             fix_row <= '0;
             fix_entry <= '0;
@@ -604,8 +665,9 @@ module dpd_sweep_ctrl #(
   assign neq_wdata = write_entry[0] ? {new_entry, neq_rdata[63:0]} : {neq_rdata[127:64], new_entry};
 
   // CYCLE COUNTERS
-  logic [31:0] gram_count;
-  logic [31:0] lane_count;
+  // An update stays far below 2^17 cycles at any lane count.
+  logic [16:0] gram_count;
+  logic [16:0] lane_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -621,15 +683,15 @@ module dpd_sweep_ctrl #(
         lane_count <= '0;
       end else begin
         if (seq != S_FILL)
-          lane_count <= lane_count + 32'd1;
+          lane_count <= lane_count + 17'd1;
         if (seq == S_GRAM && sweep < 7'(DIAG_SWEEPS + OFF_SWEEPS))
-          gram_count <= gram_count + 32'd1;
+          gram_count <= gram_count + 17'd1;
       end
       if (seq == S_TAIL && writer_done) begin
-        gram_cycles <= gram_count;
-        lane_cycles <= lane_count + 32'd1;
+        gram_cycles <= 32'(gram_count);
+        lane_cycles <= 32'(lane_count + 17'd1);
         last_lag <= lag;
-        last_shift <= {1'b0, shift};
+        last_shift <= 5'(shift);
       end
     end
   end

@@ -175,61 +175,40 @@ module dpd_table_banks (
     read_cross_bank <= cross_bank;
   end
 
-  // CROSS-TERM HISTORY
-  logic [31:0] cross_hist [TAPS];
-  logic [31:0] cross_next [TAPS];
-  logic [31:0] cross_term [TAPS];
+  // CROSS-TERM HISTORY AND GAIN READ
+  // The gain path is the bank mux then the G + C add, nothing else, because this stage starts at
+  // the SRAM clock to output.
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_read
+    logic [31:0] cross_read;
+    logic [31:0] cross_next;
+    logic [31:0] cross_hist;
+    logic [31:0] cross_term;
+    logic [31:0] gain_word;
 
-  always_comb begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      if (!read_valid) begin
-        cross_next[tap] = cross_hist[tap];
-      end else if (!read_cross) begin
-        cross_next[tap] = '0;
-      end else if (read_cross_bank) begin
-        cross_next[tap] = bank_rd[tap][1][63:32];
+    assign cross_read = read_cross_bank ? bank_rd[tap][1][63:32] : bank_rd[tap][0][63:32];
+    assign cross_next = !read_valid ? cross_hist : (read_cross ? cross_read : 32'h0000_0000);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cross_hist <= '0;
       end else begin
-        cross_next[tap] = bank_rd[tap][0][63:32];
+        cross_hist <= cross_next;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        cross_hist[tap] <= '0;
-      end
-    end else begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        cross_hist[tap] <= cross_next[tap];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < TAPS; tap++) begin
+    always_ff @(posedge clk) begin
       if (use_tables) begin
-        cross_term[tap] <= cross_next[tap];
+        cross_term <= cross_next;
       end else begin
-        cross_term[tap] <= (tap == 0) ? 32'h0000_4000 : 32'h0000_0000;
+        cross_term <= (tap == 0) ? 32'h0000_4000 : 32'h0000_0000;
       end
     end
-  end
 
-  // GAIN READ
-  // Bank mux then the G + C add, nothing else, because this stage starts at the SRAM clock to output.
-  logic [31:0] gain_word [TAPS];
+    assign gain_word = ({32{read_a}} & bank_rd[tap][0][31:0]) | ({32{read_b}} & bank_rd[tap][1][31:0]);
 
-  always_comb begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      gain_word[tap] = ({32{read_a}} & bank_rd[tap][0][31:0]) | ({32{read_b}} & bank_rd[tap][1][31:0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      gain_i[17 * tap +: 17] <= 17'(signed'(gain_word[tap][15:0])) + 17'(signed'(cross_term[tap][15:0]));
-      gain_q[17 * tap +: 17] <= 17'(signed'(gain_word[tap][31:16])) + 17'(signed'(cross_term[tap][31:16]));
+    always_ff @(posedge clk) begin
+      gain_i[17 * tap +: 17] <= 17'(signed'(gain_word[15:0])) + 17'(signed'(cross_term[15:0]));
+      gain_q[17 * tap +: 17] <= 17'(signed'(gain_word[31:16])) + 17'(signed'(cross_term[31:16]));
     end
   end
 

@@ -102,38 +102,61 @@ module dpd_table_builder (
   end
 
   // PIPELINE CONTROL
+  // Select, multiply and add run inside the MACs. The result then sits in the accumulator for one
+  // cycle, when G is kept and the finished word is written.
+  logic        issue_start;
+  logic [7:0]  issue_radius;             // bin centre 2i+1 in units of 1/256
+  logic        select_valid;
+  logic [2:0]  select_step;
+  logic [6:0]  select_word;
+  logic        select_last;
   logic        mul_valid;
   logic [2:0]  mul_step;
   logic [6:0]  mul_word;
   logic        mul_last;
-  logic        add_valid;
-  logic [2:0]  add_step;
-  logic [6:0]  add_word;
-  logic        add_last;
-  logic        write_last;
-  logic [7:0]  radius;                  // bin centre 2i+1 in units of 1/256
-
-  assign radius = {issue_pair, issue_thread, 1'b1};
+  logic        result_valid;
+  logic [2:0]  result_step;
+  logic [6:0]  result_word;
+  logic        result_last;
+  logic        write;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
+      select_valid <= 1'b0;
       mul_valid <= 1'b0;
-      add_valid <= 1'b0;
+      result_valid <= 1'b0;
+      select_last <= 1'b0;
       mul_last <= 1'b0;
-      add_last <= 1'b0;
+      result_last <= 1'b0;
     end else begin
-      mul_valid <= issuing;
-      add_valid <= mul_valid;
-      mul_last <= issuing && issue_last;
-      add_last <= mul_valid && mul_last;
+      select_valid <= issuing;
+      mul_valid <= select_valid;
+      result_valid <= mul_valid;
+      select_last <= issuing && issue_last;
+      mul_last <= select_valid && select_last;
+      result_last <= mul_valid && mul_last;
     end
   end
 
+  assign issue_start = (issue_step == 3'd0) || (issue_step == C_FIRST_STEP);
+  assign issue_radius = {issue_pair, issue_thread, 1'b1};
+
   always_ff @(posedge clk) begin
-    mul_step <= issue_step;
-    mul_word <= {issue_pair, issue_thread};
-    add_step <= mul_step;
-    add_word <= mul_word;
+    if (!rst_n) begin
+      select_step <= '0;
+      select_word <= '0;
+      mul_step <= '0;
+      mul_word <= '0;
+      result_step <= '0;
+      result_word <= '0;
+    end else begin
+      select_step <= issue_step;
+      select_word <= {issue_pair, issue_thread};
+      mul_step <= select_step;
+      mul_word <= select_word;
+      result_step <= mul_step;
+      result_word <= mul_word;
+    end
   end
 
   // HORNER DATAPATH
@@ -152,122 +175,96 @@ module dpd_table_builder (
   endfunction
 
   function automatic logic signed [20:0] scale4(input logic signed [15:0] value);
-    return {{3{value[15]}}, value, 2'b00};
+    return 21'(value) <<< 2;
   endfunction
 
+  assign write = result_valid && (result_step == LAST_STEP);
+
   for (genvar m = 0; m < TAPS; m++) begin : g_tap
-    logic signed [20:0] acc_i;
-    logic signed [20:0] acc_q;
-    logic signed [20:0] operand_i;
-    logic signed [20:0] operand_q;
-    logic signed [20:0] addend_sel_i;
-    logic signed [20:0] addend_sel_q;
+    logic signed [20:0] init_i;
+    logic signed [20:0] init_q;
     logic signed [20:0] addend_i;
     logic signed [20:0] addend_q;
-    logic signed [29:0] product_i;
-    logic signed [29:0] product_q;
-    logic signed [20:0] rounded_i;
-    logic signed [20:0] rounded_q;
+    logic signed [20:0] acc_i;
+    logic signed [20:0] acc_q;
 
-    // Chain start or feedback
+    // Chain start value and the term added after the multiply
     always_comb begin
       if (issue_step == 3'd0) begin
-        operand_i = scale4(coef_i[m][4]);
-        operand_q = scale4(coef_q[m][4]);
-      end else if (issue_step == C_FIRST_STEP) begin
-        operand_i = scale4(coef_i[m][7]);
-        operand_q = scale4(coef_q[m][7]);
+        init_i = scale4(coef_i[m][4]);
+        init_q = scale4(coef_q[m][4]);
       end else begin
-        operand_i = acc_i;
-        operand_q = acc_q;
+        init_i = scale4(coef_i[m][7]);
+        init_q = scale4(coef_q[m][7]);
       end
-    end
-
-    // Term added after the multiply
-    always_comb begin
       case (issue_step)
         3'd0: begin
-          addend_sel_i = scale4(coef_i[m][3]);
-          addend_sel_q = scale4(coef_q[m][3]);
+          addend_i = scale4(coef_i[m][3]);
+          addend_q = scale4(coef_q[m][3]);
         end
         3'd1: begin
-          addend_sel_i = scale4(coef_i[m][2]);
-          addend_sel_q = scale4(coef_q[m][2]);
+          addend_i = scale4(coef_i[m][2]);
+          addend_q = scale4(coef_q[m][2]);
         end
         3'd2: begin
-          addend_sel_i = scale4(coef_i[m][1]);
-          addend_sel_q = scale4(coef_q[m][1]);
+          addend_i = scale4(coef_i[m][1]);
+          addend_q = scale4(coef_q[m][1]);
         end
         3'd3: begin
-          addend_sel_i = scale4(coef_i[m][0]);
-          addend_sel_q = scale4(coef_q[m][0]);
+          addend_i = scale4(coef_i[m][0]);
+          addend_q = scale4(coef_q[m][0]);
         end
         3'd4: begin
-          addend_sel_i = scale4(coef_i[m][6]);
-          addend_sel_q = scale4(coef_q[m][6]);
+          addend_i = scale4(coef_i[m][6]);
+          addend_q = scale4(coef_q[m][6]);
         end
         3'd5: begin
-          addend_sel_i = scale4(coef_i[m][5]);
-          addend_sel_q = scale4(coef_q[m][5]);
+          addend_i = scale4(coef_i[m][5]);
+          addend_q = scale4(coef_q[m][5]);
         end
         default: begin
-          addend_sel_i = '0;
-          addend_sel_q = '0;
+          addend_i = '0;
+          addend_q = '0;
         end
       endcase
     end
 
-    // Multiply stage
-    always_ff @(posedge clk) begin
-      product_i <= operand_i * $signed({1'b0, radius});
-      product_q <= operand_q * $signed({1'b0, radius});
-      addend_i <= addend_sel_i;
-      addend_q <= addend_sel_q;
-    end
+    dpd_horner_mac u_mac (
+      .clk         (clk),
+      .start_chain (issue_start),
+      .init_i      (init_i),
+      .init_q      (init_q),
+      .addend_i    (addend_i),
+      .addend_q    (addend_q),
+      .radius      (issue_radius),
+      .acc_i       (acc_i),
+      .acc_q       (acc_q)
+    );
 
-    // Round and add stage
-    assign rounded_i = 21'((product_i + 30'sd128) >>> 8);
-    assign rounded_q = 21'((product_q + 30'sd128) >>> 8);
-
-    always_ff @(posedge clk) begin
-      acc_i <= rounded_i + addend_i;
-      acc_q <= rounded_q + addend_q;
-    end
-
-    // Table word
     assign result_i[m] = sat16(acc_i);
     assign result_q[m] = sat16(acc_q);
 
     always_ff @(posedge clk) begin
-      if (add_valid && (add_step == G_STEP)) begin
-        g_hold_i[add_word[0]][m] <= result_i[m];
-        g_hold_q[add_word[0]][m] <= result_q[m];
+      if (result_valid && (result_step == G_STEP)) begin
+        g_hold_i[result_word[0]][m] <= result_i[m];
+        g_hold_q[result_word[0]][m] <= result_q[m];
       end
-      if (add_valid && (add_step == LAST_STEP))
-        tab_wdata[64*m +: 64] <= {result_q[m], result_i[m], g_hold_q[add_word[0]][m], g_hold_i[add_word[0]][m]};
     end
+
+    assign tab_wdata[64*m +: 64] = {result_q[m], result_i[m], g_hold_q[result_word[0]][m], g_hold_i[result_word[0]][m]};
   end
 
   // TABLE WRITE
+  assign tab_we = {TAPS{write}};
+  assign tab_addr = result_word;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      tab_we <= '0;
-      write_last <= 1'b0;
+    if (!rst_n || start)
       done <= 1'b0;
-    end else begin
-      tab_we <= {TAPS{add_valid && (add_step == LAST_STEP)}};
-      write_last <= add_valid && add_last;
-      done <= write_last;
-    end
+    else
+      done <= result_valid && result_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tab_addr <= '0;
-    else if (add_valid && (add_step == LAST_STEP))
-      tab_addr <= add_word;
-  end
-
-  assign busy = coef_req || read_valid || issuing || mul_valid || add_valid || write_last;
+  assign busy = coef_req || read_valid || issuing || select_valid || mul_valid || result_valid;
 
 endmodule

@@ -202,7 +202,7 @@ module fedaia_dpd #(
   logic [31:0] coef_wdata;
   logic [31:0] coef_ram_rdata;
 
-  dpd_coef_port u_coef_port (
+  dpd_coef_port u_ram_arbiter (
     .clk         (clk),
     .rst_n       (rst_n_core),
     .build_req   (build_coef_req),
@@ -280,7 +280,7 @@ module fedaia_dpd #(
     .step             (step),
     .load_shift       (load_shift),
     .state_change     (state_change),
-    .current_state    (current_state),
+    .current_state    (active_state),
     .blend_gnt        (blend_gnt),
     .blend_rdata      (coef_rdata),
     .blend_req        (blend_req),

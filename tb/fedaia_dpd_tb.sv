@@ -127,6 +127,16 @@ module fedaia_dpd_tb;
     $finish;
   endfunction
 
+  // A deferred failure lets the run go on to its figures and still fails it at the end.
+  int    deferred_failures = 0;
+  string first_deferred = "";
+
+  function automatic void defer_fail(input string message);
+    deferred_failures++;
+    if (deferred_failures == 1) first_deferred = message;
+    $display("[%0.3f ns] failure, run continues: %s", $realtime, message);
+  endfunction
+
   function automatic void note(input string message);
     $display("[%0.3f ns] %s", $realtime, message);
   endfunction
@@ -210,6 +220,8 @@ module fedaia_dpd_tb;
     $display("checked %0d output samples, %0d table swaps seen, %0d checked against case files",
              checked_samples, swaps_seen, file_checked_samples);
     run_done = 1'b1;
+    if (deferred_failures != 0)
+      fail($sformatf("%0d failures, the first: %s", deferred_failures, first_deferred));
     if (failures == 0) $display("BENCH PASS");
     $finish;
   endtask

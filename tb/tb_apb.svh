@@ -4,45 +4,69 @@
   int          apb_last_wait = 0;
   bit          apb_lost = 1'b0;          // last access abandoned by presetn
 
+  // A single server process drives the bus; callers post a request and wait for it to be served.
+  bit          apb_request = 1'b0;
+  bit          apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_wdata = '0;
+  logic [3:0]  apb_request_strobe = '0;
+  logic [31:0] apb_response_data = '0;
+  bit          apb_response_error = 1'b0;
+
+  initial begin
+    forever begin
+      int waited;
+      wait (apb_request);
+      apb_lost = 1'b0;
+      apb_response_data = '0;
+      apb_response_error = 1'b0;
+      @(posedge pclk);
+      while (!presetn) @(posedge pclk);
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= apb_request_write;
+      paddr <= apb_request_address;
+      pwdata <= apb_request_write ? apb_request_wdata : 32'h0;
+      pstrb <= apb_request_write ? apb_request_strobe : 4'h0;
+      pprot <= 3'b010;
+      @(posedge pclk);
+      penable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          apb_lost = 1'b1;
+          break;
+        end
+        if (pready) begin
+          apb_response_data = prdata;
+          apb_response_error = pslverr;
+          break;
+        end
+        waited++;
+        if (waited > apb_timeout_cycles) begin
+          fail($sformatf("APB access to 0x%03h got no PREADY in %0d pclk cycles", apb_request_address, waited));
+          break;
+        end
+      end
+      apb_last_wait = waited;
+      psel <= 1'b0;
+      penable <= 1'b0;
+      pwrite <= 1'b0;
+      apb_request = 1'b0;
+    end
+  end
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
-    int waited;
-    apb_lost = 1'b0;
-    rdata = '0;
-    error = 1'b0;
-    @(posedge pclk);
-    while (!presetn) @(posedge pclk);
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= write ? wdata : 32'h0;
-    pstrb <= write ? strobe : 4'h0;
-    pprot <= 3'b010;
-    @(posedge pclk);
-    penable <= 1'b1;
-    waited = 0;
-    forever begin
-      @(posedge pclk);
-      if (!presetn) begin
-        apb_lost = 1'b1;
-        break;
-      end
-      if (pready) begin
-        rdata = prdata;
-        error = pslverr;
-        break;
-      end
-      waited++;
-      if (waited > apb_timeout_cycles) begin
-        fail($sformatf("APB access to 0x%03h got no PREADY in %0d pclk cycles", address, waited));
-        break;
-      end
-    end
-    apb_last_wait = waited;
-    psel <= 1'b0;
-    penable <= 1'b0;
-    pwrite <= 1'b0;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_request_strobe = strobe;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata = apb_response_data;
+    error = apb_response_error;
   endtask
 
   task automatic apb_read_raw(input logic [11:0] address, output logic [31:0] data, output bit error);
@@ -76,6 +100,15 @@
                      what, address, data, value, mask));
   endtask
 
+  task automatic apb_expect_deferred(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                     input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      defer_fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                           what, address, data, value, mask));
+  endtask
+
   // STATUS HELPERS
   task automatic read_status(output logic [31:0] status);
     apb_read(REG_STATUS, status);
@@ -102,7 +135,12 @@
   endtask
 
   task automatic set_ctrl(input bit learn_enable, input int step, input int load_shift);
-    apb_write(REG_CTRL, {20'h0, load_shift[3:0], 1'b0, step[2:0], 3'b000, learn_enable});
+    logic [31:0] value;
+    value = '0;
+    value[0] = learn_enable;
+    value[6:4] = step[2:0];
+    value[11:8] = load_shift[3:0];
+    apb_write(REG_CTRL, value);
   endtask
 
   // COEFFICIENT RAM ACCESS

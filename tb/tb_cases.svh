@@ -63,20 +63,39 @@
     $fclose(handle);
   endfunction
 
+  // register values of the learning cases
+  int case_step = -1;
+  int case_load_shift = -1;
+  int case_diag_thresh = -1;
+  int case_pivot_floor = -1;
+  int case_load_min = -1;
+
   function automatic void read_learn_case(input string path);
     int handle;
     string line;
     longint value;
     string name;
+    int step;
+    int load_shift;
+    int diag_thresh;
+    int pivot_floor;
+    int load_min;
     handle = $fopen(path, "r");
     while (!$feof(handle)) begin
       line = "";
       void'($fgets(line, handle));
       if ($sscanf(line, "k0 %d", value) == 1) learn_k0 = int'(value);
       else if ($sscanf(line, "state %d", value) == 1) learn_state = int'(value);
-      else if ($sscanf(line, "expect %d %s", value, name) == 2) begin
+      else if ($sscanf(line, "expect %s %d", name, value) == 2) begin
         if (name == "capture_shift") learn_shift = int'(value);
-        if (name == "guard_outcome_(0_ok,_1_weak,_2_pivot)") learn_outcome = int'(value);
+        if (name == "outcome") learn_outcome = int'(value);
+      end else if ($sscanf(line, "# Register values: reset values (STEP %d, LOAD_SHIFT %d, DIAG_THRESH %d, PIVOT_FLOOR %d, LOAD_MIN %d)",
+                           step, load_shift, diag_thresh, pivot_floor, load_min) == 5) begin
+        case_step = step;
+        case_load_shift = load_shift;
+        case_diag_thresh = diag_thresh;
+        case_pivot_floor = pivot_floor;
+        case_load_min = load_min;
       end
     end
     $fclose(handle);
@@ -95,15 +114,17 @@
     $readmemh("tests/cases/learn_expect.hex", file_learn_expect);
     read_scenario("tests/cases/actuator_scenario.txt");
     read_learn_case("tests/cases/learn_case.txt");
-    if (scenario_messages == 0 || scenario_length != STREAM_WORDS || learn_k0 < 0 || learn_state < 0)
+    if (scenario_messages == 0 || scenario_length != STREAM_WORDS || learn_k0 < 0 || learn_state < 0 ||
+        learn_shift < 0 || learn_outcome != 0 || case_load_shift < 0)
       fail("case files incomplete");
+    blend_step = case_step;
     for (int k = 0; k < scenario_messages; k++)
       if (scenario_state[k] == learn_state && learn_sample < 0) learn_sample = scenario_sample[k];
 
     // coefficient sets, and the bench's own table build against the model's tables
-    for (int state = 0; state < 8; state++) begin
+    for (int state = 0; state < state_count; state++) begin
       int set;
-      for (int slot = 0; slot < 24; slot++) begin
+      for (int slot = 0; slot < slot_count; slot++) begin
         logic [31:0] word;
         word = file_coef_ram[state * 32 + slot];
         coef_i[state][slot] = int'(sample_i(word));
@@ -111,7 +132,7 @@
       end
       case_has_set[state] = 1'b1;
       set = build_table_set(state);
-      for (int tap = 0; tap < 3; tap++) begin
+      for (int tap = 0; tap < tap_count; tap++) begin
         for (int index = 0; index < 128; index++) begin
           logic [63:0] word;
           word = file_tables[(state * 3 + tap) * 128 + index];
@@ -156,6 +177,7 @@
   int expected_q [24];
 
   function automatic int blend_component(input int current, input int target, input int step);
+    /* verilator no_inline_task */
     longint difference;
     if (step == 0) return target;
     difference = sat16(longint'(target) - longint'(current));
@@ -164,7 +186,7 @@
 
   // The learning case's solution blended into the set held before the update.
   function automatic void expect_learning_case(input int state);
-    for (int slot = 0; slot < 24; slot++) begin
+    for (int slot = 0; slot < slot_count; slot++) begin
       expected_i[slot] = blend_component(coef_i[state][slot], int'(sample_i(file_cnew[slot])), blend_step);
       expected_q[slot] = blend_component(coef_q[state][slot], int'(sample_q(file_cnew[slot])), blend_step);
     end
@@ -173,21 +195,34 @@
   // Checks the shadow (just read back) against the expectation.
   task automatic check_learned(input int state, input int update, input string what);
     bit from_file;
+    int wrong;
+    int first_wrong;
+    string source;
     from_file = 1'b1;
-    for (int slot = 0; slot < 24; slot++) begin
-      if (coef_i[state][slot] != expected_i[slot] || coef_q[state][slot] != expected_q[slot])
-        fail($sformatf("%s: learned slot %0d of state %0d is (%0d, %0d), the model gives (%0d, %0d)", what, slot,
-                       state, coef_i[state][slot], coef_q[state][slot], expected_i[slot], expected_q[slot]));
+    wrong = 0;
+    first_wrong = -1;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      if (coef_i[state][slot] != expected_i[slot] || coef_q[state][slot] != expected_q[slot]) begin
+        $display("%s: learned slot %0d of state %0d is (%0d, %0d), the model gives (%0d, %0d)", what, slot, state,
+                 coef_i[state][slot], coef_q[state][slot], expected_i[slot], expected_q[slot]);
+        if (first_wrong < 0) first_wrong = slot;
+        wrong++;
+      end
       if (expected_i[slot] != int'(sample_i(file_blended[slot])) || expected_q[slot] != int'(sample_q(file_blended[slot])))
         from_file = 1'b0;
     end
-    note($sformatf("%s: 24 learned coefficients of state %0d match the model%s", what, state,
-                   from_file ? " (learn_blended.hex)" : " (learn_cnew.hex blended into the held set)"));
+    if (wrong != 0) begin
+      defer_fail($sformatf("%s: %0d of 24 learned coefficients of state %0d differ from the model, the first in slot %0d",
+                           what, wrong, state, first_wrong));
+      return;
+    end
+    source = from_file ? "learn_blended.hex" : "learn_cnew.hex blended into the held set";
+    note($sformatf("%s: 24 learned coefficients of state %0d match the model (%s)", what, state, source));
   endtask
 
   // Restores a state's set to the model's image, over APB.
   task automatic restore_state(input int state);
-    for (int slot = 0; slot < 24; slot++) begin
+    for (int slot = 0; slot < slot_count; slot++) begin
       coef_i[state][slot] = int'(sample_i(file_coef_ram[state * 32 + slot]));
       coef_q[state][slot] = int'(sample_q(file_coef_ram[state * 32 + slot]));
     end

@@ -1,19 +1,23 @@
   // FIXED-POINT HELPERS
   function automatic longint sat16(input longint value);
+    /* verilator no_inline_task */
     if (value > 32767) return 32767;
     if (value < -32768) return -32768;
     return value;
   endfunction
 
   function automatic longint sample_i(input logic [31:0] word);
+    /* verilator no_inline_task */
     return longint'(signed'(word[15:0]));
   endfunction
 
   function automatic longint sample_q(input logic [31:0] word);
+    /* verilator no_inline_task */
     return longint'(signed'(word[31:16]));
   endfunction
 
   function automatic logic [31:0] pack_sample(input longint i, input longint q);
+    /* verilator no_inline_task */
     logic [15:0] low;
     logic [15:0] high;
     low = i[15:0];
@@ -22,6 +26,7 @@
   endfunction
 
   function automatic int magnitude_index(input logic [31:0] word);
+    /* verilator no_inline_task */
     longint power;
     int value;
     int root;
@@ -37,14 +42,20 @@
     return root;
   endfunction
 
+  // LOOP BOUNDS
+  // Variables, not constants, so that the loops stay loops in the compiled bench.
+  int tap_count = 3;
+  int slot_count = 24;
+  int state_count = 8;
+
   // COEFFICIENT SETS
   // Shadow of the coefficient RAM as the bench believes it, slot = 8 * tap + q.
   int coef_i [8][24];
   int coef_q [8][24];
 
   initial begin
-    for (int state = 0; state < 8; state++) begin
-      for (int slot = 0; slot < 24; slot++) begin
+    for (int state = 0; state < state_count; state++) begin
+      for (int slot = 0; slot < slot_count; slot++) begin
         coef_i[state][slot] = 0;
         coef_q[state][slot] = 0;
       end
@@ -52,7 +63,7 @@
   end
 
   task automatic write_coefficients(input int state);
-    for (int slot = 0; slot < 24; slot++) begin
+    for (int slot = 0; slot < slot_count; slot++) begin
       apb_write(coef_address(state, slot), pack_sample(coef_i[state][slot], coef_q[state][slot]));
     end
   endtask
@@ -60,7 +71,7 @@
   // Reads a set back and compares it with the shadow; a mismatch is a failure.
   task automatic check_coefficients(input int state, input string what);
     logic [31:0] data;
-    for (int slot = 0; slot < 24; slot++) begin
+    for (int slot = 0; slot < slot_count; slot++) begin
       apb_read(coef_address(state, slot), data);
       if (sample_i(data) != coef_i[state][slot] || sample_q(data) != coef_q[state][slot])
         fail($sformatf("%s: state %0d slot %0d (tap %0d, q %0d) reads (%0d, %0d), expected (%0d, %0d)",
@@ -72,7 +83,7 @@
   // Reads a set into the shadow.
   task automatic fetch_coefficients(input int state);
     logic [31:0] data;
-    for (int slot = 0; slot < 24; slot++) begin
+    for (int slot = 0; slot < slot_count; slot++) begin
       apb_read(coef_address(state, slot), data);
       coef_i[state][slot] = int'(sample_i(data));
       coef_q[state][slot] = int'(sample_q(data));
@@ -90,32 +101,32 @@
   int next_table_set = 1;
 
   function automatic longint horner_step(input longint accumulator, input longint r, input longint coefficient);
+    /* verilator no_inline_task */
     return ((accumulator * r + 128) >>> 8) + (coefficient <<< 2);
   endfunction
 
-  function automatic int tap_gain(input int state, input int tap, input int index, input bit quadrature);
-    longint a [1:5];
+  function automatic int tap_gain(input longint a1, input longint a2, input longint a3, input longint a4,
+                                  input longint a5, input int index);
+    /* verilator no_inline_task */
     longint accumulator;
     longint r;
     r = 2 * index + 1;
-    for (int p = 1; p <= 5; p++) a[p] = quadrature ? coef_q[state][8 * tap + p - 1] : coef_i[state][8 * tap + p - 1];
-    accumulator = a[5] <<< 2;
-    accumulator = horner_step(accumulator, r, a[4]);
-    accumulator = horner_step(accumulator, r, a[3]);
-    accumulator = horner_step(accumulator, r, a[2]);
-    accumulator = horner_step(accumulator, r, a[1]);
+    accumulator = a5 <<< 2;
+    accumulator = horner_step(accumulator, r, a4);
+    accumulator = horner_step(accumulator, r, a3);
+    accumulator = horner_step(accumulator, r, a2);
+    accumulator = horner_step(accumulator, r, a1);
     return int'(sat16(accumulator));
   endfunction
 
-  function automatic int cross_gain(input int state, input int tap, input int index, input bit quadrature);
-    longint b [2:4];
+  function automatic int cross_gain(input longint b2, input longint b3, input longint b4, input int index);
+    /* verilator no_inline_task */
     longint accumulator;
     longint r;
     r = 2 * index + 1;
-    for (int p = 2; p <= 4; p++) b[p] = quadrature ? coef_q[state][8 * tap + p + 3] : coef_i[state][8 * tap + p + 3];
-    accumulator = b[4] <<< 2;
-    accumulator = horner_step(accumulator, r, b[3]);
-    accumulator = horner_step(accumulator, r, b[2]);
+    accumulator = b4 <<< 2;
+    accumulator = horner_step(accumulator, r, b3);
+    accumulator = horner_step(accumulator, r, b2);
     accumulator = (accumulator * r + 128) >>> 8;
     return int'(sat16(accumulator));
   endfunction
@@ -126,12 +137,18 @@
     set = next_table_set;
     next_table_set = (next_table_set == TABLE_SETS - 1) ? 1 : next_table_set + 1;
     table_state[set] = state;
-    for (int tap = 0; tap < 3; tap++) begin
+    for (int tap = 0; tap < tap_count; tap++) begin
+      int base;
+      base = 8 * tap;
       for (int index = 0; index < 128; index++) begin
-        table_gi[set][tap][index] = tap_gain(state, tap, index, 1'b0);
-        table_gq[set][tap][index] = tap_gain(state, tap, index, 1'b1);
-        table_ci[set][tap][index] = cross_gain(state, tap, index, 1'b0);
-        table_cq[set][tap][index] = cross_gain(state, tap, index, 1'b1);
+        table_gi[set][tap][index] = tap_gain(coef_i[state][base], coef_i[state][base + 1], coef_i[state][base + 2],
+                                             coef_i[state][base + 3], coef_i[state][base + 4], index);
+        table_gq[set][tap][index] = tap_gain(coef_q[state][base], coef_q[state][base + 1], coef_q[state][base + 2],
+                                             coef_q[state][base + 3], coef_q[state][base + 4], index);
+        table_ci[set][tap][index] = cross_gain(coef_i[state][base + 5], coef_i[state][base + 6],
+                                               coef_i[state][base + 7], index);
+        table_cq[set][tap][index] = cross_gain(coef_q[state][base + 5], coef_q[state][base + 6],
+                                               coef_q[state][base + 7], index);
       end
     end
     return set;
@@ -148,7 +165,7 @@
     known = 1'b1;
     accumulator_i = 0;
     accumulator_q = 0;
-    for (int tap = 0; tap < 3; tap++) begin
+    for (int tap = 0; tap < tap_count; tap++) begin
       longint gain_i;
       longint gain_q;
       if (set_g == 0) begin
@@ -257,6 +274,7 @@
   endfunction
 
   function automatic void commit_swap(input bit late, input int number);
+    string how;
     if (resolved_count < 64) begin
       resolved_late[resolved_count] = late;
       resolved_sample[resolved_count] = number;
@@ -264,8 +282,8 @@
       resolved_alternative[resolved_count] = used_alternative;
     end
     used_alternative = 1'b0;
-    $display("[%0.3f ns] swap %0d (%s) taken at sample %0d%s", $realtime, resolved_count, expect_name[0], number,
-             late ? " after its sample N" : "");
+    how = (expect_kind[0] == SWAP_NOW) ? "" : late ? ", after its sample N" : ", at its sample N";
+    $display("[%0.3f ns] swap %0d (%s) taken at sample %0d%s", $realtime, resolved_count, expect_name[0], number, how);
     resolved_count++;
     swaps_seen++;
     set_active = expect_set[0];

@@ -84,13 +84,16 @@
     clk_cycle++;
 
     // ports in reset
+    // ready: low in reset and for two edges after the release
     if (!rst_n) begin
       rst_high_edges = 0;
       if (s_axis_tready !== 1'b0) fail("s_axis_tready high while rst_n is low");
     end else begin
       rst_high_edges++;
-      if (rst_high_edges > 4 && test_mode == 1'b0 && s_axis_tready !== 1'b1)
-        fail($sformatf("s_axis_tready low %0d cycles after rst_n rose", rst_high_edges));
+      if (rst_high_edges <= 2 && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high at edge %0d after rst_n rose", rst_high_edges));
+      if (rst_high_edges > 2 && s_axis_tready !== 1'b1)
+        fail($sformatf("s_axis_tready low at edge %0d after rst_n rose", rst_high_edges));
     end
     if (^{m_axis_tvalid, s_axis_tready} === 1'bx && rst_high_edges > 2)
       fail("m_axis_tvalid or s_axis_tready unknown after reset");
@@ -119,8 +122,9 @@
       void'(flight_lost.pop_front());
     end
 
-    // output sample
-    if (m_axis_tvalid === 1'b1) begin
+    // output sample; the value seen at the first edge is the power-up state
+    if (clk_cycle <= 1) begin
+    end else if (m_axis_tvalid === 1'b1) begin
       int latency;
       if (flight_cycle.size() == 0) begin
         fail($sformatf("m_axis_tvalid with no sample in flight (data 0x%08h)", m_axis_tdata));
@@ -265,13 +269,14 @@
   typedef enum int {FEEDBACK_PA, FEEDBACK_ZERO, FEEDBACK_OFF} feedback_kind_t;
 
   feedback_kind_t feedback_kind = FEEDBACK_PA;
-  real         feedback_delay_ns = 24.0;
+  real         feedback_delay_ns = 8.0;
   logic [31:0] pa_previous = '0;
   real         feedback_time [$];
   logic [31:0] feedback_data [$];
   longint      feedback_words = 0;
 
   function automatic logic [31:0] pa_output(input logic [31:0] z, input logic [31:0] z_previous);
+    /* verilator no_inline_task */
     longint power;
     longint gain_i;
     longint gain_q;

@@ -1,20 +1,30 @@
   // TEST SELECTION
+  // Each run has its own process, so that no single compiled function holds every test.
+  bit test_go = 1'b0;
+  bit test_done = 1'b0;
+
   task automatic run_selected_test();
-    case (test_name)
-      "workload": test_workload();
-      "actuator": test_actuator();
-      "overrun": test_overrun();
-      "notice": test_notice();
-      "refresh_notice": test_refresh_notice();
-      "abort": test_abort();
-      "guard_zero": test_guard_zero();
-      "guard_tone": test_guard_tone();
-      "reset_core": test_reset_core();
-      "reset_side": test_reset_side();
-      "blend_message": test_blend_message();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    string known [11] = '{"workload", "actuator", "overrun", "notice", "refresh_notice", "abort", "guard_zero",
+                          "guard_tone", "reset_core", "reset_side", "blend_message"};
+    bit found;
+    found = 1'b0;
+    foreach (known[k]) if (known[k] == test_name) found = 1'b1;
+    if (!found) fail($sformatf("unknown test %s", test_name));
+    test_go = 1'b1;
+    wait (test_done);
   endtask
+
+  initial begin wait (test_go); if (test_name == "workload") begin test_workload(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "actuator") begin test_actuator(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "overrun") begin test_overrun(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "notice") begin test_notice(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "refresh_notice") begin test_refresh_notice(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "abort") begin test_abort(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "guard_zero") begin test_guard_zero(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "guard_tone") begin test_guard_tone(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "reset_core") begin test_reset_core(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "reset_side") begin test_reset_side(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "blend_message") begin test_blend_message(); test_done = 1'b1; end end
 
   // COMMON STEPS
   localparam int NOTICE_SAMPLES = 1966;   // 2 us at 983.04 Msps
@@ -23,8 +33,6 @@
 
   int  lanes = 0;
   int  update_number = 0;
-  int  tone_pivot_floor = 1000;
-  int  tone_load_shift = 15;
   real blend_lead_ns = 70.0;
   logic [11:0] unmapped_addresses [6] = '{12'h044, 12'h048, 12'h0FC, 12'h100, 12'h200, 12'h3FC};
 
@@ -35,6 +43,28 @@
     apb_read(REG_CONFIG, data);
     lanes = int'(data[3:0]);
     if (lanes < 3 || lanes > 6 || data[31:4] != 0) fail($sformatf("CONFIG reads 0x%08h", data));
+  endtask
+
+  // CTRL as reset, with LEARN_EN
+  function automatic logic [31:0] ctrl_value(input bit learn_enable);
+    logic [31:0] value;
+    value = '0;
+    value[0] = learn_enable;
+    value[6:4] = case_step[2:0];
+    value[11:8] = case_load_shift[3:0];
+    return value;
+  endfunction
+
+  task automatic set_learning(input bit learn_enable);
+    apb_write(REG_CTRL, ctrl_value(learn_enable));
+  endtask
+
+  // The learning cases' register values, which are also the reset values.
+  task automatic configure_learning();
+    apb_write(REG_DIAG_THRESH, case_diag_thresh);
+    apb_write(REG_PIVOT_FLOOR, case_pivot_floor);
+    apb_write(REG_LOAD_MIN, case_load_min);
+    apb_write(REG_CTRL, ctrl_value(1'b0));
   endtask
 
   task automatic load_states(input int first, input int count);
@@ -117,11 +147,14 @@
     watch_number = sample;
     watch_number_cycle = -1;
     message_at(learn_state, sample, SWAP_EXACT, what, swap_id);
-    set_ctrl(1'b1, blend_step, 8);
+    // The write reaches the register file about 15 to 25 ns after it starts, so the enable's CAP_DELAY wait
+    // is still running at N and the swap restarts it.
+    while (((sample - sample_number) & 16'hFFFF) > 50) @(posedge clk);
+    set_learning(1'b1);
     wait_swap(swap_id, 4.0);
     anchor_ns = $realtime - real'(clk_cycle - watch_number_cycle) * clk_period_ns;
     wait_number((sample + 100) & 16'hFFFF);
-    set_ctrl(1'b0, blend_step, 8);
+    set_learning(1'b0);
   endtask
 
   task automatic wait_update_end(input real timeout_us, input string what, output logic [31:0] status);
@@ -134,16 +167,16 @@
     int swap_id;
     logic [31:0] info;
     if (expect_refresh) swap_id = add_swap(SWAP_NOW, 0, -1, $sformatf("refresh after %s", what));
+    apb_read(REG_LEARN_INFO, info);
+    note($sformatf("%s: LEARN_INFO lag %0d, shift %0d, state %0d", what, info[4:0], info[12:8], info[18:16]));
     expect_learning_case(state);
     fetch_coefficients(state);
     check_learned(state, update_number, what);
     update_number++;
     if (expect_refresh) supply_swap_tables(build_table_set(state));
-    apb_read(REG_LEARN_INFO, info);
-    note($sformatf("%s: LEARN_INFO lag %0d, shift %0d, state %0d", what, info[4:0], info[12:8], info[18:16]));
     if (int'(info[12:8]) != learn_shift || int'(info[18:16]) != state || info[31:19] != 0 || info[15:13] != 0 ||
         info[7:5] != 0)
-      fail($sformatf("%s: LEARN_INFO 0x%08h, expected shift %0d and state %0d", what, info, learn_shift, state));
+      defer_fail($sformatf("%s: LEARN_INFO 0x%08h, expected shift %0d and state %0d", what, info, learn_shift, state));
   endtask
 
   task automatic finish_update(input int state, input real timeout_us, input string what);
@@ -164,21 +197,30 @@
     logic [31:0] data;
     watchdog_us = 110.0;
     bring_up();
+    configure_learning();
     $display("FIGURE lanes %0d", lanes);
     for (int k = 0; k < scenario_messages; k++) write_coefficients(scenario_state[k]);
-    set_ctrl(1'b1, blend_step, 8);
+    set_learning(1'b1);
     expect_case_outputs(scenario_sample[1]);
     start_stream();
     measure_rate = 1'b1;
+
+    // no capture before the first swap, although LEARN_EN is set
+    wait_number(200);
+    read_status(status);
+    if (status[ST_BUSY] || status[ST_TABLES_VALID])
+      defer_fail($sformatf("LEARN_EN set before the first swap: STATUS 0x%08h shows a capture or valid tables", status));
 
     // first swap anchors the capture at k0
     wait_number(scenario_input[0]);
     message_at(scenario_state[0], scenario_sample[0], SWAP_EXACT, "workload first swap", swap_id);
     wait_swap(swap_id, 4.0);
     wait_number(learn_k0 + 40);
-    set_ctrl(1'b0, blend_step, 8);
-    expect_flags((32'h1 << ST_BUILD_DONE) | (32'h1 << ST_BUSY), (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN),
-                 "during the first capture", status);
+    set_learning(1'b0);
+    read_status(status);
+    if (!status[ST_BUILD_DONE] || !status[ST_BUSY] || status[ST_LATE] || status[ST_OVERRUN] || status[ST_ABORTED] ||
+        status[ST_DROPPED])
+      defer_fail($sformatf("during the first capture: STATUS 0x%08h, expected BUILD_DONE and BUSY alone", status));
     expect_state(scenario_state[0], "after the first swap");
     apb_read(REG_BUILD_CYCLES, data);
     $display("FIGURE build_cycles %0d", data);
@@ -222,21 +264,21 @@
     bring_up();
 
     // reset values, unused bits 0
-    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0830, "CTRL reset value");
-    apb_expect(REG_STATUS, STATUS_BITS | 32'hFC8E_FC00, 32'h0000_0100, "STATUS reset value");
-    apb_expect(REG_IRQ_EN, 32'hFFFF_FFFF, 32'h0, "IRQ_EN reset value");
-    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'd64, "CAP_DELAY reset value");
-    apb_expect(REG_FB_DELAY, 32'hFFFF_FFFF, 32'd0, "FB_DELAY reset value");
-    apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'd4096, "FB_TIMEOUT reset value");
-    apb_expect(REG_DIAG_THRESH, 32'hFFFF_FFFF, 32'd4096, "DIAG_THRESH reset value");
-    apb_expect(REG_PIVOT_FLOOR, 32'hFFFF_FFFF, 32'd16, "PIVOT_FLOOR reset value");
-    apb_expect(REG_LOAD_MIN, 32'hFFFF_FFFF, 32'd16, "LOAD_MIN reset value");
-    apb_expect(REG_LEARN_INFO, 32'hFFFF_FFFF, 32'd0, "LEARN_INFO reset value");
-    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT reset value");
-    apb_expect(REG_BUILD_CYCLES, 32'hFFFF_FFFF, 32'd0, "BUILD_CYCLES reset value");
-    apb_expect(REG_GRAM_CYCLES, 32'hFFFF_FFFF, 32'd0, "GRAM_CYCLES reset value");
-    apb_expect(REG_LANE_CYCLES, 32'hFFFF_FFFF, 32'd0, "LANE_CYCLES reset value");
-    apb_expect(REG_UPDATE_CYCLES, 32'hFFFF_FFFF, 32'd0, "UPDATE_CYCLES reset value");
+    apb_expect_deferred(REG_CTRL, 32'hFFFF_FFFF, ctrl_value(1'b0), "CTRL reset value");
+    apb_expect_deferred(REG_STATUS, STATUS_BITS | 32'hFC8E_FC00, 32'h0000_0100, "STATUS reset value");
+    apb_expect_deferred(REG_IRQ_EN, 32'hFFFF_FFFF, 32'h0, "IRQ_EN reset value");
+    apb_expect_deferred(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'd64, "CAP_DELAY reset value");
+    apb_expect_deferred(REG_FB_DELAY, 32'hFFFF_FFFF, 32'd0, "FB_DELAY reset value");
+    apb_expect_deferred(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'd4096, "FB_TIMEOUT reset value");
+    apb_expect_deferred(REG_DIAG_THRESH, 32'hFFFF_FFFF, case_diag_thresh, "DIAG_THRESH reset value");
+    apb_expect_deferred(REG_PIVOT_FLOOR, 32'hFFFF_FFFF, case_pivot_floor, "PIVOT_FLOOR reset value");
+    apb_expect_deferred(REG_LOAD_MIN, 32'hFFFF_FFFF, case_load_min, "LOAD_MIN reset value");
+    apb_expect_deferred(REG_LEARN_INFO, 32'hFFFF_FFFF, 32'd0, "LEARN_INFO reset value");
+    apb_expect_deferred(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT reset value");
+    apb_expect_deferred(REG_BUILD_CYCLES, 32'hFFFF_FFFF, 32'd0, "BUILD_CYCLES reset value");
+    apb_expect_deferred(REG_GRAM_CYCLES, 32'hFFFF_FFFF, 32'd0, "GRAM_CYCLES reset value");
+    apb_expect_deferred(REG_LANE_CYCLES, 32'hFFFF_FFFF, 32'd0, "LANE_CYCLES reset value");
+    apb_expect_deferred(REG_UPDATE_CYCLES, 32'hFFFF_FFFF, 32'd0, "UPDATE_CYCLES reset value");
 
     // every field
     apb_write(REG_CAP_DELAY, 32'hFFFF_FFFF);
@@ -306,9 +348,8 @@
     apb_write_raw(REG_COEF + 12'h3FC, 32'hDEAD_BEEF, 4'b0110, error);
     if (error) fail("strobed coefficient write returned PSLVERR");
     apb_expect(REG_COEF + 12'h3FC, 32'hFFFF_FFFF, 32'h00AD_BE00, "coefficient word 255 after strobes 0110");
-    apb_write(REG_DIAG_THRESH, 32'd4096);
     apb_write(REG_CAP_DELAY, 32'd64);
-    apb_write(REG_CTRL, 32'h0000_0830);
+    configure_learning();
 
     // the model's actuator scenario, output for output
     for (int k = 0; k < scenario_messages; k++) write_coefficients(scenario_state[k]);
@@ -319,6 +360,7 @@
       message_at(scenario_state[k], scenario_sample[k], SWAP_EXACT, $sformatf("scenario message %0d", k), swap_id);
       if (k == 0) begin
         wait_status(32'h1 << ST_BUILD_DONE, 3.0, status, "first scenario build");
+        if (!status[ST_SWAP_PENDING]) fail("SWAP_PENDING clear while the first swap waits");
         // interrupt: BUILD_DONE raises irq only when enabled, and W1C clears it
         repeat (6) @(posedge pclk);
         if (irq !== 1'b0) fail("irq high with IRQ_EN clear");
@@ -334,7 +376,6 @@
         clear_status(32'h1 << ST_BUILD_DONE);
         read_status(status);
         if (status[ST_BUILD_DONE]) fail("BUILD_DONE not cleared by writing one");
-        if (!status[ST_SWAP_PENDING]) fail("SWAP_PENDING clear while the first swap waits");
         repeat (6) @(posedge pclk);
         if (irq !== 1'b0) fail($sformatf("irq still high after BUILD_DONE was cleared (STATUS 0x%08h)", status));
         apb_write(REG_IRQ_EN, 32'h0);
@@ -389,8 +430,8 @@
     wait_swap(swap_last, 6.0);
     read_status(status);
     if (status[ST_LATE] != resolved_late[swap_last])
-      fail($sformatf("LATE is %0b but the S3 swap was taken %s", status[ST_LATE],
-                     resolved_late[swap_last] ? "after N" : "at N"));
+      fail($sformatf("LATE is %0b but the S3 swap was taken %0s its sample N", status[ST_LATE],
+                     resolved_late[swap_last] ? "after" : "at"));
     expect_state(3, "after the S3 swap");
     clear_status(EVENT_FLAGS);
     wait_number((sample + 1500) & 16'hFFFF);
@@ -418,6 +459,7 @@
     int swap_next;
     int sample;
     int first_sample;
+    string outcome;
     logic [31:0] status;
     watchdog_us = 75.0;
     bring_up();
@@ -441,8 +483,8 @@
     gap_length = 1500;
     wait_swap(swap_id, 6.0);
     read_status(status);
-    note($sformatf("gap before N: sample N %s, STATUS 0x%08h",
-                   resolved_late[swap_id] ? "took new G with old C" : "took the new tables whole", status));
+    outcome = resolved_late[swap_id] ? "took new G with old C" : "took the new tables whole";
+    note($sformatf("gap before N: sample N %s, STATUS 0x%08h", outcome, status));
     if (resolved_sample[swap_id] != sample)
       fail($sformatf("swap after a gap taken at sample %0d instead of N = %0d", resolved_sample[swap_id], sample));
     if (resolved_late[swap_id] && !status[ST_LATE]) fail("sample N after a gap used new G with old C and LATE is clear");
@@ -483,6 +525,7 @@
     logic [31:0] status;
     watchdog_us = 100.0;
     bring_up();
+    configure_learning();
     write_coefficients(learn_state);
     write_coefficients(5);
     start_stream();
@@ -515,6 +558,7 @@
     logic [31:0] status;
     watchdog_us = 100.0;
     bring_up();
+    configure_learning();
     write_coefficients(learn_state);
     start_stream();
     wait_number(100);
@@ -544,6 +588,7 @@
     logic [31:0] status;
     watchdog_us = 70.0;
     bring_up();
+    configure_learning();
     write_coefficients(learn_state);
     start_stream();
     wait_number(100);
@@ -553,13 +598,13 @@
 
     // the enable starts a capture; with no feedback it times out and learning starts again after the drop
     feedback_kind = FEEDBACK_OFF;
-    set_ctrl(1'b1, blend_step, 8);
+    set_learning(1'b1);
     wait_status(32'h1 << ST_FB_TIMEOUT, 8.0, status, "feedback time-out");
     feedback_kind = FEEDBACK_ZERO;
     if (status[ST_UPDATE_DONE]) fail("UPDATE_DONE with no feedback");
     clear_status(EVENT_FLAGS);
     #1000.0;
-    set_ctrl(1'b0, blend_step, 8);
+    set_learning(1'b0);
     read_status(status);
     if (!status[ST_BUSY]) fail($sformatf("no capture after the time-out (STATUS 0x%08h)", status));
 
@@ -573,7 +618,7 @@
     wait_number((sample_number + 3000) & 16'hFFFF);
   endtask
 
-  // A quarter-rate tone gives a Gram matrix of rank 1; with light loading its second pivot is below the floor.
+  // A quarter-rate tone gives a Gram matrix of rank 1, so a pivot falls below the floor.
   task automatic test_guard_tone();
     int swap_id;
     int sample;
@@ -581,16 +626,16 @@
     watchdog_us = 65.0;
     source_kind = SOURCE_TONE;
     bring_up();
+    configure_learning();
     write_coefficients(learn_state);
-    apb_write(REG_PIVOT_FLOOR, tone_pivot_floor);
     start_stream();
     wait_number(100);
     message_swap(learn_state, NOTICE_SAMPLES, SWAP_EXACT, "guard_tone swap", swap_id, sample);
     wait_swap(swap_id, 4.0);
     clear_status(EVENT_FLAGS);
-    set_ctrl(1'b1, blend_step, tone_load_shift);
+    set_learning(1'b1);
     wait_status(32'h1 << ST_BUSY, 5.0, status, "capture start");
-    set_ctrl(1'b0, blend_step, tone_load_shift);
+    set_learning(1'b0);
     wait_update_end(update_estimate_us() + 10.0, "update on a tone", status);
     if (!status[ST_PIVOT] || status[ST_UPDATE_DONE] || status[ST_WEAK])
       fail($sformatf("update on a tone ended with STATUS 0x%08h, expected PIVOT alone", status));
@@ -607,17 +652,23 @@
     logic [31:0] data;
     logic [31:0] status;
     bit error;
+    logic [31:0] power_on [6];
+    logic [11:0] configuration [6] = '{REG_CTRL, REG_CAP_DELAY, REG_FB_TIMEOUT, REG_DIAG_THRESH, REG_PIVOT_FLOOR,
+                                      REG_LOAD_MIN};
     watchdog_us = 90.0;
     bring_up();
+    foreach (configuration[k]) apb_read(configuration[k], power_on[k]);
+    configure_learning();
     write_coefficients(learn_state);
     write_coefficients(5);
     apb_write(REG_CAP_DELAY, 32'd80);
+    apb_write(REG_DIAG_THRESH, 32'd5000);
     apb_write(REG_FB_TIMEOUT, 32'd5000);
     start_stream();
     wait_number(100);
     message_swap(5, NOTICE_SAMPLES, SWAP_EXACT, "reset_core state 5", swap_id, sample);
     wait_swap(swap_id, 4.0);
-    set_ctrl(1'b1, blend_step, 8);
+    set_learning(1'b1);
     wait_clk(300);
 
     // a short pulse during an APB read: the read ends with PSLVERR and data 0, and is not answered twice
@@ -640,9 +691,8 @@
     apb_read_raw(REG_ID, data, error);
     if (error || data !== ID_VALUE)
       fail($sformatf("read 100 cycles after a short rst_n pulse: 0x%08h, PSLVERR %0b", data, error));
-    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'd64, "CAP_DELAY after rst_n");
-    apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'd4096, "FB_TIMEOUT after rst_n");
-    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0830, "CTRL after rst_n");
+    foreach (configuration[k])
+      apb_expect(configuration[k], 32'hFFFF_FFFF, power_on[k], "configuration after rst_n, against its power-on value");
     expect_flags(32'h1 << ST_COUNT_RESTART, (32'h1 << ST_TABLES_VALID) | (32'h1 << ST_BUSY) |
                  (32'h1 << ST_SWAP_PENDING) | (32'h7 << 20), "after a short rst_n pulse", status);
     clear_status(EVENT_FLAGS);
@@ -665,17 +715,25 @@
         apb_write_raw(REG_COEF + 12'h3F8, 32'h1234_5678, 4'hF, error);
         if (!error) fail("coefficient write during rst_n completed without PSLVERR");
       end
+      begin
+        #200.0;
+        rffe_send(5, 300);
+      end
     join
     apb_read_raw(REG_ID, data, error);
     if (!error && data !== ID_VALUE) fail($sformatf("read in the first cycle after rst_n returned 0x%08h", data));
-    note($sformatf("read in the first cycle after rst_n: %s", error ? "PSLVERR" : "ID"));
-    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, 32'd64, "CAP_DELAY after a long rst_n");
+    if (error) note("read in the first cycle after rst_n: PSLVERR");
+    else note("read in the first cycle after rst_n: ID");
+    apb_expect(REG_CAP_DELAY, 32'hFFFF_FFFF, power_on[1], "CAP_DELAY after a long rst_n");
     apb_read(REG_COEF + 12'h3F8, data);
     if (data == 32'h1234_5678) fail("coefficient write during rst_n was stored");
-    expect_flags(32'h1 << ST_COUNT_RESTART, 32'h1 << ST_TABLES_VALID, "after a long rst_n", status);
+    wait_clk(2500);
+    expect_flags(32'h1 << ST_COUNT_RESTART, (32'h1 << ST_TABLES_VALID) | (32'h1 << ST_BUILD_DONE) |
+                 (32'h1 << ST_SWAP_PENDING) | (32'h7 << 20), "after a long rst_n with a message in it", status);
     clear_status(EVENT_FLAGS);
 
     // the count restarted at 0 and the coefficients survived: the anchored swap is exact, and so is the update
+    configure_learning();
     anchor_learning("reset_core anchor", swap_id, anchor_ns);
     expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_COUNT_RESTART), "after the swap that follows rst_n", status);
     finish_update(learn_state, update_estimate_us() + 15.0, "update after rst_n");
@@ -693,6 +751,7 @@
     bit error;
     watchdog_us = 90.0;
     bring_up();
+    configure_learning();
     write_coefficients(learn_state);
     apb_write(REG_FB_TIMEOUT, 32'd6000);
     start_stream();
@@ -702,7 +761,7 @@
     clear_status(EVENT_FLAGS);
 
     // fb_rst_n in the middle of a capture drops it, and learning starts again
-    set_ctrl(1'b1, blend_step, 8);
+    set_learning(1'b1);
     wait_status(32'h1 << ST_BUSY, 5.0, status, "capture start");
     #200.0;
     fb_rst_n = 1'b0;
@@ -732,7 +791,7 @@
     if (error) fail("read in the first cycle after presetn returned PSLVERR");
     if (data != 32'd64 && data != 32'h0123) fail($sformatf("CAP_DELAY 0x%08h after a write cut by presetn", data));
     apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, 32'd6000, "FB_TIMEOUT kept over presetn");
-    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0831, "CTRL kept over presetn");
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, ctrl_value(1'b1), "CTRL kept over presetn");
     apb_write(REG_CAP_DELAY, 32'd64);
 
     // presetn while idle, then an access in its first cycle
@@ -764,10 +823,12 @@
     real anchor_ns;
     real blend_offset_ns;
     int set_before;
+    string outcome;
     logic [31:0] data;
     logic [31:0] status;
     watchdog_us = 125.0;
     bring_up();
+    configure_learning();
     write_coefficients(learn_state);
     apb_write(REG_IRQ_EN, 32'h1 << ST_UPDATE_DONE);
     start_stream();
@@ -801,9 +862,9 @@
     wait_swap(swap_message, 6.0);
     apb_read(REG_BUILD_CYCLES, data);
     build_measured = int'(data);
+    outcome = resolved_alternative[swap_message] ? "before the blend" : "after the blend";
     note($sformatf("build for a message in the blend: %0d cycles against %0d without a wait; tables %s",
-                   build_measured, build_plain, resolved_alternative[swap_message] ? "before the blend" :
-                   "after the blend"));
+                   build_measured, build_plain, outcome));
     if (build_measured < build_plain + 4 || resolved_alternative[swap_message])
       fail($sformatf("the message did not meet the blend burst (build %0d cycles, %0d without a wait)",
                      build_measured, build_plain));
