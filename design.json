@@ -76,7 +76,7 @@
    "tb"
   ],
   "data": [
-   "tests/cases/*"
+   "tests/cases"
   ],
   "seconds": 40,
   "timescale": "1ns/1ps",
@@ -91,7 +91,8 @@
    "+test=guard_tone",
    "+test=reset_core",
    "+test=reset_side",
-   "+test=blend_message"
+   "+test=blend_message",
+   "+test=bubbles"
   ]
  },
  "spec": "doc/specification.rst",

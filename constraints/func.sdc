@@ -25,12 +25,14 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n fb_rst_n presetn}]
 
 # CLOCK DOMAIN CROSSINGS
-# fb_clk to clk: the Gray write pointer into its dpd_sync, and the FIFO words read
-# behind it, which the pointer protects. Bounded to one clk period.
+# fb_clk to clk: the Gray write pointer into its dpd_sync, the FIFO words read behind it,
+# which the pointer protects, and the feedback reset into the read side's reset
+# synchronizer. Bounded to one clk period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks fb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks clk]
-# clk to fb_clk: the Gray read pointer into its dpd_sync. Bounded to one clk period, the
-# source's, so that its bits land within one increment of each other.
+# clk to fb_clk: the Gray read pointer into its dpd_sync, and the core reset into the write
+# side's reset synchronizer. Bounded to one clk period, the source's, so that the pointer's
+# bits land within one increment of each other.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fb_clk]
 # pclk to clk: the APB request into its dpd_sync, and address, write data, strobes and

@@ -24,10 +24,10 @@ set_false_path -hold -from [get_ports {rst_n fb_rst_n presetn}]
 # CLOCK DOMAIN CROSSINGS
 # The functional crossings keep their bounds, widened to one shift period, because the
 # clocks are not aligned in shift either.
-# fb_clk to clk: Gray write pointer and the FIFO words behind it
+# fb_clk to clk: Gray write pointer, the FIFO words behind it and the feedback reset
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks clk]
-# clk to fb_clk: Gray read pointer
+# clk to fb_clk: Gray read pointer and the core reset into the FIFO's write side
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fb_clk]
 # pclk to clk: APB request and the fields held with it

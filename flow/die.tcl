@@ -4,6 +4,10 @@
 # the floorplan is made.
 source $::env(FLOW_PLAN)
 
+# The buffers from synthesis go first (REMOVE_ABC_BUFFERS would take them out right after),
+# so that they do not count.
+remove_buffers
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -40,6 +40,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(KIT_DIR)/asap7/config.mk $(RTL_FILES) flow/config
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(CONSTRAINTS)
 	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
+	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
 	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -48,6 +49,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/plan.tcl flow/
 		flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
+	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
 
 place: $(FLOW_RESULTS)/3_place.odb
 
@@ -55,7 +57,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tc
 		flow/check_setup.tcl
 	$(ORFS) clean_place
 	$(ORFS) do-place
-	sh scripts/check_flow_logs.sh $(FLOW_LOGS)
+	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
 
 # CHECKS
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

@@ -20,19 +20,19 @@ module dpd_basis #(
   function automatic logic [128*12-1:0] power_table(input int k);
     logic [128*12-1:0] table_bits;
     longint            centre;
-    longint            power;
+    longint            raised;
     longint            scale;
     longint            value;
     table_bits = '0;
     for (int i = 0; i < 128; i++) begin
       centre = 2 * i + 1;
-      power = 1;
+      raised = 1;
       scale = 1;
       for (int n = 0; n < k; n++) begin
-        power = power * centre;
+        raised = raised * centre;
         scale = scale * 256;
       end
-      value = (power * 4096 + scale / 2) / scale;
+      value = (raised * 4096 + scale / 2) / scale;
       if (value > 4095)
         value = 4095;
       table_bits[i*12 +: 12] = 12'(value);

@@ -187,7 +187,8 @@ module dpd_capture (
   logic        take_feedback;
   logic [31:0] pack [3];
   logic [63:0] fb_even;
-  logic [23:0] square_sum;
+  logic [22:0] square_i;
+  logic [22:0] square_q;
   logic [1:0]  ref_slot;
   logic signed [11:0] z12_i;
   logic signed [11:0] z12_q;
@@ -206,9 +207,9 @@ module dpd_capture (
   assign z12_q = z_r[31:20];
 
   function automatic logic [22:0] square(input logic signed [11:0] value);
-    logic [11:0] size;
-    size = value[11] ? -value : value;
-    return 23'(size) * 23'(size);
+    logic signed [23:0] product;
+    product = value * value;
+    return product[22:0];
   endfunction
 
   always_ff @(posedge capture_clk) begin
@@ -228,16 +229,19 @@ module dpd_capture (
   always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
-      square_sum <= '0;
+      square_i <= '0;
+      square_q <= '0;
       energy <= '0;
     end else begin
       square_valid <= take_reference;
-      if (take_reference)
-        square_sum <= 24'(square(z12_i)) + 24'(square(z12_q));
+      if (take_reference) begin
+        square_i <= square(z12_i);
+        square_q <= square(z12_q);
+      end
       if (first_sample)
         energy <= '0;
       else if (square_valid)
-        energy <= energy + 33'(square_sum);
+        energy <= energy + 33'(square_i) + 33'(square_q);
     end
   end
 

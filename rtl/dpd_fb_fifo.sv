@@ -93,7 +93,9 @@ module dpd_fb_fifo (
 
   // READ SIDE
   // Every word is popped as soon as it is visible; the capture keeps or discards it.
-  logic [4:0] rd_bin;
+  logic [4:0]  rd_bin;
+  logic [15:0] rd_word;    // one-hot copy of rd_bin[3:0] for the read multiplexer
+  logic [63:0] rd_select;
   logic [4:0] wr_gray_core;
   logic [2:0] rd_guard;
   logic       rd_ready;
@@ -113,6 +115,7 @@ module dpd_fb_fifo (
   always_ff @(posedge clk) begin
     if (!rd_rst_n) begin
       rd_bin <= '0;
+      rd_word <= 16'd1;
       rd_gray <= '0;
       rd_guard <= '0;
       rd_valid <= 1'b0;
@@ -122,14 +125,21 @@ module dpd_fb_fifo (
       rd_valid <= pop;
       if (pop) begin
         rd_bin <= rd_bin_next;
+        rd_word <= {rd_word[14:0], rd_word[15]};
         rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
       end
     end
   end
 
+  always_comb begin
+    rd_select = '0;
+    for (int w = 0; w < 16; w++)
+      rd_select = rd_select | (memory[64*w +: 64] & {64{rd_word[w]}});
+  end
+
   always_ff @(posedge clk) begin
     if (pop)
-      rd_data <= memory[64*rd_bin[3:0] +: 64];
+      rd_data <= rd_select;
   end
 
 endmodule

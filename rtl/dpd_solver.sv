@@ -76,12 +76,6 @@ module dpd_solver #(
     return row_base(k) + 9'(i) - 9'(k);
   endfunction
 
-  function automatic logic [1:0] select_of(input logic [8:0] entry, input logic [7:0] word);
-    if (entry[8:1] == word)
-      return entry[0] ? SELECT_HIGH : SELECT_LOW;
-    return SELECT_NONE;
-  endfunction
-
   // 23-bit operands are kept as {Q, I}.
   function automatic logic [45:0] entry_operand(input logic [63:0] entry);
     return {entry[54:32], entry[22:0]};
@@ -199,6 +193,7 @@ module dpd_solver #(
   logic [4:0]   batch;
   logic [4:0]   term;            // k of a term set, or the index of an early set
   logic [5:0]   norm_count;
+  logic [4:0]   early_top;       // highest k of the current early set, 23 - term * (LANES - 1)
   logic         abort;
 
   logic signed [31:0] max_diag;
@@ -301,7 +296,7 @@ module dpd_solver #(
     int n;
     int top;
     n = 22 - int'(column);
-    top = 23 - int'(term) * BULK;
+    top = int'(early_top);
     context_info <= batch_of(column, batch);
     context_batches <= batch_count(column);
     context_base_term <= row_base(term);
@@ -330,7 +325,9 @@ module dpd_solver #(
   assign generator_mode = (mode == MODE_NORM_READ) || (mode == MODE_PIVOT0) || (mode == MODE_COLUMN) || (mode == MODE_BACK);
   assign take_next = item_advance || !item_current.valid;
   assign context_fresh = (context_age == 2'd2);
-  assign generate_item = generator_mode && context_fresh && !abort && (!item_next.valid || take_next);
+  // The generator fills the next item only once it is empty, so its timing does not depend on
+  // the emitter's decision in the same cycle.
+  assign generate_item = generator_mode && context_fresh && !abort && !item_next.valid;
 
   // Generator
   always_comb begin
@@ -465,6 +462,7 @@ module dpd_solver #(
             end
           end
           PHASE_SCALE: begin
+            generated.b_base = context_column_first;
             generated.event_type = EVENT_SCALE;
             generated.clear = b.row_mask;
             generated.bank = BANK_SCALE;
@@ -542,24 +540,25 @@ module dpd_solver #(
             generated.bank = BANK_SCALE;
           end
           PHASE_INVERSE: begin
+            // (M, E)[s], and L[s+1][s] for lane 0 of the last term (none for step 23)
+            first_entry = context_base_column + 9'd1;
             generated.reads = 1'b1;
             generated.route = ROUTE_INVERSE;
-            generated.used[0] = 1'b1;
-            generated.first[0] = INVERSE_WORD + 8'(column);
-            generated.last[0] = generated.first[0];
+            generated.a_base = first_entry;
+            generated.b_count = (LW+1)'(column != 5'd23);
+            generated.used[0] = (column != 5'd23);
+            generated.first[0] = first_entry[8:1];
+            generated.last[0] = first_entry[8:1];
+            generated.used[1] = 1'b1;
+            generated.first[1] = INVERSE_WORD + 8'(column);
+            generated.last[1] = generated.first[1];
+            generated.partner_word = generated.first[1];
           end
           default: begin
             // The term of C[s+1], last, on lane 0; its group ends the dot product. C[s+1] is
-            // taken straight from the rounding unit rather than read back.
-            first_entry = context_base_column + 9'd1;
-            generated.reads = 1'b1;
-            generated.route = ROUTE_BACK;
+            // taken straight from the rounding unit and L[s+1][s] was read with (M, E)[s].
+            generated.back = 1'b1;
             generated.forward = 1'b1;
-            generated.a_base = first_entry;
-            generated.b_count = (LW+1)'(1);
-            generated.used[0] = 1'b1;
-            generated.first[0] = first_entry[8:1];
-            generated.last[0] = first_entry[8:1];
             generated.event_type = EVENT_MAC;
             generated.mask = LANES'(1);
             generated.bank = BANK_RESIDUAL;
@@ -671,13 +670,16 @@ module dpd_solver #(
             // last term. Step 23 has only (M, E), y and the LOAD; step 0 is followed by its scale.
             case (phase)
               PHASE_EARLY: begin
-                if (term + 5'd1 == context_early_sets)
+                if (term + 5'd1 == context_early_sets) begin
                   phase <= PHASE_RESIDUAL;
-                else
+                end else begin
                   term <= term + 5'd1;
+                  early_top <= early_top - 5'(BULK);
+                end
               end
               PHASE_Y: begin
                 term <= '0;
+                early_top <= 5'd23;
                 phase <= (context_early_sets != 5'd0) ? PHASE_EARLY : PHASE_RESIDUAL;
               end
               PHASE_RESIDUAL: begin
@@ -829,6 +831,7 @@ module dpd_solver #(
   tag_t         slot_tag;
   tag_t         tag_1;
   tag_t         tag_2;
+  tag_t         tag_3;             // a group starts one cycle after its last word has landed
   tag_t         read_tag;
   logic [127:0] read_word;
 
@@ -964,7 +967,7 @@ module dpd_solver #(
         emit_event = 1'b1;
       end
     end
-    if (!abort && event_only && event_allowed)
+    if (!abort && event_only && event_allowed && list_ready)
       emit_event = 1'b1;
   end
 
@@ -1041,7 +1044,10 @@ module dpd_solver #(
     case (item_current.route)
       ROUTE_DIAG: read_tag.norm_diag = lane_select(item_current.a_base, 0, position);
       ROUTE_RHS: read_tag.norm_rhs = 1'b1;
-      ROUTE_INVERSE: read_tag.inverse = 1'b1;
+      ROUTE_INVERSE: begin
+        read_tag.inverse = (position == item_current.partner_word);
+        read_tag.a_select[0] = (item_current.b_count != '0) ? lane_select(item_current.a_base, 0, position) : SELECT_NONE;
+      end
       ROUTE_TERMS: begin
         if (item_current.x_place)
           read_tag.x_select = lane_select(item_current.a_base, 0, position);
@@ -1192,6 +1198,9 @@ module dpd_solver #(
           slot_tag.column <= item_current.column;
           slot_tag.term <= item_current.term;
           slot_tag.rset <= item_set;
+          slot_tag.forward <= item_current.forward;
+          slot_tag.from_hold <= item_current.from_hold;
+          slot_tag.copy <= item_current.copy;
         end
       end
     end
@@ -1226,9 +1235,11 @@ module dpd_solver #(
     if (!rst_n || abort) begin
       tag_1 <= '0;
       tag_2 <= '0;
+      tag_3 <= '0;
     end else begin
       tag_1 <= slot_tag;
       tag_2 <= tag_1;
+      tag_3 <= tag_2;
     end
   end
 
@@ -1255,23 +1266,6 @@ module dpd_solver #(
   logic        load_parity [LANES];    // parity of the pivot whose diagonal a lane loads
   logic [LANES-1:0] load_queued;
   logic [45:0] load_value [LANES];
-  logic [45:0] merged_a [LANES];
-  logic [45:0] merged_b [LANES];
-  logic [45:0] merged_x;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      merged_a[l] = (tag_2.read && tag_2.a_select[l][1]) ? entry_operand(word_half(read_word, tag_2.a_select[l][0])) : next_a[l];
-      merged_b[l] = (tag_2.read && tag_2.b_select[l][1]) ? entry_operand(word_half(read_word, tag_2.b_select[l][0])) : next_b[l];
-    end
-    if (tag_2.from_hold)
-      merged_x = held_x;
-    else if (tag_2.read && tag_2.x_select[1])
-      merged_x = entry_operand(word_half(read_word, tag_2.x_select[0]));
-    else
-      merged_x = next_x;
-  end
-
   for (genvar l = 0; l < LANES; l++) begin : g_operand
     logic        a_clk;
     logic        b_clk;
@@ -1309,12 +1303,8 @@ module dpd_solver #(
     always_ff @(posedge b_clk)
       b_value <= entry_operand(word_half(read_word, tag_2.b_select[l][0]));
 
-    // A diagonal load carries D + loading in its low 33 bits.
     always_ff @(posedge load_clk) begin
-      if (tag_2.load_kind[l] == KIND_DIAG)
-        raw_value <= 64'(33'(signed'(word_half(read_word, tag_2.load_select[l][0])[31:0])) + 33'(loading));
-      else
-        raw_value <= word_half(read_word, tag_2.load_select[l][0]);
+      raw_value <= word_half(read_word, tag_2.load_select[l][0]);
       raw_kind <= tag_2.load_kind[l];
       raw_parity <= !tag_2.column[0];
     end
@@ -1382,13 +1372,13 @@ module dpd_solver #(
       group_clear <= '0;
       group_bank <= BANK_NONE;
       group_mask <= '0;
-    end else if (tag_2.event_type != EVENT_NONE) begin
+    end else if (tag_3.event_type != EVENT_NONE) begin
       group_active <= 1'b1;
       group_step <= '0;
-      group_type <= tag_2.event_type;
-      group_clear <= tag_2.clear;
-      group_bank <= tag_2.bank;
-      group_mask <= tag_2.mask;
+      group_type <= tag_3.event_type;
+      group_clear <= tag_3.clear;
+      group_bank <= tag_3.bank;
+      group_mask <= tag_3.mask;
     end else if (group_active) begin
       if (group_last_op)
         group_active <= 1'b0;
@@ -1401,7 +1391,7 @@ module dpd_solver #(
 
   dpd_clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (tag_2.event_type != EVENT_NONE),
+    .enable      (tag_3.event_type != EVENT_NONE),
     .test_enable (scan_en),
     .gclk        (current_clk)
   );
@@ -1409,17 +1399,17 @@ module dpd_solver #(
   always_ff @(posedge current_clk) begin
     begin
       for (int l = 0; l < LANES; l++) begin
-        case (tag_2.event_type)
+        case (tag_3.event_type)
           EVENT_MAC: begin
-            if (tag_2.back) begin
-              current_a[l] <= merged_a[l];
-              current_b[l] <= (tag_2.forward && l == 0) ? last_solution : merged_b[l];
-            end else if (tag_2.has_pivot && LW'(l) == tag_2.pivot_lane) begin
-              current_a[l] <= merged_b[0];
-              current_b[l] <= merged_b[0];
+            if (tag_3.back) begin
+              current_a[l] <= next_a[l];
+              current_b[l] <= (tag_3.forward && l == 0) ? last_solution : next_b[l];
+            end else if (tag_3.has_pivot && LW'(l) == tag_3.pivot_lane) begin
+              current_a[l] <= next_b[0];
+              current_b[l] <= next_b[0];
             end else begin
-              current_a[l] <= merged_x;
-              current_b[l] <= merged_b[l];
+              current_a[l] <= tag_3.from_hold ? held_x : next_x;
+              current_b[l] <= next_b[l];
             end
           end
           EVENT_LOAD: begin
@@ -1427,7 +1417,7 @@ module dpd_solver #(
           end
           EVENT_SCALE: begin
             current_a[l] <= {24'd0, inverse_mantissa};
-            current_b[l] <= r_value[tag_2.rset][l];
+            current_b[l] <= r_value[tag_3.rset][l];
           end
           default: begin
             current_a[l] <= next_factor;
@@ -1511,6 +1501,7 @@ module dpd_solver #(
     logic [4:0]       column;
     logic [4:0]       batch;
     batch_t           info;
+    logic [8:0]       entry;        // NEQ entry of lane 0's factor
     logic [LANES-1:0] mask;
   } capture_t;
 
@@ -1526,10 +1517,14 @@ module dpd_solver #(
 
   logic signed [39:0] pivot_partial;
   logic [4:0]  pivot_column;
+  logic signed [40:0] pivot_bias;      // 1364 per pivot term
   logic        pivot_first;
   logic        pivot_release;
 
   capture_t emit_item;
+  logic [4:0] next_pivot;         // pivot completed by a pivot-bank group; P0 items carry column 31
+
+  assign next_pivot = item_current.column + 5'd1;
 
   always_comb begin
     emit_item.back = item_current.back;
@@ -1537,6 +1532,7 @@ module dpd_solver #(
     emit_item.batch = item_current.batch;
     emit_item.info = item_current.info;
     emit_item.mask = item_current.capture_mask;
+    emit_item.entry = item_current.b_base;
   end
 
   logic server_release_residual;
@@ -1560,7 +1556,8 @@ module dpd_solver #(
           end
           BANK_PIVOT: begin
             reserved_pivot <= 1'b1;
-            pivot_column <= item_current.column + 5'd1;
+            pivot_column <= next_pivot;
+            pivot_bias <= 41'(next_pivot) * 41'sd1364;
             pivot_first <= (item_current.event_type == EVENT_LOAD);
           end
           default: begin
@@ -1635,6 +1632,10 @@ module dpd_solver #(
   logic        pivot_stage;
   logic signed [40:0] pivot_value;
   logic signed [40:0] pivot_floor_value;
+  logic        pivot_captured;
+  logic        pivot_summed;
+  logic [39:0] pivot_acc;
+  logic [39:0] pivot_total;
   logic [33:0] rsqrt_input;
   logic        rsqrt_start;
   logic        rsqrt_busy;
@@ -1646,6 +1647,8 @@ module dpd_solver #(
   always_ff @(posedge clk) begin
     if (!rst_n || (start && mode == MODE_IDLE)) begin
       pivot_stage <= 1'b0;
+      pivot_captured <= 1'b0;
+      pivot_summed <= 1'b0;
       pivot_release <= 1'b0;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
@@ -1653,11 +1656,16 @@ module dpd_solver #(
       pivot_release <= 1'b0;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
-      if (capture_bank == BANK_PIVOT && !abort) begin
-        logic [39:0] total;
+      // The accumulator is registered as it arrives, then summed with the partial, then compared.
+      pivot_captured <= (capture_bank == BANK_PIVOT) && !abort;
+      if (capture_bank == BANK_PIVOT)
+        pivot_acc <= lane_acc_i[39:0];
+      pivot_summed <= pivot_captured;
+      if (pivot_captured)
+        pivot_total <= pivot_acc + (pivot_first ? 40'd0 : 40'(pivot_partial));
+      if (pivot_summed) begin
         logic signed [40:0] scaled;
-        total = lane_acc_i[39:0] + (pivot_first ? 40'd0 : 40'(pivot_partial));
-        pivot_value <= $signed({total[39], total}) - $signed(41'(1364 * int'(pivot_column)));
+        pivot_value <= $signed({pivot_total[39], pivot_total}) - pivot_bias;
         // floor = max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR), a fraction of the pivot's own diagonal
         scaled = (41'(pivot_diagonal[pivot_column[0]]) <<< 11) >>> floor_shift;
         pivot_floor_value <= (scaled > 41'sd2048) ? scaled : 41'sd2048;
@@ -1722,10 +1730,11 @@ module dpd_solver #(
   localparam logic [1:0] DEST_FACTOR = 2'd1;
   localparam logic [1:0] DEST_SOLUTION = 2'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SERVE_IDLE,
     SERVE_LANES,
     SERVE_REDUCE,
+    SERVE_SETTLE,
     SERVE_TOTAL
   } serve_t;
 
@@ -1738,6 +1747,9 @@ module dpd_solver #(
   logic        head_ready;
   logic signed [40:0] serve_bias;
   logic signed [5:0]  serve_shift;
+  logic signed [39:0] pick_i;
+  logic signed [39:0] pick_q;
+  logic        pick_valid;
   logic signed [39:0] reduce_i;
   logic signed [39:0] reduce_q;
 
@@ -1745,6 +1757,7 @@ module dpd_solver #(
   logic signed [40:0] take_i;
   logic signed [40:0] take_q;
   logic signed [5:0]  take_shift;
+  logic        take_bump;
   logic [21:0] take_tag;           // {destination, column, row or lane, NEQ entry}
   logic        taken_valid;
   logic [45:0] taken_value;
@@ -1812,6 +1825,7 @@ module dpd_solver #(
   always_ff @(posedge clk) begin
     if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
       serve <= SERVE_IDLE;
+      pick_valid <= 1'b0;
       serve_lane <= '0;
       serve_scale <= 1'b0;
       server_release_residual <= 1'b0;
@@ -1831,7 +1845,7 @@ module dpd_solver #(
             terms = residual_item.back ? 5'd23 - residual_item.column : residual_item.column;
             serve_bias <= 41'sd0 - 41'(terms) * 41'sd1023;
             serve_shift <= 6'sd12 - 6'(inverse_exponent);
-            serve_entry <= gram_entry(scale_item.column, scale_item.info.row0);
+            serve_entry <= scale_item.entry;
             serve_scale <= head_scale;
             reduce_i <= '0;
             reduce_q <= '0;
@@ -1855,14 +1869,17 @@ module dpd_solver #(
           end else if (used && !serve_scale) begin
             take_valid <= 1'b1;
             take_i <= $signed({residual_i[serve_index][39], residual_i[serve_index]}) + serve_bias;
+            take_bump <= 1'b0;
             take_q <= $signed({residual_q[serve_index][39], residual_q[serve_index]});
             take_shift <= serve_shift;
             take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(serve_lane), 9'd0, 1'b0};
           end else if (used && !stall) begin
             take_valid <= 1'b1;
-            take_i <= $signed({scale_i[serve_index][39], scale_i[serve_index]}) + 41'sd512;
-            take_q <= $signed({scale_q[serve_index][39], scale_q[serve_index]}) + 41'sd512;
+            // take(acc + 512, 10) is floor(acc / 1024) + 1, the unit's rounding with a double bump.
+            take_i <= $signed({scale_i[serve_index][39], scale_i[serve_index]});
+            take_q <= $signed({scale_q[serve_index][39], scale_q[serve_index]});
             take_shift <= 6'sd10;
+            take_bump <= 1'b1;
             take_tag <= {serve_item.back ? DEST_SOLUTION : DEST_FACTOR, serve_item.column,
                          serve_item.back ? 5'd0 : serve_item.info.row0 + 5'(serve_lane),
                          serve_entry + 9'(serve_lane), 1'b0};
@@ -1878,18 +1895,23 @@ module dpd_solver #(
             end
           end
         end
+        // A lane is picked in one cycle and added in the next.
         SERVE_REDUCE: begin
-          if (serve_item.mask[serve_index]) begin
-            reduce_i <= reduce_i + $signed(residual_i[serve_index]);
-            reduce_q <= reduce_q + $signed(residual_q[serve_index]);
-          end
+          pick_i <= residual_i[serve_index];
+          pick_q <= residual_q[serve_index];
+          pick_valid <= 1'b1;
           serve_lane <= serve_next;
           if (int'(serve_next) == LANES)
-            serve <= SERVE_TOTAL;
+            serve <= SERVE_SETTLE;
+        end
+        SERVE_SETTLE: begin
+          pick_valid <= 1'b0;
+          serve <= SERVE_TOTAL;
         end
         default: begin
           take_valid <= 1'b1;
           take_i <= $signed({reduce_i[39], reduce_i}) + serve_bias;
+          take_bump <= 1'b0;
           take_q <= $signed({reduce_q[39], reduce_q});
           take_shift <= serve_shift;
           take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(LANES - 1), 9'd0, 1'b0};
@@ -1897,6 +1919,10 @@ module dpd_solver #(
           server_release_residual <= 1'b1;
         end
       endcase
+      if (pick_valid) begin
+        reduce_i <= reduce_i + pick_i;
+        reduce_q <= reduce_q + pick_q;
+      end
       if (taken_valid && taken_destination == DEST_RESIDUAL) begin
         residual_seen <= residual_seen + 1'b1;
         if (residual_seen + 1'b1 == residual_expect)
@@ -1929,6 +1955,7 @@ module dpd_solver #(
     .in_i      (take_i),
     .in_q      (take_q),
     .in_shift  (take_shift),
+    .in_bump   (take_bump),
     .in_tag    (take_tag),
     .out_valid (taken_valid),
     .out_value (taken_value),
@@ -1997,11 +2024,11 @@ module dpd_solver #(
     value = '0;
     is_last = 1'b0;
     copy_column = '0;
-    if (tag_2.event_type == EVENT_MAC && tag_2.copy) begin
+    if (tag_3.event_type == EVENT_MAC && tag_3.copy) begin
       source = 1'b1;
-      k = tag_2.term;
-      value = merged_b[0];
-      copy_column = tag_2.column;
+      k = tag_3.term;
+      value = next_b[0];
+      copy_column = tag_3.column;
     end else if (taken_next && taken_column != 5'd23) begin
       source = 1'b1;
       k = taken_column;
@@ -2066,8 +2093,8 @@ module dpd_solver #(
         residual_back[serve_done_set] <= serve_done_back;
         residual_column[serve_done_set] <= serve_done_column;
       end
-      if (tag_2.event_type == EVENT_SCALE)
-        residual_full[tag_2.rset] <= 1'b0;
+      if (tag_3.event_type == EVENT_SCALE)
+        residual_full[tag_3.rset] <= 1'b0;
 
       if (taken_next && taken_column != 5'd23) begin
         next_valid <= 1'b1;
@@ -2216,6 +2243,12 @@ module dpd_solver #(
 
   // CONVERTER
   // A-entry loads in the column phase and solutions in the back phase share one unit.
+  logic        feed_valid;         // the loading is added to a diagonal in a stage of its own
+  logic signed [32:0] feed_i;
+  logic signed [32:0] feed_q;
+  logic signed [5:0]  feed_shift;
+  logic [7:0]  feed_tag;
+  logic        feed_diag;
   logic        convert_valid;
   logic signed [32:0] convert_i;
   logic signed [32:0] convert_q;
@@ -2239,6 +2272,7 @@ module dpd_solver #(
     .in_i      (convert_i),
     .in_q      (convert_q),
     .in_shift  (convert_shift),
+    .in_bump   (1'b0),
     .in_tag    (convert_tag),
     .out_valid (converted_valid),
     .out_value (converted_value),
@@ -2260,36 +2294,37 @@ module dpd_solver #(
     if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
       load_queued <= '0;
       load_outstanding <= '0;
-      convert_valid <= 1'b0;
+      feed_valid <= 1'b0;
     end else begin
       logic [LANES-1:0] queued;
       logic [LANES-1:0] outstanding;
       queued = load_queued;
       outstanding = load_outstanding;
-      convert_valid <= 1'b0;
+      feed_valid <= 1'b0;
       if (taken_valid && taken_destination == DEST_SOLUTION) begin
-        convert_valid <= 1'b1;
-        convert_i <= 33'(signed'(taken_value[22:0]));
-        convert_q <= 33'(signed'(taken_value[45:23]));
-        convert_shift <= out_shift;
-        convert_tag <= {3'b100, taken_column};
+        feed_valid <= 1'b1;
+        feed_diag <= 1'b0;
+        feed_i <= 33'(signed'(taken_value[22:0]));
+        feed_q <= 33'(signed'(taken_value[45:23]));
+        feed_shift <= out_shift;
+        feed_tag <= {3'b100, taken_column};
       end else if (convert_any) begin
         logic [63:0] raw;
         raw = load_raw[convert_lane];
-        convert_valid <= 1'b1;
-        convert_i <= 33'(signed'(raw[31:0]));
-        convert_q <= 33'(signed'(raw[63:32]));
+        feed_valid <= 1'b1;
+        feed_diag <= (load_kind[convert_lane] == KIND_DIAG);
+        feed_i <= 33'(signed'(raw[31:0]));
+        feed_q <= 33'(signed'(raw[63:32]));
         case (load_kind[convert_lane])
           KIND_DIAG: begin
-            convert_i <= raw[32:0];
-            convert_q <= '0;
-            convert_shift <= gram_shift;
+            feed_q <= '0;
+            feed_shift <= gram_shift;
           end
-          KIND_RHS: convert_shift <= rhs_shift;
-          KIND_RAW: convert_shift <= '0;
-          default: convert_shift <= gram_shift;
+          KIND_RHS: feed_shift <= rhs_shift;
+          KIND_RAW: feed_shift <= '0;
+          default: feed_shift <= gram_shift;
         endcase
-        convert_tag <= {1'b0, load_kind[convert_lane] == KIND_DIAG, load_parity[convert_lane], 2'd0, 3'(convert_lane)};
+        feed_tag <= {1'b0, load_kind[convert_lane] == KIND_DIAG, load_parity[convert_lane], 2'd0, 3'(convert_lane)};
         queued[convert_lane] = 1'b0;
       end
       // Factors (y[s]) need no conversion and skip the unit.
@@ -2314,6 +2349,22 @@ module dpd_solver #(
   always_ff @(posedge clk) begin
     if (converted_valid && !converted_tag[7] && converted_tag[6])
       pivot_diagonal[converted_tag[5]] <= converted_value[22:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || (start && mode == MODE_IDLE))
+      convert_valid <= 1'b0;
+    else
+      convert_valid <= feed_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_valid) begin
+      convert_i <= feed_i + (feed_diag ? 33'(loading) : 33'd0);
+      convert_q <= feed_q;
+      convert_shift <= feed_shift;
+      convert_tag <= feed_tag;
+    end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_load

@@ -11,6 +11,7 @@ module dpd_solver_round #(
   input  logic signed [WIDTH-1:0] in_i,
   input  logic signed [WIDTH-1:0] in_q,
   input  logic signed [5:0]       in_shift,  // round(v / 2^shift), shift in -LEFT..RIGHT
+  input  logic                    in_bump,   // round((v + 2^(shift-1)) / 2^shift) instead
   input  logic [TAG-1:0]          in_tag,
   output logic                    out_valid,
   output logic [45:0]             out_value, // {Q, I}, 23 bits each
@@ -18,6 +19,7 @@ module dpd_solver_round #(
 );
 
   // x = floor(v * 2^(1 - shift)), so round(v / 2^shift) = floor((x + 1) / 2) for either sign of shift.
+  // The bump adds 2 instead of 1, which adds another half before the rounding.
   localparam int SPAN = WIDTH + LEFT + 1;
 
   typedef struct packed {
@@ -30,6 +32,7 @@ module dpd_solver_round #(
   stage_t         shift_i;
   stage_t         shift_q;
   logic [TAG-1:0] shift_tag;
+  logic           shift_bump;
 
   function automatic stage_t scale(input logic signed [WIDTH-1:0] v, input logic signed [5:0] s);
     logic signed [SPAN-1:0] wide;
@@ -45,11 +48,11 @@ module dpd_solver_round #(
     return result;
   endfunction
 
-  function automatic logic [22:0] saturate(input stage_t x);
+  function automatic logic [22:0] saturate(input stage_t x, input logic bump);
     logic [24:0] bumped;
     if (!x.fits)
       return x.negative ? 23'h400000 : 23'h3fffff;
-    bumped = {x.low[23], x.low} + 25'd1;
+    bumped = {x.low[23], x.low} + (bump ? 25'd2 : 25'd1);
     if (!bumped[24] && bumped[23])
       return 23'h3fffff;
     return bumped[23:1];
@@ -84,6 +87,7 @@ module dpd_solver_round #(
     shift_i <= scale(in_i, in_shift);
     shift_q <= scale(in_q, in_shift);
     shift_tag <= in_tag;
+    shift_bump <= in_bump;
   end
 
   // ROUND AND SATURATE
@@ -95,7 +99,7 @@ module dpd_solver_round #(
   end
 
   always_ff @(posedge out_clk) begin
-    out_value <= {saturate(shift_q), saturate(shift_i)};
+    out_value <= {saturate(shift_q, shift_bump), saturate(shift_i, shift_bump)};
     out_tag <= shift_tag;
   end
 

@@ -130,7 +130,7 @@ module dpd_sweep_ctrl #(
         end
         S_FILL: begin
           fill_count <= fill_count + 3'd1;
-          if (fill_count == 3'(LANES - 1)) begin
+          if (fill_count == 3'(LANES)) begin
             seq <= S_ALIGN;
             sweep <= '0;
             count <= '0;
@@ -244,6 +244,12 @@ module dpd_sweep_ctrl #(
   logic [4:0]  fill_column;
   logic        fill_step;
   logic [2:0]  fill_lane;
+  logic        walked;
+  logic [1:0]  walked_phase;
+  logic        walked_active;
+  logic [4:0]  walked_row;
+  logic [4:0]  walked_column;
+  logic [2:0]  walked_lane;
   logic [13:0] fill_desc;
   logic [2:0]  kind_j;
   logic [2:0]  kind_k;
@@ -272,10 +278,19 @@ module dpd_sweep_ctrl #(
     .entry      ()
   );
 
+  // The walked slot is registered before its kinds are allocated and its fields formed.
+  always_ff @(posedge clk) begin
+    walked_phase <= fill_phase;
+    walked_active <= fill_active;
+    walked_row <= fill_row;
+    walked_column <= fill_column;
+    walked_lane <= fill_lane;
+  end
+
   // Former of a kind: the one already holding it, else the next free one.
   always_comb begin
-    kind_j = (fill_phase == PH_ALIGN) ? 3'd0 : fill_row[2:0];
-    kind_k = fill_column[2:0];
+    kind_j = (walked_phase == PH_ALIGN) ? 3'd0 : walked_row[2:0];
+    kind_k = walked_column[2:0];
     former_j = kinds_used;
     for (int f = 2; f >= 0; f--) begin
       if (2'(f) < kinds_used && next_kind[f] == kind_j)
@@ -287,7 +302,7 @@ module dpd_sweep_ctrl #(
       if (2'(f) < kinds_after && ((2'(f) == former_j) ? kind_j : next_kind[f]) == kind_k)
         former_k = 2'(f);
     end
-    if (fill_phase == PH_OFF && fill_active && former_k == kinds_after)
+    if (walked_phase == PH_OFF && walked_active && former_k == kinds_after)
       kinds_after = kinds_after + 2'd1;
   end
 
@@ -343,13 +358,14 @@ module dpd_sweep_ctrl #(
     return desc;
   endfunction
 
-  assign fill_desc = describe(fill_phase, fill_active, fill_row, fill_column, fill_lane, former_j, former_k);
+  assign fill_desc = describe(walked_phase, walked_active, walked_row, walked_column, walked_lane, former_j, former_k);
 
   // The kinds switch where the first sample of a sweep selects its weights, the lane fields where its
   // basis values reach the lanes; the next sweep is filled after both.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       fill_lane <= 3'(LANES);
+      walked <= 1'b0;
       kinds_used <= '0;
       for (int f = 0; f < 3; f++) begin
         next_kind[f] <= '0;
@@ -360,19 +376,21 @@ module dpd_sweep_ctrl #(
         current_desc[l] <= '0;
       end
     end else begin
+      walked <= fill_step;
       if ((seq == S_IDLE && start) || pipe[LANE_STAGE].first) begin
         fill_lane <= '0;
         kinds_used <= '0;
-      end else if (fill_step) begin
-        fill_lane <= fill_lane + 3'd1;
-        if (fill_active) begin
+      end else begin
+        if (fill_step)
+          fill_lane <= fill_lane + 3'd1;
+        if (walked && walked_active) begin
           kinds_used <= kinds_after;
           next_kind[former_j] <= kind_j;
-          if (fill_phase == PH_OFF)
+          if (walked_phase == PH_OFF)
             next_kind[former_k] <= kind_k;
         end
       end
-      if (fill_step) begin
+      if (walked) begin
         next_desc[LANES-1] <= fill_desc;
         for (int l = 0; l < LANES - 1; l++)
           next_desc[l] <= next_desc[l+1];
@@ -436,7 +454,7 @@ module dpd_sweep_ctrl #(
   end
 
   // WRITER
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     W_IDLE,
     W_SCAN,
     W_READ,
@@ -444,7 +462,8 @@ module dpd_sweep_ctrl #(
     W_DATA,
     W_WRITE,
     W_SHIFT,
-    W_METRIC
+    W_METRIC,
+    W_PREP
   } writer_t;
 
   writer_t     writer;
@@ -457,6 +476,7 @@ module dpd_sweep_ctrl #(
   logic        walk_phase_last;
   logic [4:0]  walk_lag;
   logic [8:0]  walk_entry;
+  logic [8:0]  walk_entry_r;
   logic        walk_step;
   logic [32:0] max_diag;
   logic [37:0] best_metric;
@@ -466,6 +486,7 @@ module dpd_sweep_ctrl #(
   logic [18:0] magnitude_q;
   logic [18:0] digits_i;
   logic [18:0] digits_q;
+  logic [19:0] addend;
   logic [4:0]  metric_step;
   logic [1:0]  shift;
   logic [39:0] held_i;
@@ -515,9 +536,8 @@ module dpd_sweep_ctrl #(
         held_q = hold_q[40*l +: 40];
       end
     end
-    metric_next = {metric_acc[36:0], 1'b0} + 38'(digits_i[18] ? magnitude_i : 19'd0)
-                  + 38'(digits_q[18] ? magnitude_q : 19'd0);
-    write_entry = fixing ? fix_entry : walk_entry;
+    metric_next = {metric_acc[36:0], 1'b0} + 38'(addend);
+    write_entry = fixing ? fix_entry : walk_entry_r;
     old_entry = write_entry[0] ? neq_rdata[127:64] : neq_rdata[63:0];
     raw_diag = old_entry[39:0];
     scaled_i = scaled(fixing ? raw_diag : held_i, shift);
@@ -530,12 +550,13 @@ module dpd_sweep_ctrl #(
   end
 
   // The diagonal goes out raw (40 bits in the entry) until the shift is known, then a pass rescales it.
-  // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes 19 binary Horner steps, both squares at once.
+  // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes 19 binary Horner steps, both squares at once;
+  // the digit terms are added one cycle ahead of the accumulator, so the walk runs 20 cycles.
   // A slot advances after its metric or write, or at once when its lane was idle.
   logic advance;
 
   assign advance = (writer == W_SCAN && !walk_active) ||
-                   (writer == W_METRIC && metric_step == 5'd18) ||
+                   (writer == W_METRIC && metric_step == 5'd19) ||
                    (writer == W_WRITE && !fixing);
   assign walk_step = advance;
 
@@ -585,7 +606,7 @@ module dpd_sweep_ctrl #(
         end else if (lane_index == 3'(LANES - 1)) begin
           writer <= W_IDLE;
         end else begin
-          writer <= W_SCAN;
+          writer <= W_PREP;
         end
       end else begin
         case (writer)
@@ -598,6 +619,7 @@ module dpd_sweep_ctrl #(
             if (walk_phase == PH_ALIGN) begin
               writer <= W_METRIC;
               metric_acc <= '0;
+              addend <= '0;
               metric_step <= '0;
               magnitude_i <= magnitude(held_i);
               magnitude_q <= magnitude(held_q);
@@ -606,14 +628,18 @@ module dpd_sweep_ctrl #(
             end else begin
               writer <= W_READ;
               neq_ce <= 1'b1;
-              neq_addr <= walk_entry[8:1];
+              neq_addr <= walk_entry_r[8:1];
             end
           end
           W_METRIC: begin
             metric_acc <= metric_next;
+            addend <= 20'(digits_i[18] ? magnitude_i : 19'd0) + 20'(digits_q[18] ? magnitude_q : 19'd0);
             metric_step <= metric_step + 5'd1;
             digits_i <= digits_i << 1;
             digits_q <= digits_q << 1;
+          end
+          W_PREP: begin
+            writer <= W_SCAN;
           end
           W_READ: begin
             writer <= W_WAIT;
@@ -658,6 +684,12 @@ module dpd_sweep_ctrl #(
         endcase
       end
     end
+  end
+
+  // The entry number comes from a multiply in the walker, so it is registered; the writer waits one
+  // cycle after each step for it.
+  always_ff @(posedge clk) begin
+    walk_entry_r <= walk_entry;
   end
 
   // The write data merges the new entry into the word read three cycles before; the read data holds

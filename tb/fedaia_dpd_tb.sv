@@ -49,9 +49,9 @@ module fedaia_dpd_tb;
   logic clk = 1'b0;
   logic fb_clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic fb_rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic fb_rst_n = 1'b1;
+  logic presetn = 1'b1;
 
   // DUT PORTS
   logic [31:0] s_axis_tdata = '0;
@@ -141,11 +141,11 @@ module fedaia_dpd_tb;
     $display("[%0.3f ns] %s", $realtime, message);
   endfunction
 
-  `include "tb_apb.svh"
-  `include "tb_reference.svh"
-  `include "tb_stream.svh"
-  `include "tb_cases.svh"
-  `include "tb_tests.svh"
+  `include "tb/tb_apb.svh"
+  `include "tb/tb_reference.svh"
+  `include "tb/tb_stream.svh"
+  `include "tb/tb_cases.svh"
+  `include "tb/tb_tests.svh"
 
   // CLOCK GENERATORS
   initial begin
@@ -198,11 +198,13 @@ module fedaia_dpd_tb;
     finish_run();
   end
 
+  // The resets fall after time 0, so that every asynchronous reset sees an edge, also from a random start.
   task automatic power_on_reset();
+    #0.1;
     rst_n = 1'b0;
     fb_rst_n = 1'b0;
     presetn = 1'b0;
-    #23.7;
+    #23.6;
     presetn = 1'b1;
     #4.1;
     fb_rst_n = 1'b1;
@@ -219,6 +221,9 @@ module fedaia_dpd_tb;
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("checked %0d output samples, %0d table swaps seen, %0d checked against case files",
              checked_samples, swaps_seen, file_checked_samples);
+    if (unknown_samples != 0)
+      $display("%0d samples after a late first swap took cross-term halves of unwritten banks and were not judged",
+               unknown_samples);
     run_done = 1'b1;
     if (deferred_failures != 0)
       fail($sformatf("%0d failures, the first: %s", deferred_failures, first_deferred));

@@ -1,10 +1,8 @@
   // APB MASTER
-  // One process at a time drives the bus: the test sequence owns it.
+  // One process drives the bus. Callers post a request and wait until it is served, which keeps the
+  // compiled bench small, because Verilator inlines every task that touches module variables.
   int          apb_timeout_cycles = 200;
-  int          apb_last_wait = 0;
   bit          apb_lost = 1'b0;          // last access abandoned by presetn
-
-  // A single server process drives the bus; callers post a request and wait for it to be served.
   bit          apb_request = 1'b0;
   bit          apb_request_write = 1'b0;
   logic [11:0] apb_request_address = '0;
@@ -49,7 +47,6 @@
           break;
         end
       end
-      apb_last_wait = waited;
       psel <= 1'b0;
       penable <= 1'b0;
       pwrite <= 1'b0;
@@ -134,15 +131,6 @@
     end
   endtask
 
-  task automatic set_ctrl(input bit learn_enable, input int step, input int load_shift);
-    logic [31:0] value;
-    value = '0;
-    value[0] = learn_enable;
-    value[6:4] = step[2:0];
-    value[11:8] = load_shift[3:0];
-    apb_write(REG_CTRL, value);
-  endtask
-
   // COEFFICIENT RAM ACCESS
   function automatic logic [11:0] coef_address(input int state, input int slot);
     int word;
@@ -153,7 +141,6 @@
   // PCLK PORT MONITOR
   int presetn_low_edges = 0;
   int pclk_edges_out_of_reset = 0;
-  bit irq_seen = 1'b0;
 
   always @(posedge pclk) begin
     if (!presetn) begin
@@ -166,6 +153,5 @@
       pclk_edges_out_of_reset++;
       if (pclk_edges_out_of_reset > 3 && ^{pready, pslverr, irq} === 1'bx)
         fail("pready, pslverr or irq unknown after presetn");
-      if (irq === 1'b1) irq_seen = 1'b1;
     end
   end

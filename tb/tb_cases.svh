@@ -8,9 +8,7 @@
   logic [63:0] file_tables [3072];
   logic [31:0] file_cnew [24];
   logic [31:0] file_blended [24];
-  logic [63:0] file_learn_expect [9];
 
-  bit          case_has_set [8] = '{default: 1'b0};
   bit          case_outputs_loaded = 1'b0;
   longint      case_position = 0;
   longint      case_limit = 0;
@@ -89,6 +87,12 @@
       else if ($sscanf(line, "expect %s %d", name, value) == 2) begin
         if (name == "capture_shift") learn_shift = int'(value);
         if (name == "outcome") learn_outcome = int'(value);
+      end else if ($sscanf(line, "register %s %d", name, value) == 2) begin
+        if (name == "STEP") case_step = int'(value);
+        if (name == "LOAD_SHIFT") case_load_shift = int'(value);
+        if (name == "DIAG_THRESH") case_diag_thresh = int'(value);
+        if (name == "PIVOT_FLOOR") case_pivot_floor = int'(value);
+        if (name == "LOAD_MIN") case_load_min = int'(value);
       end else if ($sscanf(line, "# Register values: reset values (STEP %d, LOAD_SHIFT %d, DIAG_THRESH %d, PIVOT_FLOOR %d, LOAD_MIN %d)",
                            step, load_shift, diag_thresh, pivot_floor, load_min) == 5) begin
         case_step = step;
@@ -101,9 +105,9 @@
     $fclose(handle);
   endfunction
 
-  task automatic load_case(input string name);
-    string files [9] = '{"coef_ram.hex", "actuator_in.hex", "actuator_out.hex", "tables.hex", "learn_cnew.hex",
-                         "learn_blended.hex", "learn_expect.hex", "actuator_scenario.txt", "learn_case.txt"};
+  task automatic load_case();
+    string files [8] = '{"coef_ram.hex", "actuator_in.hex", "actuator_out.hex", "tables.hex", "learn_cnew.hex",
+                         "learn_blended.hex", "actuator_scenario.txt", "learn_case.txt"};
     foreach (files[k]) require_file({"tests/cases/", files[k]});
     $readmemh("tests/cases/coef_ram.hex", file_coef_ram);
     $readmemh("tests/cases/actuator_in.hex", file_input);
@@ -111,11 +115,11 @@
     $readmemh("tests/cases/tables.hex", file_tables);
     $readmemh("tests/cases/learn_cnew.hex", file_cnew);
     $readmemh("tests/cases/learn_blended.hex", file_blended);
-    $readmemh("tests/cases/learn_expect.hex", file_learn_expect);
     read_scenario("tests/cases/actuator_scenario.txt");
     read_learn_case("tests/cases/learn_case.txt");
     if (scenario_messages == 0 || scenario_length != STREAM_WORDS || learn_k0 < 0 || learn_state < 0 ||
-        learn_shift < 0 || learn_outcome != 0 || case_load_shift < 0)
+        learn_shift < 0 || learn_outcome != 0 || case_step < 0 || case_load_shift < 0 || case_diag_thresh < 0 ||
+        case_pivot_floor < 0 || case_load_min < 0)
       fail("case files incomplete");
     blend_step = case_step;
     for (int k = 0; k < scenario_messages; k++)
@@ -130,7 +134,6 @@
         coef_i[state][slot] = int'(sample_i(word));
         coef_q[state][slot] = int'(sample_q(word));
       end
-      case_has_set[state] = 1'b1;
       set = build_table_set(state);
       for (int tap = 0; tap < tap_count; tap++) begin
         for (int index = 0; index < 128; index++) begin
@@ -193,7 +196,7 @@
   endfunction
 
   // Checks the shadow (just read back) against the expectation.
-  task automatic check_learned(input int state, input int update, input string what);
+  task automatic check_learned(input int state, input string what);
     bit from_file;
     int wrong;
     int first_wrong;

@@ -1,4 +1,5 @@
   // FIXED-POINT HELPERS
+  // Pure helpers stay out of line (no_inline_task), which keeps the compiled bench small.
   function automatic longint sat16(input longint value);
     /* verilator no_inline_task */
     if (value > 32767) return 32767;
@@ -97,7 +98,6 @@
   int table_gq [TABLE_SETS][3][128];
   int table_ci [TABLE_SETS][3][128];
   int table_cq [TABLE_SETS][3][128];
-  int table_state [TABLE_SETS];
   int next_table_set = 1;
 
   function automatic longint horner_step(input longint accumulator, input longint r, input longint coefficient);
@@ -136,7 +136,6 @@
     int set;
     set = next_table_set;
     next_table_set = (next_table_set == TABLE_SETS - 1) ? 1 : next_table_set + 1;
-    table_state[set] = state;
     for (int tap = 0; tap < tap_count; tap++) begin
       int base;
       base = 8 * tap;
@@ -187,6 +186,9 @@
     return pack_sample(sat16((accumulator_i + 8192) >>> 14), sat16((accumulator_q + 8192) >>> 14));
   endfunction
 
+  // RESET EPOCHS
+  int core_epoch = 0;                   // counts rst_n assertions
+
   // SWAP EXPECTATIONS
   // kind: exact swap at sample N, or at an unknown later sample (swap_now), or either.
   typedef enum int {SWAP_EXACT, SWAP_NOW, SWAP_EXACT_OR_NOW} swap_kind_t;
@@ -196,12 +198,12 @@
   int         expect_set [$];          // -1 while the tables are not known yet
   int         expect_alt [$];          // another acceptable set for an exact swap, or -1
   string      expect_name [$];
+  int         expect_epoch [$];        // core reset epoch the swap belongs to
 
   int  resolved_count = 0;
   bit  resolved_late [64];             // swap k of the run was taken after its sample N
   bit  resolved_alternative [64];      // swap k used its alternative set
   int  resolved_sample [64];
-  string resolved_name [64];
   int  swaps_seen = 0;
 
   function automatic int add_swap(input swap_kind_t kind, input int sample, input int set, input string name);
@@ -210,6 +212,7 @@
     expect_set.push_back(set);
     expect_alt.push_back(-1);
     expect_name.push_back(name);
+    expect_epoch.push_back(core_epoch);
     return resolved_count + expect_kind.size() - 1;
   endfunction
 
@@ -228,22 +231,12 @@
     expect_alt[expect_alt.size() - 1] = set;
   endfunction
 
-  // Drops an expectation that will not happen (a refresh cancelled by the scenario).
-  function automatic void cancel_last_swap();
-    void'(expect_kind.pop_back());
-    void'(expect_sample.pop_back());
-    void'(expect_set.pop_back());
-    void'(expect_alt.pop_back());
-    void'(expect_name.pop_back());
-  endfunction
-
   // OUTPUT CHECKER
   // Outputs queue up here and are judged in order; the checker waits when a swap's tables are not known yet.
   logic [31:0] record_x [$];
   logic [31:0] record_y [$];
   int          record_number [$];
   int          record_epoch [$];
-  longint      record_cycle [$];
 
   int  checker_epoch = 0;
   int  set_active = 0;
@@ -266,11 +259,15 @@
     past_sample = 1'b0;
     for (int k = 0; k < 3; k++) ref_x[k] = '0;
     for (int k = 0; k < 4; k++) ref_idx[k] = 0;
-    expect_kind.delete();
-    expect_sample.delete();
-    expect_set.delete();
-    expect_alt.delete();
-    expect_name.delete();
+    // swaps pending at the reset are lost with it
+    while (expect_kind.size() != 0 && expect_epoch[0] < checker_epoch) begin
+      void'(expect_kind.pop_front());
+      void'(expect_sample.pop_front());
+      void'(expect_set.pop_front());
+      void'(expect_alt.pop_front());
+      void'(expect_name.pop_front());
+      void'(expect_epoch.pop_front());
+    end
   endfunction
 
   function automatic void commit_swap(input bit late, input int number);
@@ -278,7 +275,6 @@
     if (resolved_count < 64) begin
       resolved_late[resolved_count] = late;
       resolved_sample[resolved_count] = number;
-      resolved_name[resolved_count] = expect_name[0];
       resolved_alternative[resolved_count] = used_alternative;
     end
     used_alternative = 1'b0;
@@ -292,6 +288,7 @@
     void'(expect_set.pop_front());
     void'(expect_alt.pop_front());
     void'(expect_name.pop_front());
+    void'(expect_epoch.pop_front());
     alive_old = 1'b1;
     alive_new = 1'b0;
     new_unverified = 1'b0;
@@ -427,7 +424,6 @@
       void'(record_y.pop_front());
       void'(record_number.pop_front());
       void'(record_epoch.pop_front());
-      void'(record_cycle.pop_front());
     end
   endfunction
 

@@ -10,6 +10,8 @@
 
   bit          stream_enable = 1'b0;
   bit          stream_full_rate = 1'b0;  // a sample every cycle
+  bit          stream_random = 1'b0;     // irregular bubbles, about 40%
+  logic [31:0] bubble_state = 32'h2545_F491;
   source_kind_t source_kind = SOURCE_POOL;
   int          rate_accumulator = 0;
   int          gap_cycles = 0;           // idle cycles requested by a test
@@ -17,10 +19,9 @@
   int          gap_length = 0;
   int          rebase_number = -1;       // the sample of this number takes stream line rebase_index
   int          rebase_index = 0;
-  localparam longint STREAM_PERIOD = 6000;
   longint      stream_position = 0;      // index of the next sample of the stream
   logic [31:0] stream_pool [];           // the stream repeats with this period
-  int          tone_amplitude = 11585;
+  int          tone_amplitude = 25985;   // full scale at 45 degrees, |x| = 36,748
 
   // Accepted samples in flight, oldest first
   longint      flight_cycle [$];
@@ -29,12 +30,8 @@
   int          flight_epoch [$];
   bit          flight_lost [$];          // accepted before a core reset: may never come out
 
-  int          core_epoch = 0;
   int          sample_number = 0;        // number of the next sample to be accepted
   longint      accepted_total = 0;
-  longint      accepted_in_epoch = 0;
-  longint      held_cycles = 0;          // offered but not accepted
-
 
   // Constant envelope: a quarter-rate tone at 45 degrees.
   function automatic logic [31:0] tone_sample(input longint position);
@@ -58,20 +55,19 @@
   longint latency_count = 0;
   int     latency_min = 1000000;
   int     latency_max = 0;
-  longint output_total = 0;
   real    output_first_ns = -1.0;
   real    output_last_ns = -1.0;
   longint output_window_count = 0;
   bit     measure_rate = 1'b0;
 
-  // ready must fall with rst_n, without waiting for a clock edge
+  // CORE RESET
+  // Samples in flight are lost, and ready must fall without waiting for a clock edge.
   longint reset_fall_cycle = -100;
 
   always @(negedge rst_n) begin
     reset_fall_cycle = clk_cycle;
     core_epoch++;
     sample_number = 0;
-    accepted_in_epoch = 0;
     foreach (flight_lost[k]) flight_lost[k] = 1'b1;
     #0.05;
     if (!rst_n && s_axis_tready !== 1'b0) fail("s_axis_tready still high 50 ps after rst_n fell");
@@ -83,7 +79,6 @@
     bit accepted;
     clk_cycle++;
 
-    // ports in reset
     // ready: low in reset and for two edges after the release
     if (!rst_n) begin
       rst_high_edges = 0;
@@ -108,9 +103,6 @@
       flight_lost.push_back(1'b0);
       sample_number = (sample_number + 1) & 16'hFFFF;
       accepted_total++;
-      accepted_in_epoch++;
-    end else if (s_axis_tvalid) begin
-      held_cycles++;
     end
 
     // samples lost to a core reset
@@ -138,7 +130,6 @@
         latency_count++;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
-        output_total++;
         if (measure_rate) begin
           if (output_first_ns < 0.0) output_first_ns = $realtime;
           output_last_ns = $realtime;
@@ -149,7 +140,6 @@
         record_y.push_back(m_axis_tdata);
         record_number.push_back(flight_number[0]);
         record_epoch.push_back(flight_epoch[0]);
-        record_cycle.push_back(clk_cycle);
         void'(flight_cycle.pop_front());
         void'(flight_data.pop_front());
         void'(flight_number.pop_front());
@@ -176,6 +166,11 @@
       bit offer;
       if (stream_full_rate) begin
         offer = 1'b1;
+      end else if (stream_random) begin
+        bubble_state = bubble_state ^ (bubble_state << 13);
+        bubble_state = bubble_state ^ (bubble_state >> 17);
+        bubble_state = bubble_state ^ (bubble_state << 5);
+        offer = bubble_state[7:0] > 8'd100;
       end else begin
         rate_accumulator += RATE_STEP;
         offer = rate_accumulator >= RATE_PERIOD;
@@ -185,7 +180,7 @@
       if (offer && rebase_number >= 0) begin
         // this sample takes the number sample_number: line up rebase_number with rebase_index
         stream_position = longint'(rebase_index) - longint'((rebase_number - sample_number) & 16'hFFFF);
-        while (stream_position < 0) stream_position += STREAM_PERIOD;
+        while (stream_position < 0) stream_position += stream_pool.size();
         rebase_number = -1;
       end
       if (offer) begin
@@ -243,7 +238,6 @@
   endtask
 
   // RFFE MESSAGES
-  longint last_message_cycle = 0;
 
   task automatic rffe_send(input int state, input int sample);
     @(posedge clk);
@@ -251,7 +245,6 @@
     rffe_state <= 3'(state);
     rffe_sample <= 16'(sample);
     @(posedge clk);
-    last_message_cycle = clk_cycle;
     rffe_valid <= 1'b0;
     rffe_state <= 3'(state ^ 5);
     rffe_sample <= ~16'(sample);
@@ -266,14 +259,13 @@
   localparam longint PA_B1_I = 1638;
   localparam longint PA_B1_Q = -819;
 
-  typedef enum int {FEEDBACK_PA, FEEDBACK_ZERO, FEEDBACK_OFF} feedback_kind_t;
+  typedef enum int {FEEDBACK_PA, FEEDBACK_ZERO, FEEDBACK_OFF, FEEDBACK_TONE} feedback_kind_t;
 
   feedback_kind_t feedback_kind = FEEDBACK_PA;
   real         feedback_delay_ns = 8.0;
   logic [31:0] pa_previous = '0;
   real         feedback_time [$];
   logic [31:0] feedback_data [$];
-  longint      feedback_words = 0;
 
   function automatic logic [31:0] pa_output(input logic [31:0] z, input logic [31:0] z_previous);
     /* verilator no_inline_task */
@@ -290,16 +282,29 @@
     return pack_sample(sat16((v_i + 8192) >>> 14), sat16((v_q + 8192) >>> 14));
   endfunction
 
+  // The tone feedback is the output tone at feedback_tone_amplitude, one quarter turn behind.
+  int feedback_tone_amplitude = 23159;
+
+  function automatic logic [31:0] tone_feedback(input logic [31:0] z);
+    longint amplitude;
+    amplitude = feedback_tone_amplitude;
+    if (sample_i(z) >= 0 && sample_q(z) >= 0) return pack_sample(amplitude, -amplitude);
+    if (sample_i(z) < 0 && sample_q(z) >= 0) return pack_sample(amplitude, amplitude);
+    if (sample_i(z) < 0) return pack_sample(-amplitude, amplitude);
+    return pack_sample(-amplitude, -amplitude);
+  endfunction
+
   function automatic void observe_output(input logic [31:0] z);
     feedback_time.push_back($realtime);
-    feedback_data.push_back(pa_output(z, pa_previous));
+    if (feedback_kind == FEEDBACK_TONE) feedback_data.push_back(tone_feedback(z));
+    else feedback_data.push_back(pa_output(z, pa_previous));
     pa_previous = z;
   endfunction
 
   always @(posedge fb_clk) begin
     if (feedback_data.size() >= 2 && feedback_time[1] + feedback_delay_ns <= $realtime) begin
       case (feedback_kind)
-        FEEDBACK_PA: begin
+        FEEDBACK_PA, FEEDBACK_TONE: begin
           fb_tdata <= {feedback_data[1], feedback_data[0]};
           fb_tvalid <= 1'b1;
         end
@@ -311,7 +316,6 @@
           fb_tvalid <= 1'b0;
         end
       endcase
-      feedback_words++;
       void'(feedback_time.pop_front());
       void'(feedback_time.pop_front());
       void'(feedback_data.pop_front());

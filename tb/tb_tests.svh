@@ -4,8 +4,8 @@
   bit test_done = 1'b0;
 
   task automatic run_selected_test();
-    string known [11] = '{"workload", "actuator", "overrun", "notice", "refresh_notice", "abort", "guard_zero",
-                          "guard_tone", "reset_core", "reset_side", "blend_message"};
+    string known [12] = '{"workload", "actuator", "overrun", "notice", "refresh_notice", "abort", "guard_zero",
+                          "guard_tone", "reset_core", "reset_side", "blend_message", "bubbles"};
     bit found;
     found = 1'b0;
     foreach (known[k]) if (known[k] == test_name) found = 1'b1;
@@ -25,6 +25,7 @@
   initial begin wait (test_go); if (test_name == "reset_core") begin test_reset_core(); test_done = 1'b1; end end
   initial begin wait (test_go); if (test_name == "reset_side") begin test_reset_side(); test_done = 1'b1; end end
   initial begin wait (test_go); if (test_name == "blend_message") begin test_blend_message(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "bubbles") begin test_bubbles(); test_done = 1'b1; end end
 
   // COMMON STEPS
   localparam int NOTICE_SAMPLES = 1966;   // 2 us at 983.04 Msps
@@ -32,13 +33,12 @@
   localparam logic [31:0] STATUS_BITS = 32'h0371_03FF;
 
   int  lanes = 0;
-  int  update_number = 0;
   real blend_lead_ns = 70.0;
   logic [11:0] unmapped_addresses [6] = '{12'h044, 12'h048, 12'h0FC, 12'h100, 12'h200, 12'h3FC};
 
   task automatic bring_up();
     logic [31:0] data;
-    load_case("tests/cases");
+    load_case();
     apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
     apb_read(REG_CONFIG, data);
     lanes = int'(data[3:0]);
@@ -61,6 +61,7 @@
 
   // The learning cases' register values, which are also the reset values.
   task automatic configure_learning();
+    apb_write(REG_CAP_DELAY, learn_k0 - learn_sample);
     apb_write(REG_DIAG_THRESH, case_diag_thresh);
     apb_write(REG_PIVOT_FLOOR, case_pivot_floor);
     apb_write(REG_LOAD_MIN, case_load_min);
@@ -171,8 +172,7 @@
     note($sformatf("%s: LEARN_INFO lag %0d, shift %0d, state %0d", what, info[4:0], info[12:8], info[18:16]));
     expect_learning_case(state);
     fetch_coefficients(state);
-    check_learned(state, update_number, what);
-    update_number++;
+    check_learned(state, what);
     if (expect_refresh) supply_swap_tables(build_table_set(state));
     if (int'(info[12:8]) != learn_shift || int'(info[18:16]) != state || info[31:19] != 0 || info[15:13] != 0 ||
         info[7:5] != 0)
@@ -227,6 +227,7 @@
     clear_status(EVENT_FLAGS);
 
     finish_update(learn_state, update_estimate_us() + 15.0, "workload update");
+    for (int k = 1; k < scenario_messages; k++) check_coefficients(scenario_state[k], "a state the update must not touch");
     wait_swap(swap_id + 1, 10.0);
     apb_read(REG_GRAM_CYCLES, data);
     $display("FIGURE gram_cycles %0d", data);
@@ -601,7 +602,8 @@
     set_learning(1'b1);
     wait_status(32'h1 << ST_FB_TIMEOUT, 8.0, status, "feedback time-out");
     feedback_kind = FEEDBACK_ZERO;
-    if (status[ST_UPDATE_DONE]) fail("UPDATE_DONE with no feedback");
+    if (status[ST_UPDATE_DONE] || status[ST_DROPPED])
+      fail($sformatf("feedback time-out: STATUS 0x%08h, expected FB_TIMEOUT without DROPPED", status));
     clear_status(EVENT_FLAGS);
     #1000.0;
     set_learning(1'b0);
@@ -618,30 +620,84 @@
     wait_number((sample_number + 3000) & 16'hFFFF);
   endtask
 
-  // A quarter-rate tone gives a Gram matrix of rank 1, so a pivot falls below the floor.
+  // A full-scale quarter-rate tone through unity tables, with feedback 1 dB below it: the reference energy sets
+  // the capture shift to 1, and the rank-1 Gram matrix drops the update with PIVOT.
   task automatic test_guard_tone();
     int swap_id;
     int sample;
+    int unity_state;
     logic [31:0] status;
+    logic [31:0] info;
     watchdog_us = 65.0;
+    unity_state = 3;
     source_kind = SOURCE_TONE;
     bring_up();
     configure_learning();
-    write_coefficients(learn_state);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      coef_i[unity_state][slot] = 0;
+      coef_q[unity_state][slot] = 0;
+    end
+    coef_i[unity_state][0] = 4096;
+    write_coefficients(unity_state);
     start_stream();
     wait_number(100);
-    message_swap(learn_state, NOTICE_SAMPLES, SWAP_EXACT, "guard_tone swap", swap_id, sample);
+    message_swap(unity_state, NOTICE_SAMPLES, SWAP_EXACT, "guard_tone swap", swap_id, sample);
     wait_swap(swap_id, 4.0);
     clear_status(EVENT_FLAGS);
+    feedback_kind = FEEDBACK_TONE;
     set_learning(1'b1);
     wait_status(32'h1 << ST_BUSY, 5.0, status, "capture start");
     set_learning(1'b0);
     wait_update_end(update_estimate_us() + 10.0, "update on a tone", status);
     if (!status[ST_PIVOT] || status[ST_UPDATE_DONE] || status[ST_WEAK])
       fail($sformatf("update on a tone ended with STATUS 0x%08h, expected PIVOT alone", status));
+    apb_read(REG_LEARN_INFO, info);
+    note($sformatf("tone: LEARN_INFO lag %0d, shift %0d, state %0d", info[4:0], info[12:8], info[18:16]));
+    if (info[12:8] != 5'd1 || int'(info[18:16]) != unity_state)
+      fail($sformatf("tone: LEARN_INFO 0x%08h, expected the capture shift 1 of the reference energy", info));
     apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd0, "UPDATE_COUNT after PIVOT");
-    check_coefficients(learn_state, "learning state after PIVOT");
-    wait_number((sample_number + 3000) & 16'hFFFF);
+    check_coefficients(unity_state, "unity state after PIVOT");
+    feedback_kind = FEEDBACK_PA;
+    wait_number((sample_number + 2000) & 16'hFFFF);
+  endtask
+
+  // BUBBLES
+  // Full rate, then irregular bubbles, with exact swaps and gaps just before N-1 and N.
+  task automatic test_bubbles();
+    int swap_id;
+    int sample;
+    logic [31:0] status;
+    watchdog_us = 30.0;
+    bring_up();
+    load_states(1, 4);
+    stream_full_rate = 1'b1;
+    start_stream();
+    wait_number(100);
+    message_swap(1, 1300, SWAP_EXACT, "bubbles full rate", swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    wait_number((sample + 500) & 16'hFFFF);
+
+    stream_full_rate = 1'b0;
+    stream_random = 1'b1;
+    message_swap(2, 1300, SWAP_EXACT, "bubbles irregular", swap_id, sample);
+    wait_swap(swap_id, 5.0);
+    wait_number((sample + 300) & 16'hFFFF);
+
+    message_swap(3, 1300, SWAP_EXACT, "bubbles gap before N-1", swap_id, sample);
+    gap_at_number = (sample - 1) & 16'hFFFF;
+    gap_length = 40;
+    wait_swap(swap_id, 5.0);
+    wait_number((sample + 300) & 16'hFFFF);
+
+    stream_random = 1'b0;
+    stream_full_rate = 1'b1;
+    message_swap(4, 1300, SWAP_EXACT, "bubbles gap before N", swap_id, sample);
+    gap_at_number = sample;
+    gap_length = 25;
+    wait_swap(swap_id, 5.0);
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "after the bubbles", status);
+    expect_state(4, "after the bubbles");
+    wait_number((sample + 500) & 16'hFFFF);
   endtask
 
   // CORE RESET ALONE
@@ -768,7 +824,8 @@
     #31.0;
     fb_rst_n = 1'b1;
     wait_status(32'h1 << ST_DROPPED, 3.0, status, "drop by fb_rst_n");
-    if (status[ST_UPDATE_DONE]) fail("UPDATE_DONE together with the drop by fb_rst_n");
+    if (status[ST_UPDATE_DONE] || status[ST_FB_TIMEOUT])
+      fail($sformatf("drop by fb_rst_n: STATUS 0x%08h, expected DROPPED alone", status));
     clear_status(32'h1 << ST_DROPPED);
     #1000.0;
     read_status(status);
