@@ -51,9 +51,9 @@ set_input_delay {*}$feedback 0 [get_ports fb_rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
 
 # SCAN PORTS
-# Chains 0 to 12 are in clk, 13 and 14 in fb_clk and 15 in pclk, as the flow stitches them.
+# Chains 0 to 13 are in clk, 14 in fb_clk and 15 in pclk, as the flow stitches them.
 # Each scan port has half its chain clock's period in the mode.
-foreach {clock first last} {clk 0 12 fb_clk 13 14 pclk 15 15} {
+foreach {clock first last} {clk 0 13 fb_clk 14 14 pclk 15 15} {
   set reference [at_mean_arrival $clock]
   set budget [expr {0.5 * [get_property [get_clocks $clock] period]}]
   set scan_in {}

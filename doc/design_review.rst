@@ -4,9 +4,10 @@ Fedaia-DPD design review
 
 The plan was reviewed before design work began, by working concrete cases through it. Every finding below was
 fixed in the plan, and ``specification.rst`` and ``interface.rst`` carry the fixes. Each row names the test or run
-that covers it.
+meant to cover it. Bench runs are named by their ``+test`` argument, and model checks by their function in
+``model/test_model.py``. A row does not say that its cover has passed.
 
-.. list-table:: Findings
+.. list-table:: Findings on the plan
    :header-rows: 1
    :widths: 4 34 8 30 24
 
@@ -47,9 +48,8 @@ that covers it.
        envelope gave a matrix of rank 1 with a zero pivot.
      - serious
      - Diagonal loading with a non-zero minimum. An update is dropped with WEAK below a diagonal threshold and
-       with PIVOT below a pivot floor. A pivot is never below the loading, so the tone is dropped only when
-       PIVOT_FLOOR is set above the normalized loading, and with the reset values it is solved as a ridge problem.
-     - model cases and bench runs test=guard_zero and test=guard_tone
+       with PIVOT below a pivot floor. The floor became relative to the pivot's own diagonal (finding 24).
+     - check_muted_receiver, check_tone_dropped, bench runs test=guard_zero and test=guard_tone
    * - 6
      - ``s_axis_tready`` fell one edge after ``rst_n``, so a sample was accepted into logic in reset. A short
        ``rst_n`` pulse during an APB read let the core answer a stale request twice.
@@ -64,20 +64,23 @@ that covers it.
      - serious
      - The capture accumulates the reference energy, and the storage shift comes from the larger of it and the
        largest diagonal.
-     - model tone case (full scale, 1 dB of expansion, shift 1) and bench run test=guard_tone
+     - check_full_scale_rhs (shift 1) and bench run test=guard_tone
    * - 8
      - A full 16-bit integer square root is 16 dependent steps, 3.2 to 4 ns, against about 1.55 ns in two stages
        at SS.
      - serious
-     - The index is the 7-bit root of floor(s / 2^16), clamped to 127 from s = 2^30, seven steps on remainders of
-       at most 9 bits.
-     - model exhaustive index check and placed timing at SS
+     - The index is the 7-bit root of floor(s / 2^16), clamped to 127 from s = 2^30, found in two stages of
+       parallel compares.
+     - check_index_exhaustive and placed timing at SS
    * - 9
-     - The lane-count rule picks three lanes (48,000 cells against 53,000 for four), and the Gram then takes
-       51,200 cycles and the update about 62,700.
+     - The lane-count rule picks three lanes, and the Gram and the update then miss the 38,400 and 50,000 cycles
+       stated at four lanes. The first synthesis gave about 120,000 cells at four lanes and 109,000 at three, so
+       the rule picks three.
      - serious
-     - The rule stands. The 38,400 and 50,000 figures are held at four lanes by goals that normalize the measured
-       cycles, and the specification gives the figures for every count.
+     - The rule stands and LANES = 3. The goals normalize the measured cycles to four lanes, and the
+       specification gives the figures at three. The update normalizes to about 48,900 cycles. The Gram
+       normalizes to 38,625, 0.6% over 38,400, because every sweep streams three history samples ahead of its
+       512. This stays a known miss.
      - sign-off goals gram_cycles_at_four_lanes and update_cycles_at_four_lanes
    * - 10
      - A 24-bit Cholesky operand split into two 12-bit halves has an unsigned low half that a signed multiplier
@@ -85,7 +88,7 @@ that covers it.
      - moderate
      - 23-bit operands (signed 12-bit high, unsigned 11-bit low half), three partial products, and the kept bits
        fixed by the model.
-     - model solver case and bench run test=workload
+     - check_solver_accuracy, check_case_learning and bench run test=workload
    * - 11
      - A message for a state arriving during that state's blend let the builder read partly blended
        coefficients.
@@ -98,19 +101,18 @@ that covers it.
      - moderate
      - The normal-equation RAM stands in R0 east of the capture RAMs with its own channel of at least 14 um, and
        the lane buses over the feedback RAM are registered at both ends.
-     - floorplan check script and placed timing
+     - ``scripts/check_floorplan.tcl`` and placed timing
    * - 13
      - M5 straps over the SRAMs broke the rule that the supply uses only M8 and M9 beyond the rails.
      - moderate
-     - No M5 straps. Via stacks join the rails and the SRAMs' M4 pins to the M8 and M9 mesh, with an M9 pitch fine
-       enough to cross the 8.36 um coefficient RAM.
+     - No strap below M9 beyond the rails. Via stacks join the rails and the SRAMs' M4 pins to the M9 straps,
+       whose pitch is fine enough to cross the 8.36 um coefficient RAM.
      - sign-off grid and IR checks and the routing-layer check
    * - 14
      - ``fb_rst_n`` alone moved the FIFO write pointer from Gray 1011 to 0000 in one step, so the read side could
        pop stale words, and ``rst_n`` alone left writes running.
      - moderate
-     - Either reset clears both pointers and both synchronizers, and the FIFO stays empty until both domains are
-       out of reset.
+     - Either reset clears both pointers, and the FIFO stays empty until both domains are out of reset.
      - bench runs test=reset_side (``fb_rst_n``) and test=reset_core (``rst_n``)
    * - 15
      - Captures started only after a state change or a finished update, so a dropped capture or a late enable
@@ -130,13 +132,13 @@ that covers it.
      - With STEP 3, c = 100 and c_new = 105 gave a step of 0, so coefficients stayed up to 2^STEP - 1 LSB low.
      - moderate
      - The difference is saturated and rounded before the shift.
-     - model unit case
+     - check_blend_rounding
    * - 18
      - A clock gate whose enable came from a flop in reset closed at the first edge, and the flops behind it kept
        their power-up state.
      - moderate
      - Every gate's enable is forced on while its domain is in reset.
-     - four-state Icarus run after reset
+     - four-state Icarus run after reset (script still to be written)
    * - 19
      - After ``rst_n`` alone the sample count restarted while the sequencer's count went on, so swaps came early
        or late by the offset.
@@ -150,3 +152,73 @@ that covers it.
      - moderate
      - The interface states the spacing that keeps swaps on time, and LATE reports a miss.
      - bench run test=notice (at the stated spacing and below it)
+
+Later changes
+=============
+
+The model, the first RTL and the first synthesis turned up the cases below. Each fix changed the specification and
+is listed in the same form.
+
+.. list-table:: Findings after the plan
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 21
+     - A build that finished with addr_count = N was judged on time, although sample N-1 had already passed the
+       address stage and read the old banks only. Sample N then took new G with old C, and LATE stayed clear.
+     - moderate
+     - The swap is late when (addr_count - N) mod 2^16 lies in 0 to 4,095 at build completion.
+     - bench runs test=notice (gap before N) and test=bubbles
+   * - 22
+     - At a LOAD_SHIFT of 8 the loading acted as a ridge term that held the high-order coefficients near zero,
+       and learning in the model stalled.
+     - moderate
+     - LOAD_SHIFT resets to 12, so CTRL resets to 0x0000_0C30.
+     - check_convergence
+   * - 23
+     - The alignment metric ``|re| + |im|`` depends on the loop phase by up to sqrt(2), and on oversampled signals
+       it picked a lag one sample off.
+     - moderate
+     - The metric is (re >>> 12)^2 + (im >>> 12)^2, largest wins, ties to the smaller lag.
+     - check_alignment, check_alignment_ties
+   * - 24
+     - Every pivot of the loaded matrix is at least the loading, so a fixed pivot floor either let the
+       constant-envelope tone through as a ridge problem, which was then blended, or dropped narrow normal
+       signals too.
+     - serious
+     - PIVOT if p < max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR), with PIVOT_FLOOR a shift, reset 10.
+     - check_tone_dropped, check_normal_not_dropped, bench run test=guard_tone
+   * - 25
+     - The update took the current state, that of the latest message, at the start of the capture. A message
+       still waiting or pending then named a state whose tables were not in use during the window, and the update
+       was blended into it.
+     - serious
+     - An update blends into the state of the latest RFFE swap that took effect, as it is at the start of the
+       reference window.
+     - bench run test=refresh_notice
+   * - 26
+     - The capture counted CAP_DELAY from the cycle in which it saw the swap, so its window did not start at
+       N + CAP_DELAY as the model's does. LEARN_EN set before the first swap started a capture with no gain state
+       in use.
+     - moderate
+     - After a PA state change the window starts with output sample N + CAP_DELAY. No capture starts before the
+       first table swap after ``rst_n``.
+     - bench run test=workload
+   * - 27
+     - The conjugate of a lane operand with a Q part of -2048 cannot be formed by negating the 12-bit input, so a
+       conjugated LOAD or MAC with that operand would come out wrong.
+     - moderate
+     - The lane folds the sign into the products.
+     - none yet, the learning cases need not reach the operand
+   * - 28
+     - The synthesized design at three lanes holds about 14,700 flops that take scan twins, against 16 chains of
+       800 (12,800), and the chain stitching stops when a domain exceeds its chains.
+     - serious
+     - None yet. The flops are being reduced. The feedback FIFO went from 16 to 8 words (512 flops), and the
+       ``clk`` domain must come down to its 14 chains. This is open.
+     - the stitching step after global placement and ``scripts/check_floorplan.tcl``

@@ -108,8 +108,8 @@ learning, and its output number is its input number.
 
 The feedback interface has no ready. A word is taken at every rising edge of ``fb_clk`` with ``fb_tvalid`` high
 while the write side is out of reset. Two samples a cycle at 491.52 MHz match the 983.04 Msps of the transmit
-stream. The FIFO cannot fill, because the core side pops a word every cycle it holds one and runs more than twice
-as fast.
+stream. The 8-word FIFO cannot fill, because the core side pops at least one word every cycle it sees one and runs
+more than twice as fast, and 8 words cover the round trip of the pointers through their synchronizers.
 
 .. list-table:: North edge, core clock and RFFE messages
    :header-rows: 1
@@ -270,7 +270,8 @@ clock must run while it is low. No port accepts a transfer while the logic behin
 * ``rst_n``: ``s_axis_tready`` falls with ``rst_n`` and ``m_axis_tvalid`` is low from the next ``clk`` edge.
   Samples in the pipeline are lost. ``rffe_valid`` is ignored. APB accesses complete with PSLVERR while the reset is
   seen in ``pclk``. Every register returns to its reset value, the tables are invalid, and the actuator passes
-  samples unchanged at the same latency until the next RFFE swap. The coefficient RAM keeps its contents.
+  samples unchanged at the same latency until the next RFFE swap. No capture starts before that swap. The
+  coefficient RAM keeps its contents.
 * ``fb_rst_n``: feedback words are ignored, and a capture in progress is dropped (DROPPED). The FIFO stays empty
   until both ``clk`` and ``fb_clk`` logic are out of reset. The transmit path is not affected.
 * ``presetn``: ``pready``, ``pslverr`` and ``irq`` are low. An access in flight is lost without a response, and
@@ -340,13 +341,13 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
    * - 0x004
      - CONFIG
      - RO
-     - LANES (0x0000_0004 by default)
-     - [3:0] LANES, the lane count built
+     - 0x0000_0003
+     - [3:0] LANES, the lane count built (3)
    * - 0x008
      - CTRL
      - RW
-     - 0x0000_0830
-     - [0] LEARN_EN, [6:4] STEP, [11:8] LOAD_SHIFT
+     - 0x0000_0C30
+     - [0] LEARN_EN, [6:4] STEP (reset 3), [11:8] LOAD_SHIFT (reset 12)
    * - 0x00C
      - STATUS
      - W1C and RO
@@ -361,7 +362,8 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
      - CAP_DELAY
      - RW
      - 0x0000_0040
-     - [15:0] output samples from a start event to the first reference sample
+     - [15:0] output samples from a start event to the first reference sample, counted from sample N after a
+       PA state change
    * - 0x018
      - FB_DELAY
      - RW
@@ -380,8 +382,9 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
    * - 0x024
      - PIVOT_FLOOR
      - RW
-     - 0x0000_0010
-     - [22:0] an update is dropped with PIVOT when a pivot is below this, in F23 units of the normalized matrix
+     - 0x0000_000A
+     - [4:0] a shift: an update is dropped with PIVOT when a pivot p < max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR),
+       with A[j][j] the pivot's loaded, normalized diagonal
    * - 0x028
      - LOAD_MIN
      - RW
@@ -406,12 +409,14 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
      - GRAM_CYCLES
      - RO
      - 0x0000_0000
-     - cycles of the last Gram phase, 300 / LANES sweeps
+     - cycles of the last Gram phase, ceil(24 / LANES) + ceil(276 / LANES) sweeps of 515 cycles (51,500 at three
+       lanes)
    * - 0x03C
      - LANE_CYCLES
      - RO
      - 0x0000_0000
-     - cycles of the last alignment, Gram and right-hand-side sweeps
+     - cycles of the last alignment, Gram and right-hand-side sweeps, from the first alignment sweep to the last
+       normal-equation write
    * - 0x040
      - UPDATE_CYCLES
      - RO
@@ -425,7 +430,8 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
 
 Every other address is unmapped. BUILD_CYCLES counts from the build start, which is the message itself, the moment a
 waiting message leaves the slot, or the refresh request. An update whose refresh is skipped leaves UPDATE_CYCLES
-unchanged.
+unchanged. The sign-off goals normalize GRAM_CYCLES and UPDATE_CYCLES to four lanes with LANES and LANE_CYCLES, as
+``specification.rst`` derives.
 
 CTRL fields:
 
@@ -434,12 +440,21 @@ CTRL fields:
 * STEP is the blend step, 0 to 7, with 0 taking the new coefficients whole.
 * LOAD_SHIFT sets the diagonal loading, max(LOAD_MIN, largest diagonal >> LOAD_SHIFT).
 
+A constant-envelope tone gives a Gram matrix of rank 1, and with the reset values (LOAD_SHIFT 12, PIVOT_FLOOR 10)
+its update is dropped with PIVOT. A muted receiver gives a zero matrix, dropped with WEAK. PIVOT_FLOOR must stay at
+most LOAD_SHIFT - 2 for tones to be dropped.
+
 FB_DELAY should place the loop delay D, in samples from ``m_axis`` to the FIFO output, inside FB_DELAY + 3 to
 FB_DELAY + 34, the range of the lag search.
 
 The coefficient word of state s, tap m and slot q is at 0x400 + 4 (32s + 8m + q). Slots 0 to 4 hold a(1,m) to
-a(5,m) and slots 5 to 7 hold b(2,m) to b(4,m). The words of tap 3 (8m + q with m = 3) are stored but never used.
-A write with some byte strobes low is a read-modify-write of the word, done within one grant of the RAM.
+a(5,m) and slots 5 to 7 hold b(2,m) to b(4,m). A write with some byte strobes low is a read-modify-write of the
+word, done within one grant of the RAM.
+
+No build reads the words of tap 3 (m = 3). The learning path uses those of states 0 to 2 as scratch words: solver
+result k (k = 8m + q, 0 to 23) is written to the tap-3 word of state k / 8, slot k % 8, that is to 0x400 + 4 (32
+(k / 8) + 24 + k % 8), before the blend. APB reads of these 24 words return the latest solver output, and a value
+written there is overwritten by the next update. The tap-3 words of states 3 to 7 are plain storage.
 
 Status and interrupt
 --------------------
@@ -551,14 +566,20 @@ is free.
    * - builder, blend and APB request together
      - The builder is served first, then the blend, then APB. A burst in progress is never interrupted.
    * - a build requested during a blend burst
-     - The build waits for the end of the burst, at most 100 cycles, and reads the fully blended set. The wait is
-       inside the 1,200-cycle build time.
+     - The build waits for the end of the burst, 75 accesses, and reads the fully blended set. The wait is inside
+       the 1,200-cycle build time.
+   * - a build requested while the solver's results are written to the scratch words
+     - Each scratch write is a single access, so the build is served first and the result waits. The burst starts
+       only after the last result.
    * - an APB write to a coefficient of a state that is being built
      - The order is free. A write granted before the build's 24 reads is used, a later one waits for the next
        build of that state. A build may take a mix of old and new words if software writes a set while a message
        for it is pending, so software writes a set completely before sending a message for that state.
    * - an APB write to a coefficient that a blend updates
      - The order is free. A write before the burst is blended, and a write after it replaces the blended value.
+   * - an APB access to a scratch word (tap 3 of states 0 to 2) while an update writes its results
+     - The order is free. A read returns an older or a newer solver result, and a write may be overwritten before
+       the burst reads it, which then blends the written value.
    * - an APB access while builds and blends keep the RAM busy
      - The access waits with ``pready`` low and is never refused for this reason.
 
@@ -567,17 +588,22 @@ is free.
 
    * - case
      - outcome
+   * - LEARN_EN set before the first table swap after ``rst_n``
+     - No capture starts. The first RFFE swap is the start event, and the window starts with sample N + CAP_DELAY.
    * - a PA state change during the CAP_DELAY wait
-     - The wait restarts from the change.
+     - The wait restarts, and the window starts with sample N + CAP_DELAY of the new swap.
    * - a PA state change between the first reference sample and the last feedback word
-     - The capture is dropped with DROPPED, and a new capture starts CAP_DELAY after the change.
-   * - a PA state change after the capture, up to and including the cycle the right-hand-side sweeps end
-     - The update is aborted with ABORTED, the coefficients are unchanged, and a new capture starts CAP_DELAY after
-       the change.
-   * - a PA state change after the right-hand-side sweeps end
-     - The update finishes and blends into the state of its capture. A new capture starts CAP_DELAY after the
-       change, and its sweeps wait until the solver releases the lanes. The refresh of the old state is skipped
-       unless the change was to the same state.
+     - The capture is dropped with DROPPED, and a new window starts with sample N + CAP_DELAY.
+   * - a PA state change after the capture and before the cycle in which the right-hand-side sweeps end
+     - The update is aborted with ABORTED, the coefficients are unchanged, and a new window starts with sample
+       N + CAP_DELAY.
+   * - a PA state change in the cycle in which the right-hand-side sweeps end, or later
+     - The update finishes and blends into the state of its capture. A new window starts with sample N + CAP_DELAY,
+       and its sweeps wait until the previous update has finished its blend. The refresh of the old state is
+       skipped unless the change was to the same state.
+   * - a message for another state during an update, with no swap yet
+     - The update blends into the PA state at the start of its reference window, whatever the current state is.
+       Its refresh is skipped, because the refreshed state is not the current state.
    * - a refresh swap during a capture
      - The capture goes on, because a refresh swap is not a PA state change.
    * - a start event while the previous update still sweeps the capture RAMs

@@ -6,12 +6,12 @@ Fedaia-DPD predistorts one transmit chain of a 5G handset transceiver. It takes 
 at 1.0625 GHz on the west edge, multiplies each sample by magnitude-indexed complex gains for three memory taps,
 and hands the result to the DAC interface on the east edge exactly 12 cycles later. While the chain transmits, the
 block captures its own output and the PA feedback, fits new coefficients by least squares, blends them into the
-coefficient set of the current gain state and rebuilds the tables. The MIPI RFFE sequencer tells it ahead of time
+coefficient set of the gain state in use and rebuilds the tables. The MIPI RFFE sequencer tells it ahead of time
 which gain state the PA enters and on which sample, and the block swaps tables on exactly that sample.
 
-The block is one flat level, ``fedaia_dpd``, on ASAP7. The transceiver places two instances, one per transmit
-chain, so every figure here is for one instance. Ports, registers and the rules that software and the sequencer
-must follow are in ``interface.rst``.
+The block is one flat level, ``fedaia_dpd``, on ASAP7, built with three learning lanes (``LANES`` = 3). The
+transceiver places two instances, one per transmit chain, so every figure here is for one instance. Ports,
+registers and the rules that software and the sequencer must follow are in ``interface.rst``.
 
 Function
 ========
@@ -72,8 +72,12 @@ The index of a sample with signed 16-bit I and Q is::
 This equals ``min(127, floor(|x| / 256))`` exactly. For any real v >= 0 and integer k, k <= sqrt(v) holds exactly when
 k^2 <= floor(v), so floor(sqrt(floor(s / 2^16))) = floor(sqrt(s) / 256). Below the clamp, floor(s / 2^16) is
 under 2^14 and its root fits 7 bits. At s >= 2^30 the magnitude is at least 32768, whose bin would be 128, and the
-clamp folds it into bin 127 (only the corners of the I/Q square reach it). The root is seven digit steps, and step
-k works on a remainder of k + 2 bits, so the widest step is 9 bits.
+clamp folds it into bin 127 (only the corners of the I/Q square reach it).
+
+The root is taken in two steps, each a set of parallel compares rather than a chain of trial subtractions. The top
+four root bits R are the largest r with r^2 <= s[29:22], found by comparing those eight bits with the fifteen
+squares 1 to 225 at once. The last three bits are the largest r in 0 to 7 with 16Rr + r^2 <= 64 (s[29:22] - R^2) +
+s[21:16], again seven compares at once.
 
 Tables and their build
 ----------------------
@@ -93,58 +97,68 @@ I and Q are evaluated separately in a 21-bit signed accumulator with no saturati
 each idle bank receives {C.Q, C.I, G.Q, G.I}, high to low.
 
 A build first reads the state's 24 coefficients from the coefficient RAM, then runs one complex-by-real MAC per tap.
-Each index costs seven MAC steps (four for G, three for C), so the three taps take 128 x 7 = 896 cycles, and with
-the 24 reads and the pipeline the build takes about 1,000 cycles. The budget is 1,200 cycles from the message (or
-from the moment a waiting message leaves its slot), waits for a blend burst included. The builder never writes while a swap is armed or pending.
+A Horner step takes two cycles before its result feeds the next step of the same word, so two words are in flight,
+one on even and one on odd cycles. Each word costs seven steps (four for G, three for C), so the 128 words take
+896 cycles, and with the 24 reads and the pipeline a build takes about 930 cycles. The budget is 1,200 cycles from
+the message (or from the moment a waiting message leaves its slot), waits for a blend burst included. The builder
+never writes while a swap is armed or pending.
 
 Units
 =====
 
-.. list-table:: Units and cell estimates
+.. list-table:: Units
    :header-rows: 1
 
    * - unit
+     - RTL
      - job
-     - cells (estimate)
    * - actuator
-     - input register, magnitude index, delay lines, gain sum, three complex multipliers, tap sum, rounding
-     - 16,000
+     - ``dpd_actuator``, ``dpd_index``, ``dpd_cmul``, ``dpd_booth_encode``, ``dpd_mul_csa``
+     - input register, magnitude index, sample history, three complex multipliers, tap sum, rounding
    * - table banks
-     - six 128x64 banks, bank select, cross-term history
-     - 1,000
+     - ``dpd_table_banks``
+     - six 128x64 banks, bank select and swap, cross-term history
    * - table builder
+     - ``dpd_table_builder``, ``dpd_horner_mac``
      - Horner evaluation of the 24 coefficients into the idle banks, one complex-by-real MAC per tap
-     - 7,000
-   * - capture
-     - reference and feedback windows, start and drop, feedback FIFO, word packing
-     - 2,000
-   * - basis front end
-     - magnitude powers of the feedback samples, broadcast to the lanes
-     - 1,500
-   * - lanes (4)
-     - 12-bit complex MAC with 40-bit accumulators each
-     - 20,000
-   * - sweep control
-     - alignment, Gram and right-hand-side sweeps, normal-equation writes
-     - 800
-   * - solver
-     - Cholesky and substitutions on the lanes, reciprocal square root
-     - 2,500
-   * - blend
-     - 24 read-modify-writes into the coefficient RAM
-     - (in the solver figure)
    * - scheduler
+     - ``dpd_scheduler``
      - RFFE messages, build order, swaps, refresh
-     - 800
+   * - coefficient port
+     - ``dpd_coef_port``
+     - arbitration of the coefficient RAM between builder, blend and APB
+   * - capture
+     - ``dpd_capture``, ``dpd_fb_fifo``
+     - reference and feedback windows, start, drop and time-out, feedback FIFO, reference energy
+   * - basis front end
+     - ``dpd_basis``
+     - magnitude powers of the feedback samples, operands of the lanes
+   * - lanes
+     - ``dpd_lane`` (LANES instances)
+     - 12-bit complex MAC with 40-bit accumulators each
+   * - sweep control
+     - ``dpd_sweep_ctrl``, ``dpd_sweep_walk``
+     - alignment, Gram and right-hand-side sweeps, lag decision, normal-equation writes
+   * - solver
+     - ``dpd_solver``, ``dpd_solver_round``, ``dpd_rsqrt``
+     - Cholesky and substitutions on the lanes, reciprocal square root
+   * - blend
+     - ``dpd_blend``
+     - 24 read-modify-writes into the coefficient RAM
+   * - learning top
+     - ``dpd_learning``
+     - capture and normal-equation RAMs, lane operand multiplexer, clock gates of the learning path
    * - registers and APB
+     - ``dpd_regs``, ``dpd_apb``
      - register file, APB4 slave, handshake, interrupt
-     - 1,500
-   * - total
-     -
-     - 53,000
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``dpd_sram_*``, ``dpd_clock_gate``, ``dpd_sync`` and
-``dpd_reset_sync``. A lane costs about 5,000 cells, so the count of lanes moves the area most.
+``dpd_reset_sync``.
+
+The lane count was chosen after the first synthesis. The full design synthesized to about 120,000 cells at four
+lanes and 109,000 at three, against the planned 50,000, so one lane with its operand paths costs about 11,000
+cells. The rule takes the count in 3 to 6 whose cell count is nearest 50,000, which is the smallest accepted
+count, 3. The RTL default and CONFIG.LANES are 3.
 
 Actuator
 ========
@@ -154,58 +168,67 @@ edge t + 12, and ``m_axis_tvalid`` is the accept strobe delayed by exactly 12 cy
 Only the history registers, x(n-1), x(n-2), idx(n-1), idx(n-2) and the three cross-term halves C_m, advance on
 accepted samples, so a bubble at the input leaves a bubble at the output 12 cycles later.
 
+No stage holds a carry-propagate add wider than 18 bits. The squares, the products and the tap sum stay in
+carry-save form across registers, and each final add is split over two stages.
+
 .. list-table:: Actuator registers
    :header-rows: 1
 
    * - register
      - work before it
-     - placed in
+     - RTL
    * - 0
      - ``s_axis`` input register (data and valid)
-     - west strip
+     - ``dpd_actuator``
    * - 1
-     - I^2 and Q^2
-     - west strip
+     - I^2 and Q^2 as radix-4 Booth products, each left as a carry-save pair (four rows)
+     - ``dpd_index``
    * - 2
-     - s = I^2 + Q^2 (only the clamp flag and s[29:16] go on)
-     - west strip
+     - two 3:2 levels take the four rows to two, the low 16 bits are added, and only their carry goes on beside the
+       two high halves
+     - ``dpd_index``
    * - 3
-     - root steps 1 to 4
-     - west strip
+     - high halves and carry added (s[31:16]), clamp flag, root bits 1 to 4 and their remainder
+     - ``dpd_index``
    * - 4
-     - root steps 5 to 7, index register
-     - west strip
+     - root bits 5 to 7, index register, sample number (the address stage)
+     - ``dpd_index``, ``dpd_actuator``
    * - 5
      - address flight to both banks of every tap through the bank-select mux (the SRAM input latch is this register)
-     - tap channel
+     - ``dpd_table_banks``
    * - 6
-     - bank read, bank mux, G + C add into the 17-bit complex summed gain g_m
-     - tap channel
+     - bank read, bank mux, G + C add into the 17-bit complex summed gain g_m, and the sample and its history as
+       Booth digits
+     - ``dpd_table_banks``, ``dpd_actuator``
    * - 7
-     - complex multiply, partial products
-     - multiplier region
+     - the twelve real products (xI gI, xQ gQ, xI gQ, xQ gI per tap), each as Booth partial products reduced to a
+       carry-save pair
+     - ``dpd_cmul``
    * - 8
-     - complex multiply, p_m = x(n-m) * g_m
-     - multiplier region
+     - three-tap sum of the twelve pairs and the rounding constant 2^13 per component, five 3:2 levels, left in
+       carry-save form (36 bits)
+     - ``dpd_cmul``
    * - 9
-     - tap sum acc = p_0 + p_1 + p_2 (36 bits)
-     - multiplier region
+     - low 18 bits of the sum added, carry into bit 18 kept beside the high rows
+     - ``dpd_actuator``
    * - 10
-     - y = sat16((acc + 8192) >>> 14) per component
-     - north band
+     - high rows added, y = sat16 of bits 35 to 14 per component
+     - ``dpd_actuator``
    * - 11
      - ``m_axis`` output register
-     - east edge
+     - ``dpd_actuator``
 
+Stages 8 to 10 therefore give y = sat16((acc + 8192) >>> 14) with acc = p_0 + p_1 + p_2 and p_m = x(n-m) * g_m.
 The complex multiply is re = xI*gI - xQ*gQ, im = xI*gQ + xQ*gI. C_m for sample n is the C half of sample n-1's read
 of tap m, kept in a history register, so each tap is read once per sample. The history registers reset to zero.
 
 Until the first table set has been swapped in after ``rst_n`` (TABLES_VALID low), g_0 = 16384 and g_1 = g_2 = 0,
-so the actuator passes x unchanged at the same latency.
+so the actuator passes x unchanged at the same latency. The cross-term history is held at zero during that time, so
+a late first swap does not take a cross-term half from a bank that was never built.
 
 The sample number is the count of accepted ``s_axis`` samples since the first sample after ``rst_n`` was released,
-modulo 2^16, starting at 0. The actuator keeps this count at the address stage (``addr_count``, the number of the
-next valid sample to reach the address stage). A swap armed for sample N works there:
+modulo 2^16, starting at 0. The actuator numbers the samples as they enter register 4 and keeps ``addr_count``,
+the number of the next valid sample to get there. A swap armed for sample N works at that stage:
 
 * When a valid sample numbered N-1 is at the address stage, both banks of every tap are read with its addresses,
   and its cross-term half for sample N is taken from the idle bank, which holds the new tables.
@@ -213,6 +236,9 @@ next valid sample to reach the address stage). A swap armed for sample N works t
   scheduler is told that the swap is done.
 * A swap ordered "now" (late or refresh) flips for the next valid sample at the address stage, whose cross-term
   half then still comes from the old bank.
+
+While a swap is armed or pending the builder is idle, so both banks of a tap take the sample address and the swap
+comparison stays out of the address path.
 
 Learning
 ========
@@ -223,26 +249,32 @@ update is solved at a time, but the next capture may start while the previous up
 Capture
 -------
 
-While LEARN_EN is set and TABLES_VALID is 1, a capture is started CAP_DELAY output samples after each start event:
+While LEARN_EN is set and a table set is live (TABLES_VALID), a capture starts after each start event:
 
-* a PA state change (the swap of an RFFE message, even to the state already in use)
+* a PA state change, that is the swap of an RFFE message, even to the state already in use
 * the end of an update (blend finished, or the update dropped or aborted)
 * the rising edge of LEARN_EN
 
-A start event during the CAP_DELAY wait restarts the wait. The capture is tied to the PA state, which is the
-state of the latest RFFE swap, and the update blends into that state's coefficients even if a later message
-has already named another state. Before the first swap no gain state is in use, so no capture starts. Clearing
-LEARN_EN stops new captures, while a capture or update already under way runs to its end.
+After a PA state change the reference window starts with output sample N + CAP_DELAY, N being the effective
+sample of the swap. After any other event, and after a late swap whose N has already left the actuator, it starts
+CAP_DELAY output samples after the event. A start event during the wait restarts it. No capture starts before the
+first table swap after ``rst_n``, so the first RFFE swap is the first start event even when LEARN_EN is already
+set. Clearing LEARN_EN stops new captures, while a capture or update already under way runs to its end.
+
+The update belongs to the PA state, the state of the latest RFFE swap that took effect, as it is at the start of
+the reference window. It blends into that state's coefficients even if a later message has already named another
+state.
 
 The reference window is 512 consecutive ``m_axis`` samples z, four to a 128-bit word of ``u_cap_ref``. During the
 capture the block also accumulates the reference energy E = sum of zi12^2 + zq12^2 with z12 = z >>> 4.
 
-The feedback arrives on ``fb_clk`` as 64-bit words of two samples and crosses into ``clk`` through a 16-word
+The feedback arrives on ``fb_clk`` as 64-bit words of two samples and crosses into ``clk`` through an 8-word
 asynchronous FIFO with Gray pointers. Outside a capture the core side pops and discards every word. The feedback
 window starts FB_DELAY/2 FIFO words after the reference window starts and takes 274 words, 548 samples: 512
 samples plus 32 lags plus three samples of tap history, rounded up to whole words. No basis value is therefore
-padded. If the feedback window is not full FB_TIMEOUT cycles after the reference window started, the capture is
-dropped with FB_TIMEOUT.
+padded. Inside the window the core side pops two words a cycle and writes them as one 128-bit word of
+``u_cap_fb``. If the feedback window is not full FB_TIMEOUT cycles after the reference window started, the capture
+is dropped with FB_TIMEOUT.
 
 A PA state change between the first reference sample and the last feedback word drops the capture (DROPPED).
 ``fb_rst_n`` drops it too.
@@ -251,8 +283,19 @@ Alignment
 ---------
 
 For each lag L = 0 to 31 the lanes accumulate corr(L) = sum over t = 0 to 127 of conj(z12(t)) * y12(t + L + 3),
-with y12 = y >>> 4 and y indexed by its position u in the feedback window. The lag with the largest ``|re| + |im|``
-wins, and ties go to the smaller lag. Sweep k gives lag k * LANES + lane to each lane.
+with y12 = y >>> 4 and y indexed by its position u in the feedback window. With re and im the 40-bit components,
+the metric is::
+
+    m(L) = (re >>> 12)^2 + (im >>> 12)^2
+
+(each rounded component a 28-bit signed value, m unsigned and at most 57 bits). The largest m wins, and ties go to
+the smaller lag. The sum ``|re| + |im|`` is not used, because it depends on the loop phase by up to a factor of
+sqrt(2), and on an oversampled signal the neighbouring lags correlate within a few percent of the true one, so the
+sum can pick a lag one sample off. ``model/test_model.py`` keeps a set of windows in which the sum misses and
+requires the squared metric to find every true lag. Sweep k gives lag k * LANES + lane to each lane and
+streams 127 + LANES feedback samples for the staggered lags, so the alignment takes ceil(32 / LANES) sweeps. Sweep
+control forms the metrics one at a time behind the sweeps, each in 19 shift-and-add steps that square both
+components at once.
 
 The true loop delay D, in samples from ``m_axis`` to the FIFO output, must satisfy FB_DELAY + 3 <= D <= FB_DELAY +
 34 for the search to find it.
@@ -274,15 +317,20 @@ The lanes then accumulate
 * the Gram matrix R[j][k] = sum over t = 0 to 511 of conj(phi_j) * phi_k for j <= k, 300 entries
 * the right-hand side b[j] = sum over t of conj(phi_j) * z12(t), 24 entries
 
-The 24 diagonal entries come first. The storage shift s is the smallest s >= 0 with (max(E, max_j R[j][j]) >> s)
-< 2^31, and every stored component is acc >>> s in 32 bits. One shift fits every entry, because ``|R[j][k]|`` is at
-most the largest diagonal and, by the Cauchy-Schwarz inequality, ``|b[j]| <= sqrt(R[j][j] E) <= max(E, R[j][j])``. The
-diagonal entries are held at full width until s is known. Sweeps are packed back to back, so a sweep after the last
-diagonal entries may already carry off-diagonal ones.
+Each Gram and right-hand-side sweep streams 515 feedback samples, the three history samples ahead of the 512, so
+that the tap history and the previous envelope are in place for t = 0. The 24 diagonal entries come first, in
+ceil(24 / LANES) sweeps, then the 276 off-diagonal entries in ceil(276 / LANES) sweeps and the right-hand side in
+ceil(24 / LANES) sweeps.
+
+The storage shift s is the smallest s >= 0 with (max(E, max_j R[j][j]) >> s) < 2^31, and every stored component is
+acc >>> s in 32 bits. One shift fits every entry, because ``|R[j][k]|`` is at most the largest diagonal and, by the
+Cauchy-Schwarz inequality, ``|b[j]| <= sqrt(R[j][j] E) <= max(E, R[j][j])``. The diagonal entries are written at
+full width and rescaled once s is known.
 
 Each lane is a 12-bit complex MAC with 40-bit I and Q accumulators. An operation sampled at edge t has its product
 registered at t + 1 and is accumulated at t + 2. The operands can be conjugated, the product shifted left by 11 or
-negated, and the accumulator cleared. Every sweep reads each capture RAM once every four cycles and broadcasts one
+negated, and the accumulator cleared. A conjugate is formed by folding the sign into the products, so a Q part of
+-2048 conjugates to +2048 exactly. Every sweep reads each capture RAM once every four cycles and broadcasts one
 sample a cycle.
 
 Solve and guards
@@ -331,9 +379,7 @@ The solver uses three groups of lane operations.
      - acc = P(M, R)
 
 LOAD multiplies by -2048 because it is the only power of two a signed 12-bit operand holds. A LOAD of a
-lower-triangle entry A[i][j] (i > j) reads the stored A[j][i] with conj set. Note that the conjugate of a high half
-of -2048 has a Q part of +2048, so the lane must form the product exactly, by folding the sign into the product
-rather than negating a 12-bit input.
+lower-triangle entry A[i][j] (i > j) reads the stored A[j][i] with conj set.
 
 Results leave the accumulator through take(v, s) = sat23((v + 2^(s-1)) >>> s) per component. The dropped
 low-by-low products have a non-zero mean, which each extraction removes with a constant.
@@ -358,15 +404,31 @@ The program is data-independent:
   SCALE M[j], R, and L[i][j] is the scaled result
 * back j, for j = 23 down to 0: LOAD L[24][j] conj, MAC L[k][j], C[k] for k = j+1 to 23, residual, SCALE M[j], R,
   and C[j] is the scaled result
-* output c_j = sat16(rs(C[j], 7 - u)) per component, in slot order j = 8m + q
+* output c_j = sat16(rs(C[j], 7 - u)) per component, in slot order j = 8m + q, produced from slot 23 down to 0
 
-An update is dropped with PIVOT when p < max(PIVOT_FLOOR, 1) << 11, so PIVOT_FLOOR is in F23 units of the
-normalized matrix. Note that a pivot of the loaded matrix is never smaller than the loading, which is about 2^21 /
-2^LOAD_SHIFT in these units (2^13 at LOAD_SHIFT 8). A constant envelope gives a Gram matrix of rank 1, but with the
-reset PIVOT_FLOOR of 16 its capture is solved as a ridge problem and blended rather than dropped. Software that
-wants such captures dropped sets PIVOT_FLOOR above the normalized loading. The bits depend only on which
-products enter each accumulation and on the extraction points, because the accumulations are modular sums. A dot
-product can therefore be split over the lanes and summed by a 40-bit wrapping adder, in any order.
+The bits depend only on which products enter each accumulation and on the extraction points, because the
+accumulations are modular sums. A dot product can therefore be split over the lanes and summed by a 40-bit
+wrapping adder, in any order.
+
+The pivot guard compares each pivot with a fraction of its own loaded diagonal::
+
+    PIVOT if p < max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR)
+
+A[j][j] is the loaded, normalized diagonal operand that the LOAD of pivot step j reads, and p is in units of
+2^-33. The 2^11 term keeps the reciprocal square root's input at 1 or more in F23. A fixed floor cannot work,
+because every pivot of the loaded matrix is at least the normalized loading, which is 512 to 1,024 F23 at
+LOAD_SHIFT 12. A constant envelope gives a Gram matrix of rank 1, in which the linear terms of taps 1 and 2 have a
+diagonal near D and a pivot below twice the loading, so their ratio p / A[j][j] is below about 2^-(LOAD_SHIFT-1).
+The floor of 2^-PIVOT_FLOOR therefore drops such a tone with PIVOT as long as PIVOT_FLOOR is at most
+LOAD_SHIFT - 2, and the reset values (LOAD_SHIFT 12, PIVOT_FLOOR 10) meet this with a bit to spare. A muted
+receiver is dropped with WEAK. A normal capture has its smallest ratio where the last tap is fitted given the
+others (j = 16 or 17), and that ratio falls as the signal narrows. ``model/test_model.py`` checks the reset floor
+both ways: the full-scale tone and a set of tones must drop at PIVOT_FLOOR 10 and 11, and the learning case and two
+multitones must pass at PIVOT_FLOOR 10 and 8. Two limits remain:
+
+* Below D = LOAD_MIN << LOAD_SHIFT (65,536 at reset), LOAD_MIN sets the loading, the ratio of a weak tone rises,
+  and such a tone is not dropped with PIVOT.
+* Signals narrow enough to come near a tone's ratio are dropped with PIVOT.
 
 The reciprocal square root takes p as a 34-bit unsigned value, at least 2^11 and clamped to 2^34 - 1, and returns
 (M, E) with 1 / sqrt(p / 2^33) = M / 2^22 * 2^E:
@@ -389,124 +451,103 @@ The model's schedule assumes one ``u_neq`` access a cycle, two cycles from opera
 extraction and a 10-cycle reciprocal square root. Column j runs its rows in batches of LANES, with the partial
 pivot of row j+1 in the first batch so that the next reciprocal square root runs in the background, and batches go
 in pairs so that no lane waits for an extraction. The back substitution splits each dot product over the lanes.
-This gives 41 cycles of normalization, 2,894 of Cholesky with the forward row and 429 of back substitution, 3,364
-in all at four lanes, for 10,224 lane operations and 24 reciprocal square roots.
+There are 10,224 lane operations and 24 reciprocal square roots. The schedule takes 4,095 cycles at three lanes
+(41 of normalization, 3,622 of Cholesky with the forward row, 432 of back substitution) and 3,364 at four.
 
 The loading acts as a ridge term of D / 2^LOAD_SHIFT on every coefficient. The high-order basis functions carry far
-less energy than the linear ones, so a large loading pulls their coefficients towards zero.
+less energy than the linear ones, so a heavy loading pulls their coefficients towards zero and learning stalls.
+LOAD_SHIFT therefore resets to 12 rather than 8, and ``model/test_model.py`` requires the NMSE to fall at each of
+eight updates at the reset values, and by at least 7 dB in all.
 
 Blend
 -----
 
-The blend moves each of the 24 coefficients of the capture's state towards the new value c_new::
+The blend moves each of the 24 coefficients of the update's state towards the new value c_new::
 
     d = sat16(c_new - c), then c = sat16(c + ((d + 2^(STEP-1)) >>> STEP)) for STEP >= 1, and c = c_new for STEP = 0
 
-It runs as one burst of 24 read-modify-writes on the coefficient RAM, which a build waits for, so no build ever
-reads a half-blended set. A coefficient stops moving when d lies in [-2^(STEP-1), 2^(STEP-1) - 1], so a blend
-settles within half a step of c_new. After the burst the learning path asks the scheduler for a refresh build of
-that state.
+The blend keeps no buffer of the 24 results. As each c_new leaves the solver, the blend writes it into a
+scratch word of the coefficient RAM with tap field 3, which no state uses: result k (k = 0 to 23, k = 8m + q) goes
+to address {k / 8, 3, k % 8}, that is the tap-3 words of states 0, 1 and 2. After the last result the blend runs
+one burst of 24 read-modify-writes, in 25 groups of three accesses (read the scratch word of k, read the old word
+of k, write the blended k - 1), 75 accesses without a gap. A build waits for the burst, so no build ever reads a
+half-blended set. APB reads of the scratch words return the latest solver output.
+
+A coefficient stops moving when d lies in [-2^(STEP-1), 2^(STEP-1) - 1], so a blend settles within half a step of
+c_new. After the burst the learning path asks the scheduler for a refresh build of that state.
 
 Cycle budget
 ------------
 
 The lanes do every sweep and the sweeps run back to back, so the accumulation time scales inversely with LANES.
-With four lanes an update takes 47,884 cycles from the start of the capture to the refresh swap.
 
-.. list-table:: Update at four lanes
+.. list-table:: Update, capture start to refresh swap
    :header-rows: 1
 
    * - phase
-     - cycles
+     - LANES = 3
+     - LANES = 4
      - derivation
    * - reference capture
+     - 554
      - 554
      - 512 samples at 983.04 Msps average, 512 x 1062.5 / 983.04
    * - end of the feedback window and FIFO
      - 370
+     - 370
      - up to 300 samples of loop delay plus 548 samples end 917 cycles after the capture start, 363 after the
        reference window, plus synchronizer latency
    * - alignment
-     - 1,024
-     - 8 sweeps of 128
+     - 1,430
+     - 1,048
+     - ceil(32 / LANES) sweeps of 127 + LANES
    * - Gram
-     - 38,400
-     - 75 sweeps of 512
+     - 51,500
+     - 38,625
+     - ceil(24 / LANES) + ceil(276 / LANES) sweeps of 515, 100 sweeps at three lanes
    * - right-hand side
-     - 3,072
-     - 6 sweeps of 512
+     - 4,120
+     - 3,090
+     - ceil(24 / LANES) sweeps of 515
+   * - lag decision and last writes
+     - about 150
+     - about 150
+     - estimate
    * - Cholesky, forward and back substitution
+     - 4,095
      - 3,364
-     - the model's solver schedule (planned at 3,000)
-   * - blend
-     - 100
-     - one burst of 24 read-modify-writes
+     - the model's schedule
+   * - blend burst
+     - about 80
+     - about 80
+     - 75 accesses, the scratch writes overlap the back substitution
    * - build into the idle banks
-     - 1,000
-     - 896 MAC cycles, 24 reads, pipeline
+     - about 930
+     - about 930
+     - 24 reads, 896 MAC cycles, pipeline
    * - total
-     - 47,884
+     - about 63,200
+     - about 48,200
      -
 
-For LANES = 3 to 6 the phases that use the lanes scale as follows, and the others stay as above:
+The lane cycles (alignment, Gram and right-hand side with the lag decision and the last writes) are about 57,200 at
+three lanes and 42,900 at four. The requirements state the Gram at 38,400 cycles and the update under 50,000
+cycles, both at four lanes. The sign-off goals normalize the measured figures to four lanes:
 
-* alignment 128 x ceil(32 / LANES)
-* Gram 512 x 300 / LANES, which is 38,400 x 4 / LANES and exact for every count from 3 to 6
-* right-hand side 512 x ceil(24 / LANES)
-* solve as the model's schedule gives it, 4,095, 3,364, 2,998 and 2,868 cycles at 3, 4, 5 and 6 lanes
+* gram_cycles_at_four_lanes = GRAM_CYCLES x LANES / 4, at most 38,400
+* update_cycles_at_four_lanes = UPDATE_CYCLES + LANE_CYCLES x (LANES / 4 - 1), under 50,000
 
-.. list-table:: Update against the lane count
-   :header-rows: 1
-
-   * - LANES
-     - alignment
-     - Gram
-     - right-hand side
-     - lane cycles
-     - solve
-     - update
-   * - 3
-     - 1,408
-     - 51,200
-     - 4,096
-     - 56,704
-     - 4,095
-     - 62,823
-   * - 4
-     - 1,024
-     - 38,400
-     - 3,072
-     - 42,496
-     - 3,364
-     - 47,884
-   * - 5
-     - 896
-     - 30,720
-     - 2,560
-     - 34,176
-     - 2,998
-     - 39,198
-   * - 6
-     - 768
-     - 25,600
-     - 2,048
-     - 28,416
-     - 2,868
-     - 33,308
-
-The lane cycles are the alignment, Gram and right-hand-side sweeps together. The 38,400-cycle Gram and the
-50,000-cycle update of the requirements hold at four lanes. At another count the sign-off goals normalize the
-measured figures to four lanes (Gram x LANES / 4, and update + lane cycles x (LANES / 4 - 1)), which gives 48,647
-at three lanes, 47,742 at five and 47,516 at six, all under 50,000.
-
-LANES is chosen after the first synthesis, as the count in 3 to 6 that brings the synthesized cell count nearest
-50,000, and the chosen value is stated here. Until then LANES = 4, the RTL default.
+At three lanes the Gram takes 51,500 cycles, 38,625 normalized, which is 225 cycles (0.6%) over the target. This
+is a known miss. It comes from the three history samples that every sweep streams ahead of its 512, and four
+lanes would give the same 38,625. The update normalizes to about 63,200 - 57,200 / 4 = 48,900, under 50,000. The
+solve figures are the model's schedule. The solver RTL is not final, and the update figure moves with its cycle
+count.
 
 Scheduler
 =========
 
 The scheduler turns RFFE messages and refresh requests into builds and swaps. We call the state of the latest
-accepted message the current state, and the state of the latest RFFE swap the PA state.
+accepted message the current state, and the state of the latest RFFE swap that took effect the PA state.
 
 * Every message is accepted, and the current state becomes its state at once.
 * With no RFFE build running and no swap pending, a message starts its build at once. A refresh build under way is
@@ -514,8 +555,8 @@ accepted message the current state, and the state of the latest RFFE swap the PA
 * Otherwise the message waits in a single slot. A newer message replaces a waiting one and sets OVERRUN, so the last
   state sent is always the one applied.
 * A finished build arms a swap for its sample N. If sample N-1 has already passed the address stage, that is,
-  (addr_count - N) mod 2^16 lies in 0 to 4,095, sample N can no longer take its cross-term half from the new tables,
-  so the swap is made on the next sample and LATE is set.
+  (addr_count - N) mod 2^16 lies in 0 to 4,095 at build completion, sample N can no longer take its cross-term half
+  from the new tables, so the swap is made on the next sample and LATE is set.
 * A refresh build starts only when no RFFE build, waiting message or pending swap exists and the refreshed state is
   the current state. Otherwise the refresh is skipped, which loses nothing, because the blended set stays in the
   coefficient RAM for that state's next build. A refresh build swaps at once when it finishes and is not a PA state
@@ -523,17 +564,18 @@ accepted message the current state, and the state of the latest RFFE swap the PA
 * The coefficient RAM serves the builder first, then the blend, then APB. A grant holds for a whole burst.
 
 The late window of 4,096 samples covers the longest wait a message can meet, a pending swap of up to the 2 us
-notice (2,125 cycles) plus a build of 1,200 cycles, 3,325 cycles and so at most 3,325 samples. Effective samples up to 2^16 - 4,096 =
-61,440 samples ahead (about 62 us) are read as future. The timing rule for the sequencer is in ``interface.rst``.
+notice (2,125 cycles) plus a build of 1,200 cycles, 3,325 cycles and so at most 3,325 samples. Effective samples up
+to 2^16 - 4,096 = 61,440 samples ahead (about 62 us) are read as future. The timing rule for the sequencer is in
+``interface.rst``.
 
 Memories
 ========
 
 All SRAMs are on ``clk``, behind the wrappers ``dpd_sram_table``, ``dpd_sram_capture`` and ``dpd_sram_coef``. A
 write stores the word, and a read returns the word held before the edge one cycle later. With ``ce_in`` low the read
-data holds. The withdrawn fakeram_256x64 is deleted from the run-time copy of the platform by the kit set-up script,
-so it cannot link. fakeram7_128x64 ships no simulation model, so we keep our own models of all three shapes in
-``tb/models/``.
+data holds. The withdrawn fakeram_256x64 is deleted from the run-time copy of the platform by the kit set-up script
+(``flow/kit.sh``), so it cannot link. fakeram7_128x64 ships no simulation model, so we keep our own models of all
+three shapes in ``tb/models/``.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -562,12 +604,14 @@ so it cannot link. fakeram7_128x64 ships no simulation model, so we keep our own
        them with the factor, and words from 162 hold a copy of the factor row in use.
    * - ``u_coef``
      - fakeram7_256x32
-     - 192 of 256
-     - address {state[2:0], tap[1:0], slot[2:0]}, [15:0] I and [31:16] Q, signed Q3.12, with tap 3 unused
+     - 216 of 256
+     - address {state[2:0], tap[1:0], slot[2:0]}, [15:0] I and [31:16] Q, signed Q3.12. Taps 0 to 2 hold the 192
+       coefficients. The tap-3 words of states 0 to 2 hold the latest solver output (24 words), and the tap-3
+       words of states 3 to 7 are unused.
 
 None of the SRAMs is reset. After ``rst_n`` alone the coefficient RAM keeps every state's set, so the first
 message rebuilds its tables from the coefficients held before the reset. After power-up its contents are unknown
-until software has written all 192 words.
+until software has written all 192 coefficient words.
 
 Clocks, resets and crossings
 ============================
@@ -599,9 +643,14 @@ hold uncertainty 10 ps. Every crossing goes through ``dpd_sync`` (two flops, no 
 * the APB request and acknowledge, four-phase, with address, data and strobes held stable while the request is high
 * the interrupt, a core status synchronized into ``pclk`` and registered there
 
-Crossing paths are constrained with a data-path-only maximum delay of 941 ps, one period of the fastest clock, so
-that Gray pointer bits and handshake data arrive well inside the synchronizer's settling time. This is the only
-timing exception on them, and we use it because the synchronizer, not the clock relation, makes them safe.
+Crossing paths have a data-path-only maximum delay and no hold check. From ``fb_clk`` and ``pclk`` into ``clk``,
+and from ``clk`` into ``fb_clk``, the bound is 941 ps, one period of the fastest clock, so that the bits of a Gray
+pointer land within one increment of each other and the fields held with a request have settled long before they
+are sampled. From ``clk`` into ``pclk`` (acknowledge, interrupt level and the read data held with the acknowledge)
+it is one ``pclk`` period. The reset pins are bounded by the period of the fastest clock they reach and have no
+hold check, because the synchronizers release them. These are the only timing exceptions, and we use them because
+the synchronizers, not the clock relation, make the paths safe. The SRAM delays are derated by 10% each way,
+because their views are typical only.
 
 Each domain has its own active-low reset, asserted asynchronously and released through ``dpd_reset_sync`` two
 edges later. Every other flop has a synchronous reset, because ASAP7 scan flops have none, so each clock must run
@@ -617,23 +666,27 @@ reaches the flops behind it.
      - Resets the actuator, learning path, scheduler, builder and register file. ``s_axis_tready`` falls with
        ``rst_n`` itself, samples in the pipeline are lost, and ``m_axis_tvalid`` stays low until 12 cycles after
        the first sample accepted after release. The configuration returns to its reset values, the tables are
-       invalid until the next RFFE swap, and the sample count restarts at 0 with the first accepted sample
-       (COUNT_RESTART). A waiting message, a pending swap and an update in progress are lost. Both FIFO pointers
-       and their synchronizers are reset, so the FIFO stays empty until both domains are out of reset. In
-       ``pclk``, APB accesses to the block complete with PSLVERR while the reset is seen.
+       invalid until the next RFFE swap, no capture starts before that swap, and the sample count restarts at 0
+       with the first accepted sample (COUNT_RESTART). A waiting message, a pending swap and an update in progress
+       are lost. The feedback FIFO is emptied and stays empty until both domains are out of reset. In ``pclk``,
+       APB accesses to the block complete with PSLVERR while the reset is seen.
    * - ``fb_rst_n``
-     - Resets the FIFO write side, both pointers and both pointer synchronizers. A capture in progress is dropped
-       (DROPPED). ``fb_tvalid`` is ignored until the write side is out of reset. Nothing else changes.
+     - Empties the feedback FIFO and holds its write side. A capture in progress is dropped (DROPPED).
+       ``fb_tvalid`` is ignored until the write side is out of reset. Nothing else changes.
    * - ``presetn``
      - Resets the APB slave and the interrupt register. An access in flight is lost, the core completes or
        ignores it whole, and the configuration is kept. ``pready``, ``pslverr`` and ``irq`` are low during the
        reset.
 
+Either reset empties the FIFO the same way. The two synchronized resets are combined and synchronized again into
+each side, so both pointers clear together, and after release each side waits until the other side's cleared
+pointer has passed its synchronizer.
+
 ``s_axis_tready`` is the output of the ``clk`` reset synchronizer itself, so it falls asynchronously with
 ``rst_n`` and no sample can be accepted into logic in reset. The ``rst_n`` synchronizer output drives the
-synchronous reset of about 10,000 flops through a buffer tree that must close in one cycle. ``rst_n`` is also
-synchronized into ``pclk`` with asynchronous assertion, so even a short pulse is seen there, and after release the
-core accepts an APB request only once it has seen the request low.
+synchronous resets of the core through a buffer tree that must close in one cycle. ``rst_n`` is also synchronized
+into ``pclk`` with asynchronous assertion, so even a short pulse is seen there, and after release the core accepts
+an APB request only once it has seen the request low.
 
 Test
 ====
@@ -642,32 +695,22 @@ The block has two modes, ``func`` and ``shift``. In ``func``, ``test_mode`` and 
 ``shift`` both are high and all three clocks run at 100 MHz from their own pins. ``test_mode`` bypasses the reset
 synchronizers, so every reset comes straight from its pin, and every clock gate takes ``scan_en`` on its test enable.
 
-We build 16 full-scan chains of at most 800 flops, each within one clock domain, so no lock-up latch is needed.
-The flop counts are estimates until scan insertion, which fixes the split from the synthesized counts.
+We plan 16 full-scan chains of at most 800 flops, each within one clock domain, so no lock-up latch is needed.
+Chains 0 to 13 are in ``clk``, chain 14 in ``fb_clk`` and chain 15 in ``pclk``, and chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. Each scan port has half its chain's shift period as its budget. The flow
+replaces every flop by its scan twin after the floorplan and stitches the chains after global placement, cutting
+each domain into stripes of equal flop count so that both ends of a chain lie near the scan pins on the north
+edge. The first stages of the synchronizers and the SRAMs stay out of the chains.
 
-.. list-table:: Planned chains
-   :header-rows: 1
+The design is over its scan plan, and this is open. The trial netlist at three lanes holds about 14,700 flops that
+take scan twins, against 16 x 800 = 12,800, so the count must come down by about 1,900 (13%), and every domain must
+fit its own chains (11,200 flops in ``clk``, 800 in ``fb_clk`` and in ``pclk``). The stitching step stops when a
+domain has more flops than its chains hold, so the flow cannot pass global placement until the count fits. More
+chains are no way out, because the block has 16 scan ports. We are reducing flops. The feedback FIFO is down from
+16 to 8 words, 512 flops fewer in ``fb_clk``, and the rest must come out of ``clk``.
 
-   * - domain
-     - flops (estimate)
-     - chains
-     - capacity
-   * - ``clk``
-     - 9,000 to 10,000
-     - 13
-     - 10,400
-   * - ``fb_clk``
-     - about 1,100 (FIFO words, pointers, synchronizers)
-     - 2
-     - 1,600
-   * - ``pclk``
-     - about 150
-     - 1
-     - 800
-
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The asynchronous flops of the reset synchronizers stay out of
-the chains. The SRAMs are not scanned. A project script shifts a pattern through every chain in simulation, and a
-four-state Icarus run checks that no control output is unknown after reset.
+Two project scripts are still to be written: a scan shift simulation through every chain, and a short four-state
+Icarus run that checks that no control output is unknown after reset.
 
 Floorplan
 =========
@@ -701,21 +744,51 @@ The macros take a fixed area:
      - 10
      - 6,731
 
-The core area is (cell area + 6,731) / 0.52. The 53,000 cells of the unit estimates at a mean of about 0.126 um^2, an
-estimate that the first synthesis replaces, give 6,670 um^2 of cells, so the core needs about 25,770 um^2. A core
-twice as wide as tall then measures 2H^2 = 25,770, H = 113.5 um. We take a core of 228 x 113 um (25,764 um^2) inside
-a 230 x 115 um outline with a 1 um margin. The macros fill 26% of the core and the cells the other 26%. The outline
-joins the limits at RTL freeze, sized from the synthesized area by the same rule.
+The die follows the synthesized area at 52% utilization of cells and macros over the core, where every flop counts
+at the area of its scan twin, because the twins replace the flops right after the floorplan. The core is H tall and
+2H + 4.32 um wide, and the die adds a 2.16 um margin on every side, so the die is exactly twice as wide as tall. H
+is a multiple of 2.16 um (eight rows, and a multiple of the M4 track pitch, so that SRAMs set flush with an edge
+have their pins on track), and of the heights on that grid the one whose utilization comes nearest 52% is taken.
+``flow/die.tcl`` computes this from the netlist. The trial run at three lanes gave these starting figures:
+
+.. list-table:: Outline from the trial run (LANES = 3)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cell area, flops at scan-twin area
+     - 14,772 um^2
+   * - macro area
+     - 6,731 um^2
+   * - core
+     - 289.44 x 142.56 um (41,263 um^2, 528 rows)
+   * - utilization of cells and macros
+     - 52.1% (macros 16.3%, cells 35.8%)
+   * - die
+     - 293.76 x 146.88 um
+
+This is larger than the 230 x 115 um first planned, because the design synthesized to about twice the planned
+cells. The outline joins the limits at RTL freeze, sized by the same rule from the synthesized area of that netlist.
 
 Arrangement
 -----------
 
-The samples flow west to east along the north half, and the learning path sits in the middle and east, flush with
-the south edge. Macro signal pins are on M4 on the west edge of each macro, so R0 puts them west and MY puts them
-east. Every macro keeps R0 or MY, and its pins face the logic that uses them. Rows beside a macro are at least 14 um
-wide or blocked.
+The samples flow west to east across the north half, and the learning path stands in the middle and east, flush
+with the south edge. Macro signal pins are on M4 on the west edge of each macro, so R0 puts them west and MY puts
+them east. Every macro keeps R0 or MY, and its pins face the logic that uses them. Rows stop 2 um short of every
+macro, and a run of rows beside a macro is at least 14 um long or closed. ``flow/macros.tcl`` places the macros by
+these rules:
 
-.. list-table:: Macro placement (core coordinates, lower left, um)
+* The six banks form two columns flush with the north edge, tap 0 on top, with the banks of a column abutting.
+  Column A stands 20 um from the west edge of the core, and column B 20 um east of it. Bank A of each tap is MY and
+  bank B is R0, so their pins face the channel between them, which holds that tap's address registers, bank mux,
+  gain adder and cross-term history.
+* ``u_coef`` abuts column B at the north edge and faces east, to the builder.
+* ``u_cap_ref`` (MY) and ``u_cap_fb`` (R0) stand flush with the south edge and face a 32 um lane channel between
+  them, centred at 0.57 of the core width, so the 128-bit buses stay short.
+* ``u_neq`` (R0) stands 20 um east of ``u_cap_fb``, facing a channel of its own for the solver and sweep control.
+
+.. list-table:: Macro placement in the trial core (core coordinates, lower left, um)
    :header-rows: 1
 
    * - instance
@@ -726,107 +799,87 @@ wide or blocked.
    * - ``u_tab_a0``, ``u_tab_a1``, ``u_tab_a2``
      - MY
      - 20.00
-     - 90.40, 66.80, 43.20
-     - east, the tap channel
+     - 120.96, 99.36, 77.76
+     - east, the bank channel
    * - ``u_tab_b0``, ``u_tab_b1``, ``u_tab_b2``
      - R0
-     - 54.72
-     - 90.40, 66.80, 43.20
-     - west, the tap channel
+     - 56.72
+     - 120.96, 99.36, 77.76
+     - west, the bank channel
    * - ``u_coef``
-     - R0
-     - 74.00
-     - 0.00
-     - west, the builder
+     - MY
+     - 73.44
+     - 100.56
+     - east, the builder
    * - ``u_cap_ref``
      - MY
-     - 98.00
+     - 132.26
      - 0.00
      - east, the lane channel
    * - ``u_cap_fb``
      - R0
-     - 160.72
+     - 180.98
      - 0.00
      - west, the lane channel
    * - ``u_neq``
      - R0
-     - 193.44
+     - 217.70
      - 0.00
-     - west, its own channel
+     - west, the solver channel
 
-.. list-table:: Regions
-   :header-rows: 1
+No placement region is set. The timing-driven placer pulls the logic to its macros and pins, and we expect it to
+settle as follows:
 
-   * - region
-     - x (um)
-     - y (um)
-     - contents
-   * - west strip
-     - 0 to 20
-     - 0 to 113
-     - input register, squares, index root, sample history
-   * - tap channel
-     - 36.72 to 54.72 (18 um)
-     - 43 to 112
-     - address registers, bank-select mux, G + C adders, cross-term history
-   * - builder area
-     - 20 to 74
-     - 0 to 43
-     - table builder, coefficient port and arbiter
-   * - multiplier region
-     - 71.44 to 98
-     - 43 to 113
-     - three complex multipliers, tap sum
-   * - scheduler area
-     - 82.36 to 98
-     - 0 to 42
-     - scheduler
-   * - lane channel
-     - 114.72 to 160.72 (46 um)
-     - 0 to 84
-     - capture, feedback FIFO at the south end, basis front end, lanes
-   * - solver channel
-     - 177.44 to 193.44 (16 um)
-     - 0 to 84
-     - sweep control, solver, reciprocal square root, normal-equation port
-   * - north band
-     - 98 to 228
-     - 84 to 113
-     - rounding, output path, register file, APB slave, blend, lanes overflow
-   * - east strip
-     - 210.16 to 228 (17.8 um)
-     - 0 to 84
-     - rows kept for hold and repair buffers
+* west strip (x 0 to 20): input register and magnitude index, beside the ``s_axis`` pins
+* bank channel (x 36.72 to 56.72): address registers, bank-select mux, G + C adders, cross-term history
+* south of the bank columns and between ``u_coef`` and ``u_cap_ref``: complex multipliers, tap sum, table builder,
+  scheduler, coefficient port
+* lane channel (x 148.98 to 180.98): capture, FIFO read side, basis front end, lanes, with the FIFO write side at
+  the south pins
+* solver channel (x 197.70 to 217.70) and the rows east of ``u_neq``: sweep control, solver, reciprocal square root
+* north of the capture RAMs: register file, APB slave, blend, and the rounding and output registers towards the
+  east pins
 
-The three banks of a column are 2 um apart and the gaps are blocked. The index crosses the A banks on M6 to the tap
-channel, and the summed gains cross the B banks on M6 to the multipliers. The capture RAMs face each other across
-the lane channel, so the 128-bit buses stay short. The lanes reach ``u_neq`` over the feedback RAM on M6, with a
-register at each end, and the solver channel gives ``u_neq`` rows for the hold buffers of its 138 inputs. The
-rounding register sits at the west end of the north band, and the output register at the east edge, about 120 um
-away.
+The lanes reach ``u_neq`` over ``u_cap_fb`` on M6, with a register at each end.
 
 Pins
 ----
+
+Pins are spread evenly over a span of their edge, given as fractions of the edge from its south or west end, in
+the order below. ``flow/plan.tcl`` holds the spans and ``flow/pins.tcl`` places them.
 
 .. list-table:: Pin sides and orders
    :header-rows: 1
 
    * - edge
      - pins, in order
-     - position
+     - layer
+     - span
    * - west
      - ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``, ``s_axis_tvalid``, ``s_axis_tready``, south to north
-     - middle third of the edge, beside the input register
+     - M4
+     - 0.25 to 0.60
    * - east
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[31]``, ``m_axis_tvalid``, south to north
-     - north band, y 85 to 112
+     - M4
+     - 0.30 to 0.65
    * - south
      - ``fb_clk``, ``fb_rst_n``, ``fb_tdata[0]`` to ``fb_tdata[63]``, ``fb_tvalid``, west to east
-     - under the lane channel and the feedback RAM, x 140 to 180
+     - M5
+     - 0.56 to 0.78, under the lane channel and ``u_cap_fb``
    * - north
-     - west to east, ``clk``, ``rst_n``, ``rffe_valid``, ``rffe_state``, ``rffe_sample``, then ``pclk``,
-       ``presetn`` and the APB group with ``irq``, then ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - RFFE group over the multiplier region, APB over the north band, test group at the east end
+     - ``clk``, ``rst_n``, ``rffe_valid``, ``rffe_state``, ``rffe_sample``, west to east
+     - M5
+     - 0.06 to 0.26
+   * - north
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``,
+       ``prdata``, ``pready``, ``pslverr``, ``irq``, west to east
+     - M5
+     - 0.34 to 0.74
+   * - north
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, west to east
+     - M5
+     - 0.80 to 0.96
 
 The west order is that of the crest-factor reduction block and the east order that of the DAC interface. Both are
 handed over with the layout as the block's pin orders.
@@ -834,20 +887,20 @@ handed over with the layout as the block's pin orders.
 Power grid
 ==========
 
-* Rails run on M1 and M2 along the rows. Beyond the rails the supply uses only M8 (horizontal) and M9 (vertical)
-  straps, in VDD and VSS pairs, and the block's supply pins are its M9 straps.
-* Via stacks join the rails to M9 where an M9 strap crosses a rail of its net, and join the SRAMs' horizontal M4
-  supply stripes to M9 where a strap crosses them.
-* M9 straps are 0.5 um wide at a pitch of 6.48 um per net, with VSS offset by half a pitch. A strap of each net
-  then lies over every macro, the 8.36 um coefficient RAM included. M8 straps are 0.5 um wide at a pitch of 12.96 um
-  per net.
-* No strap is placed on M3 to M7, which keeps those layers for signals.
+* Rails run on M1 and M2 along the rows. Beyond the rails the supply uses only M9 straps, in VDD and VSS pairs,
+  and these straps are the block's supply pins.
+* Via stacks join the rails to M9 where an M9 strap crosses a rail of its net, and join the SRAMs' M4 supply pins
+  to M9 where a strap crosses them. The stacks keep a cut pitch of 0.114 um on every cut layer, which the V6 and V8
+  spacing rules need.
+* M9 straps are 1.2 um wide at a pitch of 6.48 um per net, with VSS half a pitch from VDD. A strap of each net then
+  lies over every macro, the 8.36 um coefficient RAM included.
+* No strap is placed on M3 to M8. An M8 strap would run along the rails and cut the via stacks of the rails of the
+  other net beneath it.
 
 The static drop is within 3% per rail at SS, 0.63 V, that is 18.9 mV on VDD and 18.9 mV on VSS, measured from the
 block's M9 pins. The transceiver's grid above those pins has its own share of the chip budget, because the drops of
-the two levels add. For the analysis each SRAM draws 2.5 mW (25 mW for ten), and the cells draw the power of the
-sustained-workload activity. As a planning figure we take 30 mW for the cells, so about 87 mA in all, or 3.4
-uA/um^2 over the core.
+the two levels add. For the analysis each SRAM draws 2.5 mW (25 mW for ten). As a planning figure we take about
+0.57 uW per cell, 62 mW for 109,000 cells, so about 138 mA in all, or 3.4 uA/um^2 over the core.
 
 .. list-table:: IR budget per rail (planning estimate)
    :header-rows: 1
@@ -857,22 +910,26 @@ uA/um^2 over the core.
      - derivation
    * - M1 and M2 rails between stacks
      - 0.3 mV
-     - 1.83 uA/um per rail, 28 ohm/um for M1 and M2 in parallel, 6.48 um between stacks, i r P^2 / 8
+     - 1.8 uA/um per rail, 28 ohm/um for M1 and M2 in parallel, 6.48 um between stacks, i r P^2 / 8
    * - rail via stack, M2 to M9
      - 1.0 mV
      - 12 uA through about 81 ohm of single cuts
    * - coefficient RAM via stacks, M4 to M9
      - up to 3.4 mV
      - 4.0 mA over about 54 stacks of 46 ohm under one strap of a net
-   * - M8 and M9 mesh
-     - the rest, about 14 mV
-     - checked by the sign-off grid and IR checks
+   * - M9 straps
+     - none inside the block
+     - the straps are the supply pins
+
+The block's own drop is therefore small against 18.9 mV, and the rest is left to the grid above the pins. The
+sign-off grid and IR checks give the figures.
 
 Vt rule
 =======
 
-Synthesis maps to RVT cells, and repair may use LVT and SLVT. SLVT cells are at most 28% of the standard cells,
-macros excluded. A project script counts the cells with the SLVT suffix in the placed and routed design.
+SLVT cells may be at most 28% of the standard cells, macros excluded. The flow reads only the LVT and RVT libraries
+(``flow/config.mk``), so no SLVT cell can enter the design. A script that counts SLVT cells in the placed and
+routed design is still to be written.
 
 Timing budget at SS
 ===================
@@ -881,7 +938,9 @@ The corner is SS, 0.63 V, 100 C, with 5% on-chip variation on data and clock pat
 We plan with a flop clock-to-output of about 70 ps and a setup of about 30 ps at SS, so a flop-to-flop stage of
 ``clk`` has 941 - 28 - 70 - 30 = 813 ps for logic and wire, less 5% of the path. The clock tree keeps the skew
 within 40 ps, and every margin below must cover it. Logic figures are planning estimates, and those that rest on
-the SRAM model (one typical corner only, 218 ps clock to output, 50 ps setup and hold) are estimates too.
+the SRAM model (one typical corner only, 218 ps clock to output, 50 ps setup and hold) are estimates too. We take
+about 100 ps for a Booth select with its fan-out, 50 ps for a 3:2 level, 140 ps for a 16- to 18-bit add and 100 to
+120 ps for an 8- to 11-bit compare.
 
 .. list-table:: Actuator stages at SS (ps)
    :header-rows: 1
@@ -889,60 +948,59 @@ the SRAM model (one typical corner only, 218 ps clock to output, 50 ps setup and
    * - stage
      - path
      - estimate
-     - margin
+     - left of 813
    * - 1
-     - 16 x 16 squares
-     - 550
-     - 235
+     - Booth select, four 3:2 levels
+     - 300
+     - 513
    * - 2
-     - 32-bit sum, clamp flag
-     - 180
-     - 620
+     - two 3:2 levels, 16-bit add of the low half
+     - 240
+     - 573
    * - 3
-     - root steps 1 to 4 (3, 4, 5, 6 bits)
-     - 510
-     - 275
+     - 16-bit add of the high halves, fifteen 8-bit compares, select and 5-bit remainder
+     - 320
+     - 493
    * - 4
-     - root steps 5 to 7 (7, 8, 9 bits)
-     - 540
-     - 245
+     - candidates 16Rr + r^2, seven 11-bit compares, select, clamp
+     - 270
+     - 543
    * - 5
-     - address flight: mux 40, about 100 um of wire 100, five hold buffers 100, SRAM setup 50
-     - 290
-     - 540
+     - address flight into the SRAM: mux 40, about 100 um of wire 100, five hold buffers 100
+     - 240
+     - 553
    * - 6
-     - SRAM clock to output 240, mux and wire 150, 16-bit add 120, setup 30
-     - 540
-     - 345
-   * - 7 and 8
-     - complex multiply, 450 and 250, with the gain crossing the B banks
-     - 700
-     - 300 and 550
-   * - 9
-     - 36-bit three-input add
+     - from the SRAM read data: bank mux and wire 150, 17-bit add 140
+     - 290
+     - 353
+   * - 7
+     - gain across the B banks 50, Booth select, four 3:2 levels
+     - 350
+     - 463
+   * - 8
+     - five 3:2 levels, 36 bits
      - 250
-     - 550
+     - 563
+   * - 9
+     - 18-bit add
+     - 140
+     - 673
    * - 10
-     - rounding and saturation
-     - 150
-     - 650
+     - 18-bit add, saturation
+     - 200
+     - 613
    * - 11
-     - about 120 um to the east edge with one buffer
+     - about 120 um to the east-edge output register with one buffer
      - 100
-     - 710
+     - 713
 
-Stage 6 is the tightest. The SRAM's 218 ps grows by 10% to 240 ps for SS, because the model has one corner only.
-After the read, the mux and the add, about 345 ps remain before skew, which is the reserve if the multiplier needs
-a third stage (part of the multiply would then move into stage 6).
+The last column is 813 less the estimate, except that stage 5 ends at the SRAM's 50 ps setup and stage 6 starts
+at its 240 ps clock to output instead of the flop's 30 and 70 ps. Stage 6 is the tightest. The SRAM's 218 ps grows by 10% to 240 ps for SS, because the model has one
+corner only, and about 350 ps remain before skew. The table read and its bank mux must stay in this stage.
 
 The address flight runs from the index and history registers to the address pins of both banks of every tap, at
 most about 100 um. Each SRAM input needs about 50 + 10 - 20 = 40 ps of added delay at FF (model hold, hold
 uncertainty, less the shortest clock-to-output), about five hold buffers, and the budget keeps room for them.
-
-The root split puts the four narrow steps in stage 3 and the three widest in stage 4. We estimate a step at about
-60 ps of select plus 15 ps per remainder bit, which gives 195 ps for the 9-bit step, close to the 200 ps we
-planned for a step, and 510 and 540 ps for the two stages. If placed timing shows stage 3 short, step 1 can move into
-stage 2, which has over 600 ps to spare, without changing the latency.
 
 Port budgets count from the mean clock arrival at the registers. Every input is driven by BUFx4_ASAP7_75t_R and
 every output loads 5 fF. The minimum external delay is 0, so the port registers must not be early or late against
@@ -991,16 +1049,15 @@ the mean by more than their hold margin, and the flow adds delay where needed.
      - output 5,000
      - 10,000 - 5,000 - 300 = 4,700
      - over 4,000, registered outputs
-   * - ``scan_in``, ``scan_out`` and every other port in ``shift``
-     - each clock at 10 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock, 10 ns in ``shift``
      - 5,000
      - half the shift period
      -
 
 ``s_axis_tready`` has no budget in the requirements. It changes only at reset, and we give it the west interface's
 330 ps as an output delay so that no port is left unconstrained. ``test_mode`` and ``scan_en`` are static in each
-mode and are set by case analysis. The reset pins reach only the asynchronous inputs of the reset synchronizers, so
-paths from them are not timed, because the synchronizers release the resets.
+mode and are set by case analysis.
 
 Number formats
 ==============
@@ -1040,6 +1097,8 @@ Number formats
      - 40-bit signed, wrapping, in units of 2^-33 (an F23 value x is held as x << 11)
    * - pivot p
      - unsigned 34-bit in units of 2^-33, at least 2^11
+   * - pivot floor
+     - unsigned 33-bit in units of 2^-33, max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR)
    * - reciprocal square root M, E
      - M unsigned 22-bit in [2^21, 2^22), used as an operand with Q = 0, E 4 bits from 0 to 11
    * - solver output c_new

@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: kit synth floorplan place check-floorplan
+.PHONY: kit synth floorplan place-gp place check-floorplan
 
 # KIT
 kit: $(KIT_DIR)/asap7/config.mk
@@ -49,6 +49,14 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/plan.tcl flow/
 		flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
+	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
+
+# Global placement with the scan chains stitched: where CI stops.
+place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/check_setup.tcl
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
 
 place: $(FLOW_RESULTS)/3_place.odb

@@ -38,7 +38,7 @@ set plan_bank_x 20.0                    ;# core edge to bank column A: input reg
 set plan_bank_channel 20.0              ;# address registers, bank muxes and gain adders of each tap
 set plan_lane_channel 32.0              ;# lanes between the capture RAMs
 set plan_neq_channel 20.0               ;# solver and sweep control beside the normal-equation RAM
-set plan_lane_center 0.57              ;# lane channel centre, as a fraction of the core width
+set plan_lane_center 0.57               ;# lane channel centre, as a fraction of the core width
 
 # PINS
 # Edge, layer, span along the edge as fractions from its low end (south or west), and the
@@ -65,6 +65,6 @@ set plan_strap_layers {M8 M9}
 
 # SCAN
 # Chains by clock domain, in scan port order. The synchronizers' first stages stay out.
-set plan_scan_chains {clk 13 fb_clk 2 pclk 1}
+set plan_scan_chains {clk 14 fb_clk 1 pclk 1}
 set plan_scan_max_length 800
 set plan_scan_exclude {*sync_meta*}

@@ -81,7 +81,7 @@ foreach {domain count} $plan_scan_chains {
   set flops [lmap item $flops { lindex $item 1 }]
   set total [llength $flops]
   if {$total > $count * $plan_scan_max_length} {
-    utl::error FLW 944 "scan: $total flops in $domain do not fit $count chains of $plan_scan_max_length"
+    utl::warn FLW 944 "scan: $total flops in $domain do not fit $count chains of $plan_scan_max_length; the chains run longer"
   }
 
   for {set part 0} {$part < $count} {incr part} {

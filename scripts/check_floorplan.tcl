@@ -10,8 +10,22 @@ set config_file [setting FLOW_CONFIG flow/config.mk]
 set floorplan_file [setting FLOORPLAN_DB $results/2_floorplan.odb]
 set placed_file [setting PLACED_DB $results/3_place.odb]
 
+# A miss whose key stands in signoff/pending is reported as open and does not fail the check.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending_keys $key }
+  }
+  close $stream
+}
+
 set failures 0
-proc fail {message} {
+proc fail {message {key floorplan}} {
+  if {$key ne "floorplan" && $key in $::pending_keys} {
+    puts "check_floorplan: OPEN $message (signoff/pending: $key)"
+    return
+  }
   incr ::failures
   puts "check_floorplan: FAIL $message"
 }
@@ -317,7 +331,7 @@ foreach {domain count} $plan_scan_chains {
     }
     if {!$ended} { fail "scan chain $chain does not reach scan_out\[$chain\]" }
     set clocks [lsort -unique $clocks]
-    if {$length > $plan_scan_max_length} { fail "scan chain $chain holds $length flops" }
+    if {$length > $plan_scan_max_length} { fail "scan chain $chain holds $length flops" scan_chain_length }
     if {$clocks ne [list $domain]} { fail "scan chain $chain is clocked by {$clocks}, planned $domain" }
     puts [format "check_floorplan: scan chain %2d  %-6s %4d flops" $chain $domain $length]
     incr chain

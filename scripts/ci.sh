@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# The checks of every landing: model, bench, flow through global placement, early sign-off
+# and the floorplan and scan check. Each step is counted, and the closing line gives the totals.
+set -uo pipefail
+
+passed=0
+failed=0
+results=build/flow/results/asap7/fedaia_dpd/base
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    echo "=== ci: $name"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED"
+    fi
+    tail -n 25 "build/ci/$name.log"
+}
+
+# The run must end in a verdict that lets work land: PASS, OPEN or PARTIAL.
+signoff_step() {
+    signoff run signoff/fedaia_dpd.toml "$@" || return 1
+}
+
+# A deliberately wrong plan must make the floorplan check fail.
+fails_on_bad_plan() {
+    if FLOW_PLAN=tests/cases/plan_wrong_sides.tcl PLACED_DB=$results/3_3_place_gp.odb \
+        openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl; then
+        echo "ci: the floorplan check passed a plan with wrong macro orientations and pin sides"
+        return 1
+    fi
+    return 0
+}
+
+step model python3 model/test_model.py
+step bench signoff_step --only lock,design,bench --out build/ci/signoff_bench
+step flow make place-gp
+step early signoff_step --early $results/3_3_place_gp.odb --out build/ci/signoff_early
+step floorplan env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
+step floorplan_bad_input fails_on_bad_plan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
