@@ -54,15 +54,16 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/plan.tcl flow/
 # Global placement with the scan chains stitched: where CI stops.
 place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/check_setup.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl \
+		flow/scan_stitch.tcl flow/check_setup.tcl
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
 
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/repair_setup.tcl \
-		flow/check_setup.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl \
+		flow/scan_stitch.tcl flow/repair_setup.tcl flow/check_setup.tcl
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }

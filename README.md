@@ -1,0 +1,72 @@
+# Fedaia-DPD
+
+Fedaia-DPD is the adaptive digital predistortion block of a 5G handset transmit chain. It applies a
+generalized memory polynomial (orders one to five, three taps, one lagging cross-term, 24 complex
+coefficients) to a 983.04 Msps I/Q stream through magnitude-indexed gain tables, and fits the
+coefficients by indirect learning while the chain transmits: capture, alignment, least squares on
+three MAC lanes, Cholesky solve and a blended update per PA gain state. It is one flat block,
+`fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
+own Tcl hooks.
+
+![Placed trial layout](runs/trial_place_lanes3.png)
+
+The picture is the trial placement at three lanes (run `trial_place_lanes3`, record in
+`runs/trial_place_lanes3.rst`): bank columns in the west, capture and normal-equation RAMs in the
+middle of the south edge.
+
+## Status
+
+**Not signed off.** The design is at its trial netlist: the RTL is complete and placed, but the
+placed timing misses the clock, the flop count exceeds the scan plan, and nothing has been routed.
+The figures come from commit 65894dc and the runs named below; the bench figures are the workload
+run of `signoff run --only lock,design,bench`.
+
+| target (requirements) | goal | measured | from | state |
+|---|---|---|---|---|
+| core clock | 941 ps at SS, 5% OCV | worst setup slack -261.9 ps after placement repair | trial_place_lanes3 | open |
+| feedback and APB clocks | 2,034 ps and 10 ns | +556 ps and +4,086 ps after placement | trial_place_lanes3 | met at placement |
+| actuator latency | constant, at most 12 cycles | 12 (min and max over every run) | bench | met in simulation |
+| throughput | 983.04 Msps | see `runs/bench.txt` | bench | see table there |
+| table build | at most 1,200 cycles | see `runs/bench.txt` | bench | see table there |
+| Gram at four lanes | 38,400 cycles | 38,625 (0.6% over: three history samples per sweep) | bench | open |
+| full update at four lanes | under 50,000 cycles | see `runs/bench.txt` | bench | see table there |
+| full scan | 16 chains of at most 800 flops | about 14,700 flops against 12,800 | trial_place_lanes3 | open |
+| outline and utilization | 2:1, 52% at floorplan | 293.76 x 146.88 um die, 52.1% | trial_place_lanes3 | met |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | trial_place_lanes3 | met |
+| static IR drop | 3% per rail at SS | not run | | open |
+| DRC, LVS, sign-off | SIGNOFF PASS | only lock, design and bench have run | | open |
+
+Open items with their figures stand in `signoff/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; top `fedaia_dpd` |
+| `tb/` | self-checking testbench (twelve runs) and behavioural models of the three SRAM shapes |
+| `model/` | bit-exact Python model, its self-checks and the generator of `tests/cases/` |
+| `constraints/` | SDC for the `func` and `shift` modes and the flow |
+| `flow/` | ORFS configuration, kit set-up, floorplan, pins, power grid and scan hooks |
+| `scripts/` | CI driver, floorplan and scan check, layout picture |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface and design review |
+| `runs/` | table of runs, records and pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the
+ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus
+Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 platform under
+`build/kit` with every view of the withdrawn `fakeram_256x64` removed.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench`, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on a bad plan, which must fail) |
+| `make model-test` | the model's self-checks |
+| `make bench` | the testbench through `signoff` |
+| `make place` | synthesis, floorplan, power grid, placement with timing repair |
+| `make picture` | PNG of the placed design |
+
+`.ci/run` installs what the checks need and runs `make ci`; it closes with `ci: N passed, N failed`.
