@@ -5,6 +5,7 @@
   "rtl/dpd_apb.sv",
   "rtl/dpd_basis.sv",
   "rtl/dpd_blend.sv",
+  "rtl/dpd_booth12.sv",
   "rtl/dpd_booth_encode.sv",
   "rtl/dpd_capture.sv",
   "rtl/dpd_clock_gate.sv",
@@ -14,11 +15,14 @@
   "rtl/dpd_horner_mac.sv",
   "rtl/dpd_index.sv",
   "rtl/dpd_lane.sv",
+  "rtl/dpd_lane_pair.sv",
   "rtl/dpd_learning.sv",
   "rtl/dpd_mul_csa.sv",
+  "rtl/dpd_prefix_add.sv",
   "rtl/dpd_regs.sv",
   "rtl/dpd_reset_sync.sv",
   "rtl/dpd_rsqrt.sv",
+  "rtl/dpd_scale12.sv",
   "rtl/dpd_scheduler.sv",
   "rtl/dpd_solver.sv",
   "rtl/dpd_solver_round.sv",
@@ -70,6 +74,7 @@
  "bench": {
   "top": "fedaia_dpd_tb",
   "files": [
+   "tb/fedaia_dpd_tb_pkg.sv",
    "tb/fedaia_dpd_tb.sv"
   ],
   "inc": [

@@ -190,8 +190,24 @@ module dpd_actuator (
   logic [17:0] high_i;
   logic [17:0] high_q;
 
-  assign high_i = high_sum_i + high_carry_i + 18'(low_carry_i);
-  assign high_q = high_sum_q + high_carry_q + 18'(low_carry_q);
+  logic        unused_i;
+  logic        unused_q;
+
+  dpd_prefix_add #(.WIDTH(18)) u_high_i (
+    .a         (high_sum_i),
+    .b         (high_carry_i),
+    .carry_in  (low_carry_i),
+    .sum       (high_i),
+    .carry_out (unused_i)
+  );
+
+  dpd_prefix_add #(.WIDTH(18)) u_high_q (
+    .a         (high_sum_q),
+    .b         (high_carry_q),
+    .carry_in  (low_carry_q),
+    .sum       (high_q),
+    .carry_out (unused_q)
+  );
 
   logic [31:0] y_10;
   logic        valid_10;

@@ -92,12 +92,6 @@ module dpd_basis #(
   // Each former makes one tap-0 basis kind per sample: q = 0 the sample, q = 1..4 aligned orders 2..5,
   // q = 5..7 cross orders 2..4 with the previous sample's envelope. A sweep never needs more than three
   // kinds; the weight is selected one stage ahead of the multiply.
-  function automatic logic [11:0] scale_part(input logic signed [11:0] part, input logic [11:0] weight);
-    logic signed [24:0] product;
-    product = part * $signed({1'b0, weight});
-    return product[23:12];
-  endfunction
-
   logic signed [11:0] weighted_i;
   logic signed [11:0] weighted_q;
   logic [11:0]        weight [3];
@@ -122,12 +116,50 @@ module dpd_basis #(
     end
   end
 
+  // The products are Booth trees with a prefix final add, one per former and component. The
+  // sample's Booth digits are registered beside it, one stage ahead of the multiply.
+  logic [17:0] head_digits_i;
+  logic [17:0] head_digits_q;
+  logic [17:0] digits_i;
+  logic [17:0] digits_q;
+  logic [11:0] scaled_i [3];
+  logic [11:0] scaled_q [3];
+
+  dpd_booth12 u_digits_i (
+    .value  (head_i),
+    .digits (head_digits_i)
+  );
+
+  dpd_booth12 u_digits_q (
+    .value  (head_q),
+    .digits (head_digits_q)
+  );
+
+  always_ff @(posedge clk) begin
+    digits_i <= head_digits_i;
+    digits_q <= head_digits_q;
+  end
+
+  for (genvar f = 0; f < 3; f++) begin : g_scale
+    dpd_scale12 u_scale_i (
+      .digits (digits_i),
+      .weight (weight[f]),
+      .scaled (scaled_i[f])
+    );
+
+    dpd_scale12 u_scale_q (
+      .digits (digits_q),
+      .weight (weight[f]),
+      .scaled (scaled_q[f])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int f = 0; f < 3; f++) begin
       if (unity[f])
         basis[f] <= {weighted_q, weighted_i};
       else
-        basis[f] <= {scale_part(weighted_q, weight[f]), scale_part(weighted_i, weight[f])};
+        basis[f] <= {scaled_q[f], scaled_i[f]};
     end
   end
 

@@ -2,9 +2,8 @@
 module dpd_blend (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [2:0]  step,
-  input  logic [2:0]  state,        // state of the capture
+  input  logic [2:0]  state,        // state of the capture, held for the whole update
   input  logic        coef_valid,
   input  logic [4:0]  coef_slot,
   input  logic [15:0] coef_i,
@@ -20,43 +19,13 @@ module dpd_blend (
   output logic        done
 );
 
-  localparam int WORDS = 24;
-  localparam int LAST_BEAT = 2 * WORDS + 4;
+  localparam logic [4:0] LAST_SLOT = 5'd23;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    WAIT_GRANT,
-    BURST
-  } phase_t;
-
-  phase_t      phase;
-  logic [5:0]  beat;
-  logic [2:0]  step_hold;
-  logic [2:0]  state_hold;
-  logic        issue_read;
-
-  logic [36:0] buffer [WORDS];      // slot, Q, I
-  logic [36:0] head;
-  logic        buffer_shift;
-  logic        buffer_clk;
-
-  logic [4:0]  stage_valid;         // issue, rdata, difference, rounding, write
-  logic [4:0]  slot_pipe [5];
-  logic [31:0] new_issue;
-  logic [31:0] new_rdata;
-  logic [31:0] old_value;
-  logic [31:0] old_diff;
-  logic [31:0] old_round;
-  logic signed [16:0] raw_i;
-  logic signed [16:0] raw_q;
-  logic signed [16:0] diff_i;
-  logic signed [16:0] diff_q;
-  logic signed [16:0] delta_i;
-  logic signed [16:0] delta_q;
-
-  assign head = buffer[WORDS-1];
-  assign issue_read = (phase == BURST) && !beat[0] && (beat < 6'(2 * WORDS));
-  assign busy = (phase != IDLE);
+  // Solver output waits in scratch words of the coefficient RAM: slot 8m + q goes to state m, tap 3,
+  // word q, and no state uses tap 3.
+  function automatic logic [7:0] scratch_address(input logic [4:0] slot);
+    return {1'b0, slot[4:3], 2'd3, slot[2:0]};
+  endfunction
 
   function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
     if (value > 18'sd32767)
@@ -69,133 +38,146 @@ module dpd_blend (
 
   // The shift comes first so the rounding add is an incrementer: (d + 2^(s-1)) >>> s equals
   // ((d >>> (s-1)) + 1) >>> 1.
-  function automatic logic signed [16:0] step_round(input logic signed [16:0] d, input logic [2:0] s);
+  function automatic logic signed [16:0] step_round(input logic signed [16:0] d, input logic [2:0] shift);
     logic signed [16:0] partial;
     logic signed [16:0] bumped;
-    partial = d >>> (s - 3'd1);
+    partial = d >>> shift;
     bumped = partial + 17'sd1;
     return bumped >>> 1;
   endfunction
 
-  // SEQUENCER
+  // SCRATCH WRITES
+  // Each coefficient is written once the port is granted. The builder holds the RAM for at most 24
+  // reads and an APB access for two cycles, so a coefficient waits at most 26 cycles. The solver
+  // spaces them at least 36 cycles apart, so one waiting word is enough, and outside the burst the
+  // work register holds it.
+  logic        scratch_pending;
+  logic [4:0]  scratch_slot;
+  logic        scratch_write;
+
+  // BURST
+  // Three accesses per coefficient k, in groups g = 0..24: read the scratch word of k = g, read its old
+  // word, then write the blended k = g - 1. Group 24 only writes. Once granted, the port stays with the
+  // burst while the request is high, so the accesses follow each other without a gap.
+  logic        burst;
+  logic [4:0]  group;
+  logic [1:0]  beat;            // access within the group
+  logic        copy_new;        // STEP 0
+  logic [2:0]  shift_hold;      // STEP - 1
+  logic        burst_access;
+  logic        last_access;
+
+  assign scratch_write = scratch_pending && blend_gnt;
+  assign burst_access = burst && !scratch_pending && blend_gnt;
+  assign last_access = burst_access && (group == LAST_SLOT + 5'd1) && (beat == 2'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= IDLE;
+      scratch_pending <= 1'b0;
+      scratch_slot <= '0;
+      burst <= 1'b0;
+      group <= '0;
       beat <= '0;
-      step_hold <= '0;
-      state_hold <= '0;
-      blend_req <= 1'b0;
+      copy_new <= 1'b0;
+      shift_hold <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      case (phase)
-        IDLE: begin
+      if (coef_valid) begin
+        scratch_pending <= 1'b1;
+        scratch_slot <= coef_slot;
+      end else if (scratch_write) begin
+        scratch_pending <= 1'b0;
+      end
+
+      if (start) begin
+        burst <= 1'b1;
+        group <= '0;
+        beat <= '0;
+        copy_new <= (step == 3'd0);
+        shift_hold <= step - 3'd1;
+      end else if (burst_access) begin
+        if (beat == 2'd2) begin
           beat <= '0;
-          if (start) begin
-            phase <= WAIT_GRANT;
-            step_hold <= step;
-            state_hold <= state;
-            blend_req <= 1'b1;
-          end
+          group <= group + 5'd1;
+        end else begin
+          beat <= beat + 2'd1;
         end
-        WAIT_GRANT: begin
-          if (blend_gnt)
-            phase <= BURST;
+        if (last_access) begin
+          burst <= 1'b0;
+          done <= 1'b1;
         end
-        default: begin
-          beat <= beat + 6'd1;
-          if (beat == 6'(LAST_BEAT)) begin
-            phase <= IDLE;
-            blend_req <= 1'b0;
-            done <= 1'b1;
-          end
-        end
-      endcase
+      end
     end
   end
 
-  // COEFFICIENT BUFFER
-  // The solver fills it while the burst is idle and the burst drains it, so one gated shift serves
-  // both. The gate replaces 888 hold multiplexers.
-  assign buffer_shift = coef_valid | issue_read | ~rst_n;
-
-  dpd_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (buffer_shift),
-    .test_enable (scan_en),
-    .gclk        (buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    buffer[0] <= {coef_slot, coef_q, coef_i};
-    for (int k = 1; k < WORDS; k++)
-      buffer[k] <= buffer[k-1];
+  // PORT
+  always_comb begin
+    blend_req = scratch_pending || burst;
+    blend_we = 1'b0;
+    blend_addr = {state, group};
+    if (scratch_pending) begin
+      blend_we = 1'b1;
+      blend_addr = scratch_address(scratch_slot);
+    end else if (beat == 2'd0) begin
+      blend_addr = scratch_address(group);
+    end else if (beat == 2'd2) begin
+      blend_we = (group != '0);
+      blend_addr = {state, group - 5'd1};
+    end
   end
 
-  // PIPELINE
-  // A read issued in cycle t is on the bus in t + 1 and its data in t + 2. The write follows five
-  // cycles after the read, on the odd beats between the reads.
+  assign busy = blend_req;
+
+  // DATAPATH
+  // Group k reads the new word of k in beat 0 and the old word in beat 1; both are registered as they
+  // arrive. Group k + 1 forms the difference in beat 0 and the rounded step in beat 1, and beat 2 writes
+  // the sum, formed on the way to the RAM from the old word, which is replaced only at the end of that beat.
+  logic [31:0]        new_value;
+  logic [31:0]        old_value;
+  logic signed [16:0] work_i;
+  logic signed [16:0] work_q;
+  logic signed [16:0] raw_i;
+  logic signed [16:0] raw_q;
+  logic               read_new;
+  logic               read_old;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      stage_valid <= '0;
-    else
-      stage_valid <= {stage_valid[3:0], issue_read};
+    if (!rst_n) begin
+      read_new <= 1'b0;
+      read_old <= 1'b0;
+    end else begin
+      read_new <= burst_access && (beat == 2'd0) && (group != LAST_SLOT + 5'd1);
+      read_old <= burst_access && (beat == 2'd1) && (group != LAST_SLOT + 5'd1);
+    end
   end
 
   always_ff @(posedge clk) begin
-    slot_pipe[0] <= head[36:32];
-    for (int k = 1; k < 5; k++)
-      slot_pipe[k] <= slot_pipe[k-1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_read)
-      new_issue <= head[31:0];
-    if (stage_valid[0])
-      new_rdata <= new_issue;
-    if (stage_valid[1])
+    if (read_new)
+      new_value <= blend_rdata;
+    if (read_old)
       old_value <= blend_rdata;
   end
 
-  // Difference
   // STEP 0 keeps the unsaturated difference, so the final add restores c_new exactly.
-  assign raw_i = 17'(signed'(new_rdata[15:0])) - 17'(signed'(old_value[15:0]));
-  assign raw_q = 17'(signed'(new_rdata[31:16])) - 17'(signed'(old_value[31:16]));
+  assign raw_i = 17'(signed'(new_value[15:0])) - 17'(signed'(old_value[15:0]));
+  assign raw_q = 17'(signed'(new_value[31:16])) - 17'(signed'(old_value[31:16]));
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      diff_i <= (step_hold == 3'd0) ? raw_i : 17'(sat16({raw_i[16], raw_i}));
-      diff_q <= (step_hold == 3'd0) ? raw_q : 17'(sat16({raw_q[16], raw_q}));
-      old_diff <= old_value;
+    if (coef_valid) begin
+      work_i <= 17'(signed'(coef_i));
+      work_q <= 17'(signed'(coef_q));
+    end else if (burst_access && beat == 2'd0 && group != '0) begin
+      work_i <= copy_new ? raw_i : 17'(sat16({raw_i[16], raw_i}));
+      work_q <= copy_new ? raw_q : 17'(sat16({raw_q[16], raw_q}));
+    end else if (burst_access && beat == 2'd1 && group != '0) begin
+      work_i <= copy_new ? work_i : step_round(work_i, shift_hold);
+      work_q <= copy_new ? work_q : step_round(work_q, shift_hold);
     end
   end
 
-  // Rounded step
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      delta_i <= (step_hold == 3'd0) ? diff_i : step_round(diff_i, step_hold);
-      delta_q <= (step_hold == 3'd0) ? diff_q : step_round(diff_q, step_hold);
-      old_round <= old_diff;
-    end
-  end
-
-  // Bus
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      blend_we <= 1'b0;
-      blend_addr <= '0;
-      blend_wdata <= '0;
-    end else if (issue_read) begin
-      blend_we <= 1'b0;
-      blend_addr <= {state_hold, head[36:32]};
-    end else if (stage_valid[4]) begin
-      blend_we <= 1'b1;
-      blend_addr <= {state_hold, slot_pipe[4]};
-      blend_wdata <= {sat16(18'(signed'(old_round[31:16])) + 18'(delta_q)),
-                      sat16(18'(signed'(old_round[15:0])) + 18'(delta_i))};
-    end else begin
-      blend_we <= 1'b0;
-    end
-  end
+  assign blend_wdata = scratch_pending ? {work_q[15:0], work_i[15:0]}
+                                       : {sat16(18'(signed'(old_value[31:16])) + 18'(work_q)),
+                                          sat16(18'(signed'(old_value[15:0])) + 18'(work_i))};
 
 endmodule

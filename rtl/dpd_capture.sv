@@ -7,15 +7,18 @@ module dpd_capture (
   input  logic         z_valid,
   input  logic [31:0]  z_data,
   // feedback FIFO read side
+  output logic         fifo_pair,      // pop the FIFO two words at a time
   input  logic         fifo_valid,
-  input  logic [63:0]  fifo_data,
+  input  logic [127:0] fifo_data,
   input  logic         fifo_rst_n,
   // configuration and events
   input  logic         learn_en,
   input  logic [15:0]  cap_delay,
   input  logic [9:0]   fb_delay,
   input  logic [15:0]  fb_timeout,
+  input  logic         tables_valid,
   input  logic         state_change,
+  input  logic [15:0]  state_change_sample, // effective sample N of that swap
   input  logic [2:0]   current_state,
   input  logic         update_end,     // an update finished or was dropped by the solver
   input  logic         release_windows, // the sweeps have read the windows for the last time
@@ -38,7 +41,7 @@ module dpd_capture (
   output logic         ev_fb_timeout
 );
 
-  localparam int FB_WORDS = 274;
+  localparam logic [9:0] FB_WORDS = 10'd274;
 
   typedef enum logic [1:0] {
     C_IDLE,
@@ -49,43 +52,56 @@ module dpd_capture (
 
   capture_t    mode;
   logic        learn_en_d;
+  logic        start_event;
   logic        trigger;
-  logic        restart;
-  logic [15:0] delay_count;
   logic        first_sample;
   logic        reference_done;
   logic        feedback_done;
   logic        complete;
   logic        dropped;
   logic        timed_out;
+  logic        square_valid;
+  logic [15:0] delay_count;
+  logic [15:0] delay_load;
   logic [15:0] timer;
   logic [9:0]  ref_count;
-  logic [8:0]  fb_skip;
-  logic [8:0]  fb_count;
-  logic        square_valid;
+  logic [9:0]  fb_position;      // feedback word of the window, negative while FB_DELAY is skipped
 
-  // INPUT REGISTER
-  logic        z_valid_r;
-  logic [31:0] z_r;
+  // SAMPLE NUMBER
+  // Number of the m_axis sample present this cycle, counted like the input samples from the first one
+  // after rst_n.
+  logic [15:0] sample_number;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      z_valid_r <= 1'b0;
-    else
-      z_valid_r <= z_valid;
+      sample_number <= '0;
+    else if (z_valid)
+      sample_number <= sample_number + 16'd1;
   end
 
+  // WAIT LENGTH
+  // The wait counts the m_axis samples after the event cycle. A state change pulses while its sample N
+  // is still in the actuator pipeline, so its wait also covers the samples up to N and the window starts
+  // at N + CAP_DELAY. A late swap names an N that has already passed, and its wait counts from the event
+  // like the others. The sum is formed beside the range check rather than after it, for timing.
+  logic [15:0] samples_to_change;
+  logic [15:0] wait_to_change;
+
+  assign samples_to_change = state_change_sample - sample_number - 16'(z_valid);
+  assign wait_to_change = cap_delay + state_change_sample - sample_number - 16'(z_valid);
+  assign delay_load = (state_change && samples_to_change[15:5] == '0) ? wait_to_change : cap_delay;
+
   // TRIGGER
-  // A capture starts CAP_DELAY samples after a start event; a state change restarts the count and
-  // drops or aborts whatever it finds past that point. The count waits while the FIFO is in reset.
-  assign trigger = learn_en & (state_change | update_end | ~learn_en_d);
+  // No capture starts before the first table set is live. An event during the wait restarts it, a state
+  // change drops or aborts whatever it finds past that point, and the wait holds while the FIFO is in reset.
+  assign start_event = state_change | update_end | (learn_en & ~learn_en_d);
+  assign trigger = learn_en & tables_valid & start_event;
   assign reference_done = ref_count[9];
-  assign feedback_done = (fb_count == 9'(FB_WORDS));
+  assign feedback_done = (fb_position == FB_WORDS);
   assign complete = reference_done & feedback_done & ~square_valid;
-  assign first_sample = (mode == C_WAIT) && learn_en && !state_change && fifo_rst_n && z_valid_r && (delay_count == '0);
+  assign first_sample = (mode == C_WAIT) && learn_en && !start_event && fifo_rst_n && z_valid && (delay_count == '0);
   assign dropped = (mode == C_CAPTURE) && (state_change || !fifo_rst_n);
   assign timed_out = (mode == C_CAPTURE) && !dropped && !complete && (timer >= fb_timeout);
-  assign restart = learn_en & (state_change | dropped | timed_out);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,15 +125,15 @@ module dpd_capture (
         C_IDLE: begin
           if (trigger) begin
             mode <= C_WAIT;
-            delay_count <= cap_delay;
+            delay_count <= delay_load;
           end
         end
         C_WAIT: begin
           if (!learn_en) begin
             mode <= C_IDLE;
-          end else if (state_change) begin
-            delay_count <= cap_delay;
-          end else if (z_valid_r && fifo_rst_n) begin
+          end else if (start_event) begin
+            delay_count <= delay_load;
+          end else if (z_valid && fifo_rst_n) begin
             if (delay_count == '0) begin
               mode <= C_CAPTURE;
               capture_state <= current_state;
@@ -127,20 +143,23 @@ module dpd_capture (
           end
         end
         C_CAPTURE: begin
-          if (dropped || timed_out) begin
-            mode <= restart ? C_WAIT : C_IDLE;
-            delay_count <= cap_delay;
+          if ((dropped || timed_out) && learn_en) begin
+            mode <= C_WAIT;
+            delay_count <= delay_load;
+          end else if (dropped || timed_out) begin
+            mode <= C_IDLE;
           end else if (complete) begin
             mode <= C_HELD;
           end
         end
         default: begin
-          if (release_windows) begin
-            mode <= (learn_en && state_change) ? C_WAIT : C_IDLE;
-            delay_count <= cap_delay;
-          end else if (state_change) begin
-            mode <= learn_en ? C_WAIT : C_IDLE;
-            delay_count <= cap_delay;
+          if (state_change && learn_en) begin
+            mode <= C_WAIT;
+            delay_count <= delay_load;
+          end else if (release_windows || state_change) begin
+            mode <= C_IDLE;
+          end
+          if (state_change && !release_windows) begin
             abort <= 1'b1;
             ev_aborted <= 1'b1;
           end
@@ -156,37 +175,29 @@ module dpd_capture (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_count <= '0;
-      fb_skip <= '0;
-      fb_count <= '0;
+      fb_position <= '0;
       timer <= '0;
     end else if (first_sample) begin
       ref_count <= 10'd1;
-      fb_skip <= fb_delay[9:1];
-      fb_count <= '0;
+      fb_position <= -10'(fb_delay[9:1]);
       timer <= 16'd1;
     end else if (mode == C_CAPTURE) begin
-      if (z_valid_r && !reference_done)
+      if (z_valid && !reference_done)
         ref_count <= ref_count + 10'd1;
-      if (fifo_valid && !feedback_done) begin
-        if (fb_skip != '0)
-          fb_skip <= fb_skip - 9'd1;
-        else
-          fb_count <= fb_count + 9'd1;
-      end
+      if (fifo_valid && !feedback_done)
+        fb_position <= fb_position + (fifo_pair ? 10'd2 : 10'd1);
       if (timer != 16'hffff)
         timer <= timer + 16'd1;
     end
   end
 
   // CAPTURE DATAPATH
-  // Clocked only while a capture is pending or running, and from the start event on, so that the sample
-  // register is current when the delay runs out; the energy then holds for the sweeps. It sums 512 terms
+  // Clocked only while a capture waits or runs; the energy then holds for the sweeps. It sums 512 terms
   // of at most 2^23, so 33 bits hold it.
   logic        capture_clk;
   logic        take_reference;
   logic        take_feedback;
   logic [31:0] pack [3];
-  logic [63:0] fb_even;
   logic [22:0] square_i;
   logic [22:0] square_q;
   logic [1:0]  ref_slot;
@@ -195,16 +206,17 @@ module dpd_capture (
 
   dpd_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      ((mode == C_WAIT) || (mode == C_CAPTURE) || trigger || !rst_n),
+    .enable      ((mode == C_WAIT) || (mode == C_CAPTURE) || !rst_n),
     .test_enable (scan_en),
     .gclk        (capture_clk)
   );
 
-  assign take_reference = first_sample || ((mode == C_CAPTURE) && z_valid_r && !reference_done);
-  assign take_feedback = (mode == C_CAPTURE) && fifo_valid && !feedback_done && (fb_skip == '0);
+  assign take_reference = first_sample || ((mode == C_CAPTURE) && z_valid && !reference_done);
+  assign fifo_pair = (mode == C_CAPTURE) && !feedback_done && !fb_position[9];
+  assign take_feedback = fifo_pair && fifo_valid;
   assign ref_slot = first_sample ? 2'd0 : ref_count[1:0];
-  assign z12_i = z_r[15:4];
-  assign z12_q = z_r[31:20];
+  assign z12_i = z_data[15:4];
+  assign z12_q = z_data[31:20];
 
   function automatic logic [22:0] square(input logic signed [11:0] value);
     logic signed [23:0] product;
@@ -213,17 +225,14 @@ module dpd_capture (
   endfunction
 
   always_ff @(posedge capture_clk) begin
-    z_r <= z_data;
     if (take_reference) begin
       case (ref_slot)
-        2'd0:    pack[0] <= z_r;
-        2'd1:    pack[1] <= z_r;
-        2'd2:    pack[2] <= z_r;
+        2'd0:    pack[0] <= z_data;
+        2'd1:    pack[1] <= z_data;
+        2'd2:    pack[2] <= z_data;
         default: ;
       endcase
     end
-    if (take_feedback && !fb_count[0])
-      fb_even <= fifo_data;
   end
 
   always_ff @(posedge capture_clk) begin
@@ -246,12 +255,13 @@ module dpd_capture (
   end
 
   // RAM WRITES
-  // Four reference samples or two feedback words make one 128-bit word.
+  // Four reference samples make one 128-bit word. The FIFO hands over the feedback in pairs of words
+  // once the window has started, so they go straight to the RAM.
   assign ref_we = take_reference && (ref_slot == 2'd3);
   assign ref_addr = ref_count[9:2];
-  assign ref_wdata = {z_r, pack[2], pack[1], pack[0]};
-  assign fb_we = take_feedback && fb_count[0];
-  assign fb_addr = fb_count[8:1];
-  assign fb_wdata = {fifo_data, fb_even};
+  assign ref_wdata = {z_data, pack[2], pack[1], pack[0]};
+  assign fb_we = take_feedback;
+  assign fb_addr = fb_position[8:1];
+  assign fb_wdata = fifo_data;
 
 endmodule

@@ -47,18 +47,18 @@ module dpd_index (
     square_rows[3] <= square_carry_q;
   end
 
-  // ENERGY, LOW HALF
+  // ENERGY
   // s = I^2 + Q^2 is below 2^32, so sums modulo 2^32 are exact. Two 3:2 levels bring the four rows
-  // to two. Of the low half only its carry into bit 16 is needed, and the high half is added in the
-  // next stage.
+  // to two, and a prefix adder finishes s in this stage so that the root compares start from a
+  // register. Only the clamp and s[29:16] are kept.
   logic [31:0] level1_sum;
   logic [31:0] level1_carry;
   logic [31:0] level2_sum;
   logic [31:0] level2_carry;
-  logic [16:0] low_sum;
-  logic [15:0] high_sum_2;
-  logic [15:0] high_carry_2;
-  logic        low_carry_2;
+  logic [31:0] energy;
+  logic        unused_carry;
+  logic        clamp;
+  logic [13:0] radicand;
 
   assign level1_sum = square_rows[0] ^ square_rows[1] ^ square_rows[2];
   assign level1_carry = ((square_rows[0] & square_rows[1]) | (square_rows[0] & square_rows[2])
@@ -66,22 +66,19 @@ module dpd_index (
   assign level2_sum = level1_sum ^ level1_carry ^ square_rows[3];
   assign level2_carry = ((level1_sum & level1_carry) | (level1_sum & square_rows[3])
                          | (level1_carry & square_rows[3])) << 1;
-  assign low_sum = {1'b0, level2_sum[15:0]} + {1'b0, level2_carry[15:0]};
+
+  dpd_prefix_add #(.WIDTH(32)) u_energy (
+    .a         (level2_sum),
+    .b         (level2_carry),
+    .carry_in  (1'b0),
+    .sum       (energy),
+    .carry_out (unused_carry)
+  );
 
   always_ff @(posedge clk) begin
-    high_sum_2 <= level2_sum[31:16];
-    high_carry_2 <= level2_carry[31:16];
-    low_carry_2 <= low_sum[16];
+    clamp <= energy[31] | energy[30];
+    radicand <= energy[29:16];
   end
-
-  // ENERGY, HIGH HALF
-  logic [15:0] energy_high;
-  logic        clamp;
-  logic [13:0] radicand;
-
-  assign energy_high = high_sum_2 + high_carry_2 + 16'(low_carry_2);
-  assign clamp = energy_high[15] | energy_high[14];
-  assign radicand = energy_high[13:0];
 
   // ROOT STEPS 1 TO 4
   // The top four root bits of radicand[13:6] come from compares against the 15 squares at once.

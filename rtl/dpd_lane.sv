@@ -45,15 +45,68 @@ module dpd_lane (
   end
 
   // PRODUCTS
+  // Each component is formed as one signed sum of two Booth products, left in carry-save form.
+  // Every row is made non-negative by flipping its top bit, which adds the constant OFFSET to the
+  // pair, so sum + carry is exact in 25 bits and the offset is taken off in the accumulate stage.
+  // The product signs flip the Booth digit signs, so a conjugated high half of -2048 stays exact.
+  localparam int PAIR = 25;
+  localparam logic [PAIR-1:0] OFFSET = PAIR'(2 * 8192 * 1365);
+
+  localparam int WIDE = PAIR + 11;
+
   logic               valid_1;
-  logic               clear_1;
-  logic               conj_1;
+  logic               clear_re_1;
+  logic               keep_im_1;
   logic               shift_1;
-  logic               negate_1;
-  logic signed [23:0] prod_ii;
-  logic signed [23:0] prod_qq;
-  logic signed [23:0] prod_iq;
-  logic signed [23:0] prod_qi;
+  logic [WIDE-1:0]    save_re;
+  logic [WIDE-1:0]    carry_re;
+  logic [WIDE-1:0]    save_im;
+  logic [WIDE-1:0]    carry_im;
+  logic               sign_ii;
+  logic               sign_qq;
+  logic               sign_iq;
+  logic               sign_qi;
+  logic [17:0]        digits_i;
+  logic [17:0]        digits_q;
+  logic [PAIR-1:0]    pair_re [2];
+  logic [PAIR-1:0]    pair_im [2];
+
+  assign sign_ii = negate_0;
+  assign sign_qq = negate_0 ^ ~conj_0;
+  assign sign_iq = negate_0;
+  assign sign_qi = negate_0 ^ conj_0;
+
+  dpd_booth12 u_digits_i (
+    .value  (a_i_0),
+    .digits (digits_i)
+  );
+
+  dpd_booth12 u_digits_q (
+    .value  (a_q_0),
+    .digits (digits_q)
+  );
+
+  dpd_lane_pair u_pair_re (
+    .digits_x (digits_i),
+    .b_x      (b_i_0),
+    .negate_x (sign_ii),
+    .digits_y (digits_q),
+    .b_y      (b_q_0),
+    .negate_y (sign_qq),
+    .sum      (pair_re[0]),
+    .carry    (pair_re[1])
+  );
+
+  dpd_lane_pair u_pair_im (
+    .digits_x (digits_i),
+    .b_x      (b_q_0),
+    .negate_x (sign_iq),
+    .digits_y (digits_q),
+    .b_y      (b_i_0),
+    .negate_y (sign_qi),
+    .sum      (pair_im[0]),
+    .carry    (pair_im[1])
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -62,77 +115,78 @@ module dpd_lane (
       valid_1 <= valid_0;
   end
 
+  // The shift is applied before the register to keep its select off the accumulate path. The
+  // clear is held twice, once inverted, so that each copy drives one component only.
+  function automatic logic [WIDE-1:0] scaled(input logic [PAIR-1:0] vector, input logic shift);
+    return shift ? WIDE'(vector) << 11 : WIDE'(vector);
+  endfunction
+
   always_ff @(posedge clk) begin
-    clear_1 <= clear_0;
-    conj_1 <= conj_0;
+    clear_re_1 <= clear_0;
+    keep_im_1 <= !clear_0;
     shift_1 <= shift_0;
-    negate_1 <= negate_0;
-    prod_ii <= a_i_0 * b_i_0;
-    prod_qq <= a_q_0 * b_q_0;
-    prod_iq <= a_i_0 * b_q_0;
-    prod_qi <= a_q_0 * b_i_0;
+    save_re <= scaled(pair_re[0], shift_0);
+    carry_re <= scaled(pair_re[1], shift_0);
+    save_im <= scaled(pair_im[0], shift_0);
+    carry_im <= scaled(pair_im[1], shift_0);
   end
 
   // ACCUMULATE
-  // Both signs become inversions plus carry-ins, so each component is one three-operand sum.
-  // The conjugate flips the sign of the a_q products.
-  logic        sign_ii;
-  logic        sign_qq;
-  logic        sign_iq;
-  logic        sign_qi;
-  logic [39:0] term_ii;
-  logic [39:0] term_qq;
-  logic [39:0] term_iq;
-  logic [39:0] term_qi;
-  logic [39:0] base_re;
-  logic [39:0] base_im;
+  // Four rows per component: the accumulator, the two product vectors and the offset correction,
+  // compressed to two and added by one prefix adder.
+  localparam logic [39:0] CORRECTION = 40'(-(40'(OFFSET)));
+  localparam logic [39:0] CORRECTION_SHIFTED = 40'(-(40'(OFFSET) << 11));
 
-  function automatic logic [39:0] scaled(input logic signed [23:0] product, input logic shift, input logic sign);
-    logic [39:0] wide;
-    wide = 40'(product);
-    if (shift)
-      wide = wide << 11;
-    return wide ^ {40{sign}};
+  function automatic logic [79:0] compress(input logic [39:0] x, input logic [39:0] y, input logic [39:0] z);
+    logic [39:0] row_sum;
+    logic [39:0] row_carry;
+    row_sum = x ^ y ^ z;
+    row_carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {row_carry, row_sum};
   endfunction
 
-  always_comb begin
-    sign_ii = negate_1;
-    sign_qq = negate_1 ^ ~conj_1;
-    sign_iq = negate_1;
-    sign_qi = negate_1 ^ conj_1;
-    term_ii = scaled(prod_ii, shift_1, sign_ii);
-    term_qq = scaled(prod_qq, shift_1, sign_qq);
-    term_iq = scaled(prod_iq, shift_1, sign_iq);
-    term_qi = scaled(prod_qi, shift_1, sign_qi);
-    base_re = clear_1 ? '0 : acc_i;
-    base_im = clear_1 ? '0 : acc_q;
-  end
+  logic [39:0] correction;
+  logic [39:0] base_re;
+  logic [39:0] base_im;
+  logic [39:0] level_re [4];
+  logic [39:0] level_im [4];
+  logic [39:0] total_re;
+  logic [39:0] total_im;
+  logic        unused_re;
+  logic        unused_im;
 
-  // Carry-save step, then one carry-propagate add per component. The first sign enters as the
-  // free carry bit, the second as the carry into the low end of the adder.
-  logic [39:0] save_re;
-  logic [39:0] carry_re;
-  logic [39:0] save_im;
-  logic [39:0] carry_im;
-  logic [40:0] total_re;
-  logic [40:0] total_im;
+  assign correction = shift_1 ? CORRECTION_SHIFTED : CORRECTION;
+  assign base_re = clear_re_1 ? '0 : acc_i;
+  assign base_im = keep_im_1 ? acc_q : '0;
 
-  always_comb begin
-    save_re = base_re ^ term_ii ^ term_qq;
-    carry_re = {(base_re[38:0] & term_ii[38:0]) | (base_re[38:0] & term_qq[38:0]) | (term_ii[38:0] & term_qq[38:0]), sign_ii};
-    save_im = base_im ^ term_iq ^ term_qi;
-    carry_im = {(base_im[38:0] & term_iq[38:0]) | (base_im[38:0] & term_qi[38:0]) | (term_iq[38:0] & term_qi[38:0]), sign_iq};
-    total_re = {save_re, sign_qq} + {carry_re, sign_qq};
-    total_im = {save_im, sign_qi} + {carry_im, sign_qi};
-  end
+  assign {level_re[1], level_re[0]} = compress(base_re, 40'(save_re), 40'(carry_re));
+  assign {level_re[3], level_re[2]} = compress(level_re[0], level_re[1], correction);
+  assign {level_im[1], level_im[0]} = compress(base_im, 40'(save_im), 40'(carry_im));
+  assign {level_im[3], level_im[2]} = compress(level_im[0], level_im[1], correction);
+
+  dpd_prefix_add #(.WIDTH(40)) u_add_re (
+    .a         (level_re[2]),
+    .b         (level_re[3]),
+    .carry_in  (1'b0),
+    .sum       (total_re),
+    .carry_out (unused_re)
+  );
+
+  dpd_prefix_add #(.WIDTH(40)) u_add_im (
+    .a         (level_im[2]),
+    .b         (level_im[3]),
+    .carry_in  (1'b0),
+    .sum       (total_im),
+    .carry_out (unused_im)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
     end else if (valid_1) begin
-      acc_i <= total_re[40:1];
-      acc_q <= total_im[40:1];
+      acc_i <= total_re;
+      acc_q <= total_im;
     end
   end
 

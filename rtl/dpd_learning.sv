@@ -23,8 +23,10 @@ module dpd_learning #(
   input  logic [22:0] load_min,
   input  logic [2:0]  step,
   input  logic [3:0]  load_shift,
-  // scheduler
+  // scheduler and actuator
+  input  logic        tables_valid,
   input  logic        state_change,
+  input  logic [15:0] state_change_sample,
   input  logic [2:0]  current_state,
   // coefficient RAM port
   input  logic        blend_gnt,
@@ -52,9 +54,10 @@ module dpd_learning #(
 );
 
   // FEEDBACK FIFO
-  logic        fifo_valid;
-  logic [63:0] fifo_data;
-  logic        fifo_rst_n;
+  logic         fifo_pair;
+  logic         fifo_valid;
+  logic [127:0] fifo_data;
+  logic         fifo_rst_n;
 
   dpd_fb_fifo u_fb_fifo (
     .fb_clk    (fb_clk),
@@ -65,6 +68,7 @@ module dpd_learning #(
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
+    .rd_pair   (fifo_pair),
     .rd_valid  (fifo_valid),
     .rd_data   (fifo_data),
     .rd_rst_n  (fifo_rst_n)
@@ -86,37 +90,40 @@ module dpd_learning #(
   logic         capture_busy;
 
   dpd_capture u_capture (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .z_valid          (z_valid),
-    .z_data           (z_data),
-    .fifo_valid       (fifo_valid),
-    .fifo_data        (fifo_data),
-    .fifo_rst_n       (fifo_rst_n),
-    .learn_en         (learn_en),
-    .cap_delay        (cap_delay),
-    .fb_delay         (fb_delay),
-    .fb_timeout       (fb_timeout),
-    .state_change     (state_change),
-    .current_state    (current_state),
-    .update_end       (update_end),
-    .release_windows  (sweep_done),
-    .ref_we           (cap_ref_we),
-    .ref_addr         (cap_ref_addr),
-    .ref_wdata        (cap_ref_wdata),
-    .fb_we            (cap_fb_we),
-    .fb_addr          (cap_fb_addr),
-    .fb_wdata         (cap_fb_wdata),
-    .held             (windows_held),
-    .capture_state    (capture_state),
-    .energy           (energy),
-    .abort            (abort),
-    .busy             (capture_busy),
-    .ev_capture_start (ev_capture_start),
-    .ev_dropped       (ev_dropped),
-    .ev_aborted       (ev_aborted),
-    .ev_fb_timeout    (ev_fb_timeout)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .z_valid             (z_valid),
+    .z_data              (z_data),
+    .fifo_pair           (fifo_pair),
+    .fifo_valid          (fifo_valid),
+    .fifo_data           (fifo_data),
+    .fifo_rst_n          (fifo_rst_n),
+    .learn_en            (learn_en),
+    .cap_delay           (cap_delay),
+    .fb_delay            (fb_delay),
+    .fb_timeout          (fb_timeout),
+    .tables_valid        (tables_valid),
+    .state_change        (state_change),
+    .state_change_sample (state_change_sample),
+    .current_state       (current_state),
+    .update_end          (update_end),
+    .release_windows     (sweep_done),
+    .ref_we              (cap_ref_we),
+    .ref_addr            (cap_ref_addr),
+    .ref_wdata           (cap_ref_wdata),
+    .fb_we               (cap_fb_we),
+    .fb_addr             (cap_fb_addr),
+    .fb_wdata            (cap_fb_wdata),
+    .held                (windows_held),
+    .capture_state       (capture_state),
+    .energy              (energy),
+    .abort               (abort),
+    .busy                (capture_busy),
+    .ev_capture_start    (ev_capture_start),
+    .ev_dropped          (ev_dropped),
+    .ev_aborted          (ev_aborted),
+    .ev_fb_timeout       (ev_fb_timeout)
   );
 
   // UPDATE SEQUENCE
@@ -146,6 +153,7 @@ module dpd_learning #(
   assign update_end = ev_done | ev_weak | ev_pivot;
   assign busy = capture_busy | sweep_busy | (back != B_IDLE) | blend_busy;
   assign refresh_state = update_state;
+  assign last_state = update_state;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +163,6 @@ module dpd_learning #(
       weak_seen <= 1'b0;
       pivot_seen <= 1'b0;
       update_state <= '0;
-      last_state <= '0;
       ev_done <= 1'b0;
       ev_weak <= 1'b0;
       ev_pivot <= 1'b0;
@@ -175,7 +182,6 @@ module dpd_learning #(
             back <= B_SOLVE;
             solver_start <= 1'b1;
             update_state <= capture_state;
-            last_state <= capture_state;
           end
         end
         B_SOLVE: begin
@@ -389,7 +395,6 @@ module dpd_learning #(
   dpd_blend u_blend (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .step        (step),
     .state       (update_state),
     .coef_valid  (coef_valid),

@@ -184,12 +184,11 @@ module dpd_regs #(
   logic [31:0] build_timer;
   logic [31:0] build_cycles;
   logic [31:0] update_count;
-  logic [31:0] cycle_stamp;
-  logic [31:0] capture_stamp;
+  logic [31:0] capture_age;
   logic        capture_open;
-  logic [31:0] next_stamp;
+  logic [31:0] next_age;
   logic        next_open;
-  logic [31:0] refresh_stamp;
+  logic [31:0] refresh_age;
   logic [31:0] update_cycles;
   logic        update_ended;
 
@@ -209,22 +208,51 @@ module dpd_regs #(
     end
   end
 
-  // A capture can start while the previous update still solves, so the start times of the
-  // update in progress and of the next capture are both kept. Drops and time-outs close the
-  // newest capture, the other endings of an update the oldest.
+  // A capture can start while the previous update still solves, so the ages of the update in
+  // progress and of the next capture are both kept. Drops and time-outs close the newest
+  // capture, the other endings of an update the oldest. Ages count up every cycle instead of
+  // holding start times, so UPDATE_CYCLES is loaded without a subtract.
   logic        ended_open;
-  logic [31:0] ended_stamp;
+  logic [31:0] ended_age;
   logic        ended_next_open;
   logic        capture_open_new;
-  logic [31:0] capture_stamp_new;
+  logic [31:0] capture_age_new;
   logic        next_open_new;
-  logic [31:0] next_stamp_new;
+  logic [31:0] next_age_new;
+  logic [31:0] capture_age_step;
+  logic [31:0] next_age_step;
+  logic [31:0] refresh_age_step;
+  logic [2:0]  unused_step;
+
+  dpd_prefix_add #(.WIDTH(32)) u_capture_step (
+    .a         (capture_age),
+    .b         (32'd0),
+    .carry_in  (1'b1),
+    .sum       (capture_age_step),
+    .carry_out (unused_step[0])
+  );
+
+  dpd_prefix_add #(.WIDTH(32)) u_next_step (
+    .a         (next_age),
+    .b         (32'd0),
+    .carry_in  (1'b1),
+    .sum       (next_age_step),
+    .carry_out (unused_step[1])
+  );
+
+  dpd_prefix_add #(.WIDTH(32)) u_refresh_step (
+    .a         (refresh_age),
+    .b         (32'd0),
+    .carry_in  (1'b1),
+    .sum       (refresh_age_step),
+    .carry_out (unused_step[2])
+  );
 
   assign update_ended = refresh_req || ev_aborted || ev_weak || ev_pivot;
 
   always_comb begin
     ended_open = capture_open;
-    ended_stamp = capture_stamp;
+    ended_age = capture_age_step;
     ended_next_open = next_open;
     if (ev_dropped || ev_fb_timeout) begin
       if (ended_next_open)
@@ -234,45 +262,45 @@ module dpd_regs #(
     end
     if (update_ended) begin
       ended_open = ended_next_open;
-      ended_stamp = next_stamp;
+      ended_age = next_age_step;
       ended_next_open = 1'b0;
     end
 
     capture_open_new = ended_open;
-    capture_stamp_new = ended_stamp;
+    capture_age_new = ended_age;
     next_open_new = ended_next_open;
-    next_stamp_new = next_stamp;
+    next_age_new = next_age_step;
     if (ev_capture_start) begin
       if (ended_open) begin
         next_open_new = 1'b1;
-        next_stamp_new = cycle_stamp;
+        next_age_new = 32'd1;
       end else begin
         capture_open_new = 1'b1;
-        capture_stamp_new = cycle_stamp;
+        capture_age_new = 32'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle_stamp <= '0;
-      capture_stamp <= '0;
+      capture_age <= '0;
       capture_open <= 1'b0;
-      next_stamp <= '0;
+      next_age <= '0;
       next_open <= 1'b0;
-      refresh_stamp <= '0;
+      refresh_age <= '0;
       update_cycles <= '0;
       update_count <= '0;
     end else begin
-      cycle_stamp <= cycle_stamp + 32'd1;
-      capture_stamp <= capture_stamp_new;
+      capture_age <= capture_age_new;
       capture_open <= capture_open_new;
-      next_stamp <= next_stamp_new;
+      next_age <= next_age_new;
       next_open <= next_open_new;
       if (refresh_req)
-        refresh_stamp <= capture_stamp;
+        refresh_age <= capture_age_step;
+      else
+        refresh_age <= refresh_age_step;
       if (refresh_swap_done)
-        update_cycles <= cycle_stamp - refresh_stamp;
+        update_cycles <= refresh_age;
       if (ev_done)
         update_count <= update_count + 32'd1;
     end

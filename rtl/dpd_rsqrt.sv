@@ -21,6 +21,7 @@ module dpd_rsqrt (
     OPERAND,
     PARTIAL,
     CARRY,
+    CARRY_HIGH,
     SUM,
     ROUND
   } phase_t;
@@ -43,6 +44,8 @@ module dpd_rsqrt (
   logic [49:0] carry_bits;
   logic [49:0] next_sum;
   logic [49:0] next_carry;
+  logic [37:0] middle_sum;
+  logic [37:0] middle_carry;
   logic [25:0] high_sum;
   logic [25:0] high_carry;
   logic        low_carry;
@@ -192,7 +195,8 @@ module dpd_rsqrt (
           if (slice == 2'd2)
             phase <= CARRY;
         end
-        CARRY: phase <= SUM;
+        CARRY: phase <= CARRY_HIGH;
+        CARRY_HIGH: phase <= SUM;
         SUM: begin
           if (multiply != 2'd2) begin
             multiply <= multiply + 2'd1;
@@ -275,7 +279,7 @@ module dpd_rsqrt (
 
   dpd_clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (phase == CARRY),
+    .enable      (phase == CARRY || phase == CARRY_HIGH),
     .test_enable (scan_en),
     .gclk        (high_clk)
   );
@@ -391,23 +395,30 @@ module dpd_rsqrt (
 
   localparam logic [49:0] NEWTON_CONSTANT = 50'h3000001000001;  // 3 * 2^48 + 2^24 + 1
 
-  // The carry-save pair is resolved in two cycles: the carry out of the low 24 bits, then the
-  // upper 26 bits.
+  // The carry-save pair is resolved in three cycles: the carry out of bits 11..0, the carry out
+  // of bits 23..12, then the upper 26 bits.
   always_ff @(posedge high_clk) begin
     logic [49:0] pair_sum;
     logic [49:0] pair_carry;
-    logic [24:0] low;
-    if (multiply == 2'd1) begin
-      pair_sum = NEWTON_CONSTANT ^ ~carry_sum ^ ~carry_bits;
-      pair_carry = ((NEWTON_CONSTANT & ~carry_sum) | (NEWTON_CONSTANT & ~carry_bits) | (~carry_sum & ~carry_bits)) << 1;
+    logic [12:0] low;
+    if (phase == CARRY) begin
+      if (multiply == 2'd1) begin
+        pair_sum = NEWTON_CONSTANT ^ ~carry_sum ^ ~carry_bits;
+        pair_carry = ((NEWTON_CONSTANT & ~carry_sum) | (NEWTON_CONSTANT & ~carry_bits) | (~carry_sum & ~carry_bits)) << 1;
+      end else begin
+        pair_sum = carry_sum;
+        pair_carry = carry_bits;
+      end
+      low = 13'(pair_sum[11:0]) + 13'(pair_carry[11:0]);
+      middle_sum <= pair_sum[49:12];
+      middle_carry <= pair_carry[49:12];
+      low_carry <= low[12];
     end else begin
-      pair_sum = carry_sum;
-      pair_carry = carry_bits;
+      low = 13'(middle_sum[11:0]) + 13'(middle_carry[11:0]) + 13'(low_carry);
+      high_sum <= middle_sum[37:12];
+      high_carry <= middle_carry[37:12];
+      low_carry <= low[12];
     end
-    low = 25'(pair_sum[23:0]) + 25'(pair_carry[23:0]);
-    high_sum <= pair_sum[49:24];
-    high_carry <= pair_carry[49:24];
-    low_carry <= low[24];
   end
 
   assign full_high = high_sum + high_carry + 26'(low_carry);

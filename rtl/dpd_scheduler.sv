@@ -25,8 +25,6 @@ module dpd_scheduler (
   output logic        refresh_swap_done
 );
 
-  localparam logic [15:0] LATE_WINDOW = 16'd4096;
-
   // INPUT REGISTERS
   logic        message_valid;
   logic [2:0]  message_state;
@@ -70,7 +68,6 @@ module dpd_scheduler (
   logic        start_slot;
   logic        start_refresh;
   logic        finish;
-  logic [15:0] passed;
   logic        late;
 
   assign rffe_busy = (building && !build_refresh) || swapping;
@@ -92,10 +89,52 @@ module dpd_scheduler (
 
   // The swap is on time only if sample N-1 has not yet reached the address stage when swap_arm
   // rises a cycle later, because N-1 reads both banks for the cross-term of N. So the passed
-  // window is counted from N-1 (addr_count is the number of the next sample to get there).
+  // window (addr_count - (N - 1)) is counted from N-1 and is late in [1, 4096].
   assign finish = build_done && building && !build_start;
-  assign passed = addr_count - (build_sample - 16'd1);
-  assign late = (passed != 16'd0) && (passed <= LATE_WINDOW);
+
+  // LATE PRECOMPUTE
+  // addr_count comes from the actuator and is registered here first. The window test is made a
+  // cycle ahead from that copy (two cycles old when the test is used) and the coming build
+  // sample, for each of the three counts that addr_count can have advanced since. It moves by at
+  // most one per cycle and restarts at zero with the same reset, so its two low bits tell which
+  // outcome holds. This keeps the subtract off the swap registers and the actuator wires.
+  logic [15:0] count_seen;                // addr_count of the previous cycle
+  logic [1:0]  count_older;               // low bits of addr_count two cycles back
+  logic [15:0] sample_next;
+  logic [15:0] distance;                  // count_seen - N
+  logic        unused_carry;
+  logic        window_low;
+  logic [2:0]  late_after;                // late if addr_count advanced by 0, 1, 2
+  logic [1:0]  advance;
+
+  assign sample_next = !build_start ? build_sample : (start_message ? message_sample : slot_sample);
+
+  dpd_prefix_add #(.WIDTH(16)) u_distance (
+    .a         (count_seen),
+    .b         (~sample_next),
+    .carry_in  (1'b1),
+    .sum       (distance),
+    .carry_out (unused_carry)
+  );
+
+  assign window_low = (distance[15:12] == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_seen <= '0;
+      count_older <= '0;
+      late_after <= '0;
+    end else begin
+      count_seen <= addr_count;
+      count_older <= count_seen[1:0];
+      late_after[0] <= window_low;
+      late_after[1] <= (distance == 16'hffff) || (window_low && (distance[11:0] != 12'hfff));
+      late_after[2] <= (distance[15:1] == 15'h7fff) || (window_low && (distance[11:1] != 11'h7ff));
+    end
+  end
+
+  assign advance = addr_count[1:0] - count_older;
+  assign late = (advance == 2'd2) ? late_after[2] : ((advance == 2'd1) ? late_after[1] : late_after[0]);
 
   // SEQUENCE
   always_ff @(posedge clk) begin

@@ -67,9 +67,34 @@ module dpd_solver #(
   // HELPERS
   // First NEQ entry of Gram row k: e(k, i) = base(k) + i - k.
   function automatic logic [8:0] row_base(input logic [4:0] k);
-    int kk;
-    kk = int'(k);
-    return 9'(24 * kk - (kk * (kk - 1)) / 2);
+    case (k)
+      5'd0: return 9'd0;
+      5'd1: return 9'd24;
+      5'd2: return 9'd47;
+      5'd3: return 9'd69;
+      5'd4: return 9'd90;
+      5'd5: return 9'd110;
+      5'd6: return 9'd129;
+      5'd7: return 9'd147;
+      5'd8: return 9'd164;
+      5'd9: return 9'd180;
+      5'd10: return 9'd195;
+      5'd11: return 9'd209;
+      5'd12: return 9'd222;
+      5'd13: return 9'd234;
+      5'd14: return 9'd245;
+      5'd15: return 9'd255;
+      5'd16: return 9'd264;
+      5'd17: return 9'd272;
+      5'd18: return 9'd279;
+      5'd19: return 9'd285;
+      5'd20: return 9'd290;
+      5'd21: return 9'd294;
+      5'd22: return 9'd297;
+      5'd23: return 9'd299;
+      5'd24: return 9'd300;
+      default: return 9'd0;
+    endcase
   endfunction
 
   function automatic logic [8:0] gram_entry(input logic [4:0] k, input logic [4:0] i);
@@ -124,12 +149,14 @@ module dpd_solver #(
     return 5'(1 + (rest + LANES - 1) / LANES);
   endfunction
 
-  function automatic batch_t batch_of(input logic [4:0] j, input logic [4:0] b);
+  function automatic batch_t batch_of(input logic [4:0] j, input logic [4:0] b, input logic [LW:0] first_count);
     batch_t info;
+    logic [LANES-1:0] row_mask;
+    logic [LANES-1:0] mask;
     int     first;
     int     rows;
     int     row0;
-    first = int'(first_rows(j));
+    first = int'(first_count);
     if (b == 5'd0) begin
       row0 = int'(j) + 1;
       rows = first;
@@ -144,9 +171,11 @@ module dpd_solver #(
     info.has_rhs = (row0 + rows - 1 == 24);
     info.has_pivot = (b == 5'd0) && (j < 5'd23);
     for (int l = 0; l < LANES; l++) begin
-      info.row_mask[l] = (l < rows);
-      info.mask[l] = (l < rows) || (info.has_pivot && l == rows);
+      row_mask[l] = (l < rows);
+      mask[l] = (l < rows) || (info.has_pivot && l == rows);
     end
+    info.row_mask = row_mask;
+    info.mask = mask;
     return info;
   endfunction
 
@@ -160,6 +189,7 @@ module dpd_solver #(
     MODE_NORM_SUM,
     MODE_NORM_HIGH,
     MODE_NORM_SHIFT,
+    MODE_NORM_RHS,
     MODE_NORM_OUT,
     MODE_PIVOT0,
     MODE_COLUMN,
@@ -194,6 +224,8 @@ module dpd_solver #(
   logic [4:0]   term;            // k of a term set, or the index of an early set
   logic [5:0]   norm_count;
   logic [4:0]   early_top;       // highest k of the current early set, 23 - term * (LANES - 1)
+  logic [LW:0]  column_first;    // rows in the first batch of the column
+  logic [4:0]   column_batches;  // batches of the column
   logic         abort;
 
   logic signed [31:0] max_diag;
@@ -201,14 +233,19 @@ module dpd_solver #(
   logic [31:0]  loading;
   logic [32:0]  loaded_max;
   logic [16:0]  loaded_low;
+  logic [31:0]  shifted_diag;      // D >> LOAD_SHIFT
+  logic         below_threshold;   // D < DIAG_THRESH, registered while the reads land
   logic signed [5:0] gram_shift;   // t
   logic signed [5:0] rhs_shift;    // tb
-  logic signed [5:0] out_shift;    // 7 - (tb - t - 3)
+  logic signed [5:0] rhs_length;   // bitlength of the largest RHS magnitude - 22
+  logic [5:0]   gram_amount;       // converter amounts, shift + 22
+  logic [5:0]   rhs_amount;
+  logic [5:0]   out_amount;        // 7 - (tb - t - 3) + 22
   logic [5:0]   floor_shift;       // PIVOT_FLOOR, limited to 63
   logic signed [22:0] pivot_diagonal [2];  // loaded diagonal of each pivot, by parity
 
   // ITEMS
-  // The generator turns the step counters into one item every other cycle: a list of up to
+  // The generator turns the step counters into one item every third cycle: a list of up to
   // three ranges of consecutive NEQ words, read one per slot, and the lane group that the last
   // read (or the item alone) starts. The emitter walks the current item while the next waits.
   localparam logic [2:0] ROUTE_DIAG = 3'd1;
@@ -265,13 +302,15 @@ module dpd_solver #(
   item_t        item_next;
   item_t        generated;
 
-  // Step context, registered from the counters; the generator uses it one cycle after the
-  // counters settle.
+  // Step context in two registered stages from the counters; the generator uses it two cycles
+  // after the counters move.
   batch_t       context_info;
   logic [4:0]   context_batches;
   logic [8:0]   context_base_term;
   logic [8:0]   context_base_column;
   logic [8:0]   context_base_next;
+  logic [8:0]   context_base_second;  // row_base(term + 1) and row_base(term + 2)
+  logic [8:0]   context_base_third;
   logic [4:0]   context_early_sets;
   logic [4:0]   context_early_top;
   logic [4:0]   context_early_bottom;
@@ -297,11 +336,13 @@ module dpd_solver #(
     int top;
     n = 22 - int'(column);
     top = int'(early_top);
-    context_info <= batch_of(column, batch);
-    context_batches <= batch_count(column);
+    context_info <= batch_of(column, batch, column_first);
+    context_batches <= column_batches;
     context_base_term <= row_base(term);
     context_base_column <= row_base(column);
     context_base_next <= row_base(column + 5'd1);
+    context_base_second <= row_base(term + 5'd1);
+    context_base_third <= row_base(term + 5'd2);
     context_early_sets <= (column < 5'd22) ? 5'((n + BULK - 1) / BULK) : 5'd0;
     context_early_top <= 5'(top);
     context_early_bottom <= (top - (BULK - 1) > int'(column) + 2) ? 5'(top - (BULK - 1)) : column + 5'd2;
@@ -338,7 +379,9 @@ module dpd_solver #(
     logic [LW:0] plain;
     logic [4:0] bottom;
     logic [4:0] count;
+    logic [LANES-1:0] lanes;
     generated = '0;
+    lanes = '0;
     generated.valid = 1'b1;
     generated.column = column;
     generated.term = term;
@@ -352,18 +395,25 @@ module dpd_solver #(
     bottom = '0;
     count = '0;
     case (mode)
+      // Three diagonal words an item, then the twelve RHS words as one range
       MODE_NORM_READ: begin
         generated.reads = 1'b1;
-        generated.used[0] = 1'b1;
         if (norm_count < 6'd24) begin
           generated.route = ROUTE_DIAG;
           generated.a_base = context_base_term;
+          generated.b_base = context_base_second;
+          generated.rhs_entry = context_base_third;
+          generated.used = 3'b111;
           generated.first[0] = context_base_term[8:1];
+          generated.first[1] = context_base_second[8:1];
+          generated.first[2] = context_base_third[8:1];
+          generated.last = generated.first;
         end else begin
           generated.route = ROUTE_RHS;
-          generated.first[0] = RHS_WORD + 8'(norm_count - 6'd24);
+          generated.used[0] = 1'b1;
+          generated.first[0] = RHS_WORD;
+          generated.last[0] = RHS_WORD + 8'd11;
         end
-        generated.last[0] = generated.first[0];
       end
       MODE_PIVOT0: begin
         generated.column = 5'd31;     // pivot column + 1 wraps to 0
@@ -378,6 +428,7 @@ module dpd_solver #(
           generated.clear = LANES'(1);
           generated.bank = BANK_PIVOT;
           generated.mask = LANES'(1);
+          generated.has_pivot = 1'b1;
         end
       end
       MODE_COLUMN: begin
@@ -459,6 +510,8 @@ module dpd_solver #(
               generated.event_type = EVENT_LOAD;
               generated.clear = (column == 5'd0) ? b.mask : '0;
               generated.bank = BANK_RESIDUAL;
+              generated.has_pivot = b.has_pivot;
+              generated.pivot_lane = LW'(b.rows);
             end
           end
           PHASE_SCALE: begin
@@ -498,8 +551,9 @@ module dpd_solver #(
             generated.last[1] = 8'((9'd300 + 9'(context_early_top)) >> 1);
             generated.event_type = EVENT_MAC;
             for (int l = 0; l < LANES; l++)
-              generated.mask[l] = (l < int'(count));
-            generated.clear = (term == 5'd0) ? generated.mask : '0;
+              lanes[l] = (l < int'(count));
+            generated.mask = lanes;
+            generated.clear = (term == 5'd0) ? lanes : '0;
             generated.wait_kind = WAIT_SOLUTION;
             generated.wait_value = column + 5'd2;
           end
@@ -562,8 +616,10 @@ module dpd_solver #(
             generated.event_type = EVENT_MAC;
             generated.mask = LANES'(1);
             generated.bank = BANK_RESIDUAL;
+            lanes = '0;
             for (int l = 0; l < LANES - 1; l++)
-              generated.capture_mask[l] = (l == 0) || (l < 22 - int'(column));
+              lanes[l] = (l == 0) || (l < 22 - int'(column));
+            generated.capture_mask = lanes;
             generated.wait_kind = WAIT_TAKEN;
             generated.wait_value = column + 5'd1;
           end
@@ -602,9 +658,9 @@ module dpd_solver #(
       if (generate_item) begin
         case (mode)
           MODE_NORM_READ: begin
-            norm_count <= norm_count + 6'd1;
-            term <= (norm_count < 6'd23) ? 5'(norm_count + 6'd1) : term;
-            if (norm_count == 6'd35)
+            norm_count <= norm_count + 6'd3;
+            term <= term + 5'd3;
+            if (norm_count == 6'd24)
               mode <= MODE_NORM_WAIT;
           end
           MODE_PIVOT0: begin
@@ -622,7 +678,10 @@ module dpd_solver #(
             case (phase)
               PHASE_RESIDUAL: begin
                 if (part == PART_LOADS) begin
-                  part <= (column == 5'd0) ? PART_EVENT : PART_TERMS;
+                  if (column == 5'd0)
+                    part <= PART_EVENT;
+                  else
+                    part <= PART_TERMS;
                   term <= '0;
                 end else if (part == PART_TERMS) begin
                   if (term == column - 5'd1)
@@ -658,6 +717,8 @@ module dpd_solver #(
               end
               default: begin
                 column <= column + 5'd1;
+                column_first <= first_rows(column + 5'd1);
+                column_batches <= batch_count(column + 5'd1);
                 phase <= PHASE_RESIDUAL;
                 part <= PART_LOADS;
                 batch <= '0;
@@ -680,7 +741,10 @@ module dpd_solver #(
               PHASE_Y: begin
                 term <= '0;
                 early_top <= 5'd23;
-                phase <= (context_early_sets != 5'd0) ? PHASE_EARLY : PHASE_RESIDUAL;
+                if (context_early_sets != 5'd0)
+                  phase <= PHASE_EARLY;
+                else
+                  phase <= PHASE_RESIDUAL;
               end
               PHASE_RESIDUAL: begin
                 if (column == 5'd23) begin
@@ -698,7 +762,10 @@ module dpd_solver #(
                   phase <= PHASE_INVERSE;
               end
               PHASE_INVERSE: begin
-                phase <= (column == 5'd23) ? PHASE_Y : PHASE_LAST;
+                if (column == 5'd23)
+                  phase <= PHASE_Y;
+                else
+                  phase <= PHASE_LAST;
               end
               default: begin
                 term <= '0;
@@ -724,6 +791,8 @@ module dpd_solver #(
             mode <= MODE_NORM_READ;
             norm_count <= '0;
             column <= '0;
+            column_first <= first_rows(5'd0);
+            column_batches <= batch_count(5'd0);
             batch <= '0;
             term <= '0;
             phase <= PHASE_RESIDUAL;
@@ -736,7 +805,7 @@ module dpd_solver #(
             mode <= MODE_NORM_WEAK;
         end
         MODE_NORM_WEAK: begin
-          if ($signed({max_diag[31], max_diag}) < $signed({1'b0, diag_thresh})) begin
+          if (below_threshold) begin
             weak_found <= 1'b1;
             mode <= MODE_END;
           end else begin
@@ -746,7 +815,8 @@ module dpd_solver #(
         MODE_NORM_LOAD: mode <= MODE_NORM_SUM;
         MODE_NORM_SUM: mode <= MODE_NORM_HIGH;
         MODE_NORM_HIGH: mode <= MODE_NORM_SHIFT;
-        MODE_NORM_SHIFT: mode <= MODE_NORM_OUT;
+        MODE_NORM_SHIFT: mode <= MODE_NORM_RHS;
+        MODE_NORM_RHS: mode <= MODE_NORM_OUT;
         MODE_NORM_OUT: begin
           mode <= MODE_PIVOT0;
           part <= PART_LOADS;
@@ -832,7 +902,28 @@ module dpd_solver #(
   tag_t         tag_1;
   tag_t         tag_2;
   tag_t         tag_3;             // a group starts one cycle after its last word has landed
+  logic [LANES-1:0] source_pivot;  // lane is the pivot lane of the group in tag_3
+  logic [LANES-1:0] source_x;      // lane takes the broadcast X
   tag_t         read_tag;
+  logic [LANES-1:0][1:0] a_selects;
+  logic [LANES-1:0][1:0] b_selects;
+  logic [LANES-1:0][1:0] load_selects;
+  logic [LANES-1:0][1:0] load_kinds;
+  logic [LANES-1:0][1:0] dispatch_load_select;
+  logic [LANES-1:0][1:0] dispatch_load_kind;
+
+  logic [LANES-1:0] emit_load_mask;       // lanes that the emitted read loads
+  logic [LANES-1:0] dispatch_load_mask;   // lanes that the dispatched word loads
+  logic [LANES-1:0] dispatch_raw_mask;    // ... without conversion
+
+  assign dispatch_load_select = tag_2.load_select;
+  assign dispatch_load_kind = tag_2.load_kind;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_load_mask
+    assign emit_load_mask[l] = load_selects[l][1];
+    assign dispatch_load_mask[l] = dispatch_load_select[l][1];
+    assign dispatch_raw_mask[l] = (dispatch_load_kind[l] == KIND_RAW);
+  end
   logic [127:0] read_word;
 
   logic [1:0]   range_index;
@@ -841,6 +932,9 @@ module dpd_solver #(
   logic         list_ready;
   logic         event_allowed;
   logic         event_only;
+  logic [2:0]   item_used;
+  logic [2:0][7:0] item_first;
+  logic [2:0][7:0] item_last;
   logic         start_exists;
   logic [1:0]   start_index;
   logic [1:0]   position_index;
@@ -854,7 +948,8 @@ module dpd_solver #(
 
   logic [1:0]   last_length;
   logic [1:0]   event_gap;
-  logic         reserved_residual;
+  logic [1:0]   reserved_residual;  // emitted residual groups not yet served
+  logic         residual_serving;
   logic         reserved_scale;
   logic         reserved_pivot;
   logic [LANES-1:0] load_outstanding;
@@ -883,13 +978,18 @@ module dpd_solver #(
   logic         write_any;
 
   assign event_only = item_current.valid && !item_current.reads;
+  assign item_used = item_current.used;
+  assign item_first = item_current.first;
+  assign item_last = item_current.last;
   assign item_set = item_current.back ? item_current.column[0] : item_current.batch[0];
 
   // Interlocks
   always_comb begin
     event_allowed = (event_gap >= last_length);
     case (item_current.bank)
-      BANK_RESIDUAL: if (reserved_residual) event_allowed = 1'b0;
+      // A second residual group may go out while the first is being served, because its
+      // capture comes at least 11 cycles later and a residual service never stalls.
+      BANK_RESIDUAL: if (reserved_residual == 2'd2 || (reserved_residual == 2'd1 && !residual_serving)) event_allowed = 1'b0;
       BANK_SCALE: if (reserved_scale) event_allowed = 1'b0;
       BANK_PIVOT: if (reserved_pivot) event_allowed = 1'b0;
       default: begin
@@ -929,28 +1029,28 @@ module dpd_solver #(
     start_exists = 1'b0;
     start_index = 2'd0;
     for (int r = 2; r >= 0; r--) begin
-      if (item_current.used[r]) begin
+      if (item_used[r]) begin
         start_exists = 1'b1;
         start_index = 2'(r);
       end
     end
     position_index = list_active ? range_index : start_index;
-    position = list_active ? cursor : item_current.first[start_index];
+    position = list_active ? cursor : item_first[start_index];
     have_read = item_current.valid && item_current.reads && (list_active || (start_exists && list_ready));
 
     current_last = 1'b1;
     next_range_index = position_index;
     next_cursor = position;
-    if (position != item_current.last[position_index]) begin
+    if (position != item_last[position_index]) begin
       current_last = 1'b0;
       next_cursor = position + 8'd1;
     end else begin
       for (int r = 2; r >= 0; r--) begin
-        if (r > int'(position_index) && item_current.used[r] &&
-            !(item_current.first[r] == position && item_current.last[r] == position)) begin
+        if (r > int'(position_index) && item_used[r] &&
+            !(item_first[r] == position && item_last[r] == position)) begin
           current_last = 1'b0;
           next_range_index = 2'(r);
-          next_cursor = (item_current.first[r] == position) ? position + 8'd1 : item_current.first[r];
+          next_cursor = (item_first[r] == position) ? position + 8'd1 : item_first[r];
         end
       end
     end
@@ -983,7 +1083,7 @@ module dpd_solver #(
     end else begin
       if (emit_event) begin
         event_gap <= 2'd1;
-        last_length <= (item_current.event_type == EVENT_LOAD) ? 2'd2 : 2'd3;
+        last_length <= 2'd3;
       end else if (event_gap != 2'd3) begin
         event_gap <= event_gap + 2'd1;
       end
@@ -1010,6 +1110,10 @@ module dpd_solver #(
     read_tag.read = 1'b1;
     read_tag.column = item_current.column;
     read_tag.term = item_current.term;
+    a_selects = '0;
+    b_selects = '0;
+    load_selects = '0;
+    load_kinds = '0;
     for (int l = 0; l < LANES; l++) begin
       logic [1:0] by_base;
       logic [1:0] by_a;
@@ -1017,36 +1121,44 @@ module dpd_solver #(
       by_a = (l < int'(item_current.b_count)) ? lane_select(item_current.a_base, l, position) : SELECT_NONE;
       case (item_current.route)
         ROUTE_LOADS: begin
-          read_tag.load_select[l] = by_base;
-          read_tag.load_kind[l] = KIND_OFFDIAG;
+          load_selects[l] = by_base;
+          load_kinds[l] = KIND_OFFDIAG;
           if (item_current.rhs_valid && LW'(l) == item_current.rhs_lane) begin
-            read_tag.load_select[l] = lane_select(item_current.rhs_entry, 0, position);
-            read_tag.load_kind[l] = item_current.rhs_kind;
+            load_selects[l] = lane_select(item_current.rhs_entry, 0, position);
+            load_kinds[l] = item_current.rhs_kind;
           end
           if (item_current.pivot_valid && LW'(l) == item_current.pivot_lane) begin
-            read_tag.load_select[l] = lane_select(item_current.pivot_entry, 0, position);
-            read_tag.load_kind[l] = KIND_DIAG;
+            load_selects[l] = lane_select(item_current.pivot_entry, 0, position);
+            load_kinds[l] = KIND_DIAG;
           end
         end
         ROUTE_TERMS: begin
-          read_tag.b_select[l] = by_base;
+          b_selects[l] = by_base;
           if (item_current.rhs_valid && LW'(l) == item_current.rhs_lane)
-            read_tag.b_select[l] = lane_select(item_current.rhs_entry, 0, position);
+            b_selects[l] = lane_select(item_current.rhs_entry, 0, position);
         end
         ROUTE_BACK: begin
-          read_tag.a_select[l] = by_a;
-          read_tag.b_select[l] = item_current.forward ? SELECT_NONE : by_base;
+          a_selects[l] = by_a;
+          b_selects[l] = item_current.forward ? SELECT_NONE : by_base;
         end
         default: begin
         end
       endcase
     end
+    if (item_current.route == ROUTE_INVERSE)
+      a_selects[0] = (item_current.b_count != '0) ? lane_select(item_current.a_base, 0, position) : SELECT_NONE;
+    read_tag.a_select = a_selects;
+    read_tag.b_select = b_selects;
+    read_tag.load_select = load_selects;
+    read_tag.load_kind = load_kinds;
     case (item_current.route)
-      ROUTE_DIAG: read_tag.norm_diag = lane_select(item_current.a_base, 0, position);
+      ROUTE_DIAG: begin
+        read_tag.norm_diag = lane_select(item_current.a_base, 0, position) | lane_select(item_current.b_base, 0, position) |
+                             lane_select(item_current.rhs_entry, 0, position);
+      end
       ROUTE_RHS: read_tag.norm_rhs = 1'b1;
       ROUTE_INVERSE: begin
         read_tag.inverse = (position == item_current.partner_word);
-        read_tag.a_select[0] = (item_current.b_count != '0) ? lane_select(item_current.a_base, 0, position) : SELECT_NONE;
       end
       ROUTE_TERMS: begin
         if (item_current.x_place)
@@ -1077,8 +1189,21 @@ module dpd_solver #(
 
   // NORMALIZATION
   logic [5:0] norm_pending;
+  logic       norm_value_valid;
+  logic signed [31:0] norm_value;
+  logic       norm_empty;
+  logic       norm_settled;
 
-  assign norm_reads_done = (norm_pending == '0);
+  assign norm_reads_done = norm_settled;
+
+  // The last diagonal reaches max_diag two cycles after its word, and the threshold compare a
+  // cycle after that.
+  always_ff @(posedge clk) begin
+    norm_value_valid <= tag_2.read && (tag_2.norm_diag != SELECT_NONE);
+    norm_value <= tag_2.norm_diag[0] ? read_word[95:64] : read_word[31:0];
+    norm_empty <= (norm_pending == '0) && (mode == MODE_NORM_WAIT);
+    norm_settled <= norm_empty && (mode == MODE_NORM_WAIT);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1090,17 +1215,17 @@ module dpd_solver #(
     end
   end
 
+  always_ff @(posedge clk)
+    below_threshold <= $signed({max_diag[31], max_diag}) < $signed({1'b0, diag_thresh});
+
   always_ff @(posedge clk) begin
     if (start && mode == MODE_IDLE) begin
       max_diag <= 32'sh80000000;
       rhs_bits <= '0;
-    end else if (tag_2.read) begin
-      if (tag_2.norm_diag != SELECT_NONE) begin
-        logic signed [31:0] diag;
-        diag = tag_2.norm_diag[0] ? read_word[95:64] : read_word[31:0];
-        if (diag > max_diag)
-          max_diag <= diag;
-      end
+    end else if (tag_2.read || norm_value_valid) begin
+      // The diagonal is picked in one cycle and compared in the next.
+      if (norm_value_valid && norm_value > max_diag)
+        max_diag <= norm_value;
       if (tag_2.norm_rhs) begin
         rhs_bits <= rhs_bits | (read_word[31:0] ^ {32{read_word[31]}}) | (read_word[63:32] ^ {32{read_word[63]}}) |
                     (read_word[95:64] ^ {32{read_word[95]}}) | (read_word[127:96] ^ {32{read_word[127]}});
@@ -1110,10 +1235,11 @@ module dpd_solver #(
 
   always_ff @(posedge clk) begin
     case (mode)
+      MODE_NORM_WEAK: begin
+        shifted_diag <= 32'(max_diag >>> load_shift);
+      end
       MODE_NORM_LOAD: begin
-        logic [31:0] shifted;
-        shifted = 32'(max_diag >>> load_shift);
-        loading <= (shifted > 32'(load_min)) ? shifted : 32'(load_min);
+        loading <= (shifted_diag > 32'(load_min)) ? shifted_diag : 32'(load_min);
         floor_shift <= (pivot_floor[22:6] != '0) ? 6'd63 : pivot_floor[5:0];
       end
       // D + loading in two halves
@@ -1124,17 +1250,16 @@ module dpd_solver #(
         loaded_max <= {17'(max_diag[31:16]) + 17'(loading[31:16]) + 17'(loaded_low[16]), loaded_low[15:0]};
       end
       MODE_NORM_SHIFT: begin
-        logic signed [6:0] t;
-        logic signed [6:0] tb;
-        t = 7'(bit_length(loaded_max)) - 7'sd22;
-        tb = 7'(bit_length({1'b0, rhs_bits})) - 7'sd22;
-        if (t + 7'sd3 > tb)
-          tb = t + 7'sd3;
-        gram_shift <= 6'(t);
-        rhs_shift <= 6'(tb);
+        gram_shift <= 6'(7'(bit_length(loaded_max)) - 7'sd22);
+        rhs_length <= 6'(7'(bit_length({1'b0, rhs_bits})) - 7'sd22);
+      end
+      MODE_NORM_RHS: begin
+        rhs_shift <= (gram_shift + 6'sd3 > rhs_length) ? gram_shift + 6'sd3 : rhs_length;
+        gram_amount <= 6'(gram_shift + 6'sd22);
       end
       MODE_NORM_OUT: begin
-        out_shift <= 6'sd7 - (rhs_shift - gram_shift - 6'sd3);
+        rhs_amount <= 6'(rhs_shift + 6'sd22);
+        out_amount <= 6'(6'sd29 - (rhs_shift - gram_shift - 6'sd3));
       end
       default: begin
       end
@@ -1240,6 +1365,10 @@ module dpd_solver #(
       tag_1 <= slot_tag;
       tag_2 <= tag_1;
       tag_3 <= tag_2;
+      for (int l = 0; l < LANES; l++) begin
+        source_pivot[l] <= tag_2.has_pivot && LW'(l) == tag_2.pivot_lane;
+        source_x[l] <= (tag_2.event_type == EVENT_MAC) && !tag_2.back && !(tag_2.has_pivot && LW'(l) == tag_2.pivot_lane);
+      end
     end
   end
 
@@ -1266,6 +1395,7 @@ module dpd_solver #(
   logic        load_parity [LANES];    // parity of the pivot whose diagonal a lane loads
   logic [LANES-1:0] load_queued;
   logic [45:0] load_value [LANES];
+
   for (genvar l = 0; l < LANES; l++) begin : g_operand
     logic        a_clk;
     logic        b_clk;
@@ -1362,7 +1492,7 @@ module dpd_solver #(
   logic        group_last_op;
   logic [45:0] r_value [2][LANES];
 
-  assign group_last_op = group_active && (group_step == ((group_type == EVENT_LOAD) ? 2'd1 : 2'd2));
+  assign group_last_op = group_active && (group_step == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -1388,6 +1518,11 @@ module dpd_solver #(
   end
 
   logic current_clk;
+  logic [4:0] back_terms;          // terms of back step s: 23 - s
+  logic [4:0] pivot_terms;         // terms of pivot j + 1; P0 items carry column 31
+
+  assign back_terms = 5'd23 - tag_3.column;
+  assign pivot_terms = tag_3.column + 5'd1;
 
   dpd_clock_gate u_current_gate (
     .clk         (clk),
@@ -1401,19 +1536,27 @@ module dpd_solver #(
       for (int l = 0; l < LANES; l++) begin
         case (tag_3.event_type)
           EVENT_MAC: begin
-            if (tag_3.back) begin
-              current_a[l] <= next_a[l];
-              current_b[l] <= (tag_3.forward && l == 0) ? last_solution : next_b[l];
-            end else if (tag_3.has_pivot && LW'(l) == tag_3.pivot_lane) begin
+            if (source_x[l]) begin
+              current_a[l] <= tag_3.from_hold ? held_x : next_x;
+              current_b[l] <= next_b[l];
+            end else if (!tag_3.back) begin
               current_a[l] <= next_b[0];
               current_b[l] <= next_b[0];
             end else begin
-              current_a[l] <= tag_3.from_hold ? held_x : next_x;
-              current_b[l] <= next_b[l];
+              current_a[l] <= next_a[l];
+              current_b[l] <= (tag_3.forward && l == 0) ? last_solution : next_b[l];
             end
           end
+          // The third op of a LOAD subtracts the product bias (1023 per dot-product term, or
+          // 1364 per pivot term) on the lane itself; b holds {multiplier, term count}.
           EVENT_LOAD: begin
             current_a[l] <= load_value[l];
+            if (tag_3.back)
+              current_b[l] <= {23'(1023), 18'd0, back_terms};
+            else if (source_pivot[l])
+              current_b[l] <= {23'(1364), 18'd0, pivot_terms};
+            else
+              current_b[l] <= {23'(1023), 18'd0, tag_3.column};
           end
           EVENT_SCALE: begin
             current_a[l] <= {24'd0, inverse_mantissa};
@@ -1457,14 +1600,20 @@ module dpd_solver #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (group_step == 2'd2 || (group_type == EVENT_LOAD && group_step == 2'd1)) begin
+      if (group_type == EVENT_LOAD && group_step == 2'd2) begin
+        lane_a_i[12*l +: 12] <= current_b[l][34:23];
+        lane_a_q[12*l +: 12] <= 12'h000;
+      end else if (group_step == 2'd2 || (group_type == EVENT_LOAD && group_step == 2'd1)) begin
         lane_a_i[12*l +: 12] <= low_half(current_a[l][22:0]);
         lane_a_q[12*l +: 12] <= low_half(current_a[l][45:23]);
       end else begin
         lane_a_i[12*l +: 12] <= high_half(current_a[l][22:0]);
         lane_a_q[12*l +: 12] <= high_half(current_a[l][45:23]);
       end
-      if (group_type == EVENT_LOAD) begin
+      if (group_type == EVENT_LOAD && group_step == 2'd2) begin
+        lane_b_i[12*l +: 12] <= current_b[l][11:0];
+        lane_b_q[12*l +: 12] <= 12'h000;
+      end else if (group_type == EVENT_LOAD) begin
         lane_b_i[12*l +: 12] <= 12'h800;
         lane_b_q[12*l +: 12] <= 12'h000;
       end else if (group_step == 2'd1) begin
@@ -1510,6 +1659,7 @@ module dpd_solver #(
   logic [39:0] scale_i [LANES];
   logic [39:0] scale_q [LANES];
   capture_t    residual_item;
+  capture_t    residual_pending_item;
   capture_t    scale_item;
   logic        residual_captured;
   logic        scale_captured;
@@ -1517,7 +1667,6 @@ module dpd_solver #(
 
   logic signed [39:0] pivot_partial;
   logic [4:0]  pivot_column;
-  logic signed [40:0] pivot_bias;      // 1364 per pivot term
   logic        pivot_first;
   logic        pivot_release;
 
@@ -1540,15 +1689,16 @@ module dpd_solver #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || (start && mode == MODE_IDLE)) begin
-      reserved_residual <= 1'b0;
+      reserved_residual <= '0;
       reserved_scale <= 1'b0;
       reserved_pivot <= 1'b0;
     end else begin
+      reserved_residual <= reserved_residual + 2'(emit_event && item_current.bank == BANK_RESIDUAL) -
+                           2'(server_release_residual);
       if (emit_event) begin
         case (item_current.bank)
           BANK_RESIDUAL: begin
-            reserved_residual <= 1'b1;
-            residual_item <= emit_item;
+            residual_pending_item <= emit_item;
           end
           BANK_SCALE: begin
             reserved_scale <= 1'b1;
@@ -1557,15 +1707,12 @@ module dpd_solver #(
           BANK_PIVOT: begin
             reserved_pivot <= 1'b1;
             pivot_column <= next_pivot;
-            pivot_bias <= 41'(next_pivot) * 41'sd1364;
             pivot_first <= (item_current.event_type == EVENT_LOAD);
           end
           default: begin
           end
         endcase
       end
-      if (server_release_residual)
-        reserved_residual <= 1'b0;
       if (server_release_scale)
         reserved_scale <= 1'b0;
       if (pivot_release)
@@ -1613,6 +1760,7 @@ module dpd_solver #(
     end else begin
       if (capture_bank == BANK_RESIDUAL) begin
         residual_captured <= 1'b1;
+        residual_item <= residual_pending_item;
         if (!scale_captured || server_release_scale)
           scale_first <= 1'b0;
       end
@@ -1635,7 +1783,9 @@ module dpd_solver #(
   logic        pivot_captured;
   logic        pivot_summed;
   logic [39:0] pivot_acc;
-  logic [39:0] pivot_total;
+  logic [20:0] pivot_low;
+  logic [19:0] pivot_high;
+  logic [19:0] pivot_high_partial;
   logic [33:0] rsqrt_input;
   logic        rsqrt_start;
   logic        rsqrt_busy;
@@ -1656,16 +1806,22 @@ module dpd_solver #(
       pivot_release <= 1'b0;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
-      // The accumulator is registered as it arrives, then summed with the partial, then compared.
+      // The accumulator is registered as it arrives, then summed with the partial in two 20-bit
+      // halves, then compared.
       pivot_captured <= (capture_bank == BANK_PIVOT) && !abort;
       if (capture_bank == BANK_PIVOT)
         pivot_acc <= lane_acc_i[39:0];
       pivot_summed <= pivot_captured;
-      if (pivot_captured)
-        pivot_total <= pivot_acc + (pivot_first ? 40'd0 : 40'(pivot_partial));
+      if (pivot_captured) begin
+        pivot_low <= 21'(pivot_acc[19:0]) + (pivot_first ? 21'd0 : 21'(pivot_partial[19:0]));
+        pivot_high <= pivot_acc[39:20];
+        pivot_high_partial <= pivot_first ? 20'd0 : pivot_partial[39:20];
+      end
       if (pivot_summed) begin
         logic signed [40:0] scaled;
-        pivot_value <= $signed({pivot_total[39], pivot_total}) - pivot_bias;
+        logic [19:0] high;
+        high = pivot_high + pivot_high_partial + 20'(pivot_low[20]);
+        pivot_value <= $signed({high[19], high, pivot_low[19:0]});
         // floor = max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR), a fraction of the pivot's own diagonal
         scaled = (41'(pivot_diagonal[pivot_column[0]]) <<< 11) >>> floor_shift;
         pivot_floor_value <= (scaled > 41'sd2048) ? scaled : 41'sd2048;
@@ -1673,13 +1829,14 @@ module dpd_solver #(
       end else if (pivot_stage) begin
         pivot_stage <= 1'b0;
         pivot_release <= 1'b1;
-        if (pivot_value < pivot_floor_value) begin
+        // Operand and column load whatever the guard decides, which keeps the floor compare
+        // off their enables. The unit samples the operand only on start.
+        rsqrt_input <= (pivot_value > $signed(41'h3ffffffff)) ? 34'h3ffffffff : pivot_value[33:0];
+        rsqrt_column <= pivot_column;
+        if (pivot_value < pivot_floor_value)
           abort <= 1'b1;
-        end else begin
-          rsqrt_input <= (pivot_value > $signed(41'h3ffffffff)) ? 34'h3ffffffff : pivot_value[33:0];
+        else
           rsqrt_start <= 1'b1;
-          rsqrt_column <= pivot_column;
-        end
       end
     end
   end
@@ -1724,8 +1881,8 @@ module dpd_solver #(
   end
 
   // TAKE SERVER
-  // Serves the captured banks in order, one lane per cycle, through the bias add and then
-  // the shared rounding unit. A back residual first sums the lanes.
+  // Serves the captured banks in order, one lane per cycle, through the shared rounding unit.
+  // The product biases were subtracted on the lanes; a back residual first sums its lanes.
   localparam logic [1:0] DEST_RESIDUAL = 2'd0;
   localparam logic [1:0] DEST_FACTOR = 2'd1;
   localparam logic [1:0] DEST_SOLUTION = 2'd2;
@@ -1742,26 +1899,39 @@ module dpd_solver #(
   logic        serve_scale;        // the item being served is the scale bank
   logic [LW:0] serve_lane;
   logic [LW-1:0] serve_index;
+  logic [LANES-1:0] serve_mask;
+  logic [4:0]  serve_row;
   capture_t    serve_item;
   logic        head_scale;
   logic        head_ready;
-  logic signed [40:0] serve_bias;
-  logic signed [5:0]  serve_shift;
+  logic [5:0]  serve_shift;
   logic signed [39:0] pick_i;
   logic signed [39:0] pick_q;
   logic        pick_valid;
-  logic signed [39:0] reduce_i;
-  logic signed [39:0] reduce_q;
+  // Sums in two 20-bit halves; the low half's carry enters the high half one cycle later.
+  logic [20:0] reduce_low_i;
+  logic [20:0] reduce_low_q;
+  logic [19:0] reduce_high_i;
+  logic [19:0] reduce_high_q;
+  logic [39:0] reduce_total_i;
+  logic [39:0] reduce_total_q;
+
+  assign reduce_total_i = {reduce_high_i + 20'(reduce_low_i[20]), reduce_low_i[19:0]};
+  assign reduce_total_q = {reduce_high_q + 20'(reduce_low_q[20]), reduce_low_q[19:0]};
 
   logic        take_valid;
   logic signed [40:0] take_i;
   logic signed [40:0] take_q;
-  logic signed [5:0]  take_shift;
+  logic [5:0]  take_shift;
+  logic [5:0]  take_shift_inverted;
   logic        take_bump;
-  logic [21:0] take_tag;           // {destination, column, row or lane, NEQ entry}
+  logic [23:0] take_tag;           // {destination, column, row or lane, NEQ entry, first, row 23, row 24}
   logic        taken_valid;
   logic [45:0] taken_value;
-  logic [21:0] taken_tag;
+  logic [23:0] taken_tag;
+  logic        taken_first;        // row j + 1 of column j
+  logic        taken_row23;
+  logic        taken_rhs;
   logic [8:0]  taken_entry;
   logic [8:0]  serve_entry;        // entry of the first row of a scale item
   logic [1:0]  taken_destination;
@@ -1779,15 +1949,21 @@ module dpd_solver #(
   logic [LW:0] residual_expect;
   logic [LW:0] residual_seen;
 
-  assign taken_destination = taken_tag[21:20];
-  assign taken_column = taken_tag[19:15];
-  assign taken_row = taken_tag[14:10];
-  assign taken_entry = taken_tag[9:1];
+  assign taken_destination = taken_tag[23:22];
+  assign taken_column = taken_tag[21:17];
+  assign taken_row = taken_tag[16:12];
+  assign taken_entry = taken_tag[11:3];
+  assign taken_first = taken_tag[2];
+  assign taken_row23 = taken_tag[1];
+  assign taken_rhs = taken_tag[0];
 
   assign head_scale = scale_captured && (scale_first || !residual_captured);
   assign serve_item = serve_scale ? scale_item : residual_item;
   assign residual_set = residual_item.back ? residual_item.column[0] : residual_item.batch[0];
   assign serve_index = serve_lane[LW-1:0];
+  assign serve_mask = serve_item.mask;
+  assign serve_row = serve_item.back ? 5'd0 : serve_item.info.row0 + 5'(serve_lane);
+  assign residual_serving = (serve != SERVE_IDLE) && !serve_scale;
 
   // Lanes of an item are served in order and lanes outside its mask are skipped.
   function automatic logic [LW:0] first_lane(input logic [LANES-1:0] mask);
@@ -1805,7 +1981,7 @@ module dpd_solver #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
-      serve_above[l] = serve_item.mask[l] && (l > int'(serve_lane));
+      serve_above[l] = serve_mask[l] && (l > int'(serve_lane));
     serve_next = first_lane(serve_above);
   end
 
@@ -1838,51 +2014,54 @@ module dpd_solver #(
       take_valid <= 1'b0;
       case (serve)
         SERVE_IDLE: begin
-          logic [4:0] terms;
           if (head_ready && !server_release_residual && !server_release_scale) begin
             serve_lane <= first_lane(head_scale ? scale_item.mask : residual_item.mask);
-            // Residual bias: 1023 per dot-product term, j terms in column j and 23 - s in step s
-            terms = residual_item.back ? 5'd23 - residual_item.column : residual_item.column;
-            serve_bias <= 41'sd0 - 41'(terms) * 41'sd1023;
-            serve_shift <= 6'sd12 - 6'(inverse_exponent);
+            serve_shift <= 6'd12 - 6'(inverse_exponent);
             serve_entry <= scale_item.entry;
             serve_scale <= head_scale;
-            reduce_i <= '0;
-            reduce_q <= '0;
+            reduce_low_i <= '0;
+            reduce_low_q <= '0;
+            reduce_high_i <= '0;
+            reduce_high_q <= '0;
             if (!head_scale) begin
               residual_busy <= 1'b1;
               residual_expect <= residual_item.back ? (LW+1)'(1) : residual_item.info.rows;
               residual_seen <= '0;
             end
-            serve <= (!head_scale && residual_item.back) ? SERVE_REDUCE : SERVE_LANES;
+            if (!head_scale && residual_item.back)
+              serve <= SERVE_REDUCE;
+            else
+              serve <= SERVE_LANES;
           end
         end
         SERVE_LANES: begin
           logic used;
           logic partial;
           logic stall;
-          used = serve_item.mask[serve_index];
+          used = serve_mask[serve_index];
           partial = !serve_scale && serve_item.info.has_pivot && (serve_lane == serve_item.info.rows);
           stall = used && serve_scale && !factor_room;
           if (used && partial) begin
             pivot_partial <= residual_i[serve_index];
           end else if (used && !serve_scale) begin
             take_valid <= 1'b1;
-            take_i <= $signed({residual_i[serve_index][39], residual_i[serve_index]}) + serve_bias;
+            take_i <= $signed({residual_i[serve_index][39], residual_i[serve_index]});
             take_bump <= 1'b0;
             take_q <= $signed({residual_q[serve_index][39], residual_q[serve_index]});
             take_shift <= serve_shift;
-            take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(serve_lane), 9'd0, 1'b0};
+            take_shift_inverted <= ~serve_shift;
+            take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(serve_lane), 9'd0, 3'd0};
           end else if (used && !stall) begin
             take_valid <= 1'b1;
             // take(acc + 512, 10) is floor(acc / 1024) + 1, the unit's rounding with a double bump.
             take_i <= $signed({scale_i[serve_index][39], scale_i[serve_index]});
             take_q <= $signed({scale_q[serve_index][39], scale_q[serve_index]});
-            take_shift <= 6'sd10;
+            take_shift <= 6'd10;
+            take_shift_inverted <= ~6'd10;
             take_bump <= 1'b1;
             take_tag <= {serve_item.back ? DEST_SOLUTION : DEST_FACTOR, serve_item.column,
-                         serve_item.back ? 5'd0 : serve_item.info.row0 + 5'(serve_lane),
-                         serve_entry + 9'(serve_lane), 1'b0};
+                         serve_row, serve_entry + 9'(serve_lane),
+                         serve_row == serve_item.column + 5'd1, serve_row == 5'd23, serve_row == 5'd24};
           end
           if (!stall) begin
             serve_lane <= serve_next;
@@ -1910,18 +2089,21 @@ module dpd_solver #(
         end
         default: begin
           take_valid <= 1'b1;
-          take_i <= $signed({reduce_i[39], reduce_i}) + serve_bias;
+          take_i <= $signed({reduce_total_i[39], reduce_total_i});
           take_bump <= 1'b0;
-          take_q <= $signed({reduce_q[39], reduce_q});
+          take_q <= $signed({reduce_total_q[39], reduce_total_q});
           take_shift <= serve_shift;
-          take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(LANES - 1), 9'd0, 1'b0};
+          take_shift_inverted <= ~serve_shift;
+          take_tag <= {DEST_RESIDUAL, serve_item.column, 5'(LANES - 1), 9'd0, 3'd0};
           serve <= SERVE_IDLE;
           server_release_residual <= 1'b1;
         end
       endcase
       if (pick_valid) begin
-        reduce_i <= reduce_i + pick_i;
-        reduce_q <= reduce_q + pick_q;
+        reduce_low_i <= {1'b0, reduce_low_i[19:0]} + {1'b0, pick_i[19:0]};
+        reduce_low_q <= {1'b0, reduce_low_q[19:0]} + {1'b0, pick_q[19:0]};
+        reduce_high_i <= reduce_high_i + pick_i[39:20] + 20'(reduce_low_i[20]);
+        reduce_high_q <= reduce_high_q + pick_q[39:20] + 20'(reduce_low_q[20]);
       end
       if (taken_valid && taken_destination == DEST_RESIDUAL) begin
         residual_seen <= residual_seen + 1'b1;
@@ -1937,7 +2119,7 @@ module dpd_solver #(
     end else begin
       logic started;
       logic finished;
-      started = take_valid && (take_tag[21:20] == DEST_FACTOR);
+      started = take_valid && (take_tag[23:22] == DEST_FACTOR);
       finished = taken_valid && (taken_destination == DEST_FACTOR);
       factor_flight <= factor_flight + 2'(started) - 2'(finished);
     end
@@ -1946,7 +2128,7 @@ module dpd_solver #(
   dpd_solver_round #(
     .WIDTH (41),
     .LEFT  (0),
-    .TAG   (22)
+    .TAG   (24)
   ) u_take (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -1954,7 +2136,8 @@ module dpd_solver #(
     .in_valid  (take_valid),
     .in_i      (take_i),
     .in_q      (take_q),
-    .in_shift  (take_shift),
+    .in_amount (take_shift),
+    .in_amount_inverted (take_shift_inverted),
     .in_bump   (take_bump),
     .in_tag    (take_tag),
     .out_valid (taken_valid),
@@ -1973,7 +2156,7 @@ module dpd_solver #(
   logic [1:0]  row_push_kind;
   logic        taken_next;         // L[j+1][j]
 
-  assign taken_next = taken_valid && (taken_destination == DEST_FACTOR) && (taken_row == taken_column + 5'd1);
+  assign taken_next = taken_valid && (taken_destination == DEST_FACTOR) && taken_first;
 
   always_comb begin
     logic [8:0] entry;
@@ -1983,7 +2166,7 @@ module dpd_solver #(
     row_push_data = '0;
     row_push_kind = ROW_FACTOR;
     if (taken_valid && taken_destination == DEST_FACTOR) begin
-      if (taken_row == 5'd24) begin
+      if (taken_rhs) begin
         row_push = 1'b1;
         row_push_kind = ROW_RHS;
         row_push_addr = RHS_WORD + 8'(taken_column[4:1]);
@@ -1991,8 +2174,8 @@ module dpd_solver #(
       end else if (entry[0]) begin
         row_push = 1'b1;
         row_push_addr = entry[8:1];
-        row_push_data = {operand_entry(taken_value), (taken_row == taken_column + 5'd1) ? 64'd0 : operand_entry(row_held)};
-      end else if (taken_row == 5'd23) begin
+        row_push_data = {operand_entry(taken_value), taken_first ? 64'd0 : operand_entry(row_held)};
+      end else if (taken_row23) begin
         row_push = 1'b1;
         row_push_addr = entry[8:1];
         row_push_data = {64'd0, operand_entry(taken_value)};
@@ -2246,19 +2429,27 @@ module dpd_solver #(
   logic        feed_valid;         // the loading is added to a diagonal in a stage of its own
   logic signed [32:0] feed_i;
   logic signed [32:0] feed_q;
-  logic signed [5:0]  feed_shift;
+  logic [5:0]  feed_shift;          // shift + 22
   logic [7:0]  feed_tag;
   logic        feed_diag;
+  logic [17:0] feed_low;
   logic        convert_valid;
   logic signed [32:0] convert_i;
   logic signed [32:0] convert_q;
-  logic signed [5:0]  convert_shift;
+  logic [5:0]  convert_shift;
+  logic [5:0]  convert_shift_inverted;
   logic [7:0]  convert_tag;        // {solution, slot or lane}
   logic        converted_valid;
   logic [45:0] converted_value;
   logic [7:0]  converted_tag;
   logic [LW-1:0] convert_lane;
+  logic        load_pick_valid;
+  logic [LW-1:0] load_pick_lane;
+  logic [63:0] load_pick_raw;
+  logic [1:0]  load_pick_kind;
+  logic        load_pick_parity;
   logic        convert_any;
+  logic        load_pick_next;
 
   dpd_solver_round #(
     .WIDTH (33),
@@ -2271,7 +2462,8 @@ module dpd_solver #(
     .in_valid  (convert_valid),
     .in_i      (convert_i),
     .in_q      (convert_q),
-    .in_shift  (convert_shift),
+    .in_amount (convert_shift),
+    .in_amount_inverted (convert_shift_inverted),
     .in_bump   (1'b0),
     .in_tag    (convert_tag),
     .out_valid (converted_valid),
@@ -2295,44 +2487,28 @@ module dpd_solver #(
       load_queued <= '0;
       load_outstanding <= '0;
       feed_valid <= 1'b0;
+      load_pick_valid <= 1'b0;
     end else begin
       logic [LANES-1:0] queued;
       logic [LANES-1:0] outstanding;
       queued = load_queued;
       outstanding = load_outstanding;
       feed_valid <= 1'b0;
-      if (taken_valid && taken_destination == DEST_SOLUTION) begin
+      if ((taken_valid && taken_destination == DEST_SOLUTION) || load_pick_valid)
         feed_valid <= 1'b1;
-        feed_diag <= 1'b0;
-        feed_i <= 33'(signed'(taken_value[22:0]));
-        feed_q <= 33'(signed'(taken_value[45:23]));
-        feed_shift <= out_shift;
-        feed_tag <= {3'b100, taken_column};
-      end else if (convert_any) begin
-        logic [63:0] raw;
-        raw = load_raw[convert_lane];
-        feed_valid <= 1'b1;
-        feed_diag <= (load_kind[convert_lane] == KIND_DIAG);
-        feed_i <= 33'(signed'(raw[31:0]));
-        feed_q <= 33'(signed'(raw[63:32]));
-        case (load_kind[convert_lane])
-          KIND_DIAG: begin
-            feed_q <= '0;
-            feed_shift <= gram_shift;
-          end
-          KIND_RHS: feed_shift <= rhs_shift;
-          KIND_RAW: feed_shift <= '0;
-          default: feed_shift <= gram_shift;
-        endcase
-        feed_tag <= {1'b0, load_kind[convert_lane] == KIND_DIAG, load_parity[convert_lane], 2'd0, 3'(convert_lane)};
+      if (!(taken_valid && taken_destination == DEST_SOLUTION))
+        load_pick_valid <= 1'b0;
+      // A queued lane is picked one cycle before it is fed.
+      if (load_pick_next) begin
+        load_pick_valid <= 1'b1;
         queued[convert_lane] = 1'b0;
       end
       // Factors (y[s]) need no conversion and skip the unit.
       for (int l = 0; l < LANES; l++) begin
-        if (emit_read && read_tag.load_select[l][1])
+        if (emit_read && emit_load_mask[l])
           outstanding[l] = 1'b1;
-        if (tag_2.read && tag_2.load_select[l][1]) begin
-          if (tag_2.load_kind[l] == KIND_RAW) begin
+        if (tag_2.read && dispatch_load_mask[l]) begin
+          if (dispatch_raw_mask[l]) begin
             outstanding[l] = 1'b0;
           end else begin
             queued[l] = 1'b1;
@@ -2343,6 +2519,41 @@ module dpd_solver #(
         outstanding[converted_tag[LW-1:0]] = 1'b0;
       load_queued <= queued;
       load_outstanding <= outstanding;
+    end
+  end
+
+  // Feed and pick data load without the reset terms, which keeps them off the enables.
+  assign load_pick_next = convert_any && (!load_pick_valid || !(taken_valid && taken_destination == DEST_SOLUTION));
+
+  always_ff @(posedge clk) begin
+    if (taken_valid && taken_destination == DEST_SOLUTION) begin
+      feed_diag <= 1'b0;
+      feed_i <= 33'(signed'(taken_value[22:0]));
+      feed_low <= 18'(taken_value[16:0]);
+      feed_q <= 33'(signed'(taken_value[45:23]));
+      feed_shift <= out_amount;
+      feed_tag <= {3'b100, taken_column};
+    end else if (load_pick_valid) begin
+      feed_diag <= (load_pick_kind == KIND_DIAG);
+      feed_i <= 33'(signed'(load_pick_raw[31:0]));
+      feed_low <= 18'(load_pick_raw[16:0]) + ((load_pick_kind == KIND_DIAG) ? 18'(loading[16:0]) : 18'd0);
+      feed_q <= 33'(signed'(load_pick_raw[63:32]));
+      case (load_pick_kind)
+        KIND_DIAG: begin
+          feed_q <= '0;
+          feed_shift <= gram_amount;
+        end
+        KIND_RHS: feed_shift <= rhs_amount;
+        KIND_RAW: feed_shift <= 6'd22;
+        default: feed_shift <= gram_amount;
+      endcase
+      feed_tag <= {1'b0, load_pick_kind == KIND_DIAG, load_pick_parity, 2'd0, 3'(load_pick_lane)};
+    end
+    if (load_pick_next) begin
+      load_pick_lane <= convert_lane;
+      load_pick_raw <= load_raw[convert_lane];
+      load_pick_kind <= load_kind[convert_lane];
+      load_pick_parity <= load_parity[convert_lane];
     end
   end
 
@@ -2358,11 +2569,13 @@ module dpd_solver #(
       convert_valid <= feed_valid;
   end
 
+  // The loading is added in two halves: the low 17 bits as the unit is fed, the rest here.
   always_ff @(posedge clk) begin
     if (feed_valid) begin
-      convert_i <= feed_i + (feed_diag ? 33'(loading) : 33'd0);
+      convert_i <= {feed_i[32:17] + (feed_diag ? {1'b0, loading[31:17]} : 16'd0) + 16'(feed_low[17]), feed_low[16:0]};
       convert_q <= feed_q;
       convert_shift <= feed_shift;
+      convert_shift_inverted <= ~feed_shift;
       convert_tag <= feed_tag;
     end
   end

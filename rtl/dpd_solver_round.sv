@@ -10,7 +10,8 @@ module dpd_solver_round #(
   input  logic                    in_valid,
   input  logic signed [WIDTH-1:0] in_i,
   input  logic signed [WIDTH-1:0] in_q,
-  input  logic signed [5:0]       in_shift,  // round(v / 2^shift), shift in -LEFT..RIGHT
+  input  logic [5:0]              in_amount, // round(v / 2^(in_amount - LEFT))
+  input  logic [5:0]              in_amount_inverted, // ~in_amount from its own register
   input  logic                    in_bump,   // round((v + 2^(shift-1)) / 2^shift) instead
   input  logic [TAG-1:0]          in_tag,
   output logic                    out_valid,
@@ -34,13 +35,11 @@ module dpd_solver_round #(
   logic [TAG-1:0] shift_tag;
   logic           shift_bump;
 
-  function automatic stage_t scale(input logic signed [WIDTH-1:0] v, input logic signed [5:0] s);
+  function automatic stage_t scale(input logic signed [WIDTH-1:0] v, input logic [5:0] amount);
     logic signed [SPAN-1:0] wide;
     logic signed [SPAN-1:0] x;
-    logic [6:0]             amount;
     stage_t                 result;
     wide = SPAN'(v) <<< (LEFT + 1);
-    amount = 7'(signed'(7'(s)) + 7'(LEFT));
     x = wide >>> amount;
     result.negative = x[SPAN-1];
     result.fits = (x[SPAN-1:23] == {(SPAN-23){x[23]}});
@@ -59,6 +58,8 @@ module dpd_solver_round #(
   endfunction
 
   // SHIFT
+  // Each component takes its amount from a separate register, which halves the fanout of the
+  // shifter selects. The second copy is stored inverted so that synthesis cannot merge the two.
   logic shift_clk;
   logic out_clk;
 
@@ -84,8 +85,8 @@ module dpd_solver_round #(
   end
 
   always_ff @(posedge shift_clk) begin
-    shift_i <= scale(in_i, in_shift);
-    shift_q <= scale(in_q, in_shift);
+    shift_i <= scale(in_i, in_amount);
+    shift_q <= scale(in_q, ~in_amount_inverted);
     shift_tag <= in_tag;
     shift_bump <= in_bump;
   end

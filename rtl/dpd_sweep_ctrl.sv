@@ -88,7 +88,7 @@ module dpd_sweep_ctrl #(
   logic        writer_done;
   logic        issue;
   flags_t      flags_now;
-  flags_t      pipe [1:DEPTH];
+  flags_t [DEPTH:1] pipe;
 
   // SEQUENCER
   // One feedback sample is issued per cycle; the rest of the path follows from the flag pipeline.
@@ -484,8 +484,8 @@ module dpd_sweep_ctrl #(
   logic [37:0] metric_next;
   logic [18:0] magnitude_i;
   logic [18:0] magnitude_q;
-  logic [18:0] digits_i;
-  logic [18:0] digits_q;
+  logic        digit_i;
+  logic        digit_q;
   logic [19:0] addend;
   logic [4:0]  metric_step;
   logic [1:0]  shift;
@@ -550,10 +550,14 @@ module dpd_sweep_ctrl #(
   end
 
   // The diagonal goes out raw (40 bits in the entry) until the shift is known, then a pass rescales it.
-  // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes 19 binary Horner steps, both squares at once;
-  // the digit terms are added one cycle ahead of the accumulator, so the walk runs 20 cycles.
+  // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes 19 binary Horner steps, both squares at once,
+  // on the digits of the magnitudes from the top; the digit terms are added one cycle ahead of the
+  // accumulator, so the walk runs 20 cycles.
   // A slot advances after its metric or write, or at once when its lane was idle.
   logic advance;
+
+  assign digit_i = (metric_step != 5'd19) && magnitude_i[5'd18 - metric_step];
+  assign digit_q = (metric_step != 5'd19) && magnitude_q[5'd18 - metric_step];
 
   assign advance = (writer == W_SCAN && !walk_active) ||
                    (writer == W_METRIC && metric_step == 5'd19) ||
@@ -623,8 +627,6 @@ module dpd_sweep_ctrl #(
               metric_step <= '0;
               magnitude_i <= magnitude(held_i);
               magnitude_q <= magnitude(held_q);
-              digits_i <= magnitude(held_i);
-              digits_q <= magnitude(held_q);
             end else begin
               writer <= W_READ;
               neq_ce <= 1'b1;
@@ -633,10 +635,8 @@ module dpd_sweep_ctrl #(
           end
           W_METRIC: begin
             metric_acc <= metric_next;
-            addend <= 20'(digits_i[18] ? magnitude_i : 19'd0) + 20'(digits_q[18] ? magnitude_q : 19'd0);
+            addend <= 20'(digit_i ? magnitude_i : 19'd0) + 20'(digit_q ? magnitude_q : 19'd0);
             metric_step <= metric_step + 5'd1;
-            digits_i <= digits_i << 1;
-            digits_q <= digits_q << 1;
           end
           W_PREP: begin
             writer <= W_SCAN;

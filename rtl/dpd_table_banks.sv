@@ -206,9 +206,31 @@ module dpd_table_banks (
 
     assign gain_word = ({32{read_a}} & bank_rd[tap][0][31:0]) | ({32{read_b}} & bank_rd[tap][1][31:0]);
 
+    // The add is a prefix tree so that synthesis cannot map it as a ripple chain behind the SRAM.
+    logic [16:0] sum_i;
+    logic [16:0] sum_q;
+    logic        unused_i;
+    logic        unused_q;
+
+    dpd_prefix_add #(.WIDTH(17)) u_add_i (
+      .a         (17'(signed'(gain_word[15:0]))),
+      .b         (17'(signed'(cross_term[15:0]))),
+      .carry_in  (1'b0),
+      .sum       (sum_i),
+      .carry_out (unused_i)
+    );
+
+    dpd_prefix_add #(.WIDTH(17)) u_add_q (
+      .a         (17'(signed'(gain_word[31:16]))),
+      .b         (17'(signed'(cross_term[31:16]))),
+      .carry_in  (1'b0),
+      .sum       (sum_q),
+      .carry_out (unused_q)
+    );
+
     always_ff @(posedge clk) begin
-      gain_i[17 * tap +: 17] <= 17'(signed'(gain_word[15:0])) + 17'(signed'(cross_term[15:0]));
-      gain_q[17 * tap +: 17] <= 17'(signed'(gain_word[31:16])) + 17'(signed'(cross_term[31:16]));
+      gain_i[17 * tap +: 17] <= sum_i;
+      gain_q[17 * tap +: 17] <= sum_q;
     end
   end
 

@@ -1,6 +1,6 @@
 // Fedaia-DPD top level: actuator, table banks, scheduler, builder, learning path and register access.
 module fedaia_dpd #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -279,7 +279,9 @@ module fedaia_dpd #(
     .load_min         (load_min),
     .step             (step),
     .load_shift       (load_shift),
+    .tables_valid     (tables_valid),
     .state_change     (state_change),
+    .state_change_sample (swap_sample),
     .current_state    (active_state),
     .blend_gnt        (blend_gnt),
     .blend_rdata      (coef_rdata),

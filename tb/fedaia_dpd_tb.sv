@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module fedaia_dpd_tb;
+  import fedaia_dpd_tb_pkg::*;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID           = 12'h000;

@@ -179,13 +179,6 @@
   int expected_i [24];
   int expected_q [24];
 
-  function automatic int blend_component(input int current, input int target, input int step);
-    /* verilator no_inline_task */
-    longint difference;
-    if (step == 0) return target;
-    difference = sat16(longint'(target) - longint'(current));
-    return int'(sat16(longint'(current) + ((difference + (64'sd1 <<< (step - 1))) >>> step)));
-  endfunction
 
   // The learning case's solution blended into the set held before the update.
   function automatic void expect_learning_case(input int state);

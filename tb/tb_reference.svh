@@ -1,48 +1,3 @@
-  // FIXED-POINT HELPERS
-  // Pure helpers stay out of line (no_inline_task), which keeps the compiled bench small.
-  function automatic longint sat16(input longint value);
-    /* verilator no_inline_task */
-    if (value > 32767) return 32767;
-    if (value < -32768) return -32768;
-    return value;
-  endfunction
-
-  function automatic longint sample_i(input logic [31:0] word);
-    /* verilator no_inline_task */
-    return longint'(signed'(word[15:0]));
-  endfunction
-
-  function automatic longint sample_q(input logic [31:0] word);
-    /* verilator no_inline_task */
-    return longint'(signed'(word[31:16]));
-  endfunction
-
-  function automatic logic [31:0] pack_sample(input longint i, input longint q);
-    /* verilator no_inline_task */
-    logic [15:0] low;
-    logic [15:0] high;
-    low = i[15:0];
-    high = q[15:0];
-    return {high, low};
-  endfunction
-
-  function automatic int magnitude_index(input logic [31:0] word);
-    /* verilator no_inline_task */
-    longint power;
-    int value;
-    int root;
-    power = sample_i(word) * sample_i(word) + sample_q(word) * sample_q(word);
-    if (power >= (64'sd1 <<< 30)) return 127;
-    value = int'(power >>> 16);
-    root = 0;
-    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
-      int trial;
-      trial = root | (1 << bit_index);
-      if (trial * trial <= value) root = trial;
-    end
-    return root;
-  endfunction
-
   // LOOP BOUNDS
   // Variables, not constants, so that the loops stay loops in the compiled bench.
   int tap_count = 3;
@@ -100,36 +55,8 @@
   int table_cq [TABLE_SETS][3][128];
   int next_table_set = 1;
 
-  function automatic longint horner_step(input longint accumulator, input longint r, input longint coefficient);
-    /* verilator no_inline_task */
-    return ((accumulator * r + 128) >>> 8) + (coefficient <<< 2);
-  endfunction
 
-  function automatic int tap_gain(input longint a1, input longint a2, input longint a3, input longint a4,
-                                  input longint a5, input int index);
-    /* verilator no_inline_task */
-    longint accumulator;
-    longint r;
-    r = 2 * index + 1;
-    accumulator = a5 <<< 2;
-    accumulator = horner_step(accumulator, r, a4);
-    accumulator = horner_step(accumulator, r, a3);
-    accumulator = horner_step(accumulator, r, a2);
-    accumulator = horner_step(accumulator, r, a1);
-    return int'(sat16(accumulator));
-  endfunction
 
-  function automatic int cross_gain(input longint b2, input longint b3, input longint b4, input int index);
-    /* verilator no_inline_task */
-    longint accumulator;
-    longint r;
-    r = 2 * index + 1;
-    accumulator = b4 <<< 2;
-    accumulator = horner_step(accumulator, r, b3);
-    accumulator = horner_step(accumulator, r, b2);
-    accumulator = (accumulator * r + 128) >>> 8;
-    return int'(sat16(accumulator));
-  endfunction
 
   // Builds the tables of a state from the shadow and returns the set number.
   function automatic int build_table_set(input int state);

@@ -252,12 +252,6 @@
   endtask
 
   // POWER AMPLIFIER AND FEEDBACK
-  localparam longint PA_A1_I = 15073;
-  localparam longint PA_A1_Q = 819;
-  localparam longint PA_A3_I = -3277;
-  localparam longint PA_A3_Q = 655;
-  localparam longint PA_B1_I = 1638;
-  localparam longint PA_B1_Q = -819;
 
   typedef enum int {FEEDBACK_PA, FEEDBACK_ZERO, FEEDBACK_OFF, FEEDBACK_TONE} feedback_kind_t;
 
@@ -267,20 +261,6 @@
   real         feedback_time [$];
   logic [31:0] feedback_data [$];
 
-  function automatic logic [31:0] pa_output(input logic [31:0] z, input logic [31:0] z_previous);
-    /* verilator no_inline_task */
-    longint power;
-    longint gain_i;
-    longint gain_q;
-    longint v_i;
-    longint v_q;
-    power = (sample_i(z) * sample_i(z) + sample_q(z) * sample_q(z)) >>> 15;
-    gain_i = PA_A1_I + ((PA_A3_I * power) >>> 16);
-    gain_q = PA_A1_Q + ((PA_A3_Q * power) >>> 16);
-    v_i = sample_i(z) * gain_i - sample_q(z) * gain_q + sample_i(z_previous) * PA_B1_I - sample_q(z_previous) * PA_B1_Q;
-    v_q = sample_i(z) * gain_q + sample_q(z) * gain_i + sample_i(z_previous) * PA_B1_Q + sample_q(z_previous) * PA_B1_I;
-    return pack_sample(sat16((v_i + 8192) >>> 14), sat16((v_q + 8192) >>> 14));
-  endfunction
 
   // The tone feedback is the output tone at feedback_tone_amplitude, one quarter turn behind.
   int feedback_tone_amplitude = 23159;

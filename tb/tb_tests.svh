@@ -883,7 +883,7 @@
     string outcome;
     logic [31:0] data;
     logic [31:0] status;
-    watchdog_us = 125.0;
+    watchdog_us = 170.0;
     bring_up();
     configure_learning();
     write_coefficients(learn_state);
