@@ -338,8 +338,10 @@ def check_cases_current():
         assert not mismatch and not errors, "generator is not deterministic: %s" % mismatch
         match, mismatch, errors = filecmp.cmpfiles(first, gen_cases.CASES, names, shallow=False)
         assert not mismatch and not errors, "tests/cases is stale: %s" % (mismatch + errors)
-        extra = sorted(set(os.listdir(gen_cases.CASES)) - set(names))
-        assert not extra, "tests/cases holds files the generator does not write: %s" % extra
+        # Hand-written cases share the folder; a leftover generated file does not.
+        extra = [name for name in sorted(set(os.listdir(gen_cases.CASES)) - set(names))
+                 if "model/gen_cases.py" in open(os.path.join(gen_cases.CASES, name), errors="replace").readline()]
+        assert not extra, "tests/cases holds generated files the generator no longer writes: %s" % extra
 
 
 def check_case_learning():

@@ -861,15 +861,6 @@ module dpd_solver #(
       item_current <= item_next;
   end
 
-  always_ff @(posedge item_next_clk) begin
-    if (item_clear)
-      item_next.valid <= 1'b0;
-    else if (generate_item)
-      item_next <= generated;
-    else
-      item_next.valid <= 1'b0;
-  end
-
   // EMITTER
   typedef struct packed {
     logic                  read;
@@ -937,6 +928,10 @@ module dpd_solver #(
   logic [2:0][7:0] item_last;
   logic         start_exists;
   logic [1:0]   start_index;
+  logic [7:0]   start_position;
+  logic         start_last;
+  logic [1:0]   start_next_range;
+  logic [7:0]   start_next_cursor;
   logic [1:0]   position_index;
   logic [7:0]   position;
   logic         have_read;
@@ -1024,35 +1019,78 @@ module dpd_solver #(
     endcase
   end
 
-  // Position of this slot's read
-  always_comb begin
-    start_exists = 1'b0;
-    start_index = 2'd0;
+  // First word of the next item
+  always_ff @(posedge item_current_clk) begin
+    logic       exists;
+    logic [1:0] index;
+    logic [7:0] first_word;
+    exists = 1'b0;
+    index = 2'd0;
     for (int r = 2; r >= 0; r--) begin
-      if (item_used[r]) begin
-        start_exists = 1'b1;
-        start_index = 2'(r);
+      if (item_next.used[r]) begin
+        exists = 1'b1;
+        index = 2'(r);
       end
     end
-    position_index = list_active ? range_index : start_index;
-    position = list_active ? cursor : item_first[start_index];
-    have_read = item_current.valid && item_current.reads && (list_active || (start_exists && list_ready));
-
-    current_last = 1'b1;
-    next_range_index = position_index;
-    next_cursor = position;
-    if (position != item_last[position_index]) begin
-      current_last = 1'b0;
-      next_cursor = position + 8'd1;
+    first_word = item_next.first[index];
+    start_exists <= exists;
+    start_index <= index;
+    start_position <= first_word;
+    start_last <= 1'b1;
+    start_next_range <= index;
+    start_next_cursor <= first_word;
+    if (first_word != item_next.last[index]) begin
+      start_last <= 1'b0;
+      start_next_cursor <= first_word + 8'd1;
     end else begin
       for (int r = 2; r >= 0; r--) begin
-        if (r > int'(position_index) && item_used[r] &&
-            !(item_first[r] == position && item_last[r] == position)) begin
-          current_last = 1'b0;
-          next_range_index = 2'(r);
-          next_cursor = (item_first[r] == position) ? position + 8'd1 : item_first[r];
+        if (r > int'(index) && item_next.used[r] &&
+            !(item_next.first[r] == first_word && item_next.last[r] == first_word)) begin
+          start_last <= 1'b0;
+          start_next_range <= 2'(r);
+          start_next_cursor <= (item_next.first[r] == first_word) ? first_word + 8'd1 : item_next.first[r];
         end
       end
+    end
+  end
+
+  always_ff @(posedge item_next_clk) begin
+    if (item_clear)
+      item_next.valid <= 1'b0;
+    else if (generate_item)
+      item_next <= generated;
+    else
+      item_next.valid <= 1'b0;
+  end
+
+  // Position of this slot's read
+  // The first word of an item and its successor are worked out as the item is loaded, so that
+  // only the cursor compares remain in front of the emit decision.
+  always_comb begin
+    position_index = list_active ? range_index : start_index;
+    position = list_active ? cursor : start_position;
+    have_read = item_current.valid && item_current.reads && (list_active || (start_exists && list_ready));
+    if (list_active) begin
+      current_last = 1'b1;
+      next_range_index = range_index;
+      next_cursor = cursor;
+      if (cursor != item_last[range_index]) begin
+        current_last = 1'b0;
+        next_cursor = cursor + 8'd1;
+      end else begin
+        for (int r = 2; r >= 0; r--) begin
+          if (r > int'(range_index) && item_used[r] &&
+              !(item_first[r] == cursor && item_last[r] == cursor)) begin
+            current_last = 1'b0;
+            next_range_index = 2'(r);
+            next_cursor = (item_first[r] == cursor) ? cursor + 8'd1 : item_first[r];
+          end
+        end
+      end
+    end else begin
+      current_last = start_last;
+      next_range_index = start_next_range;
+      next_cursor = start_next_cursor;
     end
   end
 

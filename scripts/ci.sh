@@ -24,7 +24,7 @@ step() {
 
 # The run must end in a verdict that lets work land: PASS, OPEN or PARTIAL.
 signoff_step() {
-    signoff run signoff/fedaia_dpd.toml "$@" || return 1
+    signoff run signoff/fedaia_dpd.toml -j 8 "$@" || return 1
 }
 
 # A deliberately wrong plan must make the floorplan check fail.
@@ -38,7 +38,7 @@ fails_on_bad_plan() {
 }
 
 step model python3 model/test_model.py
-step bench signoff_step --only lock,design,bench --out build/ci/signoff_bench
+step bench signoff_step --only lock,design,bench,mutants --out build/ci/signoff_bench
 step flow make place-gp
 step early signoff_step --early $results/3_3_place_gp.odb --out build/ci/signoff_early
 step floorplan env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl

@@ -18,19 +18,19 @@ middle of the south edge.
 
 **Not signed off.** The design is at its trial netlist: the RTL is complete and placed, but the
 placed timing misses the clock, the flop count exceeds the scan plan, and nothing has been routed.
-The figures come from commit 65894dc and the runs named below; the bench figures are the workload
-run of `signoff run --only lock,design,bench`.
+The bench figures come from `signoff run --only lock,design,bench` on commit 0a97101 (workload run,
+three lanes); the layout figures from run `trial_place_lanes3` (`runs/runs.csv` names its sources).
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
 | core clock | 941 ps at SS, 5% OCV | worst setup slack -261.9 ps after placement repair | trial_place_lanes3 | open |
 | feedback and APB clocks | 2,034 ps and 10 ns | +556 ps and +4,086 ps after placement | trial_place_lanes3 | met at placement |
 | actuator latency | constant, at most 12 cycles | 12 (min and max over every run) | bench | met in simulation |
-| throughput | 983.04 Msps | see `runs/bench.txt` | bench | see table there |
-| table build | at most 1,200 cycles | see `runs/bench.txt` | bench | see table there |
-| Gram at four lanes | 38,400 cycles | 38,625 (0.6% over: three history samples per sweep) | bench | open |
-| full update at four lanes | under 50,000 cycles | see `runs/bench.txt` | bench | see table there |
-| full scan | 16 chains of at most 800 flops | about 14,700 flops against 12,800 | trial_place_lanes3 | open |
+| throughput | 983.04 Msps | 983.23 Msps at the output | bench | met in simulation |
+| table build | at most 1,200 cycles | 926 cycles | bench | met in simulation |
+| Gram at four lanes | 38,400 cycles | 51,500 at three lanes, 38,625 normalized (three history samples per sweep) | bench | open |
+| full update at four lanes | under 50,000 cycles | 64,649 at three lanes, 50,362 normalized (solver slower than its schedule) | bench | open |
+| full scan | 16 chains of at most 800 flops | 12,944 scan flops against 12,800 (after the flop cuts of 0a97101) | flow synthesis of 0a97101 | open |
 | outline and utilization | 2:1, 52% at floorplan | 293.76 x 146.88 um die, 52.1% | trial_place_lanes3 | met |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | trial_place_lanes3 | met |
 | static IR drop | 3% per rail at SS | not run | | open |
