@@ -79,10 +79,13 @@
     bit accepted;
     clk_cycle++;
 
-    // ready: low in reset and for two edges after the release
+    // ready: low in reset and for two edges after the release, which test mode skips
     if (!rst_n) begin
       rst_high_edges = 0;
       if (s_axis_tready !== 1'b0) fail("s_axis_tready high while rst_n is low");
+    end else if (test_mode) begin
+      rst_high_edges++;
+      if (s_axis_tready !== 1'b1) fail("s_axis_tready low after rst_n rose in test mode");
     end else begin
       rst_high_edges++;
       if (rst_high_edges <= 2 && s_axis_tready !== 1'b0)

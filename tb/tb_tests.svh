@@ -188,6 +188,32 @@
     clear_status(32'h1 << ST_UPDATE_DONE);
   endtask
 
+  // The Gram phase has an exact length. The sweeps that LANE_CYCLES spans set its floor, and it may add
+  // little more than the normal-equation writes. The update adds its capture at least.
+  task automatic check_cycle_registers();
+    logic [31:0] gram;
+    logic [31:0] lane;
+    logic [31:0] update;
+    int gram_expected;
+    int sweep_floor;
+    apb_read(REG_GRAM_CYCLES, gram);
+    $display("FIGURE gram_cycles %0d", gram);
+    apb_read(REG_LANE_CYCLES, lane);
+    $display("FIGURE lane_cycles %0d", lane);
+    apb_read(REG_UPDATE_CYCLES, update);
+    $display("FIGURE update_cycles %0d", update);
+    gram_expected = ((24 + lanes - 1) / lanes + (276 + lanes - 1) / lanes) * 515;
+    sweep_floor = gram_expected + 128 * ((32 + lanes - 1) / lanes) + 512 * ((24 + lanes - 1) / lanes);
+    if (int'(gram) != gram_expected)
+      defer_fail($sformatf("GRAM_CYCLES %0d, expected %0d at %0d lanes", gram, gram_expected, lanes));
+    if (int'(lane) < sweep_floor || int'(lane) > sweep_floor + 1000)
+      defer_fail($sformatf("LANE_CYCLES %0d outside %0d to %0d", lane, sweep_floor, sweep_floor + 1000));
+    if (int'(update) < int'(lane) + 512 ||
+        real'(update) * clk_period_ns > (update_estimate_us() + 15.0) * 1000.0)
+      defer_fail($sformatf("UPDATE_CYCLES %0d against LANE_CYCLES %0d and %0.1f us allowed", update, lane,
+                           update_estimate_us() + 15.0));
+  endtask
+
   // WORKLOAD
   // The learning case as the model runs it, then swaps through three more states.
   task automatic test_workload();
@@ -229,12 +255,7 @@
     finish_update(learn_state, update_estimate_us() + 15.0, "workload update");
     for (int k = 1; k < scenario_messages; k++) check_coefficients(scenario_state[k], "a state the update must not touch");
     wait_swap(swap_id + 1, 10.0);
-    apb_read(REG_GRAM_CYCLES, data);
-    $display("FIGURE gram_cycles %0d", data);
-    apb_read(REG_LANE_CYCLES, data);
-    $display("FIGURE lane_cycles %0d", data);
-    apb_read(REG_UPDATE_CYCLES, data);
-    $display("FIGURE update_cycles %0d", data);
+    check_cycle_registers();
     apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after the update");
     expect_flags(32'h1 << ST_BUILD_DONE, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN) | (32'h1 << ST_BUSY),
                  "after the refresh swap", status);
@@ -254,6 +275,43 @@
     $display("FIGURE msps %0.2f", real'(output_window_count - 1) * 1000.0 / (output_last_ns - output_first_ns));
   endtask
 
+  // TEST MODE RESETS
+  // With test_mode high every reset comes straight from its pin. Test mode is left only after the
+  // synchronizers have released as well (three pclk edges cover all of them), so that the reset does not
+  // come back for two edges.
+  task automatic core_reset_in_test_mode();
+    @(negedge clk);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    wait_clk(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    #0.05;
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready did not follow rst_n up in test mode");
+    repeat (3) @(posedge pclk);
+    @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
+  // irq is high on entry: presetn must clear it at the first pclk edge, then it comes back.
+  task automatic presetn_in_test_mode();
+    @(negedge pclk);
+    test_mode = 1'b1;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #0.1;
+    if (irq !== 1'b0 || pready !== 1'b0 || pslverr !== 1'b0)
+      fail($sformatf("presetn in test mode: irq %b, pready %b, pslverr %b after the first pclk edge", irq, pready,
+                     pslverr));
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    test_mode = 1'b0;
+    #3.0;
+    presetn = 1'b1;
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq did not return after presetn in test mode");
+  endtask
+
   // ACTUATOR SCENARIO AND REGISTERS
   task automatic test_actuator();
     logic [31:0] data;
@@ -262,6 +320,7 @@
     int swap_id;
     int sample;
     watchdog_us = 40.0;
+    core_reset_in_test_mode();
     bring_up();
 
     // reset values, unused bits 0
@@ -374,6 +433,7 @@
         apb_write(REG_IRQ_EN, (32'h1 << ST_BUILD_DONE) | (32'h1 << ST_LATE));
         repeat (6) @(posedge pclk);
         if (irq !== 1'b1) fail("irq low with BUILD_DONE set and enabled again");
+        presetn_in_test_mode();
         clear_status(32'h1 << ST_BUILD_DONE);
         read_status(status);
         if (status[ST_BUILD_DONE]) fail("BUILD_DONE not cleared by writing one");
@@ -620,8 +680,9 @@
     wait_number((sample_number + 3000) & 16'hFFFF);
   endtask
 
-  // A full-scale quarter-rate tone through unity tables, with feedback 1 dB below it: the reference energy sets
-  // the capture shift to 1, and the rank-1 Gram matrix drops the update with PIVOT.
+  // A full-scale quarter-rate tone through unity tables, with feedback well below it: the reference energy sets
+  // the capture shift to 1, and the rank-1 Gram matrix drops the update with PIVOT. At 32,767 per component
+  // E is 4,292,870,656, only 2,096,640 below 2^32, so an energy sum that runs high shows as shift 2.
   task automatic test_guard_tone();
     int swap_id;
     int sample;
@@ -631,6 +692,7 @@
     watchdog_us = 65.0;
     unity_state = 3;
     source_kind = SOURCE_TONE;
+    tone_amplitude = 32767;
     bring_up();
     configure_learning();
     for (int slot = 0; slot < slot_count; slot++) begin
@@ -664,6 +726,7 @@
   // BUBBLES
   // Full rate, then irregular bubbles, with exact swaps and gaps just before N-1 and N.
   task automatic test_bubbles();
+    string parity_name [2] = '{"even", "odd"};
     int swap_id;
     int sample;
     logic [31:0] status;
@@ -698,6 +761,21 @@
     expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "after the bubbles", status);
     expect_state(4, "after the bubbles");
     wait_number((sample + 500) & 16'hFFFF);
+
+    // The build ends while N-1 is held back, so N-1 has not reached the address stage and the swap is on
+    // time. Both parities of N are taken, because the late test works from the low bits of the count.
+    for (int parity = 0; parity < 2; parity++) begin
+      int ahead;
+      ahead = 40 + ((sample_ahead(40) & 1) ^ parity);
+      message_swap(2 + parity, ahead, SWAP_EXACT, {"bubbles build ends in a gap before N-1, N ", parity_name[parity]},
+                   swap_id, sample);
+      gap_at_number = (sample - 1) & 16'hFFFF;
+      gap_length = 1400;
+      wait_swap(swap_id, 5.0);
+      expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "build ending in a gap before N-1", status);
+      expect_state(2 + parity, "after a build that ended in a gap before N-1");
+      wait_number((sample + 200) & 16'hFFFF);
+    end
   endtask
 
   // CORE RESET ALONE
