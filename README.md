@@ -8,33 +8,39 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Placed trial layout](runs/trial_place_lanes3.png)
+![Placed layout](runs/place_a93b8af.png)
 
-The picture is the trial placement at three lanes (run `trial_place_lanes3`, record in
-`runs/trial_place_lanes3.rst`): bank columns in the west, capture and normal-equation RAMs in the
-middle of the south edge.
+The picture is the placement of commit a93b8af (run `place_a93b8af`, record in
+`runs/place_a93b8af.rst`): table bank columns and the coefficient RAM in the north-west, the
+capture and normal-equation RAMs on the south edge, named registers coloured by unit.
 
 ## Status
 
-**Not signed off.** The design is at its trial netlist: the RTL is complete and placed, but the
-placed timing misses the clock, the flop count exceeds the scan plan, and nothing has been routed.
-The bench figures come from `signoff run --only lock,design,bench` on commit 0a97101 (workload run,
-three lanes); the layout figures from run `trial_place_lanes3` (`runs/runs.csv` names its sources).
+**Not signed off.** The design is at its trial netlist: the RTL is complete, passes its testbench and
+is placed with scan, but the placed timing misses the clock, the flop count exceeds the scan plan,
+and nothing has been routed. The power grid has straps on M9 only (pdngen stops on M8 straps over
+the rails, PDN-0179).
+
+All figures come from commit a93b8af: the bench figures from `signoff run --only
+lock,design,bench,mutants` (workload run, three lanes), the layout figures from run
+`place_a93b8af` (`runs/runs.csv`).
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock | 941 ps at SS, 5% OCV | worst setup slack -261.9 ps after placement repair | trial_place_lanes3 | open |
-| feedback and APB clocks | 2,034 ps and 10 ns | +556 ps and +4,086 ps after placement | trial_place_lanes3 | met at placement |
+| core clock | 941 ps at SS, 5% OCV | worst setup slack -194.1 ps after placement repair (-39.5 ns total, 620 endpoints) | place_a93b8af | open |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint after placement | place_a93b8af | met at placement |
 | actuator latency | constant, at most 12 cycles | 12 (min and max over every run) | bench | met in simulation |
 | throughput | 983.04 Msps | 983.23 Msps at the output | bench | met in simulation |
 | table build | at most 1,200 cycles | 926 cycles | bench | met in simulation |
 | Gram at four lanes | 38,400 cycles | 51,500 at three lanes, 38,625 normalized (three history samples per sweep) | bench | open |
 | full update at four lanes | under 50,000 cycles | 64,649 at three lanes, 50,362 normalized (solver slower than its schedule) | bench | open |
-| full scan | 16 chains of at most 800 flops | 12,944 scan flops against 12,800 (after the flop cuts of 0a97101) | flow synthesis of 0a97101 | open |
-| outline and utilization | 2:1, 52% at floorplan | 293.76 x 146.88 um die, 52.1% | trial_place_lanes3 | met |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | trial_place_lanes3 | met |
+| full scan | 16 chains of at most 800 flops | 13,238 scan flops; the clk chains hold 902 or 903 | place_a93b8af | open |
+| outline and utilization | 2:1, 52% at floorplan | 285.12 x 142.56 um die, 52.6% | place_a93b8af | met |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only are read) | place_a93b8af | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | bench | met |
 | static IR drop | 3% per rail at SS | not run | | open |
-| DRC, LVS, sign-off | SIGNOFF PASS | only lock, design and bench have run | | open |
+| early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | lock, placement, sdc, constrained, exceptions pass | place_a93b8af | met |
+| DRC, LVS, sign-off | SIGNOFF PASS | only lock, design, bench, mutants and the early checks have run | | open |
 
 Open items with their figures stand in `signoff/pending`.
 
