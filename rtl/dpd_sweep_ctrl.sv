@@ -552,15 +552,16 @@ module dpd_sweep_ctrl #(
   // The diagonal goes out raw (40 bits in the entry) until the shift is known, then a pass rescales it.
   // An alignment metric (re >> 12)^2 + (im >> 12)^2 takes 19 binary Horner steps, both squares at once,
   // on the digits of the magnitudes from the top; the digit terms are added one cycle ahead of the
-  // accumulator, so the walk runs 20 cycles.
+  // accumulator, and the finished sum is registered before it is compared with the best, so the walk
+  // runs 21 cycles.
   // A slot advances after its metric or write, or at once when its lane was idle.
   logic advance;
 
-  assign digit_i = (metric_step != 5'd19) && magnitude_i[5'd18 - metric_step];
-  assign digit_q = (metric_step != 5'd19) && magnitude_q[5'd18 - metric_step];
+  assign digit_i = (metric_step < 5'd19) && magnitude_i[5'd18 - metric_step];
+  assign digit_q = (metric_step < 5'd19) && magnitude_q[5'd18 - metric_step];
 
   assign advance = (writer == W_SCAN && !walk_active) ||
-                   (writer == W_METRIC && metric_step == 5'd19) ||
+                   (writer == W_METRIC && metric_step == 5'd20) ||
                    (writer == W_WRITE && !fixing);
   assign walk_step = advance;
 
@@ -593,8 +594,8 @@ module dpd_sweep_ctrl #(
       neq_we <= 1'b0;
 
       if (advance) begin
-        if (walk_active && walk_phase == PH_ALIGN && metric_next > best_metric) begin
-          best_metric <= metric_next;
+        if (walk_active && walk_phase == PH_ALIGN && metric_acc > best_metric) begin
+          best_metric <= metric_acc;
           lag <= walk_lag;
         end
         if (walk_active && walk_phase == PH_DIAG && held_i[32:0] > max_diag)
