@@ -261,6 +261,9 @@ module dpd_learning #(
   logic [7:0]           sweep_neq_addr;
   logic [127:0]         sweep_neq_wdata;
   logic [127:0]         neq_rdata;
+  logic                 norm_weak;
+  logic [5:0]           gram_shift;
+  logic [5:0]           rhs_shift;
 
   dpd_sweep_ctrl #(.LANES(LANES)) u_sweep (
     .clk         (clk),
@@ -269,6 +272,9 @@ module dpd_learning #(
     .start       (sweep_start),
     .abort       (abort),
     .energy      (energy),
+    .diag_thresh (diag_thresh),
+    .load_min    (load_min),
+    .load_shift  (load_shift),
     .ref_ce      (sweep_ref_ce),
     .ref_addr    (sweep_ref_addr),
     .ref_slot    (ref_slot),
@@ -290,6 +296,9 @@ module dpd_learning #(
     .done        (sweep_done),
     .last_lag    (last_lag),
     .last_shift  (last_shift),
+    .norm_weak   (norm_weak),
+    .gram_shift  (gram_shift),
+    .rhs_shift   (rhs_shift),
     .gram_cycles (gram_cycles),
     .lane_cycles (lane_cycles)
   );
@@ -362,10 +371,10 @@ module dpd_learning #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .start           (solver_start),
-    .diag_thresh     (diag_thresh),
+    .weak_in         (norm_weak),
+    .gram_shift      (gram_shift),
+    .rhs_shift       (rhs_shift),
     .pivot_floor     (pivot_floor),
-    .load_min        (load_min),
-    .load_shift      (load_shift),
     .neq_rdata       (neq_rdata),
     .lane_acc_i      (lane_acc_i),
     .lane_acc_q      (lane_acc_q),

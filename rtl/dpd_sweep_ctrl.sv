@@ -8,6 +8,9 @@ module dpd_sweep_ctrl #(
   input  logic                 start,
   input  logic                 abort,
   input  logic [32:0]          energy,
+  input  logic [31:0]          diag_thresh,
+  input  logic [22:0]          load_min,
+  input  logic [3:0]           load_shift,
   // capture reads
   output logic                 ref_ce,
   output logic [7:0]           ref_addr,
@@ -33,6 +36,9 @@ module dpd_sweep_ctrl #(
   output logic                 done,
   output logic [4:0]           last_lag,
   output logic [4:0]           last_shift,
+  output logic                 norm_weak,     // largest diagonal below DIAG_THRESH
+  output logic [5:0]           gram_shift,    // solver operand shift t, signed
+  output logic [5:0]           rhs_shift,     // right-hand-side operand shift, signed
   output logic [31:0]          gram_cycles,
   output logic [31:0]          lane_cycles
 );
@@ -463,7 +469,10 @@ module dpd_sweep_ctrl #(
     W_WRITE,
     W_SHIFT,
     W_METRIC,
-    W_PREP
+    W_PREP,
+    W_NORM,
+    W_CONV,
+    W_RHS
   } writer_t;
 
   writer_t     writer;
@@ -496,6 +505,20 @@ module dpd_sweep_ctrl #(
   logic [63:0] old_entry;
   logic [39:0] raw_diag;
   logic [31:0] scaled_i;
+  logic        fix_rhs;
+  logic [2:0]  norm_step;
+  logic [32:0] norm_diag;      // largest diagonal after the capture shift
+  logic [32:0] loading;
+  logic [33:0] loaded_diag;
+  logic [30:0] rhs_bits;
+  logic [5:0]  gram_amount;
+  logic [5:0]  rhs_amount;
+  logic [5:0]  amount_inverted;
+  logic        convert_valid;
+  logic [40:0] convert_i;
+  logic [40:0] convert_q;
+  logic [5:0]  convert_amount;
+  logic [45:0] converted;
 
   dpd_sweep_walk #(.LANES(LANES)) u_write_walk (
     .clk        (clk),
@@ -527,6 +550,66 @@ module dpd_sweep_ctrl #(
     return shifted[31:0];
   endfunction
 
+  function automatic logic [5:0] bit_length(input logic [33:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int b = 0; b < 34; b++) begin
+      if (value[b])
+        length = 6'(b + 1);
+    end
+    return length;
+  endfunction
+
+  // OPERAND CONVERSION
+  // Gram entries are stored as the solver's 23-bit operands: off-diagonal entries as they are written,
+  // the diagonal (with the loading added) in the pass after the diagonal sweeps, the right-hand side in
+  // a pass after its sweeps, once its own shift is known. An operand entry is {18'b0, Q, I}.
+  always_comb begin
+    logic signed [39:0] shifted_i;
+    logic signed [39:0] shifted_q;
+    shifted_i = $signed(held_i) >>> shift;
+    shifted_q = $signed(held_q) >>> shift;
+    convert_valid = 1'b0;
+    convert_i = 41'(shifted_i);
+    convert_q = 41'(shifted_q);
+    convert_amount = gram_amount;
+    if (writer == W_READ && !fixing && walk_phase == PH_OFF) begin
+      convert_valid = 1'b1;
+    end else if (writer == W_WAIT && fixing && !fix_rhs) begin
+      convert_valid = 1'b1;
+      convert_i = 41'($signed(raw_diag) >>> shift) + 41'(loading);
+      convert_q = '0;
+    end else if (writer == W_WAIT && fixing) begin
+      convert_valid = 1'b1;
+      convert_i = 41'($signed(old_entry[31:0]));
+      convert_q = 41'($signed(old_entry[63:32]));
+      convert_amount = rhs_amount;
+    end
+  end
+
+  always_ff @(posedge clk)
+    amount_inverted <= ~(fix_rhs ? rhs_amount : gram_amount);
+
+  dpd_solver_round #(
+    .WIDTH (41),
+    .LEFT  (22),
+    .TAG   (1)
+  ) u_convert (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .in_valid           (convert_valid),
+    .in_i               (convert_i),
+    .in_q               (convert_q),
+    .in_amount          (convert_amount),
+    .in_amount_inverted (amount_inverted),
+    .in_bump            (1'b0),
+    .in_tag             (1'b0),
+    .out_valid          (),
+    .out_value          (converted),
+    .out_tag            ()
+  );
+
   always_comb begin
     held_i = hold_i[39:0];
     held_q = hold_q[39:0];
@@ -541,8 +624,8 @@ module dpd_sweep_ctrl #(
     old_entry = write_entry[0] ? neq_rdata[127:64] : neq_rdata[63:0];
     raw_diag = old_entry[39:0];
     scaled_i = scaled(fixing ? raw_diag : held_i, shift);
-    if (fixing)
-      new_entry = {32'd0, scaled_i};
+    if (fixing || walk_phase == PH_OFF)
+      new_entry = {18'd0, converted};
     else if (walk_phase == PH_DIAG)
       new_entry = {{24{held_i[39]}}, held_i};
     else
@@ -578,6 +661,10 @@ module dpd_sweep_ctrl #(
       lag_ready <= 1'b0;
       shift <= '0;
       writer_done <= 1'b0;
+      fix_rhs <= 1'b0;
+      norm_weak <= 1'b0;
+      gram_shift <= '0;
+      rhs_shift <= '0;
       neq_ce <= 1'b0;
       neq_we <= 1'b0;
       neq_addr <= '0;
@@ -606,8 +693,8 @@ module dpd_sweep_ctrl #(
         if (walk_phase_last && walk_phase == PH_DIAG) begin
           writer <= W_SHIFT;
         end else if (walk_phase_last && walk_phase == PH_RHS) begin
-          writer_done <= 1'b1;
-          writer <= W_IDLE;
+          norm_step <= '0;
+          writer <= W_RHS;
         end else if (lane_index == 3'(LANES - 1)) begin
           writer <= W_IDLE;
         end else begin
@@ -646,6 +733,15 @@ module dpd_sweep_ctrl #(
             writer <= W_WAIT;
           end
           W_WAIT: begin
+            if (fixing) begin
+              writer <= W_CONV;
+            end else begin
+              writer <= W_DATA;
+              neq_ce <= 1'b1;
+              neq_we <= 1'b1;
+            end
+          end
+          W_CONV: begin
             writer <= W_DATA;
             neq_ce <= 1'b1;
             neq_we <= 1'b1;
@@ -662,18 +758,61 @@ module dpd_sweep_ctrl #(
               shift <= 2'd1;
             else
               shift <= 2'd0;
-            fixing <= 1'b1;
-            fix_row <= '0;
-            fix_entry <= '0;
-            writer <= W_READ;
-            neq_ce <= 1'b1;
-            neq_addr <= '0;
+            norm_step <= '0;
+            writer <= W_NORM;
+          end
+          // Loading and operand shift of the model's normalization, one step a cycle
+          W_NORM: begin
+            norm_step <= norm_step + 3'd1;
+            case (norm_step)
+              3'd0: norm_diag <= max_diag >> shift;
+              3'd1: begin
+                norm_weak <= (norm_diag < 33'(diag_thresh));
+                loading <= ((norm_diag >> load_shift) > 33'(load_min)) ? (norm_diag >> load_shift) : 33'(load_min);
+              end
+              3'd2: loaded_diag <= 34'(norm_diag) + 34'(loading);
+              3'd3: gram_shift <= bit_length(loaded_diag) - 6'd22;
+              default: begin
+                gram_amount <= gram_shift + 6'd22;
+                fixing <= 1'b1;
+                fix_rhs <= 1'b0;
+                fix_row <= '0;
+                fix_entry <= '0;
+                writer <= W_READ;
+                neq_ce <= 1'b1;
+                neq_addr <= '0;
+              end
+            endcase
+          end
+          W_RHS: begin
+            norm_step <= norm_step + 3'd1;
+            if (norm_step == 3'd0) begin
+              rhs_shift <= ($signed(bit_length({3'd0, rhs_bits}) - 6'd22) > $signed(gram_shift + 6'd3)) ?
+                           bit_length({3'd0, rhs_bits}) - 6'd22 : gram_shift + 6'd3;
+            end else begin
+              rhs_amount <= rhs_shift + 6'd22;
+              fixing <= 1'b1;
+              fix_rhs <= 1'b1;
+              fix_row <= '0;
+              fix_entry <= 9'd300;
+              writer <= W_READ;
+              neq_ce <= 1'b1;
+              neq_addr <= 8'd150;
+            end
           end
           default: begin
-            // Rescale pass over the 24 diagonal entries
+            // Conversion pass over the 24 diagonal or the 24 right-hand-side entries
             if (fix_row == 5'd23) begin
               fixing <= 1'b0;
               writer <= W_IDLE;
+              if (fix_rhs)
+                writer_done <= 1'b1;
+            end else if (fix_rhs) begin
+              fix_row <= fix_row + 5'd1;
+              fix_entry <= fix_entry + 9'd1;
+              writer <= W_READ;
+              neq_ce <= 1'b1;
+              neq_addr <= 8'((fix_entry + 9'd1) >> 1);
             end else begin
               fix_row <= fix_row + 5'd1;
               fix_entry <= fix_entry + 9'd24 - 9'(fix_row);
@@ -684,6 +823,16 @@ module dpd_sweep_ctrl #(
           end
         endcase
       end
+    end
+  end
+
+  // Right-hand-side magnitude bits, v for v >= 0 and ~v below
+  always_ff @(posedge clk) begin
+    if (seq == S_IDLE && start) begin
+      rhs_bits <= '0;
+    end else if (writer == W_DATA && !fixing && walk_phase == PH_RHS) begin
+      rhs_bits <= rhs_bits | 31'(scaled_i ^ {32{scaled_i[31]}}) |
+                  31'(new_entry[63:32] ^ {32{new_entry[63]}});
     end
   end
 
