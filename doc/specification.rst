@@ -324,8 +324,14 @@ ceil(24 / LANES) sweeps.
 
 The storage shift s is the smallest s >= 0 with (max(E, max_j R[j][j]) >> s) < 2^31, and every stored component is
 acc >>> s in 32 bits. One shift fits every entry, because ``|R[j][k]|`` is at most the largest diagonal and, by the
-Cauchy-Schwarz inequality, ``|b[j]| <= sqrt(R[j][j] E) <= max(E, R[j][j])``. The diagonal entries are written at
-full width and rescaled once s is known.
+Cauchy-Schwarz inequality, ``|b[j]| <= sqrt(R[j][j] E) <= max(E, R[j][j])``.
+
+Sweep control stores every entry as the solver's 23-bit operand, {Q, I} in bits [45:0] of the entry, so the solver
+never converts an entry. The diagonal entries are written at full width until s is known. Sweep control then works
+out the normalization of `Solve and guards`_ (D, WEAK, the loading and t) and converts the 24 diagonal entries in
+one pass. The off-diagonal entries are converted as they are written. The right-hand side is written as acc >>> s
+in 32 bits, and a last pass converts it once its shift tb is known from the largest magnitude. The two passes take
+about 120 and 170 cycles. WEAK, t and tb go to the solver with the done of the sweeps.
 
 Each lane is a 12-bit complex MAC with 40-bit I and Q accumulators. An operation sampled at edge t has its product
 registered at t + 1 and is accumulated at t + 2. The operands can be conjugated, the product shifted left by 11 or
@@ -343,8 +349,8 @@ a scale factor. The model (``model/fedaia_model.py``, functions ``solve()``, ``s
 ``rsqrt()`` and ``blend()``) defines every bit, and the RTL follows it step for step. The formats are collected in
 `Number formats`_.
 
-The solver first reads the 24 diagonal and the 24 right-hand-side entries, and D is the largest real part of a
-diagonal entry.
+The normalization uses D, the largest real part of a diagonal entry. Sweep control computes it and stores the
+operands (see above), so the rules below are applied before the solver starts.
 
 * If D < DIAG_THRESH the update is dropped with WEAK, before anything is written (a muted receiver gives a zero
   matrix). D is taken from the stored entries, after the storage shift.
@@ -443,16 +449,31 @@ The reciprocal square root takes p as a 34-bit unsigned value, at least 2^11 and
 
 The widest product is 26 by 26 bits, and the relative error is below 2^-21.
 
-The factor is written in place in ``u_neq``. L[i][j] (i <= 23) takes the entry of A[j][i], L[24][j] and later C[j]
-take the entry of B[j], and (M[j], E[j]) take the entry of A[j][j]. Row j of L is copied to free words from word
-162 while pivot j is formed, so the batches of column j read it as one contiguous row.
+The factor is written in place in ``u_neq``. L[i][j] (i <= 23) takes the entry of A[j][i], and L[24][j] and
+later C[j] take the entry of B[j]. (M[j], E[j]) go to word 162 + j, [21:0] M and [25:22] E. A word holds two
+entries and the RAM writes whole words, so the other half of each write is known data:
 
-The model's schedule assumes one ``u_neq`` access a cycle, two cycles from operation to accumulator, one cycle of
-extraction and a 10-cycle reciprocal square root. Column j runs its rows in batches of LANES, with the partial
-pivot of row j+1 in the first batch so that the next reciprocal square root runs in the background, and batches go
-in pairs so that no lane waits for an extraction. The back substitution splits each dot product over the lanes.
-There are 10,224 lane operations and 24 reciprocal square roots. The schedule takes 4,095 cycles at three lanes
-(41 of normalization, 3,622 of Cholesky with the forward row, 432 of back substitution) and 3,364 at four.
+* factors of one column are written in pairs, since their entries are consecutive. A lone first or last factor
+  shares its word with a diagonal entry that its pivot has already loaded.
+* L[24][j] for even j is written beside B[j+1], which the row-24 load of column j keeps. For odd j it is written
+  beside L[24][j-1].
+* C[j] for odd j is written beside L[24][j-1], which the load of back step j keeps. For even j it is written
+  beside C[j+1].
+
+The lanes run in step. Each operation group (a load with its products, a scale, the last pivot term) ends with
+its sums held in the accumulators for one cycle, where a bank of LANES registers takes them, and one rounding unit
+extracts them lane by lane. Each step reads its operands one word a cycle into one of two operand sets, and a set
+takes new words once its previous step has at most two op cycles left, so product steps follow each other
+without a gap.
+
+Column j runs its rows in batches of LANES. The first batch carries the partial pivot of row j+1 in lane 0, and
+the last term of that pivot follows the second scale of the column, so the next reciprocal square root runs in the
+background. Each batch loads, runs its products and then scales the batch before it, so no lane waits for an
+extraction except at the last batch of a column. The back substitution runs on lane 0, with each step's load and
+products overlapping the scale of the step before. There are 10,224 lane operations and 24 reciprocal square roots.
+The RTL takes 5,036 cycles at three lanes on the model's learning case. The model's reference schedule
+(``estimate_solver_cycles()``) takes 4,095, with the back substitution split over the lanes and a 10-cycle
+reciprocal square root, where the RTL's unit takes about 48.
 
 The loading acts as a ridge term of D / 2^LOAD_SHIFT on every coefficient. The high-order basis functions carry far
 less energy than the linear ones, so a heavy loading pulls their coefficients towards zero and learning stalls.
@@ -509,14 +530,18 @@ The lanes do every sweep and the sweeps run back to back, so the accumulation ti
      - 4,120
      - 3,090
      - ceil(24 / LANES) sweeps of 515
+   * - operand conversion of the diagonal and the right-hand side
+     - about 290
+     - about 290
+     - two passes of 24 read-modify-writes
    * - lag decision and last writes
      - about 150
      - about 150
      - estimate
    * - Cholesky, forward and back substitution
-     - 4,095
-     - 3,364
-     - the model's schedule
+     - about 5,040
+     - not measured
+     - RTL on the model's learning case
    * - blend burst
      - about 80
      - about 80
@@ -526,22 +551,24 @@ The lanes do every sweep and the sweeps run back to back, so the accumulation ti
      - about 930
      - 24 reads, 896 MAC cycles, pipeline
    * - total
-     - about 63,200
-     - about 48,200
+     - about 63,900
+     - about 48,900
      -
 
-The lane cycles (alignment, Gram and right-hand side with the lag decision and the last writes) are about 57,200 at
-three lanes and 42,900 at four. The requirements state the Gram at 38,400 cycles and the update under 50,000
+The lane cycles (alignment, Gram and right-hand side with the lag decision, the conversion passes and the last
+writes) are about 57,300 at three lanes and 43,000 at four. The requirements state the Gram at 38,400 cycles and the update under 50,000
 cycles, both at four lanes. The sign-off goals normalize the measured figures to four lanes:
 
 * gram_cycles_at_four_lanes = GRAM_CYCLES x LANES / 4, at most 38,400
 * update_cycles_at_four_lanes = UPDATE_CYCLES + LANE_CYCLES x (LANES / 4 - 1), under 50,000
 
 At three lanes the Gram takes 51,500 cycles, 38,625 normalized, which is 225 cycles (0.6%) over the target. This
-is a known miss. It comes from the three history samples that every sweep streams ahead of its 512, and four
-lanes would give the same 38,625. The update normalizes to about 63,200 - 57,200 / 4 = 48,900, under 50,000. The
-solve figures are the model's schedule. The solver RTL is not final, and the update figure moves with its cycle
-count.
+is a known miss. It comes from the history that every sweep streams ahead of its 512, and four lanes would give
+the same 38,625. The basis front end takes one sample a cycle and keeps its history in shift registers, and the
+lanes all see the newest sample, so a sweep whose lanes hold different taps, or a cross kind, needs samples before
+its first product. Only the 45 entries with both kinds aligned on one tap need none, so even a perfect order of
+the entries leaves at least 85 sweeps of 513 or more (51,285 cycles, 38,464 normalized). The update measures
+63,916 cycles with 57,273 lane cycles, 49,598 normalized, under 50,000.
 
 Scheduler
 =========
@@ -598,10 +625,11 @@ three shapes in ``tb/models/``.
      - feedback sample u at word u/4, slot u%4, each {Q, I}
    * - ``u_neq``
      - fakeram_256x128
-     - 0 to 173
-     - entries 2w (bits [63:0]) and 2w+1 (bits [127:64]), each {Q[31:0], I[31:0]}. Gram entry (j,k), j <= k, is
-       entry e = 24j - j(j-1)/2 + (k - j), and right-hand-side entry j is e = 300 + j. The solver then overwrites
-       them with the factor, and words from 162 hold a copy of the factor row in use.
+     - 0 to 185
+     - entries 2w (bits [63:0]) and 2w+1 (bits [127:64]). Gram entry (j,k), j <= k, is entry e = 24j - j(j-1)/2 +
+       (k - j), and right-hand-side entry j is e = 300 + j. A stored entry is a solver operand {Q[22:0], I[22:0]}
+       in bits [45:0]. The diagonal is {I[39:0]} and the right-hand side {Q[31:0], I[31:0]} until their
+       conversion passes. The solver overwrites the entries with the factor and keeps (M[j], E[j]) in word 162 + j.
    * - ``u_coef``
      - fakeram7_256x32
      - 216 of 256
