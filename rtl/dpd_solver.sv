@@ -769,6 +769,7 @@ module dpd_solver #(
 
   group_t   capture_line [3];
   group_t   bank;
+  logic [14:0] bank_bias;         // 1023 n for the residual of the captured group
   logic [LANES-1:0] bank_left;
   logic [39:0] bank_i [LANES];
   logic [39:0] bank_q [LANES];
@@ -804,6 +805,8 @@ module dpd_solver #(
       bank_q[l] <= lane_acc_q[40*l +: 40];
     end
     bank <= capture_line[2];
+    bank_bias <= 15'(1023 * ((capture_line[2].capture == C_BRESID) ? 23 - int'(capture_line[2].column) :
+                                                                      int'(capture_line[2].column)));
   end
 
   // DRAIN
@@ -862,8 +865,7 @@ module dpd_solver #(
               pivot_partial <= bank_i[0];
             end else begin
               take_valid <= 1'b1;
-              take_i <= 41'($signed(bank_i[drain_lane])) -
-                        41'(1023 * ((bank.capture == C_BRESID) ? 23 - int'(bank.column) : int'(bank.column)));
+              take_i <= 41'($signed(bank_i[drain_lane])) - 41'(bank_bias);
               take_q <= 41'($signed(bank_q[drain_lane]));
               take_amount <= 6'd34 - 6'(me_e[bank.column[0]]);
               take_inverted <= ~(6'd34 - 6'(me_e[bank.column[0]]));
@@ -939,6 +941,8 @@ module dpd_solver #(
   // pivot = acc - 1364 j, from the partial and the last term of the previous column, or alone for
   // pivot 0; PIVOT when it falls below max(2^11, (A[j][j] << 11) >> PIVOT_FLOOR).
   logic               pivot_stage;
+  logic               pivot_summed;
+  logic [39:0]        pivot_sum;
   logic signed [40:0] pivot_value;
   logic signed [40:0] pivot_floor_value;
   logic [4:0]         pivot_index;
@@ -954,18 +958,20 @@ module dpd_solver #(
   always_ff @(posedge clk) begin
     if (!rst_n || (start && prog == P_IDLE)) begin
       pivot_stage <= 1'b0;
+      pivot_summed <= 1'b0;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
       pivot_index <= '0;
     end else begin
       logic signed [40:0] scaled;
-      logic [39:0]        sum;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
       floor_shift <= (pivot_floor[22:6] != '0) ? 6'd63 : pivot_floor[5:0];
-      if (pivot_go) begin
-        sum = pivot_first ? pivot_sum_in : pivot_sum_in + pivot_partial;
-        pivot_value <= 41'($signed(sum)) - 41'(1364 * int'(pivot_index));
+      pivot_summed <= pivot_go;
+      if (pivot_go)
+        pivot_sum <= pivot_first ? pivot_sum_in : pivot_sum_in + pivot_partial;
+      if (pivot_summed) begin
+        pivot_value <= 41'($signed(pivot_sum)) - 41'(1364 * int'(pivot_index));
         scaled = (41'($signed({1'b0, pivot_diag})) <<< 11) >>> floor_shift;
         pivot_floor_value <= (scaled > 41'sd2048) ? scaled : 41'sd2048;
         pivot_stage <= 1'b1;
