@@ -8,7 +8,9 @@ export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/flow.sdc
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+# LVT gives the flops and clock buffers. With SLVT allowed, run place_slvt_4c82dc0 held 12% SLVT
+# cells after synthesis and 6.5% after placement, against the 28% allowed.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
