@@ -135,12 +135,15 @@ class Actuator:
         self.count = 0
         self.armed = None
         self.now = None
+        self.now_primed = False
 
     def arm(self, tables, sample_number):
         self.armed = (tables, sample_number & 0xFFFF)
 
+    # The next sample reads both banks and the one after it switches, as for a late or refresh swap
     def swap_now(self, tables):
         self.now = tables
+        self.now_primed = False
 
     def step(self, sample):
         number = self.count
@@ -150,13 +153,16 @@ class Actuator:
         if self.armed is not None and self.armed[1] == number:
             self.active = self.armed[0]
             self.armed = None
-        elif self.now is not None:
+        elif self.now is not None and self.now_primed:
             self.active = self.now
             self.now = None
 
         # cross halves for the next sample come from the bank it will use
         if self.armed is not None and self.armed[1] == (number + 1) & 0xFFFF:
             next_bank = self.armed[0]
+        elif self.now is not None:
+            next_bank = self.now
+            self.now_primed = True
         else:
             next_bank = self.active
 

@@ -83,7 +83,8 @@ def check_actuator_unity():
 
 
 def check_actuator_swap():
-    # on time: sample N takes G and C from the new set; swap_now: C of the first sample is old
+    # on time: sample N takes G and C from the new set; swap_now: the next sample still runs on the
+    # old set and reads the new C, and the one after runs on the new set whole
     x = fm.multitone(64, 20000, 4)
     new = fm.build_tables(gen_cases.coefficient_sets()[3])
     reference = fm.Actuator()
@@ -99,13 +100,7 @@ def check_actuator_swap():
     out = [actuator.step(v) for v in x[:40]]
     actuator.swap_now(new)
     out += [actuator.step(v) for v in x[40:]]
-    taps = [(x[40 - m], fm.index_of(x[40 - m])) for m in range(3)]
-    acc = [0, 0]
-    for m, (sample, idx) in enumerate(taps):
-        product = fm.cmul(sample, new[m][idx][:2])
-        acc = [acc[0] + product[0], acc[1] + product[1]]
-    assert out[40] == (fm.sat16((acc[0] + 8192) >> 14), fm.sat16((acc[1] + 8192) >> 14))
-    assert out[41:] == full[41:]
+    assert out[:41] == x[:41] and out[41:] == full[41:]
 
 
 # RSQRT AND SOLVER

@@ -5,6 +5,7 @@ module dpd_table_banks (
   input  logic         index_valid,     // register 4 holds a valid sample
   input  logic [6:0]   index,
   input  logic [15:0]  index_number,    // number of that sample
+  input  logic [15:0]  addr_count,      // index_number + 1
   input  logic         swap_arm,
   input  logic [15:0]  swap_sample,
   input  logic         swap_now,
@@ -38,12 +39,16 @@ module dpd_table_banks (
   assign tap_index[2] = index_hist[2];
 
   // SWAP DECISION
-  // Made for the sample in register 4. The flip is taken at sample N, and the sample before it
-  // reads both banks so that the cross-term history of N comes from the new tables.
+  // Made for the sample in register 4. A swap takes effect only at a sample whose predecessor read
+  // both banks after the build, so that its cross-term half comes from the new tables. An armed swap
+  // has N-1 read both banks and flips at N. A swap ordered now (late or refresh) has the next valid
+  // sample read both banks and flips at the valid sample after that.
   logic bank_sel;                       // 0: A banks active
-  logic now_pending;
+  logic now_pending;                    // ordered now, no sample has read both banks yet
+  logic now_primed;                     // ordered now, the last valid sample read both banks
   logic match_sample;
   logic match_before;
+  logic read_both;
   logic flip;
   logic bank_sample;
   logic use_tables;
@@ -51,23 +56,26 @@ module dpd_table_banks (
   logic cross_bank;
 
   assign match_sample = swap_arm && (index_number == swap_sample);
-  assign match_before = swap_arm && (16'(index_number + 16'd1) == swap_sample);
-  assign flip = index_valid && (match_sample || swap_now || now_pending);
+  assign match_before = swap_arm && (addr_count == swap_sample);
+  assign read_both = index_valid && (match_before || swap_now || now_pending);
+  assign flip = index_valid && (match_sample || now_primed);
   assign bank_sample = bank_sel ^ flip;
   assign use_tables = tables_valid || flip;
-  assign load_cross = use_tables || match_before;
-  assign cross_bank = bank_sel ^ (flip || match_before);
+  assign load_cross = use_tables || read_both;
+  assign cross_bank = bank_sel ^ (flip || read_both);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_sel <= 1'b0;
       tables_valid <= 1'b0;
       now_pending <= 1'b0;
+      now_primed <= 1'b0;
       swap_done <= 1'b0;
     end else begin
       bank_sel <= bank_sample;
       tables_valid <= use_tables;
-      now_pending <= (now_pending || swap_now) && !flip;
+      now_pending <= (now_pending || swap_now) && !index_valid;
+      now_primed <= now_primed ? !index_valid : (index_valid && (swap_now || now_pending));
       swap_done <= flip;
     end
   end
@@ -82,7 +90,7 @@ module dpd_table_banks (
   logic       bank_we [TAPS][2];
   logic [63:0] bank_rd [TAPS][2];
 
-  assign swap_window = swap_arm || swap_now || now_pending;
+  assign swap_window = swap_arm || swap_now || now_pending || now_primed;
   assign sample_port[0] = !bank_sel || swap_window;
   assign sample_port[1] = bank_sel || swap_window;
 

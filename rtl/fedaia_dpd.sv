@@ -111,6 +111,7 @@ module fedaia_dpd #(
     .index_valid  (index_valid),
     .index        (index),
     .index_number (index_number),
+    .addr_count   (addr_count),
     .swap_arm     (swap_arm),
     .swap_sample  (swap_sample),
     .swap_now     (swap_now),
