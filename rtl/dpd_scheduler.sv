@@ -56,64 +56,74 @@ module dpd_scheduler (
   logic        swapping;
   logic        swap_refresh;
   logic [2:0]  swap_state;
-  logic        slot_valid;
-  logic [2:0]  slot_state;
-  logic [15:0] slot_sample;
+
+  // WAITING QUEUE
+  // Entry 0 is the older message. A message that finds both entries full replaces entry 1.
+  logic [1:0]  wait_valid;
+  logic [2:0]  wait_state [2];
+  logic [15:0] wait_sample [2];
 
   // START DECISION
-  // A message starts at once unless an RFFE build or a swap is under way, and it abandons a refresh
-  // build. A refresh starts only when nothing of the RFFE side is running or waiting.
-  logic        rffe_busy;
-  logic        start_message;
-  logic        start_slot;
-  logic        start_refresh;
-  logic        finish;
-  logic        late;
+  // Waiting messages go first, in arrival order, once the previous swap has taken effect. A message
+  // abandons a refresh build, and a refresh starts only when nothing of the RFFE side runs or waits.
+  logic rffe_busy;
+  logic start_queue;
+  logic start_message;
+  logic start_refresh;
+  logic push;
+  logic kept_first;                     // entry 0 valid after this cycle's start
+  logic kept_second;
+  logic finish;
+  logic finish_message;
+  logic late;
 
   assign rffe_busy = (building && !build_refresh) || swapping;
-  assign start_message = message_valid && !rffe_busy;
-  assign start_slot = !message_valid && slot_valid && !rffe_busy;
-  assign start_refresh = !message_valid && !slot_valid && !rffe_busy && refresh_valid
+  assign start_queue = !rffe_busy && wait_valid[0];
+  assign start_message = !rffe_busy && !wait_valid[0] && message_valid;
+  assign start_refresh = !rffe_busy && !wait_valid[0] && !message_valid && refresh_valid
                          && (refresh_state_hold == current_state);
 
-  assign build_start = start_message || start_slot || start_refresh;
+  assign build_start = start_queue || start_message || start_refresh;
 
   always_comb begin
-    if (start_message)
+    if (start_queue)
+      build_state = wait_state[0];
+    else if (start_message)
       build_state = message_state;
-    else if (start_slot)
-      build_state = slot_state;
     else
       build_state = refresh_state_hold;
   end
 
-  // The swap is on time only if sample N-1 has not yet reached the address stage when swap_arm
-  // rises a cycle later, because N-1 reads both banks for the cross-term of N. So the passed
-  // window (addr_count - (N - 1)) is counted from N-1 and is late in [1, 4096].
-  assign finish = build_done && building && !build_start;
+  assign push = message_valid && !start_message;
+  assign kept_first = start_queue ? wait_valid[1] : wait_valid[0];
+  assign kept_second = !start_queue && wait_valid[1];
 
-  // LATE PRECOMPUTE
-  // addr_count comes from the actuator and is registered here first. The window test is made a
-  // cycle ahead from that copy (two cycles old when the test is used) and the coming build
-  // sample, for each of the three counts that addr_count can have advanced since. It moves by at
-  // most one per cycle and restarts at zero with the same reset, so its two low bits tell which
-  // outcome holds. This keeps the subtract off the swap registers and the actuator wires.
-  logic [15:0] count_seen;                // addr_count of the previous cycle
-  logic [1:0]  count_older;               // low bits of addr_count two cycles back
-  logic [15:0] sample_next;
-  logic [15:0] distance;                  // count_seen - N
+  // Only a refresh build can be restarted, so the swap fields of a message build load without
+  // waiting for the start decision.
+  assign finish = build_done && building && !build_start;
+  assign finish_message = build_done && building && !build_refresh;
+
+  // LATE WINDOW
+  // The swap is late when (addr_count - N) mod 2^16 lies in 0 to 4,095 in the cycle of build_done,
+  // because sample N-1 has then passed the address stage before swap_arm can reach the banks. The
+  // difference is registered from build_sample, which holds still for the whole build, and the window
+  // is registered for each count that addr_count can reach two cycles later. At build_done the change
+  // in the count's low bits picks one of them, so only a 2-bit subtract and a multiplexer are left in
+  // front of the swap registers.
+  logic [15:0] distance_next;
+  logic [15:0] distance;                // addr_count - N of the previous cycle
   logic        unused_carry;
+  logic [1:0]  count_seen;              // low bits of addr_count one cycle back
+  logic [1:0]  count_older;             // and two cycles back
+  logic [2:0]  late_after;              // late if addr_count has advanced by 0, 1, 2 since
   logic        window_low;
-  logic [2:0]  late_after;                // late if addr_count advanced by 0, 1, 2
   logic [1:0]  advance;
 
-  assign sample_next = !build_start ? build_sample : (start_message ? message_sample : slot_sample);
-
   dpd_prefix_add #(.WIDTH(16)) u_distance (
-    .a         (count_seen),
-    .b         (~sample_next),
+    .a         (addr_count),
+    .b         (~build_sample),
     .carry_in  (1'b1),
-    .sum       (distance),
+    .sum       (distance_next),
     .carry_out (unused_carry)
   );
 
@@ -121,12 +131,14 @@ module dpd_scheduler (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      distance <= '0;
       count_seen <= '0;
       count_older <= '0;
       late_after <= '0;
     end else begin
-      count_seen <= addr_count;
-      count_older <= count_seen[1:0];
+      distance <= distance_next;
+      count_seen <= addr_count[1:0];
+      count_older <= count_seen;
       late_after[0] <= window_low;
       late_after[1] <= (distance == 16'hffff) || (window_low && (distance[11:0] != 12'hfff));
       late_after[2] <= (distance[15:1] == 15'h7fff) || (window_low && (distance[11:1] != 11'h7ff));
@@ -149,9 +161,7 @@ module dpd_scheduler (
       swap_arm <= 1'b0;
       swap_sample <= '0;
       swap_now <= 1'b0;
-      slot_valid <= 1'b0;
-      slot_state <= '0;
-      slot_sample <= '0;
+      wait_valid <= '0;
       current_state <= '0;
       active_state <= '0;
       state_change <= 1'b0;
@@ -171,30 +181,21 @@ module dpd_scheduler (
       if (message_valid)
         current_state <= message_state;
 
-      if (message_valid && rffe_busy) begin
-        slot_valid <= 1'b1;
-        slot_state <= message_state;
-        slot_sample <= message_sample;
-        ev_overrun <= slot_valid;
-      end else if (start_message) begin
-        slot_valid <= 1'b0;
-        ev_overrun <= slot_valid;
-      end else if (start_slot) begin
-        slot_valid <= 1'b0;
-      end
+      wait_valid[0] <= kept_first || push;
+      wait_valid[1] <= kept_second || (push && kept_first);
+      ev_overrun <= push && kept_second;
 
       // Builds
       if (build_start) begin
         building <= 1'b1;
         build_refresh <= start_refresh;
         build_state_hold <= build_state;
-        build_sample <= start_message ? message_sample : slot_sample;
+        build_sample <= start_queue ? wait_sample[0] : message_sample;
       end else if (finish) begin
         building <= 1'b0;
         ev_build_done <= 1'b1;
         swapping <= 1'b1;
         swap_refresh <= build_refresh;
-        swap_state <= build_state_hold;
         if (build_refresh) begin
           swap_now <= 1'b1;
         end else if (late) begin
@@ -202,8 +203,12 @@ module dpd_scheduler (
           ev_late <= 1'b1;
         end else begin
           swap_arm <= 1'b1;
-          swap_sample <= build_sample;
         end
+      end
+
+      if (finish_message) begin
+        swap_state <= build_state_hold;
+        swap_sample <= build_sample;
       end
 
       // Swaps
@@ -217,6 +222,22 @@ module dpd_scheduler (
           active_state <= swap_state;
         end
       end
+    end
+  end
+
+  // Queue entries carry no reset, because wait_valid marks them
+  always_ff @(posedge clk) begin
+    if (start_queue) begin
+      wait_state[0] <= wait_state[1];
+      wait_sample[0] <= wait_sample[1];
+    end
+    if (push && !kept_first) begin
+      wait_state[0] <= message_state;
+      wait_sample[0] <= message_sample;
+    end
+    if (push && kept_first) begin
+      wait_state[1] <= message_state;
+      wait_sample[1] <= message_sample;
     end
   end
 
