@@ -41,8 +41,8 @@ I and [31:16] Q, both signed.
      - 1
      - ``clk``
      - output 330 ps
-     - high whenever the core is out of reset, low from the assertion of ``rst_n`` until two ``clk`` edges after
-       its release
+     - the core's synchronized reset: low from the second or third ``clk`` edge after ``rst_n`` falls until the
+       fourth or fifth edge after it rises
 
 A sample is accepted at a rising edge of ``clk`` with ``s_axis_tvalid`` and ``s_axis_tready`` both high. The block
 needs 983.04 Msps on average and accepts one sample every cycle it is out of reset.
@@ -264,18 +264,48 @@ more than twice as fast, and 8 words cover the round trip of the pointers throug
 Resets at the ports
 ===================
 
-Each reset is asserted asynchronously and released through a synchronizer two edges of its own clock later. Its
-clock must run while it is low. No port accepts a transfer while the logic behind it is in reset.
+Each reset pin is synchronized into its own clock. The synchronized reset asserts after the second rising edge that
+follows the fall of the pin (the third if the fall is close to the first edge) and releases after the fourth edge
+that follows the rise (the fifth if the rise is close to the first edge). It changes only right after a rising edge,
+and so does every port that follows it. Each clock must run while its reset is low. No port accepts a transfer while
+the logic behind it is in reset.
 
-* ``rst_n``: ``s_axis_tready`` falls with ``rst_n`` and ``m_axis_tvalid`` is low from the next ``clk`` edge.
-  Samples in the pipeline are lost. ``rffe_valid`` is ignored. APB accesses complete with PSLVERR while the reset is
-  seen in ``pclk``. Every register returns to its reset value, the tables are invalid, and the actuator passes
-  samples unchanged at the same latency until the next RFFE swap. No capture starts before that swap. The
-  coefficient RAM keeps its contents.
+.. list-table:: Reset latency at the ports
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - asserted after
+     - released after
+   * - ``rst_n``
+     - ``clk``
+     - at most 2.8 ns
+     - 2.8 to 4.7 ns
+   * - ``rst_n``, as seen by the APB slave
+     - ``pclk``
+     - at most 30 ns
+     - 30 to 50 ns
+   * - ``fb_rst_n``
+     - ``fb_clk``
+     - at most 6.1 ns
+     - 6.1 to 10.2 ns
+   * - ``presetn``
+     - ``pclk``
+     - at most 30 ns
+     - 30 to 50 ns
+
+* ``rst_n``: ``s_axis_tready`` falls with the synchronized reset and ``m_axis_tvalid`` is low from the next ``clk``
+  edge. A sample accepted on the edge on which ``s_axis_tready`` falls is lost with the pipeline. ``rffe_valid`` is
+  ignored. APB accesses complete with PSLVERR while the reset is seen in ``pclk``, and an access that is waiting
+  when it is first seen ends with PSLVERR on a ``pclk`` edge. Every register returns to its reset value, the tables
+  are invalid, and the actuator passes samples unchanged at the same latency until the next RFFE swap. No capture
+  starts before that swap. The coefficient RAM keeps its contents.
 * ``fb_rst_n``: feedback words are ignored, and a capture in progress is dropped (DROPPED). The FIFO stays empty
   until both ``clk`` and ``fb_clk`` logic are out of reset. The transmit path is not affected.
-* ``presetn``: ``pready``, ``pslverr`` and ``irq`` are low. An access in flight is lost without a response, and
-  the core performs it whole or not at all. The configuration is kept.
+* ``presetn``: ``pready``, ``pslverr`` and ``irq`` are low. An access that the core has already taken is carried
+  out even though ``presetn`` ends it on the APB side, so a write takes effect and a read has no effect, and it is
+  never acknowledged. The configuration is kept. A new access after ``presetn`` is served with its own address and
+  data, and its request to the core rises only once the acknowledge of the old access is low.
 
 Sample numbers and the sequencer after ``rst_n``
 ================================================
@@ -298,23 +328,26 @@ A message is one cycle of ``rffe_valid`` with the gain state and the effective s
 output sample that uses that state's tables. The block accepts every message, one a cycle at most, including
 messages in consecutive cycles. The current state becomes the state of the latest message at once.
 
-The swap is on time, with sample N the first output to use the new tables and LATE clear, when both rules hold:
+The swap is on time, with sample N the first output to use the new tables and LATE clear, when the sequencer keeps
+these rules:
 
-* Notice: sample N-1 is accepted at least 1,200 cycles after the message's ``rffe_valid`` cycle.
-* Spacing: if the message arrives while an earlier build runs or an earlier swap is pending, sample N-1 is accepted
-  at least 1,200 cycles after the earlier swap took effect, which is 1,205 cycles after the earlier effective sample
-  N' was accepted. For a pending refresh swap, N' is the next sample accepted.
+* Order: effective samples increase from message to message, modulo 2^16.
+* Notice: sample N-1 is accepted at least 1,196 cycles after the message's ``rffe_valid`` cycle.
+* Spacing: N - N' >= 1,203, where N' is the sample at which the previous swap took effect.
+* Outstanding: at most three messages are outstanding, a message being outstanding from its ``rffe_valid`` cycle
+  until 6 cycles after its sample N is accepted.
 
-1,200 cycles is one build time, waits for a blend burst included. The sequencer guarantees 2 us of notice, 2,125
-cycles, so the notice rule holds with 925 cycles to spare. Because at most one sample is accepted a cycle, the
-spacing rule holds whenever N - N' >= 1,206. With a fixed notice, messages at least 1,206 cycles (1.14 us) apart
-are always on time.
+``specification.rst`` derives these figures from the build time of 1,200 cycles. The guaranteed 2 us of notice,
+2,125 cycles, meets the notice rule with more than 900 cycles to spare, and with the spacing rule it leaves at most
+two messages outstanding. Outstanding messages are served in arrival order, and a message that finds three
+outstanding replaces the newest waiting one and sets OVERRUN.
 
 A swap that misses these rules is made late. Let count be the number of the next sample to reach the address
-stage when the build finishes. If (count - N) mod 2^16 lies in 0 to 4,095, sample N-1 has passed, and the swap is
-made on the next sample with LATE set. At 0 that sample is N itself, but its cross-term half has already been read
-from the old tables, so the swap still counts as late. Any other value is read as a sample in the future, up to
-61,440 samples (about 62 us) ahead.
+stage in the cycle in which the build ends. If (count - N) mod 2^16 lies in 0 to 4,095, sample N-1 has passed and
+could not read the new tables, so LATE is set, the next sample accepted reads both banks and is still on the old
+tables, and the sample accepted after it is the first on the new tables. Any other value is read as a sample in the
+future, up to 61,440 samples (about 62 us) ahead. A refresh swap takes effect in the same way at the second sample
+accepted after its build ends.
 
 Registers
 =========
@@ -429,7 +462,7 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
      - coefficient word (address - 0x400) / 4, [15:0] I, [31:16] Q, signed Q3.12
 
 Every other address is unmapped. BUILD_CYCLES counts from the build start, which is the message itself, the moment a
-waiting message leaves the slot, or the refresh request. An update whose refresh is skipped leaves UPDATE_CYCLES
+waiting message leaves the queue, or the refresh request. An update whose refresh is skipped leaves UPDATE_CYCLES
 unchanged. The sign-off goals normalize GRAM_CYCLES and UPDATE_CYCLES to four lanes with LANES and LANE_CYCLES, as
 ``specification.rst`` derives.
 
@@ -539,19 +572,20 @@ is free.
    * - case
      - outcome
    * - a message while an RFFE build runs or a swap is pending
-     - The message waits in the slot. The pending swap goes ahead at its own sample, and the waiting message builds
-       right after it.
-   * - a message while another message waits
-     - The newer message replaces the waiting one, which is never built, and OVERRUN is set.
-   * - two messages in consecutive cycles, scheduler idle
-     - The first starts its build and the second waits, without OVERRUN. A third in the next cycle replaces the
-       second and sets OVERRUN.
+     - The message waits in the queue. The pending swap goes ahead at its own sample, and the waiting messages build
+       after it, in arrival order, each after the swap before it has taken effect.
+   * - a message while two messages wait
+     - The new message replaces the newer of the two, which is never built, and OVERRUN is set.
+   * - messages in consecutive cycles, scheduler idle
+     - The first starts its build, and the second and third wait without OVERRUN. A fourth in the next cycle
+       replaces the third and sets OVERRUN.
    * - a message in the cycle its predecessor's swap takes effect
      - The message builds right after that swap, into the banks just made idle.
    * - a message while a refresh build runs
      - The refresh build is abandoned and the message builds at once.
    * - a message while a refresh swap is pending
-     - The message waits until the refresh swap, which is made on the next sample, and then builds.
+     - The message waits until the refresh swap, which takes effect at the second sample accepted after the refresh
+       build, and then builds.
    * - a refresh request while an RFFE build runs, a message waits or a swap is pending
      - The refresh is skipped. The blended set stays in the coefficient RAM and reaches the tables at that state's
        next build.
@@ -606,8 +640,9 @@ is free.
        Its refresh is skipped, because the refreshed state is not the current state.
    * - a refresh swap during a capture
      - The capture goes on, because a refresh swap is not a PA state change.
-   * - a start event while the previous update still sweeps the capture RAMs
-     - The event is ignored. The end of that update is itself a start event.
+   * - an update end or the rising edge of LEARN_EN while a capture runs or is held for its sweeps
+     - The event is ignored, so no capture starts while an update still needs the capture RAMs. The end of the held
+       capture's update is itself a start event.
    * - LEARN_EN cleared during a capture or an update
      - It runs to its end, and no new capture starts.
    * - a configuration register written during an update
@@ -633,6 +668,10 @@ is free.
    * - the first APB access after ``rst_n`` is released
      - Served normally once the core has seen the request low, so it cannot be answered twice.
    * - an APB access in flight when ``presetn`` asserts
-     - Lost without a response. The core performs it whole or not at all.
+     - Lost without a response. An access the core has taken is carried out whole (a write takes effect, a read has
+       no effect) and never acknowledged. One it has not taken is not performed.
+   * - a new APB access shortly after ``presetn``
+     - Served with its own address and data. Its request rises only once the old access's acknowledge is low, so it
+       never takes the old access's acknowledge.
    * - an APB read of a counter or of STATUS while it changes
      - The order is free. The read returns the whole old or the whole new value.

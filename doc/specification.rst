@@ -100,7 +100,7 @@ A build first reads the state's 24 coefficients from the coefficient RAM, then r
 A Horner step takes two cycles before its result feeds the next step of the same word, so two words are in flight,
 one on even and one on odd cycles. Each word costs seven steps (four for G, three for C), so the 128 words take
 896 cycles, and with the 24 reads and the pipeline a build takes about 930 cycles. The budget is 1,200 cycles from
-the message (or from the moment a waiting message leaves its slot), waits for a blend burst included. The builder
+the message (or from the moment a waiting message leaves the queue), waits for a blend burst included. The builder
 never writes while a swap is armed or pending.
 
 Units
@@ -234,8 +234,13 @@ the number of the next valid sample to get there. A swap armed for sample N work
   and its cross-term half for sample N is taken from the idle bank, which holds the new tables.
 * When sample N is at the address stage, the select bit flips for that sample, TABLES_VALID becomes 1 and the
   scheduler is told that the swap is done.
-* A swap ordered "now" (late or refresh) flips for the next valid sample at the address stage, whose cross-term
-  half then still comes from the old bank.
+
+The first sample on the new tables needs the cross-term half of its predecessor's read of the new bank. A swap
+therefore takes effect only at an accepted sample whose previous accepted sample read both banks of every tap after
+the build's last write. A swap ordered "now" (late or refresh) follows the same rule with two samples: the next
+valid sample at the address stage reads both banks and still runs on the old tables, and the valid sample after it
+is the first on the new tables. Bubbles between the two change nothing, because the history advances only on
+accepted samples.
 
 While a swap is armed or pending the builder is idle, so both banks of a tap take the sample address and the swap
 comparison stays out of the address path.
@@ -263,7 +268,15 @@ set. Clearing LEARN_EN stops new captures, while a capture or update already und
 
 The update belongs to the PA state, the state of the latest RFFE swap that took effect, as it is at the start of
 the reference window. It blends into that state's coefficients even if a later message has already named another
-state.
+state. Captures are tagged, started and aborted by the swap that takes effect at the address stage (the scheduler's
+``state_change``), never by the arrival of a message, and the latest message only chooses builds. A late swap moves
+the tables later than sample N, and its state change comes with that swap, so it drops or aborts any capture that
+overlaps it.
+
+An update end starts a capture, or restarts a waiting one, only while no capture is running or held. A capture is
+held from its last feedback word until the sweeps of its update release the capture RAMs, so no capture starts
+while an update still needs them. An update that ends while another capture is held starts nothing, and the
+held capture's own update end is the next start event.
 
 The reference window is 512 consecutive ``m_axis`` samples z, four to a 128-bit word of ``u_cap_ref``. During the
 capture the block also accumulates the reference energy E = sum of zi12^2 + zq12^2 with z12 = z >>> 4.
@@ -550,23 +563,62 @@ The scheduler turns RFFE messages and refresh requests into builds and swaps. We
 accepted message the current state, and the state of the latest RFFE swap that took effect the PA state.
 
 * Every message is accepted, and the current state becomes its state at once.
-* With no RFFE build running and no swap pending, a message starts its build at once. A refresh build under way is
-  abandoned.
-* Otherwise the message waits in a single slot. A newer message replaces a waiting one and sets OVERRUN, so the last
-  state sent is always the one applied.
-* A finished build arms a swap for its sample N. If sample N-1 has already passed the address stage, that is,
-  (addr_count - N) mod 2^16 lies in 0 to 4,095 at build completion, sample N can no longer take its cross-term half
-  from the new tables, so the swap is made on the next sample and LATE is set.
+* A message is outstanding from its ``rffe_valid`` cycle until its swap has taken effect. The scheduler holds up to
+  three: one being built or waiting for its swap, and two waiting in arrival order.
+* With no RFFE build running, no swap pending and no message waiting, a message starts its build at once. A refresh
+  build under way is abandoned.
+* Waiting messages are built in arrival order, each once the previous swap has taken effect. A message that arrives
+  with two already waiting replaces the newer of the two and sets OVERRUN, so the last state sent is always the one
+  applied.
+* A finished build arms a swap for its sample N. If (addr_count - N) mod 2^16 lies in 0 to 4,095 in the cycle in
+  which the build ends, sample N-1 has already passed the address stage and cannot read the new tables, so the swap
+  is late: LATE is set, the next accepted sample reads both banks and the swap takes effect at the accepted sample
+  after it.
 * A refresh build starts only when no RFFE build, waiting message or pending swap exists and the refreshed state is
   the current state. Otherwise the refresh is skipped, which loses nothing, because the blended set stays in the
-  coefficient RAM for that state's next build. A refresh build swaps at once when it finishes and is not a PA state
-  change.
+  coefficient RAM for that state's next build. A refresh swap takes effect at the second accepted sample after its
+  build ends and is not a PA state change.
 * The coefficient RAM serves the builder first, then the blend, then APB. A grant holds for a whole burst.
 
-The late window of 4,096 samples covers the longest wait a message can meet, a pending swap of up to the 2 us
-notice (2,125 cycles) plus a build of 1,200 cycles, 3,325 cycles and so at most 3,325 samples. Effective samples up
-to 2^16 - 4,096 = 61,440 samples ahead (about 62 us) are read as future. The timing rule for the sequencer is in
-``interface.rst``.
+The late test needs addr_count of the cycle in which the build ends, which arrives from the actuator late in the
+cycle. The scheduler therefore registers addr_count - N one cycle ahead from the sample of the build under way, then
+the window for each of the three counts that addr_count can have reached two cycles later. At the end of the build
+the change in the two low bits of the count picks one of them, so a 2-bit subtract and a multiplexer are all that
+stand before the swap registers. A late swap also hands N to the learning path with its state change, so that a
+capture still starts at N + CAP_DELAY when N has not yet left the actuator.
+
+Message timing
+--------------
+
+We count clock edges at which the block samples its inputs, and write B for the build time as BUILD_CYCLES counts
+it, at most 1,200 cycles with a blend burst included (926 cycles measured without one). A sample accepted at edge a
+is at the address stage in the cycle after edge a + 4.
+
+* Notice. A message sampled at edge m that finds the scheduler idle has ``swap_arm`` high from edge m + B. Sample N-1
+  reads both banks if it reaches the address stage from then on, so the swap is on time when N-1 is accepted at
+  edge m + B - 4 or later, that is at least 1,196 cycles after the message.
+* Spacing. A waiting message is built once the previous swap has taken effect. If that swap took effect at sample N'
+  accepted at edge a', ``swap_done`` follows at edge a' + 5, the next build starts at edge a' + 7 and ``swap_arm``
+  is high from edge a' + 6 + B. N-1 must then be accepted at edge a' + 2 + B or later. At most one sample is
+  accepted a cycle, so N - N' >= B + 3 = 1,203 guarantees it: the build, the two samples N-1 and N of the swap rule,
+  and one cycle of hand-over. After a late or refresh swap, N' is the sample at which that swap took effect.
+* Outstanding messages. A message is outstanding from its arrival until 6 cycles after its N is accepted. With
+  notice at most T cycles, the samples N of all messages outstanding at one moment lie within T + 6 cycles of each
+  other, and at the spacing above they are at least 1,203 cycles apart, so at most ceil((T + 6) / 1,203) are
+  outstanding. The 2 us notice (T = 2,125) gives at most two, and the three places of the scheduler cover notices up
+  to 3 x 1,203 - 6 = 3,603 cycles (3.39 us).
+
+The sender's rules are therefore: effective samples in increasing order (modulo 2^16), N-1 at least 1,196 cycles
+after its message, consecutive effective samples at least 1,203 apart, and at most three messages outstanding.
+When they hold, every swap takes effect on exactly sample N. With the measured build of 926 cycles swaps are on
+time down to a spacing of 929 samples, so three messages for T, T + 1,000 and T + 2,000 with 2 us of notice each are
+all on time, although the third arrives while the first waits for its swap and the second waits in the queue.
+
+The late window of 4,096 samples covers the longest wait a message with 2 us of notice can meet when the spacing
+rule is broken: the swap ahead of it, within its own notice of 2,131 cycles, then the build and swap of the message
+waiting between them, and then its own build, each of which adds at most 1,203 cycles. Its build therefore ends at
+most 4,537 cycles after it arrived, about 2,410 samples past N. Effective samples up to 2^16 - 4,096 = 61,440
+samples ahead (about 62 us) are read as future. The rules for the sequencer are in ``interface.rst``.
 
 Memories
 ========
@@ -652,10 +704,61 @@ hold check, because the synchronizers release them. These are the only timing ex
 the synchronizers, not the clock relation, make the paths safe. The SRAM delays are derated by 10% each way,
 because their views are typical only.
 
-Each domain has its own active-low reset, asserted asynchronously and released through ``dpd_reset_sync`` two
-edges later. Every other flop has a synchronous reset, because ASAP7 scan flops have none, so each clock must run
-while its reset is low. Every clock gate has its enable forced on while its domain is in reset, so the reset
-reaches the flops behind it.
+Each domain has its own active-low reset pin, synchronized by ``dpd_reset_sync``. The pin clears the first two
+stages asynchronously, so even a short pulse is caught, and two plain flops of the same clock follow them. The
+synchronized reset therefore asserts and releases right after a rising edge of its own clock and never inside the
+setup window of a running flop. In ``test_mode`` the pin is handed straight through. Every other flop has a
+synchronous reset, because ASAP7 scan flops have none, so each clock must run while its reset is low. Every clock
+gate has its enable forced on while its domain is in reset, so the reset reaches the flops behind it.
+
+A synchronized reset asserts after the second rising edge that follows the fall of its pin, or the third when the
+fall comes within a setup time of the first edge. It releases after the fourth edge that follows the rise, or the
+fifth when the rise comes within the recovery time of the first edge. The FIFO sides add a synchronizer of their own
+behind the domain resets.
+
+.. list-table:: Reset latency
+   :header-rows: 1
+
+   * - synchronized reset
+     - pin
+     - clock
+     - asserted after
+     - released after
+   * - core (``u_rst_sync_core``)
+     - ``rst_n``
+     - ``clk``
+     - 2 or 3 edges, at most 2.8 ns
+     - 4 or 5 edges, 2.8 to 4.7 ns
+   * - core as seen by the APB slave (``u_rst_core_in_apb``)
+     - ``rst_n``
+     - ``pclk``
+     - 2 or 3 edges, at most 30 ns
+     - 4 or 5 edges, 30 to 50 ns
+   * - feedback (``u_rst_sync_fb``)
+     - ``fb_rst_n``
+     - ``fb_clk``
+     - 2 or 3 edges, at most 6.1 ns
+     - 4 or 5 edges, 6.1 to 10.2 ns
+   * - APB (``u_rst_sync_apb``)
+     - ``presetn``
+     - ``pclk``
+     - 2 or 3 edges, at most 30 ns
+     - 4 or 5 edges, 30 to 50 ns
+   * - FIFO write side (``u_rst_sync_fifo_wr``)
+     - ``rst_n`` or ``fb_rst_n``
+     - ``fb_clk``
+     - the domain reset, then 2 or 3 ``fb_clk`` edges
+     - the domain reset, then 4 or 5 ``fb_clk`` edges
+   * - FIFO read side (``u_rst_sync_fifo_rd``)
+     - ``rst_n`` or ``fb_rst_n``
+     - ``clk``
+     - the domain reset, then 2 or 3 ``clk`` edges
+     - the domain reset, then 4 or 5 ``clk`` edges
+
+Every user takes the output of its synchronizer and nothing else: the synchronous resets of each domain,
+``s_axis_tready``, the APB slave's view of the core reset, the inputs of the FIFO side synchronizers and the
+capture drop on a FIFO reset. A domain's local reset, ``s_axis_tready``, the core-reset view behind PSLVERR and the
+capture drop each change on one rising edge of their own clock.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -664,29 +767,36 @@ reaches the flops behind it.
      - what it does
    * - ``rst_n``
      - Resets the actuator, learning path, scheduler, builder and register file. ``s_axis_tready`` falls with
-       ``rst_n`` itself, samples in the pipeline are lost, and ``m_axis_tvalid`` stays low until 12 cycles after
-       the first sample accepted after release. The configuration returns to its reset values, the tables are
-       invalid until the next RFFE swap, no capture starts before that swap, and the sample count restarts at 0
-       with the first accepted sample (COUNT_RESTART). A waiting message, a pending swap and an update in progress
-       are lost. The feedback FIFO is emptied and stays empty until both domains are out of reset. In ``pclk``,
-       APB accesses to the block complete with PSLVERR while the reset is seen.
+       the core's synchronized reset, samples in the pipeline are lost, and ``m_axis_tvalid`` stays low until 12
+       cycles after the first sample accepted after release. The configuration returns to its reset values, the
+       tables are invalid until the next RFFE swap, no capture starts before that swap, and the sample count
+       restarts at 0 with the first accepted sample (COUNT_RESTART). Waiting messages, a pending swap and an update
+       in progress are lost. The feedback FIFO is emptied and stays empty until both domains are out of reset.
+       In ``pclk``, APB accesses to the block complete with PSLVERR while the reset is seen.
    * - ``fb_rst_n``
      - Empties the feedback FIFO and holds its write side. A capture in progress is dropped (DROPPED).
        ``fb_tvalid`` is ignored until the write side is out of reset. Nothing else changes.
    * - ``presetn``
-     - Resets the APB slave and the interrupt register. An access in flight is lost, the core completes or
-       ignores it whole, and the configuration is kept. ``pready``, ``pslverr`` and ``irq`` are low during the
-       reset.
+     - Resets the APB slave and the interrupt register. An access in flight is lost on the APB side. If the core
+       has already taken it, the core carries it out from its own copy of address and data and never
+       acknowledges it, and the next request rises only once that acknowledge is low. The configuration is kept.
+       ``pready``, ``pslverr`` and ``irq`` are low during the reset.
 
 Either reset empties the FIFO the same way. The two synchronized resets are combined and synchronized again into
 each side, so both pointers clear together, and after release each side waits until the other side's cleared
 pointer has passed its synchronizer.
 
-``s_axis_tready`` is the output of the ``clk`` reset synchronizer itself, so it falls asynchronously with
-``rst_n`` and no sample can be accepted into logic in reset. The ``rst_n`` synchronizer output drives the
-synchronous resets of the core through a buffer tree that must close in one cycle. ``rst_n`` is also synchronized
-into ``pclk`` with asynchronous assertion, so even a short pulse is seen there, and after release the core accepts
-an APB request only once it has seen the request low.
+``s_axis_tready`` is the core's synchronized reset itself. It falls right after the edge from which the core logic
+is in reset, and rises right after the edge from which it runs, so no transfer is accepted while the logic behind
+it is in reset. A sample accepted at the edge on which the reset asserts is taken by running logic and is lost with
+the pipeline. The synchronized core reset drives the synchronous resets of the core through a buffer tree that must
+close in one cycle.
+
+``rst_n`` is also synchronized into ``pclk``, so even a short pulse is seen there. An APB access that is waiting for
+the core when that view asserts ends with PSLVERR on a ``pclk`` edge, and PREADY and PSLVERR come from the same edge.
+After release the core accepts an APB request only once it has seen the request low. The core side of the bridge
+leaves reset at most 4.7 ns after the pin rises, long before the view in ``pclk`` lets a new request
+through (30 ns at the earliest).
 
 Test
 ====
