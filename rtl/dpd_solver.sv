@@ -590,8 +590,12 @@ module dpd_solver #(
       .gclk        (x_clk)
     );
 
+    logic [45:0] x_word;
+
     always_ff @(posedge x_clk)
-      set_x[s] <= half_of(neq_rdata, land[1].high[LANES]);
+      x_word <= half_of(neq_rdata, land[1].high[LANES]);
+
+    assign set_x[s] = x_word;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       logic v_clk;
@@ -603,8 +607,12 @@ module dpd_solver #(
         .gclk        (v_clk)
       );
 
+      logic [45:0] v_word;
+
       always_ff @(posedge v_clk)
-        set_v[s][l] <= half_of(neq_rdata, land[1].high[l]);
+        v_word <= half_of(neq_rdata, land[1].high[l]);
+
+      assign set_v[s][l] = v_word;
     end
   end
 
