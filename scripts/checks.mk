@@ -1,0 +1,46 @@
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+PYTHON ?= python3
+CHECKS_THREADS ?= 2
+CHECKS_VERILATOR_THREADS ?= 4
+
+CHECKS_RESULTS ?= build/flow/results/asap7/fedaia_dpd/base
+CHECKS_LOGS ?= $(subst /results/,/logs/,$(CHECKS_RESULTS))
+CHECKS_WORK ?= build/checks
+
+# The routed database once it exists, else the placed one
+CHECKS_DB = $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb) $(CHECKS_RESULTS)/3_place.odb)
+
+.PHONY: own-checks scan-netlist scan-shift four-state targets
+
+# ALL
+# Every check runs, whatever the ones before it gave.
+own-checks:
+	@status=0; \
+	for check in four-state targets scan-shift; do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$check || status=1; \
+	done; \
+	exit $$status
+
+# SCAN SHIFT
+scan-netlist: $(CHECKS_WORK)/scan_shift/fedaia_dpd.v
+
+$(CHECKS_WORK)/scan_shift/fedaia_dpd.v: $(CHECKS_DB) scripts/scan_shift_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/scan_shift_netlist.tcl
+
+scan-shift: $(CHECKS_WORK)/scan_shift/fedaia_dpd.v
+	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --netlist $< --log $(CHECKS_LOGS)/3_3_place_gp.log \
+		--work $(CHECKS_WORK)/scan_shift --threads $(CHECKS_VERILATOR_THREADS)
+
+# FOUR-STATE RESET
+four-state:
+	TMPDIR=/tmp $(PYTHON) scripts/four_state.py --work $(CHECKS_WORK)/four_state
+
+# TARGETS
+# The targets that sign-off does not measure, then the floorplan and scan check.
+targets:
+	@status=0; \
+	RESULTS=$(CHECKS_RESULTS) openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/targets.tcl || status=1; \
+	FLOORPLAN_DB=$(CHECKS_RESULTS)/2_floorplan.odb PLACED_DB=$(CHECKS_DB) \
+		openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
