@@ -73,6 +73,7 @@ puts [format "targets: ok   utilization %.1f%% of the core in %s" [expr {100 * $
 # CLOCK TREES
 # Insertion delay and skew are the late arrivals at the clock pins of the flops of each
 # clock, at SS with the functional constraints. Macro clock pins are left out.
+source $kit/liberty_suppressions.tcl
 foreach library [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_*.lib*]] {
   read_liberty $library
 }
@@ -89,23 +90,23 @@ if {[file exists $spef]} {
 }
 set_propagated_clock [all_clocks]
 
+set untreed {}
 foreach clock $clocks {
   set port_net [[$block findBTerm $clock] getNet]
   set arrivals {}
-  set untreed 0
+  set on_port 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set name [get_full_name $pin]
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[[$inst findITerm [file tail $name]] getNet] eq $port_net} { incr untreed }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[$iterm getNet] eq $port_net} { incr on_port }
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   if {![llength $arrivals]} {
     miss clock_tree "no flop found on $clock"
     continue
   }
-  if {$untreed} {
-    miss clock_tree "$untreed flops of $clock hang on its port net: no clock tree in [file tail $database]"
+  if {$on_port} {
+    lappend untreed "$on_port of $clock"
     continue
   }
   set earliest [tcl::mathfunc::min {*}$arrivals]
@@ -118,6 +119,9 @@ foreach clock $clocks {
   } else {
     puts "targets: ok   clock_skew_$clock $figure"
   }
+}
+if {[llength $untreed]} {
+  miss clock_tree "no clock tree in [file tail $database]: flops on the clock port nets ([join $untreed {, }])"
 }
 
 if {$failures} {

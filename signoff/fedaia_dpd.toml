@@ -83,3 +83,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after global placement"
+
+# OWN CHECKS
+# Each project script of scripts/checks.mk, shown failing on a bad input of tests/cases.
+[[fault]]
+name = "scan_chain_skips_a_flop"
+build = "make -f scripts/checks.mk scan-netlist && python3 tests/cases/scan_skip_flop.py build/checks/scan_shift/fedaia_dpd.v"
+command = "make -f scripts/checks.mk scan-shift"
+says = "scan_shift: FAIL chain"
+needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/3_place.odb"]
+
+[[fault]]
+patch = "tests/cases/four_state_capture_gate.patch"
+command = "make -f scripts/checks.mk four-state"
+says = "four_state: FAIL register u_learning.u_capture"
+
+[[fault]]
+name = "slvt_over_share"
+build = "openroad -exit -no_splash -threads 2 tests/cases/slvt_swap.tcl"
+command = "make -f scripts/checks.mk targets"
+says = "targets: FAIL slvt_share"
+needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/3_place.odb",
+         "build/flow/results/asap7/fedaia_dpd/base/2_floorplan.odb"]
