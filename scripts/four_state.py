@@ -13,9 +13,9 @@ RESETS = ["rst_n", "fb_rst_n", "presetn"]
 KIT = "build/kit/asap7"
 
 
-def run(command, log):
+def run(command, log, env=None):
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env)
     if result.returncode != 0:
         with open(log) as handle:
             sys.stdout.write("".join(handle.readlines()[-20:]))
@@ -66,7 +66,8 @@ write_verilog -noattr {work}/{design['top']}.v
 select -set registers t:$dff t:$adff t:$aldff %u %u %x:+[Q] w:* %i
 tee -q -o {work}/cone.txt select -list {control} %u %u %u %u %u %ci* @registers %i
 
-setattr -set keep 1 @registers t:$dff t:$adff t:$aldff %u %u
+# Kept registers are neither merged nor dropped by the optimization below.
+setattr -set keep 1 @registers t:$dff t:$adff t:$aldff %u %u %u
 delete -port {' '.join(f'i:{port}' for port in RESETS)} i:test_mode
 {chr(10).join(f"connect -set {port} 1'b0" for port in RESETS)}
 connect -set test_mode 1'b1
@@ -78,12 +79,8 @@ tee -q -o {work}/free_bits.txt select -list t:$_*DFF* %x:+[D] w:* %i %co:+[D] t:
 """
     with open(f"{work}/convert.ys", "w") as handle:
         handle.write(script)
-    env = dict(os.environ, TMPDIR=os.environ.get("TMPDIR", "/tmp"))
-    with open(f"{work}/yosys.log", "w") as handle:
-        result = subprocess.run(["yosys", "-q", "-s", f"{work}/convert.ys"], stdout=handle,
-                                stderr=subprocess.STDOUT, env=env)
-    if result.returncode != 0:
-        sys.exit(f"four_state: FAIL yosys stopped, see {work}/yosys.log")
+    run(["yosys", "-q", "-s", f"{work}/convert.ys"], f"{work}/yosys.log",
+        env=dict(os.environ, TMPDIR=os.environ.get("TMPDIR", "/tmp")))
 
     cone = set(read_names(f"{work}/cone.txt"))
     free = set(read_names(f"{work}/free_bits.txt"))
@@ -112,8 +109,7 @@ tee -q -o {work}/free_bits.txt select -list t:$_*DFF* %x:+[D] w:* %i %co:+[D] t:
     lines = [line for line in result.stdout.splitlines() if line.startswith("four_state:")]
     print("\n".join(lines))
     print(f"four_state: {time.time() - started:.0f} s")
-    if result.returncode != 0 or not lines or lines[-1].startswith("four_state: FAIL") \
-            or not lines[-1].startswith("four_state: PASS"):
+    if result.returncode != 0 or not lines or not lines[-1].startswith("four_state: PASS"):
         sys.exit(1)
 
 
