@@ -36,16 +36,6 @@ module dpd_blend (
       return value[15:0];
   endfunction
 
-  // The shift comes first so the rounding add is an incrementer: (d + 2^(s-1)) >>> s equals
-  // ((d >>> (s-1)) + 1) >>> 1.
-  function automatic logic signed [16:0] step_round(input logic signed [16:0] d, input logic [2:0] shift);
-    logic signed [16:0] partial;
-    logic signed [16:0] bumped;
-    partial = d >>> shift;
-    bumped = partial + 17'sd1;
-    return bumped >>> 1;
-  endfunction
-
   // SCRATCH WRITES
   // Each coefficient is written once the port is granted. The builder holds the RAM for at most 24
   // reads and an APB access for two cycles, so a coefficient waits at most 26 cycles. The solver
@@ -131,14 +121,14 @@ module dpd_blend (
 
   // DATAPATH
   // Group k reads the new word of k in beat 0 and the old word in beat 1; both are registered as they
-  // arrive. Group k + 1 forms the difference in beat 0 and the rounded step in beat 1, and beat 2 writes
-  // the sum, formed on the way to the RAM from the old word, which is replaced only at the end of that beat.
+  // arrive. Group k + 1 registers the difference in beat 0 and the blended word in beat 1, and beat 2
+  // writes that register. The rounded step is folded into one add: with p = d >>> (STEP - 1),
+  // c + ((p + 1) >>> 1) equals (2c + p + 1) >>> 1.
   logic [31:0]        new_value;
   logic [31:0]        old_value;
-  logic signed [16:0] work_i;
+  logic signed [16:0] work_i;       // scratch word, then the raw difference
   logic signed [16:0] work_q;
-  logic signed [16:0] raw_i;
-  logic signed [16:0] raw_q;
+  logic [31:0]        blended;
   logic               read_new;
   logic               read_old;
 
@@ -159,25 +149,37 @@ module dpd_blend (
       old_value <= blend_rdata;
   end
 
-  // STEP 0 keeps the unsaturated difference, so the final add restores c_new exactly.
-  assign raw_i = 17'(signed'(new_value[15:0])) - 17'(signed'(old_value[15:0]));
-  assign raw_q = 17'(signed'(new_value[31:16])) - 17'(signed'(old_value[31:16]));
-
   always_ff @(posedge clk) begin
     if (coef_valid) begin
       work_i <= 17'(signed'(coef_i));
       work_q <= 17'(signed'(coef_q));
     end else if (burst_access && beat == 2'd0 && group != '0) begin
-      work_i <= copy_new ? raw_i : 17'(sat16({raw_i[16], raw_i}));
-      work_q <= copy_new ? raw_q : 17'(sat16({raw_q[16], raw_q}));
-    end else if (burst_access && beat == 2'd1 && group != '0) begin
-      work_i <= copy_new ? work_i : step_round(work_i, shift_hold);
-      work_q <= copy_new ? work_q : step_round(work_q, shift_hold);
+      work_i <= 17'(signed'(new_value[15:0])) - 17'(signed'(old_value[15:0]));
+      work_q <= 17'(signed'(new_value[31:16])) - 17'(signed'(old_value[31:16]));
     end
   end
 
-  assign blend_wdata = scratch_pending ? {work_q[15:0], work_i[15:0]}
-                                       : {sat16(18'(signed'(old_value[31:16])) + 18'(work_q)),
-                                          sat16(18'(signed'(old_value[15:0])) + 18'(work_i))};
+  // STEP 0 copies c_new, which new_value still holds in beat 1.
+  function automatic logic [15:0] blend_one(input logic signed [16:0] difference, input logic [15:0] old_word,
+                                            input logic [15:0] new_word);
+    logic signed [15:0] limited;
+    logic signed [16:0] partial;
+    logic signed [17:0] doubled_sum;
+    if (copy_new)
+      return new_word;
+    limited = sat16({difference[16], difference});
+    partial = 17'(limited) >>> shift_hold;
+    doubled_sum = 18'(signed'({old_word, 1'b1})) + 18'(partial);
+    return sat16({doubled_sum[17], doubled_sum[17:1]});
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (burst_access && beat == 2'd1 && group != '0) begin
+      blended <= {blend_one(work_q, old_value[31:16], new_value[31:16]),
+                  blend_one(work_i, old_value[15:0], new_value[15:0])};
+    end
+  end
+
+  assign blend_wdata = scratch_pending ? {work_q[15:0], work_i[15:0]} : blended;
 
 endmodule
