@@ -60,7 +60,7 @@ module dpd_capture (
   logic        complete;
   logic        dropped;
   logic        timed_out;
-  logic        square_valid;
+  logic        sample_valid;
   logic [15:0] delay_count;
   logic [15:0] delay_load;
   logic [15:0] timer;
@@ -98,7 +98,7 @@ module dpd_capture (
   assign trigger = learn_en & tables_valid & start_event;
   assign reference_done = ref_count[9];
   assign feedback_done = (fb_position == FB_WORDS);
-  assign complete = reference_done & feedback_done & ~square_valid;
+  assign complete = reference_done & feedback_done & ~sample_valid;
   assign first_sample = (mode == C_WAIT) && learn_en && !start_event && fifo_rst_n && z_valid && (delay_count == '0);
   assign dropped = (mode == C_CAPTURE) && (state_change || !fifo_rst_n);
   assign timed_out = (mode == C_CAPTURE) && !dropped && !complete && (timer >= fb_timeout);
@@ -193,16 +193,20 @@ module dpd_capture (
 
   // CAPTURE DATAPATH
   // Clocked only while a capture waits or runs; the energy then holds for the sweeps. It sums 512 terms
-  // of at most 2^23, so 33 bits hold it.
+  // of at most 2^23, so 33 bits hold it. The 12-bit sample, its squares and the sum take one register
+  // each. The last square is added at the edge that raises held, and the clock still runs for it
+  // because the mode is C_CAPTURE until then. A first sample flushes what a dropped window left in
+  // flight.
   logic        capture_clk;
   logic        take_reference;
   logic        take_feedback;
   logic [31:0] pack [3];
+  logic        square_valid;
+  logic [11:0] sample_i;
+  logic [11:0] sample_q;
   logic [22:0] square_i;
   logic [22:0] square_q;
   logic [1:0]  ref_slot;
-  logic signed [11:0] z12_i;
-  logic signed [11:0] z12_q;
 
   dpd_clock_gate u_capture_gate (
     .clk         (clk),
@@ -215,8 +219,6 @@ module dpd_capture (
   assign fifo_pair = (mode == C_CAPTURE) && !feedback_done && !fb_position[9];
   assign take_feedback = fifo_pair && fifo_valid;
   assign ref_slot = first_sample ? 2'd0 : ref_count[1:0];
-  assign z12_i = z_data[15:4];
-  assign z12_q = z_data[31:20];
 
   function automatic logic [22:0] square(input logic signed [11:0] value);
     logic signed [23:0] product;
@@ -237,15 +239,23 @@ module dpd_capture (
 
   always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
+      sample_valid <= 1'b0;
       square_valid <= 1'b0;
+      sample_i <= '0;
+      sample_q <= '0;
       square_i <= '0;
       square_q <= '0;
       energy <= '0;
     end else begin
-      square_valid <= take_reference;
+      sample_valid <= take_reference;
+      square_valid <= sample_valid && !first_sample;
       if (take_reference) begin
-        square_i <= square(z12_i);
-        square_q <= square(z12_q);
+        sample_i <= z_data[15:4];
+        sample_q <= z_data[31:20];
+      end
+      if (sample_valid) begin
+        square_i <= square(sample_i);
+        square_q <= square(sample_q);
       end
       if (first_sample)
         energy <= '0;
