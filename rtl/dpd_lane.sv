@@ -52,16 +52,13 @@ module dpd_lane (
   localparam int PAIR = 25;
   localparam logic [PAIR-1:0] OFFSET = PAIR'(2 * 8192 * 1365);
 
-  localparam int WIDE = PAIR + 11;
-
   logic               valid_1;
   logic               clear_re_1;
   logic               keep_im_1;
-  logic               shift_1;
-  logic [WIDE-1:0]    save_re;
-  logic [WIDE-1:0]    carry_re;
-  logic [WIDE-1:0]    save_im;
-  logic [WIDE-1:0]    carry_im;
+  logic [39:0]        save_re;
+  logic [39:0]        carry_re;
+  logic [39:0]        save_im;
+  logic [39:0]        carry_im;
   logic               sign_ii;
   logic               sign_qq;
   logic               sign_iq;
@@ -115,25 +112,9 @@ module dpd_lane (
       valid_1 <= valid_0;
   end
 
-  // The shift is applied before the register to keep its select off the accumulate path. The
-  // clear is held twice, once inverted, so that each copy drives one component only.
-  function automatic logic [WIDE-1:0] scaled(input logic [PAIR-1:0] vector, input logic shift);
-    return shift ? WIDE'(vector) << 11 : WIDE'(vector);
-  endfunction
-
-  always_ff @(posedge clk) begin
-    clear_re_1 <= clear_0;
-    keep_im_1 <= !clear_0;
-    shift_1 <= shift_0;
-    save_re <= scaled(pair_re[0], shift_0);
-    carry_re <= scaled(pair_re[1], shift_0);
-    save_im <= scaled(pair_im[0], shift_0);
-    carry_im <= scaled(pair_im[1], shift_0);
-  end
-
-  // ACCUMULATE
-  // Four rows per component: the accumulator, the two product vectors and the offset correction,
-  // compressed to two and added by one prefix adder.
+  // The shift is applied before the register to keep its select off the accumulate path, and so is
+  // the offset correction, one 3:2 level against a constant. The clear is held twice, once inverted,
+  // so that each copy drives one component only.
   localparam logic [39:0] CORRECTION = 40'(-(40'(OFFSET)));
   localparam logic [39:0] CORRECTION_SHIFTED = 40'(-(40'(OFFSET) << 11));
 
@@ -145,36 +126,51 @@ module dpd_lane (
     return {row_carry, row_sum};
   endfunction
 
-  logic [39:0] correction;
+  function automatic logic [79:0] corrected(input logic [PAIR-1:0] sum, input logic [PAIR-1:0] carry,
+                                            input logic shift);
+    logic [39:0] sum_row;
+    logic [39:0] carry_row;
+    sum_row = shift ? 40'(sum) << 11 : 40'(sum);
+    carry_row = shift ? 40'(carry) << 11 : 40'(carry);
+    return compress(sum_row, carry_row, shift ? CORRECTION_SHIFTED : CORRECTION);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    clear_re_1 <= clear_0;
+    keep_im_1 <= !clear_0;
+    {carry_re, save_re} <= corrected(pair_re[0], pair_re[1], shift_0);
+    {carry_im, save_im} <= corrected(pair_im[0], pair_im[1], shift_0);
+  end
+
+  // ACCUMULATE
+  // Three rows per component: the accumulator and the two corrected product rows, compressed to two
+  // and added by one prefix adder.
   logic [39:0] base_re;
   logic [39:0] base_im;
-  logic [39:0] level_re [4];
-  logic [39:0] level_im [4];
+  logic [39:0] level_re [2];
+  logic [39:0] level_im [2];
   logic [39:0] total_re;
   logic [39:0] total_im;
   logic        unused_re;
   logic        unused_im;
 
-  assign correction = shift_1 ? CORRECTION_SHIFTED : CORRECTION;
   assign base_re = clear_re_1 ? '0 : acc_i;
   assign base_im = keep_im_1 ? acc_q : '0;
 
-  assign {level_re[1], level_re[0]} = compress(base_re, 40'(save_re), 40'(carry_re));
-  assign {level_re[3], level_re[2]} = compress(level_re[0], level_re[1], correction);
-  assign {level_im[1], level_im[0]} = compress(base_im, 40'(save_im), 40'(carry_im));
-  assign {level_im[3], level_im[2]} = compress(level_im[0], level_im[1], correction);
+  assign {level_re[1], level_re[0]} = compress(base_re, save_re, carry_re);
+  assign {level_im[1], level_im[0]} = compress(base_im, save_im, carry_im);
 
   dpd_prefix_add #(.WIDTH(40)) u_add_re (
-    .a         (level_re[2]),
-    .b         (level_re[3]),
+    .a         (level_re[0]),
+    .b         (level_re[1]),
     .carry_in  (1'b0),
     .sum       (total_re),
     .carry_out (unused_re)
   );
 
   dpd_prefix_add #(.WIDTH(40)) u_add_im (
-    .a         (level_im[2]),
-    .b         (level_im[3]),
+    .a         (level_im[0]),
+    .b         (level_im[1]),
     .carry_in  (1'b0),
     .sum       (total_im),
     .carry_out (unused_im)
