@@ -181,9 +181,9 @@ module dpd_regs #(
   end
 
   // BUILD AND UPDATE COUNTERS
-  logic [31:0] build_timer;
+  logic [32:0] build_timer;            // bit 32: the low half is all ones
   logic [31:0] build_cycles;
-  logic [31:0] update_count;
+  logic [32:0] update_count;           // bit 32 as in build_timer
   logic [31:0] capture_age;
   logic        capture_open;
   logic [31:0] next_age;
@@ -191,6 +191,12 @@ module dpd_regs #(
   logic [31:0] refresh_age;
   logic [31:0] update_cycles;
   logic        update_ended;
+
+  // The build timer and the update count keep a flag for an all-ones low half in a register of their
+  // own, so the high half steps without waiting for a 16-bit carry.
+  function automatic logic [32:0] advance(input logic [32:0] count);
+    return {count[15:0] == 16'hfffe, count[31:16] + 16'(count[32]), count[15:0] + 16'd1};
+  endfunction
 
   // The timer starts one cycle after the message strobe and is read one cycle after the builder's
   // done pulse, so BUILD_CYCLES counts from the message strobe to that done pulse.
@@ -200,11 +206,11 @@ module dpd_regs #(
       build_cycles <= '0;
     end else begin
       if (build_start)
-        build_timer <= 32'd1;
+        build_timer <= 33'd1;
       else
-        build_timer <= build_timer + 32'd1;
+        build_timer <= advance(build_timer);
       if (ev_build_done)
-        build_cycles <= build_timer;
+        build_cycles <= build_timer[31:0];
     end
   end
 
@@ -302,7 +308,7 @@ module dpd_regs #(
       if (refresh_swap_done)
         update_cycles <= refresh_age;
       if (ev_done)
-        update_count <= update_count + 32'd1;
+        update_count <= advance(update_count);
     end
   end
 
@@ -344,7 +350,7 @@ module dpd_regs #(
       ADDR_PIVOT_FLOOR:   read_value = 32'(pivot_floor);
       ADDR_LOAD_MIN:      read_value = 32'(load_min);
       ADDR_LEARN_INFO:    read_value = {13'd0, last_state, 3'd0, last_shift, 3'd0, last_lag};
-      ADDR_UPDATE_COUNT:  read_value = update_count;
+      ADDR_UPDATE_COUNT:  read_value = update_count[31:0];
       ADDR_BUILD_CYCLES:  read_value = build_cycles;
       ADDR_GRAM_CYCLES:   read_value = gram_cycles;
       ADDR_LANE_CYCLES:   read_value = lane_cycles;
