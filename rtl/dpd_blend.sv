@@ -121,12 +121,12 @@ module dpd_blend (
 
   // DATAPATH
   // Group k reads the new word of k in beat 0 and the old word in beat 1; both are registered as they
-  // arrive. Group k + 1 registers the difference in beat 0 and the blended word in beat 1, and beat 2
-  // writes that register. The rounded step is folded into one add: with p = d >>> (STEP - 1),
-  // c + ((p + 1) >>> 1) equals (2c + p + 1) >>> 1.
+  // arrive. Group k + 1 registers the saturated and shifted difference p = d >>> (STEP - 1) in beat 0
+  // and the blended word in beat 1, and beat 2 writes that register. The rounded step is folded into
+  // one add, because c + ((p + 1) >>> 1) equals (2c + p + 1) >>> 1.
   logic [31:0]        new_value;
   logic [31:0]        old_value;
-  logic signed [16:0] work_i;       // scratch word, then the raw difference
+  logic signed [16:0] work_i;       // scratch word, then p (the raw difference for STEP 0)
   logic signed [16:0] work_q;
   logic [31:0]        blended;
   logic               read_new;
@@ -149,26 +149,30 @@ module dpd_blend (
       old_value <= blend_rdata;
   end
 
+  function automatic logic signed [16:0] difference(input logic [15:0] new_word, input logic [15:0] old_word);
+    logic signed [16:0] raw;
+    raw = 17'(signed'(new_word)) - 17'(signed'(old_word));
+    if (copy_new)
+      return raw;
+    return 17'(sat16({raw[16], raw})) >>> shift_hold;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (coef_valid) begin
       work_i <= 17'(signed'(coef_i));
       work_q <= 17'(signed'(coef_q));
     end else if (burst_access && beat == 2'd0 && group != '0) begin
-      work_i <= 17'(signed'(new_value[15:0])) - 17'(signed'(old_value[15:0]));
-      work_q <= 17'(signed'(new_value[31:16])) - 17'(signed'(old_value[31:16]));
+      work_i <= difference(new_value[15:0], old_value[15:0]);
+      work_q <= difference(new_value[31:16], old_value[31:16]);
     end
   end
 
   // STEP 0 copies c_new, which new_value still holds in beat 1.
-  function automatic logic [15:0] blend_one(input logic signed [16:0] difference, input logic [15:0] old_word,
+  function automatic logic [15:0] blend_one(input logic signed [16:0] partial, input logic [15:0] old_word,
                                             input logic [15:0] new_word);
-    logic signed [15:0] limited;
-    logic signed [16:0] partial;
     logic signed [17:0] doubled_sum;
     if (copy_new)
       return new_word;
-    limited = sat16({difference[16], difference});
-    partial = 17'(limited) >>> shift_hold;
     doubled_sum = 18'(signed'({old_word, 1'b1})) + 18'(partial);
     return sat16({doubled_sum[17], doubled_sum[17:1]});
   endfunction
