@@ -16,15 +16,37 @@ module dpd_lane (
 );
 
   // OPERANDS
+  // The multiplier a is registered as Booth digits with the product signs already in their negative
+  // bits: the I digits carry the negate, the Q digits the sign of the real part's Q product. The
+  // imaginary part's Q product has the opposite sign, so its pair inverts those bits again. Flipping
+  // the digit signs keeps a conjugated high half of -2048 exact.
   logic               valid_0;
   logic               clear_0;
-  logic               conj_0;
   logic               shift_0;
-  logic               negate_0;
-  logic signed [11:0] a_i_0;
-  logic signed [11:0] a_q_0;
+  logic [17:0]        booth_i;
+  logic [17:0]        booth_q;
+  logic [17:0]        digits_i;
+  logic [17:0]        digits_q;
   logic signed [11:0] b_i_0;
   logic signed [11:0] b_q_0;
+
+  dpd_booth12 u_digits_i (
+    .value  (a_i),
+    .digits (booth_i)
+  );
+
+  dpd_booth12 u_digits_q (
+    .value  (a_q),
+    .digits (booth_q)
+  );
+
+  function automatic logic [17:0] signed_digits(input logic [17:0] digits, input logic sign);
+    logic [17:0] result;
+    result = digits;
+    for (int digit = 0; digit < 6; digit++)
+      result[3 * digit + 2] = digits[3 * digit + 2] ^ sign;
+    return result;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -35,11 +57,9 @@ module dpd_lane (
 
   always_ff @(posedge clk) begin
     clear_0 <= op_clear;
-    conj_0 <= op_conj;
     shift_0 <= op_shift11;
-    negate_0 <= op_negate;
-    a_i_0 <= a_i;
-    a_q_0 <= a_q;
+    digits_i <= signed_digits(booth_i, op_negate);
+    digits_q <= signed_digits(booth_q, op_negate ^ ~op_conj);
     b_i_0 <= b_i;
     b_q_0 <= b_q;
   end
@@ -47,8 +67,7 @@ module dpd_lane (
   // PRODUCTS
   // Each component is formed as one signed sum of two Booth products, left in carry-save form.
   // Every row is made non-negative by flipping its top bit, which adds the constant OFFSET to the
-  // pair, so sum + carry is exact in 25 bits and the offset is taken off in the accumulate stage.
-  // The product signs flip the Booth digit signs, so a conjugated high half of -2048 stays exact.
+  // pair, so sum + carry is exact in 25 bits and the offset is taken off in the next stage.
   localparam int PAIR = 25;
   localparam logic [PAIR-1:0] OFFSET = PAIR'(2 * 8192 * 1365);
 
@@ -59,37 +78,16 @@ module dpd_lane (
   logic [39:0]        carry_re;
   logic [39:0]        save_im;
   logic [39:0]        carry_im;
-  logic               sign_ii;
-  logic               sign_qq;
-  logic               sign_iq;
-  logic               sign_qi;
-  logic [17:0]        digits_i;
-  logic [17:0]        digits_q;
   logic [PAIR-1:0]    pair_re [2];
   logic [PAIR-1:0]    pair_im [2];
-
-  assign sign_ii = negate_0;
-  assign sign_qq = negate_0 ^ ~conj_0;
-  assign sign_iq = negate_0;
-  assign sign_qi = negate_0 ^ conj_0;
-
-  dpd_booth12 u_digits_i (
-    .value  (a_i_0),
-    .digits (digits_i)
-  );
-
-  dpd_booth12 u_digits_q (
-    .value  (a_q_0),
-    .digits (digits_q)
-  );
 
   dpd_lane_pair u_pair_re (
     .digits_x (digits_i),
     .b_x      (b_i_0),
-    .negate_x (sign_ii),
+    .negate_x (1'b0),
     .digits_y (digits_q),
     .b_y      (b_q_0),
-    .negate_y (sign_qq),
+    .negate_y (1'b0),
     .sum      (pair_re[0]),
     .carry    (pair_re[1])
   );
@@ -97,10 +95,10 @@ module dpd_lane (
   dpd_lane_pair u_pair_im (
     .digits_x (digits_i),
     .b_x      (b_q_0),
-    .negate_x (sign_iq),
+    .negate_x (1'b0),
     .digits_y (digits_q),
     .b_y      (b_i_0),
-    .negate_y (sign_qi),
+    .negate_y (1'b1),
     .sum      (pair_im[0]),
     .carry    (pair_im[1])
   );
