@@ -183,17 +183,17 @@ module dpd_regs #(
   // BUILD AND UPDATE COUNTERS
   logic [32:0] build_timer;            // bit 32: the low half is all ones
   logic [31:0] build_cycles;
-  logic [32:0] update_count;           // bit 32 as in build_timer
-  logic [31:0] capture_age;
+  logic [32:0] update_count;
+  logic [32:0] capture_age;
   logic        capture_open;
-  logic [31:0] next_age;
+  logic [32:0] next_age;
   logic        next_open;
-  logic [31:0] refresh_age;
+  logic [32:0] refresh_age;
   logic [31:0] update_cycles;
   logic        update_ended;
 
-  // The build timer and the update count keep a flag for an all-ones low half in a register of their
-  // own, so the high half steps without waiting for a 16-bit carry.
+  // Every counter here keeps a flag for an all-ones low half in a register of its own, so the high
+  // half steps without waiting for a 16-bit carry.
   function automatic logic [32:0] advance(input logic [32:0] count);
     return {count[15:0] == 16'hfffe, count[31:16] + 16'(count[32]), count[15:0] + 16'd1};
   endfunction
@@ -219,40 +219,17 @@ module dpd_regs #(
   // capture, the other endings of an update the oldest. Ages count up every cycle instead of
   // holding start times, so UPDATE_CYCLES is loaded without a subtract.
   logic        ended_open;
-  logic [31:0] ended_age;
+  logic [32:0] ended_age;
   logic        ended_next_open;
   logic        capture_open_new;
-  logic [31:0] capture_age_new;
+  logic [32:0] capture_age_new;
   logic        next_open_new;
-  logic [31:0] next_age_new;
-  logic [31:0] capture_age_step;
-  logic [31:0] next_age_step;
-  logic [31:0] refresh_age_step;
-  logic [2:0]  unused_step;
+  logic [32:0] next_age_new;
+  logic [32:0] capture_age_step;
+  logic [32:0] next_age_step;
 
-  dpd_prefix_add #(.WIDTH(32)) u_capture_step (
-    .a         (capture_age),
-    .b         (32'd0),
-    .carry_in  (1'b1),
-    .sum       (capture_age_step),
-    .carry_out (unused_step[0])
-  );
-
-  dpd_prefix_add #(.WIDTH(32)) u_next_step (
-    .a         (next_age),
-    .b         (32'd0),
-    .carry_in  (1'b1),
-    .sum       (next_age_step),
-    .carry_out (unused_step[1])
-  );
-
-  dpd_prefix_add #(.WIDTH(32)) u_refresh_step (
-    .a         (refresh_age),
-    .b         (32'd0),
-    .carry_in  (1'b1),
-    .sum       (refresh_age_step),
-    .carry_out (unused_step[2])
-  );
+  assign capture_age_step = advance(capture_age);
+  assign next_age_step = advance(next_age);
 
   assign update_ended = refresh_req || ev_aborted || ev_weak || ev_pivot;
 
@@ -279,10 +256,10 @@ module dpd_regs #(
     if (ev_capture_start) begin
       if (ended_open) begin
         next_open_new = 1'b1;
-        next_age_new = 32'd1;
+        next_age_new = 33'd1;
       end else begin
         capture_open_new = 1'b1;
-        capture_age_new = 32'd1;
+        capture_age_new = 33'd1;
       end
     end
   end
@@ -304,9 +281,9 @@ module dpd_regs #(
       if (refresh_req)
         refresh_age <= capture_age_step;
       else
-        refresh_age <= refresh_age_step;
+        refresh_age <= advance(refresh_age);
       if (refresh_swap_done)
-        update_cycles <= refresh_age;
+        update_cycles <= refresh_age[31:0];
       if (ev_done)
         update_count <= advance(update_count);
     end
