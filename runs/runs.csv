@@ -3,3 +3,4 @@ trial_synth_lanes4,2026-12-19,rtl of e867ec6..1930b31 as then in the tree,4,synt
 trial_place_lanes3,2026-12-20,rtl of 49f6af1 with LANES 3 and the solver as then in the tree,3,placement (no scan stitch),121136,14707,289.44 x 142.56,55,-261.9,-83.4,751,not timed,0.19 (global placement),not routed,trial_place_lanes3.rst
 place_a93b8af,2026-12-20,commit a93b8af (make place-gp then the ORFS placement steps),3,placement with scan stitched,101372,13249,280.80 x 138.24,55,-194.1,-39.5,620,not timed,0.19 (global placement),not routed,place_a93b8af.rst
 place_slvt_4c82dc0,2026-12-20,commit 4c82dc0 with ASAP7_USE_VT=LVT RVT SLVT (make place),3,placement with scan stitched,101377,13249,280.80 x 138.24,53,-3.1,-0.0086,5,12.7 (slow; fast -9.3 before the tree),0.19 (global placement),not routed,place_slvt_4c82dc0.rst
+place_aae6007,2026-12-20,commit aae6007 (make place; SLVT allowed),3,placement with scan stitched,94894,10818,272.16 x 133.92,53,-198.5,-34.0,549,16.2 (slow; fast -9.0 before the tree),0.19 (global placement),not routed,place_aae6007.rst
