@@ -322,6 +322,124 @@ def neq_words(entries):
     return words
 
 
+# SWEEP SCHEDULE
+
+SWEEP_LENGTH = 512
+SWEEP_PRIME = 3
+
+
+def sweep_walk(lanes):
+    # chained sweeps in walk order: right-hand side, diagonal, off-diagonal (phase, j, k)
+    rhs = [("rhs", 8 * m + q, None) for q in range(8) for m in range(3)]
+    diag = [("diag", 8 * m + q, 8 * m + q) for q in range(8) for m in range(3)]
+    off = []
+    for qb in range(8):
+        pairs = ([(qb - 1, qb)] if qb else []) + [(qa, qb) for qa in range(qb - 1)] + [(qb, qb)]
+        for qa, qc in pairs:
+            for ma in range(3):
+                for mb in range(3):
+                    if qa != qc or ma < mb:
+                        j, k = sorted((8 * ma + qa, 8 * mb + qc))
+                        off.append(("off", j, k))
+    sweeps = []
+    for phase in (rhs, diag, off):
+        sweeps += [phase[s:s + lanes] for s in range(0, len(phase), lanes)]
+    return sweeps
+
+
+def former_count(lanes):
+    return 3 if lanes == 3 else 4
+
+
+def allocate_formers(sweeps, lanes):
+    # A kind stays on its former. A new kind takes a former that neither the sweep before nor the
+    # sweep's own earlier entries use, so it can be formed ahead during the last samples of the sweep before.
+    formers = former_count(lanes)
+    kinds = [0] * formers
+    used = set()
+    plan = []
+    for entries in sweeps:
+        following = list(kinds)
+        taken = set()
+        lane_operands = []
+        for phase, j, k in entries:
+            operands = []
+            for slot in (j,) if k is None else (j, k):
+                kind = slot % 8
+                former = next((f for f in range(formers) if following[f] == kind), None)
+                if former is None:
+                    former = next(f for f in range(formers) if f not in used and f not in taken)
+                    following[former] = kind
+                taken.add(former)
+                operands.append((former, slot // 8))
+            lane_operands.append(operands)
+        plan.append((following, lane_operands))
+        kinds, used = following, taken
+    return plan
+
+
+def sweep_issues(sweep_count):
+    # (u - lag, form, sweep, i, t) per cycle. Even sweeps run up and odd sweeps down. A turn keeps the
+    # window of the sweep before for one cycle and issues the sample that the next formation pairs with.
+    issues = [(u, True, None, None, None) for u in range(SWEEP_PRIME)]
+    for sweep in range(sweep_count):
+        down = sweep % 2 == 1
+        for i in range(SWEEP_LENGTH):
+            t = SWEEP_LENGTH - 1 - i if down else i
+            u = t if down else t + SWEEP_PRIME
+            issues.append((u, sweep == 0 or i > 0, sweep, i, t))
+    return issues
+
+
+def accumulate_chained(ref, fb, lag, lanes):
+    # The sweep schedule of the RTL on integers: formers, their three-slot chains and the lanes.
+    sweeps = sweep_walk(lanes)
+    plan = allocate_formers(sweeps, lanes)
+    formers = former_count(lanes)
+
+    def form(kind, target, before):
+        y12 = to12(fb[lag + target])
+        if kind == 0:
+            return y12
+        index = index_of(fb[lag + (target if kind < 5 else before)])
+        weight = RPOW[kind if kind < 5 else kind - 4][index]
+        return ((y12[0] * weight) >> 12, (y12[1] * weight) >> 12)
+
+    kinds = list(plan[0][0])
+    chains = [[(0, 0)] * 3 for _ in range(formers)]
+    newest = previous = 0
+    acc = {}
+    gram_cycles = 0
+    issues = sweep_issues(len(sweeps))
+    for u, formed, sweep, i, t in issues:
+        if i == SWEEP_LENGTH - 3 and sweep + 1 < len(sweeps):
+            kinds = list(plan[sweep + 1][0])
+        previous, newest = newest, u
+        if formed:
+            down = sweep is not None and sweep % 2 == 1
+            target, before = (previous, newest) if down else (newest, previous)
+            for f in range(formers):
+                value = form(kinds[f], target, before)
+                chain = chains[f]
+                chains[f] = [chain[1], chain[2], value] if down else [value, chain[0], chain[1]]
+        if sweep is None:
+            continue
+        if sweeps[sweep][0][0] != "rhs":
+            gram_cycles += 1
+        for (phase, j, k), operands in zip(sweeps[sweep], plan[sweep][1]):
+            a = chains[operands[0][0]][operands[0][1]]
+            if phase == "rhs":
+                b = to12(ref[t])
+            else:
+                b = chains[operands[-1][0]][operands[-1][1]]
+            key = (phase, j, k)
+            acc[key] = conj_mac((0, 0) if i == 0 else acc[key], a, b)
+
+    gram = {(j, k): value for (phase, j, k), value in acc.items() if phase != "rhs"}
+    rhs = [acc[("rhs", j, None)] for j in range(24)]
+    return gram, rhs, gram_cycles
+
+
 # RECIPROCAL SQUARE ROOT
 
 RSQRT_SEED = [math.isqrt((1 << 30) // (2 * idx + 1)) for idx in range(32, 128)]

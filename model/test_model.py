@@ -310,6 +310,22 @@ def check_alignment_ties():
         assert metrics.count(max(metrics)) > 1 and lag == metrics.index(max(metrics)), delay
 
 
+def check_chained_sweeps():
+    # The chained schedule gives every entry of the direct sums at each lane count, with the Gram in
+    # 512 cycles a sweep. Full-scale random windows reach every index bin and both signs.
+    rng = random.Random(12)
+    for lanes in range(3, 7):
+        ref = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(fm.REF_LENGTH)]
+        fb = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(fm.FB_LENGTH)]
+        lag = rng.randrange(fm.LAG_COUNT) if lanes > 3 else fm.LAG_COUNT - 1
+        gram, rhs = fm.accumulate(ref, fb, lag)
+        chained_gram, chained_rhs, gram_cycles = fm.accumulate_chained(ref, fb, lag, lanes)
+        assert chained_gram == gram and chained_rhs == rhs, lanes
+        sweeps = -(-24 // lanes) + -(-276 // lanes)
+        assert gram_cycles == fm.SWEEP_LENGTH * sweeps, (lanes, gram_cycles)
+    assert fm.SWEEP_LENGTH * (-(-24 // 4) + -(-276 // 4)) == 38400
+
+
 # TEST SIGNAL
 
 def check_sine_table():
@@ -361,7 +377,7 @@ CHECKS = [
     check_actuator_swap, check_rsqrt, check_solver_accuracy, check_solver_program,
     check_muted_receiver, check_full_scale_rhs, check_tone_dropped, check_normal_not_dropped,
     check_blend_rounding, check_convergence, check_convergence_one_shot, check_alignment,
-    check_alignment_ties, check_sine_table, check_cases_current, check_case_learning,
+    check_alignment_ties, check_chained_sweeps, check_sine_table, check_cases_current, check_case_learning,
 ]
 
 

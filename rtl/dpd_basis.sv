@@ -1,14 +1,17 @@
 // Basis values of the feedback window for the learning lanes, and the reference samples beside them.
 module dpd_basis #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int FORMERS = 3
 ) (
   input  logic                 clk,
   input  logic [127:0]         fb_rdata,      // feedback capture word
   input  logic [1:0]           fb_slot,       // sample of the word, in the cycle after the read
   input  logic [127:0]         ref_rdata,     // reference capture word
   input  logic [1:0]           ref_slot,
-  input  logic [8:0]           former_kind,   // basis kind q of each of the three formers
-  input  logic [LANES*10-1:0]  lane_select,   // per lane: b source, a source, delay, Y former, X former
+  input  logic [FORMERS*3-1:0] former_kind,   // basis kind q of each former
+  input  logic                 former_down,   // form the sample before the newest, with the newest's envelope
+  input  logic                 former_keep,   // form nothing, the chains hold
+  input  logic [LANES*12-1:0]  lane_select,   // per lane: b source, a source, Y slot, Y former, X slot, X former
   output logic [LANES*12-1:0]  a_i,
   output logic [LANES*12-1:0]  a_q,
   output logic [LANES*12-1:0]  b_i,
@@ -72,45 +75,60 @@ module dpd_basis #(
   end
 
   // POWERS
+  // The sample issued before the newest is kept beside it, so that a descending sweep can form it
+  // with the envelope of the sample below it, which arrives one cycle later.
   logic signed [11:0] head_i;
   logic signed [11:0] head_q;
-  logic [11:0]        power [1:4];     // of this sample
-  logic [11:0]        previous [1:3];  // of the sample before it, for the cross terms
+  logic signed [11:0] before_i;
+  logic signed [11:0] before_q;
+  logic [11:0]        power [1:4];     // of the newest sample
+  logic [11:0]        previous [1:4];  // of the sample issued before it
 
   always_ff @(posedge clk) begin
     head_i <= y12_i[3];
     head_q <= y12_q[3];
+    before_i <= head_i;
+    before_q <= head_q;
     power[1] <= {index, 5'b10000};
     power[2] <= RPOW2[index*12 +: 12];
     power[3] <= RPOW3[index*12 +: 12];
     power[4] <= RPOW4[index*12 +: 12];
-    for (int k = 1; k < 4; k++)
+    for (int k = 1; k <= 4; k++)
       previous[k] <= power[k];
   end
 
   // FORMERS
   // Each former makes one tap-0 basis kind per sample: q = 0 the sample, q = 1..4 aligned orders 2..5,
-  // q = 5..7 cross orders 2..4 with the previous sample's envelope. A sweep never needs more than three
-  // kinds; the weight is selected one stage ahead of the multiply.
+  // q = 5..7 cross orders 2..4 with the envelope of the sample below. Going up the target is the newest
+  // sample and the envelope the one before; going down it is the other way round. The weight is
+  // selected one stage ahead of the multiply.
+  logic signed [11:0] target_i;
+  logic signed [11:0] target_q;
   logic signed [11:0] weighted_i;
   logic signed [11:0] weighted_q;
-  logic [11:0]        weight [3];
-  logic               unity [3];
-  logic [23:0]        basis [3];    // {q, i}
+  logic [11:0]        weight [FORMERS];
+  logic               unity [FORMERS];
+  logic               down;
+  logic               keep;
+
+  assign target_i = former_down ? before_i : head_i;
+  assign target_q = former_down ? before_q : head_q;
 
   always_ff @(posedge clk) begin
-    weighted_i <= head_i;
-    weighted_q <= head_q;
-    for (int f = 0; f < 3; f++) begin
+    weighted_i <= target_i;
+    weighted_q <= target_q;
+    down <= former_down;
+    keep <= former_keep;
+    for (int f = 0; f < FORMERS; f++) begin
       unity[f] <= (former_kind[3*f +: 3] == 3'd0);
       case (former_kind[3*f +: 3])
-        3'd1:    weight[f] <= power[1];
-        3'd2:    weight[f] <= power[2];
-        3'd3:    weight[f] <= power[3];
-        3'd4:    weight[f] <= power[4];
-        3'd5:    weight[f] <= previous[1];
-        3'd6:    weight[f] <= previous[2];
-        3'd7:    weight[f] <= previous[3];
+        3'd1:    weight[f] <= former_down ? previous[1] : power[1];
+        3'd2:    weight[f] <= former_down ? previous[2] : power[2];
+        3'd3:    weight[f] <= former_down ? previous[3] : power[3];
+        3'd4:    weight[f] <= former_down ? previous[4] : power[4];
+        3'd5:    weight[f] <= former_down ? power[1] : previous[1];
+        3'd6:    weight[f] <= former_down ? power[2] : previous[2];
+        3'd7:    weight[f] <= former_down ? power[3] : previous[3];
         default: weight[f] <= '0;
       endcase
     end
@@ -118,29 +136,29 @@ module dpd_basis #(
 
   // The products are Booth trees with a prefix final add, one per former and component. The
   // sample's Booth digits are registered beside it, one stage ahead of the multiply.
-  logic [17:0] head_digits_i;
-  logic [17:0] head_digits_q;
+  logic [17:0] target_digits_i;
+  logic [17:0] target_digits_q;
   logic [17:0] digits_i;
   logic [17:0] digits_q;
-  logic [11:0] scaled_i [3];
-  logic [11:0] scaled_q [3];
+  logic [11:0] scaled_i [FORMERS];
+  logic [11:0] scaled_q [FORMERS];
 
   dpd_booth12 u_digits_i (
-    .value  (head_i),
-    .digits (head_digits_i)
+    .value  (target_i),
+    .digits (target_digits_i)
   );
 
   dpd_booth12 u_digits_q (
-    .value  (head_q),
-    .digits (head_digits_q)
+    .value  (target_q),
+    .digits (target_digits_q)
   );
 
   always_ff @(posedge clk) begin
-    digits_i <= head_digits_i;
-    digits_q <= head_digits_q;
+    digits_i <= target_digits_i;
+    digits_q <= target_digits_q;
   end
 
-  for (genvar f = 0; f < 3; f++) begin : g_scale
+  for (genvar f = 0; f < FORMERS; f++) begin : g_scale
     dpd_scale12 u_scale_i (
       .digits (digits_i),
       .weight (weight[f]),
@@ -154,12 +172,43 @@ module dpd_basis #(
     );
   end
 
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < 3; f++) begin
-      if (unity[f])
-        basis[f] <= {weighted_q, weighted_i};
+  // CHAINS
+  // Slot m of a former holds its kind for tap m of the current window, y12(n-m). Going up a new value
+  // enters slot 0 and the others move to the next tap, going down it enters slot 2 and they move back.
+  // The multiplier output meets only the last multiplexer before each entry slot.
+  logic [23:0] chain [FORMERS][3];
+
+  for (genvar f = 0; f < FORMERS; f++) begin : g_chain
+    logic [23:0] fresh;
+    logic [23:0] top_held;
+    logic [23:0] bottom_held;
+    logic        top_fresh;
+    logic        bottom_fresh;
+
+    assign fresh = {scaled_q[f], scaled_i[f]};
+    assign top_fresh = !keep && !down && !unity[f];
+    assign bottom_fresh = !keep && down && !unity[f];
+
+    always_comb begin
+      if (keep)
+        top_held = chain[f][0];
+      else if (down)
+        top_held = chain[f][1];
       else
-        basis[f] <= {scaled_q[f], scaled_i[f]};
+        top_held = {weighted_q, weighted_i};
+      if (keep)
+        bottom_held = chain[f][2];
+      else if (!down)
+        bottom_held = chain[f][1];
+      else
+        bottom_held = {weighted_q, weighted_i};
+    end
+
+    always_ff @(posedge clk) begin
+      chain[f][0] <= top_fresh ? fresh : top_held;
+      chain[f][2] <= bottom_fresh ? fresh : bottom_held;
+      if (!keep)
+        chain[f][1] <= down ? chain[f][2] : chain[f][0];
     end
   end
 
@@ -174,37 +223,36 @@ module dpd_basis #(
   end
 
   // LANE OPERANDS
-  // X is a former's value of the newest sample; Y is one delayed by the tap difference of the entry.
+  function automatic logic [23:0] pick(input logic [1:0] former, input logic [1:0] slot);
+    logic [23:0] value;
+    value = '0;
+    for (int f = 0; f < FORMERS; f++) begin
+      for (int m = 0; m < 3; m++) begin
+        if (former == 2'(f) && slot == 2'(m))
+          value = chain[f][m];
+      end
+    end
+    return value;
+  endfunction
+
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
-    logic [9:0]  select;
+    logic [11:0] select;
     logic [23:0] x_value;
-    logic [23:0] y_now;
-    logic [23:0] y_late [1:2];
     logic [23:0] y_value;
     logic [23:0] a_value;
     logic [23:0] b_value;
 
-    assign select = lane_select[10*l +: 10];
-    assign x_value = (select[1:0] == 2'd2) ? basis[2] : (select[1:0] == 2'd1) ? basis[1] : basis[0];
-    assign y_now = (select[3:2] == 2'd2) ? basis[2] : (select[3:2] == 2'd1) ? basis[1] : basis[0];
-
-    always_ff @(posedge clk) begin
-      y_late[1] <= y_now;
-      y_late[2] <= y_late[1];
-    end
+    assign select = lane_select[12*l +: 12];
+    assign x_value = pick(select[1:0], select[3:2]);
+    assign y_value = pick(select[5:4], select[7:6]);
 
     always_comb begin
-      case (select[5:4])
-        2'd1:    y_value = y_late[1];
-        2'd2:    y_value = y_late[2];
-        default: y_value = y_now;
-      endcase
-      case (select[7:6])
+      case (select[9:8])
         2'd1:    a_value = y_value;
         2'd2:    a_value = z12[l];
         default: a_value = x_value;
       endcase
-      case (select[9:8])
+      case (select[11:10])
         2'd1:    b_value = y_value;
         2'd2:    b_value = z12[0];
         default: b_value = x_value;

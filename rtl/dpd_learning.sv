@@ -244,14 +244,19 @@ module dpd_learning #(
   );
 
   // SWEEPS
+  // A fourth former is needed once a sweep can hold three kinds, that is above three lanes.
+  localparam int FORMERS = (LANES > 3) ? 4 : 3;
+
   logic                 sweep_ref_ce;
   logic [7:0]           sweep_ref_addr;
   logic [1:0]           ref_slot;
   logic                 sweep_fb_ce;
   logic [7:0]           sweep_fb_addr;
   logic [1:0]           fb_slot;
-  logic [8:0]           former_kind;
-  logic [LANES*10-1:0]  lane_select;
+  logic [FORMERS*3-1:0] former_kind;
+  logic                 former_down;
+  logic                 former_keep;
+  logic [LANES*12-1:0]  lane_select;
   logic [LANES-1:0]     sweep_op_valid;
   logic [LANES-1:0]     sweep_op_clear;
   logic [LANES*40-1:0]  lane_acc_i;
@@ -265,7 +270,10 @@ module dpd_learning #(
   logic [5:0]           gram_shift;
   logic [5:0]           rhs_shift;
 
-  dpd_sweep_ctrl #(.LANES(LANES)) u_sweep (
+  dpd_sweep_ctrl #(
+    .LANES   (LANES),
+    .FORMERS (FORMERS)
+  ) u_sweep (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -282,6 +290,8 @@ module dpd_learning #(
     .fb_addr     (sweep_fb_addr),
     .fb_slot     (fb_slot),
     .former_kind (former_kind),
+    .former_down (former_down),
+    .former_keep (former_keep),
     .lane_select (lane_select),
     .op_valid    (sweep_op_valid),
     .op_clear    (sweep_op_clear),
@@ -332,13 +342,18 @@ module dpd_learning #(
   logic [LANES*12-1:0] basis_b_i;
   logic [LANES*12-1:0] basis_b_q;
 
-  dpd_basis #(.LANES(LANES)) u_basis (
+  dpd_basis #(
+    .LANES   (LANES),
+    .FORMERS (FORMERS)
+  ) u_basis (
     .clk         (basis_clk),
     .fb_rdata    (fb_rdata),
     .fb_slot     (fb_slot),
     .ref_rdata   (ref_rdata),
     .ref_slot    (ref_slot),
     .former_kind (former_kind),
+    .former_down (former_down),
+    .former_keep (former_keep),
     .lane_select (lane_select),
     .a_i         (basis_a_i),
     .a_q         (basis_a_q),

@@ -1,6 +1,7 @@
 // Runs the alignment, Gram and right-hand-side sweeps over the captured windows and writes the normal equations.
 module dpd_sweep_ctrl #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int FORMERS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -19,8 +20,10 @@ module dpd_sweep_ctrl #(
   output logic [7:0]           fb_addr,
   output logic [1:0]           fb_slot,
   // lanes
-  output logic [8:0]           former_kind,
-  output logic [LANES*10-1:0]  lane_select,
+  output logic [FORMERS*3-1:0] former_kind,
+  output logic                 former_down,
+  output logic                 former_keep,
+  output logic [LANES*12-1:0]  lane_select,
   output logic [LANES-1:0]     op_valid,
   output logic [LANES-1:0]     op_clear,
   input  logic [LANES*40-1:0]  lane_acc_i,
@@ -44,20 +47,21 @@ module dpd_sweep_ctrl #(
 );
 
   localparam int ALIGN_SWEEPS = (32 + LANES - 1) / LANES;
+  localparam int RHS_SWEEPS   = (24 + LANES - 1) / LANES;
   localparam int DIAG_SWEEPS  = (24 + LANES - 1) / LANES;
   localparam int OFF_SWEEPS   = (276 + LANES - 1) / LANES;
-  localparam int RHS_SWEEPS   = (24 + LANES - 1) / LANES;
-  localparam int GRAM_SWEEPS  = DIAG_SWEEPS + OFF_SWEEPS + RHS_SWEEPS;
+  localparam int CHAIN_SWEEPS = RHS_SWEEPS + DIAG_SWEEPS + OFF_SWEEPS;
 
-  // An alignment sweep streams LANES - 1 samples beyond its 128 for the staggered lags; a Gram sweep
-  // streams three before its 512 for the tap history and the previous envelope.
+  // An alignment sweep streams LANES - 1 samples beyond its 128 for the staggered lags. The other
+  // sweeps run as one chain, up and down the window in turn, after three samples of tap history.
   localparam int ALIGN_PERIOD = 127 + LANES;
-  localparam int GRAM_PERIOD  = 515;
   localparam int DEPTH        = 20;    // flag pipeline, issue to writer start
 
-  // Stages after the issue of a feedback sample: its former weight is selected in stage 7, its basis
-  // values reach the lanes in stage 9 and a lane with start s operates on them in stage 9 + s.
+  // Stages after the issue of a feedback sample: the former kinds switch at the end of stage 6, the
+  // sample is formed from stage 7, its basis values reach the lanes in stage 9 and a lane with start s
+  // operates on them in stage 9 + s.
   localparam int KIND_STAGE = 6;
+  localparam int FORM_STAGE = 7;
   localparam int LANE_STAGE = 8;
   localparam int OP_STAGE   = 9;
 
@@ -71,13 +75,17 @@ module dpd_sweep_ctrl #(
     S_FILL,
     S_ALIGN,
     S_LAG,
-    S_GRAM,
+    S_PRIME,
+    S_CHAIN,
     S_TAIL
   } seq_t;
 
   typedef struct packed {
-    logic rhs;      // sweep of the right-hand side
+    logic rhs;      // right-hand-side sweep
     logic align;    // alignment sweep
+    logic down;     // descending sweep
+    logic form;     // the sample is formed and enters the chains
+    logic kinds;    // the former kinds switch to the next sweep's
     logic last;     // base window, last sample
     logic window;   // base window, samples 0..N-1
     logic first;    // stream index 0
@@ -93,25 +101,40 @@ module dpd_sweep_ctrl #(
   logic [4:0]  lag;
   logic        writer_done;
   logic        issue;
+  logic        down;
   flags_t      flags_now;
   flags_t [DEPTH:1] pipe;
 
   // SEQUENCER
   // One feedback sample is issued per cycle; the rest of the path follows from the flag pipeline.
-  assign issue = (seq == S_ALIGN) || (seq == S_GRAM);
+  // Chained sweeps alternate direction. Going up, a sweep issues lag + 3 to lag + 514 and forms each
+  // sample as it arrives, with the envelope of the one before. Going down, it issues lag + 510 to lag
+  // and forms the sample issued before, whose lower neighbour has just arrived. The first cycle of
+  // every later sweep forms nothing: the lanes run its first window on the chains as the sweep before
+  // left them, while the issue reads the sample that the next formation pairs with.
+  assign issue = (seq == S_ALIGN) || (seq == S_PRIME) || (seq == S_CHAIN);
   assign busy = (seq != S_IDLE);
+  assign down = sweep[0];
 
   always_comb begin
     flags_now = '0;
     if (seq == S_ALIGN) begin
       flags_now.align = 1'b1;
+      flags_now.form = 1'b1;
+      flags_now.kinds = (count == 10'd0);
       flags_now.first = (count == 10'd0);
       flags_now.window = (count < 10'd128);
       flags_now.last = (count == 10'd127);
-    end else if (seq == S_GRAM) begin
-      flags_now.rhs = (sweep >= 7'(DIAG_SWEEPS + OFF_SWEEPS));
+    end else if (seq == S_PRIME) begin
+      flags_now.form = 1'b1;
+      flags_now.kinds = (count == 10'd0);
+    end else if (seq == S_CHAIN) begin
+      flags_now.rhs = (sweep < 7'(RHS_SWEEPS));
+      flags_now.down = down;
+      flags_now.form = (count != 10'd0) || (sweep == 7'd0);
+      flags_now.kinds = (count == 10'd509) && (sweep != 7'(CHAIN_SWEEPS - 1));
       flags_now.first = (count == 10'd0);
-      flags_now.window = (count < 10'd512);
+      flags_now.window = 1'b1;
       flags_now.last = (count == 10'd511);
     end
   end
@@ -159,22 +182,31 @@ module dpd_sweep_ctrl #(
         end
         S_LAG: begin
           if (lag_ready) begin
-            seq <= S_GRAM;
-            sweep <= '0;
+            seq <= S_PRIME;
             count <= '0;
             position <= 10'(lag);
           end
         end
-        S_GRAM: begin
-          if (count == 10'(GRAM_PERIOD - 1)) begin
+        S_PRIME: begin
+          position <= position + 10'd1;
+          if (count == 10'd2) begin
+            seq <= S_CHAIN;
+            sweep <= '0;
+            count <= '0;
+          end else begin
+            count <= count + 10'd1;
+          end
+        end
+        S_CHAIN: begin
+          if (count == 10'd511) begin
             count <= '0;
             sweep <= sweep + 7'd1;
-            position <= 10'(lag);
-            if (sweep == 7'(GRAM_SWEEPS - 1))
+            position <= down ? position + 10'd3 : position - 10'd3;
+            if (sweep == 7'(CHAIN_SWEEPS - 1))
               seq <= S_TAIL;
           end else begin
             count <= count + 10'd1;
-            position <= position + 10'd1;
+            position <= down ? position - 10'd1 : position + 10'd1;
           end
         end
         default: begin
@@ -198,9 +230,12 @@ module dpd_sweep_ctrl #(
     end
   end
 
+  assign former_down = pipe[FORM_STAGE].down;
+  assign former_keep = !pipe[FORM_STAGE].form;
+
   // FEEDBACK READ
-  // A word is read at each stream start and whenever the stream enters a new word.
-  assign fb_ce = issue && (flags_now.first || (position[1:0] == 2'd0));
+  // A word is read at each stream or sweep start and whenever the stream enters a new word.
+  assign fb_ce = issue && ((count == 10'd0) || (position[1:0] == (flags_now.down ? 2'd3 : 2'd0)));
   assign fb_addr = position[9:2];
 
   always_ff @(posedge clk) begin
@@ -208,32 +243,30 @@ module dpd_sweep_ctrl #(
   end
 
   // REFERENCE READ
-  // Timed so that z(t) reaches the lanes with the basis values it pairs with: alignment sample t with
-  // stream index t, right-hand-side sample t with stream index t + 3.
+  // Read two stages ahead of the lanes, so that z(t) meets the basis values of window t: stream index
+  // t for an alignment sweep, the chain's own t for a right-hand-side sweep.
   logic       z_take;
-  logic       z_first;
+  logic       z_down;
   logic [8:0] z_count;
   logic [8:0] z_index;
 
   always_comb begin
-    if (pipe[OP_STAGE-2].align) begin
-      z_take = pipe[OP_STAGE-2].window;
-      z_first = pipe[OP_STAGE-2].first;
-    end else begin
-      z_take = pipe[OP_STAGE+1].rhs & pipe[OP_STAGE+1].window;
-      z_first = pipe[OP_STAGE+1].first;
-    end
-    z_index = z_first ? 9'd0 : z_count;
+    z_take = pipe[OP_STAGE-2].window & (pipe[OP_STAGE-2].align | pipe[OP_STAGE-2].rhs);
+    z_down = pipe[OP_STAGE-2].down;
+    if (pipe[OP_STAGE-2].first)
+      z_index = z_down ? 9'd511 : 9'd0;
+    else
+      z_index = z_down ? z_count - 9'd1 : z_count + 9'd1;
   end
 
-  assign ref_ce = z_take && (z_index[1:0] == 2'd0);
+  assign ref_ce = z_take && (pipe[OP_STAGE-2].first || (z_index[1:0] == (z_down ? 2'd3 : 2'd0)));
   assign ref_addr = {1'b0, z_index[8:2]};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       z_count <= '0;
     else if (z_take)
-      z_count <= z_index + 9'd1;
+      z_count <= z_index;
   end
 
   always_ff @(posedge clk) begin
@@ -241,32 +274,33 @@ module dpd_sweep_ctrl #(
   end
 
   // LANE DESCRIPTORS
-  // Lane fields: [13] active, [12:10] start, [9:8] b source, [7:6] a source, [5:4] delay, [3:2] Y former,
-  // [1:0] X former. Sources: 0 X, 1 Y, 2 the reference sample. The former kinds of the next sweep are
-  // allocated while its entries are walked, one lane per cycle.
-  logic [1:0]  fill_phase;
-  logic        fill_active;
-  logic [4:0]  fill_row;
-  logic [4:0]  fill_column;
-  logic        fill_step;
-  logic [2:0]  fill_lane;
-  logic        walked;
-  logic [1:0]  walked_phase;
-  logic        walked_active;
-  logic [4:0]  walked_row;
-  logic [4:0]  walked_column;
-  logic [2:0]  walked_lane;
-  logic [13:0] fill_desc;
-  logic [2:0]  kind_j;
-  logic [2:0]  kind_k;
-  logic [1:0]  former_j;
-  logic [1:0]  former_k;
-  logic [1:0]  kinds_used;
-  logic [1:0]  kinds_after;
-  logic [2:0]  next_kind [3];
-  logic [2:0]  current_kind [3];
-  logic [13:0] next_desc [LANES];
-  logic [13:0] current_desc [LANES];
+  // Lane fields: [15] active, [14:12] start, [11:10] b source, [9:8] a source, [7:6] Y slot, [5:4] Y former,
+  // [3:2] X slot, [1:0] X former. Sources: 0 X, 1 Y, 2 the reference sample. A slot is the tap whose
+  // value the former's chain holds there. The former kinds of the next sweep are allocated while its
+  // entries are walked, one lane per cycle.
+  logic [1:0]         fill_phase;
+  logic               fill_active;
+  logic [4:0]         fill_row;
+  logic [4:0]         fill_column;
+  logic               fill_step;
+  logic [2:0]         fill_lane;
+  logic               walked;
+  logic [1:0]         walked_phase;
+  logic               walked_active;
+  logic [4:0]         walked_row;
+  logic [4:0]         walked_column;
+  logic [2:0]         walked_lane;
+  logic [15:0]        fill_desc;
+  logic [2:0]         kind_j;
+  logic [2:0]         kind_k;
+  logic [1:0]         former_j;
+  logic [1:0]         former_k;
+  logic [2:0]         next_kind [FORMERS];
+  logic [2:0]         current_kind [FORMERS];
+  logic [FORMERS-1:0] next_used;       // formers the walked sweep has taken so far
+  logic [FORMERS-1:0] current_used;    // formers of the sweep on the lanes
+  logic [15:0]        next_desc [LANES];
+  logic [15:0]        current_desc [LANES];
 
   assign fill_step = (fill_lane != 3'(LANES));
 
@@ -293,26 +327,38 @@ module dpd_sweep_ctrl #(
     walked_lane <= fill_lane;
   end
 
-  // Former of a kind: the one already holding it, else the next free one.
+  // Former of a kind: one already holding it, else a former that neither the sweep on the lanes nor
+  // the walked sweep uses. Every former forms its kind on every sample, so a kind that stays keeps
+  // valid chains, and a new one is formed ahead on a free former from the third last sample of the
+  // sweep before. The walk order never puts more kinds in two neighbouring sweeps than there are
+  // formers.
   always_comb begin
+    logic [FORMERS-1:0] taken;
     kind_j = (walked_phase == PH_ALIGN) ? 3'd0 : walked_row[2:0];
     kind_k = walked_column[2:0];
-    former_j = kinds_used;
-    for (int f = 2; f >= 0; f--) begin
-      if (2'(f) < kinds_used && next_kind[f] == kind_j)
+    taken = current_used | next_used;
+    former_j = '0;
+    for (int f = FORMERS - 1; f >= 0; f--) begin
+      if (!taken[f])
         former_j = 2'(f);
     end
-    kinds_after = (former_j == kinds_used) ? kinds_used + 2'd1 : kinds_used;
-    former_k = kinds_after;
-    for (int f = 2; f >= 0; f--) begin
-      if (2'(f) < kinds_after && ((2'(f) == former_j) ? kind_j : next_kind[f]) == kind_k)
+    for (int f = FORMERS - 1; f >= 0; f--) begin
+      if (next_kind[f] == kind_j)
+        former_j = 2'(f);
+    end
+    taken[former_j] = 1'b1;
+    former_k = '0;
+    for (int f = FORMERS - 1; f >= 0; f--) begin
+      if (!taken[f])
         former_k = 2'(f);
     end
-    if (walked_phase == PH_OFF && walked_active && former_k == kinds_after)
-      kinds_after = kinds_after + 2'd1;
+    for (int f = FORMERS - 1; f >= 0; f--) begin
+      if (((2'(f) == former_j) ? kind_j : next_kind[f]) == kind_k)
+        former_k = 2'(f);
+    end
   end
 
-  function automatic logic [13:0] describe(
+  function automatic logic [15:0] describe(
     input logic [1:0] phase,
     input logic       active,
     input logic [4:0] j,
@@ -321,44 +367,27 @@ module dpd_sweep_ctrl #(
     input logic [1:0] f_j,
     input logic [1:0] f_k
   );
-    logic [1:0]  tap_j;
-    logic [1:0]  tap_k;
-    logic [13:0] desc;
-    tap_j = j[4:3];
-    tap_k = k[4:3];
+    logic [15:0] desc;
     desc = '0;
-    desc[13] = active;
+    desc[15] = active;
+    desc[1:0] = f_j;
     case (phase)
       PH_ALIGN: begin
-        desc[12:10] = lane;
-        desc[7:6] = 2'd2;
-        desc[1:0] = f_j;
+        desc[14:12] = lane;
+        desc[9:8] = 2'd2;
       end
       PH_DIAG: begin
-        desc[12:10] = 3'd3 - 3'(tap_j);
-        desc[1:0] = f_j;
+        desc[3:2] = j[4:3];
       end
       PH_OFF: begin
-        if (tap_j <= tap_k) begin
-          desc[12:10] = 3'd3 - 3'(tap_j);
-          desc[1:0] = f_j;
-          desc[3:2] = f_k;
-          desc[5:4] = tap_k - tap_j;
-          desc[9:8] = 2'd1;
-        end else begin
-          desc[12:10] = 3'd3 - 3'(tap_k);
-          desc[1:0] = f_k;
-          desc[3:2] = f_j;
-          desc[5:4] = tap_j - tap_k;
-          desc[7:6] = 2'd1;
-        end
+        desc[3:2] = j[4:3];
+        desc[5:4] = f_k;
+        desc[7:6] = k[4:3];
+        desc[11:10] = 2'd1;
       end
       default: begin
-        desc[12:10] = 3'd3;
-        desc[3:2] = f_j;
-        desc[5:4] = tap_j;
-        desc[7:6] = 2'd1;
-        desc[9:8] = 2'd2;
+        desc[3:2] = j[4:3];
+        desc[11:10] = 2'd2;
       end
     endcase
     return desc;
@@ -366,14 +395,15 @@ module dpd_sweep_ctrl #(
 
   assign fill_desc = describe(walked_phase, walked_active, walked_row, walked_column, walked_lane, former_j, former_k);
 
-  // The kinds switch where the first sample of a sweep selects its weights, the lane fields where its
-  // basis values reach the lanes; the next sweep is filled after both.
+  // The kinds switch where their first sample is formed, the lane fields where the first window
+  // reaches the lanes; the next sweep is walked after the fields have switched.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       fill_lane <= 3'(LANES);
       walked <= 1'b0;
-      kinds_used <= '0;
-      for (int f = 0; f < 3; f++) begin
+      next_used <= '0;
+      current_used <= '0;
+      for (int f = 0; f < FORMERS; f++) begin
         next_kind[f] <= '0;
         current_kind[f] <= '0;
       end
@@ -383,17 +413,24 @@ module dpd_sweep_ctrl #(
       end
     end else begin
       walked <= fill_step;
-      if ((seq == S_IDLE && start) || pipe[LANE_STAGE].first) begin
+      if (seq == S_IDLE && start) begin
         fill_lane <= '0;
-        kinds_used <= '0;
+        next_used <= '0;
+        current_used <= '0;
+      end else if (pipe[LANE_STAGE].first) begin
+        fill_lane <= '0;
+        next_used <= '0;
+        current_used <= next_used;
       end else begin
         if (fill_step)
           fill_lane <= fill_lane + 3'd1;
         if (walked && walked_active) begin
-          kinds_used <= kinds_after;
           next_kind[former_j] <= kind_j;
-          if (walked_phase == PH_OFF)
+          next_used[former_j] <= 1'b1;
+          if (walked_phase == PH_OFF) begin
             next_kind[former_k] <= kind_k;
+            next_used[former_k] <= 1'b1;
+          end
         end
       end
       if (walked) begin
@@ -401,8 +438,8 @@ module dpd_sweep_ctrl #(
         for (int l = 0; l < LANES - 1; l++)
           next_desc[l] <= next_desc[l+1];
       end
-      if (pipe[KIND_STAGE].first) begin
-        for (int f = 0; f < 3; f++)
+      if (pipe[KIND_STAGE].kinds) begin
+        for (int f = 0; f < FORMERS; f++)
           current_kind[f] <= next_kind[f];
       end
       if (pipe[LANE_STAGE].first) begin
@@ -412,7 +449,10 @@ module dpd_sweep_ctrl #(
     end
   end
 
-  assign former_kind = {current_kind[2], current_kind[1], current_kind[0]};
+  always_comb begin
+    for (int f = 0; f < FORMERS; f++)
+      former_kind[3*f +: 3] = current_kind[f];
+  end
 
   // LANE OPERATIONS AND HOLD
   // Each lane runs its window from its own start, so it takes the base flags that many cycles late.
@@ -423,17 +463,17 @@ module dpd_sweep_ctrl #(
     flags_t     tap;
     logic [2:0] last_pipe;
 
-    assign lane_select[10*l +: 10] = current_desc[l][9:0];
+    assign lane_select[12*l +: 12] = current_desc[l][11:0];
 
     always_comb begin
       tap = '0;
       for (int s = 0; s <= 5; s++) begin
-        if (current_desc[l][12:10] == 3'(s))
+        if (current_desc[l][14:12] == 3'(s))
           tap = pipe[OP_STAGE+s];
       end
     end
 
-    assign op_valid[l] = tap.window & current_desc[l][13];
+    assign op_valid[l] = tap.window & current_desc[l][15];
     assign op_clear[l] = tap.first;
 
     // The accumulator holds the finished entry from the third edge after its last operation.
@@ -504,13 +544,13 @@ module dpd_sweep_ctrl #(
   logic [63:0] new_entry;
   logic [63:0] old_entry;
   logic [39:0] raw_diag;
-  logic [31:0] scaled_i;
   logic        fix_rhs;
   logic [2:0]  norm_step;
   logic [32:0] norm_diag;      // largest diagonal after the capture shift
   logic [32:0] loading;
   logic [33:0] loaded_diag;
-  logic [30:0] rhs_bits;
+  logic [32:0] rhs_bits;       // before the capture shift
+  logic [30:0] rhs_top;
   logic [5:0]  gram_amount;
   logic [5:0]  rhs_amount;
   logic [5:0]  amount_inverted;
@@ -550,6 +590,16 @@ module dpd_sweep_ctrl #(
     return shifted[31:0];
   endfunction
 
+  // Spare normal-equation word that holds right-hand-side entry 300 + row at full width until its
+  // conversion, because the right-hand side is summed before the diagonal sets the capture shift.
+  function automatic logic [7:0] raw_word(input logic [8:0] entry);
+    return 8'd192 + 8'(entry - 9'd300);
+  endfunction
+
+  function automatic logic [32:0] magnitude33(input logic [39:0] value);
+    return 33'(value ^ {40{value[39]}});
+  endfunction
+
   function automatic logic [5:0] bit_length(input logic [33:0] value);
     logic [5:0] length;
     length = '0;
@@ -563,7 +613,7 @@ module dpd_sweep_ctrl #(
   // OPERAND CONVERSION
   // Gram entries are stored as the solver's 23-bit operands: off-diagonal entries as they are written,
   // the diagonal (with the loading added) in the pass after the diagonal sweeps, the right-hand side in
-  // a pass after its sweeps, once its own shift is known. An operand entry is {18'b0, Q, I}.
+  // a pass after the off-diagonal sweeps, once its own shift is known. An operand entry is {18'b0, Q, I}.
   always_comb begin
     logic signed [39:0] shifted_i;
     logic signed [39:0] shifted_q;
@@ -581,8 +631,8 @@ module dpd_sweep_ctrl #(
       convert_q = '0;
     end else if (writer == W_WAIT && fixing) begin
       convert_valid = 1'b1;
-      convert_i = 41'($signed(old_entry[31:0]));
-      convert_q = 41'($signed(old_entry[63:32]));
+      convert_i = 41'($signed(scaled(neq_rdata[39:0], shift)));
+      convert_q = 41'($signed(scaled(neq_rdata[79:40], shift)));
       convert_amount = rhs_amount;
     end
   end
@@ -623,13 +673,10 @@ module dpd_sweep_ctrl #(
     write_entry = fixing ? fix_entry : walk_entry_r;
     old_entry = write_entry[0] ? neq_rdata[127:64] : neq_rdata[63:0];
     raw_diag = old_entry[39:0];
-    scaled_i = scaled(fixing ? raw_diag : held_i, shift);
     if (fixing || walk_phase == PH_OFF)
       new_entry = {18'd0, converted};
-    else if (walk_phase == PH_DIAG)
-      new_entry = {{24{held_i[39]}}, held_i};
     else
-      new_entry = {scaled(held_q, shift), scaled_i};
+      new_entry = {{24{held_i[39]}}, held_i};
   end
 
   // The diagonal goes out raw (40 bits in the entry) until the shift is known, then a pass rescales it.
@@ -692,7 +739,7 @@ module dpd_sweep_ctrl #(
           lag_ready <= 1'b1;
         if (walk_phase_last && walk_phase == PH_DIAG) begin
           writer <= W_SHIFT;
-        end else if (walk_phase_last && walk_phase == PH_RHS) begin
+        end else if (walk_phase_last && walk_phase == PH_OFF) begin
           norm_step <= '0;
           writer <= W_RHS;
         end else if (lane_index == 3'(LANES - 1)) begin
@@ -718,7 +765,7 @@ module dpd_sweep_ctrl #(
             end else begin
               writer <= W_READ;
               neq_ce <= 1'b1;
-              neq_addr <= walk_entry_r[8:1];
+              neq_addr <= (walk_phase == PH_RHS) ? raw_word(walk_entry_r) : walk_entry_r[8:1];
             end
           end
           W_METRIC: begin
@@ -735,6 +782,11 @@ module dpd_sweep_ctrl #(
           W_WAIT: begin
             if (fixing) begin
               writer <= W_CONV;
+              // The right-hand side reads its target word here, the diagonal already holds it.
+              if (fix_rhs) begin
+                neq_ce <= 1'b1;
+                neq_addr <= fix_entry[8:1];
+              end
             end else begin
               writer <= W_DATA;
               neq_ce <= 1'b1;
@@ -787,8 +839,8 @@ module dpd_sweep_ctrl #(
           W_RHS: begin
             norm_step <= norm_step + 3'd1;
             if (norm_step == 3'd0) begin
-              rhs_shift <= ($signed(bit_length({3'd0, rhs_bits}) - 6'd22) > $signed(gram_shift + 6'd3)) ?
-                           bit_length({3'd0, rhs_bits}) - 6'd22 : gram_shift + 6'd3;
+              rhs_shift <= ($signed(bit_length({3'd0, rhs_top}) - 6'd22) > $signed(gram_shift + 6'd3)) ?
+                           bit_length({3'd0, rhs_top}) - 6'd22 : gram_shift + 6'd3;
             end else begin
               rhs_amount <= rhs_shift + 6'd22;
               fixing <= 1'b1;
@@ -797,7 +849,7 @@ module dpd_sweep_ctrl #(
               fix_entry <= 9'd300;
               writer <= W_READ;
               neq_ce <= 1'b1;
-              neq_addr <= 8'd150;
+              neq_addr <= raw_word(9'd300);
             end
           end
           default: begin
@@ -812,7 +864,7 @@ module dpd_sweep_ctrl #(
               fix_entry <= fix_entry + 9'd1;
               writer <= W_READ;
               neq_ce <= 1'b1;
-              neq_addr <= 8'((fix_entry + 9'd1) >> 1);
+              neq_addr <= raw_word(fix_entry + 9'd1);
             end else begin
               fix_row <= fix_row + 5'd1;
               fix_entry <= fix_entry + 9'd24 - 9'(fix_row);
@@ -826,15 +878,17 @@ module dpd_sweep_ctrl #(
     end
   end
 
-  // Right-hand-side magnitude bits, v for v >= 0 and ~v below
+  // Right-hand-side magnitude bits, v for v >= 0 and ~v below. They are gathered before the capture
+  // shift is known and shifted afterwards, which is exact because the shifted values fit 32 bits.
   always_ff @(posedge clk) begin
     if (seq == S_IDLE && start) begin
       rhs_bits <= '0;
     end else if (writer == W_DATA && !fixing && walk_phase == PH_RHS) begin
-      rhs_bits <= rhs_bits | 31'(scaled_i ^ {32{scaled_i[31]}}) |
-                  31'(new_entry[63:32] ^ {32{new_entry[63]}});
+      rhs_bits <= rhs_bits | magnitude33(held_i) | magnitude33(held_q);
     end
   end
+
+  assign rhs_top = 31'(rhs_bits >> shift);
 
   // The entry number comes from a multiply in the walker, so it is registered; the writer waits one
   // cycle after each step for it.
@@ -842,9 +896,16 @@ module dpd_sweep_ctrl #(
     walk_entry_r <= walk_entry;
   end
 
-  // The write data merges the new entry into the word read three cycles before; the read data holds
-  // because the RAM is not enabled in between.
-  assign neq_wdata = write_entry[0] ? {new_entry, neq_rdata[63:0]} : {neq_rdata[127:64], new_entry};
+  // The write data merges the new entry into the word read before it; the read data holds because
+  // the RAM is not enabled in between. A right-hand-side sum goes to its spare word whole.
+  always_comb begin
+    if (!fixing && walk_phase == PH_RHS)
+      neq_wdata = {48'd0, held_q, held_i};
+    else if (write_entry[0])
+      neq_wdata = {new_entry, neq_rdata[63:0]};
+    else
+      neq_wdata = {neq_rdata[127:64], new_entry};
+  end
 
   // CYCLE COUNTERS
   // An update stays far below 2^17 cycles at any lane count.
@@ -866,7 +927,7 @@ module dpd_sweep_ctrl #(
       end else begin
         if (seq != S_FILL)
           lane_count <= lane_count + 17'd1;
-        if (seq == S_GRAM && sweep < 7'(DIAG_SWEEPS + OFF_SWEEPS))
+        if (seq == S_CHAIN && sweep >= 7'(RHS_SWEEPS))
           gram_count <= gram_count + 17'd1;
       end
       if (seq == S_TAIL && writer_done) begin

@@ -1,4 +1,4 @@
-// Walks the lane slots of all learning sweeps in order: alignment lags, Gram diagonal, Gram rest, right-hand side.
+// Walks the lane slots of all learning sweeps in order: alignment lags, right-hand side, Gram diagonal, Gram rest.
 module dpd_sweep_walk #(
   parameter int LANES = 4
 ) (
@@ -112,8 +112,11 @@ module dpd_sweep_walk #(
         place <= '0;
         tap_a <= '0;
         tap_b <= (phase == DIAG) ? 2'd1 : 2'd0;
-        if (phase != RHS)
-          phase <= phase + 2'd1;
+        case (phase)
+          ALIGN:   phase <= RHS;
+          RHS:     phase <= DIAG;
+          default: phase <= OFF;
+        endcase
       end else begin
         slot <= slot + 9'd1;
         if (phase == OFF) begin
