@@ -330,10 +330,8 @@ The lanes then accumulate
 * the Gram matrix R[j][k] = sum over t = 0 to 511 of conj(phi_j) * phi_k for j <= k, 300 entries
 * the right-hand side b[j] = sum over t of conj(phi_j) * z12(t), 24 entries
 
-Each Gram and right-hand-side sweep streams 515 feedback samples, the three history samples ahead of the 512, so
-that the tap history and the previous envelope are in place for t = 0. The 24 diagonal entries come first, in
-ceil(24 / LANES) sweeps, then the 276 off-diagonal entries in ceil(276 / LANES) sweeps and the right-hand side in
-ceil(24 / LANES) sweeps.
+The right-hand side is summed first, then the 24 diagonal and the 276 off-diagonal entries, as described in
+`Sweep order`_.
 
 The storage shift s is the smallest s >= 0 with (max(E, max_j R[j][j]) >> s) < 2^31, and every stored component is
 acc >>> s in 32 bits. One shift fits every entry, because ``|R[j][k]|`` is at most the largest diagonal and, by the
@@ -342,15 +340,66 @@ Cauchy-Schwarz inequality, ``|b[j]| <= sqrt(R[j][j] E) <= max(E, R[j][j])``.
 Sweep control stores every entry as the solver's 23-bit operand, {Q, I} in bits [45:0] of the entry, so the solver
 never converts an entry. The diagonal entries are written at full width until s is known. Sweep control then works
 out the normalization of `Solve and guards`_ (D, WEAK, the loading and t) and converts the 24 diagonal entries in
-one pass. The off-diagonal entries are converted as they are written. The right-hand side is written as acc >>> s
-in 32 bits, and a last pass converts it once its shift tb is known from the largest magnitude. The two passes take
-about 120 and 170 cycles. WEAK, t and tb go to the solver with the done of the sweeps.
+one pass. The off-diagonal entries are converted as they are written. The right-hand side is summed before the
+diagonal sets s, so each of its sums is written at full width, {Q[39:0], I[39:0]}, into spare word 192 + j. A last
+pass after the off-diagonal sweeps reads it, applies s and converts it into entry 300 + j once its shift tb is
+known. The largest magnitude for tb is gathered before s is known and shifted afterwards, which is exact because
+every component fits 32 bits after the shift. The two passes take about 120 and 170 cycles. WEAK, t and tb go to
+the solver with the done of the sweeps.
 
 Each lane is a 12-bit complex MAC with 40-bit I and Q accumulators. An operation sampled at edge t has its product
 registered at t + 1 and is accumulated at t + 2. The operands can be conjugated, the product shifted left by 11 or
 negated, and the accumulator cleared. A conjugate is formed by folding the sign into the products, so a Q part of
--2048 conjugates to +2048 exactly. Every sweep reads each capture RAM once every four cycles and broadcasts one
-sample a cycle.
+-2048 conjugates to +2048 exactly. Every sweep reads each capture RAM once every four cycles, plus once at a turn,
+and broadcasts one sample a cycle.
+
+Sweep order
+~~~~~~~~~~~
+
+The 324 sums are taken in one chain of sweeps: the right-hand side in ceil(24 / LANES) sweeps, then the 24
+diagonal entries in ceil(24 / LANES) and the 276 off-diagonal entries in ceil(276 / LANES). A sweep gives each
+lane one entry and takes exactly 512 cycles, one window t a cycle, with no gap between sweeps. The sums do not
+depend on the order of t, so the sweeps alternate direction, even sweeps from t = 0 up to 511 and odd sweeps from
+511 down to 0. A sweep that ends at t = 511 leaves the basis values of window 511 in place, and these are what the
+next sweep needs first. The same holds at t = 0. Only the first sweep of the chain needs history, so three cycles
+before it stream u = L, L + 1 and L + 2 once per update.
+
+The basis front end keeps its values in chains:
+
+* Each former forms one kind q of one sample a cycle. There are three formers, and four above three lanes.
+* A former holds a chain of three slots, in which slot m is its kind for tap m of the current window, phi(n-m).
+  Either operand of a lane can read any slot of any former.
+* Going up, the new sample is n. It enters slot 0 while the others move one tap on. Going down, the new sample
+  is n-2. It enters slot 2 while the others move back.
+* A cross kind needs the envelope of the sample below. Going up, that is the sample issued just before. Going
+  down, the former takes the sample issued one cycle earlier, whose lower neighbour has just been issued.
+
+.. list-table:: Feedback samples of a chained sweep (cycle c = 0 to 511)
+   :header-rows: 1
+
+   * - sweep
+     - cycle 0
+     - cycles 1 to 511
+   * - first (up)
+     - issues and forms u = L + 3
+     - issue and form u = L + 3 + c
+   * - later, up
+     - issues u = L + 3 and forms nothing
+     - issue and form u = L + 3 + c
+   * - down
+     - issues u = L + 511 and forms nothing
+     - issue u = L + 511 - c and form u = L + 512 - c
+
+In cycle 0 of a later sweep the lanes run the first window on the chains as the sweep before left them. The
+sample issued in that cycle is the one that the next formation pairs with.
+
+A kind that stays from one sweep to the next keeps its former, and its chain stays valid through the turn. A kind
+that the next sweep adds is given a former that neither sweep uses. That former switches to the new kind for the
+last three samples of the sweep before, so all three of its slots are filled at the turn. This requires that two
+neighbouring sweeps use no more kinds than there are formers. In the walk order a sweep holds at most two kinds at
+three lanes, and two neighbours at most three. Above three lanes a sweep can hold three kinds and two neighbours
+four. ``model/fedaia_model.py`` (``accumulate_chained()``) runs the schedule on integers, and
+``model/test_model.py`` compares it with the direct sums at three to six lanes.
 
 Solve and guards
 ----------------
@@ -536,13 +585,13 @@ The lanes do every sweep and the sweeps run back to back, so the accumulation ti
      - 1,048
      - ceil(32 / LANES) sweeps of 127 + LANES
    * - Gram
-     - 51,500
-     - 38,625
-     - ceil(24 / LANES) + ceil(276 / LANES) sweeps of 515, 100 sweeps at three lanes
+     - 51,200
+     - 38,400
+     - ceil(24 / LANES) + ceil(276 / LANES) sweeps of 512, 100 sweeps at three lanes
    * - right-hand side
-     - 4,120
-     - 3,090
-     - ceil(24 / LANES) sweeps of 515
+     - 4,099
+     - 3,075
+     - three samples of history, then ceil(24 / LANES) sweeps of 512
    * - operand conversion of the diagonal and the right-hand side
      - about 290
      - about 290
@@ -564,24 +613,21 @@ The lanes do every sweep and the sweeps run back to back, so the accumulation ti
      - about 930
      - 24 reads, 896 MAC cycles, pipeline
    * - total
-     - about 63,900
-     - about 48,900
+     - about 63,600
+     - about 48,700
      -
 
 The lane cycles (alignment, Gram and right-hand side with the lag decision, the conversion passes and the last
-writes) are about 57,300 at three lanes and 43,000 at four. The requirements state the Gram at 38,400 cycles and the update under 50,000
-cycles, both at four lanes. The sign-off goals normalize the measured figures to four lanes:
+writes) are about 57,000 at three lanes and 42,800 at four. The requirements state the Gram at 38,400 cycles and
+the update under 50,000 cycles, both at four lanes. The sign-off goals normalize the measured figures to four lanes:
 
 * gram_cycles_at_four_lanes = GRAM_CYCLES x LANES / 4, at most 38,400
 * update_cycles_at_four_lanes = UPDATE_CYCLES + LANE_CYCLES x (LANES / 4 - 1), under 50,000
 
-At three lanes the Gram takes 51,500 cycles, 38,625 normalized, which is 225 cycles (0.6%) over the target. This
-is a known miss. It comes from the history that every sweep streams ahead of its 512, and four lanes would give
-the same 38,625. The basis front end takes one sample a cycle and keeps its history in shift registers, and the
-lanes all see the newest sample, so a sweep whose lanes hold different taps, or a cross kind, needs samples before
-its first product. Only the 45 entries with both kinds aligned on one tap need none, so even a perfect order of
-the entries leaves at least 85 sweeps of 513 or more (51,285 cycles, 38,464 normalized). The update measures
-63,916 cycles with 57,273 lane cycles, 49,598 normalized, under 50,000.
+At three lanes the Gram takes 100 sweeps of 512, 51,200 cycles, which is 38,400 normalized and meets the target
+exactly. Four lanes give 75 sweeps, the same 38,400. No margin is left, because at three and four lanes the 300
+entries fill every lane of every Gram sweep and no sweep can be shorter than its 512 windows. The update
+measures 63,599 cycles with 56,955 lane cycles, 49,360 normalized, under 50,000.
 
 Scheduler
 =========
@@ -677,11 +723,12 @@ three shapes in ``tb/models/``.
      - feedback sample u at word u/4, slot u%4, each {Q, I}
    * - ``u_neq``
      - fakeram_256x128
-     - 0 to 185
+     - 0 to 215
      - entries 2w (bits [63:0]) and 2w+1 (bits [127:64]). Gram entry (j,k), j <= k, is entry e = 24j - j(j-1)/2 +
        (k - j), and right-hand-side entry j is e = 300 + j. A stored entry is a solver operand {Q[22:0], I[22:0]}
-       in bits [45:0]. The diagonal is {I[39:0]} and the right-hand side {Q[31:0], I[31:0]} until their
-       conversion passes. The solver overwrites the entries with the factor and keeps (M[j], E[j]) in word 162 + j.
+       in bits [45:0]. The diagonal is {I[39:0]} until its conversion pass, and right-hand-side sum j waits in
+       word 192 + j as {Q[39:0], I[39:0]} until its own. The solver overwrites the entries with the factor and
+       keeps (M[j], E[j]) in word 162 + j.
    * - ``u_coef``
      - fakeram7_256x32
      - 216 of 256
