@@ -11,7 +11,7 @@ module dpd_basis #(
   input  logic [FORMERS*3-1:0] former_kind,   // basis kind q of each former
   input  logic                 former_down,   // form the sample before the newest, with the newest's envelope
   input  logic                 former_keep,   // form nothing, the chains hold
-  input  logic [LANES*12-1:0]  lane_select,   // per lane: b source, a source, Y slot, Y former, X slot, X former
+  input  logic [LANES*11-1:0]  lane_select,   // per lane: b source, a source, Y slot, Y former, X slot, X former
   output logic [LANES*12-1:0]  a_i,
   output logic [LANES*12-1:0]  a_q,
   output logic [LANES*12-1:0]  b_i,
@@ -99,9 +99,9 @@ module dpd_basis #(
 
   // FORMERS
   // Each former makes one tap-0 basis kind per sample: q = 0 the sample, q = 1..4 aligned orders 2..5,
-  // q = 5..7 cross orders 2..4 with the envelope of the sample below. Going up the target is the newest
-  // sample and the envelope the one before; going down it is the other way round. The weight is
-  // selected one stage ahead of the multiply.
+  // q = 5..7 cross orders 2..4 with the envelope of the sample below. Going up, a former takes the newest
+  // sample with the envelope of the one before. Going down, it takes the one before with the envelope of
+  // the newest. The weight is selected one stage ahead of the multiply.
   logic signed [11:0] target_i;
   logic signed [11:0] target_q;
   logic signed [11:0] weighted_i;
@@ -173,9 +173,9 @@ module dpd_basis #(
   end
 
   // CHAINS
-  // Slot m of a former holds its kind for tap m of the current window, y12(n-m). Going up a new value
-  // enters slot 0 and the others move to the next tap, going down it enters slot 2 and they move back.
-  // The multiplier output meets only the last multiplexer before each entry slot.
+  // Slot m of a former holds its kind of sample n - m of the current window. Going up, a new value enters
+  // slot 0 and the others move one tap on. Going down, it enters slot 2 and they move back. The
+  // multiplier output meets only the last multiplexer before each entry slot.
   logic [23:0] chain [FORMERS][3];
 
   for (genvar f = 0; f < FORMERS; f++) begin : g_chain
@@ -236,23 +236,20 @@ module dpd_basis #(
   endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
-    logic [11:0] select;
+    logic [10:0] select;
     logic [23:0] x_value;
     logic [23:0] y_value;
     logic [23:0] a_value;
     logic [23:0] b_value;
 
-    assign select = lane_select[12*l +: 12];
+    assign select = lane_select[11*l +: 11];
     assign x_value = pick(select[1:0], select[3:2]);
     assign y_value = pick(select[5:4], select[7:6]);
 
+    assign a_value = select[8] ? z12[l] : x_value;
+
     always_comb begin
-      case (select[9:8])
-        2'd1:    a_value = y_value;
-        2'd2:    a_value = z12[l];
-        default: a_value = x_value;
-      endcase
-      case (select[11:10])
+      case (select[10:9])
         2'd1:    b_value = y_value;
         2'd2:    b_value = z12[0];
         default: b_value = x_value;

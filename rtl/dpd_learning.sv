@@ -256,7 +256,7 @@ module dpd_learning #(
   logic [FORMERS*3-1:0] former_kind;
   logic                 former_down;
   logic                 former_keep;
-  logic [LANES*12-1:0]  lane_select;
+  logic [LANES*11-1:0]  lane_select;
   logic [LANES-1:0]     sweep_op_valid;
   logic [LANES-1:0]     sweep_op_clear;
   logic [LANES*40-1:0]  lane_acc_i;

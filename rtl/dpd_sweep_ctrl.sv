@@ -23,7 +23,7 @@ module dpd_sweep_ctrl #(
   output logic [FORMERS*3-1:0] former_kind,
   output logic                 former_down,
   output logic                 former_keep,
-  output logic [LANES*12-1:0]  lane_select,
+  output logic [LANES*11-1:0]  lane_select,
   output logic [LANES-1:0]     op_valid,
   output logic [LANES-1:0]     op_clear,
   input  logic [LANES*40-1:0]  lane_acc_i,
@@ -274,10 +274,10 @@ module dpd_sweep_ctrl #(
   end
 
   // LANE DESCRIPTORS
-  // Lane fields: [15] active, [14:12] start, [11:10] b source, [9:8] a source, [7:6] Y slot, [5:4] Y former,
-  // [3:2] X slot, [1:0] X former. Sources: 0 X, 1 Y, 2 the reference sample. A slot is the tap whose
-  // value the former's chain holds there. The former kinds of the next sweep are allocated while its
-  // entries are walked, one lane per cycle.
+  // Lane fields: [14] active, [13:11] start, [10:9] b source (0 X, 1 Y, 2 the reference sample), [8] a is
+  // the lane's reference sample, [7:6] Y slot, [5:4] Y former, [3:2] X slot, [1:0] X former. A slot is the
+  // tap whose value the former's chain holds there. The former kinds of the next sweep are allocated
+  // while its entries are walked, one lane per cycle.
   logic [1:0]         fill_phase;
   logic               fill_active;
   logic [4:0]         fill_row;
@@ -290,7 +290,7 @@ module dpd_sweep_ctrl #(
   logic [4:0]         walked_row;
   logic [4:0]         walked_column;
   logic [2:0]         walked_lane;
-  logic [15:0]        fill_desc;
+  logic [14:0]        fill_desc;
   logic [2:0]         kind_j;
   logic [2:0]         kind_k;
   logic [1:0]         former_j;
@@ -299,8 +299,8 @@ module dpd_sweep_ctrl #(
   logic [2:0]         current_kind [FORMERS];
   logic [FORMERS-1:0] next_used;       // formers the walked sweep has taken so far
   logic [FORMERS-1:0] current_used;    // formers of the sweep on the lanes
-  logic [15:0]        next_desc [LANES];
-  logic [15:0]        current_desc [LANES];
+  logic [14:0]        next_desc [LANES];
+  logic [14:0]        current_desc [LANES];
 
   assign fill_step = (fill_lane != 3'(LANES));
 
@@ -358,7 +358,7 @@ module dpd_sweep_ctrl #(
     end
   end
 
-  function automatic logic [15:0] describe(
+  function automatic logic [14:0] describe(
     input logic [1:0] phase,
     input logic       active,
     input logic [4:0] j,
@@ -367,14 +367,14 @@ module dpd_sweep_ctrl #(
     input logic [1:0] f_j,
     input logic [1:0] f_k
   );
-    logic [15:0] desc;
+    logic [14:0] desc;
     desc = '0;
-    desc[15] = active;
+    desc[14] = active;
     desc[1:0] = f_j;
     case (phase)
       PH_ALIGN: begin
-        desc[14:12] = lane;
-        desc[9:8] = 2'd2;
+        desc[13:11] = lane;
+        desc[8] = 1'b1;
       end
       PH_DIAG: begin
         desc[3:2] = j[4:3];
@@ -383,11 +383,11 @@ module dpd_sweep_ctrl #(
         desc[3:2] = j[4:3];
         desc[5:4] = f_k;
         desc[7:6] = k[4:3];
-        desc[11:10] = 2'd1;
+        desc[10:9] = 2'd1;
       end
       default: begin
         desc[3:2] = j[4:3];
-        desc[11:10] = 2'd2;
+        desc[10:9] = 2'd2;
       end
     endcase
     return desc;
@@ -463,17 +463,17 @@ module dpd_sweep_ctrl #(
     flags_t     tap;
     logic [2:0] last_pipe;
 
-    assign lane_select[12*l +: 12] = current_desc[l][11:0];
+    assign lane_select[11*l +: 11] = current_desc[l][10:0];
 
     always_comb begin
       tap = '0;
       for (int s = 0; s <= 5; s++) begin
-        if (current_desc[l][14:12] == 3'(s))
+        if (current_desc[l][13:11] == 3'(s))
           tap = pipe[OP_STAGE+s];
       end
     end
 
-    assign op_valid[l] = tap.window & current_desc[l][15];
+    assign op_valid[l] = tap.window & current_desc[l][14];
     assign op_clear[l] = tap.first;
 
     // The accumulator holds the finished entry from the third edge after its last operation.
