@@ -867,10 +867,14 @@
     clear_status(EVENT_FLAGS);
 
     // the count restarted at 0 and the coefficients survived: the anchored swap is exact, and so is the update
+    // The loop delay is stretched so that the lag falls in the last alignment sweep (lags 30 and 31).
     configure_learning();
+    feedback_delay_ns = 28.7;
     anchor_learning("reset_core anchor", swap_id, anchor_ns);
     expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_COUNT_RESTART), "after the swap that follows rst_n", status);
     finish_update(learn_state, update_estimate_us() + 15.0, "update after rst_n");
+    apb_read(REG_LEARN_INFO, data);
+    if (data[4:0] < 5'd30) fail($sformatf("lag %0d with the long loop delay, expected 30 or 31", data[4:0]));
     wait_swap(swap_id + 1, 10.0);
     wait_number((sample_number + 200) & 16'hFFFF);
   endtask
