@@ -139,19 +139,50 @@
   endfunction
 
   // PCLK PORT MONITOR
-  int presetn_low_edges = 0;
-  int pclk_edges_out_of_reset = 0;
+  // presetn reaches the APB slave, and rst_n its core-reset view, through synchronizers that assert two or
+  // three pclk edges after the pin falls and release four edges after it rises. While the slave is held
+  // its outputs are low, and while the view is asserted every access ends with PSLVERR.
+  real pclk_rise_ns = -1.0;
+  int  presetn_low_edges = 0;
+  int  slave_fall_edges = 1000;
+  int  slave_rise_edges = 1000;
+  int  view_fall_edges = 1000;
+  int  view_rise_edges = 1000;
+
+  always @(negedge presetn) slave_fall_edges = 0;
+  always @(posedge presetn) slave_rise_edges = 0;
+  always @(negedge rst_n) view_fall_edges = 0;
+  always @(posedge rst_n) view_rise_edges = 0;
 
   always @(posedge pclk) begin
-    if (!presetn) begin
-      presetn_low_edges++;
-      pclk_edges_out_of_reset = 0;
-      if (presetn_low_edges > 1 && (pready !== 1'b0 || pslverr !== 1'b0 || irq !== 1'b0))
-        fail($sformatf("pready %b, pslverr %b, irq %b while presetn is low", pready, pslverr, irq));
+    bit slave_held;
+    bit view_held;
+    pclk_rise_ns = $realtime;
+    if (slave_fall_edges < 1000) slave_fall_edges++;
+    if (slave_rise_edges < 1000) slave_rise_edges++;
+    if (view_fall_edges < 1000) view_fall_edges++;
+    if (view_rise_edges < 1000) view_rise_edges++;
+    if (!presetn) presetn_low_edges++;
+    else presetn_low_edges = 0;
+
+    if (test_mode) begin
+      slave_held = presetn_low_edges > 1;
+      view_held = 1'b0;
     end else begin
-      presetn_low_edges = 0;
-      pclk_edges_out_of_reset++;
-      if (pclk_edges_out_of_reset > 3 && ^{pready, pslverr, irq} === 1'bx)
-        fail("pready, pslverr or irq unknown after presetn");
+      slave_held = slave_fall_edges > 4 && (!presetn || slave_rise_edges <= 5);
+      view_held = view_fall_edges > 4 && (!rst_n || view_rise_edges <= 5);
     end
+    if (slave_held && (pready !== 1'b0 || pslverr !== 1'b0 || irq !== 1'b0))
+      figure_fail($sformatf("pready %b, pslverr %b, irq %b at pclk edge %0d after presetn fell and %0d after it rose",
+                     pready, pslverr, irq, slave_fall_edges, slave_rise_edges));
+    if (view_held && pready === 1'b1 && pslverr !== 1'b1)
+      figure_fail($sformatf("an access ended without PSLVERR at pclk edge %0d after rst_n fell and %0d after it rose",
+                     view_fall_edges, view_rise_edges));
+
+    // response pair
+    if (pslverr === 1'b1 && pready !== 1'b1) fail("pslverr high without pready");
+    if (pready === 1'b1 && pslverr === 1'b1 && prdata !== 32'h0)
+      fail($sformatf("an error response carries read data 0x%08h", prdata));
+    if (slave_rise_edges > 5 && presetn && ^{pready, pslverr, irq} === 1'bx)
+      fail("pready, pslverr or irq unknown after presetn");
   end

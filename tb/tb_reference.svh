@@ -160,6 +160,10 @@
 
   // OUTPUT CHECKER
   // Outputs queue up here and are judged in order; the checker waits when a swap's tables are not known yet.
+  // Every swap takes effect at an accepted sample whose previous accepted sample read both banks, so the
+  // first sample on a new set takes G and C from that set. Two hypotheses run side by side while the old
+  // and the new set give the same output: the swap has not happened yet, or it happened at new_since, the
+  // first sample that the new set was seen to explain.
   logic [31:0] record_x [$];
   logic [31:0] record_y [$];
   int          record_number [$];
@@ -170,10 +174,9 @@
   bit  alive_old = 1'b1;
   bit  alive_new = 1'b0;
   bit  new_unverified = 1'b0;
-  bit  past_sample = 1'b0;              // an either-way swap survived its sample N on the old tables
+  int  new_since = -1;                  // earliest sample the new set may have started at
   bit  used_alternative = 1'b0;
   longint checked_samples = 0;
-  longint unknown_samples = 0;
   real blocked_since = -1.0;
   real checker_block_limit_us = 40.0;
   int  last_checked_number = -1;
@@ -183,7 +186,7 @@
     alive_old = 1'b1;
     alive_new = 1'b0;
     new_unverified = 1'b0;
-    past_sample = 1'b0;
+    new_since = -1;
     for (int k = 0; k < 3; k++) ref_x[k] = '0;
     for (int k = 0; k < 4; k++) ref_idx[k] = 0;
     // swaps pending at the reset are lost with it
@@ -197,8 +200,10 @@
     end
   endfunction
 
-  function automatic void commit_swap(input bit late, input int number);
+  function automatic void commit_swap(input int number);
     string how;
+    bit late;
+    late = (expect_kind[0] != SWAP_NOW) && (number != expect_sample[0]);
     if (resolved_count < 64) begin
       resolved_late[resolved_count] = late;
       resolved_sample[resolved_count] = number;
@@ -219,28 +224,25 @@
     alive_old = 1'b1;
     alive_new = 1'b0;
     new_unverified = 1'b0;
-    past_sample = 1'b0;
+    new_since = -1;
   endfunction
 
   // Judges one record; returns 0 when it must wait for tables.
   function automatic bit check_record(input logic [31:0] x, input logic [31:0] y, input int number);
     logic [31:0] predicted_old;
-    logic [31:0] predicted_swap;
     logic [31:0] predicted_new;
     bit known_old;
-    bit known_swap;
     bit known_new;
     bit match_old;
-    bit match_swap;
     bit match_new;
-    bit have_expectation;
     bit at_sample;
-    bit exact_allowed;
-    bit now_allowed;
+    bit after_sample;
+    bit switch_allowed;
+    bit stay_allowed;
     bit next_old;
     bit next_new;
-    bit exact_taken;
     int set_new;
+    swap_kind_t kind;
 
     logic [31:0] saved_x [3];
     int          saved_idx [4];
@@ -257,9 +259,8 @@
 
     predicted_old = predict(set_active, set_active, known_old);
     match_old = known_old && (y === predicted_old);
-    have_expectation = expect_kind.size() != 0;
 
-    if (!have_expectation) begin
+    if (expect_kind.size() == 0) begin
       if (!match_old) begin
         fail($sformatf("m_axis sample %0d: 0x%08h, expected 0x%08h (input 0x%08h, table set %0d, no swap expected)",
                        number, y, predicted_old, x, set_active));
@@ -269,16 +270,19 @@
       return 1'b1;
     end
 
+    kind = expect_kind[0];
     set_new = expect_set[0];
     at_sample = (number == expect_sample[0]);
-    exact_allowed = (expect_kind[0] != SWAP_NOW) && at_sample;
-    now_allowed = (expect_kind[0] == SWAP_NOW) || (expect_kind[0] == SWAP_EXACT_OR_NOW && past_sample);
+    after_sample = ((number - expect_sample[0]) & 16'hFFFF) inside {[1:8191]};
+    switch_allowed = (kind == SWAP_NOW) || (kind == SWAP_EXACT && at_sample) ||
+                     (kind == SWAP_EXACT_OR_NOW && (at_sample || after_sample));
+    stay_allowed = !(kind == SWAP_EXACT && at_sample);
 
     if (set_new < 0) begin
-      // Tables not known yet: wait at the first sample that the old tables do not explain.
-      if (match_old && !(at_sample && expect_kind[0] == SWAP_EXACT)) begin
+      // Tables not known yet: go on while the old tables explain the output.
+      if (match_old && stay_allowed) begin
         checked_samples++;
-        if (expect_kind[0] != SWAP_EXACT) new_unverified = 1'b1;
+        if (switch_allowed) new_unverified = 1'b1;
         return 1'b1;
       end
       ref_x = saved_x;
@@ -286,7 +290,7 @@
       return 1'b0;
     end
 
-    if (exact_allowed && expect_alt[0] >= 0) begin
+    if (kind == SWAP_EXACT && at_sample && expect_alt[0] >= 0) begin
       logic [31:0] predicted_alt;
       bit known_alt;
       predicted_alt = predict(expect_alt[0], expect_alt[0], known_alt);
@@ -296,37 +300,24 @@
         used_alternative = 1'b1;
       end
     end
-    predicted_swap = predict(set_new, set_active, known_swap);
     predicted_new = predict(set_new, set_new, known_new);
-    match_swap = known_swap ? (y === predicted_swap) : 1'b1;
     match_new = known_new && (y === predicted_new);
-    if (!known_swap) unknown_samples++;
 
-    exact_taken = 1'b0;
-    if (exact_allowed) begin
-      // an either-way swap may also flip at N itself when its build ended after N-1 passed the address stage
-      exact_taken = match_new;
-      next_new = match_new || (expect_kind[0] == SWAP_EXACT_OR_NOW && alive_old && match_swap);
-      next_old = (expect_kind[0] == SWAP_EXACT_OR_NOW) && alive_old && match_old;
-      if (next_old) past_sample = 1'b1;
-    end else begin
-      next_new = ((alive_new || new_unverified) && match_new) || (now_allowed && alive_old && match_swap);
-      next_old = alive_old && match_old;
-    end
-
+    next_old = stay_allowed && alive_old && match_old;
+    next_new = match_new && (alive_new || new_unverified || (switch_allowed && alive_old));
     if (!next_old && !next_new) begin
-      fail($sformatf("m_axis sample %0d: 0x%08h, expected 0x%08h on the old tables (set %0d) or 0x%08h / 0x%08h on the new (set %0d, swap %s at N=%0d) (input 0x%08h)",
-                     number, y, predicted_old, set_active, predicted_swap, predicted_new, set_new,
-                     expect_name[0], expect_sample[0], x));
+      fail($sformatf("m_axis sample %0d: 0x%08h, expected 0x%08h on the old tables (set %0d) or 0x%08h on the new (set %0d, swap %s at N=%0d) (input 0x%08h)",
+                     number, y, predicted_old, set_active, predicted_new, set_new, expect_name[0],
+                     expect_sample[0], x));
       return 1'b1;
     end
+    if (!next_new) new_since = -1;
+    else if (!alive_new) new_since = number;
     checked_samples++;
     new_unverified = 1'b0;
     alive_old = next_old;
     alive_new = next_new;
-    if (!alive_old) begin
-      commit_swap(!exact_taken, number);
-    end
+    if (!alive_old) commit_swap(new_since);
     return 1'b1;
   endfunction
 
@@ -356,5 +347,5 @@
 
   // A swap whose outputs could not be told apart from the old tables is taken as done.
   function automatic void settle_swaps();
-    while (expect_kind.size() != 0 && expect_set[0] >= 0 && alive_new) commit_swap(1'b0, last_checked_number);
+    while (expect_kind.size() != 0 && expect_set[0] >= 0 && alive_new) commit_swap(new_since);
   endfunction

@@ -1,6 +1,47 @@
   // CYCLE COUNT
   longint clk_cycle = 0;
 
+  // PORT EDGE ASSERTIONS
+  // Every registered output changes only right after a rising edge of its own clock, also when a reset
+  // pin falls between edges. Test mode hands the reset pins straight through and is left out.
+  real clk_rise_ns = -1.0;
+  bit  edge_checks_on = 1'b0;
+
+  // Reset figure failures are deferred, and only the first of each kind is printed, so that a run goes on
+  // to its other cases and still fails at the end.
+  int edge_failures = 0;
+  int figure_failures = 0;
+
+  function automatic void figure_fail(input string message);
+    figure_failures++;
+    if (figure_failures == 1) defer_fail(message);
+  endfunction
+
+  // A case passes when no failure, deferred ones included, was recorded since its mark.
+  function automatic int failure_mark();
+    return failures + deferred_failures + figure_failures + edge_failures;
+  endfunction
+
+  function automatic void case_result(input string name, input int mark);
+    if (failure_mark() == mark) note($sformatf("case %s passed", name));
+    else note($sformatf("case %s failed", name));
+  endfunction
+
+  function automatic void check_edge(input string port, input real rise_ns, input string clock);
+    if (!edge_checks_on || test_mode) return;
+    if ($realtime - rise_ns > 0.0005 || rise_ns < 0.0) begin
+      edge_failures++;
+      if (edge_failures == 1)
+        defer_fail($sformatf("%s changed %0.3f ns after the last rising edge of %s", port, $realtime - rise_ns, clock));
+    end
+  endfunction
+
+  always @(s_axis_tready) check_edge("s_axis_tready", clk_rise_ns, "clk");
+  always @(m_axis_tvalid) check_edge("m_axis_tvalid", clk_rise_ns, "clk");
+  always @(pready) check_edge("pready", pclk_rise_ns, "pclk");
+  always @(pslverr) check_edge("pslverr", pclk_rise_ns, "pclk");
+  always @(irq) check_edge("irq", pclk_rise_ns, "pclk");
+
   // INPUT SOURCE
   // Samples are offered on 98,304 of every 106,250 clk cycles (983.04 of 1,062.5 MHz).
   localparam int RATE_STEP = 98304;
@@ -11,6 +52,7 @@
   bit          stream_enable = 1'b0;
   bit          stream_full_rate = 1'b0;  // a sample every cycle
   bit          stream_random = 1'b0;     // irregular bubbles, about 40%
+  bit          stream_half_rate = 1'b0;  // a sample every other cycle
   logic [31:0] bubble_state = 32'h2545_F491;
   source_kind_t source_kind = SOURCE_POOL;
   int          rate_accumulator = 0;
@@ -31,6 +73,9 @@
   bit          flight_lost [$];          // accepted before a core reset: may never come out
 
   int          sample_number = 0;        // number of the next sample to be accepted
+  longint      accept_cycle [65536];     // clk edge at which each sample number was last accepted
+  int          output_watch_number = -1;
+  longint      output_watch_cycle = -1;  // clk edge at which that sample left m_axis
   longint      accepted_total = 0;
 
   // Constant envelope: a quarter-rate tone at 45 degrees.
@@ -61,39 +106,55 @@
   bit     measure_rate = 1'b0;
 
   // CORE RESET
-  // Samples in flight are lost, and ready must fall without waiting for a clock edge.
-  longint reset_fall_cycle = -100;
+  // The clk reset synchronizer asserts its output two edges after rst_n falls (three when the fall meets
+  // an edge) and releases it four edges after rst_n rises. s_axis_tready is that output, and the core
+  // logic enters reset at the first edge that sees it low, so samples still in flight then are lost.
+  localparam int EDGES_TO_ASSERT = 2;
+  localparam int EDGES_TO_RELEASE = 4;
+
+  int core_fall_edges = 1000;            // clk edges since rst_n last fell
+  int core_rise_edges = 1000;            // clk edges since rst_n last rose
+  bit ready_before_fall = 1'b0;
+  bit core_in_reset = 1'b0;
+  int reset_entries = 0;
+  int reset_lost_samples = 0;
 
   always @(negedge rst_n) begin
-    reset_fall_cycle = clk_cycle;
-    core_epoch++;
-    sample_number = 0;
-    foreach (flight_lost[k]) flight_lost[k] = 1'b1;
-    #0.05;
-    if (!rst_n && s_axis_tready !== 1'b0) fail("s_axis_tready still high 50 ps after rst_n fell");
+    core_fall_edges = 0;
+    ready_before_fall = edge_checks_on && (s_axis_tready === 1'b1);
   end
+
+  always @(posedge rst_n) core_rise_edges = 0;
+
+  // Expected s_axis_tready at this edge: 0, 1, or -1 where the figures allow either.
+  function automatic int ready_expected();
+    bit held;
+    if (test_mode) return rst_n ? 1 : 0;
+    held = !rst_n || core_rise_edges <= EDGES_TO_RELEASE;
+    if (!held) return 1;
+    if (core_fall_edges > EDGES_TO_ASSERT + 1) return 0;
+    if (core_fall_edges == EDGES_TO_ASSERT + 1) return -1;
+    return ready_before_fall ? 1 : -1;
+  endfunction
 
   int rst_high_edges = 0;
 
   always @(posedge clk) begin
     bit accepted;
+    int expected_ready;
+    clk_rise_ns = $realtime;
     clk_cycle++;
+    if (core_fall_edges < 1000) core_fall_edges++;
+    if (core_rise_edges < 1000) core_rise_edges++;
 
-    // ready: low in reset and for two edges after the release, which test mode skips
-    if (!rst_n) begin
-      rst_high_edges = 0;
-      if (s_axis_tready !== 1'b0) fail("s_axis_tready high while rst_n is low");
-    end else if (test_mode) begin
-      rst_high_edges++;
-      if (s_axis_tready !== 1'b1) fail("s_axis_tready low after rst_n rose in test mode");
-    end else begin
-      rst_high_edges++;
-      if (rst_high_edges <= 2 && s_axis_tready !== 1'b0)
-        fail($sformatf("s_axis_tready high at edge %0d after rst_n rose", rst_high_edges));
-      if (rst_high_edges > 2 && s_axis_tready !== 1'b1)
-        fail($sformatf("s_axis_tready low at edge %0d after rst_n rose", rst_high_edges));
-    end
-    if (^{m_axis_tvalid, s_axis_tready} === 1'bx && rst_high_edges > 2)
+    // ready against the synchronizer figures
+    if (!rst_n) rst_high_edges = 0;
+    else rst_high_edges++;
+    expected_ready = ready_expected();
+    if (clk_cycle > 1 && expected_ready >= 0 && s_axis_tready !== 1'(expected_ready))
+      figure_fail($sformatf("s_axis_tready %b at clk edge %0d after rst_n fell and %0d after it rose, expected %0d%s",
+                     s_axis_tready, core_fall_edges, core_rise_edges, expected_ready, test_mode ? " in test mode" : ""));
+    if (^{m_axis_tvalid, s_axis_tready} === 1'bx && rst_high_edges > EDGES_TO_RELEASE)
       fail("m_axis_tvalid or s_axis_tready unknown after reset");
 
     // accepted sample
@@ -104,6 +165,7 @@
       flight_number.push_back(sample_number);
       flight_epoch.push_back(core_epoch);
       flight_lost.push_back(1'b0);
+      accept_cycle[sample_number] = clk_cycle;
       sample_number = (sample_number + 1) & 16'hFFFF;
       accepted_total++;
     end
@@ -125,8 +187,8 @@
         fail($sformatf("m_axis_tvalid with no sample in flight (data 0x%08h)", m_axis_tdata));
       end else begin
         latency = int'(clk_cycle - flight_cycle[0]);
-        if (flight_lost[0] && clk_cycle > reset_fall_cycle + 1)
-          fail($sformatf("sample %0d left m_axis after rst_n fell", flight_number[0]));
+        if (flight_lost[0])
+          fail($sformatf("sample %0d left m_axis after the core entered reset", flight_number[0]));
         if (latency != 12)
           fail($sformatf("sample %0d accepted in cycle %0d left in cycle %0d: latency %0d", flight_number[0],
                          flight_cycle[0], clk_cycle, latency));
@@ -138,6 +200,7 @@
           output_last_ns = $realtime;
           output_window_count++;
         end
+        if (flight_number[0] == output_watch_number && !flight_lost[0]) output_watch_cycle = clk_cycle;
         observe_output(m_axis_tdata);
         record_x.push_back(flight_data[0]);
         record_y.push_back(m_axis_tdata);
@@ -149,11 +212,25 @@
         void'(flight_epoch.pop_front());
         void'(flight_lost.pop_front());
       end
-    end else if (m_axis_tvalid !== 1'b0 && rst_high_edges > 2) begin
+    end else if (m_axis_tvalid !== 1'b0 && rst_high_edges > EDGES_TO_RELEASE) begin
       fail("m_axis_tvalid unknown");
     end else if (flight_cycle.size() != 0 && !flight_lost[0] && clk_cycle - flight_cycle[0] >= 12) begin
       fail($sformatf("sample %0d accepted in cycle %0d did not leave after 12 cycles", flight_number[0],
                      flight_cycle[0]));
+    end
+
+    // The first edge that sees ready low puts the core in reset, after this edge's output left.
+    if (s_axis_tready === 1'b0 && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      reset_entries++;
+      core_epoch++;
+      sample_number = 0;
+      foreach (flight_lost[k]) begin
+        if (!flight_lost[k]) reset_lost_samples++;
+        flight_lost[k] = 1'b1;
+      end
+    end else if (s_axis_tready === 1'b1) begin
+      core_in_reset = 1'b0;
     end
     run_checker();
 
@@ -169,6 +246,8 @@
       bit offer;
       if (stream_full_rate) begin
         offer = 1'b1;
+      end else if (stream_half_rate) begin
+        offer = clk_cycle[0];
       end else if (stream_random) begin
         bubble_state = bubble_state ^ (bubble_state << 13);
         bubble_state = bubble_state ^ (bubble_state >> 17);
@@ -242,8 +321,11 @@
 
   // RFFE MESSAGES
 
+  longint rffe_cycle = -1;               // clk edge that samples the latest message
+
   task automatic rffe_send(input int state, input int sample);
     @(posedge clk);
+    rffe_cycle = clk_cycle + 1;
     rffe_valid <= 1'b1;
     rffe_state <= 3'(state);
     rffe_sample <= 16'(sample);

@@ -61,6 +61,7 @@
 
   // The learning cases' register values, which are also the reset values.
   task automatic configure_learning();
+    anchor_delay = learn_k0 - learn_sample;
     apb_write(REG_CAP_DELAY, learn_k0 - learn_sample);
     apb_write(REG_DIAG_THRESH, case_diag_thresh);
     apb_write(REG_PIVOT_FLOOR, case_pivot_floor);
@@ -140,22 +141,41 @@
 
   // Swaps into the learning state so that the reference window is the learning case's: the stream is lined up
   // with the case's N, learning is enabled across the swap, and disabled once the capture runs.
-  task automatic anchor_learning(input string what, output int swap_id, output real anchor_ns);
-    int sample;
+  int anchor_delay = 64;                  // CAP_DELAY of the anchored updates
+
+  task automatic anchor_start(input int state, input string what, output int swap_id, output int sample);
     sample = sample_ahead(NOTICE_SAMPLES);
     rebase_number = sample;
-    rebase_index = learn_sample;
+    rebase_index = learn_k0 - anchor_delay;
     watch_number = sample;
     watch_number_cycle = -1;
-    message_at(learn_state, sample, SWAP_EXACT, what, swap_id);
+    message_at(state, sample, SWAP_EXACT, what, swap_id);
     // The write reaches the register file about 15 to 25 ns after it starts, so the enable's CAP_DELAY wait
     // is still running at N and the swap restarts it.
     while (((sample - sample_number) & 16'hFFFF) > 50) @(posedge clk);
     set_learning(1'b1);
+  endtask
+
+  task automatic anchor_finish(input int swap_id, input int sample, output real anchor_ns);
     wait_swap(swap_id, 4.0);
     anchor_ns = $realtime - real'(clk_cycle - watch_number_cycle) * clk_period_ns;
-    wait_number((sample + 100) & 16'hFFFF);
+    wait_number((sample + anchor_delay + 40) & 16'hFFFF);
     set_learning(1'b0);
+  endtask
+
+  task automatic anchor_learning(input string what, output int swap_id, output real anchor_ns);
+    int sample;
+    anchor_start(learn_state, what, swap_id, sample);
+    anchor_finish(swap_id, sample, anchor_ns);
+  endtask
+
+  // A state whose coefficients are the learning state's image, so that the learning case holds for it too.
+  task automatic copy_learning_image(input int state);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      coef_i[state][slot] = int'(sample_i(file_coef_ram[learn_state * 32 + slot]));
+      coef_q[state][slot] = int'(sample_q(file_coef_ram[learn_state * 32 + slot]));
+    end
+    write_coefficients(state);
   endtask
 
   task automatic wait_update_end(input real timeout_us, input string what, output logic [31:0] status);
@@ -450,68 +470,103 @@
       fail($sformatf("only %0d of %0d scenario outputs compared", case_position, scenario_length));
   endtask
 
-  // THREE MESSAGES
-  task automatic rffe_burst(input int states [3], input int samples [3]);
+  // MESSAGE QUEUE
+  task automatic rffe_burst(input int states [4], input int samples [4]);
     @(posedge clk);
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       rffe_valid <= 1'b1;
       rffe_state <= 3'(states[k]);
       rffe_sample <= 16'(samples[k]);
       @(posedge clk);
     end
     rffe_valid <= 1'b0;
-    note("RFFE messages in three consecutive cycles");
+    note("RFFE messages in four consecutive cycles");
   endtask
 
   task automatic test_overrun();
     int swap_first;
+    int swap_second;
     int swap_last;
     int sample;
-    int states [3];
-    int samples [3];
+    int first_sample;
+    int states [4];
+    int samples [4];
+    int mark;
     logic [31:0] status;
-    watchdog_us = 40.0;
+    watchdog_us = 45.0;
     bring_up();
-    load_states(1, 6);
+    load_states(1, 7);
+
+    // Three messages at full rate with N at T, T + 1,000 and T + 2,000, each sent 2,125 cycles ahead: the
+    // third arrives while the first waits for its swap and the second waits behind it.
+    stream_full_rate = 1'b1;
     start_stream();
     wait_number(100);
+    mark = failure_mark();
+    first_sample = sample_ahead(2125);
+    message_at(1, first_sample, SWAP_EXACT, "queue first", swap_first);
+    wait_number((first_sample - 1125) & 16'hFFFF);
+    message_at(2, (first_sample + 1000) & 16'hFFFF, SWAP_EXACT, "queue second", swap_second);
+    wait_number((first_sample - 125) & 16'hFFFF);
+    message_at(3, (first_sample + 2000) & 16'hFFFF, SWAP_EXACT, "queue third", swap_last);
+    read_status(status);
+    if (status[ST_OVERRUN] || int'(status[22:20]) != 3)
+      fail($sformatf("third outstanding message: STATUS 0x%08h, expected no OVERRUN and CURRENT_STATE 3", status));
+    wait_swap(swap_last, 4.0);
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "after three outstanding messages", status);
+    expect_state(3, "after three outstanding messages");
+    if (resolved_late[swap_first] || resolved_late[swap_second] || resolved_late[swap_last])
+      fail("a swap of the three outstanding messages missed its sample N");
+    case_result("three_messages", mark);
+    stream_full_rate = 1'b0;
+    clear_status(EVENT_FLAGS);
+    wait_number((first_sample + 2300) & 16'hFFFF);
 
-    // S1 builds, S2 waits, S3 replaces S2, 531 cycles apart with 2 us of notice each
+    // S1 builds, S2 and S3 wait, S4 replaces S3, about 500 cycles apart with 2 us of notice each. S2 and S4
+    // build only after the swap before them, so they may come late.
+    mark = failure_mark();
     message_swap(1, NOTICE_SAMPLES, SWAP_EXACT, "overrun S1", swap_first, sample);
     wait_clk(529);
-    rffe_send(2, sample_ahead(NOTICE_SAMPLES));
+    message_swap(2, NOTICE_SAMPLES, SWAP_EXACT_OR_NOW, "overrun S2", swap_second, sample);
+    wait_clk(480);
+    rffe_send(3, sample_ahead(NOTICE_SAMPLES));
     read_status(status);
     if (status[ST_OVERRUN]) fail("OVERRUN set by a message that only waits");
-    wait_clk(480);
-    message_swap(3, NOTICE_SAMPLES, SWAP_EXACT_OR_NOW, "overrun S3", swap_last, sample);
+    wait_clk(470);
+    message_swap(4, NOTICE_SAMPLES, SWAP_EXACT_OR_NOW, "overrun S4", swap_last, sample);
     read_status(status);
-    if (!status[ST_OVERRUN]) fail($sformatf("OVERRUN not set by the third message (STATUS 0x%08h)", status));
-    if (int'(status[22:20]) != 3) fail($sformatf("CURRENT_STATE %0d after the third message", status[22:20]));
+    if (!status[ST_OVERRUN]) fail($sformatf("OVERRUN not set by the fourth message (STATUS 0x%08h)", status));
+    if (int'(status[22:20]) != 4) fail($sformatf("CURRENT_STATE %0d after the fourth message", status[22:20]));
     wait_swap(swap_first, 4.0);
-    wait_swap(swap_last, 6.0);
+    wait_swap(swap_last, 8.0);
     read_status(status);
-    if (status[ST_LATE] != resolved_late[swap_last])
-      fail($sformatf("LATE is %0b but the S3 swap was taken %0s its sample N", status[ST_LATE],
-                     resolved_late[swap_last] ? "after" : "at"));
-    expect_state(3, "after the S3 swap");
+    if (status[ST_LATE] != (resolved_late[swap_second] || resolved_late[swap_last]))
+      fail($sformatf("LATE is %0b but the S2 and S4 swaps were %0s", status[ST_LATE],
+                     (resolved_late[swap_second] || resolved_late[swap_last]) ? "late" : "on time"));
+    expect_state(4, "after the S4 swap");
     clear_status(EVENT_FLAGS);
+    case_result("fourth_message_overrun", mark);
     wait_number((sample + 1500) & 16'hFFFF);
 
-    // three messages in consecutive cycles: the first builds, the third replaces the second
-    states = '{4, 5, 6};
+    // four messages in consecutive cycles: the first builds, the second waits, the fourth replaces the third
+    mark = failure_mark();
+    states = '{4, 5, 6, 7};
     samples[0] = sample_ahead(NOTICE_SAMPLES);
-    samples[1] = (samples[0] + 700) & 16'hFFFF;
-    samples[2] = (samples[0] + 1300) & 16'hFFFF;
+    samples[1] = (samples[0] + 1300) & 16'hFFFF;
+    samples[2] = (samples[0] + 2000) & 16'hFFFF;
+    samples[3] = (samples[0] + 2600) & 16'hFFFF;
     swap_first = add_swap(SWAP_EXACT, samples[0], build_table_set(4), "burst S4");
-    swap_last = add_swap(SWAP_EXACT, samples[2], build_table_set(6), "burst S6");
+    swap_second = add_swap(SWAP_EXACT, samples[1], build_table_set(5), "burst S5");
+    swap_last = add_swap(SWAP_EXACT, samples[3], build_table_set(7), "burst S7");
     rffe_burst(states, samples);
     read_status(status);
-    if (!status[ST_OVERRUN] || int'(status[22:20]) != 6)
-      fail($sformatf("after three messages in consecutive cycles STATUS 0x%08h", status));
+    if (!status[ST_OVERRUN] || int'(status[22:20]) != 7)
+      fail($sformatf("after four messages in consecutive cycles STATUS 0x%08h", status));
     wait_swap(swap_last, 8.0);
-    expect_state(6, "after the burst");
+    expect_state(7, "after the burst");
     expect_flags(0, 32'h1 << ST_LATE, "after the burst", status);
-    wait_number((samples[2] + 2000) & 16'hFFFF);
+    case_result("four_message_burst", mark);
+    wait_number((samples[3] + 300) & 16'hFFFF);
   endtask
 
   // NOTICE AND SPACING
@@ -520,36 +575,29 @@
     int swap_next;
     int sample;
     int first_sample;
-    string outcome;
     logic [31:0] status;
-    watchdog_us = 75.0;
+    watchdog_us = 40.0;
     bring_up();
     load_states(1, 4);
     start_stream();
     wait_number(100);
 
-    // 35 us of notice is in the future, not passed
-    message_swap(1, samples_in_us(35.0), SWAP_EXACT, "long notice", swap_id, sample);
-    wait_clk(1600);
-    expect_flags((32'h1 << ST_BUILD_DONE) | (32'h1 << ST_SWAP_PENDING), 32'h1 << ST_LATE, "long notice pending",
-                 status);
-    wait_swap(swap_id, 40.0);
-    expect_flags(0, 32'h1 << ST_LATE, "after the long-notice swap", status);
-    expect_state(1, "after the long-notice swap");
+    // first swap; refresh_notice sends a message about 61,000 samples ahead, which covers a long notice
+    message_swap(1, NOTICE_SAMPLES, SWAP_EXACT, "first swap", swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    expect_flags(32'h1 << ST_BUILD_DONE, 32'h1 << ST_LATE, "after the first swap", status);
     clear_status(EVENT_FLAGS);
 
-    // gap before N: sample N-1 passes the address stage before the build ends
+    // gap before N: sample N-1 passes the address stage before the build ends, so N reads both banks and
+    // the swap takes effect at N + 1
     message_swap(2, 40, SWAP_EXACT_OR_NOW, "gap before N", swap_id, sample);
     gap_at_number = sample;
     gap_length = 1500;
     wait_swap(swap_id, 6.0);
     read_status(status);
-    outcome = resolved_late[swap_id] ? "took new G with old C" : "took the new tables whole";
-    note($sformatf("gap before N: sample N %s, STATUS 0x%08h", outcome, status));
-    if (resolved_sample[swap_id] != sample)
-      fail($sformatf("swap after a gap taken at sample %0d instead of N = %0d", resolved_sample[swap_id], sample));
-    if (resolved_late[swap_id] && !status[ST_LATE]) fail("sample N after a gap used new G with old C and LATE is clear");
-    if (!resolved_late[swap_id] && status[ST_LATE]) fail("swap after a gap was whole but LATE is set");
+    if (resolved_sample[swap_id] != ((sample + 1) & 16'hFFFF) || !status[ST_LATE])
+      fail($sformatf("swap after a gap before N = %0d taken at sample %0d with LATE %0b, expected N + 1 and LATE",
+                     sample, resolved_sample[swap_id], status[ST_LATE]));
     expect_state(2, "after the gap");
     clear_status(EVENT_FLAGS);
     wait_number((sample + 300) & 16'hFFFF);
@@ -573,60 +621,139 @@
     if (!status[ST_LATE]) fail($sformatf("LATE clear after a swap below the spacing (STATUS 0x%08h)", status));
     expect_state(2, "after the close messages");
     wait_number((first_sample + 2000) & 16'hFFFF);
+    clear_status(EVENT_FLAGS);
+
+    // A build that ends just after N-1 passed the address stage: late, and the swap takes effect at the
+    // second accepted sample after the build, first at full rate, then with a bubble between every two samples.
+    late_build(3, 1'b0, "just_in_time_build");
+    late_build(4, 1'b1, "late_build_bubble");
   endtask
 
-  // BLEND INSIDE A NOTICE WINDOW
-  // The blend of the learning state ends while a swap to state 5 pends: no refresh may touch the idle banks.
+  // N is placed a few samples before the build's end, from BUILD_CYCLES of the previous build. The first
+  // sample to reach the address stage after the last table write reads both banks, and the next one swaps.
+  task automatic late_build(input int state, input bit bubbles, input string name);
+    logic [31:0] data;
+    logic [31:0] status;
+    int build_cycles;
+    int samples_ahead;
+    int swap_id;
+    int sample;
+    int reader;
+    shortint offset;
+    longint last_write;
+    int mark;
+    mark = failure_mark();
+    apb_read(REG_BUILD_CYCLES, data);
+    build_cycles = int'(data);
+    stream_full_rate = !bubbles;
+    stream_half_rate = bubbles;
+    wait_clk(40);
+    samples_ahead = bubbles ? build_cycles / 2 - 4 : build_cycles - 8;
+    message_swap(state, samples_ahead, SWAP_EXACT_OR_NOW, name, swap_id, sample);
+    wait_swap(swap_id, 4.0);
+    read_status(status);
+    apb_read(REG_BUILD_CYCLES, data);
+    last_write = rffe_cycle + longint'(data);
+    reader = sample;
+    while (accept_cycle[reader] + 4 <= last_write) reader = (reader + 1) & 16'hFFFF;
+    note($sformatf("%s: N = %0d, build of %0d cycles, first sample after it %0d, swap at %0d", name, sample, data,
+                   reader, resolved_sample[swap_id]));
+    if (!status[ST_LATE] || !resolved_late[swap_id])
+      fail($sformatf("%s: swap at sample %0d for N = %0d with LATE %0b, expected a late swap", name,
+                     resolved_sample[swap_id], sample, status[ST_LATE]));
+    offset = shortint'(16'(resolved_sample[swap_id] - reader - 1));
+    if (offset < -1 || offset > 1)
+      fail($sformatf("%s: swap at sample %0d, expected the sample after %0d, the first to read both banks", name,
+                     resolved_sample[swap_id], reader));
+    if (bubbles && accept_cycle[resolved_sample[swap_id]] - accept_cycle[(resolved_sample[swap_id] - 1) & 16'hFFFF] < 2)
+      fail($sformatf("%s: no bubble before the swapped sample", name));
+    expect_state(state, name);
+    wait_number((sample + 200) & 16'hFFFF);
+    stream_full_rate = 1'b0;
+    stream_half_rate = 1'b0;
+    clear_status(EVENT_FLAGS);
+    case_result(name, mark);
+  endtask
+
+  // CAPTURE BEFORE A PENDING SWAP
+  // The PA is in state 2 and a message for state 5 arrives between the anchoring swap and the capture, with
+  // N about 61,000 samples ahead. The update measures state 2, blends into it while the swap to 5 pends, and
+  // its refresh is skipped, so the idle banks keep state 5's tables for N.
   task automatic test_refresh_notice();
     int swap_id;
     int swap_message;
     int sample;
+    int anchor_sample;
+    int mark;
     real anchor_ns;
-    real swap_at_us;
     logic [31:0] status;
-    watchdog_us = 100.0;
+    watchdog_us = 80.0;
     bring_up();
     configure_learning();
     write_coefficients(learn_state);
     write_coefficients(5);
     start_stream();
     wait_number(100);
-    anchor_learning("refresh_notice anchor", swap_id, anchor_ns);
+    mark = failure_mark();
+    anchor_start(learn_state, "refresh_notice anchor", swap_id, anchor_sample);
+    wait_swap(swap_id, 4.0);
+    message_swap(5, 61200, SWAP_EXACT, "refresh_notice swap to 5", swap_message, sample);
+    if (((sample_number - anchor_sample) & 16'hFFFF) >= anchor_delay)
+      fail("the message for state 5 came after the capture had started");
+    wait_number((anchor_sample + anchor_delay + 40) & 16'hFFFF);
+    set_learning(1'b0);
     clear_status(EVENT_FLAGS);
 
-    // message late in the Gram sweeps, swap well after the blend
-    while ($realtime < anchor_ns + 0.45 * update_estimate_us() * 1000.0) @(posedge clk);
-    swap_at_us = update_estimate_us() + 8.0 - ($realtime - anchor_ns) / 1000.0;
-    message_swap(5, samples_in_us(swap_at_us), SWAP_EXACT, "refresh_notice swap to 5", swap_message, sample);
-    wait_update_end(update_estimate_us(), "refresh_notice update", status);
-    if (!status[ST_UPDATE_DONE] || status[ST_ABORTED])
+    wait_update_end(update_estimate_us() + 6.0, "refresh_notice update", status);
+    if (!status[ST_UPDATE_DONE] || status[ST_ABORTED] || status[ST_DROPPED])
       fail($sformatf("update ended with STATUS 0x%08h instead of UPDATE_DONE", status));
-    if (!status[ST_SWAP_PENDING])
-      fail($sformatf("the blend did not end inside the notice window (STATUS 0x%08h)", status));
+    if (!status[ST_SWAP_PENDING] || !status[ST_BUILD_DONE] || status[ST_LATE])
+      fail($sformatf("the swap to 5 was not pending on time when the blend ended (STATUS 0x%08h)", status));
     if (int'(status[22:20]) != 5) fail($sformatf("CURRENT_STATE %0d while the swap to 5 pends", status[22:20]));
     accept_update(learn_state, 1'b0, "refresh_notice update");
-    wait_swap(swap_message, swap_at_us + 5.0);
+    check_coefficients(5, "state 5 after an update captured while its swap pended");
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after the update");
+    wait_swap(swap_message, 10.0);
     expect_state(5, "after the swap to state 5");
-    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN), "after the swap to state 5", status);
-    wait_number((sample + 2500) & 16'hFFFF);
+    expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN) | (32'h1 << ST_ABORTED), "after the swap to state 5",
+                 status);
+    case_result("capture_before_pending_swap", mark);
+    wait_number((sample + 300) & 16'hFFFF);
   endtask
 
-  // STATE CHANGE DURING THE GRAM SWEEPS
+  // STATE CHANGES AROUND THE ABORT POINT
+  // CAP_DELAY is 1,000 samples. A swap 8 us into the first update aborts it and anchors update A. The PA
+  // moves to B (state 6, the learning image) once A's sweeps have ended, so A finishes into state 2 while
+  // B's capture fills the RAMs, and A's end must not start another capture over B's windows.
+  localparam int HELD_STATE = 6;
+
   task automatic test_abort();
     int swap_id;
+    int swap_held;
+    int sample;
+    int held_sample;
+    int refresh_id;
+    int sweep_floor;
+    int mark;
     real anchor_ns;
     real second_ns;
+    real sweeps_end_ns;
+    longint capture_cycle;
     logic [31:0] status;
-    watchdog_us = 100.0;
+    logic [31:0] data;
+    watchdog_us = 165.0;
     bring_up();
     configure_learning();
+    anchor_delay = 1000;
+    apb_write(REG_CAP_DELAY, anchor_delay);
     write_coefficients(learn_state);
+    copy_learning_image(HELD_STATE);
     start_stream();
     wait_number(100);
     anchor_learning("abort first anchor", swap_id, anchor_ns);
     clear_status(EVENT_FLAGS);
 
-    // a swap to the same state 8 us into the update aborts it and anchors the next capture
+    // a swap to the same state 8 us into the update aborts it and anchors update A
     while ($realtime < anchor_ns + 8000.0) @(posedge clk);
     anchor_learning("abort second anchor", swap_id, second_ns);
     wait_status(32'h1 << ST_ABORTED, 2.0, status, "abort by the state change");
@@ -635,10 +762,59 @@
     check_coefficients(learn_state, "learning state after the abort");
     clear_status(EVENT_FLAGS);
 
-    // the next update is the learning case
-    finish_update(learn_state, update_estimate_us() + 15.0, "update after the abort");
-    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after the next update");
-    wait_swap(swap_id + 1, 10.0);
+    mark = failure_mark();
+
+    // B's swap about 600 cycles after A's sweeps end, estimated from the window and the sweep cycle budget
+    sweep_floor = ((24 + lanes - 1) / lanes + (276 + lanes - 1) / lanes) * 515 + 128 * ((32 + lanes - 1) / lanes) +
+                  512 * ((24 + lanes - 1) / lanes);
+    sweeps_end_ns = second_ns + (real'(anchor_delay + 548) * real'(RATE_PERIOD) / real'(RATE_STEP) + 60.0 +
+                                 real'(sweep_floor + 150)) * clk_period_ns;
+    while ($realtime < sweeps_end_ns + (600.0 - 2125.0) * clk_period_ns) @(posedge clk);
+    held_sample = sample_ahead(NOTICE_SAMPLES);
+    rebase_number = held_sample;
+    rebase_index = learn_k0 - anchor_delay;
+    message_at(HELD_STATE, held_sample, SWAP_EXACT, "abort swap to B", swap_held);
+    output_watch_number = (held_sample + anchor_delay) & 16'hFFFF;
+    while (((held_sample - sample_number) & 16'hFFFF) > 50) @(posedge clk);
+    set_learning(1'b1);
+    wait_swap(swap_held, 4.0);
+    apb_read(REG_LEARN_INFO, data);
+    read_status(status);
+    if (int'(data[18:16]) != learn_state || data[4:0] == 5'd0 || status[ST_ABORTED] || status[ST_UPDATE_DONE])
+      fail($sformatf("swap to B: LEARN_INFO 0x%08h, STATUS 0x%08h, expected A past its sweeps and still running",
+                     data, status));
+    wait_number((held_sample + anchor_delay + 1200) & 16'hFFFF);
+    read_status(status);
+    if (status[ST_UPDATE_DONE] || !status[ST_BUSY])
+      fail($sformatf("A ended before B's capture was taken (STATUS 0x%08h)", status));
+
+    // A blends into state 2 alone, and its refresh is skipped because the current state is B
+    wait_update_end(10.0, "update A", status);
+    if (!status[ST_UPDATE_DONE] || (status & ((32'h1 << ST_ABORTED) | (32'h1 << ST_DROPPED) | (32'h1 << ST_WEAK) |
+                                              (32'h1 << ST_PIVOT))) != 0)
+      fail($sformatf("update A ended with STATUS 0x%08h instead of UPDATE_DONE", status));
+    accept_update(learn_state, 1'b0, "update A");
+    check_coefficients(HELD_STATE, "state B after A's blend");
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after update A");
+    clear_status(EVENT_FLAGS);
+
+    // B's update from B's own capture, and the capture that fed it is the one that began at N + CAP_DELAY
+    capture_cycle = output_watch_cycle;
+    refresh_id = resolved_count + expect_kind.size();
+    finish_update(HELD_STATE, update_estimate_us() + 15.0, "update B");
+    set_learning(1'b0);
+    wait_swap(refresh_id, 10.0);
+    apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd2, "UPDATE_COUNT after update B");
+    read_status(status);
+    if (status[ST_DROPPED] || status[ST_ABORTED])
+      fail($sformatf("a capture was dropped or aborted around update B (STATUS 0x%08h)", status));
+    apb_read(REG_UPDATE_CYCLES, data);
+    note($sformatf("update B: UPDATE_CYCLES %0d, %0d cycles from sample N + CAP_DELAY on m_axis to the refresh sample",
+                   data, accept_cycle[resolved_sample[refresh_id]] + 12 - capture_cycle));
+    if (capture_cycle < 0 || longint'(data) < accept_cycle[resolved_sample[refresh_id]] - capture_cycle - 20 ||
+        longint'(data) > accept_cycle[resolved_sample[refresh_id]] - capture_cycle + 20)
+      fail($sformatf("UPDATE_CYCLES %0d of update B does not run from the capture at N + CAP_DELAY", data));
+    case_result("update_end_while_held", mark);
     wait_number((sample_number + 300) & 16'hFFFF);
   endtask
 
@@ -782,6 +958,9 @@
   task automatic test_reset_core();
     int swap_id;
     int sample;
+    int lost_before;
+    int entries_before;
+    int mark;
     real anchor_ns;
     logic [31:0] data;
     logic [31:0] status;
@@ -866,6 +1045,40 @@
                  (32'h1 << ST_SWAP_PENDING) | (32'h7 << 20), "after a long rst_n with a message in it", status);
     clear_status(EVENT_FLAGS);
 
+    // rst_n falls and rises between clk edges with a sample offered every cycle and a read in flight; the
+    // port monitors judge ready, valid and the APB response against the synchronizer figures
+    stream_full_rate = 1'b1;
+    wait_clk(100);
+    mark = failure_mark();
+    lost_before = reset_lost_samples;
+    entries_before = reset_entries;
+    apb_write(REG_FB_TIMEOUT, 32'd5000);
+    fork
+      apb_read_raw(REG_FB_TIMEOUT, data, error);
+      begin
+        wait (psel && penable);
+        @(posedge clk);
+        #0.35;
+        rst_n = 1'b0;
+        #30.0;
+        @(posedge clk);
+        #0.6;
+        rst_n = 1'b1;
+      end
+    join
+    if (!((error && data === 32'h0) || (!error && data === 32'd5000)))
+      fail($sformatf("read in flight at rst_n: PSLVERR %0b, data 0x%08h", error, data));
+    apb_read_raw(REG_ID, data, error);
+    if (!((error && data === 32'h0) || (!error && data === ID_VALUE)))
+      fail($sformatf("read in the first cycle after rst_n: PSLVERR %0b, data 0x%08h", error, data));
+    wait_number(200);
+    if (reset_entries != entries_before + 1 || reset_lost_samples == lost_before)
+      fail("rst_n in mid-traffic did not enter reset once with samples in flight");
+    stream_full_rate = 1'b0;
+    apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, power_on[2], "FB_TIMEOUT after rst_n in mid-traffic");
+    clear_status(EVENT_FLAGS);
+    case_result("rst_n_mid_traffic", mark);
+
     // the count restarted at 0 and the coefficients survived: the anchored swap is exact, and so is the update
     // The loop delay is stretched so that the lag falls in the last alignment sweep (lags 30 and 31).
     configure_learning();
@@ -887,6 +1100,7 @@
     logic [31:0] data;
     logic [31:0] status;
     bit error;
+    int mark;
     watchdog_us = 90.0;
     bring_up();
     configure_learning();
@@ -898,13 +1112,22 @@
     wait_swap(swap_id, 4.0);
     clear_status(EVENT_FLAGS);
 
-    // fb_rst_n in the middle of a capture drops it, and learning starts again
+    // fb_rst_n falls and rises between fb_clk edges in the middle of a capture: the capture is dropped, and
+    // learning starts again
+    mark = failure_mark();
     set_learning(1'b1);
     wait_status(32'h1 << ST_BUSY, 5.0, status, "capture start");
     #200.0;
+    @(posedge fb_clk);
+    #0.7;
     fb_rst_n = 1'b0;
     #31.0;
+    @(posedge fb_clk);
+    #1.3;
     fb_rst_n = 1'b1;
+    apb_read_raw(REG_ID, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("read in the first cycle after fb_rst_n: 0x%08h, PSLVERR %0b", data, error));
     wait_status(32'h1 << ST_DROPPED, 3.0, status, "drop by fb_rst_n");
     if (status[ST_UPDATE_DONE] || status[ST_FB_TIMEOUT])
       fail($sformatf("drop by fb_rst_n: STATUS 0x%08h, expected DROPPED alone", status));
@@ -912,6 +1135,9 @@
     #1000.0;
     read_status(status);
     if (!status[ST_BUSY]) fail($sformatf("no capture after the drop (STATUS 0x%08h)", status));
+    case_result("fb_rst_n_between_edges", mark);
+
+    mark = failure_mark();
 
     // presetn during a write: the write lands whole or not at all, and the configuration stays
     fork
@@ -935,12 +1161,14 @@
 
     // presetn while idle, then an access in its first cycle
     @(posedge pclk);
+    #3.7;
     presetn = 1'b0;
     #47.0;
     presetn = 1'b1;
     apb_read_raw(REG_ID, data, error);
     if (error || data !== ID_VALUE)
       fail($sformatf("read in the first cycle after presetn: 0x%08h, PSLVERR %0b", data, error));
+    case_result("presetn_between_edges", mark);
 
     // the FIFO works after fb_rst_n alone: an anchored update is exact
     anchor_learning("reset_side anchor", swap_id, anchor_ns);
@@ -952,7 +1180,52 @@
 
   // MESSAGE DURING THE BLEND
   // The first update times its blend from the anchoring swap; the second gets a message for the same state in
-  // its blend burst, and the build must take the whole blended set.
+  // its blend burst, and the build must take the whole blended set. Anchored updates repeat the same timing,
+  // so the second and third also carry a coefficient write that waits behind the burst when presetn cuts it.
+  localparam logic [11:0] STUCK_ADDRESS = REG_COEF + 12'h388;     // state 7, tap 0, slot 2
+  localparam logic [11:0] REISSUE_ADDRESS = REG_COEF + 12'h3B4;   // state 7, tap 1, slot 5
+
+  // The write reaches the core about 25 to 35 ns after it is posted, and the burst ends about 25 ns before
+  // irq rises, so posting it 120 ns ahead of irq puts it near the start of the burst.
+  task automatic presetn_reissue(input bit new_write, input real irq_ns, input string name);
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit error_old;
+    bit error_new;
+    real pulse_ns;
+    int mark;
+    mark = failure_mark();
+    old_value = new_write ? 32'h0A1B_2C3D : 32'h1F2E_3D4C;
+    new_value = 32'h5566_0778;
+    while ($realtime < irq_ns - 120.0) @(posedge clk);
+    fork
+      apb_write_raw(STUCK_ADDRESS, old_value, 4'hF, error_old);
+      begin
+        wait (psel && penable);
+        @(posedge pclk);
+        #6.0;
+        pulse_ns = $realtime;
+        presetn = 1'b0;
+        #20.0;
+        presetn = 1'b1;
+      end
+    join
+    if (!apb_lost) fail($sformatf("%s: the stuck write ended before presetn", name));
+    while ($realtime < pulse_ns + 60.0) #0.1;
+    if (new_write) begin
+      apb_write_raw(REISSUE_ADDRESS, new_value, 4'hF, error_new);
+      if (error_new) fail($sformatf("%s: the write after presetn ended with PSLVERR", name));
+      apb_expect(REISSUE_ADDRESS, 32'hFFFF_FFFF, new_value, $sformatf("%s: coefficient written after presetn", name));
+    end else begin
+      apb_read_raw(REG_ID, data, error_new);
+      if (error_new || data !== ID_VALUE)
+        fail($sformatf("%s: the read after presetn returned 0x%08h with PSLVERR %0b", name, data, error_new));
+    end
+    apb_expect(STUCK_ADDRESS, 32'hFFFF_FFFF, old_value, $sformatf("%s: coefficient write cut by presetn", name));
+    case_result(name, mark);
+  endtask
+
   task automatic test_blend_message();
     int swap_id;
     int swap_message;
@@ -962,38 +1235,61 @@
     real anchor_ns;
     real blend_offset_ns;
     int set_before;
+    int refresh_id;
+    int mark;
     string outcome;
     logic [31:0] data;
     logic [31:0] status;
-    watchdog_us = 170.0;
+    watchdog_us = 225.0;
     bring_up();
     configure_learning();
     write_coefficients(learn_state);
+    apb_write(STUCK_ADDRESS, 32'h0);
+    apb_write(REISSUE_ADDRESS, 32'h0);
     apb_write(REG_IRQ_EN, 32'h1 << ST_UPDATE_DONE);
     start_stream();
     wait_number(100);
 
-    // first update
+    // first update, and its refresh swap with samples offered every cycle around it
+    mark = failure_mark();
     anchor_learning("blend_message anchor 1", swap_id, anchor_ns);
     apb_read(REG_BUILD_CYCLES, data);
     build_plain = int'(data);
     irq_rise_ns = -1.0;
-    finish_update(learn_state, update_estimate_us() + 15.0, "blend_message update 1");
+    refresh_id = resolved_count + expect_kind.size();
+    fork
+      begin
+        wait (irq_rise_ns >= 0.0);
+        stream_full_rate = 1'b1;
+      end
+      finish_update(learn_state, update_estimate_us() + 15.0, "blend_message update 1");
+    join
     if (irq_rise_ns < 0.0) fail("irq did not rise with UPDATE_DONE");
     blend_offset_ns = irq_rise_ns - anchor_ns;
     note($sformatf("UPDATE_DONE on irq %0.1f ns after the anchoring swap", blend_offset_ns));
-    wait_swap(swap_id + 1, 10.0);
+    wait_swap(refresh_id, 10.0);
+    wait_number((resolved_sample[refresh_id] + 20) & 16'hFFFF);
+    for (int k = -2; k < 2; k++)
+      if (accept_cycle[(resolved_sample[refresh_id] + k + 1) & 16'hFFFF] != accept_cycle[(resolved_sample[refresh_id] + k) & 16'hFFFF] + 1)
+        fail("the samples around the refresh swap were not back to back");
+    stream_full_rate = 1'b0;
+    case_result("refresh_swap_at_once", mark);
     restore_state(learn_state);
 
-    // second update, and a message for the same state in its blend burst
+    // second update: a message for the same state and a stuck coefficient write in its blend burst
     anchor_learning("blend_message anchor 2", swap_id, anchor_ns);
     clear_status(EVENT_FLAGS);
     set_before = build_table_set(learn_state);
-    while ($realtime < anchor_ns + blend_offset_ns - blend_lead_ns) @(posedge clk);
-    sample = sample_ahead(NOTICE_SAMPLES);
-    swap_message = add_swap(SWAP_EXACT, sample, -1, "message during the blend");
-    expect_alternative(set_before);
-    rffe_send(learn_state, sample);
+    fork
+      presetn_reissue(1'b0, anchor_ns + blend_offset_ns, "presetn_reissue_read");
+      begin
+        while ($realtime < anchor_ns + blend_offset_ns - blend_lead_ns) @(posedge clk);
+        sample = sample_ahead(NOTICE_SAMPLES);
+        swap_message = add_swap(SWAP_EXACT, sample, -1, "message during the blend");
+        expect_alternative(set_before);
+        rffe_send(learn_state, sample);
+      end
+    join
     wait_update_end(10.0, "blend_message update 2", status);
     if (!status[ST_UPDATE_DONE]) fail($sformatf("update 2 ended with STATUS 0x%08h", status));
     accept_update(learn_state, 1'b0, "blend_message update 2");
@@ -1009,6 +1305,14 @@
                      build_measured, build_plain));
     read_status(status);
     if (status[ST_LATE]) fail("LATE after the message during the blend");
+    restore_state(learn_state);
+
+    // third update: the access after presetn is a write of another coefficient
+    anchor_learning("blend_message anchor 3", swap_id, anchor_ns);
+    clear_status(EVENT_FLAGS);
+    presetn_reissue(1'b1, anchor_ns + blend_offset_ns, "presetn_reissue_write");
+    finish_update(learn_state, 10.0, "blend_message update 3");
+    wait_swap(swap_id + 1, 10.0);
     apb_write(REG_IRQ_EN, 32'h0);
-    wait_number((sample + 2500) & 16'hFFFF);
+    wait_number((sample_number + 300) & 16'hFFFF);
   endtask
