@@ -106,8 +106,8 @@
   bit     measure_rate = 1'b0;
 
   // CORE RESET
-  // The clk reset synchronizer asserts its output two edges after rst_n falls (three when the fall meets
-  // an edge) and releases it four edges after rst_n rises. s_axis_tready is that output, and the core
+  // The clk reset synchronizer asserts its output after the second edge that follows the fall of rst_n and
+  // releases it after the fourth edge that follows the rise. s_axis_tready is that output, and the core
   // logic enters reset at the first edge that sees it low, so samples still in flight then are lost.
   localparam int EDGES_TO_ASSERT = 2;
   localparam int EDGES_TO_RELEASE = 4;
@@ -126,12 +126,13 @@
 
   always @(posedge rst_n) core_rise_edges = 0;
 
-  // Expected s_axis_tready at this edge: 0, 1, or -1 where the figures allow either.
+  // Expected s_axis_tready at this edge: 0, 1, or -1 where the figures allow either. Each figure may take one
+  // more edge when the pin changes close to an edge.
   function automatic int ready_expected();
     bit held;
     if (test_mode) return rst_n ? 1 : 0;
     held = !rst_n || core_rise_edges <= EDGES_TO_RELEASE;
-    if (!held) return 1;
+    if (!held) return (core_rise_edges == EDGES_TO_RELEASE + 1) ? -1 : 1;
     if (core_fall_edges > EDGES_TO_ASSERT + 1) return 0;
     if (core_fall_edges == EDGES_TO_ASSERT + 1) return -1;
     return ready_before_fall ? 1 : -1;
@@ -152,8 +153,8 @@
     else rst_high_edges++;
     expected_ready = ready_expected();
     if (clk_cycle > 1 && expected_ready >= 0 && s_axis_tready !== 1'(expected_ready))
-      figure_fail($sformatf("s_axis_tready %b at clk edge %0d after rst_n fell and %0d after it rose, expected %0d%s",
-                     s_axis_tready, core_fall_edges, core_rise_edges, expected_ready, test_mode ? " in test mode" : ""));
+      figure_fail($sformatf("s_axis_tready %b at clk edge %0d after rst_n fell and %0d after it rose, expected %0d (test_mode %b)",
+                            s_axis_tready, core_fall_edges, core_rise_edges, expected_ready, test_mode));
     if (^{m_axis_tvalid, s_axis_tready} === 1'bx && rst_high_edges > EDGES_TO_RELEASE)
       fail("m_axis_tvalid or s_axis_tready unknown after reset");
 
@@ -389,3 +390,14 @@
       fb_tvalid <= 1'b0;
     end
   end
+
+  // The feedback link carries 983.04 Msps, so a stretch at full rate leaves a backlog that the average rate
+  // never drains, and the loop delay would grow out of the lag range. The input pauses until it is gone.
+  task automatic settle_feedback();
+    stream_full_rate = 1'b0;
+    stream_half_rate = 1'b0;
+    while (feedback_time.size() >= 2 && feedback_time[1] + feedback_delay_ns + 2.0 * FB_CLK_HALF_NS < $realtime) begin
+      gap_cycles = 2;
+      @(posedge clk);
+    end
+  endtask

@@ -1074,7 +1074,7 @@
     wait_number(200);
     if (reset_entries != entries_before + 1 || reset_lost_samples == lost_before)
       fail("rst_n in mid-traffic did not enter reset once with samples in flight");
-    stream_full_rate = 1'b0;
+    settle_feedback();
     apb_expect(REG_FB_TIMEOUT, 32'hFFFF_FFFF, power_on[2], "FB_TIMEOUT after rst_n in mid-traffic");
     clear_status(EVENT_FLAGS);
     case_result("rst_n_mid_traffic", mark);
@@ -1272,7 +1272,7 @@
     for (int k = -2; k < 2; k++)
       if (accept_cycle[(resolved_sample[refresh_id] + k + 1) & 16'hFFFF] != accept_cycle[(resolved_sample[refresh_id] + k) & 16'hFFFF] + 1)
         fail("the samples around the refresh swap were not back to back");
-    stream_full_rate = 1'b0;
+    settle_feedback();
     case_result("refresh_swap_at_once", mark);
     restore_state(learn_state);
 
