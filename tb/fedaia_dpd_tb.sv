@@ -45,6 +45,7 @@ module fedaia_dpd_tb;
   real clk_high_ns = 0.470;
   real clk_low_ns = 0.471;
   localparam real FB_CLK_HALF_NS = 1.017;
+  real fb_clk_half_ns = FB_CLK_HALF_NS;
   localparam real PCLK_HALF_NS = 5.0;
 
   logic clk = 1'b0;
@@ -166,9 +167,9 @@ module fedaia_dpd_tb;
     #0.613;
     forever begin
       fb_clk = 1'b1;
-      #(FB_CLK_HALF_NS);
+      #(fb_clk_half_ns);
       fb_clk = 1'b0;
-      #(FB_CLK_HALF_NS);
+      #(fb_clk_half_ns);
     end
   end
 

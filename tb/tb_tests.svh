@@ -497,8 +497,7 @@
     bring_up();
     load_states(1, 7);
 
-    // Three messages at full rate with N at T, T + 1,000 and T + 2,000, each sent 2,125 cycles ahead: the
-    // third arrives while the first waits for its swap and the second waits behind it.
+    // three outstanding messages, N at T, T + 1,000 and T + 2,000, each sent 2,125 cycles ahead at full rate
     stream_full_rate = 1'b1;
     start_stream();
     wait_number(100);
@@ -582,7 +581,7 @@
     start_stream();
     wait_number(100);
 
-    // first swap; refresh_notice sends a message about 61,000 samples ahead, which covers a long notice
+    // first swap
     message_swap(1, NOTICE_SAMPLES, SWAP_EXACT, "first swap", swap_id, sample);
     wait_swap(swap_id, 4.0);
     expect_flags(32'h1 << ST_BUILD_DONE, 32'h1 << ST_LATE, "after the first swap", status);
@@ -798,7 +797,7 @@
     apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after update A");
     clear_status(EVENT_FLAGS);
 
-    // B's update from B's own capture, and the capture that fed it is the one that began at N + CAP_DELAY
+    // update B, from the capture that began at N + CAP_DELAY
     capture_cycle = output_watch_cycle;
     refresh_id = resolved_count + expect_kind.size();
     finish_update(HELD_STATE, update_estimate_us() + 15.0, "update B");
@@ -1045,8 +1044,7 @@
                  (32'h1 << ST_SWAP_PENDING) | (32'h7 << 20), "after a long rst_n with a message in it", status);
     clear_status(EVENT_FLAGS);
 
-    // rst_n falls and rises between clk edges with a sample offered every cycle and a read in flight; the
-    // port monitors judge ready, valid and the APB response against the synchronizer figures
+    // rst_n between clk edges in mid-traffic, with a read in flight
     stream_full_rate = 1'b1;
     wait_clk(100);
     mark = failure_mark();
@@ -1112,8 +1110,7 @@
     wait_swap(swap_id, 4.0);
     clear_status(EVENT_FLAGS);
 
-    // fb_rst_n falls and rises between fb_clk edges in the middle of a capture: the capture is dropped, and
-    // learning starts again
+    // fb_rst_n between fb_clk edges in mid-capture: dropped, and learning starts again
     mark = failure_mark();
     set_learning(1'b1);
     wait_status(32'h1 << ST_BUSY, 5.0, status, "capture start");
@@ -1170,7 +1167,9 @@
       fail($sformatf("read in the first cycle after presetn: 0x%08h, PSLVERR %0b", data, error));
     case_result("presetn_between_edges", mark);
 
-    // the FIFO works after fb_rst_n alone: an anchored update is exact
+    // The FIFO works after fb_rst_n alone: an anchored update is exact. fb_clk runs 0.3% fast meanwhile, so
+    // its phase against clk sweeps through every value and the write side meets every pointer latency.
+    fb_clk_half_ns = FB_CLK_HALF_NS * 0.997;
     anchor_learning("reset_side anchor", swap_id, anchor_ns);
     clear_status(EVENT_FLAGS);
     finish_update(learn_state, update_estimate_us() + 15.0, "update after fb_rst_n");
