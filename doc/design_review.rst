@@ -138,7 +138,7 @@ meant to cover it. Bench runs are named by their ``+test`` argument, and model c
        their power-up state.
      - moderate
      - Every gate's enable is forced on while its domain is in reset.
-     - four-state Icarus run after reset (script still to be written)
+     - ``make -f scripts/checks.mk four-state`` (fault four_state_capture_gate shows it failing without the fix)
    * - 19
      - After ``rst_n`` alone the sample count restarted while the sequencer's count went on, so swaps came early
        or late by the offset.
@@ -222,3 +222,71 @@ is listed in the same form.
      - None yet. The flops are being reduced. The feedback FIFO went from 16 to 8 words (512 flops), and the
        ``clk`` domain must come down to its 14 chains. This is open.
      - the stitching step after global placement and ``scripts/check_floorplan.tcl``
+
+Second review
+=============
+
+A second reading of the plan and the requirements worked six more cases through the design. Nothing was run for
+them at the time. Each case got a bench check, run first on the design as it then stood, and three of them failed
+there. The other three held, and their rules are now written into the specification and ``interface.rst``.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 29
+     - The reset synchronizers' outputs were cleared asynchronously, and they fed synchronous resets,
+       ``s_axis_tready``, the APB slave's view of the core reset and the capture drop. They could change inside the
+       setup window of running flops, so PREADY could be captured without PSLVERR, and ``s_axis_tready`` fell
+       mid-cycle into the upstream block. Timing, crossing checks and RTL simulation all passed it.
+     - serious
+     - Two plain flops of the receiving clock follow the asynchronously cleared stages, and every user takes only
+       their output, so a domain's reset and its port signals change on one rising edge.
+     - bench runs test=reset_core (rst_n_mid_traffic) and test=reset_side (fb_rst_n_between_edges,
+       presetn_between_edges), and the port-edge monitors of every run. Failed before the fix.
+   * - 30
+     - Messages for samples T, T + 1,000 and T + 2,000, each with 2 us of notice, left the third arriving while the
+       first waited for its swap and the second sat in the single waiting slot. The third replaced the second, and
+       the PA ran in the second state on the first state's tables.
+     - serious
+     - Two messages wait in arrival order behind the one being built or swapped, and the specification derives
+       the sender's rules (spacing of 1,203 samples, at most three outstanding).
+     - bench run test=overrun (three_messages, fourth_message_overrun, four_message_burst). Failed before the
+       fix.
+   * - 31
+     - If a capture were tagged with the latest message's state, a capture started after a message for a sample
+       60,000 samples ahead would measure the old state and be blended into the new one.
+     - serious
+     - None needed. Captures are tagged, started and aborted by the swap that takes effect at the address stage,
+       and the latest message only chooses builds. The rule is now stated.
+     - bench run test=refresh_notice (capture_before_pending_swap). Passed on the design as it stood.
+   * - 32
+     - After a ``presetn`` pulse during an access that the core still held behind a blend burst, a new access
+       could take the old access's acknowledge.
+     - serious
+     - None needed. The core works on its own copy of the access, withholds the acknowledge of an access whose
+       request fell, and the bridge raises a new request only with the acknowledge low. The outcome for the old
+       access is now stated in ``interface.rst``.
+     - bench run test=blend_message (presetn_reissue_read, presetn_reissue_write). Passed on the design as it
+       stood.
+   * - 33
+     - An update that finished after a state change had started the next capture could start yet another capture
+       over the capture RAMs while the new state's Gram sweeps read them.
+     - serious
+     - None needed. An update end starts a capture wait only while no capture is running or held, and the
+       capture RAMs are written only by a running capture. The rule is now stated.
+     - bench run test=abort (update_end_while_held). Passed on the design as it stood.
+   * - 34
+     - A late build and a refresh swap flipped the banks at the next accepted sample, whose cross-term half had
+       come from the old bank, so the first sample on the new tables used an old cross-term gain.
+     - moderate
+     - A swap takes effect only at an accepted sample whose predecessor read both banks after the last write. A
+       late or refresh swap takes effect at the second accepted sample after its build, and the message spacing
+       includes these two samples.
+     - bench runs test=notice (just_in_time_build, late_build_bubble) and test=blend_message
+       (refresh_swap_at_once), and the output checker of every run. Failed before the fix.

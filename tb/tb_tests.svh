@@ -222,7 +222,7 @@
     $display("FIGURE lane_cycles %0d", lane);
     apb_read(REG_UPDATE_CYCLES, update);
     $display("FIGURE update_cycles %0d", update);
-    gram_expected = ((24 + lanes - 1) / lanes + (276 + lanes - 1) / lanes) * 515;
+    gram_expected = ((24 + lanes - 1) / lanes + (276 + lanes - 1) / lanes) * 512;
     sweep_floor = gram_expected + 128 * ((32 + lanes - 1) / lanes) + 512 * ((24 + lanes - 1) / lanes);
     if (int'(gram) != gram_expected)
       defer_fail($sformatf("GRAM_CYCLES %0d, expected %0d at %0d lanes", gram, gram_expected, lanes));
@@ -764,7 +764,7 @@
     mark = failure_mark();
 
     // B's swap about 600 cycles after A's sweeps end, estimated from the window and the sweep cycle budget
-    sweep_floor = ((24 + lanes - 1) / lanes + (276 + lanes - 1) / lanes) * 515 + 128 * ((32 + lanes - 1) / lanes) +
+    sweep_floor = ((24 + lanes - 1) / lanes + (276 + lanes - 1) / lanes) * 512 + 128 * ((32 + lanes - 1) / lanes) +
                   512 * ((24 + lanes - 1) / lanes);
     sweeps_end_ns = second_ns + (real'(anchor_delay + 548) * real'(RATE_PERIOD) / real'(RATE_STEP) + 60.0 +
                                  real'(sweep_floor + 150)) * clk_period_ns;
