@@ -442,8 +442,8 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
      - GRAM_CYCLES
      - RO
      - 0x0000_0000
-     - cycles of the last Gram phase, ceil(24 / LANES) + ceil(276 / LANES) sweeps of 515 cycles (51,500 at three
-       lanes)
+     - cycles of the last Gram phase, ceil(24 / LANES) + ceil(276 / LANES) sweeps of 512 cycles with no fill
+       between them (51,200 at three lanes)
    * - 0x03C
      - LANE_CYCLES
      - RO
