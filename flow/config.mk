@@ -12,6 +12,11 @@ export CORNER = WC
 # cells after synthesis and 6.5% after placement, against the 28% allowed.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
+# ABC's area script maps against the clock with map -B, and placed 10 to 20 ps better than the
+# speed script with SLVT allowed (runs/abc_area_533448c.rst). flow/synth.tcl runs it with one
+# &syn2 pass ahead of dch, which otherwise stops on an assertion for this netlist.
+export ABC_AREA = 1
+export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 

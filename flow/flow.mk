@@ -32,7 +32,7 @@ $(KIT_DIR)/asap7/config.mk: flow/kit.sh
 # of the constraints.
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(KIT_DIR)/asap7/config.mk $(RTL_FILES) flow/config.mk
+$(FLOW_RESULTS)/1_2_yosys.v: $(KIT_DIR)/asap7/config.mk $(RTL_FILES) flow/config.mk flow/synth.tcl
 	$(ORFS) clean_synth
 	$(ORFS) $@
 

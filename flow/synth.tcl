@@ -1,0 +1,40 @@
+# ABC's choice computation (&dch in the speed script, dch in the area script) stops on an
+# assertion in aigDup.c for this design's netlist. One &syn2 pass ahead of it restructures the
+# AIG and avoids the fault, so the stock scripts run from copies with that pass inserted.
+proc abc {args} {
+  set index [lsearch -exact $args -script]
+  if {$index < 0} {
+    return [yosys abc {*}$args]
+  }
+
+  set stock_script [lindex $args [expr {$index + 1}]]
+  set input [open $stock_script r]
+  set lines [split [read $input] "\n"]
+  close $input
+
+  set patched {}
+  set inserted 0
+  foreach line $lines {
+    set command [string trim $line]
+    if {!$inserted && $command eq "&dch"} {
+      lappend patched "&syn2"
+      set inserted 1
+    } elseif {!$inserted && $command eq "dch"} {
+      lappend patched "&get -n" "&syn2" "&put"
+      set inserted 1
+    }
+    lappend patched $line
+  }
+  if {!$inserted} {
+    error "flow/synth.tcl: no dch step in $stock_script"
+  }
+
+  set script $::env(OBJECTS_DIR)/[file tail $stock_script]
+  set output [open $script w]
+  puts -nonewline $output [join $patched "\n"]
+  close $output
+
+  return [yosys abc {*}[lreplace $args [expr {$index + 1}] [expr {$index + 1}] $script]]
+}
+
+source $::env(SCRIPTS_DIR)/synth.tcl
