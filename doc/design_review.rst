@@ -219,8 +219,9 @@ is listed in the same form.
      - The synthesized design at three lanes holds about 14,700 flops that take scan twins, against 16 chains of
        800 (12,800), and the chain stitching stops when a domain exceeds its chains.
      - serious
-     - None yet. The flops are being reduced. The feedback FIFO went from 16 to 8 words (512 flops), and the
-       ``clk`` domain must come down to its 14 chains. This is open.
+     - The feedback FIFO went from 16 to 8 words (512 flops), and the solver now keeps its operands in the
+       normal-equation RAM and runs the lanes in lockstep (about 3,200 flops fewer). The ``clk`` domain holds
+       10,190 scan flops, 727 or 728 a chain (run place_aae6007).
      - the stitching step after global placement and ``scripts/check_floorplan.tcl``
 
 Second review

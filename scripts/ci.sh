@@ -38,7 +38,7 @@ fails_on_bad_plan() {
 }
 
 step model python3 model/test_model.py
-step bench signoff_step --only lock,design,bench,mutants --out build/ci/signoff_bench
+step bench signoff_step --only lock,design,bench,mutants,coverage --out build/ci/signoff_bench
 step flow make place-gp
 step early signoff_step --early $results/3_3_place_gp.odb --out build/ci/signoff_early
 step floorplan env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
