@@ -468,31 +468,58 @@ module dpd_solver #(
   logic [LANES:0] fetch_hits;
   logic       fetch_wants;
 
+  typedef struct packed {
+    logic [7:0]     word;       // lowest word among the pending entries
+    logic [LANES:0] hits;       // pending entries in that word
+    logic           last;       // no pending entry outside it
+  } fetch_t;
+
+  fetch_t fetch;                // for the pending entries of the job
+  fetch_t fetch_new;            // for the job being set up
+  fetch_t fetch_rest;           // for the entries left after this cycle's read
+
   assign job_reads = job_valid && (job_pending != '0);
   assign job_set_ok = job.back && job_me ? 1'b1 :
                       (set_state[job.set] == 2'd0) ||
                       (set_state[job.set] == 2'd2 && cur_active && cur.set == job.set && cur_left <= 2'd1);
   assign fetch_wants = job_reads && job_set_ok && job_guard;
 
-  always_comb begin
-    logic [7:0] word;
-    logic       found;
-    word = '1;
-    found = 1'b0;
+  // The next word to read is chosen a cycle ahead, both for the job being set up and for the entries
+  // that a read leaves, so that the read, push and take decisions start from registers. Every entry
+  // compares with every other at once, and the hits share one word, so an OR of them gives the word.
+  function automatic fetch_t lowest(input logic [LANES:0] pending, input logic [8*(LANES+1)-1:0] words);
+    fetch_t result;
+    result = '0;
     for (int e = 0; e <= LANES; e++) begin
-      if (job_pending[e] && (!found || job_entry[e][8:1] < word)) begin
-        word = job_entry[e][8:1];
-        found = 1'b1;
+      result.hits[e] = pending[e];
+      for (int f = 0; f <= LANES; f++) begin
+        if (f != e && pending[f] && words[8*f +: 8] < words[8*e +: 8])
+          result.hits[e] = 1'b0;
       end
+      if (result.hits[e])
+        result.word = result.word | words[8*e +: 8];
     end
-    fetch_word = word;
-    for (int e = 0; e <= LANES; e++)
-      fetch_hits[e] = job_pending[e] && (job_entry[e][8:1] == word);
+    result.last = ((pending & ~result.hits) == '0);
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [8*(LANES+1)-1:0] new_words;
+    logic [8*(LANES+1)-1:0] job_words;
+    for (int e = 0; e <= LANES; e++) begin
+      new_words[8*e +: 8] = next_entry[e][8:1];
+      job_words[8*e +: 8] = job_entry[e][8:1];
+    end
+    fetch_new = lowest(next_pending, new_words);
+    fetch_rest = lowest(job_pending & ~fetch.hits, job_words);
   end
+
+  assign fetch_word = fetch.word;
+  assign fetch_hits = fetch.hits;
 
   // Non-reading jobs go straight to the queue; a reading job goes once its last read is out.
   assign job_push = job_valid && !job_me && (queue_count != 3'(QUEUE)) &&
-                    (!job_reads || (port_read && (job_pending & ~fetch_hits) == '0));
+                    (!job_reads || (port_read && fetch.last));
   assign job_take = (prog == P_PIVOT0 || prog == P_COLUMN || prog == P_BACK) &&
                     (!job_valid || job_push || (job_me && port_read));
 
@@ -501,8 +528,10 @@ module dpd_solver #(
       job_valid <= 1'b0;
       set_next <= 1'b0;
     end else begin
-      if (port_read)
+      if (port_read) begin
         job_pending <= job_pending & ~fetch_hits;
+        fetch <= fetch_rest;
+      end
       if (job_push || (job_me && port_read))
         job_valid <= 1'b0;
       if (job_take) begin
@@ -512,6 +541,7 @@ module dpd_solver #(
         if (next_pending[LANES-1:0] != '0 && !next_me)
           set_next <= !set_next;
         job_pending <= next_pending;
+        fetch <= fetch_new;
         job_entry <= next_entry;
         job_diag <= next_diag;
         job_partner <= next_partner;
