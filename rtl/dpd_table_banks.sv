@@ -214,31 +214,48 @@ module dpd_table_banks (
 
     assign gain_word = ({32{read_a}} & bank_rd[tap][0][31:0]) | ({32{read_b}} & bank_rd[tap][1][31:0]);
 
-    // The add is a prefix tree so that synthesis cannot map it as a ripple chain behind the SRAM.
-    logic [16:0] sum_i;
-    logic [16:0] sum_q;
-    logic        unused_i;
-    logic        unused_q;
+    // The G + C add is a prefix tree with every level kept as a net. Synthesis maps the whole block
+    // against its deepest path and does not see the SRAM's clock to output, so it would otherwise
+    // rebuild an adder here as a ripple chain.
+    logic [16:0] sum [2];                 // I, Q
 
-    dpd_prefix_add #(.WIDTH(17)) u_add_i (
-      .a         (17'(signed'(gain_word[15:0]))),
-      .b         (17'(signed'(cross_term[15:0]))),
-      .carry_in  (1'b0),
-      .sum       (sum_i),
-      .carry_out (unused_i)
-    );
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic [16:0] gain;
+      logic [16:0] cross_half;
+      (* keep *) logic [4:0][16:0] generate_level;
+      (* keep *) logic [3:0][16:0] propagate_level;
 
-    dpd_prefix_add #(.WIDTH(17)) u_add_q (
-      .a         (17'(signed'(gain_word[31:16]))),
-      .b         (17'(signed'(cross_term[31:16]))),
-      .carry_in  (1'b0),
-      .sum       (sum_q),
-      .carry_out (unused_q)
-    );
+      assign gain = 17'(signed'(gain_word[16*part +: 16]));
+      assign cross_half = 17'(signed'(cross_term[16*part +: 16]));
+      assign generate_level[0] = gain & cross_half;
+      assign propagate_level[0] = gain ^ cross_half;
+
+      for (genvar level = 0; level < 4; level++) begin : g_level
+        localparam int SPAN = 1 << level;
+
+        for (genvar position = 0; position < 17; position++) begin : g_position
+          if (position < SPAN) begin : g_pass
+            assign generate_level[level+1][position] = generate_level[level][position];
+          end else begin : g_merge
+            assign generate_level[level+1][position] = generate_level[level][position] |
+                (propagate_level[level][position] & generate_level[level][position-SPAN]);
+          end
+
+          if (level < 3 && position < SPAN) begin : g_pass_propagate
+            assign propagate_level[level+1][position] = propagate_level[level][position];
+          end else if (level < 3) begin : g_merge_propagate
+            assign propagate_level[level+1][position] = propagate_level[level][position] &
+                propagate_level[level][position-SPAN];
+          end
+        end
+      end
+
+      assign sum[part] = propagate_level[0] ^ {generate_level[4][15:0], 1'b0};
+    end
 
     always_ff @(posedge clk) begin
-      gain_i[17 * tap +: 17] <= sum_i;
-      gain_q[17 * tap +: 17] <= sum_q;
+      gain_i[17 * tap +: 17] <= sum[0];
+      gain_q[17 * tap +: 17] <= sum[1];
     end
   end
 
