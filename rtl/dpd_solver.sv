@@ -72,6 +72,15 @@ module dpd_solver #(
     return (i == 5'd24) ? 9'd300 + 9'(k) : row_base(k) + 9'(i) - 9'(k);
   endfunction
 
+  // gram_entry(k, i) = entry_origin(k) + i for i <= 23
+  function automatic logic [8:0] entry_origin(input logic [4:0] k);
+    return row_base(k) - 9'(k);
+  endfunction
+
+  function automatic logic [8:0] entry_from(input logic [8:0] origin, input logic [4:0] k, input logic [4:0] i);
+    return (i == 5'd24) ? 9'd300 + 9'(k) : origin + 9'(i);
+  endfunction
+
   function automatic logic [45:0] half_of(input logic [127:0] word, input logic high);
     return high ? word[109:64] : word[45:0];
   endfunction
@@ -137,6 +146,9 @@ module dpd_solver #(
   logic [4:0]  batch;
   logic [4:0]  kstep;
   logic [4:0]  rows0;
+  logic [4:0]  batch_row;         // first row of the batch
+  logic [8:0]  column_origin;     // entry_origin(column)
+  logic [8:0]  kstep_origin;      // entry_origin(kstep)
   logic [4:0]  batches;
   logic        final_ends_column;
   logic        abort;
@@ -224,7 +236,7 @@ module dpd_solver #(
     for (int e = 0; e <= LANES; e++)
       next_entry[e] = '0;
     partial = (batch == 5'd0) && (column != 5'd23);
-    row0 = (batch == 5'd0) ? column + 5'd1 : column + 5'd1 + rows0 + (batch - 5'd1) * 5'(LANES);
+    row0 = batch_row;
     next_job.column = column;
     next_job.batch = batch;
     next_job.row0 = row0;
@@ -257,9 +269,9 @@ module dpd_solver #(
               row = row0 + 5'(l) - 5'(partial);
               next_job.conj[l] = !(partial && l == 0);
               if (partial && l == 0)
-                next_entry[l] = row_base(column + 5'd1);
+                next_entry[l] = column_origin + 9'd24;
               else
-                next_entry[l] = gram_entry(column, row);
+                next_entry[l] = entry_from(column_origin, column, row);
               // The row-24 load keeps the other half of its word, B[j+1], for the write of L[24][j].
               if (next_job.mask[l] && row == 5'd24 && !column[0]) begin
                 next_partner = 1'b1;
@@ -274,10 +286,10 @@ module dpd_solver #(
             next_job.capture = (kstep + 5'd1 == column) ? C_RESID : C_NONE;
             next_pending[LANES-1:0] = next_job.mask;
             next_pending[LANES] = 1'b1;
-            next_entry[LANES] = gram_entry(kstep, column);
+            next_entry[LANES] = kstep_origin + 9'(column);
             for (int l = 0; l < LANES; l++) begin
               row = row0 + 5'(l) - 5'(partial);
-              next_entry[l] = gram_entry(kstep, (partial && l == 0) ? column + 5'd1 : row);
+              next_entry[l] = entry_from(kstep_origin, kstep, (partial && l == 0) ? column + 5'd1 : row);
             end
           end
           SUB_FINAL: begin
@@ -294,7 +306,8 @@ module dpd_solver #(
               next_job.batch = batch - 5'd1;
             partial = (next_job.batch == 5'd0) && (column != 5'd23);
             next_job.partial = partial;
-            row0 = (next_job.batch == 5'd0) ? column + 5'd1 : column + 5'd1 + rows0 + (next_job.batch - 5'd1) * 5'(LANES);
+            if (sub == SUB_SCALE_PREV)
+              row0 = (batch == 5'd1) ? column + 5'd1 : batch_row - 5'(LANES);
             next_job.row0 = row0;
             next_job.mask = '0;
             for (int l = 0; l < LANES; l++) begin
@@ -334,7 +347,7 @@ module dpd_solver #(
             next_pending[0] = 1'b1;
             next_pending[LANES] = 1'b1;
             next_entry[0] = 9'd300 + 9'(kstep);
-            next_entry[LANES] = gram_entry(column, kstep);
+            next_entry[LANES] = column_origin + 9'(kstep);
           end
           default: begin
             next_job.kind = K_SCALE;
@@ -362,6 +375,9 @@ module dpd_solver #(
         column <= '0;
         batch <= '0;
         kstep <= '0;
+        batch_row <= 5'd1;
+        column_origin <= entry_origin(5'd0);
+        kstep_origin <= entry_origin(5'd0);
         rows0 <= first_rows(5'd0);
         batches <= batch_count(5'd0);
       end
@@ -377,13 +393,16 @@ module dpd_solver #(
               if (sub == SUB_LOAD && column != 5'd0) begin
                 sub <= SUB_MAC;
                 kstep <= '0;
+                kstep_origin <= entry_origin(5'd0);
               end else if (sub == SUB_MAC && kstep + 5'd1 != column) begin
                 kstep <= kstep + 5'd1;
+                kstep_origin <= entry_origin(kstep + 5'd1);
               end else if (batch != 5'd0) begin
                 sub <= SUB_SCALE_PREV;
               end else if (batches != 5'd1) begin
                 sub <= SUB_LOAD;
                 batch <= 5'd1;
+                batch_row <= column + 5'd1 + rows0;
               end else begin
                 sub <= SUB_SCALE_LAST;
               end
@@ -395,6 +414,7 @@ module dpd_solver #(
               end else if (batch + 5'd1 != batches) begin
                 sub <= SUB_LOAD;
                 batch <= batch + 5'd1;
+                batch_row <= batch_row + 5'(LANES);
               end else begin
                 sub <= SUB_SCALE_LAST;
               end
@@ -407,6 +427,7 @@ module dpd_solver #(
                 if (batch + 5'd1 != batches) begin
                   sub <= SUB_LOAD;
                   batch <= batch + 5'd1;
+                  batch_row <= batch_row + 5'(LANES);
                 end else begin
                   sub <= SUB_SCALE_LAST;
                 end
@@ -415,9 +436,11 @@ module dpd_solver #(
                 sub <= SUB_ME;
               end else begin
                 column <= column + 5'd1;
+                column_origin <= entry_origin(column + 5'd1);
                 rows0 <= first_rows(column + 5'd1);
                 batches <= batch_count(column + 5'd1);
                 batch <= '0;
+                batch_row <= column + 5'd2;
                 sub <= SUB_LOAD;
               end
             end
@@ -434,19 +457,23 @@ module dpd_solver #(
               end else begin
                 sub <= SUB_MAC;
                 kstep <= 5'd23;
+                kstep_origin <= entry_origin(5'd23);
               end
             end
             SUB_MAC: begin
               if (kstep == column + 5'd1)
                 sub <= SUB_SCALE_LAST;
-              else
+              else begin
                 kstep <= kstep - 5'd1;
+                kstep_origin <= entry_origin(kstep - 5'd1);
+              end
             end
             default: begin
               if (column == 5'd0) begin
                 prog <= P_END;
               end else begin
                 column <= column - 5'd1;
+                column_origin <= entry_origin(column - 5'd1);
                 sub <= SUB_ME;
               end
             end
