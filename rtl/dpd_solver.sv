@@ -834,9 +834,9 @@ module dpd_solver #(
 
   group_t   capture_line [3];
   group_t   bank;
-  logic [14:0] bank_bias;         // 1023 n for the residual of the captured group
+  logic [14:0] group_bias;        // 1023 n for the residual of the group before capture
   logic [LANES-1:0] bank_left;
-  logic [39:0] bank_i [LANES];
+  logic [40:0] bank_i [LANES];     // residual lanes with the bias taken off
   logic [39:0] bank_q [LANES];
 
   always_ff @(posedge clk) begin
@@ -864,14 +864,23 @@ module dpd_solver #(
     .gclk        (bank_clk)
   );
 
+  // The residual bias is taken off as the sums are captured, so that the drain is a plain lane select.
+  always_ff @(posedge clk) begin
+    if (capture_line[1].capture != C_NONE)
+      group_bias <= 15'(1023 * ((capture_line[1].capture == C_BRESID) ? 23 - int'(capture_line[1].column) :
+                                                                         int'(capture_line[1].column)));
+  end
+
   always_ff @(posedge bank_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      bank_i[l] <= lane_acc_i[40*l +: 40];
+      if (capture_line[2].capture == C_BRESID ||
+          (capture_line[2].capture == C_RESID && !(capture_line[2].partial && l == 0)))
+        bank_i[l] <= 41'($signed(lane_acc_i[40*l +: 40])) - 41'(group_bias);
+      else
+        bank_i[l] <= 41'($signed(lane_acc_i[40*l +: 40]));
       bank_q[l] <= lane_acc_q[40*l +: 40];
     end
     bank <= capture_line[2];
-    bank_bias <= 15'(1023 * ((capture_line[2].capture == C_BRESID) ? 23 - int'(capture_line[2].column) :
-                                                                      int'(capture_line[2].column)));
   end
 
   // DRAIN
@@ -927,10 +936,10 @@ module dpd_solver #(
         case (bank.capture)
           C_RESID, C_BRESID: begin
             if (bank.capture == C_RESID && bank.partial && drain_lane == '0) begin
-              pivot_partial <= bank_i[0];
+              pivot_partial <= bank_i[0][39:0];
             end else begin
               take_valid <= 1'b1;
-              take_i <= 41'($signed(bank_i[drain_lane])) - 41'(bank_bias);
+              take_i <= bank_i[drain_lane];
               take_q <= 41'($signed(bank_q[drain_lane]));
               take_amount <= 6'd34 - 6'(me_e[bank.column[0]]);
               take_inverted <= ~(6'd34 - 6'(me_e[bank.column[0]]));
@@ -940,7 +949,7 @@ module dpd_solver #(
           end
           C_SCALE, C_BSCALE: begin
             take_valid <= 1'b1;
-            take_i <= 41'($signed(bank_i[drain_lane]));
+            take_i <= bank_i[drain_lane];
             take_q <= 41'($signed(bank_q[drain_lane]));
             take_amount <= 6'd32;
             take_inverted <= ~6'd32;
@@ -951,7 +960,7 @@ module dpd_solver #(
           default: begin
             pivot_go <= 1'b1;
             pivot_first <= (bank.capture == C_PIVOT0);
-            pivot_sum_in <= bank_i[0];
+            pivot_sum_in <= bank_i[0][39:0];
           end
         endcase
       end else if (coef_pending) begin
@@ -1011,6 +1020,7 @@ module dpd_solver #(
   logic signed [40:0] pivot_value;
   logic signed [40:0] pivot_floor_value;
   logic [4:0]         pivot_index;
+  logic [14:0]        pivot_offset;       // 1364 pivot_index
   logic [5:0]         floor_shift;
   logic               rsqrt_start;
   logic [33:0]        rsqrt_input;
@@ -1027,6 +1037,7 @@ module dpd_solver #(
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
       pivot_index <= '0;
+      pivot_offset <= '0;
     end else begin
       logic signed [40:0] scaled;
       rsqrt_start <= 1'b0;
@@ -1036,7 +1047,7 @@ module dpd_solver #(
       if (pivot_go)
         pivot_sum <= pivot_first ? pivot_sum_in : pivot_sum_in + pivot_partial;
       if (pivot_summed) begin
-        pivot_value <= 41'($signed(pivot_sum)) - 41'(1364 * int'(pivot_index));
+        pivot_value <= 41'($signed(pivot_sum)) - 41'(pivot_offset);
         scaled = (41'($signed({1'b0, pivot_diag})) <<< 11) >>> floor_shift;
         pivot_floor_value <= (scaled > 41'sd2048) ? scaled : 41'sd2048;
         pivot_stage <= 1'b1;
@@ -1045,6 +1056,7 @@ module dpd_solver #(
         rsqrt_input <= (pivot_value > $signed(41'h3ffffffff)) ? 34'h3ffffffff : pivot_value[33:0];
         rsqrt_index <= pivot_index;
         pivot_index <= pivot_index + 5'd1;
+        pivot_offset <= pivot_offset + 15'd1364;
         if (pivot_value < pivot_floor_value)
           abort <= 1'b1;
         else
