@@ -65,14 +65,14 @@ module dpd_solver_round #(
 
   dpd_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid | ~rst_n),
     .test_enable (scan_en),
     .gclk        (shift_clk)
   );
 
   dpd_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (shift_valid),
+    .enable      (shift_valid | ~rst_n),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
