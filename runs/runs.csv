@@ -5,3 +5,4 @@ place_a93b8af,2026-12-20,commit a93b8af (make place-gp then the ORFS placement s
 place_slvt_4c82dc0,2026-12-20,commit 4c82dc0 with ASAP7_USE_VT=LVT RVT SLVT (make place),3,placement with scan stitched,101377,13249,280.80 x 138.24,53,-3.1,-0.0086,5,12.7 (slow; fast -9.3 before the tree),0.19 (global placement),not routed,place_slvt_4c82dc0.rst
 place_aae6007,2026-12-20,commit aae6007 (make place; SLVT allowed),3,placement with scan stitched,94894,10818,272.16 x 133.92,53,-198.5,-34.0,549,16.2 (slow; fast -9.0 before the tree),0.19 (global placement),not routed,place_aae6007.rst
 abc_area_533448c,2026-12-20,timing branch runs flow1 to flow4 (RTL 6a297a5 to 533448c),3,placement with scan stitched,99108,13356,,,+8.4 (flow3),0,0,not timed,,not routed,abc_area_533448c.rst
+place_2f4c121,2026-12-20,commit 2f4c121 (make place; ABC area script),3,placement with scan stitched,104416,10980,276.48 x 136.08,52,-97.0,-2.9,242,14.6 (slow; fast -12.0 before the tree),0.19 (global placement),not routed,place_2f4c121.rst
