@@ -344,7 +344,7 @@ one pass. The off-diagonal entries are converted as they are written. The right-
 diagonal sets s, so each of its sums is written at full width, {Q[39:0], I[39:0]}, into spare word 192 + j. A last
 pass after the off-diagonal sweeps reads it, applies s and converts it into entry 300 + j once its shift tb is
 known. The largest magnitude for tb is gathered before s is known and shifted afterwards, which is exact because
-every component fits 32 bits after the shift. The two passes take about 120 and 170 cycles. WEAK, t and tb go to
+every component fits 32 bits after the shift. The two passes take about 145 and 170 cycles. WEAK, t and tb go to
 the solver with the done of the sweeps.
 
 Each lane is a 12-bit complex MAC with 40-bit I and Q accumulators. An operation sampled at edge t has its product

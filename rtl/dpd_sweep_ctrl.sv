@@ -511,7 +511,9 @@ module dpd_sweep_ctrl #(
     W_METRIC,
     W_PREP,
     W_NORM,
+    W_LOAD,
     W_CONV,
+    W_ROUND,
     W_RHS
   } writer_t;
 
@@ -543,7 +545,10 @@ module dpd_sweep_ctrl #(
   logic [8:0]  write_entry;
   logic [63:0] new_entry;
   logic [63:0] old_entry;
-  logic [39:0] raw_diag;
+  logic [39:0] source_i;       // operand to convert, from its own register
+  logic [39:0] source_q;
+  logic [40:0] loaded_source;  // diagonal operand with the loading added
+  logic [40:0] loaded_sum;
   logic        fix_rhs;
   logic [2:0]  norm_step;
   logic [32:0] norm_diag;      // largest diagonal after the capture shift
@@ -584,10 +589,15 @@ module dpd_sweep_ctrl #(
   endfunction
 
 
-  function automatic logic [31:0] scaled(input logic [39:0] value, input logic [1:0] amount);
-    logic signed [39:0] shifted;
-    shifted = $signed(value) >>> amount;
-    return shifted[31:0];
+  // The capture shift is written out as slices. As a shift operator, synthesis shares one shifter
+  // between the lane sum and the pass word and puts the lane select in front of the loading add.
+  function automatic logic [39:0] capture_shifted(input logic [39:0] value, input logic [1:0] amount);
+    case (amount)
+      2'd0: return value;
+      2'd1: return {value[39], value[39:1]};
+      2'd2: return {{2{value[39]}}, value[39:2]};
+      default: return {{3{value[39]}}, value[39:3]};
+    endcase
   endfunction
 
   // Spare normal-equation word that holds right-hand-side entry 300 + row at full width until its
@@ -614,25 +624,61 @@ module dpd_sweep_ctrl #(
   // Gram entries are stored as the solver's 23-bit operands: off-diagonal entries as they are written,
   // the diagonal (with the loading added) in the pass after the diagonal sweeps, the right-hand side in
   // a pass after the off-diagonal sweeps, once its own shift is known. An operand entry is {18'b0, Q, I}.
+  // Every conversion starts from a register, so the lane select and the RAM output stay off the
+  // rounding unit's input stage. The source is loaded with the shifted lane sum as a slot is scanned
+  // or with the shifted word a pass has read, and a diagonal entry takes one more cycle (W_LOAD) for its
+  // loading add. The diagonal and right-hand-side sweeps write their sums from the source too, which is
+  // exact because the capture shift is still 0 while they run.
+  always_ff @(posedge clk) begin
+    if (writer == W_SCAN) begin
+      source_i <= capture_shifted(held_i, shift);
+      source_q <= capture_shifted(held_q, shift);
+    end else if (writer == W_WAIT && fixing && fix_rhs) begin
+      source_i <= capture_shifted(neq_rdata[39:0], shift);
+      source_q <= capture_shifted(neq_rdata[79:40], shift);
+    end else if (writer == W_WAIT && fixing) begin
+      source_i <= capture_shifted(old_entry[39:0], shift);
+    end
+  end
+
+  // Both adds of the writer are prefix trees, because synthesis maps a plain add between two
+  // registers to a ripple chain.
+  dpd_prefix_add #(.WIDTH(41)) u_load_add (
+    .a         (41'($signed(source_i))),
+    .b         (41'(loading)),
+    .carry_in  (1'b0),
+    .sum       (loaded_sum),
+    .carry_out ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (writer == W_LOAD)
+      loaded_source <= loaded_sum;
+  end
+
+  dpd_prefix_add #(.WIDTH(38)) u_metric_add (
+    .a         ({metric_acc[36:0], 1'b0}),
+    .b         (38'(addend)),
+    .carry_in  (1'b0),
+    .sum       (metric_next),
+    .carry_out ()
+  );
+
   always_comb begin
-    logic signed [39:0] shifted_i;
-    logic signed [39:0] shifted_q;
-    shifted_i = $signed(held_i) >>> shift;
-    shifted_q = $signed(held_q) >>> shift;
     convert_valid = 1'b0;
-    convert_i = 41'(shifted_i);
-    convert_q = 41'(shifted_q);
+    convert_i = 41'($signed(source_i));
+    convert_q = 41'($signed(source_q));
     convert_amount = gram_amount;
     if (writer == W_READ && !fixing && walk_phase == PH_OFF) begin
       convert_valid = 1'b1;
-    end else if (writer == W_WAIT && fixing && !fix_rhs) begin
+    end else if (writer == W_CONV && !fix_rhs) begin
       convert_valid = 1'b1;
-      convert_i = 41'($signed(raw_diag) >>> shift) + 41'(loading);
+      convert_i = loaded_source;
       convert_q = '0;
-    end else if (writer == W_WAIT && fixing) begin
+    end else if (writer == W_CONV) begin
       convert_valid = 1'b1;
-      convert_i = 41'($signed(scaled(neq_rdata[39:0], shift)));
-      convert_q = 41'($signed(scaled(neq_rdata[79:40], shift)));
+      convert_i = 41'($signed(source_i[31:0]));
+      convert_q = 41'($signed(source_q[31:0]));
       convert_amount = rhs_amount;
     end
   end
@@ -669,14 +715,12 @@ module dpd_sweep_ctrl #(
         held_q = hold_q[40*l +: 40];
       end
     end
-    metric_next = {metric_acc[36:0], 1'b0} + 38'(addend);
     write_entry = fixing ? fix_entry : walk_entry_r;
     old_entry = write_entry[0] ? neq_rdata[127:64] : neq_rdata[63:0];
-    raw_diag = old_entry[39:0];
     if (fixing || walk_phase == PH_OFF)
       new_entry = {18'd0, converted};
     else
-      new_entry = {{24{held_i[39]}}, held_i};
+      new_entry = {{24{source_i[39]}}, source_i};
   end
 
   // The diagonal goes out raw (40 bits in the entry) until the shift is known, then a pass rescales it.
@@ -732,8 +776,8 @@ module dpd_sweep_ctrl #(
           best_metric <= metric_acc;
           lag <= walk_lag;
         end
-        if (walk_active && walk_phase == PH_DIAG && held_i[32:0] > max_diag)
-          max_diag <= held_i[32:0];
+        if (walk_active && walk_phase == PH_DIAG && source_i[32:0] > max_diag)
+          max_diag <= source_i[32:0];
         lane_index <= lane_index + 3'd1;
         if (walk_phase_last && walk_phase == PH_ALIGN)
           lag_ready <= 1'b1;
@@ -781,7 +825,7 @@ module dpd_sweep_ctrl #(
           end
           W_WAIT: begin
             if (fixing) begin
-              writer <= W_CONV;
+              writer <= fix_rhs ? W_CONV : W_LOAD;
               // The right-hand side reads its target word here, the diagonal already holds it.
               if (fix_rhs) begin
                 neq_ce <= 1'b1;
@@ -793,13 +837,40 @@ module dpd_sweep_ctrl #(
               neq_we <= 1'b1;
             end
           end
+          W_LOAD: begin
+            writer <= W_CONV;
+          end
           W_CONV: begin
+            writer <= W_ROUND;
+          end
+          W_ROUND: begin
             writer <= W_DATA;
             neq_ce <= 1'b1;
             neq_we <= 1'b1;
           end
+          // A pass goes to its next entry straight from the write. Two right-hand-side entries share a
+          // target word, and the next entry reads it two cycles after this write.
           W_DATA: begin
-            writer <= W_WRITE;
+            if (!fixing) begin
+              writer <= W_WRITE;
+            end else if (fix_row == 5'd23) begin
+              fixing <= 1'b0;
+              writer <= W_IDLE;
+              if (fix_rhs)
+                writer_done <= 1'b1;
+            end else if (fix_rhs) begin
+              fix_row <= fix_row + 5'd1;
+              fix_entry <= fix_entry + 9'd1;
+              writer <= W_READ;
+              neq_ce <= 1'b1;
+              neq_addr <= raw_word(fix_entry + 9'd1);
+            end else begin
+              fix_row <= fix_row + 5'd1;
+              fix_entry <= fix_entry + 9'd24 - 9'(fix_row);
+              writer <= W_READ;
+              neq_ce <= 1'b1;
+              neq_addr <= 8'((fix_entry + 9'd24 - 9'(fix_row)) >> 1);
+            end
           end
           W_SHIFT: begin
             // Smallest shift that brings max(E, largest diagonal) below 2^31. Both are sums of 512 terms
@@ -853,25 +924,6 @@ module dpd_sweep_ctrl #(
             end
           end
           default: begin
-            // Conversion pass over the 24 diagonal or the 24 right-hand-side entries
-            if (fix_row == 5'd23) begin
-              fixing <= 1'b0;
-              writer <= W_IDLE;
-              if (fix_rhs)
-                writer_done <= 1'b1;
-            end else if (fix_rhs) begin
-              fix_row <= fix_row + 5'd1;
-              fix_entry <= fix_entry + 9'd1;
-              writer <= W_READ;
-              neq_ce <= 1'b1;
-              neq_addr <= raw_word(fix_entry + 9'd1);
-            end else begin
-              fix_row <= fix_row + 5'd1;
-              fix_entry <= fix_entry + 9'd24 - 9'(fix_row);
-              writer <= W_READ;
-              neq_ce <= 1'b1;
-              neq_addr <= 8'((fix_entry + 9'd24 - 9'(fix_row)) >> 1);
-            end
           end
         endcase
       end
@@ -884,7 +936,7 @@ module dpd_sweep_ctrl #(
     if (seq == S_IDLE && start) begin
       rhs_bits <= '0;
     end else if (writer == W_DATA && !fixing && walk_phase == PH_RHS) begin
-      rhs_bits <= rhs_bits | magnitude33(held_i) | magnitude33(held_q);
+      rhs_bits <= rhs_bits | magnitude33(source_i) | magnitude33(source_q);
     end
   end
 
@@ -900,7 +952,7 @@ module dpd_sweep_ctrl #(
   // the RAM is not enabled in between. A right-hand-side sum goes to its spare word whole.
   always_comb begin
     if (!fixing && walk_phase == PH_RHS)
-      neq_wdata = {48'd0, held_q, held_i};
+      neq_wdata = {48'd0, source_q, source_i};
     else if (write_entry[0])
       neq_wdata = {new_entry, neq_rdata[63:0]};
     else
