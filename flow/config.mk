@@ -3,16 +3,6 @@ export DESIGN_NICKNAME = fedaia_dpd
 export PLATFORM = asap7
 export PLATFORM_DIR = build/kit/asap7
 
-# SYNTHESIS
-export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
-export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = constraints/flow.sdc
-export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 941
-
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -27,31 +17,21 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# FLOORPLAN
-export FLOW_PLAN ?= flow/plan.tcl
-export PRE_FLOORPLAN_TCL = flow/die.tcl
-# Setup repair waits for placement: before it there is no wire to judge, and at this size
-# the floorplan's own repair took minutes for little. The buffers from synthesis go here.
-export REMOVE_ABC_BUFFERS = 1
-export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
-export IO_CONSTRAINTS = flow/pins.tcl
-export MACRO_PLACEMENT_TCL = flow/macros.tcl
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
-export PDN_TCL = flow/pdn.tcl
-export POST_PDN_TCL = flow/pdn_check.tcl
+# LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # REPORTS
-# The stage summaries are skipped to save time. Placement ends with a timing summary of
-# its own (flow/check_setup.tcl).
+# The stage summaries are skipped to save time. Placement, the clock tree and global
+# routing end with timing summaries of their own (flow/check_setup.tcl, flow/timing_summary.tcl).
 export SKIP_REPORT_METRICS = 1
 
-# PLACEMENT
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
-export POST_RESIZE_TCL = flow/repair_setup.tcl
-export POST_DETAIL_PLACE_TCL = flow/check_setup.tcl
+# STAGES
+# Each stage's settings are in a file of their own, so that a change reruns only the
+# stages from that one on (flow/flow.mk).
+include flow/synth.mk
+include flow/floorplan.mk
+include flow/place.mk
+include flow/cts.mk
+include flow/route.mk
+include flow/finish.mk
