@@ -6,10 +6,10 @@ CONFIG := signoff/fedaia_dpd.toml
 .DEFAULT_GOAL := place
 
 # PHYSICAL FLOW
-# kit, synth, floorplan, place-gp, place, check-floorplan
+# kit, synth, floorplan, place-gp, place, cts, grt, route, finish, gds, check-floorplan
 include flow/flow.mk
 
-.PHONY: model-test cases bench picture ci clean
+.PHONY: model-test cases bench picture ci signoff clean
 
 # MODEL
 model-test:
@@ -23,8 +23,27 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # LAYOUT PICTURE
-picture: $(FLOW_RESULTS)/3_place.odb
-	openroad -python -exit scripts/layout_png.py $< build/layout.png 1000
+# The latest database of the flow: the routed one once it exists.
+PICTURE_DB = $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.odb))
+
+picture:
+	openroad -python -exit scripts/layout_png.py $(PICTURE_DB) build/layout.png 1000
+
+# SIGN-OFF
+# Every check in both modes at every corner, then the project's own checks. Both run even
+# when the first fails, and either failing fails the target. SIGNOFF_ARGS can add --record.
+SIGNOFF_ARGS ?=
+
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	if [ -f scripts/checks.mk ]; then \
+		$(MAKE) -f scripts/checks.mk own-checks || status=1; \
+	else \
+		echo "signoff: scripts/checks.mk is missing, so the project's own checks did not run" >&2; \
+		status=1; \
+	fi; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: kit

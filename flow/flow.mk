@@ -5,6 +5,7 @@ KIT_DIR := build/kit
 FLOW_THREADS ?= 8
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fedaia_dpd/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/fedaia_dpd/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # The platform sets DONT_USE_CELLS itself, so the list must come from make's command line.
@@ -15,59 +16,160 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(RTL_FILES)"
 
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+CHECK_LOGS = sh scripts/check_flow_logs.sh $(FLOW_LOGS)
 
-.PHONY: kit synth floorplan place-gp place check-floorplan
+# STAGE KEYS
+# A stage is run again when the content of its inputs changes, never because of their
+# dates: a checkout lays every file anew, and the build folder may come back from a cache.
+# Each stage's key is a digest of the key of the stage before it and of its own files and
+# settings, and the stage leaves a stamp named by its key once it has succeeded. A stamp
+# is only looked for, never compared by date, so every stamp is an order-only prerequisite.
+digest = $(firstword $(shell { echo '$(1)'; $(if $(2),sha256sum $(2);) } | sha256sum))
+stamp = $(FLOW_STAMPS)/$(1)-$(2)
+
+KIT_KEY := $(call digest,$(FLOW_HOME),flow/kit.sh)
+NETLIST_KEY := $(call digest,$(KIT_KEY) $(FLOW_DONT_USE),flow/config.mk flow/synth.mk $(RTL_FILES))
+SYNTH_KEY := $(call digest,$(NETLIST_KEY),$(CONSTRAINTS))
+FLOORPLAN_KEY := $(call digest,$(SYNTH_KEY),flow/floorplan.mk flow/plan.tcl flow/die.tcl \
+	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl)
+PLACE_GP_KEY := $(call digest,$(FLOORPLAN_KEY),flow/place.mk flow/global_place_post.tcl \
+	flow/scan_stitch.tcl flow/check_setup.tcl)
+PLACE_KEY := $(call digest,$(PLACE_GP_KEY),flow/repair_setup.tcl)
+CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+	flow/sram_clocks.tcl flow/tree_report.tcl flow/timing_summary.tcl)
+GRT_KEY := $(call digest,$(CTS_KEY),flow/route.mk flow/global_route_post.tcl)
+ROUTE_KEY := $(call digest,$(GRT_KEY),)
+FINISH_KEY := $(call digest,$(ROUTE_KEY),flow/finish.mk flow/final_report_pre.tcl \
+	flow/final_report_post.tcl)
+GDS_KEY := $(call digest,$(FINISH_KEY),)
+
+KIT_STAMP := $(call stamp,kit,$(KIT_KEY))
+NETLIST_STAMP := $(call stamp,netlist,$(NETLIST_KEY))
+SYNTH_STAMP := $(call stamp,synth,$(SYNTH_KEY))
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(FLOORPLAN_KEY))
+PLACE_GP_STAMP := $(call stamp,place-gp,$(PLACE_GP_KEY))
+PLACE_STAMP := $(call stamp,place,$(PLACE_KEY))
+CTS_STAMP := $(call stamp,cts,$(CTS_KEY))
+GRT_STAMP := $(call stamp,grt,$(GRT_KEY))
+ROUTE_STAMP := $(call stamp,route,$(ROUTE_KEY))
+FINISH_STAMP := $(call stamp,finish,$(FINISH_KEY))
+GDS_STAMP := $(call stamp,gds,$(GDS_KEY))
+
+# A stage that starts drops its own stamp and those of every stage built on its results.
+restart = mkdir -p $(FLOW_STAMPS) && rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage)-*)
+FROM_CTS := cts grt route finish gds
+FROM_PLACE := place-gp place $(FROM_CTS)
+
+.PHONY: kit synth floorplan place-gp place cts grt route finish gds check-floorplan flow-keys
+
+flow-keys:
+	@$(foreach stage,KIT NETLIST SYNTH FLOORPLAN PLACE_GP PLACE CTS GRT ROUTE FINISH GDS,echo $($(stage)_STAMP);)
 
 # KIT
-kit: $(KIT_DIR)/asap7/config.mk
+kit: $(KIT_STAMP)
 
-$(KIT_DIR)/asap7/config.mk: flow/kit.sh
+$(KIT_STAMP):
+	$(call restart,kit)
 	sh flow/kit.sh $(KIT_DIR)
 	touch $@
 
-# STAGES
-# Each stage is run again from scratch when its inputs or our hooks change. ORFS's own
-# dependencies are bypassed (do- targets), because it would synthesize again on any change
-# of the constraints.
-synth: $(FLOW_RESULTS)/1_synth.odb
+# SYNTHESIS
+# The netlist and the database with its constraints are separate stages, because new
+# constraints need no new netlist. ORFS's own dependencies are bypassed (do- targets).
+synth: $(SYNTH_STAMP)
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(KIT_DIR)/asap7/config.mk $(RTL_FILES) flow/config.mk
+$(NETLIST_STAMP): | $(KIT_STAMP)
+	$(call restart,netlist synth floorplan $(FROM_PLACE))
 	$(ORFS) clean_synth
-	$(ORFS) $@
+	$(ORFS) $(FLOW_RESULTS)/1_2_yosys.v
+	touch $@
 
-# New constraints need no new netlist.
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(CONSTRAINTS)
+$(SYNTH_STAMP): | $(NETLIST_STAMP)
+	$(call restart,synth floorplan $(FROM_PLACE))
 	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
+	$(CHECK_LOGS)
 	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	touch $@
 
-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+# FLOORPLAN
+floorplan: $(FLOORPLAN_STAMP)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/plan.tcl flow/die.tcl flow/scan_swap.tcl \
-		flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	$(call restart,floorplan $(FROM_PLACE))
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
-	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
+	$(CHECK_LOGS)
+	touch $@
 
-# Global placement with the scan chains stitched: where CI stops.
-place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+# PLACEMENT
+# Global placement with the scan chains stitched is where CI stops.
+place-gp: $(PLACE_GP_STAMP)
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl \
-		flow/scan_stitch.tcl flow/check_setup.tcl
+$(PLACE_GP_STAMP): | $(FLOORPLAN_STAMP)
+	$(call restart,$(FROM_PLACE))
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
+	$(CHECK_LOGS)
+	touch $@
 
-place: $(FLOW_RESULTS)/3_place.odb
+place: $(PLACE_STAMP)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl \
-		flow/scan_stitch.tcl flow/repair_setup.tcl flow/check_setup.tcl
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	$(call restart,$(FROM_PLACE))
 	$(ORFS) clean_place
 	$(ORFS) do-place
-	sh scripts/check_flow_logs.sh $(FLOW_LOGS) || { rm -f $@; exit 1; }
+	$(CHECK_LOGS)
+	touch $(PLACE_GP_STAMP) $@
+
+# CLOCK TREES
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	$(call restart,$(FROM_CTS))
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	$(CHECK_LOGS)
+	touch $@
+
+# ROUTING
+# Global routing is judged on its own (overflow, timing) before detailed routing starts.
+grt: $(GRT_STAMP)
+
+$(GRT_STAMP): | $(CTS_STAMP)
+	$(call restart,grt route finish gds)
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	$(CHECK_LOGS)
+	touch $@
+
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	$(call restart,route finish gds)
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHECK_LOGS)
+	touch $@
+
+# FINAL REPORT AND GDS
+finish: $(FINISH_STAMP)
+
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	$(call restart,finish gds)
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-finish
+	$(CHECK_LOGS)
+	touch $@
+
+gds: $(GDS_STAMP)
+
+$(GDS_STAMP): | $(FINISH_STAMP)
+	$(call restart,gds)
+	$(ORFS) do-gds
+	touch $@
 
 # CHECKS
-check-floorplan: $(FLOW_RESULTS)/3_place.odb
+check-floorplan: | $(PLACE_STAMP)
 	openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
