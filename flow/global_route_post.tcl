@@ -1,0 +1,2 @@
+# TIMING AT GLOBAL ROUTE
+source $::env(DESIGN_DIR)/timing_summary.tcl
