@@ -20,6 +20,65 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_learning.u_fb_fifo.wr_gray", "u_learning.u_fb_fifo.rd_gray"]
+reason = "Gray pointers of the feedback FIFO, each into a two-flop dpd_sync of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.ack"]
+reason = "request and acknowledge of the four-phase APB handshake, each into a two-flop dpd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_core"]
+reason = "interrupt level from the core status, registered in clk and synchronized into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_learning.u_fb_fifo.memory"]
+reason = "FIFO words, written in fb_clk and read in clk only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_strb", "u_apb.hold_write"]
+reason = "APB address, data, strobes and direction, held in pclk while the request is high and taken in clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response"]
+reason = "read data, held in clk while the acknowledge is high and taken in pclk after the synchronized acknowledge"
+
+# Resets are judged in func only: in shift, test_mode hands the reset ports straight to the flops.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_core.stage1", "u_rst_sync_core.stage2", "u_rst_core_in_apb.stage1", "u_rst_core_in_apb.stage2"]
+modes = ["func"]
+reason = "core reset port, asserted asynchronously and released through its synchronizers in clk and pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fb_rst_n"]
+to = ["u_rst_sync_fb.stage1", "u_rst_sync_fb.stage2"]
+modes = ["func"]
+reason = "feedback reset port, released through its synchronizer in fb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_sync_apb.stage1", "u_rst_sync_apb.stage2"]
+modes = ["func"]
+reason = "APB reset port, released through its synchronizer in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync_core.stage2", "u_rst_sync_fb.stage2"]
+modes = ["func"]
+reason = "either domain's reset clears both sides of the feedback FIFO, through a reset synchronizer on the other side"
+
 # MODES
 [[mode]]
 name = "func"
