@@ -1,5 +1,5 @@
 # ORFS is run from the project's root, so every path below stays relative to the checkout.
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
 KIT_DIR := build/kit
 FLOW_THREADS ?= 8
