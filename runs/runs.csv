@@ -2,3 +2,4 @@ run,date,source,lanes,stage_reached,cells,flops,core_um,utilization_pct,wns_ps,t
 trial_synth_lanes4,2026-12-19,rtl of e867ec6..1930b31 as then in the tree,4,synthesis,119994,15283,,,,,,,,,trial_synth_lanes4.rst
 trial_place_lanes3,2026-12-20,rtl of 49f6af1 with LANES 3 and the solver as then in the tree,3,placement (no scan stitch),121136,14707,289.44 x 142.56,55,-261.9,-83.4,751,not timed,0.19 (global placement),not routed,trial_place_lanes3.rst
 place_a93b8af,2026-12-20,commit a93b8af (make place-gp then the ORFS placement steps),3,placement with scan stitched,101372,13249,280.80 x 138.24,55,-194.1,-39.5,620,not timed,0.19 (global placement),not routed,place_a93b8af.rst
+route_9988308,2026-12-20,commit 9988308 with the synthesis of 4c82dc0 at LVT RVT SLVT,3,detailed routing (stopped in the fourth iteration),108104,13261,280.80 x 138.24,56,-38.0,-1.6,81,9.4,0 (global routing),"23,704 (router, third iteration)",route_9988308.rst
