@@ -593,8 +593,8 @@ The lanes do every sweep and the sweeps run back to back, so the accumulation ti
      - 3,075
      - three samples of history, then ceil(24 / LANES) sweeps of 512
    * - operand conversion of the diagonal and the right-hand side
-     - about 290
-     - about 290
+     - about 315
+     - about 315
      - two passes of 24 read-modify-writes
    * - lag decision and last writes
      - about 150
@@ -1072,15 +1072,18 @@ handed over with the layout as the block's pin orders.
 Power grid
 ==========
 
-* Rails run on M1 and M2 along the rows. Beyond the rails the supply uses only M9 straps, in VDD and VSS pairs,
-  and these straps are the block's supply pins.
-* Via stacks join the rails to M9 where an M9 strap crosses a rail of its net, and join the SRAMs' M4 supply pins
-  to M9 where a strap crosses them. The stacks keep a cut pitch of 0.114 um on every cut layer, which the V6 and V8
-  spacing rules need.
-* M9 straps are 1.2 um wide at a pitch of 6.48 um per net, with VSS half a pitch from VDD. A strap of each net then
+* Rails run on M1 and M2 along the rows. Beyond the rails the supply uses straps on M8 and M9 only, in VDD and VSS
+  pairs, and the M9 straps are the block's supply pins.
+* Every M8 strap runs upright under the M9 strap of its net and is joined to it over its whole length. Run along the
+  rows, an M8 strap would lie over rails of both nets and cut the via stacks of the other net's rails (PDN-0179), so
+  the flow turns the layer upright for the grid and back afterwards.
+* Via stacks join the rails to M8 where a strap of their net crosses them, and join the SRAMs' M4 supply pins to
+  M8. The stacks are two cuts wide and keep a cut pitch of 0.114 um on every cut layer, which the V6 and V8 spacing
+  rules need. At the strap's full width their pads would block M3, M5 and M7 for vertical wires over a third of the
+  core.
+* The straps are 1.2 um wide at a pitch of 6.48 um per net, with VSS half a pitch from VDD. A strap of each net then
   lies over every macro, the 8.36 um coefficient RAM included.
-* No strap is placed on M3 to M8. An M8 strap would run along the rails and cut the via stacks of the rails of the
-  other net beneath it.
+* No strap is placed on M3 to M7, which are left to signals.
 
 The static drop is within 3% per rail at SS, 0.63 V, that is 18.9 mV on VDD and 18.9 mV on VSS, measured from the
 block's M9 pins. The transceiver's grid above those pins has its own share of the chip budget, because the drops of
@@ -1096,7 +1099,7 @@ the two levels add. For the analysis each SRAM draws 2.5 mW (25 mW for ten). As 
    * - M1 and M2 rails between stacks
      - 0.3 mV
      - 1.8 uA/um per rail, 28 ohm/um for M1 and M2 in parallel, 6.48 um between stacks, i r P^2 / 8
-   * - rail via stack, M2 to M9
+   * - rail via stack, M2 to M8
      - 1.0 mV
      - 12 uA through about 81 ohm of single cuts
    * - coefficient RAM via stacks, M4 to M9
@@ -1112,9 +1115,10 @@ sign-off grid and IR checks give the figures.
 Vt rule
 =======
 
-SLVT cells may be at most 28% of the standard cells, macros excluded. The flow reads only the LVT and RVT libraries
-(``flow/config.mk``), so no SLVT cell can enter the design. A script that counts SLVT cells in the placed and
-routed design is still to be written.
+SLVT cells may be at most 28% of the standard cells, macros excluded. The flow reads the LVT, RVT and SLVT
+libraries, with LVT first so that flops and clock buffers are LVT, and synthesis and repair take SLVT only where a
+path needs it. Placement left 6.5% SLVT cells in run place_slvt_4c82dc0. ``scripts/targets.tcl`` counts them in the
+placed or routed database and fails above the limit.
 
 Timing budget at SS
 ===================
