@@ -101,7 +101,7 @@ module dpd_basis #(
   // Each former makes one tap-0 basis kind per sample: q = 0 the sample, q = 1..4 aligned orders 2..5,
   // q = 5..7 cross orders 2..4 with the envelope of the sample below. Going up, a former takes the newest
   // sample with the envelope of the one before. Going down, it takes the one before with the envelope of
-  // the newest. The weight is selected one stage ahead of the multiply.
+  // the newest.
   logic signed [11:0] target_i;
   logic signed [11:0] target_q;
   logic signed [11:0] weighted_i;
@@ -114,30 +114,33 @@ module dpd_basis #(
   assign target_i = former_down ? before_i : head_i;
   assign target_q = former_down ? before_q : head_q;
 
+  always_comb begin
+    for (int f = 0; f < FORMERS; f++) begin
+      case (former_kind[3*f +: 3])
+        3'd1:    weight[f] = former_down ? previous[1] : power[1];
+        3'd2:    weight[f] = former_down ? previous[2] : power[2];
+        3'd3:    weight[f] = former_down ? previous[3] : power[3];
+        3'd4:    weight[f] = former_down ? previous[4] : power[4];
+        3'd5:    weight[f] = former_down ? power[1] : previous[1];
+        3'd6:    weight[f] = former_down ? power[2] : previous[2];
+        3'd7:    weight[f] = former_down ? power[3] : previous[3];
+        default: weight[f] = '0;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     weighted_i <= target_i;
     weighted_q <= target_q;
     down <= former_down;
     keep <= former_keep;
-    for (int f = 0; f < FORMERS; f++) begin
+    for (int f = 0; f < FORMERS; f++)
       unity[f] <= (former_kind[3*f +: 3] == 3'd0);
-      case (former_kind[3*f +: 3])
-        3'd1:    weight[f] <= former_down ? previous[1] : power[1];
-        3'd2:    weight[f] <= former_down ? previous[2] : power[2];
-        3'd3:    weight[f] <= former_down ? previous[3] : power[3];
-        3'd4:    weight[f] <= former_down ? previous[4] : power[4];
-        3'd5:    weight[f] <= former_down ? power[1] : previous[1];
-        3'd6:    weight[f] <= former_down ? power[2] : previous[2];
-        3'd7:    weight[f] <= former_down ? power[3] : previous[3];
-        default: weight[f] <= '0;
-      endcase
-    end
   end
 
-  // The products are Booth trees with a prefix final add, one per former and component. The
-  // sample's Booth digits are registered beside it, one stage ahead of the multiply.
-  logic [17:0] target_digits_i;
-  logic [17:0] target_digits_q;
+  // The products are Booth trees, one per former and component. Each takes its weight and the
+  // sample's Booth digits in the forming cycle and registers the carry-save rows, so the value
+  // is ready one cycle later, beside the sample in weighted_i and weighted_q.
   logic [17:0] digits_i;
   logic [17:0] digits_q;
   logic [11:0] scaled_i [FORMERS];
@@ -145,27 +148,24 @@ module dpd_basis #(
 
   dpd_booth12 u_digits_i (
     .value  (target_i),
-    .digits (target_digits_i)
+    .digits (digits_i)
   );
 
   dpd_booth12 u_digits_q (
     .value  (target_q),
-    .digits (target_digits_q)
+    .digits (digits_q)
   );
-
-  always_ff @(posedge clk) begin
-    digits_i <= target_digits_i;
-    digits_q <= target_digits_q;
-  end
 
   for (genvar f = 0; f < FORMERS; f++) begin : g_scale
     dpd_scale12 u_scale_i (
+      .clk    (clk),
       .digits (digits_i),
       .weight (weight[f]),
       .scaled (scaled_i[f])
     );
 
     dpd_scale12 u_scale_q (
+      .clk    (clk),
       .digits (digits_q),
       .weight (weight[f]),
       .scaled (scaled_q[f])
@@ -175,7 +175,7 @@ module dpd_basis #(
   // CHAINS
   // Slot m of a former holds its kind of sample n - m of the current window. Going up, a new value enters
   // slot 0 and the others move one tap on. Going down, it enters slot 2 and they move back. The
-  // multiplier output meets only the last multiplexer before each entry slot.
+  // multiplier's final add meets only the last multiplexer before each entry slot.
   logic [23:0] chain [FORMERS][3];
 
   for (genvar f = 0; f < FORMERS; f++) begin : g_chain

@@ -1,8 +1,9 @@
-// Signed 12-bit value times unsigned 12-bit weight, bits 23 to 12 of the product.
+// Signed 12-bit value times unsigned 12-bit weight, bits 23 to 12 of the product, one cycle after the operands.
 module dpd_scale12 (
+  input  logic        clk,
   input  logic [17:0] digits,     // Booth digits of the signed value, from dpd_booth12
   input  logic [11:0] weight,
-  output logic [11:0] scaled      // (value * weight) >>> 12
+  output logic [11:0] scaled      // (value * weight) >>> 12, of the operands a cycle before
 );
 
   localparam int WIDTH = 24;
@@ -64,18 +65,38 @@ module dpd_scale12 (
   assign level3[2] = level2[3];
   assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
 
-  // FINAL ADD
-  logic [WIDTH-1:0] product;
-  logic             unused_carry;
+  // CARRY-SAVE REGISTER
+  // The product is registered as its two carry-save rows. Only the upper halves are kept, with the
+  // carry that the lower halves pass into bit 12, so the low add is done ahead of the register.
+  logic [11:0] unused_low;
+  logic        low_carry;
+  logic [11:0] upper_sum;
+  logic [11:0] upper_carry;
+  logic        carry_12;
 
-  dpd_prefix_add #(.WIDTH(WIDTH)) u_add (
-    .a         (level4[0]),
-    .b         (level4[1]),
+  dpd_prefix_add #(.WIDTH(12)) u_low (
+    .a         (level4[0][11:0]),
+    .b         (level4[1][11:0]),
     .carry_in  (1'b0),
-    .sum       (product),
-    .carry_out (unused_carry)
+    .sum       (unused_low),
+    .carry_out (low_carry)
   );
 
-  assign scaled = product[23:12];
+  always_ff @(posedge clk) begin
+    upper_sum <= level4[0][23:12];
+    upper_carry <= level4[1][23:12];
+    carry_12 <= low_carry;
+  end
+
+  // FINAL ADD
+  logic unused_carry;
+
+  dpd_prefix_add #(.WIDTH(12)) u_add (
+    .a         (upper_sum),
+    .b         (upper_carry),
+    .carry_in  (carry_12),
+    .sum       (scaled),
+    .carry_out (unused_carry)
+  );
 
 endmodule
