@@ -11,14 +11,7 @@ set floorplan_file [setting FLOORPLAN_DB $results/2_floorplan.odb]
 set placed_file [setting PLACED_DB $results/3_place.odb]
 
 # A miss whose key stands in signoff/pending is reported as open and does not fail the check.
-set pending_keys {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending_keys $key }
-  }
-  close $stream
-}
+source scripts/pending_keys.tcl
 
 set failures 0
 proc fail {message {key floorplan}} {

@@ -5,14 +5,7 @@ set skew_limit_ps 40.0
 set clocks {clk fb_clk pclk}
 
 # A miss whose key stands in signoff/pending is open, any other fails the script.
-set pending_keys {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending_keys $key }
-  }
-  close $stream
-}
+source scripts/pending_keys.tcl
 
 set failures 0
 proc miss {key text} {
