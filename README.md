@@ -8,41 +8,49 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Placed layout](runs/place_a93b8af.png)
+![Placed layout](runs/place_c60f219.png)
 
-The picture is the placement of commit a93b8af (run `place_a93b8af`, record in
-`runs/place_a93b8af.rst`): table bank columns and the coefficient RAM in the north-west, the
-capture and normal-equation RAMs on the south edge, named registers coloured by unit.
+The picture is the placement of commit c60f219 (run `place_c60f219`, record in `runs/place_c60f219.rst`):
+table bank columns and the coefficient RAM in the north-west, the capture and normal-equation
+RAMs on the south edge, named registers coloured by unit.
 
 ## Status
 
-**Not signed off.** The design is at its trial netlist: the RTL is complete, passes its testbench and
-is placed with scan, but the placed timing misses the clock, the flop count exceeds the scan plan,
-and nothing has been routed. The power grid has straps on M9 only (pdngen stops on M8 straps over
-the rails, PDN-0179).
+**Not signed off.** The RTL is complete, passes its testbench against the model with every
+review case in, and is placed with scan at the slow corner. The first pass through clock trees
+and global routing ran on an earlier netlist (run `route_9988308`); its detailed routing stalled
+near 24,000 violations, so no GDS has been streamed and `make signoff` has not reached a verdict.
 
-All figures come from commit a93b8af: the bench figures from `signoff run --only
-lock,design,bench,mutants` (workload run, three lanes), the layout figures from run
-`place_a93b8af` (`runs/runs.csv`).
+RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
+report, a review finding or a failing test, given in its commit message.
+
+Bench figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit
+c60f219 (workload run, three lanes); layout figures name their run (`runs/runs.csv`).
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock | 941 ps at SS, 5% OCV | worst setup slack -194.1 ps after placement repair (-39.5 ns total, 620 endpoints) | place_a93b8af | open |
-| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint after placement | place_a93b8af | met at placement |
+| core clock at placement | 941 ps at SS, 5% OCV, worst slack no worse than -47 ps | +1.6 ps after placement repair, no failing endpoint (fast-corner hold -12.7 ps at the capture RAM inputs, before the tree) | place_c60f219 | met |
+| core clock after routing | 941 ps at SS and FF, extracted | -38.0 ps at global routing on the netlist of 4c82dc0; not extracted | route_9988308 | open |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | place_c60f219 | met at placement |
 | actuator latency | constant, at most 12 cycles | 12 (min and max over every run) | bench | met in simulation |
 | throughput | 983.04 Msps | 983.23 Msps at the output | bench | met in simulation |
 | table build | at most 1,200 cycles | 926 cycles | bench | met in simulation |
-| Gram at four lanes | 38,400 cycles | 51,500 at three lanes, 38,625 normalized (three history samples per sweep) | bench | open |
-| full update at four lanes | under 50,000 cycles | 64,649 at three lanes, 50,362 normalized (solver slower than its schedule) | bench | open |
-| full scan | 16 chains of at most 800 flops | 13,238 scan flops; the clk chains hold 902 or 903 | place_a93b8af | open |
-| outline and utilization | 2:1, 52% at floorplan | 285.12 x 142.56 um die, 52.6% | place_a93b8af | met |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only are read) | place_a93b8af | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | bench | met |
+| Gram at four lanes | 38,400 cycles | 51,200 at three lanes, 38,400 normalized | bench | met |
+| full update at four lanes | under 50,000 cycles | 63,598 at three lanes, 49,359 normalized | bench | met |
+| full scan | 16 chains of at most 800 flops | 11,236 scan flops; the 14 clk chains hold 758 or 759, fb_clk 526, pclk 90 | place_c60f219 | met |
+| outline and utilization | 2:1, 52% at floorplan | core 276.48 x 136.08 um, 52.2% at floorplan | place_c60f219 | met |
+| SLVT share | at most 28% of cells | 9.3% of cells after placement | place_c60f219 | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | bench | met |
+| clock skew and insertion | skew within 40 ps | clk: 375 ps mean insertion, 60 ps spread at the tree on the netlist of 4c82dc0 | route_9988308 | open |
 | static IR drop | 3% per rail at SS | not run | | open |
-| early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | lock, placement, sdc, constrained, exceptions pass | place_a93b8af | met |
-| DRC, LVS, sign-off | SIGNOFF PASS | only lock, design, bench, mutants and the early checks have run | | open |
+| early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
+| DRC, LVS, sign-off | SIGNOFF PASS | not reached: detailed routing stalled | route_9988308 | open |
 
-Open items with their figures stand in `signoff/pending`.
+Open items with their figures stand in `signoff/pending`. The project's own checks
+(`scripts/checks.mk`: scan shift through every chain, the four-state reset run in Icarus, and
+the SLVT, utilization and clock-tree targets) pass on the placed database except the
+clock-tree target, which needs a tree.
 
 ## Layout of the repository
 
@@ -52,8 +60,8 @@ Open items with their figures stand in `signoff/pending`.
 | `tb/` | self-checking testbench (twelve runs) and behavioural models of the three SRAM shapes |
 | `model/` | bit-exact Python model, its self-checks and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow |
-| `flow/` | ORFS configuration, kit set-up, floorplan, pins, power grid and scan hooks |
-| `scripts/` | CI driver, floorplan and scan check, layout picture |
+| `flow/` | ORFS configuration by stage, kit set-up, synthesis wrapper, floorplan, pins, power grid, scan, clock tree and routing hooks |
+| `scripts/` | CI driver, floorplan and scan check, the project's own sign-off checks, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface and design review |
 | `runs/` | table of runs, records and pictures |
@@ -69,10 +77,15 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench`, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on a bad plan, which must fail) |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on a bad plan, which must fail) |
 | `make model-test` | the model's self-checks |
 | `make bench` | the testbench through `signoff` |
 | `make place` | synthesis, floorplan, power grid, placement with timing repair |
-| `make picture` | PNG of the placed design |
+| `make cts`, `make grt`, `make route`, `make gds` | clock trees, global routing, detailed routing with filler, final report and GDS |
+| `make signoff` | everything to GDS, then `signoff run` with all checks and `scripts/checks.mk own-checks`; runs for hours, outside CI |
+| `make picture` | PNG of the newest placed or routed database |
+
+Each flow stage is redone when the content of its inputs changes, not their dates, so a build
+folder restored from a cache is reused as far as it still matches.
 
 `.ci/run` installs what the checks need and runs `make ci`; it closes with `ci: N passed, N failed`.
