@@ -160,6 +160,11 @@ lanes and 109,000 at three, against the planned 50,000, so one lane with its ope
 cells. The rule takes the count in 3 to 6 whose cell count is nearest 50,000, which is the smallest accepted
 count, 3. The RTL default and CONFIG.LANES are 3.
 
+Only LANES = 3 is verified. The RTL is written for 3 to 6 lanes, and a private four-lane build of the testbench
+took the Gram sweeps to 38,400 cycles with every entry exact, but its workload run timed out in the solve, with the
+present solver as well as with the one before it. Four or more lanes are therefore not supported until that is
+found and the bench passes at each count.
+
 Actuator
 ========
 

@@ -47,7 +47,9 @@ c60f219 (workload run, three lanes); layout figures name their run (`runs/runs.c
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
 | DRC, LVS, sign-off | SIGNOFF PASS | not reached: detailed routing stalled | route_9988308 | open |
 
-Open items with their figures stand in `signoff/pending`. The project's own checks
+Only `LANES` = 3 is verified: a four-lane build of the testbench timed out in the solve, so other
+lane counts are not supported yet (see the specification). Open items with their figures stand in
+`signoff/pending`. The project's own checks
 (`scripts/checks.mk`: scan shift through every chain, the four-state reset run in Icarus, and
 the SLVT, utilization and clock-tree targets) pass on the placed database except the
 clock-tree target, which needs a tree.
