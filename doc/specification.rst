@@ -161,8 +161,8 @@ cells. The rule takes the count in 3 to 6 whose cell count is nearest 50,000, wh
 count, 3. The RTL default and CONFIG.LANES are 3.
 
 Only LANES = 3 is verified. The RTL is written for 3 to 6 lanes, and a private four-lane build of the testbench
-took the Gram sweeps to 38,400 cycles with every entry exact, but its workload run timed out in the solve, with the
-present solver as well as with the one before it. Four or more lanes are therefore not supported until that is
+took the Gram sweeps to 38,400 cycles with every entry exact, but its workload run timed out in the solve, with and
+without the chained sweeps. Four or more lanes are therefore not supported until that is
 found and the bench passes at each count.
 
 Actuator
