@@ -43,6 +43,17 @@ partial products and compressors in the forming cycle, so only a 12-bit add stan
 the chain multiplexer. The solver's job fetch and the table banks' G + C add were fixed in
 the same round.
 
+The project's own checks ran on this database (``make -f scripts/checks.mk own-checks``):
+
+.. code-block:: text
+
+   four_state: PASS control outputs and their registers are known after reset
+   targets: ok   slvt_share 9.3% SLVT (9616 of 103063 cells), limit 28%
+   targets: ok   utilization 53.5% of the core in 3_place.odb
+   targets: OPEN clock_tree                   no clock tree in 3_place.odb: flops on the clock port nets (7124 of clk, 22 of fb_clk, 96 of pclk)
+   check_floorplan: ok   scan: 16 chains, 11236 flops
+   scan_shift: PASS 16 chains
+
 Open. The fast-corner hold misses at the capture RAMs' data inputs (-12.7 ps, 106
 endpoints) are before the clock tree, whose step repairs hold. The alignment metric's
 addend has 1.6 ps, so the clock tree and routing will take it below zero unless the tree
