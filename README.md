@@ -17,9 +17,10 @@ RAMs on the south edge, named registers coloured by unit.
 ## Status
 
 **Not signed off.** The RTL is complete, passes its testbench against the model with every
-review case in, and is placed with scan at the slow corner. The first pass through clock trees
-and global routing ran on an earlier netlist (run `route_9988308`); its detailed routing stalled
-near 24,000 violations, so no GDS has been streamed and `make signoff` has not reached a verdict.
+review case in, and meets timing at SS and FF with scan after clock trees and global routing (run `grt_c60f219`).
+Detailed routing has not yet run on this netlist; the one attempt, on an earlier netlist (run
+`route_9988308`), stalled near 24,000 violations. So no GDS has been streamed and `make signoff`
+has not reached a verdict.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message.
@@ -30,7 +31,7 @@ c60f219 (workload run, three lanes); layout figures name their run (`runs/runs.c
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
 | core clock at placement | 941 ps at SS, 5% OCV, worst slack no worse than -47 ps | +1.6 ps after placement repair, no failing endpoint (fast-corner hold -12.7 ps at the capture RAM inputs, before the tree) | place_c60f219 | met |
-| core clock after routing | 941 ps at SS and FF, extracted | -38.0 ps at global routing on the netlist of 4c82dc0; not extracted | route_9988308 | open |
+| core clock after routing | 941 ps at SS and FF, extracted | +1.1 ps setup at SS and +8.8 ps hold at FF at global routing, no failing endpoint; not yet detail-routed or extracted | grt_c60f219 | open |
 | feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | place_c60f219 | met at placement |
 | actuator latency | constant, at most 12 cycles | 12 (min and max over every run) | bench | met in simulation |
 | throughput | 983.04 Msps | 983.23 Msps at the output | bench | met in simulation |
@@ -42,17 +43,17 @@ c60f219 (workload run, three lanes); layout figures name their run (`runs/runs.c
 | SLVT share | at most 28% of cells | 9.3% of cells after placement | place_c60f219 | met |
 | testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench | met |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | bench | met |
-| clock skew and insertion | skew within 40 ps | clk: 375 ps mean insertion, 60 ps spread at the tree on the netlist of 4c82dc0 | route_9988308 | open |
+| clock skew and insertion | skew within 40 ps | clk 66 ps (insertion 247 to 313 ps), fb_clk 3 ps, pclk 0 ps | grt_c60f219 | open |
 | static IR drop | 3% per rail at SS | not run | | open |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| DRC, LVS, sign-off | SIGNOFF PASS | not reached: detailed routing stalled | route_9988308 | open |
+| DRC, LVS, sign-off | SIGNOFF PASS | not reached: no detailed routing on this netlist | grt_c60f219 | open |
 
 Only `LANES` = 3 is verified: a four-lane build of the testbench timed out in the solve, so other
 lane counts are not supported yet (see the specification). Open items with their figures stand in
 `signoff/pending`. The project's own checks
 (`scripts/checks.mk`: scan shift through every chain, the four-state reset run in Icarus, and
-the SLVT, utilization and clock-tree targets) pass on the placed database except the
-clock-tree target, which needs a tree.
+the SLVT, utilization and clock-tree targets) pass on the placed database of `place_c60f219`;
+after the tree the clk skew misses its target.
 
 ## Layout of the repository
 
