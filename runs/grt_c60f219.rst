@@ -6,8 +6,8 @@ threads: clock trees with the SRAM clock pins hung on the register tree, repair 
 hold at both corners on the built tree, then global routing with its own repair. The stamps
 of the two placement stages were written by hand before the run, because after placement the
 only change to their inputs was the text of ``flow/check_setup.tcl``, which now sources the
-timing summary instead of a copy of it. Detailed routing was not started, because the session
-ended before it could finish.
+timing summary instead of a copy of it. Detailed routing was then started at 12 threads for
+the time left in the session, which stops it before it ends (see below).
 
 .. image:: grt_c60f219.png
 
@@ -46,6 +46,24 @@ The tree's skew misses the specification's 40 ps: ``scripts/targets.tcl`` on the
 database reads 66 ps over the clk flops (insertion 247 to 313 ps), and 3 ps for fb_clk and
 0 ps for pclk. Timing closes with it, so the miss stands in ``signoff/pending``.
 
-Not checked: detailed routing (the last attempt stalled, run route_9988308; the rail via
-stacks are now two cuts wide, which is the suspected cause), extraction, GDS, IR drop and
-the full sign-off run.
+Detailed routing, with the rail via stacks now two cuts wide, converges where run
+route_9988308 stalled:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25973.
+   [INFO DRT-0267] cpu time = 02:47:49, elapsed time = 00:15:28, memory = 16343.95 (MB), peak = 17461.82 (MB)
+   [INFO DRT-0199]   Number of violations = 3395.
+   [INFO DRT-0267] cpu time = 02:24:22, elapsed time = 00:13:15, memory = 17005.57 (MB), peak = 18472.58 (MB)
+
+=====================  ================  ==============
+router violations      route_9988308     this run
+=====================  ================  ==============
+after iteration 1      71,610            25,973
+after iteration 2      24,394            3,395
+after iteration 3      23,704            not reached
+=====================  ================  ==============
+
+This supports the via stacks as the cause of the earlier stall, but the route did not
+finish. Not checked: the end of detailed routing, extraction, GDS, IR drop and the full
+sign-off run.

@@ -8,4 +8,4 @@ abc_area_533448c,2026-12-20,timing branch runs flow1 to flow4 (RTL 6a297a5 to 53
 place_2f4c121,2026-12-20,commit 2f4c121 (make place; ABC area script),3,placement with scan stitched,104416,10980,276.48 x 136.08,52,-97.0,-2.9,242,14.6 (slow; fast -12.0 before the tree),0.19 (global placement),not routed,place_2f4c121.rst
 route_9988308,2026-12-20,commit 9988308 with the synthesis of 4c82dc0 at LVT RVT SLVT,3,detailed routing (stopped in the fourth iteration),108104,13261,280.80 x 138.24,56,-38.0,-1.6,81,9.4,0 (global routing),"23,704 (router, third iteration)",route_9988308.rst
 place_c60f219,2026-12-20,commit c60f219 (make place; stage keys; ABC area script),3,placement with scan stitched,106424,11247,276.48 x 136.08,52,+1.6,0,0,15.1 (slow; fast -12.7 before the tree),0.19 (global placement),not routed,place_c60f219.rst
-grt_c60f219,2026-12-20,place_c60f219 then make grt (6 threads),3,global routing,106424,11247,276.48 x 136.08,,+1.1,0,0,+8.8 (fast),0 (global routing),not routed,grt_c60f219.rst
+grt_c60f219,2026-12-20,place_c60f219 then make grt (6 threads) and make route (12 threads; stopped),3,detailed routing (stopped after its second iteration),106424,11247,276.48 x 136.08,,+1.1 (global routing),0,0,+8.8 (fast),0 (global routing),"3,395 (router, second iteration)",grt_c60f219.rst

@@ -18,9 +18,10 @@ RAMs on the south edge, named registers coloured by unit.
 
 **Not signed off.** The RTL is complete, passes its testbench against the model with every
 review case in, and meets timing at SS and FF with scan after clock trees and global routing (run `grt_c60f219`).
-Detailed routing has not yet run on this netlist; the one attempt, on an earlier netlist (run
-`route_9988308`), stalled near 24,000 violations. So no GDS has been streamed and `make signoff`
-has not reached a verdict.
+Detailed routing has not yet finished: on this netlist, with the rail via stacks two cuts wide,
+it went from 25,973 to 3,395 violations in its first two iterations before the session ended,
+where the earlier attempt (run `route_9988308`) stalled near 24,000. So no GDS has been streamed
+and `make signoff` has not reached a verdict.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message.
