@@ -148,6 +148,7 @@
   int  slave_rise_edges = 1000;
   int  view_fall_edges = 1000;
   int  view_rise_edges = 1000;
+  bit  slave_defined = 1'b0;             // presetn has reached the slave since power-up
 
   always @(negedge presetn) slave_fall_edges = 0;
   always @(posedge presetn) slave_rise_edges = 0;
@@ -172,6 +173,7 @@
       slave_held = slave_fall_edges > 4 && (!presetn || slave_rise_edges <= 5);
       view_held = view_fall_edges > 4 && (!rst_n || view_rise_edges <= 5);
     end
+    if (slave_held) slave_defined = 1'b1;
     if (slave_held && (pready !== 1'b0 || pslverr !== 1'b0 || irq !== 1'b0))
       figure_fail($sformatf("pready %b, pslverr %b, irq %b at pclk edge %0d after presetn fell and %0d after it rose",
                      pready, pslverr, irq, slave_fall_edges, slave_rise_edges));
@@ -180,8 +182,8 @@
                      view_fall_edges, view_rise_edges));
 
     // response pair
-    if (pslverr === 1'b1 && pready !== 1'b1) fail("pslverr high without pready");
-    if (pready === 1'b1 && pslverr === 1'b1 && prdata !== 32'h0)
+    if (slave_defined && pslverr === 1'b1 && pready !== 1'b1) fail("pslverr high without pready");
+    if (slave_defined && pready === 1'b1 && pslverr === 1'b1 && prdata !== 32'h0)
       fail($sformatf("an error response carries read data 0x%08h", prdata));
     if (slave_rise_edges > 5 && presetn && ^{pready, pslverr, irq} === 1'bx)
       fail("pready, pslverr or irq unknown after presetn");

@@ -140,6 +140,10 @@
 
   int rst_high_edges = 0;
 
+  // Until the first reset has reached the core, the output registers hold their power-up state, which a
+  // gate-level run starts at random. Output checks begin at the edge after the core logic entered reset.
+  bit outputs_defined = 1'b0;
+
   always @(posedge clk) begin
     bit accepted;
     int expected_ready;
@@ -147,6 +151,7 @@
     clk_cycle++;
     if (core_fall_edges < 1000) core_fall_edges++;
     if (core_rise_edges < 1000) core_rise_edges++;
+    if (!rst_n && core_fall_edges > EDGES_TO_ASSERT + 2) outputs_defined = 1'b1;
 
     // ready against the synchronizer figures
     if (!rst_n) rst_high_edges = 0;
@@ -180,8 +185,8 @@
       void'(flight_lost.pop_front());
     end
 
-    // output sample; the value seen at the first edge is the power-up state
-    if (clk_cycle <= 1) begin
+    // output sample
+    if (!outputs_defined) begin
     end else if (m_axis_tvalid === 1'b1) begin
       int latency;
       if (flight_cycle.size() == 0) begin
