@@ -8,6 +8,32 @@ source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# EARLY LEAVES
+# The tree builder matches the gated branches to the register tree only in whole delay
+# buffers (about 25 ps at SS), so the leaves behind some clock gates are early. A leaf of
+# clk whose registers all clock more than 35 ps before the latest register of the tree
+# gets one more BUFx8 in front of its registers, which delays them by about 20 ps.
+set leaf_arrivals [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  dict lappend leaf_arrivals [get_nets -of_objects $pin] [list $pin [get_property $pin arrival_max_rise]]
+}
+set latest 0.0
+dict for {net sinks} $leaf_arrivals {
+  foreach sink $sinks { set latest [expr {max($latest, [lindex $sink 1])}] }
+}
+set delayed 0
+dict for {net sinks} $leaf_arrivals {
+  set times [lmap sink $sinks { lindex $sink 1 }]
+  if {[tcl::mathfunc::min {*}$times] > $latest - 35.0 || [tcl::mathfunc::max {*}$times] > $latest - 25.0} continue
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  insert_buffer -net $net -load_pins $loads -buffer_cell BUFx8_ASAP7_75t_L \
+    -buffer_name clkbuf_early_$delayed -net_name clknet_early_$delayed
+  incr delayed
+}
+utl::info FLW 963 [format "early leaves: %d leaves of clk delayed by a buffer, latest register at %.1f ps" $delayed $latest]
+estimate_parasitics -placement
+
 # REPAIR
 # Setup first, at the slow corner, then hold at both; the iteration cap is the one used
 # after placement.

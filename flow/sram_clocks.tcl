@@ -1,8 +1,10 @@
 # SRAM CLOCKS ON THE REGISTER TREE
 # Left on the clock net, the SRAMs get a macro tree of their own that clocks them well
 # ahead of the registers. Their clock pins are taken off before the tree is built
-# (detach_sram_clocks, PRE_CTS_TCL) and each is hung on the nearest leaf of its clock's
-# register tree that no clock gate feeds (attach_sram_clocks, POST_CTS_TCL).
+# (detach_sram_clocks, PRE_CTS_TCL). After it, each SRAM gets a leaf buffer of its own
+# beside the nearest leaf of its clock's register tree that no clock gate feeds, of the
+# same cell and on the same input net (attach_sram_clocks, POST_CTS_TCL). Hung on the
+# register leaf itself, the 25 fF clock pin made that leaf about 25 ps later than the rest.
 
 proc sram_clock_pins {} {
   set pins {}
@@ -55,6 +57,7 @@ proc attach_sram_clocks {} {
     if {$root ne ""} { lappend leaves [list $net $root [$driver getLocation]] }
   }
 
+  set index 0
   dict for {name root} $sram_clock_roots {
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -70,7 +73,22 @@ proc attach_sram_clocks {} {
       }
     }
     if {$best eq ""} { utl::error FLW 961 "sram clocks: no leaf of $root for $name" }
-    $pin connect $best
-    utl::info FLW 962 "sram clocks: $name on [$best getName]"
+
+    # Own leaf buffer beside the register leaf
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$index"]
+    set net [odb::dbNet_create $block "clknet_sram_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+    utl::info FLW 962 "sram clocks: $name on [$buffer getName], beside [$leaf_buffer getName] on [$parent getName]"
   }
 }
