@@ -11,8 +11,10 @@ estimate_parasitics -placement
 # EARLY LEAVES
 # The tree builder matches the gated branches to the register tree only in whole delay
 # buffers (about 25 ps at SS), so the leaves behind some clock gates are early. A leaf of
-# clk whose registers all clock more than 35 ps before the latest register of the tree
-# gets one more BUFx8 in front of its registers, which delays them by about 20 ps.
+# clk whose registers all clock more than 30 ps before the latest register of the tree
+# gets one more BUFx8 in front of its registers, which delays them by about 20 ps. The
+# window is kept 10 ps inside the 40 ps limit, because the skew grew by about 5 ps from
+# the tree's estimate to global routing.
 set leaf_arrivals [dict create]
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
@@ -25,7 +27,7 @@ dict for {net sinks} $leaf_arrivals {
 set delayed 0
 dict for {net sinks} $leaf_arrivals {
   set times [lmap sink $sinks { lindex $sink 1 }]
-  if {[tcl::mathfunc::min {*}$times] > $latest - 35.0 || [tcl::mathfunc::max {*}$times] > $latest - 25.0} continue
+  if {[tcl::mathfunc::min {*}$times] > $latest - 30.0 || [tcl::mathfunc::max {*}$times] > $latest - 22.0} continue
   set loads [get_pins -of_objects $net -filter "direction==input"]
   insert_buffer -net $net -load_pins $loads -buffer_cell BUFx8_ASAP7_75t_L \
     -buffer_name clkbuf_early_$delayed -net_name clknet_early_$delayed
