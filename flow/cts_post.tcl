@@ -45,5 +45,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# The SRAM leaf buffers are made in odb, so their supply pins are joined here.
+global_connect
+
 source $::env(DESIGN_DIR)/tree_report.tcl
 source $::env(DESIGN_DIR)/timing_summary.tcl

@@ -37,12 +37,16 @@ lassign [macro_size *u_cap_ref*] capture_width capture_height
 # Locations (lower left, um)
 set column_a [expr {$core_x0 + $plan_bank_x}]
 set column_b [expr {$column_a + $bank_width + $plan_bank_channel}]
-set location(*u_tab_a0*) [list $column_a [expr {$core_y1 - $bank_height}]]
-set location(*u_tab_a1*) [list $column_a [expr {$core_y1 - 2 * $bank_height}]]
-set location(*u_tab_a2*) [list $column_a [expr {$core_y1 - 3 * $bank_height}]]
-set location(*u_tab_b0*) [list $column_b [expr {$core_y1 - $bank_height}]]
-set location(*u_tab_b1*) [list $column_b [expr {$core_y1 - 2 * $bank_height}]]
-set location(*u_tab_b2*) [list $column_b [expr {$core_y1 - 3 * $bank_height}]]
+
+# Banks of a column stand a small gap apart. Abutted, each bank's lowest read-data pin on M4
+# lies 48 nm from the M4 obstruction of the bank below, inside the 72 nm that wide metal
+# needs, and the router cannot clear it (run route_c60f219).
+set bank_step [expr {$bank_height + $plan_bank_gap}]
+foreach tap {0 1 2} {
+  set top [expr {$core_y1 - $tap * $bank_step}]
+  set location(*u_tab_a$tap*) [list $column_a [expr {$top - $bank_height}]]
+  set location(*u_tab_b$tap*) [list $column_b [expr {$top - $bank_height}]]
+}
 set location(*u_coef*) [list [expr {$column_b + $bank_width}] [expr {$core_y1 - $coef_height}]]
 
 # Rows stop this far short of a macro (MACRO_ROWS_HALO_X and _Y, which the tap cell step uses)

@@ -38,6 +38,7 @@ set plan_bank_x 20.0                    ;# core edge to bank column A: input reg
 set plan_bank_channel 20.0              ;# address registers, bank muxes and gain adders of each tap
 set plan_lane_channel 32.0              ;# lanes between the capture RAMs
 set plan_neq_channel 20.0               ;# solver and sweep control beside the normal-equation RAM
+set plan_bank_gap 0.96                  ;# between banks of a column, on the M4 track grid
 set plan_lane_center 0.57               ;# lane channel centre, as a fraction of the core width
 
 # PINS
