@@ -75,7 +75,7 @@ reason = "APB reset port, released through its synchronizer in pclk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_sync_core.stage2", "u_rst_sync_fb.stage2"]
+from = ["u_rst_sync_core.retime2", "u_rst_sync_fb.retime2"]
 modes = ["func"]
 reason = "either domain's reset clears both sides of the feedback FIFO, through a reset synchronizer on the other side"
 
@@ -135,6 +135,17 @@ input_ns = [0.0, 5.0]
 name = ["prdata*", "pready", "pslverr", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte-address bits below the word are ignored (interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "the APB protection attributes are ignored: every register is open to every access type (interface, Ports)"
 
 # SCAN
 [[inserted]]
