@@ -969,7 +969,9 @@ them east. Every macro keeps R0 or MY, and its pins face the logic that uses the
 macro, and a run of rows beside a macro is at least 14 um long or closed. ``flow/macros.tcl`` places the macros by
 these rules:
 
-* The six banks form two columns flush with the north edge, tap 0 on top, with the banks of a column abutting.
+* The six banks form two columns flush with the north edge, tap 0 on top, with the banks of a column 0.96 um
+  (20 M4 tracks) apart. Abutted, each bank's lowest read-data pin lies 48 nm from the M4 obstruction of the bank
+  below, inside the 72 nm that wide M4 needs, and the router leaves a spacing marker there (run route_c60f219).
   Column A stands 20 um from the west edge of the core, and column B 20 um east of it. Bank A of each tap is MY and
   bank B is R0, so their pins face the channel between them, which holds that tap's address registers, bank mux,
   gain adder and cross-term history.
@@ -989,12 +991,12 @@ these rules:
    * - ``u_tab_a0``, ``u_tab_a1``, ``u_tab_a2``
      - MY
      - 20.00
-     - 120.96, 99.36, 77.76
+     - 120.96, 98.40, 75.84
      - east, the bank channel
    * - ``u_tab_b0``, ``u_tab_b1``, ``u_tab_b2``
      - R0
      - 56.72
-     - 120.96, 99.36, 77.76
+     - 120.96, 98.40, 75.84
      - west, the bank channel
    * - ``u_coef``
      - MY
