@@ -24,18 +24,18 @@ clock wire at all, and it does not move when the tree's wiring changes. On the s
 database, with the clocks propagated before the estimate, the late arrivals at SS spread
 as follows:
 
-============================================  ================  ========
-clock wire model                              insertion (ps)    skew
-============================================  ================  ========
-none (``scripts/targets.tcl`` as it stands)   247 to 313        66 ps
-M5 and M6, as the tree is built and routed    395 to 448        53 ps
-the kit's average clock wire (51 ohm/um)      432 to 525        92 ps
-============================================  ================  ========
+==============================================  ===============  ========
+clock wire model                                insertion (ps)   skew
+==============================================  ===============  ========
+none (``scripts/targets.tcl`` before effbf4f)   247 to 313       66 ps
+M5 and M6, as the tree is built and routed      395 to 448       53 ps
+the kit's average clock wire (51 ohm/um)        432 to 525       92 ps
+==============================================  ===============  ========
 
 The M5 and M6 figure agrees with the tree report of the flow (53.0 ps) and is the one used
 below. The script reads SPEF once the database is routed, where the order does not matter.
-Setting the clocks propagated before ``estimate_parasitics`` in ``scripts/targets.tcl`` is
-outside this stage and has not been done, so that script still reads 66 ps after the fix.
+``scripts/targets.tcl`` now sets the clocks propagated before it estimates parasitics and
+estimates clock wire on M5 and M6, as the tree stage does.
 
 Cause
 -----

@@ -9,3 +9,5 @@ place_2f4c121,2026-12-20,commit 2f4c121 (make place; ABC area script),3,placemen
 route_9988308,2026-12-20,commit 9988308 with the synthesis of 4c82dc0 at LVT RVT SLVT,3,detailed routing (stopped in the fourth iteration),108104,13261,280.80 x 138.24,56,-38.0,-1.6,81,9.4,0 (global routing),"23,704 (router, third iteration)",route_9988308.rst
 place_c60f219,2026-12-20,commit c60f219 (make place; stage keys; ABC area script),3,placement with scan stitched,106424,11247,276.48 x 136.08,52,+1.6,0,0,15.1 (slow; fast -12.7 before the tree),0.19 (global placement),not routed,place_c60f219.rst
 grt_c60f219,2026-12-20,place_c60f219 then make grt (6 threads) and make route (12 threads; stopped),3,detailed routing (stopped after its second iteration),106424,11247,276.48 x 136.08,,+1.1 (global routing),0,0,+8.8 (fast),0 (global routing),"3,395 (router, second iteration)",grt_c60f219.rst
+cts_skew,2026-12-20,place_c60f219 then the tree stage alone (4 threads) per trial,3,clock trees (trials),106424,11247,276.48 x 136.08,,+2.4 (after the tree),0,0,+9.6 (fast),,not routed,cts_skew.rst
+route_c60f219,2026-12-20,commit a99a2d4 from an empty build (make place grt gds at 12 threads) then signoff run with every check,3,GDS and full sign-off run (SIGNOFF FAIL),106424,11247,276.48 x 136.08,55,+12.9 (extracted),0,0,-4.4 (fast; 9 endpoints),0 (global routing),"4 (router, M4 spacing at the table banks); deck 0",route_c60f219.rst

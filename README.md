@@ -8,53 +8,59 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Placed layout](runs/place_c60f219.png)
+![Routed layout](runs/route_c60f219.png)
 
-The picture is the placement of commit c60f219 (run `place_c60f219`, record in `runs/place_c60f219.rst`):
-table bank columns and the coefficient RAM in the north-west, the capture and normal-equation
-RAMs on the south edge, named registers coloured by unit.
+The picture is the routed database of run `route_c60f219` (RTL of commit c60f219, flow of
+a99a2d4, record in `runs/route_c60f219.rst`): table bank columns and the coefficient RAM in the
+north-west, the capture and normal-equation RAMs on the south edge, named registers coloured by
+unit.
 
 ## Status
 
-**Not signed off.** The RTL is complete, passes its testbench against the model with every
-review case in, and meets timing at SS and FF with scan after clock trees and global routing (run `grt_c60f219`).
-Detailed routing has not yet finished: on this netlist, with the rail via stacks two cuts wide,
-it went from 25,973 to 3,395 violations in its first two iterations before the session ended,
-where the earlier attempt (run `route_9988308`) stalled near 24,000. So no GDS has been streamed
-and `make signoff` has not reached a verdict.
+**Not signed off.** The frozen RTL has been built from an empty build folder to GDS and through
+one full `signoff run` with every check, in both modes and at every corner, followed by the
+project's own checks (run `route_c60f219`). The verdict was SIGNOFF FAIL: 23 checks passed and
+six failed. Two of the six (`structure`, `crossings`) were configuration entries that are now
+corrected and pass on that database; the other four stand in `signoff/pending` with their
+figures. The fixes for three of them (table banks apart, SRAM clock leaves and early leaves in
+the tree, a 25 ps hold margin at global routing) are in the flow but have not yet been routed
+to the end together, and the `rtl` check's unpaired registers are not yet resolved.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message.
 
-Bench figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit
-c60f219 (workload run, three lanes); layout figures name their run (`runs/runs.csv`).
+Bench figures come from the full sign-off run of `route_c60f219` (workload run, three lanes);
+layout figures name their run (`runs/runs.csv`).
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock at placement | 941 ps at SS, 5% OCV, worst slack no worse than -47 ps | +1.6 ps after placement repair, no failing endpoint (fast-corner hold -12.7 ps at the capture RAM inputs, before the tree) | place_c60f219 | met |
-| core clock after routing | 941 ps at SS and FF, extracted | +1.1 ps setup at SS and +8.8 ps hold at FF at global routing, no failing endpoint; not yet detail-routed or extracted | grt_c60f219 | open |
-| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | place_c60f219 | met at placement |
-| actuator latency | constant, at most 12 cycles | 12 (min and max over every run) | bench | met in simulation |
-| throughput | 983.04 Msps | 983.23 Msps at the output | bench | met in simulation |
-| table build | at most 1,200 cycles | 926 cycles | bench | met in simulation |
-| Gram at four lanes | 38,400 cycles | 51,200 at three lanes, 38,400 normalized | bench | met |
-| full update at four lanes | under 50,000 cycles | 63,598 at three lanes, 49,359 normalized | bench | met |
-| full scan | 16 chains of at most 800 flops | 11,236 scan flops; the 14 clk chains hold 758 or 759, fb_clk 526, pclk 90 | place_c60f219 | met |
-| outline and utilization | 2:1, 52% at floorplan | core 276.48 x 136.08 um, 52.2% at floorplan | place_c60f219 | met |
-| SLVT share | at most 28% of cells | 9.3% of cells after placement | place_c60f219 | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench | met |
+| core clock, setup | 941 ps at SS, 5% OCV, extracted | +12.9 ps worst slack at SS in func and shift | route_c60f219 | met |
+| core clock, hold | not negative at FF, extracted | -4.4 ps, 9 of 23,393 endpoints (scan inputs) | route_c60f219 | open |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_c60f219 | met |
+| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_c60f219 | met |
+| throughput | 983.04 Msps | 983.23 Msps at the output | route_c60f219 | met |
+| table build | at most 1,200 cycles | 926 cycles | route_c60f219 | met |
+| Gram at four lanes | 38,400 cycles | 51,200 at three lanes, 38,400 normalized | route_c60f219 | met |
+| full update at four lanes | under 50,000 cycles | 63,598 at three lanes, 49,359 normalized | route_c60f219 | met |
+| full scan | 16 chains of at most 800 flops | 11,236 scan flops; the 14 clk chains hold 758 or 759, fb_clk 526, pclk 90; shift simulation passes through every chain | route_c60f219 | met |
+| outline and utilization | 2:1, 52% at floorplan | core 276.48 x 136.08 um, 52.2% at floorplan, 55.1% routed | route_c60f219 | met |
+| SLVT share | at most 28% of cells | 8.9% of cells | route_c60f219 | met |
+| static IR drop | 3% per rail at SS | 1.33% on VDD, 1.16% on VSS (81.3 mW, SRAMs at 2.5 mW each, estimate) | route_c60f219 | met |
+| clock slew | 60 ps at the clock pins | 71.3 ps at 19 pins of one leaf | route_c60f219 | open |
+| clock skew | within 40 ps | clk 62 ps extracted (insertion 363 to 425 ps), fb_clk 15 ps, pclk 6 ps | route_c60f219 | open |
+| routing | no router marker | 4 M4 spacing markers at the table banks; no open or short | route_c60f219 | open |
+| netlist against RTL | every register matches | 2,847 of 11,218 registers differ, unpaired state and carry-save registers | route_c60f219 | open |
+| DRC and LVS | no error beyond a stock block's | DRC 0 (87 of 435 windows), LVS passes | route_c60f219 | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | route_c60f219 | met |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | bench | met |
-| clock skew and insertion | skew within 40 ps | clk 66 ps (insertion 247 to 313 ps), fb_clk 3 ps, pclk 0 ps | grt_c60f219 | open |
-| static IR drop | 3% per rail at SS | not run | | open |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| DRC, LVS, sign-off | SIGNOFF PASS | not reached: no detailed routing on this netlist | grt_c60f219 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL; four misses remain in `signoff/pending` | route_c60f219 | open |
 
 Only `LANES` = 3 is verified: a four-lane build of the testbench timed out in the solve, so other
 lane counts are not supported yet (see the specification). Open items with their figures stand in
-`signoff/pending`. The project's own checks
-(`scripts/checks.mk`: scan shift through every chain, the four-state reset run in Icarus, and
-the SLVT, utilization and clock-tree targets) pass on the placed database of `place_c60f219`;
-after the tree the clk skew misses its target.
+`signoff/pending`. The project's own checks (`scripts/checks.mk`: scan shift through every
+chain, the four-state reset run in Icarus, and the SLVT, utilization and clock-tree targets)
+ran on the routed database of `route_c60f219`; all pass but the clk skew.
 
 ## Layout of the repository
 
