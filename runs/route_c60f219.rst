@@ -121,6 +121,11 @@ those it reports. A third, with every existing cell ``dont_touch``, stopped in t
 (RSZ-3009). The ECO stage is therefore not in the flow yet, and the hold misses are taken
 back to the global-route repair instead.
 
+The rtl check was then run alone on the synthesized netlist (``1_synth.odb``, through a
+copy of the configuration that was not kept): 2,859 of 11,227 registers differ there too,
+and 2,989 after a synthesis with ``-nofsm``. The differences come from synthesis, not from
+layout, and FSM extraction is not their cause.
+
 Not checked: detailed routing with the bank gap, the new clock tree (run cts_skew) and the
-25 ps hold margin together; the cause of the rtl check's unpaired registers beyond their
-names; the DRC deck outside the 87 windows it sampled.
+25 ps hold margin together (run route_effbf4f has the first two); what in synthesis leaves
+the rtl check's registers unpaired; the DRC deck outside the 87 windows it sampled.

@@ -11,3 +11,4 @@ place_c60f219,2026-12-20,commit c60f219 (make place; stage keys; ABC area script
 grt_c60f219,2026-12-20,place_c60f219 then make grt (6 threads) and make route (12 threads; stopped),3,detailed routing (stopped after its second iteration),106424,11247,276.48 x 136.08,,+1.1 (global routing),0,0,+8.8 (fast),0 (global routing),"3,395 (router, second iteration)",grt_c60f219.rst
 cts_skew,2026-12-20,place_c60f219 then the tree stage alone (4 threads) per trial,3,clock trees (trials),106424,11247,276.48 x 136.08,,+2.4 (after the tree),0,0,+9.6 (fast),,not routed,cts_skew.rst
 route_c60f219,2026-12-20,commit a99a2d4 from an empty build (make place grt gds at 12 threads) then signoff run with every check,3,GDS and full sign-off run (SIGNOFF FAIL),106424,11247,276.48 x 136.08,55,+12.9 (extracted),0,0,-4.4 (fast; 9 endpoints),0 (global routing),"4 (router, M4 spacing at the table banks); deck 0",route_c60f219.rst
+route_effbf4f,2026-12-20,commit effbf4f from the synthesized netlist of c60f219 (make gds at 10 threads) then signoff run --only routing clocks slack grid placement,3,GDS (partial sign-off run),106424,11247,276.48 x 136.08,55,-5.2 (extracted; 1 endpoint),-0.005,1,-4.3 (fast; 2 endpoints),0 (global routing),0 (router),route_effbf4f.rst

@@ -19,12 +19,14 @@ unit.
 
 **Not signed off.** The frozen RTL has been built from an empty build folder to GDS and through
 one full `signoff run` with every check, in both modes and at every corner, followed by the
-project's own checks (run `route_c60f219`). The verdict was SIGNOFF FAIL: 23 checks passed and
-six failed. Two of the six (`structure`, `crossings`) were configuration entries that are now
-corrected and pass on that database; the other four stand in `signoff/pending` with their
-figures. The fixes for three of them (table banks apart, SRAM clock leaves and early leaves in
-the tree, a 25 ps hold margin at global routing) are in the flow but have not yet been routed
-to the end together, and the `rtl` check's unpaired registers are not yet resolved.
+project's own checks (run `route_c60f219`, flow of a99a2d4). The verdict was SIGNOFF FAIL: 23
+checks passed and six failed. Two of the six (`structure`, `crossings`) were configuration
+entries, now corrected and passing on that database. A second build with the table banks apart
+and the new clock tree (run `route_effbf4f`, flow of effbf4f) routed with no marker and passes
+`routing` and `clocks`, but misses setup by 5.2 ps at one endpoint and hold by 4.3 ps at two
+scan inputs. Those misses, the `rtl` check's unpaired registers and the clk skew stand in
+`signoff/pending` with their figures. Global routing now repairs hold with a 25 ps margin,
+which has not been routed yet.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message.
@@ -34,8 +36,8 @@ layout figures name their run (`runs/runs.csv`).
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, extracted | +12.9 ps worst slack at SS in func and shift | route_c60f219 | met |
-| core clock, hold | not negative at FF, extracted | -4.4 ps, 9 of 23,393 endpoints (scan inputs) | route_c60f219 | open |
+| core clock, setup | 941 ps at SS, 5% OCV, extracted | +12.9 ps (route_c60f219); -5.2 ps at 1 endpoint with the banks apart and the new tree | route_effbf4f | open |
+| core clock, hold | not negative at FF, extracted | -4.3 ps at 2 scan inputs (route_effbf4f), -4.4 ps at 9 (route_c60f219) | route_effbf4f | open |
 | feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_c60f219 | met |
 | actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_c60f219 | met |
 | throughput | 983.04 Msps | 983.23 Msps at the output | route_c60f219 | met |
@@ -46,21 +48,22 @@ layout figures name their run (`runs/runs.csv`).
 | outline and utilization | 2:1, 52% at floorplan | core 276.48 x 136.08 um, 52.2% at floorplan, 55.1% routed | route_c60f219 | met |
 | SLVT share | at most 28% of cells | 8.9% of cells | route_c60f219 | met |
 | static IR drop | 3% per rail at SS | 1.33% on VDD, 1.16% on VSS (81.3 mW, SRAMs at 2.5 mW each, estimate) | route_c60f219 | met |
-| clock slew | 60 ps at the clock pins | 71.3 ps at 19 pins of one leaf | route_c60f219 | open |
-| clock skew | within 40 ps | clk 62 ps extracted (insertion 363 to 425 ps), fb_clk 15 ps, pclk 6 ps | route_c60f219 | open |
-| routing | no router marker | 4 M4 spacing markers at the table banks; no open or short | route_c60f219 | open |
+| clock slew | 60 ps at the clock pins | `clocks` passes (71.3 ps at 19 pins in route_c60f219, before the SRAM leaf buffers) | route_effbf4f | met |
+| clock skew | within 40 ps | clk 57 ps extracted (insertion 381 to 438 ps; 62 ps in route_c60f219), fb_clk 16 ps, pclk 4 ps | route_effbf4f | open |
+| routing | no router marker | none with the banks 0.96 um apart (4 M4 spacing markers at the abutted banks in route_c60f219); no open or short | route_effbf4f | met |
 | netlist against RTL | every register matches | 2,847 of 11,218 registers differ, unpaired state and carry-save registers | route_c60f219 | open |
 | DRC and LVS | no error beyond a stock block's | DRC 0 (87 of 435 windows), LVS passes | route_c60f219 | met |
 | testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | route_c60f219 | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | bench | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_c60f219 | met |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL; four misses remain in `signoff/pending` | route_c60f219 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the full run; slack, rtl and clk skew remain in `signoff/pending` | route_c60f219, route_effbf4f | open |
 
 Only `LANES` = 3 is verified: a four-lane build of the testbench timed out in the solve, so other
 lane counts are not supported yet (see the specification). Open items with their figures stand in
 `signoff/pending`. The project's own checks (`scripts/checks.mk`: scan shift through every
 chain, the four-state reset run in Icarus, and the SLVT, utilization and clock-tree targets)
-ran on the routed database of `route_c60f219`; all pass but the clk skew.
+ran on the routed database of `route_c60f219`; all pass but the clk skew, which also misses on
+`route_effbf4f`.
 
 ## Layout of the repository
 
