@@ -94,8 +94,9 @@ others      pass    lock, design, bench, coverage, mutants, gatesim (24 of 24 on
 ==========  ======  =======================================================================
 
 ``signoff run --only crossings,structure`` on the same database with the two corrected
-entries passed both (12 of 12 and 7 of 7). The other four misses stand in
-``signoff/pending`` with these figures. ``runs/signoff.csv`` holds the figures of this run.
+entries passed both (12 of 12 and 7 of 7). The other four misses went into
+``signoff/pending`` with these figures, and the routing and clock-slew rows left it again
+after run route_effbf4f passed both checks. ``runs/signoff.csv`` holds the figures of this run.
 
 The project's own checks passed on ``6_final.odb``: the scan shift through all 16 chains,
 the four-state reset run (1,565 reset bits of 395 registers), the floorplan and scan check,
