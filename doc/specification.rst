@@ -934,31 +934,37 @@ The macros take a fixed area:
      - 10
      - 6,731
 
-The die follows the synthesized area at 52% utilization of cells and macros over the core, where every flop counts
-at the area of its scan twin, because the twins replace the flops right after the floorplan. The core is H tall and
+The outline is fixed at RTL freeze: a die of 280.80 x 140.40 um (39,424 um^2, against the limit of 39,425 um^2 on
+die area) with a core of 276.48 x 136.08 um (504 rows). ``flow/die.tcl`` gives exactly this outline whatever the
+netlist, and the floorplan check fails when the die or the core differs from it.
+
+The outline was sized by this rule from the synthesized netlist of the frozen RTL (commit c60f219). The die
+follows the synthesized area at 52% utilization of cells and macros over the core, where every flop counts at the
+area of its scan twin, because the twins replace the flops right after the floorplan. The core is H tall and
 2H + 4.32 um wide, and the die adds a 2.16 um margin on every side, so the die is exactly twice as wide as tall. H
 is a multiple of 2.16 um (eight rows, and a multiple of the M4 track pitch, so that SRAMs set flush with an edge
 have their pins on track), and of the heights on that grid the one whose utilization comes nearest 52% is taken.
-``flow/die.tcl`` computes this from the netlist. The trial run at three lanes gave these starting figures:
 
-.. list-table:: Outline from the trial run (LANES = 3)
+.. list-table:: Outline from the frozen netlist (LANES = 3, floorplan of run route_c60f219)
    :header-rows: 1
 
    * - quantity
      - value
    * - cell area, flops at scan-twin area
-     - 14,772 um^2
+     - 12,891 um^2
    * - macro area
-     - 6,731 um^2
+     - 6,732 um^2
+   * - core height H
+     - 136.08 um (63 steps of 2.16 um)
    * - core
-     - 289.44 x 142.56 um (41,263 um^2, 528 rows)
+     - 276.48 x 136.08 um (37,623 um^2, 504 rows)
    * - utilization of cells and macros
-     - 52.1% (macros 16.3%, cells 35.8%)
+     - 52.2%
    * - die
-     - 293.76 x 146.88 um
+     - 280.80 x 140.40 um
 
-This is larger than the 230 x 115 um first planned, because the design synthesized to about twice the planned
-cells. The outline joins the limits at RTL freeze, sized by the same rule from the synthesized area of that netlist.
+The first trial synthesis at three lanes gave 14,772 um^2 of cells and a die of 293.76 x 146.88 um by the same
+rule. Flop reductions before the freeze brought it to the outline above.
 
 Arrangement
 -----------

@@ -1,7 +1,8 @@
-# DIE FROM THE SYNTHESIZED NETLIST
-# The die is twice as wide as tall, and the core is sized for the planned utilization of
-# cells and macros. Flops count at the area of their scan twins, which replace them after
-# the floorplan is made.
+# DIE
+# The outline is fixed at RTL freeze (flow/plan.tcl). The core keeps the plan's margin on
+# every side, and the utilization of that core is only reported here and judged by the
+# floorplan check. Flops count at the area of their scan twins, which replace them right
+# after the floorplan.
 source $::env(FLOW_PLAN)
 
 # The buffers from synthesis go first (REMOVE_ABC_BUFFERS would take them out right after),
@@ -33,24 +34,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# The core's edges and height keep to 2.16 um, a multiple of both the row height and the
-# M4 track pitch, so that SRAMs set flush with an edge have their pins on track. Of the
-# heights on that grid, the one whose utilization comes nearest the plan is taken.
-set step 2.16
+lassign $plan_die die_width die_height
 set margin $plan_core_margin
-set used [expr {$cell_area + $macro_area}]
-set steps [expr {int(floor(sqrt($used / $plan_utilization / 2.0) / $step))}]
-set best {}
-foreach candidate [list $steps [expr {$steps + 1}] [expr {$steps + 2}]] {
-  set height [expr {$candidate * $step}]
-  set width [expr {2.0 * $height + 2.0 * $margin}]
-  set miss [expr {abs($used / ($width * $height) - $plan_utilization)}]
-  if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $width $height] }
-}
-lassign $best miss core_width core_height
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set rows [expr {int(round($core_height / 0.27))}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set used [expr {$cell_area + $macro_area}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

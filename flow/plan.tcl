@@ -1,3 +1,8 @@
+# OUTLINE
+# Frozen at RTL freeze: the size that the rule of the specification gave the netlist of that
+# commit. Die edges and core height stay on the 2.16 um grid.
+set plan_die {280.80 140.40}            ;# width and height (um)
+
 # CORE
 set plan_utilization 0.52               ;# cells and macros over the core, at floorplan
 set plan_utilization_range {0.50 0.56}

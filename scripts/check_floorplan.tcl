@@ -72,6 +72,27 @@ set core_y1 [um [$core yMax]]
 set die [$block getDieArea]
 set tolerance 0.005
 
+# OUTLINE
+# The die of the plan, exactly, and the core inside it by the plan's margin.
+lassign $plan_die plan_width plan_height
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set expected [list 0.0 0.0 $plan_width $plan_height]
+set margin $plan_core_margin
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+set core_expected [list $margin $margin [expr {$plan_width - $margin}] [expr {$plan_height - $margin}]]
+set outline_ok 1
+foreach value [concat $outline $core_box] want [concat $expected $core_expected] {
+  if {abs($value - $want) > $tolerance} { set outline_ok 0 }
+}
+if {$outline_ok} {
+  pass [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $plan_width $plan_height \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+} else {
+  fail [format "outline: die (%s) and core (%s), planned die (%s) and core (%s)" \
+    [join [lmap v $outline {format %.3f $v}]] [join [lmap v $core_box {format %.3f $v}]] \
+    [join [lmap v $expected {format %.3f $v}]] [join [lmap v $core_expected {format %.3f $v}]]]
+}
+
 # MACROS
 proc macro_box {pattern} {
   set found {}

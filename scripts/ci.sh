@@ -27,11 +27,19 @@ signoff_step() {
     signoff run signoff/fedaia_dpd.toml -j 8 "$@" || return 1
 }
 
-# A deliberately wrong plan must make the floorplan check fail.
+# A deliberately wrong plan must make the floorplan check fail, with the expected message.
 fails_on_bad_plan() {
-    if FLOW_PLAN=tests/cases/plan_wrong_sides.tcl PLACED_DB=$results/3_3_place_gp.odb \
-        openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl; then
-        echo "ci: the floorplan check passed a plan with wrong macro orientations and pin sides"
+    local plan=$1 message=$2 output
+    output=$(FLOW_PLAN=$plan PLACED_DB=$results/3_3_place_gp.odb \
+        openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl 2>&1)
+    local status=$?
+    echo "$output"
+    if [ "$status" -eq 0 ]; then
+        echo "ci: the floorplan check passed $plan"
+        return 1
+    fi
+    if ! grep -q -- "$message" <<< "$output"; then
+        echo "ci: the floorplan check failed on $plan without '$message'"
         return 1
     fi
     return 0
@@ -42,7 +50,8 @@ step bench signoff_step --only lock,design,bench,mutants,coverage --out build/ci
 step flow make place-gp
 step early signoff_step --early $results/3_3_place_gp.odb --out build/ci/signoff_early
 step floorplan env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
-step floorplan_bad_input fails_on_bad_plan
+step floorplan_bad_sides fails_on_bad_plan tests/cases/plan_wrong_sides.tcl 'FAIL pin s_axis_tdata'
+step floorplan_bad_outline fails_on_bad_plan tests/cases/plan_wrong_die.tcl 'FAIL outline'
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

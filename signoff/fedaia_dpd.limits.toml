@@ -103,3 +103,8 @@ max = 38400
 figure = "update_cycles_at_four_lanes"
 value = "bench_update_cycles + bench_lane_cycles * (bench_lanes / 4 - 1)"
 max = 49999
+
+# Outline fixed at RTL freeze: a 280.80 x 140.40 um die, 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 39425

@@ -45,7 +45,7 @@ layout figures name their run (`runs/runs.csv`).
 | Gram at four lanes | 38,400 cycles | 51,200 at three lanes, 38,400 normalized | route_c60f219 | met |
 | full update at four lanes | under 50,000 cycles | 63,598 at three lanes, 49,359 normalized | route_c60f219 | met |
 | full scan | 16 chains of at most 800 flops | 11,236 scan flops; the 14 clk chains hold 758 or 759, fb_clk 526, pclk 90; shift simulation passes through every chain | route_c60f219 | met |
-| outline and utilization | 2:1, 52% at floorplan | core 276.48 x 136.08 um, 52.2% at floorplan, 55.1% routed | route_c60f219 | met |
+| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 280.80 x 140.40 um (39,424 um^2), core 276.48 x 136.08 um, 52.2% at floorplan, 55.1% routed | route_c60f219 | met |
 | SLVT share | at most 28% of cells | 8.9% of cells | route_c60f219 | met |
 | static IR drop | 3% per rail at SS | 1.33% on VDD, 1.16% on VSS (81.3 mW, SRAMs at 2.5 mW each, estimate) | route_c60f219 | met |
 | clock slew | 60 ps at the clock pins | `clocks` passes (71.3 ps at 19 pins in route_c60f219, before the SRAM leaf buffers) | route_effbf4f | met |
