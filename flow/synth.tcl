@@ -37,4 +37,25 @@ proc abc {args} {
   return [yosys abc {*}[lreplace $args [expr {$index + 1}] [expr {$index + 1}] $script]]
 }
 
+# ARRAYS TO FLOPS
+# Register arrays are mapped to flops ahead of the coarse script. Left as memories, arrays
+# read at fixed indices are widened by opt_mem_widen and their words renamed (acc[1][0]
+# comes out as acc[0][21]), so the registers no longer carry the RTL's names.
+proc synth {args} {
+  if {"-flatten" in $args} {
+    memory_collect
+    memory_map
+  }
+  return [yosys synth {*}$args]
+}
+
+# FLOP NAMES
+# Nets are split and every flop is named after its own bit before mapping, so that the
+# netlist's registers can be paired with the RTL's by name.
+proc dfflibmap {args} {
+  splitnets
+  renames -wire t:*DFF*
+  return [yosys dfflibmap {*}$args]
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
