@@ -45,6 +45,12 @@ proc synth {args} {
   if {"-flatten" in $args} {
     memory_collect
     memory_map
+
+    # Bit 21 of the square-root mantissa is written as 1 in every branch but has no reset, so
+    # opt_dff folds the flop into a constant on the strength of its undefined power-up value
+    # and the RTL's register is left without a partner. A zero init value keeps the flop and
+    # is removed again ahead of dfflibmap.
+    setattr -set init 22'b0 w:rsqrt_mantissa
   }
   return [yosys synth {*}$args]
 }
@@ -53,6 +59,7 @@ proc synth {args} {
 # Nets are split and every flop is named after its own bit before mapping, so that the
 # netlist's registers can be paired with the RTL's by name.
 proc dfflibmap {args} {
+  setattr -unset init
   splitnets
   renames -wire t:*DFF*
   return [yosys dfflibmap {*}$args]
