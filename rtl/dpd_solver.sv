@@ -39,6 +39,7 @@ module dpd_solver #(
   // CONSTANTS
   localparam int LW = $clog2(LANES + 1);
   localparam int QUEUE = 4;                     // issue queue depth
+  localparam bit WIDE = (LANES > 3);            // a group drains over more cycles than its capture delay
   localparam logic [7:0] ME_WORD = 8'd162;      // (M[j], E[j]) at word 162 + j
 
   localparam logic [2:0] K_LOAD = 3'd0;
@@ -173,6 +174,7 @@ module dpd_solver #(
   logic             job_me;             // the (M, E) word of a back step
   logic [4:0]       job_k;
   logic             job_guard;          // the words it reads are in the RAM
+  logic             diag_hold;          // a diagonal load waits for the pivot before it
 
   // ISSUE QUEUE AND SETS
   step_t            queue [QUEUE];
@@ -594,6 +596,8 @@ module dpd_solver #(
       job_guard = c_written_valid && (c_written <= job_k);
     else if (job.back && job.kind == K_LOAD)
       job_guard = (written_columns == 5'd24);
+    if (diag_hold)
+      job_guard = 1'b0;
   end
 
   // Landing: the tag of each read follows it for two edges.
@@ -707,7 +711,45 @@ module dpd_solver #(
       head_ready = 1'b0;
   end
 
-  assign pop = head_ready && (!cur_active || cur_left == 2'd0) && !abort;
+  // CAPTURE SPACING
+  // The bank takes a group three cycles after its last op and drains it one lane a cycle, so a group
+  // of n lanes needs its last op n cycles before the next group's. At three lanes every group step
+  // is three op cycles long, which covers it. Wider builds hold the head until the spacing is met.
+  logic       capture_hold;
+  logic [2:0] capture_gap;        // op cycles the next group must still wait
+
+  function automatic logic [2:0] group_lanes(input step_t step);
+    logic [2:0] count;
+    if (step.capture inside {C_FINAL, C_PIVOT0, C_BRESID, C_BSCALE})
+      return 3'd1;
+    count = '0;
+    for (int l = 0; l < LANES; l++)
+      count = count + 3'(step.mask[l]);
+    return count;
+  endfunction
+
+  if (WIDE) begin : g_spacing
+    logic [2:0] gap_now;
+    logic [2:0] head_length;
+
+    assign gap_now = (cur_last_cycle && cur.capture != C_NONE) ? group_lanes(cur) : capture_gap;
+    assign head_length = (head.kind == K_LOAD && !head.pad) ? 3'd2 : 3'd3;
+    assign capture_hold = (head.capture != C_NONE) && (gap_now > head_length);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort)
+        capture_gap <= '0;
+      else if (cur_last_cycle && cur.capture != C_NONE)
+        capture_gap <= group_lanes(cur) - 3'd1;
+      else if (capture_gap != '0)
+        capture_gap <= capture_gap - 3'd1;
+    end
+  end else begin : g_no_spacing
+    assign capture_hold = 1'b0;
+    assign capture_gap = '0;
+  end
+
+  assign pop = head_ready && (!cur_active || cur_left == 2'd0) && !abort && !capture_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -908,6 +950,17 @@ module dpd_solver #(
   logic [39:0] pivot_sum_in;
   logic        pivot_first;       // pivot 0 has no partial
 
+  // A residual group waits for the scale that reads the residual registers. Wider builds let it in at
+  // that scale's first op rather than after its last, because a full group would otherwise still be
+  // draining when the scale's own group lands in the bank. The first new residual is written three
+  // edges later, after the scale's last read.
+  logic r_release;
+  logic r_filling;                // a residual group is still landing in the residual registers
+  logic bank_started;             // a residual lane of the bank's group has drained
+  logic r_drain;
+
+  assign r_release = WIDE && cur_active && cur.kind == K_SCALE && cur_index == 2'd0;
+
   always_comb begin
     drain_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
@@ -917,7 +970,33 @@ module dpd_solver #(
     drain_valid = (bank_left != '0);
     drain_blocked = 1'b0;
     if ((bank.capture == C_RESID && !(bank.partial && drain_lane == '0)) || bank.capture == C_BRESID)
-      drain_blocked = !me_ready(bank.column) || r_full;
+      drain_blocked = !me_ready(bank.column) || (r_full && !r_release) || (r_filling && !bank_started);
+  end
+
+  assign r_drain = drain_valid && !drain_blocked && (bank.capture == C_RESID || bank.capture == C_BRESID) &&
+                   !(bank.capture == C_RESID && bank.partial && drain_lane == '0);
+
+  // A group that waited for its exponent can still be landing when the next one is captured. Wider
+  // builds keep the next group out of the residual registers until the last lane is in.
+  if (WIDE) begin : g_residual_claim
+    always_ff @(posedge clk) begin
+      if (!rst_n || (start && prog == P_IDLE) || abort) begin
+        r_filling <= 1'b0;
+        bank_started <= 1'b0;
+      end else begin
+        if (r_drain)
+          r_filling <= 1'b1;
+        if (taken_valid && taken_tag[15:14] == D_R && r_last_lane == taken_tag[13:11])
+          r_filling <= 1'b0;
+        if (capture_line[2].capture != C_NONE)
+          bank_started <= 1'b0;
+        else if (r_drain)
+          bank_started <= 1'b1;
+      end
+    end
+  end else begin : g_no_residual_claim
+    assign r_filling = 1'b0;
+    assign bank_started = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -1065,6 +1144,10 @@ module dpd_solver #(
     end
   end
 
+  // The floor of pivot j comes from the diagonal that column j - 1 loaded, and there is one register
+  // for it. Wider builds reach the load of column j before pivot j is taken, so that load waits for it.
+  assign diag_hold = WIDE && job_diag && job.capture != C_PIVOT0 && (pivot_index <= job.column);
+
   dpd_rsqrt u_rsqrt (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -1186,7 +1269,7 @@ module dpd_solver #(
       // The residual registers fill lane by lane; the last row of the group marks them full.
       if (taken_valid && taken_destination == D_R && r_last_lane == taken_lane)
         r_full <= 1'b1;
-      if (cur_last_cycle && cur.kind == K_SCALE)
+      if ((cur_last_cycle && cur.kind == K_SCALE) || r_release)
         r_full <= 1'b0;
     end
   end

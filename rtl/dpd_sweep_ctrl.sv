@@ -54,7 +54,10 @@ module dpd_sweep_ctrl #(
 
   // An alignment sweep streams LANES - 1 samples beyond its 128 for the staggered lags. The other
   // sweeps run as one chain, up and down the window in turn, after three samples of tap history.
-  localparam int ALIGN_PERIOD = 127 + LANES;
+  // The writer spends 23 cycles on each lane's metric and must be idle again when the next sweep ends,
+  // so six lanes stretch the sweep with idle cycles.
+  localparam int METRIC_CYCLES = 23 * LANES;
+  localparam int ALIGN_PERIOD  = (METRIC_CYCLES > 127 + LANES) ? METRIC_CYCLES : 127 + LANES;
   localparam int DEPTH        = 20;    // flag pipeline, issue to writer start
 
   // Stages after the issue of a feedback sample: the former kinds switch at the end of stage 6, the

@@ -712,6 +712,8 @@
     accept_update(learn_state, 1'b0, "refresh_notice update");
     check_coefficients(5, "state 5 after an update captured while its swap pended");
     apb_expect(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1, "UPDATE_COUNT after the update");
+    // A wider build ends the update well before N, so the wait starts from N.
+    wait_number(sample);
     wait_swap(swap_message, 10.0);
     expect_state(5, "after the swap to state 5");
     expect_flags(0, (32'h1 << ST_LATE) | (32'h1 << ST_OVERRUN) | (32'h1 << ST_ABORTED), "after the swap to state 5",
