@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The checks of every landing: model, bench, flow through global placement, early sign-off
-# and the floorplan and scan check. Each step is counted, and the closing line gives the totals.
+# The checks of every landing: model, bench, four-lane bench, flow through global placement,
+# early sign-off and the floorplan and scan check. Each step is counted, and the closing line gives the totals.
 set -uo pipefail
 
 passed=0
@@ -39,6 +39,7 @@ fails_on_bad_plan() {
 
 step model python3 model/test_model.py
 step bench signoff_step --only lock,design,bench,mutants,coverage --out build/ci/signoff_bench
+step bench_lanes4 make bench-lanes4
 step flow make place-gp
 step early signoff_step --early $results/3_3_place_gp.odb --out build/ci/signoff_early
 step floorplan env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
