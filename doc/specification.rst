@@ -160,10 +160,36 @@ lanes and 109,000 at three, against the planned 50,000, so one lane with its ope
 cells. The rule takes the count in 3 to 6 whose cell count is nearest 50,000, which is the smallest accepted
 count, 3. The RTL default and CONFIG.LANES are 3.
 
-Only LANES = 3 is verified. The RTL is written for 3 to 6 lanes, and a private four-lane build of the testbench
-took the Gram sweeps to 38,400 cycles with every entry exact, but its workload run timed out in the solve, with and
-without the chained sweeps. Four or more lanes are therefore not supported until that is
-found and the bench passes at each count.
+The RTL accepts 3 to 6 lanes. The sign-off bench runs the shipped three lanes, and ``make bench-lanes4``, which
+CI runs, builds the same testbench at LANES = 4 and runs all twelve of its tests. Every test also passes at five
+and six lanes. The workload figures are:
+
+.. list-table:: Workload run of the testbench by lane count
+   :header-rows: 1
+
+   * - LANES
+     - GRAM_CYCLES
+     - LANE_CYCLES
+     - UPDATE_CYCLES
+   * - 3
+     - 51,200
+     - 56,955
+     - 63,598
+   * - 4
+     - 38,400
+     - 42,798
+     - 49,016
+   * - 5
+     - 31,232
+     - 34,943
+     - 40,906
+   * - 6
+     - 25,600
+     - 28,721
+     - 34,610
+
+Above three lanes the solver and the alignment sweeps take the extra interlocks described under `Solve and
+guards`_ and `Alignment`_. At three lanes the parameter switches them off.
 
 Actuator
 ========
@@ -313,7 +339,9 @@ sum can pick a lag one sample off. ``model/test_model.py`` keeps a set of window
 requires the squared metric to find every true lag. Sweep k gives lag k * LANES + lane to each lane and
 streams 127 + LANES feedback samples for the staggered lags, so the alignment takes ceil(32 / LANES) sweeps. Sweep
 control forms the metrics one at a time behind the sweeps, each in 19 shift-and-add steps that square both
-components at once.
+components at once. The writer spends 23 cycles on each metric and must be idle again when the next sweep ends,
+so a sweep lasts at least 23 x LANES cycles. Only six lanes are affected, and their sweeps end with five idle
+cycles (138 instead of 133).
 
 The true loop delay D, in samples from ``m_axis`` to the FIFO output, must satisfy FB_DELAY + 3 <= D <= FB_DELAY +
 34 for the search to find it.
@@ -533,6 +561,24 @@ extracts them lane by lane. Each step reads its operands one word a cycle into o
 takes new words once its previous step has at most two op cycles left, so product steps follow each other
 without a gap.
 
+A group reaches the bank three cycles after its last op, and every group step takes three op cycles, which at
+three lanes is enough to drain a full bank before the next group lands. Above three lanes the bank drains over
+more cycles than that, and three interlocks keep the order:
+
+* A group step is held at issue until the previous group of n lanes has its last op at least n cycles before
+  its own.
+* A residual group that waits for the residual registers enters them at the first op of the scale that reads
+  them, not after its last, so that a full group has drained before the scale's own group lands. Its first value
+  is written after the scale's last read.
+* A residual group does not start into the residual registers while the lanes of the group before are still
+  in the rounding unit. This happens when that group waited for its exponent.
+
+The pivot floor comes from the diagonal that the first batch of column j - 1 loads, held in one register until
+pivot j is taken. The first batch of column j can be loaded before that, so above three lanes its load waits
+until pivot j has been compared with its floor. At three lanes the load does not wait, and on the learning case
+pivots 0 and 17 to 22 are compared with the floor of the next diagonal instead of their own. The PIVOT verdict
+can therefore differ from the model's at three lanes for a pivot that lies between the two floors. This is open.
+
 Column j runs its rows in batches of LANES. The first batch carries the partial pivot of row j+1 in lane 0, and
 the last term of that pivot follows the second scale of the column, so the next reciprocal square root runs in the
 background. Each batch loads, runs its products and then scales the batch before it, so no lane waits for an
@@ -607,7 +653,7 @@ The lanes do every sweep and the sweeps run back to back, so the accumulation ti
      - estimate
    * - Cholesky, forward and back substitution
      - about 5,040
-     - not measured
+     - about 4,600
      - RTL on the model's learning case
    * - blend burst
      - about 80
@@ -619,7 +665,7 @@ The lanes do every sweep and the sweeps run back to back, so the accumulation ti
      - 24 reads, 896 MAC cycles, pipeline
    * - total
      - about 63,600
-     - about 48,700
+     - about 49,000
      -
 
 The lane cycles (alignment, Gram and right-hand side with the lag decision, the conversion passes and the last
@@ -632,7 +678,8 @@ the update under 50,000 cycles, both at four lanes. The sign-off goals normalize
 At three lanes the Gram takes 100 sweeps of 512, 51,200 cycles, which is 38,400 normalized and meets the target
 exactly. Four lanes give 75 sweeps, the same 38,400. No margin is left, because at three and four lanes the 300
 entries fill every lane of every Gram sweep and no sweep can be shorter than its 512 windows. The update
-measures 63,599 cycles with 56,955 lane cycles, 49,360 normalized, under 50,000.
+measures 63,599 cycles with 56,955 lane cycles, 49,360 normalized, under 50,000. A build at four lanes measures
+GRAM_CYCLES 38,400 and UPDATE_CYCLES 49,016 directly, with 42,798 lane cycles.
 
 Scheduler
 =========
