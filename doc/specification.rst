@@ -574,10 +574,11 @@ more cycles than that, and three interlocks keep the order:
   in the rounding unit. This happens when that group waited for its exponent.
 
 The pivot floor comes from the diagonal that the first batch of column j - 1 loads, held in one register until
-pivot j is taken. The first batch of column j can be loaded before that, so above three lanes its load waits
-until pivot j has been compared with its floor. At three lanes the load does not wait, and on the learning case
-pivots 0 and 17 to 22 are compared with the floor of the next diagonal instead of their own. The PIVOT verdict
-can therefore differ from the model's at three lanes for a pivot that lies between the two floors. This is open.
+pivot j is taken. The first batch of column j can be loaded before that, so its load waits until pivot j has been
+compared with its floor. Without this wait, the three-lane learning case compared pivots 0 and 17 to 22 with the
+floor of the next diagonal (364,024 in place of the model's 4,920,782 for pivot 0), so the PIVOT verdict could
+differ from the model's for a pivot lying between the two floors. The wait costs 51 cycles of the three-lane
+update.
 
 Column j runs its rows in batches of LANES. The first batch carries the partial pivot of row j+1 in lane 0, and
 the last term of that pivot follows the second scale of the column, so the next reciprocal square root runs in the

@@ -1145,8 +1145,8 @@ module dpd_solver #(
   end
 
   // The floor of pivot j comes from the diagonal that column j - 1 loaded, and there is one register
-  // for it. Wider builds reach the load of column j before pivot j is taken, so that load waits for it.
-  assign diag_hold = WIDE && job_diag && job.capture != C_PIVOT0 && (pivot_index <= job.column);
+  // for it. The load of column j can come before pivot j is taken, so that load waits for it.
+  assign diag_hold = job_diag && job.capture != C_PIVOT0 && (pivot_index <= job.column);
 
   dpd_rsqrt u_rsqrt (
     .clk      (clk),
