@@ -1,7 +1,9 @@
 # CLOCK WIRES
-# Clock nets route on M5 and above (MIN_CLK_ROUTING_LAYER), so the tree is sized for M5
-# and M6 wire, not for the platform's average of 51 ohm/um.
-set_wire_rc -clock -layers {M5 M6}
+# The trunk routes on M5 and M6, at their resistance (15 ohm/um on average), but with about
+# 0.12 fF/um where the platform's layer table has 0.17. That table fits dense signal
+# routing; the extracted trunk of run route_effbf4f has less coupling. With 0.17 the tree
+# built the register trunk 20 ps too slow against the gated branches.
+set_wire_rc -clock -resistance 0.0152 -capacitance 0.120
 
 # SRAM CLOCKS
 source $::env(DESIGN_DIR)/sram_clocks.tcl
