@@ -1,0 +1,115 @@
+# CLOCK BALANCE AT GLOBAL ROUTE
+# Leaf arrivals of clk are read on global-route parasitics, with M5 and M6 at the trunk's
+# extracted capacitance (flow/cts_pre.tcl); with the layer table the trunk reads 35 ps slow.
+# The buffers that drive the latest leaves then move to a faster threshold voltage and
+# those of the earliest to a slower one, a few ps a step. The flavors share one footprint,
+# so no cell moves and no wire changes. Resizing was tried instead and is not monotonic:
+# a leaf buffer's input load moves its sibling leaves as much as the leaf itself.
+set_layer_rc -layer M5 -resistance 0.0193 -capacitance 0.111
+set_layer_rc -layer M6 -resistance 0.0119 -capacitance 0.129
+estimate_parasitics -global_routing
+
+proc clock_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    set time [get_property $pin arrival_max_rise]
+    if {![dict exists $leaves $name]} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] == 0} continue
+      dict set leaves $name [list $time $time [sta::sta_to_db_inst [[lindex $driver 0] instance]]]
+      continue
+    }
+    lassign [dict get $leaves $name] early late driver
+    dict set leaves $name [list [expr {min($early, $time)}] [expr {max($late, $time)}] $driver]
+  }
+  return $leaves
+}
+
+proc leaf_spread {leaves} {
+  set earliest 1e9
+  set latest -1e9
+  dict for {name leaf} $leaves {
+    lassign $leaf early late
+    set earliest [expr {min($earliest, $early)}]
+    set latest [expr {max($latest, $late)}]
+  }
+  return [list $earliest $latest]
+}
+
+# Worst setup slack that a leaf's registers capture (D) or launch (outputs)
+proc leaf_setup_slack {net_name side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    set inst [$pin instance]
+    set pins [get_pins -of_objects $inst -filter [expr {$side eq "capture" ? "direction==input" : "direction==output"}]]
+    foreach other $pins {
+      if {[get_property $other lib_pin_name] eq "CLK"} continue
+      set slack [get_property $other slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# Threshold voltage one step slower (+1) or faster (-1), same cell
+proc vt_step {master step} {
+  set flavors {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_(SL|L|R))$} $master -> cell flavor]} { return "" }
+  set index [expr {[lsearch -exact $flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $flavors]} { return "" }
+  return $cell[lindex $flavors $index]
+}
+
+set swapped {}
+set leaves [clock_leaves]
+lassign [leaf_spread $leaves] earliest latest
+utl::info FLW 970 [format "clock balance: %d leaves of clk from %.1f to %.1f ps" [dict size $leaves] $earliest $latest]
+for {set round 1} {$round <= 6} {incr round} {
+  # The outer 4 ps at each end move one step
+  set changes {}
+  dict for {name leaf} $leaves {
+    lassign $leaf early late driver
+    set step 0
+    if {$late > $latest - 4.0} { set step -1 }
+    if {$early < $earliest + 4.0} { set step 1 }
+    if {$step == 0} continue
+    set master [vt_step [[$driver getMaster] getName] $step]
+    if {$master eq ""} continue
+
+    # Useful skew is kept: a leaf clocks no earlier than its captures allow, and no later
+    # than its launches allow, with 10 ps to spare
+    if {[leaf_setup_slack $name [expr {$step < 0 ? "capture" : "launch"}]] < 10.0} continue
+    lappend changes [list $driver [[$driver getMaster] getName] $master]
+  }
+  if {[llength $changes] == 0} break
+  foreach change $changes {
+    lassign $change driver old new
+    $driver swapMaster [[ord::get_db] findMaster $new]
+  }
+  # A swapped cell's nets lose their parasitics until they are estimated again
+  estimate_parasitics -global_routing
+  set leaves [clock_leaves]
+  lassign [leaf_spread $leaves] new_earliest new_latest
+  utl::info FLW 970 [format "clock balance: round %d, %d buffers swapped, leaves from %.1f to %.1f ps" \
+    $round [llength $changes] $new_earliest $new_latest]
+
+  # A round that gains less than 1 ps is taken back, and the balance stops there
+  if {$new_latest - $new_earliest > $latest - $earliest - 1.0} {
+    foreach change $changes {
+      lassign $change driver old new
+      $driver swapMaster [[ord::get_db] findMaster $old]
+    }
+    estimate_parasitics -global_routing
+    break
+  }
+  lappend swapped {*}$changes
+  set earliest $new_earliest
+  set latest $new_latest
+}
+utl::info FLW 971 [format "clock balance: %d swaps, leaves of clk from %.1f to %.1f ps" [llength $swapped] $earliest $latest]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing
