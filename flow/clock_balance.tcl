@@ -1,10 +1,10 @@
 # CLOCK BALANCE AT GLOBAL ROUTE
 # Leaf arrivals of clk are read on global-route parasitics, with M5 and M6 at the trunk's
-# extracted capacitance (flow/cts_pre.tcl); with the layer table the trunk reads 35 ps slow.
-# The buffers that drive the latest leaves then move to a faster threshold voltage and
-# those of the earliest to a slower one, a few ps a step. The flavors share one footprint,
-# so no cell moves and no wire changes. Resizing was tried instead and is not monotonic:
-# a leaf buffer's input load moves its sibling leaves as much as the leaf itself.
+# extracted capacitance (flow/cts_pre.tcl), because the layer table reads the trunk about
+# 35 ps slow. The buffers that drive the latest leaves then move to a faster threshold
+# voltage and those of the earliest to a slower one, a few ps a step. The flavors share
+# one footprint, so no cell moves and no wire changes. Resizing the leaf buffers was tried
+# instead and did not narrow the spread, since a new input load also moves sibling leaves.
 set_layer_rc -layer M5 -resistance 0.0193 -capacitance 0.111
 set_layer_rc -layer M6 -resistance 0.0119 -capacitance 0.129
 estimate_parasitics -global_routing
@@ -19,11 +19,11 @@ proc clock_leaves {} {
     if {![dict exists $leaves $name]} {
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] == 0} continue
-      dict set leaves $name [list $time $time [sta::sta_to_db_inst [[lindex $driver 0] instance]]]
+      dict set leaves $name [list $time $time [sta::sta_to_db_inst [[lindex $driver 0] instance]] $net]
       continue
     }
     lassign [dict get $leaves $name] early late driver
-    dict set leaves $name [list [expr {min($early, $time)}] [expr {max($late, $time)}] $driver]
+    dict set leaves $name [list [expr {min($early, $time)}] [expr {max($late, $time)}] $driver $net]
   }
   return $leaves
 }
@@ -40,9 +40,9 @@ proc leaf_spread {leaves} {
 }
 
 # Worst setup slack that a leaf's registers capture (D) or launch (outputs)
-proc leaf_setup_slack {net_name side} {
+proc leaf_setup_slack {net side} {
   set worst 1e9
-  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set inst [$pin instance]
     set pins [get_pins -of_objects $inst -filter [expr {$side eq "capture" ? "direction==input" : "direction==output"}]]
     foreach other $pins {
@@ -71,7 +71,7 @@ for {set round 1} {$round <= 6} {incr round} {
   # The outer 4 ps at each end move one step
   set changes {}
   dict for {name leaf} $leaves {
-    lassign $leaf early late driver
+    lassign $leaf early late driver net
     set step 0
     if {$late > $latest - 4.0} { set step -1 }
     if {$early < $earliest + 4.0} { set step 1 }
@@ -81,7 +81,7 @@ for {set round 1} {$round <= 6} {incr round} {
 
     # Useful skew is kept: a leaf clocks no earlier than its captures allow, and no later
     # than its launches allow, with 10 ps to spare
-    if {[leaf_setup_slack $name [expr {$step < 0 ? "capture" : "launch"}]] < 10.0} continue
+    if {[leaf_setup_slack $net [expr {$step < 0 ? "capture" : "launch"}]] < 10.0} continue
     lappend changes [list $driver [[$driver getMaster] getName] $master]
   }
   if {[llength $changes] == 0} break
