@@ -144,17 +144,18 @@ Global routing of 4ccde52 (``make grt`` at 2 threads, with the 25 ps hold margin
 Before repair the new tree starts worse in setup (-92.2 ps and 304 endpoints, against
 -73.6 ps and 223 in route_effbf4f), at the same basis scaler registers. The tree now has
 322 fewer early-leaf buffers, and the worst endpoint of route_effbf4f was captured behind
-one (+32 ps), so some useful skew is likely lost; this was not checked path by path. Repair closes setup (+0.2 ps, where
-route_effbf4f ended at -24.5 ps with 5 endpoints). Of the 12,281 hold endpoints nearly
-all lie under the new 25 ps margin only: the hold repair started at -5.8 ps (TNS -55.6 ps). The hold repair was still
-climbing toward the margin when the run was stopped after 76 minutes (iteration 2,410,
-3,217 hold buffers, +13.3 ps), so the stage has no final figures and no 5_1_grt.odb. Most
-of that time went to pin access at 2 threads (2,057 s).
+one (+32 ps), so some useful skew is likely lost; this was not checked path by path.
+Repair closes setup (+0.2 ps, where route_effbf4f ended at -24.5 ps with 5 endpoints). Of
+the 12,281 hold endpoints nearly all lie under the new 25 ps margin only: the hold repair
+started at -5.8 ps (TNS -55.6 ps). The hold repair was still climbing toward the margin
+when the run was stopped after 76 minutes (iteration 2,410, 3,217 hold buffers, +13.3 ps),
+so the stage has no final figures and no 5_1_grt.odb. Most of that time went to pin access
+at 2 threads (2,057 s).
 
-On the same tree before repair, the balance step (104 swaps) left setup at
--88.2 ps, moved fast hold from -6.3 to -5.0 ps and slow hold from +17.1 to +9.3 ps, and
-cut the failing endpoints from 285 setup and 22 hold to 276 and 16. Without the setup
-guard it took setup to -95.4 ps.
+On the same tree before repair, the balance step (104 swaps) left setup at -88.2 ps, moved
+fast hold from -6.3 to -5.0 ps and slow hold from +17.1 to +9.3 ps, and cut the failing
+endpoints from 285 setup and 22 hold to 276 and 16. Without the setup guard it took setup
+to -95.4 ps.
 
 Check of the balance on extracted parasitics
 --------------------------------------------
