@@ -38,7 +38,8 @@ PLACE_GP_KEY := $(call digest,$(FLOORPLAN_KEY),flow/place.mk flow/global_place_p
 PLACE_KEY := $(call digest,$(PLACE_GP_KEY),flow/repair_setup.tcl)
 CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/sram_clocks.tcl flow/tree_report.tcl flow/timing_summary.tcl)
-GRT_KEY := $(call digest,$(CTS_KEY),flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl)
+GRT_KEY := $(call digest,$(CTS_KEY),flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
+	flow/clock_balance.tcl)
 ROUTE_KEY := $(call digest,$(GRT_KEY),)
 FINISH_KEY := $(call digest,$(ROUTE_KEY),flow/finish.mk flow/final_report_pre.tcl \
 	flow/final_report_post.tcl)
