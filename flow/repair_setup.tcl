@@ -4,4 +4,13 @@
 # repair to about seven minutes at 105,000 cells; more iterations gained little on the
 # first complete RTL.
 estimate_parasitics -placement
+
+# HIGH FANOUT
+# Global routing lays out a net of many loads far longer than its Steiner estimate (83 loads
+# of the sweep direction: 111 um routed, 68 um estimated), so a single driver that meets
+# timing here misses it at global routing. Nets are split to at most 32 loads first.
+set_max_fanout 32 [current_design]
+repair_design
+estimate_parasitics -placement
+
 repair_timing_helper -setup -max_iterations 1000

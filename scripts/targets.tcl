@@ -78,11 +78,11 @@ set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
-  # Clocks are propagated first, so that the tree's nets get wire, and clock wire is
-  # estimated on M5 and M6, where the flow routes it.
+  # Clocks are propagated first, so that the tree's nets get wire, and wire is estimated
+  # as the flow estimates it.
   set_propagated_clock [all_clocks]
-  source $kit/setRC.tcl
-  set_wire_rc -clock -layers {M5 M6}
+  set ::env(PLATFORM_DIR) $kit
+  source flow/wire_rc.tcl
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
