@@ -33,7 +33,7 @@ NETLIST_KEY := $(call digest,$(KIT_KEY) $(FLOW_DONT_USE),flow/config.mk flow/syn
 SYNTH_KEY := $(call digest,$(NETLIST_KEY),$(CONSTRAINTS))
 FLOORPLAN_KEY := $(call digest,$(SYNTH_KEY),flow/floorplan.mk flow/plan.tcl flow/die.tcl \
 	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl)
-PLACE_GP_KEY := $(call digest,$(FLOORPLAN_KEY),flow/place.mk flow/global_place_post.tcl \
+PLACE_GP_KEY := $(call digest,$(FLOORPLAN_KEY),flow/place.mk flow/wire_rc.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/check_setup.tcl flow/timing_summary.tcl)
 PLACE_KEY := $(call digest,$(PLACE_GP_KEY),flow/repair_setup.tcl)
 CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
