@@ -41,7 +41,8 @@ CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post
 GRT_KEY := $(call digest,$(CTS_KEY),flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
 	flow/clock_balance.tcl)
 ROUTE_KEY := $(call digest,$(GRT_KEY),)
-FINISH_KEY := $(call digest,$(ROUTE_KEY),flow/finish.mk flow/final_report_pre.tcl \
+ECO_KEY := $(call digest,$(ROUTE_KEY),flow/eco.tcl)
+FINISH_KEY := $(call digest,$(ECO_KEY),flow/finish.mk flow/final_report_pre.tcl \
 	flow/final_report_post.tcl)
 GDS_KEY := $(call digest,$(FINISH_KEY),)
 
@@ -54,18 +55,19 @@ PLACE_STAMP := $(call stamp,place,$(PLACE_KEY))
 CTS_STAMP := $(call stamp,cts,$(CTS_KEY))
 GRT_STAMP := $(call stamp,grt,$(GRT_KEY))
 ROUTE_STAMP := $(call stamp,route,$(ROUTE_KEY))
+ECO_STAMP := $(call stamp,eco,$(ECO_KEY))
 FINISH_STAMP := $(call stamp,finish,$(FINISH_KEY))
 GDS_STAMP := $(call stamp,gds,$(GDS_KEY))
 
 # A stage that starts drops its own stamp and those of every stage built on its results.
 restart = mkdir -p $(FLOW_STAMPS) && rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage)-*)
-FROM_CTS := cts grt route finish gds
+FROM_CTS := cts grt route eco finish gds
 FROM_PLACE := place-gp place $(FROM_CTS)
 
-.PHONY: kit synth floorplan place-gp place cts grt route finish gds check-floorplan flow-keys
+.PHONY: kit synth floorplan place-gp place cts grt route eco finish gds check-floorplan flow-keys
 
 flow-keys:
-	@$(foreach stage,KIT NETLIST SYNTH FLOORPLAN PLACE_GP PLACE CTS GRT ROUTE FINISH GDS,echo $($(stage)_STAMP);)
+	@$(foreach stage,KIT NETLIST SYNTH FLOORPLAN PLACE_GP PLACE CTS GRT ROUTE ECO FINISH GDS,echo $($(stage)_STAMP);)
 
 # KIT
 kit: $(KIT_STAMP)
@@ -139,7 +141,7 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 grt: $(GRT_STAMP)
 
 $(GRT_STAMP): | $(CTS_STAMP)
-	$(call restart,grt route finish gds)
+	$(call restart,grt route eco finish gds)
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	$(CHECK_LOGS)
@@ -148,16 +150,32 @@ $(GRT_STAMP): | $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 
 $(ROUTE_STAMP): | $(GRT_STAMP)
-	$(call restart,route finish gds)
+	$(call restart,route eco finish gds)
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(CHECK_LOGS)
 	touch $@
 
+# ECO
+# Timing repair on the routed block with extracted parasitics (flow/eco.tcl). It starts
+# from the router's own result each time, and its result is the 5_route.odb that the
+# final stage reads.
+eco: $(ECO_STAMP)
+
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	$(call restart,eco finish gds)
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_LOGS)/5_4_*
+	cp -p $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(CHECK_LOGS)
+	cp -p $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # FINAL REPORT AND GDS
 finish: $(FINISH_STAMP)
 
-$(FINISH_STAMP): | $(ROUTE_STAMP)
+$(FINISH_STAMP): | $(ECO_STAMP)
 	$(call restart,finish gds)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) do-finish

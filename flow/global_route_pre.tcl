@@ -1,5 +1,6 @@
 # HOLD MARGIN AT GLOBAL ROUTE
-# Detailed routing and extraction took up to 13 ps of hold slack at FF from the scan inputs
-# after global routing (run route_c60f219), so this stage's repair keeps 25 ps where the tree
-# stage keeps 10. The repair reads the margin when it runs, so it is raised here alone.
-set ::env(HOLD_SLACK_MARGIN) 25
+# A margin of 25 ps put 12,385 endpoints under repair (10 ps put 305), because most scan
+# links between two leaves sit under it, and the repair had not ended after 43 minutes
+# (run record hold_3a4e6ff). The stage keeps the tree stage's 10 ps, and the few picoseconds
+# that extraction takes from scan-input hold are repaired on the routed block (flow/eco.tcl).
+set ::env(HOLD_SLACK_MARGIN) 10
