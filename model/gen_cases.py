@@ -17,6 +17,8 @@ LEARN_LAG = 9
 TONE_LAG = 5
 TONE_REF_COMPONENT = 25985     # |z| = 36,748, 1 dB above the feedback
 TONE_FB_COMPONENT = 23159      # |y| = 32,752
+FLOOR_SHIFT = 7                # PIVOT_FLOOR of the floor case
+FLOOR_PIVOT = 20
 
 
 # FILE WRITERS
@@ -132,6 +134,18 @@ def muted_case(sets):
     return fm.learning_update(ref, [(0, 0)] * fm.FB_LENGTH, sets[LEARN_STATE])
 
 
+def floor_case(update):
+    # The learning case at a lower floor. Pivot FLOOR_PIVOT clears its own floor but not that of the next
+    # diagonal, so a solver that compares it with the wrong floor drops the update with PIVOT.
+    solve = fm.solve(update.entries, pivot_floor=FLOOR_SHIFT)
+    assert solve.status == "ok" and solve.coefs == update.solve.coefs
+    j = FLOOR_PIVOT
+    pivot, own, following = solve.pivots[j], solve.pivot_floors[j], solve.pivot_floors[j + 1]
+    assert own <= pivot < following
+    assert all(p >= f for p, f in zip(solve.pivots, solve.pivot_floors))
+    return solve, pivot, own, following
+
+
 def register_text():
     return "STEP %d, LOAD_SHIFT %d, DIAG_THRESH %d, PIVOT_FLOOR %d, LOAD_MIN %d" % (
         fm.STEP_RESET, fm.LOAD_SHIFT_RESET, fm.DIAG_THRESH_RESET, fm.PIVOT_FLOOR_RESET, fm.LOAD_MIN_RESET)
@@ -206,6 +220,19 @@ def main(directory=CASES):
     ]
     learn += ["expect %s %d" % (name, v) for v, name in zip(expect_values(update), EXPECT_ORDER)]
     write_text("learn_case.txt", learn)
+
+    solve, pivot, own, following = floor_case(update)
+    write_text("floor_case.txt", [
+        "# The learning case of learn_case.txt with PIVOT_FLOOR %d and the other registers at reset." % FLOOR_SHIFT,
+        "# Every pivot clears its own floor, so the update ends with UPDATE_DONE and the solution of",
+        "# learn_cnew.hex. Pivot %d lies between its own floor and the floor of diagonal %d, so a" % (FLOOR_PIVOT, FLOOR_PIVOT + 1),
+        "# solver that takes the floor from the next diagonal drops the update with STATUS.PIVOT.",
+        "# pivot_between gives j, the pivot p, its own floor and the next diagonal's floor, in",
+        "# accumulator units (F23 << 11).",
+        "register PIVOT_FLOOR %d" % FLOOR_SHIFT,
+        "expect outcome %d" % status_code(solve.status),
+        "pivot_between %d %d %d %d" % (FLOOR_PIVOT, pivot, own, following),
+    ])
 
     ref, fb, update = tone_case(sets)
     solve = update.solve

@@ -105,6 +105,38 @@
     $fclose(handle);
   endfunction
 
+  // pivot floor case
+  int floor_shift = -1;
+  int floor_outcome = -1;
+  int floor_pivot = -1;
+
+  function automatic void read_floor_case(input string path);
+    int handle;
+    string line;
+    string name;
+    longint value;
+    longint pivot;
+    longint own_floor;
+    longint next_floor;
+    require_file(path);
+    handle = $fopen(path, "r");
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if ($sscanf(line, "register %s %d", name, value) == 2) begin
+        if (name == "PIVOT_FLOOR") floor_shift = int'(value);
+      end else if ($sscanf(line, "expect %s %d", name, value) == 2) begin
+        if (name == "outcome") floor_outcome = int'(value);
+      end else if ($sscanf(line, "pivot_between %d %d %d %d", value, pivot, own_floor, next_floor) == 4) begin
+        floor_pivot = int'(value);
+        note($sformatf("floor case: pivot %0d is %0d, its floor %0d, the next diagonal's floor %0d", floor_pivot,
+                       pivot, own_floor, next_floor));
+      end
+    end
+    $fclose(handle);
+    if (floor_shift < 0 || floor_outcome != 0 || floor_pivot < 0) fail($sformatf("%s incomplete", path));
+  endfunction
+
   task automatic load_case();
     string files [8] = '{"coef_ram.hex", "actuator_in.hex", "actuator_out.hex", "tables.hex", "learn_cnew.hex",
                          "learn_blended.hex", "actuator_scenario.txt", "learn_case.txt"};

@@ -824,7 +824,7 @@
     int swap_id;
     int sample;
     logic [31:0] status;
-    watchdog_us = 70.0;
+    watchdog_us = 150.0;
     bring_up();
     configure_learning();
     write_coefficients(learn_state);
@@ -855,6 +855,31 @@
     check_coefficients(learn_state, "learning state after WEAK");
     feedback_kind = FEEDBACK_PA;
     wait_number((sample_number + 3000) & 16'hFFFF);
+    pivot_floor_case();
+  endtask
+
+  // The learning case at the floor case's PIVOT_FLOOR: one pivot lies above its own floor and below the
+  // next diagonal's, so a solver that compares it with the wrong floor drops the update with PIVOT.
+  task automatic pivot_floor_case();
+    int swap_id;
+    int mark;
+    real anchor_ns;
+    logic [31:0] status;
+    mark = failure_mark();
+    read_floor_case("tests/cases/floor_case.txt");
+    apb_write(REG_PIVOT_FLOOR, floor_shift);
+    clear_status(EVENT_FLAGS);
+    anchor_learning("pivot floor anchor", swap_id, anchor_ns);
+    wait_update_end(update_estimate_us() + 15.0, "pivot floor update", status);
+    if (status[ST_PIVOT] || !status[ST_UPDATE_DONE])
+      fail($sformatf("update at PIVOT_FLOOR %0d ended with STATUS 0x%08h, but pivot %0d clears its own floor",
+                     floor_shift, status, floor_pivot));
+    accept_update(learn_state, 1'b1, "pivot floor update");
+    clear_status(32'h1 << ST_UPDATE_DONE);
+    wait_swap(swap_id + 1, 10.0);
+    apb_write(REG_PIVOT_FLOOR, case_pivot_floor);
+    case_result("pivot_floor_between", mark);
+    wait_number((sample_number + 200) & 16'hFFFF);
   endtask
 
   // A full-scale quarter-rate tone through unity tables, with feedback well below it: the reference energy sets
