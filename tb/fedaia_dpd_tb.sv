@@ -44,6 +44,7 @@ module fedaia_dpd_tb;
   real clk_period_ns = 0.941;
   real clk_high_ns = 0.470;
   real clk_low_ns = 0.471;
+  real clk_hold_ns = 0.0;                 // one low phase stretched by this much
   localparam real FB_CLK_HALF_NS = 1.017;
   real fb_clk_half_ns = FB_CLK_HALF_NS;
   localparam real PCLK_HALF_NS = 5.0;
@@ -160,6 +161,10 @@ module fedaia_dpd_tb;
       #(clk_high_ns);
       clk = 1'b0;
       #(clk_low_ns);
+      if (clk_hold_ns > 0.0) begin
+        #(clk_hold_ns);
+        clk_hold_ns = 0.0;
+      end
     end
   end
 

@@ -1117,6 +1117,24 @@
     wait_number((sample_number + 200) & 16'hFFFF);
   endtask
 
+  // FIFO FILL BY CLOCK HOLDS
+  // While the feedback window fills, clk stops eight times and the words of the loop delay pile up in the
+  // FIFO, to 5 to 7 of its 8 words at read pointers of every value modulo 4. The feedback link has no
+  // back-pressure, so a full flag raised a word early loses a word and one raised late overwrites one, and
+  // either changes the learned coefficients. The loop delay of 6 ns leaves one word spare, since 8 ns fills
+  // all 8.
+  localparam real FIFO_FILL_DELAY_NS = 6.0;
+  localparam real FIFO_HOLD_NS = 12.0;
+  localparam int  HOLD_COUNT = 8;
+
+  task automatic fill_fifo_by_holds();
+    for (int k = 0; k < HOLD_COUNT; k++) begin
+      @(negedge clk);
+      clk_hold_ns = FIFO_HOLD_NS;
+      wait_clk(37 + 3 * k);
+    end
+  endtask
+
   // FEEDBACK AND APB RESETS ALONE
   task automatic test_reset_side();
     int swap_id;
@@ -1194,12 +1212,18 @@
       fail($sformatf("read in the first cycle after presetn: 0x%08h, PSLVERR %0b", data, error));
     case_result("presetn_between_edges", mark);
 
-    // The FIFO works after fb_rst_n alone: an anchored update is exact. fb_clk runs 0.3% fast meanwhile, so
-    // its phase against clk sweeps through every value and the write side meets every pointer latency.
+    // The FIFO works after fb_rst_n alone: an anchored update is exact, also with clk holds that nearly
+    // fill the FIFO. fb_clk runs 0.3% fast meanwhile, so its phase against clk sweeps through every value
+    // and the write side meets every pointer latency.
     fb_clk_half_ns = FB_CLK_HALF_NS * 0.997;
-    anchor_learning("reset_side anchor", swap_id, anchor_ns);
+    mark = failure_mark();
+    feedback_delay_ns = FIFO_FILL_DELAY_NS;
+    anchor_start(learn_state, "reset_side anchor", swap_id, sample);
+    anchor_finish(swap_id, sample, anchor_ns);
+    fill_fifo_by_holds();
     clear_status(EVENT_FLAGS);
     finish_update(learn_state, update_estimate_us() + 15.0, "update after fb_rst_n");
+    case_result("fifo_filled_by_clk_holds", mark);
     wait_swap(swap_id + 1, 10.0);
     wait_number((sample_number + 200) & 16'hFFFF);
   endtask
