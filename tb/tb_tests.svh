@@ -824,7 +824,7 @@
     int swap_id;
     int sample;
     logic [31:0] status;
-    watchdog_us = 70.0;
+    watchdog_us = 150.0;
     bring_up();
     configure_learning();
     write_coefficients(learn_state);
@@ -855,6 +855,31 @@
     check_coefficients(learn_state, "learning state after WEAK");
     feedback_kind = FEEDBACK_PA;
     wait_number((sample_number + 3000) & 16'hFFFF);
+    pivot_floor_case();
+  endtask
+
+  // The learning case at the floor case's PIVOT_FLOOR: one pivot lies above its own floor and below the
+  // next diagonal's, so a solver that compares it with the wrong floor drops the update with PIVOT.
+  task automatic pivot_floor_case();
+    int swap_id;
+    int mark;
+    real anchor_ns;
+    logic [31:0] status;
+    mark = failure_mark();
+    read_floor_case("tests/cases/floor_case.txt");
+    apb_write(REG_PIVOT_FLOOR, floor_shift);
+    clear_status(EVENT_FLAGS);
+    anchor_learning("pivot floor anchor", swap_id, anchor_ns);
+    wait_update_end(update_estimate_us() + 15.0, "pivot floor update", status);
+    if (status[ST_PIVOT] || !status[ST_UPDATE_DONE])
+      fail($sformatf("update at PIVOT_FLOOR %0d ended with STATUS 0x%08h, but pivot %0d clears its own floor",
+                     floor_shift, status, floor_pivot));
+    accept_update(learn_state, 1'b1, "pivot floor update");
+    clear_status(32'h1 << ST_UPDATE_DONE);
+    wait_swap(swap_id + 1, 10.0);
+    apb_write(REG_PIVOT_FLOOR, case_pivot_floor);
+    case_result("pivot_floor_between", mark);
+    wait_number((sample_number + 200) & 16'hFFFF);
   endtask
 
   // A full-scale quarter-rate tone through unity tables, with feedback well below it: the reference energy sets
@@ -1092,6 +1117,24 @@
     wait_number((sample_number + 200) & 16'hFFFF);
   endtask
 
+  // FIFO FILL BY CLOCK HOLDS
+  // While the feedback window fills, clk stops eight times and the words of the loop delay pile up in the
+  // FIFO, to 5 to 7 of its 8 words at read pointers of every value modulo 4. The feedback link has no
+  // back-pressure, so a full flag raised a word early loses a word and one raised late overwrites one, and
+  // either changes the learned coefficients. The loop delay of 6 ns leaves one word spare, since 8 ns fills
+  // all 8.
+  localparam real FIFO_FILL_DELAY_NS = 6.0;
+  localparam real FIFO_HOLD_NS = 12.0;
+  localparam int  HOLD_COUNT = 8;
+
+  task automatic fill_fifo_by_holds();
+    for (int k = 0; k < HOLD_COUNT; k++) begin
+      @(negedge clk);
+      clk_hold_ns = FIFO_HOLD_NS;
+      wait_clk(37 + 3 * k);
+    end
+  endtask
+
   // FEEDBACK AND APB RESETS ALONE
   task automatic test_reset_side();
     int swap_id;
@@ -1169,12 +1212,18 @@
       fail($sformatf("read in the first cycle after presetn: 0x%08h, PSLVERR %0b", data, error));
     case_result("presetn_between_edges", mark);
 
-    // The FIFO works after fb_rst_n alone: an anchored update is exact. fb_clk runs 0.3% fast meanwhile, so
-    // its phase against clk sweeps through every value and the write side meets every pointer latency.
+    // The FIFO works after fb_rst_n alone: an anchored update is exact, also with clk holds that nearly
+    // fill the FIFO. fb_clk runs 0.3% fast meanwhile, so its phase against clk sweeps through every value
+    // and the write side meets every pointer latency.
     fb_clk_half_ns = FB_CLK_HALF_NS * 0.997;
-    anchor_learning("reset_side anchor", swap_id, anchor_ns);
+    mark = failure_mark();
+    feedback_delay_ns = FIFO_FILL_DELAY_NS;
+    anchor_start(learn_state, "reset_side anchor", swap_id, sample);
+    anchor_finish(swap_id, sample, anchor_ns);
+    fill_fifo_by_holds();
     clear_status(EVENT_FLAGS);
     finish_update(learn_state, update_estimate_us() + 15.0, "update after fb_rst_n");
+    case_result("fifo_filled_by_clk_holds", mark);
     wait_swap(swap_id + 1, 10.0);
     wait_number((sample_number + 200) & 16'hFFFF);
   endtask
