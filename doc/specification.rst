@@ -174,7 +174,7 @@ and six lanes. The workload figures are:
    * - 3
      - 51,200
      - 56,955
-     - 63,598
+     - 63,649
    * - 4
      - 38,400
      - 42,798
@@ -189,7 +189,8 @@ and six lanes. The workload figures are:
      - 34,610
 
 Above three lanes the solver and the alignment sweeps take the extra interlocks described under `Solve and
-guards`_ and `Alignment`_. At three lanes the parameter switches them off.
+guards`_ and `Alignment`_. At three lanes the parameter switches them off, except the wait of a diagonal load for
+its pivot, which every lane count needs.
 
 Actuator
 ========

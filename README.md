@@ -42,8 +42,8 @@ layout figures name their run (`runs/runs.csv`).
 | actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_c60f219 | met |
 | throughput | 983.04 Msps | 983.23 Msps at the output | route_c60f219 | met |
 | table build | at most 1,200 cycles | 926 cycles | route_c60f219 | met |
-| Gram at four lanes | 38,400 cycles | 51,200 at three lanes, 38,400 normalized | route_c60f219 | met |
-| full update at four lanes | under 50,000 cycles | 63,598 at three lanes, 49,359 normalized | route_c60f219 | met |
+| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three | bench | met |
+| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three | bench | met |
 | full scan | 16 chains of at most 800 flops | 11,236 scan flops; the 14 clk chains hold 758 or 759, fb_clk 526, pclk 90; shift simulation passes through every chain | route_c60f219 | met |
 | outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 280.80 x 140.40 um (39,424 um^2), core 276.48 x 136.08 um, 52.2% at floorplan, 55.1% routed | route_c60f219 | met |
 | SLVT share | at most 28% of cells | 8.9% of cells | route_c60f219 | met |
@@ -58,8 +58,8 @@ layout figures name their run (`runs/runs.csv`).
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL in the full run; slack, rtl and clk skew remain in `signoff/pending` | route_c60f219, route_effbf4f | open |
 
-Only `LANES` = 3 is verified: a four-lane build of the testbench timed out in the solve, so other
-lane counts are not supported yet (see the specification). Open items with their figures stand in
+The shipped build has three lanes. `make bench-lanes4`, which CI runs, builds the same testbench at
+four lanes and runs all its tests; five and six lanes pass as well (see the specification). Open items with their figures stand in
 `signoff/pending`. The project's own checks (`scripts/checks.mk`: scan shift through every
 chain, the four-state reset run in Icarus, and the SLVT, utilization and clock-tree targets)
 ran on the routed database of `route_c60f219`; all pass but the clk skew, which also misses on
