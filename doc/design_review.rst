@@ -77,11 +77,10 @@ meant to cover it. Bench runs are named by their ``+test`` argument, and model c
        stated at four lanes. The first synthesis gave about 120,000 cells at four lanes and 109,000 at three, so
        the rule picks three.
      - serious
-     - The rule stands and LANES = 3. The goals normalize the measured cycles to four lanes, and the
-       specification gives the figures at three. The update normalizes to about 48,900 cycles. The Gram
-       normalizes to 38,625, 0.6% over 38,400, because every sweep streams three history samples ahead of its
-       512. This stays a known miss.
-     - sign-off goals gram_cycles_at_four_lanes and update_cycles_at_four_lanes
+     - The rule stands and LANES = 3. The goals normalize the measured three-lane cycles to four lanes. The
+       same testbench built at four lanes measures the Gram at 38,400 cycles and the full update at 49,016,
+       after the four-lane solve was made to work (run record lanes4_24666aa).
+     - sign-off goals gram_cycles_at_four_lanes and update_cycles_at_four_lanes; ``make bench-lanes4`` in CI
    * - 10
      - A 24-bit Cholesky operand split into two 12-bit halves has an unsigned low half that a signed multiplier
        misreads, and full products overflow the 40-bit accumulators.
