@@ -24,7 +24,7 @@ proc worst_paths {delay corner limit} {
 }
 
 proc report_eco_timing {label} {
-  foreach {corner check delay} {slow setup max fast hold min} {
+  foreach {corner check delay} {slow setup max slow hold min fast hold min} {
     set path [lindex [worst_paths $delay $corner 1e9] 0]
     utl::info FLW 980 [format "eco %s: %s %s worst slack %.1f ps at %s" $label $corner $check \
       [get_property $path slack] [get_full_name [get_property $path endpoint]]]
@@ -87,7 +87,10 @@ for {set round 1} {$round <= 12} {incr round} {
   set changes [dict create]
 
   # The paths are read whole before any slack query, which would free them.
-  set hold_paths [lmap path [worst_paths min fast $target] { path_cells $path }]
+  set hold_paths {}
+  foreach corner {fast slow} {
+    lappend hold_paths {*}[lmap path [worst_paths min $corner $target] { path_cells $path }]
+  }
   set setup_paths [lmap path [worst_paths max slow [expr {$target - 0.001}]] { path_cells $path }]
 
   # Hold: the cell with the most setup slack moves one flavor slower
