@@ -90,11 +90,12 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on a bad plan, which must fail) |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-lane bench, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on two bad plans, wrong sides and a wrong outline, which must fail with their message) |
 | `make model-test` | the model's self-checks |
 | `make bench` | the testbench through `signoff` |
+| `make bench-lanes4` | the same testbench at LANES = 4, built with Verilator; any failing test fails it |
 | `make place` | synthesis, floorplan, power grid, placement with timing repair |
-| `make cts`, `make grt`, `make route`, `make gds` | clock trees, global routing, detailed routing with filler, final report and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock trees, global routing with the clk leaf balance, detailed routing with filler, the ECO on the routed block (threshold-voltage swaps on extracted parasitics, no cell or wire moves), final report and GDS |
 | `make signoff` | everything to GDS, then `signoff run` with all checks and `scripts/checks.mk own-checks`; runs for hours, outside CI |
 | `make picture` | PNG of the newest placed or routed database |
 
