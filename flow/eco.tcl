@@ -82,6 +82,8 @@ proc path_cells {path} {
   return $cells
 }
 
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set swaps 0
 for {set round 1} {$round <= 12} {incr round} {
   set changes [dict create]
@@ -130,6 +132,16 @@ for {set round 1} {$round <= 12} {incr round} {
 }
 
 # RESULT
+# Extraction rewrites every net's wire in its own order and drops the router's patches, so
+# this session's database is not written. The swaps go to a list, which flow/eco_apply.tcl
+# applies to the routed database as the router left it.
 report_eco_timing after
+set output [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts $output [list $name [[$inst getMaster] getName]]
+  }
+}
+close $output
 utl::info FLW 983 [format "eco: %d threshold-voltage swaps in %d s" $swaps [expr {[clock seconds] - $started}]]
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

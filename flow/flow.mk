@@ -41,7 +41,7 @@ CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post
 GRT_KEY := $(call digest,$(CTS_KEY),flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
 	flow/clock_balance.tcl)
 ROUTE_KEY := $(call digest,$(GRT_KEY),)
-ECO_KEY := $(call digest,$(ROUTE_KEY),flow/eco.tcl)
+ECO_KEY := $(call digest,$(ROUTE_KEY),flow/eco.tcl flow/eco_apply.tcl)
 FINISH_KEY := $(call digest,$(ECO_KEY),flow/finish.mk flow/final_report_pre.tcl \
 	flow/final_report_post.tcl)
 GDS_KEY := $(call digest,$(FINISH_KEY),)
@@ -167,6 +167,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_LOGS)/5_4_*
 	cp -p $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	test -f $(FLOW_RESULTS)/5_4_eco.odb
 	$(CHECK_LOGS)
 	cp -p $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
