@@ -1,0 +1,454 @@
+==========================
+Fedaia-DPD integration
+==========================
+
+The transceiver places ``fedaia_dpd`` twice, one instance per transmit chain, as a hard block of 280.80 x 140.40 um.
+Each instance takes the crest-factor reduced stream on its west edge, hands the predistorted stream to the DAC
+interface on its east edge 12 cycles later, and takes the PA feedback on its south edge. The core clock, the RFFE
+messages, APB and the scan ports enter on the north edge. Every figure in these notes is for one instance. The
+function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
+interface description.
+
+The block is not signed off. The latest full build, run route_f60705e, ended with SIGNOFF FAIL, and the items that
+stand are listed under `Open items`_.
+
+Views
+=====
+
+Chip integration works from the views of the block, not from its RTL. ``make views`` builds them under
+``build/views`` from the routed block. The target is being written now, so no view has been built yet, and no figure
+of the Liberty model has been measured.
+
+.. list-table:: Views of the block
+   :header-rows: 1
+
+   * - view
+     - use
+   * - GDS
+     - the layout, for the chip's merge, DRC and LVS
+   * - abstract LEF
+     - outline, pins, and the obstructions that the chip's placer and router see
+   * - Liberty models at SS and at FF, mode ``func``
+     - the block's timing at the chip level
+   * - final Verilog netlist
+     - chip netlist, gate-level simulation and LVS
+   * - SPEF at each corner
+     - the block's parasitics, for timing the chip with the block's netlist
+   * - SDC of ``func`` and of ``shift``
+     - the clocks, budgets and exceptions under which the block was closed
+
+The Liberty models cover ``func`` only. In ``shift`` the block is timed from its netlist and SPEF with the ``shift``
+SDC, or held to the scan budgets given under `Scan`_.
+
+Clocks
+======
+
+The three clocks are asynchronous to each other, and every crossing inside the block goes through its own
+synchronizers, so the chip needs no phase or frequency relation between them.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period in ``func``
+     - period in ``shift``
+     - setup uncertainty in ``func``
+     - times
+   * - ``clk``
+     - north
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+     - 28.3 ps
+     - ``s_axis``, ``m_axis``, the RFFE messages, the actuator, the learning path and every SRAM
+   * - ``fb_clk``
+     - south
+     - 2,034 ps (491.52 MHz)
+     - 10 ns
+     - 61.1 ps
+     - ``fb_tdata`` and ``fb_tvalid``, and the write side of the feedback FIFO
+   * - ``pclk``
+     - north
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 300 ps
+     - the APB4 slave and ``irq``
+
+Hold uncertainty is 10 ps on every clock. ``clk`` must be the clock of the crest-factor reduction block, the DAC
+interface and the RFFE sequencer, because the stream and the messages are timed against it with no synchronizer.
+``fb_clk`` comes with the feedback stream, and ``pclk`` is the clock of the APB bus that serves the block.
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The chip's
+clock tree must therefore balance the neighbours' registers against that mean arrival, which the Liberty model will
+carry. The figures measured so far are these:
+
+.. list-table:: Clock insertion inside the block
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS, extracted (run route_effbf4f)
+     - mean arrival at FF, extracted (run route_f60705e)
+   * - ``clk``
+     - 381 to 438 ps
+     - 205.9 ps
+   * - ``fb_clk``
+     - 190 to 207 ps
+     - not measured yet
+   * - ``pclk``
+     - 90 to 94 ps
+     - not measured yet
+
+The SS insertion of ``clk`` in run route_f60705e, after the leaf balance at global routing, has not been measured
+with extracted parasitics yet.
+
+Resets
+======
+
+Each clock has its own active-low reset pin, which the block synchronizes into that clock. A reset may be asserted
+at any time, and even a short pulse is caught. Every clock must run while its reset is low, because the flops behind
+the synchronizers have synchronous resets.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - asserted after
+     - released after
+     - resets
+   * - ``rst_n``
+     - ``clk``
+     - at most 2.8 ns
+     - 2.8 to 4.7 ns
+     - actuator, learning path, scheduler, builder and register file. ``s_axis_tready`` is low while it is asserted.
+   * - ``rst_n``, as seen by the APB slave
+     - ``pclk``
+     - at most 30 ns
+     - 30 to 50 ns
+     - APB accesses complete with PSLVERR while it is seen
+   * - ``fb_rst_n``
+     - ``fb_clk``
+     - at most 6.1 ns
+     - 6.1 to 10.2 ns
+     - the write side of the feedback FIFO. A capture in progress is dropped.
+   * - ``presetn``
+     - ``pclk``
+     - at most 30 ns
+     - 30 to 50 ns
+     - the APB slave and the interrupt register. The configuration is kept.
+
+The block needs no order between the three resets. The feedback FIFO leaves reset only once both ``rst_n`` and
+``fb_rst_n`` have been released. None of the SRAMs is reset, so after power-up the coefficient RAM holds unknown
+data. We bring an instance up in this order:
+
+#. Power up with all three resets low and all three clocks running.
+#. Release ``presetn`` and ``rst_n``, and ``fb_rst_n`` whenever the feedback receiver runs.
+#. Write all 192 coefficient words over APB. Until then a table build would use unknown coefficients.
+#. Let the sequencer send a message for the PA's gain state. The actuator passes samples unchanged until that
+   message's swap, and the sequencer counts samples from 0 at the first sample accepted after ``rst_n``.
+#. Set LEARN_EN when learning is wanted.
+
+After any later ``rst_n`` the coefficient RAM keeps its contents, and only the last two steps are needed. In
+``shift`` the reset synchronizers are bypassed, and the tester holds ``rst_n``, ``fb_rst_n`` and ``presetn`` still.
+
+Ports
+=====
+
+Every input is timed as driven by BUFx4_ASAP7_75t_R, and every output as loading 5 fF. A chip driver weaker than
+that, or a heavier load, lies outside what the block was closed for. The budget is the external delay that the
+chip's path may take, counted from the mean clock arrival at the block's registers. The minimum external delay is 0
+on every port, so the block closes hold with data that arrives no earlier than that mean arrival, and the chip needs
+no delay of its own on these paths.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``s_axis_tdata``, ``s_axis_tvalid``
+     - ``clk``
+     - input 330 ps
+     - input 330 ps
+   * - ``s_axis_tready``
+     - ``clk``
+     - output 330 ps
+     - output 330 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``
+     - ``clk``
+     - output 375 ps
+     - output 375 ps
+   * - ``rffe_valid``, ``rffe_state``, ``rffe_sample``
+     - ``clk``
+     - input 470 ps
+     - input 470 ps
+   * - ``fb_tdata``, ``fb_tvalid``
+     - ``fb_clk``
+     - input 1.0 ns
+     - input 1.0 ns
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``
+     - ``pclk``
+     - input 5.0 ns
+     - input 5.0 ns
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - ``pclk``
+     - output 5.0 ns
+     - output 5.0 ns
+   * - ``scan_in[0]`` to ``scan_in[13]``, ``scan_out[0]`` to ``scan_out[13]``
+     - ``clk``
+     - 470.5 ps
+     - 5.0 ns
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``fb_clk``
+     - 1,017 ps
+     - 5.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``rst_n``
+     - asynchronous
+     - at most 941 ps to the synchronizers
+     - at most 10 ns
+   * - ``fb_rst_n``
+     - asynchronous
+     - at most 2,034 ps to the synchronizers
+     - at most 10 ns
+   * - ``presetn``
+     - asynchronous
+     - at most 10 ns to the synchronizers
+     - at most 10 ns
+   * - ``test_mode``, ``scan_en``
+     - static
+     - held low
+     - held high
+
+A scan port has half the period of its chain's clock in each mode. The sign-off configuration holds every scan port
+to at least 470.5 ps in both modes and keeps the functional budgets in ``shift``. The reset pins have a maximum delay
+from the pin and no hold check, because the synchronizers release them. The chip may add any delay within those
+bounds.
+
+Pins and neighbours
+===================
+
+Pins sit on the die edge, spread evenly over a span of their edge in the order below. The positions are pin centres
+measured from the south-west corner of the die, before each pin is snapped to its track.
+
+.. list-table:: Pins of an instance in R0
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer
+     - centres (um)
+     - pitch (um)
+     - neighbour
+   * - west
+     - ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tvalid``, ``s_axis_tready``, south to north
+     - M4
+     - 35.82 to 83.52
+     - 1.445
+     - crest-factor reduction, stream input
+   * - east
+     - ``m_axis_tdata[0]`` to ``[31]``, ``m_axis_tvalid``, south to north
+     - M4
+     - 42.87 to 90.52
+     - 1.489
+     - DAC interface, stream output
+   * - south
+     - ``fb_clk``, ``fb_rst_n``, ``fb_tdata[0]`` to ``[63]``, ``fb_tvalid``, west to east
+     - M5
+     - 157.71 to 218.56
+     - 0.922
+     - PA feedback
+   * - north
+     - ``clk``, ``rst_n``, ``rffe_valid``, ``rffe_state[0]`` to ``[2]``, ``rffe_sample[0]`` to ``[15]``, west to east
+     - M5
+     - 18.12 to 71.73
+     - 2.553
+     - core clock, core reset and the RFFE sequencer
+   * - north
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``,
+       ``prdata``, ``pready``, ``pslverr``, ``irq``, each bus from bit 0, west to east
+     - M5
+     - 96.09 to 207.18
+     - 1.234
+     - APB bus, and ``irq`` to the chip
+   * - north
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, west to east
+     - M5
+     - 225.30 to 268.91
+     - 1.321
+     - test control and the chip's scan hook-up
+
+The feedback pins lie under the lane channel and the feedback capture RAM.
+
+Second instance
+===============
+
+The second instance may be placed in another orientation. The pins then keep their order along the block, but the
+edges they lie on and the direction in which the order runs change with it. The table gives what the neighbours of
+that instance see.
+
+.. list-table:: Orientation of the second instance
+   :header-rows: 1
+
+   * - orientation
+     - stream input and output
+     - order along the west and east edges
+     - north group and feedback
+     - order along the north and south edges
+   * - R0
+     - west and east
+     - bit 0 at the south end
+     - north and south
+     - west to east
+   * - MX (mirrored north to south)
+     - west and east
+     - bit 0 at the north end
+     - south and north
+     - west to east
+   * - MY (mirrored east to west)
+     - east and west
+     - bit 0 at the south end
+     - north and south
+     - east to west
+   * - R180
+     - east and west
+     - bit 0 at the north end
+     - south and north
+     - east to west
+
+In MX the stream still flows west to east, but the stream buses run in reverse order against the first instance,
+and the clock, RFFE, APB and scan pins face south. In MY and R180 the crest-factor reduction block of that chain must
+stand east of the instance and its DAC interface west of it. Where the neighbour's own pin order does not follow,
+the chip must cross the bus over in its own routing, which costs wire on the 330 ps and 375 ps budgets.
+
+The pin order files for the west and east edges, in the order of the crest-factor reduction block and of the DAC
+interface, are not written yet. This is open, and it decides which orientation needs no crossing.
+
+The supply straps (see `Supply`_) run north to south at a pitch of 6.48 um per net, which does not divide the core
+width of 276.48 um. In MX they keep their positions across the block, while in MY and R180 they move. The chip's
+grid must follow the abstract of each instance as it is placed.
+
+Supply
+======
+
+The block's supply pins are its M9 straps. Beyond the M1 and M2 rails the block uses only M8 and M9 for the supply:
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - placement
+   * - M9
+     - north to south
+     - 1.2 um
+     - 6.48 um
+     - VDD and VSS alternating 3.24 um apart across the whole core. These are the pins.
+   * - M8
+     - north to south
+     - 1.2 um
+     - 6.48 um
+     - under each M9 strap of the same net, joined to it over its whole length
+
+The chip joins its grid to every M9 strap of both nets. The core lies 2.16 um inside the die edge on every side.
+
+The static drop of the block is limited to 3% per rail at SS (0.63 V), that is 18.9 mV, measured from its M9 pins.
+The last figures come from run route_c60f219:
+
+.. list-table:: Static IR drop of one instance at SS
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - share of the 3% limit
+     - worst point
+   * - VDD
+     - 8.35 mV (1.33%)
+     - 44%
+     - ``u_table_banks.u_tab_b1``
+   * - VSS
+     - about 7.3 mV (1.16%)
+     - 39%
+     - not recorded
+
+The analysis drew 81.3 mW at SS, about 129 mA at 0.63 V, so two instances draw about 258 mA. The ten SRAMs are in
+that figure at 2.5 mW each (25 mW in all), which is an estimate. Run
+route_f60705e passed the IR check again, and its record gives no figure.
+
+The chip's drop down to the M9 pins adds to the block's own drop, so a cell at the block's worst point sees both. The
+chip's budget for its grid is not in our documents. If the chip holds the whole path to the same 3% per rail, its
+grid may drop at most 1.67% (10.5 mV) on VDD and 1.84% (11.6 mV) on VSS at the pins of each instance, by the
+figures above.
+
+Routing over the block
+======================
+
+The block routes its signals on M2 to M7 and puts its straps on M8 and M9 across the whole core. No chip wire may
+cross the block on M1 to M7. On M8 and M9 the straps leave gaps of 2.04 um, but no chip wire over the block has been
+analysed for crosstalk or for the grid's IR drop, so we keep chip signals off the block altogether and route them
+around it.
+
+Scan
+====
+
+The block has 16 full-scan chains, each within one clock domain, so no chain needs a lock-up latch inside the block.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those of run route_c60f219, 11,236 scan
+flops in all. The first stages of the synchronizers and the SRAMs are not in the chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 13
+     - ``clk``
+     - 758 or 759
+   * - 14
+     - ``fb_clk``
+     - 526
+   * - 15
+     - ``pclk``
+     - 90
+
+In ``shift`` ``test_mode`` and ``scan_en`` are high, and all three clocks run at 100 MHz from their own pins.
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens every clock gate. The longest chain therefore
+loads in 759 cycles, 7.59 us. Two instances give 32 chains. If the chip joins chains of different clocks, or chains
+of the two instances on different clock trees, it must put a lock-up latch between them.
+
+Open items
+==========
+
+.. list-table:: Open items
+   :header-rows: 1
+
+   * - item
+     - state
+   * - hold at FF, ``func`` and ``shift``
+     - -3.1 ps at one endpoint in run route_f60705e, from ``scan_in[3]`` into a late ``clk`` leaf. The port is
+       budgeted against the mean arrival (205.9 ps at FF) and the leaf reaches its registers at 244.5 ps. Until it is
+       closed, a chip path into ``scan_in[3]`` needs at least 3.1 ps of external delay at FF.
+   * - ``clk`` skew
+     - 57 ps at SS with extracted parasitics in run route_effbf4f, against 40 ps. Not yet measured on run
+       route_f60705e.
+   * - DRC and LVS
+     - failed in run route_f60705e because the ECO wrote its own database and lost the router's patches. The flow now
+       applies the ECO's swaps to the routed database, and this has not been rebuilt and checked yet.
+   * - views
+     - ``make views`` is being written, and nothing has been built under ``build/views`` yet.
+   * - pin order files
+     - the west and east orders in the neighbours' order are not written.
+   * - IR drop
+     - measured in run route_c60f219 with the SRAMs at an estimated 2.5 mW each. The chip's budget above the pins is
+       not in our documents.
+   * - project checks on run route_f60705e
+     - the scan shift, four-state reset and target checks are not in that run's record, so the chain lengths above
+       are those of run route_c60f219.
+   * - sign-off
+     - SIGNOFF FAIL in run route_f60705e (slack, DRC and LVS).
