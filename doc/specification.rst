@@ -11,7 +11,8 @@ which gain state the PA enters and on which sample, and the block swaps tables o
 
 The block is one flat level, ``fedaia_dpd``, on ASAP7, built with three learning lanes (``LANES`` = 3). The
 transceiver places two instances, one per transmit chain, so every figure here is for one instance. Ports,
-registers and the rules that software and the sequencer must follow are in ``interface.rst``.
+registers and the rules that software and the sequencer must follow are in the Fedaia-DPD interface description,
+and the chip-level hook-up of the two instances in the Fedaia-DPD integration notes.
 
 Function
 ========
@@ -155,10 +156,10 @@ Units
 SRAMs, clock gates and synchronizers sit behind the wrappers ``dpd_sram_*``, ``dpd_clock_gate``, ``dpd_sync`` and
 ``dpd_reset_sync``.
 
-The lane count was chosen after the first synthesis. The full design synthesized to about 120,000 cells at four
-lanes and 109,000 at three, against the planned 50,000, so one lane with its operand paths costs about 11,000
-cells. The rule takes the count in 3 to 6 whose cell count is nearest 50,000, which is the smallest accepted
-count, 3. The RTL default and CONFIG.LANES are 3.
+The rule for the lane count takes the count in 3 to 6 whose cell count is nearest 50,000. Every count
+synthesizes well above that, and one lane with its operand paths costs about 11,000 cells, so the smallest accepted
+count, 3, is taken. The RTL default and CONFIG.LANES are 3, and the frozen netlist has 106,245 cells (run
+route_f60705e).
 
 The RTL accepts 3 to 6 lanes. The sign-off bench runs the shipped three lanes, and ``make bench-lanes4``, which
 CI runs, builds the same testbench at LANES = 4 and runs all twelve of its tests. Every test also passes at five
@@ -680,7 +681,7 @@ the update under 50,000 cycles, both at four lanes. The sign-off goals normalize
 At three lanes the Gram takes 100 sweeps of 512, 51,200 cycles, which is 38,400 normalized and meets the target
 exactly. Four lanes give 75 sweeps, the same 38,400. No margin is left, because at three and four lanes the 300
 entries fill every lane of every Gram sweep and no sweep can be shorter than its 512 windows. The update
-measures 63,599 cycles with 56,955 lane cycles, 49,360 normalized, under 50,000. A build at four lanes measures
+measures 63,649 cycles with 56,955 lane cycles, 49,410 normalized, under 50,000. A build at four lanes measures
 GRAM_CYCLES 38,400 and UPDATE_CYCLES 49,016 directly, with 42,798 lane cycles.
 
 Scheduler
@@ -745,7 +746,8 @@ The late window of 4,096 samples covers the longest wait a message with 2 us of 
 rule is broken: the swap ahead of it, within its own notice of 2,131 cycles, then the build and swap of the message
 waiting between them, and then its own build, each of which adds at most 1,203 cycles. Its build therefore ends at
 most 4,537 cycles after it arrived, about 2,410 samples past N. Effective samples up to 2^16 - 4,096 = 61,440
-samples ahead (about 62 us) are read as future. The rules for the sequencer are in ``interface.rst``.
+samples ahead (about 62 us) are read as future. The rules for the sequencer are in the Fedaia-DPD interface
+description, section RFFE messages.
 
 Memories
 ========
@@ -934,22 +936,41 @@ The block has two modes, ``func`` and ``shift``. In ``func``, ``test_mode`` and 
 ``shift`` both are high and all three clocks run at 100 MHz from their own pins. ``test_mode`` bypasses the reset
 synchronizers, so every reset comes straight from its pin, and every clock gate takes ``scan_en`` on its test enable.
 
-We plan 16 full-scan chains of at most 800 flops, each within one clock domain, so no lock-up latch is needed.
-Chains 0 to 13 are in ``clk``, chain 14 in ``fb_clk`` and chain 15 in ``pclk``, and chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. Each scan port has half its chain's shift period as its budget. The flow
-replaces every flop by its scan twin after the floorplan and stitches the chains after global placement, cutting
-each domain into stripes of equal flop count so that both ends of a chain lie near the scan pins on the north
-edge. The first stages of the synchronizers and the SRAMs stay out of the chains.
+The block has 16 full-scan chains of at most 800 flops, each within one clock domain, so no lock-up latch is
+needed. Chains 0 to 13 are in ``clk``, chain 14 in ``fb_clk`` and chain 15 in ``pclk``, and chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. Each scan port has half the period of its chain's clock as its budget, that is
+5 ns in ``shift`` and 470.5 ps for the ``clk`` chains in ``func``. The flow replaces every flop by its scan twin
+after the floorplan and stitches the chains after global placement, cutting each domain into stripes of equal flop
+count so that both ends of a chain lie near the scan pins on the north edge. The first stages of the synchronizers
+and the SRAMs stay out of the chains. The stitching step stops when a domain has more flops than its chains hold.
 
-The design is over its scan plan, and this is open. The trial netlist at three lanes holds about 14,700 flops that
-take scan twins, against 16 x 800 = 12,800, so the count must come down by about 1,900 (13%), and every domain must
-fit its own chains (11,200 flops in ``clk``, 800 in ``fb_clk`` and in ``pclk``). The stitching step stops when a
-domain has more flops than its chains hold, so the flow cannot pass global placement until the count fits. More
-chains are no way out, because the block has 16 scan ports. We are reducing flops. The feedback FIFO is down from
-16 to 8 words, 512 flops fewer in ``fb_clk``, and the rest must come out of ``clk``.
+.. list-table:: Scan chains (run route_c60f219)
+   :header-rows: 1
 
-Two project scripts are still to be written: a scan shift simulation through every chain, and a short four-state
-Icarus run that checks that no control output is unknown after reset.
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 13
+     - ``clk``
+     - 758 or 759
+   * - 14
+     - ``fb_clk``
+     - 526
+   * - 15
+     - ``pclk``
+     - 90
+   * - all 16
+     -
+     - 11,236 scan flops
+
+Two project scripts check the test logic, and both run among the project's own checks of ``make signoff``
+(``scripts/checks.mk``):
+
+* ``scripts/scan_shift.py`` builds the netlist of the placed or routed database with Verilator and shifts a pattern
+  through every chain. It passed through all 16 chains on the routed database of run route_c60f219.
+* ``scripts/four_state.py`` runs the design in Icarus with the resets asserted and checks that no control output
+  (``s_axis_tready``, ``m_axis_tvalid``, ``pready``, ``pslverr``, ``irq``, ``scan_out``) and no reset register
+  behind them is unknown after reset. It checked 1,565 reset bits of 395 registers in run route_c60f219.
 
 Floorplan
 =========
@@ -1035,7 +1056,7 @@ these rules:
   them, centred at 0.57 of the core width, so the 128-bit buses stay short.
 * ``u_neq`` (R0) stands 20 um east of ``u_cap_fb``, facing a channel of its own for the solver and sweep control.
 
-.. list-table:: Macro placement in the trial core (core coordinates, lower left, um)
+.. list-table:: Macro placement (core coordinates, lower left, um)
    :header-rows: 1
 
    * - instance
@@ -1046,44 +1067,44 @@ these rules:
    * - ``u_tab_a0``, ``u_tab_a1``, ``u_tab_a2``
      - MY
      - 20.00
-     - 120.96, 98.40, 75.84
+     - 114.48, 91.92, 69.36
      - east, the bank channel
    * - ``u_tab_b0``, ``u_tab_b1``, ``u_tab_b2``
      - R0
      - 56.72
-     - 120.96, 98.40, 75.84
+     - 114.48, 91.92, 69.36
      - west, the bank channel
    * - ``u_coef``
      - MY
      - 73.44
-     - 100.56
+     - 94.08
      - east, the builder
    * - ``u_cap_ref``
      - MY
-     - 132.26
+     - 124.87
      - 0.00
      - east, the lane channel
    * - ``u_cap_fb``
      - R0
-     - 180.98
+     - 173.59
      - 0.00
      - west, the lane channel
    * - ``u_neq``
      - R0
-     - 217.70
+     - 210.31
      - 0.00
      - west, the solver channel
 
-No placement region is set. The timing-driven placer pulls the logic to its macros and pins, and we expect it to
-settle as follows:
+No placement region is set, and the timing-driven placer pulls the logic to its macros and pins. The channels are
+sized for this arrangement:
 
 * west strip (x 0 to 20): input register and magnitude index, beside the ``s_axis`` pins
 * bank channel (x 36.72 to 56.72): address registers, bank-select mux, G + C adders, cross-term history
 * south of the bank columns and between ``u_coef`` and ``u_cap_ref``: complex multipliers, tap sum, table builder,
   scheduler, coefficient port
-* lane channel (x 148.98 to 180.98): capture, FIFO read side, basis front end, lanes, with the FIFO write side at
+* lane channel (x 141.59 to 173.59): capture, FIFO read side, basis front end, lanes, with the FIFO write side at
   the south pins
-* solver channel (x 197.70 to 217.70) and the rows east of ``u_neq``: sweep control, solver, reciprocal square root
+* solver channel (x 190.31 to 210.31) and the rows east of ``u_neq``: sweep control, solver, reciprocal square root
 * north of the capture RAMs: register file, APB slave, blend, and the rounding and output registers towards the
   east pins
 
@@ -1128,8 +1149,8 @@ the order below. ``flow/plan.tcl`` holds the spans and ``flow/pins.tcl`` places 
      - M5
      - 0.80 to 0.96
 
-The west order is that of the crest-factor reduction block and the east order that of the DAC interface. Both are
-handed over with the layout as the block's pin orders.
+The west order must follow the crest-factor reduction block and the east order the DAC interface.
+The pin order files for the two edges, in the neighbours' order, are not written yet, and this is open.
 
 Power grid
 ==========
@@ -1147,10 +1168,11 @@ Power grid
   lies over every macro, the 8.36 um coefficient RAM included.
 * No strap is placed on M3 to M7, which are left to signals.
 
-The static drop is within 3% per rail at SS, 0.63 V, that is 18.9 mV on VDD and 18.9 mV on VSS, measured from the
-block's M9 pins. The transceiver's grid above those pins has its own share of the chip budget, because the drops of
-the two levels add. For the analysis each SRAM draws 2.5 mW (25 mW for ten). As a planning figure we take about
-0.57 uW per cell, 62 mW for 109,000 cells, so about 138 mA in all, or 3.4 uA/um^2 over the core.
+The static drop is limited to 3% per rail at SS, 0.63 V, that is 18.9 mV on VDD and 18.9 mV on VSS, measured from
+the block's M9 pins. The transceiver's grid above those pins has its own share of the chip budget, because the drops
+of the two levels add. For the analysis each SRAM draws 2.5 mW (25 mW for ten), which is an estimate. The grid was
+sized on a planning figure of about 0.57 uW per cell, 62 mW for 109,000 cells, so about 138 mA in all, or
+3.4 uA/um^2 over the core.
 
 .. list-table:: IR budget per rail (planning estimate)
    :header-rows: 1
@@ -1171,15 +1193,16 @@ the two levels add. For the analysis each SRAM draws 2.5 mW (25 mW for ten). As 
      - none inside the block
      - the straps are the supply pins
 
-The block's own drop is therefore small against 18.9 mV, and the rest is left to the grid above the pins. The
-sign-off grid and IR checks give the figures.
+The sign-off IR check measured 8.35 mV (1.33%) on VDD, worst at ``u_table_banks.u_tab_b1``, and 1.16% on VSS, at
+81.3 mW at SS (run route_c60f219). The block's own drop thus takes under half of its 18.9 mV, more than the
+planning sum above, and run route_f60705e passed the check again.
 
 Vt rule
 =======
 
 SLVT cells may be at most 28% of the standard cells, macros excluded. The flow reads the LVT, RVT and SLVT
 libraries, with LVT first so that flops and clock buffers are LVT, and synthesis and repair take SLVT only where a
-path needs it. Placement left 6.5% SLVT cells in run place_slvt_4c82dc0. ``scripts/targets.tcl`` counts them in the
+path needs it. The routed block of run route_c60f219 has 8.9% SLVT cells. ``scripts/targets.tcl`` counts them in the
 placed or routed database and fails above the limit.
 
 Timing budget at SS
@@ -1187,9 +1210,11 @@ Timing budget at SS
 
 The corner is SS, 0.63 V, 100 C, with 5% on-chip variation on data and clock paths, and hold is also checked at FF.
 We plan with a flop clock-to-output of about 70 ps and a setup of about 30 ps at SS, so a flop-to-flop stage of
-``clk`` has 941 - 28 - 70 - 30 = 813 ps for logic and wire, less 5% of the path. The clock tree keeps the skew
-within 40 ps, and every margin below must cover it. Logic figures are planning estimates, and those that rest on
-the SRAM model (one typical corner only, 218 ps clock to output, 50 ps setup and hold) are estimates too. We take
+``clk`` has 941 - 28 - 70 - 30 = 813 ps for logic and wire, less 5% of the path. The budget allows 40 ps of
+clock skew, and every margin below must cover it. The routed ``clk`` tree does not meet this yet (57 ps with
+extracted parasitics in run route_effbf4f), and the skew stands open. Logic figures are planning estimates, and
+those that rest on the SRAM model (one typical corner only, 218 ps clock to output, 50 ps setup and hold) are
+estimates too. We take
 about 100 ps for a Booth select with its fan-out, 50 ps for a 3:2 level, 140 ps for a 16- to 18-bit add and 100 to
 120 ps for an 8- to 11-bit compare.
 
@@ -1246,8 +1271,10 @@ about 100 ps for a Booth select with its fan-out, 50 ps for a 3:2 level, 140 ps 
      - 713
 
 The last column is 813 less the estimate, except that stage 5 ends at the SRAM's 50 ps setup and stage 6 starts
-at its 240 ps clock to output instead of the flop's 30 and 70 ps. Stage 6 is the tightest. The SRAM's 218 ps grows by 10% to 240 ps for SS, because the model has one
-corner only, and about 350 ps remain before skew. The table read and its bank mux must stay in this stage.
+at its 240 ps clock to output instead of the flop's 30 and 70 ps. Stage 6 is the tightest. The SRAM's 218 ps
+grows by 10% to 240 ps for SS, because the model has one corner only, and about 350 ps remain before skew. The
+table read and its bank mux must stay in this stage. The routed block meets setup at SS with extracted parasitics
+in run route_f60705e.
 
 The address flight runs from the index and history registers to the address pins of both banks of every tap, at
 most about 100 um. Each SRAM input needs about 50 + 10 - 20 = 40 ps of added delay at FF (model hold, hold
@@ -1301,9 +1328,9 @@ the mean by more than their hold margin, and the flow adds delay where needed.
      - 10,000 - 5,000 - 300 = 4,700
      - over 4,000, registered outputs
    * - ``scan_in``, ``scan_out``
-     - the chain's clock, 10 ns in ``shift``
-     - 5,000
-     - half the shift period
+     - the chain's clock
+     - half its period, 470.5 for the ``clk`` chains in ``func`` and 5,000 in ``shift``
+     - half the period
      -
 
 ``s_axis_tready`` has no budget in the requirements. It changes only at reset, and we give it the west interface's
