@@ -1033,9 +1033,6 @@ have their pins on track), and of the heights on that grid the one whose utiliza
    * - die
      - 280.80 x 140.40 um
 
-The first trial synthesis at three lanes gave 14,772 um^2 of cells and a die of 293.76 x 146.88 um by the same
-rule. Flop reductions before the freeze brought it to the outline above.
-
 Arrangement
 -----------
 
