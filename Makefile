@@ -9,7 +9,7 @@ CONFIG := signoff/fedaia_dpd.toml
 # kit, synth, floorplan, place-gp, place, cts, grt, route, finish, gds, check-floorplan
 include flow/flow.mk
 
-.PHONY: model-test cases bench bench-lanes bench-lanes4 picture ci signoff clean
+.PHONY: model-test cases bench bench-lanes bench-lanes4 picture views check-views ci signoff clean
 
 # MODEL
 model-test:
@@ -68,13 +68,91 @@ PICTURE_DB = $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6
 picture:
 	openroad -python -exit scripts/layout_png.py $(PICTURE_DB) build/layout.png 1000
 
+# BLOCK VIEWS
+# The views that chip integration reads, built from the routed database that sign-off
+# reads. Each corner's timing model comes from a session of its own, because with both
+# corners loaded the fast model gets the slow clock-to-output.
+VIEWS_DIR := build/views
+VIEWS_WORK := build/views_work
+VIEW_CORNERS := slow fast
+VIEWS_THREADS ?= 2
+VIEW_INPUTS := $(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc)
+
+# A mode's SDC with the interface budgets written in, so that it stands on its own
+inline_interfaces = awk '/^source constraints\/interfaces.sdc/ { while ((getline line < "constraints/interfaces.sdc") > 0) print line; next } { print }' $(1)
+
+views:
+	@for file in $(VIEW_INPUTS); do \
+		test -f $$file || { echo "views: $$file is missing" >&2; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/fedaia_dpd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/fedaia_dpd.v
+	for mode in func shift; do \
+		$(call inline_interfaces,constraints/$$mode.sdc) > $(VIEWS_DIR)/fedaia_dpd_$$mode.sdc; \
+	done
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/fedaia_dpd_func.sdc > $(VIEWS_WORK)/timing_model_func.sdc
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
+			NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
+			VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc > /dev/null || exit 1; \
+		test -f $(VIEWS_DIR)/fedaia_dpd_$$corner.lib || exit 1; \
+	done
+	$(CHECK_LOGS)
+	test -f $(VIEWS_DIR)/fedaia_dpd.lef
+	ls -l $(VIEWS_DIR)
+
+# The abstract against the database, and the timing models against the flat block's timing
+# at each corner. The tolerance covers the interpolation of the models' load tables, and is
+# half the hold uncertainty of every clock. Both parts run, whatever the first gave.
+VIEWS_TOLERANCE ?= 5
+VIEWS_CHECK = $(ORFS) run RUN_SCRIPT=scripts/check_views.tcl NUM_CORES=$(VIEWS_THREADS) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc
+
+.PHONY: check-views-abstract check-views-timing
+
+check-views:
+	@status=0; \
+	$(MAKE) --no-print-directory check-views-abstract || status=1; \
+	$(MAKE) --no-print-directory check-views-timing || status=1; \
+	exit $$status
+
+check-views-abstract:
+	@for file in $(VIEWS_DIR)/fedaia_dpd.lef $(FLOW_RESULTS)/6_final.odb; do \
+		test -f $$file || { echo "check_views: FAIL $$file is missing" >&2; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_WORK)/terminals.txt
+	$(VIEWS_CHECK) RUN_LOG_NAME_STEM=7_check_views_abstract CORNERS=slow CHECK_PART=abstract > /dev/null
+	$(PYTHON) scripts/check_views.py abstract --views $(VIEWS_DIR) --work $(VIEWS_WORK)
+
+check-views-timing:
+	@for file in $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fedaia_dpd_$(corner).lib \
+		$(VIEWS_DIR)/fedaia_dpd_$(corner).spef) $(VIEWS_DIR)/fedaia_dpd_func.sdc $(FLOW_RESULTS)/6_final.odb; do \
+		test -f $$file || { echo "check_views: FAIL $$file is missing" >&2; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/fedaia_dpd_func.sdc > $(VIEWS_WORK)/timing_model_func.sdc
+	$(PYTHON) scripts/check_views.py related --views $(VIEWS_DIR) --work $(VIEWS_WORK) --corners $(VIEW_CORNERS)
+	for corner in $(VIEW_CORNERS); do \
+		rm -rf $(VIEWS_WORK)/flat_$$corner; \
+		$(VIEWS_CHECK) RUN_LOG_NAME_STEM=7_check_views_$$corner CORNERS=$$corner CHECK_PART=timing \
+			> /dev/null || exit 1; \
+		test -f $(VIEWS_WORK)/flat_$$corner/reports.txt || exit 1; \
+	done
+	$(PYTHON) scripts/check_views.py timing --views $(VIEWS_DIR) --work $(VIEWS_WORK) --corners $(VIEW_CORNERS) \
+		--tolerance $(VIEWS_TOLERANCE)
+
 # SIGN-OFF
-# Every check in both modes at every corner, then the project's own checks. Both run even
-# when the first fails, and either failing fails the target. SIGNOFF_ARGS can add --record.
+# The block's views, every check in both modes at every corner, then the project's own
+# checks. The views come first, because a planted fault of the abstract reads them. All
+# three run even when one fails, and any failing fails the target. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 
 signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then \
 		$(MAKE) -f scripts/checks.mk own-checks || status=1; \

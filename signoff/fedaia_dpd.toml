@@ -175,3 +175,10 @@ command = "make -f scripts/checks.mk targets"
 says = "targets: FAIL slvt_share"
 needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/3_place.odb",
          "build/flow/results/asap7/fedaia_dpd/base/2_floorplan.odb"]
+
+[[fault]]
+name = "views_pin_on_wrong_side"
+build = "python3 tests/cases/views_bad_side.py build/views/fedaia_dpd.lef"
+command = "make check-views-abstract"
+says = "check_views: FAIL lef pin clk"
+needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb"]
