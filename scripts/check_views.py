@@ -304,6 +304,7 @@ def check_timing(views, work, corners, tolerance, failures):
                 flat_values(work / f"flat_{corner}" / f"{index}.json", direction))
         compared = 0
         worst = 0.0
+        spread = {}
         for port, (direction, flat) in sorted(by_port.items()):
             arcs = model.get(port, {"arcs": []})["arcs"]
             wanted = {}
@@ -326,6 +327,11 @@ def check_timing(views, work, corners, tolerance, failures):
                 difference = value - found[key]
                 worst = max(worst, abs(difference))
                 compared += 1
+                group = spread.setdefault((label, key[1]), [0, 0, difference, difference])
+                group[0] += 1
+                group[1] += abs(difference) > tolerance
+                group[2] = min(group[2], difference)
+                group[3] = max(group[3], difference)
                 if abs(difference) > tolerance:
                     failures.append(f"{corner} {label} {port} ({key[1]}): model {value:.1f} ps, flat "
                                     f"{found[key]:.1f} ps")
@@ -333,6 +339,9 @@ def check_timing(views, work, corners, tolerance, failures):
                 kind = "setup or clock-to-output" if key[0] == "max" else "hold or clock-to-output"
                 failures.append(f"{corner} {kind} {port} ({key[1]}): flat {found[key]:.1f} ps, no arc in the model")
         print(f"check_views: {corner} {compared} values against flat timing, largest difference {worst:.1f} ps")
+        for (label, clock), (count, off, low, high) in sorted(spread.items()):
+            print(f"check_views: {corner} {label} ({clock}): {off} of {count} ports off, model minus flat "
+                  f"{low:+.1f} to {high:+.1f} ps")
 
 
 CLOCK_SOURCES = {}
