@@ -1208,8 +1208,8 @@ Timing budget at SS
 The corner is SS, 0.63 V, 100 C, with 5% on-chip variation on data and clock paths, and hold is also checked at FF.
 We plan with a flop clock-to-output of about 70 ps and a setup of about 30 ps at SS, so a flop-to-flop stage of
 ``clk`` has 941 - 28 - 70 - 30 = 813 ps for logic and wire, less 5% of the path. The budget allows 40 ps of
-clock skew, and every margin below must cover it. The routed ``clk`` tree does not meet this yet (57 ps with
-extracted parasitics in run route_effbf4f), and the skew stands open. Logic figures are planning estimates, and
+clock skew, and every margin below must cover it. The routed ``clk`` tree does not meet this yet (43 ps with
+extracted parasitics in run route_f60705e), and the skew stands open. Logic figures are planning estimates, and
 those that rest on the SRAM model (one typical corner only, 218 ps clock to output, 50 ps setup and hold) are
 estimates too. We take
 about 100 ps for a Booth select with its fan-out, 50 ps for a 3:2 level, 140 ps for a 16- to 18-bit add and 100 to

@@ -75,17 +75,53 @@ in run route_c60f219 and 175,555 in route_effbf4f, and the GDS merge joined 19 s
 end segments. The ECO now writes only a list of swaps, and ``flow/eco_apply.tcl`` applies
 it to the routed database as the router left it (commit ef585a6).
 
+Sign-off after the ECO fix
+--------------------------
+
+The routed database of this build was finished again with the flow of ef585a6 (``make gds``
+from the route stage's stamp: the ECO found the same 3 swaps and applied them to the
+router's database, 6 min, then final report and GDS, 10 min). The final DEF holds 176,280
+RECT entries again and the GDS merge joined no segment. ``make signoff
+FLOW_THREADS=14 SIGNOFF_ARGS=--record`` then gave::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 3 of 35417 compare points rest on 20000 random cycles
+    OPEN  slack        43 of 45 items passed
+            fail hold/func/FF: -0.003105 ns (at least 0), scan_in[3] to
+                 u_table_builder.g_tap[0].u_mac.acc[1][7]$_DFF_P_/SI; 1 of 23382 endpoints miss
+    SIGNOFF OPEN fedaia_dpd (not signed off): 28 passed; open: slack
+
+Figures of that run: setup +11.2 ps, hold -3.1 ps, power 81.5 mW, IR drop 1.17% on VDD and
+1.07% on VSS, mutants 30 of 30 and 18 of 20 in control, coverage 99.4% of lines and 98.2% of
+branches, 24 of 24 gate-level runs on both netlists. The own checks that followed::
+
+    four_state: PASS control outputs and their registers are known after reset
+    targets: ok   slvt_share 8.0% SLVT (8852 of 110084 cells), limit 28%
+    targets: ok   utilization 55.4% of the core in 6_final.odb
+    targets: OPEN clock_skew_clk  clk: insertion 375 to 418 ps over 10624 flops, skew 43 ps, limit 40 ps
+    targets: ok   clock_skew_fb_clk fb_clk: insertion 192 to 205 ps over 534 flops, skew 13 ps
+    targets: ok   clock_skew_pclk pclk: insertion 85 to 89 ps over 96 flops, skew 5 ps
+
 Before and after
 ----------------
 
 ==============================  ================  ================
 figure                          route_effbf4f     route_f60705e
 ==============================  ================  ================
-setup at SS, extracted          -5.2 ps (1)       passes
+setup at SS, extracted          -5.2 ps (1)       +11.2 ps
 hold at FF, extracted           -4.3 ps (2)       -3.1 ps (1)
 hold buffers, tree + global     4,898 + 275       4,895 + 383
+clk skew, extracted             57 ps             43 ps
 clk spread, tree estimate       37.5 ps           32.6 ps
-rtl check registers             2,847 differ      see below
+rtl check                       2,847 differ      passes
 router markers                  0                 0
-DRC and LVS                     not run           fail (ECO write)
+DRC and LVS                     not run           pass
+sign-off verdict                FAIL              OPEN (slack)
 ==============================  ================  ================
+
+Not run: the scan-order-by-leaf trial of hold_3a4e6ff, a routed ECO with new hold buffers,
+and a second full rebuild from an empty folder at the flow of ef585a6 (the finish and GDS
+stages were redone from this build's routed database, whose stage keys match that flow).

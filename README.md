@@ -8,62 +8,67 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Routed layout](runs/route_c60f219.png)
+![Routed layout](runs/route_f60705e.png)
 
-The picture is the routed database of run `route_c60f219` (RTL of commit c60f219, flow of
-a99a2d4, record in `runs/route_c60f219.rst`): table bank columns and the coefficient RAM in the
+The picture is the routed database of run `route_f60705e` (RTL of commit 2d478cd, flow of
+ef585a6, record in `runs/route_f60705e.rst`): table bank columns and the coefficient RAM in the
 north-west, the capture and normal-equation RAMs on the south edge, named registers coloured by
 unit.
 
 ## Status
 
-**Not signed off.** The frozen RTL has been built from an empty build folder to GDS and through
-one full `signoff run` with every check, in both modes and at every corner, followed by the
-project's own checks (run `route_c60f219`, flow of a99a2d4). The verdict was SIGNOFF FAIL: 23
-checks passed and six failed. Two of the six (`structure`, `crossings`) were configuration
-entries, now corrected and passing on that database. A second build with the table banks apart
-and the new clock tree (run `route_effbf4f`, flow of effbf4f) routed with no marker and passes
-`routing` and `clocks`, but misses setup by 5.2 ps at one endpoint and hold by 4.3 ps at two
-scan inputs. Those misses, the `rtl` check's unpaired registers and the clk skew stand in
-`signoff/pending` with their figures. Global routing now repairs hold with a 25 ps margin,
-which has not been routed yet.
+**Not signed off.** The frozen RTL, with the solver fix of 2d478cd, was built from an empty
+build folder to GDS and through `signoff run` with every check in both modes and at every
+corner (run `route_f60705e`). The first sign-off run on that build failed DRC and LVS because
+the ECO stage wrote a database whose wires extraction had rewritten; with the ECO fixed
+(commit ef585a6) the same routed database was finished again and signed off anew, and that
+run is the one the table quotes. The verdict was SIGNOFF OPEN: 28 checks passed, including
+`rtl`, `drc`, `lvs`, `routing` and `clocks`, and the one open check is `slack`, where hold at FF
+misses by 3.1 ps at one endpoint (a scan port into a late clock leaf), listed in
+`signoff/pending`. The project's own checks then passed except the clk skew, which is 43 ps
+against 40 ps.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
-report, a review finding or a failing test, given in its commit message.
+report, a review finding or a failing test, given in its commit message. Two such changes
+followed: the four-lane interlocks (24666aa, the four-lane bench hung in the solve) and the
+diagonal wait at every lane count (2d478cd, pivots compared with the wrong floor).
 
-Bench figures come from the full sign-off run of `route_c60f219` (workload run, three lanes);
-layout figures name their run (`runs/runs.csv`).
+Bench figures come from the sign-off run of `route_f60705e` (workload run, three lanes) and
+from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`).
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, extracted | +12.9 ps (route_c60f219); -5.2 ps at 1 endpoint with the banks apart and the new tree | route_effbf4f | open |
-| core clock, hold | not negative at FF, extracted | -4.3 ps at 2 scan inputs (route_effbf4f), -4.4 ps at 9 (route_c60f219) | route_effbf4f | open |
-| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_c60f219 | met |
-| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_c60f219 | met |
-| throughput | 983.04 Msps | 983.23 Msps at the output | route_c60f219 | met |
-| table build | at most 1,200 cycles | 926 cycles | route_c60f219 | met |
+| core clock, setup | 941 ps at SS, 5% OCV, extracted | +11.2 ps | route_f60705e | met |
+| core clock, hold | not negative at FF, extracted | -3.1 ps at 1 of 23,382 endpoints (`scan_in[3]` into a late leaf) | route_f60705e | open |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_f60705e | met |
+| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_f60705e | met |
+| throughput | 983.04 Msps | 983.23 Msps at the output | route_f60705e | met |
+| table build | at most 1,200 cycles | 926 cycles | route_f60705e | met |
 | Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three | bench | met |
 | full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three | bench | met |
-| full scan | 16 chains of at most 800 flops | 11,236 scan flops; the 14 clk chains hold 758 or 759, fb_clk 526, pclk 90; shift simulation passes through every chain | route_c60f219 | met |
-| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 280.80 x 140.40 um (39,424 um^2), core 276.48 x 136.08 um, 52.2% at floorplan, 55.1% routed | route_c60f219 | met |
-| SLVT share | at most 28% of cells | 8.9% of cells | route_c60f219 | met |
-| static IR drop | 3% per rail at SS | 1.33% on VDD, 1.16% on VSS (81.3 mW, SRAMs at 2.5 mW each, estimate) | route_c60f219 | met |
-| clock slew | 60 ps at the clock pins | `clocks` passes (71.3 ps at 19 pins in route_c60f219, before the SRAM leaf buffers) | route_effbf4f | met |
-| clock skew | within 40 ps | clk 57 ps extracted (insertion 381 to 438 ps; 62 ps in route_c60f219), fb_clk 16 ps, pclk 4 ps | route_effbf4f | open |
-| routing | no router marker | none with the banks 0.96 um apart (4 M4 spacing markers at the abutted banks in route_c60f219); no open or short | route_effbf4f | met |
-| netlist against RTL | every register matches | 2,847 of 11,218 registers differ, unpaired state and carry-save registers | route_c60f219 | open |
-| DRC and LVS | no error beyond a stock block's | DRC 0 (87 of 435 windows), LVS passes | route_c60f219 | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | route_c60f219 | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_c60f219 | met |
+| full scan | 16 chains of at most 800 flops | 11,231 scan flops in 16 chains; shift simulation passes through every chain | route_f60705e | met |
+| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 55.4% routed | route_f60705e | met |
+| SLVT share | at most 28% of cells | 8.0% of cells | route_f60705e | met |
+| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (81.5 mW, SRAMs at 2.5 mW each, estimate) | route_f60705e | met |
+| clock slew | 60 ps at the clock pins | `clocks` passes | route_f60705e | met |
+| clock skew | within 40 ps | clk 43 ps extracted (insertion 375 to 418 ps; 57 ps in route_effbf4f), fb_clk 13 ps, pclk 5 ps | route_f60705e | open |
+| routing | no router marker | none; no open or short | route_f60705e | met |
+| netlist against RTL | every register matches | `rtl` passes: 11,695 of 11,698 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_f60705e | met |
+| DRC and LVS | no error beyond a stock block's | DRC 0 (87 of 435 windows), LVS passes | route_f60705e | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_f60705e | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_f60705e | met |
+| hand-off views | views match the flat block | `make views` builds them; the abstract matches the database, the Liberty models miss flat timing by up to 94 ps (not usable yet) | route_f60705e | open |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the full run; slack, rtl and clk skew remain in `signoff/pending` | route_c60f219, route_effbf4f | open |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, `slack` open on one hold endpoint | route_f60705e | open |
 
 The shipped build has three lanes. `make bench-lanes4`, which CI runs, builds the same testbench at
-four lanes and runs all its tests; five and six lanes pass as well (see the specification). Open items with their figures stand in
-`signoff/pending`. The project's own checks (`scripts/checks.mk`: scan shift through every
-chain, the four-state reset run in Icarus, and the SLVT, utilization and clock-tree targets)
-ran on the routed database of `route_c60f219`; all pass but the clk skew, which also misses on
-`route_effbf4f`.
+four lanes and runs all its tests; five and six lanes pass as well (see the specification). Open
+items with their figures stand in `signoff/pending`. The project's own checks
+(`scripts/checks.mk`: scan shift through every chain, the four-state reset run in Icarus, and
+the SLVT, utilization and clock-tree targets) ran on the routed database of `route_f60705e`; all
+pass but the clk skew. Still open beyond those: the west and east pin order files in the
+neighbours' order, a Liberty model that agrees with flat timing, and release 1.0, which waits
+for SIGNOFF PASS. Chip integration is described in `doc/integration.rst`.
 
 ## Layout of the repository
 
