@@ -21,7 +21,7 @@ unit.
 build folder to GDS and through `signoff run` with every check in both modes and at every
 corner (run `route_f60705e`). The first sign-off run on that build failed DRC and LVS because
 the ECO stage wrote a database whose wires extraction had rewritten; with the ECO fixed
-(commit ef585a6) the same routed database was finished again and signed off anew, and that
+(commit ef585a6) the same routed database was finished again and went through a second `signoff run`, and that
 run is the one the table quotes. The verdict was SIGNOFF OPEN: 28 checks passed, including
 `rtl`, `drc`, `lvs`, `routing` and `clocks`, and the one open check is `slack`, where hold at FF
 misses by 3.1 ps at one endpoint (a scan port into a late clock leaf), listed in
