@@ -31,8 +31,8 @@ stamp = $(FLOW_STAMPS)/$(1)-$(2)
 KIT_KEY := $(call digest,$(FLOW_HOME),flow/kit.sh)
 NETLIST_KEY := $(call digest,$(KIT_KEY) $(FLOW_DONT_USE),flow/config.mk flow/synth.mk flow/synth.tcl $(RTL_FILES))
 SYNTH_KEY := $(call digest,$(NETLIST_KEY),$(CONSTRAINTS))
-FLOORPLAN_KEY := $(call digest,$(SYNTH_KEY),flow/floorplan.mk flow/plan.tcl flow/die.tcl \
-	flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl)
+FLOORPLAN_KEY := $(call digest,$(SYNTH_KEY),flow/floorplan.mk flow/plan.tcl flow/pins_west.txt flow/pins_east.txt \
+	flow/die.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl)
 PLACE_GP_KEY := $(call digest,$(FLOORPLAN_KEY),flow/place.mk flow/wire_rc.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/check_setup.tcl flow/timing_summary.tcl)
 PLACE_KEY := $(call digest,$(PLACE_GP_KEY),flow/repair_setup.tcl)

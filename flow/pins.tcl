@@ -1,6 +1,7 @@
 # PINS
-# Each group is spread evenly over its span of the edge, in the planned order from the
-# south or west end, and snapped to a track at the die boundary.
+# The stream edges take each pin's layer and centre from their order files. The other groups
+# are spread evenly over their span of the edge, in the planned order from the south or west
+# end. Every pin is snapped to a track at the die boundary.
 source $::env(FLOW_PLAN)
 
 set block [ord::get_db_block]
@@ -8,6 +9,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
+
+set planned [dict create]
+foreach {edge file} $plan_pin_files {
+  set x [expr {$edge eq "east" ? $die_width : 0.0}]
+  foreach {pin layer offset} [plan_pin_order $file] {
+    place_pin -pin_name $pin -layer $layer -location [list $x $offset] -pin_size {0.240 0.024} -force_to_die_boundary
+    dict set planned $pin 1
+  }
+}
 
 foreach {edge layer span pins} $plan_pins {
   lassign $span low high
@@ -23,13 +33,10 @@ foreach {edge layer span pins} $plan_pins {
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set along [expr {$along + $step}]
+    dict set planned $pin 1
   }
 }
 
-set planned [dict create]
-foreach {edge layer span pins} $plan_pins {
-  foreach pin $pins { dict set planned $pin 1 }
-}
 set missing {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

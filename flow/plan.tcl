@@ -47,8 +47,36 @@ set plan_bank_gap 0.96                  ;# between banks of a column, on the M4 
 set plan_lane_center 0.57               ;# lane channel centre, as a fraction of the core width
 
 # PINS
-# Edge, layer, span along the edge as fractions from its low end (south or west), and the
-# pins in order from that end.
+# The stream edges follow their neighbours' buses, so their pins come from order files that
+# give each pin's layer and centre, in um from the south end of the edge.
+set plan_pin_files {west flow/pins_west.txt east flow/pins_east.txt}
+
+proc plan_pin_order {file} {
+  set order {}
+  set seen [dict create]
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set header 1
+  foreach line $lines {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    if {$header} {
+      if {$line ne "pin layer offset"} { error "$file: header is '$line', not 'pin layer offset'" }
+      set header 0
+      continue
+    }
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} { error "$file: bad line '$line'" }
+    lassign $line pin layer offset
+    if {[dict exists $seen $pin]} { error "$file: $pin is listed twice" }
+    dict set seen $pin 1
+    lappend order $pin $layer $offset
+  }
+  return $order
+}
+
+# The other edges: edge, layer, span along the edge as fractions from its low end (south or
+# west), and the pins in order from that end.
 proc plan_bus {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
@@ -56,8 +84,6 @@ proc plan_bus {name width} {
 }
 
 set plan_pins [list \
-  west M4 {0.25 0.60} [concat [plan_bus s_axis_tdata 32] s_axis_tvalid s_axis_tready] \
-  east M4 {0.30 0.65} [concat [plan_bus m_axis_tdata 32] m_axis_tvalid] \
   south M5 {0.56 0.78} [concat fb_clk fb_rst_n [plan_bus fb_tdata 64] fb_tvalid] \
   north M5 {0.06 0.26} [concat clk rst_n rffe_valid [plan_bus rffe_state 3] [plan_bus rffe_sample 16]] \
   north M5 {0.34 0.74} [concat pclk presetn [plan_bus paddr 12] psel penable pwrite [plan_bus pwdata 32] \
