@@ -179,11 +179,52 @@ foreach row [$block getRows] {
 if {$failures == $before} { pass "rows beside macros" }
 
 # PINS
-# On the planned edge and layer, inside the planned span, in the planned order.
+# The stream edges exactly as in their order files, to 1 nm, with no other pin on those edges.
+# The other groups on the planned edge and layer, inside the planned span, in the planned order.
 set before $failures
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+proc placed_edge {box} {
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  return inside
+}
+proc pin_layer {port} {
+  set layer ""
+  foreach pin [$port getBPins] {
+    foreach shape [$pin getBoxes] { set layer [[$shape getTechLayer] getName] }
+  }
+  return $layer
+}
+
 set planned [dict create]
+set ordered [dict create]
+foreach {edge file} $plan_pin_files {
+  foreach {name layer offset} [plan_pin_order $file] {
+    dict set planned $name 1
+    dict set ordered $edge $name 1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { fail "pin $name does not exist"; continue }
+    set box [$port getBBox]
+    set placed [placed_edge $box]
+    if {$placed ne $edge} { fail "pin $name is on the $placed edge, $file puts it on the $edge edge"; continue }
+    if {[pin_layer $port] ne $layer} { fail "pin $name is on [pin_layer $port], $file has $layer" }
+    if {abs([$box yCenter] - round($offset * $dbu)) > $dbu / 1000} {
+      fail [format "pin %s is at %.3f um, %s has %.3f um" $name [um [$box yCenter]] $file $offset]
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set placed [placed_edge [$port getBBox]]
+  if {[dict exists $plan_pin_files $placed] && ![dict exists $ordered $placed [$port getName]]} {
+    fail "pin [$port getName] is on the $placed edge but not in [dict get $plan_pin_files $placed]"
+  }
+}
+
 foreach {edge layer span pins} $plan_pins {
   lassign $span low high
   set length [expr {$edge in {west east} ? $die_height : $die_width}]
@@ -193,10 +234,7 @@ foreach {edge layer span pins} $plan_pins {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} { fail "pin $name does not exist"; continue }
     set box [$port getBBox]
-    set pin_layer ""
-    foreach pin [$port getBPins] {
-      foreach shape [$pin getBoxes] { set pin_layer [[$shape getTechLayer] getName] }
-    }
+    set pin_layer [pin_layer $port]
     switch $edge {
       west  { set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [um [$box yCenter]] }
       east  { set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [um [$box yCenter]] }
@@ -214,7 +252,9 @@ foreach port [$block getBTerms] {
   if {[$port getSigType] in {POWER GROUND}} continue
   if {![dict exists $planned [$port getName]]} { fail "pin [$port getName] is not in the plan" }
 }
-if {$failures == $before} { pass "pins: edges, layers and order" }
+if {$failures == $before} {
+  pass "pins: [join [dict values $plan_pin_files] { and }] to 1 nm, other edges, layers and order"
+}
 
 # LAYERS
 # Signals from the configuration, supply straps only on the planned layers (rails on M1 and

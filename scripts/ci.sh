@@ -47,7 +47,7 @@ fails_on_bad_plan() {
 # FUNCTION AND LAYOUT GROUPS
 # The bench group and the flow group share no files, so they run side by side, at 6 and
 # 7 threads.
-steps=(model bench bench_lanes4 flow early floorplan floorplan_bad_sides floorplan_bad_outline)
+steps=(model bench bench_lanes4 flow early floorplan floorplan_bad_sides floorplan_bad_outline floorplan_bad_pins)
 
 (
     step model python3 model/test_model.py
@@ -61,6 +61,7 @@ step early signoff_step --early $results/3_3_place_gp.odb --out build/ci/signoff
 step floorplan env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
 step floorplan_bad_sides fails_on_bad_plan tests/cases/plan_wrong_sides.tcl 'FAIL pin s_axis_tdata'
 step floorplan_bad_outline fails_on_bad_plan tests/cases/plan_wrong_die.tcl 'FAIL outline'
+step floorplan_bad_pins fails_on_bad_plan tests/cases/plan_swapped_pins.tcl 'FAIL pin s_axis_tdata\[15\] is at 57.516 um'
 wait $function_group
 
 # SUMMARY
