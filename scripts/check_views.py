@@ -200,6 +200,17 @@ def same_box(first, second):
     return all(abs(a - b) < SNAP for a, b in zip(first, second))
 
 
+def read_pin_orders(plan=Path("flow/plan.tcl")):
+    # {edge: [(pin, layer, offset)]} from the order files that the plan names
+    named = re.search(r"^set plan_pin_files \{([^}]*)\}", plan.read_text(), re.M).group(1).split()
+    orders = {}
+    for edge, file in zip(named[::2], named[1::2]):
+        rows = [line.split("#")[0].split() for line in Path(file).read_text().splitlines()]
+        rows = [row for row in rows if row]
+        orders[edge] = [(pin, layer, float(offset)) for pin, layer, offset in rows[1:]]
+    return orders
+
+
 def check_abstract(views, work, failures):
     size, pins, obstructions = read_lef(views / f"{DESIGN}.lef")
     die, terminals = read_terminals(work / "terminals.txt")
@@ -235,6 +246,19 @@ def check_abstract(views, work, failures):
         database_sides = sorted(side(box, die) for _, box in wanted)
         if lef_sides != database_sides or "-" in lef_sides:
             failures.append(f"lef pin {name} on side {lef_sides}, database {database_sides}")
+
+    ordered = set()
+    for edge, order in read_pin_orders().items():
+        for name, layer, offset in order:
+            ordered.add(name)
+            shapes = pins.get(name, {"shapes": []})["shapes"]
+            if len(shapes) != 1 or shapes[0][0] != layer or side(shapes[0][1], (0.0, 0.0) + size) != edge[0].upper() \
+                    or abs((shapes[0][1][1] + shapes[0][1][3]) / 2 - offset) > 0.001 + SNAP:
+                failures.append(f"lef pin {name} shapes {shapes}, order file {layer} on the {edge} edge at {offset} um")
+    for name, pin in sorted(pins.items()):
+        if name not in ordered and pin["use"] not in ("POWER", "GROUND") and any(
+                side(box, (0.0, 0.0) + size) in ("W", "E") for _, box in pin["shapes"]):
+            failures.append(f"lef pin {name} on the west or east edge is in no order file")
 
     if sorted(obstructions) != OBSTRUCTED:
         failures.append(f"lef obstructions on {sorted(obstructions)}, not on {OBSTRUCTED}")
