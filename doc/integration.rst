@@ -234,7 +234,8 @@ bounds.
 Pins and neighbours
 ===================
 
-Pins sit on the die edge, spread evenly over a span of their edge in the order below. The positions are pin centres
+Pins sit on the die edge in the order below. The west and east pins are at the offsets of their order files (see
+`Pin order files`_), and the others are spread evenly over a span of their edge. The positions are pin centres
 measured from the south-west corner of the die, before each pin is snapped to its track.
 
 .. list-table:: Pins of an instance in R0
@@ -327,12 +328,72 @@ and the clock, RFFE, APB and scan pins face south. In MY and R180 the crest-fact
 stand east of the instance and its DAC interface west of it. Where the neighbour's own pin order does not follow,
 the chip must cross the bus over in its own routing, which costs wire on the 330 ps and 375 ps budgets.
 
-The pin order files for the west and east edges, in the order of the crest-factor reduction block and of the DAC
-interface, are not written yet. This is open, and it decides which orientation needs no crossing.
-
 The supply straps (see `Supply`_) run north to south at a pitch of 6.48 um per net, which does not divide the core
 width of 276.48 um. In MX they keep their positions across the block, while in MY and R180 they move. The chip's
 grid must follow the abstract of each instance as it is placed.
+
+Pin order files
+===============
+
+The west and east pins are placed from two order files, ``flow/pins_west.txt`` and ``flow/pins_east.txt``, which
+``flow/plan.tcl`` names. Each file lists the pins of its edge in the bus order of the neighbour on that edge, and
+gives for each pin its layer and its offset, the pin centre in um from the south end of the edge (the die's y
+coordinate in R0). The offsets are those of the built layout, so the files describe an instance in R0 as it stands.
+The floorplan check fails when a placed pin differs from its file by more than 1 nm or when a pin that is in neither
+file lies on the west or east edge, and the views check holds the abstract to the same files.
+
+.. list-table:: Pin order files
+   :header-rows: 1
+
+   * - file
+     - edge
+     - neighbour's bus, in order
+     - layer
+     - offsets (um)
+   * - ``flow/pins_west.txt``
+     - west
+     - crest-factor reduction output: ``s_axis_tdata[0]`` to ``[31]`` (I in [15:0], Q in [31:16]),
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - M4
+     - 35.820 to 83.532
+   * - ``flow/pins_east.txt``
+     - east
+     - DAC interface input: ``m_axis_tdata[0]`` to ``[31]``, ``m_axis_tvalid``
+     - M4
+     - 42.876 to 90.492
+
+A neighbour that places its own pins from the same file, on the facing edge and at the same offsets, meets the
+block bit for bit with no crossing. The files are not rewritten for the second instance. The chip applies the
+instance's orientation to them, and a pin at offset y then lies as follows:
+
+.. list-table:: Order files on a mirrored or rotated instance
+   :header-rows: 1
+
+   * - orientation
+     - ``s_axis`` pins
+     - ``m_axis`` pins
+     - what the neighbours see
+   * - R0
+     - west edge, y from the south end
+     - east edge, y from the south end
+     - each bus in the order of its file, bit 0 at the south end
+   * - MX
+     - west edge, y from the north end
+     - east edge, y from the north end
+     - the same edges, but each bus runs from the north end
+   * - R180
+     - east edge, y from the north end
+     - west edge, y from the north end
+     - the crest-factor reduction block east of the instance and the DAC interface west of it, each bus running
+       from the north end
+
+In MX, ``s_axis_tdata[0]`` lies 104.580 um above the south end of the instance instead of 35.820 um. The
+crest-factor reduction block and the DAC interface of that chain must be mirrored about the x axis as well, or
+place their pins from the files counted from the north end. A neighbour left in R0 sees the bus in reverse order
+and moved (the west pins to 56.868 to 104.580 um, the east pins to 49.908 to 97.524 um), and the chip must cross
+all 34 or 33 wires over. In R180 the stream enters on the
+east edge and leaves on the west edge, and the order along each edge is reversed in the same way. Neighbours
+rotated by 180 degrees with the instance see the order of R0 again.
 
 Supply
 ======

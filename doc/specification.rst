@@ -1110,8 +1110,11 @@ The lanes reach ``u_neq`` over ``u_cap_fb`` on M6, with a register at each end.
 Pins
 ----
 
-Pins are spread evenly over a span of their edge, given as fractions of the edge from its south or west end, in
-the order below. ``flow/plan.tcl`` holds the spans and ``flow/pins.tcl`` places them.
+The west and east pins are placed at the offsets of their order files, ``flow/pins_west.txt`` and
+``flow/pins_east.txt``, which list them in the bus order of the crest-factor reduction block and of the DAC
+interface. The other pins are spread evenly over a span of their edge, given as fractions of the edge from its south
+or west end, in the order below. ``flow/plan.tcl`` names the files and holds the spans, and ``flow/pins.tcl`` places
+the pins.
 
 .. list-table:: Pin sides and orders
    :header-rows: 1
@@ -1123,11 +1126,11 @@ the order below. ``flow/plan.tcl`` holds the spans and ``flow/pins.tcl`` places 
    * - west
      - ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``, ``s_axis_tvalid``, ``s_axis_tready``, south to north
      - M4
-     - 0.25 to 0.60
+     - order file, 35.820 to 83.532 um
    * - east
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[31]``, ``m_axis_tvalid``, south to north
      - M4
-     - 0.30 to 0.65
+     - order file, 42.876 to 90.492 um
    * - south
      - ``fb_clk``, ``fb_rst_n``, ``fb_tdata[0]`` to ``fb_tdata[63]``, ``fb_tvalid``, west to east
      - M5
@@ -1145,9 +1148,6 @@ the order below. ``flow/plan.tcl`` holds the spans and ``flow/pins.tcl`` places 
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, west to east
      - M5
      - 0.80 to 0.96
-
-The west order must follow the crest-factor reduction block and the east order the DAC interface.
-The pin order files for the two edges, in the neighbours' order, are not written yet, and this is open.
 
 Power grid
 ==========
