@@ -12,8 +12,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # DFFHQx4 has no scan twin, and scan flops and clock gates are placed by our own scripts.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(STAGE_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(RTL_FILES)"
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
@@ -39,7 +39,7 @@ PLACE_KEY := $(call digest,$(PLACE_GP_KEY),flow/repair_setup.tcl)
 CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/sram_clocks.tcl flow/tree_report.tcl flow/timing_summary.tcl)
 GRT_KEY := $(call digest,$(CTS_KEY),flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
-	flow/clock_balance.tcl)
+	flow/clock_balance.tcl flow/clock_leaves.tcl)
 ROUTE_KEY := $(call digest,$(GRT_KEY),)
 ECO_KEY := $(call digest,$(ROUTE_KEY),flow/eco.tcl flow/eco_apply.tcl)
 FINISH_KEY := $(call digest,$(ECO_KEY),flow/finish.mk flow/final_report_pre.tcl \
@@ -58,6 +58,19 @@ ROUTE_STAMP := $(call stamp,route,$(ROUTE_KEY))
 ECO_STAMP := $(call stamp,eco,$(ECO_KEY))
 FINISH_STAMP := $(call stamp,finish,$(FINISH_KEY))
 GDS_STAMP := $(call stamp,gds,$(GDS_KEY))
+
+# THREADS
+# Placement, the tree builder, the repairs and the router give other results at another
+# thread count, so each stage runs at a count of its own, whatever FLOW_THREADS says.
+# FLOW_THREADS is left to the sign-off run and the project's checks.
+SYNTH_THREADS ?= 4
+PLACE_THREADS ?= 9
+CTS_THREADS ?= 10
+ROUTE_THREADS ?= 12
+$(KIT_STAMP) $(NETLIST_STAMP) $(SYNTH_STAMP) $(FLOORPLAN_STAMP): STAGE_THREADS := $(SYNTH_THREADS)
+$(PLACE_GP_STAMP) $(PLACE_STAMP): STAGE_THREADS := $(PLACE_THREADS)
+$(CTS_STAMP): STAGE_THREADS := $(CTS_THREADS)
+$(GRT_STAMP) $(ROUTE_STAMP) $(ECO_STAMP) $(FINISH_STAMP) $(GDS_STAMP): STAGE_THREADS := $(ROUTE_THREADS)
 
 # A stage that starts drops its own stamp and those of every stage built on its results.
 restart = mkdir -p $(FLOW_STAMPS) && rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage)-*)

@@ -56,7 +56,7 @@ steps=(model bench bench_lanes4 flow early floorplan floorplan_bad_sides floorpl
 ) &
 function_group=$!
 
-step flow make place-gp FLOW_THREADS=7
+step flow make place-gp PLACE_THREADS=7
 step early signoff_step --early $results/3_3_place_gp.odb --out build/ci/signoff_early
 step floorplan env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
 step floorplan_bad_sides fails_on_bad_plan tests/cases/plan_wrong_sides.tcl 'FAIL pin s_axis_tdata'
