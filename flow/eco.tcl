@@ -34,6 +34,95 @@ proc report_eco_timing {label} {
 }
 report_eco_timing before
 
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# CLOCK BALANCE
+# The leaf balance of global routing (flow/clock_balance.tcl) is made again on extracted
+# parasitics, which put the latest leaves of clk up to 10 ps away from the global-route
+# estimate. The buffers of the leaves within 3 ps of the latest register move one flavor
+# faster and those within 3 ps of the earliest one flavor slower. A leaf moves only where
+# the checks that the move shortens keep 12 ps at both corners: setup of what the leaf
+# captures and hold of what it launches when it clocks earlier, the reverse when later.
+source $::env(DESIGN_DIR)/clock_leaves.tcl
+
+proc leaf_slack {net side property} {
+  set worst 1e9
+  set direction [expr {$side eq "capture" ? "input" : "output"}]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    foreach other [get_pins -of_objects [$pin instance] -filter "direction==$direction"] {
+      if {[get_property $other lib_pin_name] eq "CLK"} continue
+      set slack [get_property $other $property]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+proc leaf_may_move {net step {guard 10.0}} {
+  if {$step < 0} {
+    return [expr {[leaf_slack $net capture slack_max] >= $guard && [leaf_slack $net launch slack_min] >= $guard}]
+  }
+  return [expr {[leaf_slack $net capture slack_min] >= $guard && [leaf_slack $net launch slack_max] >= $guard}]
+}
+
+proc swap_all {changes {back 0}} {
+  foreach change $changes {
+    lassign $change inst old new
+    $inst swapMaster [[ord::get_db] findMaster [expr {$back ? $old : $new}]]
+  }
+}
+
+set leaves [clock_leaves]
+lassign [leaf_spread $leaves] earliest latest
+utl::info FLW 986 [format "eco clock balance: %d leaves of clk from %.1f to %.1f ps" [dict size $leaves] $earliest $latest]
+set balance_swaps {}
+for {set round 1} {$round <= 8} {incr round} {
+  set changes {}
+  set last_flavor 0
+  set held 0
+  dict for {name leaf} $leaves {
+    lassign $leaf early late driver net
+    set step 0
+    if {$late > $latest - 3.0} { set step -1 }
+    if {$early < $earliest + 3.0} { set step 1 }
+    if {$step == 0} continue
+    set master [vt_step [[$driver getMaster] getName] $step]
+    if {$master eq ""} {
+      incr last_flavor
+      continue
+    }
+    if {![leaf_may_move $net $step 12.0]} {
+      incr held
+      continue
+    }
+    lappend changes [list $driver [[$driver getMaster] getName] $master]
+  }
+  utl::info FLW 986 [format "eco clock balance: round %d, %d leaves at the end flavor and %d held by slack" \
+    $round $last_flavor $held]
+  if {[llength $changes] == 0} break
+  swap_all $changes
+  read_parasitics
+  set leaves [clock_leaves]
+  lassign [leaf_spread $leaves] new_earliest new_latest
+  utl::info FLW 986 [format "eco clock balance: round %d, %d buffers swapped, leaves from %.1f to %.1f ps" \
+    $round [llength $changes] $new_earliest $new_latest]
+
+  # A round that gains less than 0.5 ps is taken back, and the balance stops there
+  if {$new_latest - $new_earliest > $latest - $earliest - 0.5} {
+    swap_all $changes 1
+    read_parasitics
+    set leaves [clock_leaves]
+    break
+  }
+  lappend balance_swaps {*}$changes
+  set earliest $new_earliest
+  set latest $new_latest
+}
+utl::info FLW 987 [format "eco clock balance: %d swaps, leaves of clk from %.1f to %.1f ps" \
+  [llength $balance_swaps] $earliest $latest]
+report_eco_timing balanced
+
 # THRESHOLD-VOLTAGE SWAPS
 # The three flavors of a cell differ only in their implant layers, so a swap moves no
 # cell and no wire and the routed block stays as it is. A hold miss moves a cell of its
@@ -82,8 +171,6 @@ proc path_cells {path} {
   return $cells
 }
 
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set swaps 0
 for {set round 1} {$round <= 12} {incr round} {
   set changes [dict create]
@@ -91,12 +178,15 @@ for {set round 1} {$round <= 12} {incr round} {
   # The paths are read whole before any slack query, which would free them.
   set hold_paths {}
   foreach corner {fast slow} {
-    lappend hold_paths {*}[lmap path [worst_paths min $corner $target] { path_cells $path }]
+    foreach path [worst_paths min $corner $target] {
+      lappend hold_paths [list [path_cells $path] [get_property $path endpoint]]
+    }
   }
   set setup_paths [lmap path [worst_paths max slow [expr {$target - 0.001}]] { path_cells $path }]
 
   # Hold: the cell with the most setup slack moves one flavor slower
-  foreach cells $hold_paths {
+  foreach entry $hold_paths {
+    lassign $entry cells endpoint
     set best ""
     set best_slack $guard
     foreach cell $cells {
@@ -105,7 +195,27 @@ for {set round 1} {$round <= 12} {incr round} {
       set slack [cell_slack $inst slack_max]
       if {$slack > $best_slack} { set best $inst; set best_slack $slack }
     }
-    if {$best ne ""} { dict set changes [$best getName] [list $best [flavor_step $best -1 1]] }
+    if {$best ne ""} {
+      dict set changes [$best getName] [list $best [flavor_step $best -1 1]]
+      continue
+    }
+
+    # A port path whose port buffer is already at the slowest flavor has no cell left to
+    # slow, so the capturing leaf clocks one flavor earlier instead. The leaf must not be
+    # among the earliest, and what it launches must keep 5 ps of hold, about what a step
+    # of a leaf buffer takes at FF.
+    set clock_pin [get_pins -quiet -of_objects [$endpoint instance] -filter "lib_pin_name==CLK"]
+    if {[llength $clock_pin] != 1} continue
+    set net [get_nets -of_objects $clock_pin]
+    set name [get_full_name $net]
+    set leaves [clock_leaves]
+    if {![dict exists $leaves $name]} continue
+    lassign [dict get $leaves $name] early late driver
+    set master [vt_step [[$driver getMaster] getName] -1]
+    if {$master eq "" || [dict exists $changes [$driver getName]] || $early < $earliest + 8.0} continue
+    if {[leaf_slack $net capture slack_max] < $guard || [leaf_slack $net launch slack_min] < 5.0} continue
+    dict set changes [$driver getName] [list $driver [[ord::get_db] findMaster $master]]
+    utl::info FLW 988 "eco: leaf [$driver getName] one flavor faster for the hold of [get_full_name $endpoint]"
   }
 
   # Setup: the slowest stage whose hold keeps its margin moves one flavor faster
@@ -137,11 +247,14 @@ for {set round 1} {$round <= 12} {incr round} {
 # applies to the routed database as the router left it.
 report_eco_timing after
 set output [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+set written 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     puts $output [list $name [[$inst getMaster] getName]]
+    incr written
   }
 }
 close $output
-utl::info FLW 983 [format "eco: %d threshold-voltage swaps in %d s" $swaps [expr {[clock seconds] - $started}]]
+utl::info FLW 983 [format "eco: %d cells at another threshold voltage (%d clock leaf swaps, %d for setup and hold) in %d s" \
+  $written [llength $balance_swaps] $swaps [expr {[clock seconds] - $started}]]
