@@ -290,3 +290,106 @@ there. The other three held, and their rules are now written into the specificat
        includes these two samples.
      - bench runs test=notice (just_in_time_build, late_build_bubble) and test=blend_message
        (refresh_swap_at_once), and the output checker of every run. Failed before the fix.
+
+Closure
+=======
+
+The four-lane bench, the full rebuilds and the sign-off runs turned up the cases below. Each row names the run
+record that gives its figures, and a fix that is still open says so.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 35
+     - The testbench built with LANES = 4 timed out in the solve of the workload update (STATUS 0x01210000). The
+       result bank drain, the pivot floor register, the residual registers and the alignment sweep were each
+       sized for three lanes.
+     - serious
+     - The solver holds a step at issue until the group before has drained, admits a residual group only after
+       the last lane of the one before is in, and makes the diagonal load of column j wait for pivot j. An
+       alignment sweep lasts at least 23 x LANES cycles (commit 24666aa, run record lanes4_24666aa). Apart from
+       the diagonal wait (finding 36), these act only above three lanes. The six-lane residual race is not
+       proved absent at three lanes.
+     - ``make bench-lanes4`` in CI, which fails on the RTL before 24666aa
+   * - 36
+     - The three-lane solver compared pivots 0 and 17 to 22 of the learning case with the next diagonal's floor
+       (364,024 in place of the model's 4,920,782 for pivot 0), so a PIVOT verdict could differ from the
+       model's. The bench trace showed it while the diagonal wait of the four-lane solve was still kept above
+       three lanes.
+     - serious
+     - The diagonal load of column j waits for pivot j at every lane count (commit 2d478cd). The wait costs 51
+       cycles of the three-lane update (run record lanes4_24666aa).
+     - bench run test=guard_zero (pivot_floor_between, in which pivot 20 at PIVOT_FLOOR 7 lies between its own
+       floor and the next diagonal's). Failed before the fix.
+   * - 37
+     - The sign-off ``rtl`` check found 2,847 of 11,218 registers and 288 of 904 SRAM inputs differing from the
+       RTL (run record route_c60f219). Synthesis had merged and widened the small register arrays and renamed
+       their flops, and it folded a mantissa bit without reset into a constant. On the synthesized netlist 484
+       RTL and 330 netlist registers had no partner (run record rtl_names_8f6fb89).
+     - serious
+     - Register arrays are mapped to flops ahead of the coarse script, and every flop is named after its bit
+       (``splitnets``, ``rename``) before ``dfflibmap`` (commit 83fc33b). A zero init value, removed before
+       ``dfflibmap``, keeps the mantissa bit (commit 8f6fb89).
+     - the sign-off ``rtl`` check on the final netlist. In run record route_f60705e it proves 11,695 of 11,698
+       registers and 904 of 904 SRAM inputs, and 3 compare points rest on random runs.
+   * - 38
+     - In run route_effbf4f setup at SS fell from +0.4 ps after the tree to -24.4 ps at 20 endpoints at
+       global routing, and sign-off missed by 5.2 ps. One BUFx24 drove the selects of 83 muxes from the sweep
+       direction register, and the router gave its net 111 um against a Steiner estimate of 68 um (run record
+       setup_f5bf84c).
+     - serious
+     - Setup repair after placement first splits every net to at most 32 loads. The signal wire estimate follows
+       the layer mix of the router, horizontal and vertical apart (commit f5bf84c).
+     - sign-off slack, setup in func at SS on extracted parasitics (run record route_f60705e)
+   * - 39
+     - Run route_effbf4f inserted 4,898 hold buffers after the tree and 275 at global routing, 80% of them on
+       scan inputs, and still missed hold at FF by 4.3 ps. Of 11,220 scan links, 6,253 cross clock leaves and
+       lose common-path credit (run record hold_3a4e6ff). A 25 ps hold margin at global routing put 12,385
+       endpoints under repair, where 10 ps put 305.
+     - moderate
+     - Global routing keeps the 10 ps margin, and an ECO stage repairs the last misses by threshold-voltage swaps
+       on extracted parasitics (commit f7cb1f0). Chains in order of clock leaf (commit 3a4e6ff) left hold at
+       -20.1 ps on a link into a delayed leaf and were taken out again (commit aa1b07e). The tree-stage buffers
+       stand at 4,895 in run record route_f60705e.
+     - sign-off slack, hold at FF in func and shift, and the hold buffer counts of each run record
+   * - 40
+     - The clk skew at SS on extracted parasitics was 57 ps in run record route_effbf4f against the 40 ps budget,
+       where the tree stage had read 37.5 ps. The trunk on M5 and M6 extracts at about 0.12 fF/um against the
+       layer table's 0.17, so the tree was matched on the wrong capacitance (run record skew_4ccde52).
+     - moderate
+     - Open. The tree is sized for the trunk's extracted capacitance (commit 4ccde52), and global routing
+       balances the clk leaves by threshold-voltage swaps (commit 23226c3). With both, clk reads 43 ps in run
+       record route_f60705e. A third attempt, which balances the clk leaves on extracted parasitics in the ECO
+       stage, is in commit 8c9cd46, and its figure is recorded by the first full run that includes it.
+     - the clk skew target of the project's own checks on the final database (limit 40 ps)
+   * - 41
+     - The ECO stage wrote the database of its own timing session, whose wires extraction had rewritten. About
+       175,000 patch rectangles of the router were lost, so sign-off DRC found 28,332 V1 enclosure markers and
+       LVS found 16 M2 shapes missing from the GDS (run record route_f60705e).
+     - serious
+     - The ECO writes only a list of swaps, which ``flow/eco_apply.tcl`` applies to the routed database as the
+       router left it (commit ef585a6).
+     - sign-off ``drc`` and ``lvs`` on the database finished again with ef585a6 (run record route_f60705e)
+   * - 42
+     - Hold at FF missed by 3.1 ps from ``scan_in[3]`` into a late leaf beside the coefficient RAM (run record
+       route_f60705e). The port is budgeted against the mean clock arrival of 205.9 ps, and the leaf reaches its
+       registers at 244.5 ps. Only the port buffer was on the path, already at the slowest flavor, so the ECO
+       found no swap.
+     - serious
+     - Global routing repairs hold once more after the clk leaf balance, with every input's minimum delay 20 ps
+       under its budget, and then sets the budgets back. Where a port path has no cell left to slow, the ECO may
+       clock the capturing leaf one flavor earlier (commit 8c9cd46).
+     - sign-off slack, hold at FF in func and shift, on the first full run with 8c9cd46
+   * - 43
+     - The clk leaf balance at global routing runs after the stage's repair and guards only setup. In run record
+       route_f60705e it left two setup endpoints at -5.5 ps and a slow-corner hold miss of -3.3 ps for the ECO.
+     - moderate
+     - The ECO repairs hold at both corners (commit f60705e), and global routing now repairs hold once more after
+       the balance (commit 8c9cd46).
+     - the timing summary at the end of global routing in the first full run with 8c9cd46
