@@ -29,8 +29,8 @@ proc set_budgets {budgets offset} {
 }
 set_budgets $budgets $port_margin
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing_helper -hold
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_hold.rpt
 set_budgets $budgets 0.0
