@@ -107,6 +107,9 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 | `make picture` | PNG of the newest placed or routed database |
 
 Each flow stage is redone when the content of its inputs changes, not their dates, so a build
-folder restored from a cache is reused as far as it still matches.
+folder restored from a cache is reused as far as it still matches. Each stage also runs at a thread
+count of its own (synthesis and floorplan 4, placement 9, clock trees 10, routing to GDS 12; see
+`flow/flow.mk`), because placement, repair and the router give other results at another count.
+`FLOW_THREADS` sets only the sign-off run and the project's checks.
 
 `.ci/run` installs what the checks need and runs `make ci`; it closes with `ci: N passed, N failed`.
