@@ -71,7 +71,9 @@ picture:
 # BLOCK VIEWS
 # The views that chip integration reads, built from the routed database that sign-off
 # reads. Each corner's timing model comes from a session of its own, because with both
-# corners loaded the fast model gets the slow clock-to-output.
+# corners loaded the fast model gets the slow clock-to-output. The session measures the
+# model's values in derated flat timing, and scripts/timing_model.py writes them into the
+# arcs of write_timing_model.
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
 VIEW_CORNERS := slow fast
@@ -95,9 +97,11 @@ views:
 	grep -v '^set_driving_cell' $(VIEWS_DIR)/fedaia_dpd_func.sdc > $(VIEWS_WORK)/timing_model_func.sdc
 	for corner in $(VIEW_CORNERS); do \
 		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
-			NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
+			NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 			VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc > /dev/null || exit 1; \
-		test -f $(VIEWS_DIR)/fedaia_dpd_$$corner.lib || exit 1; \
+		$(PYTHON) scripts/timing_model.py --corner $$corner --raw $(VIEWS_WORK)/fedaia_dpd_$${corner}_raw.lib \
+			--measured $(VIEWS_WORK)/fedaia_dpd_$${corner}_measured.txt --sdc $(VIEWS_WORK)/timing_model_func.sdc \
+			--out $(VIEWS_DIR)/fedaia_dpd_$$corner.lib || exit 1; \
 	done
 	$(CHECK_LOGS)
 	test -f $(VIEWS_DIR)/fedaia_dpd.lef

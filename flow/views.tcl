@@ -57,4 +57,97 @@ read_spef $views/${design}_$corner.spef
 # into every arc from the clock ports.
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# write_timing_model sets the SDC's derates aside and sizes each clock-to-output table
+# on the output driver alone, without the net that it drives inside the block. Its model
+# gives the arcs and the pins, and every value in it is measured again below from the
+# derated flat timing, then written in by scripts/timing_model.py.
+set work $::env(VIEWS_WORK)
+write_timing_model -library_name ${design}_$corner $work/${design}_${corner}_raw.lib
+
+# ARCS OF THE RAW MODEL
+set channel [open $work/${design}_${corner}_raw.lib]
+set arcs {}
+set loads {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set related "" }
+  if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} continue
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> kind] && $related ne ""} {
+    dict lappend arcs $pin [list $related $kind]
+  }
+  if {![llength $loads] && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+    set loads [split [string map {" " ""} $index] ,]
+  }
+}
+close $channel
+
+set clock_of_port {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of_port [get_full_name $source] $clock
+  }
+}
+
+# SETUP AND HOLD
+# Each input is timed from the edge of its related clock at the pin, so that neither the
+# port budget nor an exception between clocks enters the arc.
+set measured [open $work/${design}_${corner}_measured.txt w]
+set outputs {}
+dict for {pin pin_arcs} $arcs {
+  set port [get_ports $pin]
+  if {[get_property $port direction] eq "output"} {
+    dict set outputs $pin [lsort -unique [lmap arc $pin_arcs { lindex $arc 0 }]]
+    continue
+  }
+  set add {}
+  foreach related [lsort -unique [lmap arc $pin_arcs { lindex $arc 0 }]] {
+    set clock [dict get $clock_of_port $related]
+    set_input_delay 0 -clock $clock {*}$add $port
+    set add -add_delay
+    foreach edge {rise fall} {
+      foreach path_end [find_timing_paths -${edge}_from $port -to $clock -path_delay min_max \
+                          -group_path_count 1 -endpoint_path_count 1] {
+        set arrival [$path_end data_arrival_time]
+        set latency [$path_end target_clk_delay]
+        set margin [$path_end margin]
+        if {[$path_end min_max] eq "max"} {
+          set kind setup_rising
+          set value [expr {$arrival - $latency + $margin}]
+        } else {
+          set kind hold_rising
+          set value [expr {$latency - $arrival + $margin}]
+        }
+        puts $measured "constraint $pin $related $kind $edge [expr {$value * 1e12}]"
+      }
+    }
+  }
+}
+
+# CLOCK TO OUTPUT
+# Swept over the load index of the raw model. The parasitics are read again at every load,
+# because their reduced form keeps the port load that it was first built with.
+dict for {pin related_ports} $outputs {
+  set add {}
+  foreach related $related_ports {
+    set_output_delay 0 -clock [dict get $clock_of_port $related] {*}$add [get_ports $pin]
+    set add -add_delay
+  }
+}
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef $views/${design}_$corner.spef
+  dict for {pin related_ports} $outputs {
+    set port [get_ports $pin]
+    foreach related $related_ports {
+      foreach edge {rise fall} {
+        foreach path_end [find_timing_paths -from [dict get $clock_of_port $related] -${edge}_to $port \
+                            -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+          set side [$path_end min_max]
+          set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+          puts $measured "delay $pin $related $side $edge $load $arrival [get_property $port slew_${side}_$edge]"
+        }
+      }
+    }
+  }
+}
+close $measured

@@ -247,6 +247,11 @@ def check_abstract(views, work, failures):
 
 
 # TIMING
+# A model holds one clock-to-output table per edge, and each corner's model is signed off
+# for one analysis: SS for setup, so its table is the late arrival, FF for hold, the early one.
+CLOCK_TO_OUTPUT = {"slow": "max", "fast": "min"}
+
+
 def clock_ports(model):
     return {related for port in model.values() for related, _, _ in port["arcs"]
             if related is not None}
@@ -293,54 +298,67 @@ def flat_values(report, direction):
     return values
 
 
+def model_values(arcs, corner):
+    # {(path type, related clock port, edge): (label, picoseconds)} that the model states
+    wanted = {}
+    for related, kind, tables in arcs:
+        if kind in ("setup_rising", "hold_rising"):
+            path_type, label = ("max", "setup") if kind == "setup_rising" else ("min", "hold")
+            for edge in ("rise", "fall"):
+                if f"{edge}_constraint" in tables:
+                    wanted[(path_type, related, edge)] = (label, tables[f"{edge}_constraint"])
+        elif kind == "rising_edge":
+            path_type = CLOCK_TO_OUTPUT[corner]
+            for edge in ("rise", "fall"):
+                if f"cell_{edge}" in tables:
+                    wanted[(path_type, related, edge)] = (f"clock-to-output {path_type}", tables[f"cell_{edge}"])
+        elif kind in ("setup_falling", "hold_falling", "falling_edge"):
+            raise ValueError(f"a {kind} arc from {related}, which this check does not handle")
+    return wanted
+
+
 def check_timing(views, work, corners, tolerance, failures):
     for corner in corners:
         model = read_model(views / f"{DESIGN}_{corner}.lib")
         listing = (work / f"flat_{corner}" / "reports.txt").read_text().splitlines()
         by_port = {}
         for line in listing:
-            index, direction, port, related = line.split()
-            by_port.setdefault(port, (direction, {}))[1].update(
-                flat_values(work / f"flat_{corner}" / f"{index}.json", direction))
+            index, direction, port, related, edge = line.split()
+            found = by_port.setdefault(port, (direction, {}))[1]
+            for (path_type, clock), value in flat_values(work / f"flat_{corner}" / f"{index}.json",
+                                                         direction).items():
+                found[(path_type, port_of_clock(clock, views), edge)] = value
         compared = 0
         worst = 0.0
         spread = {}
-        for port, (direction, flat) in sorted(by_port.items()):
-            arcs = model.get(port, {"arcs": []})["arcs"]
-            wanted = {}
-            for related, kind, tables in arcs:
-                if kind in ("setup_rising", "setup_falling"):
-                    wanted[("max", related)] = ("setup", max(tables.get("rise_constraint", -1e9),
-                                                             tables.get("fall_constraint", -1e9)))
-                elif kind in ("hold_rising", "hold_falling"):
-                    wanted[("min", related)] = ("hold", max(tables.get("rise_constraint", -1e9),
-                                                            tables.get("fall_constraint", -1e9)))
-                elif kind in ("rising_edge", "falling_edge"):
-                    delays = [tables[name] for name in ("cell_rise", "cell_fall") if name in tables]
-                    wanted[("max", related)] = ("clock-to-output max", max(delays))
-                    wanted[("min", related)] = ("clock-to-output min", min(delays))
-            found = {(path_type, port_of_clock(clock, views)): value for (path_type, clock), value in flat.items()}
+        for port, (direction, found) in sorted(by_port.items()):
+            wanted = model_values(model.get(port, {"arcs": []})["arcs"], corner)
+            if direction == "output":
+                # The other analysis of an output is the other corner's model
+                found = {key: value for key, value in found.items() if key[0] == CLOCK_TO_OUTPUT[corner]}
             for key, (label, value) in sorted(wanted.items()):
+                path_type, clock, edge = key
                 if key not in found:
-                    failures.append(f"{corner} {label} {port}: the model has {value:.1f} ps, flat timing no path")
+                    failures.append(f"{corner} {label} {edge} {port}: the model has {value:.1f} ps, flat timing no path")
                     continue
                 difference = value - found[key]
                 worst = max(worst, abs(difference))
                 compared += 1
-                group = spread.setdefault((label, key[1]), [0, 0, difference, difference])
+                group = spread.setdefault((label, clock), [0, 0, difference, difference])
                 group[0] += 1
                 group[1] += abs(difference) > tolerance
                 group[2] = min(group[2], difference)
                 group[3] = max(group[3], difference)
                 if abs(difference) > tolerance:
-                    failures.append(f"{corner} {label} {port} ({key[1]}): model {value:.1f} ps, flat "
+                    failures.append(f"{corner} {label} {edge} {port} ({clock}): model {value:.1f} ps, flat "
                                     f"{found[key]:.1f} ps")
-            for key in sorted(set(found) - set(wanted)):
-                kind = "setup or clock-to-output" if key[0] == "max" else "hold or clock-to-output"
-                failures.append(f"{corner} {kind} {port} ({key[1]}): flat {found[key]:.1f} ps, no arc in the model")
+            for path_type, clock, edge in sorted(set(found) - set(wanted)):
+                kind = "setup or clock-to-output" if path_type == "max" else "hold or clock-to-output"
+                failures.append(f"{corner} {kind} {edge} {port} ({clock}): flat "
+                                f"{found[(path_type, clock, edge)]:.1f} ps, no arc in the model")
         print(f"check_views: {corner} {compared} values against flat timing, largest difference {worst:.1f} ps")
         for (label, clock), (count, off, low, high) in sorted(spread.items()):
-            print(f"check_views: {corner} {label} ({clock}): {off} of {count} ports off, model minus flat "
+            print(f"check_views: {corner} {label} ({clock}): {off} of {count} values off, model minus flat "
                   f"{low:+.1f} to {high:+.1f} ps")
 
 

@@ -81,15 +81,19 @@ while {[gets $channel line] >= 0} {
     }
     set add -add_delay
   }
-  incr index
-  if {$direction eq "input"} {
-    report_checks -from $object -to $clocks -path_delay min_max -group_path_count 1 \
-      -endpoint_path_count 1 -format json > $work/$index.json
-  } else {
-    report_checks -from $clocks -to $object -path_delay min_max -group_path_count 1 \
-      -endpoint_path_count 1 -format json > $work/$index.json
+
+  # One report for each data edge at the port, as the model keeps rise and fall apart
+  foreach edge {rise fall} {
+    incr index
+    if {$direction eq "input"} {
+      report_checks -${edge}_from $object -to $clocks -path_delay min_max -group_path_count 1 \
+        -endpoint_path_count 1 -format json > $work/$index.json
+    } else {
+      report_checks -from $clocks -${edge}_to $object -path_delay min_max -group_path_count 1 \
+        -endpoint_path_count 1 -format json > $work/$index.json
+    }
+    puts $listing "$index $direction $port $related $edge"
   }
-  puts $listing "$index $direction $port $related"
 }
 close $channel
 close $listing
