@@ -182,3 +182,11 @@ build = "python3 tests/cases/views_bad_side.py build/views/fedaia_dpd.lef"
 command = "make check-views-abstract"
 says = "check_views: FAIL lef pin clk"
 needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb"]
+
+[[fault]]
+name = "views_hold_understated"
+build = "python3 tests/cases/views_bad_hold.py build/views/fedaia_dpd_slow.lib"
+command = "make check-views-timing"
+says = "check_views: FAIL slow hold rise s_axis_tdata[0]"
+needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/views/fedaia_dpd_slow.spef",
+         "build/views/fedaia_dpd_fast.spef"]
