@@ -17,9 +17,8 @@ Views
 
 Chip integration works from the views of the block, not from its RTL. ``make views`` builds them under
 ``build/views`` from the routed block, and ``make check-views`` compares them with the database and with flat
-timing. On run route_f60705e the abstract agrees with the database, but the Liberty models miss flat timing by more
-than the 5 ps tolerance at most ports (setup and hold up to 35 ps optimistic, clock-to-output up to 94 ps), so they
-are not fit for integration yet.
+timing. On the routed database of run route_f60705e, with the views of commit 3bff508, the abstract agrees with the
+database and both Liberty models agree with flat timing to within 0.3 ps (see `Timing models`_).
 
 .. list-table:: Views of the block
    :header-rows: 1
@@ -41,6 +40,67 @@ are not fit for integration yet.
 
 The Liberty models cover ``func`` only. In ``shift`` the block is timed from its netlist and SPEF with the ``shift``
 SDC, or held to the scan budgets given under `Scan`_.
+
+Timing models
+-------------
+
+Each model is the block's flat timing at its corner, with the block's extracted parasitics and the ``func`` SDC
+without its port budgets. Every input is timed from its clock pin with no external delay and no input slew, and
+every output from the clock pin to the output pin. The models include the block's own derates
+(5% on cells and nets, 10% on the SRAMs), because the chip's STA does not apply them inside a model. The chip's own
+derates must therefore not be applied to the model's arcs as well. The models hold no clock uncertainty, so the
+chip adds its own.
+
+.. list-table:: Content of the timing models
+   :header-rows: 1
+
+   * - arc
+     - value
+   * - setup and hold at an input
+     - one value for each data edge, against the rising edge of the related clock pin. Setup takes the late derate
+       on the data path and the early one on the clock path, and hold the reverse. The values do not depend on the
+       slew at the pin, so a slow edge from the chip's driver is not reflected in them.
+   * - clock to output
+     - a table over the load on the pin (1.44 to 92.16 fF) for each edge, measured in flat timing at each load.
+       A Liberty arc has one table per edge, so the SS model holds the late arrival and the FF model the early one.
+   * - clock insertion
+     - the least and the greatest latency from each clock pin to the block's registers, with the early and the late
+       derate
+   * - ``rst_n``, ``fb_rst_n``, ``presetn``
+     - setup only, the recovery of the reset synchronizers against the clock pin. The block's SDC has no hold check
+       on them.
+
+The chip must therefore check setup with the SS model and hold with the FF model. A hold check with the SS model, or
+a setup check with the FF model, sees the wrong clock-to-output.
+
+``write_timing_model`` alone gives neither figure. It sets the SDC's derates aside, and it sizes each clock-to-output
+table on the output driver's own delay, leaving out the net that the driver loads inside the block. On run
+route_f60705e its model was optimistic at SS by up to 35 ps in setup, 27 ps in hold and 94 ps in clock-to-output.
+``make views`` keeps its pins and arcs and replaces every value by a measurement in derated flat timing. This takes
+about 35 minutes on 3 threads, most of it in reading the parasitics again at each load of the output tables.
+
+``make check-views`` repeats the flat analysis in a session of its own and compares every setup, hold and
+clock-to-output value, edge by edge, at the SDC's load of 5 fF. The tolerance is 5 ps, half the hold uncertainty of
+every clock. It covers the linear interpolation of the output tables, because 5 fF falls between two of their loads.
+A model with the hold of ``s_axis_tdata[0]`` lowered by 20 ps fails the check.
+
+.. list-table:: Timing models against flat timing, run route_f60705e, commit 3bff508
+   :header-rows: 1
+
+   * - corner
+     - values compared
+     - setup and hold
+     - clock to output at 5 fF
+   * - SS
+     - 906
+     - within 0.1 ps
+     - within 0.3 ps (late arrival)
+   * - FF
+     - 906
+     - within 0.1 ps
+     - within 0.1 ps (early arrival)
+
+No worst path behind these figures passes through an SRAM, so none of them rests on the typical-only SRAM views.
 
 Clocks
 ======
@@ -439,7 +499,8 @@ Open items
    * - ``clk`` skew
      - 43 ps at SS with extracted parasitics in run route_f60705e, against 40 ps (57 ps in run route_effbf4f).
    * - views
-     - the Liberty models miss flat timing (see `Views`_); the abstract LEF agrees with the database.
+     - the Liberty models agree with flat timing and the abstract LEF with the database (see `Views`_). The models
+       are checked at the SDC's 5 fF load only, and not yet in a chip-level STA run.
    * - pin order files
      - the west and east orders in the neighbours' order are not written.
    * - IR drop

@@ -102,8 +102,8 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 | `make place` | synthesis, floorplan, power grid, placement with timing repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock trees, global routing with the clk leaf balance, detailed routing with filler, the ECO on the routed block (threshold-voltage swaps on extracted parasitics, no cell or wire moves), final report and GDS |
 | `make signoff` | everything to GDS, then `signoff run` with all checks, `scripts/checks.mk own-checks` and `make views`; runs for hours, outside CI |
-| `make views` | the block's views for chip integration in `build/views`, from the routed database: GDS, abstract LEF (pins as placed, M1 to M7 obstructed, supply pins on M8 and M9), Verilog netlist, SDC of `func` and `shift`, and SPEF and a Liberty timing model in `func` at SS and at FF, each corner in an OpenROAD session of its own; about 6 minutes on 2 threads |
-| `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output against flat timing of the block at that corner, within 5 ps; about 7 minutes |
+| `make views` | the block's views for chip integration in `build/views`, from the routed database: GDS, abstract LEF (pins as placed, M1 to M7 obstructed, supply pins on M8 and M9), Verilog netlist, SDC of `func` and `shift`, and SPEF and a Liberty timing model in `func` at SS and at FF, each corner in an OpenROAD session of its own, with every value measured in derated flat timing; about 35 minutes on 3 threads |
+| `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output, edge by edge, against flat timing of the block at that corner (the late clock-to-output at SS, the early one at FF), within 5 ps; about 8 minutes |
 | `make picture` | PNG of the newest placed or routed database |
 
 Each flow stage is redone when the content of its inputs changes, not their dates, so a build
