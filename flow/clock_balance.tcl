@@ -11,21 +11,6 @@ estimate_parasitics -global_routing
 
 source $::env(DESIGN_DIR)/clock_leaves.tcl
 
-# Worst setup slack that a leaf's registers capture (D) or launch (outputs)
-proc leaf_setup_slack {net side} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set inst [$pin instance]
-    set pins [get_pins -of_objects $inst -filter [expr {$side eq "capture" ? "direction==input" : "direction==output"}]]
-    foreach other $pins {
-      if {[get_property $other lib_pin_name] eq "CLK"} continue
-      set slack [get_property $other slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
-    }
-  }
-  return $worst
-}
-
 set swapped {}
 set leaves [clock_leaves]
 lassign [leaf_spread $leaves] earliest latest
@@ -35,16 +20,15 @@ for {set round 1} {$round <= 6} {incr round} {
   set changes {}
   dict for {name leaf} $leaves {
     lassign $leaf early late driver net
-    set step 0
-    if {$late > $latest - 4.0} { set step -1 }
-    if {$early < $earliest + 4.0} { set step 1 }
+    set step [leaf_step $early $late $earliest $latest 4.0]
     if {$step == 0} continue
     set master [vt_step [[$driver getMaster] getName] $step]
     if {$master eq ""} continue
 
-    # Useful skew is kept: a leaf clocks no earlier than its captures allow, and no later
-    # than its launches allow, with 10 ps to spare
-    if {[leaf_setup_slack $net [expr {$step < 0 ? "capture" : "launch"}]] < 10.0} continue
+    # Useful skew is kept: a leaf moves only where setup and hold keep 10 ps across the
+    # move, the setup that it captures and the hold that it launches when it clocks earlier,
+    # the reverse when later
+    if {![leaf_may_move $net $step 10.0]} continue
     lappend changes [list $driver [[$driver getMaster] getName] $master]
   }
   if {[llength $changes] == 0} break

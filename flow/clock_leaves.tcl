@@ -30,6 +30,14 @@ proc leaf_spread {leaves} {
   return [list $earliest $latest]
 }
 
+# A leaf whose latest register lies within the window of the latest of all clocks one
+# step earlier (-1), one within the window of the earliest one step later (+1)
+proc leaf_step {early late earliest latest window} {
+  if {$early < $earliest + $window} { return 1 }
+  if {$late > $latest - $window} { return -1 }
+  return 0
+}
+
 # Threshold voltage one step slower (+1) or faster (-1), same cell
 proc vt_step {master step} {
   set flavors {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
@@ -39,3 +47,26 @@ proc vt_step {master step} {
   return $cell[lindex $flavors $index]
 }
 
+# Worst slack of a check at a leaf's registers: data inputs for what it captures, outputs
+# for what it launches
+proc leaf_slack {net side property} {
+  set worst 1e9
+  set direction [expr {$side eq "capture" ? "input" : "output"}]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    foreach other [get_pins -of_objects [$pin instance] -filter "direction==$direction"] {
+      if {[get_property $other lib_pin_name] eq "CLK"} continue
+      set slack [get_property $other $property]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# A leaf may clock earlier (step -1) or later (+1) where the checks that the move shortens
+# keep the guard at every corner
+proc leaf_may_move {net step {guard 10.0}} {
+  if {$step < 0} {
+    return [expr {[leaf_slack $net capture slack_max] >= $guard && [leaf_slack $net launch slack_min] >= $guard}]
+  }
+  return [expr {[leaf_slack $net capture slack_min] >= $guard && [leaf_slack $net launch slack_max] >= $guard}]
+}

@@ -46,26 +46,6 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # captures and hold of what it launches when it clocks earlier, the reverse when later.
 source $::env(DESIGN_DIR)/clock_leaves.tcl
 
-proc leaf_slack {net side property} {
-  set worst 1e9
-  set direction [expr {$side eq "capture" ? "input" : "output"}]
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    foreach other [get_pins -of_objects [$pin instance] -filter "direction==$direction"] {
-      if {[get_property $other lib_pin_name] eq "CLK"} continue
-      set slack [get_property $other $property]
-      if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
-    }
-  }
-  return $worst
-}
-
-proc leaf_may_move {net step {guard 10.0}} {
-  if {$step < 0} {
-    return [expr {[leaf_slack $net capture slack_max] >= $guard && [leaf_slack $net launch slack_min] >= $guard}]
-  }
-  return [expr {[leaf_slack $net capture slack_min] >= $guard && [leaf_slack $net launch slack_max] >= $guard}]
-}
-
 proc swap_all {changes {back 0}} {
   foreach change $changes {
     lassign $change inst old new
@@ -83,9 +63,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set held 0
   dict for {name leaf} $leaves {
     lassign $leaf early late driver net
-    set step 0
-    if {$late > $latest - 3.0} { set step -1 }
-    if {$early < $earliest + 3.0} { set step 1 }
+    set step [leaf_step $early $late $earliest $latest 3.0]
     if {$step == 0} continue
     set master [vt_step [[$driver getMaster] getName] $step]
     if {$master eq ""} {
