@@ -70,7 +70,8 @@ picture:
 
 # BLOCK VIEWS
 # The views that chip integration reads, built from the routed database that sign-off
-# reads. Each corner's timing model comes from a session of its own, because with both
+# reads. Each corner's timing model comes from a session of its own, the two side by side,
+# because with both
 # corners loaded the fast model gets the slow clock-to-output. The session measures the
 # model's values in derated flat timing, and scripts/timing_model.py writes them into the
 # arcs of write_timing_model.
@@ -95,14 +96,19 @@ views:
 		$(call inline_interfaces,constraints/$$mode.sdc) > $(VIEWS_DIR)/fedaia_dpd_$$mode.sdc; \
 	done
 	grep -v '^set_driving_cell' $(VIEWS_DIR)/fedaia_dpd_func.sdc > $(VIEWS_WORK)/timing_model_func.sdc
+	pids=""; \
 	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
+		( $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
 			NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-			VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc > /dev/null || exit 1; \
+			VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc > /dev/null && \
 		$(PYTHON) scripts/timing_model.py --corner $$corner --raw $(VIEWS_WORK)/fedaia_dpd_$${corner}_raw.lib \
 			--measured $(VIEWS_WORK)/fedaia_dpd_$${corner}_measured.txt --sdc $(VIEWS_WORK)/timing_model_func.sdc \
-			--out $(VIEWS_DIR)/fedaia_dpd_$$corner.lib || exit 1; \
-	done
+			--out $(VIEWS_DIR)/fedaia_dpd_$$corner.lib ) & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 	$(CHECK_LOGS)
 	test -f $(VIEWS_DIR)/fedaia_dpd.lef
 	ls -l $(VIEWS_DIR)
@@ -149,21 +155,23 @@ check-views-timing:
 		--tolerance $(VIEWS_TOLERANCE)
 
 # SIGN-OFF
-# The block's views, every check in both modes at every corner, then the project's own
-# checks. The views come first, because a planted fault of the abstract reads them. All
-# three run even when one fails, and any failing fails the target. SIGNOFF_ARGS can add --record.
+# The block's views, every check in both modes at every corner, and the project's own
+# checks, which run beside the other two. The views come before the sign-off run, because
+# a planted fault of the abstract reads them. All three run even when one fails, and any
+# failing fails the target. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 
 signoff: gds
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then \
-		$(MAKE) -f scripts/checks.mk own-checks || status=1; \
+		$(MAKE) -f scripts/checks.mk own-checks > build/own_checks.log 2>&1 & own=$$!; \
 	else \
 		echo "signoff: scripts/checks.mk is missing, so the project's own checks did not run" >&2; \
-		status=1; \
+		status=1; own=""; \
 	fi; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	if [ -n "$$own" ]; then wait $$own || status=1; cat build/own_checks.log; fi; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
