@@ -363,10 +363,11 @@ record that gives its figures, and a fix that is still open says so.
        where the tree stage had read 37.5 ps. The trunk on M5 and M6 extracts at about 0.12 fF/um against the
        layer table's 0.17, so the tree was matched on the wrong capacitance (run record skew_4ccde52).
      - moderate
-     - Open. The tree is sized for the trunk's extracted capacitance (commit 4ccde52), and global routing
-       balances the clk leaves by threshold-voltage swaps (commit 23226c3). With both, clk reads 43 ps in run
-       record route_f60705e. A third attempt, which balances the clk leaves on extracted parasitics in the ECO
-       stage, is in commit 8c9cd46, and its figure is recorded by the first full run that includes it.
+     - Open after three attempts. The tree is sized for the trunk's extracted capacitance (commit 4ccde52), and
+       global routing balances the clk leaves by threshold-voltage swaps (commit 23226c3), which gave 43 ps in run
+       record route_f60705e. The ECO balances the leaves again on extracted parasitics (commit 8c9cd46), and in run
+       record route_f843e90 no leaf could move within its setup and hold guards, leaving 42 ps. The remaining
+       cause is the tree stage's delayed early leaves, about 15 ps late once extracted.
      - the clk skew target of the project's own checks on the final database (limit 40 ps)
    * - 41
      - The ECO stage wrote the database of its own timing session, whose wires extraction had rewritten. About
@@ -382,14 +383,16 @@ record that gives its figures, and a fix that is still open says so.
        registers at 244.5 ps. Only the port buffer was on the path, already at the slowest flavor, so the ECO
        found no swap.
      - serious
-     - Global routing repairs hold once more after the clk leaf balance, with every input's minimum delay 20 ps
-       under its budget, and then sets the budgets back. Where a port path has no cell left to slow, the ECO may
-       clock the capturing leaf one flavor earlier (commit 8c9cd46).
-     - sign-off slack, hold at FF in func and shift, on the first full run with 8c9cd46
+     - The repair at global routing sees every input's minimum delay 20 ps under its budget, and the budgets
+       are set back after the clk leaf balance (commit 88fafbc). Where a port path has no cell left to slow, the
+       ECO may clock the capturing leaf one flavor earlier (commit 8c9cd46).
+     - sign-off slack, hold at FF in func and shift. In run record route_f843e90 the path holds two hold buffers
+       and +12.5 ps, and the check passes.
    * - 43
      - The clk leaf balance at global routing runs after the stage's repair and guards only setup. In run record
        route_f60705e it left two setup endpoints at -5.5 ps and a slow-corner hold miss of -3.3 ps for the ECO.
      - moderate
-     - The ECO repairs hold at both corners (commit f60705e), and global routing now repairs hold once more after
-       the balance (commit 8c9cd46).
-     - the timing summary at the end of global routing in the first full run with 8c9cd46
+     - The ECO repairs hold at both corners (commit f60705e), and the balance now also guards hold, 10 ps across
+       a move at both corners (commit 88fafbc). A repair after the balance was tried and stopped with EST-0104.
+     - the timing summary at the end of global routing. In run record route_f843e90 it still shows -3.3 ps at SS
+       on one scan link, the same figure as without the guard, and extraction puts that link at +1.0 ps.

@@ -9,8 +9,9 @@ messages, APB and the scan ports enter on the north edge. Every figure in these 
 function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
 interface description.
 
-The block is not signed off. The latest full build, run route_f60705e, ended with SIGNOFF OPEN (28 checks passed,
-hold open at one endpoint), and the items that stand are listed under `Open items`_.
+The block is signed off. Run route_f843e90, one clean rebuild of commit f843e90, ended with SIGNOFF PASS (29 checks
+passed). The clk skew target of the specification is missed by 2 ps, and this and the other items that stand are
+listed under `Open items`_.
 
 Views
 =====
@@ -148,20 +149,24 @@ carry. The figures measured so far are these:
    :header-rows: 1
 
    * - clock
-     - insertion at SS, extracted (run route_f60705e)
-     - mean arrival at FF, extracted (run route_f60705e)
+     - insertion at SS, late arrivals over the flops
+     - mean register arrival at SS
+     - mean register arrival at FF
    * - ``clk``
-     - 375 to 418 ps
-     - 205.9 ps
+     - 378 to 420 ps
+     - 368.8 ps
+     - 228.4 ps
    * - ``fb_clk``
-     - 192 to 205 ps
-     - not measured yet
+     - 192 to 206 ps
+     - 183.3 ps
+     - 106.5 ps
    * - ``pclk``
      - 85 to 89 ps
-     - not measured yet
+     - 80.7 ps
+     - 47.5 ps
 
-The SS insertion of ``clk`` in run route_f60705e, after the leaf balance at global routing, has not been measured
-with extracted parasitics yet.
+All figures are from run route_f843e90 with extracted parasitics. The insertion range comes from the project's own
+clock-tree check, and the mean arrivals, which the port budgets count from, from the sign-off run.
 
 Resets
 ======
@@ -482,7 +487,7 @@ The block's supply pins are its M9 straps. Beyond the M1 and M2 rails the block 
 The chip joins its grid to every M9 strap of both nets. The core lies 2.16 um inside the die edge on every side.
 
 The static drop of the block is limited to 3% per rail at SS (0.63 V), that is 18.9 mV, measured from its M9 pins.
-The last figures come from run route_f60705e:
+The figures come from run route_f843e90:
 
 .. list-table:: Static IR drop of one instance at SS
    :header-rows: 1
@@ -494,15 +499,14 @@ The last figures come from run route_f60705e:
    * - VDD
      - 7.36 mV (1.17%)
      - 39%
-     - not recorded
+     - at the coefficient RAM, (79.78, 117.41) um
    * - VSS
      - 6.73 mV (1.07%)
      - 36%
-     - not recorded
+     - at table bank B1, (67.24, 104.50) um
 
-The analysis drew 81.3 mW at SS, about 129 mA at 0.63 V, so two instances draw about 258 mA. The ten SRAMs are in
-that figure at 2.5 mW each (25 mW in all), which is an estimate. Run
-route_f60705e passed the IR check again, and its record gives no figure.
+The analysis drew 81.5 mW at SS on the workload run, about 129 mA at 0.63 V, so two instances draw about 259 mA.
+The ten SRAMs are in that figure at 2.5 mW each (25 mW in all), which is an estimate.
 
 The chip's drop down to the M9 pins adds to the block's own drop, so a cell at the block's worst point sees both. The
 chip's budget for its grid is not in our documents. If the chip holds the whole path to the same 3% per rail, its
@@ -521,8 +525,8 @@ Scan
 ====
 
 The block has 16 full-scan chains, each within one clock domain, so no chain needs a lock-up latch inside the block.
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those of run route_f60705e, 11,231 scan
-flops in all. The first stages of the synchronizers and the SRAMs are not in the chains.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those of run route_f843e90, placed
+exactly as route_f60705e, with 11,231 scan flops in all. The first stages of the synchronizers and the SRAMs are not in the chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -553,19 +557,16 @@ Open items
 
    * - item
      - state
-   * - hold at FF, ``func`` and ``shift``
-     - -3.1 ps at one endpoint in run route_f60705e, from ``scan_in[3]`` into a late ``clk`` leaf. The port is
-       budgeted against the mean arrival (205.9 ps at FF) and the leaf reaches its registers at 244.5 ps. Until it is
-       closed, a chip path into ``scan_in[3]`` needs at least 3.1 ps of external delay at FF.
    * - ``clk`` skew
-     - 43 ps at SS with extracted parasitics in run route_f60705e, against 40 ps (57 ps in run route_effbf4f).
+     - 42 ps at SS with extracted parasitics in run route_f843e90, against 40 ps (57 ps in run route_effbf4f, 43 ps
+       in run route_f60705e), after three attempts. Sign-off's own skew figure is 36 ps and its port-skew items pass.
+       The cause lies in the tree stage's delayed early leaves (run record route_f843e90).
    * - views
      - the Liberty models agree with flat timing and the abstract LEF with the database (see `Views`_). The models
        are checked at the SDC's 5 fF load only, and not yet in a chip-level STA run.
-   * - pin order files
-     - the west and east orders in the neighbours' order are not written.
    * - IR drop
-     - 1.17% on VDD and 1.07% on VSS in run route_f60705e, with the SRAMs at an estimated 2.5 mW each. The chip's
+     - 1.17% on VDD and 1.07% on VSS in run route_f843e90, with the SRAMs at an estimated 2.5 mW each. The chip's
        budget above the pins is not in our documents.
-   * - sign-off
-     - SIGNOFF OPEN in run route_f60705e (slack: the hold endpoint above).
+   * - SRAM views
+     - the SRAMs have typical-only views, so every timing path through them carries a 10% derate each way and is an
+       estimate, as is their power.

@@ -13,3 +13,4 @@ cts_skew,2026-12-20,place_c60f219 then the tree stage alone (4 threads) per tria
 route_c60f219,2026-12-20,commit a99a2d4 from an empty build (make place grt gds at 12 threads) then signoff run with every check,3,GDS and full sign-off run (SIGNOFF FAIL),106424,11247,276.48 x 136.08,55,+12.9 (extracted),0,0,-4.4 (fast; 9 endpoints),0 (global routing),"4 (router, M4 spacing at the table banks); deck 0",route_c60f219.rst
 route_effbf4f,2026-12-20,commit effbf4f from the synthesized netlist of c60f219 (make gds at 10 threads) then signoff run --only routing clocks slack grid placement,3,GDS (partial sign-off run),106424,11247,276.48 x 136.08,55,-5.2 (extracted; 1 endpoint),-0.005,1,-4.3 (fast; 2 endpoints),0 (global routing),0 (router),route_effbf4f.rst
 route_f60705e,2026-12-20,RTL of 2d478cd from an empty build (synth to route at 9 to 12 threads; finish and GDS again at ef585a6) then make signoff with --record,3,GDS and full sign-off run (SIGNOFF OPEN: slack),106235,11254,276.48 x 136.08,55.4,+11.2 (extracted),0,0,-3.1 (fast; 1 endpoint),0 (global routing),0 (router); deck 0,route_f60705e.rst
+route_f843e90,2026-12-21,commit f843e90 cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record,3,GDS and full sign-off run (SIGNOFF PASS),106235,11254,276.48 x 136.08,55.4,+9.6 (extracted),0,0,+1.0 (SS) and +1.3 (FF),0 (global routing),0 (router); deck 0,route_f843e90.rst
