@@ -18,8 +18,9 @@ Views
 
 Chip integration works from the views of the block, not from its RTL. ``make views`` builds them under
 ``build/views`` from the routed block, and ``make check-views`` compares them with the database and with flat
-timing. On the routed database of run route_f60705e, with the views of commit 3bff508, the abstract agrees with the
-database and both Liberty models agree with flat timing to within 0.3 ps (see `Timing models`_).
+timing. On the routed database of run route_f843e90, with the views that its ``make signoff`` built, the abstract
+agrees with the database and the pin order files, and both Liberty models agree with flat timing to within 0.3 ps
+(see `Timing models`_).
 
 .. list-table:: Views of the block
    :header-rows: 1
@@ -78,14 +79,15 @@ a setup check with the FF model, sees the wrong clock-to-output.
 table on the output driver's own delay, leaving out the net that the driver loads inside the block. On run
 route_f60705e its model was optimistic at SS by up to 35 ps in setup, 27 ps in hold and 94 ps in clock-to-output.
 ``make views`` keeps its pins and arcs and replaces every value by a measurement in derated flat timing. This takes
-about 35 minutes on 3 threads, most of it in reading the parasitics again at each load of the output tables.
+about 12 minutes with the two corners side by side at 2 threads each, most of it in reading the parasitics again
+at each load of the output tables.
 
 ``make check-views`` repeats the flat analysis in a session of its own and compares every setup, hold and
 clock-to-output value, edge by edge, at the SDC's load of 5 fF. The tolerance is 5 ps, half the hold uncertainty of
 every clock. It covers the linear interpolation of the output tables, because 5 fF falls between two of their loads.
 A model with the hold of ``s_axis_tdata[0]`` lowered by 20 ps fails the check.
 
-.. list-table:: Timing models against flat timing, run route_f60705e, commit 3bff508
+.. list-table:: Timing models against flat timing, run route_f843e90
    :header-rows: 1
 
    * - corner

@@ -8,67 +8,67 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Routed layout](runs/route_f60705e.png)
+![Routed layout](runs/route_f843e90.png)
 
-The picture is the routed database of run `route_f60705e` (RTL of commit 2d478cd, flow of
-ef585a6, record in `runs/route_f60705e.rst`): table bank columns and the coefficient RAM in the
+The picture is the routed database of run `route_f843e90` (RTL of commit 2d478cd, flow of
+f843e90, record in `runs/route_f843e90.rst`): table bank columns and the coefficient RAM in the
 north-west, the capture and normal-equation RAMs on the south edge, named registers coloured by
 unit.
 
 ## Status
 
-**Not signed off.** The frozen RTL, with the solver fix of 2d478cd, was built from an empty
-build folder to GDS and through `signoff run` with every check in both modes and at every
-corner (run `route_f60705e`). The first sign-off run on that build failed DRC and LVS because
-the ECO stage wrote a database whose wires extraction had rewritten; with the ECO fixed
-(commit ef585a6) the same routed database was finished again and went through a second `signoff run`, and that
-run is the one the table quotes. The verdict was SIGNOFF OPEN: 28 checks passed, including
-`rtl`, `drc`, `lvs`, `routing` and `clocks`, and the one open check is `slack`, where hold at FF
-misses by 3.1 ps at one endpoint (a scan port into a late clock leaf), listed in
-`signoff/pending`. The project's own checks then passed except the clk skew, which is 43 ps
-against 40 ps.
+**Signed off: SIGNOFF PASS.** Commit f843e90 was cloned afresh and built from an empty build
+folder with one `make signoff` (run `route_f843e90`): synthesis to GDS, the views, `signoff run`
+with every check in both modes and at every corner, and the project's own checks. The verdict
+was SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`. The project's own checks
+passed except the clk skew target of the specification, which is missed: 42 ps against 40 ps
+after three attempts, with its figure and cause in `signoff/pending`. Sign-off's own skew
+figure over the registers is 36 ps, and its port-skew items pass.
+
+Release 1.0 is not marked yet: the release run (`signoff run signoff/fedaia_dpd.toml --release`) on the
+build of `route_f843e90` had not ended at this commit.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message. Two such changes
 followed: the four-lane interlocks (24666aa, the four-lane bench hung in the solve) and the
 diagonal wait at every lane count (2d478cd, pivots compared with the wrong floor).
 
-Bench figures come from the sign-off run of `route_f60705e` (workload run, three lanes) and
-from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`).
+Bench figures come from the sign-off run of `route_f843e90` (workload run, three lanes) and
+from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing through the
+SRAMs and the SRAMs' power rest on their typical-only views and are estimates.
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, extracted | +11.2 ps | route_f60705e | met |
-| core clock, hold | not negative at FF, extracted | -3.1 ps at 1 of 23,382 endpoints (`scan_in[3]` into a late leaf) | route_f60705e | open |
-| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_f60705e | met |
-| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_f60705e | met |
-| throughput | 983.04 Msps | 983.23 Msps at the output | route_f60705e | met |
-| table build | at most 1,200 cycles | 926 cycles | route_f60705e | met |
-| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three | bench | met |
-| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three | bench | met |
-| full scan | 16 chains of at most 800 flops | 11,231 scan flops in 16 chains; shift simulation passes through every chain | route_f60705e | met |
-| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 55.4% routed | route_f60705e | met |
-| SLVT share | at most 28% of cells | 8.0% of cells | route_f60705e | met |
-| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (81.5 mW, SRAMs at 2.5 mW each, estimate) | route_f60705e | met |
-| clock slew | 60 ps at the clock pins | `clocks` passes | route_f60705e | met |
-| clock skew | within 40 ps | clk 43 ps extracted (insertion 375 to 418 ps; 57 ps in route_effbf4f), fb_clk 13 ps, pclk 5 ps | route_f60705e | open |
-| routing | no router marker | none; no open or short | route_f60705e | met |
-| netlist against RTL | every register matches | `rtl` passes: 11,695 of 11,698 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_f60705e | met |
-| DRC and LVS | no error beyond a stock block's | DRC 0 (87 of 435 windows), LVS passes | route_f60705e | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_f60705e | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_f60705e | met |
-| hand-off views | views match the flat block | `make views` builds them; the abstract matches the database, the Liberty models miss flat timing by up to 94 ps (not usable yet) | route_f60705e | open |
+| core clock, setup | 941 ps at SS, 5% OCV, extracted | +9.6 ps | route_f843e90 | met |
+| core clock, hold | not negative at FF, extracted | +1.3 ps at FF, +1.0 ps at SS; `scan_in[3]` from -3.1 to +12.5 ps at FF with the port hold margin | route_f843e90 | met |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_f843e90 | met |
+| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_f843e90 | met |
+| throughput | 983.04 Msps | 983.23 Msps at the output | route_f843e90 | met |
+| table build | at most 1,200 cycles | 926 cycles | route_f843e90 | met |
+| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three, which sign-off's goal scales to 38,400 | bench, route_f843e90 | met |
+| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three, which sign-off's goal scales to 49,410 at four | bench, route_f843e90 | met |
+| full scan | 16 chains of at most 800 flops | 11,231 scan flops in 16 chains; shift simulation passes through every chain | route_f843e90 | met |
+| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 55.4% routed | route_f843e90 | met |
+| SLVT share | at most 28% of cells | 8.0% of cells | route_f843e90 | met |
+| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (81.5 mW, SRAMs at 2.5 mW each, estimate) | route_f843e90 | met |
+| clock slew | 60 ps at the clock pins | 40.0 ps, `clocks` passes | route_f843e90 | met |
+| clock skew | within 40 ps | clk 42 ps extracted by the own check (insertion 378 to 420 ps at SS; 57 ps in route_effbf4f, 43 ps in route_f60705e; sign-off's figure 36 ps), fb_clk 14 ps, pclk 5 ps | route_f843e90 | open |
+| routing | no router marker | none; no open or short | route_f843e90 | met |
+| netlist against RTL | every register matches | `rtl` passes: 11,695 of 11,698 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_f843e90 | met |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_f843e90 | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_f843e90 | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_f843e90 | met |
+| hand-off views | views match the flat block | `make views` builds them and `make check-views` passes: the abstract matches the database and the pin order files, the Liberty models agree with derated flat timing within 0.3 ps at SS and 0.1 ps at FF (tolerance 5 ps) | route_f843e90 | met |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, `slack` open on one hold endpoint | route_f60705e | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | route_f843e90 | met |
 
 The shipped build has three lanes. `make bench-lanes4`, which CI runs, builds the same testbench at
-four lanes and runs all its tests; five and six lanes pass as well (see the specification). Open
-items with their figures stand in `signoff/pending`. The project's own checks
-(`scripts/checks.mk`: scan shift through every chain, the four-state reset run in Icarus, and
-the SLVT, utilization and clock-tree targets) ran on the routed database of `route_f60705e`; all
-pass but the clk skew. Still open beyond those: the west and east pin order files in the
-neighbours' order, a Liberty model that agrees with flat timing, and release 1.0, which waits
-for SIGNOFF PASS. Chip integration is described in `doc/integration.rst`.
+four lanes and runs all its tests; five and six lanes pass as well (see the specification). The
+project's own checks (`scripts/checks.mk`: scan shift through every chain, the four-state reset
+run in Icarus, and the SLVT, utilization and clock-tree targets) ran on the routed database of
+`route_f843e90`; all pass but the clk skew. The west and east pins follow the order files
+`flow/pins_west.txt` and `flow/pins_east.txt`, written in the neighbours' bus order. Chip
+integration is described in `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -95,15 +95,15 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-lane bench, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on two bad plans, wrong sides and a wrong outline, which must fail with their message) |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-lane bench, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on three bad plans, wrong sides, a wrong outline and two swapped west pins, which must fail with their message) |
 | `make model-test` | the model's self-checks |
 | `make bench` | the testbench through `signoff` |
 | `make bench-lanes4` | the same testbench at LANES = 4, built with Verilator; any failing test fails it |
 | `make place` | synthesis, floorplan, power grid, placement with timing repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock trees, global routing with the clk leaf balance, detailed routing with filler, the ECO on the routed block (threshold-voltage swaps on extracted parasitics, no cell or wire moves), final report and GDS |
-| `make signoff` | everything to GDS, then `signoff run` with all checks, `scripts/checks.mk own-checks` and `make views`; runs for hours, outside CI |
-| `make views` | the block's views for chip integration in `build/views`, from the routed database: GDS, abstract LEF (pins as placed, M1 to M7 obstructed, supply pins on M8 and M9), Verilog netlist, SDC of `func` and `shift`, and SPEF and a Liberty timing model in `func` at SS and at FF, each corner in an OpenROAD session of its own, with every value measured in derated flat timing; about 35 minutes on 3 threads |
-| `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output, edge by edge, against flat timing of the block at that corner (the late clock-to-output at SS, the early one at FF), within 5 ps; about 8 minutes |
+| `make signoff` | everything to GDS, then `make views` followed by `signoff run` with all checks, with `scripts/checks.mk own-checks` beside them; runs for hours, outside CI |
+| `make views` | the block's views for chip integration in `build/views`, from the routed database: GDS, abstract LEF (pins as placed, M1 to M7 obstructed, supply pins on M8 and M9), Verilog netlist, SDC of `func` and `shift`, and SPEF and a Liberty timing model in `func` at SS and at FF, each corner in an OpenROAD session of its own, with every value measured in derated flat timing; the two corners run side by side, about 12 minutes on 2 x 2 threads |
+| `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output, edge by edge, against flat timing of the block at that corner (the late clock-to-output at SS, the early one at FF), within 5 ps; about 10 minutes |
 | `make picture` | PNG of the newest placed or routed database |
 
 Each flow stage is redone when the content of its inputs changes, not their dates, so a build
