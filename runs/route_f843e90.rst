@@ -151,6 +151,17 @@ clock at SS from the sign-off run (mean register arrival): clk 369 ps, fb_clk 18
 for every clock. The 42 ps of the own check is the spread of the late arrivals at SS over all
 flops of clk, and it stays open in signoff/pending.
 
+Release run
+-----------
+
+The checkout was brought to f9275a7, which adds only this run's sign-off record, its picture and
+the pending row of the skew, and ``signoff run signoff/fedaia_dpd.toml --release`` ran on the same
+build (04:38 to 05:51)::
+
+    PASS  faults       5 of 5 items passed
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS fedaia_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Before and after
 ----------------
 

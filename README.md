@@ -25,8 +25,11 @@ passed except the clk skew target of the specification, which is missed: 42 ps a
 after three attempts, with its figure and cause in `signoff/pending`. Sign-off's own skew
 figure over the registers is 36 ps, and its port-skew items pass.
 
-Release 1.0 is not marked yet: the release run (`signoff run signoff/fedaia_dpd.toml --release`) on the
-build of `route_f843e90` had not ended at this commit.
+**Release 1.0** is commit f9275a7 (tag `v1.0`): the flow and RTL of f843e90 with the sign-off record of
+`route_f843e90` and the pending row of the clk skew. `signoff run signoff/fedaia_dpd.toml --release`
+on that checkout and the build of `route_f843e90` gave SIGNOFF PASS with 30 checks passed (the record
+compared within its bars, the faults caught). The figures of the release are those of the table below:
+setup +9.6 ps, hold +1.0 ps, 81.5 mW, IR drop 1.17%, and the clk skew of 42 ps that stays open.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message. Two such changes
