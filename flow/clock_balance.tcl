@@ -11,8 +11,14 @@ estimate_parasitics -global_routing
 
 source $::env(DESIGN_DIR)/clock_leaves.tcl
 
+# The global-route estimate reads the gated branches about 12 ps early against the
+# register tree, as the placement estimate does (flow/cts_post.tcl): against the extracted
+# tree of run route_f843e90 it read the register tree 11.5 ps slow and the gated branches
+# 0.2 ps fast.
+set gated_offset 11.7
+
 set swapped {}
-set leaves [clock_leaves]
+set leaves [clock_leaves $gated_offset]
 lassign [leaf_spread $leaves] earliest latest
 utl::info FLW 970 [format "clock balance: %d leaves of clk from %.1f to %.1f ps" [dict size $leaves] $earliest $latest]
 for {set round 1} {$round <= 6} {incr round} {
@@ -38,7 +44,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   # A swapped cell's nets lose their parasitics until they are estimated again
   estimate_parasitics -global_routing
-  set leaves [clock_leaves]
+  set leaves [clock_leaves $gated_offset]
   lassign [leaf_spread $leaves] new_earliest new_latest
   utl::info FLW 970 [format "clock balance: round %d, %d buffers swapped, leaves from %.1f to %.1f ps" \
     $round [llength $changes] $new_earliest $new_latest]

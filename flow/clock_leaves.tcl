@@ -1,12 +1,14 @@
 # LEAVES OF CLK
-# Each leaf net with its earliest and latest register clock pin, its driver and the net
-proc clock_leaves {} {
+# Each leaf net with its earliest and latest register clock pin, its driver and the net.
+# An offset is added to the leaves behind a clock gate (gated_offset).
+proc clock_leaves {{offset 0.0}} {
   set leaves [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     set net [get_nets -of_objects $pin]
     set name [get_full_name $net]
     set time [get_property $pin arrival_max_rise]
+    if {$offset != 0.0 && [behind_clock_gate $net]} { set time [expr {$time + $offset}] }
     if {![dict exists $leaves $name]} {
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] == 0} continue
@@ -17,6 +19,32 @@ proc clock_leaves {} {
     dict set leaves $name [list [expr {min($early, $time)}] [expr {max($late, $time)}] $driver $net]
   }
   return $leaves
+}
+
+# A clock net fed through a clock gate, looked up through buffers and inverters
+proc behind_clock_gate {net} {
+  global gated_nets
+  set name [get_full_name $net]
+  if {[info exists gated_nets] && [dict exists $gated_nets $name]} { return [dict get $gated_nets $name] }
+  set gated 0
+  set db_net [sta::sta_to_db_net $net]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      break
+    }
+    if {![regexp {^(BUF|INV|CLKBUF|HB)} $master]} break
+    set db_net [[$driver findITerm A] getNet]
+    if {$db_net eq "NULL"} break
+  }
+  dict set gated_nets $name $gated
+  return $gated
 }
 
 proc leaf_spread {leaves} {

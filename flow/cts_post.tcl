@@ -8,32 +8,96 @@ source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# EARLY LEAVES
+# LEAF DELAYS
 # The tree builder matches the gated branches to the register tree only in whole delay
-# buffers (about 25 ps at SS), so the leaves behind some clock gates are early. A leaf of
-# clk whose registers all clock more than 30 ps before the latest register of the tree
-# gets one more BUFx8 in front of its registers, which delays them by about 20 ps. The
-# window is kept 10 ps inside the 40 ps limit, because the skew grew by about 5 ps from
-# the tree's estimate to global routing.
-set leaf_arrivals [dict create]
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-  dict lappend leaf_arrivals [get_nets -of_objects $pin] [list $pin [get_property $pin arrival_max_rise]]
-}
-set latest 0.0
-dict for {net sinks} $leaf_arrivals {
-  foreach sink $sinks { set latest [expr {max($latest, [lindex $sink 1])}] }
-}
-set delayed 0
-dict for {net sinks} $leaf_arrivals {
-  set times [lmap sink $sinks { lindex $sink 1 }]
-  if {[tcl::mathfunc::min {*}$times] > $latest - 30.0 || [tcl::mathfunc::max {*}$times] > $latest - 22.0} continue
+# buffers (about 25 ps at SS), so some leaves come out early. Leaves are judged on the
+# placement estimate, with the leaves behind a clock gate taken gated_offset later: against
+# the extracted tree of run route_f843e90 the estimate read the register tree 2.4 ps slow
+# and the gated branches 8.1 ps fast, with the leaf stages and the added delay buffers
+# within 1 ps. A leaf more than leaf_window before the latest gets a delay buffer, and each
+# such buffer steps along delay_masters (slow to fast) until its leaf lands within 2 ps of
+# leaf_target before the latest.
+source $::env(DESIGN_DIR)/clock_leaves.tcl
+set gated_offset 10.5
+set leaf_window 24.0
+set leaf_target 12.0
+set delay_masters {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set first_master [lsearch -exact $delay_masters BUFx8_ASAP7_75t_L]
+
+set leaves [clock_leaves $gated_offset]
+lassign [leaf_spread $leaves] earliest latest
+set target [expr {$latest - $leaf_target}]
+utl::info FLW 963 [format "leaf delays: %d leaves of clk from %.1f to %.1f ps, target %.1f ps" \
+  [dict size $leaves] $earliest $latest $target]
+set delays [dict create]
+dict for {name leaf} $leaves {
+  lassign $leaf early late driver net
+  if {$late >= $latest - $leaf_window} continue
+  set index [dict size $delays]
   set loads [get_pins -of_objects $net -filter "direction==input"]
-  insert_buffer -net $net -load_pins $loads -buffer_cell BUFx8_ASAP7_75t_L \
-    -buffer_name clkbuf_early_$delayed -net_name clknet_early_$delayed
-  incr delayed
+  insert_buffer -net $net -load_pins $loads -buffer_cell [lindex $delay_masters $first_master] \
+    -buffer_name clkbuf_delay_$index -net_name clknet_delay_$index
+
+  # insert_buffer appends a number to both names, so the new net is found from a load
+  set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+  }
+  dict set delays [$new_net getName] [dict create buffer $buffer index $first_master tried {} done 0]
 }
-utl::info FLW 963 [format "early leaves: %d leaves of clk delayed by a buffer, latest register at %.1f ps" $delayed $latest]
+
+# Each round moves every open buffer one master towards its target
+set block [ord::get_db_block]
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set leaves [clock_leaves $gated_offset]
+  set moved 0
+  dict for {net delay} $delays {
+    if {[dict get $delay done]} continue
+    set index [dict get $delay index]
+    set miss [expr {[lindex [dict get $leaves $net] 1] - $target}]
+    dict set delay tried $index $miss
+    set next [expr {$miss > 0 ? $index + 1 : $index - 1}]
+    if {abs($miss) <= 2.0 || $next < 0 || $next >= [llength $delay_masters] || [dict exists [dict get $delay tried] $next]} {
+      dict set delay done 1
+    } else {
+      [$block findInst [dict get $delay buffer]] swapMaster [[ord::get_db] findMaster [lindex $delay_masters $next]]
+      dict set delay index $next
+      incr moved
+    }
+    dict set delays $net $delay
+  }
+  utl::info FLW 964 "leaf delays: round $round, $moved buffers moved"
+  if {$moved == 0} break
+}
+
+# Each buffer keeps the master that came closest
+set counts [dict create]
+dict for {net delay} $delays {
+  set best [dict get $delay index]
+  set tried [dict get $delay tried]
+  if {[dict exists $tried $best]} {
+    dict for {index miss} $tried {
+      if {abs($miss) < abs([dict get $tried $best])} { set best $index }
+    }
+  }
+  if {$best != [dict get $delay index]} {
+    [$block findInst [dict get $delay buffer]] swapMaster [[ord::get_db] findMaster [lindex $delay_masters $best]]
+  }
+  dict incr counts [lindex $delay_masters $best]
+}
+estimate_parasitics -placement
+lassign [leaf_spread [clock_leaves $gated_offset]] earliest latest
+utl::info FLW 965 [format "leaf delays: %d leaves delayed (%s), leaves of clk from %.1f to %.1f ps" \
+  [dict size $delays] [join [lmap {master count} $counts { set _ "$count $master" }] ", "] $earliest $latest]
+
+# SCAN CHAINS IN LEAF ORDER
+# The new links are made in odb, so the estimate is redone before any repair reads it
+# (EST-0104 otherwise).
+source $::env(DESIGN_DIR)/scan_order.tcl
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 
 # REPAIR

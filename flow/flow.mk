@@ -36,8 +36,8 @@ FLOORPLAN_KEY := $(call digest,$(SYNTH_KEY),flow/floorplan.mk flow/plan.tcl flow
 PLACE_GP_KEY := $(call digest,$(FLOORPLAN_KEY),flow/place.mk flow/wire_rc.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/check_setup.tcl flow/timing_summary.tcl)
 PLACE_KEY := $(call digest,$(PLACE_GP_KEY),flow/repair_setup.tcl)
-CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
-	flow/sram_clocks.tcl flow/tree_report.tcl flow/timing_summary.tcl)
+CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl \
+	flow/scan_order.tcl flow/sram_clocks.tcl flow/tree_report.tcl flow/timing_summary.tcl)
 GRT_KEY := $(call digest,$(CTS_KEY),flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
 	flow/clock_balance.tcl flow/clock_leaves.tcl)
 ROUTE_KEY := $(call digest,$(GRT_KEY),)

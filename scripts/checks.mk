@@ -29,7 +29,7 @@ $(CHECKS_WORK)/scan_shift/fedaia_dpd.v: $(CHECKS_DB) scripts/scan_shift_netlist.
 	SCAN_DB=$< SCAN_NETLIST=$@ openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/scan_shift_netlist.tcl
 
 scan-shift: $(CHECKS_WORK)/scan_shift/fedaia_dpd.v
-	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --netlist $< --log $(CHECKS_LOGS)/3_3_place_gp.log \
+	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --netlist $< --log $(CHECKS_LOGS)/4_1_cts.log \
 		--work $(CHECKS_WORK)/scan_shift --threads $(CHECKS_VERILATOR_THREADS)
 
 # FOUR-STATE RESET

@@ -66,14 +66,7 @@ puts [format "targets: ok   utilization %.1f%% of the core in %s" [expr {100 * $
 # CLOCK TREES
 # Insertion delay and skew are the late arrivals at the clock pins of the flops of each
 # clock, at SS with the functional constraints. Macro clock pins are left out.
-source $kit/liberty_suppressions.tcl
-foreach library [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_*.lib*]] {
-  read_liberty $library
-}
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_256x32} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
-read_sdc constraints/func.sdc
+source scripts/slow_corner.tcl
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef $spef
