@@ -396,3 +396,30 @@ record that gives its figures, and a fix that is still open says so.
        a move at both corners (commit 88fafbc). A repair after the balance was tried and stopped with EST-0104.
      - the timing summary at the end of global routing. In run record route_f843e90 it still shows -3.3 ps at SS
        on one scan link, the same figure as without the guard, and extraction puts that link at +1.0 ps.
+   * - 44
+     - Both wire estimates put the clk leaves behind the 36 clock gates about 11 ps early against the register
+       tree (10.5 ps on the placement estimate, 11.7 ps on the global-route one), measured leaf by leaf against
+       the extracted tree of route_f843e90. The tree stage's early-leaf rule therefore delayed 163 gated leaves
+       that were not early, and they became the latest leaves of the block (run record tree_0d6a3c5).
+     - moderate
+     - The tree stage judges the leaves with the gated ones 10.5 ps later and sizes each added delay by stepping
+       its buffer along nine masters towards a target 12 ps before the latest leaf; the global-route balance
+       takes the gated leaves 11.7 ps later (commit 0d6a3c5).
+     - the clk skew target of the project's own checks on the final database (limit 40 ps), and the leaf
+       comparison of tree and extracted arrivals in the run record of the release
+   * - 45
+     - Chains stitched by location at placement change clock leaf on 6,220 of 11,215 links, and each such link
+       loses the common-path credit of the branch, so 3,835 of the 5,567 hold buffers of route_f843e90 sat on
+       scan inputs. Chains reordered by leaf after global routing had left links into later leaves that the
+       repair could not close (row 39).
+     - moderate
+     - The tree stage cuts each domain into its chains by whole leaves and visits each chain's leaves from the
+       latest to the earliest, before any hold repair (commit 0d6a3c5). Chains stay 16 with at most 800 flops.
+     - the scan shift simulation through every chain, the floorplan script's chain check, sign-off slack at FF,
+       and the hold buffer classes of run record tree_0d6a3c5 (1,928 in the trial against 5,567)
+   * - 46
+     - The first trial of the leaf-order chains stopped in the tree stage's ``repair_design`` with ``EST-0104``,
+       since the links were made in odb after the last wire estimate.
+     - minor
+     - The estimate is redone after the chains are made and before any repair (commit 0d6a3c5).
+     - the tree stage of every run since (run record tree_0d6a3c5)

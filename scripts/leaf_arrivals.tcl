@@ -8,6 +8,24 @@ if {![file exists $database]} {
 read_db $database
 set block [ord::get_db_block]
 
+# CLOCK BUFFER MASTERS
+# LEAF_MASTERS names a later database whose clock buffers lend their masters, so that an
+# earlier stage is timed with the threshold-voltage swaps made after it.
+if {[info exists ::env(LEAF_MASTERS)]} {
+  set later [odb::dbDatabase_create]
+  odb::read_db $later $::env(LEAF_MASTERS)
+  set swaps 0
+  foreach inst [[[$later getChip] getBlock] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set own [$block findInst [$inst getName]]
+    if {$own eq "NULL" || [[$own getMaster] getName] eq [[$inst getMaster] getName]} continue
+    $own swapMaster [[ord::get_db] findMaster [[$inst getMaster] getName]]
+    incr swaps
+  }
+  odb::dbDatabase_destroy $later
+  puts "leaf_arrivals: $swaps clock buffer masters taken from $::env(LEAF_MASTERS)"
+}
+
 # LIBRARIES AND CONSTRAINTS
 # Late arrivals at SS with the functional constraints, as scripts/targets.tcl measures skew
 source scripts/slow_corner.tcl
@@ -47,14 +65,15 @@ switch $model {
 }
 
 # CLOCK ARRIVALS
-# Insertion and skew per clock over the flops, then one line per leaf of clk: its latest
-# flop, whether a clock gate feeds it, and whether a delay buffer drives it.
+# Insertion and skew per clock over the flops, then one line per leaf of clk: whether a
+# clock gate feeds it, whether a delay buffer drives it, its latest flop and the input of
+# its driver.
 source flow/clock_leaves.tcl
 set output [open $::env(LEAF_OUT) w]
 foreach clock {clk fb_clk pclk} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   set earliest [tcl::mathfunc::min {*}$arrivals]
@@ -65,7 +84,8 @@ dict for {name leaf} [clock_leaves] {
   lassign $leaf early late driver net
   set kind [expr {[behind_clock_gate $net] ? "gated" : "register"}]
   set delayed [expr {[regexp {^clkbuf_(early|delay)_} [$driver getName]] ? "delayed" : "ordinary"}]
-  puts $output [format "leaf %s %s %s %.2f %s" $name $kind $delayed $late [[$driver getMaster] getName]]
+  set input [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]
+  puts $output [format "leaf %s %s %s %.2f %.2f %s" $name $kind $delayed $late $input [[$driver getMaster] getName]]
 }
 close $output
 puts "leaf_arrivals: wrote $::env(LEAF_OUT) ($model)"

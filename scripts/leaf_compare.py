@@ -14,7 +14,8 @@ def read(path):
             if fields[0] == "clock":
                 clocks[fields[1]] = [float(value) for value in fields[3:6]]
             elif fields[0] == "leaf":
-                leaves[fields[1]] = {"kind": fields[2], "delayed": fields[3], "late": float(fields[4])}
+                leaves[fields[1]] = {"kind": fields[2], "delayed": fields[3], "late": float(fields[4]),
+                                     "input": float(fields[5])}
             else:
                 sys.exit(f"leaf_compare: FAIL unread line in {path}: {line.strip()}")
     if not leaves or set(clocks) != {"clk", "fb_clk", "pclk"}:
@@ -44,17 +45,20 @@ def main():
     groups = {}
     for name, leaf in estimate.items():
         groups.setdefault((leaf["kind"], extracted[name]["delayed"]), []).append(name)
-    header = f"{'leaves':24} {'count':>5} {'estimate':>15} {'extracted':>15} {'error mean':>10} {'sd':>5} {'range':>15}"
+    header = (f"{'leaves':24} {'count':>5} {'estimate':>15} {'extracted':>15} {'error mean':>10} {'sd':>5} "
+              f"{'range':>15} {'at driver':>10} {'sd':>5}")
     print(header)
     print("-" * len(header))
     for (kind, delayed), names in sorted(groups.items()):
         before = [estimate[name]["late"] for name in names]
         after = [extracted[name]["late"] for name in names]
         errors = [b - a for a, b in zip(before, after)]
+        upstream = [extracted[name]["input"] - estimate[name]["input"] for name in names]
         print(f"{kind + ', ' + delayed:24} {len(names):5} "
               f"{min(before):6.1f} to {max(before):5.1f} {min(after):6.1f} to {max(after):5.1f} "
               f"{statistics.mean(errors):10.1f} {statistics.pstdev(errors):5.1f} "
-              f"{min(errors):6.1f} to {max(errors):5.1f}")
+              f"{min(errors):6.1f} to {max(errors):5.1f} "
+              f"{statistics.mean(upstream):10.1f} {statistics.pstdev(upstream):5.1f}")
 
 
 if __name__ == "__main__":
