@@ -527,8 +527,9 @@ Scan
 ====
 
 The block has 16 full-scan chains, each within one clock domain, so no chain needs a lock-up latch inside the block.
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those of run route_f843e90, placed
-exactly as route_f60705e, with 11,231 scan flops in all. The first stages of the synchronizers and the SRAMs are not in the chains.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are cut by whole clock leaves once the tree is built, so their lengths differ by
+up to 20 flops. The lengths below are those of the tree stage of commit 0d6a3c5 (run record tree_0d6a3c5), with
+11,231 scan flops in all. The first stages of the synchronizers and the SRAMs are not in the chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -538,7 +539,7 @@ exactly as route_f60705e, with 11,231 scan flops in all. The first stages of the
      - flops per chain
    * - 0 to 13
      - ``clk``
-     - 758 or 759
+     - 750 to 770
    * - 14
      - ``fb_clk``
      - 526
@@ -548,7 +549,7 @@ exactly as route_f60705e, with 11,231 scan flops in all. The first stages of the
 
 In ``shift`` ``test_mode`` and ``scan_en`` are high, and all three clocks run at 100 MHz from their own pins.
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens every clock gate. The longest chain therefore
-loads in 759 cycles, 7.59 us. Two instances give 32 chains. If the chip joins chains of different clocks, or chains
+loads in 770 cycles, 7.70 us. Two instances give 32 chains. If the chip joins chains of different clocks, or chains
 of the two instances on different clock trees, it must put a lock-up latch between them.
 
 Open items

@@ -940,11 +940,15 @@ The block has 16 full-scan chains of at most 800 flops, each within one clock do
 needed. Chains 0 to 13 are in ``clk``, chain 14 in ``fb_clk`` and chain 15 in ``pclk``, and chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. Each scan port has half the period of its chain's clock as its budget, that is
 5 ns in ``shift`` and 470.5 ps for the ``clk`` chains in ``func``. The flow replaces every flop by its scan twin
-after the floorplan and stitches the chains after global placement, cutting each domain into stripes of equal flop
-count so that both ends of a chain lie near the scan pins on the north edge. The first stages of the synchronizers
-and the SRAMs stay out of the chains. The stitching step stops when a domain has more flops than its chains hold.
+after the floorplan and stitches the chains twice. After global placement, where no clock leaf exists yet, each
+domain is cut into stripes of equal flop count. Once the clock tree is built, and before any hold repair, each
+domain is cut again into its chains by whole clock leaves, west to east, and each chain visits its leaves from the
+latest clock arrival to the earliest. No scan link then runs into a leaf that clocks later than its own, so a link
+needs a hold buffer only where the derates of the two branches outweigh its flop's own hold margin. The first
+stages of the synchronizers and the SRAMs stay out of the chains. Either step stops when a chain would hold more
+than 800 flops.
 
-.. list-table:: Scan chains (run route_c60f219)
+.. list-table:: Scan chains (run record tree_0d6a3c5)
    :header-rows: 1
 
    * - chains
@@ -952,7 +956,7 @@ and the SRAMs stay out of the chains. The stitching step stops when a domain has
      - flops per chain
    * - 0 to 13
      - ``clk``
-     - 758 or 759
+     - 750 to 770
    * - 14
      - ``fb_clk``
      - 526
@@ -961,7 +965,7 @@ and the SRAMs stay out of the chains. The stitching step stops when a domain has
      - 90
    * - all 16
      -
-     - 11,236 scan flops
+     - 11,231 scan flops
 
 Two project scripts check the test logic, and both run among the project's own checks of ``make signoff``
 (``scripts/checks.mk``):
