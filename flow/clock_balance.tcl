@@ -11,11 +11,13 @@ estimate_parasitics -global_routing
 
 source $::env(DESIGN_DIR)/clock_leaves.tcl
 
-# The global-route estimate reads the gated branches about 12 ps early against the
-# register tree, as the placement estimate does (flow/cts_post.tcl): against the extracted
-# tree of run route_f843e90 it read the register tree 11.5 ps slow and the gated branches
-# 0.2 ps fast.
-set gated_offset 11.7
+# The global-route estimate reads the gated branches early against the register tree, as
+# the placement estimate does (flow/cts_post.tcl): against the extracted tree of run
+# route_fa48343, at the input of each leaf driver, it read the register tree 10.2 ps slow
+# and the gated branches 2.4 ps slow, leaving out the branch of the lanes' gate, which the
+# tree stage now puts beside its root buffer. The 11.7 ps taken from route_f843e90 had
+# that branch in its mean.
+set gated_offset 7.8
 
 set swapped {}
 set leaves [clock_leaves $gated_offset]

@@ -1,6 +1,41 @@
 # SRAM CLOCKS
 attach_sram_clocks
 
+# CLOCK GATES AT THEIR BRANCH ROOTS
+# The tree builder moves each clock gate towards its registers and puts the root buffer of
+# the gated branch beside it, within 3 um for 35 of the 36 gates. It left the gate of the
+# three lanes (an ICGx1) 23 um from its root buffer in run route_fa48343: that wire, on M6,
+# extracted at 4.5 fF where the placement estimate gave 2.7 fF, and the weak gate turned
+# the difference into about 23 ps at each of the 45 leaves of its branch, which became the
+# latest of the block. A gate more than gate_reach from the one buffer that it drives is put
+# beside that buffer, so that the long wire hangs on the tree's leaf buffer on the clock
+# side, and the cells are legalized again before anything is timed.
+set gate_reach 5.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+  set root [lindex $loads 0]
+  lassign [$inst getLocation] x y
+  lassign [$root getLocation] root_x root_y
+  set distance [expr {double(abs($root_x - $x) + abs($root_y - $y)) / $dbu}]
+  if {$distance <= $gate_reach} continue
+  $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth]}] $root_y
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+  utl::info FLW 966 [format "clock gates: %s moved %.1f um to beside %s" [$inst getName] $distance [$root getName]]
+}
+utl::info FLW 967 "clock gates: $moved_gates moved beside their branch roots (reach $gate_reach um)"
+if {$moved_gates > 0} { detailed_placement }
+
 # CONSTRAINTS ON THE BUILT TREE
 # Read again, so that every port budget counts from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -12,13 +47,14 @@ estimate_parasitics -placement
 # The tree builder matches the gated branches to the register tree only in whole delay
 # buffers (about 25 ps at SS), so some leaves come out early. Leaves are judged on the
 # placement estimate, with the leaves behind a clock gate taken gated_offset later: against
-# the extracted tree of run route_f843e90 the estimate read the register tree 2.4 ps slow
-# and the gated branches 8.1 ps fast, with the leaf stages and the added delay buffers
-# within 1 ps. A leaf more than leaf_window before the latest gets a delay buffer, and each
-# such buffer steps along delay_masters (slow to fast) until its leaf lands within 2 ps of
-# leaf_target before the latest.
+# the extracted tree of run route_fa48343, at the input of each leaf driver, the estimate
+# read the register tree 1.0 ps slow and the gated branches 5.7 ps fast, leaving out the
+# branch of the lanes' gate (23 ps fast, moved above). The 10.5 ps taken from route_f843e90
+# had that branch in its mean. A leaf more than leaf_window before the latest gets a delay
+# buffer, and each such buffer steps along delay_masters (slow to fast) until its leaf
+# lands within 2 ps of leaf_target before the latest.
 source $::env(DESIGN_DIR)/clock_leaves.tcl
-set gated_offset 10.5
+set gated_offset 6.7
 set leaf_window 24.0
 set leaf_target 12.0
 set delay_masters {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
@@ -48,7 +84,6 @@ dict for {name leaf} $leaves {
 }
 
 # Each round moves every open buffer one master towards its target
-set block [ord::get_db_block]
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set leaves [clock_leaves $gated_offset]
