@@ -18,6 +18,17 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# PORT BUDGETS ON THE EXTRACTED TREE
+# Each port budget counts from the register at the mean clock arrival (at_mean_arrival).
+# The SDC written after the tree names the register that was at the mean on the tree
+# stage's estimate, while sign-off picks it on the extracted tree: in run route_fa48343 the
+# two differed by 9 ps of hold on scan_in[7] (-0.5 ps here, -8.6 ps at sign-off). The
+# constraints are read again on the extracted parasitics, so that the ECO judges the ports
+# as sign-off does.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 proc worst_paths {delay corner limit} {
   return [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack \
     -slack_max $limit -group_path_count 500 -endpoint_path_count 1]
