@@ -366,8 +366,10 @@ record that gives its figures, and a fix that is still open says so.
      - Open after three attempts. The tree is sized for the trunk's extracted capacitance (commit 4ccde52), and
        global routing balances the clk leaves by threshold-voltage swaps (commit 23226c3), which gave 43 ps in run
        record route_f60705e. The ECO balances the leaves again on extracted parasitics (commit 8c9cd46), and in run
-       record route_f843e90 no leaf could move within its setup and hold guards, leaving 42 ps. The remaining
-       cause is the tree stage's delayed early leaves, about 15 ps late once extracted.
+       record route_f843e90 no leaf could move within its setup and hold guards, leaving 42 ps. The tree stage's
+       delayed early leaves, about 15 ps late once extracted, were replaced by leaf delays sized on a corrected
+       estimate (commit 0d6a3c5, row 44); in run record route_fa48343 that gave 44 ps, with the lanes' clock
+       gate as the new cause (row 47).
      - the clk skew target of the project's own checks on the final database (limit 40 ps)
    * - 41
      - The ECO stage wrote the database of its own timing session, whose wires extraction had rewritten. About
@@ -423,3 +425,31 @@ record that gives its figures, and a fix that is still open says so.
      - minor
      - The estimate is redone after the chains are made and before any repair (commit 0d6a3c5).
      - the tree stage of every run since (run record tree_0d6a3c5)
+   * - 47
+     - The tree builder left the clock gate of the three lanes, an ICGx1, 23 um from the root buffer of its branch
+       (the other 35 gates stand within 3 um of theirs). That wire on M6 extracted at 4.52 fF against 2.69 fF on
+       the placement estimate, and the weak gate made its 45 leaves about 23 ps later than the tree stage read
+       them. They held the latest registers, and the clk skew was 44 ps in run record route_fa48343.
+     - moderate
+     - The tree stage puts a clock gate that stands more than 5 um from the one buffer it drives beside that
+       buffer, and legalizes, before any leaf is timed (commit a2916e3).
+     - the clk skew target of the project's own checks on the final database (limit 40 ps), and the leaf
+       comparison by branch in the run record of each routed run
+   * - 48
+     - The offsets by which the tree stage and the global-route balance take the gated leaves later (10.5 and
+       11.7 ps, from release 1.0) were means over every gated leaf, the lanes' branch included. Without that
+       branch the gated leaves read 6.7 ps early against the register tree on the placement estimate and 7.8 ps on
+       the global-route estimate (run record route_fa48343), so the other gated leaves were delayed a few
+       picoseconds too little.
+     - minor
+     - The offsets are 6.7 and 7.8 ps, measured without the lanes' branch (commit a2916e3).
+     - the leaf comparison by branch in the run record of each routed run
+   * - 49
+     - Each port budget counts from the register at the mean clock arrival. The SDC written after the tree names
+       the register that was at the mean on the tree stage's estimate, while sign-off picks it on the extracted
+       tree. In run record route_fa48343 the ECO read ``scan_in[7]`` at -0.5 ps of hold at SS and left it, and
+       sign-off found -8.6 ps on the same path.
+     - serious
+     - The ECO reads the constraints again on the extracted parasitics, so that it picks the reference register
+       as sign-off does (commit b98d896).
+     - sign-off slack, hold in ``func`` and ``shift`` at every corner

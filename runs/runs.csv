@@ -14,3 +14,6 @@ route_c60f219,2026-12-20,commit a99a2d4 from an empty build (make place grt gds 
 route_effbf4f,2026-12-20,commit effbf4f from the synthesized netlist of c60f219 (make gds at 10 threads) then signoff run --only routing clocks slack grid placement,3,GDS (partial sign-off run),106424,11247,276.48 x 136.08,55,-5.2 (extracted; 1 endpoint),-0.005,1,-4.3 (fast; 2 endpoints),0 (global routing),0 (router),route_effbf4f.rst
 route_f60705e,2026-12-20,RTL of 2d478cd from an empty build (synth to route at 9 to 12 threads; finish and GDS again at ef585a6) then make signoff with --record,3,GDS and full sign-off run (SIGNOFF OPEN: slack),106235,11254,276.48 x 136.08,55.4,+11.2 (extracted),0,0,-3.1 (fast; 1 endpoint),0 (global routing),0 (router); deck 0,route_f60705e.rst
 route_f843e90,2026-12-21,commit f843e90 cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record,3,GDS and full sign-off run (SIGNOFF PASS),106235,11254,276.48 x 136.08,55.4,+9.6 (extracted),0,0,+1.0 (SS) and +1.3 (FF),0 (global routing),0 (router); deck 0,route_f843e90.rst
+tree_0d6a3c5,2026-12-21,placed database of route_f843e90 then make cts grt of 0d6a3c5 at the pinned thread counts,3,global routing (trial),106235,11254,276.48 x 136.08,,-6.8 (global routing),,9,+20.3 (SS) and +8.3 (FF),0,not routed,tree_0d6a3c5.rst
+route_fa48343,2026-12-21,commit fa48343 cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record,3,GDS and full sign-off run (SIGNOFF FAIL: slack),106235,11254,276.48 x 136.08,54.8,+5.7 (extracted),0,0,-8.6 (SS; 1 endpoint) and +1.5 (FF),0 (global routing),0 (router); deck 0,route_fa48343.rst
+trial_b98d896,2026-12-21,placed database of route_fa48343 then make grt eco gds of b98d896 at the pinned thread counts,3,GDS (trial; no sign-off run),106235,11254,276.48 x 136.08,54.8,+14.0 (ECO; extracted),0,0,+9.2 (SS) and +3.2 (FF) (ECO; extracted),0 (global routing),0 (router),trial_b98d896.rst

@@ -25,11 +25,41 @@ passed except the clk skew target of the specification, which is missed: 42 ps a
 after three attempts, with its figure and cause in `signoff/pending`. Sign-off's own skew
 figure over the registers is 36 ps, and its port-skew items pass.
 
-**Release 1.0** is commit f9275a7 (tag `v1.0`): the flow and RTL of f843e90 with the sign-off record of
+**Release 1.0** is commit f9275a7 (the repository has no tags; releases are named by commit): the flow and RTL of f843e90 with the sign-off record of
 `route_f843e90` and the pending row of the clk skew. `signoff run signoff/fedaia_dpd.toml --release`
 on that checkout and the build of `route_f843e90` gave SIGNOFF PASS with 30 checks passed (the record
 compared within its bars, the faults caught). The figures of the release are those of the table below:
 setup +9.6 ps, hold +1.0 ps, 81.5 mW, IR drop 1.17%, and the clk skew of 42 ps that stays open.
+
+**Release 1.1 is not made yet.** Its job is to balance the clk tree at its cause (skew within
+40 ps) and to recover the hold buffers. One clean `make signoff` of commit fa48343 (run
+`route_fa48343`, record in `runs/route_fa48343.rst`) gave SIGNOFF FAIL: hold at SS missed by
+8.6 ps on `scan_in[7]`, and the clk skew rose to 44 ps, both from one clock gate whose branch
+extracted 23 ps later than the tree stage read it. Its hold buffers, cells and area are the
+recovery that the job aims at. The fixes (the gate placed beside its branch root, gated offsets
+measured without that branch, and the ECO judging port budgets as sign-off does) are in commits
+a2916e3 and b98d896; their trial from the placement of `route_fa48343` is in
+`runs/trial_b98d896.rst`. Release 1.1 needs a clean `make signoff` of that flow, which has not
+been run.
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | f9275a7 | `route_f843e90` | SIGNOFF PASS (30 checks with `--release`); clk skew 42 ps listed in `signoff/pending` |
+| 1.1 | not made | `route_fa48343` (fa48343) | SIGNOFF FAIL (slack: hold -8.6 ps at SS) |
+
+| figure | release 1.0 (`route_f843e90`) | `route_fa48343` | trial of b98d896 (not signed off) |
+|---|---|---|---|
+| clk skew, extracted (`scripts/targets.tcl`) | 42 ps | 44 ps | 35 ps |
+| clk insertion at SS | 378 to 420 ps | 385 to 429 ps | 381 to 416 ps |
+| fb_clk and pclk skew | 14 and 5 ps | 13 and 4 ps | 13 and 4 ps |
+| hold buffers, tree + global routing | 4,895 + 672 = 5,567 | 1,515 + 413 = 1,928 | 1,513 + 418 = 1,931 |
+| placed cells | 110,373 | 106,856 | 106,870 |
+| standard-cell area | 13,968.5 um^2 | 13,735 um^2 | not measured |
+| power on the workload at SS | 81.5 mW | 82.5 mW | not measured |
+| setup at SS, extracted | +9.6 ps (sign-off) | +5.7 ps (sign-off) | +14.0 ps (ECO) |
+| hold at SS and FF, extracted | +1.0 and +1.3 ps (sign-off) | -8.6 and +1.5 ps (sign-off) | +9.2 and +3.2 ps (ECO) |
+| scan wire between flops | 24.2 mm | 31.1 mm | 31.9 mm |
+| router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, not run, not run |
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message. Two such changes
