@@ -110,6 +110,16 @@ a few picoseconds on the next, and the tree stage still judges the gated leaves 
 late. The spread stays inside 40 ps with that error (35 ps by ``scripts/targets.tcl``, 106,870 placed cells, 8.5% SLVT, 54.8% utilization on the final database); the next step at the cause is to size the
 gated branches on parasitics that do not depend on one run's routing.
 
+Final database
+--------------
+
+.. image:: trial_b98d896.png
+
+The layout picture of the trial's final database (``scripts/layout_png.py``). Standard-cell area
+from the final report's cell type table, less macros, fill and taps: 13,737.9 um^2, against
+13,735.0 um^2 in route_fa48343 and 13,968.5 um^2 in release 1.0 (the same reading of each run's
+final report).
+
 Not run
 -------
 

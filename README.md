@@ -54,7 +54,7 @@ been run.
 | fb_clk and pclk skew | 14 and 5 ps | 13 and 4 ps | 13 and 4 ps |
 | hold buffers, tree + global routing | 4,895 + 672 = 5,567 | 1,515 + 413 = 1,928 | 1,513 + 418 = 1,931 |
 | placed cells | 110,373 | 106,856 | 106,870 |
-| standard-cell area | 13,968.5 um^2 | 13,735 um^2 | not measured |
+| standard-cell area | 13,968.5 um^2 | 13,735 um^2 | 13,738 um^2 (final report) |
 | power on the workload at SS | 81.5 mW | 82.5 mW | not measured |
 | setup at SS, extracted | +9.6 ps (sign-off) | +5.7 ps (sign-off) | +14.0 ps (ECO) |
 | hold at SS and FF, extracted | +1.0 and +1.3 ps (sign-off) | -8.6 and +1.5 ps (sign-off) | +9.2 and +3.2 ps (ECO) |
