@@ -66,10 +66,16 @@ puts [format "targets: ok   utilization %.1f%% of the core in %s" [expr {100 * $
 # CLOCK TREES
 # Insertion delay and skew are the late arrivals at the clock pins of the flops of each
 # clock, at SS with the functional constraints. Macro clock pins are left out.
+# The routed database is judged on its extracted parasitics only: without its SPEF the
+# clock trees are not measured, and the check fails.
 source scripts/slow_corner.tcl
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef $spef
+} elseif {[file tail $database] eq "6_final.odb"} {
+  puts "targets: FAIL clock_trees                  no extracted parasitics: [file tail $spef] is missing beside [file tail $database]"
+  puts "targets: [incr failures] failures"
+  exit 1
 } else {
   # Clocks are propagated first, so that the tree's nets get wire, and wire is estimated
   # as the flow estimates it.

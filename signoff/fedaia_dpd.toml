@@ -173,8 +173,18 @@ name = "slvt_over_share"
 build = "openroad -exit -no_splash -threads 2 tests/cases/slvt_swap.tcl"
 command = "make -f scripts/checks.mk targets"
 says = "targets: FAIL slvt_share"
-needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/3_place.odb",
-         "build/flow/results/asap7/fedaia_dpd/base/2_floorplan.odb"]
+needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/6_final.spef",
+         "build/flow/results/asap7/fedaia_dpd/base/3_place.odb", "build/flow/results/asap7/fedaia_dpd/base/2_floorplan.odb"]
+
+# The routed database without its extracted parasitics: the clock trees are not measured on
+# an estimate, and the check fails.
+[[fault]]
+name = "routed_without_parasitics"
+build = "rm build/flow/results/asap7/fedaia_dpd/base/6_final.spef"
+command = "make -f scripts/checks.mk targets"
+says = "targets: FAIL clock_trees"
+needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/6_final.spef",
+         "build/flow/results/asap7/fedaia_dpd/base/3_place.odb", "build/flow/results/asap7/fedaia_dpd/base/2_floorplan.odb"]
 
 [[fault]]
 name = "views_pin_on_wrong_side"
