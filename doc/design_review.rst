@@ -369,8 +369,10 @@ record that gives its figures, and a fix that is still open says so.
        record route_f843e90 no leaf could move within its setup and hold guards, leaving 42 ps. The tree stage's
        delayed early leaves, about 15 ps late once extracted, were replaced by leaf delays sized on a corrected
        estimate (commit 0d6a3c5, row 44); in run record route_fa48343 that gave 44 ps, with the lanes' clock
-       gate as the new cause (row 47).
-     - the clk skew target of the project's own checks on the final database (limit 40 ps)
+       gate as the new cause (row 47). With that gate placed beside its branch root (commit a2916e3), run record
+       route_2d93b5b gave 35 ps, and the target is met.
+     - the clk skew target of the project's own checks on the final database (limit 40 ps); it passes in run
+       record route_2d93b5b with 35 ps
    * - 41
      - The ECO stage wrote the database of its own timing session, whose wires extraction had rewritten. About
        175,000 patch rectangles of the router were lost, so sign-off DRC found 28,332 V1 enclosure markers and
@@ -408,7 +410,8 @@ record that gives its figures, and a fix that is still open says so.
        its buffer along nine masters towards a target 12 ps before the latest leaf; the global-route balance
        takes the gated leaves 11.7 ps later (commit 0d6a3c5).
      - the clk skew target of the project's own checks on the final database (limit 40 ps), and the leaf
-       comparison of tree and extracted arrivals in the run record of the release
+       comparison of tree and extracted arrivals in the run record of the release (run record route_2d93b5b: the
+       delayed and ordinary leaves of each kind agree within 0.6 ps on average, but see row 48)
    * - 45
      - Chains stitched by location at placement change clock leaf on 6,220 of 11,215 links, and each such link
        loses the common-path credit of the branch, so 3,835 of the 5,567 hold buffers of route_f843e90 sat on
@@ -434,7 +437,8 @@ record that gives its figures, and a fix that is still open says so.
      - The tree stage puts a clock gate that stands more than 5 um from the one buffer it drives beside that
        buffer, and legalizes, before any leaf is timed (commit a2916e3).
      - the clk skew target of the project's own checks on the final database (limit 40 ps), and the leaf
-       comparison by branch in the run record of each routed run
+       comparison by branch in the run record of each routed run. In run record route_2d93b5b the largest leaf
+       error is 19.4 ps against 28.1 ps, no branch stands out, and the skew is 35 ps.
    * - 48
      - The offsets by which the tree stage and the global-route balance take the gated leaves later (10.5 and
        11.7 ps, from release 1.0) were means over every gated leaf, the lanes' branch included. Without that
@@ -442,7 +446,10 @@ record that gives its figures, and a fix that is still open says so.
        the global-route estimate (run record route_fa48343), so the other gated leaves were delayed a few
        picoseconds too little.
      - minor
-     - The offsets are 6.7 and 7.8 ps, measured without the lanes' branch (commit a2916e3).
+     - The offsets are 6.7 and 7.8 ps, measured without the lanes' branch (commit a2916e3). In run record
+       route_2d93b5b the gated leaves and the register tree stood 12.2 ps apart at the leaf drivers once
+       extracted, not 6.7 ps, so an offset taken from one routing is good to about 5 ps on the next. The skew
+       met its target with that error (35 ps); the weakness stands.
      - the leaf comparison by branch in the run record of each routed run
    * - 49
      - Each port budget counts from the register at the mean clock arrival. The SDC written after the tree names
@@ -452,4 +459,17 @@ record that gives its figures, and a fix that is still open says so.
      - serious
      - The ECO reads the constraints again on the extracted parasitics, so that it picks the reference register
        as sign-off does (commit b98d896).
-     - sign-off slack, hold in ``func`` and ``shift`` at every corner
+     - sign-off slack, hold in ``func`` and ``shift`` at every corner. In run record route_2d93b5b it passes
+       (+20.4 ps at SS, +3.2 ps at FF). The ECO read +3.2 ps at FF on the same path, and +9.2 ps at SS on a
+       scan-enable pin that the flow's constraints leave free and sign-off's modes hold by case analysis.
+   * - 50
+     - The project's clock-tree target measured a routed database on the placement estimate whenever its SPEF was
+       missing, and said nothing of it. In the copy that sign-off's fault check made for ``slvt_over_share``,
+       which left out the 156 MB SPEF, it read clk at 408 to 454 ps (46 ps of skew), so the check failed without
+       its fault once the skew row had left the pending list, and ``--release`` failed on ``faults`` (run record
+       route_2d93b5b).
+     - moderate
+     - ``scripts/targets.tcl`` fails on the routed database without its SPEF, and the fault copies the SPEF
+       (commit 5aa5d5c).
+     - the fault ``routed_without_parasitics`` of sign-off's ``faults`` check, and ``slvt_over_share`` passing
+       its run without the fault

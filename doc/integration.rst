@@ -9,17 +9,17 @@ messages, APB and the scan ports enter on the north edge. Every figure in these 
 function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
 interface description.
 
-The block is signed off. Run route_f843e90, one clean rebuild of commit f843e90, ended with SIGNOFF PASS (29 checks
-passed). The clk skew target of the specification is missed by 2 ps, and this and the other items that stand are
-listed under `Open items`_.
+The block is signed off as release 1.1. Run route_2d93b5b, one clean rebuild of commit 2d93b5b, ended with SIGNOFF
+PASS (29 checks passed), and every target of the specification is met, the clk skew among them (35 ps against
+40 ps). The items that stand are listed under `Open items`_.
 
 Views
 =====
 
 Chip integration works from the views of the block, not from its RTL. ``make views`` builds them under
 ``build/views`` from the routed block, and ``make check-views`` compares them with the database and with flat
-timing. On the routed database of run route_f843e90, with the views that its ``make signoff`` built, the abstract
-agrees with the database and the pin order files, and both Liberty models agree with flat timing to within 0.3 ps
+timing. On the routed database of run route_2d93b5b, with the views that its ``make signoff`` built, the abstract
+agrees with the database and the pin order files, and both Liberty models agree with flat timing to within 0.2 ps
 (see `Timing models`_).
 
 .. list-table:: Views of the block
@@ -87,7 +87,7 @@ clock-to-output value, edge by edge, at the SDC's load of 5 fF. The tolerance is
 every clock. It covers the linear interpolation of the output tables, because 5 fF falls between two of their loads.
 A model with the hold of ``s_axis_tdata[0]`` lowered by 20 ps fails the check.
 
-.. list-table:: Timing models against flat timing, run route_f843e90
+.. list-table:: Timing models against flat timing, run route_2d93b5b
    :header-rows: 1
 
    * - corner
@@ -97,13 +97,14 @@ A model with the hold of ``s_axis_tdata[0]`` lowered by 20 ps fails the check.
    * - SS
      - 906
      - within 0.1 ps
-     - within 0.3 ps (late arrival)
+     - within 0.2 ps (late arrival)
    * - FF
      - 906
      - within 0.1 ps
-     - within 0.1 ps (early arrival)
+     - within 0.2 ps (early arrival)
 
-No worst path behind these figures passes through an SRAM, so none of them rests on the typical-only SRAM views.
+None of the 559 flat path reports behind these figures at each corner passes through an SRAM, so none of them rests
+on the typical-only SRAM views.
 
 Clocks
 ======
@@ -155,19 +156,19 @@ carry. The figures measured so far are these:
      - mean register arrival at SS
      - mean register arrival at FF
    * - ``clk``
-     - 378 to 420 ps
-     - 368.8 ps
-     - 228.4 ps
+     - 381 to 416 ps
+     - 368.6 ps
+     - 228.9 ps
    * - ``fb_clk``
-     - 192 to 206 ps
-     - 183.3 ps
-     - 106.5 ps
+     - 193 to 206 ps
+     - 184.2 ps
+     - 107.0 ps
    * - ``pclk``
      - 85 to 89 ps
-     - 80.7 ps
-     - 47.5 ps
+     - 81.0 ps
+     - 47.6 ps
 
-All figures are from run route_f843e90 with extracted parasitics. The insertion range comes from the project's own
+All figures are from run route_2d93b5b with extracted parasitics. The insertion range comes from the project's own
 clock-tree check, and the mean arrivals, which the port budgets count from, from the sign-off run.
 
 Resets
@@ -489,7 +490,7 @@ The block's supply pins are its M9 straps. Beyond the M1 and M2 rails the block 
 The chip joins its grid to every M9 strap of both nets. The core lies 2.16 um inside the die edge on every side.
 
 The static drop of the block is limited to 3% per rail at SS (0.63 V), that is 18.9 mV, measured from its M9 pins.
-The figures come from run route_f843e90:
+The figures come from run route_2d93b5b:
 
 .. list-table:: Static IR drop of one instance at SS
    :header-rows: 1
@@ -507,7 +508,7 @@ The figures come from run route_f843e90:
      - 36%
      - at table bank B1, (67.24, 104.50) um
 
-The analysis drew 81.5 mW at SS on the workload run, about 129 mA at 0.63 V, so two instances draw about 259 mA.
+The analysis drew 82.4 mW at SS on the workload run, about 131 mA at 0.63 V, so two instances draw about 261 mA.
 The ten SRAMs are in that figure at 2.5 mW each (25 mW in all), which is an estimate.
 
 The chip's drop down to the M9 pins adds to the block's own drop, so a cell at the block's worst point sees both. The
@@ -528,7 +529,7 @@ Scan
 
 The block has 16 full-scan chains, each within one clock domain, so no chain needs a lock-up latch inside the block.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are cut by whole clock leaves once the tree is built, so their lengths differ by
-up to 20 flops. The lengths below are those of the tree stage of commit 0d6a3c5 (run record tree_0d6a3c5), with
+up to 20 flops. The lengths below are those of run route_2d93b5b (the same as in run record tree_0d6a3c5), with
 11,231 scan flops in all. The first stages of the synchronizers and the SRAMs are not in the chains.
 
 .. list-table:: Scan chains
@@ -560,15 +561,11 @@ Open items
 
    * - item
      - state
-   * - ``clk`` skew
-     - 42 ps at SS with extracted parasitics in run route_f843e90, against 40 ps (57 ps in run route_effbf4f, 43 ps
-       in run route_f60705e), after three attempts. Sign-off's own skew figure is 36 ps and its port-skew items pass.
-       The cause lies in the tree stage's delayed early leaves (run record route_f843e90).
    * - views
      - the Liberty models agree with flat timing and the abstract LEF with the database (see `Views`_). The models
        are checked at the SDC's 5 fF load only, and not yet in a chip-level STA run.
    * - IR drop
-     - 1.17% on VDD and 1.07% on VSS in run route_f843e90, with the SRAMs at an estimated 2.5 mW each. The chip's
+     - 1.17% on VDD and 1.07% on VSS in run route_2d93b5b, with the SRAMs at an estimated 2.5 mW each. The chip's
        budget above the pins is not in our documents.
    * - SRAM views
      - the SRAMs have typical-only views, so every timing path through them carries a 10% derate each way and is an

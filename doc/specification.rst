@@ -1196,7 +1196,8 @@ sized on a planning figure of about 0.57 uW per cell, 62 mW for 109,000 cells, s
 
 The sign-off IR check measured 8.35 mV (1.33%) on VDD, worst at ``u_table_banks.u_tab_b1``, and 1.16% on VSS, at
 81.3 mW at SS (run route_c60f219). The block's own drop thus takes under half of its 18.9 mV, more than the
-planning sum above. Run route_f843e90 measured 7.36 mV (1.17%) on VDD and 6.73 mV (1.07%) on VSS at 81.5 mW.
+planning sum above. Run route_f843e90 measured 7.36 mV (1.17%) on VDD and 6.73 mV (1.07%) on VSS at 81.5 mW, and
+run route_2d93b5b the same drops at 82.4 mW.
 
 Vt rule
 =======
@@ -1212,8 +1213,8 @@ Timing budget at SS
 The corner is SS, 0.63 V, 100 C, with 5% on-chip variation on data and clock paths, and hold is also checked at FF.
 We plan with a flop clock-to-output of about 70 ps and a setup of about 30 ps at SS, so a flop-to-flop stage of
 ``clk`` has 941 - 28 - 70 - 30 = 813 ps for logic and wire, less 5% of the path. The budget allows 40 ps of
-clock skew, and every margin below must cover it. The routed ``clk`` tree misses it by 2 ps (42 ps with
-extracted parasitics in run route_f843e90), and the skew stands open. Logic figures are planning estimates, and
+clock skew, and every margin below must cover it. The routed ``clk`` tree meets it with 35 ps with extracted
+parasitics in run route_2d93b5b (42 ps in run route_f843e90, release 1.0). Logic figures are planning estimates, and
 those that rest on the SRAM model (one typical corner only, 218 ps clock to output, 50 ps setup and hold) are
 estimates too. We take
 about 100 ps for a Booth select with its fan-out, 50 ps for a 3:2 level, 140 ps for a 16- to 18-bit add and 100 to
@@ -1275,7 +1276,7 @@ The last column is 813 less the estimate, except that stage 5 ends at the SRAM's
 at its 240 ps clock to output instead of the flop's 30 and 70 ps. Stage 6 is the tightest. The SRAM's 218 ps
 grows by 10% to 240 ps for SS, because the model has one corner only, and about 350 ps remain before skew. The
 table read and its bank mux must stay in this stage. The routed block meets setup at SS with extracted parasitics
-in run route_f843e90 (+9.6 ps).
+in run route_2d93b5b (+14.0 ps; +9.6 ps in run route_f843e90).
 
 The address flight runs from the index and history registers to the address pins of both banks of every tap, at
 most about 100 um. Each SRAM input needs about 50 + 10 - 20 = 40 ps of added delay at FF (model hold, hold

@@ -173,6 +173,41 @@ floorplan and chain check, the four-state reset run and the scan shift simulatio
 passed: the abstract against the database and the pin order files, and 906 setup, hold and clock-to-output values at
 each corner within 0.1 ps (setup and hold) and 0.2 ps (clock to output) of flat timing.
 
+Release run
+-----------
+
+The checkout was brought to dec456a, which adds this run's sign-off record, its picture and
+runs/signoff.csv from ``--record``, and empties signoff/pending. ``signoff run
+signoff/fedaia_dpd.toml --release`` on the same build (22:22 to 23:27) failed::
+
+    ERROR faults       4 of 5 items passed, 1011 s
+          error slvt_over_share: the command fails without the fault: make: *** [scripts/checks.mk:42: targets] Error 1
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL fedaia_dpd (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The fault check copies the project without built files of over 1 MB unless the fault names
+them. The copy for ``slvt_over_share`` had no ``6_final.spef``, and ``scripts/targets.tcl``
+then measured the routed database on the placement estimate without saying so::
+
+    targets: FAIL clock_skew_clk               clk: insertion 408 to 454 ps over 10624 flops, skew 46 ps, limit 40 ps (6_final.odb)
+
+In the ``--record`` run the same clean run had passed only because the skew row still stood in
+signoff/pending. Commit 5aa5d5c makes the script fail on the routed database without its SPEF
+(seen failing on a results folder holding the databases without the SPEF: ``targets: FAIL
+clock_trees no extracted parasitics: 6_final.spef is missing beside 6_final.odb``, exit 1; and
+passing on the build of this run with the same figures as above), lists the SPEF under the
+fault's needs, and adds the fault ``routed_without_parasitics``. Nothing of the flow changed,
+so the build stands. The project's own checks ran again on the checkout of 5aa5d5c with
+signoff/pending empty: all passed (the four-state reset run, the targets with clk skew 35 ps, the
+floorplan and chain check, and the scan shift simulation through all 16 chains, rebuilt). ``signoff run signoff/fedaia_dpd.toml --release`` on that
+checkout and the same build (23:30 to 00:27)::
+
+    PASS  faults       6 of 6 items passed, 856 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS fedaia_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.1 is commit 5aa5d5c.
+
 Final database
 --------------
 

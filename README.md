@@ -8,98 +8,111 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Routed layout](runs/route_f843e90.png)
+![Routed layout](runs/route_2d93b5b.png)
 
-The picture is the routed database of run `route_f843e90` (RTL of commit 2d478cd, flow of
-f843e90, record in `runs/route_f843e90.rst`): table bank columns and the coefficient RAM in the
+The picture is the final database of run `route_2d93b5b` (RTL of commit 2d478cd, flow of
+b98d896, record in `runs/route_2d93b5b.rst`): table bank columns and the coefficient RAM in the
 north-west, the capture and normal-equation RAMs on the south edge, named registers coloured by
 unit.
 
 ## Status
 
-**Signed off: SIGNOFF PASS.** Commit f843e90 was cloned afresh and built from an empty build
-folder with one `make signoff` (run `route_f843e90`): synthesis to GDS, the views, `signoff run`
-with every check in both modes and at every corner, and the project's own checks. The verdict
-was SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`. The project's own checks
-passed except the clk skew target of the specification, which is missed: 42 ps against 40 ps
-after three attempts, with its figure and cause in `signoff/pending`. Sign-off's own skew
-figure over the registers is 36 ps, and its port-skew items pass.
+**Signed off: SIGNOFF PASS, release 1.1.** Commit 2d93b5b was cloned afresh and built from an
+empty build folder with one `make signoff` and an empty home folder (run `route_2d93b5b`):
+synthesis to GDS, the views, `signoff run` with every check in both modes and at every corner,
+and the project's own checks. The verdict was SIGNOFF PASS with 29 checks passed, recorded in
+`runs/signoff.csv`. The project's own checks all passed, the clk skew target among them (35 ps
+against 40 ps), and `make check-views` passed on the views that run built. Nothing is open:
+`signoff/pending` is empty.
 
-**Release 1.0** is commit f9275a7 (the repository has no tags; releases are named by commit): the flow and RTL of f843e90 with the sign-off record of
-`route_f843e90` and the pending row of the clk skew. `signoff run signoff/fedaia_dpd.toml --release`
-on that checkout and the build of `route_f843e90` gave SIGNOFF PASS with 30 checks passed (the record
-compared within its bars, the faults caught). The figures of the release are those of the table below:
-setup +9.6 ps, hold +1.0 ps, 81.5 mW, IR drop 1.17%, and the clk skew of 42 ps that stays open.
+**Release 1.1** is commit 5aa5d5c: the flow of b98d896 and the RTL of 2d478cd, with the sign-off
+record of `route_2d93b5b` (commit dec456a, which also took the skew row out of `signoff/pending`)
+and the own clock-tree check made to fail on a routed database without its SPEF.
+`signoff run signoff/fedaia_dpd.toml --release` on that checkout and the build of `route_2d93b5b`
+gave SIGNOFF PASS with 30 checks passed (the record compared within its bars, the six planted
+faults caught). The same run on dec456a had failed on `faults`: the copy for one planted
+fault lacked the SPEF, and the own check had fallen back to the placement estimate (46 ps of skew)
+without saying so (design review row 50). Its job was to balance the clk tree at its cause and to recover the hold
+buffers of release 1.0. A first clean run of fa48343 (`route_fa48343`, record in
+`runs/route_fa48343.rst`) failed on hold at SS (-8.6 ps on `scan_in[7]`) with 44 ps of skew, from
+one clock gate that the tree builder left 23 um from its branch root; commits a2916e3 and b98d896
+fixed that, and `route_2d93b5b` is their clean run.
 
-**Release 1.1 is not made yet.** Its job is to balance the clk tree at its cause (skew within
-40 ps) and to recover the hold buffers. One clean `make signoff` of commit fa48343 (run
-`route_fa48343`, record in `runs/route_fa48343.rst`) gave SIGNOFF FAIL: hold at SS missed by
-8.6 ps on `scan_in[7]`, and the clk skew rose to 44 ps, both from one clock gate whose branch
-extracted 23 ps later than the tree stage read it. Its hold buffers, cells and area are the
-recovery that the job aims at. The fixes (the gate placed beside its branch root, gated offsets
-measured without that branch, and the ECO judging port budgets as sign-off does) are in commits
-a2916e3 and b98d896; their trial from the placement of `route_fa48343` is in
-`runs/trial_b98d896.rst`. Release 1.1 needs a clean `make signoff` of that flow, which has not
-been run.
+**Release 1.0** is commit f9275a7 (the repository has no tags; releases are named by commit): the
+flow and RTL of f843e90 with the sign-off record of `route_f843e90` and the pending row of the clk
+skew. `signoff run signoff/fedaia_dpd.toml --release` on that checkout and the build of
+`route_f843e90` gave SIGNOFF PASS with 30 checks passed (the record compared within its bars, the
+faults caught): setup +9.6 ps, hold +1.0 ps, 81.5 mW, IR drop 1.17%, and the clk skew of 42 ps that
+stayed open.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | f9275a7 | `route_f843e90` | SIGNOFF PASS (30 checks with `--release`); clk skew 42 ps listed in `signoff/pending` |
-| 1.1 | not made | `route_fa48343` (fa48343) | SIGNOFF FAIL (slack: hold -8.6 ps at SS) |
+| 1.1 | 5aa5d5c | `route_2d93b5b` (2d93b5b) | SIGNOFF PASS (30 checks with `--release`); nothing open |
 
-| figure | release 1.0 (`route_f843e90`) | `route_fa48343` | trial of b98d896 (not signed off) |
-|---|---|---|---|
-| clk skew, extracted (`scripts/targets.tcl`) | 42 ps | 44 ps | 35 ps |
-| clk insertion at SS | 378 to 420 ps | 385 to 429 ps | 381 to 416 ps |
-| fb_clk and pclk skew | 14 and 5 ps | 13 and 4 ps | 13 and 4 ps |
-| hold buffers, tree + global routing | 4,895 + 672 = 5,567 | 1,515 + 413 = 1,928 | 1,513 + 418 = 1,931 |
-| placed cells | 110,373 | 106,856 | 106,870 |
-| standard-cell area | 13,968.5 um^2 | 13,735 um^2 | 13,738 um^2 (final report) |
-| power on the workload at SS | 81.5 mW | 82.5 mW | not measured |
-| setup at SS, extracted | +9.6 ps (sign-off) | +5.7 ps (sign-off) | +14.0 ps (ECO) |
-| hold at SS and FF, extracted | +1.0 and +1.3 ps (sign-off) | -8.6 and +1.5 ps (sign-off) | +9.2 and +3.2 ps (ECO) |
-| scan wire between flops | 24.2 mm | 31.1 mm | 31.9 mm |
-| router markers, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, not run, not run |
+Release 1.1 against release 1.0, each figure from its release run's record:
+
+| figure | release 1.0 (`route_f843e90`) | release 1.1 (`route_2d93b5b`) |
+|---|---|---|
+| clk skew, extracted, late arrivals at SS (`scripts/targets.tcl`) | 42 ps (open) | 35 ps (met) |
+| clk insertion at SS (`scripts/targets.tcl`) | 378 to 420 ps | 381 to 416 ps |
+| fb_clk and pclk skew | 14 and 5 ps | 13 and 4 ps |
+| sign-off's register skew and mean register arrival, clk at SS | 36 ps, 368.8 ps | 29.7 ps, 368.6 ps |
+| hold buffers, tree + global routing | 4,895 + 672 = 5,567 | 1,513 + 418 = 1,931 (-65%) |
+| placed cells | 110,373 | 106,870 (-3.2%) |
+| standard-cell area | 13,968.5 um^2 | 13,737.9 um^2 (-1.7%) |
+| power on the workload at SS | 81.51 mW | 82.37 mW (+1.1%) |
+| static IR drop, VDD and VSS | 1.17% and 1.07% | 1.17% and 1.07% |
+| setup at SS, extracted | +9.6 ps | +14.0 ps |
+| hold at SS and FF, extracted | +1.0 and +1.3 ps | +20.4 and +3.2 ps |
+| wire length | 508,586 um | 516,243 um |
+| scan chains, scan wire between flops | 16 (max 770 flops), 24.2 mm | 16 (max 770 flops), 31.9 mm |
+| router markers, DRC, LVS | 0, pass, pass | 0, pass, pass |
+| sign-off verdict (`make signoff`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+
+Power rose by 0.86 mW: the tree now carries 292 leaf delay buffers (the 280 of `route_fa48343` drew
+2.26 mW), and release 1.0 has no recorded instance breakdown to split the rise by cause. The scan
+wire grew because the chains follow the clock leaves, which is what removed the scan hold buffers.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message. Two such changes
 followed: the four-lane interlocks (24666aa, the four-lane bench hung in the solve) and the
 diagonal wait at every lane count (2d478cd, pivots compared with the wrong floor).
 
-Bench figures come from the sign-off run of `route_f843e90` (workload run, three lanes) and
+Bench figures come from the sign-off run of `route_2d93b5b` (workload run, three lanes) and
 from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing through the
 SRAMs and the SRAMs' power rest on their typical-only views and are estimates.
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, extracted | +9.6 ps | route_f843e90 | met |
-| core clock, hold | not negative at FF, extracted | +1.3 ps at FF, +1.0 ps at SS; `scan_in[3]` from -3.1 to +12.5 ps at FF with the port hold margin | route_f843e90 | met |
-| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_f843e90 | met |
-| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_f843e90 | met |
-| throughput | 983.04 Msps | 983.23 Msps at the output | route_f843e90 | met |
-| table build | at most 1,200 cycles | 926 cycles | route_f843e90 | met |
-| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three, which sign-off's goal scales to 38,400 | bench, route_f843e90 | met |
-| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three, which sign-off's goal scales to 49,410 at four | bench, route_f843e90 | met |
-| full scan | 16 chains of at most 800 flops | 11,231 scan flops in 16 chains; shift simulation passes through every chain | route_f843e90 | met |
-| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 55.4% routed | route_f843e90 | met |
-| SLVT share | at most 28% of cells | 8.0% of cells | route_f843e90 | met |
-| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (81.5 mW, SRAMs at 2.5 mW each, estimate) | route_f843e90 | met |
-| clock slew | 60 ps at the clock pins | 40.0 ps, `clocks` passes | route_f843e90 | met |
-| clock skew | within 40 ps | clk 42 ps extracted by the own check (insertion 378 to 420 ps at SS; 57 ps in route_effbf4f, 43 ps in route_f60705e; sign-off's figure 36 ps), fb_clk 14 ps, pclk 5 ps | route_f843e90 | open |
-| routing | no router marker | none; no open or short | route_f843e90 | met |
-| netlist against RTL | every register matches | `rtl` passes: 11,695 of 11,698 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_f843e90 | met |
-| DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_f843e90 | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_f843e90 | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_f843e90 | met |
-| hand-off views | views match the flat block | `make views` builds them and `make check-views` passes: the abstract matches the database and the pin order files, the Liberty models agree with derated flat timing within 0.3 ps at SS and 0.1 ps at FF (tolerance 5 ps) | route_f843e90 | met |
+| core clock, setup | 941 ps at SS, 5% OCV, extracted | +14.0 ps | route_2d93b5b | met |
+| core clock, hold | not negative at FF, extracted | +3.2 ps at FF, +20.4 ps at SS | route_2d93b5b | met |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_2d93b5b | met |
+| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_2d93b5b | met |
+| throughput | 983.04 Msps | 983.23 Msps at the output | route_2d93b5b | met |
+| table build | at most 1,200 cycles | 926 cycles | route_2d93b5b | met |
+| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three, which sign-off's goal scales to 38,400 | bench, route_2d93b5b | met |
+| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three, which sign-off's goal scales to 49,410 at four | bench, route_2d93b5b | met |
+| full scan | 16 chains of at most 800 flops | 11,231 scan flops in 16 chains of 90 to 770; shift simulation passes through every chain | route_2d93b5b | met |
+| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 54.8% routed | route_2d93b5b | met |
+| SLVT share | at most 28% of cells | 8.5% of cells | route_2d93b5b | met |
+| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (82.4 mW, SRAMs at 2.5 mW each, estimate) | route_2d93b5b | met |
+| clock slew | 60 ps at the clock pins | 38.3 ps, `clocks` passes | route_2d93b5b | met |
+| clock skew | within 40 ps | clk 35 ps extracted by the own check (insertion 381 to 416 ps at SS; 42 ps in release 1.0, 44 ps in route_fa48343; sign-off's figure 29.7 ps), fb_clk 13 ps, pclk 4 ps | route_2d93b5b | met |
+| routing | no router marker | none; no open or short | route_2d93b5b | met |
+| netlist against RTL | every register matches | `rtl` passes: 11,695 of 11,698 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_2d93b5b | met |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_2d93b5b | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_2d93b5b | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_2d93b5b | met |
+| hand-off views | views match the flat block | `make views` builds them and `make check-views` passes: the abstract matches the database and the pin order files, the Liberty models agree with derated flat timing within 0.2 ps at both corners (tolerance 5 ps) | route_2d93b5b | met |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | route_f843e90 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (and with `--release`) | route_2d93b5b | met |
 
 The shipped build has three lanes. `make bench-lanes4`, which CI runs, builds the same testbench at
 four lanes and runs all its tests; five and six lanes pass as well (see the specification). The
 project's own checks (`scripts/checks.mk`: scan shift through every chain, the four-state reset
 run in Icarus, and the SLVT, utilization and clock-tree targets) ran on the routed database of
-`route_f843e90`; all pass but the clk skew. The west and east pins follow the order files
+`route_2d93b5b`, and all pass; they passed again on the release checkout, with `signoff/pending` empty. The west and east pins follow the order files
 `flow/pins_west.txt` and `flow/pins_east.txt`, written in the neighbours' bus order. Chip
 integration is described in `doc/integration.rst`.
 
