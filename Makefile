@@ -45,7 +45,7 @@ bench-lanes:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(LANES_DIR)/obj -o bench --top-module fedaia_dpd_tb \
-		-Itb -Irtl -I. tb/models/*.sv scripts/four_state_icg.v $(LANES_RTL) $(LANES_TB) \
+		-Itb -Irtl -I. tb/models/*.sv scripts/kit_cells.v $(LANES_RTL) $(LANES_TB) \
 		$(LANES_DIR)/fedaia_dpd_tb.sv > $(LANES_DIR)/build.log 2>&1 || { tail -n 30 $(LANES_DIR)/build.log; exit 1; }
 	status=0; \
 	for run in $(LANES_RUNS); do \
@@ -172,6 +172,40 @@ signoff: gds
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$$own" ]; then wait $$own || status=1; cat build/own_checks.log; fi; \
+	exit $$status
+
+# METAL-ONLY ECOS AND THE DRILL
+# make metal-eco ECO=NAME rewires spare and revision cells of the routed database as
+# eco/NAME/connections.txt says (flow/metal_eco.mk). The drill is such an ECO with an RTL and a
+# testbench patch (eco/drill, flow/drill.mk): the revision becomes 0x32 and two RFFE messages in
+# consecutive cycles set OVERRUN. It is not shipped. It runs on a build of the release, with
+# its own sign-off configuration and record, and make signoff never runs it.
+include flow/metal_eco.mk
+include flow/drill.mk
+
+DRILL_DIR := build/eco/drill
+DRILL_ARGS ?=
+
+.PHONY: drill drill-checks
+
+drill: gds
+	$(MAKE) --no-print-directory drill-synth
+	$(MAKE) --no-print-directory metal-eco ECO=drill
+	status=0; \
+	$(MAKE) --no-print-directory drill-checks > build/drill/own_checks.log 2>&1 || status=1; \
+	cat build/drill/own_checks.log; \
+	$(SIGNOFF) run signoff/drill.toml -j $(FLOW_THREADS) --out build/signoff/drill $(DRILL_ARGS) || status=1; \
+	exit $$status
+
+# The project's skew, revision and changed-path checks on the ECO's database
+drill-checks:
+	@status=0; \
+	RESULTS=$(DRILL_DIR) openroad -exit -no_splash -threads 2 scripts/targets.tcl || status=1; \
+	REVISION=0x32 REVISION_DB=$(DRILL_DIR)/6_final.odb openroad -exit -no_splash -threads 2 scripts/revision_check.tcl || status=1; \
+	for corner in slow fast; do \
+		CORNER=$$corner ECO_DB=$(DRILL_DIR)/6_final.odb ECO_SPEF=$(DRILL_DIR)/6_final_$$corner.spef \
+		ECO_NETS=$(DRILL_DIR)/touched_nets.txt openroad -exit -no_splash -threads 2 scripts/eco_paths.tcl || status=1; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

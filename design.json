@@ -21,6 +21,7 @@
   "rtl/dpd_prefix_add.sv",
   "rtl/dpd_regs.sv",
   "rtl/dpd_reset_sync.sv",
+  "rtl/dpd_revision.sv",
   "rtl/dpd_rsqrt.sv",
   "rtl/dpd_scale12.sv",
   "rtl/dpd_scheduler.sv",

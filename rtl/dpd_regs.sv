@@ -62,7 +62,14 @@ module dpd_regs #(
   output logic        irq_core
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4650_4431;
+  // ID: the upper three bytes are fixed, the revision byte comes from tie cells (dpd_revision)
+  localparam logic [23:0] ID_PART = 24'h46_5044;
+
+  logic [7:0] revision;
+
+  dpd_revision #(.VALUE(8'h31)) u_revision (
+    .revision (revision)
+  );
 
   localparam logic [9:0] ADDR_ID           = 10'h000;
   localparam logic [9:0] ADDR_CONFIG       = 10'h001;
@@ -315,7 +322,7 @@ module dpd_regs #(
 
   always_comb begin
     case (word)
-      ADDR_ID:            read_value = ID_VALUE;
+      ADDR_ID:            read_value = {ID_PART, revision};
       ADDR_CONFIG:        read_value = 32'(LANES);
       ADDR_CTRL:          read_value = ctrl_value;
       ADDR_STATUS:        read_value = status_value;

@@ -48,6 +48,9 @@ def main():
     sequential = sorted(glob.glob(f"{KIT}/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib*"))
     if not sequential:
         sys.exit(f"four_state: FAIL no sequential Liberty in {KIT}")
+    simple = sorted(glob.glob(f"{KIT}/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_*.lib*"))
+    if not simple:
+        sys.exit(f"four_state: FAIL no Liberty of the tie cells in {KIT}")
 
     # CONVERSION AND REGISTER LISTS
     # Icarus cannot read every construct of the RTL, so Yosys elaborates it into plain Verilog.
@@ -57,6 +60,7 @@ def main():
     control = " ".join(f"o:{port}" for port in CONTROL_OUTPUTS)
     script = f"""
 read_liberty -lib {sequential[0]}
+read_liberty -lib {simple[0]}
 read_slang {' '.join(design['files'] + models)} --top {design['top']}
 hierarchy -top {design['top']}
 proc
@@ -101,7 +105,7 @@ tee -q -o {work}/free_bits.txt select -list t:$_*DFF* %x:+[D] w:* %i %co:+[D] t:
 
     # SIMULATION
     run(["iverilog", "-g2012", "-I", work, "-o", f"{work}/four_state.vvp", "-s", "four_state_tb",
-         "scripts/four_state_tb.sv", f"{work}/{design['top']}.v", "scripts/four_state_icg.v"],
+         "scripts/four_state_tb.sv", f"{work}/{design['top']}.v", "scripts/kit_cells.v"],
         f"{work}/iverilog.log")
     result = subprocess.run(["vvp", "-n", f"{work}/four_state.vvp"], capture_output=True, text=True)
     with open(f"{work}/vvp.log", "w") as handle:

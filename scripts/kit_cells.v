@@ -12,3 +12,15 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   // during reset would be reset in simulation and not in silicon.
   assign GCLK = CLK & (enable_latched === 1'b1);
 endmodule
+
+module TIEHIx1_ASAP7_75t_L (H);
+  output H;
+
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (L);
+  output L;
+
+  assign L = 1'b0;
+endmodule
