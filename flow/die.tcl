@@ -48,3 +48,20 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 utl::info FLW 900 [format "die: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilization %.4f" \
   $cell_area $macro_area $core_width $core_height $rows [expr {$used / ($core_width * $core_height)}]]
 utl::info FLW 901 "die: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"
+
+# REVISION CELLS
+# Both tie cells of every revision bit stay, each as synthesis left it: the floorplan's
+# dead-logic sweep would drop the open one, and tie fanout repair would replace the used one
+# with a new cell beside its load. They are placed in pairs after global placement.
+set revision_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $plan_revision_cells]
+if {[llength $revision_cells] != 16} {
+  utl::error FLW 902 "die: [llength $revision_cells] revision cells match $plan_revision_cells, not 16"
+}
+foreach name $revision_cells {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+utl::info FLW 903 "die: [llength $revision_cells] revision cells kept"

@@ -118,12 +118,14 @@ report_eco_timing balanced
 # path one flavor slower, a setup miss one faster, each only where the other check keeps
 # its margin. A scan link often has no cell between its flops, so a hold miss may also slow
 # the launching flop. Clock-network cells are not on data paths, and clock gates and macros
-# are left alone.
+# are left alone. Spare cells stay at their own flavor, so that a later metal-only change
+# finds them as placed.
 set flavors {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
 set target 1.0                          ;# slack to reach (ps)
 set guard 15.0                          ;# slack the other check must keep (ps)
 
 proc flavor_step {inst step {flops 0}} {
+  if {[string match spare_* [$inst getName]]} { return "" }
   set master [[$inst getMaster] getName]
   if {![regexp {^(.+)(_ASAP7_75t_(R|L|SL))$} $master -> base flavor]} { return "" }
   if {[regexp {^(ICG|DHL|DLL|TIE|FILL|DECAP|TAP)} $base]} { return "" }

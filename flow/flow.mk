@@ -34,7 +34,7 @@ SYNTH_KEY := $(call digest,$(NETLIST_KEY),$(CONSTRAINTS))
 FLOORPLAN_KEY := $(call digest,$(SYNTH_KEY),flow/floorplan.mk flow/plan.tcl flow/pins_west.txt flow/pins_east.txt \
 	flow/die.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl)
 PLACE_GP_KEY := $(call digest,$(FLOORPLAN_KEY),flow/place.mk flow/wire_rc.tcl flow/global_place_post.tcl \
-	flow/scan_stitch.tcl flow/check_setup.tcl flow/timing_summary.tcl)
+	flow/spares.tcl flow/scan_stitch.tcl flow/check_setup.tcl flow/timing_summary.tcl)
 PLACE_KEY := $(call digest,$(PLACE_GP_KEY),flow/repair_setup.tcl)
 CTS_KEY := $(call digest,$(PLACE_KEY),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl \
 	flow/scan_order.tcl flow/sram_clocks.tcl flow/tree_report.tcl flow/timing_summary.tcl)

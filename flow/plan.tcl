@@ -91,6 +91,16 @@ set plan_pins [list \
   north M5 {0.80 0.96} [concat test_mode scan_en [plan_bus scan_in 16] [plan_bus scan_out 16]] \
 ]
 
+# REVISION CELLS
+# A tie-high and a tie-low cell for each bit of the ID register's revision byte
+set plan_revision_cells {*u_regs.u_revision.gen_bit*.u_*}
+
+# SPARE CELLS
+# Every row point outside the macros' halos is within the reach distance (Manhattan) of a
+# whole cluster. The lattice pitch leaves room for the cluster's own extent.
+set plan_spare_reach 25.0               ;# um
+set plan_spare_pitch 40.0               ;# um
+
 # LAYERS
 set plan_signal_layers {M2 M7}
 set plan_strap_layers {M8 M9}
