@@ -10,13 +10,13 @@ CHECKS_WORK ?= build/checks
 # The routed database once it exists, else the placed one
 CHECKS_DB = $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb) $(CHECKS_RESULTS)/3_place.odb)
 
-.PHONY: own-checks scan-netlist scan-shift four-state targets
+.PHONY: own-checks scan-netlist scan-shift four-state targets spare-reach revision
 
 # ALL
 # Every check runs, whatever the ones before it gave.
 own-checks:
 	@status=0; \
-	for check in four-state targets scan-shift; do \
+	for check in four-state targets scan-shift spare-reach revision; do \
 		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$check || status=1; \
 	done; \
 	exit $$status
@@ -44,3 +44,14 @@ targets:
 	FLOORPLAN_DB=$(CHECKS_RESULTS)/2_floorplan.odb PLACED_DB=$(CHECKS_DB) \
 		openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# SPARE CELLS
+# Reach of the clusters over the rows, with a distance map in $(CHECKS_WORK)/spare_reach.
+spare-reach:
+	SPARE_DB=$(CHECKS_DB) SPARE_WORK=$(CHECKS_WORK)/spare_reach \
+		openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/spare_reach.tcl
+
+# REVISION CELLS
+# REVISION, when set, overrides the value in the RTL.
+revision:
+	REVISION_DB=$(CHECKS_DB) openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/revision_check.tcl
