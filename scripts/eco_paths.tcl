@@ -1,0 +1,77 @@
+proc setting {name {default ""}} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+proc fail {message} {
+  puts "eco_paths: FAIL $message"
+  exit 1
+}
+
+set kit build/kit/asap7
+set database [setting ECO_DB]
+set spef [setting ECO_SPEF]
+set nets_file [setting ECO_NETS]
+set corner [setting CORNER slow]
+foreach file [list $database $spef $nets_file] {
+  if {$file eq "" || ![file isfile $file]} { fail "input '$file' is missing (ECO_DB, ECO_SPEF, ECO_NETS)" }
+}
+set stem [dict get {slow SS fast FF} $corner]
+
+# ONE CORNER
+# One corner a session, so that the fast corner is never timed with slow clock arrivals.
+source $kit/liberty_suppressions.tcl
+foreach library [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${stem}_*.lib*]] {
+  read_liberty $library
+}
+foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_256x32} {
+  read_liberty $kit/lib/NLDM/$macro.lib
+}
+read_db $database
+read_sdc constraints/func.sdc
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+# CHANGED PATHS
+# Every path through a net that the ECO touched, setup at the slow corner and hold at both.
+set input [open $nets_file]
+set names [lsearch -all -inline -not [split [read $input] "\n"] ""]
+close $input
+if {![llength $names]} { fail "$nets_file lists no net" }
+
+set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+set failures 0
+foreach name $names {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} { fail "net $name is not in [file tail $database]" }
+  foreach delay $checks {
+    set label [expr {$delay eq "max" ? "setup" : "hold"}]
+    set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      puts [format "eco_paths: ok   %s %-5s %-40s no timed path" $corner $label $name]
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [expr {[get_property $path slack] * 1.0}]
+    set line [format "%s %-5s %-40s %7.1f ps to %s" $corner $label $name $slack \
+      [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} {
+      puts "eco_paths: FAIL $line"
+      incr failures
+    } else {
+      puts "eco_paths: ok   $line"
+    }
+  }
+}
+
+# WHOLE BLOCK
+foreach delay $checks {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+  puts [format "eco_paths: block %s %s worst slack %.1f ps at %s" $corner \
+    [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+if {$failures} {
+  puts "eco_paths: $failures failures"
+  exit 1
+}
+puts "eco_paths: passed"
