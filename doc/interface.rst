@@ -370,7 +370,7 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
      - ID
      - RO
      - 0x4650_4431
-     - block identifier
+     - [31:8] block identifier 0x46_5044, [7:0] REVISION (0x31, set by metal)
    * - 0x004
      - CONFIG
      - RO
@@ -465,6 +465,14 @@ Every other address is unmapped. BUILD_CYCLES counts from the build start, which
 waiting message leaves the queue, or the refresh request. An update whose refresh is skipped leaves UPDATE_CYCLES
 unchanged. The sign-off goals normalize GRAM_CYCLES and UPDATE_CYCLES to four lanes with LANES and LANE_CYCLES, as
 ``specification.rst`` derives.
+
+ID fields:
+
+* ID[31:8] is fixed in the logic.
+* REVISION, ID[7:0], is the metal revision of the layout. Each bit is driven by one cell of a pair of tie cells,
+  a tie-high and a tie-low placed side by side beside the register read logic, and a metal-only change moves the
+  bit's net from one cell of its pair to the other. Any value from 0x00 to 0xFF can be set this way. The first
+  layout reads 0x31, and each metal revision that ships sets a new value.
 
 CTRL fields:
 

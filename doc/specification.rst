@@ -1207,6 +1207,71 @@ libraries, with LVT first so that flops and clock buffers are LVT, and synthesis
 path needs it. The routed block of run route_c60f219 has 8.9% SLVT cells. ``scripts/targets.tcl`` counts them in the
 placed or routed database and fails above the limit.
 
+Spare cells and metal revisions
+===============================
+
+The layout is ready for metal-only changes. Spare cells stand in clusters over the whole core, and the revision
+byte of the ID register is set by tie cells whose connection a metal change can move, so that a late fix changes
+only the metal and the part can say which metal revision it is.
+
+A cluster holds the cells of a change of a few gates and one or two registers, so that one cluster can carry such a
+change without long wires to a second one:
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - INVx2
+     - 4
+     - inversions, the select of the mux
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - gates of two inputs, and of more from pairs
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - and-or and or-and of two pairs
+   * - AO22x1
+     - 1
+     - a two-input mux, with an inverter on the select
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compares and parity
+   * - BUFx2
+     - 2
+     - hold delay
+   * - BUFx4f
+     - 1
+     - splitting a load
+   * - SDFHx1
+     - 2
+     - registers, D tied, already clocked and on a scan chain
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the tie-low holds every spare input, the tie-high is a spare constant
+
+Every input of a spare gate, buffer or flop D is on the cluster's tie-low cell, and the outputs of the gates are
+open. Spare gates, buffers and ties are dont_touch from their creation on, so repair, resizing, buffering and fill
+leave them alone. Spare flops are not, because the scan stitch, the scan order, the tree builder and the leaf
+delays must rewire their pins. Each is a scan flop on the clock of the logic around it, with QN on its chain and SE
+on the scan enable of its nearest scan flop, so a change that uses one moves no clock wire. The ECO stage's
+threshold-voltage swaps leave every spare cell out by name.
+
+The clusters are placed and fixed on legal sites right after global placement (``flow/spares.tcl``). Seeds on a
+staggered lattice of 40 um pitch cover the core in diamonds of 20 um, which leaves 5 um of the 25 um reach for the
+cluster's own extent, and further clusters go where a row point is still out of reach. A cluster's flops take the
+clock with the most flops within 25 um, and ``fb_clk`` and ``pclk`` each get a cluster at the centre of their own
+flops if no cluster took them by count. The aim is that every point of the core rows, outside the macros' halos, is
+within 25 um (Manhattan) of every cell of a complete cluster, with 1% to 2% of the standard-cell area in spares.
+
+The eight bits of REVISION come from ``dpd_revision``, a tie-high and a tie-low cell for each bit, both kept in the
+RTL. Both cells of a pair are dont_touch from the floorplan on, because the floorplan's dead-logic sweep would drop
+the open one and tie fanout repair would replace the used one. After global placement each pair is fixed side by
+side at the centre of the read logic that its bit feeds. The project's own check ``scripts/revision_check.tcl``
+reads the routed database and fails unless every bit has both cells, abutting, and its net on the cell of the
+documented value.
+
 Timing budget at SS
 ===================
 
