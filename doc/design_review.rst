@@ -473,3 +473,67 @@ record that gives its figures, and a fix that is still open says so.
        (commit 5aa5d5c).
      - the fault ``routed_without_parasitics`` of sign-off's ``faults`` check, and ``slvt_over_share`` passing
        its run without the fault
+   * - 51
+     - Spare flops could not be dont_touch and still be stitched and clocked. With whole clusters kept out of
+       every change, the scan stitch, the scan order, the leaf delays and the tree builder all rewire a spare
+       flop's pins, and OpenROAD refuses to touch a dont_touch instance (ODB-0369, ODB-0370). A flop with an open
+       output would also leave the stitch a missing link.
+     - serious
+     - Only spare gates, buffers and ties are dont_touch. Spare flops are fixed but free, with QN on a net of its
+       own that the stitch takes, and the ECO's threshold-voltage swaps leave every spare cell out by name.
+     - the scan shift simulation through every chain, and the tree stage's log on the placed database with
+       spares (146 spare flops in 16 chains of at most 769)
+   * - 52
+     - The revision cells would not survive the flow, and nothing would notice. Synthesis drops the unused tie of
+       each pair, the floorplan's dead-logic sweep drops it too, and tie fanout repair replaces a used tie with a
+       new cell beside its load. The block still reads 0x4650_4431, so the bench, ``rtl`` and ``equiv`` pass
+       with no bit left that a metal change can flip.
+     - serious
+     - The pairs are kept in the RTL, dont_touch before the floorplan's sweep and tie repair, and fixed side by
+       side after global placement. ``scripts/revision_check.tcl`` checks every bit on the routed database.
+     - the own check ``revision`` and its fault ``revision_bit_on_wrong_cell``
+   * - 53
+     - An incremental route is not confined to the touched nets. The router also moves neighbours and clock
+       trunks, and ``frozen``'s clock_tree item compares cells, places and sinks only, while clk skew had 5 ps of
+       margin and FF hold 3.2 ps in release 1.1.
+     - serious
+     - The ECO stage routes the touched nets in a session in which every other net, the clock nets among them, is
+       special wiring of its own shapes, and fails when a net that the description does not touch changed its
+       wiring. The own skew, changed-path and revision checks run on the ECO's database.
+     - the drill's record
+   * - 54
+     - The drill's testbench had no room for a new run. The bench already has twelve runs, the most that the
+       design check allows, within 40 seconds together.
+     - minor
+     - The drill's testbench patch checks the new revision in every run's bring-up and the changed logic inside
+       the existing overrun run.
+     - the drill's sign-off with its bench
+   * - 55
+     - The drill would have held the release verdict. Inside ``make signoff`` a drill that misses timing blocks
+       the release and makes the whole run longer than the five hours planned.
+     - moderate
+     - ``make drill`` is a target of its own on a build of the release, with its own configuration and record,
+       tried first on a trial routed database with spares.
+     - the drill's record and the release run's record
+   * - 56
+     - Spare cells that are dont_touch from their creation never get their supplies. ``global_connect`` skips
+       dont_touch instances (ODB-0383), and the floorplan's grid was connected while the revision pairs were
+       already dont_touch: on the placed database of the first trial all 1,622 spare and revision cells had
+       VDD and VSS open, which LVS would have failed.
+     - serious
+     - The spare step lifts the revision pairs' mark, connects the supplies, and only then marks the spare
+       gates, buffers, ties and the pairs.
+     - LVS of the sign-off run
+   * - 57
+     - Spare flops on the scan enable port's net slow every SE pin. After global placement ``scan_en`` is
+       already a buffered tree, and 146 spare flops spread over the core on its root net gave -755 ps of setup
+       at SS on 11,307 SE pins in the first trial.
+     - serious
+     - Each spare flop takes the scan enable net of its nearest scan flop.
+     - the placement timing summary (-4.1 ps at SS, 1 endpoint, against -13.4 ps in release 1.1)
+   * - 58
+     - A cluster's clock taken by flop count alone gives ``pclk`` no spare flop, because its 90 flops are
+       outnumbered by ``clk`` flops within 25 um everywhere.
+     - minor
+     - A clock that no cluster took gets a cluster at the centre of its own flops.
+     - the spare step's log (clusters by clock: 70 ``clk``, 2 ``fb_clk``, 1 ``pclk``) and ``spare_reach``

@@ -553,6 +553,37 @@ In ``shift`` ``test_mode`` and ``scan_en`` are high, and all three clocks run at
 loads in 770 cycles, 7.70 us. Two instances give 32 chains. If the chip joins chains of different clocks, or chains
 of the two instances on different clock trees, it must put a lock-up latch between them.
 
+Metal-only changes
+==================
+
+The layout is prepared for changes made in metal alone. Spare clusters stand over the whole core, so that every
+point of the rows is within 25 um of every cell of a complete cluster, and the revision byte of the ID register
+(REVISION, ID[7:0]) is set by which tie cell of each bit's pair drives the bit. The chip team reads the revision
+through APB to tell metal revisions apart.
+
+Each cluster can carry a change of a few gates and one or two registers: four inverters, three NAND2 and three
+NOR2, an AOI22, an OAI22, an AO22 for a two-input mux, an XOR2 and an XNOR2, two BUFx2 for hold, a BUFx4f to split
+a load, a tie-high, a tie-low and two scan flops (``specification.rst``, Spare cells and metal revisions). The spare
+flops are already clocked by the clock of the logic around them and sit on a scan chain, so using one changes no
+clock wire, only its D input. They have no reset pin and only a QN output, so a reset or a true output costs gates.
+
+A metal-only change is made on the released routed database, whose RTL and scripts stay as they are:
+
+#. Write the description ``eco/NAME/connections.txt``: the new nets, the pins of spare and revision cells to
+   connect, the input pins of functional cells to move onto nets that a spare drives, and the connections to cut
+   (format in ``flow/metal_eco.tcl``). Put the RTL and testbench changes beside it as patches.
+#. ``make metal-eco ECO=NAME`` checks the description, refuses any step that would add, remove, move or resize a
+   cell, rewires the cells, routes the touched nets with every other net held as special wiring, and writes the
+   database, the netlist, the SPEF of each corner and the GDS into ``build/eco/NAME``. Its report fails when a net
+   that the description does not touch changed its wiring.
+#. Sign the change off with a configuration of its own, as ``signoff/drill.toml`` does: the same limits, a
+   ``[frozen]`` table from the released database that keeps the base layers, pins, pin order, outline and clock
+   tree, ``equiv`` and ``rtl`` against the resynthesized patched RTL, and the bench from the patched testbench.
+
+The drill in ``eco/drill`` shows the stage on the release. It sets REVISION to 0x32 and makes two RFFE messages in
+consecutive cycles set OVERRUN, with one spare flop, one NOR2, one AO22 and the cluster's tie-high. It is an
+exercise of the stage and is not shipped.
+
 Open items
 ==========
 

@@ -1,4 +1,5 @@
-# Draws a placed or routed database as a PNG: standard cells coloured by unit, macros in grey.
+# Draws a placed or routed database as a PNG: standard cells coloured by unit, macros in grey,
+# spare clusters framed in magenta and the revision tie pairs in black.
 # Usage: openroad -python -exit scripts/layout_png.py DATABASE.odb OUT.png [WIDTH_PIXELS]
 import struct
 import sys
@@ -22,6 +23,8 @@ UNITS = [
 ]
 OTHER = (200, 200, 200)
 MACRO = (90, 90, 90)
+SPARE = (200, 0, 200)
+REVISION = (0, 0, 0)
 
 
 def colour(name):
@@ -50,15 +53,32 @@ pixels = [[255] * (3 * width) for _ in range(height)]
 
 
 def fill(box, rgb, frame=False):
-    x0 = int((box.xMin() - die.xMin()) * scale)
-    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
-    y0 = int((die.yMax() - box.yMax()) * scale)
-    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    fill_area(box.xMin(), box.yMin(), box.xMax(), box.yMax(), rgb, frame)
+
+
+def fill_area(left, bottom, right, top, rgb, frame=False, outline=None):
+    x0 = int((left - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((right - die.xMin()) * scale))
+    y0 = int((die.yMax() - top) * scale)
+    y1 = max(y0 + 1, int((die.yMax() - bottom) * scale))
     for y in range(max(0, y0), min(height, y1)):
         row = pixels[y]
         for x in range(max(0, x0), min(width, x1)):
-            edge = frame and (y in (y0, y1 - 1) or x in (x0, x1 - 1))
-            row[3 * x:3 * x + 3] = (0, 0, 0) if edge else rgb
+            edge = (frame or outline) and (y in (y0, y0 + 1, y1 - 2, y1 - 1) or x in (x0, x0 + 1, x1 - 2, x1 - 1))
+            if outline:
+                if edge:
+                    row[3 * x:3 * x + 3] = outline
+            else:
+                row[3 * x:3 * x + 3] = (0, 0, 0) if edge else rgb
+
+
+# Frames of cell groups, widened by a micron so that a cluster of a few microns shows
+def frame_groups(groups, rgb):
+    margin = block.getDbUnitsPerMicron()
+    for boxes in groups.values():
+        fill_area(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                  max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin,
+                  None, outline=rgb)
 
 
 # CELLS, THEN MACROS ON TOP
@@ -71,6 +91,18 @@ for inst in block.getInsts():
         fill(inst.getBBox(), colour(inst.getName()))
 for inst in macros:
     fill(inst.getBBox(), MACRO, frame=True)
+
+# SPARE CLUSTERS AND REVISION PAIRS
+clusters = {}
+pairs = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_"):
+        clusters.setdefault(name.split("_")[1], []).append(inst.getBBox())
+    elif ".u_revision." in name:
+        pairs.setdefault(name.rsplit(".", 1)[0], []).append(inst.getBBox())
+frame_groups(clusters, SPARE)
+frame_groups(pairs, REVISION)
 for x in range(width):
     pixels[0][3 * x:3 * x + 3] = (0, 0, 0)
     pixels[height - 1][3 * x:3 * x + 3] = (0, 0, 0)
