@@ -33,8 +33,13 @@ set_propagated_clock [all_clocks]
 
 # CHANGED PATHS
 # Every path through a net that the ECO touched, setup at the slow corner and hold at both.
+# The stage's list has a header line and the net name in the first column
 set input [open $nets_file]
-set names [lsearch -all -inline -not [split [read $input] "\n"] ""]
+set names {}
+foreach line [split [read $input] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lappend names [lindex [split $line "\t"] 0]
+}
 close $input
 if {![llength $names]} { fail "$nets_file lists no net" }
 
@@ -42,10 +47,11 @@ set checks [expr {$corner eq "slow" ? {max min} : {min}}]
 set failures 0
 foreach name $names {
   set net [get_nets -quiet $name]
+  if {$net eq ""} { set net [get_nets -quiet [string map {\\ {}} $name]] }
   if {$net eq ""} { fail "net $name is not in [file tail $database]" }
   foreach delay $checks {
     set label [expr {$delay eq "max" ? "setup" : "hold"}]
-    set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
+    set paths [find_timing_paths -through $net -path_delay $delay -sort_by_slack -group_path_count 1]
     if {![llength $paths]} {
       puts [format "eco_paths: ok   %s %-5s %-40s no timed path" $corner $label $name]
       continue
@@ -65,7 +71,7 @@ foreach name $names {
 
 # WHOLE BLOCK
 foreach delay $checks {
-  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
   puts [format "eco_paths: block %s %s worst slack %.1f ps at %s" $corner \
     [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }

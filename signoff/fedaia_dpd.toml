@@ -68,3 +68,13 @@ build = "openroad -exit -no_splash -threads 2 tests/cases/revision_swapped.tcl"
 command = "make -f scripts/checks.mk revision"
 says = "revision: FAIL bit 0"
 needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/3_place.odb"]
+
+# The ECO stage's input check on the drill's description, which passes, and on one whose
+# connect names a functional register, which it refuses.
+[[fault]]
+name = "eco_connects_a_functional_cell"
+build = "cp tests/cases/eco_outside_spares.txt eco/drill/connections.txt"
+command = "make metal-eco-check ECO=drill"
+says = "names a cell outside the spares"
+needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/6_final.sdc",
+         "build/flow/results/asap7/fedaia_dpd/base/6_final.gds"]
