@@ -1264,6 +1264,11 @@ cluster's own extent, and further clusters go where a row point is still out of 
 clock with the most flops within 25 um, and ``fb_clk`` and ``pclk`` each get a cluster at the centre of their own
 flops if no cluster took them by count. The aim is that every point of the core rows, outside the macros' halos, is
 within 25 um (Manhattan) of every cell of a complete cluster, with 1% to 2% of the standard-cell area in spares.
+The project's own check ``scripts/spare_reach.tcl`` samples every row every 0.25 um, draws the distance map and
+fails beyond 25 um or on an incomplete cluster. In the trial of commit a70c7b7 (run record trial_a70c7b7) the step
+placed 73 clusters, 39 of them on the lattice, with 1,606 cells and 190.5 um^2 (1.36% of the standard-cell area),
+and the worst row point was 24.6 um from its nearest whole cluster. The 146 spare flops are in 70 ``clk``
+clusters, 2 ``fb_clk`` clusters and 1 ``pclk`` cluster, and lengthen the chains to at most 786 flops.
 
 The eight bits of REVISION come from ``dpd_revision``, a tie-high and a tie-low cell for each bit, both kept in the
 RTL. Both cells of a pair are dont_touch from the floorplan on, because the floorplan's dead-logic sweep would drop

@@ -32,7 +32,18 @@ read_spef $spef
 set_propagated_clock [all_clocks]
 
 # CHANGED PATHS
-# Every path through a net that the ECO touched, setup at the slow corner and hold at both.
+# Every register-to-register path through a net that the ECO touched, setup at the slow
+# corner and hold at both. Port paths are left to sign-off, whose budgets count from the mean
+# clock arrival, which this plain SDC does not give.
+# (With -from and -to sets of every register, path search crashed in this STA.)
+proc register_path {paths} {
+  foreach path $paths {
+    if {![[get_property $path startpoint] is_top_level_port] && ![[get_property $path endpoint] is_top_level_port]} {
+      return $path
+    }
+  }
+  return ""
+}
 # The stage's list has a header line and the net name in the first column
 set input [open $nets_file]
 set names {}
@@ -51,12 +62,12 @@ foreach name $names {
   if {$net eq ""} { fail "net $name is not in [file tail $database]" }
   foreach delay $checks {
     set label [expr {$delay eq "max" ? "setup" : "hold"}]
-    set paths [find_timing_paths -through $net -path_delay $delay -sort_by_slack -group_path_count 1]
-    if {![llength $paths]} {
-      puts [format "eco_paths: ok   %s %-5s %-40s no timed path" $corner $label $name]
+    set path [register_path [find_timing_paths -through $net -path_delay $delay -sort_by_slack \
+      -group_path_count 200 -endpoint_path_count 1]]
+    if {$path eq ""} {
+      puts [format "eco_paths: ok   %s %-5s %-40s no timed register path" $corner $label $name]
       continue
     }
-    set path [lindex $paths 0]
     set slack [expr {[get_property $path slack] * 1.0}]
     set line [format "%s %-5s %-40s %7.1f ps to %s" $corner $label $name $slack \
       [get_full_name [get_property $path endpoint]]]
@@ -67,13 +78,6 @@ foreach name $names {
       puts "eco_paths: ok   $line"
     }
   }
-}
-
-# WHOLE BLOCK
-foreach delay $checks {
-  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
-  puts [format "eco_paths: block %s %s worst slack %.1f ps at %s" $corner \
-    [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
 if {$failures} {

@@ -25,6 +25,20 @@ and the project's own checks. The verdict was SIGNOFF PASS with 29 checks passed
 against 40 ps), and `make check-views` passed on the views that run built. Nothing is open:
 `signoff/pending` is empty.
 
+**Release 1.2 is not made yet.** Its job is a block ready for metal-only ECOs: 73 spare clusters
+of 22 cells over the whole core (190.5 um^2, 1.4% of the standard-cell area, every row point within
+25 um of a whole cluster), the ID register's revision byte set by a tie-high and tie-low pair for
+each bit, a metal-only ECO stage (`make metal-eco ECO=NAME`) and its drill (`make drill`, not
+shipped: revision 0x32 and one logic change in the scheduler). The RTL, the flow, the project's
+checks and the drill are on main. One trial of the flow ran from synthesis to GDS
+(`runs/trial_a70c7b7.rst`): clk skew 36 ps, setup +10.4 ps and hold +1.1 ps at FF in the flow's
+report, every own check passing. The drill ran on that trial's database (`runs/drill_trial_a70c7b7.rst`).
+The trial's sign-off of the drill found one fault of the base layout, slew and capacitance on a
+test-mode term of the reset logic that repair skipped as constant, and commit 7619a4c fixes it in
+the flow. The release needs one clean `make signoff` of main with `--record`, `signoff run
+--release` and `make drill` on that build; until then release 1.1 below is the signed-off block,
+and the status table gives its figures.
+
 **Release 1.1** is commit 5aa5d5c: the flow of b98d896 and the RTL of 2d478cd, with the sign-off
 record of `route_2d93b5b` (commit dec456a, which also took the skew row out of `signoff/pending`)
 and the own clock-tree check made to fail on a routed database without its SPEF.
