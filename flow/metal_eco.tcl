@@ -144,7 +144,10 @@ if {$phase eq "apply"} {
   #                             tie or former net first
   #   move INSTANCE PIN NET     an input pin of a functional cell goes onto NET, which a spare
   #                             or revision cell must drive after the change
-  # NET is a net of the database or one that a 'net' line above has made. Any other keyword,
+  # NET is a net of the database, one that a 'net' line above has made, or @INSTANCE/PIN, the
+  # net on that pin in the input database. The last form names a net by a cell of synthesis
+  # when the net itself is named by a repair buffer, whose number can change from one build
+  # to the next. Any other keyword,
   # and any step that would add, remove, move or resize a cell, is refused, and so are
   # unknown instances, pins and nets. After the change no net may have two drivers, no net
   # with loads may be undriven, no input of a spare or revision cell may be left open, and
@@ -274,6 +277,17 @@ if {$phase eq "apply"} {
     if {$keyword ne "cut"} {
       if {[plain $net_name] in $declared} {
         set net [list new [plain $net_name]]
+      } elseif {[string index $net_name 0] eq "@"} {
+        set slash [string last / $net_name]
+        set pin_inst [find_by_name inst [string range $net_name 1 [expr {$slash - 1}]]]
+        set pin_iterm [expr {$slash < 2 || $pin_inst in {NULL AMBIGUOUS} ? "NULL" :
+          [$pin_inst findITerm [string range $net_name [expr {$slash + 1}] end]]}]
+        set net [expr {$pin_iterm eq "NULL" ? "NULL" : [$pin_iterm getNet]}]
+        if {$net eq "NULL"} { problem $where "no net on pin [string range $net_name 1 end]"; continue }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          problem $where "$net_name is a supply net"
+          continue
+        }
       } else {
         set net [find_by_name net $net_name]
         if {$net eq "NULL"} { problem $where "unknown net $net_name (a new net needs a 'net' line above)"; continue }

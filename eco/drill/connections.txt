@@ -12,10 +12,11 @@ connect spare_35_nor0 A spare_35_flop0_qn
 connect spare_35_nor0 B _002479_
 connect spare_35_nor0 Y drill_pair
 
-# new D of ev_overrun = (pair and rst_n) or the old D, which already holds rst_n
+# new D of ev_overrun = (pair and rst_n) or the old D. The old D is the AND3 _188952_, whose
+# input C is a buffer of the core reset.
 connect spare_35_tiehi H drill_one
 connect spare_35_mux A1 drill_pair
-connect spare_35_mux A2 net11950
+connect spare_35_mux A2 @_188952_/C
 connect spare_35_mux B1 _016204_
 connect spare_35_mux B2 drill_one
 connect spare_35_mux Y drill_overrun_d
