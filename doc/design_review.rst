@@ -537,3 +537,37 @@ record that gives its figures, and a fix that is still open says so.
      - minor
      - A clock that no cluster took gets a cluster at the centre of its own flops.
      - the spare step's log (clusters by clock: 70 ``clk``, 2 ``fb_clk``, 1 ``pclk``) and ``spare_reach``
+   * - 59
+     - The ECO route does not see every spacing rule against held wiring. With the untouched nets held as
+       special wiring, the router reported 0 markers for the drill, and sign-off's routing check then found two
+       Corner_Spacing markers on M2 between rerouted nets and held neighbours (``_016204_`` and ``_047944_``,
+       ``_046951_`` and ``net11950``, run record drill_trial_a70c7b7).
+     - serious
+     - open: the stage must check the merged database with the router's checker around the touched nets, and
+       route again with obstructions at the markers, before it writes its outputs.
+     - routing of the drill's sign-off run
+   * - 60
+     - Repair skips a net that case analysis holds constant. The flow holds ``test_mode`` at 0 as ``func`` does,
+       and one test-mode term of the reset logic (``rst_n`` or not ``test_mode``), which synthesis of the new RTL
+       put on an INVx1 with 57 loads, kept 0.91 ns of slew and 88 fF through every repair. Sign-off's
+       ``electrical`` check failed on it in both modes (run record drill_trial_a70c7b7).
+     - serious
+     - The high-fanout repair after placement runs with ``test_mode`` free (commit 7619a4c). On the trial's
+       placed database it buffered that net (4 buffers).
+     - ``electrical`` of the release sign-off run
+   * - 61
+     - A metal-only change that leaves a cell with no connection, or connects one that had none, counts as a cell
+       removed or added: such a cell drops out of the netlist. The drill's first run gave ``frozen`` figures of
+       1 cell added (the spare tie-high) and 2 removed (the revision cells that were cut loose), with none moved.
+     - moderate
+     - Every spare tie-high has an open net of its own, and the drill's description swaps the nets of each
+       revision pair.
+     - ``frozen`` figures of the drill's sign-off run
+   * - 62
+     - ``rtl`` could not pair the registers of the patched RTL with the drill's ECO netlist (2,060 of 11,549 next
+       states differ, 217 registers without a partner), while ``equiv`` proved that netlist against the
+       resynthesized patched RTL (run record drill_trial_a70c7b7).
+     - serious
+     - open: the cause is not found. The pairing fails where the layout's netlist and ``files.synth`` come from two
+       syntheses.
+     - ``rtl`` of the drill's sign-off run

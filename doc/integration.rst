@@ -601,3 +601,7 @@ Open items
    * - SRAM views
      - the SRAMs have typical-only views, so every timing path through them carries a 10% derate each way and is an
        estimate, as is their power.
+   * - metal-only ECO stage
+     - the drill's routing on the trial of a70c7b7 left two corner-spacing markers on M2 between rerouted nets and
+       held neighbours, which the stage's router did not report (design review row 59). Until the stage checks the
+       merged database itself, a metal-only change must pass sign-off's routing check before it is used.

@@ -226,6 +226,10 @@ proc new_cluster {x y {clock ""}} {
   }
   set tie [odb::dbNet_create $block ${prefix}_tie]
   [[lindex $insts 0] findITerm L] connect $tie
+
+  # The tie-high's output gets a net of its own, open, because a cell without any connection
+  # drops out of the netlist, and a change that then uses it would count as an added cell.
+  [[lindex $insts 1] findITerm H] connect [odb::dbNet_create $block ${prefix}_one]
   if {$clock eq ""} { set clock [cluster_clock $x $y] }
   set clock_net [[$block findBTerm $clock] getNet]
   foreach inst $insts {

@@ -23,9 +23,10 @@ connect spare_35_mux Y drill_overrun_d
 move u_scheduler.ev_overrun$_SDFF_PN0_ D drill_overrun_d
 
 # REVISION 0x31 TO 0x32
-# Bit 0 goes from its tie-high to its tie-low cell, bit 1 the other way. The nets keep their
-# first names.
-cut u_regs.u_revision.gen_bit[0].u_high H
+# The two cells of bits 0 and 1 swap nets, so the bit's net goes to the other value and the
+# cell that leaves it keeps the open net. A cell left with no net at all would drop out of
+# the netlist. The nets keep their first names.
 connect u_regs.u_revision.gen_bit[0].u_low L u_regs.u_revision.gen_bit[0].high
-cut u_regs.u_revision.gen_bit[1].u_low L
+connect u_regs.u_revision.gen_bit[0].u_high H u_regs.u_revision.gen_bit[0].low
 connect u_regs.u_revision.gen_bit[1].u_high H u_regs.u_revision.gen_bit[1].low
+connect u_regs.u_revision.gen_bit[1].u_low L u_regs.u_revision.gen_bit[1].high
