@@ -31,13 +31,15 @@ of 22 cells over the whole core (190.5 um^2, 1.4% of the standard-cell area, eve
 each bit, a metal-only ECO stage (`make metal-eco ECO=NAME`) and its drill (`make drill`, not
 shipped: revision 0x32 and one logic change in the scheduler). The RTL, the flow, the project's
 checks and the drill are on main. One trial of the flow ran from synthesis to GDS
-(`runs/trial_a70c7b7.rst`): clk skew 36 ps, setup +10.4 ps and hold +1.1 ps at FF in the flow's
-report, every own check passing. The drill ran on that trial's database (`runs/drill_trial_a70c7b7.rst`).
-The trial's sign-off of the drill found one fault of the base layout, slew and capacitance on a
-test-mode term of the reset logic that repair skipped as constant, and commit 7619a4c fixes it in
-the flow. The release needs one clean `make signoff` of main with `--record`, `signoff run
---release` and `make drill` on that build; until then release 1.1 below is the signed-off block,
-and the status table gives its figures.
+(`runs/trial_a70c7b7.rst`): clk skew 36 ps, setup +10.4 ps and hold +1.1 ps at FF, every own
+check passing. The drill ran on that trial's database (`runs/drill_trial_a70c7b7.rst`): the stage
+rewired 13 nets with every clock net unchanged and the own checks passed, but its sign-off failed on
+`electrical` (a test-mode net of the base layout that repair skipped as constant, fixed in the flow
+by commit 7619a4c), `routing` (two corner-spacing markers between rerouted and held nets, open),
+`rtl` (register pairing between the patched RTL and the ECO netlist, open, while `equiv` passed) and
+`record`. The release needs those two open items fixed, then one clean `make signoff` with
+`--record`, `signoff run --release` and `make drill` on that build. Until then release 1.1 below is
+the signed-off block, and the status table gives its figures.
 
 **Release 1.1** is commit 5aa5d5c: the flow of b98d896 and the RTL of 2d478cd, with the sign-off
 record of `route_2d93b5b` (commit dec456a, which also took the skew row out of `signoff/pending`)
