@@ -543,9 +543,11 @@ record that gives its figures, and a fix that is still open says so.
        Corner_Spacing markers on M2 between rerouted nets and held neighbours (``_016204_`` and ``_047944_``,
        ``_046951_`` and ``net11950``, run record drill_trial_a70c7b7).
      - serious
-     - open: the stage must check the merged database with the router's checker around the touched nets, and
-       route again with obstructions at the markers, before it writes its outputs.
-     - routing of the drill's sign-off run
+     - The stage checks each merged database with the router's checker (``drt::check_drc``) around the touched
+       nets, against a check of the input over the same region, and routes the touched nets again with
+       obstructions over every new marker on them, for at most four rounds. On the trial's database the first
+       round found exactly sign-off's two markers and the second none.
+     - routing of the drill's sign-off run (not run again yet)
    * - 60
      - Repair skips a net that case analysis holds constant. The flow holds ``test_mode`` at 0 as ``func`` does,
        and one test-mode term of the reset logic (``rst_n`` or not ``test_mode``), which synthesis of the new RTL

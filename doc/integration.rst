@@ -603,5 +603,6 @@ Open items
        estimate, as is their power.
    * - metal-only ECO stage
      - the drill's routing on the trial of a70c7b7 left two corner-spacing markers on M2 between rerouted nets and
-       held neighbours, which the stage's router did not report (design review row 59). Until the stage checks the
-       merged database itself, a metal-only change must pass sign-off's routing check before it is used.
+       held neighbours, which the stage's router did not report (design review row 59). The stage now checks the
+       merged database and routes again around new markers, which cleared both on that database, but sign-off's
+       routing check has not run on its result yet.

@@ -3,9 +3,11 @@
 #   make metal-eco-check ECO=NAME   the description's checks alone; writes no database
 # ECO_FILE names another description, ECO_DB another input database (its .sdc and .gds
 # beside it). The outputs are copied into build/eco/NAME only once the report has passed, and
-# the report fails when a net that the description does not touch changed its wiring. The kit
-# has one set of extraction rules, so the SPEF of each corner is the same extraction under that
-# corner's name.
+# the report fails when a net that the description does not touch changed its wiring. Each
+# merged database is checked for DRC around the touched nets; markers on them send the touched
+# nets back to the router with obstructions over the markers, for at most ECO_DRC_ROUNDS
+# rounds. The kit has one set of extraction rules, so the SPEF of each corner is the same
+# extraction under that corner's name.
 
 ECO ?=
 ECO_FILE ?= eco/$(ECO)/connections.txt
@@ -14,6 +16,7 @@ ECO_SDC ?= $(basename $(ECO_DB)).sdc
 ECO_INPUT_GDS ?= $(basename $(ECO_DB)).gds
 ECO_THREADS ?= 8
 ECO_CORNERS := slow fast
+ECO_DRC_ROUNDS ?= 4
 PYTHON ?= python3
 
 ECO_DIR = build/eco/$(ECO)
@@ -55,10 +58,14 @@ metal-eco:
 	date +%s > $(ECO_WORK)/started
 	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=eco_1_apply \
 		ECO_PHASE=apply ECO_INPUT=$(ECO_DB) ECO_FILE=$(ECO_FILE) ECO_WORK=$(ECO_WORK)
-	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route ECO_WORK=$(ECO_WORK) \
-		ECO_SDC=$(ECO_SDC)
-	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=eco_3_merge \
-		ECO_PHASE=merge ECO_WORK=$(ECO_WORK) ECO_FILL_ODB=$(ECO_RESULTS)/6_1_fill.odb
+	for round in $$(seq 1 $(ECO_DRC_ROUNDS)); do \
+		$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route_$$round \
+			ECO_WORK=$(ECO_WORK) ECO_SDC=$(ECO_SDC) ECO_ROUND=$$round || exit 1; \
+		$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=eco_3_merge_$$round ECO_PHASE=merge \
+			ECO_WORK=$(ECO_WORK) ECO_FILL_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUND=$$round \
+			ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) || exit 1; \
+		grep -qx 'drc_touched_markers 0' $(ECO_WORK)/figures_merge.txt && break; \
+	done
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_final.sdc
 	$(call eco_time,before_final_report)

@@ -113,6 +113,60 @@ proc placement {block} {
   return [lsort -index 0 $rows]
 }
 
+# DRC
+# OpenROAD's checker over a box in DBU. Each marker is its type, layer, box in um and nets.
+proc net_extent {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[$net getWire] ne "NULL"} {
+    foreach op [decode_wire [$net getWire]] {
+      if {[lindex $op 0] in {pt ptx}} {
+        lappend xs [lindex $op 1]
+        lappend ys [lindex $op 2]
+      }
+    }
+  }
+  return [list $xs $ys]
+}
+
+proc check_box {nets margin} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    lassign [net_extent $net] net_xs net_ys
+    lappend xs {*}$net_xs
+    lappend ys {*}$net_ys
+  }
+  set die [[ord::get_db_block] getDieArea]
+  return [list [expr {max([tcl::mathfunc::min {*}$xs] - $margin, [$die xMin])}] \
+    [expr {max([tcl::mathfunc::min {*}$ys] - $margin, [$die yMin])}] \
+    [expr {min([tcl::mathfunc::max {*}$xs] + $margin, [$die xMax])}] \
+    [expr {min([tcl::mathfunc::max {*}$ys] + $margin, [$die yMax])}]]
+}
+
+proc check_markers {box path} {
+  file delete -force $path
+  drt::check_drc -box $box -output_file $path
+  if {![file exists $path]} { eco_fail 1157 "metal eco: the DRC check wrote no report $path" }
+  set markers {}
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $line -> x1 y1 x2 y2 layer]} continue
+    set nets [lsort [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]]
+    lappend markers [list $type $layer $x1 $y1 $x2 $y2 $nets]
+  }
+  close $channel
+  return $markers
+}
+
 proc write_lines {path lines} {
   set channel [open $path w]
   foreach line $lines { puts $channel $line }
@@ -308,6 +362,28 @@ if {$phase eq "apply"} {
   }
   if {[llength $problems]} { refuse }
 
+  # DRC OF THE INPUT
+  # The checker finds markers that the flow's sign-off does not, some of them on nets that the
+  # description touches. The input is checked first, around every net that a step reaches,
+  # so that the merged database is judged by its new markers only.
+  if {!$check_only} {
+    set reached_nets {}
+    foreach step $resolved {
+      if {[lindex $step 1] eq "net"} continue
+      lassign $step where keyword inst iterm target
+      foreach net [list [$iterm getNet] $target] {
+        if {[string match *dbNet* $net] && $net ni $reached_nets} { lappend reached_nets $net }
+      }
+    }
+    set input_box [check_box $reached_nets [expr {5 * [$block getDbUnitsPerMicron]}]]
+    file mkdir $work
+    set drc_started [elapsed]
+    set input_markers [check_markers $input_box $work/drc_input.rpt]
+    set drc_seconds [expr {[elapsed] - $drc_started}]
+    write_lines $work/drc_input.txt [list "box $input_box" {*}[lmap marker $input_markers { list marker {*}$marker }]]
+    eco_info 1110 [format "metal eco: DRC of the input: %d markers in (%s) DBU" [llength $input_markers] $input_box]
+  }
+
   # APPLY
   # Dont-touch marks (spare gates and their tie nets carry them) are lifted for the change
   # and set again afterwards. The pins of every net that a step reaches are kept, so that
@@ -455,7 +531,8 @@ if {$phase eq "apply"} {
   write_lines $work/figures_apply.txt [list \
     "steps [llength $resolved]" "new_nets [dict get $counts net]" "cuts [dict get $counts cut]" \
     "connects [dict get $counts connect]" "moves [dict get $counts move]" "touched [llength $touched]" \
-    "instances [llength $before_placement]" "seconds [elapsed]"]
+    "instances [llength $before_placement]" "drc_input_markers [llength $input_markers]" \
+    "drc_seconds $drc_seconds" "seconds [elapsed]"]
   eco_info 1109 [format "metal eco: patched database and %d touched nets written to %s in %.1f s" \
     [llength $touched] $work [elapsed]]
 
@@ -491,9 +568,78 @@ if {$phase eq "apply"} {
   if {[dict size $wires]} { eco_fail 1155 "metal eco: wiring routed for nets that were not touched: [dict keys $wires]" }
   write_db $::env(ECO_FILL_ODB)
   write_lines $work/touched_lengths.txt $lengths
-  write_lines $work/figures_merge.txt [list "seconds [elapsed]"]
+  set merge_seconds [elapsed]
   eco_info 1156 [format "metal eco: wiring of %d touched nets merged into %s in %.1f s" \
-    [llength $touched] $::env(ECO_FILL_ODB) [elapsed]]
+    [llength $touched] $::env(ECO_FILL_ODB) $merge_seconds]
+
+  # DRC OF THE MERGED DATABASE
+  # The router held the untouched nets as special wiring and does not apply every spacing
+  # rule against it (corner spacing on M2), so the merged database, all nets regular, is
+  # checked again over the input's box and the touched nets widened by 5 um. A marker that
+  # the input has too (type, layer, box and nets) is the input's. A new marker on a touched
+  # net gets a routing obstruction for the next round, its box widened by the layer's pitch
+  # so that the rerouted wire keeps clear of the spacing rule.
+  set round $::env(ECO_ROUND)
+  set rounds $::env(ECO_DRC_ROUNDS)
+  set input_markers {}
+  set channel [open $work/drc_input.txt]
+  foreach line [split [read $channel] "\n"] {
+    switch -- [lindex $line 0] {
+      box { set input_box [lrange $line 1 end] }
+      marker { lappend input_markers [lrange $line 1 end] }
+    }
+  }
+  close $channel
+  set touched_box [check_box [lmap name $touched { $block findNet $name }] [expr {5 * $dbu}]]
+  set box [list [expr {min([lindex $input_box 0], [lindex $touched_box 0])}] \
+    [expr {min([lindex $input_box 1], [lindex $touched_box 1])}] \
+    [expr {max([lindex $input_box 2], [lindex $touched_box 2])}] \
+    [expr {max([lindex $input_box 3], [lindex $touched_box 3])}]]
+  set drc_started [elapsed]
+  set found [check_markers $box $work/drc_$round.rpt]
+  set drc_seconds [expr {[elapsed] - $drc_started}]
+
+  set touched_plain [lmap name $touched { plain $name }]
+  set markers {}
+  set counts [dict create input 0 touched 0 untouched 0]
+  set obstructions {}
+  foreach marker $found {
+    lassign $marker type layer_name x1 y1 x2 y2 nets
+    set class untouched
+    if {$marker in $input_markers} {
+      set class input
+    } else {
+      foreach name $nets {
+        if {[plain $name] in $touched_plain} { set class touched }
+      }
+    }
+    dict incr counts $class
+    lappend markers [join [list $round $class $type $layer_name $x1 $y1 $x2 $y2 $nets] "\t"]
+    if {$class eq "touched"} {
+      set pitch [[[[ord::get_db] getTech] findLayer $layer_name] getPitch]
+      lappend obstructions [list $layer_name {*}[lmap value [list $x1 $y1 $x2 $y2] sign {-1 -1 1 1} {
+        expr {round($value * $dbu) + $sign * $pitch}
+      }]]
+    }
+  }
+  set channel [open $work/markers.txt a]
+  foreach line $markers { puts $channel $line }
+  close $channel
+  set channel [open $work/obstructions.txt a]
+  foreach obstruction $obstructions { puts $channel $obstruction }
+  close $channel
+  set channel [open $work/drc_rounds.txt a]
+  puts $channel [join [list $round [dict get $counts touched] [dict get $counts untouched] [dict get $counts input] \
+    [format %.1f $drc_seconds] {*}[lmap value $box { expr {double($value) / $dbu} }]] "\t"]
+  close $channel
+  write_lines $work/figures_merge.txt [list "seconds $merge_seconds" "drc_round $round" \
+    "drc_seconds $drc_seconds" "drc_touched_markers [dict get $counts touched]" \
+    "drc_untouched_markers [dict get $counts untouched]" "drc_input_markers [dict get $counts input]"]
+  eco_info 1158 [format "metal eco: DRC round %d of %d: %d new markers on touched nets, %d new among untouched nets alone, %d of the input, %.1f s" \
+    $round $rounds [dict get $counts touched] [dict get $counts untouched] [dict get $counts input] $drc_seconds]
+  if {[dict get $counts touched] && $round >= $rounds} {
+    eco_fail 1159 "metal eco: [dict get $counts touched] DRC markers on touched nets remain after $rounds rounds ($work/drc_$round.rpt)"
+  }
 } else {
   eco_fail 1100 "metal eco: ECO_PHASE is '$phase', not apply or merge"
 }

@@ -89,6 +89,24 @@ proc held_box_count {} {
   return $count
 }
 
+# OBSTRUCTIONS FROM THE DRC OF EARLIER ROUNDS
+# Markers that the check of the merged database found on touched nets (flow/metal_eco.tcl).
+# They exist in this session only; the merge starts from the patched database again.
+set obstructions 0
+if {[file exists $work/obstructions.txt]} {
+  set tech [[ord::get_db] getTech]
+  set channel [open $work/obstructions.txt]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    lassign $line layer_name x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    incr obstructions
+  }
+  close $channel
+}
+figure drc_obstructions $obstructions
+utl::info FLW 1131 "metal eco route: round $::env(ECO_ROUND), $obstructions routing obstructions from the DRC of the merged database"
+
 # GLOBAL ROUTE
 # The layers, clock layers and adjustments of the flow (the platform's FASTROUTE_TCL). The
 # global router takes its clock nets from timing, so a touched clock net brings the Liberty

@@ -93,8 +93,12 @@ What each failure says and what follows:
   57 loads on an INVx1) is the same in the trial's database. Repair skipped it because the flow holds
   ``test_mode`` at 0. Commit 7619a4c repairs it with ``test_mode`` free (design review row 60).
 - ``routing``: two markers between nets that the ECO rerouted and held neighbours, which the stage's router did
-  not report, because it routed against the held nets as special wiring (design review row 59). Open: the stage
-  must check the merged database and route again around the markers.
+  not report, because it routed against the held nets as special wiring (design review row 59). The stage now
+  checks each merged database with the router's checker around the touched nets and routes them again with
+  obstructions over new markers. Run on the same trial database in a scratch build, its first round found
+  exactly these two markers (``Corner Spacing srcs: net:_016204_ net:_047944_ ... on Layer M2``) and the second
+  none, with every untouched net still unchanged; the 22 markers that the checker also finds in the input's
+  region are the input's own. Sign-off has not run on that result.
 - ``rtl`` could not pair the registers of the patched RTL with the ECO netlist, while ``equiv`` proved the same
   netlist against the resynthesized patched RTL and the bench and gatesim passed on it. The registers without a
   partner (``u_learning.u_capture.mode[0]`` among them) stand in both lists. The probe on the placed database of

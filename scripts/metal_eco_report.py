@@ -136,6 +136,25 @@ def read_figures(path):
     return figures
 
 
+def read_rounds(path):
+    """DRC rounds of the merged database: (round, new markers on touched nets, new among
+    untouched nets, markers of the input, seconds, check box in um)."""
+    rounds = []
+    for line in read_lines(path):
+        if line:
+            fields = line.split("\t")
+            rounds.append((int(fields[0]), int(fields[1]), int(fields[2]), int(fields[3]), float(fields[4]),
+                           tuple(float(value) for value in fields[5:9])))
+    return rounds
+
+
+def read_markers(path):
+    """Markers of every round: (round, class, type, layer, x1, y1, x2, y2, nets)."""
+    if not os.path.isfile(path):
+        return []
+    return [line.split("\t") for line in read_lines(path) if line]
+
+
 def span(figures, start, end):
     """Seconds between two marks of the make recipe (figures_flow.txt)."""
     if f"flow.{start}" not in figures or f"flow.{end}" not in figures:
@@ -171,6 +190,14 @@ def main():
     for phase in ("apply", "route", "merge", "flow"):
         for key, value in read_figures(os.path.join(work, f"figures_{phase}.txt")).items():
             figures[f"{phase}.{key}"] = value
+
+    # DRC OF THE MERGED DATABASE
+    rounds = read_rounds(os.path.join(work, "drc_rounds.txt"))
+    markers = read_markers(os.path.join(work, "markers.txt"))
+    if not rounds:
+        fail("the DRC check of the merged database did not run")
+    elif rounds[-1][1]:
+        fail(f"{rounds[-1][1]} new DRC markers on touched nets after {len(rounds)} rounds")
 
     before = Def(os.path.join(work, "input.def"))
     after = Def(args.final_def)
@@ -288,12 +315,27 @@ def main():
     report.append("")
     report.append(f"held as special wiring while routing: {figures.get('route.held_nets')} nets "
                   f"({figures.get('route.held_clock_nets')} clock nets, {figures.get('route.held_boxes')} shapes)")
-    report.append(f"detailed route: {figures.get('route.drc_markers')} DRC markers, "
-                  f"{figures.get('route.unrouted_touched')} touched nets unrouted")
+    report.append(f"detailed route, last round: {figures.get('route.drc_markers')} DRC markers, "
+                  f"{figures.get('route.unrouted_touched')} touched nets unrouted, "
+                  f"{figures.get('route.drc_obstructions')} obstructions from the DRC of earlier rounds")
     rule_layers = figures.get("route.antenna_rule_layers")
     report.append(f"antenna check of the touched nets: {figures.get('route.antenna_violations')} violations"
                   + (" (the technology LEF has no antenna rule, so the check cannot find any)"
                      if rule_layers == "0" else f" (antenna rules on {rule_layers} layers)"))
+    report.append(f"DRC of the input (check_drc around the nets that the description reaches): "
+                  f"{figures.get('apply.drc_input_markers')} markers")
+    report.append("DRC of the merged database (check_drc around the input's box and the touched nets):")
+    for number, touched_markers, untouched_markers, input_markers, seconds, box in rounds:
+        report.append(f"  round {number}: {touched_markers} new markers on touched nets, {untouched_markers} new among "
+                      f"untouched nets alone, {input_markers} of the input, {seconds:.1f} s, "
+                      f"box ({box[0]:.3f} {box[1]:.3f}) - ({box[2]:.3f} {box[3]:.3f}) um")
+        for marker in markers:
+            if int(marker[0]) == number and marker[1] != "input":
+                report.append(f"    {marker[1]:<9} {marker[2]}/{marker[3]}: {marker[8]} at "
+                              f"({marker[4]}, {marker[5]}) - ({marker[6]}, {marker[7]}) um")
+    if rounds:
+        report.append(f"  final: {rounds[-1][1]} new markers on touched nets, {rounds[-1][2]} new among untouched "
+                      f"nets alone, {rounds[-1][3]} of the input")
     report.append(gds_line)
     report.append("")
     report.append("timing of the final report:")
@@ -301,11 +343,13 @@ def main():
     report.append("")
     seconds = [
         ("apply (read, check, patch, write)", figures.get("apply.seconds")),
-        ("route (scratch session from DEF)", figures.get("route.seconds")),
+        ("  of which DRC of the input", figures.get("apply.drc_seconds")),
+        ("route, last round (session from DEF)", figures.get("route.seconds")),
         ("  of which holding the nets", figures.get("route.hold_seconds")),
         ("  of which global route", figures.get("route.grt_seconds")),
         ("  of which detailed route", figures.get("route.drt_seconds")),
-        ("merge", figures.get("merge.seconds")),
+        ("merge, last round", figures.get("merge.seconds")),
+        ("DRC of the merged database, all rounds", sum(entry[4] for entry in rounds) if rounds else None),
         ("final report (ORFS do-6_report)", span(figures, "before_final_report", "before_gds")),
         ("GDS (ORFS do-gds)", span(figures, "before_gds", "before_report")),
         ("whole stage, to this report", figures.get("flow.before_report")),

@@ -35,9 +35,10 @@ checks and the drill are on main. One trial of the flow ran from synthesis to GD
 check passing. The drill ran on that trial's database (`runs/drill_trial_a70c7b7.rst`): the stage
 rewired 13 nets with every clock net unchanged and the own checks passed, but its sign-off failed on
 `electrical` (a test-mode net of the base layout that repair skipped as constant, fixed in the flow
-by commit 7619a4c), `routing` (two corner-spacing markers between rerouted and held nets, open),
+by commit 7619a4c), `routing` (two corner-spacing markers between rerouted and held nets, which the stage now finds and
+routes around, not yet signed off),
 `rtl` (register pairing between the patched RTL and the ECO netlist, open, while `equiv` passed) and
-`record`. The release needs those two open items fixed, then one clean `make signoff` with
+`record`. The release needs the `rtl` item solved and the routing fix signed off, then one clean `make signoff` with
 `--record`, `signoff run --release` and `make drill` on that build. Until then release 1.1 below is
 the signed-off block, and the status table gives its figures.
 
