@@ -570,6 +570,11 @@ record that gives its figures, and a fix that is still open says so.
        states differ, 217 registers without a partner), while ``equiv`` proved that netlist against the
        resynthesized patched RTL (run record drill_trial_a70c7b7).
      - serious
-     - open: the cause is not found. The pairing fails where the layout's netlist and ``files.synth`` come from two
-       syntheses.
-     - ``rtl`` of the drill's sign-off run
+     - open until the drill's run on the release build passes ``rtl``. Run again alone on the same inputs
+       (``signoff run signoff/drill.toml --only rtl -j 1``), ``rtl`` passed in 1,414 s: 11,775 of 11,778
+       registers proved and 3 on 64 random runs with no difference, the same three as in release 1.1. The
+       failing result of the full run came from sign-off's second, optimised reading of the RTL (its run folder
+       holds ``read_slang-optimised``, which merges and renames registers), taken after its first reading had run
+       49 minutes beside the other checks; the run folder keeps nothing of the first reading, so why the check
+       switched is not known. Two syntheses are not the cause, as first assumed.
+     - ``rtl`` of the drill's sign-off run; ``rtl`` alone on the same database

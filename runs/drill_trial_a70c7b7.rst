@@ -103,7 +103,8 @@ What each failure says and what follows:
   netlist against the resynthesized patched RTL and the bench and gatesim passed on it. The registers without a
   partner (``u_learning.u_capture.mode[0]`` among them) stand in both lists. The probe on the placed database of
   the unpatched design passed ``rtl`` (run record trial_a70c7b7), so the pairing fails where the layout's netlist
-  and ``files.synth`` come from two syntheses. The cause is not found, and the item stays open.
+  and ``files.synth`` come from two syntheses. The cause is not found, and the item stays open (but see the
+  rerun below).
 - ``record`` needs a first ``--record`` run of the drill, which belongs to the release build.
 - ``frozen`` passed its items, but its figures counted 1 cell added and 2 removed with none moved. A cell with no
   connection at all drops out of the netlist: the spare tie-high had no net before the change, and the cut
@@ -117,3 +118,25 @@ the fixes of the routing and ``rtl`` items and a clean build.
 Since this run the description names the reset as ``@_188952_/C``, the net on that pin (``net11950`` here), and
 swaps the nets of each revision pair (see ``frozen`` above). Both forms were accepted by ``make metal-eco-check``
 on the trial's database with the same 13 touched nets.
+
+Rerun of ``rtl`` alone
+----------------------
+
+``signoff run signoff/drill.toml --only rtl -j 1 -v --out build/signoff/drill_rtl`` on the same ECO database,
+patched RTL and ``files.synth``, with a 13-thread flow run of the release build beside it, gave::
+
+   PASS  rtl          7 of 7 items passed, 1414 s
+           pass registers: 11775 of 11778 registers' next states proved equal to the RTL
+           pass clocks: 11374 of 11374 registers' clocks and edges proved equal to the RTL
+           pass resets: 11374 of 11374 registers' resets and sets proved equal to the RTL
+           pass macros: 904 of 904 macro inputs proved equal to the RTL
+           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+           note: not a full proof: 3 of 35499 compare points rest on 20000 random cycles (u_apb.bus_addr[11],
+                 u_apb.hold_addr[11], u_learning.u_solver.me_index[0][0])
+
+The netlist does match the patched RTL. The failing result of the full run (3,529 s) came from the check's
+optimised reading of the RTL: its folder holds ``read_slang-optimised`` beside ``read_slang-written``, written
+49 minutes after the first, and the optimised reading merges and renames registers, which accounts for the
+registers without a partner. The run folder keeps nothing of the first reading, so why the check switched to the
+second is not known; the run was not repeated in full on this database.
+
