@@ -1,5 +1,7 @@
 # Hand-written bad input for the targets script. Every logic cell that has an SLVT twin is
-# swapped to it in the database that the script reads, far over the 28% limit.
+# swapped to it in the database that the script reads, far over the 28% limit. Cells under
+# dont_touch (the spare gates and ties, the revision pairs) keep their masters: the database
+# refuses to change them (ODB-0368).
 set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/flow/results/asap7/fedaia_dpd/base"}]
 set database $results/3_place.odb
 if {[file exists $results/6_final.odb]} { set database $results/6_final.odb }
@@ -13,6 +15,7 @@ if {[$db findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} continue
   if {![regexp {^(\w+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
   set twin [$db findMaster ${stem}SL]
   if {$twin eq "NULL" || [$twin getType] ne "CORE"} continue
