@@ -578,3 +578,25 @@ record that gives its figures, and a fix that is still open says so.
        49 minutes beside the other checks; the run folder keeps nothing of the first reading, so why the check
        switched is not known. Two syntheses are not the cause, as first assumed.
      - ``rtl`` of the drill's sign-off run; ``rtl`` alone on the same database
+   * - 63
+     - The slew repairs at the tree and at global routing judge slew on estimates, and nothing repairs slew after
+       detailed routing. In run route_b1d1008 one clock gate's enable, driven by a NOR2x1 over 80 um of wire
+       (21.3 fF routed), reached 356 ps at SS against the 320 ps limit, and ``electrical`` failed in both modes.
+     - serious
+     - open: a slew margin in the repair at global routing, or a slew repair in the flow's ECO stage, then a clean
+       run
+     - ``electrical`` of the release sign-off run
+   * - 64
+     - The planted fault ``slvt_over_share`` swapped every logic cell's master, and the database refuses that for
+       the spare cells under dont_touch (ODB-0368), so ``faults`` failed in run route_b1d1008.
+     - moderate
+     - The fault's input skips cells under dont_touch (commit b324e2f); on that run's database it swapped 100,170
+       cells and ``targets`` failed ``slvt_share`` at 98.6%.
+     - ``faults`` of the next release sign-off run
+   * - 65
+     - The ECO stage's retry puts routing obstructions over the first round's markers. On the build of
+       route_b1d1008 two of them lay on the pin access of a touched net (the drill's reset net), and the second
+       round left two shorts against the obstructions, so ``make drill`` stopped before its sign-off run.
+     - serious
+     - open: obstructions must leave the touched nets' own pin shapes clear
+     - ``make drill`` on the release build

@@ -606,3 +606,8 @@ Open items
        held neighbours, which the stage's router did not report (design review row 59). The stage now checks the
        merged database and routes again around new markers, which cleared both on that database, but sign-off's
        routing check has not run on its result yet.
+       On the build of run route_b1d1008 the retry's obstructions shorted with a touched net at its own pin
+       access (2 markers on M2), and the stage stopped (design review row 65).
+   * - release 1.2
+     - not made: run route_b1d1008 failed ``electrical`` on one clock gate's enable slew (design review row 63) and
+       ``faults`` on a planted fault (row 64, fixed). Release 1.1 is the signed-off block.

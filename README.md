@@ -26,21 +26,28 @@ against 40 ps), and `make check-views` passed on the views that run built. Nothi
 `signoff/pending` is empty.
 
 **Release 1.2 is not made yet.** Its job is a block ready for metal-only ECOs: 73 spare clusters
-of 22 cells over the whole core (190.5 um^2, 1.4% of the standard-cell area, every row point within
+of 22 cells over the whole core (190.5 um^2, 1.36% of the standard-cell area, every row point within
 25 um of a whole cluster), the ID register's revision byte set by a tie-high and tie-low pair for
 each bit, a metal-only ECO stage (`make metal-eco ECO=NAME`) and its drill (`make drill`, not
-shipped: revision 0x32 and one logic change in the scheduler). The RTL, the flow, the project's
-checks and the drill are on main. One trial of the flow ran from synthesis to GDS
-(`runs/trial_a70c7b7.rst`): clk skew 36 ps, setup +10.4 ps and hold +1.1 ps at FF, every own
-check passing. The drill ran on that trial's database (`runs/drill_trial_a70c7b7.rst`): the stage
-rewired 13 nets with every clock net unchanged and the own checks passed, but its sign-off failed on
-`electrical` (a test-mode net of the base layout that repair skipped as constant, fixed in the flow
-by commit 7619a4c), `routing` (two corner-spacing markers between rerouted and held nets, which the stage now finds and
-routes around, not yet signed off),
-`rtl` (register pairing between the patched RTL and the ECO netlist, open, while `equiv` passed) and
-`record`. The release needs the `rtl` item solved and the routing fix signed off, then one clean `make signoff` with
-`--record`, `signoff run --release` and `make drill` on that build. Until then release 1.1 below is
-the signed-off block, and the status table gives its figures.
+shipped: revision 0x32 and one logic change in the scheduler). A clean `make signoff` of commit
+b1d1008 from an empty build (run `route_b1d1008`, record in `runs/route_b1d1008.rst`, picture
+`runs/route_b1d1008.png`) gave **SIGNOFF FAIL** on two checks, with 27 passed and every own check
+passing (clk skew 35 ps, setup +15.1 ps, hold +2.8 ps at FF, 108,923 cells, 55.5% of the core,
+82.9 mW, revision 0x31, 16 chains of at most 785 flops):
+
+- `electrical`: one clock gate's enable (`u_learning.u_solver.g_set[0].g_lane[1].u_v_gate.u_icg/ENA`)
+  has 356 ps of slew at SS against 320 ps: a NOR2x1 drives it over 80 um of wire, which the slew
+  repairs at the tree and at global routing judged on their estimates. Open: the flow needs a slew
+  margin at global routing or a slew repair after detailed routing.
+- `faults`: the planted fault `slvt_over_share` could not swap the spare cells under dont_touch.
+  Fixed in b324e2f and seen failing `slvt_share` as planted on that run's database; not yet in a
+  sign-off run.
+
+`make drill` on that build stopped in the ECO stage: the retry round's obstructions over the first
+round's 7 markers shorted with the drill's reset net at its own pin access (2 markers on M2), so the
+drill has no record yet. The earlier trial (`runs/trial_a70c7b7.rst`, `runs/drill_trial_a70c7b7.rst`)
+stands as it was. Until release 1.2 is made, release 1.1 below is the signed-off block, and the
+status table gives its figures.
 
 **Release 1.1** is commit 5aa5d5c: the flow of b98d896 and the RTL of 2d478cd, with the sign-off
 record of `route_2d93b5b` (commit dec456a, which also took the skew row out of `signoff/pending`)
