@@ -232,6 +232,63 @@ for {set round 1} {$round <= 12} {incr round} {
   utl::info FLW 982 [format "eco: round %d, %d cells swapped" $round [dict size $changes]]
 }
 
+# SLEW ON EXTRACTED PARASITICS
+# The slew repairs of the tree and global-routing stages judge on estimates. In run
+# route_b1d1008 a clock gate's enable, a NOR2x1 over 80 um of routed wire, reached 356 ps at
+# SS against the library's 320 ps, and nothing after detailed routing looked at slew. Here
+# the driver of each net with a slew violation, a flop among them, moves one flavor faster,
+# where its hold keeps 5 ps, for at most three rounds. What is left stays in the log, and
+# sign-off's electrical check fails on it.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} { lappend pins [lindex $line 0] }
+  }
+  return [lsort -unique $pins]
+}
+proc slew_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  }
+  if {[llength $driver] != 1} { return "" }
+  return [sta::sta_to_db_inst [$driver instance]]
+}
+set slew_swaps 0
+set violators [slew_violators]
+utl::info FLW 989 [format "eco slew: %d pins over their slew limit before: %s" \
+  [llength $violators] [lrange $violators 0 9]]
+for {set round 1} {$round <= 3 && [llength $violators]} {incr round} {
+  set changes [dict create]
+  foreach pin_name $violators {
+    set inst [slew_driver $pin_name]
+    if {$inst eq "" || [dict exists $changes [$inst getName]]} continue
+    set master [flavor_step $inst 1 1]
+    if {$master eq "" || [cell_slack $inst slack_min] < 5.0} {
+      utl::warn FLW 990 "eco slew: driver of $pin_name cannot move one flavor faster"
+      continue
+    }
+    dict set changes [$inst getName] [list $inst $master]
+  }
+  if {[dict size $changes] == 0} break
+  dict for {name change} $changes {
+    lassign $change inst master
+    $inst swapMaster $master
+  }
+  incr slew_swaps [dict size $changes]
+  read_parasitics
+  set violators [slew_violators]
+  utl::info FLW 989 [format "eco slew: round %d, %d drivers one flavor faster, %d pins over their limit" \
+    $round [dict size $changes] [llength $violators]]
+}
+utl::info FLW 989 [format "eco slew: %d swaps, %d pins over their slew limit after: %s" \
+  $slew_swaps [llength $violators] [lrange $violators 0 9]]
+
 # RESULT
 # Extraction rewrites every net's wire in its own order and drops the router's patches, so
 # this session's database is not written. The swaps go to a list, which flow/eco_apply.tcl
