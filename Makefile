@@ -204,7 +204,7 @@ drill-checks:
 	REVISION=0x32 REVISION_DB=$(DRILL_DIR)/6_final.odb openroad -exit -no_splash -threads 2 scripts/revision_check.tcl || status=1; \
 	for corner in slow fast; do \
 		CORNER=$$corner ECO_DB=$(DRILL_DIR)/6_final.odb ECO_SPEF=$(DRILL_DIR)/6_final_$$corner.spef \
-		ECO_NETS=$(DRILL_DIR)/touched_nets.txt openroad -exit -no_splash -threads 2 scripts/eco_paths.tcl || status=1; \
+		ECO_NETS=$(DRILL_DIR)/changed_nets.txt openroad -exit -no_splash -threads 2 scripts/eco_paths.tcl || status=1; \
 	done; \
 	exit $$status
 

@@ -1,13 +1,15 @@
 # METAL-ONLY ECO
 #   make metal-eco ECO=NAME         rewire as eco/NAME/connections.txt says, into build/eco/NAME
 #   make metal-eco-check ECO=NAME   the description's checks alone; writes no database
-# ECO_FILE names another description, ECO_DB another input database (its .sdc and .gds
-# beside it). The outputs are copied into build/eco/NAME only once the report has passed, and
-# the report fails when a net that the description does not touch changed its wiring. Each
-# merged database is checked for DRC around the touched nets; markers on them send the touched
-# nets back to the router with obstructions over the markers, for at most ECO_DRC_ROUNDS
-# rounds. The kit has one set of extraction rules, so the SPEF of each corner is the same
-# extraction under that corner's name.
+# ECO_FILE names another description, ECO_DB another input database (its .sdc and .gds beside
+# it). The outputs are copied into build/eco/NAME only once the report has passed, and the
+# report fails when a net that the description does not touch, nor a DRC round released,
+# changed its wiring. Each merged database is checked for DRC around the touched nets; a new
+# marker on them sends the touched nets back to the router with the marker's other nets
+# released to be routed again (or, for a clock neighbour, an obstruction over the marker), for
+# at most ECO_DRC_ROUNDS rounds. changed_nets.txt lists the touched and the released nets. The
+# kit has one set of extraction rules, so the SPEF of each corner is the same extraction under
+# that corner's name.
 
 ECO ?=
 ECO_FILE ?= eco/$(ECO)/connections.txt
@@ -16,7 +18,7 @@ ECO_SDC ?= $(basename $(ECO_DB)).sdc
 ECO_INPUT_GDS ?= $(basename $(ECO_DB)).gds
 ECO_THREADS ?= 8
 ECO_CORNERS := slow fast
-ECO_DRC_ROUNDS ?= 4
+ECO_DRC_ROUNDS ?= 6
 PYTHON ?= python3
 
 ECO_DIR = build/eco/$(ECO)
@@ -81,4 +83,6 @@ metal-eco:
 	for file in $(ECO_OUTPUTS); do cp -p $(ECO_RESULTS)/$$file $(ECO_DIR)/$$file; done
 	for corner in $(ECO_CORNERS); do ln -f $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final_$$corner.spef; done
 	cp $(ECO_WORK)/touched_nets.txt $(ECO_WORK)/metal_eco_report.txt $(ECO_DIR)/
+	touch $(ECO_WORK)/released_nets.txt
+	cat $(ECO_WORK)/touched_nets.txt $(ECO_WORK)/released_nets.txt > $(ECO_DIR)/changed_nets.txt
 	@echo "metal-eco: $(ECO) passed, outputs in $(ECO_DIR)"

@@ -167,6 +167,16 @@ proc check_markers {box path} {
   return $markers
 }
 
+# Whether a box overlaps any of a list of boxes (DBU)
+proc over_pin {box pins} {
+  lassign $box x1 y1 x2 y2
+  foreach pin $pins {
+    lassign $pin px1 py1 px2 py2
+    if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} { return 1 }
+  }
+  return 0
+}
+
 proc write_lines {path lines} {
   set channel [open $path w]
   foreach line $lines { puts $channel $line }
@@ -547,9 +557,18 @@ if {$phase eq "apply"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set touched [read_touched $work/touched_nets.txt]
+  set released [read_released $work/released_nets.txt]
   set wires [read_wires $work/wires.txt]
   set lengths {}
-  foreach name $touched {
+  # A neighbour released by an earlier round (below) was routed again with the touched nets,
+  # so its wiring in the patched database gives way to the router's.
+  foreach name $released {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { eco_fail 1160 "metal eco: released net $name is not in the patched database" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net clearGuides
+  }
+  foreach name [concat $touched $released] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { eco_fail 1151 "metal eco: touched net $name is not in the patched database" }
     if {[$net getWire] ne "NULL"} { eco_fail 1152 "metal eco: touched net $name still has wiring in the patched database" }
@@ -569,8 +588,8 @@ if {$phase eq "apply"} {
   write_db $::env(ECO_FILL_ODB)
   write_lines $work/touched_lengths.txt $lengths
   set merge_seconds [elapsed]
-  eco_info 1156 [format "metal eco: wiring of %d touched nets merged into %s in %.1f s" \
-    [llength $touched] $::env(ECO_FILL_ODB) $merge_seconds]
+  eco_info 1156 [format "metal eco: wiring of %d touched and %d released nets merged into %s in %.1f s" \
+    [llength $touched] [llength $released] $::env(ECO_FILL_ODB) $merge_seconds]
 
   # DRC OF THE MERGED DATABASE
   # The router held the untouched nets as special wiring and does not apply every spacing
@@ -578,7 +597,13 @@ if {$phase eq "apply"} {
   # checked again over the input's box and the touched nets widened by 5 um. A marker that
   # the input has too (type, layer, box and nets) is the input's. A new marker on a touched
   # net gets a routing obstruction for the next round, its box widened by the layer's pitch
-  # so that the rerouted wire keeps clear of the spacing rule.
+  # so that the rerouted wire keeps clear of the spacing rule. Where that box on M1 or M2
+  # overlaps a pin of a net being routed, the obstruction would lie on the pin's own access
+  # (in the build of b1d1008 it left two shorts there), so the marker's other nets are
+  # released instead: they lose their wiring and are routed again with the touched nets, and
+  # the router, which applies every spacing rule between regular nets, clears the marker from
+  # either side. A clock or supply neighbour is never released; its marker keeps the
+  # obstruction. The released nets are listed in the report apart from the touched ones.
   set round $::env(ECO_ROUND)
   set rounds $::env(ECO_DRC_ROUNDS)
   set input_markers {}
@@ -599,10 +624,19 @@ if {$phase eq "apply"} {
   set found [check_markers $box $work/drc_$round.rpt]
   set drc_seconds [expr {[elapsed] - $drc_started}]
 
-  set touched_plain [lmap name $touched { plain $name }]
+  set touched_plain [lmap name [concat $touched $released] { plain $name }]
+  # Pin boxes of the nets that the router lays anew, where their access vias land
+  set routed_pins {}
+  foreach name [concat $touched $released] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set pin_box [$iterm getBBox]
+      lappend routed_pins [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    }
+  }
   set markers {}
   set counts [dict create input 0 touched 0 untouched 0]
   set obstructions {}
+  set newly_released {}
   foreach marker $found {
     lassign $marker type layer_name x1 y1 x2 y2 nets
     set class untouched
@@ -615,11 +649,27 @@ if {$phase eq "apply"} {
     }
     dict incr counts $class
     lappend markers [join [list $round $class $type $layer_name $x1 $y1 $x2 $y2 $nets] "\t"]
-    if {$class eq "touched"} {
-      set pitch [[[[ord::get_db] getTech] findLayer $layer_name] getPitch]
-      lappend obstructions [list $layer_name {*}[lmap value [list $x1 $y1 $x2 $y2] sign {-1 -1 1 1} {
-        expr {round($value * $dbu) + $sign * $pitch}
-      }]]
+    if {$class ne "touched"} continue
+    set pitch [[[[ord::get_db] getTech] findLayer $layer_name] getPitch]
+    set obstruction [list $layer_name {*}[lmap value [list $x1 $y1 $x2 $y2] sign {-1 -1 1 1} {
+      expr {round($value * $dbu) + $sign * $pitch}
+    }]]
+    set releasable {}
+    if {$layer_name in {M1 M2} && [over_pin [lrange $obstruction 1 end] $routed_pins]} {
+      foreach name $nets {
+        if {[plain $name] in $touched_plain} continue
+        set net [find_by_name net $name]
+        if {$net ni {NULL AMBIGUOUS} && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
+          lappend releasable [$net getName]
+        }
+      }
+    }
+    if {[llength $releasable]} {
+      foreach name $releasable {
+        if {$name ni $newly_released} { lappend newly_released $name }
+      }
+    } else {
+      lappend obstructions $obstruction
     }
   }
   set channel [open $work/markers.txt a]
@@ -628,15 +678,21 @@ if {$phase eq "apply"} {
   set channel [open $work/obstructions.txt a]
   foreach obstruction $obstructions { puts $channel $obstruction }
   close $channel
+  set channel [open $work/released_nets.txt a]
+  foreach name $newly_released { puts $channel $name }
+  close $channel
   set channel [open $work/drc_rounds.txt a]
   puts $channel [join [list $round [dict get $counts touched] [dict get $counts untouched] [dict get $counts input] \
     [format %.1f $drc_seconds] {*}[lmap value $box { expr {double($value) / $dbu} }]] "\t"]
   close $channel
   write_lines $work/figures_merge.txt [list "seconds $merge_seconds" "drc_round $round" \
     "drc_seconds $drc_seconds" "drc_touched_markers [dict get $counts touched]" \
-    "drc_untouched_markers [dict get $counts untouched]" "drc_input_markers [dict get $counts input]"]
+    "drc_untouched_markers [dict get $counts untouched]" "drc_input_markers [dict get $counts input]" \
+    "drc_released_nets [llength $newly_released]" "drc_obstructions [llength $obstructions]"]
   eco_info 1158 [format "metal eco: DRC round %d of %d: %d new markers on touched nets, %d new among untouched nets alone, %d of the input, %.1f s" \
     $round $rounds [dict get $counts touched] [dict get $counts untouched] [dict get $counts input] $drc_seconds]
+  eco_info 1161 [format "metal eco: DRC round %d: %d neighbours released for the next round (%s), %d obstructions" \
+    $round [llength $newly_released] [lrange $newly_released 0 9] [llength $obstructions]]
   if {[dict get $counts touched] && $round >= $rounds} {
     eco_fail 1159 "metal eco: [dict get $counts touched] DRC markers on touched nets remain after $rounds rounds ($work/drc_$round.rpt)"
   }

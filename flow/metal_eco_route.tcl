@@ -29,6 +29,20 @@ foreach name [read_touched $work/touched_nets.txt] {
   dict set touched $name $net
 }
 
+# RELEASED NEIGHBOURS
+# Untouched nets that a new DRC marker of an earlier round joined to a touched net lose their
+# wiring and are routed again with the touched nets (flow/metal_eco.tcl, DRC of the merged
+# database).
+set released [read_released $work/released_nets.txt]
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 1132 "metal eco route: released net $name is not in the DEF" }
+  if {[dict exists $touched $name]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set touched $name $net
+}
+figure released_nets [llength $released]
+
 # HELD NETS
 # Every regular net with wiring that is not touched. A net without wiring that has two or
 # more pins and is not touched means an input that was not fully routed: refused.
@@ -105,7 +119,7 @@ if {[file exists $work/obstructions.txt]} {
   close $channel
 }
 figure drc_obstructions $obstructions
-utl::info FLW 1131 "metal eco route: round $::env(ECO_ROUND), $obstructions routing obstructions from the DRC of the merged database"
+utl::info FLW 1131 "metal eco route: round $::env(ECO_ROUND), [llength $released] released neighbours and $obstructions routing obstructions from the DRC of the merged database"
 
 # GLOBAL ROUTE
 # The layers, clock layers and adjustments of the flow (the platform's FASTROUTE_TCL). The

@@ -255,3 +255,16 @@ proc read_touched {path} {
   close $channel
   return $nets
 }
+
+# Neighbours released by the DRC rounds of the merged database (flow/metal_eco.tcl), one name a
+# line; none before the first round
+proc read_released {path} {
+  if {![file exists $path]} { return {} }
+  set channel [open $path]
+  set nets {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line ne "" && $line ni $nets} { lappend nets $line }
+  }
+  close $channel
+  return $nets
+}

@@ -186,6 +186,11 @@ def main():
     work = args.work
     touched = read_touched(os.path.join(work, "touched_nets.txt"))
     lengths = read_lengths(os.path.join(work, "touched_lengths.txt"))
+    # Neighbours that the DRC rounds routed again with the touched nets (flow/metal_eco.tcl)
+    released_path = os.path.join(work, "released_nets.txt")
+    released = []
+    if os.path.exists(released_path):
+        released = sorted({line for line in read_lines(released_path) if line})
     figures = {}
     for phase in ("apply", "route", "merge", "flow"):
         for key, value in read_figures(os.path.join(work, f"figures_{phase}.txt")).items():
@@ -235,20 +240,30 @@ def main():
     unchanged_touched = sorted(touched_names - reconnected - set(new_nets))
     if unchanged_touched:
         fail(f"touched nets whose pins did not change: {' '.join(unchanged_touched[:10])}")
-    foreign = sorted(rewired - touched_names)
+    released_names = set(released) - touched_names
+    foreign = sorted(rewired - touched_names - released_names)
     if foreign:
         fail(f"{len(foreign)} nets that the description does not touch changed their wiring: {' '.join(foreign[:10])}")
+    lost_released = sorted(released_names - set(common))
+    if lost_released:
+        fail(f"released nets not in both DEFs: {' '.join(lost_released[:10])}")
+    released_changed = sorted(released_names & reconnected)
+    if released_changed:
+        fail(f"released nets changed their pins: {' '.join(released_changed[:10])}")
     property_changes = sorted(name for name in common - touched_names
                               if before.properties[name] != after.properties[name])
     if property_changes:
         fail(f"{len(property_changes)} untouched nets changed their properties: {' '.join(property_changes[:10])}")
     same_route = sorted(touched_names - rewired)
-    merge_mismatch = sorted(name for name in touched_names
+    merge_mismatch = sorted(name for name in touched_names | released_names
                             if name in after.routing and routed.routing.get(name) != after.routing[name])
     if merge_mismatch:
         fail(f"{len(merge_mismatch)} touched nets differ from the router's wiring: {' '.join(merge_mismatch[:10])}")
 
-    untouched = common - touched_names
+    released_clocks = sorted(before.clock & released_names)
+    if released_clocks:
+        fail(f"clock nets released for routing: {' '.join(released_clocks[:10])}")
+    untouched = common - touched_names - released_names
     identical = sum(1 for name in untouched if before.routing[name] == after.routing[name])
     clocks = before.clock & untouched
     identical_clocks = sum(1 for name in clocks if before.routing[name] == after.routing[name])
@@ -292,7 +307,9 @@ def main():
                   f"{figures.get('apply.moves')} move)")
     report.append("")
     report.append(f"nets touched by the description (pin set changed): {len(touched_names)}")
-    report.append(f"nets whose wiring changed: {len(rewired)}, all of them touched: "
+    report.append(f"neighbours routed again to clear DRC markers with touched nets: {len(released_names)}"
+                  + (f" ({' '.join(sorted(released_names))})" if released_names else ""))
+    report.append(f"nets whose wiring changed: {len(rewired)}, all of them touched or released: "
                   f"{'yes' if not foreign else 'NO, ' + str(len(foreign)) + ' others'}")
     if same_route:
         report.append(f"touched nets with the same wiring as before (no wire to route): {' '.join(same_route)}")
