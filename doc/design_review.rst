@@ -583,9 +583,13 @@ record that gives its figures, and a fix that is still open says so.
        detailed routing. In run route_b1d1008 one clock gate's enable, driven by a NOR2x1 over 80 um of wire
        (21.3 fF routed), reached 356 ps at SS against the 320 ps limit, and ``electrical`` failed in both modes.
      - serious
-     - open: a slew margin in the repair at global routing, or a slew repair in the flow's ECO stage, then a clean
-       run
-     - ``electrical`` of the release sign-off run
+     - The flow's ECO stage (``flow/eco.tcl``) reads slew on the extracted parasitics and moves the driver of
+       each pin over its limit one threshold-voltage flavor faster where its hold keeps 5 ps (commit 0e5eb48). On
+       a scratch build of that commit it found exactly this pin and cleared it with one swap, setup and hold
+       unchanged (+15.1 ps at SS, +2.8 ps at FF), and ``signoff run --only electrical`` on that build passed
+       13 of 13 items. A slew margin at global routing was not taken: it would have changed every routed result
+       after it without a measured need.
+     - ``electrical`` of the release sign-off run (@ELECTRICAL@)
    * - 64
      - The planted fault ``slvt_over_share`` swapped every logic cell's master, and the database refuses that for
        the spare cells under dont_touch (ODB-0368), so ``faults`` failed in run route_b1d1008.
@@ -598,5 +602,11 @@ record that gives its figures, and a fix that is still open says so.
        route_b1d1008 two of them lay on the pin access of a touched net (the drill's reset net), and the second
        round left two shorts against the obstructions, so ``make drill`` stopped before its sign-off run.
      - serious
-     - open: obstructions must leave the touched nets' own pin shapes clear
-     - ``make drill`` on the release build
+     - A marker whose obstruction on M1 or M2 would overlap a pin of a net being routed releases its other
+       nets instead: they lose their wiring and are routed again with the touched nets, so that the router
+       clears the marker between regular nets; clock and supply nets are never released, and the report lists
+       the released nets and fails when one changes its pins or is a clock net (seen failing on a list with
+       ``clknet_3_1__leaf_pclk`` added). On a scratch build of 0e5eb48 the drill's rounds found 7, 1 and 0 new
+       markers, with 5 neighbours released and 3 obstructions (commit d0fd2d0). Releasing alone, tried first,
+       needed all four rounds then allowed and 10 neighbours, so the stage now allows six.
+     - ``make drill`` on the release build (@DRILL@)
