@@ -574,8 +574,12 @@ A metal-only change is made on the released routed database, whose RTL and scrip
    (format in ``flow/metal_eco.tcl``). Put the RTL and testbench changes beside it as patches.
 #. ``make metal-eco ECO=NAME`` checks the description, refuses any step that would add, remove, move or resize a
    cell, rewires the cells, routes the touched nets with every other net held as special wiring, and writes the
-   database, the netlist, the SPEF of each corner and the GDS into ``build/eco/NAME``. Its report fails when a net
-   that the description does not touch changed its wiring.
+   database, the netlist, the SPEF of each corner and the GDS into ``build/eco/NAME``. The router does not apply
+   every spacing rule against held wiring, so the stage checks the merged database with the router's checker
+   around the touched nets and routes them again, for at most six rounds: a new marker gets a routing
+   obstruction, or, where that obstruction would lie on the pin access of a net being routed, the marker's
+   other net is released and routed again with the touched nets (never a clock or supply net). Its report
+   lists the released nets and fails when any other net changed its wiring.
 #. Sign the change off with a configuration of its own, as ``signoff/drill.toml`` does: the same limits, a
    ``[frozen]`` table from the released database that keeps the base layers, pins, pin order, outline and clock
    tree, ``equiv`` and ``rtl`` against the resynthesized patched RTL, and the bench from the patched testbench.
