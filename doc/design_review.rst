@@ -570,7 +570,9 @@ record that gives its figures, and a fix that is still open says so.
        states differ, 217 registers without a partner), while ``equiv`` proved that netlist against the
        resynthesized patched RTL (run record drill_trial_a70c7b7).
      - serious
-     - open until the drill's run on the release build passes ``rtl``. Run again alone on the same inputs
+     - Closed: the drill's full sign-off run on the release build (run drill_0e5eb48) passed ``rtl`` in
+       2,228 s, 11,771 of 11,774 registers proved and 3 on 64 random runs with no difference, with the rest of
+       the run beside it. Earlier, run again alone on the same inputs
        (``signoff run signoff/drill.toml --only rtl -j 1``), ``rtl`` passed in 1,414 s: 11,775 of 11,778
        registers proved and 3 on 64 random runs with no difference, the same three as in release 1.1. The
        failing result of the full run came from sign-off's second, optimised reading of the RTL (its run folder
@@ -589,14 +591,15 @@ record that gives its figures, and a fix that is still open says so.
        unchanged (+15.1 ps at SS, +2.8 ps at FF), and ``signoff run --only electrical`` on that build passed
        13 of 13 items. A slew margin at global routing was not taken: it would have changed every routed result
        after it without a measured need.
-     - ``electrical`` of the release sign-off run (@ELECTRICAL@)
+     - ``electrical`` of the release sign-off run (run route_0e5eb48: 13 of 13 items, worst slew 318.3 ps at SS on ``_165013_/B``; see row 66)
    * - 64
      - The planted fault ``slvt_over_share`` swapped every logic cell's master, and the database refuses that for
        the spare cells under dont_touch (ODB-0368), so ``faults`` failed in run route_b1d1008.
      - moderate
      - The fault's input skips cells under dont_touch (commit b324e2f); on that run's database it swapped 100,170
        cells and ``targets`` failed ``slvt_share`` at 98.6%.
-     - ``faults`` of the next release sign-off run
+     - ``faults`` of the release sign-off run (run route_0e5eb48: 9 of 9 planted faults caught, ``slvt_over_share``
+       by ``targets: FAIL slvt_share``)
    * - 65
      - The ECO stage's retry puts routing obstructions over the first round's markers. On the build of
        route_b1d1008 two of them lay on the pin access of a touched net (the drill's reset net), and the second
@@ -609,4 +612,12 @@ record that gives its figures, and a fix that is still open says so.
        ``clknet_3_1__leaf_pclk`` added). On a scratch build of 0e5eb48 the drill's rounds found 7, 1 and 0 new
        markers, with 5 neighbours released and 3 obstructions (commit d0fd2d0). Releasing alone, tried first,
        needed all four rounds then allowed and 10 neighbours, so the stage now allows six.
-     - ``make drill`` on the release build (@DRILL@)
+     - ``make drill`` on the release build (run drill_0e5eb48: the stage passed after three rounds, and the drill signed off)
+   * - 66
+     - The slew pass of the ECO stage acts only on pins over the limit, and the flow keeps no slew margin. In run
+       route_0e5eb48 the worst slew left at SS is 318.3 ps on ``_165013_/B`` against 320 ps, so a small change of
+       the routing, or a sign-off reading a little apart from the stage's own, can bring a violation back.
+     - moderate
+     - open, listed: a pass with a margin (for example every pin over 300 ps) would hold it off, at the price of
+       more faster-flavor cells; not run, since release 1.2 passes as built.
+     - ``electrical`` of the release sign-off run, which fails if it returns

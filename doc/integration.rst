@@ -9,9 +9,13 @@ messages, APB and the scan ports enter on the north edge. Every figure in these 
 function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
 interface description.
 
-The block is signed off as release 1.1. Run route_2d93b5b, one clean rebuild of commit 2d93b5b, ended with SIGNOFF
-PASS (29 checks passed), and every target of the specification is met, the clk skew among them (35 ps against
-40 ps). The items that stand are listed under `Open items`_.
+The block is signed off as release 1.2 (commit 61e5d20). Run route_0e5eb48, one clean rebuild of commit 0e5eb48,
+ended with SIGNOFF PASS (29 checks passed, 30 with ``--release``), and every target of the specification is met,
+the clk skew among them (35 ps against 40 ps, insertion 401 to 436 ps at SS). Release 1.2 adds spare cells, the
+revision pairs and the metal-only ECO stage to release 1.1 (`Metal-only changes`_). The figures of the sections
+below that name run route_2d93b5b are release 1.1's and were not taken again on release 1.2, except the timing
+models, which ``make check-views`` compared again on route_0e5eb48 (within 0.2 ps at both corners), and the IR
+drop, which is the same to the hundredth of a percent. The items that stand are listed under `Open items`_.
 
 Views
 =====
@@ -600,18 +604,16 @@ Open items
      - the Liberty models agree with flat timing and the abstract LEF with the database (see `Views`_). The models
        are checked at the SDC's 5 fF load only, and not yet in a chip-level STA run.
    * - IR drop
-     - 1.17% on VDD and 1.07% on VSS in run route_2d93b5b, with the SRAMs at an estimated 2.5 mW each. The chip's
+     - 1.17% on VDD and 1.07% on VSS in run route_0e5eb48, with the SRAMs at an estimated 2.5 mW each. The chip's
        budget above the pins is not in our documents.
    * - SRAM views
      - the SRAMs have typical-only views, so every timing path through them carries a 10% derate each way and is an
        estimate, as is their power.
    * - metal-only ECO stage
-     - the drill's routing on the trial of a70c7b7 left two corner-spacing markers on M2 between rerouted nets and
-       held neighbours, which the stage's router did not report (design review row 59). The stage now checks the
-       merged database and routes again around new markers, which cleared both on that database, but sign-off's
-       routing check has not run on its result yet.
-       On the build of run route_b1d1008 the retry's obstructions shorted with a touched net at its own pin
-       access (2 markers on M2), and the stage stopped (design review row 65).
-   * - release 1.2
-     - not made: run route_b1d1008 failed ``electrical`` on one clock gate's enable slew (design review row 63) and
-       ``faults`` on a planted fault (row 64, fixed). Release 1.1 is the signed-off block.
+     - the drill on release 1.2's build (run drill_0e5eb48) signed off with every check; its DRC rounds released
+       five signal nets beside the drill's reset net and routed them again, so a change can alter the wiring of
+       a few neighbours as well as its own nets (listed in its report; clock nets never). The router does not
+       apply every spacing rule against held wiring, which is why the rounds exist (design review rows 59, 65).
+   * - slew margin
+     - the flow repairs slew on extracted parasitics only where a pin is over 320 ps at SS; release 1.2's worst
+       pin is at 318.3 ps (design review row 66).

@@ -8,46 +8,93 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Routed layout](runs/route_2d93b5b.png)
+![Routed layout](runs/route_0e5eb48.png)
 
-The picture is the final database of run `route_2d93b5b` (RTL of commit 2d478cd, flow of
-b98d896, record in `runs/route_2d93b5b.rst`): table bank columns and the coefficient RAM in the
-north-west, the capture and normal-equation RAMs on the south edge, named registers coloured by
-unit.
+The picture is the final database of run `route_0e5eb48` (commit 0e5eb48, release 1.2, record in
+`runs/route_0e5eb48.rst`): table bank columns and the coefficient RAM in the north-west, the
+capture and normal-equation RAMs on the south edge, named registers coloured by unit, the 73 spare
+clusters framed in magenta and the revision tie pairs in black.
 
 ## Status
 
-**Signed off: SIGNOFF PASS, release 1.1.** Commit 2d93b5b was cloned afresh and built from an
-empty build folder with one `make signoff` and an empty home folder (run `route_2d93b5b`):
+**Signed off: SIGNOFF PASS, release 1.2.** Commit 0e5eb48 was cloned afresh and built from an
+empty build folder with one `make signoff` and an empty home folder (run `route_0e5eb48`):
 synthesis to GDS, the views, `signoff run` with every check in both modes and at every corner,
 and the project's own checks. The verdict was SIGNOFF PASS with 29 checks passed, recorded in
-`runs/signoff.csv`. The project's own checks all passed, the clk skew target among them (35 ps
-against 40 ps), and `make check-views` passed on the views that run built. Nothing is open:
-`signoff/pending` is empty.
+`runs/signoff.csv`; the project's own checks all passed, the clk skew target among them (35 ps
+against 40 ps), and `make check-views` passed on the views that run built. `signoff run --release`
+on the release checkout passed with 30 checks. Nothing is open: `signoff/pending` is empty.
 
-**Release 1.2 is not made yet.** Its job is a block ready for metal-only ECOs: 73 spare clusters
-of 22 cells over the whole core (190.5 um^2, 1.36% of the standard-cell area, every row point within
-25 um of a whole cluster), the ID register's revision byte set by a tie-high and tie-low pair for
-each bit, a metal-only ECO stage (`make metal-eco ECO=NAME`) and its drill (`make drill`, not
-shipped: revision 0x32 and one logic change in the scheduler). A clean `make signoff` of commit
-b1d1008 from an empty build (run `route_b1d1008`, record in `runs/route_b1d1008.rst`, picture
-`runs/route_b1d1008.png`) gave **SIGNOFF FAIL** on two checks, with 27 passed and every own check
-passing (clk skew 35 ps, setup +15.1 ps, hold +2.8 ps at FF, 108,923 cells, 55.5% of the core,
-82.9 mW, revision 0x31, 16 chains of at most 785 flops):
+**Release 1.2** is commit 61e5d20: the flow and RTL of 0e5eb48 with the sign-off record of
+`route_0e5eb48` and the ECO stage's DRC retry of d0fd2d0 (which `make signoff` does not run).
+Its job was a block ready for metal-only ECOs: 73 spare clusters of 22 cells over the whole core
+(1,606 cells, 190.5 um^2, 1.36% of the standard-cell area; every row point within 24.62 um of a
+whole cluster, aim 25 um), the ID register's revision byte set by a tie-high and tie-low pair for
+each bit (0x31), a metal-only ECO stage (`make metal-eco ECO=NAME`) and its drill (`make drill`,
+not shipped: revision 0x32 and one logic change in the scheduler). Commit 0e5eb48 was cloned
+afresh and built from an empty build folder with one `make signoff FLOW_THREADS=13
+SIGNOFF_ARGS=--record` and an empty home folder (run `route_0e5eb48`, record in
+`runs/route_0e5eb48.rst`, picture `runs/route_0e5eb48.png` with the spare clusters and revision
+pairs marked): SIGNOFF PASS with 29 checks passed, and every own check passing. On the release
+checkout and that build, `make check-views` passed and
+`signoff run signoff/fedaia_dpd.toml --release` gave SIGNOFF PASS with 30 checks passed (the record
+compared within its bars, the nine planted faults caught). `make drill` on that build gave SIGNOFF
+PASS with 29 checks passed and its record (figures below). `signoff/pending` is empty.
 
-- `electrical`: one clock gate's enable (`u_learning.u_solver.g_set[0].g_lane[1].u_v_gate.u_icg/ENA`)
-  has 356 ps of slew at SS against 320 ps: a NOR2x1 drives it over 80 um of wire, which the slew
-  repairs at the tree and at global routing judged on their estimates. Open: the flow needs a slew
-  margin at global routing or a slew repair after detailed routing.
-- `faults`: the planted fault `slvt_over_share` could not swap the spare cells under dont_touch.
-  Fixed in b324e2f and seen failing `slvt_share` as planted on that run's database; not yet in a
-  sign-off run.
+Two earlier attempts did not sign off. `route_b1d1008` (`runs/route_b1d1008.rst`) failed
+`electrical` on one clock gate's enable (356 ps of slew at SS against 320 ps, left by the
+estimate-based slew repairs) and `faults` on a planted fault that tried to swap the dont_touch
+spares; 0e5eb48 adds a slew pass on extracted parasitics to the flow's ECO stage (one
+threshold-voltage swap cleared that pin) and b324e2f fixed the fault. On that build `make drill`
+stopped in the ECO stage's retry, whose obstructions shorted with a touched net at its own pin
+access; d0fd2d0 releases the neighbour there instead. The trial of a70c7b7
+(`runs/trial_a70c7b7.rst`, `runs/drill_trial_a70c7b7.rst`) sized the spare plan.
 
-`make drill` on that build stopped in the ECO stage: the retry round's obstructions over the first
-round's 7 markers shorted with the drill's reset net at its own pin access (2 markers on M2), so the
-drill has no record yet. The earlier trial (`runs/trial_a70c7b7.rst`, `runs/drill_trial_a70c7b7.rst`)
-stands as it was. Until release 1.2 is made, release 1.1 below is the signed-off block, and the
-status table gives its figures.
+Release 1.2 against release 1.1, each figure from its release run's record:
+
+| figure | release 1.1 (`route_2d93b5b`) | release 1.2 (`route_0e5eb48`) |
+|---|---|---|
+| spare cells, their area and share of the standard-cell area | none | 1,606 in 73 clusters, 190.5 um^2, 1.36% |
+| revision cells | none (a synthesis constant) | 8 tie pairs, read 0x31 |
+| placed cells | 106,870 | 108,923 (+1.9%) |
+| standard-cell area | 13,737.9 um^2 | 13,984.4 um^2 (+1.8%) |
+| utilization at floorplan and routed | 52.6% and 54.8% | 52.6% and 55.5% |
+| power on the workload at SS | 82.37 mW | 82.89 mW (+0.6%) |
+| leakage and clock power at SS | 2.40 and 6.34 mW | 2.29 and 6.79 mW |
+| setup at SS, extracted | +14.0 ps | +15.1 ps |
+| hold at SS and FF, extracted | +20.4 and +3.2 ps | +6.8 and +2.8 ps |
+| clk skew, extracted, late arrivals at SS (`scripts/targets.tcl`) | 35 ps (met) | 35 ps (met) |
+| clk insertion at SS (`scripts/targets.tcl`) | 381 to 416 ps | 401 to 436 ps |
+| fb_clk and pclk skew | 13 and 4 ps | 9 and 4 ps |
+| sign-off's register skew and mean register arrival, clk at SS | 29.7 ps, 368.6 ps | 35.9 ps, 393.2 ps |
+| hold buffers, tree + global routing | 1,513 + 418 = 1,931 | 1,366 + 439 = 1,805 |
+| scan chains | 16 (max 770 flops) | 16 (max 785 flops, 146 spare flops among them) |
+| SLVT share | 8.5% of cells | 6.6% of cells |
+| wire length | 516,243 um | 520,144 um |
+| static IR drop, VDD and VSS | 1.17% and 1.07% | 1.17% and 1.07% |
+| router markers, DRC, LVS | 0, pass, pass | 0, pass, pass |
+| sign-off verdict (`make signoff`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+
+The hold at SS fell to +6.8 ps on a port path (`scan_in[8]` into a scan flop), which sign-off
+times from the mean clock arrival. The clk tree arrives about 20 ps later than in 1.1 (insertion
+401 to 436 ps against 381 to 416 ps); the cause was not measured. The worst slew left at SS is 318.3 ps against 320 ps
+(`_165013_/B`), within the limit by 1.7 ps (design review row 63).
+
+The drill (`make drill DRILL_ARGS=--record` on the release build; record in
+`runs/drill_0e5eb48.rst`):
+
+| drill figure | `drill_0e5eb48` |
+|---|---|
+| sign-off (`signoff/drill.toml`, `--record`) | SIGNOFF PASS, 29 passed; `frozen`: 0 cells added, removed, resized or moved |
+| revision read on the ECO database | 0x32 (`scripts/revision_check.tcl`) |
+| nets touched by the description, rerouted | 14 touched (11 with new wire, 3 need none), 5 neighbours released by the DRC rounds; every other net bit-identical, all 1,461 clock nets among them; `frozen` counts 14 nets rerouted |
+| wire changed | touched nets 80.2 um before, 159.2 um after (+79.0 um); total 520,144 to 520,223 um |
+| changed paths (`scripts/eco_paths.tcl`) | setup +49.4 ps at SS (through the reset net), hold +41.4 ps at SS and +14.5 ps at FF (the spare flop's QN into the next scan flop) |
+| block timing | setup +15.1 ps at SS, hold +6.8 ps at SS and +2.8 ps at FF, as released |
+| clk skew (`scripts/targets.tcl`) | 35 ps, insertion 401 to 436 ps, as released |
+| DRC of the merged database, rounds | 7, 1 and 0 new markers on touched nets (5 neighbours released, 3 obstructions) |
+| router markers, DRC, LVS | 0, pass, pass |
+| run time | ECO stage 11 min (664 s), whole `make drill` 53 min beside the release run |
 
 **Release 1.1** is commit 5aa5d5c: the flow of b98d896 and the RTL of 2d478cd, with the sign-off
 record of `route_2d93b5b` (commit dec456a, which also took the skew row out of `signoff/pending`)
@@ -73,6 +120,7 @@ stayed open.
 |---|---|---|---|
 | 1.0 | f9275a7 | `route_f843e90` | SIGNOFF PASS (30 checks with `--release`); clk skew 42 ps listed in `signoff/pending` |
 | 1.1 | 5aa5d5c | `route_2d93b5b` (2d93b5b) | SIGNOFF PASS (30 checks with `--release`); nothing open |
+| 1.2 | 61e5d20 | `route_0e5eb48` (0e5eb48) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_0e5eb48` SIGNOFF PASS |
 
 Release 1.1 against release 1.0, each figure from its release run's record:
 
@@ -103,40 +151,41 @@ report, a review finding or a failing test, given in its commit message. Two suc
 followed: the four-lane interlocks (24666aa, the four-lane bench hung in the solve) and the
 diagonal wait at every lane count (2d478cd, pivots compared with the wrong floor).
 
-Bench figures come from the sign-off run of `route_2d93b5b` (workload run, three lanes) and
+Bench figures come from the sign-off run of `route_0e5eb48` (commit 0e5eb48) (workload run, three lanes) and
 from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing through the
 SRAMs and the SRAMs' power rest on their typical-only views and are estimates.
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, extracted | +14.0 ps | route_2d93b5b | met |
-| core clock, hold | not negative at FF, extracted | +3.2 ps at FF, +20.4 ps at SS | route_2d93b5b | met |
-| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_2d93b5b | met |
-| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_2d93b5b | met |
-| throughput | 983.04 Msps | 983.23 Msps at the output | route_2d93b5b | met |
-| table build | at most 1,200 cycles | 926 cycles | route_2d93b5b | met |
-| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three, which sign-off's goal scales to 38,400 | bench, route_2d93b5b | met |
-| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three, which sign-off's goal scales to 49,410 at four | bench, route_2d93b5b | met |
-| full scan | 16 chains of at most 800 flops | 11,231 scan flops in 16 chains of 90 to 770; shift simulation passes through every chain | route_2d93b5b | met |
-| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 54.8% routed | route_2d93b5b | met |
-| SLVT share | at most 28% of cells | 8.5% of cells | route_2d93b5b | met |
-| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (82.4 mW, SRAMs at 2.5 mW each, estimate) | route_2d93b5b | met |
-| clock slew | 60 ps at the clock pins | 38.3 ps, `clocks` passes | route_2d93b5b | met |
-| clock skew | within 40 ps | clk 35 ps extracted by the own check (insertion 381 to 416 ps at SS; 42 ps in release 1.0, 44 ps in route_fa48343; sign-off's figure 29.7 ps), fb_clk 13 ps, pclk 4 ps | route_2d93b5b | met |
-| routing | no router marker | none; no open or short | route_2d93b5b | met |
-| netlist against RTL | every register matches | `rtl` passes: 11,695 of 11,698 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_2d93b5b | met |
-| DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_2d93b5b | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_2d93b5b | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_2d93b5b | met |
-| hand-off views | views match the flat block | `make views` builds them and `make check-views` passes: the abstract matches the database and the pin order files, the Liberty models agree with derated flat timing within 0.2 ps at both corners (tolerance 5 ps) | route_2d93b5b | met |
+| core clock, setup | 941 ps at SS, 5% OCV, extracted | +15.1 ps | route_0e5eb48 | met |
+| core clock, hold | not negative at FF, extracted | +2.8 ps at FF, +6.8 ps at SS | route_0e5eb48 | met |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_0e5eb48 | met |
+| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_0e5eb48 | met |
+| throughput | 983.04 Msps | 983.23 Msps at the output | route_0e5eb48 | met |
+| table build | at most 1,200 cycles | 926 cycles | route_0e5eb48 | met |
+| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three, which sign-off's goal scales to 38,400 | bench, route_0e5eb48 | met |
+| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three, which sign-off's goal scales to 49,410 at four | bench, route_0e5eb48 | met |
+| full scan | 16 chains of at most 800 flops | 11,377 scan flops (146 spare flops among them) in 16 chains of 92 to 785; shift simulation passes through every chain | route_0e5eb48 | met |
+| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 55.5% routed | route_0e5eb48 | met |
+| SLVT share | at most 28% of cells | 6.6% of cells | route_0e5eb48 | met |
+| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (82.9 mW, SRAMs at 2.5 mW each, estimate) | route_0e5eb48 | met |
+| clock slew | 60 ps at the clock pins | 47.8 ps, `clocks` passes | route_0e5eb48 | met |
+| clock skew | within 40 ps | clk 35 ps extracted by the own check (insertion 401 to 436 ps at SS; 35 ps in release 1.1, 42 ps in release 1.0; sign-off's figure 35.9 ps), fb_clk 9 ps, pclk 4 ps | route_0e5eb48 | met |
+| routing | no router marker | none; no open or short | route_0e5eb48 | met |
+| netlist against RTL | every register matches | `rtl` passes: 11,770 of 11,773 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_0e5eb48 | met |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_0e5eb48 | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_0e5eb48 | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_0e5eb48 | met |
+| hand-off views | views match the flat block | `make views` builds them and `make check-views` passes: the abstract matches the database and the pin order files, the Liberty models agree with derated flat timing within 0.2 ps at both corners (tolerance 5 ps) | route_0e5eb48 | met |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (and with `--release`) | route_2d93b5b | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (30 with `--release`) | route_0e5eb48 | met |
 
 The shipped build has three lanes. `make bench-lanes4`, which CI runs, builds the same testbench at
 four lanes and runs all its tests; five and six lanes pass as well (see the specification). The
 project's own checks (`scripts/checks.mk`: scan shift through every chain, the four-state reset
-run in Icarus, and the SLVT, utilization and clock-tree targets) ran on the routed database of
-`route_2d93b5b`, and all pass; they passed again on the release checkout, with `signoff/pending` empty. The west and east pins follow the order files
+run in Icarus, the SLVT, utilization and clock-tree targets, the spare clusters' reach and the
+revision pairs) ran on the routed database of `route_0e5eb48` in that run, and all pass, with
+`signoff/pending` empty. The west and east pins follow the order files
 `flow/pins_west.txt` and `flow/pins_east.txt`, written in the neighbours' bus order. Chip
 integration is described in `doc/integration.rst`.
 
@@ -174,6 +223,8 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 | `make signoff` | everything to GDS, then `make views` followed by `signoff run` with all checks, with `scripts/checks.mk own-checks` beside them; runs for hours, outside CI |
 | `make views` | the block's views for chip integration in `build/views`, from the routed database: GDS, abstract LEF (pins as placed, M1 to M7 obstructed, supply pins on M8 and M9), Verilog netlist, SDC of `func` and `shift`, and SPEF and a Liberty timing model in `func` at SS and at FF, each corner in an OpenROAD session of its own, with every value measured in derated flat timing; the two corners run side by side, about 12 minutes on 2 x 2 threads |
 | `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output, edge by edge, against flat timing of the block at that corner (the late clock-to-output at SS, the early one at FF), within 5 ps; about 10 minutes |
+| `make metal-eco ECO=NAME` | a metal-only ECO on the routed database as `eco/NAME/connections.txt` describes (spare and revision cells only), routed with every other net held, with its report and outputs in `build/eco/NAME` (see `doc/integration.rst`) |
+| `make drill` | the drill of `eco/drill` on the release build: patched RTL synthesized, the metal-only ECO, the project's skew, revision and changed-path checks on its database, and `signoff run signoff/drill.toml`; not part of `make signoff`, not shipped |
 | `make picture` | PNG of the newest placed or routed database |
 
 Each flow stage is redone when the content of its inputs changes, not their dates, so a build
