@@ -26,7 +26,8 @@ against 40 ps), and `make check-views` passed on the views that run built. `sign
 on the release checkout passed with 30 checks. Nothing is open: `signoff/pending` is empty.
 
 **Release 1.2** is commit 61e5d20: the flow and RTL of 0e5eb48 with the sign-off record of
-`route_0e5eb48` and the ECO stage's DRC retry of d0fd2d0 (which `make signoff` does not run).
+`route_0e5eb48` and the ECO stage's DRC retry of d0fd2d0 (its DRC rounds, which `make signoff` does not
+run; the release run's planted ECO fault runs the stage's unchanged description check).
 Its job was a block ready for metal-only ECOs: 73 spare clusters of 22 cells over the whole core
 (1,606 cells, 190.5 um^2, 1.36% of the standard-cell area; every row point within 24.62 um of a
 whole cluster, aim 25 um), the ID register's revision byte set by a tie-high and tie-low pair for
