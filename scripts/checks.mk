@@ -10,7 +10,7 @@ CHECKS_WORK ?= build/checks
 # The routed database once it exists, else the placed one
 CHECKS_DB = $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb) $(CHECKS_RESULTS)/3_place.odb)
 
-.PHONY: own-checks scan-netlist scan-shift four-state targets spare-reach revision
+.PHONY: own-checks scan-netlist scan-shift four-state targets spare-reach revision power-table
 
 # ALL
 # Every check runs, whatever the ones before it gave.
@@ -55,3 +55,21 @@ spare-reach:
 # REVISION, when set, overrides the value in the RTL.
 revision:
 	REVISION_DB=$(CHECKS_DB) openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/revision_check.tcl
+
+# SIGN-OFF POWER
+# The power of a sign-off run by class, unit and SRAM, as power.rst and power.tsv in $(POWER_WORK).
+POWER_SIGNOFF ?= build/signoff/full
+POWER_WORK ?= $(CHECKS_WORK)/power
+POWER_DB ?= $(CHECKS_RESULTS)/6_final.odb
+POWER_KIT ?= build/kit/asap7
+POWER_LIMITS ?= signoff/fedaia_dpd.limits.toml
+
+power-table:
+	mkdir -p $(POWER_WORK)
+	UNITS_DB=$(POWER_DB) UNITS_OUT=$(POWER_WORK)/units.tsv UNITS_KIT=$(POWER_KIT) \
+		UNITS_SPEF=$(POWER_SIGNOFF)/parasitics/SS.spef UNITS_PORTS=$(POWER_SIGNOFF)/power/ports.sdc \
+		openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/power_units.tcl
+	$(PYTHON) scripts/power_table.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+		--report $(POWER_SIGNOFF)/report.json --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+		--units $(POWER_WORK)/units.tsv --limits $(POWER_LIMITS) \
+		--liberty $(sort $(wildcard $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_*.lib*)) --out $(POWER_WORK)

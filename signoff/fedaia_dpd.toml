@@ -2,6 +2,13 @@ include = ["signoff/fedaia_dpd.limits.toml", "signoff/fedaia_dpd.block.toml"]
 design = "design.json"
 patience = 3
 
+# POWER
+# Release 1.3 draws at most 90% of release 1.2's 82.89 mW (run route_0e5eb48), on the same
+# workload, period and corner.
+[[goal]]
+figure = "power_mw"
+max = 74.6
+
 [files]
 synth = "build/flow/results/asap7/fedaia_dpd/base/1_synth.v"
 odb = "build/flow/results/asap7/fedaia_dpd/base/6_final.odb"
