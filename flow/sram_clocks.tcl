@@ -1,10 +1,18 @@
 # SRAM CLOCKS ON THE REGISTER TREE
 # Left on the clock net, the SRAMs get a macro tree of their own that clocks them well
-# ahead of the registers. Their clock pins are taken off before the tree is built
-# (detach_sram_clocks, PRE_CTS_TCL). After it, each SRAM gets a leaf buffer of its own
-# beside the nearest leaf of its clock's register tree that no clock gate feeds, of the
-# same cell and on the same input net (attach_sram_clocks, POST_CTS_TCL). Hung on the
-# register leaf itself, the 25 fF clock pin made that leaf about 25 ps later than the rest.
+# ahead of the registers. Each SRAM is clocked through a clock gate of its own (u_clock_gate
+# of its RAM wrapper), and the gate's clock pin is taken off before the tree is built
+# (detach_sram_clocks, PRE_CTS_TCL), so that the tree sees the registers alone. After it,
+# each gate gets a buffer of its own, of the leaf buffers' cell, beside the buffer that feeds
+# the nearest leaf of its clock's register tree that no clock gate feeds, and on that
+# buffer's input net (attach_sram_clocks, POST_CTS_TCL). The gate takes the place of the
+# leaf level, so the SRAM is clocked about when the registers are.
+#
+# The gate stands beside the SRAM's clock pin, so that only its short output wire is gated
+# and the enable net stays beside the RAM's own ce_in pin. An ICGx1 would drive the 25 fF
+# clock pin in about 130 ps at SS, so the gate is resized to sram_gate_master.
+set sram_gate_master ICGx8DC_ASAP7_75t_L
+set sram_gate_reach 5.0
 
 proc sram_clock_pins {} {
   set pins {}
@@ -14,24 +22,33 @@ proc sram_clock_pins {} {
   return $pins
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 proc detach_sram_clocks {} {
   global sram_clock_roots
   set sram_clock_roots [dict create]
   foreach pin [sram_clock_pins] {
-    dict set sram_clock_roots [[$pin getInst] getName] [[$pin getNet] getName]
-    $pin disconnect
+    set gate [net_driver [$pin getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 968 "sram clocks: [[$pin getInst] getName] is not clocked through a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_clock_roots [[$pin getInst] getName] [list [[$gate_clock getNet] getName] [$gate getName]]
+    $gate_clock disconnect
   }
-  utl::info FLW 960 "sram clocks: [dict size $sram_clock_roots] SRAM clock pins taken off the tree"
+  utl::info FLW 960 "sram clocks: [dict size $sram_clock_roots] SRAM clock gates taken off the tree"
 }
 
 # The clock port behind a net, through repeaters only; empty behind a clock gate
 proc ungated_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach port [$net getBTerms] { return [$port getName] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|INV|CLKBUF|HB)} [[$driver getMaster] getName]]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
@@ -39,26 +56,27 @@ proc ungated_root {net} {
 }
 
 proc attach_sram_clocks {} {
-  global sram_clock_roots
+  global sram_clock_roots sram_gate_master sram_gate_reach
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
 
   # Leaves: nets that clock registers, with their driver's location
   set leaves {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set clocked 0
-    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set clocked 1 }
     }
+    set driver [net_driver $net]
     if {!$clocked || $driver eq ""} continue
     set root [ungated_root $net]
     if {$root ne ""} { lappend leaves [list $net $root [$driver getLocation]] }
   }
 
   set index 0
-  dict for {name root} $sram_clock_roots {
+  dict for {name entry} $sram_clock_roots {
+    lassign $entry root gate_name
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -74,21 +92,31 @@ proc attach_sram_clocks {} {
     }
     if {$best eq ""} { utl::error FLW 961 "sram clocks: no leaf of $root for $name" }
 
-    # Own leaf buffer beside the register leaf
-    set leaf_buffer ""
-    foreach iterm [$best getITerms] {
-      if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-    }
-    set parent [[$leaf_buffer findITerm A] getNet]
+    # Own buffer one level above the leaf
+    set leaf_buffer [net_driver $best]
+    set above [net_driver [[$leaf_buffer findITerm A] getNet]]
+    if {$above eq "" || ![regexp {^(BUF|CLKBUF)} [[$above getMaster] getName]]} { set above $leaf_buffer }
+    set parent [[$above findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$index"]
     set net [odb::dbNet_create $block "clknet_sram_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setLocation {*}[$above getLocation]
     $buffer setPlacementStatus PLACED
+
+    # Gate beside the clock pin
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $net
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_distance [expr {double(abs($gate_x - $x) + abs($gate_y - $y)) / $dbu}]
+    if {$gate_distance > $sram_gate_reach} {
+      $gate setLocation [expr {int($x)}] [expr {int($y)}]
+      $gate setPlacementStatus PLACED
+    }
     incr index
-    utl::info FLW 962 "sram clocks: $name on [$buffer getName], beside [$leaf_buffer getName] on [$parent getName]"
+    utl::info FLW 962 [format "sram clocks: %s through %s (%.1f um from its pin) on %s, beside %s on %s" \
+      $name $gate_name $gate_distance [$buffer getName] [$above getName] [$parent getName]]
   }
 }

@@ -320,6 +320,8 @@ module dpd_learning #(
 
   dpd_sram_capture u_cap_ref (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (cap_ref_we | sweep_ref_ce),
     .we_in   (cap_ref_we),
     .addr_in (cap_ref_we ? cap_ref_addr : sweep_ref_addr),
@@ -329,6 +331,8 @@ module dpd_learning #(
 
   dpd_sram_capture u_cap_fb (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (cap_fb_we | sweep_fb_ce),
     .we_in   (cap_fb_we),
     .addr_in (cap_fb_we ? cap_fb_addr : sweep_fb_addr),
@@ -443,6 +447,8 @@ module dpd_learning #(
 
   dpd_sram_capture u_neq (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (solver_owns_neq ? solver_neq_ce : sweep_neq_ce),
     .we_in   (solver_owns_neq ? solver_neq_we : sweep_neq_we),
     .addr_in (solver_owns_neq ? solver_neq_addr : sweep_neq_addr),

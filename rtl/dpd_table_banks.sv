@@ -2,6 +2,7 @@
 module dpd_table_banks (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,         // opens the RAM clock gates in scan shift
   input  logic         index_valid,     // register 4 holds a valid sample
   input  logic [6:0]   index,
   input  logic [15:0]  index_number,    // number of that sample
@@ -107,6 +108,8 @@ module dpd_table_banks (
   // BANKS
   dpd_sram_table u_tab_a0 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (bank_ce[0][0]),
     .we_in   (bank_we[0][0]),
     .addr_in (bank_addr[0][0]),
@@ -116,6 +119,8 @@ module dpd_table_banks (
 
   dpd_sram_table u_tab_b0 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (bank_ce[0][1]),
     .we_in   (bank_we[0][1]),
     .addr_in (bank_addr[0][1]),
@@ -125,6 +130,8 @@ module dpd_table_banks (
 
   dpd_sram_table u_tab_a1 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (bank_ce[1][0]),
     .we_in   (bank_we[1][0]),
     .addr_in (bank_addr[1][0]),
@@ -134,6 +141,8 @@ module dpd_table_banks (
 
   dpd_sram_table u_tab_b1 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (bank_ce[1][1]),
     .we_in   (bank_we[1][1]),
     .addr_in (bank_addr[1][1]),
@@ -143,6 +152,8 @@ module dpd_table_banks (
 
   dpd_sram_table u_tab_a2 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (bank_ce[2][0]),
     .we_in   (bank_we[2][0]),
     .addr_in (bank_addr[2][0]),
@@ -152,6 +163,8 @@ module dpd_table_banks (
 
   dpd_sram_table u_tab_b2 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ce_in   (bank_ce[2][1]),
     .we_in   (bank_we[2][1]),
     .addr_in (bank_addr[2][1]),

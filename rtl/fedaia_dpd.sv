@@ -108,6 +108,7 @@ module fedaia_dpd #(
   dpd_table_banks u_table_banks (
     .clk          (clk),
     .rst_n        (rst_n_core),
+    .scan_en      (scan_en),
     .index_valid  (index_valid),
     .index        (index),
     .index_number (index_number),
@@ -229,6 +230,8 @@ module fedaia_dpd #(
 
   dpd_sram_coef u_coef (
     .clk     (clk),
+    .rst_n   (rst_n_core),
+    .scan_en (scan_en),
     .ce_in   (coef_ce),
     .we_in   (coef_we),
     .addr_in (coef_addr),
