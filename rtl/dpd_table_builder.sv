@@ -2,6 +2,7 @@
 module dpd_table_builder (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          start,          // restarts a build in progress
   input  logic [2:0]    start_state,
   output logic          busy,
@@ -54,7 +55,18 @@ module dpd_table_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The words load in the 24 cycles that follow a build's start, so the bank's clock is
+  // passed only while a read returns.
+  logic coef_clk;
+
+  dpd_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gclk        (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     if (read_valid) begin
       coef_i[read_slot[4:3]][read_slot[2:0]] <= coef_rdata[15:0];
       coef_q[read_slot[4:3]][read_slot[2:0]] <= coef_rdata[31:16];
@@ -164,6 +176,14 @@ module dpd_table_builder (
   logic signed [15:0] g_hold_q [2][TAPS];
   logic signed [15:0] result_i [TAPS];
   logic signed [15:0] result_q [TAPS];
+  logic               hold_clk;         // runs while results come out
+
+  dpd_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
 
   function automatic logic signed [15:0] sat16(input logic signed [20:0] value);
     if (value > 21'sd32767)
@@ -244,7 +264,7 @@ module dpd_table_builder (
     assign result_i[m] = sat16(acc_i);
     assign result_q[m] = sat16(acc_q);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_clk) begin
       if (result_valid && (result_step == G_STEP)) begin
         g_hold_i[result_word[0]][m] <= result_i[m];
         g_hold_q[result_word[0]][m] <= result_q[m];

@@ -174,6 +174,7 @@ module fedaia_dpd #(
   dpd_table_builder u_table_builder (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .start       (build_start),
     .start_state (build_state),
     .busy        (build_busy),
