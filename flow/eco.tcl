@@ -238,7 +238,12 @@ for {set round 1} {$round <= 12} {incr round} {
 # SS against the library's 320 ps, and nothing after detailed routing looked at slew. Here
 # the driver of each net with a slew violation, a flop among them, moves one flavor faster,
 # where its hold keeps 5 ps, for at most three rounds. What is left stays in the log, and
-# sign-off's electrical check fails on it.
+# sign-off's electrical check fails on it if it is over the library's limit.
+#
+# The pass works to 304 ps, 95% of that limit: the block of run route_0e5eb48 passed by
+# 1.7 ps. Enable nets of clock gates are buffered before routing (SLEW_MARGIN, flow/place.mk).
+set slew_target 304
+set_max_transition $slew_target [current_design]
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -261,8 +266,8 @@ proc slew_driver {pin_name} {
 }
 set slew_swaps 0
 set violators [slew_violators]
-utl::info FLW 989 [format "eco slew: %d pins over their slew limit before: %s" \
-  [llength $violators] [lrange $violators 0 9]]
+utl::info FLW 989 [format "eco slew: %d pins over %d ps before: %s" \
+  [llength $violators] $slew_target [lrange $violators 0 9]]
 for {set round 1} {$round <= 3 && [llength $violators]} {incr round} {
   set changes [dict create]
   foreach pin_name $violators {
@@ -283,11 +288,11 @@ for {set round 1} {$round <= 3 && [llength $violators]} {incr round} {
   incr slew_swaps [dict size $changes]
   read_parasitics
   set violators [slew_violators]
-  utl::info FLW 989 [format "eco slew: round %d, %d drivers one flavor faster, %d pins over their limit" \
-    $round [dict size $changes] [llength $violators]]
+  utl::info FLW 989 [format "eco slew: round %d, %d drivers one flavor faster, %d pins over %d ps" \
+    $round [dict size $changes] [llength $violators] $slew_target]
 }
-utl::info FLW 989 [format "eco slew: %d swaps, %d pins over their slew limit after: %s" \
-  $slew_swaps [llength $violators] [lrange $violators 0 9]]
+utl::info FLW 989 [format "eco slew: %d swaps, %d pins over %d ps after: %s" \
+  $slew_swaps [llength $violators] $slew_target [lrange $violators 0 9]]
 
 # RESULT
 # Extraction rewrites every net's wire in its own order and drops the router's patches, so

@@ -16,7 +16,7 @@ set_max_fanout 32 [current_design]
 # on an INVx1 with 57 loads) kept 0.91 ns of slew and 88 fF in the trial of a70c7b7, so
 # test_mode is free for this repair.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
