@@ -10,9 +10,7 @@
 #
 # The gate stands beside the SRAM's clock pin, so that only its short output wire is gated
 # and the enable net stays beside the RAM's own ce_in pin. An ICGx1 would drive the 25 fF
-# clock pin in about 130 ps at SS, so the gate is resized to sram_gate_master.
-set sram_gate_master ICGx8DC_ASAP7_75t_L
-set sram_gate_reach 5.0
+# clock pin in about 130 ps at SS, so the gate is resized to an ICGx8DC (about 30 ps).
 
 proc sram_clock_pins {} {
   set pins {}
@@ -56,7 +54,9 @@ proc ungated_root {net} {
 }
 
 proc attach_sram_clocks {} {
-  global sram_clock_roots sram_gate_master sram_gate_reach
+  global sram_clock_roots
+  set gate_master ICGx8DC_ASAP7_75t_L
+  set gate_reach 5.0
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -108,10 +108,10 @@ proc attach_sram_clocks {} {
     # Gate beside the clock pin
     set gate [$block findInst $gate_name]
     [$gate findITerm CLK] connect $net
-    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    $gate swapMaster [[ord::get_db] findMaster $gate_master]
     lassign [$gate getLocation] gate_x gate_y
     set gate_distance [expr {double(abs($gate_x - $x) + abs($gate_y - $y)) / $dbu}]
-    if {$gate_distance > $sram_gate_reach} {
+    if {$gate_distance > $gate_reach} {
       $gate setLocation [expr {int($x)}] [expr {int($y)}]
       $gate setPlacementStatus PLACED
     }
