@@ -61,71 +61,145 @@ set delay_masters {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx
   BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set first_master [lsearch -exact $delay_masters BUFx8_ASAP7_75t_L]
 
+# TAIL FIRST
+# A few late leaves set the bar for all the others. In run route_0e5eb48 the latest leaf on
+# the estimate held seven spare flops only, 9 ps after the next, and 593 of the 613 leaves
+# were delayed to it, about 38 ps each. The leaves within leaf_window of the latest get faster
+# leaf buffers, and a tree buffer that drives two or more of them a BUFx24_SL. A round that
+# brings the latest less than 2 ps earlier is taken back, and the step stops there. The
+# resized cells are legalized with the repairs below.
+set faster_masters {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_SL
+  BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_R BUFx24_ASAP7_75t_SL}
 set leaves [clock_leaves $gated_offset]
 lassign [leaf_spread $leaves] earliest latest
-set target [expr {$latest - $leaf_target}]
-utl::info FLW 963 [format "leaf delays: %d leaves of clk from %.1f to %.1f ps, target %.1f ps" \
-  [dict size $leaves] $earliest $latest $target]
-set delays [dict create]
-dict for {name leaf} $leaves {
-  lassign $leaf early late driver net
-  if {$late >= $latest - $leaf_window} continue
-  set index [dict size $delays]
-  set loads [get_pins -of_objects $net -filter "direction==input"]
-  insert_buffer -net $net -load_pins $loads -buffer_cell [lindex $delay_masters $first_master] \
-    -buffer_name clkbuf_delay_$index -net_name clknet_delay_$index
-
-  # insert_buffer appends a number to both names, so the new net is found from a load
-  set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-  foreach iterm [$new_net getITerms] {
-    if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+utl::info FLW 963 [format "leaf delays: %d leaves of clk from %.1f to %.1f ps" [dict size $leaves] $earliest $latest]
+set tail_cells {}
+for {set round 1} {$round <= 3} {incr round} {
+  set parents [dict create]
+  set changes {}
+  dict for {name leaf} $leaves {
+    lassign $leaf early late driver net
+    if {$late < $latest - $leaf_window} continue
+    set master [[$driver getMaster] getName]
+    if {[dict exists $faster_masters $master]} {
+      lappend changes [list $driver $master [dict get $faster_masters $master]]
+    }
+    if {![string match BUF* $master]} continue
+    set parent [[$driver findITerm A] getNet]
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} { dict lappend parents [[$iterm getInst] getName] $name }
+    }
   }
-  dict set delays [$new_net getName] [dict create buffer $buffer index $first_master tried {} done 0]
+  dict for {parent names} $parents {
+    set inst [$block findInst $parent]
+    set master [[$inst getMaster] getName]
+    if {[llength $names] < 2 || ![regexp {^BUFx(8|12|16f|24)_ASAP7_75t_(L|R)$} $master]} continue
+    lappend changes [list $inst $master BUFx24_ASAP7_75t_SL]
+  }
+  if {[llength $changes] == 0} break
+  foreach change $changes {
+    lassign $change inst old new
+    $inst swapMaster [[ord::get_db] findMaster $new]
+  }
+  estimate_parasitics -placement
+  set faster [clock_leaves $gated_offset]
+  lassign [leaf_spread $faster] new_earliest new_latest
+  utl::info FLW 969 [format "leaf delays: tail round %d, %d buffers faster, leaves of clk from %.1f to %.1f ps" \
+    $round [llength $changes] $new_earliest $new_latest]
+  if {$new_latest > $latest - 2.0} {
+    foreach change $changes {
+      lassign $change inst old new
+      $inst swapMaster [[ord::get_db] findMaster $old]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 969 "leaf delays: tail round $round taken back"
+    break
+  }
+  lappend tail_cells {*}[lmap change $changes { [lindex $change 0] getName }]
+  set leaves $faster
+  set earliest $new_earliest
+  set latest $new_latest
 }
 
-# Each round moves every open buffer one master towards its target
-for {set round 1} {$round <= 6} {incr round} {
+# DELAYS
+# A delay buffer takes the register clock pins of its leaf net only, since a net that also
+# feeds tree buffers or a clock gate would delay whole branches with it: in the trial of
+# a9ea098 one such buffer put three leaves of the solver's bank gate 30 ps after the rest.
+# A leaf still earlier than the window after the first pass gets a second buffer in series.
+set target [expr {$latest - $leaf_target}]
+utl::info FLW 963 [format "leaf delays: target %.1f ps" $target]
+set counts [dict create]
+set delayed 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set delays [dict create]
+  dict for {name leaf} $leaves {
+    lassign $leaf early late driver net
+    if {$late >= $latest - $leaf_window} continue
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      if {[regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} { lappend loads $pin }
+    }
+    if {[llength $loads] == 0} continue
+    set index [dict size $delays]
+    insert_buffer -net $net -load_pins $loads -buffer_cell [lindex $delay_masters $first_master] \
+      -buffer_name clkbuf_delay_${pass}_$index -net_name clknet_delay_${pass}_$index
+
+    # insert_buffer appends a number to both names, so the new net is found from a load
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+    }
+    dict set delays [$new_net getName] [dict create buffer $buffer index $first_master tried {} done 0]
+  }
+  if {[dict size $delays] == 0} break
+
+  # Each round moves every open buffer one master towards its target
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set leaves [clock_leaves $gated_offset]
+    set moved 0
+    dict for {net delay} $delays {
+      if {[dict get $delay done]} continue
+      set index [dict get $delay index]
+      set miss [expr {[lindex [dict get $leaves $net] 1] - $target}]
+      dict set delay tried $index $miss
+      set next [expr {$miss > 0 ? $index + 1 : $index - 1}]
+      if {abs($miss) <= 2.0 || $next < 0 || $next >= [llength $delay_masters] || [dict exists [dict get $delay tried] $next]} {
+        dict set delay done 1
+      } else {
+        [$block findInst [dict get $delay buffer]] swapMaster [[ord::get_db] findMaster [lindex $delay_masters $next]]
+        dict set delay index $next
+        incr moved
+      }
+      dict set delays $net $delay
+    }
+    utl::info FLW 964 "leaf delays: pass $pass round $round, $moved buffers moved"
+    if {$moved == 0} break
+  }
+
+  # Each buffer keeps the master that came closest
+  dict for {net delay} $delays {
+    set best [dict get $delay index]
+    set tried [dict get $delay tried]
+    if {[dict exists $tried $best]} {
+      dict for {index miss} $tried {
+        if {abs($miss) < abs([dict get $tried $best])} { set best $index }
+      }
+    }
+    if {$best != [dict get $delay index]} {
+      [$block findInst [dict get $delay buffer]] swapMaster [[ord::get_db] findMaster [lindex $delay_masters $best]]
+    }
+    dict incr counts [lindex $delay_masters $best]
+  }
+  incr delayed [dict size $delays]
   estimate_parasitics -placement
   set leaves [clock_leaves $gated_offset]
-  set moved 0
-  dict for {net delay} $delays {
-    if {[dict get $delay done]} continue
-    set index [dict get $delay index]
-    set miss [expr {[lindex [dict get $leaves $net] 1] - $target}]
-    dict set delay tried $index $miss
-    set next [expr {$miss > 0 ? $index + 1 : $index - 1}]
-    if {abs($miss) <= 2.0 || $next < 0 || $next >= [llength $delay_masters] || [dict exists [dict get $delay tried] $next]} {
-      dict set delay done 1
-    } else {
-      [$block findInst [dict get $delay buffer]] swapMaster [[ord::get_db] findMaster [lindex $delay_masters $next]]
-      dict set delay index $next
-      incr moved
-    }
-    dict set delays $net $delay
-  }
-  utl::info FLW 964 "leaf delays: round $round, $moved buffers moved"
-  if {$moved == 0} break
 }
-
-# Each buffer keeps the master that came closest
-set counts [dict create]
-dict for {net delay} $delays {
-  set best [dict get $delay index]
-  set tried [dict get $delay tried]
-  if {[dict exists $tried $best]} {
-    dict for {index miss} $tried {
-      if {abs($miss) < abs([dict get $tried $best])} { set best $index }
-    }
-  }
-  if {$best != [dict get $delay index]} {
-    [$block findInst [dict get $delay buffer]] swapMaster [[ord::get_db] findMaster [lindex $delay_masters $best]]
-  }
-  dict incr counts [lindex $delay_masters $best]
-}
-estimate_parasitics -placement
-lassign [leaf_spread [clock_leaves $gated_offset]] earliest latest
-utl::info FLW 965 [format "leaf delays: %d leaves delayed (%s), leaves of clk from %.1f to %.1f ps" \
-  [dict size $delays] [join [lmap {master count} $counts { set _ "$count $master" }] ", "] $earliest $latest]
+lassign [leaf_spread $leaves] earliest latest
+utl::info FLW 965 [format "leaf delays: %d tail buffers faster, %d delay buffers (%s), leaves of clk from %.1f to %.1f ps" \
+  [llength [lsort -unique $tail_cells]] $delayed [join [lmap {master count} $counts { set _ "$count $master" }] ", "] \
+  $earliest $latest]
 
 # SCAN CHAINS IN LEAF ORDER
 # The new links are made in odb, so the estimate is redone before any repair reads it
