@@ -68,8 +68,10 @@ Fix
 Commit a3e8a12 makes the tree stage speed up the tail before it takes the target: the leaves
 within the window of the latest get faster leaf buffers, and their shared parents a
 BUFx24_SL, while that gains 2 ps a round. On the placement of the release 1.3 trial it
-brought the latest leaf from 421.4 to 413.2 ps in one round (55 cells), and the tree stage
-ended at 372.7 ps mean arrival on its estimate, against 392.0 ps in release 1.2.
+brought the latest leaf from 421.4 to 413.2 ps in one round (55 cells; a second round of 208
+cells gained nothing and was taken back). 418 leaves were delayed, and the tree stage ended
+at 369.6 ps mean arrival and 36.0 ps spread on its estimate, against 392.0 and 35.6 ps in
+release 1.2.
 
 The same trial showed a fault of the delay step that release 1.2 did not meet: a leaf net
 that also drove three leaf buffers of the solver's bank gate got one delay buffer for all its
