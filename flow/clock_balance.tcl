@@ -12,12 +12,11 @@ estimate_parasitics -global_routing
 source $::env(DESIGN_DIR)/clock_leaves.tcl
 
 # The global-route estimate reads the gated branches early against the register tree, as
-# the placement estimate does (flow/cts_post.tcl): against the extracted tree of run
-# route_fa48343, at the input of each leaf driver, it read the register tree 10.2 ps slow
-# and the gated branches 2.4 ps slow, leaving out the branch of the lanes' gate, which the
-# tree stage now puts beside its root buffer. The 11.7 ps taken from route_f843e90 had
-# that branch in its mean.
-set gated_offset 7.8
+# the placement estimate does (flow/cts_post.tcl): against the extracted tree of the trial
+# of a3e8a12, at the input of each leaf driver, it read the register tree 5.7 ps slow and
+# the gated branches 3.8 ps fast (7.8 ps apart in run route_fa48343, 13.0 ps in
+# route_2d93b5b).
+set gated_offset 9.5
 
 set swapped {}
 set leaves [clock_leaves $gated_offset]

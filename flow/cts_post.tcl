@@ -47,80 +47,22 @@ estimate_parasitics -placement
 # The tree builder matches the gated branches to the register tree only in whole delay
 # buffers (about 25 ps at SS), so some leaves come out early. Leaves are judged on the
 # placement estimate, with the leaves behind a clock gate taken gated_offset later: against
-# the extracted tree of run route_fa48343, at the input of each leaf driver, the estimate
-# read the register tree 1.0 ps slow and the gated branches 5.7 ps fast, leaving out the
-# branch of the lanes' gate (23 ps fast, moved above). The 10.5 ps taken from route_f843e90
-# had that branch in its mean. A leaf more than leaf_window before the latest gets a delay
-# buffer, and each such buffer steps along delay_masters (slow to fast) until its leaf
-# lands within 2 ps of leaf_target before the latest.
+# the extracted tree of the trial of a3e8a12, at the input of each leaf driver, the estimate
+# read the gated branches 9.6 ps fast and the register tree 4.3 ps fast (6.7 ps apart in run
+# route_fa48343, 12.2 ps in route_2d93b5b). A leaf more than leaf_window before the latest
+# gets a delay buffer, and each such buffer steps along delay_masters (slow to fast) until
+# its leaf lands within 2 ps of leaf_target before the latest.
 source $::env(DESIGN_DIR)/clock_leaves.tcl
-set gated_offset 6.7
+set gated_offset 5.3
 set leaf_window 24.0
 set leaf_target 12.0
 set delay_masters {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set first_master [lsearch -exact $delay_masters BUFx8_ASAP7_75t_L]
 
-# TAIL FIRST
-# A few late leaves set the bar for all the others. In run route_0e5eb48 the latest leaf on
-# the estimate held seven spare flops only, 9 ps after the next, and 593 of the 613 leaves
-# were delayed to it, about 38 ps each. The leaves within leaf_window of the latest get faster
-# leaf buffers, and a tree buffer that drives two or more of them a BUFx24_SL. A round that
-# brings the latest less than 2 ps earlier is taken back, and the step stops there. The
-# resized cells are legalized with the repairs below.
-set faster_masters {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
-  BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_SL
-  BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_R BUFx24_ASAP7_75t_SL}
 set leaves [clock_leaves $gated_offset]
 lassign [leaf_spread $leaves] earliest latest
 utl::info FLW 963 [format "leaf delays: %d leaves of clk from %.1f to %.1f ps" [dict size $leaves] $earliest $latest]
-set tail_cells {}
-for {set round 1} {$round <= 3} {incr round} {
-  set parents [dict create]
-  set changes {}
-  dict for {name leaf} $leaves {
-    lassign $leaf early late driver net
-    if {$late < $latest - $leaf_window} continue
-    set master [[$driver getMaster] getName]
-    if {[dict exists $faster_masters $master]} {
-      lappend changes [list $driver $master [dict get $faster_masters $master]]
-    }
-    if {![string match BUF* $master]} continue
-    set parent [[$driver findITerm A] getNet]
-    foreach iterm [$parent getITerms] {
-      if {[$iterm isOutputSignal]} { dict lappend parents [[$iterm getInst] getName] $name }
-    }
-  }
-  dict for {parent names} $parents {
-    set inst [$block findInst $parent]
-    set master [[$inst getMaster] getName]
-    if {[llength $names] < 2 || ![regexp {^BUFx(8|12|16f|24)_ASAP7_75t_(L|R)$} $master]} continue
-    lappend changes [list $inst $master BUFx24_ASAP7_75t_SL]
-  }
-  if {[llength $changes] == 0} break
-  foreach change $changes {
-    lassign $change inst old new
-    $inst swapMaster [[ord::get_db] findMaster $new]
-  }
-  estimate_parasitics -placement
-  set faster [clock_leaves $gated_offset]
-  lassign [leaf_spread $faster] new_earliest new_latest
-  utl::info FLW 969 [format "leaf delays: tail round %d, %d buffers faster, leaves of clk from %.1f to %.1f ps" \
-    $round [llength $changes] $new_earliest $new_latest]
-  if {$new_latest > $latest - 2.0} {
-    foreach change $changes {
-      lassign $change inst old new
-      $inst swapMaster [[ord::get_db] findMaster $old]
-    }
-    estimate_parasitics -placement
-    utl::info FLW 969 "leaf delays: tail round $round taken back"
-    break
-  }
-  lappend tail_cells {*}[lmap change $changes { [lindex $change 0] getName }]
-  set leaves $faster
-  set earliest $new_earliest
-  set latest $new_latest
-}
 
 # DELAYS
 # A delay buffer takes the register clock pins of its leaf net only, since a net that also
@@ -197,9 +139,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set leaves [clock_leaves $gated_offset]
 }
 lassign [leaf_spread $leaves] earliest latest
-utl::info FLW 965 [format "leaf delays: %d tail buffers faster, %d delay buffers (%s), leaves of clk from %.1f to %.1f ps" \
-  [llength [lsort -unique $tail_cells]] $delayed [join [lmap {master count} $counts { set _ "$count $master" }] ", "] \
-  $earliest $latest]
+utl::info FLW 965 [format "leaf delays: %d delay buffers (%s), leaves of clk from %.1f to %.1f ps" \
+  $delayed [join [lmap {master count} $counts { set _ "$count $master" }] ", "] $earliest $latest]
 
 # SCAN CHAINS IN LEAF ORDER
 # The new links are made in odb, so the estimate is redone before any repair reads it
