@@ -152,7 +152,9 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup first, at the slow corner, then hold at both; the iteration cap is the one used
-# after placement.
+# after placement. The setup repair removes no buffer, since the design repair is already
+# behind it (see flow/global_route_pre.tcl).
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup -max_iterations 1000
 repair_timing_helper -hold
 detailed_placement

@@ -32,3 +32,10 @@ proc set_port_budgets {offset} {
 }
 set_port_budgets $port_margin
 utl::info FLW 975 [format "port hold margin: %d minimum input delays lowered by %.0f ps" [llength $::port_budgets] $port_margin]
+
+# NO BUFFER REMOVAL
+# The stage repairs design before timing, so a buffer that the setup repair removes leaves
+# its loads on the net above with nothing after it to repair their slew. In the trial of
+# a3e8a12 it removed a BUFx2 of 32 scan-enable loads and left its driver, another BUFx2,
+# with 50, at 370 ps extracted against the 320 ps limit.
+set ::env(SKIP_BUFFER_REMOVAL) 1
