@@ -65,13 +65,16 @@ delay and the insertion becomes 382.9 to 411.7 ps.
 Fix
 ---
 
-Commit a3e8a12 makes the tree stage speed up the tail before it takes the target: the leaves
-within the window of the latest get faster leaf buffers, and their shared parents a
-BUFx24_SL, while that gains 2 ps a round. On the placement of the release 1.3 trial it
+Commit a3e8a12 made the tree stage speed up the tail before taking the target: the leaves
+within the window of the latest got faster leaf buffers, and their shared parents a
+BUFx24_SL, while that gained 2 ps a round. On the placement of the release 1.3 trial it
 brought the latest leaf from 421.4 to 413.2 ps in one round (55 cells; a second round of 208
-cells gained nothing and was taken back). 418 leaves were delayed, and the tree stage ended
+cells gained nothing and was taken back), 418 leaves were delayed, and the tree stage ended
 at 369.6 ps mean arrival and 36.0 ps spread on its estimate, against 392.0 and 35.6 ps in
-release 1.2.
+release 1.2. After extraction the spread was 51.0 ps (run trial_a3e8a12): the late leaves
+of that placement hang on a net driven from the corner of its box, which the placement
+estimate reads 20 ps early at the leaves, so the lower bar let them stand out. The tail step
+was withdrawn in 0e5dd1d, and the tree is shallower only where that cause is removed.
 
 The same trial showed a fault of the delay step that release 1.2 did not meet: a leaf net
 that also drove three leaf buffers of the solver's bank gate got one delay buffer for all its
