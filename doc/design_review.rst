@@ -621,3 +621,88 @@ record that gives its figures, and a fix that is still open says so.
      - open, listed: a pass with a margin (for example every pin over 300 ps) would hold it off, at the price of
        more faster-flavor cells; not run, since release 1.2 passes as built.
      - ``electrical`` of the release sign-off run, which fails if it returns
+
+Release 1.3 cuts the workload power at SS. Its plan was read against the SRAM and cell Liberty files, the
+sign-off power check, the tree stage and the ECO stage, and the trial builds turned up the last two rows.
+
+.. list-table:: Findings of the power recovery
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 67
+     - The SRAMs' share was taken as fixed. Each SRAM's Liberty charges about 1.35 pJ on every clock edge
+       whatever ``ce_in`` does, and every SRAM ran on an ungated leaf, so the ten drew 28.6 mW of clock power on
+       top of the configured 25 mW, and a cut aimed at the standard cells could not reach 10% of the block.
+     - serious
+     - The target is on ``power_mw`` (at most 74.6 mW, a goal of the sign-off configuration), the power is split
+       by class, unit and SRAM before any change (run power_0e5eb48), and each RAM wrapper clocks its macro
+       through a clock gate enabled by ``ce_in`` (commit a0e5d84). The saving rests on the Liberty's model of
+       the macros.
+     - the power table of the release run, with ``power_mw`` and ``macro_power_mw`` against run power_0e5eb48
+   * - 68
+     - Holding operands by enable would save nothing behind clocks that already stop, and ASAP7 has no enable
+       flop, so each held register would get a 2:1 mux on its D input, in the lanes on ``digits_q``, the worst
+       path before the ECO.
+     - moderate
+     - No operand holding. Register banks outside the gated units get a clock gate only where the power table
+       shows clock-pin power on banks that load on few cycles: the table builder's coefficient bank (768 flops)
+       and G hold bank (192 flops), each gate enabled by an existing register (commit 66dd20b). Nothing is added
+       on a D input.
+     - setup at SS on the lanes' paths in the trial and release records
+   * - 69
+     - The tree stage (6.7 ps) and the balance step (7.8 ps) correct the leaves behind clock gates with offsets
+       taken from one routing, and new gated branches move them.
+     - moderate
+     - The release 1.3 RTL was built first to routing and extraction as a trial (run trial_a3e8a12), both
+       offsets were measured there by leaf comparison at the inputs of the leaf drivers (tree stage 5.3 ps,
+       balance step 9.5 ps) and committed in 0e5dd1d, and the release record compares the offsets of its own
+       build with them.
+     - the leaf comparison of the trial and release records, and the 40 ps clk skew of ``scripts/targets.tcl``
+   * - 70
+     - A pass of threshold-voltage swaps for leakage would pick the long, slack-rich nets that sit nearest the
+       slew limit, and release 1.2 passed slew by 1.7 ps (row 66), for a gain of at most 0.5 mW of the 1.0 mW
+       that the cells leak.
+     - moderate
+     - No leakage swaps. Every ``repair_design`` of the flow keeps slews 10% inside the limit, and the ECO
+       stage's slew pass works to 304 ps (commit 5308236).
+     - the ECO log line with no pin over 304 ps, and the worst slew of ``electrical`` in the release record
+   * - 71
+     - A project script giving the power over part of the workload would have to simulate and annotate a power
+       session of its own, a copy of the sign-off check, and the workload has no clean stretch with the
+       learning path idle.
+     - minor
+     - ``signoff/fedaia_dpd_idle.toml`` includes the same files and sets the power check's window on the stretch
+       from the refresh swap that ends the update to the end of the run (70,115 ns on), run with ``--only
+       power`` and reported as learning idle with a table build at each swap, not as a target.
+     - the learning-idle runs of releases 1.2 (run power_0e5eb48: 78.06 mW over 14,021.9 ns) and 1.3
+   * - 72
+     - One late leaf set the bar for the whole clk tree. The tree stage delays every leaf more than 24 ps before
+       the latest to 12 ps before it, and in release 1.2 the latest leaf held seven spare flops only, so 593 of
+       613 leaves got a delay buffer (3.6 mW, insertion 401 to 436 ps, run tree_0e5eb48).
+     - moderate
+     - Tried in a3e8a12: before the target was taken, the leaves within the window of the latest got faster
+       leaf buffers and their shared parents a BUFx24_SL. It lowered the bar by 8 ps on the estimate, but the
+       late leaves of that placement hang on a net driven from the corner of its box, which the estimate reads
+       20 ps early, and the extracted spread was 51.0 ps (run trial_a3e8a12). Withdrawn in 0e5dd1d; open.
+     - insertion, leaf delay buffers and clock power in the release record against release 1.2
+   * - 73
+     - A leaf delay buffer took every load of its leaf net. In the first trial of release 1.3 one leaf net also fed
+       three leaf buffers of the solver's bank gate, whose branches were delayed with it, and their own delay
+       buffers put 60 leaves at 440 to 452 ps (spread 73.5 ps at the tree stage).
+     - serious
+     - A delay buffer takes only the register clock pins of its leaf net, and a leaf still early after one buffer
+       gets a second one in series (commit a3e8a12).
+     - the tree stage log and the clk skew of the trial and release records
+   * - 74
+     - The setup repairs of the tree and global-route stages may remove a buffer after the design repair has
+       run, and nothing repairs slew after them. In run trial_a3e8a12 the global-route repair removed a BUFx2 of
+       32 scan-enable loads and left its driver, another BUFx2, with 50; sign-off read 51 scan-enable pins of
+       the table builder over the limit, the worst at 370 ps.
+     - serious
+     - The setup repairs of both stages remove no buffer (commit d6f2cb9).
+     - ``electrical`` of the release sign-off run, and the ECO log line with no pin over 304 ps
