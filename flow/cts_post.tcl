@@ -68,12 +68,14 @@ utl::info FLW 963 [format "leaf delays: %d leaves of clk from %.1f to %.1f ps" [
 # A delay buffer takes the register clock pins of its leaf net only, since a net that also
 # feeds tree buffers or a clock gate would delay whole branches with it: in the trial of
 # a9ea098 one such buffer put three leaves of the solver's bank gate 30 ps after the rest.
-# A leaf still earlier than the window after the first pass gets a second buffer in series.
+# A leaf still earlier than the window after a pass gets another buffer in series, up to
+# three: in the trial of d6f2cb9 a single flop on the first net below the solver's bank gate
+# kept 29 ps early after two, since one buffer on one flop adds about 30 ps whatever its size.
 set target [expr {$latest - $leaf_target}]
 utl::info FLW 963 [format "leaf delays: target %.1f ps" $target]
 set counts [dict create]
 set delayed 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   set delays [dict create]
   dict for {name leaf} $leaves {
     lassign $leaf early late driver net

@@ -5,19 +5,19 @@ net drill_one
 net drill_overrun_d
 
 # message_valid_last, the spare flop's QN is its inverse
-connect spare_35_flop0 D _047957_
+connect spare_35_flop0 D _047236_
 
 # pair = message_valid and message_valid_last, a NOR of the two QN outputs
 connect spare_35_nor0 A spare_35_flop0_qn
-connect spare_35_nor0 B _002479_
+connect spare_35_nor0 B _002492_
 connect spare_35_nor0 Y drill_pair
 
-# new D of ev_overrun = (pair and rst_n) or the old D. The old D is the AND3 _188952_, whose
+# new D of ev_overrun = (pair and rst_n) or the old D. The old D is the AND3 _188598_, whose
 # input C is a buffer of the core reset.
 connect spare_35_tiehi H drill_one
 connect spare_35_mux A1 drill_pair
-connect spare_35_mux A2 @_188952_/C
-connect spare_35_mux B1 _016204_
+connect spare_35_mux A2 @_188598_/C
+connect spare_35_mux B1 _016191_
 connect spare_35_mux B2 drill_one
 connect spare_35_mux Y drill_overrun_d
 move u_scheduler.ev_overrun$_SDFF_PN0_ D drill_overrun_d
