@@ -26,3 +26,5 @@ drill_0e5eb48,2026-12-22,make drill DRILL_ARGS=--record on the checkout of relea
 power_0e5eb48,2026-12-22,"make -f scripts/checks.mk power-table on the build of release 1.2 (61e5d20, route_0e5eb48) and its signoff run --release",3,sign-off power split by class and unit (82.886 mW; learning idle 78.058 mW),106217,11377,276.48 x 136.08,55.5,,,,,,,power_0e5eb48.rst
 tree_0e5eb48,2026-12-22,"scripts/tree_levels.tcl on the routed database of release 1.2 (61e5d20, route_0e5eb48) with the SS parasitics of its signoff run --release",3,clock tree measurement (clk 401.3 to 436.4 ps; 593 leaf delay buffers),106217,11377,276.48 x 136.08,55.5,,,,,,,tree_0e5eb48.rst
 trial_a3e8a12,2026-12-23,"RTL of 66dd20b and flow of a3e8a12, from its own placement, make gds and signoff run --only power,electrical",3,GDS (power and electrical only; electrical FAIL on 51 scan-enable pins),,,276.48 x 136.08,,+11.0 (extracted),0,0,+1.2 (FF) (flow ECO stage),0 (global routing),not checked,trial_a3e8a12.rst
+trial_d6f2cb9,2026-12-23,"RTL of 66dd20b and flow of d6f2cb9, from the placement of trial_a3e8a12, make gds",3,GDS (no sign-off run; clk spread 49.5 ps extracted),,,276.48 x 136.08,,+5.7 (extracted),0,0,+3.2 (FF) (flow ECO stage),0 (global routing),not checked,trial_d6f2cb9.rst
+trial_d6f2cb9_centroid,2026-12-23,"flow of d6f2cb9 with tree buffers moved among their loads (not committed), from the placement of trial_a3e8a12, make gds",3,GDS (no sign-off run; clk spread 46.5 ps extracted),,,276.48 x 136.08,,+17.8 (extracted),0,0,+6.1 (FF) (flow ECO stage),0 (global routing),not checked,trial_d6f2cb9_centroid.rst
