@@ -1,5 +1,6 @@
 # Draws a placed or routed database as a PNG: standard cells coloured by unit, macros in grey,
-# spare clusters framed in magenta and the revision tie pairs in black.
+# spare clusters framed in magenta, the revision tie pairs in black and the clock gates of the
+# SRAMs and of the table builder's banks framed in orange.
 # Usage: openroad -python -exit scripts/layout_png.py DATABASE.odb OUT.png [WIDTH_PIXELS]
 import struct
 import sys
@@ -25,6 +26,8 @@ OTHER = (200, 200, 200)
 MACRO = (90, 90, 90)
 SPARE = (200, 0, 200)
 REVISION = (0, 0, 0)
+GATE = (255, 128, 0)
+NEW_GATES = (".u_clock_gate.u_icg", "u_table_builder.u_coef_gate.", "u_table_builder.u_hold_gate.")
 
 
 def colour(name):
@@ -92,17 +95,21 @@ for inst in block.getInsts():
 for inst in macros:
     fill(inst.getBBox(), MACRO, frame=True)
 
-# SPARE CLUSTERS AND REVISION PAIRS
+# SPARE CLUSTERS, REVISION PAIRS AND CLOCK GATES
 clusters = {}
 pairs = {}
+gates = {}
 for inst in block.getInsts():
     name = inst.getName()
-    if name.startswith("spare_"):
+    if any(part in name for part in NEW_GATES):
+        gates[name] = [inst.getBBox()]
+    elif name.startswith("spare_"):
         clusters.setdefault(name.split("_")[1], []).append(inst.getBBox())
     elif ".u_revision." in name:
         pairs.setdefault(name.rsplit(".", 1)[0], []).append(inst.getBBox())
 frame_groups(clusters, SPARE)
 frame_groups(pairs, REVISION)
+frame_groups(gates, GATE)
 for x in range(width):
     pixels[0][3 * x:3 * x + 3] = (0, 0, 0)
     pixels[height - 1][3 * x:3 * x + 3] = (0, 0, 0)
