@@ -28,3 +28,4 @@ tree_0e5eb48,2026-12-22,"scripts/tree_levels.tcl on the routed database of relea
 trial_a3e8a12,2026-12-23,"RTL of 66dd20b and flow of a3e8a12, from its own placement, make gds and signoff run --only power,electrical",3,GDS (power and electrical only; electrical FAIL on 51 scan-enable pins),,,276.48 x 136.08,,+11.0 (extracted),0,0,+1.2 (FF) (flow ECO stage),0 (global routing),not checked,trial_a3e8a12.rst
 trial_d6f2cb9,2026-12-23,"RTL of 66dd20b and flow of d6f2cb9, from the placement of trial_a3e8a12, make gds",3,GDS (no sign-off run; clk spread 49.5 ps extracted),,,276.48 x 136.08,,+5.7 (extracted),0,0,+3.2 (FF) (flow ECO stage),0 (global routing),not checked,trial_d6f2cb9.rst
 trial_d6f2cb9_centroid,2026-12-23,"flow of d6f2cb9 with tree buffers moved among their loads (not committed), from the placement of trial_a3e8a12, make gds",3,GDS (no sign-off run; clk spread 46.5 ps extracted),,,276.48 x 136.08,,+17.8 (extracted),0,0,+6.1 (FF) (flow ECO stage),0 (global routing),not checked,trial_d6f2cb9_centroid.rst
+route_de7831a,2026-12-23,commit de7831a cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record,3,GDS and full sign-off run (SIGNOFF PASS; 61.63 mW),106088,11377,276.48 x 136.08,55.6,+6.8 (extracted),0,0,+12.2 (SS) and +2.6 (FF) (sign-off),0 (global routing),0 (router); deck 0,route_de7831a.rst

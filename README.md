@@ -17,6 +17,36 @@ clusters framed in magenta and the revision tie pairs in black.
 
 ## Status
 
+**Release 1.3 in progress: power recovery, signed-off run on record, release run and drill to
+come.** Commit de7831a was cloned afresh and built from an empty build folder with one `make
+signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` and an empty home folder (run `route_de7831a`,
+record in `runs/route_de7831a.rst`, picture `runs/route_de7831a.png` with the new clock gates
+framed in orange): SIGNOFF PASS with 29 checks passed, the `power_mw` goal of at most 74.6 mW
+among them, and every own check passing. Its figures are in `runs/signoff.csv`. The ten SRAMs are
+clocked through gates enabled by their `ce_in`, and the table builder's coefficient and G hold
+banks through two more. `signoff run --release`, `make check-views` on that build's views and
+`make drill` have not run yet, so release 1.2 below stays the signed-off release.
+
+| figure at SS on the workload | release 1.2 (`route_0e5eb48`) | `route_de7831a` |
+|---|---|---|
+| `power_mw` | 82.89 mW | 61.63 mW (-25.6%; target at most 74.6 mW) |
+| `macro_power_mw`, `clock_power_mw`, `leakage_power_mw` | 54.91, 6.79, 2.29 mW | 34.79, 6.64, 2.41 mW |
+| learning idle (from 70,115 ns on), a table build at each swap | 78.06 mW over 14,021.9 ns | see `runs/route_de7831a.rst` |
+| SRAM clock and access (`make -f scripts/checks.mk power-table`) | 28.63 mW | 8.50 mW |
+| register clock pins (estimate) | 9.00 mW | 7.90 mW |
+| clock gates added, flops behind them | none | 10 SRAM gates, 2 bank gates over 960 flops |
+| clk insertion and skew (`scripts/targets.tcl`) | 401 to 436 ps, 35 ps | 396 to 430 ps, 33 ps |
+| gated-leaf offsets, committed and measured | 6.7 and 7.8 ps (from an older run) | 5.3 and 9.5 ps committed (trial), 5.1 and 8.5 ps measured |
+| leaf delay buffers, hold buffers | 593; 1,366 + 439 | 608; 1,573 + 422 |
+| setup at SS, hold at FF | +15.1 ps, +2.8 ps | +6.8 ps, +2.65 ps |
+| worst slew at SS | 318.3 ps | 288.2 ps |
+| SLVT share, utilization routed, standard-cell area | 6.6%, 55.5%, 13,984.4 um^2 | 8.1%, 55.6%, 14,031.5 um^2 |
+| static IR drop, VDD | 1.17% | 0.97% |
+
+The power split of release 1.2 before any change is `runs/power_0e5eb48.rst`, the clock tree's
+`runs/tree_0e5eb48.rst`, and the trials `runs/trial_a3e8a12.rst`, `runs/trial_d6f2cb9.rst` and
+`runs/trial_d6f2cb9_centroid.rst`.
+
 **Signed off: SIGNOFF PASS, release 1.2.** Commit 0e5eb48 was cloned afresh and built from an
 empty build folder with one `make signoff` and an empty home folder (run `route_0e5eb48`):
 synthesis to GDS, the views, `signoff run` with every check in both modes and at every corner,
@@ -226,6 +256,8 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 | `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output, edge by edge, against flat timing of the block at that corner (the late clock-to-output at SS, the early one at FF), within 5 ps; about 10 minutes |
 | `make metal-eco ECO=NAME` | a metal-only ECO on the routed database as `eco/NAME/connections.txt` describes (spare and revision cells only), routed with every other net held, with its report and outputs in `build/eco/NAME` (see `doc/integration.rst`) |
 | `make drill` | the drill of `eco/drill` on the release build: patched RTL synthesized, the metal-only ECO, the project's skew, revision and changed-path checks on its database, and `signoff run signoff/drill.toml`; not part of `make signoff`, not shipped |
+| `make -f scripts/checks.mk power-table` | the sign-off power of a run (`POWER_SIGNOFF`, default `build/signoff/full`) by class, unit, SRAM and register bank, with each SRAM's `ce_in` share and the register clock pins as an estimate; fails when the instance table misses `power_mw` by more than 0.1 mW |
+| `signoff run signoff/fedaia_dpd_idle.toml --only power` | the learning-idle power figure: the workload counted from the refresh swap that ends its update (70,115 ns) to its end; a figure, not a target |
 | `make picture` | PNG of the newest placed or routed database |
 
 Each flow stage is redone when the content of its inputs changes, not their dates, so a build
