@@ -119,6 +119,23 @@ on every clock edge and nothing on ``ce_in``. The table builder's two bank gates
 off the register clock pins. The tree is no shallower than release 1.2's (608 leaf delay
 buffers), since the tail step was withdrawn (run record trial_a3e8a12).
 
+Learning idle
+-------------
+
+``signoff run signoff/fedaia_dpd_idle.toml --only power`` on this build, the workload from the
+refresh swap that ends its update to its end, with the learning path idle and a table build
+before each of the four state swaps:
+
+.. code-block:: text
+
+   note: activity is counted from 70115 to 84136.9 ns of the run's 84136.9
+   figures: power_mw=59.297
+
+``workload_ns`` 14,021.9, ``macro_power_mw`` 37.138, ``clock_power_mw`` 5.782 and
+``leakage_power_mw`` 2.655, against 78.058 mW on release 1.2 (run record power_0e5eb48). The
+active table banks read on most cycles of this stretch, so the SRAMs draw more of it than
+over the whole workload.
+
 Picture
 -------
 

@@ -31,7 +31,7 @@ banks through two more. `signoff run --release`, `make check-views` on that buil
 |---|---|---|
 | `power_mw` | 82.89 mW | 61.63 mW (-25.6%; target at most 74.6 mW) |
 | `macro_power_mw`, `clock_power_mw`, `leakage_power_mw` | 54.91, 6.79, 2.29 mW | 34.79, 6.64, 2.41 mW |
-| learning idle (from 70,115 ns on), a table build at each swap | 78.06 mW over 14,021.9 ns | see `runs/route_de7831a.rst` |
+| learning idle (from 70,115 ns on), a table build at each swap | 78.06 mW over 14,021.9 ns | 59.30 mW over 14,021.9 ns |
 | SRAM clock and access (`make -f scripts/checks.mk power-table`) | 28.63 mW | 8.50 mW |
 | register clock pins (estimate) | 9.00 mW | 7.90 mW |
 | clock gates added, flops behind them | none | 10 SRAM gates, 2 bank gates over 960 flops |
