@@ -520,6 +520,41 @@ chip's budget for its grid is not in our documents. If the chip holds the whole 
 grid may drop at most 1.67% (10.5 mV) on VDD and 1.84% (11.6 mV) on VSS at the pins of each instance, by the
 figures above.
 
+Power
+=====
+
+Release 1.3 clocks each SRAM through a clock gate enabled by the RAM's own ``ce_in``, and the table builder's
+coefficient and G hold banks through two more. On run route_de7831a the sign-off power check gave, at SS on the
+workload run (0.63 V, 84.1 us at the sign-off periods):
+
+.. list-table:: Power of the block at SS on the workload
+   :header-rows: 1
+
+   * - figure
+     - one instance
+     - two instances
+   * - whole workload
+     - 61.6 mW (about 98 mA)
+     - 123.3 mW (about 196 mA)
+   * - learning idle, from the end of the update on, with a table build at each swap
+     - 59.3 mW (about 94 mA)
+     - 118.6 mW (about 188 mA)
+   * - of the whole workload, the ten SRAMs
+     - 34.8 mW
+     - 69.6 mW
+   * - of the whole workload, clock tree and clock gates
+     - 6.6 mW
+     - 13.3 mW
+   * - of the whole workload, leakage
+     - 2.4 mW
+     - 4.8 mW
+
+The SRAM figure is an estimate. It holds 2.5 mW per macro that the sign-off configuration adds for the array, 8.5 mW
+from the macros' Liberty, which charges about 1.35 pJ on every edge of the clock pin and nothing on ``ce_in``, and
+1.3 mW of leakage. The 20.1 mW that the SRAM clock gates save against release 1.2 rests on that Liberty model. A
+macro whose array draws power on enabled cycles only would change the first part, not the saving at the clock pin.
+The power by class and by unit is in the run record of route_de7831a.
+
 Routing over the block
 ======================
 

@@ -24,8 +24,9 @@ record in `runs/route_de7831a.rst`, picture `runs/route_de7831a.png` with the ne
 framed in orange): SIGNOFF PASS with 29 checks passed, the `power_mw` goal of at most 74.6 mW
 among them, and every own check passing. Its figures are in `runs/signoff.csv`. The ten SRAMs are
 clocked through gates enabled by their `ce_in`, and the table builder's coefficient and G hold
-banks through two more. `signoff run --release`, `make check-views` on that build's views and
-`make drill` have not run yet, so release 1.2 below stays the signed-off release.
+banks through two more. `make check-views` passed on that build's views (within 0.3 ps).
+`signoff run --release` and `make drill` have not finished yet, so release 1.2 below stays the
+signed-off release.
 
 | figure at SS on the workload | release 1.2 (`route_0e5eb48`) | `route_de7831a` |
 |---|---|---|
