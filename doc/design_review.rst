@@ -618,9 +618,9 @@ record that gives its figures, and a fix that is still open says so.
        route_0e5eb48 the worst slew left at SS is 318.3 ps on ``_165013_/B`` against 320 ps, so a small change of
        the routing, or a sign-off reading a little apart from the stage's own, can bring a violation back.
      - moderate
-     - open, listed: a pass with a margin (for example every pin over 300 ps) would hold it off, at the price of
-       more faster-flavor cells; not run, since release 1.2 passes as built.
-     - ``electrical`` of the release sign-off run, which fails if it returns
+     - Release 1.3 keeps slews 10% inside the limit in every ``repair_design`` and has the ECO stage's slew pass
+       work to 304 ps (row 70, commit 5308236).
+     - ``electrical`` of the sign-off run of release 1.3 (run route_de7831a: worst slew 288.2 ps at SS)
 
 Release 1.3 cuts the workload power at SS. Its plan was read against the SRAM and cell Liberty files, the
 sign-off power check, the tree stage and the ECO stage, and the trial builds turned up the last two rows.
@@ -643,7 +643,9 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
        by class, unit and SRAM before any change (run power_0e5eb48), and each RAM wrapper clocks its macro
        through a clock gate enabled by ``ce_in`` (commit a0e5d84). The saving rests on the Liberty's model of
        the macros.
-     - the power table of the release run, with ``power_mw`` and ``macro_power_mw`` against run power_0e5eb48
+     - the power table of the sign-off run of release 1.3 (run route_de7831a: ``power_mw`` 61.628 mW and
+       ``macro_power_mw`` 34.790 mW, SRAM clock and access 8.501 mW) against run power_0e5eb48 (82.886, 54.915 and
+       28.626 mW)
    * - 68
      - Holding operands by enable would save nothing behind clocks that already stop, and ASAP7 has no enable
        flop, so each held register would get a 2:1 mux on its D input, in the lanes on ``digits_q``, the worst
@@ -653,7 +655,8 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
        shows clock-pin power on banks that load on few cycles: the table builder's coefficient bank (768 flops)
        and G hold bank (192 flops), each gate enabled by an existing register (commit 66dd20b). Nothing is added
        on a D input.
-     - setup at SS on the lanes' paths in the trial and release records
+     - setup at SS on the lanes' paths in the trial and release records (run trial_d6f2cb9: +5.7 ps at
+       ``digits_i``; run route_de7831a: +6.8 ps worst, at the solver's ``write_queue``)
    * - 69
      - The tree stage (6.7 ps) and the balance step (7.8 ps) correct the leaves behind clock gates with offsets
        taken from one routing, and new gated branches move them.
@@ -662,7 +665,8 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
        offsets were measured there by leaf comparison at the inputs of the leaf drivers (tree stage 5.3 ps,
        balance step 9.5 ps) and committed in 0e5dd1d, and the release record compares the offsets of its own
        build with them.
-     - the leaf comparison of the trial and release records, and the 40 ps clk skew of ``scripts/targets.tcl``
+     - the leaf comparison of the release record (run route_de7831a: 5.1 and 8.5 ps measured against 5.3 and
+       9.5 ps committed) and the 40 ps clk skew of ``scripts/targets.tcl`` (33 ps)
    * - 70
      - A pass of threshold-voltage swaps for leakage would pick the long, slack-rich nets that sit nearest the
        slew limit, and release 1.2 passed slew by 1.7 ps (row 66), for a gain of at most 0.5 mW of the 1.0 mW
@@ -671,6 +675,7 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
      - No leakage swaps. Every ``repair_design`` of the flow keeps slews 10% inside the limit, and the ECO
        stage's slew pass works to 304 ps (commit 5308236).
      - the ECO log line with no pin over 304 ps, and the worst slew of ``electrical`` in the release record
+       (run route_de7831a: ``eco slew: 2 swaps, 0 pins over 304 ps after``; worst slew 288.2 ps at SS)
    * - 71
      - A project script giving the power over part of the workload would have to simulate and annotate a power
        session of its own, a copy of the sign-off check, and the workload has no clean stretch with the
@@ -679,7 +684,8 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
      - ``signoff/fedaia_dpd_idle.toml`` includes the same files and sets the power check's window on the stretch
        from the refresh swap that ends the update to the end of the run (70,115 ns on), run with ``--only
        power`` and reported as learning idle with a table build at each swap, not as a target.
-     - the learning-idle runs of releases 1.2 (run power_0e5eb48: 78.06 mW over 14,021.9 ns) and 1.3
+     - the learning-idle runs of releases 1.2 (run power_0e5eb48: 78.06 mW over 14,021.9 ns) and 1.3 (run
+       route_de7831a: 59.30 mW over the same 14,021.9 ns)
    * - 72
      - One late leaf set the bar for the whole clk tree. The tree stage delays every leaf more than 24 ps before
        the latest to 12 ps before it, and in release 1.2 the latest leaf held seven spare flops only, so 593 of
@@ -697,7 +703,8 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
      - serious
      - A delay buffer takes only the register clock pins of its leaf net, and a leaf still early after one buffer
        gets a second one in series (commit a3e8a12).
-     - the tree stage log and the clk skew of the trial and release records
+     - the tree stage log and the clk skew of the trial and release records (run route_de7831a: leaves of clk
+       from 387.7 to 421.4 ps after the delays, clk skew 33 ps)
    * - 74
      - The setup repairs of the tree and global-route stages may remove a buffer after the design repair has
        run, and nothing repairs slew after them. In run trial_a3e8a12 the global-route repair removed a BUFx2 of
@@ -705,4 +712,5 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
        the table builder over the limit, the worst at 370 ps.
      - serious
      - The setup repairs of both stages remove no buffer (commit d6f2cb9).
-     - ``electrical`` of the release sign-off run, and the ECO log line with no pin over 304 ps
+     - ``electrical`` of the release sign-off run, and the ECO log line with no pin over 304 ps (run
+       route_de7831a: 13 of 13 items, no pin over 304 ps after the ECO stage)
