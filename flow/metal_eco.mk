@@ -62,7 +62,7 @@ metal-eco:
 		ECO_PHASE=apply ECO_INPUT=$(ECO_DB) ECO_FILE=$(ECO_FILE) ECO_WORK=$(ECO_WORK)
 	for round in $$(seq 1 $(ECO_DRC_ROUNDS)); do \
 		$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route_$$round \
-			ECO_WORK=$(ECO_WORK) ECO_SDC=$(ECO_SDC) ECO_ROUND=$$round || exit 1; \
+			ECO_WORK=$(ECO_WORK) ECO_SDC=$(ECO_SDC) ECO_ROUND=$$round ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) || exit 1; \
 		$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=eco_3_merge_$$round ECO_PHASE=merge \
 			ECO_WORK=$(ECO_WORK) ECO_FILL_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUND=$$round \
 			ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) || exit 1; \

@@ -185,9 +185,16 @@ write_wires $work/wires.txt [dict values $touched]
 write_def $work/routed.def
 
 if {[llength $open]} { utl::error FLW 1126 "metal eco route: touched nets left without wiring: $open" }
-if {$markers > 0} { utl::error FLW 1127 "metal eco route: detailed routing left $markers DRC markers ($work/drc.rpt)" }
+# A marker the router leaves goes to the next round like one found on the merged database,
+# which releases its neighbour: on the build of route_de7831a the router shorted a revision net
+# to a held neighbour's M2 wire beside the new tie pair. Only the last round fails on it.
+if {$markers > 0 && $::env(ECO_ROUND) < $::env(ECO_DRC_ROUNDS)} {
+  utl::warn FLW 1133 "metal eco route: detailed routing left $markers DRC markers ($work/drc.rpt), left to the DRC of the merged database"
+} elseif {$markers > 0} {
+  utl::error FLW 1127 "metal eco route: detailed routing left $markers DRC markers ($work/drc.rpt)"
+}
 if {$antenna > 0} {
   utl::error FLW 1128 "metal eco route: $antenna antenna violations on the touched nets ($work/antenna.rpt)"
 }
-utl::info FLW 1129 [format "metal eco route: %d touched nets routed, 0 markers, 0 antenna violations, %.1f s" \
-  [dict size $touched] [elapsed]]
+utl::info FLW 1129 [format "metal eco route: %d touched nets routed, %d markers, 0 antenna violations, %.1f s" \
+  [dict size $touched] $markers [elapsed]]
