@@ -714,3 +714,12 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
      - The setup repairs of both stages remove no buffer (commit d6f2cb9).
      - ``electrical`` of the release sign-off run, and the ECO log line with no pin over 304 ps (run
        route_de7831a: 13 of 13 items, no pin over 304 ps after the ECO stage)
+   * - 75
+     - The ECO stage stopped when the router itself left a DRC marker, before the merged database's DRC could
+       release the neighbour. ``make drill`` on the build of route_de7831a stopped in its first round on one M2
+       short between the revision net ``gen_bit[0].high`` and a held neighbour beside the new tie pair.
+     - serious
+     - A marker the router leaves in a round before the last goes to the DRC of the merged database like any new
+       marker, and only the last round fails on it (commit 8d632d0). The drill's rounds then found 4, 5 and 0 new
+       markers, with 4 neighbours released and 5 obstructions.
+     - ``make drill`` on the release 1.3 build
