@@ -119,6 +119,18 @@ on every clock edge and nothing on ``ce_in``. The table builder's two bank gates
 off the register clock pins. The tree is no shallower than release 1.2's (608 leaf delay
 buffers), since the tail step was withdrawn (run record trial_a3e8a12).
 
+Release run
+-----------
+
+On the release checkout (commit 7f01d5b) and this build, ``signoff run signoff/fedaia_dpd.toml
+--release`` compared the record within its bars and caught the nine planted faults:
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 539 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS fedaia_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Learning idle
 -------------
 

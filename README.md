@@ -8,25 +8,29 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Routed layout](runs/route_0e5eb48.png)
+![Routed layout](runs/route_de7831a.png)
 
-The picture is the final database of run `route_0e5eb48` (commit 0e5eb48, release 1.2, record in
-`runs/route_0e5eb48.rst`): table bank columns and the coefficient RAM in the north-west, the
+The picture is the final database of run `route_de7831a` (commit de7831a, release 1.3, record in
+`runs/route_de7831a.rst`), with the clock gates of release 1.3 framed in orange: table bank columns and the coefficient RAM in the north-west, the
 capture and normal-equation RAMs on the south edge, named registers coloured by unit, the 73 spare
 clusters framed in magenta and the revision tie pairs in black.
 
 ## Status
 
-**Release 1.3 in progress: power recovery, signed-off run on record, release run and drill to
-come.** Commit de7831a was cloned afresh and built from an empty build folder with one `make
-signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` and an empty home folder (run `route_de7831a`,
-record in `runs/route_de7831a.rst`, picture `runs/route_de7831a.png` with the new clock gates
-framed in orange): SIGNOFF PASS with 29 checks passed, the `power_mw` goal of at most 74.6 mW
-among them, and every own check passing. Its figures are in `runs/signoff.csv`. The ten SRAMs are
-clocked through gates enabled by their `ce_in`, and the table builder's coefficient and G hold
-banks through two more. `make check-views` passed on that build's views (within 0.3 ps).
-`signoff run --release` and `make drill` have not finished yet, so release 1.2 below stays the
-signed-off release.
+**Signed off: SIGNOFF PASS, release 1.3 (power recovery).** Release 1.3 is commit 7f01d5b: the
+flow and RTL of de7831a with the sign-off record of run `route_de7831a`. Commit de7831a was cloned
+afresh and built from an empty build folder with one `make signoff FLOW_THREADS=13
+SIGNOFF_ARGS=--record` and an empty home folder (record in `runs/route_de7831a.rst`, picture
+`runs/route_de7831a.png` with the new clock gates framed in orange): SIGNOFF PASS with 29 checks
+passed, the `power_mw` goal of at most 74.6 mW among them, and every own check passing. On the
+release checkout and that build, `make check-views` passed (models within 0.3 ps of flat timing)
+and `signoff run signoff/fedaia_dpd.toml --release` gave SIGNOFF PASS with 30 checks passed.
+`signoff/pending` is empty. The ten SRAMs are clocked through gates enabled by their `ce_in`, and
+the table builder's coefficient and G hold banks through two more; the saving at the SRAMs rests on
+their Liberty, which charges every clock edge and nothing on `ce_in`. The drill on that build is
+under `make drill` below.
+
+Release 1.3 against release 1.2, each figure from its release run's record:
 
 | figure at SS on the workload | release 1.2 (`route_0e5eb48`) | `route_de7831a` |
 |---|---|---|
@@ -41,14 +45,17 @@ signed-off release.
 | leaf delay buffers, hold buffers | 593; 1,366 + 439 | 608; 1,573 + 422 |
 | setup at SS, hold at FF | +15.1 ps, +2.8 ps | +6.8 ps, +2.65 ps |
 | worst slew at SS | 318.3 ps | 288.2 ps |
-| SLVT share, utilization routed, standard-cell area | 6.6%, 55.5%, 13,984.4 um^2 | 8.1%, 55.6%, 14,031.5 um^2 |
-| static IR drop, VDD | 1.17% | 0.97% |
+| SLVT share, utilization at floorplan and routed, standard-cell area | 6.6%, 52.6% and 55.5%, 13,984.4 um^2 | 8.1%, 52.6% and 55.6%, 14,031.5 um^2 |
+| placed cells | 108,923 | 108,980 |
+| scan chains | 16 (max 785 flops) | 16 (max 783 flops) |
+| static IR drop, VDD and VSS | 1.17% and 1.07% | 0.97% and 0.92% |
+| DRC, LVS (sign-off) | pass, pass | pass, pass |
 
 The power split of release 1.2 before any change is `runs/power_0e5eb48.rst`, the clock tree's
 `runs/tree_0e5eb48.rst`, and the trials `runs/trial_a3e8a12.rst`, `runs/trial_d6f2cb9.rst` and
 `runs/trial_d6f2cb9_centroid.rst`.
 
-**Signed off: SIGNOFF PASS, release 1.2.** Commit 0e5eb48 was cloned afresh and built from an
+**Release 1.2, signed off before release 1.3.** Commit 0e5eb48 was cloned afresh and built from an
 empty build folder with one `make signoff` and an empty home folder (run `route_0e5eb48`):
 synthesis to GDS, the views, `signoff run` with every check in both modes and at every corner,
 and the project's own checks. The verdict was SIGNOFF PASS with 29 checks passed, recorded in
