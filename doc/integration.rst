@@ -9,13 +9,14 @@ messages, APB and the scan ports enter on the north edge. Every figure in these 
 function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
 interface description.
 
-The block is signed off as release 1.2 (commit 61e5d20). Run route_0e5eb48, one clean rebuild of commit 0e5eb48,
-ended with SIGNOFF PASS (29 checks passed, 30 with ``--release``), and every target of the specification is met,
-the clk skew among them (35 ps against 40 ps, insertion 401 to 436 ps at SS). Release 1.2 adds spare cells, the
-revision pairs and the metal-only ECO stage to release 1.1 (`Metal-only changes`_). The figures of the sections
-below that name run route_2d93b5b are release 1.1's and were not taken again on release 1.2, except the timing
-models, which ``make check-views`` compared again on route_0e5eb48 (within 0.2 ps at both corners), and the IR
-drop, which is the same to the hundredth of a percent. The items that stand are listed under `Open items`_.
+The block is signed off as release 1.3 (commit 7f01d5b). Run route_de7831a, one clean rebuild of commit de7831a,
+ended with SIGNOFF PASS (29 checks passed, 30 with ``--release``) at 61.6 mW on the workload at SS, and every target
+of the specification is met, the clk skew among them (33 ps against 40 ps, insertion 396 to 430 ps at SS). Release
+1.3 clocks the SRAMs and two register banks through clock gates (`Power`_) and keeps the function, pins and outline
+of release 1.2, which added spare cells, the revision pairs and the metal-only ECO stage (`Metal-only changes`_).
+The figures of the sections below that name run route_2d93b5b or route_0e5eb48 were not taken again on release
+1.3, except the timing models, which ``make check-views`` compared again on route_de7831a (within 0.3 ps at both
+corners), and the power. The items that stand are listed under `Open items`_.
 
 Views
 =====
@@ -639,7 +640,7 @@ Open items
      - the Liberty models agree with flat timing and the abstract LEF with the database (see `Views`_). The models
        are checked at the SDC's 5 fF load only, and not yet in a chip-level STA run.
    * - IR drop
-     - 1.17% on VDD and 1.07% on VSS in run route_0e5eb48, with the SRAMs at an estimated 2.5 mW each. The chip's
+     - 0.97% on VDD and 0.92% on VSS in run route_de7831a, with the SRAMs at an estimated 2.5 mW each. The chip's
        budget above the pins is not in our documents.
    * - SRAM views
      - the SRAMs have typical-only views, so every timing path through them carries a 10% derate each way and is an
