@@ -7,22 +7,22 @@ drill,bench_latency_max_cycles,12
 drill,bench_latency_min_cycles,12
 drill,bench_msps,983.23
 drill,bench_update_cycles,63649
-drill,cell_area_um2,13984.4
+drill,cell_area_um2,14031.5
 drill,core_area_um2,37623.4
 drill,die_area_um2,39424.3
-drill,excepted_endpoints,9272
+drill,excepted_endpoints,9294
 drill,exceptions,26
 drill,gram_cycles_at_four_lanes,38400
-drill,hold_slack_ns,0.002811
+drill,hold_slack_ns,0.00265
 drill,latency_spread_cycles,0
 drill,max_delays_ns,12.975
 drill,period_ns,0.941
-drill,power_mw,82.8864
-drill,setup_slack_ns,0.015091
-drill,synth_cells,106134
-drill,timed_endpoints,47277
+drill,power_mw,61.628
+drill,setup_slack_ns,0.00679
+drill,synth_cells,106090
+drill,timed_endpoints,47301
 drill,update_cycles_at_four_lanes,49410.2
-drill,wire_length_um,520223
+drill,wire_length_um,524802
 fedaia_dpd,bench_build_cycles,926
 fedaia_dpd,bench_gram_cycles,51200
 fedaia_dpd,bench_lane_cycles,56955
