@@ -120,3 +120,65 @@ proc attach_sram_clocks {} {
       $name $gate_name $gate_distance [$buffer getName] [$above getName] [$parent getName]]
   }
 }
+
+# The clock port behind a net, through repeaters and clock gates
+proc clock_source {net} {
+  global clock_sources
+  set name [$net getName]
+  if {[info exists clock_sources] && [dict exists $clock_sources $name]} { return [dict get $clock_sources $name] }
+  set port ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set found [$net getBTerms]
+    if {[llength $found]} {
+      set port [[lindex $found 0] getName]
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CLKBUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  dict set clock_sources $name $port
+  return $port
+}
+
+# SRAM CLOCKS AGAINST THEIR REGISTERS
+# For each SRAM: the latest arrival at its clock pin, and the mean arrival at the clock pins
+# of the registers that launch into its inputs and of those that capture from its outputs.
+proc sram_register_arrivals {{only ""}} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {$only ne "" && $name ne $only} continue
+    set clock [get_property [get_pins $name/clk] arrival_max_rise]
+    set inputs [get_pins $name/* -filter "direction==input"]
+    set inputs [lsearch -all -inline -not -exact [lmap pin $inputs { get_full_name $pin }] $name/clk]
+    set outputs [get_pins $name/* -filter "direction==output"]
+    set port [clock_source [[$inst findITerm clk] getNet]]
+    set launch {}
+    foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} continue
+      if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} continue
+      if {[clock_source [[sta::sta_to_db_pin $pin] getNet]] ne $port} continue
+      lappend launch [get_property $pin arrival_max_rise]
+    }
+    set capture {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      set cell [$pin instance]
+      if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+      if {[clock_source [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]] ne $port} continue
+      lappend capture [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+    }
+    set mean_launch [expr {[llength $launch] ? [tcl::mathop::+ {*}$launch] / [llength $launch] : 0.0}]
+    set mean_capture [expr {[llength $capture] ? [tcl::mathop::+ {*}$capture] / [llength $capture] : 0.0}]
+    dict set result $name [list $clock $mean_launch [llength $launch] $mean_capture [llength $capture]]
+  }
+  return $result
+}
