@@ -294,7 +294,7 @@ utl::info FLW 963 [format "leaf delays: %d leaves of clk from %.1f to %.1f ps" [
 # TAIL FIRST
 # The leaf delays bring every leaf more than leaf_window before the latest to the target, so
 # a few late leaves set the count of delay buffers. In the trial of this tree (run
-# trial_ec0a0d2) the latest register leaves held spare flops on 55 to 85 um of leaf net
+# trial_9bf7ce8_first, without this step) the latest register leaves held spare flops on 55 to 85 um of leaf net
 # behind a BUFx8, and the gated leaves of the solver's lane gates and the capture gate came
 # last among theirs. The leaves within tail_window of the latest get the next faster leaf
 # driver, one step a round along tail_masters. A round that brings the latest less than
