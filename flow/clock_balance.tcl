@@ -12,11 +12,11 @@ estimate_parasitics -global_routing
 source $::env(DESIGN_DIR)/clock_leaves.tcl
 
 # The global-route estimate reads the gated branches early against the register tree, as
-# the placement estimate does (flow/cts_post.tcl): against the extracted tree of the trial
-# of a3e8a12, at the input of each leaf driver, it read the register tree 5.7 ps slow and
-# the gated branches 3.8 ps fast (7.8 ps apart in run route_fa48343, 13.0 ps in
-# route_2d93b5b).
-set gated_offset 9.5
+# the placement estimate does (flow/cts_post.tcl): against the extracted tree of the first
+# trial of the release 1.4 tree (run trial_9bf7ce8_first), at the input of each leaf driver,
+# it read the register tree 6.8 ps slow and the gated branches 3.1 ps fast, so 9.9 ps apart
+# (9.5 ps in the trial of a3e8a12).
+set gated_offset 9.9
 
 set swapped {}
 set leaves [clock_leaves $gated_offset]

@@ -151,8 +151,13 @@ utl::info FLW 967 "clock gates: $rooted in place of their branch roots as $gate_
 # root (clkbuf_regs_0_clk) go one at a time while that brings the register leaves' median
 # nearer to the gated leaves' median, both on the placement estimate, the gated leaves
 # gated_offset later as in the leaf delays below.
+#
+# gated_offset: against the extracted tree of the first trial of this tree (run
+# trial_9bf7ce8_first), at the input of each leaf driver, the placement estimate read the
+# gated leaves 8.0 ps early and the register leaves 1.2 ps early, so 6.9 ps apart (5.3 ps
+# in the trial of a3e8a12, with the gates behind root buffers and the balance buffers in).
 source $::env(DESIGN_DIR)/clock_leaves.tcl
-set gated_offset 5.3
+set gated_offset 6.9
 proc leaf_medians {offset} {
   global gated_nets
   catch {unset gated_nets}
@@ -271,10 +276,8 @@ estimate_parasitics -placement
 # LEAF DELAYS
 # The tree builder matches the gated branches to the register tree only in whole delay
 # buffers (about 25 ps at SS), so some leaves come out early. Leaves are judged on the
-# placement estimate, with the leaves behind a clock gate taken gated_offset later: against
-# the extracted tree of the trial of a3e8a12, at the input of each leaf driver, the estimate
-# read the gated branches 9.6 ps fast and the register tree 4.3 ps fast (6.7 ps apart in run
-# route_fa48343, 12.2 ps in route_2d93b5b). A leaf more than leaf_window before the latest
+# placement estimate, with the leaves behind a clock gate taken gated_offset later (set with
+# the balance buffers above). A leaf more than leaf_window before the latest
 # gets a delay buffer, and each such buffer steps along delay_masters (slow to fast) until
 # its leaf lands within 2 ps of leaf_target before the latest.
 #
@@ -294,14 +297,15 @@ utl::info FLW 963 [format "leaf delays: %d leaves of clk from %.1f to %.1f ps" [
 # TAIL FIRST
 # The leaf delays bring every leaf more than leaf_window before the latest to the target, so
 # a few late leaves set the count of delay buffers. In the trial of this tree (run
-# trial_9bf7ce8_first, without this step) the latest register leaves held spare flops on 55 to 85 um of leaf net
-# behind a BUFx8, and the gated leaves of the solver's lane gates and the capture gate came
+# trial_9bf7ce8_first, without this step) the latest register leaves held spare flops on 55
+# to 85 um of leaf net behind a BUFx8, and the gated leaves of the solver's lane gates and the capture gate came
 # last among theirs. The leaves within tail_window of the latest get the next faster leaf
 # driver, one step a round along tail_masters. A round that brings the latest less than
 # 1 ps earlier is taken back and ends the step: a faster driver has a larger input, which
 # slows the sibling leaves on its parent net. On that trial's tree, three rounds brought the
-# latest leaf from 374.2 to 360.7 ps and the leaves that need a delay from 410 to 245, and a
-# fourth took it back to 364.0 ps. The resized cells are legalized with the repairs below.
+# latest leaf from 374.2 to 360.7 ps and a fourth took it back to 364.0 ps, and the delay
+# buffers fell from 428 to 55 (run trial_49b1e02). The resized cells are legalized with the
+# repairs below.
 set tail_window 6.0
 set tail_masters {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL

@@ -121,8 +121,13 @@ report_eco_timing balanced
 # are left alone. Spare cells stay at their own flavor, so that a later metal-only change
 # finds them as placed.
 set flavors {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
-set target 1.0                          ;# slack to reach (ps)
+set target 1.0                          ;# hold slack to reach (ps)
 set guard 15.0                          ;# slack the other check must keep (ps)
+# Setup at SS is a goal of the sign-off configuration at +15 ps. The repairs before routing
+# work to 0 ps on estimates, and in the first trial of the release 1.4 tree (run
+# trial_9bf7ce8_first) the extracted block came to -6.0 ps, so the setup swaps here work
+# to setup_target, 1 ps over the goal.
+set setup_target 16.0                   ;# setup slack to reach (ps)
 
 proc flavor_step {inst step {flops 0}} {
   if {[string match spare_* [$inst getName]]} { return "" }
@@ -173,7 +178,7 @@ for {set round 1} {$round <= 12} {incr round} {
       lappend hold_paths [list [path_cells $path] [get_property $path endpoint]]
     }
   }
-  set setup_paths [lmap path [worst_paths max slow [expr {$target - 0.001}]] { path_cells $path }]
+  set setup_paths [lmap path [worst_paths max slow [expr {$setup_target - 0.001}]] { path_cells $path }]
 
   # Hold: the cell with the most setup slack moves one flavor slower
   foreach entry $hold_paths {

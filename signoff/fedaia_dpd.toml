@@ -2,12 +2,18 @@ include = ["signoff/fedaia_dpd.limits.toml", "signoff/fedaia_dpd.block.toml"]
 design = "design.json"
 patience = 3
 
-# POWER
-# Release 1.3 draws at most 90% of release 1.2's 82.89 mW (run route_0e5eb48), on the same
-# workload, period and corner.
+# POWER AND SETUP
+# Release 1.4 draws no more than release 1.3's 61.63 mW (run route_de7831a), on the same
+# workload, period and corner, and keeps at least 15 ps of setup at SS in the functional
+# mode, against release 1.3's 6.8 ps. (Release 1.3's goal was at most 74.6 mW, 90% of
+# release 1.2's 82.89 mW.)
 [[goal]]
 figure = "power_mw"
-max = 74.6
+max = 61.63
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
 
 [files]
 synth = "build/flow/results/asap7/fedaia_dpd/base/1_synth.v"
