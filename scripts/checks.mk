@@ -10,7 +10,7 @@ CHECKS_WORK ?= build/checks
 # The routed database once it exists, else the placed one
 CHECKS_DB = $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb) $(CHECKS_RESULTS)/3_place.odb)
 
-.PHONY: own-checks scan-netlist scan-shift four-state targets spare-reach revision power-table
+.PHONY: own-checks scan-netlist scan-shift four-state targets spare-reach revision power-table sram-pins
 
 # ALL
 # Every check runs, whatever the ones before it gave.
@@ -73,3 +73,21 @@ power-table:
 		--report $(POWER_SIGNOFF)/report.json --activity $(POWER_SIGNOFF)/activity/activity.tcl \
 		--units $(POWER_WORK)/units.tsv --limits $(POWER_LIMITS) \
 		--liberty $(sort $(wildcard $(POWER_KIT)/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_*.lib*)) --out $(POWER_WORK)
+
+# SRAM PINS
+# Each SRAM's clock against the registers that launch into it and capture from it, the worst
+# setup and hold at its pins and the hold buffers at its inputs, at SS and at FF on the
+# parasitics of a sign-off run (SRAM_SIGNOFF, default build/signoff/full). A report, not a check.
+SRAM_SIGNOFF ?= build/signoff/full
+SRAM_DB ?= $(CHECKS_DB)
+sram-pins:
+	@mkdir -p $(CHECKS_WORK)/sram_pins; status=0; \
+	for corner in slow fast; do \
+		stem=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+		log=$(CHECKS_WORK)/sram_pins/$$corner.log; \
+		SRAM_DB=$(SRAM_DB) SRAM_SPEF=$(SRAM_SIGNOFF)/parasitics/$$stem.spef CORNER=$$corner \
+			openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/sram_pins.tcl > $$log 2>&1 || status=1; \
+		grep "sram_pins:" $$log || status=1; \
+	done; \
+	exit $$status
+

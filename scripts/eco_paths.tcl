@@ -17,19 +17,7 @@ foreach file [list $database $spef $nets_file] {
 }
 set stem [dict get {slow SS fast FF} $corner]
 
-# ONE CORNER
-# One corner a session, so that the fast corner is never timed with slow clock arrivals.
-source $kit/liberty_suppressions.tcl
-foreach library [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${stem}_*.lib*]] {
-  read_liberty $library
-}
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_256x32} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
-read_db $database
-read_sdc constraints/func.sdc
-read_spef $spef
-set_propagated_clock [all_clocks]
+source scripts/one_corner.tcl
 
 # CHANGED PATHS
 # Every register-to-register path through a net that the ECO touched, setup at the slow

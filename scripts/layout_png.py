@@ -1,6 +1,8 @@
 # Draws a placed or routed database as a PNG: standard cells coloured by unit, macros in grey,
 # spare clusters framed in magenta, the revision tie pairs in black and the clock gates of the
-# SRAMs and of the table builder's banks framed in orange.
+# SRAMs and of the table builder's banks framed in orange. Clock-tree buffers and clock gates
+# are drawn as dark blue dots, leaf delay buffers as cyan dots, and each spare flop's clock
+# pin is joined to the driver of its leaf net by a magenta line.
 # Usage: openroad -python -exit scripts/layout_png.py DATABASE.odb OUT.png [WIDTH_PIXELS]
 import struct
 import sys
@@ -27,6 +29,8 @@ MACRO = (90, 90, 90)
 SPARE = (200, 0, 200)
 REVISION = (0, 0, 0)
 GATE = (255, 128, 0)
+TREE = (0, 0, 150)
+DELAY = (0, 190, 190)
 NEW_GATES = (".u_clock_gate.u_icg", "u_table_builder.u_coef_gate.", "u_table_builder.u_hold_gate.")
 
 
@@ -107,6 +111,45 @@ for inst in block.getInsts():
         clusters.setdefault(name.split("_")[1], []).append(inst.getBBox())
     elif ".u_revision." in name:
         pairs.setdefault(name.rsplit(".", 1)[0], []).append(inst.getBBox())
+# CLOCK TREE: buffers, gates and leaf delay buffers as dots of at least 3 pixels, and the
+# spare flops' leaf connections as lines
+def dot(inst, rgb):
+    box = inst.getBBox()
+    x = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)
+    y = int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale)
+    for yy in range(max(0, y - 1), min(height, y + 2)):
+        for xx in range(max(0, x - 1), min(width, x + 2)):
+            pixels[yy][3 * xx:3 * xx + 3] = rgb
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale),
+            int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale))
+
+
+def line(start, end, rgb):
+    (x0, y0), (x1, y1) = start, end
+    steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+    for i in range(steps + 1):
+        x = x0 + (x1 - x0) * i // steps
+        y = y0 + (y1 - y0) * i // steps
+        if 0 <= x < width and 0 <= y < height:
+            pixels[y][3 * x:3 * x + 3] = rgb
+
+
+for inst in block.getInsts():
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    if name.startswith("clkbuf_delay_"):
+        dot(inst, DELAY)
+    elif name.startswith(("clkbuf_", "delaybuf_")) or master.startswith("ICG"):
+        dot(inst, TREE)
+    elif name.startswith("spare_") and inst.findITerm("CLK") is not None:
+        net = inst.findITerm("CLK").getNet()
+        driver = None if net is None else net.getFirstDriverInst() if hasattr(net, "getFirstDriverInst") else None
+        if driver is not None:
+            line(centre(inst), centre(driver), SPARE)
 frame_groups(clusters, SPARE)
 frame_groups(pairs, REVISION)
 frame_groups(gates, GATE)
