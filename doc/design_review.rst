@@ -723,3 +723,134 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
        marker, and only the last round fails on it (commit 8d632d0). The drill's rounds then found 4, 5 and 0 new
        markers, with 4 neighbours released and 5 obstructions.
      - ``make drill`` on the release 1.3 build
+
+Release 1.4 builds the clk tree shallower at its causes, with the RTL, the function and the outline of release
+1.3. Its plan was read against the tree stage, the leaf and balance steps, the SRAM clock hook, the interface
+constraints and the tree records of releases 1.1 to 1.3; the first five rows are the findings of that reading, and
+the two trials (runs trial_9bf7ce8_first and trial_49b1e02) turned up the next ones. The last two rows are the
+testbench mutants that have survived since release 1.0.
+
+.. list-table:: Findings of the shallower tree
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 76
+     - Leaves of spare flops alone set the bar, so 300 delay buffers were out of reach. Release 1.2 delayed 593 of
+       613 leaves behind a latest leaf of seven spare flops alone on 83.6 um of leaf net (run tree_0e5eb48), and
+       the centroid step never touches such a leaf, since it moves only buffers that drive buffers.
+     - serious
+     - After the tree is built, a spare flop on a leaf net with no functional register joins the leaf net of the
+       nearest functional register of its clock that no clock gate feeds, and a leaf buffer left without
+       registers goes (commit 9bf7ce8). The spare flops stay clocked, scanned, in their clusters and in the skew
+       target. In run trial_9bf7ce8_first 14 spare flops of two leaves moved, up to 67.8 um, and the leaves that
+       took them became the latest (row 78).
+     - the tree stage log and the latest leaves of the trial and release records
+   * - 77
+     - The 410 ps latest arrival needed the balance buffers on the register trunk, which the plan left optional.
+       The leaf rule only adds delay, and the 59.5 ps of those buffers matched the depth of the gated branches:
+       each clock gate, an ICGx1 of the RVT flavor, drove a BUFx24 root of its branch.
+     - serious
+     - Each of the 30 clock gates of clk that drives only its branch root becomes an ICGx8DC in the root's place,
+       and the root goes; then the register trunk's balance buffers go one at a time while that brings the
+       register leaves' median nearer the gated leaves' (commit 9bf7ce8). Both went in each build
+       (``delaybuf_16_clk`` and ``delaybuf_15_clk``), and the tree stage's mean clk arrival fell from 379.7 to
+       321.2 ps at SS in run trial_49b1e02.
+     - latest arrival and tree levels in the trial and release records
+   * - 78
+     - With the spare leaves gone, the spread's tail still set the bar. In run trial_9bf7ce8_first the latest
+       leaves held spare flops on 55 to 113 um of leaf net behind a BUFx8, or sat last on the solver's lane-gate
+       branches; the bar stood 5.6 ps after the next leaf and 428 leaves were delayed.
+     - serious
+     - A tail step before the leaf delays (commit 9bf7ce8): the leaves within 6 ps of the latest get the next
+       faster leaf driver, one step a round, and a round that brings the latest less than 1 ps earlier is taken
+       back and ends the step. The tail step of a3e8a12 (row 72) also resized the leaves' parents and took the
+       whole 24 ps window; this one takes 6 ps and leaf drivers only, after the centroid move.
+     - the tree stage log and the extracted skew of the trial and release records (run trial_49b1e02: 55 steps,
+       55 delay buffers, clk skew 34 ps extracted after the ECO's balance)
+   * - 79
+     - The leaf rule's window was not derived from the estimate's error. A 24 ps window gave 35.3 ps of extracted
+       spread in release 1.3, so the error adds about 11 ps.
+     - moderate
+     - The window is 26 ps and the target its middle (commit 9bf7ce8), which leaves about 3 ps of the 40 ps limit
+       at the error of release 1.3.
+     - the clk skew of ``scripts/targets.tcl`` in the trial and release records
+   * - 80
+     - The SRAM clocks stay put while the registers around them lose their delay buffers. Each SRAM gate hangs one
+       level above the nearest ungated register leaf, about 40 ps before the delayed registers of release 1.3,
+       and the hold at the SRAM inputs and the setup of the table read rely on that.
+     - serious
+     - After the leaf delays, each SRAM's clock is set against the mean arrival of the registers of its clock that
+       launch into it and capture from it (commit 9bf7ce8): an SRAM whose lesser gap falls short of 19 ps (the
+       mean of release 1.3's at the tree stage) gets its clock buffer one level higher where that brings the gap
+       nearer 19 ps. The six table banks were raised in both trials; the coefficient RAM was not, since one level
+       gave 36.5 ps. ``scripts/sram_pins.tcl`` gives the clock against its registers, setup and hold at the
+       pins and the hold buffers at the inputs, at SS and FF.
+     - the SRAM pin tables of the trial and release records against release 1.3 (run trial_49b1e02: 110 hold
+       buffers at SRAM inputs against 201, worst hold at FF 3.2 ps at ``u_coef.u_macro/addr_in[7]`` against
+       8.4 ps)
+   * - 81
+     - The mean clk arrival moves, and with it the interface. Port budgets count from the mean register arrival,
+       and the integration notes asked the chip to balance its neighbours to 384.6 ps at SS; a neighbour balanced
+       to release 1.3 would clock after the block's new mean, and the east outputs, closed with a minimum
+       external delay of 0, could change before its edge at FF.
+     - serious
+     - The release record gives the mean clk arrival at SS and FF beside release 1.3's, and the integration notes
+       state it as a changed figure that the chip must balance to; the views are built and checked again.
+     - the release record, the views and ``make check-views``
+   * - 82
+     - The port budgets' reference register was chosen before the leaf delays. ``flow/cts_post.tcl`` read the SDC,
+       which picks the register nearest the mean arrival, before inserting the delays; with part of the leaves
+       delayed the reference can be off by about 10 ps at SS, and an 8 ps error of this kind gave -8.6 ps of hold
+       at sign-off before (row 49).
+     - serious
+     - The tree stage reads the SDC again after the leaf delays and the SRAM step, before the scan order and the
+       repairs (commit 9bf7ce8).
+     - the port paths of the release sign-off run
+   * - 83
+     - The repairs work to 0 ps of setup on estimates, so the routed block keeps only what the estimate error
+       leaves: +6.8 ps at SS in release 1.3, and -6.0 ps before the ECO in run trial_9bf7ce8_first, against the
+       goal of at least +15 ps.
+     - moderate
+     - The ECO stage's setup swaps work to 16 ps on extracted parasitics (commit 75ee9b9), and the sign-off
+       configuration has a goal of ``setup_slack_func_SS_ns`` at least 0.015 beside ``power_mw`` at most 61.63.
+     - the ECO log and the goals of the release sign-off run (run trial_49b1e02: +16.2 ps after the ECO's 9
+       swaps for setup and hold)
+   * - 84
+     - A what-if on a tree database read each delayed leaf at its delay buffer's input, which carries one buffer
+       input instead of the leaf's flops, and so counted 245 leaves to delay where the tree stage then delayed
+       55.
+     - minor
+     - None in the flow: the tree stage judges leaves before any delay buffer is in. The trial record gives the
+       tree stage's count, not the what-if's.
+     - run trial_49b1e02
+   * - 85
+     - Mutant 94 of the testbench's control draw (``align_base[5]`` of the sweep control stuck at 0,
+       ``rtl/dpd_sweep_ctrl.sv`` line 145) has survived since release 1.0. At three lanes that bit is set only in
+       the last of the eleven alignment sweeps, and is read once more at that sweep's end to set up a sweep that
+       never runs; the mutant changes only the feedback capture RAM's address (1 for 9) for about 66 cycles
+       while the sequencer waits for the lag, with that RAM's ``ce_in`` low and its clock gated off.
+     - minor
+     - None: the testbench is locked, and no port shows the change, since it reaches only the pins of an idle
+       RAM, which a port-level test may not probe. A side-by-side simulation of the original and mutated sweep
+       control at three to six lanes, outside the repository, differed only in that address while the RAM was
+       idle. The mutant stays a listed survivor; it is not shown equivalent by proof (the mutation check's
+       proof gave no verdict).
+     - the mutation check of each release sign-off run
+   * - 86
+     - Mutant 109 of the control draw (the ``!wr_rst_n`` term stuck at 0 in the clock-gate enable of word 3 of the
+       feedback FIFO, ``rtl/dpd_fb_fifo.sv`` line 91) has survived since release 1.0. During a write-side reset
+       word 3 keeps its old content while the other words take ``fb_tdata``; after the reset both pointers start
+       at 0 and only pushed words are popped, so word 3 is read only after the fourth push has overwritten it,
+       and until then its content reaches only the capture RAM's write-data pins with ``we_in`` low.
+     - minor
+     - None: the testbench is locked, and under the specified clocks in functional mode no port shows the
+       difference; a side-by-side simulation of the FIFO behind its reset synchronizers with 2,000 reset pulses
+       in traffic, outside the repository, popped the same data in four seeds. With ``test_mode`` high and a
+       reset shorter than one ``clk`` period, which the specification does not define, the popped data did
+       differ. The mutant stays a listed survivor.
+     - the mutation check of each release sign-off run
