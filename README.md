@@ -197,9 +197,39 @@ Power rose by 0.86 mW: the tree now carries 292 leaf delay buffers (the 280 of `
 wire grew because the chains follow the clock leaves, which is what removed the scan hold buffers.
 
 RTL freeze is declared at commit c60f219. From there on, an RTL change needs a reason from a
-report, a review finding or a failing test, given in its commit message. Two such changes
-followed: the four-lane interlocks (24666aa, the four-lane bench hung in the solve) and the
-diagonal wait at every lane count (2d478cd, pivots compared with the wrong floor).
+report, a review finding or a failing test, given in its commit message. These followed:
+
+| commit | release | RTL change | reason |
+|---|---|---|---|
+| 24666aa | 1.0 | solver and alignment interlocks above three lanes | the four-lane bench hung in the solve |
+| 2d478cd | 1.1 | the solver's diagonal load waits for its pivot at every lane count | three-lane pivots were compared with the wrong floor (bench trace against the model) |
+| 8aa32a5 | 1.2 | the ID register's revision byte from a kept tie pair for each bit (`dpd_revision`) | a synthesis constant could not be changed by a metal-only ECO |
+| a0e5d84 | 1.3 | each SRAM wrapper clocks its macro through a clock gate enabled by `ce_in`, open in reset and by `scan_en` | power table of run `power_0e5eb48`: 28.6 mW of SRAM clock and access |
+| 66dd20b | 1.3 | clock gates on the table builder's coefficient and G hold banks (960 flops), enabled by existing registers | power table of run `power_0e5eb48`: 1.05 mW at those banks' clock pins |
+
+Release 1.4 changes no RTL.
+
+Two testbench mutants have survived since release 1.0, out of 20 in the control draw (design
+review rows 85 and 86). The testbench is locked for this job and neither has a test that kills it:
+
+- **Mutant 94** holds bit 5 of `align_base` in the sweep control (`rtl/dpd_sweep_ctrl.sv`, line
+  145) at 0. At the shipped three lanes that bit is set only when `align_base` reaches 33 in the
+  last of the eleven alignment sweeps, and it is read once more at that sweep's end to set up a
+  sweep that never runs. The mutant changes only the feedback capture RAM's address (1 for 9)
+  for about 66 cycles while the sequencer waits for the lag, with the RAM's `ce_in` low and its
+  clock gated off. Every learning update of the testbench passes through that wait, but no port
+  depends on the address of an idle RAM, and a port-level test may not probe the RAM's pins.
+- **Mutant 109** takes the `!wr_rst_n` term out of the clock-gate enable of word 3 of the feedback
+  FIFO (`rtl/dpd_fb_fifo.sv`, line 91), so during a write-side reset word 3 keeps its old content
+  while the other words take `fb_tdata`. After a reset both pointers restart at 0 and only pushed
+  words are popped, so word 3 is read only after the fourth push has overwritten it; until then
+  its content reaches only the capture RAM's write-data pins with `we_in` low. The testbench
+  resets both sides in mid-traffic (`reset_side`, `reset_core`), but under the specified clocks
+  no port can show the difference. The one route to the ports found needs `test_mode` high and a
+  reset shorter than one `clk` period, which the specification does not define.
+
+Both findings come from reading the RTL and the testbench and from side-by-side simulations of
+the original and mutated modules outside the repository; neither mutant is proven equivalent.
 
 Bench figures come from the sign-off run of `route_0e5eb48` (commit 0e5eb48) (workload run, three lanes) and
 from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing through the
