@@ -27,6 +27,15 @@ proc bypass_buffer {buffer} {
 # joins the leaf net of the nearest functional register of its clock that no clock gate
 # feeds, so it stays clocked, scanned, in its cluster and in the skew target. A leaf buffer
 # left without registers goes, with its dummy loads.
+#
+# The join reaches spare_join_reach, the tree builder's leaf cluster diameter (CTS_ARGS), so
+# that it adds no more leaf wire than a leaf may span. A spare flop with no such register
+# within reach stays on its leaf, whose buffer the tail step below makes faster if it comes
+# last. In run route_75ee9b9 the two spare flops of cluster 45, in the die's south-east
+# corner, joined a leaf whose nearest register lay 66.5 um away, and their clock pins reached
+# 61.0 ps of slew at TT against sign-off's 60 ps, with the leaf driver already a BUFx16f_SL
+# (60.6 ps with a BUFx24_SL, a what-if on that build).
+set spare_join_reach 40.0
 set functional {}
 set spare_leaves [dict create]
 foreach net [$block getNets] {
@@ -52,6 +61,8 @@ foreach net [$block getNets] {
   }
 }
 set joined 0
+set kept 0
+set kept_leaves 0
 dict for {name leaf} $spare_leaves {
   lassign $leaf spares root driver
   set targets {}
@@ -69,6 +80,11 @@ dict for {name leaf} $spare_leaves {
       }
     }
     if {$best eq ""} { utl::error FLW 973 "spare leaves: no functional leaf of $root for [[$iterm getInst] getName]" }
+    if {$distance > $spare_join_reach * $dbu} {
+      lappend targets [format "kept (%s, %.1f um to the nearest register)" [[$iterm getInst] getName] [expr {double($distance) / $dbu}]]
+      incr kept
+      continue
+    }
     $iterm disconnect
     $iterm connect $best
     lappend targets [format "%s (%.1f um)" [$best getName] [expr {double($distance) / $dbu}]]
@@ -76,25 +92,28 @@ dict for {name leaf} $spare_leaves {
   }
   set net [$block findNet $name]
   set left 0
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       if {[string match clkload* [[$iterm getInst] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
+        lappend dummies [$iterm getInst]
       } else {
         incr left
       }
     }
   }
   set removed ""
+  if {$left > 0} { incr kept_leaves }
   if {$left == 0} {
     set removed " and [$driver getName] removed"
+    foreach dummy $dummies { odb::dbInst_destroy $dummy }
     [$driver findITerm A] disconnect
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
   utl::info FLW 974 "spare leaves: [llength $spares] spare flops of $name to [join [lsort -unique $targets] {, }]$removed"
 }
-utl::info FLW 974 "spare leaves: $joined spare flops joined functional leaves, [dict size $spare_leaves] spare leaves gone"
+utl::info FLW 974 "spare leaves: $joined spare flops joined functional leaves, $kept beyond $spare_join_reach um stayed on $kept_leaves leaves of their own"
 
 # SRAM CLOCKS
 attach_sram_clocks
@@ -172,7 +191,7 @@ proc leaf_medians {offset} {
   return [list [lindex $gated [expr {[llength $gated] / 2}]] [lindex $registers [expr {[llength $registers] / 2}]]]
 }
 set register_root [$block findInst clkbuf_regs_0_clk]
-if {$register_root eq "NULL"} { utl::error FLW 975 "balance buffers: no register tree root clkbuf_regs_0_clk" }
+if {$register_root eq "NULL"} { utl::error FLW 978 "balance buffers: no register tree root clkbuf_regs_0_clk" }
 set balance {}
 set driver [net_driver [[$register_root findITerm A] getNet]]
 while {$driver ne "" && [string match delaybuf_* [$driver getName]]} {
@@ -184,7 +203,7 @@ source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [leaf_medians $gated_offset] gated_median register_median
-utl::info FLW 976 [format "balance buffers: %d on the register trunk, median leaves gated %.1f ps, registers %.1f ps" \
+utl::info FLW 979 [format "balance buffers: %d on the register trunk, median leaves gated %.1f ps, registers %.1f ps" \
   [llength $balance] $gated_median $register_median]
 set removed_balance 0
 foreach buffer $balance {
@@ -215,15 +234,15 @@ foreach buffer $balance {
     $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    utl::info FLW 976 [format "balance buffers: %s kept (registers %.1f ps against gated %.1f ps without it)" $name $new_register $new_gated]
+    utl::info FLW 979 [format "balance buffers: %s kept (registers %.1f ps against gated %.1f ps without it)" $name $new_register $new_gated]
     break
   }
   set gated_median $new_gated
   set register_median $new_register
   incr removed_balance
-  utl::info FLW 976 [format "balance buffers: %s removed, median leaves gated %.1f ps, registers %.1f ps" $name $gated_median $register_median]
+  utl::info FLW 979 [format "balance buffers: %s removed, median leaves gated %.1f ps, registers %.1f ps" $name $gated_median $register_median]
 }
-utl::info FLW 976 "balance buffers: $removed_balance of [llength $balance] removed"
+utl::info FLW 979 "balance buffers: $removed_balance of [llength $balance] removed"
 
 # TREE BUFFERS AMONG THEIR LOADS
 # The tree builder puts a buffer at its branch point, which can be the corner of the box of
