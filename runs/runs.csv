@@ -32,3 +32,4 @@ route_de7831a,2026-12-23,commit de7831a cloned afresh from an empty build with o
 drill_de7831a,2026-12-23,make drill DRILL_ARGS=--record from a checkout of 8d632d0 on the build of route_de7831a (release 1.3),3,metal-only ECO and its sign-off run (SIGNOFF PASS),106090,11377,276.48 x 136.08,55.6,+6.8 (extracted),0,0,+12.2 (SS) and +2.6 (FF),not global-routed (18 nets in the held session),0 (router); deck 0,drill_de7831a.rst
 trial_9bf7ce8_first,2026-12-23,"flow of 9bf7ce8 without its tail step, from the placement of route_de7831a, make gds",3,GDS (no sign-off run; clk spread 38.0 ps extracted before the ECO),,,276.48 x 136.08,55.5,+15.1 (extracted),0,0,+2.3 (FF) (flow ECO stage),0 (global routing),not checked,trial_9bf7ce8_first.rst
 trial_49b1e02,2026-12-23,"flow of 49b1e02 with the ECO stage of 75ee9b9, from the placement of route_de7831a, make gds",3,GDS (no sign-off run; clk skew 34 ps extracted),,,276.48 x 136.08,55.2,+16.2 (extracted),0,0,+3.2 (FF) (flow ECO stage),0 (global routing),not checked,trial_49b1e02.rst
+route_75ee9b9,2026-12-23,commit 75ee9b9 cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record,3,GDS and full sign-off run (SIGNOFF FAIL: clocks; clock slew 61.0 ps at TT on two spare flops),106088,11377,276.48 x 136.08,55.3,+17.0 (extracted),0,0,+25.0 (SS) and +2.0 (FF) (sign-off),0 (global routing),0 (router); deck 0,route_75ee9b9.rst
