@@ -829,18 +829,6 @@ testbench mutants that have survived since release 1.0.
      - None in the flow: the tree stage judges leaves before any delay buffer is in. The trial record gives the
        tree stage's count, not the what-if's.
      - run trial_49b1e02
-   * - 87
-     - A spare flop far from every functional register of its clock stretched the leaf that it joined. In run
-       route_75ee9b9 the two spare flops of cluster 45, in the die's south-east corner, joined a leaf whose
-       nearest register lay 66.5 um away; the leaf net grew to 84.6 um with 25 loads, and their clock pins
-       reached 61.0 ps of slew at TT against sign-off's 60 ps, with the leaf driver already a BUFx16f_SL
-       (60.6 ps with a BUFx24_SL in a what-if). Neither trial ran sign-off's clock check.
-     - serious
-     - A spare flop joins a functional leaf only within 40 um of one of its registers, the tree builder's leaf
-       cluster diameter, so that the join adds no more wire than a leaf may span; beyond that it stays on its
-       own leaf, which the tail step speeds up if it comes last (commit 12566a7). On the tree stage of that
-       commit 9 spare flops joined and 5 stayed on 2 leaves of their own.
-     - ``clocks`` of the release sign-off run (clock slew at TT)
    * - 85
      - Mutant 94 of the testbench's control draw (``align_base[5]`` of the sweep control stuck at 0,
        ``rtl/dpd_sweep_ctrl.sv`` line 145) has survived since release 1.0. At three lanes that bit is set only in
@@ -867,3 +855,15 @@ testbench mutants that have survived since release 1.0.
        reset shorter than one ``clk`` period, which the specification does not define, the popped data did
        differ. The mutant stays a listed survivor.
      - the mutation check of each release sign-off run
+   * - 87
+     - A spare flop far from every functional register of its clock stretched the leaf that it joined. In run
+       route_75ee9b9 the two spare flops of cluster 45, in the die's south-east corner, joined a leaf whose
+       nearest register lay 66.5 um away; the leaf net grew to 84.6 um with 25 loads, and their clock pins
+       reached 61.0 ps of slew at TT against sign-off's 60 ps, with the leaf driver already a BUFx16f_SL
+       (60.6 ps with a BUFx24_SL in a what-if). Neither trial ran sign-off's clock check.
+     - serious
+     - A spare flop joins a functional leaf only within 40 um of one of its registers, the tree builder's leaf
+       cluster diameter, so that the join adds no more wire than a leaf may span; beyond that it stays on its
+       own leaf, which the tail step speeds up if it comes last (commit 12566a7). On the tree stage of that
+       commit 9 spare flops joined and 5 stayed on 2 leaves of their own.
+     - ``clocks`` of the release sign-off run (clock slew at TT)
