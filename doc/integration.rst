@@ -9,7 +9,10 @@ messages, APB and the scan ports enter on the north edge. Every figure in these 
 function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
 interface description.
 
-The block is signed off as release 1.3 (commit 7f01d5b). Run route_de7831a, one clean rebuild of commit de7831a,
+Release 1.4 changes the block's clock insertion: run route_12566a7 (SIGNOFF PASS, not yet a release) clocks the
+registers of ``clk`` at a mean of 326.1 ps at SS and 204.5 ps at FF, against 384.6 and 238.5 ps in release 1.3, so a
+chip balanced to release 1.3 must balance its neighbours again to the new mean (see `Clocks`_). The block is signed
+off as release 1.3 (commit 7f01d5b). Run route_de7831a, one clean rebuild of commit de7831a,
 ended with SIGNOFF PASS (29 checks passed, 30 with ``--release``) at 61.6 mW on the workload at SS, and every target
 of the specification is met, the clk skew among them (33 ps against 40 ps, insertion 396 to 430 ps at SS). Release
 1.3 clocks the SRAMs and two register banks through clock gates (`Power`_) and keeps the function, pins and outline
@@ -173,7 +176,11 @@ carry. The figures measured so far are these:
      - 81.0 ps
      - 47.6 ps
 
-All figures are from run route_2d93b5b with extracted parasitics. The insertion range comes from the project's own
+All figures are from run route_2d93b5b with extracted parasitics. They have changed since: release 1.3 (run
+route_de7831a) had a mean ``clk`` arrival of 384.6 ps at SS and 238.5 ps at FF, and run route_12566a7 of release 1.4
+has 326.1 ps and 204.5 ps (insertion 334 to 367 ps at SS), with ``fb_clk`` at 184.4 and 107.4 ps and ``pclk`` at 82.2
+and 48.6 ps, from sign-off's clock arrival figures. The chip must balance its neighbours to the figures of the
+release it integrates. The insertion range comes from the project's own
 clock-tree check, and the mean arrivals, which the port budgets count from, from the sign-off run.
 
 Resets

@@ -8,16 +8,55 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Routed layout](runs/route_de7831a.png)
+![Routed layout](runs/route_12566a7.png)
 
-The picture is the final database of run `route_de7831a` (commit de7831a, release 1.3, record in
-`runs/route_de7831a.rst`), with the clock gates of release 1.3 framed in orange: table bank columns and the coefficient RAM in the north-west, the
+The picture is the final database of run `route_12566a7` (commit 12566a7, the release 1.4
+candidate, record in `runs/route_12566a7.rst`), with clock-tree buffers and clock gates as dark
+blue dots, leaf delay buffers as cyan dots, each spare flop's clock pin joined to its leaf driver
+by a magenta line, and the clock gates of release 1.3 framed in orange: table bank columns and the coefficient RAM in the north-west, the
 capture and normal-equation RAMs on the south edge, named registers coloured by unit, the 73 spare
 clusters framed in magenta and the revision tie pairs in black.
 
 ## Status
 
-**Signed off: SIGNOFF PASS, release 1.3 (power recovery).** Release 1.3 is commit 7f01d5b: the
+**Release 1.4 (shallower clk tree): not made yet.** Run `route_12566a7`, one clean `make signoff
+FLOW_THREADS=13 SIGNOFF_ARGS=--record` of commit 12566a7 from an empty build folder and an empty
+home folder (record `runs/route_12566a7.rst`), gave SIGNOFF PASS with 29 checks passed, the goals
+of `power_mw` at most 61.63 mW and setup at SS of at least 15 ps among them, and every own check
+passing; `make check-views` passed on its views. Still open before the release: `signoff run
+--release` on the release checkout (not run), and the drill, which failed `routing` on that build
+on one M3 corner-spacing marker (SIGNOFF FAIL, 28 passed). An earlier clean run, `route_75ee9b9`,
+failed `clocks` on two spare flops' clock slew (61.0 ps at TT against 60 ps, fixed in 12566a7).
+The RTL is unchanged. Release 1.3 (below) stays the signed-off release.
+
+`route_12566a7` against release 1.3, each figure from its run's record:
+
+| figure at SS | release 1.3 (`route_de7831a`) | `route_12566a7` |
+|---|---|---|
+| leaf delay buffers (target at most 300) | 608 | 72 |
+| tree depth, port to register | 9 to 12 cells | 7 to 10 cells |
+| clk insertion, earliest / mean / latest (`scripts/tree_levels.tcl`; latest at most 410 ps) | 396.3 / 411.4 / 429.6 ps | 334.4 / 349.3 / 366.6 ps |
+| sign-off's mean clk arrival at SS and FF (the ports' reference) | 384.6 and 238.5 ps | 326.1 and 204.5 ps |
+| clk skew (`scripts/targets.tcl`), sign-off's register skew | 33 ps, 34.9 ps | 32 ps, 29.7 ps |
+| gated-leaf offsets committed, measured | 5.3 and 9.5 ps, 5.1 and 8.5 ps | 6.9 and 9.9 ps, 6.6 and 9.6 ps |
+| clock-buffer class of the power table (target at most 5.0 mW) | 6.455 mW | 4.988 mW |
+| `power_mw` (goal at most 61.63 mW); macro, clock, leakage | 61.63; 34.79, 6.64, 2.41 mW | 60.17; 34.79, 5.17, 2.38 mW |
+| learning idle, same window | 59.30 mW | 58.09 mW |
+| hold buffers, tree + global routing; at SRAM inputs | 1,573 + 422; 201 | 1,152 + 443; 105 |
+| setup at SS (goal at least +15 ps) | +6.8 ps (`out_tag[14]` to `write_queue[0][63]`) | +17.7 ps (`lane_index[0]` to `magnitude_i[17]`) |
+| hold at SS, at FF | +12.2 ps (`scan_in[8]`), +2.65 ps (`y_previous[23]` scan input) | +22.1 ps (a spare flop into `bank_i[2][30]`), +3.9 ps (`u_cap_fb` address pin) |
+| worst slew | 288.2 ps | 279.2 ps |
+| placed cells, standard-cell area | 108,980, 14,031.5 um^2 | 107,992, 13,895.5 um^2 |
+| utilization at floorplan and routed, SLVT share | 52.6% and 55.6%, 8.1% | 52.6% and 55.2%, 8.1% |
+| scan chains, spare reach, revision | 16, 24.62 um, 0x31 | 16, 24.62 um, 0x31 |
+| IR drop, DRC, LVS | 0.97%, pass, pass | 0.97%, pass, pass |
+| drill | SIGNOFF PASS (`drill_de7831a`) | SIGNOFF FAIL on `routing` (one M3 corner-spacing marker) |
+
+The trials are `runs/trial_9bf7ce8_first.rst` and `runs/trial_49b1e02.rst`, and the design review
+rows 76 to 87 give the findings. The target table below is still on release 1.2's run
+`route_0e5eb48`.
+
+**Release 1.3 (power recovery), signed off: SIGNOFF PASS.** Release 1.3 is commit 7f01d5b: the
 flow and RTL of de7831a with the sign-off record of run `route_de7831a`. Commit de7831a was cloned
 afresh and built from an empty build folder with one `make signoff FLOW_THREADS=13
 SIGNOFF_ARGS=--record` and an empty home folder (record in `runs/route_de7831a.rst`, picture
@@ -171,6 +210,8 @@ stayed open.
 | 1.0 | f9275a7 | `route_f843e90` | SIGNOFF PASS (30 checks with `--release`); clk skew 42 ps listed in `signoff/pending` |
 | 1.1 | 5aa5d5c | `route_2d93b5b` (2d93b5b) | SIGNOFF PASS (30 checks with `--release`); nothing open |
 | 1.2 | 61e5d20 | `route_0e5eb48` (0e5eb48) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_0e5eb48` SIGNOFF PASS |
+| 1.3 | 7f01d5b | `route_de7831a` (de7831a) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_de7831a` SIGNOFF PASS |
+| 1.4 | not made | `route_12566a7` (12566a7) | SIGNOFF PASS (29 checks, `make signoff`); `--release` not run; drill SIGNOFF FAIL (`routing`) |
 
 Release 1.1 against release 1.0, each figure from its release run's record:
 
