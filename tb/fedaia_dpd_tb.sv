@@ -149,6 +149,9 @@ module fedaia_dpd_tb;
   `include "tb/tb_stream.svh"
   `include "tb/tb_cases.svh"
   `include "tb/tb_tests.svh"
+  `include "tb/tb_check_pivot.svh"
+  `include "tb/tb_check_apb_resets.svh"
+  `include "tb/tb_check_capture_wait.svh"
 
   // CLOCK GENERATORS
   initial begin
