@@ -34,8 +34,8 @@ meant to cover it. Bench runs are named by their ``+test`` argument, and model c
      - A state change during the Gram sweeps started a new capture over the single-port capture RAMs that the
        running update still read, and the mixed matrix was blended into the old state.
      - serious
-     - A state change before the right-hand-side sweeps end aborts the update, and the new capture starts on
-       time. An update past that point finishes into its own state.
+     - A state change before the update's last normal-equation write aborts the update, and the new capture
+       starts on time. An update past that point finishes into its own state.
      - bench run test=abort
    * - 4
      - Three messages 531 cycles apart left the third dropped while the first swap pended and the second waited,

@@ -334,8 +334,8 @@ these rules:
 * Order: effective samples increase from message to message, modulo 2^16.
 * Notice: sample N-1 is accepted at least 1,196 cycles after the message's ``rffe_valid`` cycle.
 * Spacing: N - N' >= 1,203, where N' is the sample at which the previous swap took effect.
-* Outstanding: at most three messages are outstanding, a message being outstanding from its ``rffe_valid`` cycle
-  until 6 cycles after its sample N is accepted.
+* Outstanding: at most three messages are outstanding, a message being outstanding from the edge that samples its
+  ``rffe_valid`` through the fifth edge after the edge that accepts its sample N.
 
 ``specification.rst`` derives these figures from the build time of 1,200 cycles. The guaranteed 2 us of notice,
 2,125 cycles, meets the notice rule with more than 900 cycles to spare, and with the spacing rule it leaves at most
@@ -344,10 +344,12 @@ outstanding replaces the newest waiting one and sets OVERRUN.
 
 A swap that misses these rules is made late. Let count be the number of the next sample to reach the address
 stage in the cycle in which the build ends. If (count - N) mod 2^16 lies in 0 to 4,095, sample N-1 has passed and
-could not read the new tables, so LATE is set, the next sample accepted reads both banks and is still on the old
-tables, and the sample accepted after it is the first on the new tables. Any other value is read as a sample in the
-future, up to 61,440 samples (about 62 us) ahead. A refresh swap takes effect in the same way at the second sample
-accepted after its build ends.
+could not read the new tables, so LATE is set, sample count reads both banks and is still on the old tables, and
+sample count + 1 is the first on the new tables. Any other value is read as a sample in the future, up to 61,440
+samples (about 62 us) ahead. After an update the block rebuilds the tables of its state (a refresh). The refresh
+request comes with UPDATE_DONE, and the refresh build starts in the cycle after that bit is set, unless the
+request is skipped (see the table below). A refresh swap takes effect in the same way as a late one, with count
+taken in the cycle in which its build ends.
 
 Registers
 =========
@@ -526,7 +528,7 @@ Status and interrupt
    * - 4
      - ABORTED
      - W1C
-     - an update was aborted by a PA state change before its right-hand-side sweeps ended
+     - an update was aborted by a PA state change before its last normal-equation write
    * - 5
      - WEAK
      - W1C
@@ -558,7 +560,9 @@ Status and interrupt
    * - 24
      - BUSY
      - RO
-     - an update is in progress
+     - set while a capture runs or is held and while an update sweeps, solves or blends, that is from the first
+       reference sample of a capture until its update's blend burst ends or the capture or update is dropped;
+       clear in the CAP_DELAY wait and during the refresh build and swap
    * - 25
      - SWAP_PENDING
      - RO
@@ -592,8 +596,8 @@ is free.
    * - a message while a refresh build runs
      - The refresh build is abandoned and the message builds at once.
    * - a message while a refresh swap is pending
-     - The message waits until the refresh swap, which takes effect at the second sample accepted after the refresh
-       build, and then builds.
+     - The message waits until the refresh swap, which takes effect at sample count + 1 (count taken in the cycle
+       in which the refresh build ends), and then builds.
    * - a refresh request while an RFFE build runs, a message waits or a swap is pending
      - The refresh is skipped. The blended set stays in the coefficient RAM and reaches the tables at that state's
        next build.
@@ -636,10 +640,10 @@ is free.
      - The wait restarts, and the window starts with sample N + CAP_DELAY of the new swap.
    * - a PA state change between the first reference sample and the last feedback word
      - The capture is dropped with DROPPED, and a new window starts with sample N + CAP_DELAY.
-   * - a PA state change after the capture and before the cycle in which the right-hand-side sweeps end
+   * - a PA state change after the capture and before its update's last normal-equation write
      - The update is aborted with ABORTED, the coefficients are unchanged, and a new window starts with sample
        N + CAP_DELAY.
-   * - a PA state change in the cycle in which the right-hand-side sweeps end, or later
+   * - a PA state change in the cycle of the update's last normal-equation write, or later
      - The update finishes and blends into the state of its capture. A new window starts with sample N + CAP_DELAY,
        and its sweeps wait until the previous update has finished its blend. The refresh of the old state is
        skipped unless the change was to the same state.
@@ -651,6 +655,8 @@ is free.
    * - an update end or the rising edge of LEARN_EN while a capture runs or is held for its sweeps
      - The event is ignored, so no capture starts while an update still needs the capture RAMs. The end of the held
        capture's update is itself a start event.
+   * - LEARN_EN cleared during the CAP_DELAY wait
+     - The wait ends, and no capture starts.
    * - LEARN_EN cleared during a capture or an update
      - It runs to its end, and no new capture starts.
    * - a configuration register written during an update

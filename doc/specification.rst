@@ -256,8 +256,9 @@ The complex multiply is re = xI*gI - xQ*gQ, im = xI*gQ + xQ*gI. C_m for sample n
 of tap m, kept in a history register, so each tap is read once per sample. The history registers reset to zero.
 
 Until the first table set has been swapped in after ``rst_n`` (TABLES_VALID low), g_0 = 16384 and g_1 = g_2 = 0,
-so the actuator passes x unchanged at the same latency. The cross-term history is held at zero during that time, so
-a late first swap does not take a cross-term half from a bank that was never built.
+so the actuator passes x unchanged at the same latency. While TABLES_VALID is low every read loads zero into the
+cross-term history, except the swap's read of both banks, so the first sample on the new tables takes its
+cross-term halves from the new bank as at every swap.
 
 The sample number is the count of accepted ``s_axis`` samples since the first sample after ``rst_n`` was released,
 modulo 2^16, starting at 0. The actuator numbers the samples as they enter register 4 and keeps ``addr_count``,
@@ -334,16 +335,16 @@ the metric is::
 
     m(L) = (re >>> 12)^2 + (im >>> 12)^2
 
-(each rounded component a 28-bit signed value, m unsigned and at most 57 bits). The largest m wins, and ties go to
-the smaller lag. The sum ``|re| + |im|`` is not used, because it depends on the loop phase by up to a factor of
-sqrt(2), and on an oversampled signal the neighbouring lags correlate within a few percent of the true one, so the
-sum can pick a lag one sample off. ``model/test_model.py`` keeps a set of windows in which the sum misses and
-requires the squared metric to find every true lag. Sweep k gives lag k * LANES + lane to each lane and
+(each shifted component, rounded down, a 28-bit signed value, m unsigned and at most 57 bits). The largest m wins,
+and ties go to the smaller lag. The sum ``|re| + |im|`` is not used, because it depends on the loop phase by up to a
+factor of sqrt(2), and on an oversampled signal the neighbouring lags correlate within a few percent of the true
+one, so the sum can pick a lag one sample off. ``model/test_model.py`` keeps a set of windows in which the sum
+misses and requires the squared metric to find every true lag. Sweep k gives lag k * LANES + lane to each lane and
 streams 127 + LANES feedback samples for the staggered lags, so the alignment takes ceil(32 / LANES) sweeps. Sweep
 control forms the metrics one at a time behind the sweeps, each in 19 shift-and-add steps that square both
-components at once. The writer spends 23 cycles on each metric and must be idle again when the next sweep ends,
-so a sweep lasts at least 23 x LANES cycles. Only six lanes are affected, and their sweeps end with five idle
-cycles (138 instead of 133).
+components at once. The writer spends 23 cycles on each metric and must be idle again when the next sweep ends, so a
+sweep lasts at least 23 x LANES cycles. Only six lanes are affected, and their sweeps end with five idle cycles (138
+instead of 133).
 
 The true loop delay D, in samples from ``m_axis`` to the FIFO output, must satisfy FB_DELAY + 3 <= D <= FB_DELAY +
 34 for the search to find it.
@@ -462,6 +463,9 @@ An operand x is split into a signed 12-bit high half h = x >>> 11 and an unsigne
 The lane product keeps three partial products and drops the low-by-low one::
 
     P(a, b) = ((a.h * b.h) << 11) + a.h * b.l + a.l * b.h
+
+Here conj(a) negates the Q part of each half, conj(a).h = conj(a.h) and conj(a).l = conj(a.l), so the Q part of
+conj(a).l lies in -2047 to 0.
 
 The solver uses three groups of lane operations.
 
@@ -608,10 +612,13 @@ scratch word of the coefficient RAM with tap field 3, which no state uses: resul
 to address {k / 8, 3, k % 8}, that is the tap-3 words of states 0, 1 and 2. After the last result the blend runs
 one burst of 24 read-modify-writes, in 25 groups of three accesses (read the scratch word of k, read the old word
 of k, write the blended k - 1), 75 accesses without a gap. A build waits for the burst, so no build ever reads a
-half-blended set. APB reads of the scratch words return the latest solver output.
+half-blended set. An ``rst_n`` inside the burst stops it; that state's set then holds the blended value in the
+words already written and the old value in the rest, and its next build reads that set. APB reads of the scratch
+words return the latest solver output.
 
 A coefficient stops moving when d lies in [-2^(STEP-1), 2^(STEP-1) - 1], so a blend settles within half a step of
-c_new. After the burst the learning path asks the scheduler for a refresh build of that state.
+c_new. After the burst the learning path asks the scheduler for a refresh build of that state, at the cycle that
+the Fedaia-DPD interface description gives (RFFE messages).
 
 Cycle budget
 ------------
@@ -691,8 +698,8 @@ The scheduler turns RFFE messages and refresh requests into builds and swaps. We
 accepted message the current state, and the state of the latest RFFE swap that took effect the PA state.
 
 * Every message is accepted, and the current state becomes its state at once.
-* A message is outstanding from its ``rffe_valid`` cycle until its swap has taken effect. The scheduler holds up to
-  three: one being built or waiting for its swap, and two waiting in arrival order.
+* The scheduler holds up to three outstanding messages (Fedaia-DPD interface description, RFFE messages): one
+  being built or waiting for its swap, and two waiting in arrival order.
 * With no RFFE build running, no swap pending and no message waiting, a message starts its build at once. A refresh
   build under way is abandoned.
 * Waiting messages are built in arrival order, each once the previous swap has taken effect. A message that arrives
@@ -700,12 +707,12 @@ accepted message the current state, and the state of the latest RFFE swap that t
   applied.
 * A finished build arms a swap for its sample N. If (addr_count - N) mod 2^16 lies in 0 to 4,095 in the cycle in
   which the build ends, sample N-1 has already passed the address stage and cannot read the new tables, so the swap
-  is late: LATE is set, the next accepted sample reads both banks and the swap takes effect at the accepted sample
-  after it.
+  is late: LATE is set, sample addr_count reads both banks and is still on the old tables, and sample
+  addr_count + 1 is the first on the new tables.
 * A refresh build starts only when no RFFE build, waiting message or pending swap exists and the refreshed state is
   the current state. Otherwise the refresh is skipped, which loses nothing, because the blended set stays in the
-  coefficient RAM for that state's next build. A refresh swap takes effect at the second accepted sample after its
-  build ends and is not a PA state change.
+  coefficient RAM for that state's next build. A refresh swap takes effect in the same way, with addr_count taken
+  in the cycle in which its build ends, and is not a PA state change.
 * The coefficient RAM serves the builder first, then the blend, then APB. A grant holds for a whole burst.
 
 The late test needs addr_count of the cycle in which the build ends, which arrives from the actuator late in the
@@ -730,11 +737,11 @@ is at the address stage in the cycle after edge a + 4.
   is high from edge a' + 6 + B. N-1 must then be accepted at edge a' + 2 + B or later. At most one sample is
   accepted a cycle, so N - N' >= B + 3 = 1,203 guarantees it: the build, the two samples N-1 and N of the swap rule,
   and one cycle of hand-over. After a late or refresh swap, N' is the sample at which that swap took effect.
-* Outstanding messages. A message is outstanding from its arrival until 6 cycles after its N is accepted. With
-  notice at most T cycles, the samples N of all messages outstanding at one moment lie within T + 6 cycles of each
-  other, and at the spacing above they are at least 1,203 cycles apart, so at most ceil((T + 6) / 1,203) are
-  outstanding. The 2 us notice (T = 2,125) gives at most two, and the three places of the scheduler cover notices up
-  to 3 x 1,203 - 6 = 3,603 cycles (3.39 us).
+* Outstanding messages. With notice at most T cycles and the outstanding rule of the interface description, the
+  samples N of all messages outstanding at one moment are accepted within T + 5 cycles of each other, and at the
+  spacing above they are at least 1,203 cycles apart, so at most floor((T + 5) / 1,203) + 1 are outstanding. The
+  2 us notice (T = 2,125) gives at most two, and the three places of the scheduler cover notices up to
+  3 x 1,203 - 6 = 3,603 cycles (3.39 us).
 
 The sender's rules are therefore: effective samples in increasing order (modulo 2^16), N-1 at least 1,196 cycles
 after its message, consecutive effective samples at least 1,203 apart, and at most three messages outstanding.
@@ -897,13 +904,14 @@ capture drop each change on one rising edge of their own clock.
    * - reset
      - what it does
    * - ``rst_n``
-     - Resets the actuator, learning path, scheduler, builder and register file. ``s_axis_tready`` falls with
-       the core's synchronized reset, samples in the pipeline are lost, and ``m_axis_tvalid`` stays low until 12
-       cycles after the first sample accepted after release. The configuration returns to its reset values, the
-       tables are invalid until the next RFFE swap, no capture starts before that swap, and the sample count
-       restarts at 0 with the first accepted sample (COUNT_RESTART). Waiting messages, a pending swap and an update
-       in progress are lost. The feedback FIFO is emptied and stays empty until both domains are out of reset.
-       In ``pclk``, APB accesses to the block complete with PSLVERR while the reset is seen.
+     - Resets the actuator, learning path, scheduler, builder and register file. ``s_axis_tready`` falls with the
+       core's synchronized reset, samples in the pipeline are lost, and ``m_axis_tvalid`` stays low until 12 cycles
+       after the first sample accepted after release. The configuration returns to its reset values, the tables are
+       invalid until the next RFFE swap, no capture starts before that swap, and the sample count restarts at 0 with
+       the first accepted sample (COUNT_RESTART). Waiting messages, a pending swap and an update in progress are
+       lost, and a blend burst stops as `Blend`_ says. The feedback FIFO is emptied and stays empty until both
+       domains are out of reset. In ``pclk``, APB accesses to the block complete with PSLVERR while the reset is
+       seen.
    * - ``fb_rst_n``
      - Empties the feedback FIFO and holds its write side. A capture in progress is dropped (DROPPED).
        ``fb_tvalid`` is ignored until the write side is out of reset. Nothing else changes.
