@@ -294,11 +294,21 @@ While LEARN_EN is set and a table set is live (TABLES_VALID), a capture starts a
 * the end of an update (blend finished, or the update dropped or aborted)
 * the rising edge of LEARN_EN
 
-After a PA state change the reference window starts with output sample N + CAP_DELAY, N being the effective
-sample of the swap. After any other event, and after a late swap whose N has already left the actuator, it starts
-CAP_DELAY output samples after the event. A start event during the wait restarts it. No capture starts before the
-first table swap after ``rst_n``, so the first RFFE swap is the first start event even when LEARN_EN is already
-set. Clearing LEARN_EN stops new captures, while a capture or update already under way runs to its end.
+After a PA state change on time the reference window starts with output sample N + CAP_DELAY, N being the
+effective sample of the swap. After any other event the wait skips CAP_DELAY output samples, counted from a cycle that the
+event sets, and the window starts with the next one:
+
+* A late swap is counted from the samples accepted at edge a - 4 or later, a being the edge that accepts the first
+  sample on the new tables. The window starts with output sample max(N, M) + CAP_DELAY, M being the first of those
+  samples (F - 4 for a sample every cycle, F being the first sample on the new tables).
+* UPDATE_DONE, WEAK and PIVOT are counted from the first cycle in which their STATUS bit reads set, and DROPPED,
+  FB_TIMEOUT and ABORTED from the cycle before it. A drop or abort by a PA state change is that state change.
+* The rising edge of LEARN_EN is counted from the second cycle after the one in which the core takes the CTRL
+  write, inside that APB access.
+
+A start event during the wait restarts it. No capture starts before the first table swap after ``rst_n``, so the
+first RFFE swap is the first start event even when LEARN_EN is already set. Clearing LEARN_EN stops new captures,
+while a capture or update already under way runs to its end.
 
 The update belongs to the PA state, the state of the latest RFFE swap that took effect, as it is at the start of
 the reference window. It blends into that state's coefficients even if a later message has already named another
