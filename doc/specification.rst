@@ -295,8 +295,8 @@ While LEARN_EN is set and a table set is live (TABLES_VALID), a capture starts a
 * the rising edge of LEARN_EN
 
 After a PA state change on time the reference window starts with output sample N + CAP_DELAY, N being the
-effective sample of the swap. After any other event the wait skips CAP_DELAY output samples, counted from a cycle that the
-event sets, and the window starts with the next one:
+effective sample of the swap. After any other event the wait skips CAP_DELAY output samples, counted from a cycle
+that the event sets, and the window starts with the next one:
 
 * A late swap is counted from the samples accepted at edge a - 4 or later, a being the edge that accepts the first
   sample on the new tables. The window starts with output sample max(N, M) + CAP_DELAY, M being the first of those
