@@ -23,7 +23,7 @@
   initial begin wait (test_go); if (test_name == "guard_zero") begin test_guard_zero(); test_done = 1'b1; end end
   initial begin wait (test_go); if (test_name == "guard_tone") begin test_guard_tone(); check_pivot_floor(); test_done = 1'b1; end end
   initial begin wait (test_go); if (test_name == "reset_core") begin test_reset_core(); check_rst_n_pulse_access(); test_done = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "reset_side") begin test_reset_side(); check_presetn_pulse(); check_fb_reset_in_wait(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "reset_side") begin test_reset_side(); check_fb_reset_in_wait(); check_presetn_pulse(); test_done = 1'b1; end end
   initial begin wait (test_go); if (test_name == "blend_message") begin test_blend_message(); test_done = 1'b1; end end
   initial begin wait (test_go); if (test_name == "bubbles") begin test_bubbles(); test_done = 1'b1; end end
 
