@@ -2,7 +2,7 @@
 module dpd_apb (
   input  logic        pclk,
   input  logic        prst_n,             // presetn after its synchronizer
-  input  logic        core_rst_n_pclk,    // rst_n seen in pclk, asserted asynchronously
+  input  logic        core_rst_n_pclk,    // rst_n seen in pclk, two or three pclk edges late
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -37,10 +37,18 @@ module dpd_apb (
   logic [3:0]  hold_strb;
   logic [31:0] response;                  // core side, stable while ack is high
   logic        ack;
+  logic        pready_reg;
+  logic        pslverr_reg;
 
   // Registers 0x000 to 0x040 and the coefficient window 0x400 to 0x7FC
   assign mapped = (paddr[11:10] == 2'b01) || (paddr[11:2] <= 10'h010);
-  assign access = psel && penable && !pready;
+  assign access = psel && penable && !pready_reg;
+
+  // Response and interrupt are also held low by prst_n itself. The synchronous reset clears their flops
+  // only on the edge after it asserts, so a response set on the assertion edge would complete an access
+  // in reset.
+  assign pready = pready_reg && prst_n;
+  assign pslverr = pslverr_reg && prst_n;
 
   dpd_sync u_ack_sync (
     .clk (pclk),
@@ -52,31 +60,36 @@ module dpd_apb (
     if (!prst_n) begin
       req <= 1'b0;
       waiting <= 1'b0;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      pready_reg <= 1'b0;
+      pslverr_reg <= 1'b0;
       prdata <= '0;
     end else begin
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      pready_reg <= 1'b0;
+      pslverr_reg <= 1'b0;
       if (!waiting) begin
         if (access && (!core_rst_n_pclk || !mapped)) begin
-          pready <= 1'b1;
-          pslverr <= 1'b1;
+          pready_reg <= 1'b1;
+          pslverr_reg <= 1'b1;
           prdata <= '0;
         end else if (access && !ack_sync) begin
           req <= 1'b1;
           waiting <= 1'b1;
         end
+      end else if (!(psel && penable)) begin
+        // Withdraw the request unanswered once its access has left the bus, which only a master reset
+        // does, so that its acknowledge cannot complete the master's next access.
+        req <= 1'b0;
+        waiting <= 1'b0;
       end else if (!core_rst_n_pclk) begin
         req <= 1'b0;
         waiting <= 1'b0;
-        pready <= 1'b1;
-        pslverr <= 1'b1;
+        pready_reg <= 1'b1;
+        pslverr_reg <= 1'b1;
         prdata <= '0;
       end else if (ack_sync) begin
         req <= 1'b0;
         waiting <= 1'b0;
-        pready <= 1'b1;
+        pready_reg <= 1'b1;
         prdata <= response;
       end
     end
@@ -95,6 +108,7 @@ module dpd_apb (
 
   // INTERRUPT
   logic irq_sync;
+  logic irq_reg;
 
   dpd_sync u_irq_sync (
     .clk (pclk),
@@ -104,15 +118,18 @@ module dpd_apb (
 
   always_ff @(posedge pclk) begin
     if (!prst_n)
-      irq <= 1'b0;
+      irq_reg <= 1'b0;
     else
-      irq <= irq_sync;
+      irq_reg <= irq_sync;
   end
 
+  assign irq = irq_reg && prst_n;
+
   // CORE SIDE
-  // After a core reset the request is taken only once it has been seen low, so a request that
-  // straddled the reset is never answered. A request that falls while the core works on it was
-  // lost to presetn and gets no acknowledge.
+  // After a core reset, take a request only once the pclk view of rst_n has been seen asserted and
+  // released, and the request low. A short rst_n pulse is over in clk well before that view asserts, and
+  // a request launched in between ends with PSLVERR, so the core must not carry it out. A request that
+  // falls while the core works on it was withdrawn in pclk and gets no acknowledge.
   typedef enum logic [1:0] {
     CORE_ARM,
     CORE_IDLE,
@@ -123,6 +140,8 @@ module dpd_apb (
   core_phase_t core_phase;
   logic        req_sync;
   logic        abandoned;
+  logic        view_sync;                 // core_rst_n_pclk in clk
+  logic        view_seen;
 
   dpd_sync u_req_sync (
     .clk (clk),
@@ -130,17 +149,26 @@ module dpd_apb (
     .q   (req_sync)
   );
 
+  dpd_sync u_view_sync (
+    .clk (clk),
+    .d   (core_rst_n_pclk),
+    .q   (view_sync)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_phase <= CORE_ARM;
       ack <= 1'b0;
       abandoned <= 1'b0;
+      view_seen <= 1'b0;
       bus_req <= 1'b0;
     end else begin
       bus_req <= 1'b0;
       case (core_phase)
         CORE_ARM: begin
-          if (!req_sync)
+          if (!view_sync)
+            view_seen <= 1'b1;
+          if (view_seen && view_sync && !req_sync)
             core_phase <= CORE_IDLE;
         end
         CORE_IDLE: begin
