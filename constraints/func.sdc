@@ -35,8 +35,9 @@ set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks clk]
 # bits land within one increment of each other.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fb_clk]
-# pclk to clk: the APB request into its dpd_sync, and address, write data, strobes and
-# direction, held while the request is high. Bounded to one clk period.
+# pclk to clk: the APB request and the pclk view of the core reset into their dpd_sync, and
+# address, write data, strobes and direction, held while the request is high. Bounded to one
+# clk period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # clk to pclk: the acknowledge and the interrupt level into their dpd_sync, and the read
