@@ -297,15 +297,20 @@ the logic behind it is in reset.
 * ``rst_n``: ``s_axis_tready`` falls with the synchronized reset and ``m_axis_tvalid`` is low from the next ``clk``
   edge. A sample accepted on the edge on which ``s_axis_tready`` falls is lost with the pipeline. ``rffe_valid`` is
   ignored. APB accesses complete with PSLVERR while the reset is seen in ``pclk``, and an access that is waiting
-  when it is first seen ends with PSLVERR on a ``pclk`` edge. Every register returns to its reset value, the tables
+  when it is first seen ends with PSLVERR on a ``pclk`` edge. After its reset the core takes no APB request until
+  it has seen the reset in ``pclk`` assert and release, so an access launched before then is never carried out.
+  Every register returns to its reset value, the tables
   are invalid, and the actuator passes samples unchanged at the same latency until the next RFFE swap. No capture
   starts before that swap. The coefficient RAM keeps its contents.
 * ``fb_rst_n``: feedback words are ignored, and a capture in progress is dropped (DROPPED). The FIFO stays empty
   until both ``clk`` and ``fb_clk`` logic are out of reset. The transmit path is not affected.
-* ``presetn``: ``pready``, ``pslverr`` and ``irq`` are low. An access that the core has already taken is carried
-  out even though ``presetn`` ends it on the APB side, so a write takes effect and a read has no effect, and it is
-  never acknowledged. The configuration is kept. A new access after ``presetn`` is served with its own address and
-  data, and its request to the core rises only once the acknowledge of the old access is low.
+* ``presetn``: ``pready``, ``pslverr`` and ``irq`` are low from the ``pclk`` edge on which the synchronized reset
+  asserts until it releases. An access that the core has already taken is carried out even though ``presetn`` ends
+  it on the APB side, so a write takes effect and a read has no effect, and it is never acknowledged. An access
+  that leaves the bus before its response (only a master reset does that) is withdrawn, so its acknowledge never
+  completes the next access. The configuration is kept. A new access after ``presetn`` waits while the slave is in
+  reset and is then served with its own address and data, and its request to the core rises only once the
+  acknowledge of the old access is low.
 
 Sample numbers and the sequencer after ``rst_n``
 ================================================
@@ -677,15 +682,18 @@ is free.
    * - an APB access while the core reset is seen in ``pclk``
      - Completes with PSLVERR and read data 0, with no effect.
    * - an APB access in flight when ``rst_n`` asserts
-     - Completes with PSLVERR. A coefficient write may or may not have been stored, and register writes are
-       undone by the reset.
+     - Completes with PSLVERR if it still waits when the reset is seen in ``pclk``, and normally if the core's
+       acknowledge reached ``pclk`` first. A coefficient write may or may not have been stored, and register writes
+       are undone by the reset.
    * - the first APB access after ``rst_n`` is released
-     - Served normally once the core has seen the request low, so it cannot be answered twice.
+     - Served normally once the core has seen the reset in ``pclk`` assert and release and the request low, so it
+       cannot be answered twice, and an access that ends with PSLVERR is never carried out.
    * - an APB access in flight when ``presetn`` asserts
      - Lost without a response. An access the core has taken is carried out whole (a write takes effect, a read has
        no effect) and never acknowledged. One it has not taken is not performed.
    * - a new APB access shortly after ``presetn``
-     - Served with its own address and data. Its request rises only once the old access's acknowledge is low, so it
-       never takes the old access's acknowledge.
+     - Waits with ``pready`` low while the slave is in reset, then is served with its own address and data. Its
+       request rises only once the old access's acknowledge is low, so it never takes the old access's
+       acknowledge.
    * - an APB read of a counter or of STATUS while it changes
      - The order is free. The read returns the whole old or the whole new value.
