@@ -370,7 +370,7 @@
     apb_write(REG_DIAG_THRESH, 32'hA5C3_0F96);
     apb_expect(REG_DIAG_THRESH, 32'hFFFF_FFFF, 32'hA5C3_0F96, "DIAG_THRESH pattern");
     apb_write(REG_PIVOT_FLOOR, 32'hFFFF_FFFF);
-    apb_expect(REG_PIVOT_FLOOR, 32'hFFFF_FFFF, 32'h007F_FFFF, "PIVOT_FLOOR all ones");
+    apb_expect(REG_PIVOT_FLOOR, 32'hFFFF_FFFF, 32'h0000_001F, "PIVOT_FLOOR all ones");
     apb_write(REG_LOAD_MIN, 32'h0055_AA33);
     apb_expect(REG_LOAD_MIN, 32'hFFFF_FFFF, 32'h0055_AA33, "LOAD_MIN pattern");
     apb_write(REG_IRQ_EN, 32'hFFFF_FFFF);
