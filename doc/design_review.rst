@@ -867,3 +867,76 @@ testbench mutants that have survived since release 1.0, and row 87 came from the
        own leaf, which the tail step speeds up if it comes last (commit 12566a7). On the tree stage of that
        commit 9 spare flops joined and 5 stayed on 2 leaves of their own.
      - ``clocks`` of the release sign-off run (clock slew at TT)
+
+Defects against the documents
+=============================
+
+Release 1.4 also mends six defects that were found by reading the RTL and the hand-off views against the
+interface description, the specification and the requirements. Each RTL defect has a check in the testbench that
+failed on the RTL of release 1.3 and passes on the mended RTL, and the SDC defect has a check in ``make
+check-views``.
+
+.. list-table:: Defects against the documents
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 88
+     - PIVOT_FLOOR kept 23 bits. Written all ones it read 0x007FFFFF, and the solver took a floor shift of 63
+       from any bit above [5:0], so PIVOT_FLOOR 0x2A (field 10, bit 5 set) let a constant-envelope tone update
+       where 0x0A ends in PIVOT.
+     - serious
+     - The register, its read-back and the solver's floor shift are the field [4:0] alone.
+     - bench run test=guard_tone (``check_pivot_floor``), and test=actuator's read-back of all ones
+   * - 89
+     - After a short ``presetn`` pulse the next APB access completed with the old access's acknowledge, with no
+       wait state, and was never carried out. The slave took the acknowledge on the edge on which its
+       synchronized reset asserted, and ``pready`` fell only one edge later.
+     - serious
+     - ``pready``, ``pslverr`` and ``irq`` are held low by the synchronized reset itself, and a waiting request
+       whose access has left the bus is withdrawn unanswered.
+     - bench run test=reset_side (``check_presetn_pulse``, 15 pulse places across a waiting write)
+   * - 90
+     - An ``fb_rst_n`` pulse in the CAP_DELAY wait moved the reference window by the length of the FIFO read
+       side's reset, its release synchronizer and guard included (34 samples for a 30 ns pulse), because the
+       wait counted only while the FIFO was out of reset.
+     - serious
+     - The wait counts every output sample. A window whose first sample comes while the FIFO is in reset is
+       dropped with DROPPED.
+     - bench run test=reset_side (``check_fb_reset_in_wait``: 30 ns and 0.4 ns pulses, and the reset held
+       across the first sample)
+   * - 91
+     - A register write that met a short ``rst_n`` pulse ended with PSLVERR and still took effect (8 of 23 such
+       writes in a sweep of 40 pulse places). The core left its reset within about 7 ns, before the pclk view of
+       the reset asserted, and carried out a request that the pclk side then ended with PSLVERR.
+     - serious
+     - After its reset the core side takes no request until it has seen the pclk view of the reset assert and
+       release, through a synchronizer into clk.
+     - bench run test=reset_core (``check_rst_n_pulse_access``, 40 pulse places across a write of FB_TIMEOUT and
+       a W1C write of STATUS)
+   * - 92
+     - CAP_DELAY 0xFFFD to 0xFFFF started the window at N - 3 to N - 1, on the old tables, because the wait was
+       formed in 16 bits and wrapped when CAP_DELAY and the samples still ahead of ``m_axis`` reached 2^16.
+     - serious
+     - The wait has 17 bits.
+     - bench run test=abort (``check_cap_delay_top``, CAP_DELAY 0xFFFF exactly and 0xFFFD)
+   * - 93
+     - The hand-off SDC of both modes sourced the sign-off installation's SDC helper and set every port budget
+       with its ``at_mean_arrival``, so in an STA session without that installation every input and output delay
+       was lost. ``make check-views`` read the file where the helper exists.
+     - serious
+     - ``make views`` writes each mode's SDC with the reference pins that the helper picks on the final database
+       written in, and ``make check-views`` reads both files in a session without the helper.
+     - ``make check-views`` of the release build, and the planted fault of the release run
+   * - 94
+     - After a late swap, the wait counts the output samples of the samples accepted from four edges before the
+       first sample on the new tables, so a CAP_DELAY below 4 starts the window on up to four samples of the old
+       tables (a directed simulation outside the repository, CAP_DELAY 3 at one sample a cycle: first sample on
+       the new tables 8015, window from 8014). The documents give no lowest CAP_DELAY.
+     - minor
+     - None yet. The specification's Capture section states the count as built.
+     - open; no run covers it
