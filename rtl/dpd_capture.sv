@@ -60,9 +60,10 @@ module dpd_capture (
   logic        complete;
   logic        dropped;
   logic        timed_out;
+  logic        start_in_reset;   // the first sample came while the FIFO read side was in reset
   logic        sample_valid;
-  logic [15:0] delay_count;
-  logic [15:0] delay_load;
+  logic [16:0] delay_count;
+  logic [16:0] delay_load;
   logic [15:0] timer;
   logic [9:0]  ref_count;
   logic [9:0]  fb_position;      // feedback word of the window, negative while FB_DELAY is skipped
@@ -83,24 +84,29 @@ module dpd_capture (
   // The wait counts the m_axis samples after the event cycle. A state change pulses while its sample N
   // is still in the actuator pipeline, so its wait also covers the samples up to N and the window starts
   // at N + CAP_DELAY. A late swap names an N that has already passed, and its wait counts from the event
-  // like the others. The sum is formed beside the range check rather than after it, for timing.
+  // like the others. The wait takes 17 bits because CAP_DELAY plus up to 31 samples ahead passes 2^16.
+  // Only the low five bits of the distance enter the sum, so it runs beside the range check, for timing.
   logic [15:0] samples_to_change;
-  logic [15:0] wait_to_change;
+  logic [4:0]  samples_ahead;
+  logic [16:0] wait_to_change;
 
   assign samples_to_change = state_change_sample - sample_number - 16'(z_valid);
-  assign wait_to_change = cap_delay + state_change_sample - sample_number - 16'(z_valid);
-  assign delay_load = (state_change && samples_to_change[15:5] == '0) ? wait_to_change : cap_delay;
+  assign samples_ahead = state_change_sample[4:0] - sample_number[4:0] - 5'(z_valid);
+  assign wait_to_change = 17'(cap_delay) + 17'(samples_ahead);
+  assign delay_load = (state_change && samples_to_change[15:5] == '0) ? wait_to_change : 17'(cap_delay);
 
   // TRIGGER
-  // No capture starts before the first table set is live. An event during the wait restarts it, a state
-  // change drops or aborts whatever it finds past that point, and the wait holds while the FIFO is in reset.
+  // No capture starts before the first table set is live. An event during the wait restarts it, and a state
+  // change drops or aborts whatever it finds past that point. The wait counts every output sample, also
+  // while the FIFO is in reset. A window whose first sample comes during that reset still starts and is
+  // dropped in the next cycle, because the register file closes its newest open capture on each drop.
   assign start_event = state_change | update_end | (learn_en & ~learn_en_d);
   assign trigger = learn_en & tables_valid & start_event;
   assign reference_done = ref_count[9];
   assign feedback_done = (fb_position == FB_WORDS);
   assign complete = reference_done & feedback_done & ~sample_valid;
-  assign first_sample = (mode == C_WAIT) && learn_en && !start_event && fifo_rst_n && z_valid && (delay_count == '0);
-  assign dropped = (mode == C_CAPTURE) && (state_change || !fifo_rst_n);
+  assign first_sample = (mode == C_WAIT) && learn_en && !start_event && z_valid && (delay_count == '0);
+  assign dropped = (mode == C_CAPTURE) && (state_change || !fifo_rst_n || start_in_reset);
   assign timed_out = (mode == C_CAPTURE) && !dropped && !complete && (timer >= fb_timeout);
 
   always_ff @(posedge clk) begin
@@ -108,6 +114,7 @@ module dpd_capture (
       mode <= C_IDLE;
       learn_en_d <= 1'b0;
       delay_count <= '0;
+      start_in_reset <= 1'b0;
       capture_state <= '0;
       abort <= 1'b0;
       ev_capture_start <= 1'b0;
@@ -116,6 +123,7 @@ module dpd_capture (
       ev_fb_timeout <= 1'b0;
     end else begin
       learn_en_d <= learn_en;
+      start_in_reset <= first_sample && !fifo_rst_n;
       abort <= 1'b0;
       ev_capture_start <= first_sample;
       ev_dropped <= dropped;
@@ -133,12 +141,12 @@ module dpd_capture (
             mode <= C_IDLE;
           end else if (start_event) begin
             delay_count <= delay_load;
-          end else if (z_valid && fifo_rst_n) begin
+          end else if (z_valid) begin
             if (delay_count == '0) begin
               mode <= C_CAPTURE;
               capture_state <= current_state;
             end else begin
-              delay_count <= delay_count - 16'd1;
+              delay_count <= delay_count - 17'd1;
             end
           end
         end

@@ -19,7 +19,7 @@ module dpd_learning #(
   input  logic [9:0]  fb_delay,
   input  logic [15:0] fb_timeout,
   input  logic [31:0] diag_thresh,
-  input  logic [22:0] pivot_floor,
+  input  logic [4:0]  pivot_floor,
   input  logic [22:0] load_min,
   input  logic [2:0]  step,
   input  logic [3:0]  load_shift,

@@ -30,7 +30,7 @@ module dpd_regs #(
   output logic [9:0]  fb_delay,
   output logic [15:0] fb_timeout,
   output logic [31:0] diag_thresh,
-  output logic [22:0] pivot_floor,
+  output logic [4:0]  pivot_floor,
   output logic [22:0] load_min,
 
   // Scheduler and actuator
@@ -121,7 +121,7 @@ module dpd_regs #(
       fb_delay <= '0;
       fb_timeout <= 16'd4096;
       diag_thresh <= 32'd4096;
-      pivot_floor <= 23'd10;
+      pivot_floor <= 5'd10;
       load_min <= 23'd16;
     end else if (reg_write) begin
       case (word)
@@ -149,7 +149,7 @@ module dpd_regs #(
           diag_thresh <= merge(diag_thresh, bus_wdata, byte_mask);
         end
         ADDR_PIVOT_FLOOR: begin
-          pivot_floor <= 23'(merge(32'(pivot_floor), bus_wdata, byte_mask));
+          pivot_floor <= 5'(merge(32'(pivot_floor), bus_wdata, byte_mask));
         end
         ADDR_LOAD_MIN: begin
           load_min <= 23'(merge(32'(load_min), bus_wdata, byte_mask));

@@ -9,7 +9,7 @@ module dpd_solver #(
   input  logic                weak_in,         // largest diagonal below DIAG_THRESH
   input  logic [5:0]          gram_shift,      // signed operand shift of the Gram entries
   input  logic [5:0]          rhs_shift,       // signed operand shift of the right-hand side
-  input  logic [22:0]         pivot_floor,
+  input  logic [4:0]          pivot_floor,
   output logic                neq_ce,
   output logic                neq_we,
   output logic [7:0]          neq_addr,
@@ -1100,7 +1100,7 @@ module dpd_solver #(
   logic signed [40:0] pivot_floor_value;
   logic [4:0]         pivot_index;
   logic [14:0]        pivot_offset;       // 1364 pivot_index
-  logic [5:0]         floor_shift;
+  logic [4:0]         floor_shift;
   logic               rsqrt_start;
   logic [33:0]        rsqrt_input;
   logic               rsqrt_busy;
@@ -1121,7 +1121,7 @@ module dpd_solver #(
       logic signed [40:0] scaled;
       rsqrt_start <= 1'b0;
       abort <= 1'b0;
-      floor_shift <= (pivot_floor[22:6] != '0) ? 6'd63 : pivot_floor[5:0];
+      floor_shift <= pivot_floor;
       pivot_summed <= pivot_go;
       if (pivot_go)
         pivot_sum <= pivot_first ? pivot_sum_in : pivot_sum_in + pivot_partial;
