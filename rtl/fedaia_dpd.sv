@@ -248,7 +248,7 @@ module fedaia_dpd #(
   logic [9:0]  fb_delay;
   logic [15:0] fb_timeout;
   logic [31:0] diag_thresh;
-  logic [22:0] pivot_floor;
+  logic [4:0]  pivot_floor;
   logic [22:0] load_min;
   logic        ev_done;
   logic        ev_dropped;
