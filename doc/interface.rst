@@ -302,8 +302,10 @@ the logic behind it is in reset.
   Every register returns to its reset value, the tables
   are invalid, and the actuator passes samples unchanged at the same latency until the next RFFE swap. No capture
   starts before that swap. The coefficient RAM keeps its contents.
-* ``fb_rst_n``: feedback words are ignored, and a capture in progress is dropped (DROPPED). The FIFO stays empty
-  until both ``clk`` and ``fb_clk`` logic are out of reset. The transmit path is not affected.
+* ``fb_rst_n``: feedback words are ignored, and a capture in progress is dropped (DROPPED), as is a capture
+  whose window would start during the reset. The CAP_DELAY wait runs on, so a pulse in it does not move the
+  window. The FIFO stays empty until both ``clk`` and ``fb_clk`` logic are out of reset. The transmit path is not
+  affected.
 * ``presetn``: ``pready``, ``pslverr`` and ``irq`` are low from the ``pclk`` edge on which the synchronized reset
   asserts until it releases. An access that the core has already taken is carried out even though ``presetn`` ends
   it on the APB side, so a write takes effect and a read has no effect, and it is never acknowledged. An access

@@ -334,7 +334,10 @@ padded. Inside the window the core side pops two words a cycle and writes them a
 is dropped with FB_TIMEOUT.
 
 A PA state change between the first reference sample and the last feedback word drops the capture (DROPPED).
-``fb_rst_n`` drops it too.
+``fb_rst_n`` drops it too. The CAP_DELAY wait counts every output sample, also while the FIFO is in reset, so a
+``fb_rst_n`` pulse in the wait leaves the window where it was. A window whose first sample comes while the FIFO's
+read side is in reset starts and is dropped in the next cycle with DROPPED, and no update is made. As after any
+drop, a new wait begins while LEARN_EN is set.
 
 Alignment
 ---------
@@ -923,8 +926,9 @@ capture drop each change on one rising edge of their own clock.
        domains are out of reset. In ``pclk``, APB accesses to the block complete with PSLVERR while the reset is
        seen.
    * - ``fb_rst_n``
-     - Empties the feedback FIFO and holds its write side. A capture in progress is dropped (DROPPED).
-       ``fb_tvalid`` is ignored until the write side is out of reset. Nothing else changes.
+     - Empties the feedback FIFO and holds its write side. A capture in progress, or one whose window would start
+       during the reset, is dropped (DROPPED), and the CAP_DELAY wait runs on (`Capture`_). ``fb_tvalid`` is
+       ignored until the write side is out of reset. Nothing else changes.
    * - ``presetn``
      - Resets the APB slave and the interrupt register. An access in flight is lost on the APB side. If the core
        has already taken it, the core carries it out from its own copy of address and data and never
