@@ -78,12 +78,27 @@ picture:
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
 VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
 VIEWS_THREADS ?= 2
 VIEW_INPUTS := $(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc)
 
-# A mode's SDC with the interface budgets written in, so that it stands on its own
+# A mode's SDC with the interface budgets inlined, still calling at_mean_arrival
 inline_interfaces = awk '/^source constraints\/interfaces.sdc/ { while ((getline line < "constraints/interfaces.sdc") > 0) print line; next } { print }' $(1)
 
+# The sessions of one step run side by side, and the step fails when any does
+in_parallel = pids=""; \
+	for $(1) in $(2); do \
+		( $(3) ) & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+
+VIEWS_SESSION = $(ORFS) run NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+
+# The view SDC of a mode is read once with both corners and the extracted parasitics, and is
+# written with the register that at_mean_arrival picks for each clock in place of the call and
+# of the source of the sign-off installation, so that it reads in any STA session.
 views:
 	@for file in $(VIEW_INPUTS); do \
 		test -f $$file || { echo "views: $$file is missing" >&2; exit 1; }; \
@@ -92,40 +107,40 @@ views:
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/fedaia_dpd.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/fedaia_dpd.v
-	for mode in func shift; do \
-		$(call inline_interfaces,constraints/$$mode.sdc) > $(VIEWS_DIR)/fedaia_dpd_$$mode.sdc; \
+	for mode in $(VIEW_MODES); do \
+		$(call inline_interfaces,constraints/$$mode.sdc) > $(VIEWS_WORK)/fedaia_dpd_$${mode}_inlined.sdc; \
 	done
+	$(call in_parallel,corner,$(VIEW_CORNERS),$(VIEWS_SESSION) RUN_SCRIPT=flow/views.tcl \
+		RUN_LOG_NAME_STEM=7_views_parasitics_$$corner CORNERS=$$corner VIEWS_PART=parasitics > /dev/null)
+	$(call in_parallel,mode,$(VIEW_MODES),$(VIEWS_SESSION) RUN_SCRIPT=scripts/view_sdc.tcl \
+		RUN_LOG_NAME_STEM=7_view_sdc_$$mode CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode \
+		VIEW_SDC_DB=$(FLOW_RESULTS)/6_final.odb > /dev/null)
 	grep -v '^set_driving_cell' $(VIEWS_DIR)/fedaia_dpd_func.sdc > $(VIEWS_WORK)/timing_model_func.sdc
-	pids=""; \
-	for corner in $(VIEW_CORNERS); do \
-		( $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
-			NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-			VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc > /dev/null && \
+	$(call in_parallel,corner,$(VIEW_CORNERS),$(VIEWS_SESSION) RUN_SCRIPT=flow/views.tcl \
+		RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_PART=model \
+		VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc > /dev/null && \
 		$(PYTHON) scripts/timing_model.py --corner $$corner --raw $(VIEWS_WORK)/fedaia_dpd_$${corner}_raw.lib \
 			--measured $(VIEWS_WORK)/fedaia_dpd_$${corner}_measured.txt --sdc $(VIEWS_WORK)/timing_model_func.sdc \
-			--out $(VIEWS_DIR)/fedaia_dpd_$$corner.lib ) & \
-		pids="$$pids $$!"; \
-	done; \
-	status=0; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	exit $$status
+			--out $(VIEWS_DIR)/fedaia_dpd_$$corner.lib)
 	$(CHECK_LOGS)
 	test -f $(VIEWS_DIR)/fedaia_dpd.lef
 	ls -l $(VIEWS_DIR)
 
-# The abstract against the database, and the timing models against the flat block's timing
-# at each corner. The tolerance covers the interpolation of the models' load tables, and is
-# half the hold uncertainty of every clock. Both parts run, whatever the first gave.
+# The abstract against the database, the timing models against the flat block's timing
+# at each corner, and the view SDC of each mode in a plain session. The tolerance covers the
+# interpolation of the models' load tables, and is half the hold uncertainty of every clock.
+# Every part runs, whatever the others gave.
 VIEWS_TOLERANCE ?= 5
 VIEWS_CHECK = $(ORFS) run RUN_SCRIPT=scripts/check_views.tcl NUM_CORES=$(VIEWS_THREADS) \
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_SDC=$(VIEWS_WORK)/timing_model_func.sdc
 
-.PHONY: check-views-abstract check-views-timing
+.PHONY: check-views-abstract check-views-timing check-views-sdc
 
 check-views:
 	@status=0; \
 	$(MAKE) --no-print-directory check-views-abstract || status=1; \
 	$(MAKE) --no-print-directory check-views-timing || status=1; \
+	$(MAKE) --no-print-directory check-views-sdc || status=1; \
 	exit $$status
 
 check-views-abstract:
@@ -153,6 +168,32 @@ check-views-timing:
 	done
 	$(PYTHON) scripts/check_views.py timing --views $(VIEWS_DIR) --work $(VIEWS_WORK) --corners $(VIEW_CORNERS) \
 		--tolerance $(VIEWS_TOLERANCE)
+
+# Each mode's view SDC is read in sta, on the delivered netlist and parasitics, with the sign-off
+# installation hidden under an empty mount. Where no mount namespace can be had, the session
+# sees the installation, and the check still fails on any source of it left in the file.
+SIGNOFF_HOME ?= /opt/signoff
+HIDE_SIGNOFF = unshare --mount sh -c 'mount -t tmpfs tmpfs $(SIGNOFF_HOME) && exec "$$@"' hide
+
+check-views-sdc:
+	@for file in $(VIEWS_DIR)/fedaia_dpd.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fedaia_dpd_$(corner).spef) \
+		$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/fedaia_dpd_$(mode).sdc); do \
+		test -f $$file || { echo "check_views: FAIL $$file is missing" >&2; exit 1; }; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+		key=$${corner^^}_LIB_FILES; \
+		export $$key="$$($(ORFS) print-$$key | sed -n "s/^$$key: //p")"; \
+	done; \
+	hide=(); \
+	if $(HIDE_SIGNOFF) true 2> /dev/null; then hide=($(HIDE_SIGNOFF)); fi; \
+	for mode in $(VIEW_MODES); do \
+		rm -rf $(VIEWS_WORK)/sdc_$$mode; \
+		mkdir -p $(VIEWS_WORK)/sdc_$$mode; \
+		CHECK_PART=sdc VIEW_MODE=$$mode DESIGN_NAME=fedaia_dpd CORNERS="$(VIEW_CORNERS)" SIGNOFF_HOME=$(SIGNOFF_HOME) \
+		VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) "$${hide[@]}" sta -no_init -no_splash -threads $(VIEWS_THREADS) \
+			-exit scripts/check_views.tcl > $(VIEWS_WORK)/sdc_$$mode/session.log 2>&1; \
+	done
+	$(PYTHON) scripts/check_views.py sdc --views $(VIEWS_DIR) --work $(VIEWS_WORK) --modes $(VIEW_MODES)
 
 # SIGN-OFF
 # The block's views, every check in both modes at every corner, and the project's own

@@ -5,13 +5,14 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
+set part $::env(VIEWS_PART)
 
 # ABSTRACT
 # Written ahead of extraction, which rewrites the wires in this session. The supply
 # terminals hold only the M9 straps, so the M8 straps join them here. The abstract covers
 # every occupied layer whole, and only M1 to M7 are kept as obstructions, leaving the
 # supply straps free for the top's grid.
-if {$corner eq "slow"} {
+if {$part eq "parasitics" && $corner eq "slow"} {
   set block [ord::get_db_block]
   foreach name {VDD VSS} {
     set bpin [lindex [[$block findBTerm $name] getBPins] 0]
@@ -46,10 +47,15 @@ if {$corner eq "slow"} {
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners get the same values. The
-# database of this session is never written, because extraction rewrites its wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_$corner.spef
+# database of this session is never written, because extraction rewrites its wires. The
+# view SDC is written from these parasitics before the timing model reads it, so the model
+# comes from a session of its own.
+if {$part eq "parasitics"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/${design}_$corner.spef
+  exit
+}
 read_spef $views/${design}_$corner.spef
 
 # TIMING MODEL

@@ -386,6 +386,74 @@ def check_timing(views, work, corners, tolerance, failures):
                   f"{low:+.1f} to {high:+.1f} ps")
 
 
+# VIEW SDC
+# Each mode's delivered SDC as a plain OpenSTA session read it, without the sign-off installation
+def ported(command, text, referenced=False):
+    # {port} that a command of write_sdc names, one command to a line
+    found = set()
+    for line in text.splitlines():
+        if line.startswith(command + " ") and (not referenced or " -reference_pin " in line):
+            for group in re.findall(r"\[get_ports \{([^}]*)\}\]", line):
+                found.update(group.split())
+    return found
+
+
+def check_sdc(views, work, modes, failures):
+    for mode in modes:
+        sdc = views / f"{DESIGN}_{mode}.sdc"
+        for number, line in enumerate(sdc.read_text().splitlines(), 1):
+            if line.lstrip().startswith("#"):
+                continue
+            if re.search(r"(^|[;\[{])\s*source\s", line) or "at_mean_arrival" in line:
+                failures.append(f"{mode} sdc line {number} needs the sign-off installation: {line.strip()}")
+
+        session = work / f"sdc_{mode}"
+        log = (session / "session.log").read_text() if (session / "session.log").exists() else ""
+        if f"check_views: sdc {mode} sign-off installation present" in log:
+            print(f"check_views: note {mode} sdc read with the sign-off installation in place, which this "
+                  f"machine cannot hide")
+        reading = False
+        ended = False
+        for line in log.splitlines():
+            if line == f"check_views: sdc {mode} read begins":
+                reading = True
+            elif line == f"check_views: sdc {mode} read ends":
+                reading = False
+                ended = True
+            elif line.startswith(f"check_views: sdc {mode} error "):
+                failures.append(f"{mode} sdc read: {line.split(' error ', 1)[1]}")
+            elif line.startswith("Error") or (reading and line.startswith("Warning")):
+                failures.append(f"{mode} sdc read: {line}")
+        if not ended:
+            failures.append(f"{mode} sdc session ended before the read did, see {session / 'session.log'}")
+            continue
+
+        written = (session / "as_read.sdc").read_text()
+        ports = [line.split() for line in (session / "ports.txt").read_text().splitlines()]
+        exempt = ported("create_clock", written) | ported("set_case_analysis", written)
+        delays = {"input": ported("set_input_delay", written), "output": ported("set_output_delay", written)}
+        unreferenced = sorted(ported("set_input_delay", written) - ported("set_input_delay", written, True)) + \
+            sorted(ported("set_output_delay", written) - ported("set_output_delay", written, True))
+        if unreferenced:
+            failures.append(f"{mode} sdc {len(unreferenced)} ports count from the ideal clock edge, not from a "
+                            f"register: {' '.join(unreferenced[:4])}{' ...' if len(unreferenced) > 4 else ''}")
+        counted = {"input": 0, "output": 0}
+        missing = {"input": [], "output": []}
+        for direction, name in ports:
+            if direction not in delays or name in exempt or name in SUPPLIES:
+                continue
+            counted[direction] += 1
+            if name not in delays[direction]:
+                missing[direction].append(name)
+        for direction, names in missing.items():
+            if names:
+                shown = " ".join(sorted(names)[:4]) + (" ..." if len(names) > 4 else "")
+                failures.append(f"{mode} sdc {len(names)} of {counted[direction]} {direction}s have no "
+                                f"{direction} delay: {shown}")
+        print(f"check_views: {mode} sdc read in a plain session, {counted['input']} inputs and "
+              f"{counted['output']} outputs with a delay to have")
+
+
 CLOCK_SOURCES = {}
 
 
@@ -399,10 +467,11 @@ def port_of_clock(clock, views):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["related", "abstract", "timing"])
+    parser.add_argument("step", choices=["related", "abstract", "timing", "sdc"])
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--tolerance", type=float, default=5.0)
     args = parser.parse_args()
 
@@ -413,6 +482,8 @@ def main():
     failures = []
     if args.step == "abstract":
         check_abstract(args.views, args.work, failures)
+    elif args.step == "sdc":
+        check_sdc(args.views, args.work, args.modes, failures)
     else:
         check_timing(args.views, args.work, args.corners, args.tolerance, failures)
     for failure in failures:

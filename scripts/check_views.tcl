@@ -1,3 +1,41 @@
+# VIEW SDC
+# In sta rather than openroad: the delivered netlist and parasitics with the kit's Liberty,
+# and one mode's delivered SDC, whose errors are caught so that the ports left without a
+# delay are listed too.
+if {$::env(CHECK_PART) eq "sdc"} {
+  set views $::env(VIEWS_DIR)
+  set design $::env(DESIGN_NAME)
+  set mode $::env(VIEW_MODE)
+  set work $::env(VIEWS_WORK)/sdc_$mode
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_verilog $views/$design.v
+  link_design $design
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $views/${design}_$corner.spef
+  }
+
+  set installation [expr {[file exists $::env(SIGNOFF_HOME)/sdc.tcl] ? "present" : "absent"}]
+  puts "check_views: sdc $mode sign-off installation $installation"
+  puts "check_views: sdc $mode read begins"
+  if {[catch {read_sdc $views/${design}_$mode.sdc} message]} {
+    puts "check_views: sdc $mode error [lindex [split $message "\n"] 0]"
+  }
+  puts "check_views: sdc $mode read ends"
+
+  write_sdc -no_timestamp $work/as_read.sdc
+  set channel [open $work/ports.txt w]
+  foreach port [get_ports *] {
+    puts $channel "[get_property $port direction] [get_full_name $port]"
+  }
+  close $channel
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 if {$::env(CHECK_PART) eq "timing"} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -67,6 +67,15 @@ says = "check_views: FAIL slow hold rise s_axis_tdata[0]"
 needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/views/fedaia_dpd_slow.spef",
          "build/views/fedaia_dpd_fast.spef"]
 
+# The shift view SDC with the source of the sign-off installation put back: read where that
+# installation is absent, it loses every port budget.
+[[fault]]
+name = "views_sdc_needs_signoff"
+build = "python3 tests/cases/views_sdc_sourced.py build/views/fedaia_dpd_shift.sdc"
+command = "make check-views-sdc"
+says = "check_views: FAIL shift sdc line"
+needs = ["build/views/fedaia_dpd.v", "build/views/fedaia_dpd_slow.spef", "build/views/fedaia_dpd_fast.spef"]
+
 # A whole spare cluster moved onto another far away leaves its part of the rows out of reach.
 [[fault]]
 name = "spare_cluster_moved_away"
