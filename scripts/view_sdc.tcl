@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 read_sdc $inlined
 
 # REFERENCE PINS
+set mean_tolerance_ps 1.0
 # Asked again once the whole mode is read. A clock whose pick moved while the file was read
 # would give ports of one clock different references, which the written file cannot repeat.
 set definitions {}
@@ -36,9 +37,16 @@ foreach clock [all_clocks] {
     }
   }
 
+  # One pin serves both corners, where sign-off picks at each corner in a session of its own, so
+  # the pin must sit at the mean arrival of every corner.
+  set means [lindex [::clock_arrival::measure $name] 2]
   set arrivals {}
   dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name] {
-    lappend arrivals [format "%.1f ps at %s" [expr {$seconds * 1e12}] $corner]
+    set offset [expr {($seconds - [dict get $means $corner]) * 1e12}]
+    if {abs($offset) > $mean_tolerance_ps} {
+      error "view_sdc: $name reference $label is [format %.2f $offset] ps from the mean arrival at $corner"
+    }
+    lappend arrivals [format "%.1f ps at %s, %+.2f ps from the mean" [expr {$seconds * 1e12}] $corner $offset]
   }
   lappend definitions "# $name: [join $arrivals {, }]"
   lappend definitions "set mean_arrival($name) \[list -clock $name -reference_pin \[get_pins {$label}\]\]"
