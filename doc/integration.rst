@@ -51,6 +51,10 @@ agrees with the database and the pin order files, and both Liberty models agree 
 The Liberty models cover ``func`` only. In ``shift`` the block is timed from its netlist and SPEF with the ``shift``
 SDC, or held to the scan budgets given under `Scan`_.
 
+Each SDC reads in a plain STA session on the delivered netlist and SPEF. Its port budgets count from the propagated
+clock at one register per clock, written in as ``-reference_pin``: the register nearest the mean register arrival
+of that clock, within 1 ps of it at SS and at FF on the final database. The file sets the clocks propagated.
+
 Timing models
 -------------
 
