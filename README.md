@@ -247,11 +247,12 @@ report, a review finding or a failing test, given in its commit message. These f
 | 8aa32a5 | 1.2 | the ID register's revision byte from a kept tie pair for each bit (`dpd_revision`) | a synthesis constant could not be changed by a metal-only ECO |
 | a0e5d84 | 1.3 | each SRAM wrapper clocks its macro through a clock gate enabled by `ce_in`, open in reset and by `scan_en` | power table of run `power_0e5eb48`: 28.6 mW of SRAM clock and access |
 | 66dd20b | 1.3 | clock gates on the table builder's coefficient and G hold banks (960 flops), enabled by existing registers | power table of run `power_0e5eb48`: 1.05 mW at those banks' clock pins |
-
-Release 1.4 changes no RTL.
+| 501581f | 1.4 | APB slave: `pready`, `pslverr` and `irq` held low by the synchronized `presetn`, a request withdrawn once its access leaves the bus, and the core side taking no request after `rst_n` until it has seen the reset in `pclk` assert and release | defects against the interface description (design review rows 89 and 91); failing checks in runs `reset_side` and `reset_core` |
+| 6d022c4 | 1.4 | PIVOT_FLOOR five bits in the register file and the solver; the CAP_DELAY wait counts every output sample, also through `fb_rst_n`, and has 17 bits; a window whose first sample comes while the FIFO is in reset is dropped | defects against the interface description and the specification (rows 88, 90 and 92); failing checks in runs `guard_tone`, `reset_side` and `abort` |
+| 4130ad1 | 1.4 | the top's `pivot_floor` net five bits | the width of 6d022c4 |
 
 Two testbench mutants have survived since release 1.0, out of 20 in the control draw (design
-review rows 85 and 86). The testbench is locked for this job and neither has a test that kills it:
+review rows 85 and 86). Neither has a test that kills it:
 
 - **Mutant 94** holds bit 5 of `align_base` in the sweep control (`rtl/dpd_sweep_ctrl.sv`, line
   145) at 0. At the shipped three lanes that bit is set only when `align_base` reaches 33 in the
@@ -345,7 +346,7 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 | `make views` | the block's views for chip integration in `build/views`, from the routed database: GDS, abstract LEF (pins as placed, M1 to M7 obstructed, supply pins on M8 and M9), Verilog netlist, SDC of `func` and `shift` with each clock's reference register written in (read in a plain STA session), and SPEF and a Liberty timing model in `func` at SS and at FF, each corner in an OpenROAD session of its own, with every value measured in derated flat timing; the two corners run side by side, about 12 minutes on 2 x 2 threads |
 | `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output, edge by edge, against flat timing of the block at that corner (the late clock-to-output at SS, the early one at FF), within 5 ps, and each mode's SDC read in `sta` with the sign-off installation hidden (no error, every port with its delay from a reference pin); about 11 minutes |
 | `make metal-eco ECO=NAME` | a metal-only ECO on the routed database as `eco/NAME/connections.txt` describes (spare and revision cells only), routed with every other net held, with its report and outputs in `build/eco/NAME` (see `doc/integration.rst`) |
-| `make drill` | the drill of `eco/drill` on the release build: patched RTL synthesized, the metal-only ECO, the project's skew, revision and changed-path checks on its database, and `signoff run signoff/drill.toml`; not part of `make signoff`, not shipped |
+| `make drill` | the drill of `eco/drill` on the release build: patched RTL synthesized, the metal-only ECO, the project's skew, revision and changed-path checks on its database, and `signoff run signoff/drill.toml`; not part of `make signoff` or CI, not shipped. It runs at commit 7f01d5b (release 1.3, run `drill_de7831a`); its ECO description names nets and cells of that layout |
 | `make -f scripts/checks.mk power-table` | the sign-off power of a run (`POWER_SIGNOFF`, default `build/signoff/full`) by class, unit, SRAM and register bank, with each SRAM's `ce_in` share and the register clock pins as an estimate; fails when the instance table misses `power_mw` by more than 0.1 mW |
 | `signoff run signoff/fedaia_dpd_idle.toml --only power` | the learning-idle power figure: the workload counted from the refresh swap that ends its update (70,115 ns) to its end; a figure, not a target |
 | `make picture` | PNG of the newest placed or routed database |
