@@ -345,7 +345,7 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 | `make signoff` | everything to GDS, then `make views` followed by `signoff run` with all checks, with `scripts/checks.mk own-checks` beside them; runs for hours, outside CI |
 | `make views` | the block's views for chip integration in `build/views`, from the routed database: GDS, abstract LEF (pins as placed, M1 to M7 obstructed, supply pins on M8 and M9), Verilog netlist, SDC of `func` and `shift` with each clock's reference register written in (read in a plain STA session), and SPEF and a Liberty timing model in `func` at SS and at FF, each corner in an OpenROAD session of its own, with every value measured in derated flat timing; the two corners run side by side, about 12 minutes on 2 x 2 threads |
 | `make check-views` | the abstract's pins, layers and sides against the database, and each model's setup and hold at every input and clock-to-output at every output, edge by edge, against flat timing of the block at that corner (the late clock-to-output at SS, the early one at FF), within 5 ps, and each mode's SDC read in `sta` with the sign-off installation hidden (no error, every port with its delay from a reference pin); about 11 minutes |
-| `make metal-eco ECO=NAME` | a metal-only ECO on the routed database as `eco/NAME/connections.txt` describes (spare and revision cells only), routed with every other net held, with its report and outputs in `build/eco/NAME` (see `doc/integration.rst`) |
+| `make metal-eco ECO=NAME` | a metal-only ECO on the routed database as `eco/NAME/connections.txt` describes (spare and revision cells only), routed with every other net held, with its report and outputs in `build/eco/NAME` (see `doc/integration.rst`); outside the build and CI, last run at commit 7f01d5b (the drill of release 1.3) |
 | `make drill` | the drill of `eco/drill` on the release build: patched RTL synthesized, the metal-only ECO, the project's skew, revision and changed-path checks on its database, and `signoff run signoff/drill.toml`; not part of `make signoff` or CI, not shipped. It runs at commit 7f01d5b (release 1.3, run `drill_de7831a`); its ECO description names nets and cells of that layout |
 | `make -f scripts/checks.mk power-table` | the sign-off power of a run (`POWER_SIGNOFF`, default `build/signoff/full`) by class, unit, SRAM and register bank, with each SRAM's `ce_in` share and the register clock pins as an estimate; fails when the instance table misses `power_mw` by more than 0.1 mW |
 | `signoff run signoff/fedaia_dpd_idle.toml --only power` | the learning-idle power figure: the workload counted from the refresh swap that ends its update (70,115 ns) to its end; a figure, not a target |
