@@ -725,10 +725,11 @@ sign-off power check, the tree stage and the ECO stage, and the trial builds tur
      - ``make drill`` on the release 1.3 build
 
 Release 1.4 builds the clk tree shallower at its causes, with the outline of release 1.3; the RTL changes of the
-release are the mends of the next section. Its plan was read against the tree stage, the leaf and balance steps, the SRAM clock hook, the interface
-constraints and the tree records of releases 1.1 to 1.3; the first five rows are the findings of that reading, and
-the two trials (runs trial_9bf7ce8_first and trial_49b1e02) turned up the next ones. Rows 85 and 86 are the
-testbench mutants that have survived since release 1.0, and row 87 came from the first clean run (route_75ee9b9).
+release are the mends of the next section. Its plan was read against the tree stage, the leaf and balance steps, the
+SRAM clock hook, the interface constraints and the tree records of releases 1.1 to 1.3; the first five rows are the
+findings of that reading, and the two trials (runs trial_9bf7ce8_first and trial_49b1e02) turned up the next ones.
+Rows 85 and 86 are the testbench mutants that have survived since release 1.0, and row 87 came from the first clean
+run (route_75ee9b9).
 
 .. list-table:: Findings of the shallower tree
    :header-rows: 1
