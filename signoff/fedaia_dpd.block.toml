@@ -42,6 +42,11 @@ scheme = "qualified"
 from = ["u_apb.response"]
 reason = "read data, held in clk while the acknowledge is high and taken in pclk after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core_in_apb.retime2"]
+reason = "the pclk view of the core reset, a level into a two-flop dpd_sync in clk, which the APB bridge's core side waits to see asserted and released after its own reset"
+
 # Resets are judged in func only: in shift, test_mode hands the reset ports straight to the flops.
 [[crossing]]
 scheme = "reset"
