@@ -941,3 +941,20 @@ check-views``.
      - minor
      - None yet. The specification's Capture section states the count as built.
      - open; no run covers it
+   * - 95
+     - The first clean run of the mends (route_86a85dc) measured 54 ps of clk skew on extraction. The 17
+       latest leaves hung under two register-tree buffers that came about 21 ps after their level's mean, and
+       they launch paths with 10 to 14 ps of hold, so the ECO stage's leaf swaps, which kept 12 ps, could not
+       speed them. The earliest leaves capture paths with 9.8 ps of hold.
+     - serious
+     - The ECO stage moves a whole branch one flavor when all its leaves lie within 20 ps of the latest or the
+       earliest register, before the leaf swaps, and both keep 9 ps on the checks that a move shortens; the
+       hold swaps after them repair what a move leaves under 1 ps.
+     - ``targets`` of the release run (clk skew)
+   * - 96
+     - ``make views`` measured clock-to-output at the first load index of the raw timing model, so two
+       outputs whose drivers' Liberty has another index had no flat timing, and the models were not written
+       (route_86a85dc).
+     - minor
+     - The sweep takes every load of every delay table of the raw model.
+     - ``make views`` and ``make check-views`` of the release build

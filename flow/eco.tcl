@@ -53,8 +53,8 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # parasitics, which put the latest leaves of clk up to 10 ps away from the global-route
 # estimate. The buffers of the leaves within 3 ps of the latest register move one flavor
 # faster and those within 3 ps of the earliest one flavor slower. A leaf moves only where
-# the checks that the move shortens keep 12 ps at both corners: setup of what the leaf
-# captures and hold of what it launches when it clocks earlier, the reverse when later.
+# the checks that the move shortens keep branch_guard at both corners: setup of what the
+# leaf captures and hold of what it launches when it clocks earlier, the reverse when later.
 source $::env(DESIGN_DIR)/clock_leaves.tcl
 
 proc swap_all {changes {back 0}} {
@@ -67,6 +67,94 @@ proc swap_all {changes {back 0}} {
 set leaves [clock_leaves]
 lassign [leaf_spread $leaves] earliest latest
 utl::info FLW 986 [format "eco clock balance: %d leaves of clk from %.1f to %.1f ps" [dict size $leaves] $earliest $latest]
+
+# BRANCH BALANCE
+# A tree buffer whose leaves all lie within branch_window of the latest register moves one
+# flavor faster, and one whose leaves all lie within it of the earliest one flavor slower,
+# so that a whole branch moves at once. In run route_86a85dc the 17 leaves under two
+# register-tree buffers came about 21 ps after their level's mean on extraction, and the
+# leaf swaps alone left 54 ps of skew, where those leaves launched paths with 10 to 14 ps of
+# hold. The topmost buffer of a branch goes first, and each of its leaves must keep
+# branch_guard on the checks that the move shortens. The leaf balance below keeps the same
+# guard: a flavor step moves a leaf by 4 to 10 ps, and the hold swaps after it repair a
+# path that it leaves under 1 ps. In that run the earliest leaves captured paths with
+# 9.8 ps of hold, and the gated leaves at 369.7 ps were already at the fastest flavor.
+set branch_window 20.0                  ;# ps
+set branch_guard 9.0                    ;# ps
+
+# Tree buffers above each leaf, up to the first clock gate: buffer name to leaf names
+proc branch_leaves {leaves} {
+  set below [dict create]
+  dict for {name leaf} $leaves {
+    set inst [lindex $leaf 2]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set parent ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+      }
+      if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+      dict lappend below [$parent getName] $name
+      set inst $parent
+    }
+  }
+  return $below
+}
+
+set branch_swaps {}
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  dict for {parent names} [branch_leaves $leaves] {
+    set lates [lmap name $names { lindex [dict get $leaves $name] 1 }]
+    set earlies [lmap name $names { lindex [dict get $leaves $name] 0 }]
+    if {[tcl::mathfunc::min {*}$lates] > $latest - $branch_window} {
+      set step -1
+    } elseif {[tcl::mathfunc::max {*}$earlies] < $earliest + $branch_window} {
+      set step 1
+    } else {
+      continue
+    }
+    lappend candidates [list $parent $step [lsort -unique $names]]
+  }
+  set changes {}
+  set taken [dict create]
+  foreach candidate [lsort -decreasing -command {apply {{a b} { expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]} }}} $candidates] {
+    lassign $candidate parent step names
+    if {[llength [lmap name $names { if {[dict exists $taken $name]} { set name } else continue }]]} continue
+    set inst [$block findInst $parent]
+    set master [vt_step [[$inst getMaster] getName] $step]
+    if {$master eq ""} continue
+    set allowed 1
+    foreach name $names {
+      if {![leaf_may_move [lindex [dict get $leaves $name] 3] $step $branch_guard]} {
+        set allowed 0
+        break
+      }
+    }
+    if {!$allowed} continue
+    foreach name $names { dict set taken $name 1 }
+    lappend changes [list $inst [[$inst getMaster] getName] $master]
+  }
+  if {[llength $changes] == 0} break
+  swap_all $changes
+  read_parasitics
+  set leaves [clock_leaves]
+  lassign [leaf_spread $leaves] new_earliest new_latest
+  utl::info FLW 991 [format "eco branch balance: round %d, %d tree buffers swapped, leaves from %.1f to %.1f ps" \
+    $round [llength $changes] $new_earliest $new_latest]
+  if {$new_latest - $new_earliest > $latest - $earliest - 0.5} {
+    swap_all $changes 1
+    read_parasitics
+    set leaves [clock_leaves]
+    break
+  }
+  lappend branch_swaps {*}$changes
+  set earliest $new_earliest
+  set latest $new_latest
+}
+utl::info FLW 991 [format "eco branch balance: %d swaps, leaves of clk from %.1f to %.1f ps" \
+  [llength $branch_swaps] $earliest $latest]
 set balance_swaps {}
 for {set round 1} {$round <= 8} {incr round} {
   set changes {}
@@ -81,7 +169,7 @@ for {set round 1} {$round <= 8} {incr round} {
       incr last_flavor
       continue
     }
-    if {![leaf_may_move $net $step 12.0]} {
+    if {![leaf_may_move $net $step $branch_guard]} {
       incr held
       continue
     }

@@ -73,19 +73,27 @@ write_timing_model -library_name ${design}_$corner $work/${design}_${corner}_raw
 
 # ARCS OF THE RAW MODEL
 set channel [open $work/${design}_${corner}_raw.lib]
+# The load index of each output follows its driver's Liberty, so outputs driven by other
+# cells have other indexes, and the sweep below takes every load of every delay table.
 set arcs {}
 set loads {}
+set table ""
 while {[gets $channel line] >= 0} {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set related "" }
   if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} continue
   if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> kind] && $related ne ""} {
     dict lappend arcs $pin [list $related $kind]
   }
-  if {![llength $loads] && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-    set loads [split [string map {" " ""} $index] ,]
+  if {[regexp {^\s*(\w+)\s*\(} $line -> group] && ![string match index_* $group] && $group ne "values"} {
+    set table $group
+  }
+  if {$table in {cell_rise cell_fall rise_transition fall_transition} &&
+      [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+    lappend loads {*}[split [string map {" " ""} $index] ,]
   }
 }
 close $channel
+set loads [lsort -real -unique $loads]
 
 set clock_of_port {}
 foreach clock [all_clocks] {
