@@ -91,12 +91,13 @@ command = "make -f scripts/checks.mk revision"
 says = "revision: FAIL bit 0"
 needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/3_place.odb"]
 
-# The ECO stage's input check on the drill's description, which passes, and on one whose
-# connect names a functional register, which it refuses.
+# The ECO stage's input check on a revision change whose names hold on any layout, which
+# passes, and on one whose connect names a functional register, which it refuses. The
+# drill's description names synthesized nets of the release 1.3 layout.
 [[fault]]
 name = "eco_connects_a_functional_cell"
-build = "cp tests/cases/eco_outside_spares.txt eco/drill/connections.txt"
-command = "make metal-eco-check ECO=drill"
+build = "cp tests/cases/eco_outside_spares.txt tests/cases/eco_revision_swap.txt"
+command = "make metal-eco-check ECO=revision ECO_FILE=tests/cases/eco_revision_swap.txt"
 says = "names a cell outside the spares"
 needs = ["build/flow/results/asap7/fedaia_dpd/base/6_final.odb", "build/flow/results/asap7/fedaia_dpd/base/6_final.sdc",
          "build/flow/results/asap7/fedaia_dpd/base/6_final.gds"]
