@@ -31,19 +31,19 @@ fedaia_dpd,bench_latency_max_cycles,12
 fedaia_dpd,bench_latency_min_cycles,12
 fedaia_dpd,bench_msps,983.23
 fedaia_dpd,bench_update_cycles,63649
-fedaia_dpd,cell_area_um2,13895.5
+fedaia_dpd,cell_area_um2,13919.8
 fedaia_dpd,core_area_um2,37623.4
 fedaia_dpd,die_area_um2,39424.3
-fedaia_dpd,excepted_endpoints,9294
+fedaia_dpd,excepted_endpoints,8656
 fedaia_dpd,exceptions,26
 fedaia_dpd,gram_cycles_at_four_lanes,38400
-fedaia_dpd,hold_slack_ns,0.003851
+fedaia_dpd,hold_slack_ns,0.001318
 fedaia_dpd,latency_spread_cycles,0
 fedaia_dpd,max_delays_ns,12.975
 fedaia_dpd,period_ns,0.941
-fedaia_dpd,power_mw,60.1725
-fedaia_dpd,setup_slack_ns,0.01771
-fedaia_dpd,synth_cells,106088
-fedaia_dpd,timed_endpoints,47299
+fedaia_dpd,power_mw,60.6729
+fedaia_dpd,setup_slack_ns,0.01746
+fedaia_dpd,synth_cells,106073
+fedaia_dpd,timed_endpoints,47241
 fedaia_dpd,update_cycles_at_four_lanes,49410.2
-fedaia_dpd,wire_length_um,524698
+fedaia_dpd,wire_length_um,524107
