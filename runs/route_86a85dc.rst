@@ -62,4 +62,4 @@ Fixes
 - ``flow/views.tcl`` sweeps every load of every delay table of the raw model, so each output is
   measured at its own index.
 
-The trial of these fixes on this build's routed database is ``runs/trial_eco_branch.rst``.
+The ECO stage with these fixes, redone on this build's routed database, is run route_dadf06b (``runs/route_dadf06b.rst``).
