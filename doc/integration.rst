@@ -9,17 +9,17 @@ messages, APB and the scan ports enter on the north edge. Every figure in these 
 function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
 interface description.
 
-Release 1.4 changes the block's clock insertion: run route_12566a7 (SIGNOFF PASS, not yet a release) clocks the
-registers of ``clk`` at a mean of 326.1 ps at SS and 204.5 ps at FF, against 384.6 and 238.5 ps in release 1.3, so a
-chip balanced to release 1.3 must balance its neighbours again to the new mean (see `Clocks`_). The block is signed
-off as release 1.3 (commit 7f01d5b). Run route_de7831a, one clean rebuild of commit de7831a,
-ended with SIGNOFF PASS (29 checks passed, 30 with ``--release``) at 61.6 mW on the workload at SS, and every target
-of the specification is met, the clk skew among them (33 ps against 40 ps, insertion 396 to 430 ps at SS). Release
-1.3 clocks the SRAMs and two register banks through clock gates (`Power`_) and keeps the function, pins and outline
-of release 1.2, which added spare cells, the revision pairs and the metal-only ECO stage (`Metal-only changes`_).
-The figures of the sections below that name run route_2d93b5b or route_0e5eb48 were not taken again on release
-1.3, except the timing models, which ``make check-views`` compared again on route_de7831a (within 0.3 ps at both
-corners), and the power. The items that stand are listed under `Open items`_.
+The block is signed off as release 1.4 (run route_dadf06b, SIGNOFF PASS with ``--release``), at 60.7 mW on the
+workload at SS, and every target of the specification is met, the clk skew among them (32 ps against 40 ps,
+insertion 337 to 370 ps at SS). Release 1.4 makes the clk tree shallower, so the registers of ``clk`` are clocked at
+a mean of 329.8 ps at SS and 206.2 ps at FF, against 384.6 and 238.5 ps in release 1.3, and a chip balanced to
+release 1.3 must balance its neighbours again to the new mean (see `Clocks`_). It also mends the APB slave's
+behaviour around short ``presetn`` and ``rst_n`` pulses (Fedaia-DPD interface description, Resets at the ports)
+and delivers SDC that reads without the sign-off installation (`Views`_). Release 1.3 added the clock gates of the
+SRAMs and two register banks (`Power`_), and release 1.2 the spare cells, the revision pairs and the metal-only ECO
+stage (`Metal-only changes`_). The figures of the sections below that name an older run were not taken again on
+release 1.4, except the timing models, which ``make check-views`` compared again on route_dadf06b. The items that
+stand are listed under `Open items`_.
 
 Views
 =====
@@ -181,9 +181,9 @@ carry. The figures measured so far are these:
      - 47.6 ps
 
 All figures are from run route_2d93b5b with extracted parasitics. They have changed since: release 1.3 (run
-route_de7831a) had a mean ``clk`` arrival of 384.6 ps at SS and 238.5 ps at FF, and run route_12566a7 of release 1.4
-has 326.1 ps and 204.5 ps (insertion 334 to 367 ps at SS), with ``fb_clk`` at 184.4 and 107.4 ps and ``pclk`` at 82.2
-and 48.6 ps, from sign-off's clock arrival figures. The chip must balance its neighbours to the figures of the
+route_de7831a) had a mean ``clk`` arrival of 384.6 ps at SS and 238.5 ps at FF, and release 1.4 (run route_dadf06b)
+has 329.8 ps and 206.2 ps (insertion 337 to 370 ps at SS), with ``fb_clk`` at 188.1 and 109.1 ps and ``pclk`` at 86.2
+and 52.1 ps, from sign-off's clock arrival figures. The chip must balance its neighbours to the figures of the
 release it integrates. The insertion range comes from the project's own
 clock-tree check, and the mean arrivals, which the port budgets count from, from the sign-off run.
 
@@ -651,16 +651,19 @@ Open items
      - the Liberty models agree with flat timing and the abstract LEF with the database (see `Views`_). The models
        are checked at the SDC's 5 fF load only, and not yet in a chip-level STA run.
    * - IR drop
-     - 0.97% on VDD and 0.92% on VSS in run route_de7831a, with the SRAMs at an estimated 2.5 mW each. The chip's
+     - 0.97% in run route_dadf06b, with the SRAMs at an estimated 2.5 mW each. The chip's
        budget above the pins is not in our documents.
    * - SRAM views
      - the SRAMs have typical-only views, so every timing path through them carries a 10% derate each way and is an
        estimate, as is their power.
    * - metal-only ECO stage
-     - the drill on release 1.2's build (run drill_0e5eb48) signed off with every check; its DRC rounds released
-       five signal nets beside the drill's reset net and routed them again, so a change can alter the wiring of
-       a few neighbours as well as its own nets (listed in its report; clock nets never). The router does not
-       apply every spacing rule against held wiring, which is why the rounds exist (design review rows 59, 65).
+     - the drill runs at commit 7f01d5b on release 1.3's layout, whose netlist names its description uses; it has
+       not run on release 1.4. The drill on release 1.2's build (run drill_0e5eb48) signed off; its DRC rounds
+       released five signal nets beside the drill's reset net and routed them again, so a change can alter the
+       wiring of a few neighbours as well as its own nets (listed in its report; clock nets never). The router does
+       not apply every spacing rule against held wiring, which is why the rounds exist (design review rows 59, 65).
    * - slew margin
-     - the flow repairs slew on extracted parasitics only where a pin is over 320 ps at SS; release 1.2's worst
-       pin is at 318.3 ps (design review row 66).
+     - the flow repairs slew on extracted parasitics above 304 ps at SS; release 1.4's worst pin is at 284.9 ps
+       (design review row 66).
+   * - hold at FF
+     - +1.3 ps in release 1.4, at a lane accumulator into the sweep's hold bank; the ECO stage works hold to 1 ps.

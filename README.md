@@ -8,53 +8,73 @@ three MAC lanes, Cholesky solve and a blended update per PA gain state. It is on
 `fedaia_dpd`, on ASAP7 at 1.0625 GHz with ten SRAM macros, built with OpenROAD-flow-scripts and our
 own Tcl hooks.
 
-![Routed layout](runs/route_12566a7.png)
+![Routed layout](runs/route_dadf06b.png)
 
-The picture is the final database of run `route_12566a7` (commit 12566a7, the release 1.4
-candidate, record in `runs/route_12566a7.rst`), with clock-tree buffers and clock gates as dark
-blue dots, leaf delay buffers as cyan dots, each spare flop's clock pin joined to its leaf driver
-by a magenta line, and the clock gates of release 1.3 framed in orange: table bank columns and the coefficient RAM in the north-west, the
-capture and normal-equation RAMs on the south edge, named registers coloured by unit, the 73 spare
-clusters framed in magenta and the revision tie pairs in black.
+The picture is the final database of run `route_dadf06b` (release 1.4, record in
+`runs/route_dadf06b.rst`), with clock-tree buffers and clock gates as dark blue dots, leaf delay
+buffers as cyan dots, each spare flop's clock pin joined to its leaf driver by a magenta line,
+and the clock gates of release 1.3 framed in orange: table bank columns and the coefficient RAM
+in the north-west, the capture and normal-equation RAMs on the south edge, named registers
+coloured by unit, the 73 spare clusters framed in magenta and the revision tie pairs in black.
 
 ## Status
 
-**Release 1.4 (shallower clk tree): not made yet.** Run `route_12566a7`, one clean `make signoff
-FLOW_THREADS=13 SIGNOFF_ARGS=--record` of commit 12566a7 from an empty build folder and an empty
-home folder (record `runs/route_12566a7.rst`), gave SIGNOFF PASS with 29 checks passed, the goals
-of `power_mw` at most 61.63 mW and setup at SS of at least 15 ps among them, and every own check
-passing; `make check-views` passed on its views. Still open before the release: `signoff run
---release` on the release checkout (not run), and the drill, which failed `routing` on that build
-on one M3 corner-spacing marker (SIGNOFF FAIL, 28 passed). An earlier clean run, `route_75ee9b9`,
-failed `clocks` on two spare flops' clock slew (61.0 ps at TT against 60 ps, fixed in 12566a7).
-The RTL is unchanged. Release 1.3 (below) stays the signed-off release.
+**Release 1.4 (shallower clk tree, six defects mended): @@VERDICT@@** Release 1.4 is commit
+@@RELEASE@@: the RTL, flow and record of run `route_dadf06b` (commit dadf06b, record in
+`runs/route_dadf06b.rst`) with the planted fault of the metal-only ECO's input check started
+from a layout-independent description (8bf1ce5). It carries the shallower clk tree of
+`route_12566a7` (design review rows 76 to 87) and mends six defects found against the
+documents (rows 88 to 93): the PIVOT_FLOOR width, APB accesses around short `presetn` and
+`rst_n` pulses, the CAP_DELAY wait through `fb_rst_n` and near 2^16, and a hand-off SDC that
+needed the sign-off installation. Each RTL mend has its check in the testbench, which failed on
+the RTL of release 1.3; the SDC has its check in `make check-views`.
 
-`route_12566a7` against release 1.3, each figure from its run's record:
+How the build was made: commit 86a85dc was cloned afresh and built from an empty build folder
+with one `make signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` and an empty home folder (run
+`route_86a85dc`, `runs/route_86a85dc.rst`). It failed `crossings` on the new synchronizer's
+missing entry, the own clk skew target at 54 ps, and the views on two outputs. The fixes
+(3cc6709, dadf06b) change the sign-off configuration, the ECO stage and the view script only,
+so the stages up to routing of that build were kept (their content keys are unchanged) and the
+ECO, finish and GDS stages were rebuilt. `make signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` in
+that build (run `route_dadf06b`) passed 28 checks and failed `faults` on one planted fault whose
+clean description named release 1.3's netlist, fixed in 8bf1ce5. No run of the release commit
+from an empty build folder was made. On the release checkout and that build, @@RELEASE_RUN@@
+and `make check-views` @@CHECKVIEWS@@.
 
-| figure at SS | release 1.3 (`route_de7831a`) | `route_12566a7` |
+Release 1.4 against release 1.3, each figure from its run's record:
+
+| figure at SS | release 1.3 (`route_de7831a`) | release 1.4 (`route_dadf06b`) |
 |---|---|---|
-| leaf delay buffers (target at most 300) | 608 | 72 |
-| tree depth, port to register | 9 to 12 cells | 7 to 10 cells |
-| clk insertion, earliest / mean / latest (`scripts/tree_levels.tcl`; latest at most 410 ps) | 396.3 / 411.4 / 429.6 ps | 334.4 / 349.3 / 366.6 ps |
-| sign-off's mean clk arrival at SS and FF (the ports' reference) | 384.6 and 238.5 ps | 326.1 and 204.5 ps |
-| clk skew (`scripts/targets.tcl`), sign-off's register skew | 33 ps, 34.9 ps | 32 ps, 29.7 ps |
-| gated-leaf offsets committed, measured | 5.3 and 9.5 ps, 5.1 and 8.5 ps | 6.9 and 9.9 ps, 6.6 and 9.6 ps |
-| clock-buffer class of the power table (target at most 5.0 mW) | 6.455 mW | 4.988 mW |
-| `power_mw` (goal at most 61.63 mW); macro, clock, leakage | 61.63; 34.79, 6.64, 2.41 mW | 60.17; 34.79, 5.17, 2.38 mW |
-| learning idle, same window | 59.30 mW | 58.09 mW |
-| hold buffers, tree + global routing; at SRAM inputs | 1,573 + 422; 201 | 1,152 + 443; 105 |
-| setup at SS (goal at least +15 ps) | +6.8 ps (`out_tag[14]` to `write_queue[0][63]`) | +17.7 ps (`lane_index[0]` to `magnitude_i[17]`) |
-| hold at SS, at FF | +12.2 ps (`scan_in[8]`), +2.65 ps (`y_previous[23]` scan input) | +22.1 ps (a spare flop into `bank_i[2][30]`), +3.9 ps (`u_cap_fb` address pin) |
-| worst slew | 288.2 ps | 279.2 ps |
-| placed cells, standard-cell area | 108,980, 14,031.5 um^2 | 107,992, 13,895.5 um^2 |
-| utilization at floorplan and routed, SLVT share | 52.6% and 55.6%, 8.1% | 52.6% and 55.2%, 8.1% |
+| `power_mw` (goal at most 61.63 mW); macro, clock, leakage | 61.63; 34.79, 6.64, 2.41 mW | 60.67; 34.79, 5.52, 2.46 mW |
+| setup at SS (goal at least +15 ps) | +6.8 ps | +17.5 ps (`current_desc[2][5]` to `gen_lane[2].u_lane.b_i_0[10]`) |
+| hold at SS, at FF | +12.2 ps, +2.65 ps | +23.7 ps, +1.3 ps (`gen_lane[2].u_lane.acc_q[10]` to `u_sweep.hold_q[90]`) |
+| clk insertion and skew (`scripts/targets.tcl`, limit 40 ps) | 396 to 430 ps, 33 ps | 337 to 370 ps, 32 ps |
+| sign-off's mean clk arrival at SS and FF (the ports' reference) | 384.6 and 238.5 ps | 329.8 and 206.2 ps |
+| leaf delay buffers; hold buffers, tree + global routing | 608; 1,573 + 422 | 129; 1,312 + 395 |
+| tree swaps in the ECO stage (branch, leaf) | none, 0 | 39, 52 |
+| worst slew at SS, clock slew at TT | 288.2 ps, under 60 ps | 284.9 ps, 53.8 ps |
+| placed cells, standard-cell area | 108,980, 14,031.5 um^2 | 108,116, 13,919.8 um^2 |
+| utilization at floorplan and routed, SLVT share | 52.6% and 55.6%, 8.1% | 52.6% and 55.3%, 9.2% |
 | scan chains, spare reach, revision | 16, 24.62 um, 0x31 | 16, 24.62 um, 0x31 |
 | IR drop, DRC, LVS | 0.97%, pass, pass | 0.97%, pass, pass |
-| drill | SIGNOFF PASS (`drill_de7831a`) | SIGNOFF FAIL on `routing` (one M3 corner-spacing marker) |
+| testbench checks | twelve runs | the same twelve runs with five more checks inside them |
+| coverage, mutants | 99.4% and 98.2%, 30 of 30 and 18 of 20 | 99.4% and 98.2%, 30 of 30 and 18 of 20 |
 
-The trials are `runs/trial_9bf7ce8_first.rst` and `runs/trial_49b1e02.rst`, and the design review
-rows 76 to 87 give the findings. The target table below is still on release 1.2's run
-`route_0e5eb48`.
+What is weak or open in release 1.4:
+
+- Hold at FF is +1.3 ps (`u_sweep.hold_q[90]`), against +2.65 ps in release 1.3. The ECO stage's
+  balances now keep 9 ps on the checks that a clock move shortens, and its hold swaps work to
+  1 ps.
+- The clk skew of 32 ps rests on 91 threshold-voltage swaps of tree buffers made on extracted
+  parasitics; the tree stage's estimate left 54 ps on this placement (design review row 95).
+- The learning-idle power, the power table and the SRAM pin report were not run on this build.
+- The drill and the metal-only ECO stage run at commit 7f01d5b (release 1.3); the drill's
+  description names nets of that layout.
+- A CAP_DELAY below 4 after a late swap starts the window on old-table samples (row 94, open).
+- The check of `rst_n` pulses across an APB write does not reach a write that ends without
+  PSLVERR after the core reset, and the CAP_DELAY 0xFFFD case checks only that nothing starts
+  before N + 300.
+- Mutants 94 and 109 survive, as below.
 
 **Release 1.3 (power recovery), signed off: SIGNOFF PASS.** Release 1.3 is commit 7f01d5b: the
 flow and RTL of de7831a with the sign-off record of run `route_de7831a`. Commit de7831a was cloned
@@ -273,40 +293,40 @@ review rows 85 and 86). Neither has a test that kills it:
 Both findings come from reading the RTL and the testbench and from side-by-side simulations of
 the original and mutated modules outside the repository; neither mutant is proven equivalent.
 
-Bench figures come from the sign-off run of `route_0e5eb48` (commit 0e5eb48) (workload run, three lanes) and
-from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing through the
-SRAMs and the SRAMs' power rest on their typical-only views and are estimates.
+Bench figures come from the sign-off run of `route_dadf06b` (commit dadf06b) (workload run, three
+lanes) and from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing
+through the SRAMs and the SRAMs' power rest on their typical-only views and are estimates.
 
 | target (requirements) | goal | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, extracted | +15.1 ps | route_0e5eb48 | met |
-| core clock, hold | not negative at FF, extracted | +2.8 ps at FF, +6.8 ps at SS | route_0e5eb48 | met |
-| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_0e5eb48 | met |
-| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_0e5eb48 | met |
-| throughput | 983.04 Msps | 983.23 Msps at the output | route_0e5eb48 | met |
-| table build | at most 1,200 cycles | 926 cycles | route_0e5eb48 | met |
-| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three, which sign-off's goal scales to 38,400 | bench, route_0e5eb48 | met |
-| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three, which sign-off's goal scales to 49,410 at four | bench, route_0e5eb48 | met |
-| full scan | 16 chains of at most 800 flops | 11,377 scan flops (146 spare flops among them) in 16 chains of 92 to 785; shift simulation passes through every chain | route_0e5eb48 | met |
-| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 55.5% routed | route_0e5eb48 | met |
-| SLVT share | at most 28% of cells | 6.6% of cells | route_0e5eb48 | met |
-| static IR drop | 3% per rail at SS | 1.17% on VDD, 1.07% on VSS (82.9 mW, SRAMs at 2.5 mW each, estimate) | route_0e5eb48 | met |
-| clock slew | 60 ps at the clock pins | 47.8 ps, `clocks` passes | route_0e5eb48 | met |
-| clock skew | within 40 ps | clk 35 ps extracted by the own check (insertion 401 to 436 ps at SS; 35 ps in release 1.1, 42 ps in release 1.0; sign-off's figure 35.9 ps), fb_clk 9 ps, pclk 4 ps | route_0e5eb48 | met |
-| routing | no router marker | none; no open or short | route_0e5eb48 | met |
-| netlist against RTL | every register matches | `rtl` passes: 11,770 of 11,773 registers proved, 3 on 64 random runs of 20,000 cycles with no difference; 904 of 904 SRAM inputs | route_0e5eb48 | met |
-| DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_0e5eb48 | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_0e5eb48 | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_0e5eb48 | met |
-| hand-off views | views match the flat block | `make views` builds them and `make check-views` passes: the abstract matches the database and the pin order files, the Liberty models agree with derated flat timing within 0.2 ps at both corners (tolerance 5 ps) | route_0e5eb48 | met |
+| core clock, setup | 941 ps at SS, 5% OCV, extracted | +17.5 ps | route_dadf06b | met |
+| core clock, hold | not negative at FF, extracted | +1.3 ps at FF, +23.7 ps at SS | route_dadf06b | met |
+| feedback and APB clocks | 2,034 ps and 10 ns | no failing endpoint | route_dadf06b | met |
+| actuator latency | constant, at most 12 cycles | 12 (min and max over every run; also on both netlists) | route_dadf06b | met |
+| throughput | 983.04 Msps | 983.23 Msps at the output | route_dadf06b | met |
+| table build | at most 1,200 cycles | 926 cycles | route_dadf06b | met |
+| Gram at four lanes | 38,400 cycles | 38,400 at LANES = 4 (`make bench-lanes4`); 51,200 at the shipped three, which sign-off's goal scales to 38,400 | bench, route_dadf06b | met |
+| full update at four lanes | under 50,000 cycles | 49,016 at LANES = 4 (`make bench-lanes4`); 63,649 at the shipped three, which sign-off's goal scales to 49,410 at four | bench, route_dadf06b | met |
+| full scan | 16 chains of at most 800 flops | 11,362 scan flops (146 spare flops among them) in 16 chains of 92 to 785; shift simulation passes through every chain | route_dadf06b | met |
+| outline and utilization | die area at most 39,425 um^2 (the frozen 280.80 x 140.40 um die), 2:1, 52% at floorplan | die 39,424 um^2, core 276.48 x 136.08 um, 52.6% at floorplan, 55.3% routed | route_dadf06b | met |
+| SLVT share | at most 28% of cells | 9.2% of cells | route_dadf06b | met |
+| static IR drop | 3% per rail at SS | 0.97% (60.7 mW, SRAMs at 2.5 mW each, estimate) | route_dadf06b | met |
+| clock slew | 60 ps at the clock pins | 53.8 ps at TT, `clocks` passes | route_dadf06b | met |
+| clock skew | within 40 ps | clk 32 ps extracted by the own check (insertion 337 to 370 ps at SS; sign-off's figure 34.6 ps), fb_clk 14 ps, pclk 4 ps | route_dadf06b | met |
+| routing | no router marker | none; no open or short | route_dadf06b | met |
+| netlist against RTL | every register matches | `rtl` passes | route_dadf06b | met |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_dadf06b | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_dadf06b | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_dadf06b | met |
+| hand-off views | views match the flat block | `make views` builds them; `make check-views`: @@CV_TABLE@@ | route_dadf06b | @@CV_STATE@@ |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (30 with `--release`) | route_0e5eb48 | met |
+| sign-off | SIGNOFF PASS | @@SIGNOFF_TABLE@@ | route_dadf06b | @@SIGNOFF_STATE@@ |
 
 The shipped build has three lanes. `make bench-lanes4`, which CI runs, builds the same testbench at
 four lanes and runs all its tests; five and six lanes pass as well (see the specification). The
 project's own checks (`scripts/checks.mk`: scan shift through every chain, the four-state reset
 run in Icarus, the SLVT, utilization and clock-tree targets, the spare clusters' reach and the
-revision pairs) ran on the routed database of `route_0e5eb48` in that run, and all pass, with
+revision pairs) ran on the routed database of `route_dadf06b` in that run, and all pass, with
 `signoff/pending` empty. The west and east pins follow the order files
 `flow/pins_west.txt` and `flow/pins_east.txt`, written in the neighbours' bus order. Chip
 integration is described in `doc/integration.rst`.
