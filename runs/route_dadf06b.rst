@@ -90,3 +90,30 @@ Figures
 Not run on this build: the learning-idle power figure (``signoff/fedaia_dpd_idle.toml``), the
 power table and the SRAM pin report of ``scripts/checks.mk``, and the drill, which runs at
 commit 7f01d5b.
+
+Release run and views
+---------------------
+
+On the release checkout (cb83870, which adds 8bf1ce5 and this run's record lines) and this build,
+``signoff run signoff/fedaia_dpd.toml --release --out build/signoff/release``, with an empty home
+folder, took 37 minutes:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 525 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS fedaia_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make check-views`` on a copy of this build (6 minutes):
+
+.. code-block:: text
+
+   check_views: PASS abstract
+   check_views: slow 906 values against flat timing, largest difference 0.7 ps
+   check_views: fast 906 values against flat timing, largest difference 0.2 ps
+   check_views: PASS timing
+   check_views: func sdc read in a plain session, 191 inputs and 85 outputs with a delay to have
+   check_views: shift sdc read in a plain session, 191 inputs and 85 outputs with a delay to have
+   check_views: PASS sdc
+   view_sdc: func clk -reference_pin u_learning.u_sweep.source_q[38]$_DFFE_PP_/CLK, 329.7 ps at slow,
+             -0.12 ps from the mean, 206.2 ps at fast, +0.01 ps from the mean

@@ -19,8 +19,8 @@ coloured by unit, the 73 spare clusters framed in magenta and the revision tie p
 
 ## Status
 
-**Release 1.4 (shallower clk tree, six defects mended): @@VERDICT@@** Release 1.4 is commit
-@@RELEASE@@: the RTL, flow and record of run `route_dadf06b` (commit dadf06b, record in
+**Release 1.4 (shallower clk tree, six defects mended): signed off, SIGNOFF PASS.** Release 1.4 is commit
+cb83870: the RTL, flow and record of run `route_dadf06b` (commit dadf06b, record in
 `runs/route_dadf06b.rst`) with the planted fault of the metal-only ECO's input check started
 from a layout-independent description (8bf1ce5). It carries the shallower clk tree of
 `route_12566a7` (design review rows 76 to 87) and mends six defects found against the
@@ -29,17 +29,21 @@ documents (rows 88 to 93): the PIVOT_FLOOR width, APB accesses around short `pre
 needed the sign-off installation. Each RTL mend has its check in the testbench, which failed on
 the RTL of release 1.3; the SDC has its check in `make check-views`.
 
-How the build was made: commit 86a85dc was cloned afresh and built from an empty build folder
-with one `make signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` and an empty home folder (run
-`route_86a85dc`, `runs/route_86a85dc.rst`). It failed `crossings` on the new synchronizer's
-missing entry, the own clk skew target at 54 ps, and the views on two outputs. The fixes
-(3cc6709, dadf06b) change the sign-off configuration, the ECO stage and the view script only,
-so the stages up to routing of that build were kept (their content keys are unchanged) and the
-ECO, finish and GDS stages were rebuilt. `make signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` in
-that build (run `route_dadf06b`) passed 28 checks and failed `faults` on one planted fault whose
-clean description named release 1.3's netlist, fixed in 8bf1ce5. No run of the release commit
-from an empty build folder was made. On the release checkout and that build, @@RELEASE_RUN@@
-and `make check-views` @@CHECKVIEWS@@.
+How the build was made: commit 86a85dc was cloned afresh and built from an empty build folder with
+one `make signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` and an empty home folder (run
+`route_86a85dc`, `runs/route_86a85dc.rst`). It failed `crossings` on the new synchronizer's missing
+entry, the own clk skew target at 54 ps, and the views on two outputs. The fixes (3cc6709, dadf06b)
+change the sign-off configuration, the ECO stage and the view script only, so the stages up to
+routing of that build were kept (their content keys are unchanged) and the ECO, finish and GDS
+stages were rebuilt. `make signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` in that build (run
+`route_dadf06b`) passed 28 checks and failed `faults` on one planted fault whose clean description
+named release 1.3's netlist, fixed in 8bf1ce5. No run of the release commit from an empty build
+folder was made. On the release checkout and that build, `signoff run signoff/fedaia_dpd.toml
+--release` gave SIGNOFF PASS with 30 checks passed (the record compared within its bars, the ten
+planted faults caught, the goals of `power_mw` at most 61.63 mW and setup at SS of at least 15 ps
+met), and `make check-views` passed: the abstract against the database, the models within 0.7 ps of
+flat timing at SS and 0.2 ps at FF, and both SDC read in `sta` with the sign-off installation
+hidden. `signoff/pending` is empty.
 
 Release 1.4 against release 1.3, each figure from its run's record:
 
@@ -231,7 +235,7 @@ stayed open.
 | 1.1 | 5aa5d5c | `route_2d93b5b` (2d93b5b) | SIGNOFF PASS (30 checks with `--release`); nothing open |
 | 1.2 | 61e5d20 | `route_0e5eb48` (0e5eb48) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_0e5eb48` SIGNOFF PASS |
 | 1.3 | 7f01d5b | `route_de7831a` (de7831a) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_de7831a` SIGNOFF PASS |
-| 1.4 | not made | `route_12566a7` (12566a7) | SIGNOFF PASS (29 checks, `make signoff`); `--release` not run; drill SIGNOFF FAIL (`routing`) |
+| 1.4 | cb83870 | `route_dadf06b` (dadf06b, in the build of `route_86a85dc`) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill not run (runs at 7f01d5b) |
 
 Release 1.1 against release 1.0, each figure from its release run's record:
 
@@ -318,9 +322,9 @@ through the SRAMs and the SRAMs' power rest on their typical-only views and are 
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS passes | route_dadf06b | met |
 | testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route_dadf06b | met |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | route_dadf06b | met |
-| hand-off views | views match the flat block | `make views` builds them; `make check-views`: @@CV_TABLE@@ | route_dadf06b | @@CV_STATE@@ |
+| hand-off views | views match the flat block | `make views` builds them; `make check-views`: the abstract matches the database and the pin order files, the Liberty models agree with derated flat timing within 0.7 ps at SS and 0.2 ps at FF (tolerance 5 ps), and both SDC read in a plain `sta` session with every port's delay | route_dadf06b | met |
 | early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | passes in CI on the placed database | CI | met |
-| sign-off | SIGNOFF PASS | @@SIGNOFF_TABLE@@ | route_dadf06b | @@SIGNOFF_STATE@@ |
+| sign-off | SIGNOFF PASS | `make signoff` (run `route_dadf06b`): 28 passed, `faults` failed on one planted fault's clean description, fixed in 8bf1ce5; `--release` on cb83870: SIGNOFF PASS, 30 passed | route_dadf06b | met |
 
 The shipped build has three lanes. `make bench-lanes4`, which CI runs, builds the same testbench at
 four lanes and runs all its tests; five and six lanes pass as well (see the specification). The
