@@ -934,13 +934,21 @@ check-views``.
        written in, and ``make check-views`` reads both files in a session without the helper.
      - ``make check-views`` of the release build, and the planted fault of the release run
    * - 94
-     - After a late swap, the wait counts the output samples of the samples accepted from four edges before the
-       first sample on the new tables, so a CAP_DELAY below 4 starts the window on up to four samples of the old
-       tables (a directed simulation outside the repository, CAP_DELAY 3 at one sample a cycle: first sample on
-       the new tables 8015, window from 8014). The documents give no lowest CAP_DELAY.
+     - After a late swap, the wait counts the ``m_axis`` samples from the cycle after the swap's state change,
+       which comes in the cycle after edge a + 6, a being the edge that accepts F, the first sample on the new
+       tables. It counts from the sample accepted at edge a - 4 or later (F - 4 at one sample a cycle), so a
+       CAP_DELAY below 4 starts the window on up to four samples of the old tables (a directed simulation outside
+       the repository, CAP_DELAY 3 at one sample a cycle: F 8015, window from 8014). The documents gave no lowest
+       CAP_DELAY.
      - minor
-     - None yet. The specification's Capture section states the count as built.
-     - open; no run covers it
+     - The block is unchanged, since a late swap arises only from a sender that breaks the message rules. The
+       specification's Capture section states the count by the edges at the ports, the first counted sample F - k
+       (k the samples accepted at edges a - 4 to a - 1, 0 to 4), and that a CAP_DELAY of 4 or more keeps the window
+       on the new tables at any input rate.
+     - documented. A directed simulation outside the repository compared the first word written to ``u_cap_ref``
+       with the ``m_axis`` samples in 18 runs at three and six lanes (CAP_DELAY 1,500 to 1,800, N 200 to 500
+       samples before the message): window from F - 4 + CAP_DELAY at one sample a cycle, F - 3 + CAP_DELAY at
+       the bench's nominal rate and with irregular bubbles. No bench run covers it.
    * - 95
      - The first clean run of the mends (route_86a85dc) measured 54 ps of clk skew on extraction. The 17
        latest leaves hung under two register-tree buffers that came about 21 ps after their level's mean, and

@@ -298,9 +298,15 @@ After a PA state change on time the reference window starts with output sample N
 effective sample of the swap. After any other event the wait skips CAP_DELAY output samples, counted from a cycle
 that the event sets, and the window starts with the next one:
 
-* A late swap is counted from the samples accepted at edge a - 4 or later, a being the edge that accepts the first
-  sample on the new tables. The window starts with output sample max(N, M) + CAP_DELAY, M being the first of those
-  samples (F - 4 for a sample every cycle, F being the first sample on the new tables).
+* A late swap is counted from the samples accepted at edge a - 4 or later, F being the first sample on the new
+  tables and a the edge that accepts it. F is at the address stage in the cycle after edge a + 4, the banks report
+  the swap at edge a + 5, and the state change follows in the cycle after edge a + 6. In that cycle ``m_axis``
+  carries the sample accepted at edge a - 5, and the wait counts the ``m_axis`` samples of the cycles after it:
+  those that leave at edge a + 8 or later. The window starts with output sample max(N, M) + CAP_DELAY, M being the
+  first counted sample. M is F - k, k being the number of samples accepted at edges a - 4 to a - 1: F - 4 with a
+  sample every cycle, and one sample nearer F for each of those edges without one, down to F itself. With N at or
+  before M and CAP_DELAY below k, the window's first k - CAP_DELAY samples therefore run on the old tables; a
+  CAP_DELAY of 4 or more keeps the whole window on the new tables at any input rate.
 * UPDATE_DONE, WEAK and PIVOT are counted from the first cycle in which their STATUS bit reads set, and DROPPED,
   FB_TIMEOUT and ABORTED from the cycle before it. A drop or abort by a PA state change is that state change.
 * The rising edge of LEARN_EN is counted from the second cycle after the one in which the core takes the CTRL
@@ -947,9 +953,11 @@ close in one cycle.
 
 ``rst_n`` is also synchronized into ``pclk``, so even a short pulse is seen there. An APB access that is waiting for
 the core when that view asserts ends with PSLVERR on a ``pclk`` edge, and PREADY and PSLVERR come from the same edge.
-After release the core accepts an APB request only once it has seen the request low. The core side of the bridge
-leaves reset at most 4.7 ns after the pin rises, long before the view in ``pclk`` lets a new request
-through (30 ns at the earliest).
+After its reset the core takes an APB request only once it has seen the ``pclk`` view of ``rst_n`` assert and
+release and the request low (interface description, Resets at the ports). The core leaves reset at most 4.7 ns
+after the pin rises and the view asserts up to 30 ns after the pin falls, so after a short pulse the core runs
+before the bridge has seen the reset; a request taken then would be carried out while the bridge ends it with
+PSLVERR, which the wait for the view rules out.
 
 Test
 ====

@@ -74,7 +74,9 @@ What is weak or open in release 1.4:
 - The learning-idle power, the power table and the SRAM pin report were not run on this build.
 - The drill and the metal-only ECO stage run at commit 7f01d5b (release 1.3); the drill's
   description names nets of that layout.
-- A CAP_DELAY below 4 after a late swap starts the window on old-table samples (row 94, open).
+- After a late swap, a CAP_DELAY below 4 starts the window on up to four samples of the old
+  tables. The specification states the count and the block is unchanged; no bench run covers it
+  (row 94).
 - The check of `rst_n` pulses across an APB write does not reach a write that ends without
   PSLVERR after the core reset, and the CAP_DELAY 0xFFFD case checks only that nothing starts
   before N + 300.
