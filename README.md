@@ -10,14 +10,74 @@ own Tcl hooks.
 
 ![Routed layout](runs/route_dadf06b.png)
 
-The picture is the final database of run `route_dadf06b` (release 1.4, record in
-`runs/route_dadf06b.rst`), with clock-tree buffers and clock gates as dark blue dots, leaf delay
+The picture is the final database of run `route_dadf06b` (releases 1.4 and 1.5, which share the
+layout; records in `runs/route_dadf06b.rst` and `runs/route_1889a37.rst`), with clock-tree
+buffers and clock gates as dark blue dots, leaf delay
 buffers as cyan dots, each spare flop's clock pin joined to its leaf driver by a magenta line,
 and the clock gates of release 1.3 framed in orange: table bank columns and the coefficient RAM
 in the north-west, the capture and normal-equation RAMs on the south edge, named registers
 coloured by unit, the 73 spare clusters framed in magenta and the revision tie pairs in black.
 
 ## Status
+
+**Release 1.5 (documents), signed off: SIGNOFF PASS.** Release 1.5 is commit 419edd7: the layout,
+RTL, flow and record of release 1.4 with two places of the documents brought to what the block
+does. The specification's Capture section now states the capture start after a late swap by the
+edges at the ports: the state change comes in the cycle after edge a + 6 (a accepting the first
+sample on the new tables, F), the wait counts the `m_axis` samples accepted at edge a - 4 or later,
+the first of them is F - k with k the samples accepted at edges a - 4 to a - 1 (0 to 4), and a
+CAP_DELAY of 4 or more keeps the window on the new tables at any input rate (design review row
+94). A directed simulation outside the repository, comparing the first word written to
+`u_cap_ref` with the `m_axis` samples, gave F - 4 + CAP_DELAY at one sample a cycle and
+F - 3 + CAP_DELAY with bubbles (18 runs, three and six lanes). Its section on clocks, resets and
+crossings states once that after its reset the core takes an APB request only once it has seen
+the `pclk` view of `rst_n` assert and release and the request low, with the 4.7 ns and 30 ns
+figures kept as the reason for that wait.
+
+How the build was made: commit 1889a37 (release 1.4 with README and run records only) was cloned
+afresh and built from an empty build folder with one `make signoff FLOW_THREADS=13
+SIGNOFF_ARGS=--record` and an empty home folder (run `route_1889a37`, `runs/route_1889a37.rst`):
+SIGNOFF PASS with 28 checks passed and every own check passing. Its stage keys, its final netlist
+and DEF and its record lines equal those of `route_dadf06b`, so release 1.4's layout and figures
+come out of committed files alone. Commit 419edd7 changes no flow input. On its checkout and that
+build, `signoff run signoff/fedaia_dpd.toml --release` gave SIGNOFF PASS with 30 checks passed
+(lock 3 of 3, faults 10 of 10, record 26 of 26), and `make check-views` passed (models within 0.7
+ps of flat timing at SS and 0.2 ps at FF, both SDC read without the sign-off installation). The
+learning-idle power, the power table and the SRAM pin report were run on this build too.
+`signoff/pending` is empty.
+
+Release 1.5 against release 1.4, each figure from its run's record:
+
+| figure at SS | release 1.4 (`route_dadf06b`) | release 1.5 (`route_1889a37`) |
+|---|---|---|
+| `power_mw`; macro, clock, leakage | 60.67; 34.79, 5.52, 2.46 mW | the same |
+| learning idle (from 70,115 ns on) | not run | 58.53 mW |
+| SRAM configured, clock and access, leakage (`power-table`) | not run | 25.00, 8.50, 1.29 mW |
+| setup at SS; hold at SS, at FF | +17.5 ps; +23.7 ps, +1.3 ps | the same |
+| clk insertion and skew (`scripts/targets.tcl`, limit 40 ps) | 337 to 370 ps, 32 ps | the same |
+| hold buffers at SRAM inputs; least hold at an SRAM input, SS and FF (`sram-pins`) | not run | 117; 69.0 and 5.5 ps |
+| placed cells, standard-cell area, routed utilization, SLVT share | 108,116, 13,919.8 um^2, 55.3%, 9.2% | the same (same netlist and DEF) |
+| views (`make check-views`) | pass, within 0.7 and 0.2 ps | pass, within 0.7 and 0.2 ps |
+| built from an empty build folder | stages to routing only (`route_86a85dc`) | every stage (`route_1889a37`) |
+| documents | late-swap capture start without its cycles at the ports; the APB rule after `rst_n` beside the one it replaced | the capture start by the edges at the ports (row 94); the APB rule stated once |
+
+What is weak or open in release 1.5, whose layout is that of release 1.4:
+
+- Hold at FF is +1.3 ps (`u_sweep.hold_q[90]`), against +2.65 ps in release 1.3. The ECO stage's
+  balances now keep 9 ps on the checks that a clock move shortens, and its hold swaps work to
+  1 ps.
+- The clk skew of 32 ps rests on 91 threshold-voltage swaps of tree buffers made on extracted
+  parasitics; the tree stage's estimate left 54 ps on this placement (design review row 95).
+- The drill and the metal-only ECO stage run at commit 7f01d5b (release 1.3); the drill's
+  description names nets of that layout, so it was not run on this layout.
+- After a late swap, a CAP_DELAY below 4 starts the window on up to four samples of the old
+  tables. The specification states the count and the block is unchanged; no bench run covers it
+  (row 94).
+- The check of `rst_n` pulses across an APB write does not reach a write that ends without
+  PSLVERR after the core reset, and the CAP_DELAY 0xFFFD case checks only that nothing starts
+  before N + 300.
+- Mutants 94 and 109 survive, as below.
+
 
 **Release 1.4 (shallower clk tree, six defects mended): signed off, SIGNOFF PASS.** Release 1.4 is commit
 cb83870: the RTL, flow and record of run `route_dadf06b` (commit dadf06b, record in
@@ -63,24 +123,6 @@ Release 1.4 against release 1.3, each figure from its run's record:
 | IR drop, DRC, LVS | 0.97%, pass, pass | 0.97%, pass, pass |
 | testbench checks | twelve runs | the same twelve runs with five more checks inside them |
 | coverage, mutants | 99.4% and 98.2%, 30 of 30 and 18 of 20 | 99.4% and 98.2%, 30 of 30 and 18 of 20 |
-
-What is weak or open in release 1.4:
-
-- Hold at FF is +1.3 ps (`u_sweep.hold_q[90]`), against +2.65 ps in release 1.3. The ECO stage's
-  balances now keep 9 ps on the checks that a clock move shortens, and its hold swaps work to
-  1 ps.
-- The clk skew of 32 ps rests on 91 threshold-voltage swaps of tree buffers made on extracted
-  parasitics; the tree stage's estimate left 54 ps on this placement (design review row 95).
-- The learning-idle power, the power table and the SRAM pin report were not run on this build.
-- The drill and the metal-only ECO stage run at commit 7f01d5b (release 1.3); the drill's
-  description names nets of that layout.
-- After a late swap, a CAP_DELAY below 4 starts the window on up to four samples of the old
-  tables. The specification states the count and the block is unchanged; no bench run covers it
-  (row 94).
-- The check of `rst_n` pulses across an APB write does not reach a write that ends without
-  PSLVERR after the core reset, and the CAP_DELAY 0xFFFD case checks only that nothing starts
-  before N + 300.
-- Mutants 94 and 109 survive, as below.
 
 **Release 1.3 (power recovery), signed off: SIGNOFF PASS.** Release 1.3 is commit 7f01d5b: the
 flow and RTL of de7831a with the sign-off record of run `route_de7831a`. Commit de7831a was cloned
@@ -238,6 +280,7 @@ stayed open.
 | 1.2 | 61e5d20 | `route_0e5eb48` (0e5eb48) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_0e5eb48` SIGNOFF PASS |
 | 1.3 | 7f01d5b | `route_de7831a` (de7831a) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_de7831a` SIGNOFF PASS |
 | 1.4 | cb83870 | `route_dadf06b` (dadf06b, in the build of `route_86a85dc`) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill not run (runs at 7f01d5b) |
+| 1.5 | 419edd7 | `route_1889a37` (1889a37, from an empty build) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill not run (runs at 7f01d5b) |
 
 Release 1.1 against release 1.0, each figure from its release run's record:
 
