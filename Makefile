@@ -9,7 +9,7 @@ CONFIG := signoff/fedaia_dpd.toml
 # kit, synth, floorplan, place-gp, place, cts, grt, route, finish, gds, check-floorplan
 include flow/flow.mk
 
-.PHONY: model-test cases bench bench-lanes bench-lanes4 picture views check-views ci signoff clean
+.PHONY: model-test cases bench bench-lanes bench-lanes4 bench-ages picture views check-views ci signoff clean
 
 # MODEL
 model-test:
@@ -33,6 +33,10 @@ LANES_RTL = $(shell $(DESIGN_LIST) "d['files']")
 LANES_TB = $(filter-out tb/fedaia_dpd_tb.sv,$(shell $(DESIGN_LIST) "d['bench']['files']"))
 LANES_RUNS = $(shell $(DESIGN_LIST) "d['bench']['plusargs']")
 LANES_PERIOD = $(shell $(DESIGN_LIST) "[str(d['clocks'][0]['period_ns'])]")
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
+	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o bench --top-module fedaia_dpd_tb \
+	-Itb -Irtl -I. tb/models/*.sv scripts/kit_cells.v $(LANES_RTL) $(LANES_TB)
 
 bench-lanes4:
 	$(MAKE) bench-lanes BENCH_LANES=4
@@ -42,11 +46,8 @@ bench-lanes:
 	mkdir -p $(LANES_DIR)
 	sed 's/^  fedaia_dpd dut (/  fedaia_dpd #(.LANES($(BENCH_LANES))) dut (/' tb/fedaia_dpd_tb.sv > $(LANES_DIR)/fedaia_dpd_tb.sv
 	grep -q 'fedaia_dpd #(.LANES($(BENCH_LANES))) dut' $(LANES_DIR)/fedaia_dpd_tb.sv
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
-		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(LANES_DIR)/obj -o bench --top-module fedaia_dpd_tb \
-		-Itb -Irtl -I. tb/models/*.sv scripts/kit_cells.v $(LANES_RTL) $(LANES_TB) \
-		$(LANES_DIR)/fedaia_dpd_tb.sv > $(LANES_DIR)/build.log 2>&1 || { tail -n 30 $(LANES_DIR)/build.log; exit 1; }
+	$(BENCH_VERILATOR) --Mdir $(LANES_DIR)/obj $(LANES_DIR)/fedaia_dpd_tb.sv > $(LANES_DIR)/build.log 2>&1 || \
+		{ tail -n 30 $(LANES_DIR)/build.log; exit 1; }
 	status=0; \
 	for run in $(LANES_RUNS); do \
 		log=$(LANES_DIR)/run.$${run#+}.log; \
@@ -60,6 +61,29 @@ bench-lanes:
 		grep '^FIGURE' $$log | grep -v latency | sed 's/^/  /'; \
 	done; \
 	exit $$status
+
+# The run of tb/tb_check_update_ages.svh. The sign-off bench is locked at its twelve runs, so this one
+# builds a copy of the testbench top that includes the check and calls it in place of the selected test.
+AGES_DIR = build/bench_ages
+
+bench-ages:
+	rm -rf $(AGES_DIR)
+	mkdir -p $(AGES_DIR)
+	sed -e 's/^    run_selected_test();/    test_update_ages();/' \
+		-e 's/^  `include "tb\/tb_check_capture_wait.svh"/&\n  `include "tb\/tb_check_update_ages.svh"/' \
+		tb/fedaia_dpd_tb.sv > $(AGES_DIR)/fedaia_dpd_tb.sv
+	grep -q '^    test_update_ages();' $(AGES_DIR)/fedaia_dpd_tb.sv
+	grep -q '^  `include "tb/tb_check_update_ages.svh"' $(AGES_DIR)/fedaia_dpd_tb.sv
+	$(BENCH_VERILATOR) --Mdir $(AGES_DIR)/obj $(AGES_DIR)/fedaia_dpd_tb.sv > $(AGES_DIR)/build.log 2>&1 || \
+		{ tail -n 30 $(AGES_DIR)/build.log; exit 1; }
+	log=$(AGES_DIR)/run.log; \
+	timeout 300 $(AGES_DIR)/obj/bench +verilator+seed+1 +test=update_ages +period_ns=$(LANES_PERIOD) > $$log 2>&1; \
+	grep 'update C: UPDATE_CYCLES\|^BENCH' $$log; \
+	if [ "$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+		echo "bench-ages: pass"; \
+	else \
+		echo "bench-ages: FAIL"; grep -m 3 'BENCH FAIL\|%Error' $$log; exit 1; \
+	fi
 
 # LAYOUT PICTURE
 # The latest database of the flow: the routed one once it exists.

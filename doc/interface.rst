@@ -472,8 +472,9 @@ and read-only bits are ignored and complete without error. Unused bits read 0.
 
 Every other address is unmapped. BUILD_CYCLES counts from the build start, which is the message itself, the moment a
 waiting message leaves the queue, or the refresh request. An update whose refresh is skipped leaves UPDATE_CYCLES
-unchanged. The sign-off goals normalize GRAM_CYCLES and UPDATE_CYCLES to four lanes with LANES and LANE_CYCLES, as
-``specification.rst`` derives.
+unchanged. A capture that is dropped, or whose update is aborted, leaves no trace in it, so the next update counts
+from its own first reference sample. The sign-off goals normalize GRAM_CYCLES and UPDATE_CYCLES to four lanes with
+LANES and LANE_CYCLES, as ``specification.rst`` derives.
 
 ID fields:
 

@@ -47,12 +47,13 @@ fails_on_bad_plan() {
 # FUNCTION AND LAYOUT GROUPS
 # The bench group and the flow group share no files, so they run side by side, at 6 and
 # 7 threads.
-steps=(model bench bench_lanes4 flow early floorplan floorplan_bad_sides floorplan_bad_outline floorplan_bad_pins)
+steps=(model bench bench_lanes4 bench_ages flow early floorplan floorplan_bad_sides floorplan_bad_outline floorplan_bad_pins)
 
 (
     step model python3 model/test_model.py
     step bench signoff_step --only lock,design,bench,mutants,coverage --out build/ci/signoff_bench
     step bench_lanes4 make bench-lanes4 BENCH_THREADS=2
+    step bench_ages make bench-ages BENCH_THREADS=2
 ) &
 function_group=$!
 

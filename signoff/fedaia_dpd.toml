@@ -34,6 +34,14 @@ patch = "tests/cases/four_state_capture_gate.patch"
 command = "make -f scripts/checks.mk four-state"
 says = "four_state: FAIL register u_learning.u_capture"
 
+# An update end that leaves the next capture's slot open: the drop after it closes that slot, and
+# UPDATE_CYCLES of the following update counts from the dropped capture.
+[[fault]]
+name = "update_end_keeps_next_open"
+patch = "tests/cases/update_end_keeps_next_open.patch"
+command = "make bench-ages"
+says = "BENCH FAIL update_ages: UPDATE_CYCLES"
+
 [[fault]]
 name = "slvt_over_share"
 build = "openroad -exit -no_splash -threads 2 tests/cases/slvt_swap.tcl"

@@ -342,6 +342,19 @@ review rows 85 and 86). Neither has a test that kills it:
 Both findings come from reading the RTL and the testbench and from side-by-side simulations of
 the original and mutated modules outside the repository; neither mutant is proven equivalent.
 
+One more fault passed every run of the sign-off testbench: an update end that leaves the next
+capture's slot open (`ended_next_open` set instead of cleared in `rtl/dpd_regs.sv`, line 256). A
+drop after such an update end closes that empty slot instead of the dropped capture, so
+UPDATE_CYCLES of the next update counts from the dropped capture's start. The sign-off testbench
+is locked at its twelve runs, so `make bench-ages` builds a copy of its top that calls the check of
+`tb/tb_check_update_ages.svh` in place of the selected test: update A0 is aborted by a swap to the
+same state, capture A1 of that swap is dropped by the next swap 256 samples into its reference
+window, and update C of that swap runs to its refresh, whose UPDATE_CYCLES must lie within 20
+cycles of the count at the ports from C's first reference sample. On the RTL the run reads 63,649
+against 63,655 counted; with the fault it reads 66,087 and fails. CI runs it, and the sign-off
+`faults` check plants the fault (`tests/cases/update_end_keeps_next_open.patch`) and expects that
+failure.
+
 Bench figures come from the sign-off run of `route_dadf06b` (commit dadf06b) (workload run, three
 lanes) and from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing
 through the SRAMs and the SRAMs' power rest on their typical-only views and are estimates.
@@ -385,7 +398,7 @@ integration is described in `doc/integration.rst`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `fedaia_dpd` |
-| `tb/` | self-checking testbench (twelve runs) and behavioural models of the three SRAM shapes |
+| `tb/` | self-checking testbench (twelve runs, and the check that `make bench-ages` runs) and behavioural models of the three SRAM shapes |
 | `model/` | bit-exact Python model, its self-checks and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow |
 | `flow/` | ORFS configuration by stage, kit set-up, synthesis wrapper, floorplan, pins, power grid, scan, clock tree and routing hooks |
@@ -405,10 +418,11 @@ Verilog and Python 3 with NumPy. `make kit` makes a run-time copy of the ASAP7 p
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-lane bench, the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on three bad plans, wrong sides, a wrong outline and two swapped west pins, which must fail with their message) |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the four-lane bench, the UPDATE_CYCLES run (`make bench-ages`), the flow through global placement with scan, `signoff run --early` on it, and the floorplan and scan check (also on three bad plans, wrong sides, a wrong outline and two swapped west pins, which must fail with their message) |
 | `make model-test` | the model's self-checks |
 | `make bench` | the testbench through `signoff` |
 | `make bench-lanes4` | the same testbench at LANES = 4, built with Verilator; any failing test fails it |
+| `make bench-ages` | the testbench top built with Verilator around the check of `tb/tb_check_update_ages.svh` (UPDATE_CYCLES after an abort and a drop) in place of the selected test; about a minute |
 | `make place` | synthesis, floorplan, power grid, placement with timing repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock trees, global routing with the clk leaf balance, detailed routing with filler, the ECO on the routed block (threshold-voltage swaps on extracted parasitics, no cell or wire moves), final report and GDS |
 | `make signoff` | everything to GDS, then `make views` followed by `signoff run` with all checks, with `scripts/checks.mk own-checks` beside them; runs for hours, outside CI |
