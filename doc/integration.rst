@@ -9,20 +9,20 @@ messages, APB and the scan ports enter on the north edge. Every figure in these 
 function and the rules for software and the sequencer are in the Fedaia-DPD specification and the Fedaia-DPD
 interface description.
 
-The block is signed off as release 1.5, whose layout is that of release 1.4 rebuilt from an empty build folder
-with the same netlist and DEF (run route_1889a37, SIGNOFF PASS with ``--release``); release 1.5 changes only the
-documents. Release 1.4 was signed off on run route_dadf06b (SIGNOFF PASS with ``--release``), at 60.7 mW on the
+The block is signed off as release 1.6, whose layout is that of release 1.4, rebuilt from an empty build folder (run
+route_80150ee, SIGNOFF PASS with ``--release``); release 1.6 adds a testbench check, and release 1.5 changed only
+the documents. Release 1.4 was signed off on run route_dadf06b (SIGNOFF PASS with ``--release``), at 60.7 mW on the
 workload at SS, and every target of the specification is met, the clk skew among them (32 ps against 40 ps,
 insertion 337 to 370 ps at SS). Release 1.4 makes the clk tree shallower, so the registers of ``clk`` are clocked at
 a mean of 329.8 ps at SS and 206.2 ps at FF, against 384.6 and 238.5 ps in release 1.3, and a chip balanced to
 release 1.3 must balance its neighbours again to the new mean (see `Clocks`_). It also mends the APB slave's
-behaviour around short ``presetn`` and ``rst_n`` pulses (Fedaia-DPD interface description, Resets at the ports)
-and delivers SDC that reads without the sign-off installation (`Views`_). Release 1.3 added the clock gates of the
-SRAMs and two register banks (`Power`_), and release 1.2 the spare cells, the revision pairs and the metal-only ECO
-stage (`Metal-only changes`_). The figures of the sections below that name an older run were not taken again on
-release 1.4, except the timing models, which ``make check-views`` compared again on route_dadf06b and
-route_1889a37. The items that
-stand are listed under `Open items`_.
+behaviour around short ``presetn`` and ``rst_n`` pulses (Fedaia-DPD interface description, Resets at the ports) and
+delivers SDC that reads without the sign-off installation (`Views`_). Release 1.3 added the clock gates of the SRAMs
+and two register banks (`Power`_), and release 1.2 the spare cells, the revision pairs and the metal-only ECO stage
+(`Metal-only changes`_). The figures of the sections below that name an older run were not taken again on release
+1.4, except the timing models, which ``make check-views`` compared again on route_dadf06b, route_1889a37 and
+route_80150ee. The
+items that stand are listed under `Open items`_.
 
 Views
 =====

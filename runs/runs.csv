@@ -37,3 +37,4 @@ route_12566a7,2026-12-23,commit 12566a7 cloned afresh from an empty build with o
 route_86a85dc,2026-12-24,commit 86a85dc cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record,3,GDS and full sign-off run (SIGNOFF FAIL: crossings and faults; own clk skew 54 ps; views not written),106073,11362,276.48 x 136.08,55.3,+16.7 (extracted),0,0,+24.6 (SS) and +1.3 (FF) (sign-off),0 (global routing),0 (router); deck 0,route_86a85dc.rst
 route_dadf06b,2026-12-24,"commit dadf06b in the build of route_86a85dc (same stage keys to routing), ECO to GDS rebuilt, make signoff with --record",3,GDS and full sign-off run (SIGNOFF FAIL: faults on the drill's description only; clk skew 32 ps),106073,11362,276.48 x 136.08,55.3,+17.5 (extracted),0,0,+23.7 (SS) and +1.3 (FF) (sign-off),0 (global routing),0 (router); deck 0,route_dadf06b.rst
 route_1889a37,2026-12-24,"commit 1889a37 (release 1.4) cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record",3,GDS and full sign-off run (SIGNOFF PASS; netlist and DEF identical to route_dadf06b),106073,11362,276.48 x 136.08,55.3,+17.5 (extracted),0,0,+23.7 (SS) and +1.3 (FF) (sign-off),0 (global routing),0 (router); deck 0,route_1889a37.rst
+route_80150ee,2026-12-25,"commit 80150ee (release 1.6) cloned afresh from an empty build with one make signoff (stages at their pinned thread counts) and --record",3,GDS and full sign-off run (SIGNOFF PASS; faults 11 of 11; record lines unchanged),106073,11362,276.48 x 136.08,55.3,+17.5 (extracted),0,0,+23.7 (SS) and +1.3 (FF) (sign-off),0 (global routing),0 (router); deck 0,route_80150ee.rst

@@ -10,8 +10,8 @@ own Tcl hooks.
 
 ![Routed layout](runs/route_dadf06b.png)
 
-The picture is the final database of run `route_dadf06b` (releases 1.4 and 1.5, which share the
-layout; records in `runs/route_dadf06b.rst` and `runs/route_1889a37.rst`), with clock-tree
+The picture is the final database of run `route_dadf06b` (releases 1.4 to 1.6, which share the
+layout; records in `runs/route_dadf06b.rst`, `runs/route_1889a37.rst` and `runs/route_80150ee.rst`), with clock-tree
 buffers and clock gates as dark blue dots, leaf delay
 buffers as cyan dots, each spare flop's clock pin joined to its leaf driver by a magenta line,
 and the clock gates of release 1.3 framed in orange: table bank columns and the coefficient RAM
@@ -19,6 +19,36 @@ in the north-west, the capture and normal-equation RAMs on the south edge, named
 coloured by unit, the 73 spare clusters framed in magenta and the revision tie pairs in black.
 
 ## Status
+
+**Release 1.6 (testbench), signed off: SIGNOFF PASS.** Release 1.6 is commit 80150ee: the layout,
+RTL and flow of releases 1.4 and 1.5 with one more check of the function. An update end that left
+the next capture's slot open (`ended_next_open` set at line 256 of `rtl/dpd_regs.sv`) passed every
+run of the locked sign-off testbench. `make bench-ages`, which CI runs, now aborts an update,
+drops the next capture by a swap inside its window and takes the update after it to its refresh,
+with UPDATE_CYCLES checked against the count at the ports; the fault fails it, and the sign-off
+`faults` check plants it (details under the surviving mutants below). No RTL changed.
+
+How the build was made: commit 80150ee was cloned afresh and built from an empty build folder with
+one `make signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record` and an empty home folder (run
+`route_80150ee`, `runs/route_80150ee.rst`): SIGNOFF PASS with 28 checks passed, `faults` 11 of 11,
+and every own check passing; `--record` left `runs/signoff.csv` unchanged. On the release checkout
+and that build, `signoff run signoff/fedaia_dpd.toml --release` gave SIGNOFF PASS with 30 checks passed (lock 3 of 3, faults 11 of 11, record 26 of 26), and
+`make check-views` passed (models within 0.7 ps of flat timing at SS and 0.2 ps at FF, both SDC
+read without the sign-off installation). Local CI (`.ci/run` on a fresh clone of 80150ee, empty home
+folder) gave 10 passed, 0 failed in 17 minutes. `signoff/pending` is empty.
+
+Release 1.6 against release 1.5, each figure from its run's record:
+
+| figure at SS | release 1.5 (`route_1889a37`) | release 1.6 (`route_80150ee`) |
+|---|---|---|
+| `power_mw`; macro, clock, leakage | 60.67; 34.79, 5.52, 2.46 mW | the same |
+| setup at SS; hold at SS, at FF | +17.5 ps; +23.7 ps, +1.3 ps | the same |
+| clk insertion and skew (`scripts/targets.tcl`, limit 40 ps) | 337 to 370 ps, 32 ps | the same |
+| placed cells, standard-cell area, routed utilization, SLVT share | 108,116, 13,919.8 um^2, 55.3%, 9.2% | the same |
+| testbench checks | twelve runs | the same twelve runs, and `make bench-ages` in CI |
+| planted faults (`faults`) | 10 of 10 | 11 of 11 |
+| coverage, mutants | 99.4% and 98.2%, 30 of 30 and 18 of 20 | the same (the sign-off bench is unchanged) |
+| views (`make check-views`) | pass, within 0.7 and 0.2 ps | pass, within 0.7 and 0.2 ps |
 
 **Release 1.5 (documents), signed off: SIGNOFF PASS.** Release 1.5 is commit 419edd7: the layout,
 RTL, flow and record of release 1.4 with two places of the documents brought to what the block
@@ -61,7 +91,7 @@ Release 1.5 against release 1.4, each figure from its run's record:
 | built from an empty build folder | stages to routing only (`route_86a85dc`) | every stage (`route_1889a37`) |
 | documents | late-swap capture start without its cycles at the ports; the APB rule after `rst_n` beside the one it replaced | the capture start by the edges at the ports (row 94); the APB rule stated once |
 
-What is weak or open in release 1.5, whose layout is that of release 1.4:
+What is weak or open in releases 1.5 and 1.6, whose layout is that of release 1.4:
 
 - Hold at FF is +1.3 ps (`u_sweep.hold_q[90]`), against +2.65 ps in release 1.3. The ECO stage's
   balances now keep 9 ps on the checks that a clock move shortens, and its hold swaps work to
@@ -77,6 +107,9 @@ What is weak or open in release 1.5, whose layout is that of release 1.4:
   PSLVERR after the core reset, and the CAP_DELAY 0xFFFD case checks only that nothing starts
   before N + 300.
 - Mutants 94 and 109 survive, as below.
+- The UPDATE_CYCLES check of `make bench-ages` runs outside the sign-off bench, which is locked at
+  its twelve runs, so sign-off's `bench`, `gatesim`, `coverage` and `mutants` do not run it. It
+  ran on the RTL only, not on the netlists, and at three lanes only.
 
 
 **Release 1.4 (shallower clk tree, six defects mended): signed off, SIGNOFF PASS.** Release 1.4 is commit
@@ -281,6 +314,7 @@ stayed open.
 | 1.3 | 7f01d5b | `route_de7831a` (de7831a) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill `drill_de7831a` SIGNOFF PASS |
 | 1.4 | cb83870 | `route_dadf06b` (dadf06b, in the build of `route_86a85dc`) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill not run (runs at 7f01d5b) |
 | 1.5 | 419edd7 | `route_1889a37` (1889a37, from an empty build) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill not run (runs at 7f01d5b) |
+| 1.6 | 80150ee | `route_80150ee` (80150ee, from an empty build) | SIGNOFF PASS (30 checks with `--release`); nothing open; drill not run (runs at 7f01d5b) |
 
 Release 1.1 against release 1.0, each figure from its release run's record:
 
@@ -345,15 +379,15 @@ the original and mutated modules outside the repository; neither mutant is prove
 One more fault passed every run of the sign-off testbench: an update end that leaves the next
 capture's slot open (`ended_next_open` set instead of cleared in `rtl/dpd_regs.sv`, line 256). A
 drop after such an update end closes that empty slot instead of the dropped capture, so
-UPDATE_CYCLES of the next update counts from the dropped capture's start. The sign-off testbench
-is locked at its twelve runs, so `make bench-ages` builds a copy of its top that calls the check of
+UPDATE_CYCLES of the next update counts from the dropped capture's start. The sign-off testbench is
+locked at its twelve runs, so `make bench-ages` builds a copy of its top that calls the check of
 `tb/tb_check_update_ages.svh` in place of the selected test: update A0 is aborted by a swap to the
 same state, capture A1 of that swap is dropped by the next swap 256 samples into its reference
-window, and update C of that swap runs to its refresh, whose UPDATE_CYCLES must lie within 20
-cycles of the count at the ports from C's first reference sample. On the RTL the run reads 63,649
-against 63,655 counted; with the fault it reads 66,087 and fails. CI runs it, and the sign-off
-`faults` check plants the fault (`tests/cases/update_end_keeps_next_open.patch`) and expects that
-failure.
+window, and update C of that swap runs to its refresh, whose UPDATE_CYCLES must lie within 20 cycles
+of the count at the ports from C's first reference sample. On the RTL the run (at 80150ee,
+`runs/route_80150ee.rst`) reads 63,649 against 63,655 counted; with the fault it reads 66,087 and
+fails. CI runs it, and the sign-off `faults` check plants the fault
+(`tests/cases/update_end_keeps_next_open.patch`) and expects that failure.
 
 Bench figures come from the sign-off run of `route_dadf06b` (commit dadf06b) (workload run, three
 lanes) and from `make bench-lanes4`; layout figures name their run (`runs/runs.csv`). Timing
